@@ -1,0 +1,499 @@
+Interface
+=========
+
+The top level is ``tineola_top``. Differential ports are named by their true
+pin, and the complement pin of each pair is implied by the pin plan in
+:doc:`pins`.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - I/O standard
+     - Bank
+     - Function
+   * - ``ref_clk``
+     - 1
+     - in
+     - LVCMOS33
+     - 0
+     - 25 MHz oscillator, PLL reference
+   * - ``rst_n``
+     - 1
+     - in
+     - LVCMOS33
+     - 0
+     - Board reset, low active
+   * - ``spi_sclk``
+     - 1
+     - in
+     - LVCMOS33
+     - 1
+     - SPI clock, mode 0
+   * - ``spi_cs_n``
+     - 1
+     - in
+     - LVCMOS33
+     - 1
+     - SPI chip select, low active
+   * - ``spi_mosi``
+     - 1
+     - in
+     - LVCMOS33
+     - 1
+     - SPI data from the host
+   * - ``spi_miso``
+     - 1
+     - out
+     - LVCMOS33
+     - 1
+     - SPI data to the host
+   * - ``tick_in``
+     - 1
+     - in
+     - LVCMOS33
+     - 1
+     - External tick, rising edge
+   * - ``irq_n``
+     - 1
+     - out
+     - LVCMOS33
+     - 1
+     - Interrupt, low while an enabled sticky error is set
+   * - ``link_clk_p``
+     - 4
+     - in
+     - LVDS25
+     - 7, 2
+     - Forwarded 250 MHz DDR clock of each subcarrier
+   * - ``link_data_p``
+     - 16
+     - in
+     - LVDS25
+     - 7, 2
+     - Data lane ``4s + k`` of subcarrier ``s``, 500 Mb/s
+   * - ``out_clk_p``
+     - 1
+     - out
+     - SSTL15D_I
+     - 6
+     - Forwarded 140 MHz bus clock
+   * - ``out_data``
+     - 64
+     - out
+     - SSTL15_I
+     - 6, 3
+     - Bus data, bits 31:0 in bank 6 and 63:32 in bank 3
+   * - ``out_valid``
+     - 1
+     - out
+     - SSTL15_I
+     - 6
+     - Beat present
+   * - ``out_sc``
+     - 2
+     - out
+     - SSTL15_I
+     - 6
+     - Subcarrier of the beat
+   * - ``out_sof``
+     - 1
+     - out
+     - SSTL15_I
+     - 3
+     - First payload beat of a frame
+   * - ``out_eof``
+     - 1
+     - out
+     - SSTL15_I
+     - 3
+     - Last payload beat of a frame
+   * - ``out_err``
+     - 1
+     - out
+     - SSTL15_I
+     - 3
+     - With ``out_eof``, the frame is damaged
+
+Output bus
+----------
+
+Every bus output is registered in its I/O cell on the rising edge of
+``out_clk``. ``out_clk_p`` is forwarded through an ODDRX1F with its data
+inputs set to 0 then 1, so the pin clock rises half a period after the data
+changes and the receiver samples on the rising edge of ``out_clk_p``.
+
+A beat holds four symbol times of one subcarrier, with the layout given in the
+specification. ``out_sc``, ``out_sof``, ``out_eof`` and ``out_err`` are valid
+only with ``out_valid``. Each frame of a subcarrier is a run of
+``(L - 48) / 4`` beats from ``out_sof`` to ``out_eof``, interleaved with the
+other subcarriers' beats. A frame ended by a squelch is shorter and always
+carries ``out_err`` on its ``out_eof`` beat. ``out_err`` is 0 on every beat
+without ``out_eof``. While ``out_clk`` is in reset ``out_valid`` is 0.
+
+.. list-table:: Bus timing budget at 140 MHz
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Period
+     - 7.143 ns
+   * - Data launch to clock edge at the pins
+     - half a period, 3.571 ns
+   * - Output skew between I/O-cell registers and the ODDR clock (assumed)
+     - 0.6 ns
+   * - Board skew between clock and data (assumed)
+     - 0.3 ns
+   * - Receiver setup and hold, HSTL15 class I device (assumed)
+     - 0.8 ns and 0.6 ns
+   * - Setup margin
+     - 3.571 - 0.6 - 0.3 - 0.8 = 1.87 ns
+   * - Hold margin
+     - 3.571 - 0.6 - 0.3 - 0.6 = 2.07 ns
+
+SSTL15_I drives a 1.5 V swing with ``VOH`` at least ``VTT + 0.175`` V and
+``VOL`` at most ``VTT - 0.175`` V into a 50 ohm load to ``VTT`` = 0.75 V. An
+HSTL15 class I receiver with ``VREF`` = 0.75 V needs ``VIH`` of
+``VREF + 0.1`` V and ``VIL`` of ``VREF - 0.1`` V, so each level has 75 mV of
+margin with the standard termination.
+
+SPI
+---
+
+The host is the SPI master in mode 0 (``spi_sclk`` idles low, data is sampled
+on the rising edge and changed on the falling edge). A transfer starts with
+``spi_cs_n`` falling and sends its bits most significant first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transfer
+     - Bits from the host
+     - Bits to the host
+   * - Write
+     - ``0``, 15-bit address, 32 data bits
+     - none
+   * - Read
+     - ``1``, 15-bit address, 8 dummy bits
+     - 32 data bits after the dummy bits
+
+A write takes effect after its 48th bit when ``spi_cs_n`` is still low. A
+transfer cut short by ``spi_cs_n`` rising has no effect. ``spi_miso`` is
+driven at all times and is 1 outside the data bits. The SPI pins are sampled
+in ``core_clk`` through two flip-flops, so each ``spi_sclk`` level must last
+at least 4 core cycles (30.8 ns) and ``spi_sclk`` can run up to 16.25 MHz. The
+design goal is 10 MHz. The MISO delay from the falling ``spi_sclk`` edge is at
+most 3 core cycles plus the pad delay, 30 ns, which leaves 20 ns of the 50 ns
+half period at 10 MHz for the board and the host's setup.
+
+While the core is in reset, the slave ignores writes and reads all ones.
+
+Register map
+------------
+
+Addresses are word addresses. A read of an unmapped address returns 0 and a
+write to it is ignored. Access types are RW (read and write), RO (read only),
+W1 (write 1 for an action, reads 0) and W1C (sticky, write 1 to clear).
+Configuration registers are reset by the reset pin only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Meaning
+   * - 0x0000
+     - ``DEVICE_ID``
+     - 31:0
+     - RO
+     - 0x7D5E0100
+     - Design and version
+   * - 0x0001
+     - ``CONTROL``
+     - 0 ``auto_start``
+     - RW
+     - 1
+     - Arm every subcarrier when the core leaves reset
+   * -
+     -
+     - 1 ``tick_pin``
+     - RW
+     - 0
+     - Tick from ``tick_in`` instead of ``TICK_PERIOD``
+   * -
+     -
+     - 2 ``irq_enable``
+     - RW
+     - 0
+     - Drive ``irq_n`` from the sticky lane errors
+   * -
+     -
+     - 4 ``out_reset``
+     - RW
+     - 0
+     - Hold ``out_clk`` logic in reset
+   * -
+     -
+     - 11:8 ``link_reset``
+     - RW
+     - 0
+     - Hold the link domain of each subcarrier in reset
+   * -
+     -
+     - 16 ``core_reset``
+     - W1
+     - 0
+     - Reset the core domain for 16 ``ref_clk`` cycles
+   * - 0x0002
+     - ``FRAME_LENGTH``
+     - 12:0
+     - RW
+     - 6144
+     - Frame length in symbols, a multiple of 4 from 512 to 6144. A write
+       of any other value is ignored
+   * - 0x0003
+     - ``THRESHOLDS``
+     - 3:0 ``sync_errors``
+     - RW
+     - 5
+     - Sync error threshold ``T``
+   * -
+     -
+     - 10:8 ``lock_hits``
+     - RW
+     - 3
+     - Lock hit threshold ``N``, 0 is taken as 1
+   * -
+     -
+     - 19:16 ``loss_frames``
+     - RW
+     - 5
+     - Loss threshold ``M``, 0 is taken as 1
+   * - 0x0004
+     - ``SKEW_LIMIT``
+     - 10:0
+     - RW
+     - 608
+     - Largest marker spread accepted at commit
+   * - 0x0005
+     - ``START``
+     - 7:0 ``value``
+     - RW
+     - 0
+     - Multiframe count of the first frame
+   * -
+     -
+     - 8 ``value_enable``
+     - RW
+     - 0
+     - Wait for ``value`` at the first start
+   * -
+     -
+     - 16 ``arm``
+     - W1
+     - 0
+     - Arm the subcarriers that have not started
+   * - 0x0006
+     - ``TICK_PERIOD``
+     - 31:0
+     - RW
+     - 13000000
+     - Tick period in core cycles, at least 16,384 is used
+   * - 0x0007
+     - ``QUALIFY_TIME``
+     - 15:0
+     - RW
+     - 750
+     - Clock qualification time in ``ref_clk`` cycles
+   * - 0x0008
+     - ``SNAPSHOT``
+     - 0 ``start``
+     - W1
+     - 0
+     - Start a capture on every subcarrier
+   * -
+     -
+     - 7:4 ``done``
+     - RO
+     - 0
+     - Capture complete, per subcarrier, cleared by ``start``
+   * - 0x0009
+     - ``TICK_COUNT``
+     - 7:0
+     - RO
+     - 0
+     - Current tick count in the core
+   * - 0x0010 + lane
+     - ``LANE_CONTROL``
+     - 0 ``disable``
+     - RW
+     - 0
+     - Exclude the lane from alignment, its slot carries erasures
+   * -
+     -
+     - 1 ``dv_gate``
+     - RW
+     - 0
+     - Write filler words while the lane reset is asserted
+   * -
+     -
+     - 2 ``err_gate``
+     - RW
+     - 0
+     - Write filler words after an error until the next accepted sync word
+   * -
+     -
+     - 3 ``lane_reset``
+     - RW
+     - 0
+     - Hold the lane's tracker in reset
+   * - 0x0020 + s
+     - ``SC_STATUS``
+     - 0 ``clock_good``
+     - RO
+     -
+     - Forwarded clock inside its window
+   * -
+     -
+     - 1 ``link_ready``
+     - RO
+     -
+     - Link domain out of reset
+   * -
+     -
+     - 2 ``committed``
+     - RO
+     -
+     - Read pointers committed
+   * -
+     -
+     - 3 ``started``
+     - RO
+     -
+     - Start condition met
+   * -
+     -
+     - 7:4 ``locked``
+     - RO
+     -
+     - Lock of each lane, from its latest report
+   * - 0x0030 + lane
+     - ``LANE_STATUS``
+     - 0 ``locked``
+     - RO
+     -
+     - From the latest report
+   * -
+     -
+     - 2:1 ``id``
+     - RO
+     -
+     - Locked ID
+   * -
+     -
+     - 3 ``inverted``
+     - RO
+     -
+     - Locked polarity
+   * -
+     -
+     - 5:4 ``rotation``
+     - RO
+     -
+     - Locked rotation
+   * -
+     -
+     - 15:8 ``mfc``
+     - RO
+     -
+     - Multiframe count of the latest report
+   * -
+     -
+     - 16 ``overflow``
+     - W1C
+     - 0
+     - An overflow was charged to the lane
+   * -
+     -
+     - 17 ``mismatch``
+     - W1C
+     - 0
+     - A mismatch was charged to the lane
+   * -
+     -
+     - 18 ``lock_lost``
+     - W1C
+     - 0
+     - The lane lost lock
+   * -
+     -
+     - 19 ``slip``
+     - W1C
+     - 0
+     - The lane slipped
+   * - 0x0040 + lane
+     - ``IN_CHECK``
+     - 3:0 ``crc``, 15:8 ``sequence``, 16 ``valid``
+     - RO
+     - 0
+     - Latest input check word
+   * - 0x0050 + lane
+     - ``OUT_CHECK``
+     - 3:0 ``crc``, 15:8 ``sequence``, 16 ``valid``
+     - RO
+     - 0
+     - Latest output check word
+   * - 0x0100 + 16 lane + k
+     - ``COUNTER``
+     - 31:0
+     - RO
+     - 0
+     - Counter ``k`` (0 to 10) of the lane, latched on the tick
+   * - 0x1000 + 512 lane + w
+     - ``SNAPSHOT_DATA``
+     - 31:0
+     - RO
+     - 0
+     - Raw words ``8w`` to ``8w + 7`` of the lane, oldest in bits 3:0
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Host write of ``LANE_CONTROL.disable`` while its subcarrier commits
+     - The commit completes with the old mask, and the mask change then
+       squelches and recommits the subcarrier.
+   * - Host write of ``FRAME_LENGTH`` or ``THRESHOLDS`` in lock
+     - A new frame length restarts every tracker at its next frame boundary.
+       New thresholds apply from the next frame boundary of each lane.
+   * - Host write to a subcarrier whose clock is lost
+     - The write lands in the register file at once. The configuration
+       reaches the link domain after it leaves reset.
+   * - ``SNAPSHOT.start`` during a clock loss
+     - The subcarriers with a clock capture and set their done bits. The
+       subcarrier in reset neither captures nor sets its done bit.
+   * - ``SNAPSHOT.start`` during a capture
+     - The capture restarts and the done bits clear.
+   * - Counter or check word read during its latch
+     - The read returns either the old or the new value whole. The order is
+       free.
+   * - W1C write and a new error on the same cycle
+     - The new error wins and the bit stays set.
+   * - Two enabled lanes of a subcarrier report the same ID
+     - No commit. The subcarrier waits until the IDs are distinct.
+   * - Tick arriving at a lane while it is out of lock
+     - The lane closes no interval and latches no check word for it.
+   * - ``START.arm`` while a subcarrier is running
+     - The running subcarrier is not affected.

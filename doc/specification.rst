@@ -1,0 +1,636 @@
+Tineola receive deskew and deframing
+====================================
+
+The image receives four subcarriers from the front-end board. Each subcarrier
+arrives as four LVDS data lanes and one forwarded 250 MHz DDR clock, and each
+lane carries one tributary (XI, XQ, YI or YQ) as 4-bit soft values at 125 MBd.
+For every lane the image finds the symbol boundary, the frame position, the
+polarity and the tributary ID. It writes the lane into its own skew buffer,
+reads the four buffers of a subcarrier with committed pointers so that one read
+returns the same symbol time from all four tributaries, puts the tributaries in
+slot order, drops the frame overhead and sends the payload of all four
+subcarriers on one 64-bit bus at 140 MHz.
+
+A subcarrier is the unit of isolation. Its capture logic, trackers, skew
+buffers, arbiter, crossbar, deframer and output FIFO share nothing with another
+subcarrier except the core clock, the register file and the output scheduler.
+A link is one lane with its tributary, and every per-link control or status is
+per lane. Lane ``4*s + k`` is data lane ``k`` (0 to 3) of subcarrier ``s``.
+
+Ports, the register map and the bus timing are given in :doc:`interface`. The
+clocks and resets are given in :doc:`clocks_resets` and the pins in
+:doc:`pins`.
+
+Frame format
+------------
+
+Every tributary carries a frame of ``L`` symbols. ``L`` is set by the
+``FRAME_LENGTH`` register. The product value is 6,144. Shorter lengths exist so
+that the logic under test is the logic that ships, and the second product mode
+uses 4,096. The first 48 symbols are overhead and the rest is payload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Symbols
+     - Field
+     - Content of the hard decisions
+   * - 0 to 31
+     - Sync word
+     - ``0xBD477658``, most significant bit in symbol 0
+   * - 32 to 39
+     - Tributary ID
+     - One of the four ID codewords below, most significant bit first
+   * - 40 to 47
+     - Multiframe count
+     - 8-bit count, most significant bit first, one more in every frame
+   * - 48 to ``L``-1
+     - Payload
+     - Scrambled data, ``L`` - 48 symbols
+
+The requirements fix the frame length and the 48 overhead symbols but leave the
+sync pattern, the ID coding and the multiframe counter width open. The values
+in this section are therefore assumed figures. The sync word was chosen for its
+aperiodic autocorrelation: at every shift from 1 to 31 symbols, in either
+polarity, it differs from itself in at least 14 symbols on average when the
+uncovered symbols are random.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tributary
+     - ID
+     - Codeword
+   * - XI
+     - 0
+     - ``0x00``
+   * - XQ
+     - 1
+     - ``0xF8``
+   * - YI
+     - 2
+     - ``0x1F``
+   * - YQ
+     - 3
+     - ``0xE7``
+
+The codewords are at least 5 apart in Hamming distance. A received ID field
+decodes to the codeword within distance 2 of it, and to no ID when none is that
+close.
+
+A soft value is 4 bits in sign and magnitude. Bit 3 is the sign and the hard
+decision, and bits 2 to 0 are the magnitude, so an inverted tributary differs
+only in bit 3 and an erasure is ``0000``. This format is an assumed figure of
+the front end. On the wire, bit 3 of a symbol is sent first.
+
+Lane capture
+------------
+
+Each data lane enters an IDDRX2F clocked by its subcarrier's edge clock
+(250 MHz) and divided clock ``link_clk`` (125 MHz). The gearing gives one 4-bit
+word per ``link_clk`` cycle, ``Q0`` being the earliest bit. The word boundary
+set by the gearing start-up is arbitrary, so a symbol may begin at any of the
+four bits. For rotation ``r`` (0 to 3) the symbol of cycle ``t`` is taken from
+the 8 bits ``Q0..Q3`` of cycle ``t-1`` followed by ``Q0..Q3`` of cycle ``t``,
+at bits ``r`` to ``r+3``, the first of them being the sign. The tracker works
+on all four rotations at once and fixes one at lock. The snapshot records the
+raw word, before rotation.
+
+Frame tracking
+--------------
+
+Correlation
+~~~~~~~~~~~
+
+Each lane has a position counter in its link domain that runs from 0 to
+``L``-1 and wraps. For every rotation the tracker keeps the last 48 hard
+decisions. On every cycle it counts the errors ``e`` between the oldest 32 of
+them and the sync word, and decodes the newest 16 as ID field and multiframe
+count. The position of a hypothesis is therefore the position counter value
+at the last overhead symbol (symbol 47) of its frame.
+
+A rotation hits with normal polarity when ``e`` is at most the sync error
+threshold ``T``, and with inverted polarity when ``e`` is at least ``32 - T``.
+The ID field and count of an inverted hit are read with their bits inverted.
+
+Metric RAM
+~~~~~~~~~~
+
+The metric RAM holds one 18-bit word per frame position, 6,144 words in six
+1024 x 18 EBRs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 17:16
+     - Epoch tag
+   * - 4r+3
+     - Polarity of the last hit of rotation ``r`` (1 = inverted)
+   * - 4r+2 : 4r
+     - Hit count of rotation ``r``, saturating at 7
+
+A word whose epoch tag differs from the lane's epoch reads as zero, so a lane
+that restarts needs no clearing sweep. The epoch register has a power-on value
+of 1 and steps at every restart of the tracker (link reset release, lane reset
+release and a change of frame length). The EBRs start at zero from the
+bitstream. The RAM is read, updated and written back in a pipeline of ``D``
+cycles. Every position is visited once a frame, so the pipeline has no
+read-after-write hazard while ``L > D``. ``D`` is at most 8 and the smallest
+legal ``L`` is 512. A testbench assertion checks that no address is read while
+a write to it is pending.
+
+For every rotation the update is
+
+* hit with the same polarity as the stored one and a count above zero: the
+  count steps by one,
+* any other hit: the count becomes 1 and the polarity is stored,
+* no hit: the count becomes 0.
+
+Search and lock
+~~~~~~~~~~~~~~~
+
+A hypothesis is a position, a rotation and a polarity. In search the tracker
+holds at most one candidate, with the ID and multiframe count decoded with it.
+
+1. When no candidate is held and an updated count reaches
+   ``max(N - 1, 1)``, where ``N`` is the lock hit threshold, and the ID field
+   decodes, that hypothesis becomes the candidate. When several rotations
+   qualify on one cycle, the lowest rotation is taken.
+2. When the candidate's position comes round again with a hit in its rotation
+   and polarity, a decodable ID, a count of at least ``N``, the same ID as
+   stored and a multiframe count one above the stored one, the lane locks.
+3. When the candidate's position comes round with a hit and a decodable ID but
+   the lock test fails, the stored ID and count are replaced and the candidate
+   stays.
+4. When the candidate's position comes round without a hit in its rotation and
+   polarity, or without a decodable ID, the candidate is dropped.
+
+At lock, the rotation, polarity and ID are fixed, the multiframe count is
+taken from the locking frame and steps by one per frame from then on, and the
+expected position is the hypothesis position.
+
+Lock checks
+~~~~~~~~~~~
+
+In lock the tracker checks the expected position ``p`` and its two neighbours
+in the locked rotation and polarity. The decision is taken one cycle after
+``p``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hits at p-1, p, p+1
+     - Decision
+     - Marker position
+   * - any, hit, any
+     - Hit
+     - ``p``
+   * - hit, miss, miss
+     - Early slip, the expected position moves to ``p-1``
+     - ``p-1``
+   * - miss, miss, hit
+     - Late slip, the expected position moves to ``p+1``
+     - ``p+1``
+   * - other
+     - Miss
+     - ``p``, flagged as written on a miss
+
+The ID field at the marker position is compared with the locked codeword. It
+disagrees when the received field is more than 2 from the locked codeword. A
+miss or a disagreement does not change the lock. ``M`` consecutive misses, or
+``M`` consecutive frames with a disagreeing ID, are loss of lock, where ``M``
+is the loss threshold. The lane then returns to search with its metrics as
+they are.
+
+The metrics go on being updated in lock, and the candidate rules above go on
+running for every hypothesis except the locked one. When the last decision at
+the expected position was a miss and a candidate passes the lock test of
+step 2, the tracker leaves lock and locks to the new hypothesis at once.
+A lane that drops out briefly and returns a few symbols away therefore relocks
+in ``N`` frames rather than ``M + N``.
+
+Thresholds
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Threshold
+     - Register field
+     - Default
+     - Range
+   * - Sync errors ``T``
+     - ``THRESHOLDS.sync_errors``
+     - 5
+     - 0 to 15
+   * - Lock hits ``N``
+     - ``THRESHOLDS.lock_hits``
+     - 3
+     - 1 to 7
+   * - Loss frames ``M``
+     - ``THRESHOLDS.loss_frames``
+     - 5
+     - 1 to 15
+
+At a bit error ratio of 3e-2 a sync word has more than 5 errors with
+probability 3.4e-4, and a random 32-symbol window has at most 5 errors, in
+one polarity, with probability 5.7e-5. The model's measured figures and the
+false-lock bound are recorded with the acquisition statistics in ``runs/``.
+
+Skew buffer write
+-----------------
+
+The four lanes of a subcarrier share one write address counter, which
+advances on every ``link_clk`` cycle while the link domain is out of reset.
+Every lane writes one 9-bit word per cycle at that address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Field
+   * - 3:0
+     - Symbol in the locked rotation, as received
+   * - 4
+     - Frame marker, on the last overhead symbol
+   * - 5
+     - Marker written on a miss
+   * - 6
+     - Marker written with a disagreeing ID
+   * - 7
+     - Tick marker
+   * - 8
+     - Lane in lock
+
+The symbol stream is delayed so that the marker lands on the last overhead
+symbol of the frame whose decision it carries. Before lock no marker is
+written, and the symbol is taken in rotation 0.
+
+A lane writes a filler word (all zero) in place of its data while a gate
+blocks it. The address still advances, so a gate never moves a lane's markers
+relative to the other lanes of its subcarrier.
+
+* The data-valid gate (``LANE_CONTROL.dv_gate``) blocks the lane while its
+  lane reset is asserted.
+* The error gate (``LANE_CONTROL.err_gate``) blocks the lane from an overflow
+  or mismatch that the arbiter charges to it until its tracker accepts its
+  next sync word (a hit or slip decision in lock, or a lock).
+
+Reports
+-------
+
+With every marker the tracker sends a report to the core, and it sends one
+more when it loses lock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Meaning
+   * - ``locked``
+     - 1
+     - Lane in lock
+   * - ``address``
+     - 11
+     - Write address of the marker word
+   * - ``id``
+     - 2
+     - Locked ID
+   * - ``inverted``
+     - 1
+     - Locked polarity
+   * - ``rotation``
+     - 2
+     - Locked rotation
+   * - ``mfc``
+     - 8
+     - Multiframe count of the frame the marker ends
+   * - ``slip``
+     - 2
+     - 1 early, 2 late, 0 none
+   * - ``miss``
+     - 1
+     - Marker written on a miss
+   * - ``id_bad``
+     - 1
+     - ID disagreed
+   * - ``errors``
+     - 6
+     - Sync errors at the marker position
+
+A report crosses to the core through a request and acknowledge handshake with
+its data held. A report that falls due while the previous one is still
+unacknowledged is dropped, and the next frame's report carries the current
+state.
+
+Alignment and pointer commit
+----------------------------
+
+Commit
+~~~~~~
+
+The arbiter of a subcarrier keeps the latest report of each lane. Reports are
+cleared while the subcarrier's link domain is in reset and while a lane's
+reset is asserted. When a report arrives and the subcarrier is not committed,
+the arbiter commits if all of the following hold for the enabled lanes.
+
+* Every enabled lane's latest report is locked, with the same multiframe count
+  ``t``.
+* ``t`` is not the count of the frame at which the subcarrier was last
+  squelched.
+* The IDs are distinct.
+* With marker addresses taken relative to the arriving lane's, as signed
+  11-bit differences, the largest minus the smallest is at most
+  ``SKEW_LIMIT``.
+* The synchronized write pointer has passed every marker address by 1 to
+  1,023 words.
+
+At commit each enabled lane's read pointer is set to its marker address, the
+lane map (ID, polarity and enable of every lane) is sent to the output side,
+and reading starts once the output side has acknowledged the map. With a
+frame length above ``SKEW_LIMIT`` + 64 the early lanes have not yet reported
+the next frame when the last lane reports, so the commit frame is the first
+frame whose reports from all enabled lanes are locked.
+
+Reading and marker alignment
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The readers of a subcarrier advance together whenever every enabled lane holds
+at least one unread word. A frame counter counts advancing cycles from the
+last marker release. At each frame boundary the markers of all enabled lanes
+must be released together.
+
+* A lane whose next word is a marker while some other enabled lane's is not
+  holds. The other lanes advance.
+* When every enabled lane's next word is a marker, all advance together and
+  the counter restarts. A lane that held for one cycle has slipped one
+  symbol early relative to the others, and the others, when they held, had a
+  lane one symbol late.
+* A hold that would last a second advancing cycle is a mismatch.
+* A marker reached more than one cycle before the expected boundary is a
+  mismatch, and so is no marker by one cycle after it.
+* A lane whose fill exceeds 1,536 words has overflowed, which is a mismatch.
+
+Both corrections happen inside the overhead, so no other lane loses or repeats
+a payload symbol, and the slipped lane is aligned again from the first payload
+symbol of the next frame.
+
+Squelch and recommit
+~~~~~~~~~~~~~~~~~~~~
+
+A mismatch, an overflow, a change of the enabled lanes and a reset of the
+subcarrier's link domain squelch the subcarrier. The arbiter stops the
+readers, ends the frame in progress (see Deframing) and waits for a new
+commit. It records the multiframe count of the current frame, and the next
+commit must be on a different count. The readers of other subcarriers and the
+trackers of every lane are not touched. The lanes charged with a mismatch or
+overflow are those whose markers or fill caused it. They are reported in
+``LANE_STATUS`` and, when their error gate is set, gated.
+
+Start condition
+~~~~~~~~~~~~~~~
+
+Output of a subcarrier starts only after the start condition. Writing
+``START.arm`` arms every subcarrier that has not started since the core left
+reset. ``CONTROL.auto_start``, set by default, arms every subcarrier when the
+core leaves reset. An armed subcarrier starts at the first frame after a
+commit whose multiframe count equals ``START.value`` when
+``START.value_enable`` is set, and at the commit frame itself when it is not.
+A started subcarrier resumes at the commit frame of every later recommit and
+never waits for the start value again.
+
+Deframing and output
+--------------------
+
+The crossbar puts every enabled lane into the slot named by its ID and flips
+the sign bit of inverted lanes. The slots that no enabled lane claims carry
+erasures. The deframer counts symbols from the frame boundary, drops the 48
+overhead symbols and packs four symbol times into one 64-bit beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat bits
+     - Content
+   * - ``16n + 3 : 16n``
+     - XI of symbol time ``n`` (``n`` = 0 is the oldest)
+   * - ``16n + 7 : 16n + 4``
+     - XQ
+   * - ``16n + 11 : 16n + 8``
+     - YI
+   * - ``16n + 15 : 16n + 12``
+     - YQ
+
+The payload of a frame is ``(L - 48) / 4`` beats, so ``L`` must be a multiple
+of 4. The first beat carries ``out_sof``. The deframer holds the newest
+complete beat until the next one is complete, and holds the last beat of a
+frame until the marker release of the next frame. That beat then leaves with
+``out_eof``, and with ``out_err`` when any of these is true.
+
+* A lane held at the marker release that ends the frame (a slip).
+* Any enabled lane's marker that ends the frame was written on a miss.
+* Any enabled lane's marker that begins or ends the frame was written with a
+  disagreeing ID.
+
+When the subcarrier is squelched in a frame, the held beat leaves at once
+with ``out_eof`` and ``out_err`` and the beat being assembled is dropped. A
+frame squelched before its first beat is complete leaves nothing.
+
+The output FIFO of a subcarrier is 512 words of 72 bits (64 data bits, start,
+end, error and one tick flag per lane). The scheduler serves the four FIFOs
+round robin, one beat per ``out_clk`` cycle. There is no back-pressure.
+
+Integrity
+---------
+
+Ticks
+~~~~~
+
+The core makes a tick every ``TICK_PERIOD`` core cycles, or at every rising
+edge of ``tick_in`` when ``CONTROL.tick_pin`` is set. Ticks are counted in
+8 bits, and the count is the interval's sequence number. The count crosses in
+Gray code to every link domain and to ``out_clk``. A tick period below 16,384
+core cycles (126 us) is taken as 16,384, which is longer than the largest
+delay from a tick to its flag on the output side (below 3,000 core cycles).
+
+Check words
+~~~~~~~~~~~
+
+A lane in lock closes its input interval at the first payload symbol after a
+new tick count arrives whose payload index is a multiple of 4. The tick marker
+is written with that symbol, which is the first symbol of the new interval.
+The input check word is CRC-4 (``x^4 + x + 1``, initial value 0, no final
+inversion, symbol bit 3 first) over the payload symbols of the interval as
+received. It is latched with the tick count and crosses to the core with a
+held-data handshake.
+
+On the output side a beat that carries a lane's tick flag closes that lane's
+output interval before its own symbols are taken. The output check word is the
+same CRC over the lane's slot in each beat, with the lane's inversion applied
+again so that it equals the input word. It is labelled with the tick count
+held in ``out_clk`` when the flag arrives and crosses to the core with a
+held-data handshake. The host may compare a lane's pair only when both carry
+the same sequence number. A lost tick flag merges two output intervals, and
+pairing resumes with the next complete interval.
+
+Counters
+~~~~~~~~
+
+Every lane has eleven 32-bit counters. They wrap, count from the pin reset,
+and are latched on every tick into the registers that the host reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Counter
+     - Domain
+   * - 0
+     - Frames in lock
+     - link
+   * - 1
+     - Sync word errors at the expected position
+     - link
+   * - 2
+     - Misses
+     - link
+   * - 3
+     - Early slips
+     - link
+   * - 4
+     - Late slips
+     - link
+   * - 5
+     - Losses of lock
+     - link
+   * - 6
+     - Commits of its subcarrier
+     - core
+   * - 7
+     - Overflows charged to the lane
+     - core
+   * - 8
+     - Mismatches charged to the lane
+     - core
+   * - 9
+     - Clock losses of its subcarrier
+     - core
+   * - 10
+     - Payload symbols sent in its slot
+     - core
+
+Snapshot
+~~~~~~~~
+
+Writing ``SNAPSHOT.start`` captures 4,096 raw words of every lane into one
+4096 x 4 EBR per lane. The start crosses as a Gray count, so the four lanes of
+a subcarrier start on the same link cycle. Each subcarrier sets its done bit
+when its capture is complete. A subcarrier whose link domain is in reset when
+the start arrives does not capture and does not set its done bit.
+
+Resets
+------
+
+Every clock domain has its own reset, asserted asynchronously and released
+through a synchronizer in that domain. No port accepts a transfer while the
+logic behind it is in reset. The sending side of every toggle and count
+crossing has a power-on value only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - Link domain of subcarrier ``s``
+     - Capture, trackers and buffer writes stop. The arbiter clears the
+       reports and squelches the subcarrier. The counters keep their values.
+       After release the trackers search with a new epoch.
+   * - Lane reset (``LANE_CONTROL.lane_reset``)
+     - The lane's tracker stays in search with no report, and the subcarrier
+       squelches if the lane is enabled and committed.
+   * - Core
+     - Arbiters, readers, deframers, the write side of the output FIFOs and
+       the SPI slave restart. Configuration registers keep their values. The
+       SPI slave reads all ones and ignores writes while in reset. Pending
+       reports and check words are served after release.
+   * - ``out_clk``
+     - The scheduler and the read side of the FIFOs restart, the bus shows no
+       valid beat, and every subcarrier resumes at its next start of frame.
+   * - Reset pin
+     - Every domain, including configuration and counters.
+
+A request and acknowledge crossing keeps its acknowledge toggle with a
+power-on value only and treats a request that differs from the acknowledge as
+pending. A request made while its receiver is in reset is therefore served
+after release, and no event is forged. A count crossing loads its last count
+from the synchronized value when its receiver leaves reset, so an event sent
+during the reset is not acted on.
+
+Each output FIFO is one reset unit. A reset of either side holds both sides
+empty until both are released with equal pointers, and the deframer then
+writes from the next start of frame.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivation
+     - Value
+   * - Frame time
+     - 6,144 / 125 MBd
+     - 49.152 us
+   * - Payload per frame
+     - 6,144 - 48
+     - 6,096 symbols, 1,524 beats
+   * - Fastest link
+     - 125 MBd + 200 ppm
+     - 125.025 MBd
+   * - Read capacity
+     - 130 MHz / 125.025 MBd
+     - 3.98% above the fastest link
+   * - Bus load
+     - 16 x 4 x 125.025 MBd x 6,096 / 6,144
+     - 7.939 of 8.96 Gb/s (88.6%)
+   * - Core burst into FIFOs
+     - 4 x 64 bits x 130 MHz / 4
+     - 8.32 Gb/s, below the bus rate
+   * - Skew buffer fill in lock
+     - 600 skew + commit and Gray latency
+     - under 700 of 2,048
+   * - Overflow limit
+     - Fill above 1,536
+     - Twice the largest fill in lock
+   * - Marker spread
+     - 11-bit addresses
+     - unambiguous below 1,024, limit 608
+   * - Metric RAM
+     - 6,144 x 18 bits
+     - 6 EBRs per lane
+   * - EBRs
+     - 16 buffers + 96 metric + 8 FIFO + 16 snapshot
+     - 136 of 208
+   * - Relock budget
+     - Qualification, start-up, search, commit
+     - 8 frames (393 us)
+
+Relock from a returning clock takes the qualification time (750 ``ref_clk``
+cycles, 30 us, 0.61 frame), the gearing start-up (under 1 us), up to one frame
+until the first sync word, ``N`` = 3 frames of hits, and the commit, which
+follows the last lane's locking marker within a few core cycles. The first
+frame is sent at the commit frame, so the nominal figure is under 5 frames and
+a missed hit adds one frame.
+
+Assumed figures
+---------------
+
+* Sync word, ID codewords and an 8-bit multiframe count.
+* Sign and magnitude soft values, sign first on the wire.
+* ``Q0`` of the IDDRX2F is the earliest bit.
+* The FEC decoder takes every beat with no back-pressure.
+* The receiving device of the bus has the input levels of HSTL15 class I.

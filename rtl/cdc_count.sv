@@ -1,0 +1,35 @@
+// Event count crossing in Gray code
+
+module cdc_count #(
+  parameter int WIDTH = 8
+) (
+  input  logic             src_clk,
+  input  logic [WIDTH-1:0] src_count,
+
+  input  logic             dst_clk,
+  input  logic             dst_rst,
+  output logic [WIDTH-1:0] dst_count,
+  output logic             dst_event
+);
+
+  logic [WIDTH-1:0] gray = '0;
+  logic [WIDTH-1:0] gray_dst;
+  logic [WIDTH-1:0] binary_dst;
+
+  // source count changes by at most one per source cycle
+  always_ff @(posedge src_clk) gray <= src_count ^ (src_count >> 1);
+
+  cdc_sync #(.WIDTH(WIDTH)) u_sync (.clk(dst_clk), .d(gray), .q(gray_dst));
+
+  always_comb begin
+    binary_dst[WIDTH-1] = gray_dst[WIDTH-1];
+    for (int i = WIDTH - 2; i >= 0; i--) binary_dst[i] = binary_dst[i+1] ^ gray_dst[i];
+  end
+
+  // Track the count through reset so that release forges no event.
+  always_ff @(posedge dst_clk) begin
+    dst_event <= !dst_rst && binary_dst != dst_count;
+    dst_count <= binary_dst;
+  end
+
+endmodule

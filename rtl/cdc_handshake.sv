@@ -1,0 +1,49 @@
+// Request and acknowledge crossing with held data
+
+module cdc_handshake #(
+  parameter int WIDTH = 8
+) (
+  input  logic             src_clk,
+  input  logic             src_send,
+  input  logic [WIDTH-1:0] src_data,
+  output logic             src_busy,
+
+  input  logic             dst_clk,
+  input  logic             dst_rst,
+  output logic             dst_valid,
+  output logic [WIDTH-1:0] dst_data
+);
+
+  // The toggles carry power-on values only. A request raised while the
+  // receiver is in reset stays pending and is served after release.
+  logic             request = 1'b0;
+  logic [WIDTH-1:0] held = '0;
+  logic             acknowledge = 1'b0;
+  logic             request_dst;
+  logic             acknowledge_src;
+
+  // source side
+  cdc_sync u_ack_sync (.clk(src_clk), .d(acknowledge), .q(acknowledge_src));
+
+  assign src_busy = request != acknowledge_src;
+
+  always_ff @(posedge src_clk) begin
+    if (src_send && !src_busy) begin
+      held    <= src_data;
+      request <= ~request;
+    end
+  end
+
+  // destination side
+  cdc_sync u_req_sync (.clk(dst_clk), .d(request), .q(request_dst));
+
+  always_ff @(posedge dst_clk) begin
+    dst_valid <= 1'b0;
+    if (!dst_rst && request_dst != acknowledge) begin
+      dst_data    <= held;
+      dst_valid   <= 1'b1;
+      acknowledge <= request_dst;
+    end
+  end
+
+endmodule

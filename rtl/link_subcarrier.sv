@@ -1,0 +1,35 @@
+// Link side of one subcarrier
+
+module link_subcarrier
+  import tineola_pkg::*;
+(
+  input  logic                 clk,             // link_clk of the subcarrier
+  input  logic                 rst,             // link domain reset, synchronous release
+  input  logic [3:0][3:0]      word,            // raw IDDRX2F word per lane, Q0 in bit 0
+  input  track_config_t        config_in,       // link domain copy, stable between updates
+  input  logic                 config_update,   // one cycle when config_in changed
+  input  lane_control_t [3:0]  lane_control,    // link domain copy
+  input  logic [3:0]           error_event,     // mismatch or overflow charged to a lane
+  input  logic [7:0]           tick_count,      // synchronized tick count
+  input  logic                 tick_event,      // one cycle when tick_count steps
+
+  // skew buffer write, every cycle out of reset
+  output logic [10:0]          write_address,
+  output logic [3:0][8:0]      write_word,
+
+  // reports, sent when not busy, else dropped
+  output report_t [3:0]        report,
+  output logic [3:0]           report_send,
+  input  logic [3:0]           report_busy,
+
+  // input check words
+  output logic [3:0][3:0]      check_crc,
+  output logic [3:0][7:0]      check_sequence,
+  output logic [3:0]           check_send,
+  input  logic [3:0]           check_busy,
+
+  // counter increments
+  output lane_events_t [3:0]   events
+);
+
+endmodule
