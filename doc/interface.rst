@@ -8,6 +8,10 @@ pin, and the complement pin of each pair is implied by the pin plan in
 Ports
 -----
 
+The LVDS inputs are the 2.5 V LVDS25 standard of the requirements, which the
+ECP5 constraint syntax names ``LVDS``. They use the device's 100 ohm input
+termination.
+
 .. list-table::
    :header-rows: 1
 
@@ -68,13 +72,13 @@ Ports
    * - ``link_clk_p``
      - 4
      - in
-     - LVDS25
+     - LVDS
      - 7, 2
      - Forwarded 250 MHz DDR clock of each subcarrier
    * - ``link_data_p``
      - 16
      - in
-     - LVDS25
+     - LVDS
      - 7, 2
      - Data lane ``4s + k`` of subcarrier ``s``, 500 Mb/s
    * - ``out_clk_p``

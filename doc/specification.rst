@@ -619,8 +619,9 @@ Sizes and margins
      - Qualification, start-up, search, commit
      - 8 frames (393 us)
 
-Relock from a returning clock takes the qualification time (750 ``ref_clk``
-cycles, 30 us, 0.61 frame), the gearing start-up (under 1 us), up to one frame
+Relock from a returning clock takes the qualification and start-up time
+(``QUALIFY_TIME`` + 18 to ``QUALIFY_TIME`` + 146 ``ref_clk`` cycles, 30.7 to
+35.8 us with the default, under 0.73 frame), up to one frame
 until the first sync word, ``N`` = 3 frames of hits, and the commit, which
 follows the last lane's locking marker within a few core cycles. The first
 frame is sent at the commit frame, so the nominal figure is under 5 frames and
@@ -634,3 +635,5 @@ Assumed figures
 * ``Q0`` of the IDDRX2F is the earliest bit.
 * The FEC decoder takes every beat with no back-pressure.
 * The receiving device of the bus has the input levels of HSTL15 class I.
+* The board does not terminate the LVDS pairs, so the device's own 100 ohm
+  termination is used.

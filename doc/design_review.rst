@@ -1,0 +1,172 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it
+and recomputing its budgets. Every fault below was shown with a failing case,
+and the plan was changed. No requirement was eased. The last column names the
+test or run that covers the case. Testbench cases are folders under
+``tests/cases/`` and run with ``make sim``.
+
+Findings on the architecture
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - A sync word with more errors than the threshold in lock left no marker,
+       and the arbiter squelched the subcarrier for it. At a bit error ratio
+       of 3e-2 this happens many times a second over 16 lanes. Decoding the ID
+       again in every frame had the same effect.
+     - high
+     - In lock a flywheel marker is written in every frame and flagged when
+       the sync word missed. The ID is fixed at lock. Only a loss of lock, a
+       marker more than one symbol off or an overflow is a mismatch.
+     - Statistics run over at least 1e7 locked lane-frames counting squelches
+       and recommits. Case ``sync_corrupt``.
+   * - 2
+     - The flow has no HSTL15 and bank 4 bonds 14 LVCMOS-only pins, so the
+       bus pin plan could not be built.
+     - high
+     - The bus uses banks 6 and 3 at 1.5 V as SSTL15_I, with the clock as
+       SSTL15D_I. The levels are compared with an HSTL15 class I receiver in
+       the interface budget.
+     - Constraint audit. Full-size place and route with the committed
+       constraints.
+   * - 3
+     - The start condition was applied at every recommit, so after a clock
+       loss at count S+1 output waited up to a whole multiframe.
+     - high
+     - The start condition is armed once. A recommit resumes at its commit
+       frame.
+     - Case ``clock_loss``.
+   * - 4
+     - The error gate held writes until the start condition recurred, which
+       needed markers that only the gated writes could bring. A deadlock with
+       a start value and a livelock without one.
+     - high
+     - The gate releases on the lane's next accepted sync word. A commit
+       needs the write pointer past every marker.
+     - Message model in Murphi. Case ``error_gate``.
+   * - 5
+     - The clock monitor counted a divider that its own reset held, and the
+       start-up stopped the edge clock until qualification, so no subcarrier
+       could leave reset.
+     - high
+     - The monitor's divider has a power-on value only, the edge clock runs
+       except during the start-up pulse, and the monitor is masked then.
+     - Case ``clock_loss`` with behavioural ECLKSYNCB and CLKDIVF.
+       Statistics run of relock from a returning clock.
+   * - 6
+     - A reset of one side of the output FIFO left the other side's pointer,
+       so old beats were sent again or stale beats read.
+     - high
+     - Each dual-clock buffer is one reset unit. Output resumes at the next
+       start of frame.
+     - Case ``resets``.
+   * - 7
+     - A link reset with a toggle at 1 forged an event on the core side, and
+       a tick or snapshot start sent during a reset could be lost.
+     - high
+     - Senders of toggles and counts have power-on values only. Tick and
+       snapshot start cross as Gray counts.
+     - Case ``snapshot`` (start while a clock is stopped). Case ``resets``.
+   * - 8
+     - The host could not pair a lane's input and output check words. The
+       output word had no sequence number and no synchronizer, and a tick on
+       an overhead symbol was lost.
+     - high
+     - Intervals close on beat boundaries of the payload, one tick flag per
+       lane rides in the FIFO word, and both words carry a sequence number
+       and cross with a held-data handshake.
+     - Case ``ticks`` with 600 symbols of skew and pair checks on every
+       lane.
+   * - 9
+     - A slip in frame n is only seen at the marker of frame n+1, so
+       ``out_err`` marked the clean frame.
+     - medium
+     - The deframer holds the last beat of each frame until the next marker
+       release.
+     - Case ``slips``.
+   * - 10
+     - With one lane disabled the four IDs could never form a permutation,
+       so the subcarrier never committed.
+     - medium
+     - The enabled lanes' IDs must be distinct. Unclaimed slots carry
+       erasures.
+     - Case ``disable``.
+   * - 11
+     - No CI step read the constraints, so a planted constraint bug could not
+       be caught.
+     - medium
+     - A constraint audit checks every line against the pin and clock tables
+       and the device database.
+     - Audit tests on bad inputs. Planted constraint faults in CI.
+   * - 12
+     - The relock budget is tight. The 99.9% lock point is about six frames.
+     - medium
+     - Qualification is at most 30 us and the relock trials include every
+       step from the clock's return.
+     - Statistics run of relock from a returning clock. Case
+       ``clock_loss`` timed in frames.
+
+Findings of the second review
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 13
+     - A request made while its receiver was in reset was never
+       acknowledged, because the receiver loaded its edge register from the
+       request level at release. A tracker report during a core reset hung
+       the subcarrier.
+     - high
+     - Request and acknowledge crossings keep the acknowledge toggle with a
+       power-on value only and treat a request that differs from the
+       acknowledge as pending.
+     - Case ``resets``. Message model in Murphi.
+   * - 14
+     - The error gate stopped a lane's write pointer, so its markers moved
+       against the other lanes by the outage length modulo 2,048, and a
+       subcarrier with zero skew could fail the skew check for good.
+     - high
+     - One write address counter per subcarrier advances on every link
+       cycle. A gate writes filler words and never holds the address.
+     - Case ``error_gate``.
+   * - 15
+     - A tributary swap in mid-frame left the frame and the following ones
+       unflagged, because the marker was released before the ID was read.
+     - high
+     - The marker is written on the last overhead symbol and carries an ID
+       disagreement. The frames on both sides of a disagreeing ID carry
+       ``out_err``.
+     - Case ``swap_midframe``.
+   * - 16
+     - A lane that drops out briefly and returns a few symbols away must
+       first count the loss threshold of misses before it searches, which
+       overruns the eight-frame relock budget.
+     - medium
+     - The metrics go on updating in lock, and a candidate that passes the
+       lock test while the locked position misses takes over at once.
+     - Case ``brief_outage``. Statistics run of short outages.
+   * - 17
+     - After one lost tick flag the output side counted flags and labelled
+       its intervals one behind the input side for good.
+     - medium
+     - The tick count crosses into ``out_clk`` in Gray code and labels each
+       arriving flag. The tick period is at least 16,384 core cycles, longer
+       than the delay from a tick to its flag.
+     - Case ``ticks``.
