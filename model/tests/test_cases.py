@@ -1,0 +1,241 @@
+# Generated RTL case tests
+
+from pathlib import Path
+
+import numpy as np
+import pytest
+
+from tineola_model import cases
+from tineola_model.lanes import tributary_soft
+from tineola_model.lanes import serial_bits
+from tineola_model.receiver import buffer_words, build_streams, lane_data, symbol_ns
+
+REPOSITORY = Path(__file__).resolve().parents[2]
+CASE_FOLDER = REPOSITORY / "tests" / "cases"
+NAMES = [make.__name__ for make in cases.CASES]
+
+
+@pytest.fixture(scope="module")
+def generated(tmp_path_factory):
+    out = tmp_path_factory.mktemp("cases")
+    results = {}
+    for make in cases.CASES:
+        case = make()
+        print(f"generating {case.name}", flush=True)
+        results[case.name] = (case, cases.write_case(case, out))
+    return out, results
+
+
+def full(frames):
+    return [f for f in frames if not f.cut]
+
+
+def frame_index(case, sc, mfc):
+    first = case.subcarriers[sc].first_mfc
+    return (mfc - first) % 256
+
+
+def payload_line(case, sc, mfc):
+    """Line of the last lane's first payload symbol of a frame."""
+    sub = case.subcarriers[sc]
+    skew = max(lane.skew for lane in sub.lanes)
+    return sub.lead + skew + frame_index(case, sc, mfc) * case.frame_length + 48
+
+
+def consecutive(frames):
+    counts = [f.mfc for f in frames]
+    return all((b - a) % 256 == 1 for a, b in zip(counts, counts[1:]))
+
+
+@pytest.mark.parametrize("name", NAMES)
+def test_regenerated_files_are_identical(generated, name):
+    out, _ = generated
+    fresh = sorted(p.name for p in (out / name).iterdir())
+    assert fresh == ["case.txt", "expected_sc0.txt", "expected_sc1.txt", "expected_sc2.txt",
+                     "expected_sc3.txt", "sc0.hex", "sc1.hex", "sc2.hex", "sc3.hex"]
+    for file in fresh:
+        committed = CASE_FOLDER / name / file
+        assert committed.exists(), f"{committed} is missing"
+        assert committed.read_bytes() == (out / name / file).read_bytes(), f"{name}/{file} differs"
+
+
+@pytest.mark.parametrize("name", NAMES)
+def test_case_size(generated, name):
+    case, result = generated[1][name]
+    assert case.lines <= 40000
+    for frames in result.frames:
+        assert len(full(frames)) >= 2
+
+
+def test_basic_payload_matches_transmitter(generated):
+    case, result = generated[1]["basic"]
+    for s, frames in enumerate(result.frames):
+        assert consecutive(frames) and not any(f.err for f in full(frames))
+        soft = tributary_soft(case.subcarriers[s], s, case.frame_length, case.lines)
+        for frame in full(frames):
+            start = frame_index(case, s, frame.mfc) * case.frame_length + 48
+            symbols = np.array([[(beat >> (16 * k + 4 * j)) & 15 for j in range(4)]
+                                for beat in frame.beats for k in range(4)])
+            for ident in range(4):
+                assert np.array_equal(symbols[:, ident], soft[ident][start:start + len(symbols)])
+
+
+def test_buffer_words_carry_markers_on_symbol_47(generated):
+    case, result = generated[1]["basic"]
+    streams = build_streams(case)
+    for s, sc in enumerate(case.subcarriers):
+        for k, lane in enumerate(sc.lanes):
+            track = result.tracks[4 * s + k]
+            bits = serial_bits(streams[s][k], lane.bit_offset)
+            data = lane_data(case, bits, track)
+            first = track.reports[0].address - 10
+            words = buffer_words(data, track, first, first + 3 * case.frame_length)
+            markers = [n for n, word in enumerate(words) if word & 0x10]
+            assert [m + first for m in markers] == [r.address for r in track.reports[:3]]
+            assert all(word >> 8 == (n >= 10) for n, word in enumerate(words))
+            for m in markers:
+                # the marker word holds symbol 47, the last bit of the count
+                line = first + m - 1
+                source = line - sc.lead - lane.skew
+                assert source % case.frame_length == 47
+                assert words[m] & 0xF == streams[s][k][line]
+                assert words[m] & 0x60 == 0
+
+
+def test_slips_flag_only_damaged_frames(generated):
+    case, result = generated[1]["slips"]
+    for s in range(4):
+        damaged = set()
+        sub = case.subcarriers[s]
+        for lane in sub.lanes:
+            for line, _ in lane.slips:
+                damaged.add((sub.first_mfc + (line - sub.lead - lane.skew) // case.frame_length) % 256)
+        frames = full(result.frames[s])
+        assert consecutive(frames)
+        assert {f.mfc for f in frames if f.err} == damaged
+    assert [core.status.commits for core in result.cores] == [1, 1, 1, 1]
+
+
+def test_sync_corrupt_keeps_lock(generated):
+    case, result = generated[1]["sync_corrupt"]
+    expected = {1: {255, 2, 3}, 3: {37, 40, 41}, 0: set(), 2: set()}
+    for s in range(4):
+        frames = full(result.frames[s])
+        assert consecutive(frames)
+        assert {f.mfc for f in frames if f.err} == expected[s]
+    assert [core.status.commits for core in result.cores] == [1, 1, 1, 1]
+
+
+def test_disable_recommits_with_erasures(generated):
+    case, result = generated[1]["disable"]
+    frames = result.frames[1]
+    cut = [k for k, f in enumerate(frames) if f.cut]
+    assert len(cut) == 3 and result.cores[1].status.commits == 3
+    for position, slots in zip(cut[:2], ((1,), (1, 2))):
+        after = frames[position + 1]
+        assert after.mfc == (frames[position].mfc + 1) % 256 and not after.err
+        for beat in after.beats:
+            for k in range(4):
+                for slot in slots:
+                    assert (beat >> (16 * k + 4 * slot)) & 15 == 0
+        assert any((beat >> 12) & 15 for beat in after.beats)
+
+
+def test_clock_loss_recommits_without_start_value(generated):
+    case, result = generated[1]["clock_loss"]
+    frames = result.frames[2]
+    line, count = case.clock_stops[2][0]
+    resumed = full(frames)[1]
+    assert frames[0].mfc == case.start_value and frames[0].cut
+    assert resumed.mfc != case.start_value
+    frames_to_return = (payload_line(case, 2, resumed.mfc) - (line + count)) / case.frame_length
+    print(f"subcarrier 2 resumes {frames_to_return:.2f} frames after its clock returns")
+    assert frames_to_return < 8
+    for s in (0, 1, 3):
+        assert consecutive(full(result.frames[s])) and result.frames[s][0].mfc == case.start_value
+
+
+def test_start_value_first_frame(generated):
+    case, result = generated[1]["start_value"]
+    for s, frames in enumerate(result.frames):
+        assert frames[0].mfc == case.start_value
+        assert frame_index(case, s, frames[0].mfc) > 2
+
+
+def test_error_gate_recommits(generated):
+    case, result = generated[1]["error_gate"]
+    for s in (0, 1, 2):
+        assert result.cores[s].status.commits == 2
+        assert result.cores[s].fillers[{0: 1, 1: 2, 2: 1}[s]]
+    assert result.frames[1][0].mfc == case.start_value
+    sc2 = case.subcarriers[2]
+    back = sc2.lanes[1].dead[0][1]
+    resumed = [f for f in full(result.frames[2]) if payload_line(case, 2, f.mfc) > back][0]
+    frames_to_return = (payload_line(case, 2, resumed.mfc) - back) / case.frame_length
+    print(f"subcarrier 2 resumes {frames_to_return:.2f} frames after the lane returns")
+    assert frames_to_return < 8
+
+
+def test_resets_cut_and_resume(generated):
+    case, result = generated[1]["resets"]
+    for s, frames in enumerate(result.frames):
+        cut = [k for k, f in enumerate(frames[:-1]) if f.cut]
+        assert len(cut) == (3 if s == 1 else 2)
+        # the link reset of subcarrier 1 comes first and needs a relock of three frames
+        for k in cut:
+            step = 3 if s == 1 and k == cut[0] else 1
+            assert frames[k + 1].mfc == (frames[k].mfc + step) % 256
+
+
+def test_ticks_lock_on_the_first_output_frame(generated):
+    # The first check word pair covers the payload from lock, so every lane must lock on the
+    # frame that starts the output.
+    case, result = generated[1]["ticks"]
+    for s, frames in enumerate(result.frames):
+        locks = [result.tracks[4 * s + k].reports[0].mfc for k in range(4)]
+        assert locks == [frames[0].mfc] * 4
+        assert consecutive(full(frames)) and not any(f.err for f in full(frames))
+
+
+def test_snapshot_while_stopped(generated):
+    case, result = generated[1]["snapshot"]
+    line, count = case.clock_stops[3][0]
+    period = symbol_ns(case.subcarriers[3].ppm)
+    starts = [ns for ns, kind, _ in case.actions if kind == "snapshot"]
+    # the clock monitor sees a stopped clock within 5.3 us
+    assert starts[0] < line * period
+    assert line * period + 5300 + 2000 < starts[1] < (line + count) * period
+    assert result.cores[3].status.commits == 2
+    for s in (0, 1, 2):
+        assert consecutive(full(result.frames[s])) and not any(f.err for f in full(result.frames[s]))
+
+
+def test_swap_midframe_flags_and_relocks(generated):
+    case, result = generated[1]["swap_midframe"]
+    frames = result.frames[0]
+    errors = [f.mfc for f in full(frames) if f.err]
+    assert errors == [25, 26, 27, 28, 29]
+    assert result.cores[0].status.commits == 2
+    latest = result.tracks[0].reports[-1], result.tracks[2].reports[-1]
+    assert (latest[0].ident, latest[1].ident) == (2, 0)
+
+
+def test_brief_outage_back_within_eight_frames(generated):
+    case, result = generated[1]["brief_outage"]
+    _, back, _ = case.subcarriers[1].lanes[3].dead[0]
+    frames = full(result.frames[1])
+    gap = [b for a, b in zip(frames, frames[1:]) if (b.mfc - a.mfc) % 256 != 1]
+    assert len(gap) == 1
+    frames_to_return = (payload_line(case, 1, gap[0].mfc) - back) / case.frame_length
+    print(f"subcarrier 1 resumes {frames_to_return:.2f} frames after the lane returns")
+    # the lane relocks from lock after N frames of hits, not after M misses and N hits
+    assert 0 < frames_to_return < case.thresholds.lock_hits + 1
+
+
+def test_dead_lane_squelches_its_subcarrier_only(generated):
+    case, result = generated[1]["dead_lane"]
+    assert not any(f.cut for f in result.frames[2])
+    assert [f.mfc for f in result.frames[2] if f.err] == [14, 15, 16, 17, 18]
+    assert not result.cores[2].committed
+    for s in (0, 1, 3):
+        assert consecutive(full(result.frames[s])) and not any(f.err for f in full(result.frames[s]))

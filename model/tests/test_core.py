@@ -1,0 +1,201 @@
+# Arbiter, reader and deframer tests on synthetic buffer words
+
+import pytest
+
+from tineola_model.core import Core, LaneData, Settings
+from tineola_model.tracker import Report
+
+LENGTH = 512
+FIRST = 10
+LEAD = 100
+
+
+def symbol(lane, cycle):
+    return (cycle * 7 + lane * 5 + cycle // 16) & 15
+
+
+def synthetic(frames=8, skews=(0, 3, 7, 2), ids=(0, 1, 2, 3), inverted=(False,) * 4,
+              shifts=None, missing=(), flags=None):
+    """Buffer words and reports of four lanes. shifts maps (lane, frame) to a marker offset."""
+    shifts = shifts or {}
+    flags = flags or {}
+    lanes, reports = [], []
+    total = LEAD + (frames - 1) * LENGTH + 300
+    for lane in range(4):
+        markers, accepted = {}, []
+        offset = 0
+        for frame in range(frames):
+            offset = shifts.get((lane, frame), offset)
+            marker = LEAD + skews[lane] + frame * LENGTH + 47 + offset
+            if (lane, frame) in missing:
+                reports.append(Report(marker + 1, lane, False, marker, ids[lane], inverted[lane]))
+                continue
+            miss, id_bad = flags.get((lane, frame), (False, False))
+            markers[marker] = (miss, id_bad)
+            accepted.append((marker + 1, marker))
+            reports.append(Report(marker + 1, lane, True, marker, ids[lane], inverted[lane], 0,
+                                  (FIRST + frame) % 256, miss=miss, id_bad=id_bad))
+        lanes.append(LaneData([symbol(lane, c) for c in range(total)], markers, accepted))
+    return lanes, reports, total
+
+
+def run(lanes, reports, total, events=(), **settings):
+    core = Core(Settings(frame_length=LENGTH, **settings), lanes, [(0, total)])
+    frames = core.run(reports, [(0, "arm", None), (total, "link_down", None)] + list(events))
+    return core, frames
+
+
+def summary(frames):
+    return [(f.mfc, len(f.beats), int(f.err), f.cut) for f in frames]
+
+
+def test_commit_and_beat_layout():
+    inverted = (False, True, False, False)
+    ids = (2, 0, 3, 1)
+    lanes, reports, total = synthetic(frames=5, ids=ids, inverted=inverted)
+    core, frames = run(lanes, reports, total)
+    print(summary(frames))
+    assert [f.mfc for f in frames if not f.cut] == [10, 11, 12, 13]
+    beats = (LENGTH - 48) // 4
+    for f in frames[:-1]:
+        assert len(f.beats) == beats and not f.cut
+    frame = frames[1]
+    for n in (0, 1, beats - 1):
+        value = frame.beats[n]
+        for k in range(4):
+            for lane in range(4):
+                cycle = LEAD + (0, 3, 7, 2)[lane] + 1 * LENGTH + 48 + 4 * n + k
+                expected = symbol(lane, cycle) ^ (8 if inverted[lane] else 0)
+                assert (value >> (16 * k + 4 * ids[lane])) & 15 == expected
+
+
+def test_duplicate_ids_never_commit():
+    lanes, reports, total = synthetic(frames=5, ids=(0, 1, 1, 3))
+    core, frames = run(lanes, reports, total)
+    assert frames == [] and core.status.commits == 0
+
+
+@pytest.mark.parametrize("limit, commits", [(6, 0), (7, 1)])
+def test_skew_limit(limit, commits):
+    lanes, reports, total = synthetic(frames=5, skews=(0, 3, 7, 2))
+    core, frames = run(lanes, reports, total, skew_limit=limit)
+    assert core.status.commits == commits
+
+
+def test_one_symbol_early_and_late_markers():
+    # lane 1 slips early before frame 3, lane 2 late before frame 5
+    lanes, reports, total = synthetic(shifts={(1, 3): -1, (2, 5): 1})
+    core, frames = run(lanes, reports, total)
+    print(summary(frames))
+    assert [(f.mfc, int(f.err)) for f in frames if not f.cut] == [
+        (10, 0), (11, 0), (12, 1), (13, 0), (14, 1), (15, 0), (16, 0)]
+    assert core.status.squelches == 1  # the cut at the end of the words only
+
+
+def test_two_symbols_early_is_a_mismatch():
+    lanes, reports, total = synthetic(frames=8, shifts={(1, 3): -2})
+    core, frames = run(lanes, reports, total, err_gate=0b0010)
+    print(summary(frames))
+    assert summary(frames)[:4] == [(10, 116, 0, False), (11, 116, 0, False), (12, 116, 1, False),
+                                   (14, 116, 0, False)]
+    assert core.status.mismatch == 0b0010
+    assert core.fillers[1] and core.fillers[1][0][1] == LEAD + 3 + 4 * LENGTH + 47 - 2
+
+
+def test_marker_mismatch_excludes_next_frame():
+    # lane 3 reports frame 13 late, after the readers have found the early marker of lane 1
+    lanes, reports, total = synthetic(frames=8, skews=(0, 0, 0, 0), shifts={(1, 3): -2})
+    late = [r for r in reports if r.lane == 3 and r.mfc == 13][0]
+    late.time += 40
+    core, frames = run(lanes, reports, total)
+    assert [f.mfc for f in frames if not f.cut][:4] == [10, 11, 12, 14]
+
+
+def test_missing_marker_is_a_mismatch():
+    lanes, reports, total = synthetic(frames=8, missing={(2, 3)})
+    core, frames = run(lanes, reports, total)
+    print(summary(frames))
+    assert summary(frames)[:4] == [(10, 116, 0, False), (11, 116, 0, False), (12, 116, 1, False),
+                                   (14, 116, 0, False)]
+    assert core.status.mismatch == 0b0100
+
+
+def test_error_flags_on_markers():
+    flags = {(0, 3): (True, False), (3, 5): (False, True)}
+    lanes, reports, total = synthetic(frames=8, flags=flags)
+    core, frames = run(lanes, reports, total)
+    errors = [f.mfc for f in frames if f.err and not f.cut]
+    assert errors == [12, 14, 15]
+
+
+def test_start_value_and_recommit():
+    lanes, reports, total = synthetic(frames=9, shifts={(1, 5): -2})
+    core, frames = run(lanes, reports, total, start_value_enable=True, start_value=13)
+    print(summary(frames))
+    # started at 13, squelched at the boundary of 15, resumed at the commit frame 16
+    assert [f.mfc for f in frames if not f.cut] == [13, 14, 16, 17]
+
+
+def test_start_value_waits_after_early_recommit():
+    lanes, reports, total = synthetic(frames=9, shifts={(1, 2): -2})
+    core, frames = run(lanes, reports, total, start_value_enable=True, start_value=16)
+    assert [f.mfc for f in frames if not f.cut] == [16, 17]
+
+
+def test_disabled_lane_slot_carries_erasures():
+    lanes, reports, total = synthetic(frames=5, ids=(3, 2, 1, 0))
+    core, frames = run(lanes, reports, total, disable=0b0100)
+    assert core.status.commits == 1
+    for value in frames[0].beats:
+        for k in range(4):
+            assert (value >> (16 * k + 4)) & 15 == 0
+    assert any((value >> 8) & 15 for value in frames[0].beats)
+
+
+def test_disable_in_traffic_recommits_next_frame():
+    lanes, reports, total = synthetic(frames=8)
+    time = LEAD + 7 + 3 * LENGTH + 300
+    core, frames = run(lanes, reports, total, events=[(time, "disable", 0b1000)])
+    print(summary(frames))
+    assert [(f.mfc, f.cut) for f in frames][:5] == [(10, False), (11, False), (12, False),
+                                                    (13, True), (14, False)]
+    assert all((value >> 12) & 15 == 0 for value in frames[4].beats)
+
+
+def test_squelch_frame_count_is_not_recommitted():
+    lanes, reports, total = synthetic(frames=8)
+    core = Core(Settings(frame_length=LENGTH), lanes, [(0, total)])
+    core.squelch_count = 10
+    frames = core.run(reports, [(0, "arm", None), (total, "link_down", None)])
+    assert frames[0].mfc == 11
+
+
+def test_core_reset_restarts_at_next_frame():
+    lanes, reports, total = synthetic(frames=8)
+    time = LEAD + 7 + 2 * LENGTH + 300
+    events = [(time, "core_reset", None), (time + 80, "core_release", None)]
+    core, frames = run(lanes, reports, total, events=events)
+    assert [(f.mfc, f.cut) for f in frames][:4] == [(10, False), (11, False), (12, True), (13, False)]
+
+
+def test_core_reset_waits_for_the_start_value_again():
+    lanes, reports, total = synthetic(frames=8)
+    time = LEAD + 7 + 2 * LENGTH + 300
+    events = [(time, "core_reset", None), (time + 80, "core_release", None)]
+    core, frames = run(lanes, reports, total, events=events, start_value_enable=True, start_value=11)
+    assert [(f.mfc, f.cut) for f in frames] == [(11, False), (12, True)]
+
+
+def test_reports_during_core_reset_are_served_after_release():
+    lanes, reports, total = synthetic(frames=8)
+    first_report = min(r.time for r in reports if r.mfc == 13)
+    events = [(first_report - 20, "core_reset", None), (first_report + 60, "core_release", None)]
+    core, frames = run(lanes, reports, total, events=events)
+    assert [(f.mfc, f.cut) for f in frames][:4] == [(10, False), (11, False), (12, True), (13, False)]
+
+
+def test_out_reset_loses_frames_until_next_start():
+    lanes, reports, total = synthetic(frames=8)
+    time = LEAD + 7 + 2 * LENGTH + 400
+    core, frames = run(lanes, reports, total, events=[(time, "out_reset", time + 250)])
+    assert [(f.mfc, f.cut) for f in frames][:4] == [(10, False), (11, False), (12, True), (14, False)]

@@ -1,0 +1,1 @@
+# Tineola bit-exact model

@@ -1,0 +1,117 @@
+# Lane impairments and serial capture
+
+from dataclasses import dataclass, field
+
+import numpy as np
+
+from .frame import channel, prbs_phase, tributary_bits
+
+
+@dataclass
+class Lane:
+    tributary: int
+    skew: int = 0
+    inverted: bool = False
+    bit_offset: int = 0
+    # (line, tributary) from that line on
+    swaps: list = field(default_factory=list)
+    # (line, "drop" | "repeat")
+    slips: list = field(default_factory=list)
+    # (first line, end line or None, shift applied after the outage)
+    dead: list = field(default_factory=list)
+    # (frame, symbol positions) with the hard decision flipped
+    corrupt: list = field(default_factory=list)
+
+
+@dataclass
+class Subcarrier:
+    lanes: list
+    ppm: int = 0
+    ber: float = 0.0
+    first_mfc: int = 0
+    lead: int = 1300
+    seed: int = 1
+
+
+def tributary_soft(subcarrier, index, frame_length, lines, rng=None):
+    """Soft values of the four tributaries of a subcarrier, as the front end sends them."""
+    if rng is None:
+        rng = np.random.default_rng([subcarrier.seed, index])
+    frames = lines // frame_length + 2
+    soft = []
+    for ident in range(4):
+        hard = tributary_bits(frame_length, frames, ident, subcarrier.first_mfc, prbs_phase(index, ident))
+        soft.append(channel(hard.ravel(), subcarrier.ber, rng))
+    return soft
+
+
+def lane_streams(subcarrier, index, frame_length, lines):
+    """Symbols sent on the four lanes of a subcarrier, shape (4, lines)."""
+    rng = np.random.default_rng([subcarrier.seed, index])
+    soft = tributary_soft(subcarrier, index, frame_length, lines, rng)
+    streams = np.zeros((4, lines), dtype=np.uint8)
+    for number, lane in enumerate(subcarrier.lanes):
+        line = np.arange(lines)
+
+        # shift the source index at slips and outages
+        offset = np.zeros(lines, dtype=np.int64)
+        for at, kind in lane.slips:
+            if kind == "drop":
+                offset[at:] += 1
+            elif kind == "repeat":
+                offset[at + 1:] -= 1
+            else:
+                raise ValueError(f"unknown slip {kind}")
+        for start, end, shift in lane.dead:
+            if end is not None:
+                offset[end:] += shift
+        source = line - subcarrier.lead - lane.skew + offset
+
+        # pick the tributary of each line
+        carried = np.full(lines, lane.tributary)
+        for at, ident in sorted(lane.swaps):
+            carried[at:] = ident
+        values = np.zeros(lines, dtype=np.uint8)
+        valid = source >= 0
+        for ident in range(4):
+            pick = valid & (carried == ident)
+            values[pick] = soft[ident][source[pick]]
+
+        # flip corrupted overhead symbols
+        for frame, positions in lane.corrupt:
+            for position in positions:
+                values[source == frame * frame_length + position] ^= 8
+
+        # fill the lead-in and dead spans
+        random = rng.integers(0, 16, lines, dtype=np.uint8)
+        values[~valid] = random[~valid]
+        for start, end, _ in lane.dead:
+            stop = lines if end is None else end
+            values[start:stop] = random[start:stop]
+
+        if lane.inverted:
+            values ^= 8
+        streams[number] = values
+    return streams
+
+
+def serial_bits(symbols, bit_offset):
+    """Receiver bit stream of one lane with four zero bits ahead of the first word."""
+    symbols = np.asarray(symbols, dtype=np.uint8)
+    bits = np.zeros(4 + bit_offset + 4 * len(symbols) + 8, dtype=np.uint8)
+    for k in range(4):
+        bits[4 + bit_offset + k:4 + bit_offset + 4 * len(symbols):4] = (symbols >> (3 - k)) & 1
+    return bits
+
+
+def rotation_hard(bits, rotation, cycles):
+    """Hard decision of each link cycle in one rotation."""
+    return bits[rotation:rotation + 4 * cycles:4][:cycles]
+
+
+def rotation_symbols(bits, rotation, cycles):
+    """Symbol of each link cycle in one rotation, first bit as bit 3."""
+    out = np.zeros(cycles, dtype=np.uint8)
+    for k in range(4):
+        out |= rotation_hard(bits, rotation + k, cycles) << (3 - k)
+    return out
