@@ -138,7 +138,9 @@ only with ``out_valid``. Each frame of a subcarrier is a run of
 ``(L - 48) / 4`` beats from ``out_sof`` to ``out_eof``, interleaved with the
 other subcarriers' beats. A frame ended by a squelch is shorter and always
 carries ``out_err`` on its ``out_eof`` beat. ``out_err`` is 0 on every beat
-without ``out_eof``. While ``out_clk`` is in reset ``out_valid`` is 0.
+without ``out_eof``. While ``out_clk`` is in reset ``out_valid`` is 0. A core or
+``out_clk`` reset empties the output FIFOs, so a frame in progress then ends
+without ``out_eof``, and the subcarrier's next ``out_sof`` starts a new frame.
 
 .. list-table:: Bus timing budget at 140 MHz
    :header-rows: 1

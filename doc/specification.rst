@@ -167,6 +167,10 @@ holds at most one candidate, with the ID and multiframe count decoded with it.
 4. When the candidate's position comes round without a hit in its rotation and
    polarity, or without a decodable ID, the candidate is dropped.
 
+On one cycle the lock test comes before the candidate rules, and a candidate
+visited on a cycle is not replaced on that cycle. The 48-symbol history
+restarts at zero with every new epoch.
+
 At lock, the rotation, polarity and ID are fixed, the multiframe count is
 taken from the locking frame and steps by one per frame from then on, and the
 expected position is the hypothesis position.
@@ -202,12 +206,15 @@ disagrees when the received field is more than 2 from the locked codeword. A
 miss or a disagreement does not change the lock. ``M`` consecutive misses, or
 ``M`` consecutive frames with a disagreeing ID, are loss of lock, where ``M``
 is the loss threshold. The lane then returns to search with its metrics as
-they are.
+they are. The decision that ends the lock writes no marker, and the report
+sent in its place has ``locked`` clear.
 
 The metrics go on being updated in lock, and the candidate rules above go on
 running for every hypothesis except the locked one. When the last decision at
 the expected position was a miss and a candidate passes the lock test of
-step 2, the tracker leaves lock and locks to the new hypothesis at once.
+step 2, the tracker leaves lock and locks to the new hypothesis at once. A
+candidate that passes the lock test in a frame whose decision was a hit or a
+slip stays a candidate with its ID and count replaced.
 A lane that drops out briefly and returns a few symbols away therefore relocks
 in ``N`` frames rather than ``M + N``.
 
@@ -385,9 +392,15 @@ A mismatch, an overflow, a change of the enabled lanes and a reset of the
 subcarrier's link domain squelch the subcarrier. The arbiter stops the
 readers, ends the frame in progress (see Deframing) and waits for a new
 commit. It records the multiframe count of the current frame, and the next
-commit must be on a different count. The readers of other subcarriers and the
+commit must be on a different count. A mismatch found at a marker (a marker
+more than one cycle early, a hold of a second cycle, or no marker one cycle
+after the boundary) belongs to the frame that the marker would begin, so the
+recorded count is the current one plus one. The readers of other subcarriers
+and the
 trackers of every lane are not touched. The lanes charged with a mismatch or
-overflow are those whose markers or fill caused it. They are reported in
+overflow are those whose markers or fill caused it. A hold of a second cycle
+and a missing marker are charged to the lanes without a marker. A report from
+a disabled lane starts no commit check. The charged lanes are reported in
 ``LANE_STATUS`` and, when their error gate is set, gated.
 
 Start condition
@@ -472,7 +485,9 @@ output interval before its own symbols are taken. The output check word is the
 same CRC over the lane's slot in each beat, with the lane's inversion applied
 again so that it equals the input word. It is labelled with the tick count
 held in ``out_clk`` when the flag arrives and crosses to the core with a
-held-data handshake. The host may compare a lane's pair only when both carry
+held-data handshake. A lane's first input interval starts at its first payload
+symbol after lock and its first output interval at its first beat after
+commit, so you should skip the first pair after a commit. The host may compare a lane's pair only when both carry
 the same sequence number. A lost tick flag merges two output intervals, and
 pairing resumes with the next complete interval.
 
@@ -571,7 +586,10 @@ during the reset is not acted on.
 
 Each output FIFO is one reset unit. A reset of either side holds both sides
 empty until both are released with equal pointers, and the deframer then
-writes from the next start of frame.
+writes from the next start of frame. The beats in the FIFO are lost, so a
+frame in progress at a core or ``out_clk`` reset ends on the bus without
+``out_eof``. The next ``out_sof`` of the subcarrier starts a new frame and you
+should discard the unfinished one.
 
 Sizes and margins
 -----------------

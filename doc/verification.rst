@@ -1,0 +1,266 @@
+Verification
+============
+
+The top-level testbench ``tb/tb_top.sv`` drives the pins of ``tineola_top``
+the way the front-end board and the line card's controller do, and checks the
+bus, the SPI reads and the snapshot against a case written by the model (see
+:doc:`vectors`). The design runs unchanged, with its PLLs, ECLKSYNCBs,
+CLKDIVFs, IDDRX2Fs and ODDRX1Fs replaced by the behavioural models in
+``tb/ecp5/``. The testbench knows nothing inside the design except the net
+``core_clk`` of the top level, which it uses to time accesses after a reset.
+
+Running the cases
+-----------------
+
+``tb/run_cases.py`` builds the testbench once in Verilator and runs every case
+folder in ``tests/cases/`` (``tests/cases/audit/`` is not a testbench case) as
+its own process, six at a time. It prints one ``PASS`` or ``FAIL`` line per
+case with its first error and a final ``N passed, N failed`` line, and exits
+non-zero when any case fails.
+
+.. code-block:: sh
+
+   python3 tb/run_cases.py                  # every case
+   python3 tb/run_cases.py basic slips      # some cases
+   python3 tb/run_cases.py path/to/folder   # a case folder anywhere
+   python3 tb/run_cases.py --four-state basic
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Option
+     - Use
+   * - ``--jobs N``
+     - Cases run side by side (default 6)
+   * - ``--timeout S``
+     - Wall seconds per case before it fails (default 900)
+   * - ``--four-state``
+     - Run the start-up of the cases in Icarus instead (see below)
+   * - ``--stop-us N``
+     - Microseconds after the link clocks start at which a four-state run
+       stops (default 60)
+   * - ``--file-list F``
+     - RTL file list in place of ``flow/rtl_files.f``, for a copy of the
+       design with a planted bug
+   * - ``--build D``
+     - Build and log folder in place of ``build/tb``
+   * - ``--plusarg P``
+     - Extra plusarg, for example ``dump=beats.txt`` to write every beat the
+       monitor takes, or ``snapshot_samples=512`` to read whole snapshots
+
+The driver checks every case file before the simulation starts. An unknown
+keyword, a value out of range, a wrong number of stream lines or beats, and a
+missing file each fail the case with the file and line. It then writes the
+case as plain records and memory files into ``build/tb/cases/<name>/``, which
+the testbench reads with ``+case=``. The log of each case is
+``build/tb/logs/<name>.log``.
+
+A case passes only when the simulation prints ``TB RESULT PASS``, exits with
+0 and prints no ``ERROR`` line. A crash, a time-out, a missing result line and
+a case file that cannot be read all fail it.
+
+Stimulus
+--------
+
+After a 1 us pulse on ``rst_n`` the testbench reads ``DEVICE_ID`` every 2 us
+until it returns ``0x7D5E0100``, and fails after 2 ms. It then does the
+``setup`` writes (and a ``FRAME_LENGTH`` write when no setup line writes it)
+and starts the link clocks 1 us later. This instant is time 0 of the case,
+and every time that the testbench prints is measured from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Pins
+     - Drive
+   * - ``ref_clk``
+     - 25 MHz from the start of simulation
+   * - ``link_clk_p[s]``
+     - Edge ``g`` at ``g x 2,000,000 / (1,000,000 + ppm)`` ps after time 0,
+       rising on even ``g``, computed from time 0 so that no rounding error
+       builds up. Edges of stopped symbol times are left out. After the last
+       line the clock stays low
+   * - ``link_data_p``
+     - Bit ``g`` of a lane is set half a bit time before edge ``g``. Symbols
+       go sign first, each lane delayed by its bit offset, zeros before the
+       first bit
+   * - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``
+     - Mode 0 at 10 MHz, MOSI set on the falling edge, ``spi_cs_n`` high for
+       at least 100 ns between transfers
+   * - ``tick_in``
+     - A 200 ns pulse for each ``tick_pin`` action
+
+A write takes 4.95 us on the bus and its 48th rising SCLK edge lands 4.75 us
+after ``spi_cs_n`` falls. A read takes 5.75 us. The timed actions are done as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Action
+     - Testbench behaviour
+   * - ``write``, ``snapshot``
+     - The 48th bit lands at the given time
+   * - ``read``
+     - ``spi_cs_n`` falls at the given time
+   * - ``reset pin``
+     - ``rst_n`` is low for 1 us from the given time. The testbench then waits
+       for ``DEVICE_ID`` and repeats the setup writes, as a host would after a
+       board reset
+   * - ``reset core``
+     - A ``CONTROL`` write with ``core_reset`` set lands at the given time. The
+       release is taken as 16 ``ref_clk`` cycles later
+   * - ``reset out``, ``reset linkN``
+     - A ``CONTROL`` write that sets the bit lands at the given time, and the
+       write that clears it follows at once. The bit is therefore held for
+       4.95 us, the shortest time a 10 MHz write allows. The release is taken
+       as the landing of the clearing write
+   * - ``access``
+     - ``spi_cs_n`` falls 50 ns before the release of the latest reset, and
+       the first SCLK edge waits for the first ``core_clk`` rising edge after
+       the release. When the bus is still busy, the read starts as soon as it
+       is free, and the log gives the delay
+   * - ``tick_pin``
+     - Runs on its own, beside any SPI transfer
+
+Two timed actions that overlap on the SPI bus fail the case. When
+``check_pairs`` is set, the testbench fills the gaps between timed actions
+with reads of ``IN_CHECK`` and then ``OUT_CHECK`` of one lane after another,
+and only starts a pair that ends before the next timed action.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - Rule
+   * - Frames
+     - The monitor samples the bus on every rising edge of ``out_clk_p`` and
+       collects the beats of each subcarrier from ``out_sof`` to ``out_eof``.
+       Each frame is compared, beat for beat and bit for bit, with the listed
+       frames in order. A cut frame may be missing or may be any non-empty
+       prefix ending with ``out_err``. A frame cut by a core, out or pin reset
+       may also end without ``out_eof``, at the next ``out_sof`` of its
+       subcarrier or at the end of the run. After the drain every full frame
+       must have been seen
+   * - Frame errors
+     - A mismatch prints the subcarrier, the frame index and count, the beat
+       index, and the expected and received beat. When the frame fits a later
+       listed frame, the frames in between are reported as never seen.
+       ``out_err`` without ``out_eof``, a beat outside a frame, ``out_sof``
+       inside a frame and an unlisted frame are errors
+   * - Bus timing
+     - No bus output may change within 1 ns of a rising edge of
+       ``out_clk_p``
+   * - Reads
+     - ``data & mask`` must equal the value for every ``read`` and
+       ``end_read``. ``spi_miso`` must be 1 outside the data bits once the
+       core is out of reset
+   * - Check word pairs
+     - When ``IN_CHECK`` and ``OUT_CHECK`` of a lane are both valid with the
+       same sequence number, their CRCs must be equal. At least one pair must
+       have been compared for every lane in the mask
+   * - Snapshot
+     - For every subcarrier in the mask ``SNAPSHOT.done`` must be set, and the
+       words read back must equal the bits the testbench sent, from one start
+       bit shared by the four lanes. A subcarrier outside the mask whose clock
+       was stopped when the latest ``SNAPSHOT.start`` landed must have its
+       done bit clear
+   * - Watchdog
+     - The run fails when it is not over 5 ms after the end of the drain
+   * - Unknown values
+     - ``out_valid``, ``out_sc``, ``out_sof``, ``out_eof``, ``out_err``,
+       ``spi_miso`` and ``irq_n`` must never be X or Z once ``DEVICE_ID`` has
+       been read. This only bites in the four-state run
+
+To keep the snapshot check short, the testbench reads 8 of the 512 words of
+every lane (the first, the last and six spread between them), each 32 bits
+long. The run of 4,096 words is therefore checked at its ends and at six
+places inside, not word for word. Pass ``snapshot_samples=512`` to read every
+word, which adds about 35 ms of simulated time per subcarrier.
+
+The testbench does not check the following.
+
+* The access value after a reset, apart from printing it. The value may be
+  all ones, because the core can still be in reset.
+* ``irq_n`` and the counters, beyond what a case reads with ``read`` or
+  ``end_read``.
+* A transfer cut short by ``spi_cs_n``, and SCLK rates other than 10 MHz.
+
+Primitive models
+----------------
+
+The models are written for simulation and stand for the parts of the ECP5
+that the RTL instantiates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Primitive
+     - Model and simplifications
+   * - EHXPLLL
+     - Measures the ``CLKI`` period and, once it has been steady for 10 us,
+       asserts ``LOCK`` and starts each enabled output at
+       ``f_CLKI x CLKFB_DIV x feedback divider / (CLKI_DIV x output divider)``.
+       The output edges are ideal and phase-aligned to the ``CLKI`` edge at
+       lock. Phase, trim, dynamic phase and standby inputs are ignored, and
+       the outputs are low until lock
+   * - ECLKSYNCB
+     - Passes ``ECLKI`` to ``ECLKO``. ``STOP`` is taken on the falling edge of
+       ``ECLKI``, so the output stops low without a runt pulse
+   * - CLKDIVF
+     - Divides by 2 and is held low while ``RST`` is high. ``ALIGNWD`` is
+       ignored, and any ``DIV`` other than ``"2.0"`` stops the simulation.
+       ``CDIVX`` lags the edge clock by 100 ps, so the gearing has taken the
+       bit of an edge before its word moves
+   * - IDDRX2F
+     - Samples ``D`` on both edges of ``ECLK``. On each rising edge of
+       ``SCLK`` it presents the four bits from the ``ECLK`` rising edge that
+       began the previous ``SCLK`` cycle, ``Q0`` being the earliest. The word
+       boundary is therefore fixed by the CLKDIVF release and stays until the
+       next gearing start-up. ``ALIGNWD`` is ignored
+   * - ODDRX1F
+     - Registers ``D0`` and ``D1`` on the rising edge of ``SCLK`` and drives
+       ``D0`` while ``SCLK`` is high and ``D1`` while it is low
+   * - DP16KD
+     - Used only where ``SYNTHESIS`` is defined, which is the four-state run.
+       Only the 512 x 36 pseudo dual-port mode is modelled (port A writes with
+       byte enables on ``ADA3`` to ``ADA0``, port B reads, optional output
+       register). Contents start at zero
+
+Every model register starts at zero, as the device's registers do after
+configuration. The models have no delays other than the 100 ps of the CLKDIVF.
+
+Four-state run
+--------------
+
+``--four-state`` runs the start-up of a case in Icarus, where registers
+without a reset or an initial value are X. Because Icarus does not parse every
+SystemVerilog construct of the RTL, the driver first elaborates the design in
+yosys (``read_slang`` with the hierarchy kept, ``proc``, ``write_verilog``)
+and simulates that Verilog with the same primitive models. Note that
+``read_slang`` defines ``SYNTHESIS``, so the EBR instance of the output FIFO
+and the DP16KD model are used, and the assertions that the RTL keeps for
+simulation are left out. The run stops ``--stop-us`` microseconds after
+the link clocks start, checks every frame seen so far as for a cut frame, and
+does no end reads or final frame checks. The log is
+``build/tb/logs/<name>.fourstate.log``.
+
+Elaborated processes turn an ``if`` on an unknown condition into a
+multiplexer with an unknown select, so the run is more pessimistic than an
+event simulation of the source.
+
+Simulation rate
+---------------
+
+The Verilator build takes about 90 s. A case then runs at 30 to 75 us of
+simulated time per second on one core, so the longest case (``ticks``, about
+350 us with its setup) takes about 10 s and the whole set runs in under 2
+minutes with six processes.
