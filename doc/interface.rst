@@ -482,8 +482,9 @@ Requests that meet
      - The commit completes with the old mask, and the mask change then
        squelches and recommits the subcarrier.
    * - Host write of ``FRAME_LENGTH`` or ``THRESHOLDS`` in lock
-     - A new frame length restarts every tracker at its next frame boundary.
-       New thresholds apply from the next frame boundary of each lane.
+     - A new frame length restarts every tracker at once, so locked lanes
+       lose lock and their subcarriers squelch. New thresholds apply from the
+       next frame boundary of each lane.
    * - Host write to a subcarrier whose clock is lost
      - The write lands in the register file at once. The configuration
        reaches the link domain after it leaves reset.
