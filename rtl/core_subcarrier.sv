@@ -44,4 +44,158 @@ module core_subcarrier
   output report_t [3:0]        latest_report
 );
 
+  typedef enum logic [1:0] {MAP_IDLE, MAP_FREE, MAP_SEND, MAP_WAIT} map_state_t;
+
+  logic            commit;
+  logic [3:0]      commit_enable;
+  logic [3:0][10:0] commit_address;
+  logic [7:0]      commit_mfc;
+  logic [3:0]      active_mask;
+  map_state_t      map_state;
+  logic            running;
+  logic            squelch;
+  logic            squelch_known;
+  logic [7:0]      squelch_mfc;
+  logic [7:0]      frame_mfc;
+  logic [3:0]      head_valid;
+  logic [3:0][8:0] head_word;
+  logic [3:0]      pop;
+  logic [3:0]      overflow;
+  logic [3:0]      barrier_mismatch;
+  logic [3:0]      mismatch_lanes;
+  logic [3:0]      overflow_lanes;
+  logic            link_lost;
+  logic            mask_changed;
+
+  logic            step, marker_release, first_release, hold, payload, beat_last;
+  logic [3:0][3:0] symbol;
+  logic [3:0]      marker_miss, marker_id_bad, tick;
+
+  // reports and commit check
+  alignment_arbiter u_arbiter (
+    .clk, .rst,
+    .report, .report_valid, .write_active, .write_pointer,
+    .lane_enable   (~lane_disable),
+    .skew_limit,
+    .idle          (!committed),
+    .squelch_known, .squelch_mfc,
+    .latest_report,
+    .commit, .commit_enable, .commit_address, .commit_mfc
+  );
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) lock_state[lane] = latest_report[lane].locked;
+  end
+
+  // lane map at commit
+  always_ff @(posedge clk) begin
+    if (commit) begin
+      active_mask <= commit_enable;
+      for (int lane = 0; lane < 4; lane++)
+        lane_map[lane] <= '{enabled:  commit_enable[lane],
+                            inverted: latest_report[lane].inverted,
+                            slot:     latest_report[lane].id};
+    end
+  end
+
+  // Send the map and start reading once the output side has it. The
+  // handshake shows busy only from the cycle after the send.
+  always_ff @(posedge clk) begin
+    if (rst || squelch) begin
+      committed <= 1'b0;
+      running   <= 1'b0;
+      map_state <= MAP_IDLE;
+    end else begin
+      case (map_state)
+        MAP_IDLE: if (commit) begin
+                    committed <= 1'b1;
+                    map_state <= MAP_FREE;
+                  end
+        MAP_FREE: if (!map_busy) map_state <= MAP_SEND;
+        MAP_SEND: map_state <= MAP_WAIT;
+        MAP_WAIT: if (!map_busy) begin
+                    running   <= 1'b1;
+                    map_state <= MAP_IDLE;
+                  end
+        default:  map_state <= MAP_IDLE;
+      endcase
+    end
+  end
+
+  assign map_send     = map_state == MAP_SEND;
+  assign commit_event = commit && !committed;
+
+  // readers
+  for (genvar lane = 0; lane < 4; lane++) begin : g_reader
+    lane_reader u_reader (
+      .clk, .rst,
+      .load          (commit_event),
+      .load_address  (commit_address[lane]),
+      .enable        (committed && active_mask[lane]),
+      .write_pointer,
+      .read_address  (read_address[lane]),
+      .read_word     (read_word[lane]),
+      .head_valid    (head_valid[lane]),
+      .head_word     (head_word[lane]),
+      .pop           (pop[lane]),
+      .overflow      (overflow[lane])
+    );
+  end
+
+  marker_barrier u_barrier (
+    .clk, .rst,
+    .load          (commit_event),
+    .running,
+    .lane_enable   (active_mask),
+    .frame_length,
+    .head_valid, .head_word, .pop,
+    .step, .marker_release, .first_release, .hold, .payload, .beat_last,
+    .symbol, .marker_miss, .marker_id_bad, .tick,
+    .mismatch      (barrier_mismatch)
+  );
+
+  // Register the causes that are not tied to a reader step. They are
+  // asynchronous to the frame anyway, and the squelch fans out widely.
+  always_ff @(posedge clk) begin
+    overflow_lanes <= overflow & active_mask;
+    link_lost      <= !write_active;
+    mask_changed   <= !commit_event && ~lane_disable != active_mask;
+  end
+
+  assign mismatch_lanes = (running && step) ? barrier_mismatch : 4'b0;
+  assign squelch = committed && (|mismatch_lanes || |overflow_lanes || mask_changed || link_lost);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      squelch_known  <= 1'b0;
+      mismatch_event <= '0;
+      overflow_event <= '0;
+    end else begin
+      mismatch_event <= squelch ? mismatch_lanes : 4'b0;
+      overflow_event <= squelch ? overflow_lanes : 4'b0;
+      if (squelch) begin
+        squelch_known <= 1'b1;
+        squelch_mfc   <= frame_mfc;
+      end
+    end
+  end
+
+  // crossbar, deframer and FIFO write
+  deframer u_deframer (
+    .clk, .rst,
+    .load          (commit_event),
+    .commit_mfc,
+    .lane_enable   (active_mask),
+    .lane_map,
+    .running,
+    .squelch,
+    .fifo_ready,
+    .arm, .start_value_enable, .start_value,
+    .started,
+    .step, .marker_release, .first_release, .hold, .payload, .beat_last,
+    .symbol, .marker_miss, .marker_id_bad, .tick,
+    .fifo_write, .fifo_word,
+    .frame_mfc
+  );
+
 endmodule

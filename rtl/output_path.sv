@@ -35,4 +35,85 @@ module output_path
   output logic                     bus_err
 );
 
+  logic [3:0]           level_one, level_two, read_open;
+  logic [3:0]           read;
+  beat_t [3:0]          read_word;
+  logic [3:0]           bus_tick;
+  lane_map_t [3:0][3:0] lane_map_out;
+  logic [7:0]           tick_count_out;
+
+  // one FIFO per subcarrier
+  for (genvar sc = 0; sc < 4; sc++) begin : g_fifo
+    output_fifo u_fifo (
+      .write_clk  (core_clk),
+      .write_rst  (core_rst),
+      .write      (fifo_write[sc]),
+      .write_word (fifo_word[sc]),
+      .ready      (fifo_ready[sc]),
+      .read_clk   (out_clk),
+      .read_rst   (out_rst),
+      .level_one  (level_one[sc]),
+      .level_two  (level_two[sc]),
+      .read_open  (read_open[sc]),
+      .read       (read[sc]),
+      .read_word  (read_word[sc])
+    );
+  end
+
+  // lane maps into out_clk
+  for (genvar sc = 0; sc < 4; sc++) begin : g_map
+    logic        map_valid;
+    logic [15:0] map_word;
+
+    cdc_handshake #(.WIDTH(16)) u_map (
+      .src_clk   (core_clk),
+      .src_send  (map_send[sc]),
+      .src_data  (lane_map[sc]),
+      .src_busy  (map_busy[sc]),
+      .dst_clk   (out_clk),
+      .dst_rst   (out_rst),
+      .dst_valid (map_valid),
+      .dst_data  (map_word)
+    );
+
+    always_ff @(posedge out_clk) begin
+      if (map_valid) lane_map_out[sc] <= map_word;
+    end
+  end
+
+  // tick count into out_clk
+  /* verilator lint_off PINCONNECTEMPTY */
+  cdc_count #(.WIDTH(8)) u_tick (
+    .src_clk   (core_clk),
+    .src_count (tick_count),
+    .dst_clk   (out_clk),
+    .dst_rst   (out_rst),
+    .dst_count (tick_count_out),
+    .dst_event ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  bus_scheduler u_scheduler (
+    .clk       (out_clk),
+    .rst       (out_rst),
+    .level_one,
+    .level_two,
+    .read_open,
+    .read,
+    .read_word,
+    .bus_data, .bus_valid, .bus_sc, .bus_sof, .bus_eof, .bus_err,
+    .bus_tick
+  );
+
+  output_check u_check (
+    .out_clk,
+    .out_rst,
+    .lane_map   (lane_map_out),
+    .tick_count (tick_count_out),
+    .bus_valid, .bus_sc, .bus_data, .bus_tick,
+    .core_clk,
+    .core_rst,
+    .check_crc, .check_sequence, .check_valid
+  );
+
 endmodule

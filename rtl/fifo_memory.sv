@@ -1,0 +1,127 @@
+// Output FIFO memory
+
+module fifo_memory (
+  input  logic        write_clk,
+  input  logic        write,
+  input  logic [8:0]  write_address,
+  input  logic [71:0] write_data,
+
+  input  logic        read_clk,
+  input  logic [8:0]  read_address,
+  output logic [71:0] read_data
+);
+
+`ifdef SYNTHESIS
+
+  // Instantiate the EBRs to use their output registers. The unregistered
+  // read costs over 4 ns and leaves no room for the bus mux at 187 MHz.
+  // In the 36-bit mode the lower half of the read word leaves on the A
+  // pins, so both register modes are set, as for a PDPW16KD with OUTREG.
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    logic [35:0] data_in;
+    logic [35:0] data_out;
+
+    assign data_in = write_data[36*half +: 36];
+    assign read_data[36*half +: 36] = data_out;
+
+    DP16KD #(
+      .DATA_WIDTH_A (36),
+      .DATA_WIDTH_B (36),
+      .REGMODE_A    ("OUTREG"),
+      .REGMODE_B    ("OUTREG"),
+      .RESETMODE    ("SYNC"),
+      .CSDECODE_A   ("0b000"),
+      .CSDECODE_B   ("0b000"),
+      .WRITEMODE_A  ("NORMAL"),
+      .WRITEMODE_B  ("NORMAL"),
+      .GSR          ("DISABLED")
+    ) u_ebr (
+      .CLKA (write_clk), .CEA (write), .OCEA (1'b1), .WEA (1'b1), .RSTA (1'b0),
+      .CSA0 (1'b0), .CSA1 (1'b0), .CSA2 (1'b0),
+      .ADA0 (write), .ADA1 (write), .ADA2 (write), .ADA3 (write), .ADA4 (1'b0),
+      .ADA5 (write_address[0]), .ADA6 (write_address[1]), .ADA7 (write_address[2]),
+      .ADA8 (write_address[3]), .ADA9 (write_address[4]), .ADA10 (write_address[5]),
+      .ADA11 (write_address[6]), .ADA12 (write_address[7]), .ADA13 (write_address[8]),
+      .DIA0 (data_in[0]), .DIA1 (data_in[1]), .DIA2 (data_in[2]), .DIA3 (data_in[3]),
+      .DIA4 (data_in[4]), .DIA5 (data_in[5]), .DIA6 (data_in[6]), .DIA7 (data_in[7]),
+      .DIA8 (data_in[8]), .DIA9 (data_in[9]), .DIA10 (data_in[10]), .DIA11 (data_in[11]),
+      .DIA12 (data_in[12]), .DIA13 (data_in[13]), .DIA14 (data_in[14]), .DIA15 (data_in[15]),
+      .DIA16 (data_in[16]), .DIA17 (data_in[17]),
+      .DIB0 (data_in[18]), .DIB1 (data_in[19]), .DIB2 (data_in[20]), .DIB3 (data_in[21]),
+      .DIB4 (data_in[22]), .DIB5 (data_in[23]), .DIB6 (data_in[24]), .DIB7 (data_in[25]),
+      .DIB8 (data_in[26]), .DIB9 (data_in[27]), .DIB10 (data_in[28]), .DIB11 (data_in[29]),
+      .DIB12 (data_in[30]), .DIB13 (data_in[31]), .DIB14 (data_in[32]), .DIB15 (data_in[33]),
+      .DIB16 (data_in[34]), .DIB17 (data_in[35]),
+      .CLKB (read_clk), .CEB (1'b1), .OCEB (1'b1), .WEB (1'b0), .RSTB (1'b0),
+      .CSB0 (1'b0), .CSB1 (1'b0), .CSB2 (1'b0),
+      .ADB0 (1'b0), .ADB1 (1'b0), .ADB2 (1'b0), .ADB3 (1'b0), .ADB4 (1'b0),
+      .ADB5 (read_address[0]), .ADB6 (read_address[1]), .ADB7 (read_address[2]),
+      .ADB8 (read_address[3]), .ADB9 (read_address[4]), .ADB10 (read_address[5]),
+      .ADB11 (read_address[6]), .ADB12 (read_address[7]), .ADB13 (read_address[8]),
+      .DOA0 (data_out[0]), .DOA1 (data_out[1]), .DOA2 (data_out[2]), .DOA3 (data_out[3]),
+      .DOA4 (data_out[4]), .DOA5 (data_out[5]), .DOA6 (data_out[6]), .DOA7 (data_out[7]),
+      .DOA8 (data_out[8]), .DOA9 (data_out[9]), .DOA10 (data_out[10]), .DOA11 (data_out[11]),
+      .DOA12 (data_out[12]), .DOA13 (data_out[13]), .DOA14 (data_out[14]), .DOA15 (data_out[15]),
+      .DOA16 (data_out[16]), .DOA17 (data_out[17]),
+      .DOB0 (data_out[18]), .DOB1 (data_out[19]), .DOB2 (data_out[20]), .DOB3 (data_out[21]),
+      .DOB4 (data_out[22]), .DOB5 (data_out[23]), .DOB6 (data_out[24]), .DOB7 (data_out[25]),
+      .DOB8 (data_out[26]), .DOB9 (data_out[27]), .DOB10 (data_out[28]), .DOB11 (data_out[29]),
+      .DOB12 (data_out[30]), .DOB13 (data_out[31]), .DOB14 (data_out[32]), .DOB15 (data_out[33]),
+      .DOB16 (data_out[34]), .DOB17 (data_out[35])
+    );
+  end
+
+`else
+
+  logic [71:0] memory [512];
+  logic [71:0] read_stage;
+
+  always_ff @(posedge write_clk) begin
+    if (write) memory[write_address] <= write_data;
+  end
+
+  // address and output register, as in the EBR
+  always_ff @(posedge read_clk) begin
+    read_stage <= memory[read_address];
+    read_data  <= read_stage;
+  end
+
+`endif
+
+endmodule
+
+`ifdef SYNTHESIS
+
+// EBR primitive, declared for read_slang and replaced by synth_ecp5
+(* blackbox *)
+module DP16KD #(
+  parameter integer DATA_WIDTH_A = 18,
+  parameter integer DATA_WIDTH_B = 18,
+  parameter         REGMODE_A    = "NOREG",
+  parameter         REGMODE_B    = "NOREG",
+  parameter         RESETMODE    = "SYNC",
+  parameter         CSDECODE_A   = "0b000",
+  parameter         CSDECODE_B   = "0b000",
+  parameter         WRITEMODE_A  = "NORMAL",
+  parameter         WRITEMODE_B  = "NORMAL",
+  parameter         GSR          = "ENABLED"
+) (
+  input  logic CLKA, CEA, OCEA, WEA, RSTA, CSA0, CSA1, CSA2,
+  input  logic ADA0, ADA1, ADA2, ADA3, ADA4, ADA5, ADA6, ADA7,
+  input  logic ADA8, ADA9, ADA10, ADA11, ADA12, ADA13, DIA0, DIA1,
+  input  logic DIA2, DIA3, DIA4, DIA5, DIA6, DIA7, DIA8, DIA9,
+  input  logic DIA10, DIA11, DIA12, DIA13, DIA14, DIA15, DIA16, DIA17,
+  input  logic CLKB, CEB, OCEB, WEB, RSTB, CSB0, CSB1, CSB2,
+  input  logic ADB0, ADB1, ADB2, ADB3, ADB4, ADB5, ADB6, ADB7,
+  input  logic ADB8, ADB9, ADB10, ADB11, ADB12, ADB13, DIB0, DIB1,
+  input  logic DIB2, DIB3, DIB4, DIB5, DIB6, DIB7, DIB8, DIB9,
+  input  logic DIB10, DIB11, DIB12, DIB13, DIB14, DIB15, DIB16, DIB17,
+  output logic DOA0, DOA1, DOA2, DOA3, DOA4, DOA5, DOA6, DOA7,
+  output logic DOA8, DOA9, DOA10, DOA11, DOA12, DOA13, DOA14, DOA15,
+  output logic DOA16, DOA17, DOB0, DOB1, DOB2, DOB3, DOB4, DOB5,
+  output logic DOB6, DOB7, DOB8, DOB9, DOB10, DOB11, DOB12, DOB13,
+  output logic DOB14, DOB15, DOB16, DOB17
+);
+endmodule
+
+`endif

@@ -1,0 +1,40 @@
+#!/bin/sh
+# Out-of-context place and route of one core-side unit
+# usage: ooc.sh core_subcarrier|output_path 8|7 [seed]
+set -eu
+
+top=$1
+grade=$2
+seed=${3:-1}
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+out=$root/build/core/ooc/${top}_grade${grade}
+mkdir -p "$out"
+
+case $top in
+  core_subcarrier)
+    sources="alignment_arbiter.sv lane_reader.sv marker_barrier.sv deframer.sv core_subcarrier.sv" ;;
+  output_path)
+    sources="fifo_memory.sv output_fifo.sv bus_scheduler.sv output_check.sv output_path.sv" ;;
+  *)
+    echo "ooc.sh: unknown unit $top" >&2
+    exit 2 ;;
+esac
+
+files="tineola_pkg.sv cdc_sync.sv cdc_handshake.sv cdc_count.sv $sources"
+list=""
+for file in $files; do list="$list $root/rtl/$file"; done
+
+echo "ooc: synthesizing $top"
+yosys -q -l "$out/synth.log" -p "read_slang $list --top $top; synth_ecp5 -top $top -json $out/$top.json; tee -o $out/utilization.txt stat"
+
+echo "ooc: placing and routing $top on speed grade $grade, seed $seed"
+status=0
+nextpnr-ecp5 --85k --package CABGA554 --speed "$grade" --out-of-context \
+  --placer static --seed "$seed" \
+  --json "$out/$top.json" --pre-pack "$here/$top.py" \
+  --report "$out/report.json" --log "$out/nextpnr.log" --quiet || status=$?
+
+echo "ooc: clock summary for $top, grade $grade"
+grep -E "Max frequency for clock" "$out/nextpnr.log" | tail -n 4
+exit $status
