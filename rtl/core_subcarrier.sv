@@ -175,7 +175,7 @@ module core_subcarrier
       overflow_event <= squelch ? overflow_lanes : 4'b0;
       if (squelch) begin
         squelch_known <= 1'b1;
-        squelch_mfc   <= frame_mfc;
+        squelch_mfc   <= |mismatch_lanes ? frame_mfc + 8'd1 : frame_mfc;
       end
     end
   end
