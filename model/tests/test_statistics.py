@@ -1,0 +1,220 @@
+# Vectorized tracker and statistics tests
+
+import importlib
+import math
+
+import numpy as np
+import pytest
+
+from tineola_model import statistics as st
+
+LENGTH = 512
+FIRST_MARKER = 148
+
+
+def build_streams(frames, ident=1, inverted=False, bit_offset=2, first_count=250,
+                  delay_changes=(), corrupt=(), ber=0.0, seed=1, length=LENGTH):
+    """Rotation streams of one lane whose first full frame marker is at FIRST_MARKER.
+
+    delay_changes holds (cycle, step) pairs, a positive step delaying the lane.
+    corrupt holds (frame, first symbol, bits) flips applied to transmit frames.
+    """
+    rng = np.random.default_rng(seed)
+    cycles = frames * length
+    tx = st.frame_symbols(rng, 1, frames + 3, [ident], [first_count], length)
+    for frame, symbol, bits in corrupt:
+        start = frame * length + symbol
+        tx[0, start:start + bits] ^= 1
+    delays = np.full((1, cycles), FIRST_MARKER - 48 - length, dtype=np.int64)
+    for cycle, step in delay_changes:
+        delays[0, cycle:] += step
+    signs = st.receive(rng, tx, delays, cycles, ber, np.array([inverted]))
+    words = st.serialize(rng, signs, np.array([bit_offset]))
+    return st.rotation_streams(words)
+
+
+def run(streams, **options):
+    settings = st.Settings(frame_length=LENGTH, **options)
+    return st.run_lanes(streams, settings).lanes[0]
+
+
+def marker(frame):
+    """Cycle of the last overhead symbol of transmit frame."""
+    return FIRST_MARKER + (frame - 1) * LENGTH
+
+
+def outcomes(lane):
+    return [(r[2], r[6]) for r in lane.reports]
+
+
+@pytest.mark.parametrize("inverted", [False, True])
+@pytest.mark.parametrize("bit_offset", [0, 3])
+def test_clean_lane_locks_on_third_hit(inverted, bit_offset):
+    print(f"clean lane, inverted {inverted}, bit offset {bit_offset}")
+    lane = run(build_streams(6, ident=2, inverted=inverted, bit_offset=bit_offset))
+    first = lane.reports[0]
+    assert first == (marker(3), True, marker(3), (250 + 3) % 256, 0, 0, "lock")
+    assert (lane.rotation, lane.inverted, lane.id) == (bit_offset, inverted, 2)
+    assert outcomes(lane)[1:] == [(marker(f), "hit") for f in (4, 5, 6)]
+    assert [r[3] for r in lane.reports] == [(250 + f) % 256 for f in (3, 4, 5, 6)]
+
+
+@pytest.mark.parametrize("bits, locks", [(5, True), (6, False)])
+def test_sync_error_threshold(bits, locks):
+    print(f"{bits} sync errors in every frame")
+    corrupt = [(f, 3, bits) for f in range(8)]
+    for inverted in (False, True):
+        lane = run(build_streams(6, inverted=inverted, corrupt=corrupt))
+        assert bool(lane.reports) == locks
+        if locks:
+            assert lane.reports[0][:2] == (marker(3), True)
+
+
+def test_late_and_early_slip():
+    print("one-symbol slips each way in lock")
+    streams = build_streams(9, delay_changes=[(marker(4) + 100, 1), (marker(6) + 100, -1)])
+    lane = run(streams)
+    assert outcomes(lane) == [
+        (marker(3), "lock"), (marker(4), "hit"), (marker(5) + 1, "late"),
+        (marker(6) + 1, "hit"), (marker(7), "early"), (marker(8), "hit"), (marker(9), "hit")]
+    assert [r[4] for r in lane.reports] == [0, 0, 2, 0, 1, 0, 0]
+
+
+def test_misses_keep_flywheel_marker_then_loss():
+    print("corrupted sync words in lock")
+    corrupt = [(f, 0, 8) for f in range(5, 10)]
+    lane = run(build_streams(11, corrupt=corrupt))
+    result = outcomes(lane)
+    assert result[:2] == [(marker(3), "lock"), (marker(4), "hit")]
+    assert result[2:7] == [(marker(f), "miss") for f in range(5, 10)]
+    assert result[7] == (marker(9), "loss")
+    assert lane.events["miss"] == 5 and lane.events["loss"] == 1
+
+    print("four misses do not lose lock")
+    lane = run(build_streams(11, corrupt=[(f, 0, 8) for f in range(5, 9)]))
+    assert lane.events["loss"] == 0 and lane.locked
+
+
+def test_id_disagreement_and_loss():
+    print("ID field three symbols off in lock")
+    corrupt = [(f, 32, 3) for f in range(5, 10)]
+    lane = run(build_streams(11, corrupt=corrupt))
+    assert lane.events["id_bad"] == 5 and lane.events["loss"] == 1
+    assert lane.events["miss"] == 0
+
+    print("ID field two symbols off stays in agreement")
+    lane = run(build_streams(11, corrupt=[(f, 32, 2) for f in range(5, 10)]))
+    assert lane.events["id_bad"] == 0 and lane.events["loss"] == 0
+
+
+def test_relock_from_lock_after_shift():
+    print("lane returns four symbols late")
+    lane = run(build_streams(10, delay_changes=[(marker(5) + 100, 4)]))
+    result = outcomes(lane)
+    assert result[:3] == [(marker(3), "lock"), (marker(4), "hit"), (marker(5), "hit")]
+    assert result[3:6] == [(marker(f), "miss") for f in (6, 7, 8)]
+    assert result[6] == (marker(8) + 4, "relock")
+    assert result[7] == (marker(9) + 4, "hit")
+    assert lane.events["loss"] == 0
+
+
+def test_count_step_required_at_lock():
+    print("corrupted multiframe count in the locking frame")
+    streams = build_streams(7, corrupt=[(3, 40, 1)])
+    assert run(streams).reports[0][:3] == (marker(5), True, marker(5))
+    assert run(streams, count_rule="none").reports[0][:3] == (marker(3), True, marker(3))
+
+
+def test_undecodable_id_drops_candidate():
+    print("ID field of the candidate frame undecodable")
+    lane = run(build_streams(8, corrupt=[(3, 32, 3)]))
+    # candidate at frame 2 is dropped at frame 3, retaken at 4 and locks at 5
+    assert lane.reports[0][:3] == (marker(5), True, marker(5))
+
+
+def test_commit_needs_equal_counts():
+    print("arbiter on hand-made reports")
+    length = 6144
+    lanes = [[(1000 + k, True, 900 + k, 7, 0, 0, "lock")] for k in range(4)]
+    commits, _ = st.commit_times(lanes, length)
+    assert commits == [1003 + 32]
+    lanes[2][0] = (1002, True, 902, 8, 0, 0, "lock")
+    assert st.commit_times(lanes, length)[0] == []
+    lanes[2][0] = (1002, True, 902 + 700, 7, 0, 0, "lock")
+    assert st.commit_times(lanes, length)[0] == []
+
+
+def test_confidence_bounds():
+    print("Clopper-Pearson bounds")
+    assert math.isclose(st.clopper_pearson_lower(3000, 3000), 0.05 ** (1 / 3000), rel_tol=1e-9)
+    assert math.isclose(st.clopper_pearson_upper(0, 1000), 1 - 0.05 ** (1 / 1000), rel_tol=1e-9)
+    assert st.clopper_pearson_lower(990, 1000) < 0.99 < st.clopper_pearson_upper(990, 1000)
+
+
+def test_exact_hit_probabilities():
+    print("exact window hit probabilities")
+    true_hit = st.near_hit_probability(0, 0, 0, 0, 3e-2, 5)
+    assert math.isclose(1 - true_hit, 3.372e-4, rel_tol=1e-3)
+    random_hit = st.near_hit_probability(200, 0, 0, 0, 3e-2, 5)
+    assert math.isclose(random_hit, 5.6537e-5, rel_tol=1e-3)
+
+
+def test_small_acquisition_run():
+    print("acquisition at 3e-2, four subcarriers")
+    settings = st.Settings()
+    results, collectors = st.acquisition_trials(5, 4, settings, frames=10, batch=4, collector=True)
+    assert all(r[0] is not None for r in results)
+    assert all(r[0] <= 10 * 6144 for r in results)
+    collector = collectors[0]
+    assert collector.true[:6].sum() == collector.true.sum()
+    far_rate = collector.far[:6].sum() / collector.far_windows
+    assert 2e-5 < far_rate < 1.2e-4
+
+
+def _scalar_track():
+    try:
+        module = importlib.import_module("tineola_model.tracker")
+    except ModuleNotFoundError:
+        pytest.fail("scalar tracker not found: the comparison needs tineola_model.tracker.track")
+    if not hasattr(module, "track"):
+        pytest.fail("tineola_model.tracker has no track function to compare against")
+    return module
+
+
+def _decisions(reports):
+    """(cycle, kind, marker) of the decisions, a loss standing in place of its frame's decision."""
+    decisions = []
+    for cycle, _, marker, _, _, _, outcome in reports:
+        if outcome == "loss":
+            decisions[-1] = (cycle, "loss", None)
+        else:
+            decisions.append((cycle, "lock" if outcome == "relock" else outcome, marker))
+    return decisions
+
+
+@pytest.mark.parametrize("seed", [11, 12, 13])
+def test_decisions_match_scalar_model(seed):
+    print(f"decisions against the scalar model, seed {seed}")
+    scalar = _scalar_track()
+    rng = np.random.default_rng(seed)
+    frames = 12
+    cycles = frames * LENGTH
+    settings = st.Settings(frame_length=LENGTH)
+    truth = st.Truth(rng, 1, frames, LENGTH, max_skew=200)
+    tx = st.frame_symbols(rng, 4, truth.tx_frames, truth.ids, truth.first_count, LENGTH)
+    delays = np.repeat(truth.delay[:, None], cycles, axis=1)
+    delays[0, 7 * LENGTH + 100:] += 1
+    delays[1, 6 * LENGTH + 50:] -= 6
+    signs = st.receive(rng, tx, delays, cycles, 3e-2, truth.inverted)
+    words = st.serialize(rng, signs, truth.bit_offset)
+    bank = st.run_lanes(st.rotation_streams(words), settings)
+    locks = 0
+    for lane in range(4):
+        bits = np.concatenate([np.zeros(4, np.uint8),
+                               ((words[lane][:, None] >> np.arange(4)) & 1).astype(np.uint8).ravel()])
+        result = scalar.track(bits, [(0, cycles)], LENGTH)
+        expected = [(d.time, d.kind, d.marker) for d in result.decisions]
+        vectorized = _decisions(bank.lanes[lane].reports)
+        assert vectorized == expected, f"lane {lane}"
+        locks += sum(1 for d in expected if d[1] == "lock")
+    assert locks >= 4
