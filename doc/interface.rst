@@ -291,7 +291,7 @@ Configuration registers are reset by the reset pin only.
      - Largest marker spread accepted at commit
    * - 0x0005
      - ``START``
-     - 7:0 ``value``
+     - 3:0 ``value``
      - RW
      - 0
      - Multiframe count of the first frame
@@ -417,7 +417,7 @@ Configuration registers are reset by the reset pin only.
      - Locked rotation
    * -
      -
-     - 15:8 ``mfc``
+     - 11:8 ``mfc``
      - RO
      -
      - Multiframe count of the latest report

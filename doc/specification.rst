@@ -43,7 +43,7 @@ uses 4,096. The first 48 symbols are overhead and the rest is payload.
      - One of the four ID codewords below, most significant bit first
    * - 40 to 47
      - Multiframe count
-     - 8-bit count, most significant bit first, one more in every frame
+     - 4-bit count in an extended Hamming codeword, one more in every frame
    * - 48 to ``L``-1
      - Payload
      - Scrambled data, ``L`` - 48 symbols
@@ -54,6 +54,16 @@ in this section are therefore assumed figures. The sync word was chosen for its
 aperiodic autocorrelation: at every shift from 1 to 31 symbols, in either
 polarity, it differs from itself in at least 14 symbols on average when the
 uncovered symbols are random.
+
+The multiframe count ``m`` (``m3`` to ``m0``) is sent as the codeword
+``m3 m2 m1 m0 q2 q1 q0 q``, first bit in symbol 40, with ``q2 = m3 ^ m2 ^ m1``,
+``q1 = m3 ^ m2 ^ m0``, ``q0 = m3 ^ m1 ^ m0`` and ``q`` the parity of the other
+seven bits. The 16 codewords are at least 4 apart. A received field decodes to
+the count whose codeword is within distance 1 of it, and to no count when none
+is that close. An unprotected 8-bit count arrives intact in only 78% of frames
+at a bit error ratio of 3e-2, which made the lock test fail in about 39% of
+attempts and missed the specification's lock time. The coded count decodes in
+97.8% of frames and is wrong in about 0.13%.
 
 .. list-table::
    :header-rows: 1
@@ -154,18 +164,23 @@ Search and lock
 A hypothesis is a position, a rotation and a polarity. In search the tracker
 holds at most one candidate, with the ID and multiframe count decoded with it.
 
-1. When no candidate is held and an updated count reaches
-   ``max(N - 1, 1)``, where ``N`` is the lock hit threshold, and the ID field
-   decodes, that hypothesis becomes the candidate. When several rotations
+A field decodes when both the ID and the multiframe count decode.
+
+1. When no candidate is held and an updated count is at least
+   ``max(N - 1, 1)``, where ``N`` is the lock hit threshold, and the fields
+   decode, that hypothesis becomes the candidate. When several rotations
    qualify on one cycle, the lowest rotation is taken.
 2. When the candidate's position comes round again with a hit in its rotation
-   and polarity, a decodable ID, a count of at least ``N``, the same ID as
-   stored and a multiframe count one above the stored one, the lane locks.
-3. When the candidate's position comes round with a hit and a decodable ID but
-   the lock test fails, the stored ID and count are replaced and the candidate
-   stays.
-4. When the candidate's position comes round without a hit in its rotation and
-   polarity, or without a decodable ID, the candidate is dropped.
+   and polarity, decoding fields, a count of at least ``N``, the same ID as
+   stored and a multiframe count one above the stored one (modulo 16), the
+   lane locks.
+3. When the candidate's position comes round with a hit and decoding fields
+   but the lock test fails, the stored ID and count are replaced and the
+   candidate stays.
+4. When the candidate's position comes round with a hit but fields that do not
+   decode, the candidate stays and its stored count steps by one.
+5. When the candidate's position comes round without a hit in its rotation and
+   polarity, the candidate is dropped.
 
 On one cycle the lock test comes before the candidate rules, and a candidate
 visited on a cycle is not replaced on that cycle. The 48-symbol history
@@ -283,7 +298,10 @@ relative to the other lanes of its subcarrier.
   lane reset is asserted.
 * The error gate (``LANE_CONTROL.err_gate``) blocks the lane from an overflow
   or mismatch that the arbiter charges to it until its tracker accepts its
-  next sync word (a hit or slip decision in lock, or a lock).
+  next sync word (a hit or slip decision in lock, or a lock). The word that
+  carries the marker of the accepted sync word is written normally, and the
+  gate is released from that word on. A marker written on a miss while the
+  lane is gated is filler.
 
 Reports
 -------
@@ -313,7 +331,7 @@ more when it loses lock.
      - 2
      - Locked rotation
    * - ``mfc``
-     - 8
+     - 4
      - Multiframe count of the frame the marker ends
    * - ``slip``
      - 2
@@ -331,7 +349,8 @@ more when it loses lock.
 A report crosses to the core through a request and acknowledge handshake with
 its data held. A report that falls due while the previous one is still
 unacknowledged is dropped, and the next frame's report carries the current
-state.
+state. The report of a loss of lock is never dropped. It is sent as soon as
+the previous report is acknowledged.
 
 Alignment and pointer commit
 ----------------------------
@@ -353,7 +372,9 @@ the arbiter commits if all of the following hold for the enabled lanes.
   11-bit differences, the largest minus the smallest is at most
   ``SKEW_LIMIT``.
 * The synchronized write pointer has passed every marker address by 1 to
-  1,023 words.
+  1,023 words, and by no more than the number of words written since the
+  skew buffers last left reset. A report raised before a link reset can
+  arrive after it, and this rule discards it.
 
 At commit each enabled lane's read pointer is set to its marker address, the
 lane map (ID, polarity and enable of every lane) is sent to the output side,
@@ -380,6 +401,8 @@ must be released together.
 * A marker reached more than one cycle before the expected boundary is a
   mismatch, and so is no marker by one cycle after it.
 * A lane whose fill exceeds 1,536 words has overflowed, which is a mismatch.
+  Fill is measured from the commit on, including the wait for the map
+  acknowledge.
 
 Both corrections happen inside the overhead, so no other lane loses or repeats
 a payload symbol, and the slipped lane is aligned again from the first payload
@@ -648,7 +671,8 @@ a missed hit adds one frame.
 Assumed figures
 ---------------
 
-* Sync word, ID codewords and an 8-bit multiframe count.
+* Sync word, ID codewords and a 4-bit multiframe count in an extended Hamming
+  code.
 * Sign and magnitude soft values, sign first on the wire.
 * ``Q0`` of the IDDRX2F is the earliest bit.
 * The FEC decoder takes every beat with no back-pressure.
