@@ -6,8 +6,10 @@ the way the front-end board and the line card's controller do, and checks the
 bus, the SPI reads and the snapshot against a case written by the model (see
 :doc:`vectors`). The design runs unchanged, with its PLLs, ECLKSYNCBs,
 CLKDIVFs, IDDRX2Fs and ODDRX1Fs replaced by the behavioural models in
-``tb/ecp5/``. The testbench knows nothing inside the design except the net
-``core_clk`` of the top level, which it uses to time accesses after a reset.
+``tb/ecp5/``. The testbench knows nothing inside the design except four nets
+of the top level (``core_clk``, ``core_reset_request``, ``out_reset_request``
+and ``link_reset_request``), which it uses only to time an access after a
+reset.
 
 Running the cases
 -----------------
@@ -32,7 +34,7 @@ non-zero when any case fails.
    * - Option
      - Use
    * - ``--jobs N``
-     - Cases run side by side (default 6)
+     - Cases run side by side, at most 6 (default 6)
    * - ``--timeout S``
      - Wall seconds per case before it fails (default 900)
    * - ``--four-state``
@@ -66,8 +68,9 @@ Stimulus
 After a 1 us pulse on ``rst_n`` the testbench reads ``DEVICE_ID`` every 2 us
 until it returns ``0x7D5E0100``, and fails after 2 ms. It then does the
 ``setup`` writes (and a ``FRAME_LENGTH`` write when no setup line writes it)
-and starts the link clocks 1 us later. This instant is time 0 of the case,
-and every time that the testbench prints is measured from it.
+and starts the link clocks 1 us later, or later still when a timed write must
+land within the first 4.75 us. This instant is time 0 of the case, and every
+time that the testbench prints is measured from it.
 
 .. list-table::
    :header-rows: 1
@@ -119,17 +122,20 @@ follows.
        4.95 us, the shortest time a 10 MHz write allows. The release is taken
        as the landing of the clearing write
    * - ``access``
-     - ``spi_cs_n`` falls 50 ns before the release of the latest reset, and
-       the first SCLK edge waits for the first ``core_clk`` rising edge after
-       the release. When the bus is still busy, the read starts as soon as it
-       is free, and the log gives the delay
+     - ``spi_cs_n`` falls 50 ns before the nominal release of the latest
+       reset. The first SCLK edge waits until the reset request of that
+       domain is low and then goes on the next ``core_clk`` rising edge. When
+       the bus is still busy, the read starts as soon as it is free, and the
+       log gives both delays
    * - ``tick_pin``
      - Runs on its own, beside any SPI transfer
 
 Two timed actions that overlap on the SPI bus fail the case. When
 ``check_pairs`` is set, the testbench fills the gaps between timed actions
-with reads of ``IN_CHECK`` and then ``OUT_CHECK`` of one lane after another,
-and only starts a pair that ends before the next timed action.
+with reads of ``IN_CHECK`` and then ``OUT_CHECK`` of one lane, taking the lane
+with the fewest compared pairs next, and only starts a pair that ends before
+the next timed action. One pair of reads takes 11.5 us, so every lane is read
+about once in 185 us.
 
 Checks
 ------
@@ -164,8 +170,9 @@ Checks
        core is out of reset
    * - Check word pairs
      - When ``IN_CHECK`` and ``OUT_CHECK`` of a lane are both valid with the
-       same sequence number, their CRCs must be equal. At least one pair must
-       have been compared for every lane in the mask
+       same sequence number, their CRCs must be equal. The first interval
+       after a commit is skipped, as the specification asks. At least one
+       pair must have been compared for every lane in the mask
    * - Snapshot
      - For every subcarrier in the mask ``SNAPSHOT.done`` must be set, and the
        words read back must equal the bits the testbench sent, from one start
@@ -177,21 +184,63 @@ Checks
    * - Unknown values
      - ``out_valid``, ``out_sc``, ``out_sof``, ``out_eof``, ``out_err``,
        ``spi_miso`` and ``irq_n`` must never be X or Z once ``DEVICE_ID`` has
-       been read. This only bites in the four-state run
+       been read. Only the four-state run can show them
 
-To keep the snapshot check short, the testbench reads 8 of the 512 words of
-every lane (the first, the last and six spread between them), each 32 bits
-long. The run of 4,096 words is therefore checked at its ends and at six
-places inside, not word for word. Pass ``snapshot_samples=512`` to read every
-word, which adds about 35 ms of simulated time per subcarrier.
+The testbench sees a commit as the first beat of a subcarrier, and the
+first beat after a cut frame. At its next poll it reads ``TICK_COUNT`` and
+skips every pair up to that count plus one. A tick between the commit and
+that read makes it skip one good interval more, never one too few.
+
+To keep the snapshot check short, the testbench reads 8 of the 512
+``SNAPSHOT_DATA`` words of every lane (the first, the last and six spread
+between them), which hold 64 of its 4,096 raw words. The run is therefore
+checked at its ends and at six places inside, not word for word. Pass
+``snapshot_samples=512`` to read every word, which adds about 12 ms of
+simulated time per subcarrier.
 
 The testbench does not check the following.
 
-* The access value after a reset, apart from printing it. The value may be
-  all ones, because the core can still be in reset.
+* The access value after a reset, apart from printing it. After a core reset
+  the value is all ones, because ``spi_cs_n`` fell while the core was still
+  in reset and the slave ignores that transfer. An access that starts with
+  ``spi_cs_n`` falling right after the release is not made.
 * ``irq_n`` and the counters, beyond what a case reads with ``read`` or
   ``end_read``.
 * A transfer cut short by ``spi_cs_n``, and SCLK rates other than 10 MHz.
+
+Cases
+-----
+
+The cases and the review findings they cover are listed in :doc:`vectors`.
+Every case is checked frame by frame. The table shows which other parts of
+the testbench each case uses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Case
+     - Testbench features beyond the frame check
+   * - ``basic``
+     - Four clock offsets, every bit offset, timed status reads
+   * - ``slips``, ``sync_corrupt``, ``swap_midframe``
+     - Clock and bit offsets, timed status reads
+   * - ``disable``
+     - Timed ``LANE_CONTROL`` writes in traffic
+   * - ``clock_loss``
+     - A clock stop of subcarrier 2, timed status reads
+   * - ``start_value``, ``error_gate``, ``brief_outage``, ``dead_lane``
+     - Timed status reads
+   * - ``resets``
+     - Link, out and core resets, each followed by an access
+   * - ``ticks``
+     - Check word pairs polled on all 16 lanes
+   * - ``snapshot``
+     - Two snapshots, one while subcarrier 3 is stopped, and the snapshot
+       check
+
+No case uses ``end_read``, ``tick_pin`` or ``reset pin`` yet, so those paths
+of the testbench have only been run on hand-made cases.
 
 Primitive models
 ----------------
@@ -209,9 +258,10 @@ that the RTL instantiates.
      - Measures the ``CLKI`` period and, once it has been steady for 10 us,
        asserts ``LOCK`` and starts each enabled output at
        ``f_CLKI x CLKFB_DIV x feedback divider / (CLKI_DIV x output divider)``.
-       The output edges are ideal and phase-aligned to the ``CLKI`` edge at
-       lock. Phase, trim, dynamic phase and standby inputs are ignored, and
-       the outputs are low until lock
+       The 10 us is a round figure, not the device's lock time. The output
+       edges are ideal and phase-aligned to the ``CLKI`` edge at lock. ``RST``
+       drops the lock. Phase, trim, dynamic phase and standby inputs are
+       ignored, and the outputs are low until lock
    * - ECLKSYNCB
      - Passes ``ECLKI`` to ``ECLKO``. ``STOP`` is taken on the falling edge of
        ``ECLKI``, so the output stops low without a runt pulse
@@ -260,7 +310,13 @@ event simulation of the source.
 Simulation rate
 ---------------
 
-The Verilator build takes about 90 s. A case then runs at 30 to 75 us of
-simulated time per second on one core, so the longest case (``ticks``, about
-350 us with its setup) takes about 10 s and the whole set runs in under 2
-minutes with six processes.
+The Verilator build takes 90 to 150 s, depending on the load of the machine.
+A case then runs at 30 to 80 us of simulated time per second on one core. The
+longest cases (``resets``, ``ticks`` and ``snapshot``, 350 to 830 us with
+setup and snapshot reads) take about 12 s, and the whole set, build included,
+runs in about 2 minutes with six processes.
+
+The four-state run is much slower. The yosys elaboration takes about 3
+minutes, and Icarus simulates the elaborated design at about 0.25 us per
+second, so the start-up of ``basic`` up to 60 us after the link clocks start
+(93 us of simulated time) takes about 6 minutes. It is not part of CI.

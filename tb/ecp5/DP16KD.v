@@ -1,0 +1,87 @@
+// DP16KD simulation model, 512 x 36 mode
+`timescale 1ps/1ps
+
+module DP16KD #(
+  parameter DATA_WIDTH_A = 18,
+  parameter DATA_WIDTH_B = 18,
+  parameter REGMODE_A = "NOREG",
+  parameter REGMODE_B = "NOREG",
+  parameter RESETMODE = "SYNC",
+  parameter ASYNC_RESET_RELEASE = "SYNC",
+  parameter CSDECODE_A = "0b000",
+  parameter CSDECODE_B = "0b000",
+  parameter WRITEMODE_A = "NORMAL",
+  parameter WRITEMODE_B = "NORMAL",
+  parameter GSR = "ENABLED"
+) (
+  input  DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9,
+  input  DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0,
+  input  ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5,
+  input  ADA4, ADA3, ADA2, ADA1, ADA0,
+  input  CEA, OCEA, CLKA, WEA, RSTA,
+  input  CSA2, CSA1, CSA0,
+  output DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9,
+  output DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0,
+  input  DIB17, DIB16, DIB15, DIB14, DIB13, DIB12, DIB11, DIB10, DIB9,
+  input  DIB8, DIB7, DIB6, DIB5, DIB4, DIB3, DIB2, DIB1, DIB0,
+  input  ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5,
+  input  ADB4, ADB3, ADB2, ADB1, ADB0,
+  input  CEB, OCEB, CLKB, WEB, RSTB,
+  input  CSB2, CSB1, CSB0,
+  output DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9,
+  output DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0
+);
+
+  // Only the pseudo dual-port 36-bit use is modelled: port A writes, port B
+  // reads, chip selects decode to zero.
+  initial begin
+    if (DATA_WIDTH_A != 36 || DATA_WIDTH_B != 36 || CSDECODE_A != "0b000" ||
+        CSDECODE_B != "0b000")
+      $fatal(1, "DP16KD %m: only the 512 x 36 pseudo dual-port mode is modelled");
+  end
+
+  wire [35:0] write_data = {DIB17, DIB16, DIB15, DIB14, DIB13, DIB12, DIB11, DIB10, DIB9,
+                            DIB8, DIB7, DIB6, DIB5, DIB4, DIB3, DIB2, DIB1, DIB0,
+                            DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9,
+                            DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0};
+  wire [3:0]  byte_enable = {ADA3, ADA2, ADA1, ADA0};
+  wire [8:0]  write_address = {ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5};
+  wire [8:0]  read_address = {ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5};
+  wire        write_select = {CSA2, CSA1, CSA0} == 3'b000;
+  wire        read_select = {CSB2, CSB1, CSB0} == 3'b000;
+
+  // The EBR contents start at zero, as loaded from the bitstream
+  reg [35:0] memory [0:511];
+  reg [35:0] latch = 36'd0;
+  reg [35:0] output_register = 36'd0;
+
+  integer i;
+  initial for (i = 0; i < 512; i = i + 1) memory[i] = 36'd0;
+
+  // write port, byte enables on ADA3..ADA0 for 9-bit groups
+  always @(posedge CLKA) begin
+    if (CEA && WEA && write_select) begin
+      for (i = 0; i < 4; i = i + 1)
+        if (byte_enable[i]) memory[write_address][9 * i +: 9] <= write_data[9 * i +: 9];
+    end
+  end
+
+  // read port with optional output register
+  always @(posedge CLKB) begin
+    if (RSTB) latch <= 36'd0;
+    else if (CEB && read_select) latch <= memory[read_address];
+  end
+
+  always @(posedge CLKB) begin
+    if (RSTB) output_register <= 36'd0;
+    else if (OCEB) output_register <= latch;
+  end
+
+  wire [35:0] read_data = REGMODE_B == "OUTREG" ? output_register : latch;
+
+  assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9,
+          DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0,
+          DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9,
+          DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = read_data;
+
+endmodule

@@ -1,0 +1,425 @@
+#!/usr/bin/env python3
+"""Build the top-level testbench once and run the test cases against it."""
+
+import argparse
+import concurrent.futures
+import hashlib
+import os
+import re
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+BUILD = ROOT / "build" / "tb"
+
+MAX_LINES = 65536
+MAX_BEATS = 262144
+MAX_FRAMES = 16384
+MAX_ITEMS = 4096
+MAX_FRAME_BEATS = 2048
+
+RESETS = {"pin": 0, "core": 1, "out": 2, "link0": 3, "link1": 4, "link2": 5, "link3": 6}
+ACTIONS = {"write": 1, "read": 2, "reset": 3, "access": 4, "snapshot": 5, "tick_pin": 6}
+
+
+class CaseError(Exception):
+    pass
+
+
+def number(text, where):
+    try:
+        if text.lower().lstrip("-").startswith("0x"):
+            return int(text, 16)
+        return int(text, 10)
+    except ValueError:
+        raise CaseError(f"{where}: '{text}' is not a number") from None
+
+
+def hex_mask(text, where):
+    try:
+        return int(text, 16)
+    except ValueError:
+        raise CaseError(f"{where}: '{text}' is not a hex mask") from None
+
+
+def content_lines(path):
+    """Yield (line number, fields) of a case file, without comments and blanks."""
+    if not path.is_file():
+        raise CaseError(f"missing file {path}")
+    lines = path.read_text().splitlines()
+    if not lines or not lines[0].startswith("#"):
+        raise CaseError(f"{path.name}: first line must name its generator")
+    for number_, line in enumerate(lines, 1):
+        fields = line.split("#", 1)[0].split()
+        if fields:
+            yield number_, fields
+
+
+def check_range(value, low, high, where, what):
+    if not low <= value <= high:
+        raise CaseError(f"{where}: {what} {value} outside {low}..{high}")
+
+
+def parse_case(folder):
+    """Read case.txt into records for the testbench, rejecting anything unknown."""
+    settings = {"frame_length": None, "symbols": None, "drain_us": None}
+    records = []
+    actions = []
+    stops = []
+    for line, fields in content_lines(folder / "case.txt"):
+        where = f"case.txt:{line}"
+        key, args = fields[0], fields[1:]
+
+        def expect(count):
+            if len(args) != count:
+                raise CaseError(f"{where}: {key} takes {count} values, got {len(args)}")
+
+        if key in settings:
+            expect(1)
+            settings[key] = number(args[0], where)
+        elif key == "ppm":
+            expect(2)
+            sc, value = number(args[0], where), number(args[1], where)
+            check_range(sc, 0, 3, where, "subcarrier")
+            check_range(value, -200, 200, where, "ppm")
+            records.append((3, sc, value))
+        elif key == "bit_offset":
+            expect(2)
+            lane, value = number(args[0], where), number(args[1], where)
+            check_range(lane, 0, 15, where, "lane")
+            check_range(value, 0, 3, where, "bit offset")
+            records.append((4, lane, value))
+        elif key == "setup":
+            expect(2)
+            records.append((6, number(args[0], where), number(args[1], where) & 0xFFFFFFFF))
+        elif key == "at":
+            if len(args) < 2:
+                raise CaseError(f"{where}: at needs a time and an action")
+            at_ns = number(args[0], where)
+            kind, rest = args[1], args[2:]
+            arity = {"write": 2, "read": 3, "reset": 1, "access": 1, "snapshot": 0, "tick_pin": 0}
+            if kind not in arity:
+                raise CaseError(f"{where}: unknown action '{kind}'")
+            if len(rest) != arity[kind]:
+                raise CaseError(f"{where}: {kind} takes {arity[kind]} values, got {len(rest)}")
+            if kind == "reset":
+                if rest[0] not in RESETS:
+                    raise CaseError(f"{where}: unknown reset '{rest[0]}'")
+                values = [RESETS[rest[0]]]
+            else:
+                values = [number(v, where) & 0xFFFFFFFF for v in rest]
+            check_range(at_ns, 0, 10**9, where, "time")
+            actions.append((at_ns, ACTIONS[kind], values))
+        elif key == "clock_stop":
+            expect(3)
+            sc, index, length = (number(v, where) for v in args)
+            check_range(sc, 0, 3, where, "subcarrier")
+            if index < 0 or length < 1:
+                raise CaseError(f"{where}: clock_stop needs index >= 0 and n >= 1")
+            stops.append((sc, index, length))
+        elif key == "check_pairs":
+            expect(1)
+            records.append((9, hex_mask(args[0], where) & 0xFFFF))
+        elif key == "check_snapshot":
+            expect(1)
+            records.append((10, hex_mask(args[0], where) & 0xF))
+        elif key == "end_read":
+            expect(3)
+            records.append((11, *(number(v, where) & 0xFFFFFFFF for v in args)))
+        else:
+            raise CaseError(f"{where}: unknown setting '{key}'")
+
+    for key, value in settings.items():
+        if value is None:
+            raise CaseError(f"case.txt: {key} is missing")
+    symbols = settings["symbols"]
+    check_range(symbols, 1, MAX_LINES, "case.txt", "symbols")
+    for sc, index, length in stops:
+        if index + length > symbols:
+            raise CaseError(f"case.txt: clock_stop {sc} {index} {length} runs past the last line")
+
+    # the stable sort keeps an access behind the reset it follows
+    actions.sort(key=lambda action: action[0])
+    if max(len(actions), len(records), len(stops)) > MAX_ITEMS:
+        raise CaseError("case.txt: too many lines")
+    out = [(1, symbols), (2, settings["frame_length"]), (5, settings["drain_us"])]
+    out += records
+    out += [(7, at_ns, kind, *values) for at_ns, kind, values in actions]
+    out += [(8, *stop) for stop in sorted(stops)]
+    return settings, out
+
+
+def parse_stream(path, symbols):
+    words = []
+    for line, fields in content_lines(path):
+        if len(fields) != 1 or not re.fullmatch(r"[0-9a-fA-F]{4}", fields[0]):
+            raise CaseError(f"{path.name}:{line}: expected 4 hex digits")
+        words.append(fields[0].lower())
+    if len(words) != symbols:
+        raise CaseError(f"{path.name}: {len(words)} lines, case.txt says {symbols}")
+    return words
+
+
+def parse_expected(path):
+    frames = []
+    beats_left = 0
+    for line, fields in content_lines(path):
+        where = f"{path.name}:{line}"
+        if beats_left:
+            if len(fields) != 1 or not re.fullmatch(r"[0-9a-fA-F]{16}", fields[0]):
+                raise CaseError(f"{where}: expected a beat of 16 hex digits")
+            frames[-1][4].append(fields[0].lower())
+            beats_left -= 1
+            continue
+        if len(fields) != 5 or fields[0] != "frame" or fields[4] not in ("full", "cut"):
+            raise CaseError(f"{where}: expected 'frame <mfc> <beats> <err> <full|cut>'")
+        mfc, beats, err = (number(v, where) for v in fields[1:4])
+        check_range(beats, 1, MAX_FRAME_BEATS, where, "beats")
+        check_range(err, 0, 1, where, "err")
+        frames.append((mfc & 0xFF, beats, err, fields[4] == "cut", []))
+        beats_left = beats
+    if beats_left:
+        raise CaseError(f"{path.name}: last frame is missing {beats_left} beats")
+    return frames
+
+
+def prepare_case(folder, target):
+    """Convert one case folder into the plain files that tb_top reads."""
+    settings, records = parse_case(folder)
+    target.mkdir(parents=True, exist_ok=True)
+    for sc in range(4):
+        words = parse_stream(folder / f"sc{sc}.hex", settings["symbols"])
+        (target / f"stream_sc{sc}.mem").write_text("\n".join(words) + "\n")
+
+    frame_rows = []
+    beat_rows = []
+    for sc in range(4):
+        frames = parse_expected(folder / f"expected_sc{sc}.txt")
+        records.append((12, sc, len(frame_rows), len(frames)))
+        for mfc, beats, err, cut, data in frames:
+            word = len(beat_rows) | beats << 32 | mfc << 48 | err << 56 | int(cut) << 57
+            frame_rows.append(f"{word:016x}")
+            beat_rows += data
+    if len(frame_rows) > MAX_FRAMES or len(beat_rows) > MAX_BEATS:
+        raise CaseError("expected frames exceed the testbench limits")
+    records.append((13, len(beat_rows)))
+    records.append((99,))
+
+    (target / "frames.mem").write_text("\n".join(frame_rows) + "\n")
+    (target / "beats.mem").write_text("\n".join(beat_rows) + "\n")
+    with open(target / "tb.txt", "w") as handle:
+        for record in records:
+            fields = list(record) + [0] * (6 - len(record))
+            handle.write(" ".join(str(field) for field in fields) + "\n")
+    return settings
+
+
+FILE_LIST = ROOT / "flow" / "rtl_files.f"
+
+
+def sources(listing=None):
+    """Primitive models, the design's own file list, then the testbench."""
+    listing = listing or FILE_LIST
+    if not listing.is_file():
+        raise SystemExit(f"missing {listing}")
+    files = sorted((ROOT / "tb" / "ecp5").glob("*.v"))
+    for line in listing.read_text().splitlines():
+        name = line.split("#", 1)[0].strip()
+        if name:
+            path = Path(name) if Path(name).is_absolute() else ROOT / name
+            if not path.is_file():
+                raise SystemExit(f"{listing.name} names a missing file {name}")
+            files.append(path)
+    files.append(ROOT / "tb" / "tb_top.sv")
+    return files
+
+
+def tool(command, log_path):
+    """Run a build tool with its output in a log, stopping on any failure."""
+    try:
+        with open(log_path, "w") as log:
+            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
+    except FileNotFoundError:
+        raise SystemExit(f"build: {command[0]} is not installed") from None
+    if result.returncode != 0:
+        print(log_path.read_text()[-4000:])
+        raise SystemExit(f"build: {command[0]} failed, log in {log_path}")
+
+
+def build_verilator(jobs):
+    folder = BUILD / "verilator"
+    binary = folder / "tb_top"
+    command = ["verilator", "--binary", "--timing", "--top-module", "tb_top",
+               "--timescale", "1ps/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "--Mdir", str(folder), "-o", "tb_top", "-j", str(jobs),
+               "-I" + str(ROOT / "rtl")]
+    command += [str(path) for path in sources()]
+    folder.mkdir(parents=True, exist_ok=True)
+
+    # Skip the build when the command and every source are as last built
+    digest = hashlib.sha256("\0".join(command).encode())
+    for path in sources():
+        digest.update(path.read_bytes())
+    stamp = folder / "sources.sha256"
+    if binary.is_file() and stamp.is_file() and stamp.read_text() == digest.hexdigest():
+        print("build: verilator, sources unchanged, using", binary, flush=True)
+        return [str(binary)]
+
+    print("build: verilator, log in", folder / "build.log", flush=True)
+    stamp.unlink(missing_ok=True)
+    tool(command, folder / "build.log")
+    stamp.write_text(digest.hexdigest())
+    return [str(binary)]
+
+
+def rtl_sources():
+    models = ROOT / "tb"
+    return [path for path in sources() if models not in path.parents]
+
+
+def build_icarus():
+    """Elaborate the design in yosys to plain Verilog, then build it in Icarus.
+
+    Icarus does not parse every SystemVerilog construct of the RTL, so the
+    four-state run simulates the yosys elaboration, with its hierarchy kept so
+    that Icarus builds it in seconds, and the same primitive models.
+    read_slang defines SYNTHESIS, as the synthesis flow does.
+    """
+    folder = BUILD / "icarus"
+    folder.mkdir(parents=True, exist_ok=True)
+    try:
+        datdir = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True,
+                                check=True).stdout.strip()
+    except (FileNotFoundError, subprocess.CalledProcessError):
+        raise SystemExit("build: yosys-config is not installed or failed") from None
+    primitives = Path(datdir) / "ecp5" / "cells_bb.v"
+    netlist = folder / "tineola_elaborated.v"
+    script = folder / "elaborate.ys"
+    rtl = " ".join(str(path) for path in rtl_sources())
+    script.write_text(f"read_slang --keep-hierarchy {primitives} --top tineola_top {rtl}\n"
+                      "hierarchy -top tineola_top\n"
+                      "proc\n"
+                      "bwmuxmap\n"
+                      "opt_clean\n"
+                      f"write_verilog -noattr {netlist}\n")
+    print("build: yosys elaboration, log in", folder / "yosys.log", flush=True)
+    tool(["yosys", "-q", "-l", str(folder / "yosys.log"), str(script)], folder / "yosys.out")
+
+    image = folder / "tb_top.vvp"
+    command = ["iverilog", "-g2012", "-s", "tb_top", "-o", str(image)]
+    command += [str(path) for path in sorted((ROOT / "tb" / "ecp5").glob("*.v"))]
+    command += [str(netlist), str(ROOT / "rtl" / "tineola_pkg.sv"), str(ROOT / "tb" / "tb_top.sv")]
+    print("build: icarus, log in", folder / "build.log", flush=True)
+    tool(command, folder / "build.log")
+    return ["vvp", "-n", str(image)]
+
+
+def run_case(name, folder, simulator, extra, timeout, tag=""):
+    """Run one case and return (name, passed, summary)."""
+    target = BUILD / "cases" / name
+    log_path = BUILD / "logs" / f"{name}{tag}.log"
+    log_path.parent.mkdir(parents=True, exist_ok=True)
+    try:
+        prepare_case(folder, target)
+    except CaseError as error:
+        log_path.write_text(f"case error: {error}\n")
+        return name, False, f"case error: {error}"
+
+    command = simulator + [f"+case={target}"] + extra
+    started = time.monotonic()
+    try:
+        with open(log_path, "w") as log:
+            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT,
+                                    timeout=timeout, cwd=target)
+        code = result.returncode
+    except subprocess.TimeoutExpired:
+        return name, False, f"time-out after {timeout} s, log {log_path}"
+    wall = time.monotonic() - started
+
+    text = log_path.read_text(errors="replace")
+    errors = [line for line in text.splitlines() if line.startswith("ERROR")]
+    verdict = re.search(r"TB RESULT (PASS|FAIL).* at ([0-9.]+) us", text)
+    rate = ""
+    if verdict:
+        simulated = float(verdict.group(2))
+        rate = f", {simulated:.0f} us simulated in {wall:.0f} s ({simulated / wall:.1f} us/s)"
+    if code == 0 and verdict and verdict.group(1) == "PASS" and not errors:
+        return name, True, f"{wall:.0f} s{rate}"
+    reason = errors[0] if errors else (f"no result line, exit code {code}" if not verdict
+                                       else f"exit code {code}")
+    return name, False, f"{reason}{rate}, log {log_path}"
+
+
+def main():
+    global BUILD, FILE_LIST
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("cases", nargs="*",
+                        help="case names under tests/cases, or case folders (default: every case)")
+    parser.add_argument("--jobs", type=int, default=min(6, os.cpu_count() or 1),
+                        help="cases run side by side, at most 6")
+    parser.add_argument("--timeout", type=int, default=900, help="wall seconds per case")
+    parser.add_argument("--four-state", action="store_true",
+                        help="run the start-up of the cases in Icarus instead")
+    parser.add_argument("--stop-us", type=int, default=60,
+                        help="microseconds after the link clocks start for --four-state")
+    parser.add_argument("--file-list", type=Path, default=FILE_LIST,
+                        help="RTL file list, for example a copy with a planted bug")
+    parser.add_argument("--build", type=Path, default=BUILD, help="build and log folder")
+    parser.add_argument("--plusarg", action="append", default=[],
+                        help="extra plusarg for the simulator, for example snapshot_samples=512")
+    args = parser.parse_args()
+    BUILD = args.build.resolve()
+    FILE_LIST = args.file_list.resolve()
+
+    if args.cases:
+        selected = []
+        for item in args.cases:
+            path = Path(item)
+            folder = path if path.is_dir() else CASES / item
+            selected.append((folder.name, folder))
+    else:
+        selected = [(p.name, p) for p in sorted(CASES.iterdir())
+                    if p.is_dir() and p.name != "audit"] if CASES.is_dir() else []
+    if not selected:
+        print("no test cases found in", CASES)
+        print("0 passed, 1 failed")
+        return 1
+    missing = [name for name, folder in selected if not folder.is_dir()]
+    if missing:
+        print("missing case folders:", ", ".join(missing))
+        print(f"0 passed, {len(selected)} failed")
+        return 1
+
+    extra = [f"+{item}" for item in args.plusarg]
+    try:
+        if args.four_state:
+            simulator = build_icarus()
+            extra.append(f"+stop_us={args.stop_us}")
+        else:
+            simulator = build_verilator(2)
+    except SystemExit as error:
+        print(error)
+        print(f"0 passed, {len(selected)} failed")
+        return 1
+
+    # Keep to six simulations at once on the shared machine
+    jobs = max(1, min(6, args.jobs))
+    print(f"running {len(selected)} cases, {jobs} at a time", flush=True)
+    failed = 0
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        tag = ".fourstate" if args.four_state else ""
+        futures = [pool.submit(run_case, name, folder, simulator, extra, args.timeout, tag)
+                   for name, folder in selected]
+        for future in concurrent.futures.as_completed(futures):
+            name, passed, summary = future.result()
+            failed += not passed
+            print(f"{'PASS' if passed else 'FAIL'} {name}: {summary}", flush=True)
+    print(f"{len(selected) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

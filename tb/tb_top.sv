@@ -1,0 +1,1053 @@
+// Tineola top-level testbench
+`timescale 1ps/1ps
+
+module tb_top;
+
+  import tineola_pkg::*;
+
+  // case file limits
+  localparam int MAX_LINES   = 65536;
+  localparam int MAX_BITS    = 4 * MAX_LINES + 8;
+  localparam int MAX_BEATS   = 262144;
+  localparam int MAX_FRAMES  = 16384;
+  localparam int MAX_ITEMS   = 4096;
+
+  // case file records
+  localparam int REC_SYMBOLS      = 1;
+  localparam int REC_FRAME_LENGTH = 2;
+  localparam int REC_PPM          = 3;
+  localparam int REC_BIT_OFFSET   = 4;
+  localparam int REC_DRAIN        = 5;
+  localparam int REC_SETUP        = 6;
+  localparam int REC_ACTION       = 7;
+  localparam int REC_CLOCK_STOP   = 8;
+  localparam int REC_PAIRS        = 9;
+  localparam int REC_SNAPSHOT     = 10;
+  localparam int REC_END_READ     = 11;
+  localparam int REC_FRAMES       = 12;
+  localparam int REC_BEATS        = 13;
+  localparam int REC_END          = 99;
+
+  localparam int ACT_WRITE    = 1;
+  localparam int ACT_READ     = 2;
+  localparam int ACT_RESET    = 3;
+  localparam int ACT_ACCESS   = 4;
+  localparam int ACT_SNAPSHOT = 5;
+  localparam int ACT_TICK_PIN = 6;
+
+  localparam int RESET_PIN  = 0;
+  localparam int RESET_CORE = 1;
+  localparam int RESET_OUT  = 2;
+  localparam int RESET_LINK = 3;
+
+  // registers
+  localparam int REG_DEVICE_ID    = 'h0000;
+  localparam int REG_CONTROL      = 'h0001;
+  localparam int REG_FRAME_LENGTH = 'h0002;
+  localparam int REG_SNAPSHOT     = 'h0008;
+  localparam int REG_TICK_COUNT   = 'h0009;
+  localparam int REG_IN_CHECK     = 'h0040;
+  localparam int REG_OUT_CHECK    = 'h0050;
+  localparam int REG_SNAPSHOT_RAM = 'h1000;
+
+  // timing in ps
+  localparam longint REF_HALF        = 64'd20_000;
+  localparam longint SPI_HALF        = 64'd50_000;
+  localparam longint WRITE_LANDING   = SPI_HALF + 47 * 2 * SPI_HALF;
+  localparam longint WRITE_BUSY      = 48 * 2 * SPI_HALF + 3 * SPI_HALF;
+  localparam longint READ_BUSY       = 56 * 2 * SPI_HALF + 3 * SPI_HALF;
+  localparam longint PIN_RESET_WIDTH = 64'd1_000_000;
+  localparam longint CORE_RESET_TIME = 16 * 2 * REF_HALF;
+  localparam longint TICK_WIDTH      = 64'd200_000;
+  localparam longint BUS_MARGIN      = 64'd1_000;
+  localparam longint PROGRESS_STEP   = 64'd25_000_000;
+  localparam longint READY_TIMEOUT   = 64'd2_000_000_000;
+  localparam longint END_ALLOWANCE   = 64'd5_000_000_000;
+
+// Nets of the top level, used only to time an access after a reset
+`ifndef TB_CORE_CLOCK
+`define TB_CORE_CLOCK dut.core_clk
+`define TB_CORE_RESET dut.core_reset_request
+`define TB_OUT_RESET dut.out_reset_request
+`define TB_LINK_RESET dut.link_reset_request
+`endif
+
+  localparam int MAX_PRINTED_ERRORS = 25;
+  localparam int MAX_ERRORS         = 200;
+
+  // ------------------------------------------------------------------
+  // pins
+  logic        ref_clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        spi_sclk = 1'b0;
+  logic        spi_cs_n = 1'b1;
+  logic        spi_mosi = 1'b0;
+  wire         spi_miso;
+  logic        tick_in = 1'b0;
+  wire         irq_n;
+  logic        link_clock [4];
+  logic [3:0]  lane_data [4];
+  wire  [3:0]  link_clk_p = {link_clock[3], link_clock[2], link_clock[1], link_clock[0]};
+  wire  [15:0] link_data_p = {lane_data[3], lane_data[2], lane_data[1], lane_data[0]};
+  wire         out_clk_p;
+  wire  [63:0] out_data;
+  wire         out_valid;
+  wire  [1:0]  out_sc;
+  wire         out_sof;
+  wire         out_eof;
+  wire         out_err;
+
+  tineola_top dut (
+    .ref_clk     (ref_clk),
+    .rst_n       (rst_n),
+    .spi_sclk    (spi_sclk),
+    .spi_cs_n    (spi_cs_n),
+    .spi_mosi    (spi_mosi),
+    .spi_miso    (spi_miso),
+    .tick_in     (tick_in),
+    .irq_n       (irq_n),
+    .link_clk_p  (link_clk_p),
+    .link_data_p (link_data_p),
+    .out_clk_p   (out_clk_p),
+    .out_data    (out_data),
+    .out_valid   (out_valid),
+    .out_sc      (out_sc),
+    .out_sof     (out_sof),
+    .out_eof     (out_eof),
+    .out_err     (out_err)
+  );
+
+  initial begin
+    for (int s = 0; s < 4; s++) begin
+      link_clock[s] = 1'b0;
+      lane_data[s]  = 4'd0;
+    end
+  end
+
+  always #(REF_HALF) ref_clk = ~ref_clk;
+
+  // ------------------------------------------------------------------
+  // case data
+  string       case_dir;
+  int          symbols;
+  int          frame_length;
+  int          ppm [4];
+  int          bit_offset [16];
+  longint      drain_ps;
+  int          setup_count;
+  int          setup_address [MAX_ITEMS];
+  longint      setup_value [MAX_ITEMS];
+  int          action_count;
+  longint      action_time [MAX_ITEMS];
+  int          action_kind [MAX_ITEMS];
+  longint      action_a [MAX_ITEMS];
+  longint      action_b [MAX_ITEMS];
+  longint      action_c [MAX_ITEMS];
+  int          stop_count;
+  int          stop_sc [MAX_ITEMS];
+  int          stop_index [MAX_ITEMS];
+  int          stop_length [MAX_ITEMS];
+  int          pair_mask;
+  int          snapshot_mask;
+  int          end_read_count;
+  int          end_read_address [MAX_ITEMS];
+  longint      end_read_mask [MAX_ITEMS];
+  longint      end_read_value [MAX_ITEMS];
+  int          frame_base [4];
+  int          frame_count [4];
+  int          beat_total;
+  logic [63:0] frame_table [MAX_FRAMES];
+  logic [63:0] beat_table [MAX_BEATS];
+  logic [15:0] stream [4 * MAX_LINES];
+
+  // run state
+  longint      time_zero = 0;
+  longint      stream_end [4];
+  logic        links_started = 1'b0;
+  logic        xcheck_armed = 1'b0;
+  logic        four_state = 1'b0;
+  longint      four_state_stop;
+  int          error_count = 0;
+  logic [3:0]  sent_bits [4 * MAX_BITS];
+  int          sent_count [4];
+  int          control_value = 1;
+  longint      last_release = -1;
+  int          last_reset = RESET_CORE;
+  int          snapshot_samples = 8;
+  longint      last_snapshot = -1;
+  longint      first_edge = 0;
+  longint      request_low = 0;
+  int          dump_file = 0;
+  longint      fifo_reset_time = -1;
+
+  // Times print relative to the link clock start, as in case.txt
+  function automatic real to_us(input longint t);
+    return real'(t - time_zero) / 1.0e6;
+  endfunction
+
+  task automatic fail(input string message);
+    error_count++;
+    if (error_count <= MAX_PRINTED_ERRORS)
+      $display("ERROR [%0.3f us] %s", to_us($time), message);
+    else if (error_count == MAX_PRINTED_ERRORS + 1)
+      $display("ERROR further errors are counted but not printed");
+    if (error_count >= MAX_ERRORS) finish_run();
+  endtask
+
+  task automatic finish_run();
+    if (error_count == 0) begin
+      $display("TB RESULT PASS at %0.3f us of simulation", real'($time) / 1.0e6);
+      $finish;
+    end else begin
+      $display("TB RESULT FAIL %0d errors at %0.3f us of simulation", error_count,
+               real'($time) / 1.0e6);
+      $fatal(1, "testbench failed");
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // case loading
+  task automatic load_case();
+    int     file;
+    int     fields;
+    int     record;
+    longint value [5];
+    logic   ended;
+    string  path;
+
+    if (!$value$plusargs("case=%s", case_dir)) begin
+      $display("ERROR no +case=<prepared case folder> given");
+      $fatal(1, "no case");
+    end
+    void'($value$plusargs("snapshot_samples=%d", snapshot_samples));
+    if ($value$plusargs("dump=%s", path)) dump_file = $fopen(path, "w");
+    if ($value$plusargs("stop_us=%d", four_state_stop)) four_state = 1'b1;
+
+    symbols = 0;
+    frame_length = 0;
+    drain_ps = 0;
+    setup_count = 0;
+    action_count = 0;
+    stop_count = 0;
+    pair_mask = 0;
+    snapshot_mask = 0;
+    end_read_count = 0;
+    beat_total = 0;
+    for (int s = 0; s < 4; s++) begin
+      ppm[s] = 0;
+      frame_base[s] = 0;
+      frame_count[s] = 0;
+    end
+    for (int lane = 0; lane < 16; lane++) bit_offset[lane] = 0;
+
+    path = {case_dir, "/tb.txt"};
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $display("ERROR cannot open %s", path);
+      $fatal(1, "missing case file");
+    end
+
+    // read fixed-width records up to the end record
+    ended = 1'b0;
+    while (!ended) begin
+      fields = $fscanf(file, "%d %d %d %d %d %d", record, value[0], value[1], value[2],
+                       value[3], value[4]);
+      if (fields != 6) begin
+        $display("ERROR %s ends without its end record", path);
+        $fatal(1, "truncated case file");
+      end
+      case (record)
+        REC_SYMBOLS:      symbols = int'(value[0]);
+        REC_FRAME_LENGTH: frame_length = int'(value[0]);
+        REC_PPM:          ppm[value[0]] = int'(value[1]);
+        REC_BIT_OFFSET:   bit_offset[value[0]] = int'(value[1]);
+        REC_DRAIN:        drain_ps = value[0] * 64'd1_000_000;
+        REC_SETUP: begin
+          setup_address[setup_count] = int'(value[0]);
+          setup_value[setup_count] = value[1];
+          setup_count++;
+        end
+        REC_ACTION: begin
+          action_time[action_count] = value[0] * 64'd1000;
+          action_kind[action_count] = int'(value[1]);
+          action_a[action_count] = value[2];
+          action_b[action_count] = value[3];
+          action_c[action_count] = value[4];
+          action_count++;
+        end
+        REC_CLOCK_STOP: begin
+          stop_sc[stop_count] = int'(value[0]);
+          stop_index[stop_count] = int'(value[1]);
+          stop_length[stop_count] = int'(value[2]);
+          stop_count++;
+        end
+        REC_PAIRS:    pair_mask = int'(value[0]);
+        REC_SNAPSHOT: snapshot_mask = int'(value[0]);
+        REC_END_READ: begin
+          end_read_address[end_read_count] = int'(value[0]);
+          end_read_mask[end_read_count] = value[1];
+          end_read_value[end_read_count] = value[2];
+          end_read_count++;
+        end
+        REC_FRAMES: begin
+          frame_base[value[0]] = int'(value[1]);
+          frame_count[value[0]] = int'(value[2]);
+        end
+        REC_BEATS: beat_total = int'(value[0]);
+        REC_END:   ended = 1'b1;
+        default: begin
+          $display("ERROR %s has unknown record %0d", path, record);
+          $fatal(1, "bad case file");
+        end
+      endcase
+    end
+    $fclose(file);
+
+    // load streams and expected frames
+    for (int s = 0; s < 4; s++)
+      $readmemh($sformatf("%s/stream_sc%0d.mem", case_dir, s), stream, s * MAX_LINES,
+                s * MAX_LINES + symbols - 1);
+    if (beat_total > 0) $readmemh({case_dir, "/beats.mem"}, beat_table, 0, beat_total - 1);
+    if (frame_count[0] + frame_count[1] + frame_count[2] + frame_count[3] > 0)
+      $readmemh({case_dir, "/frames.mem"}, frame_table, 0,
+                frame_count[0] + frame_count[1] + frame_count[2] + frame_count[3] - 1);
+
+    $display("case %s: %0d symbols, frame length %0d, %0d setup writes, %0d actions, %0d clock stops",
+             case_dir, symbols, frame_length, setup_count, action_count, stop_count);
+    $display("case %s: expected frames %0d %0d %0d %0d, drain %0.1f us", case_dir,
+             frame_count[0], frame_count[1], frame_count[2], frame_count[3], real'(drain_ps) / 1.0e6);
+  endtask
+
+  // ------------------------------------------------------------------
+  // forwarded clocks and lanes
+  function automatic longint edge_offset(input int s, input longint grid_edge);
+    return (grid_edge * 64'd2_000_000_000) / (64'd1_000_000 + longint'(ppm[s]));
+  endfunction
+
+  function automatic logic line_skipped(input int s, input int line);
+    for (int i = 0; i < stop_count; i++)
+      if (stop_sc[i] == s && line >= stop_index[i] && line < stop_index[i] + stop_length[i])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic logic clock_stopped_at(input int s, input longint t);
+    if (t >= stream_end[s]) return 1'b1;
+    for (int i = 0; i < stop_count; i++)
+      if (stop_sc[i] == s &&
+          t >= time_zero + edge_offset(s, 4 * longint'(stop_index[i])) &&
+          t < time_zero + edge_offset(s, 4 * longint'(stop_index[i] + stop_length[i])))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Every edge time is worked out from time zero, so the ppm offset never
+  // accumulates rounding error. Data moves half a bit before its edge.
+  task automatic send_stream(input int s);
+    logic [15:0] previous;
+    logic [15:0] current;
+    logic [3:0]  bits;
+    longint      edge_time;
+    longint      data_time;
+    longint      grid_edge;
+    int          sent;
+    int          position;
+
+    previous = 16'd0;
+    sent = 0;
+    for (int line = 0; line < symbols; line++) begin
+      if (line_skipped(s, line)) continue;
+      current = stream[s * MAX_LINES + line];
+      for (int b = 0; b < 4; b++) begin
+        grid_edge = 4 * longint'(line) + b;
+        edge_time = time_zero + edge_offset(s, grid_edge);
+        if (grid_edge == 0) data_time = edge_time - 64'd1000;
+        else data_time = time_zero + (edge_offset(s, grid_edge - 1) + edge_offset(s, grid_edge)) / 2;
+
+        // pick each lane's bit, sign first, after its offset
+        for (int k = 0; k < 4; k++) begin
+          position = 4 + b - bit_offset[4 * s + k];
+          if (position < 4) bits[k] = previous[4 * k + 3 - position];
+          else bits[k] = current[4 * k + 3 - (position - 4)];
+        end
+
+        if (data_time > $time) #(data_time - $time);
+        lane_data[s] = bits;
+        #(edge_time - $time);
+        link_clock[s] = (b % 2 == 0);
+        sent_bits[s * MAX_BITS + sent] = bits;
+        sent++;
+      end
+      previous = current;
+    end
+    sent_count[s] = sent;
+    #(64'd1000);
+    lane_data[s] = 4'd0;
+  endtask
+
+  for (genvar s = 0; s < 4; s++) begin : sender
+    initial begin
+      wait (links_started);
+      send_stream(s);
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // SPI master, mode 0
+  longint align_after = -1;
+  int     align_reset = RESET_CORE;
+
+  function automatic logic reset_requested(input int what);
+    case (what)
+      RESET_PIN, RESET_CORE: return `TB_CORE_RESET;
+      RESET_OUT:             return `TB_OUT_RESET;
+      default:               return `TB_LINK_RESET[what - RESET_LINK];
+    endcase
+  endfunction
+
+  // With align_after set, the first SCLK edge waits past that time and past
+  // the fall of the reset request, then goes on the next core_clk edge.
+  task automatic spi_transfer(input int bit_count, input logic [55:0] bits_out,
+                              output logic [31:0] data_in, output logic unknown);
+    data_in = 32'd0;
+    unknown = 1'b0;
+    spi_cs_n = 1'b0;
+    for (int i = 0; i < bit_count; i++) begin
+      spi_mosi = bits_out[bit_count - 1 - i];
+      if (i == 0 && align_after >= 0) begin
+        if (align_after > $time) #(align_after - $time);
+        for (int cycle = 0; cycle < 2000 && reset_requested(align_reset) !== 1'b0; cycle++)
+          @(posedge `TB_CORE_CLOCK);
+        request_low = $time;
+        @(posedge `TB_CORE_CLOCK);
+        first_edge = $time;
+        align_after = -1;
+      end else begin
+        #(SPI_HALF);
+      end
+      spi_sclk = 1'b1;
+      if ($isunknown(spi_miso)) unknown = 1'b1;
+      if (bit_count == 56 && i >= 24) data_in = {data_in[30:0], spi_miso};
+      else if (xcheck_armed && spi_miso !== 1'b1)
+        fail($sformatf("spi_miso is %b outside the data bits (bit %0d)", spi_miso, i));
+      #(SPI_HALF);
+      spi_sclk = 1'b0;
+    end
+    #(SPI_HALF);
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #(2 * SPI_HALF);
+  endtask
+
+  task automatic spi_write(input int address, input longint value);
+    logic [31:0] ignored;
+    logic        unknown;
+    $display("[%0.3f us] write 0x%04h = 0x%08h", to_us($time), address, value[31:0]);
+    spi_transfer(48, {8'd0, 1'b0, address[14:0], value[31:0]}, ignored, unknown);
+    if (xcheck_armed && unknown) fail($sformatf("spi_miso unknown during write of 0x%04h", address));
+  endtask
+
+  task automatic spi_read(input int address, output logic [31:0] value, input logic quiet = 1'b0);
+    logic unknown;
+    spi_transfer(56, {1'b1, address[14:0], 8'd0, 32'd0}, value, unknown);
+    if (!quiet) $display("[%0.3f us] read 0x%04h = 0x%08h", to_us($time), address, value);
+    if (xcheck_armed && unknown) fail($sformatf("spi_miso unknown during read of 0x%04h", address));
+  endtask
+
+  task automatic check_read(input int address, input longint mask, input longint expected,
+                            input string label);
+    logic [31:0] value;
+    spi_read(address, value);
+    if ((value & mask[31:0]) !== expected[31:0])
+      fail($sformatf("%s read 0x%04h = 0x%08h, masked 0x%08h, expected 0x%08h (mask 0x%08h)",
+                     label, address, value, value & mask[31:0], expected[31:0], mask[31:0]));
+  endtask
+
+  // ------------------------------------------------------------------
+  // start-up and setup
+  task automatic wait_ready();
+    logic [31:0] value;
+    longint      deadline;
+    deadline = $time + READY_TIMEOUT;
+    forever begin
+      spi_read(REG_DEVICE_ID, value, 1'b1);
+      if (value === DEVICE_ID) break;
+      if ($time > deadline) begin
+        fail($sformatf("DEVICE_ID never read back, last value 0x%08h", value));
+        finish_run();
+      end
+      #(64'd2_000_000);
+    end
+    $display("[%0.3f us] core ready, DEVICE_ID 0x%08h", to_us($time), value);
+    xcheck_armed = 1'b1;
+  endtask
+
+  task automatic run_setup();
+    logic listed;
+    listed = 1'b0;
+    for (int i = 0; i < setup_count; i++) listed |= setup_address[i] == REG_FRAME_LENGTH;
+    if (!listed) spi_write(REG_FRAME_LENGTH, frame_length);
+    for (int i = 0; i < setup_count; i++) begin
+      if (setup_address[i] == REG_CONTROL) control_value = int'(setup_value[i]) & ~32'h0001_0000;
+      spi_write(setup_address[i], setup_value[i]);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // host actions
+  function automatic longint action_start(input int i);
+    case (action_kind[i])
+      ACT_WRITE, ACT_SNAPSHOT: return time_zero + action_time[i] - WRITE_LANDING;
+      ACT_RESET:
+        if (action_a[i] == RESET_PIN) return time_zero + action_time[i];
+        else return time_zero + action_time[i] - WRITE_LANDING;
+      default: return time_zero + action_time[i];
+    endcase
+  endfunction
+
+  task automatic wait_until(input longint t, input string label);
+    if (t < $time) begin
+      fail($sformatf("%s should start at %0.3f us but the SPI bus is busy until %0.3f us",
+                     label, to_us(t), to_us($time)));
+    end else if (t > $time) begin
+      #(t - $time);
+    end
+  endtask
+
+  task automatic do_reset(input int what);
+    string name;
+    int    bit_mask;
+    case (what)
+      RESET_PIN:  name = "pin";
+      RESET_CORE: name = "core";
+      RESET_OUT:  name = "out";
+      default:    name = $sformatf("link%0d", what - RESET_LINK);
+    endcase
+    $display("[%0.3f us] reset %s", to_us($time), name);
+    last_reset = what;
+
+    if (what == RESET_PIN) begin
+      fifo_reset_time = $time;
+      xcheck_armed = 1'b0;
+      rst_n = 1'b0;
+      #(PIN_RESET_WIDTH);
+      rst_n = 1'b1;
+      last_release = $time;
+    end else if (what == RESET_CORE) begin
+      fifo_reset_time = $time;
+      spi_write(REG_CONTROL, control_value | 32'h0001_0000);
+      last_release = $time - WRITE_BUSY + WRITE_LANDING + CORE_RESET_TIME;
+    end else begin
+      bit_mask = (what == RESET_OUT) ? 32'h10 : (32'h100 << (what - RESET_LINK));
+      if (what == RESET_OUT) fifo_reset_time = $time;
+      // The clearing write follows at once. A 10 MHz write takes 4.95 us, so the
+      // bit cannot be held for less.
+      spi_write(REG_CONTROL, control_value | bit_mask);
+      spi_write(REG_CONTROL, control_value);
+      last_release = $time - WRITE_BUSY + WRITE_LANDING;
+    end
+  endtask
+
+  // Drop spi_cs_n just before the nominal release, or once the bus is free,
+  // so that the first SCLK edge can go on the first core_clk edge after it.
+  task automatic do_access(input int address);
+    logic [31:0] value;
+    longint      start;
+    start = last_release - SPI_HALF;
+    if (start < $time) start = $time;
+    #(start - $time);
+    align_after = start + SPI_HALF;
+    align_reset = last_reset;
+    spi_read(address, value, 1'b1);
+    $display("[%0.3f us] access 0x%04h = 0x%08h, first SCLK edge %0.3f us after the nominal release, %0d ps after the reset request was seen low",
+             to_us($time), address, value, real'(first_edge - last_release) / 1.0e6,
+             first_edge - request_low);
+  endtask
+
+  task automatic tick_pulse(input longint at);
+    #(at - $time);
+    $display("[%0.3f us] tick_in", to_us($time));
+    tick_in = 1'b1;
+    #(TICK_WIDTH);
+    tick_in = 1'b0;
+  endtask
+
+  initial begin
+    wait (links_started);
+    for (int i = 0; i < action_count; i++)
+      if (action_kind[i] == ACT_TICK_PIN) tick_pulse(time_zero + action_time[i]);
+  end
+
+  // ------------------------------------------------------------------
+  // check word pairs
+  int   pair_lane = 0;
+  int   pairs_compared [16];
+  int   pairs_skipped [16];
+  logic commit_seen [4];
+  int   skip_through [16];
+
+  // The first interval after a commit is not paired, because its input word
+  // covers payload from before the commit. Take the tick count just after the
+  // first beat of a commit, so pairs up to the next count are skipped.
+  task automatic note_commits();
+    logic [31:0] count;
+    logic        pending;
+    pending = 1'b0;
+    for (int s = 0; s < 4; s++) pending |= commit_seen[s];
+    if (!pending) return;
+    spi_read(REG_TICK_COUNT, count, 1'b1);
+    for (int s = 0; s < 4; s++)
+      if (commit_seen[s]) begin
+        commit_seen[s] = 1'b0;
+        for (int k = 0; k < 4; k++) skip_through[4 * s + k] = (count[7:0] + 1) % 256;
+        $display("[%0.3f us] subcarrier %0d output started, TICK_COUNT %0d, pairs up to sequence %0d skipped",
+                 to_us($time), s, count[7:0], (count[7:0] + 1) % 256);
+      end
+  endtask
+
+  function automatic logic after_skip(input int lane, input logic [7:0] sequence_number);
+    logic [7:0] distance;
+    if (skip_through[lane] < 0) return 1'b0;
+    distance = sequence_number - 8'(skip_through[lane]);
+    return distance != 0 && distance < 8'd128;
+  endfunction
+
+  task automatic poll_pair();
+    logic [31:0] in_word;
+    logic [31:0] out_word;
+    int          lane;
+    int          best;
+
+    // poll the lane with the fewest compared pairs, in turn among equals
+    best = -1;
+    for (int step = 1; step <= 16; step++) begin
+      lane = (pair_lane + step) % 16;
+      if (pair_mask[lane] && (best < 0 || pairs_compared[lane] < pairs_compared[best])) best = lane;
+    end
+    pair_lane = best;
+    spi_read(REG_IN_CHECK + pair_lane, in_word, 1'b1);
+    spi_read(REG_OUT_CHECK + pair_lane, out_word, 1'b1);
+    if (in_word[16] && out_word[16] && in_word[15:8] == out_word[15:8]) begin
+      if (!after_skip(pair_lane, in_word[15:8])) begin
+        pairs_skipped[pair_lane]++;
+        $display("[%0.3f us] lane %0d pair of sequence %0d skipped, first interval after a commit",
+                 to_us($time), pair_lane, in_word[15:8]);
+      end else if (in_word[3:0] != out_word[3:0]) begin
+        pairs_compared[pair_lane]++;
+        fail($sformatf("lane %0d check words differ for sequence %0d: IN_CHECK 0x%08h OUT_CHECK 0x%08h",
+                       pair_lane, in_word[15:8], in_word, out_word));
+      end else begin
+        pairs_compared[pair_lane]++;
+        $display("[%0.3f us] lane %0d check words equal, sequence %0d crc 0x%h",
+                 to_us($time), pair_lane, in_word[15:8], in_word[3:0]);
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // snapshot
+  task automatic check_snapshot();
+    logic [31:0] status;
+    logic [31:0] sample [4][512];
+    int          words [512];
+    int          word_count;
+    logic        found;
+    logic        lane_found;
+    logic        match;
+
+    if (snapshot_samples >= 512) begin
+      word_count = 512;
+      for (int i = 0; i < 512; i++) words[i] = i;
+    end else begin
+      word_count = snapshot_samples < 2 ? 2 : snapshot_samples;
+      for (int i = 0; i < word_count; i++) words[i] = (i * 511) / (word_count - 1);
+    end
+
+    spi_read(REG_SNAPSHOT, status);
+    for (int s = 0; s < 4; s++) begin
+      if (!snapshot_mask[s]) begin
+        if (last_snapshot >= 0 && clock_stopped_at(s, last_snapshot)) begin
+          if (status[4 + s])
+            fail($sformatf("snapshot done set for subcarrier %0d, which was stopped at the start", s));
+          else
+            $display("snapshot: subcarrier %0d stopped at the start, done clear as required", s);
+        end
+        continue;
+      end
+      if (!status[4 + s]) begin
+        fail($sformatf("snapshot done not set for subcarrier %0d", s));
+        continue;
+      end
+
+      // read sample words of the four lanes
+      for (int k = 0; k < 4; k++)
+        for (int i = 0; i < word_count; i++)
+          spi_read(REG_SNAPSHOT_RAM + 512 * (4 * s + k) + words[i], sample[k][i], 1'b1);
+
+      // look for one start bit that fits all four lanes
+      found = 1'b0;
+      for (int start = 0; start + 4 * SNAPSHOT_LEN <= sent_count[s] && !found; start++) begin
+        match = 1'b1;
+        for (int k = 0; k < 4 && match; k++)
+          for (int i = 0; i < word_count && match; i++)
+            for (int b = 0; b < 32 && match; b++)
+              if (sent_bits[s * MAX_BITS + start + 32 * words[i] + b][k] !== sample[k][i][b])
+                match = 1'b0;
+        if (match) begin
+          found = 1'b1;
+          $display("snapshot: subcarrier %0d matches the received bits from bit %0d, %0d words read per lane",
+                   s, start, word_count);
+        end
+      end
+      if (!found) begin
+        for (int k = 0; k < 4; k++) begin
+          lane_found = 1'b0;
+          for (int start = 0; start + 4 * SNAPSHOT_LEN <= sent_count[s] && !lane_found; start++) begin
+            match = 1'b1;
+            for (int i = 0; i < word_count && match; i++)
+              for (int b = 0; b < 32 && match; b++)
+                if (sent_bits[s * MAX_BITS + start + 32 * words[i] + b][k] !== sample[k][i][b])
+                  match = 1'b0;
+            lane_found = match;
+          end
+          if (lane_found)
+            $display("snapshot: lane %0d alone matches, first word read 0x%08h", 4 * s + k,
+                     sample[k][0]);
+          else
+            $display("snapshot: lane %0d alone does not match, first word read 0x%08h",
+                     4 * s + k, sample[k][0]);
+        end
+        fail($sformatf("snapshot of subcarrier %0d is not one contiguous run of received words on the same cycle", s));
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // bus monitor
+  localparam int OBSERVED_MAX = 2048;
+
+  logic [63:0] observed [4 * OBSERVED_MAX];
+  int          observed_length [4];
+  logic        in_frame [4];
+  int          next_frame [4];
+  int          frames_checked [4];
+  int          beats_seen [4];
+  longint      last_bus_change = 0;
+  longint      last_clock_rise = 0;
+  longint      frame_start [4];
+  logic        after_cut [4];
+
+  function automatic string frame_name(input int s, input int f);
+    logic [63:0] entry;
+    string       kind;
+    entry = frame_table[frame_base[s] + f];
+    if (entry[57]) kind = "cut";
+    else kind = "full";
+    return $sformatf("frame %0d (mfc %0d, %0d beats, err %0d, %s)", f, entry[55:48], entry[47:32],
+                     entry[56], kind);
+  endfunction
+
+  function automatic logic frame_fits(input int s, input int f, input logic err,
+                                      input logic ended);
+    logic [63:0] entry;
+    int          length;
+    entry = frame_table[frame_base[s] + f];
+    length = observed_length[s];
+    if (!ended) begin
+      if (!entry[57] || length < 1 || length > int'(entry[47:32])) return 1'b0;
+    end else if (entry[57]) begin
+      if (length < 1 || length > int'(entry[47:32]) || err !== 1'b1) return 1'b0;
+    end else begin
+      if (length != int'(entry[47:32]) || err !== entry[56]) return 1'b0;
+    end
+    for (int i = 0; i < length; i++)
+      if (observed[s * OBSERVED_MAX + i] !== beat_table[entry[31:0] + i]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic report_mismatch(input int s, input int f, input logic err, input logic ended);
+    logic [63:0] entry;
+    int          length;
+    int          expected_length;
+    entry = frame_table[frame_base[s] + f];
+    length = observed_length[s];
+    expected_length = int'(entry[47:32]);
+    for (int i = 0; i < length && i < expected_length; i++)
+      if (observed[s * OBSERVED_MAX + i] !== beat_table[entry[31:0] + i]) begin
+        fail($sformatf("subcarrier %0d %s beat %0d: expected %016h got %016h", s, frame_name(s, f),
+                       i, beat_table[entry[31:0] + i], observed[s * OBSERVED_MAX + i]));
+        return;
+      end
+    if (ended)
+      fail($sformatf("subcarrier %0d %s: got %0d beats with out_err %0d on out_eof", s,
+                     frame_name(s, f), length, err));
+    else
+      fail($sformatf("subcarrier %0d %s: got %0d beats ended by a FIFO reset, without out_eof",
+                     s, frame_name(s, f), length));
+  endtask
+
+  // A cut frame may be missing, so try the listed frames in order up to the
+  // first full one. Failing that, a later listed frame that fits shows which
+  // frames went missing. A frame that a FIFO reset ended has no out_eof.
+  task automatic close_frame(input int s, input logic err, input logic ended);
+    int f;
+    f = next_frame[s];
+    while (f < frame_count[s]) begin
+      if (frame_fits(s, f, err, ended)) begin
+        next_frame[s] = f + 1;
+        frames_checked[s]++;
+        if (frame_table[frame_base[s] + f][57]) after_cut[s] = 1'b1;
+        return;
+      end
+      if (!frame_table[frame_base[s] + f][57]) break;
+      f++;
+    end
+    if (next_frame[s] >= frame_count[s]) begin
+      fail($sformatf("subcarrier %0d sent a frame that is not listed: %0d beats, first %016h, out_err %0d",
+                     s, observed_length[s], observed[s * OBSERVED_MAX], err));
+      return;
+    end
+
+    for (int later = f + 1; later < frame_count[s]; later++)
+      if (frame_fits(s, later, err, ended)) begin
+        if (later - 1 == next_frame[s])
+          fail($sformatf("subcarrier %0d %s never seen, the bus went on with %s", s,
+                         frame_name(s, next_frame[s]), frame_name(s, later)));
+        else
+          fail($sformatf("subcarrier %0d %s to frame %0d never seen, the bus went on with %s", s,
+                         frame_name(s, next_frame[s]), later - 1, frame_name(s, later)));
+        next_frame[s] = later + 1;
+        frames_checked[s]++;
+        if (frame_table[frame_base[s] + later][57]) after_cut[s] = 1'b1;
+        return;
+      end
+
+    report_mismatch(s, next_frame[s], err, ended);
+    next_frame[s] = f < frame_count[s] ? f + 1 : frame_count[s];
+  endtask
+
+  task automatic take_beat(input int s, input logic sof, input logic eof, input logic err,
+                           input logic [63:0] data);
+    beats_seen[s]++;
+    if (dump_file != 0) $fdisplay(dump_file, "%0d %b%b%b %016h", s, sof, eof, err, data);
+    if (sof) begin
+      if (in_frame[s] && fifo_reset_time > frame_start[s])
+        close_frame(s, 1'b0, 1'b0);
+      else if (in_frame[s])
+        fail($sformatf("subcarrier %0d out_sof after %0d beats of a frame without out_eof",
+                       s, observed_length[s]));
+      in_frame[s] = 1'b1;
+      frame_start[s] = $time;
+      if (after_cut[s]) commit_seen[s] = 1'b1;
+      after_cut[s] = 1'b0;
+      observed_length[s] = 0;
+    end else if (!in_frame[s]) begin
+      fail($sformatf("subcarrier %0d beat without out_sof outside a frame: %016h", s, data));
+      return;
+    end
+    if (err && !eof) fail($sformatf("subcarrier %0d out_err without out_eof at beat %0d", s,
+                                    observed_length[s]));
+    if (observed_length[s] >= OBSERVED_MAX) begin
+      fail($sformatf("subcarrier %0d frame longer than %0d beats", s, OBSERVED_MAX));
+      in_frame[s] = 1'b0;
+      return;
+    end
+    observed[s * OBSERVED_MAX + observed_length[s]] = data;
+    observed_length[s]++;
+    if (eof) begin
+      close_frame(s, err, 1'b1);
+      in_frame[s] = 1'b0;
+    end
+  endtask
+
+  initial begin
+    for (int s = 0; s < 4; s++) begin
+      observed_length[s] = 0;
+      in_frame[s] = 1'b0;
+      next_frame[s] = 0;
+      frames_checked[s] = 0;
+      after_cut[s] = 1'b1;
+      commit_seen[s] = 1'b0;
+      beats_seen[s] = 0;
+    end
+    for (int lane = 0; lane < 16; lane++) begin
+      pairs_compared[lane] = 0;
+      pairs_skipped[lane] = 0;
+      skip_through[lane] = -1;
+    end
+  end
+
+  always @(posedge out_clk_p) begin
+    last_clock_rise = $time;
+    if ($time - last_bus_change < BUS_MARGIN)
+      fail($sformatf("bus changed %0d ps before the out_clk_p rising edge", $time - last_bus_change));
+    // Test each output alone, because Icarus reports a concatenation of
+    // these known pins as unknown.
+    if (xcheck_armed && ($isunknown(out_valid) || $isunknown(out_sc) || $isunknown(out_sof) ||
+                         $isunknown(out_eof) || $isunknown(out_err)))
+      fail($sformatf("unknown bus control: out_valid %b out_sc %b out_sof %b out_eof %b out_err %b",
+                     out_valid, out_sc, out_sof, out_eof, out_err));
+    else if (out_valid === 1'b1)
+      take_beat(out_sc, out_sof, out_eof, out_err, out_data);
+  end
+
+  always @(out_data or out_valid or out_sc or out_sof or out_eof or out_err) begin
+    last_bus_change = $time;
+    if (last_clock_rise > 0 && $time - last_clock_rise < BUS_MARGIN)
+      fail($sformatf("bus changed %0d ps after the out_clk_p rising edge", $time - last_clock_rise));
+  end
+
+  always @(posedge ref_clk)
+    if (xcheck_armed && ($isunknown(spi_miso) || $isunknown(irq_n)))
+      fail($sformatf("unknown host output: spi_miso %b irq_n %b", spi_miso, irq_n));
+
+  // ------------------------------------------------------------------
+  // progress
+  initial begin
+    wait (links_started);
+    forever begin
+      #(PROGRESS_STEP);
+      $display("[%0.3f us] frames checked %0d/%0d %0d/%0d %0d/%0d %0d/%0d, beats %0d %0d %0d %0d, errors %0d",
+               to_us($time), frames_checked[0], frame_count[0], frames_checked[1],
+               frame_count[1], frames_checked[2], frame_count[2], frames_checked[3], frame_count[3],
+               beats_seen[0], beats_seen[1], beats_seen[2], beats_seen[3], error_count);
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // final checks
+  task automatic final_checks();
+    for (int s = 0; s < 4; s++) begin
+      if (in_frame[s] && fifo_reset_time > frame_start[s])
+        close_frame(s, 1'b0, 1'b0);
+      else if (in_frame[s])
+        fail($sformatf("subcarrier %0d frame still open at the end after %0d beats", s,
+                       observed_length[s]));
+      for (int f = next_frame[s]; f < frame_count[s]; f++)
+        if (!frame_table[frame_base[s] + f][57])
+          fail($sformatf("subcarrier %0d %s never seen", s, frame_name(s, f)));
+      $display("subcarrier %0d: %0d of %0d frames checked, %0d beats", s, frames_checked[s],
+               frame_count[s], beats_seen[s]);
+    end
+    for (int lane = 0; lane < 16; lane++)
+      if (pair_mask[lane]) begin
+        if (pairs_compared[lane] == 0)
+          fail($sformatf("lane %0d: no check word pair with equal sequence numbers was read", lane));
+        else
+          $display("lane %0d: %0d check word pairs compared, %0d skipped", lane,
+                   pairs_compared[lane], pairs_skipped[lane]);
+      end
+  endtask
+
+  // ------------------------------------------------------------------
+  // main sequence
+  longint run_end;
+
+  initial begin
+    longint start;
+    longint poll_end;
+    int     next;
+
+    load_case();
+
+    // pin reset and setup
+    #(PIN_RESET_WIDTH);
+    rst_n = 1'b1;
+    wait_ready();
+    run_setup();
+    // Start the link clocks late enough for a write that lands near time 0
+    time_zero = $time + 64'd1_000_000;
+    for (int i = 0; i < action_count; i++)
+      if (action_start(i) < $time) time_zero += $time - action_start(i);
+    for (int s = 0; s < 4; s++)
+      stream_end[s] = time_zero + edge_offset(s, 4 * longint'(symbols));
+    run_end = stream_end[0];
+    for (int s = 1; s < 4; s++) if (stream_end[s] > run_end) run_end = stream_end[s];
+    run_end += drain_ps;
+    if (four_state && time_zero + four_state_stop * 64'd1_000_000 < run_end)
+      run_end = time_zero + four_state_stop * 64'd1_000_000;
+    links_started = 1'b1;
+    $display("[%0.3f us] setup done, link clocks start at %0.3f us of simulation, run ends at %0.3f us",
+             to_us($time), real'(time_zero) / 1.0e6, to_us(run_end));
+
+    // timed actions, with check word polls in the gaps
+    next = 0;
+    while (next < action_count || $time < run_end) begin
+      while (next < action_count && action_kind[next] == ACT_TICK_PIN) next++;
+      start = next < action_count ? action_start(next) : run_end;
+      if (start > run_end) start = run_end;
+      poll_end = $time + 2 * READ_BUSY;
+      if (pair_mask != 0 && poll_end + READ_BUSY <= start && $time < run_end) begin
+        note_commits();
+        poll_pair();
+        continue;
+      end
+      if (next >= action_count) begin
+        if (run_end > $time) #(run_end - $time);
+        break;
+      end
+      if (time_zero + action_time[next] > run_end) begin
+        $display("[%0.3f us] actions from %0.3f us on fall after the run end and are not done",
+                 to_us($time), real'(action_time[next]) / 1.0e6);
+        if (!four_state) fail("case has actions after the end of the run");
+        if (run_end > $time) #(run_end - $time);
+        break;
+      end
+
+      case (action_kind[next])
+        ACT_WRITE: begin
+          wait_until(action_start(next), "write");
+          if (action_a[next] == REG_CONTROL) control_value = int'(action_b[next]) & ~32'h0001_0000;
+          spi_write(int'(action_a[next]), action_b[next]);
+        end
+        ACT_READ: begin
+          wait_until(action_start(next), "read");
+          check_read(int'(action_a[next]), action_b[next], action_c[next], "timed");
+        end
+        ACT_RESET: begin
+          wait_until(action_start(next), "reset");
+          do_reset(int'(action_a[next]));
+          if (action_a[next] == RESET_PIN) begin
+            if (next + 1 < action_count && action_kind[next + 1] == ACT_ACCESS) begin
+              next++;
+              do_access(int'(action_a[next]));
+            end
+            wait_ready();
+            run_setup();
+          end
+        end
+        ACT_ACCESS: do_access(int'(action_a[next]));
+        ACT_SNAPSHOT: begin
+          wait_until(action_start(next), "snapshot");
+          spi_write(REG_SNAPSHOT, 1);
+          last_snapshot = $time - WRITE_BUSY + WRITE_LANDING;
+        end
+        default: ;
+      endcase
+      next++;
+    end
+
+    // end reads and snapshot
+    $display("[%0.3f us] drain complete", to_us($time));
+    if (!four_state) begin
+      for (int i = 0; i < end_read_count; i++)
+        check_read(end_read_address[i], end_read_mask[i], end_read_value[i], "end");
+      if (snapshot_mask != 0 || last_snapshot >= 0) check_snapshot();
+      final_checks();
+    end else begin
+      for (int s = 0; s < 4; s++)
+        $display("four-state run: subcarrier %0d, %0d frames checked, %0d beats", s,
+                 frames_checked[s], beats_seen[s]);
+    end
+    finish_run();
+  end
+
+  // watchdog
+  initial begin
+    wait (links_started);
+    #(run_end - $time + END_ALLOWANCE);
+    fail("watchdog: the run did not finish in time");
+    finish_run();
+  end
+
+endmodule
