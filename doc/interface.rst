@@ -318,7 +318,7 @@ Configuration registers are reset by the reset pin only.
      - 15:0
      - RW
      - 750
-     - Clock qualification time in ``ref_clk`` cycles
+     - Clock qualification time in ``ref_clk`` cycles, at least 64 is used
    * - 0x0008
      - ``SNAPSHOT``
      - 0 ``start``
