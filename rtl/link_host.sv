@@ -1,0 +1,208 @@
+// Host crossings, counters and snapshot of one subcarrier
+
+module link_host
+  import tineola_pkg::*;
+(
+  // core domain
+  input  logic                   core_clk,
+  input  logic                   core_rst,
+  input  logic                   core_config_rst,
+  input  track_config_t          track_config,
+  input  lane_control_t [3:0]    lane_control,
+  input  logic                   link_ready,
+  input  logic [3:0]             error_event,
+  input  logic [7:0]             tick_count,
+  input  logic [7:0]             snapshot_count,
+  output logic                   counters_arrive,
+  output logic [3:0][5:0][31:0]  counters,
+  output logic                   snapshot_done_arrive,
+  output logic [7:0]             snapshot_done_count,
+  input  logic [11:0]            snapshot_address,
+  output logic [15:0]            snapshot_data,
+
+  // link domain
+  input  logic                   link_clk,
+  input  logic                   link_rst,
+  input  logic                   link_config_rst,
+  input  logic [3:0][3:0]        link_word,
+  input  lane_events_t [3:0]     link_events,
+  output track_config_t          link_config,
+  output lane_control_t [3:0]    link_lane_control,
+  output logic                   link_config_update,
+  output logic [3:0]             link_error_event,
+  output logic [7:0]             link_tick_count,
+  output logic                   link_tick_event
+);
+
+  localparam int CONFIG_WIDTH   = $bits(track_config_t) + LANES_PER_SC * $bits(lane_control_t);
+  localparam int COUNTERS_WIDTH = LANES_PER_SC * 6 * 32;
+
+  // send the configuration on every change and after the link leaves reset
+  logic [CONFIG_WIDTH-1:0] config_word;
+  logic [CONFIG_WIDTH-1:0] config_sent;
+  logic                    config_resend;
+  logic                    config_send;
+  logic                    config_busy;
+  logic                    config_arrive;
+  logic [CONFIG_WIDTH-1:0] config_data;
+  logic                    link_ready_last;
+
+  assign config_word = {track_config, lane_control};
+
+  // Send nothing while the reset holds, because the registers behind the
+  // crossing are not yet valid in the first cycles after power-up.
+  assign config_send = !core_config_rst && (config_resend || config_word != config_sent);
+
+  always_ff @(posedge core_clk or posedge core_config_rst) begin
+    if (core_config_rst) begin
+      config_sent     <= '0;
+      config_resend   <= 1'b1;
+      link_ready_last <= 1'b0;
+    end else begin
+      link_ready_last <= link_ready;
+      if (config_send && !config_busy) begin
+        config_sent   <= config_word;
+        config_resend <= 1'b0;
+      end
+      if (link_ready && !link_ready_last) config_resend <= 1'b1;
+    end
+  end
+
+  cdc_handshake #(.WIDTH(CONFIG_WIDTH)) u_config_cross (
+    .src_clk   (core_clk),
+    .src_send  (config_send),
+    .src_data  (config_word),
+    .src_busy  (config_busy),
+    .dst_clk   (link_clk),
+    .dst_rst   (link_rst),
+    .dst_valid (config_arrive),
+    .dst_data  (config_data)
+  );
+
+  // hold the link copy
+  always_ff @(posedge link_clk or posedge link_config_rst) begin
+    if (link_config_rst) begin
+      link_config        <= '{FRAME_LENGTH_RESET, SYNC_ERRORS_RESET, LOCK_HITS_RESET, LOSS_FRAMES_RESET};
+      link_lane_control  <= '0;
+      link_config_update <= 1'b0;
+    end else begin
+      link_config_update <= config_arrive;
+      if (config_arrive) {link_config, link_lane_control} <= config_data;
+    end
+  end
+
+  // Gather error events while the crossing is busy. Events for a link domain
+  // in reset are dropped, because its trackers restart anyway.
+  logic [3:0] error_pending;
+  logic       error_busy;
+  logic       error_arrive;
+  logic [3:0] error_data;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst)
+      error_pending <= '0;
+    else if (!link_ready)
+      error_pending <= '0;
+    else if (error_pending != '0 && !error_busy)
+      error_pending <= error_event;
+    else
+      error_pending <= error_pending | error_event;
+  end
+
+  cdc_handshake #(.WIDTH(4)) u_error_cross (
+    .src_clk   (core_clk),
+    .src_send  (!core_rst && error_pending != '0),
+    .src_data  (error_pending),
+    .src_busy  (error_busy),
+    .dst_clk   (link_clk),
+    .dst_rst   (link_rst),
+    .dst_valid (error_arrive),
+    .dst_data  (error_data)
+  );
+
+  assign link_error_event = error_arrive ? error_data : 4'b0000;
+
+  // Track the tick count through link resets so that the counters still
+  // latch. The trackers see no tick while their domain is in reset.
+  logic tick_arrive;
+
+  cdc_count #(.WIDTH(8)) u_tick_cross (
+    .src_clk   (core_clk),
+    .src_count (tick_count),
+    .dst_clk   (link_clk),
+    .dst_rst   (link_config_rst),
+    .dst_count (link_tick_count),
+    .dst_event (tick_arrive)
+  );
+
+  assign link_tick_event = tick_arrive && !link_rst;
+
+  // latch counters 0 to 5 and cross them
+  logic                   counters_send;
+  logic [3:0][5:0][31:0]  counters_latched;
+  logic                   counters_busy;
+
+  link_counters u_counters (
+    .clk        (link_clk),
+    .rst        (link_config_rst),
+    .active     (!link_rst),
+    .events     (link_events),
+    .tick_event (tick_arrive),
+    .send       (counters_send),
+    .latched    (counters_latched),
+    .busy       (counters_busy)
+  );
+
+  cdc_handshake #(.WIDTH(COUNTERS_WIDTH)) u_counters_cross (
+    .src_clk   (link_clk),
+    .src_send  (counters_send),
+    .src_data  (counters_latched),
+    .src_busy  (counters_busy),
+    .dst_clk   (core_clk),
+    .dst_rst   (core_rst),
+    .dst_valid (counters_arrive),
+    .dst_data  (counters)
+  );
+
+  // capture snapshots, never while the link domain is in reset
+  logic [7:0] snapshot_link_count;
+  logic       snapshot_link_start;
+  logic       done_send;
+  logic [7:0] done_count;
+  logic       done_busy;
+
+  cdc_count #(.WIDTH(8)) u_snapshot_cross (
+    .src_clk   (core_clk),
+    .src_count (snapshot_count),
+    .dst_clk   (link_clk),
+    .dst_rst   (link_rst),
+    .dst_count (snapshot_link_count),
+    .dst_event (snapshot_link_start)
+  );
+
+  snapshot u_snapshot (
+    .write_clk    (link_clk),
+    .write_rst    (link_rst),
+    .word         (link_word),
+    .start_event  (snapshot_link_start),
+    .start_count  (snapshot_link_count),
+    .done_send    (done_send),
+    .done_count   (done_count),
+    .done_busy    (done_busy),
+    .read_clk     (core_clk),
+    .read_address (snapshot_address),
+    .read_data    (snapshot_data)
+  );
+
+  cdc_handshake #(.WIDTH(8)) u_done_cross (
+    .src_clk   (link_clk),
+    .src_send  (done_send),
+    .src_data  (done_count),
+    .src_busy  (done_busy),
+    .dst_clk   (core_clk),
+    .dst_rst   (core_rst),
+    .dst_valid (snapshot_done_arrive),
+    .dst_data  (snapshot_done_count)
+  );
+
+endmodule

@@ -1,0 +1,434 @@
+// Host register file
+
+module register_file
+  import tineola_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst,
+  input  logic                        config_rst,
+
+  // host access
+  input  logic                        write_strobe,
+  input  logic                        read_strobe,
+  input  logic [14:0]                 address,
+  input  logic [31:0]                 write_data,
+  output logic                        read_ready,
+  output logic [31:0]                 read_data,
+
+  // configuration
+  output logic                        auto_start,
+  output logic                        tick_pin,
+  output logic                        out_reset,
+  output logic [3:0]                  link_reset,
+  output logic                        core_reset_pulse,
+  output logic [12:0]                 frame_length,
+  output track_config_t               track_config,
+  output logic [10:0]                 skew_limit,
+  output logic [7:0]                  start_value,
+  output logic                        start_value_enable,
+  output logic                        arm_write,
+  output logic [31:0]                 tick_period,
+  output logic [15:0]                 qualify_time,
+  output logic                        snapshot_start,
+  output lane_control_t [15:0]        lane_control,
+
+  // status
+  input  logic [3:0]                  clock_good,
+  input  logic [3:0]                  link_ready,
+  input  logic [3:0]                  committed,
+  input  logic [3:0]                  started,
+  input  logic [3:0][3:0]             lock_state,
+  input  report_t [15:0]              latest_report,
+  input  logic [15:0]                 overflow_event,
+  input  logic [15:0]                 mismatch_event,
+  input  logic [15:0]                 lock_lost_event,
+  input  logic [15:0]                 slip_event,
+  input  logic [3:0]                  snapshot_done_event,
+  input  logic [7:0]                  tick_count,
+
+  // check words, {sequence, crc}
+  input  logic [15:0]                 in_check_arrive,
+  input  logic [15:0][11:0]           in_check_word,
+  input  logic [15:0]                 out_check_arrive,
+  input  logic [15:0][11:0]           out_check_word,
+
+  // counters, link counters valid per subcarrier once first latched
+  input  logic [15:0][10:0][31:0]     counter_value,
+  input  logic [3:0]                  link_counters_valid,
+
+  // snapshot memories, one cycle read latency
+  output logic [11:0]                 snapshot_address,
+  input  logic [3:0][15:0]            snapshot_data,
+
+  output logic                        irq_n
+);
+
+  localparam logic [14:0] COUNTER_BASE  = 15'h0100;
+  localparam logic [14:0] SNAPSHOT_BASE = 15'h1000;
+  localparam logic [14:0] SNAPSHOT_END  = 15'h3000;
+  localparam int          COMMITS       = 6;
+  localparam int          CLOCK_LOSSES  = 9;
+
+  // configuration registers
+  logic                    irq_enable;
+  logic [3:0]              sync_errors;
+  logic [2:0]              lock_hits;
+  logic [3:0]              loss_frames;
+  logic [3:0]              snapshot_done;
+  logic [3:0]              snapshot_filled;
+  logic [15:0][3:0]        sticky;
+  logic [15:0]             in_check_valid;
+  logic [15:0][11:0]       in_check_hold;
+  logic [15:0]             out_check_valid;
+  logic [15:0][11:0]       out_check_hold;
+  logic                    frame_length_ok;
+  lane_control_t           lane_control_write;
+  logic [15:0]             status_clear;
+
+  assign frame_length_ok = write_data >= 32'(FRAME_MIN) && write_data <= 32'(FRAME_MAX)
+                           && write_data[1:0] == 2'b00;
+
+  assign lane_control_write.disable_lane = write_data[0];
+  assign lane_control_write.dv_gate      = write_data[1];
+  assign lane_control_write.err_gate     = write_data[2];
+  assign lane_control_write.lane_reset   = write_data[3];
+
+  // decode host writes
+  always_ff @(posedge clk or posedge config_rst) begin
+    if (config_rst) begin
+      auto_start         <= 1'b1;
+      tick_pin           <= 1'b0;
+      irq_enable         <= 1'b0;
+      out_reset          <= 1'b0;
+      link_reset         <= '0;
+      frame_length       <= FRAME_LENGTH_RESET;
+      sync_errors        <= SYNC_ERRORS_RESET;
+      lock_hits          <= LOCK_HITS_RESET;
+      loss_frames        <= LOSS_FRAMES_RESET;
+      skew_limit         <= SKEW_LIMIT_RESET;
+      start_value        <= '0;
+      start_value_enable <= 1'b0;
+      tick_period        <= TICK_PERIOD_RESET;
+      qualify_time       <= QUALIFY_RESET;
+      lane_control       <= '0;
+      arm_write          <= 1'b0;
+      snapshot_start     <= 1'b0;
+    end else begin
+      arm_write      <= 1'b0;
+      snapshot_start <= 1'b0;
+
+      if (write_strobe) begin
+        case (address)
+          15'h0001: begin
+            auto_start <= write_data[0];
+            tick_pin   <= write_data[1];
+            irq_enable <= write_data[2];
+            out_reset  <= write_data[4];
+            link_reset <= write_data[11:8];
+          end
+          15'h0002: if (frame_length_ok) frame_length <= write_data[12:0];
+          15'h0003: begin
+            sync_errors <= write_data[3:0];
+            lock_hits   <= write_data[10:8];
+            loss_frames <= write_data[19:16];
+          end
+          15'h0004: skew_limit <= write_data[10:0];
+          15'h0005: begin
+            start_value        <= write_data[7:0];
+            start_value_enable <= write_data[8];
+            arm_write          <= write_data[16];
+          end
+          15'h0006: tick_period    <= write_data;
+          15'h0007: qualify_time   <= write_data[15:0];
+          15'h0008: snapshot_start <= write_data[0];
+          default: begin
+            if (address[14:4] == 11'h001) lane_control[address[3:0]] <= lane_control_write;
+          end
+        endcase
+      end
+    end
+  end
+
+  // Hold the core reset request until the core reset arrives, because the
+  // reset logic samples it in the slower ref_clk domain.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      core_reset_pulse <= 1'b0;
+    else if (write_strobe && address == 15'h0001 && write_data[16])
+      core_reset_pulse <= 1'b1;
+  end
+
+  // take a zero threshold as one
+  assign track_config.frame_length = frame_length;
+  assign track_config.sync_errors  = sync_errors;
+  assign track_config.lock_hits    = lock_hits == '0 ? 3'd1 : lock_hits;
+  assign track_config.loss_frames  = loss_frames == '0 ? 4'd1 : loss_frames;
+
+  // set sticky lane errors, a new error wins over a clear
+  always_comb begin
+    status_clear = '0;
+    if (write_strobe && address[14:4] == 11'h003) status_clear[address[3:0]] = 1'b1;
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_sticky
+    logic [3:0] events;
+    logic [3:0] clear;
+
+    assign events = {slip_event[lane], lock_lost_event[lane], mismatch_event[lane], overflow_event[lane]};
+    assign clear  = status_clear[lane] ? write_data[19:16] : 4'b0000;
+
+    always_ff @(posedge clk or posedge config_rst) begin
+      if (config_rst)
+        sticky[lane] <= '0;
+      else
+        sticky[lane] <= sticky[lane] & ~clear | events;
+    end
+  end
+
+  // collect snapshot done, cleared by a new start
+  always_ff @(posedge clk or posedge config_rst) begin
+    if (config_rst)
+      snapshot_done <= '0;
+    else if (snapshot_start)
+      snapshot_done <= '0;
+    else
+      snapshot_done <= snapshot_done | snapshot_done_event;
+  end
+
+  // Read a snapshot memory as zero until its first capture after the pin
+  // reset is done, because its contents are unknown before that.
+  always_ff @(posedge clk or posedge config_rst) begin
+    if (config_rst)
+      snapshot_filled <= '0;
+    else
+      snapshot_filled <= snapshot_filled | snapshot_done_event;
+  end
+
+  // latch check words
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_check
+    always_ff @(posedge clk or posedge config_rst) begin
+      if (config_rst) begin
+        in_check_valid[lane]  <= 1'b0;
+        in_check_hold[lane]   <= '0;
+        out_check_valid[lane] <= 1'b0;
+        out_check_hold[lane]  <= '0;
+      end else begin
+        if (in_check_arrive[lane]) begin
+          in_check_valid[lane] <= 1'b1;
+          in_check_hold[lane]  <= in_check_word[lane];
+        end
+        if (out_check_arrive[lane]) begin
+          out_check_valid[lane] <= 1'b1;
+          out_check_hold[lane]  <= out_check_word[lane];
+        end
+      end
+    end
+  end
+
+  // drive the interrupt
+  always_ff @(posedge clk or posedge config_rst) begin
+    if (config_rst)
+      irq_n <= 1'b1;
+    else
+      irq_n <= !(irq_enable && |sticky);
+  end
+
+  // Reads take three cycles, or eleven in the snapshot window. The SPI slave
+  // allows eight SCLK periods, at least 60 core cycles.
+  logic        lookup_valid;
+  logic        lookup_counter;
+  logic [31:0] lookup_word;
+  logic [3:0]  lookup_lane;
+  logic        lookup_link_counter;
+  logic [31:0] lookup_counters [LANES];
+  logic [31:0] lookup_shared [SUBCARRIERS];
+  logic        lookup_is_shared;
+  logic        select_valid;
+  logic        select_counter;
+  logic [31:0] select_word;
+  logic [31:0] select_count;
+  logic [31:0] register_word;
+  logic        in_counters;
+  logic        in_snapshot;
+  logic [3:0]  counter_index;
+  logic [3:0]  counter_lane;
+  logic [12:0] snapshot_offset;
+
+  assign in_counters     = address[14:8] == COUNTER_BASE[14:8];
+  assign in_snapshot     = address >= SNAPSHOT_BASE && address < SNAPSHOT_END;
+  assign counter_lane    = address[7:4];
+  assign counter_index   = address[3:0];
+  assign snapshot_offset = 13'(address - SNAPSHOT_BASE);
+
+  // gather per-lane words for the read mux
+  logic [31:0] lane_control_word [LANES];
+  logic [31:0] lane_status_word [LANES];
+  logic [31:0] in_check_read [LANES];
+  logic [31:0] out_check_read [LANES];
+  logic [31:0] counter_word [LANES][COUNTERS];
+  logic [31:0] sc_status_word [SUBCARRIERS];
+  logic [3:0]  snapshot_nibbles [LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_read_words
+    assign lane_control_word[lane] = {28'b0, lane_control[lane].lane_reset, lane_control[lane].err_gate,
+                                      lane_control[lane].dv_gate, lane_control[lane].disable_lane};
+    assign lane_status_word[lane]  = {12'b0, sticky[lane], latest_report[lane].mfc, 2'b0,
+                                      latest_report[lane].rotation, latest_report[lane].inverted,
+                                      latest_report[lane].id, latest_report[lane].locked};
+    assign in_check_read[lane]     = {15'b0, in_check_valid[lane], in_check_hold[lane][11:4],
+                                      4'b0, in_check_hold[lane][3:0]};
+    assign out_check_read[lane]    = {15'b0, out_check_valid[lane], out_check_hold[lane][11:4],
+                                      4'b0, out_check_hold[lane][3:0]};
+    assign snapshot_nibbles[lane]  = snapshot_filled[lane / LANES_PER_SC]
+                                     ? snapshot_data[lane / LANES_PER_SC][4 * (lane % LANES_PER_SC) +: 4] : 4'h0;
+    for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
+      assign counter_word[lane][k] = k == COMMITS || k == CLOCK_LOSSES ? '0 : counter_value[lane][k];
+    end
+  end
+
+  // Counters 6 and 9 belong to the subcarrier, so they are read from its
+  // first lane and kept out of the per-lane mux.
+  logic [31:0] commits_word [SUBCARRIERS];
+  logic [31:0] clock_losses_word [SUBCARRIERS];
+
+  for (genvar sc = 0; sc < SUBCARRIERS; sc++) begin : g_sc_words
+    assign sc_status_word[sc]    = {24'b0, lock_state[sc], started[sc], committed[sc], link_ready[sc], clock_good[sc]};
+    assign commits_word[sc]      = counter_value[LANES_PER_SC * sc][COMMITS];
+    assign clock_losses_word[sc] = counter_value[LANES_PER_SC * sc][CLOCK_LOSSES];
+  end
+
+  // map register addresses
+  always_comb begin
+    register_word = '0;
+    case (address[14:4])
+      11'h000: begin
+        case (address[3:0])
+          4'h0: register_word = DEVICE_ID;
+          4'h1: register_word = {20'b0, link_reset, 3'b0, out_reset, 1'b0, irq_enable, tick_pin, auto_start};
+          4'h2: register_word = {19'b0, frame_length};
+          4'h3: register_word = {12'b0, loss_frames, 5'b0, lock_hits, 4'b0, sync_errors};
+          4'h4: register_word = {21'b0, skew_limit};
+          4'h5: register_word = {23'b0, start_value_enable, start_value};
+          4'h6: register_word = tick_period;
+          4'h7: register_word = {16'b0, qualify_time};
+          4'h8: register_word = {24'b0, snapshot_done, 4'b0};
+          4'h9: register_word = {24'b0, tick_count};
+          default: register_word = '0;
+        endcase
+      end
+      11'h001: register_word = lane_control_word[address[3:0]];
+      11'h002: if (address[3:2] == 2'b00) register_word = sc_status_word[address[1:0]];
+      11'h003: register_word = lane_status_word[address[3:0]];
+      11'h004: register_word = in_check_read[address[3:0]];
+      11'h005: register_word = out_check_read[address[3:0]];
+      default: register_word = '0;
+    endcase
+  end
+
+  // look up the register and counter k of every lane
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      lookup_valid        <= 1'b0;
+      lookup_counter      <= 1'b0;
+      lookup_word         <= '0;
+      lookup_lane         <= '0;
+      lookup_link_counter <= 1'b0;
+      lookup_is_shared    <= 1'b0;
+      for (int lane = 0; lane < LANES; lane++) lookup_counters[lane] <= '0;
+      for (int sc = 0; sc < SUBCARRIERS; sc++) lookup_shared[sc] <= '0;
+    end else begin
+      lookup_valid        <= read_strobe && !in_snapshot;
+      lookup_counter      <= in_counters && counter_index < 4'(COUNTERS);
+      lookup_word         <= register_word;
+      lookup_lane         <= counter_lane;
+      lookup_link_counter <= counter_index < 4'd6 && !link_counters_valid[counter_lane[3:2]];
+      lookup_is_shared    <= counter_index == 4'(COMMITS) || counter_index == 4'(CLOCK_LOSSES);
+      for (int lane = 0; lane < LANES; lane++)
+        lookup_counters[lane] <= counter_index < 4'(COUNTERS) ? counter_word[lane][counter_index] : '0;
+      for (int sc = 0; sc < SUBCARRIERS; sc++)
+        lookup_shared[sc] <= counter_index == 4'(COMMITS) ? commits_word[sc] : clock_losses_word[sc];
+    end
+  end
+
+  // select the lane
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      select_valid   <= 1'b0;
+      select_counter <= 1'b0;
+      select_word    <= '0;
+      select_count   <= '0;
+    end else begin
+      select_valid   <= lookup_valid;
+      select_counter <= lookup_counter;
+      select_word    <= lookup_word;
+      if (lookup_link_counter)
+        select_count <= '0;
+      else if (lookup_is_shared)
+        select_count <= lookup_shared[lookup_lane[3:2]];
+      else
+        select_count <= lookup_counters[lookup_lane];
+    end
+  end
+
+  // gather eight raw words per snapshot read
+  logic       snapshot_busy;
+  logic [3:0] snapshot_step;
+  logic [3:0] snapshot_lane;
+  logic [8:0] snapshot_word;
+  logic       snapshot_issued;
+  logic       snapshot_taken;
+  logic [3:0] snapshot_nibble;
+  logic [31:0] snapshot_value;
+  logic       snapshot_finish;
+
+  assign snapshot_address = {snapshot_word, snapshot_step[2:0]};
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      snapshot_busy   <= 1'b0;
+      snapshot_step   <= '0;
+      snapshot_lane   <= '0;
+      snapshot_word   <= '0;
+      snapshot_issued <= 1'b0;
+      snapshot_taken  <= 1'b0;
+      snapshot_nibble <= '0;
+      snapshot_value  <= '0;
+      snapshot_finish <= 1'b0;
+    end else begin
+      snapshot_issued <= snapshot_busy && !snapshot_step[3];
+      snapshot_taken  <= snapshot_issued;
+      snapshot_nibble <= snapshot_nibbles[snapshot_lane];
+      snapshot_finish <= 1'b0;
+
+      if (snapshot_taken) snapshot_value <= {snapshot_nibble, snapshot_value[31:4]};
+
+      if (read_strobe && in_snapshot) begin
+        snapshot_busy <= 1'b1;
+        snapshot_step <= '0;
+        snapshot_lane <= snapshot_offset[12:9];
+        snapshot_word <= snapshot_offset[8:0];
+      end else if (snapshot_busy) begin
+        snapshot_step <= snapshot_step + 1;
+        if (snapshot_step == 4'd10) begin
+          snapshot_busy   <= 1'b0;
+          snapshot_finish <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // return the read
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      read_ready <= 1'b0;
+      read_data  <= '0;
+    end else begin
+      read_ready <= select_valid || snapshot_finish;
+      if (snapshot_finish)
+        read_data <= snapshot_value;
+      else
+        read_data <= select_counter ? select_count : select_word;
+    end
+  end
+
+endmodule

@@ -1,0 +1,59 @@
+// Tick generator
+
+module tick_generator
+  import tineola_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+  input  logic [31:0] period,
+  input  logic        use_pin,
+  input  logic        tick_in,
+  output logic        tick_event,
+  output logic [7:0]  tick_count
+);
+
+  logic        tick_in_sync;
+  logic        tick_in_last;
+  logic [31:0] elapsed;
+  logic [31:0] limit;
+  logic        pin_edge;
+  logic        due;
+
+  // synchronize the pin
+  cdc_sync u_tick_in_sync (.clk(clk), .d(tick_in), .q(tick_in_sync));
+
+  assign pin_edge = tick_in_sync && !tick_in_last;
+
+  // Pin edges closer than the minimum period to the last tick are ignored,
+  // because two ticks that close could merge check word intervals.
+  assign due = use_pin ? pin_edge && elapsed >= TICK_PERIOD_MIN - 1
+                       : elapsed >= limit;
+
+  // time the period
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      tick_in_last <= 1'b1;
+      limit        <= TICK_PERIOD_RESET - 1;
+      elapsed      <= '0;
+      tick_event   <= 1'b0;
+    end else begin
+      tick_in_last <= tick_in_sync;
+      limit        <= (period < TICK_PERIOD_MIN ? TICK_PERIOD_MIN : period) - 1;
+      tick_event   <= due;
+      if (due)
+        elapsed <= '0;
+      else if (elapsed != '1)
+        elapsed <= elapsed + 1;
+    end
+  end
+
+  // The count feeds Gray crossings, so it keeps a power-on value only.
+  logic [7:0] count = '0;
+
+  always_ff @(posedge clk) begin
+    if (due) count <= count + 1;
+  end
+
+  assign tick_count = count;
+
+endmodule

@@ -1,0 +1,979 @@
+// Host interface unit testbench
+
+`timescale 1ns / 1ps
+
+module host_tb;
+  import tineola_pkg::*;
+
+  localparam real CORE_HALF = 3.846;
+  localparam real SCLK_HALF = 50.0;
+  localparam int  TICK_MIN  = 16384;
+
+  // clocks
+  logic       core_clk = 1'b0;
+  logic [3:0] link_clk = '0;
+
+  always #(CORE_HALF) core_clk = ~core_clk;
+
+  for (genvar s = 0; s < 4; s++) begin : g_clock
+    initial begin
+      #(1.3 * s);
+      forever #(4.0 + 0.002 * s) link_clk[s] = ~link_clk[s];
+    end
+  end
+
+  // resets as the clock and reset logic makes them
+  logic       pin_reset = 1'b1;
+  logic       core_hold = 1'b0;
+  logic [3:0] link_hold = '0;
+  logic       core_stretch = 1'b0;
+  logic       core_rst;
+  logic       core_config_rst;
+  logic [3:0] link_rst;
+  logic [3:0] link_config_rst;
+  logic [3:0] link_reset_control;
+  logic       core_reset_pulse;
+
+  reset_sync u_core_reset (.clk(core_clk), .rst_in(pin_reset || core_hold || core_stretch), .rst_out(core_rst));
+  reset_sync u_core_config_reset (.clk(core_clk), .rst_in(pin_reset), .rst_out(core_config_rst));
+
+  for (genvar s = 0; s < 4; s++) begin : g_reset
+    reset_sync u_link_reset (.clk(link_clk[s]), .rst_in(pin_reset || link_hold[s] || link_reset_control[s]),
+                             .rst_out(link_rst[s]));
+    reset_sync u_link_config_reset (.clk(link_clk[s]), .rst_in(pin_reset), .rst_out(link_config_rst[s]));
+  end
+
+  // stretch CONTROL.core_reset as 16 ref_clk cycles
+  always @(posedge core_reset_pulse) begin
+    core_stretch = 1'b1;
+    #640;
+    core_stretch = 1'b0;
+  end
+
+  // host pins and core domain stimulus
+  logic                        spi_sclk = 1'b0;
+  logic                        spi_cs_n = 1'b1;
+  logic                        spi_mosi = 1'b0;
+  logic                        spi_miso;
+  logic                        tick_in = 1'b0;
+  logic                        irq_n;
+  logic [15:0]                 qualify_time;
+  logic                        out_reset_control;
+  logic [12:0]                 frame_length;
+  track_config_t               track_config;
+  logic [10:0]                 skew_limit;
+  logic [7:0]                  start_value;
+  logic                        start_value_enable;
+  lane_control_t [15:0]        lane_control;
+  logic                        arm;
+  logic [7:0]                  tick_count;
+  logic [7:0]                  snapshot_count;
+  logic [3:0]                  clock_good = '0;
+  logic [3:0]                  link_ready;
+  logic [3:0]                  committed = '0;
+  logic [3:0]                  started = '0;
+  logic [3:0]                  commit_event = '0;
+  logic [3:0][3:0]             lock_state = '0;
+  report_t [15:0]              latest_report = '0;
+  logic [15:0]                 report_valid = '0;
+  report_t [15:0]              report = '0;
+  logic [15:0]                 overflow_event = '0;
+  logic [15:0]                 mismatch_event = '0;
+  logic [3:0]                  beat_write = '0;
+  logic [15:0]                 lane_enabled = '0;
+  logic [15:0]                 in_check_arrive = '0;
+  logic [15:0][11:0]           in_check_word = '0;
+  logic [15:0]                 out_check_arrive = '0;
+  logic [15:0][11:0]           out_check_word = '0;
+  logic [3:0]                  counters_arrive;
+  logic [3:0][3:0][5:0][31:0]  counters;
+  logic [3:0]                  done_arrive;
+  logic [3:0][7:0]             done_count;
+  logic [11:0]                 snapshot_address;
+  logic [3:0][15:0]            snapshot_data;
+  logic [3:0][3:0]             error_event = '0;
+
+  // link domain stimulus and results
+  lane_events_t [3:0][3:0]     link_events = '0;
+  track_config_t [3:0]         link_config;
+  lane_control_t [3:0][3:0]    link_lane_control;
+  logic [3:0]                  link_config_update;
+  logic [3:0][3:0]             link_error_event;
+  logic [3:0][7:0]             link_tick_count;
+  logic [3:0]                  link_tick_event;
+
+  host_interface u_host (
+    .clk                  (core_clk),
+    .rst                  (core_rst),
+    .config_rst           (core_config_rst),
+    .spi_sclk             (spi_sclk),
+    .spi_cs_n             (spi_cs_n),
+    .spi_mosi             (spi_mosi),
+    .spi_miso             (spi_miso),
+    .tick_in              (tick_in),
+    .irq_n                (irq_n),
+    .qualify_time         (qualify_time),
+    .link_reset_control   (link_reset_control),
+    .out_reset_control    (out_reset_control),
+    .core_reset_pulse     (core_reset_pulse),
+    .frame_length         (frame_length),
+    .track_config         (track_config),
+    .skew_limit           (skew_limit),
+    .start_value          (start_value),
+    .start_value_enable   (start_value_enable),
+    .lane_control         (lane_control),
+    .arm                  (arm),
+    .tick_count           (tick_count),
+    .snapshot_count       (snapshot_count),
+    .clock_good           (clock_good),
+    .link_active          (~link_rst),
+    .link_ready           (link_ready),
+    .committed            (committed),
+    .started              (started),
+    .commit_event         (commit_event),
+    .lock_state           (lock_state),
+    .latest_report        (latest_report),
+    .report_valid         (report_valid),
+    .report               (report),
+    .overflow_event       (overflow_event | {12'b0, race_overflow, 3'b0}),
+    .mismatch_event       (mismatch_event),
+    .beat_write           (beat_write),
+    .lane_enabled         (lane_enabled),
+    .in_check_arrive      (in_check_arrive),
+    .in_check_word        (in_check_word),
+    .out_check_arrive     (out_check_arrive),
+    .out_check_word       (out_check_word),
+    .link_counters_arrive (counters_arrive),
+    .link_counters        (counters),
+    .snapshot_done_arrive (done_arrive),
+    .snapshot_done_count  (done_count),
+    .snapshot_address     (snapshot_address),
+    .snapshot_data        (snapshot_data)
+  );
+
+  for (genvar s = 0; s < 4; s++) begin : g_link
+    logic [3:0][3:0] link_word = '0;
+
+    // new random raw words every link cycle
+    always @(negedge link_clk[s]) link_word <= 16'($urandom());
+
+    link_host u_link_host (
+      .core_clk             (core_clk),
+      .core_rst             (core_rst),
+      .core_config_rst      (core_config_rst),
+      .track_config         (track_config),
+      .lane_control         (lane_control[4*s +: 4]),
+      .link_ready           (link_ready[s]),
+      .error_event          (error_event[s]),
+      .tick_count           (tick_count),
+      .snapshot_count       (snapshot_count),
+      .counters_arrive      (counters_arrive[s]),
+      .counters             (counters[s]),
+      .snapshot_done_arrive (done_arrive[s]),
+      .snapshot_done_count  (done_count[s]),
+      .snapshot_address     (snapshot_address),
+      .snapshot_data        (snapshot_data[s]),
+      .link_clk             (link_clk[s]),
+      .link_rst             (link_rst[s]),
+      .link_config_rst      (link_config_rst[s]),
+      .link_word            (link_word),
+      .link_events          (link_events[s]),
+      .link_config          (link_config[s]),
+      .link_lane_control    (link_lane_control[s]),
+      .link_config_update   (link_config_update[s]),
+      .link_error_event     (link_error_event[s]),
+      .link_tick_count      (link_tick_count[s]),
+      .link_tick_event      (link_tick_event[s])
+    );
+  end
+
+  // result bookkeeping
+  int    passed = 0;
+  int    failed = 0;
+  int    case_failures = 0;
+  string case_name = "";
+
+  function automatic void fail(string message);
+    $display("FAIL %s: %s", case_name, message);
+    case_failures++;
+  endfunction
+
+  task automatic start_case(string name);
+    case_name = name;
+    case_failures = 0;
+    $display("case %s", name);
+  endtask
+
+  task automatic end_case();
+    if (case_failures == 0) begin
+      passed++;
+      $display("pass %s", case_name);
+    end else begin
+      failed++;
+    end
+  endtask
+
+  // monitors
+  int          arm_pulses = 0;
+  int          config_updates [4] = '{0, 0, 0, 0};
+  int          error_arrivals [4][4];
+  longint      core_cycle = 0;
+  longint      tick_cycles [$];
+  longint      link_cycle [4] = '{0, 0, 0, 0};
+  logic [15:0] word_history [4][longint];
+  longint      capture_start [4] = '{-1, -1, -1, -1};
+  logic        race_seen = 1'b0;
+  logic        race_armed = 1'b0;
+  logic        race_overflow = 1'b0;
+
+  // raise an overflow of lane 3 that meets the write strobe
+  always @(negedge core_clk)
+    race_overflow <= race_armed && u_host.u_spi.rise && u_host.u_spi.bits == 6'd47;
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    if (arm && !core_rst) arm_pulses++;
+    if (u_host.tick_event && !core_config_rst) tick_cycles.push_back(core_cycle);
+    if (u_host.u_registers.write_strobe && u_host.u_registers.overflow_event[3]
+        && u_host.u_registers.address == 15'h0033)
+      race_seen = 1'b1;
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : g_monitor
+    always @(posedge link_clk[s]) begin
+      link_cycle[s]++;
+      word_history[s][link_cycle[s]] = g_link[s].link_word;
+      if (g_link[s].u_link_host.u_snapshot.start_event && !link_rst[s]) capture_start[s] = link_cycle[s];
+      if (link_config_update[s] && !link_config_rst[s]) config_updates[s]++;
+      for (int k = 0; k < 4; k++)
+        if (link_error_event[s][k] && !link_rst[s]) error_arrivals[s][k]++;
+    end
+  end
+
+  // SPI master, mode 0
+  task automatic spi_transfer(input int bits, input logic [63:0] send, output logic [63:0] received,
+                              input int release_at = -1, input int pin_pulse_at = -1);
+    received = '0;
+    spi_cs_n = 1'b0;
+    #(SCLK_HALF);
+    for (int i = 0; i < bits; i++) begin
+      if (i == release_at) core_hold = 1'b0;
+      if (i == pin_pulse_at) begin
+        pin_reset = 1'b1;
+        #500;
+        pin_reset = 1'b0;
+      end
+      spi_mosi = send[bits - 1 - i];
+      #(SCLK_HALF);
+      spi_sclk = 1'b1;
+      received = {received[62:0], spi_miso};
+      #(SCLK_HALF);
+      spi_sclk = 1'b0;
+    end
+    #(SCLK_HALF);
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #(4 * SCLK_HALF);
+  endtask
+
+  task automatic spi_write(input logic [14:0] address, input logic [31:0] data);
+    logic [63:0] received;
+    spi_transfer(48, {16'b0, 1'b0, address, data}, received);
+  endtask
+
+  // read with four extra bits to check MISO after the data
+  task automatic spi_read(input logic [14:0] address, output logic [31:0] data);
+    logic [63:0] received;
+    spi_transfer(60, {4'b0, 1'b1, address, 8'h00, 32'h0, 4'h0}, received);
+    data = received[35:4];
+    if (received[59:36] != '1)
+      fail($sformatf("MISO not 1 before the data bits of a read of 0x%04h: %06h", address, received[59:36]));
+    if (received[3:0] != '1)
+      fail($sformatf("MISO not 1 after the data bits of a read of 0x%04h", address));
+  endtask
+
+  task automatic expect_read(input logic [14:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    spi_read(address, data);
+    if (data !== expected)
+      fail($sformatf("%s: read 0x%04h gave 0x%08h, expected 0x%08h", what, address, data, expected));
+  endtask
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // one-cycle pulses in the core domain
+  task automatic pulse_overflow(int lane);
+    @(negedge core_clk);
+    overflow_event[lane] = 1'b1;
+    @(negedge core_clk);
+    overflow_event[lane] = 1'b0;
+  endtask
+
+  task automatic wait_core_released();
+    wait (!core_rst);
+    core_cycles(4);
+  endtask
+
+  task automatic wait_tick();
+    int count;
+    count = tick_cycles.size();
+    wait (tick_cycles.size() > count);
+  endtask
+
+  // reset values of every register
+  task automatic case_reset_values();
+    start_case("reset_values");
+    expect_read(15'h0000, DEVICE_ID, "DEVICE_ID");
+    expect_read(15'h0001, 32'h0000_0001, "CONTROL");
+    expect_read(15'h0002, 32'd6144, "FRAME_LENGTH");
+    expect_read(15'h0003, 32'h0005_0305, "THRESHOLDS");
+    expect_read(15'h0004, 32'd608, "SKEW_LIMIT");
+    expect_read(15'h0005, 32'h0, "START");
+    expect_read(15'h0006, 32'd13_000_000, "TICK_PERIOD");
+    expect_read(15'h0007, 32'd750, "QUALIFY_TIME");
+    expect_read(15'h0008, 32'h0, "SNAPSHOT");
+    expect_read(15'h0009, 32'h0, "TICK_COUNT");
+    for (int lane = 0; lane < 16; lane++) begin
+      expect_read(15'(32'h0010 + lane), 32'h0, "LANE_CONTROL");
+      expect_read(15'(32'h0030 + lane), 32'h0, "LANE_STATUS");
+      expect_read(15'(32'h0040 + lane), 32'h0, "IN_CHECK");
+      expect_read(15'(32'h0050 + lane), 32'h0, "OUT_CHECK");
+    end
+    for (int s = 0; s < 4; s++)
+      expect_read(15'(32'h0020 + s), 32'h2, "SC_STATUS with the link ready");
+    for (int lane = 0; lane < 16; lane++)
+      for (int k = 0; k < 11; k++)
+        expect_read(15'(32'h0100 + 16 * lane + k), 32'h0, "COUNTER");
+    expect_read(15'h1000, 32'h0, "SNAPSHOT_DATA");
+    expect_read(15'h2FFF, 32'h0, "SNAPSHOT_DATA");
+
+    // unmapped addresses
+    expect_read(15'h000A, 32'h0, "unmapped");
+    expect_read(15'h0024, 32'h0, "unmapped");
+    expect_read(15'h0060, 32'h0, "unmapped");
+    expect_read(15'h010B, 32'h0, "unmapped counter index");
+    expect_read(15'h01FF, 32'h0, "unmapped counter index");
+    expect_read(15'h0200, 32'h0, "unmapped");
+    expect_read(15'h3000, 32'h0, "unmapped");
+    expect_read(15'h7FFF, 32'h0, "unmapped");
+
+    // outputs at their reset values
+    if (qualify_time != 16'd750) fail("qualify_time output");
+    if (link_reset_control != '0 || out_reset_control) fail("reset controls not 0");
+    if (!irq_n) fail("irq_n low after reset");
+    if (link_config[0].frame_length != 13'd6144 || link_config[0].sync_errors != 4'd5
+        || link_config[0].lock_hits != 3'd3 || link_config[0].loss_frames != 4'd5)
+      fail("link copy of the default settings");
+    end_case();
+  endtask
+
+  // access types of every register
+  task automatic case_access();
+    int arms;
+    start_case("access_types");
+
+    // RW fields read back with their masks
+    spi_write(15'h0003, 32'hFFFF_FFFF);
+    expect_read(15'h0003, 32'h000F_070F, "THRESHOLDS mask");
+    spi_write(15'h0004, 32'hFFFF_FFFF);
+    expect_read(15'h0004, 32'h0000_07FF, "SKEW_LIMIT mask");
+    if (skew_limit != 11'h7FF) fail("skew_limit output does not follow the register");
+    spi_write(15'h0005, 32'hFFFE_FFFF);
+    expect_read(15'h0005, 32'h0000_01FF, "START mask");
+    if (start_value != 8'hFF || !start_value_enable) fail("start outputs do not follow the register");
+    spi_write(15'h0006, 32'hFFFF_FFFF);
+    expect_read(15'h0006, 32'hFFFF_FFFF, "TICK_PERIOD mask");
+    spi_write(15'h0007, 32'hFFFF_FFFF);
+    expect_read(15'h0007, 32'h0000_FFFF, "QUALIFY_TIME mask");
+    if (qualify_time != 16'hFFFF) fail("qualify_time output does not follow the register");
+    for (int lane = 0; lane < 16; lane++) begin
+      spi_write(15'(32'h0010 + lane), 32'hFFFF_FFF0 | 32'(lane % 16));
+      expect_read(15'(32'h0010 + lane), 32'(lane % 16), "LANE_CONTROL");
+    end
+
+    // lane control fields reach the core and the link copies
+    if (!lane_control[5].disable_lane || lane_control[5].dv_gate || !lane_control[5].err_gate
+        || lane_control[5].lane_reset)
+      fail("LANE_CONTROL bits map to the wrong fields");
+    core_cycles(40);
+    if (link_lane_control[1][1] != lane_control[5]) fail("link copy of LANE_CONTROL");
+    if (link_lane_control[3][3] != lane_control[15]) fail("link copy of LANE_CONTROL");
+
+    // CONTROL without core_reset
+    spi_write(15'h0001, 32'hFFFE_FFFF);
+    expect_read(15'h0001, 32'h0000_0F17, "CONTROL mask");
+    if (link_reset_control != 4'hF || !out_reset_control) fail("CONTROL reset outputs");
+    core_cycles(20);
+    expect_read(15'h0020, 32'h0, "SC_STATUS with the link in reset");
+    spi_write(15'h0001, 32'h0000_0001);
+    core_cycles(20);
+    expect_read(15'h0021, 32'h2, "SC_STATUS after the link reset");
+
+    // RO registers ignore writes
+    spi_write(15'h0000, 32'h0);
+    expect_read(15'h0000, DEVICE_ID, "DEVICE_ID after a write");
+    spi_write(15'h0009, 32'hFFFF_FFFF);
+    expect_read(15'h0009, 32'h0, "TICK_COUNT after a write");
+    spi_write(15'h0022, 32'hFFFF_FFFF);
+    expect_read(15'h0022, 32'h2, "SC_STATUS after a write");
+    spi_write(15'h0043, 32'hFFFF_FFFF);
+    expect_read(15'h0043, 32'h0, "IN_CHECK after a write");
+    spi_write(15'h0057, 32'hFFFF_FFFF);
+    expect_read(15'h0057, 32'h0, "OUT_CHECK after a write");
+    spi_write(15'h0125, 32'hFFFF_FFFF);
+    expect_read(15'h0125, 32'h0, "COUNTER after a write");
+    spi_write(15'h1234, 32'hFFFF_FFFF);
+    expect_read(15'h1234, 32'h0, "SNAPSHOT_DATA after a write");
+    spi_write(15'h0024, 32'hFFFF_FFFF);
+    expect_read(15'h0024, 32'h0, "unmapped after a write");
+
+    // W1 arm
+    arms = arm_pulses;
+    spi_write(15'h0005, 32'h0001_0000);
+    core_cycles(4);
+    if (arm_pulses != arms + 1) fail($sformatf("START.arm gave %0d arm pulses", arm_pulses - arms));
+    expect_read(15'h0005, 32'h0, "START.arm reads 0");
+
+    // zero thresholds are taken as one
+    spi_write(15'h0003, 32'h0);
+    expect_read(15'h0003, 32'h0, "THRESHOLDS zero");
+    if (track_config.lock_hits != 3'd1 || track_config.loss_frames != 4'd1 || track_config.sync_errors != 4'd0)
+      fail("zero thresholds not taken as one");
+    core_cycles(40);
+    if (link_config[2] != track_config) fail("link copy of the thresholds");
+
+    // W1 core reset keeps the configuration and arms on release
+    spi_write(15'h0004, 32'd321);
+    arms = arm_pulses;
+    spi_write(15'h0001, 32'h0001_0001);
+    wait (core_rst);
+    wait_core_released();
+    if (arm_pulses != arms + 1) fail("no arm pulse when the core left reset with auto_start");
+    expect_read(15'h0001, 32'h0000_0001, "CONTROL.core_reset reads 0");
+    expect_read(15'h0004, 32'd321, "SKEW_LIMIT kept through a core reset");
+
+    // no arm at release without auto_start
+    spi_write(15'h0001, 32'h0001_0000);
+    wait (core_rst);
+    arms = arm_pulses;
+    wait_core_released();
+    if (arm_pulses != arms) fail("arm pulse at release with auto_start clear");
+    spi_write(15'h0001, 32'h0000_0001);
+
+    // restore defaults
+    spi_write(15'h0003, 32'h0005_0305);
+    spi_write(15'h0004, 32'd608);
+    spi_write(15'h0005, 32'h0);
+    spi_write(15'h0006, 32'd13_000_000);
+    spi_write(15'h0007, 32'd750);
+    for (int lane = 0; lane < 16; lane++) spi_write(15'(32'h0010 + lane), 32'h0);
+    end_case();
+  endtask
+
+  // FRAME_LENGTH accepts multiples of 4 from 512 to 6144 only
+  task automatic case_frame_length();
+    int updates;
+    start_case("frame_length");
+    spi_write(15'h0002, 32'd512);
+    expect_read(15'h0002, 32'd512, "512 accepted");
+    spi_write(15'h0002, 32'd508);
+    expect_read(15'h0002, 32'd512, "508 ignored");
+    spi_write(15'h0002, 32'd514);
+    expect_read(15'h0002, 32'd512, "514 ignored");
+    spi_write(15'h0002, 32'd513);
+    expect_read(15'h0002, 32'd512, "513 ignored");
+    spi_write(15'h0002, 32'd6148);
+    expect_read(15'h0002, 32'd512, "6148 ignored");
+    spi_write(15'h0002, 32'h0001_0400);
+    expect_read(15'h0002, 32'd512, "upper bits set ignored");
+    spi_write(15'h0002, 32'd0);
+    expect_read(15'h0002, 32'd512, "0 ignored");
+    updates = config_updates[1];
+    spi_write(15'h0002, 32'd4096);
+    expect_read(15'h0002, 32'd4096, "4096 accepted");
+    if (frame_length != 13'd4096) fail("frame_length output");
+    if (link_config[1].frame_length != 13'd4096) fail("link copy of the frame length");
+    if (config_updates[1] != updates + 1) fail($sformatf("%0d config updates for one write", config_updates[1] - updates));
+    spi_write(15'h0002, 32'd6144);
+    expect_read(15'h0002, 32'd6144, "6144 accepted");
+    end_case();
+  endtask
+
+  // SPI transfers cut short, longer, and across a core reset
+  task automatic case_spi();
+    logic [63:0] received;
+    int          updates;
+    start_case("spi_transfers");
+
+    spi_write(15'h0004, 32'd100);
+    expect_read(15'h0004, 32'd100, "plain write");
+
+    // a write cut after 47 bits has no effect
+    spi_transfer(47, {17'b0, 15'h0004, 32'd200} >> 1, received);
+    expect_read(15'h0004, 32'd100, "write cut at 47 bits");
+    spi_transfer(20, {44'b0, 1'b0, 15'h0004, 4'h0}, received);
+    expect_read(15'h0004, 32'd100, "write cut at 20 bits");
+
+    // a longer write takes effect once
+    spi_transfer(52, {12'b0, 1'b0, 15'h0004, 32'd300, 4'hF}, received);
+    expect_read(15'h0004, 32'd300, "write with 4 extra bits");
+
+    // a read cut in its data, then a full read
+    spi_transfer(30, {34'b0, 1'b1, 15'h0000, 8'h00, 6'h0}, received);
+    if (received[29:6] != '1) fail("MISO not 1 before the data of a cut read");
+    if (received[5:0] != DEVICE_ID[31:26]) fail("first data bits of a cut read");
+    expect_read(15'h0000, DEVICE_ID, "read after a cut read");
+
+    // reads in core reset return ones, writes are ignored
+    core_hold = 1'b1;
+    wait (core_rst);
+    spi_transfer(60, {8'b0, 1'b1, 15'h0000, 40'h0}, received);
+    if (received[59:0] != '1) fail($sformatf("read in core reset gave %015h", received[59:0]));
+    spi_write(15'h0004, 32'd400);
+
+    // a transfer running at reset release is ignored
+    spi_transfer(48, {17'b0, 15'h0004, 32'd500}, received, 10);
+    wait_core_released();
+    expect_read(15'h0004, 32'd300, "write in core reset or across its release ignored");
+
+    // a transfer that starts in the first core cycle after release
+    core_hold = 1'b1;
+    wait (core_rst);
+    core_cycles(8);
+    core_hold = 1'b0;
+    @(negedge core_rst);
+    spi_write(15'h0004, 32'd608);
+    expect_read(15'h0004, 32'd608, "write started at core reset release");
+
+    // a write of an unchanged value sends no new configuration
+    updates = config_updates[0];
+    spi_write(15'h0004, 32'd608);
+    spi_write(15'h0002, 32'd6144);
+    core_cycles(40);
+    if (config_updates[0] != updates) fail("configuration resent without a change");
+    end_case();
+  endtask
+
+  // sticky errors, W1C, a new error on the clearing cycle and the interrupt
+  task automatic case_sticky();
+    start_case("w1c_race");
+
+    // every event sets its own bit
+    pulse_overflow(3);
+    @(negedge core_clk);
+    mismatch_event[3] = 1'b1;
+    report_valid[3] = 1'b1;
+    report[3].slip = 2'd2;
+    lock_state[0][3] = 1'b1;
+    @(negedge core_clk);
+    mismatch_event[3] = 1'b0;
+    report_valid[3] = 1'b0;
+    report[3].slip = 2'd0;
+    @(negedge core_clk);
+    lock_state[0][3] = 1'b0;
+    core_cycles(4);
+    expect_read(15'h0033, 32'h000F_0000, "all four sticky bits");
+    expect_read(15'h0032, 32'h0, "neighbour lane untouched");
+    if (!irq_n) fail("irq_n low with irq_enable clear");
+    spi_write(15'h0001, 32'h0000_0005);
+    core_cycles(4);
+    if (irq_n) fail("irq_n high with an enabled sticky error");
+
+    // clearing with zeros changes nothing, one bit clears one bit
+    spi_write(15'h0033, 32'h0);
+    expect_read(15'h0033, 32'h000F_0000, "W1C with zeros");
+    spi_write(15'h0033, 32'h0002_0000);
+    expect_read(15'h0033, 32'h000D_0000, "W1C of mismatch");
+
+    // a new overflow on the clearing cycle wins
+    race_seen = 1'b0;
+    race_armed = 1'b1;
+    spi_write(15'h0033, 32'h000F_0000);
+    race_armed = 1'b0;
+    if (!race_seen) fail("the new error did not meet the clearing write");
+    expect_read(15'h0033, 32'h0001_0000, "new error wins over the clear");
+    if (irq_n) fail("irq_n high with the overflow still set");
+    spi_write(15'h0033, 32'h0001_0000);
+    expect_read(15'h0033, 32'h0, "cleared");
+    core_cycles(4);
+    if (!irq_n) fail("irq_n low with nothing set");
+    spi_write(15'h0001, 32'h0000_0001);
+    end_case();
+  endtask
+
+  // status from the subcarriers and check words
+  task automatic case_status();
+    report_t r;
+    start_case("status_and_check_words");
+    @(negedge core_clk);
+    clock_good = 4'b0100;
+    committed = 4'b0100;
+    started = 4'b0100;
+    lock_state[2] = 4'b1010;
+    r = '0;
+    r.locked = 1'b1;
+    r.id = 2'd3;
+    r.inverted = 1'b1;
+    r.rotation = 2'd2;
+    r.mfc = 8'hA5;
+    latest_report[9] = r;
+    in_check_word[6] = {8'h3C, 4'h9};
+    in_check_arrive[6] = 1'b1;
+    out_check_word[6] = {8'h3B, 4'h5};
+    out_check_arrive[6] = 1'b1;
+    @(negedge core_clk);
+    in_check_arrive[6] = 1'b0;
+    out_check_arrive[6] = 1'b0;
+    in_check_word[6] = '0;
+    out_check_word[6] = '0;
+    core_cycles(4);
+    expect_read(15'h0022, 32'h0000_00AF, "SC_STATUS");
+    expect_read(15'h0029, 32'h0, "SC_STATUS beyond the subcarriers");
+    expect_read(15'h0039, 32'h0000_A52F, "LANE_STATUS fields");
+    expect_read(15'h0046, 32'h0001_3C09, "IN_CHECK");
+    expect_read(15'h0056, 32'h0001_3B05, "OUT_CHECK");
+    expect_read(15'h0047, 32'h0, "IN_CHECK of another lane");
+    @(negedge core_clk);
+    clock_good = '0;
+    committed = '0;
+    started = '0;
+    lock_state[2] = '0;
+    latest_report[9] = '0;
+    core_cycles(4);
+    expect_read(15'h0039, 32'h0004_0000, "lock lost on lane 9");
+    spi_write(15'h0039, 32'h000F_0000);
+    spi_write(15'h003B, 32'h000F_0000);
+    expect_read(15'h003B, 32'h0, "lane 11 cleared");
+    end_case();
+  endtask
+
+  // counters latched on the tick
+  task automatic lane_event(int s, int k, lane_events_t value);
+    @(negedge link_clk[s]);
+    link_events[s][k] = value;
+    @(negedge link_clk[s]);
+    link_events[s][k] = '0;
+  endtask
+
+  // The link domains latch a few cycles after the core tick, so the events
+  // start once the tick count has crossed.
+  task automatic drive_counter_events();
+    lane_events_t e;
+    core_cycles(20);
+    for (int i = 0; i < 7; i++) begin
+      e = '0;
+      e.frame = 1'b1;
+      e.sync_errors = 6'd3;
+      lane_event(1, 1, e);
+    end
+    e = '0;
+    e.miss = 1'b1;
+    repeat (2) lane_event(1, 1, e);
+    e = '0;
+    e.slip_early = 1'b1;
+    lane_event(1, 1, e);
+    e = '0;
+    e.slip_late = 1'b1;
+    repeat (4) lane_event(1, 1, e);
+    e = '0;
+    e.loss = 1'b1;
+    e.frame = 1'b1;
+    e.sync_errors = 6'd40;
+    lane_event(1, 1, e);
+    e = '0;
+    e.frame = 1'b1;
+    repeat (2) lane_event(3, 0, e);
+
+    repeat (3) begin
+      @(negedge core_clk);
+      commit_event[1] = 1'b1;
+      @(negedge core_clk);
+      commit_event[1] = 1'b0;
+    end
+    repeat (2) pulse_overflow(5);
+    @(negedge core_clk);
+    mismatch_event[5] = 1'b1;
+    @(negedge core_clk);
+    mismatch_event[5] = 1'b0;
+    repeat (2) begin
+      @(negedge core_clk);
+      clock_good[1] = 1'b1;
+      core_cycles(4);
+      @(negedge core_clk);
+      clock_good[1] = 1'b0;
+      core_cycles(4);
+    end
+    lane_enabled = 16'h0020;
+    repeat (10) begin
+      @(negedge core_clk);
+      beat_write[1] = 1'b1;
+      @(negedge core_clk);
+      beat_write[1] = 1'b0;
+    end
+  endtask
+
+  task automatic check_counters(int scale, string what);
+    // lane 5 link counters
+    expect_read(15'h0150, 32'(8 * scale), {what, " frames"});
+    expect_read(15'h0151, 32'(61 * scale), {what, " sync errors"});
+    expect_read(15'h0152, 32'(2 * scale), {what, " misses"});
+    expect_read(15'h0153, 32'(scale), {what, " early slips"});
+    expect_read(15'h0154, 32'(4 * scale), {what, " late slips"});
+    expect_read(15'h0155, 32'(scale), {what, " losses"});
+    // lane 5 core counters
+    expect_read(15'h0156, 32'(3 * scale), {what, " commits"});
+    expect_read(15'h0157, 32'(2 * scale), {what, " overflows"});
+    expect_read(15'h0158, 32'(scale), {what, " mismatches"});
+    expect_read(15'h0159, 32'(2 * scale), {what, " clock losses"});
+    expect_read(15'h015A, 32'(40 * scale), {what, " payload symbols"});
+    // shared subcarrier counters on lane 4, lane counters on lane 12
+    expect_read(15'h0146, 32'(3 * scale), {what, " commits of lane 4"});
+    expect_read(15'h0149, 32'(2 * scale), {what, " clock losses of lane 4"});
+    expect_read(15'h0140, 32'h0, {what, " frames of lane 4"});
+    expect_read(15'h0157 - 15'h0010, 32'h0, {what, " overflows of lane 4"});
+    expect_read(15'h01C0, 32'(2 * scale), {what, " frames of lane 12"});
+    expect_read(15'h01C6, 32'h0, {what, " commits of lane 12"});
+  endtask
+
+  task automatic case_counters();
+    longint spacing;
+    int     ticks;
+    start_case("counter_latch");
+
+    // a short period is raised to the minimum
+    spi_write(15'h0006, 32'd100);
+    wait_tick();
+    wait_tick();
+    spacing = tick_cycles[tick_cycles.size() - 1] - tick_cycles[tick_cycles.size() - 2];
+    if (spacing != longint'(TICK_MIN)) fail($sformatf("tick spacing %0d core cycles for TICK_PERIOD 100", spacing));
+
+    // events of one interval
+    drive_counter_events();
+    expect_read(15'h0150, 32'h0, "frames before the tick");
+    expect_read(15'h0156, 32'h0, "commits before the tick");
+    wait_tick();
+    core_cycles(40);
+    check_counters(1, "first interval");
+
+    // more events stay hidden until the next tick
+    wait_tick();
+    drive_counter_events();
+    expect_read(15'h0150, 32'd8, "frames held between ticks");
+    expect_read(15'h015A, 32'd40, "payload held between ticks");
+    wait_tick();
+    core_cycles(40);
+    check_counters(2, "second interval");
+
+    // the tick count steps with every tick
+    expect_read(15'h0009, 32'(tick_cycles.size()), "TICK_COUNT");
+    if (link_tick_count[2] != 8'(tick_cycles.size())) fail("link copy of the tick count");
+
+    // ticks from the pin, one too early and one in time
+    wait_tick();
+    spi_write(15'h0001, 32'h0000_0003);
+    ticks = tick_cycles.size();
+    tick_in = 1'b1;
+    #1000;
+    tick_in = 1'b0;
+    core_cycles(100);
+    if (tick_cycles.size() != ticks) fail("tick_in edge before the minimum period taken");
+    core_cycles(TICK_MIN);
+    if (tick_cycles.size() != ticks) fail("tick without a tick_in edge");
+    tick_in = 1'b1;
+    #1000;
+    tick_in = 1'b0;
+    core_cycles(10);
+    if (tick_cycles.size() != ticks + 1) fail("tick_in edge after the minimum period not taken");
+    spi_write(15'h0001, 32'h0000_0001);
+    spi_write(15'h0006, 32'd13_000_000);
+    lane_enabled = '0;
+    end_case();
+  endtask
+
+  // snapshot capture and readout
+  task automatic check_snapshot_word(int lane, int word, string what);
+    int          s;
+    logic [31:0] expected;
+    logic [31:0] data;
+    s = lane / 4;
+    for (int i = 0; i < 8; i++)
+      expected[4*i +: 4] = word_history[s][capture_start[s] + 64'(8 * word + i)][4 * (lane % 4) +: 4];
+    spi_read(15'(32'h1000 + 512 * lane + word), data);
+    if (data !== expected)
+      fail($sformatf("%s: lane %0d word %0d read 0x%08h, expected 0x%08h", what, lane, word, data, expected));
+  endtask
+
+  task automatic wait_done(logic [3:0] expected);
+    logic [31:0] data;
+    for (int i = 0; i < 20; i++) begin
+      spi_read(15'h0008, data);
+      if (data[7:4] == expected) break;
+      #10000;
+    end
+    if (data[7:4] != expected) fail($sformatf("done bits %b, expected %b", data[7:4], expected));
+  endtask
+
+  task automatic case_snapshot();
+    longint      first_start;
+    start_case("snapshot");
+
+    spi_write(15'h0008, 32'h1);
+    wait_done(4'hF);
+    for (int lane = 0; lane < 16; lane += 5) begin
+      check_snapshot_word(lane, 0, "first capture");
+      check_snapshot_word(lane, 1, "first capture");
+      check_snapshot_word(lane, 300, "first capture");
+      check_snapshot_word(lane, 511, "first capture");
+    end
+    if (capture_start[0] < 0) fail("no capture start seen");
+
+    // a start during a capture restarts it and clears done
+    spi_write(15'h0008, 32'h1);
+    #10000;
+    first_start = capture_start[3];
+    spi_write(15'h0008, 32'h1);
+    expect_read(15'h0008, 32'h0, "done cleared by a new start");
+    #1000;
+    if (capture_start[3] == first_start) fail("second start did not restart the capture");
+    wait_done(4'hF);
+    check_snapshot_word(15, 0, "restarted capture");
+    check_snapshot_word(12, 511, "restarted capture");
+
+    // a subcarrier in reset does not capture
+    link_hold[2] = 1'b1;
+    #100;
+    first_start = capture_start[2];
+    spi_write(15'h0008, 32'h1);
+    wait_done(4'hB);
+    link_hold[2] = 1'b0;
+    #50000;
+    expect_read(15'h0008, 32'h0000_00B0, "done of the subcarrier in reset");
+    if (capture_start[2] != first_start) fail("subcarrier in reset captured");
+    check_snapshot_word(9, 40, "subcarrier in reset keeps its last capture");
+    check_snapshot_word(5, 17, "capture beside a reset subcarrier");
+    end_case();
+  endtask
+
+  // error events into the link domains and configuration after a link reset
+  task automatic case_crossings();
+    int updates;
+    start_case("link_crossings");
+
+    @(negedge core_clk);
+    error_event[1] = 4'b0100;
+    @(negedge core_clk);
+    error_event[1] = 4'b0001;
+    @(negedge core_clk);
+    error_event[1] = 4'b0000;
+    core_cycles(60);
+    if (error_arrivals[1][2] != 1 || error_arrivals[1][0] != 1 || error_arrivals[1][1] != 0)
+      fail($sformatf("error events arrived %0d %0d %0d times", error_arrivals[1][0], error_arrivals[1][1],
+                     error_arrivals[1][2]));
+
+    // a write while the link is in reset lands after release
+    updates = config_updates[3];
+    link_hold[3] = 1'b1;
+    #100;
+    spi_write(15'h0013 + 15'h000C, 32'h4);
+    if (link_lane_control[3][3].err_gate) fail("link copy changed while in reset");
+    link_hold[3] = 1'b0;
+    core_cycles(60);
+    if (!link_lane_control[3][3].err_gate) fail("link copy not updated after release");
+    if (config_updates[3] == updates) fail("no configuration update after the link reset");
+    spi_write(15'h001F, 32'h0);
+
+    // a link reset alone brings a fresh update after release
+    core_cycles(60);
+    updates = config_updates[0];
+    link_hold[0] = 1'b1;
+    #200;
+    link_hold[0] = 1'b0;
+    core_cycles(60);
+    if (config_updates[0] != updates + 1)
+      fail($sformatf("%0d configuration updates after a link reset", config_updates[0] - updates));
+    end_case();
+  endtask
+
+  // link reset during a capture, then the pin reset in mid-traffic
+  task automatic case_resets();
+    logic [31:0] data;
+    logic [63:0] received;
+    logic [7:0]  ticks;
+    longint      start_before;
+    start_case("resets");
+
+    // a capture cut by a link reset sets no done bit
+    spi_write(15'h0008, 32'h1);
+    #5000;
+    start_before = capture_start[1];
+    link_hold[1] = 1'b1;
+    #200;
+    link_hold[1] = 1'b0;
+    wait_done(4'hD);
+    #50000;
+    expect_read(15'h0008, 32'h0000_00D0, "done after a link reset in the capture");
+    if (capture_start[1] != start_before) fail("capture restarted after the link reset");
+
+    // the pin reset in the middle of a write clears configuration, status and counters
+    spi_write(15'h0004, 32'd99);
+    spi_write(15'h0001, 32'h0000_0005);
+    pulse_overflow(7);
+    spi_read(15'h0009, data);
+    ticks = data[7:0];
+    spi_transfer(48, {17'b0, 15'h0004, 32'd77}, received, -1, 30);
+    wait_core_released();
+    expect_read(15'h0004, 32'd608, "SKEW_LIMIT after the pin reset");
+    expect_read(15'h0001, 32'h1, "CONTROL after the pin reset");
+    expect_read(15'h0037, 32'h0, "LANE_STATUS after the pin reset");
+    expect_read(15'h0150, 32'h0, "link counter after the pin reset");
+    expect_read(15'h0156, 32'h0, "core counter after the pin reset");
+    expect_read(15'h0008, 32'h0, "SNAPSHOT after the pin reset");
+    expect_read(15'h1000 + 15'd512 * 15'd5 + 15'd3, 32'h0, "SNAPSHOT_DATA after the pin reset");
+    expect_read(15'h0009, 32'(ticks), "TICK_COUNT keeps its power-on count");
+    if (!irq_n) fail("irq_n low after the pin reset");
+
+    // a write that starts as the core leaves the pin reset
+    pin_reset = 1'b1;
+    #100;
+    pin_reset = 1'b0;
+    @(negedge core_rst);
+    spi_write(15'h0004, 32'd55);
+    expect_read(15'h0004, 32'd55, "write started at pin reset release");
+    spi_write(15'h0004, 32'd608);
+    end_case();
+  endtask
+
+  initial begin
+    for (int s = 0; s < 4; s++)
+      for (int k = 0; k < 4; k++) error_arrivals[s][k] = 0;
+    #200;
+    pin_reset = 1'b0;
+    wait_core_released();
+    #2000;
+
+    case_reset_values();
+    case_access();
+    case_frame_length();
+    case_spi();
+    case_sticky();
+    case_status();
+    case_crossings();
+    case_counters();
+    case_snapshot();
+    case_resets();
+
+    $display("host: %0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  // give up on a hung case
+  initial begin
+    #20ms;
+    $display("FAIL %s: time-out", case_name);
+    $display("host: %0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+endmodule
