@@ -1,0 +1,169 @@
+# Tineola build and test flow
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := ci
+MAKEFLAGS += --no-builtin-rules
+
+PYTHON ?= python3
+BUILD := build
+TOP := tineola_top
+FILE_LIST := flow/rtl_files.f
+RTL := $(shell sed -e 's/\#.*//' $(FILE_LIST))
+LPF := constraints/tineola.lpf
+STAGE = $(PYTHON) scripts/stage.py
+
+# Create the build folder, or the folder that a hand-made link points to
+$(BUILD)/.exists:
+	@if [ -L $(BUILD) ] && [ ! -e $(BUILD) ]; then mkdir -p "$$(readlink $(BUILD))"; fi
+	@mkdir -p $(BUILD)
+	@touch $@
+
+.PHONY: all ci release lint audit audit-constraints audit-tests model-test sim sim-one synth synth-units \
+	pack pnr pnr-run pnr-seeds pnr-grades bit model mutants mutants-draw clean
+
+all: ci
+
+# Lint
+lint: $(BUILD)/.exists
+	$(PYTHON) scripts/check_file_list.py $(FILE_LIST) rtl
+	$(PYTHON) scripts/primitives.py $(FILE_LIST) $(BUILD)/lint/primitives.v
+	$(STAGE) lint --input $(RTL) $(FILE_LIST) flow/lint.vlt $(BUILD)/lint/primitives.v --tool verilator \
+	  --command "verilator --lint-only -Wall -Wno-PROCASSINIT --top-module $(TOP) \
+	    flow/lint.vlt -v $(BUILD)/lint/primitives.v -f $(FILE_LIST)"
+
+# Constraint audit
+AUDIT_SCRIPT := scripts/audit_constraints.py
+
+audit: audit-constraints audit-tests
+
+audit-constraints: $(BUILD)/.exists
+	$(PYTHON) $(AUDIT_SCRIPT) $(LPF)
+
+audit-tests: $(BUILD)/.exists
+	$(PYTHON) -m pytest -q scripts/tests/test_audit_constraints.py
+
+# Model and flow script tests
+model-test: $(BUILD)/.exists
+	PYTHONPATH=model $(PYTHON) -m pytest -q model/tests scripts/tests
+
+# Testbench, every case and one case
+TB_RUN ?= $(PYTHON) tb/run_cases.py
+TB_ONE ?= $(PYTHON) tb/run_cases.py $(CASE)
+CASE ?=
+
+sim: $(BUILD)/.exists
+	@if [ -z "$(strip $(TB_RUN))" ]; then echo "sim: TB_RUN is not set, no testbench driver to run" >&2; exit 1; fi
+	$(TB_RUN) 2>&1 | $(PYTHON) scripts/expect_passes.py
+
+sim-one: $(BUILD)/.exists
+	@if [ -z "$(strip $(TB_ONE))" ]; then echo "sim-one: TB_ONE is not set, no testbench driver to run" >&2; exit 1; fi
+	@if [ -z "$(CASE)" ]; then echo "sim-one: CASE is not set" >&2; exit 1; fi
+	$(TB_ONE) 2>&1 | $(PYTHON) scripts/expect_passes.py
+
+# Synthesis
+synth: $(BUILD)/.exists
+	$(PYTHON) scripts/primitives.py $(FILE_LIST) $(BUILD)/synth/primitives.v
+	$(STAGE) synth --input $(RTL) $(FILE_LIST) flow/synth.tcl $(BUILD)/synth/primitives.v scripts/synth_summary.py \
+	  --tool yosys \
+	  --output $(BUILD)/synth/tineola.json \
+	  --command "yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl && \
+	    $(PYTHON) scripts/synth_summary.py $(BUILD)/synth/stat.txt $(BUILD)/synth/check.txt"
+
+synth-units: $(BUILD)/.exists
+	$(PYTHON) scripts/primitives.py $(FILE_LIST) $(BUILD)/synth-units/primitives.v
+	$(STAGE) synth-units --input $(RTL) $(FILE_LIST) flow/synth_units.tcl $(BUILD)/synth-units/primitives.v \
+	  scripts/synth_summary.py \
+	  --tool yosys \
+	  --output $(BUILD)/synth-units/stat.txt \
+	  --command "yosys -q -l $(BUILD)/synth-units/yosys.log -c flow/synth_units.tcl && \
+	    $(PYTHON) scripts/synth_summary.py --units $(BUILD)/synth-units/stat.txt"
+
+# Packing for the device
+pack: synth
+	$(STAGE) pack --input $(BUILD)/synth/tineola.json $(LPF) scripts/timing_summary.py --tool nextpnr-ecp5 \
+	  --output $(BUILD)/pack/summary.md \
+	  --command "nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf $(LPF) \
+	      --json $(BUILD)/synth/tineola.json --pack-only \
+	      --report $(BUILD)/pack/report.json -q -l $(BUILD)/pack/nextpnr.log && \
+	    $(PYTHON) scripts/timing_summary.py --pack-only --title 'Packing, LFE5U-85F CABGA554' \
+	      --report $(BUILD)/pack/report.json --log $(BUILD)/pack/nextpnr.log --markdown $(BUILD)/pack/summary.md"
+
+# Place and route of one grade and seed
+GRADE ?= 8
+SEED ?= 1
+PNR_DIR = $(BUILD)/pnr/g$(GRADE)_s$(SEED)
+
+pnr: synth
+	$(MAKE) --no-print-directory pnr-run GRADE=$(GRADE) SEED=$(SEED)
+
+pnr-run:
+	$(STAGE) pnr/g$(GRADE)_s$(SEED) \
+	  --input $(BUILD)/synth/tineola.json $(LPF) flow/pnr.sh scripts/timing_summary.py scripts/placement_png.py \
+	  --tool nextpnr-ecp5 --output $(PNR_DIR)/summary.md \
+	  --command "flow/pnr.sh $(GRADE) $(SEED) $(BUILD)/synth/tineola.json $(LPF) $(PNR_DIR)"
+
+# Seeds side by side, one nextpnr process and core each
+SEEDS ?= 1 2 3 4
+PNR_JOBS ?= $(words $(SEEDS))
+
+pnr-seed-%:
+	$(MAKE) --no-print-directory pnr-run GRADE=$(GRADE) SEED=$*
+
+pnr-seeds: synth
+	$(MAKE) --no-print-directory -k -j $(PNR_JOBS) $(addprefix pnr-seed-,$(SEEDS)) GRADE=$(GRADE) || true
+	$(PYTHON) scripts/timing_summary.py --title "Grade $(GRADE), seeds $(SEEDS)" \
+	  --seeds $(foreach s,$(SEEDS),$(BUILD)/pnr/g$(GRADE)_s$(s)) --committed $(BUILD)/pnr/g$(GRADE)_s$(SEED) \
+	  --markdown $(BUILD)/pnr/g$(GRADE)_seeds.md
+
+pnr-grades: synth
+	$(MAKE) --no-print-directory -k pnr-seeds GRADE=8 && ok8=1 || ok8=0; \
+	$(MAKE) --no-print-directory -k pnr-seeds GRADE=7 && ok7=1 || ok7=0; \
+	[ $$ok8 = 1 ] && [ $$ok7 = 1 ]
+
+# Bitstream from the committed seed
+bit: pnr
+	$(STAGE) bit/g$(GRADE) --input $(PNR_DIR)/tineola.config --tool ecppack \
+	  --output $(BUILD)/bit/g$(GRADE)/tineola.bit \
+	  --command "ecppack --compress $(PNR_DIR)/tineola.config $(BUILD)/bit/g$(GRADE)/tineola.bit && \
+	    ls -l $(BUILD)/bit/g$(GRADE)/tineola.bit"
+
+# Protocol models, outside CI
+ifneq ($(wildcard model/murphi/model.mk),)
+include model/murphi/model.mk
+else
+model:
+	@echo "model: model/murphi/model.mk is missing, the Murphi models cannot run" >&2
+	@exit 1
+endif
+
+# Planted bugs, RTL faults judged on one short testbench case
+MUTANT_JOBS ?= 4
+MUTANT_CASE ?= basic
+
+mutants: $(BUILD)/.exists
+	$(PYTHON) scripts/plant_bugs.py run --jobs $(MUTANT_JOBS) --case "$(MUTANT_CASE)"
+
+mutants-draw:
+	$(PYTHON) scripts/plant_bugs.py draw
+
+# Continuous integration, the README's test command
+ci: $(BUILD)/.exists
+	MAKE="$(MAKE)" flow/ci.sh
+
+# Release from a clean checkout
+release: $(BUILD)/.exists
+	@if [ -n "$$(git status --porcelain --untracked-files=normal)" ]; then \
+	  echo "release: the work tree differs from the commit, a release needs a clean checkout" >&2; exit 1; fi
+	$(MAKE) --no-print-directory ci
+	$(MAKE) --no-print-directory synth-units
+	$(MAKE) --no-print-directory pnr-grades
+	$(MAKE) --no-print-directory bit GRADE=8
+	$(MAKE) --no-print-directory bit GRADE=7
+	mkdir -p $(BUILD)/release
+	cat $(BUILD)/synth/summary.md $(BUILD)/pack/summary.md $(BUILD)/pnr/g8_seeds.md $(BUILD)/pnr/g7_seeds.md \
+	  $(BUILD)/pnr/g*_s*/summary.md > $(BUILD)/release/summary.md
+	@echo "=== release: figures in $(BUILD)/release/summary.md, pictures in $(BUILD)/pnr/*/placement.png"
+
+clean:
+	rm -rf $(BUILD)/lint $(BUILD)/synth $(BUILD)/synth-units $(BUILD)/pack $(BUILD)/pnr $(BUILD)/bit $(BUILD)/mutants

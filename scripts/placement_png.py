@@ -1,0 +1,133 @@
+#!/usr/bin/env python3
+"""Placement picture from a routed nextpnr JSON."""
+
+import argparse
+import collections
+import json
+import re
+import struct
+import sys
+import zlib
+
+# ECP5-85 tile grid
+GRID_WIDTH = 126
+GRID_HEIGHT = 95
+SCALE = 6
+
+PALETTE = [(230, 25, 75), (60, 180, 75), (0, 130, 200), (245, 130, 48), (145, 30, 180),
+           (70, 240, 240), (240, 50, 230), (210, 245, 60), (128, 128, 0), (0, 128, 128)]
+OTHER = (150, 150, 150)
+BACKGROUND = (20, 20, 20)
+EMPTY = (45, 45, 45)
+SLICE_OFFSET = {"SLICEA": (0, 0), "SLICEB": (1, 0), "SLICEC": (0, 1), "SLICED": (1, 1)}
+
+
+def write_png(path, pixels, width, height):
+    raw = bytearray()
+    for row in range(height):
+        raw.append(0)
+        for column in range(width):
+            raw.extend(pixels[row * width + column])
+
+    def chunk(kind, data):
+        body = kind + data
+        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+    with open(path, "wb") as handle:
+        handle.write(b"\x89PNG\r\n\x1a\n")
+        handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        handle.write(chunk(b"IDAT", zlib.compress(bytes(raw), 9)))
+        handle.write(chunk(b"IEND", b""))
+
+
+def group_of(name, depth):
+    parts = [part for part in re.split(r"\.", name) if part]
+    if len(parts) <= depth:
+        return "(top)"
+    return ".".join(parts[:depth])
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Draw the placement of a routed nextpnr JSON as a PNG.")
+    parser.add_argument("routed", help="JSON written by nextpnr --write")
+    parser.add_argument("png")
+    parser.add_argument("--legend", help="write the colour legend as markdown here")
+    parser.add_argument("--depth", type=int, default=0, help="hierarchy depth that sets the colour, 0 picks one")
+    args = parser.parse_args()
+
+    print(f"placement_png: reading {args.routed}", flush=True)
+    with open(args.routed) as handle:
+        design = json.load(handle)
+    modules = design.get("modules", {})
+    if len(modules) != 1:
+        print(f"placement_png: ERROR: expected one top module, found {len(modules)}", file=sys.stderr)
+        return 2
+    cells = next(iter(modules.values())).get("cells", {})
+
+    # Collect placed cells
+    placed = []
+    for name, cell in cells.items():
+        bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
+        if not bel:
+            continue
+        match = re.fullmatch(r"X(\d+)/Y(\d+)/(\w+)(\.\w+)?", bel)
+        if not match:
+            print(f"placement_png: ERROR: cannot parse bel {bel!r} of {name}", file=sys.stderr)
+            return 2
+        placed.append((name, int(match.group(1)), int(match.group(2)), match.group(3)))
+    if not placed:
+        print("placement_png: ERROR: no placed cell in the design", file=sys.stderr)
+        return 2
+
+    # Choose the shallowest depth at which no group holds more than 40% of the cells
+    depth = args.depth
+    if depth == 0:
+        for depth in range(1, 6):
+            groups = collections.Counter(group_of(name, depth) for name, *_ in placed)
+            if groups.most_common(1)[0][1] <= 0.4 * len(placed):
+                break
+    counts = collections.Counter(group_of(name, depth) for name, *_ in placed)
+    colours = {group: PALETTE[index] for index, (group, _) in enumerate(counts.most_common(len(PALETTE)))}
+
+    # Paint tiles and slices
+    width = max(GRID_WIDTH, 1 + max(x for _, x, _, _ in placed)) * SCALE
+    height = max(GRID_HEIGHT, 1 + max(y for _, _, y, _ in placed)) * SCALE
+    pixels = [BACKGROUND] * (width * height)
+    for x in range(width // SCALE):
+        for y in range(height // SCALE):
+            for dy in range(1, SCALE - 1):
+                start = (y * SCALE + dy) * width + x * SCALE + 1
+                pixels[start:start + SCALE - 2] = [EMPTY] * (SCALE - 2)
+    for name, x, y, site in placed:
+        colour = colours.get(group_of(name, depth), OTHER)
+        if site in SLICE_OFFSET:
+            half = SCALE // 2
+            left = x * SCALE + SLICE_OFFSET[site][0] * half
+            top = y * SCALE + SLICE_OFFSET[site][1] * half
+            size = half
+        else:
+            left, top, size = x * SCALE, y * SCALE, SCALE
+        for dy in range(size):
+            start = (top + dy) * width + left
+            pixels[start:start + size] = [colour] * size
+    write_png(args.png, pixels, width, height)
+
+    # Legend
+    lines = ["| Colour | Hierarchy | Cells |", "|---|---|---|"]
+    for group, count in counts.most_common(len(PALETTE)):
+        colour = colours[group]
+        lines.append(f"| #{colour[0]:02x}{colour[1]:02x}{colour[2]:02x} | `{group}` | {count} |")
+    rest = len(placed) - sum(count for _, count in counts.most_common(len(PALETTE)))
+    if rest:
+        lines.append(f"| #{OTHER[0]:02x}{OTHER[1]:02x}{OTHER[2]:02x} | other | {rest} |")
+    legend = "\n".join(lines) + "\n"
+    if args.legend:
+        with open(args.legend, "w") as handle:
+            handle.write(legend)
+    print(legend, end="")
+    print(f"placement_png: wrote {args.png} ({width} x {height}) from {len(placed)} placed cells", flush=True)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,226 @@
+"""Planted-bug draw and run."""
+
+import os
+import subprocess
+import sys
+
+import pytest
+
+SCRIPTS = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, SCRIPTS)
+
+import plant_bugs  # noqa: E402
+
+TOP = """// Small top for planted-bug tests
+
+module tineola_top (
+  input  logic       clk,
+  input  logic [3:0] count,
+  input  logic [3:0] other,
+  output logic       hit,
+  output logic [7:0] pair
+);
+
+  always_ff @(posedge clk) begin
+    if (count == 4'd9 && other != 4'd0) hit <= 1'b1;
+    else hit <= 1'b0;
+    pair <= {count, other};
+  end
+
+endmodule
+"""
+
+LPF = """# Small constraints
+BANK 0 VCCIO 3.3 V;
+LOCATE COMP "clk" SITE "A2";
+IOBUF PORT "clk" IO_TYPE=LVCMOS33;
+FREQUENCY PORT "clk" 25 MHz;
+LOCATE COMP "hit" SITE "B4";
+"""
+
+# The checks compare the copy with the original text, so every real change is caught.
+MAKEFILE = """sim-one:
+\tcmp -s rtl/tineola_top.sv reference/tineola_top.sv
+
+audit-constraints:
+\tcmp -s constraints/tineola.lpf reference/tineola.lpf
+
+never-fails:
+\ttrue
+
+always-fails:
+\tfalse
+"""
+
+
+def git(folder, *arguments):
+    subprocess.run(["git", "-c", "user.name=plant-bugs-test", "-c", "user.email=test@localhost", *arguments],
+                   cwd=folder, check=True, capture_output=True)
+
+
+@pytest.fixture
+def repository(tmp_path):
+    files = {"rtl/tineola_top.sv": TOP, "reference/tineola_top.sv": TOP, "constraints/tineola.lpf": LPF,
+             "reference/tineola.lpf": LPF, "flow/rtl_files.f": "rtl/tineola_top.sv\n", "Makefile": MAKEFILE,
+             ".gitignore": "/build\n",
+             "scripts/primitives.py": open(os.path.join(SCRIPTS, "primitives.py")).read()}
+    for name, text in files.items():
+        path = tmp_path / name
+        path.parent.mkdir(parents=True, exist_ok=True)
+        path.write_text(text)
+    git(tmp_path, "init", "-q")
+    git(tmp_path, "add", ".")
+    git(tmp_path, "commit", "-q", "-m", "fixture")
+    return tmp_path
+
+
+def script(folder, *arguments):
+    result = subprocess.run([sys.executable, os.path.join(SCRIPTS, "plant_bugs.py"), *arguments],
+                            cwd=folder, capture_output=True, text=True)
+    print(result.stdout, result.stderr)
+    return result
+
+
+def table_rows(folder):
+    lines = (folder / "tests/mutants/table.tsv").read_text().splitlines()
+    return [line.split("\t") for line in lines[1:]]
+
+
+def commit_table(folder):
+    git(folder, "add", "tests/mutants/table.tsv")
+    git(folder, "commit", "-q", "-m", "table")
+
+
+def set_column(folder, row_id, column, value):
+    path = folder / "tests/mutants/table.tsv"
+    lines = path.read_text().splitlines()
+    index = plant_bugs.COLUMNS.index(column)
+    for number, line in enumerate(lines):
+        fields = line.split("\t")
+        if fields[0] == row_id:
+            fields[index] = value
+            lines[number] = "\t".join(fields)
+    path.write_text("\n".join(lines) + "\n")
+
+
+def test_operators_change_their_line():
+    line = "    if (count == 11'd608 && ready) state <= {low, high} + 1'b1;"
+    for name in ["invert-if", "swap-equality", "swap-and-or", "constant-plus-one", "swap-concatenation",
+                 "flip-bit-constant", "swap-plus-minus"]:
+        faulty = plant_bugs.apply_operator(name, line, [line])
+        assert faulty is not None and faulty != line, name
+    assert plant_bugs.apply_operator("constant-plus-one", "x <= 4'hf;", []) == "x <= 4'h0;"
+    assert plant_bugs.apply_operator("constant-plus-one", "logic [3:0] x;", []) is None
+    lpf = ['LOCATE COMP "a" SITE "A2";', 'LOCATE COMP "b" SITE "B4";']
+    assert plant_bugs.apply_operator("lpf-site-swap", lpf[0], lpf) == 'LOCATE COMP "a" SITE "B4";'
+    assert plant_bugs.apply_operator("lpf-frequency", 'FREQUENCY NET "x" 140 MHz;', []) == \
+        'FREQUENCY NET "x" 126 MHz;'
+    assert plant_bugs.apply_operator("lpf-io-type", 'IOBUF PORT "a" IO_TYPE=LVDS;', []) == \
+        'IOBUF PORT "a" IO_TYPE=LVCMOS25;'
+
+
+def test_draw_is_repeatable_and_only_appends(repository, tmp_path_factory):
+    assert script(repository, "draw", "--rtl", "2", "--lpf", "1").returncode == 0
+    first = table_rows(repository)
+    assert len(first) == 3
+
+    # The same draw on a second copy gives the same rows
+    other = tmp_path_factory.mktemp("other")
+    subprocess.run(["cp", "-r", f"{repository}/.", str(other)], check=True)
+    os.remove(other / "tests/mutants/table.tsv")
+    assert script(other, "draw", "--rtl", "2", "--lpf", "1").returncode == 0
+    assert table_rows(other) == first
+
+    # An equivalent row stays and another is drawn
+    set_column(repository, "m001", "status", "equivalent")
+    assert script(repository, "draw", "--rtl", "2", "--lpf", "1").returncode == 0
+    second = table_rows(repository)
+    assert second[:3] == [first[0][:1] + ["equivalent"] + first[0][2:]] + first[1:]
+    assert len(second) == 4
+
+
+def test_run_catches_every_fault(repository):
+    script(repository, "draw", "--rtl", "2", "--lpf", "1")
+    commit_table(repository)
+    result = script(repository, "run", "--jobs", "2")
+    assert result.returncode == 0
+    assert "3 of 3 planted bugs caught" in result.stdout
+
+
+def test_run_fails_on_an_escaped_fault(repository):
+    script(repository, "draw", "--rtl", "2", "--lpf", "1")
+    set_column(repository, "m002", "check", "never-fails")
+    commit_table(repository)
+    result = script(repository, "run", "--jobs", "2")
+    assert result.returncode == 1
+    assert "m002 ESCAPED" in result.stdout
+
+
+def test_run_fails_when_a_check_fails_unmodified(repository):
+    script(repository, "draw", "--rtl", "2", "--lpf", "1")
+    set_column(repository, "m001", "check", "always-fails")
+    commit_table(repository)
+    result = script(repository, "run")
+    assert result.returncode == 1
+    assert "does not pass on the unmodified design" in result.stderr
+
+
+def test_run_needs_a_committed_table(repository):
+    script(repository, "draw", "--rtl", "2", "--lpf", "1")
+    result = script(repository, "run")
+    assert result.returncode == 1
+    assert "must be committed" in result.stderr
+
+
+def test_fault_follows_a_moved_and_renamed_line(repository):
+    script(repository, "draw", "--rtl", "2", "--lpf", "1")
+    commit_table(repository)
+    source = repository / "rtl/tineola_top.sv"
+    text = source.read_text().replace("  always_ff", "  // moved down\n\n  always_ff")
+    text = text.replace("count == 4'd9", "count_in == 4'd9").replace("{count, other}", "{count_in, other}")
+    text = text.replace("input  logic [3:0] count,", "input  logic [3:0] count_in,")
+    source.write_text(text)
+    (repository / "reference/tineola_top.sv").write_text(text)
+    git(repository, "add", ".")
+    git(repository, "commit", "-q", "-m", "rename")
+    result = script(repository, "run", "--jobs", "2")
+    assert result.returncode == 0, result.stdout
+    assert "3 of 3 planted bugs caught" in result.stdout
+
+
+def test_deleted_line_fails_the_run(repository):
+    script(repository, "draw", "--rtl", "3", "--lpf", "1")
+    commit_table(repository)
+    rows = {row[0]: row for row in table_rows(repository)}
+    rtl_lines = [row[-1] for row in rows.values() if row[2].endswith(".sv")]
+    source = repository / "rtl/tineola_top.sv"
+    text = "\n".join(line for line in source.read_text().splitlines() if line.strip() != rtl_lines[0]) + "\n"
+    source.write_text(text)
+    (repository / "reference/tineola_top.sv").write_text(text)
+    git(repository, "add", ".")
+    git(repository, "commit", "-q", "-m", "delete")
+    result = script(repository, "run", "--jobs", "2")
+    assert result.returncode == 1
+    assert "line lost" in result.stdout
+
+
+def test_fault_follows_a_line_into_another_file(repository):
+    script(repository, "draw", "--rtl", "2", "--lpf", "1")
+    commit_table(repository)
+    source = repository / "rtl/tineola_top.sv"
+    moved = [line for line in source.read_text().splitlines() if "hit <=" in line]
+    text = "\n".join(line for line in source.read_text().splitlines() if line not in moved) + "\n"
+    helper = ("// Helper\n\nmodule helper (input logic clk, input logic [3:0] count, input logic [3:0] other,\n"
+              "  output logic hit);\n  always_ff @(posedge clk) begin\n" + "\n".join(moved) + "\n  end\nendmodule\n")
+    for folder in ("rtl", "reference"):
+        (repository / folder / "tineola_top.sv").write_text(text)
+        (repository / folder / "helper.sv").write_text(helper)
+    (repository / "flow/rtl_files.f").write_text("rtl/helper.sv\nrtl/tineola_top.sv\n")
+    (repository / "Makefile").write_text(MAKEFILE.replace(
+        "cmp -s rtl/tineola_top.sv reference/tineola_top.sv",
+        "cmp -s rtl/tineola_top.sv reference/tineola_top.sv && cmp -s rtl/helper.sv reference/helper.sv"))
+    git(repository, "add", ".")
+    git(repository, "commit", "-q", "-m", "move")
+    result = script(repository, "run", "--jobs", "2")
+    assert "moved to rtl/helper.sv" in result.stdout
+    assert "3 of 3 planted bugs caught" in result.stdout
