@@ -67,7 +67,7 @@ synth: $(BUILD)/.exists
 	$(STAGE) synth --input $(RTL) $(FILE_LIST) flow/synth.tcl $(BUILD)/synth/primitives.v scripts/synth_summary.py \
 	  --tool yosys \
 	  --output $(BUILD)/synth/tineola.json \
-	  --command "yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl && \
+	  --command "STAGE_DIR=$(BUILD)/synth yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl && \
 	    $(PYTHON) scripts/synth_summary.py $(BUILD)/synth/stat.txt $(BUILD)/synth/check.txt"
 
 synth-units: $(BUILD)/.exists
@@ -76,7 +76,7 @@ synth-units: $(BUILD)/.exists
 	  scripts/synth_summary.py \
 	  --tool yosys \
 	  --output $(BUILD)/synth-units/stat.txt \
-	  --command "yosys -q -l $(BUILD)/synth-units/yosys.log -c flow/synth_units.tcl && \
+	  --command "STAGE_DIR=$(BUILD)/synth-units yosys -q -l $(BUILD)/synth-units/yosys.log -c flow/synth_units.tcl && \
 	    $(PYTHON) scripts/synth_summary.py --units $(BUILD)/synth-units/stat.txt"
 
 # Packing for the device

@@ -3,7 +3,6 @@
 module tineola_core
   import tineola_pkg::*;
 (
-  input  logic                 ref_clk,
   input  logic                 pin_reset,          // asynchronous, from rst_n
   input  logic                 core_clk,
   input  logic                 core_reset_request, // asynchronous

@@ -209,7 +209,6 @@ module tineola_top
   logic        bus_err;
 
   tineola_core u_core (
-    .ref_clk            (ref_clk),
     .pin_reset          (pin_reset),
     .core_clk           (core_clk),
     .core_reset_request (core_reset_request),
