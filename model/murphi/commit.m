@@ -215,7 +215,7 @@ begin
     endfor;
     undefine mark[k][0];
     -- A count more than two frames old can never match a commit again (short of
-    -- a wrap of the 8-bit count), so it is dropped to keep the state small.
+    -- a wrap of the 4-bit count), so it is dropped to keep the state small.
     if !isundefined(latest[k].age) then
       if latest[k].age >= 2 then undefine latest[k].age; else latest[k].age := older(latest[k].age); endif;
     endif;

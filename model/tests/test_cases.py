@@ -6,6 +6,7 @@ import numpy as np
 import pytest
 
 from tineola_model import cases
+from tineola_model.frame import COUNT_MODULUS
 from tineola_model.lanes import tributary_soft
 from tineola_model.lanes import serial_bits
 from tineola_model.receiver import buffer_words, build_streams, lane_data, symbol_ns
@@ -30,21 +31,33 @@ def full(frames):
     return [f for f in frames if not f.cut]
 
 
-def frame_index(case, sc, mfc):
+def frame_indices(case, sc, frames):
+    """Transmit frame number of each listed frame, unwrapping the 4-bit count.
+
+    The first frame is taken within the first 16 frames and no two listed
+    frames are 16 or more frames apart, which holds for every case.
+    """
     first = case.subcarriers[sc].first_mfc
-    return (mfc - first) % 256
+    indices = []
+    for frame in frames:
+        if not indices:
+            indices.append((frame.mfc - first) % COUNT_MODULUS)
+        else:
+            indices.append(indices[-1] + (frame.mfc - previous) % COUNT_MODULUS)
+        previous = frame.mfc
+    return indices
 
 
-def payload_line(case, sc, mfc):
-    """Line of the last lane's first payload symbol of a frame."""
+def payload_line(case, sc, index):
+    """Line of the last lane's first payload symbol of a transmit frame."""
     sub = case.subcarriers[sc]
     skew = max(lane.skew for lane in sub.lanes)
-    return sub.lead + skew + frame_index(case, sc, mfc) * case.frame_length + 48
+    return sub.lead + skew + index * case.frame_length + 48
 
 
 def consecutive(frames):
     counts = [f.mfc for f in frames]
-    return all((b - a) % 256 == 1 for a, b in zip(counts, counts[1:]))
+    return all((b - a) % COUNT_MODULUS == 1 for a, b in zip(counts, counts[1:]))
 
 
 @pytest.mark.parametrize("name", NAMES)
@@ -72,8 +85,10 @@ def test_basic_payload_matches_transmitter(generated):
     for s, frames in enumerate(result.frames):
         assert consecutive(frames) and not any(f.err for f in full(frames))
         soft = tributary_soft(case.subcarriers[s], s, case.frame_length, case.lines)
-        for frame in full(frames):
-            start = frame_index(case, s, frame.mfc) * case.frame_length + 48
+        for frame, index in zip(frames, frame_indices(case, s, frames)):
+            if frame.cut:
+                continue
+            start = index * case.frame_length + 48
             symbols = np.array([[(beat >> (16 * k + 4 * j)) & 15 for j in range(4)]
                                 for beat in frame.beats for k in range(4)])
             for ident in range(4):
@@ -109,7 +124,8 @@ def test_slips_flag_only_damaged_frames(generated):
         sub = case.subcarriers[s]
         for lane in sub.lanes:
             for line, _ in lane.slips:
-                damaged.add((sub.first_mfc + (line - sub.lead - lane.skew) // case.frame_length) % 256)
+                damaged.add((sub.first_mfc + (line - sub.lead - lane.skew) // case.frame_length)
+                            % COUNT_MODULUS)
         frames = full(result.frames[s])
         assert consecutive(frames)
         assert {f.mfc for f in frames if f.err} == damaged
@@ -118,7 +134,7 @@ def test_slips_flag_only_damaged_frames(generated):
 
 def test_sync_corrupt_keeps_lock(generated):
     case, result = generated[1]["sync_corrupt"]
-    expected = {1: {255, 2, 3}, 3: {37, 40, 41}, 0: set(), 2: set()}
+    expected = {1: {15, 2, 3}, 3: {5, 8, 9}, 0: set(), 2: set()}
     for s in range(4):
         frames = full(result.frames[s])
         assert consecutive(frames)
@@ -133,7 +149,7 @@ def test_disable_recommits_with_erasures(generated):
     assert len(cut) == 3 and result.cores[1].status.commits == 3
     for position, slots in zip(cut[:2], ((1,), (1, 2))):
         after = frames[position + 1]
-        assert after.mfc == (frames[position].mfc + 1) % 256 and not after.err
+        assert after.mfc == (frames[position].mfc + 1) % COUNT_MODULUS and not after.err
         for beat in after.beats:
             for k in range(4):
                 for slot in slots:
@@ -145,10 +161,15 @@ def test_clock_loss_recommits_without_start_value(generated):
     case, result = generated[1]["clock_loss"]
     frames = result.frames[2]
     line, count = case.clock_stops[2][0]
+    indices = dict(zip(map(id, frames), frame_indices(case, 2, frames)))
     resumed = full(frames)[1]
     assert frames[0].mfc == case.start_value and frames[0].cut
     assert resumed.mfc != case.start_value
-    frames_to_return = (payload_line(case, 2, resumed.mfc) - (line + count)) / case.frame_length
+    # the clock returns in the frame after the start value
+    back = line + count
+    source = back - case.subcarriers[2].lead - case.subcarriers[2].lanes[0].skew
+    assert source // case.frame_length == indices[id(frames[0])] + 1
+    frames_to_return = (payload_line(case, 2, indices[id(resumed)]) - back) / case.frame_length
     print(f"subcarrier 2 resumes {frames_to_return:.2f} frames after its clock returns")
     assert frames_to_return < 8
     for s in (0, 1, 3):
@@ -159,7 +180,7 @@ def test_start_value_first_frame(generated):
     case, result = generated[1]["start_value"]
     for s, frames in enumerate(result.frames):
         assert frames[0].mfc == case.start_value
-        assert frame_index(case, s, frames[0].mfc) > 2
+        assert frame_indices(case, s, frames)[0] > 2
 
 
 def test_error_gate_recommits(generated):
@@ -170,8 +191,10 @@ def test_error_gate_recommits(generated):
     assert result.frames[1][0].mfc == case.start_value
     sc2 = case.subcarriers[2]
     back = sc2.lanes[1].dead[0][1]
-    resumed = [f for f in full(result.frames[2]) if payload_line(case, 2, f.mfc) > back][0]
-    frames_to_return = (payload_line(case, 2, resumed.mfc) - back) / case.frame_length
+    frames = result.frames[2]
+    lines = [payload_line(case, 2, index) for index in frame_indices(case, 2, frames)]
+    resumed = [line for frame, line in zip(frames, lines) if not frame.cut and line > back][0]
+    frames_to_return = (resumed - back) / case.frame_length
     print(f"subcarrier 2 resumes {frames_to_return:.2f} frames after the lane returns")
     assert frames_to_return < 8
 
@@ -184,7 +207,7 @@ def test_resets_cut_and_resume(generated):
         # the link reset of subcarrier 1 comes first and needs a relock of three frames
         for k in cut:
             step = 3 if s == 1 and k == cut[0] else 1
-            assert frames[k + 1].mfc == (frames[k].mfc + step) % 256
+            assert frames[k + 1].mfc == (frames[k].mfc + step) % COUNT_MODULUS
 
 
 def test_ticks_lock_on_the_first_output_frame(generated):
@@ -214,7 +237,7 @@ def test_swap_midframe_flags_and_relocks(generated):
     case, result = generated[1]["swap_midframe"]
     frames = result.frames[0]
     errors = [f.mfc for f in full(frames) if f.err]
-    assert errors == [25, 26, 27, 28, 29]
+    assert errors == [9, 10, 11, 12, 13]
     assert result.cores[0].status.commits == 2
     latest = result.tracks[0].reports[-1], result.tracks[2].reports[-1]
     assert (latest[0].ident, latest[1].ident) == (2, 0)
@@ -224,9 +247,10 @@ def test_brief_outage_back_within_eight_frames(generated):
     case, result = generated[1]["brief_outage"]
     _, back, _ = case.subcarriers[1].lanes[3].dead[0]
     frames = full(result.frames[1])
-    gap = [b for a, b in zip(frames, frames[1:]) if (b.mfc - a.mfc) % 256 != 1]
+    indices = frame_indices(case, 1, frames)
+    gap = [b for a, b in zip(indices, indices[1:]) if b - a != 1]
     assert len(gap) == 1
-    frames_to_return = (payload_line(case, 1, gap[0].mfc) - back) / case.frame_length
+    frames_to_return = (payload_line(case, 1, gap[0]) - back) / case.frame_length
     print(f"subcarrier 1 resumes {frames_to_return:.2f} frames after the lane returns")
     # the lane relocks from lock after N frames of hits, not after M misses and N hits
     assert 0 < frames_to_return < case.thresholds.lock_hits + 1
@@ -235,7 +259,14 @@ def test_brief_outage_back_within_eight_frames(generated):
 def test_dead_lane_squelches_its_subcarrier_only(generated):
     case, result = generated[1]["dead_lane"]
     assert not any(f.cut for f in result.frames[2])
-    assert [f.mfc for f in result.frames[2] if f.err] == [14, 15, 16, 17, 18]
+    assert [f.mfc for f in result.frames[2] if f.err] == [14, 15, 0, 1, 2]
     assert not result.cores[2].committed
     for s in (0, 1, 3):
         assert consecutive(full(result.frames[s])) and not any(f.err for f in full(result.frames[s]))
+
+
+def test_start_value_must_be_a_4_bit_count():
+    case = cases.start_value()
+    case.start_value = COUNT_MODULUS
+    with pytest.raises(ValueError):
+        case.setup_writes()

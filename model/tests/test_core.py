@@ -15,7 +15,7 @@ def symbol(lane, cycle):
 
 
 def synthetic(frames=8, skews=(0, 3, 7, 2), ids=(0, 1, 2, 3), inverted=(False,) * 4,
-              shifts=None, missing=(), flags=None):
+              shifts=None, missing=(), flags=None, first=FIRST):
     """Buffer words and reports of four lanes. shifts maps (lane, frame) to a marker offset."""
     shifts = shifts or {}
     flags = flags or {}
@@ -34,7 +34,7 @@ def synthetic(frames=8, skews=(0, 3, 7, 2), ids=(0, 1, 2, 3), inverted=(False,) 
             markers[marker] = (miss, id_bad)
             accepted.append((marker + 1, marker))
             reports.append(Report(marker + 1, lane, True, marker, ids[lane], inverted[lane], 0,
-                                  (FIRST + frame) % 256, miss=miss, id_bad=id_bad))
+                                  (first + frame) % 16, miss=miss, id_bad=id_bad))
         lanes.append(LaneData([symbol(lane, c) for c in range(total)], markers, accepted))
     return lanes, reports, total
 
@@ -88,7 +88,7 @@ def test_one_symbol_early_and_late_markers():
     core, frames = run(lanes, reports, total)
     print(summary(frames))
     assert [(f.mfc, int(f.err)) for f in frames if not f.cut] == [
-        (10, 0), (11, 0), (12, 1), (13, 0), (14, 1), (15, 0), (16, 0)]
+        (10, 0), (11, 0), (12, 1), (13, 0), (14, 1), (15, 0), (0, 0)]
     assert core.status.squelches == 1  # the cut at the end of the words only
 
 
@@ -109,6 +109,16 @@ def test_marker_mismatch_excludes_next_frame():
     late.time += 40
     core, frames = run(lanes, reports, total)
     assert [f.mfc for f in frames if not f.cut][:4] == [10, 11, 12, 14]
+
+
+def test_squelch_count_wraps():
+    # the mismatch at the marker of count 0 records 0, not 16
+    lanes, reports, total = synthetic(frames=8, skews=(0, 0, 0, 0), shifts={(1, 3): -2}, first=13)
+    late = [r for r in reports if r.lane == 3 and r.mfc == 0][0]
+    late.time += 40
+    core, frames = run(lanes, reports, total)
+    print(summary(frames))
+    assert [f.mfc for f in frames if not f.cut][:4] == [13, 14, 15, 1]
 
 
 def test_missing_marker_is_a_mismatch():
@@ -132,14 +142,14 @@ def test_start_value_and_recommit():
     lanes, reports, total = synthetic(frames=9, shifts={(1, 5): -2})
     core, frames = run(lanes, reports, total, start_value_enable=True, start_value=13)
     print(summary(frames))
-    # started at 13, squelched at the boundary of 15, resumed at the commit frame 16
-    assert [f.mfc for f in frames if not f.cut] == [13, 14, 16, 17]
+    # started at 13, squelched at the boundary of 15, resumed at the commit frame 0
+    assert [f.mfc for f in frames if not f.cut] == [13, 14, 0, 1]
 
 
 def test_start_value_waits_after_early_recommit():
     lanes, reports, total = synthetic(frames=9, shifts={(1, 2): -2})
-    core, frames = run(lanes, reports, total, start_value_enable=True, start_value=16)
-    assert [f.mfc for f in frames if not f.cut] == [16, 17]
+    core, frames = run(lanes, reports, total, start_value_enable=True, start_value=0)
+    assert [f.mfc for f in frames if not f.cut] == [0, 1]
 
 
 def test_disabled_lane_slot_carries_erasures():
@@ -199,3 +209,17 @@ def test_out_reset_loses_frames_until_next_start():
     time = LEAD + 7 + 2 * LENGTH + 400
     core, frames = run(lanes, reports, total, events=[(time, "out_reset", time + 250)])
     assert [(f.mfc, f.cut) for f in frames][:4] == [(10, False), (11, False), (12, True), (14, False)]
+
+
+def test_report_from_before_a_link_reset_is_discarded():
+    # the frame 1 reports reach the arbiter after a link reset at cycle 1100
+    lanes, reports, total = synthetic(frames=6, skews=(0, 0, 0, 0))
+    reports = [r for r in reports if r.mfc != FIRST]
+    for r in reports:
+        if r.mfc == FIRST + 1:
+            r.time = 1150
+    core = Core(Settings(frame_length=LENGTH), lanes, [(0, 1100), (1100, total)])
+    events = [(0, "arm", None), (1100, "link_down", None), (total, "link_down", None)]
+    frames = core.run(reports, events)
+    print(summary(frames))
+    assert frames[0].mfc == FIRST + 2

@@ -12,7 +12,7 @@ LENGTH = 512
 FIRST_MARKER = 148
 
 
-def build_streams(frames, ident=1, inverted=False, bit_offset=2, first_count=250,
+def build_streams(frames, ident=1, inverted=False, bit_offset=2, first_count=12,
                   delay_changes=(), corrupt=(), ber=0.0, seed=1, length=LENGTH):
     """Rotation streams of one lane whose first full frame marker is at FIRST_MARKER.
 
@@ -53,10 +53,10 @@ def test_clean_lane_locks_on_third_hit(inverted, bit_offset):
     print(f"clean lane, inverted {inverted}, bit offset {bit_offset}")
     lane = run(build_streams(6, ident=2, inverted=inverted, bit_offset=bit_offset))
     first = lane.reports[0]
-    assert first == (marker(3), True, marker(3), (250 + 3) % 256, 0, 0, "lock")
+    assert first == (marker(3), True, marker(3), (12 + 3) % 16, 0, 0, "lock")
     assert (lane.rotation, lane.inverted, lane.id) == (bit_offset, inverted, 2)
     assert outcomes(lane)[1:] == [(marker(f), "hit") for f in (4, 5, 6)]
-    assert [r[3] for r in lane.reports] == [(250 + f) % 256 for f in (3, 4, 5, 6)]
+    assert [r[3] for r in lane.reports] == [(12 + f) % 16 for f in (3, 4, 5, 6)]
 
 
 @pytest.mark.parametrize("bits, locks", [(5, True), (6, False)])
@@ -118,18 +118,51 @@ def test_relock_from_lock_after_shift():
     assert lane.events["loss"] == 0
 
 
-def test_count_step_required_at_lock():
-    print("corrupted multiframe count in the locking frame")
-    streams = build_streams(7, corrupt=[(3, 40, 1)])
-    assert run(streams).reports[0][:3] == (marker(5), True, marker(5))
+def test_count_codewords():
+    print("count codeword table")
+    assert [int(c) for c in st.COUNT_CODES[:4]] == [0x00, 0x17, 0x2B, 0x3C]
+    assert int(st.COUNT_CODES[15]) == 0xFF
+    distances = [st.POPCOUNT8[a ^ b] for a in st.COUNT_CODES for b in st.COUNT_CODES if a != b]
+    assert min(distances) == 4
+    assert int((st.COUNT_TABLE >= 0).sum()) == 16 * 9
+
+
+def test_single_count_error_is_corrected():
+    print("one symbol of the count wrong in the locking frame")
+    lane = run(build_streams(7, corrupt=[(3, 41, 1)]))
+    assert lane.reports[0][:4] == (marker(3), True, marker(3), (12 + 3) % 16)
+
+
+def test_undecodable_count_keeps_candidate():
+    print("two symbols of the count wrong in the locking frame")
+    streams = build_streams(7, corrupt=[(3, 40, 2)])
+    lane = run(streams)
+    assert lane.reports[0][:4] == (marker(4), True, marker(4), (12 + 4) % 16)
+    assert lane.events["undecoded"] == 1
     assert run(streams, count_rule="none").reports[0][:3] == (marker(3), True, marker(3))
 
 
-def test_undecodable_id_drops_candidate():
-    print("ID field of the candidate frame undecodable")
-    lane = run(build_streams(8, corrupt=[(3, 32, 3)]))
-    # candidate at frame 2 is dropped at frame 3, retaken at 4 and locks at 5
+def test_miscorrected_count_replaces_stored_count():
+    print("three symbols of the count wrong in the locking frame")
+    # count 15 (0xFF) with its last three bits flipped reads as 0xF8, within 1 of count 14
+    streams = build_streams(7, corrupt=[(3, 45, 3)])
+    lane = run(streams)
     assert lane.reports[0][:3] == (marker(5), True, marker(5))
+    assert lane.events["count_fail"] == 2
+
+
+def test_undecodable_id_keeps_candidate():
+    print("ID field of the candidate frame undecodable")
+    # 0xF8 becomes 0x71, at least 3 from every ID codeword
+    lane = run(build_streams(8, corrupt=[(3, 32, 1), (3, 36, 1), (3, 39, 1)]))
+    # the candidate of frame 2 survives frame 3 and locks at 4
+    assert lane.reports[0][:3] == (marker(4), True, marker(4))
+    assert lane.events["undecoded"] == 1
+
+    print("ID field of the candidate frame taken for another ID")
+    lane = run(build_streams(8, corrupt=[(3, 32, 3)]))
+    assert lane.reports[0][:3] == (marker(5), True, marker(5))
+    assert lane.events["id_fail"] == 2
 
 
 def test_commit_needs_equal_counts():
@@ -186,26 +219,31 @@ def _decisions(reports):
     decisions = []
     for cycle, _, marker, _, _, _, outcome in reports:
         if outcome == "loss":
-            decisions[-1] = (cycle, "loss", None)
+            decisions[-1] = (cycle, "loss", marker)
         else:
             decisions.append((cycle, "lock" if outcome == "relock" else outcome, marker))
     return decisions
 
 
-@pytest.mark.parametrize("seed", [11, 12, 13])
-def test_decisions_match_scalar_model(seed):
-    print(f"decisions against the scalar model, seed {seed}")
+@pytest.mark.parametrize("seed, ber", [(11, 3e-2), (12, 3e-2), (13, 3e-2), (14, 7e-2), (15, 7e-2)])
+def test_decisions_match_scalar_model(seed, ber):
+    print(f"decisions against the scalar model, seed {seed}, bit error ratio {ber}")
     scalar = _scalar_track()
     rng = np.random.default_rng(seed)
-    frames = 12
+    frames = 20
     cycles = frames * LENGTH
     settings = st.Settings(frame_length=LENGTH)
     truth = st.Truth(rng, 1, frames, LENGTH, max_skew=200)
     tx = st.frame_symbols(rng, 4, truth.tx_frames, truth.ids, truth.first_count, LENGTH)
+
+    # break the count fields of lanes 2 and 3 in every other frame, two symbols each
+    for lane, frame in [(2, f) for f in range(0, 16, 2)] + [(3, f) for f in range(1, 16, 2)]:
+        tx[lane, frame * LENGTH + 41:frame * LENGTH + 43] ^= 1
     delays = np.repeat(truth.delay[:, None], cycles, axis=1)
     delays[0, 7 * LENGTH + 100:] += 1
     delays[1, 6 * LENGTH + 50:] -= 6
-    signs = st.receive(rng, tx, delays, cycles, 3e-2, truth.inverted)
+    delays[3, 8 * LENGTH + 300:] += 5
+    signs = st.receive(rng, tx, delays, cycles, ber, truth.inverted)
     words = st.serialize(rng, signs, truth.bit_offset)
     bank = st.run_lanes(st.rotation_streams(words), settings)
     locks = 0
@@ -217,4 +255,6 @@ def test_decisions_match_scalar_model(seed):
         vectorized = _decisions(bank.lanes[lane].reports)
         assert vectorized == expected, f"lane {lane}"
         locks += sum(1 for d in expected if d[1] == "lock")
-    assert locks >= 4
+    undecoded = sum(lane.events["undecoded"] for lane in bank.lanes)
+    print(f"{locks} locks, {undecoded} candidate visits with undecodable fields")
+    assert locks >= 5 and undecoded >= 1

@@ -39,14 +39,14 @@ def frame_start(frame, shift=0):
 
 @pytest.mark.parametrize("offset", range(4))
 def test_lock_on_third_sync_word(offset):
-    symbols = clean_stream(frames=6, ident=1, first_mfc=40)
+    symbols = clean_stream(frames=6, ident=1, first_mfc=13)
     result = run_tracker(symbols, bit_offset=offset)
     first = result.reports[0]
     print("first report", first)
     assert first.locked and first.address == marker_cycle(2)
-    assert (first.ident, first.inverted, first.rotation, first.mfc) == (1, False, offset, 42)
+    assert (first.ident, first.inverted, first.rotation, first.mfc) == (1, False, offset, 15)
     assert kinds(result) == [("lock", marker_cycle(2))] + [("hit", marker_cycle(f)) for f in range(3, 6)]
-    assert [r.mfc for r in result.reports] == [42, 43, 44, 45]
+    assert [r.mfc for r in result.reports] == [15, 0, 1, 2]
 
 
 def test_inverted_lane():
@@ -70,6 +70,46 @@ def test_count_must_step_by_one():
     result = run_tracker(symbols)
     # the stored count follows the received one, so frame 4 is the first to step by one
     assert kinds(result)[0] == ("lock", marker_cycle(4))
+
+
+def flip_count(symbols, frame, positions):
+    for position in positions:
+        symbols[frame_start(frame) + 40 + position] ^= 8
+
+
+def test_single_count_error_is_corrected():
+    symbols = clean_stream(frames=6, ident=2, first_mfc=3)
+    for frame in range(6):
+        flip_count(symbols, frame, [frame % 8])
+    result = run_tracker(symbols)
+    assert kinds(result)[0] == ("lock", marker_cycle(2))
+    assert [r.mfc for r in result.reports] == [5, 6, 7, 8]
+
+
+def test_undecodable_count_keeps_candidate():
+    # the candidate of frame 1 survives frame 2 with its count stepped and locks at frame 3
+    symbols = clean_stream(frames=6, ident=2, first_mfc=3)
+    flip_count(symbols, 2, [0, 5])
+    result = run_tracker(symbols)
+    assert kinds(result)[0] == ("lock", marker_cycle(3))
+    assert result.reports[0].mfc == 6
+
+
+def test_undecodable_count_takes_no_candidate():
+    # frame 1 cannot start a candidate, so frame 2 does and frame 3 locks
+    symbols = clean_stream(frames=6, ident=2, first_mfc=3)
+    flip_count(symbols, 1, [2, 3])
+    result = run_tracker(symbols)
+    assert kinds(result)[0] == ("lock", marker_cycle(3))
+
+
+def test_miscorrected_count_fails_the_lock_test():
+    # count 5 (0x5A) with its last three bits flipped reads as 0x5D, within 1 of count 4 (0x4D)
+    symbols = clean_stream(frames=7, ident=0, first_mfc=3)
+    flip_count(symbols, 2, [5, 6, 7])
+    result = run_tracker(symbols)
+    assert kinds(result)[0] == ("lock", marker_cycle(4))
+    assert result.reports[0].mfc == 7
 
 
 def test_early_and_late_slip():

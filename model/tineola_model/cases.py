@@ -8,6 +8,7 @@ from pathlib import Path
 import numpy as np
 
 from .core import Settings
+from .frame import COUNT_MODULUS
 from .lanes import Lane, Subcarrier
 from .receiver import build_streams, expected, symbol_ns
 from .tracker import Thresholds
@@ -86,6 +87,8 @@ class Case:
             value = limits.sync_errors | limits.lock_hits << 8 | limits.loss_frames << 16
             writes.append((THRESHOLDS, value))
         if self.start_value is not None:
+            if not 0 <= self.start_value < COUNT_MODULUS:
+                raise ValueError(f"{self.name}: START.value {self.start_value} is not a 4-bit count")
             writes.append((START, self.start_value | 1 << 8))
         if self.tick_period is not None:
             writes.append((TICK_PERIOD, self.tick_period))
@@ -188,7 +191,7 @@ def basic():
                 (False, True, False, True), (True, False, False, False)]
     ppm = (-200, -70, 90, 200)
     ber = (0, 0, 1e-2, 0)
-    first = (250, 17, 128, 0)
+    first = (10, 1, 8, 0)
     subcarriers = [subcarrier(skews[s], 100 + s, first[s], ppm[s], ber[s], offsets[s],
                               tributaries[s], inverted[s]) for s in range(4)]
     length = 1024
@@ -200,10 +203,10 @@ def basic():
 
 def slips():
     length = 1024
-    subcarriers = [subcarrier((0, 40, 90, 10), 200, 60, -150),
-                   subcarrier((600, 0, 300, 450), 201, 70, 120, offsets=(2, 1, 0, 3)),
-                   subcarrier((20, 20, 20, 20), 202, 80),
-                   subcarrier((0, 250, 500, 100), 203, 90, 200, 1e-3, inverted=(False, True, False, False))]
+    subcarriers = [subcarrier((0, 40, 90, 10), 200, 12, -150),
+                   subcarrier((600, 0, 300, 450), 201, 6, 120, offsets=(2, 1, 0, 3)),
+                   subcarrier((20, 20, 20, 20), 202, 0),
+                   subcarrier((0, 250, 500, 100), 203, 10, 200, 1e-3, inverted=(False, True, False, False))]
     sc0, sc1 = subcarriers[0], subcarriers[1]
     sc0.lanes[1].slips.append((line_of(sc0, 1, 4, 300, length), "drop"))
     sc0.lanes[2].slips.append((line_of(sc0, 2, 7, 100, length), "repeat"))
@@ -218,9 +221,9 @@ def slips():
 def sync_corrupt():
     length = 1024
     subcarriers = [subcarrier((0, 30, 60, 90), 300, 5),
-                   subcarrier((100, 0, 400, 250), 301, 250, -120, offsets=(1, 1, 2, 2)),
+                   subcarrier((100, 0, 400, 250), 301, 10, -120, offsets=(1, 1, 2, 2)),
                    subcarrier((0, 0, 0, 0), 302, 9, ber=1e-3),
-                   subcarrier((600, 300, 0, 150), 303, 33, 170, inverted=(True, False, False, False))]
+                   subcarrier((600, 300, 0, 150), 303, 1, 170, inverted=(True, False, False, False))]
     sync_errors = (0, 3, 7, 12, 18, 25, 30)
     id_errors = (33, 35, 38)
     subcarriers[1].lanes[2].corrupt.append((6, sync_errors))
@@ -252,11 +255,11 @@ def disable():
 
 def clock_loss():
     length = 3072
-    start = 43
-    subcarriers = [subcarrier((0, 300, 600, 100), 500, 40, -60),
-                   subcarrier((50, 0, 25, 75), 501, 40, 150),
-                   subcarrier((0, 40, 80, 20), 502, 40, 200, 1e-3, offsets=(3, 2, 1, 0)),
-                   subcarrier((500, 0, 100, 200), 503, 40, -200)]
+    start = 11
+    subcarriers = [subcarrier((0, 300, 600, 100), 500, 8, -60),
+                   subcarrier((50, 0, 25, 75), 501, 8, 150),
+                   subcarrier((0, 40, 80, 20), 502, 8, 200, 1e-3, offsets=(3, 2, 1, 0)),
+                   subcarrier((500, 0, 100, 200), 503, 8, -200)]
     sc2 = subcarriers[2]
     stop = read_line(sc2, 3, 300, length)
     restore = line_of(sc2, 0, 4, 1700, length)
@@ -269,10 +272,10 @@ def clock_loss():
 
 def start_value():
     length = 1024
-    subcarriers = [subcarrier((0, 100, 200, 300), 600, 252),
-                   subcarrier((600, 0, 0, 0), 601, 253, 100, 1e-3),
-                   subcarrier((0, 0, 0, 0), 602, 255, -100),
-                   subcarrier((10, 20, 30, 40), 603, 250, 50)]
+    subcarriers = [subcarrier((0, 100, 200, 300), 600, 12),
+                   subcarrier((600, 0, 0, 0), 601, 13, 100, 1e-3),
+                   subcarrier((0, 0, 0, 0), 602, 15, -100),
+                   subcarrier((10, 20, 30, 40), 603, 10, 50)]
     lines = LEAD + 600 + 12 * length + 400
     reads = closing_reads(lines, [SC_STATUS + s for s in range(4)])
     return Case("start_value", "output waits for a multiframe count after the commit", length,
@@ -299,10 +302,10 @@ def error_gate():
 
 def resets():
     length = 2048
-    subcarriers = [subcarrier((0, 10, 20, 30), 800, 100, -100, 1e-3),
-                   subcarrier((20, 0, 10, 0), 801, 110, 60),
-                   subcarrier((0, 0, 30, 0), 802, 120, 200),
-                   subcarrier((5, 25, 0, 15), 803, 130, -200)]
+    subcarriers = [subcarrier((0, 10, 20, 30), 800, 4, -100, 1e-3),
+                   subcarrier((20, 0, 10, 0), 801, 14, 60),
+                   subcarrier((0, 0, 30, 0), 802, 8, 200),
+                   subcarrier((5, 25, 0, 15), 803, 2, -200)]
     sc1 = subcarriers[1]
     actions = []
     for frame, what in ((3, "link1"), (9, "out"), (15, "core")):
@@ -318,9 +321,9 @@ def resets():
 def ticks():
     length = 1024
     subcarriers = [subcarrier((0, 600, 300, 150), 900, 0, -200, 1e-3, offsets=(1, 2, 3, 0)),
-                   subcarrier((600, 0, 0, 600), 901, 64, 200),
-                   subcarrier((300, 450, 600, 0), 902, 128, 0, inverted=(False, True, False, True)),
-                   subcarrier((10, 590, 20, 580), 903, 192, 100)]
+                   subcarrier((600, 0, 0, 600), 901, 4, 200),
+                   subcarrier((300, 450, 600, 0), 902, 8, 0, inverted=(False, True, False, True)),
+                   subcarrier((10, 590, 20, 580), 903, 12, 100)]
     return Case("ticks", "minimum tick period with check word pairs on every lane", length,
                 LEAD + 600 + 33 * length + 600, subcarriers, tick_period=16384,
                 check_pairs=0xFFFF)
@@ -350,10 +353,10 @@ def snapshot():
 
 def swap_midframe():
     length = 1024
-    subcarriers = [subcarrier((100, 0, 100, 300), 1100, 20, ber=1e-3),
-                   subcarrier((0, 0, 0, 0), 1101, 21),
-                   subcarrier((0, 200, 0, 400), 1102, 22, 30),
-                   subcarrier((50, 0, 0, 0), 1103, 23, -30)]
+    subcarriers = [subcarrier((100, 0, 100, 300), 1100, 4, ber=1e-3),
+                   subcarrier((0, 0, 0, 0), 1101, 5),
+                   subcarrier((0, 200, 0, 400), 1102, 6, 30),
+                   subcarrier((50, 0, 0, 0), 1103, 7, -30)]
     sc0 = subcarriers[0]
     at = line_of(sc0, 0, 5, 300, length)
     sc0.lanes[0].swaps.append((at, 2))
@@ -367,9 +370,9 @@ def swap_midframe():
 def brief_outage():
     length = 1024
     subcarriers = [subcarrier((0, 0, 0, 0), 1200, 0),
-                   subcarrier((0, 150, 300, 450), 1201, 50, 100),
-                   subcarrier((10, 0, 10, 0), 1202, 100, ber=1e-3),
-                   subcarrier((0, 0, 600, 0), 1203, 150, -100)]
+                   subcarrier((0, 150, 300, 450), 1201, 2, 100),
+                   subcarrier((10, 0, 10, 0), 1202, 4, ber=1e-3),
+                   subcarrier((0, 0, 600, 0), 1203, 6, -100)]
     sc1 = subcarriers[1]
     sc1.lanes[3].dead.append((line_of(sc1, 3, 5, 700, length), line_of(sc1, 3, 6, 400, length), 2))
     lines = LEAD + 600 + 14 * length + 400

@@ -2,7 +2,7 @@
 
 from dataclasses import dataclass, field
 
-from .frame import OVERHEAD
+from .frame import COUNT_MODULUS, OVERHEAD
 
 # link cycles from a marker write to its read
 READ_LATENCY = 12
@@ -81,6 +81,12 @@ class Core:
                 return 0, None
         return self.lanes[lane].symbols[cycle], self.lanes[lane].markers.get(cycle)
 
+    def segment_start(self, cycle):
+        for start, end in self.segments:
+            if start <= cycle <= end:
+                return start
+        return None
+
     def written_end(self, cycle):
         for start, end in self.segments:
             if start <= cycle < end:
@@ -104,6 +110,11 @@ class Core:
             return
         if len({item.ident for item in reports}) != len(reports):
             return
+
+        # drop reports whose marker was written before the buffers last left reset
+        first = self.segment_start(time)
+        if first is None or any(item.address < first for item in reports):
+            return
         offsets = [signed11(item.address - report.address) for item in reports]
         if max(offsets) - min(offsets) > self.settings.skew_limit:
             return
@@ -117,7 +128,7 @@ class Core:
         self.inverted = {item.lane: item.inverted for item in reports}
         self.pointer = {item.lane: item.address for item in reports}
         self.segment_end = self.written_end(max(self.pointer.values()))
-        self.frame_count = (reports[0].mfc - 1) % 256
+        self.frame_count = (reports[0].mfc - 1) % COUNT_MODULUS
         self.advance = None
         self.held = {k: 0 for k in lanes}
         self.frame = None
@@ -208,20 +219,20 @@ class Core:
 
         number = self.advance + 1
         if at_marker and number <= length - 2:
-            self.squelch(time, (self.frame_count + 1) % 256, at_marker)
+            self.squelch(time, (self.frame_count + 1) % COUNT_MODULUS, at_marker)
             return
         if len(at_marker) == len(lanes):
             self.release(time, markers)
             return
         if number >= length + 1:
             missing = [lane for lane in lanes if markers[lane] is None]
-            self.squelch(time, (self.frame_count + 1) % 256, missing)
+            self.squelch(time, (self.frame_count + 1) % COUNT_MODULUS, missing)
             return
         for lane in at_marker:
             self.held[lane] += 1
             if self.held[lane] > 1:
                 missing = [k for k in lanes if markers[k] is None]
-                self.squelch(time, (self.frame_count + 1) % 256, missing)
+                self.squelch(time, (self.frame_count + 1) % COUNT_MODULUS, missing)
                 return
 
         # deframe one symbol time
@@ -245,7 +256,7 @@ class Core:
             if self.frame is not None:
                 self.frame.err = self.frame.err or miss or slipped or id_bad
                 self.end_frame()
-        self.frame_count = (self.frame_count + 1) % 256
+        self.frame_count = (self.frame_count + 1) % COUNT_MODULUS
         for lane in lanes:
             self.pointer[lane] += 1
             self.held[lane] = 0

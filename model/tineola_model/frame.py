@@ -8,6 +8,7 @@ OVERHEAD = 48
 SYNC_LENGTH = 32
 SYNC_WORD = 0xBD477658
 ID_CODES = (0x00, 0xF8, 0x1F, 0xE7)
+COUNT_MODULUS = 16
 PRBS_PERIOD = 32767
 
 SYNC_BITS = np.array([(SYNC_WORD >> (31 - k)) & 1 for k in range(32)], dtype=np.uint8)
@@ -25,6 +26,24 @@ def decode_id(field):
     for ident, code in enumerate(ID_CODES):
         if popcount(field ^ code) <= 2:
             return ident
+    return None
+
+
+def count_codeword(count):
+    """Extended Hamming (8,4) codeword m3 m2 m1 m0 q2 q1 q0 q of a 4-bit count."""
+    m3, m2, m1, m0 = ((count >> k) & 1 for k in (3, 2, 1, 0))
+    q2, q1, q0 = m3 ^ m2 ^ m1, m3 ^ m2 ^ m0, m3 ^ m1 ^ m0
+    seven = (count & 15) << 3 | q2 << 2 | q1 << 1 | q0
+    return seven << 1 | popcount(seven) & 1
+
+
+COUNT_CODES = tuple(count_codeword(count) for count in range(COUNT_MODULUS))
+
+
+def decode_count(field):
+    for count, code in enumerate(COUNT_CODES):
+        if popcount(field ^ code) <= 1:
+            return count
     return None
 
 
@@ -53,7 +72,7 @@ def tributary_bits(frame_length, frames, ident, first_mfc, phase):
     bits[:, :SYNC_LENGTH] = SYNC_BITS
     bits[:, 32:40] = field_bits(ID_CODES[ident])
     for frame in range(frames):
-        bits[frame, 40:48] = field_bits((first_mfc + frame) % 256)
+        bits[frame, 40:48] = field_bits(COUNT_CODES[(first_mfc + frame) % COUNT_MODULUS])
     index = (phase + np.arange(frames * payload)) % PRBS_PERIOD
     bits[:, OVERHEAD:] = PRBS15[index].reshape(frames, payload)
     return bits

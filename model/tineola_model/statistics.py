@@ -12,8 +12,9 @@ SYNC_LENGTH = 32
 OVERHEAD = 48
 FRAME_LENGTH = 6144
 ID_CODES = (0x00, 0xF8, 0x1F, 0xE7)
-COUNT_MODULUS = 256
+COUNT_MODULUS = 16
 SYMBOL_RATE = 125e6
+REF_PERIOD = 40e-9
 
 SYNC_BITS = np.array([(SYNC_WORD >> (31 - i)) & 1 for i in range(32)], dtype=np.uint8)
 
@@ -27,7 +28,26 @@ def _id_table():
     return table
 
 
+def _count_codeword(count):
+    m3, m2, m1, m0 = ((count >> k) & 1 for k in (3, 2, 1, 0))
+    seven = count << 3 | (m3 ^ m2 ^ m1) << 2 | (m3 ^ m2 ^ m0) << 1 | (m3 ^ m1 ^ m0)
+    return seven << 1 | bin(seven).count("1") & 1
+
+
+COUNT_CODES = np.array([_count_codeword(count) for count in range(COUNT_MODULUS)], dtype=np.int64)
+
+
+def _count_table():
+    table = np.full(256, -1, dtype=np.int8)
+    for value in range(256):
+        for count, code in enumerate(COUNT_CODES):
+            if bin(value ^ int(code)).count("1") <= 1:
+                table[value] = count
+    return table
+
+
 ID_TABLE = _id_table()
+COUNT_TABLE = _count_table()
 POPCOUNT8 = np.array([bin(v).count("1") for v in range(256)], dtype=np.uint8)
 
 
@@ -58,8 +78,8 @@ def frame_symbols(rng, lanes, frames, ids, first_count, frame_length):
     for lane in range(lanes):
         code = ID_CODES[ids[lane]]
         bits[lane, :, 32:40] = [(code >> (7 - i)) & 1 for i in range(8)]
-        counts = (first_count[lane] + np.arange(frames)) % COUNT_MODULUS
-        bits[lane, :, 40:48] = (counts[:, None] >> (7 - np.arange(8))) & 1
+        codes = COUNT_CODES[(first_count[lane] + np.arange(frames)) % COUNT_MODULUS]
+        bits[lane, :, 40:48] = (codes[:, None] >> (7 - np.arange(8))) & 1
     return bits.reshape(lanes, frames * frame_length)
 
 
@@ -154,7 +174,8 @@ class Lane:
         self.candidate = None
         self.reports = []
         self.events = {"lock": 0, "relock": 0, "hit": 0, "miss": 0, "early": 0,
-                       "late": 0, "id_bad": 0, "loss": 0, "count_fail": 0, "id_fail": 0}
+                       "late": 0, "id_bad": 0, "loss": 0, "count_fail": 0, "id_fail": 0,
+                       "undecoded": 0}
 
 
 class TrackerBank:
@@ -190,8 +211,12 @@ class TrackerBank:
 
         id_field = ((fields >> 8) & 0xFF).astype(np.uint8)
         id_field = np.where(hit_inverted, id_field ^ 0xFF, id_field)
-        decoded = ID_TABLE[id_field]
-        qualify = hit & (count >= settings.candidate_hits) & (decoded >= 0)
+        decoded = ID_TABLE[id_field] >= 0
+        if settings.count_rule == "step":
+            count_field = (fields & 0xFF).astype(np.uint8)
+            count_field = np.where(hit_inverted, count_field ^ 0xFF, count_field)
+            decoded &= COUNT_TABLE[count_field] >= 0
+        qualify = hit & (count >= settings.candidate_hits) & decoded
 
         current = {"errors": errors, "fields": fields, "count": count}
         if self.collect is not None:
@@ -267,7 +292,8 @@ class TrackerBank:
                         continue
                     errors, fields, _ = self._lookup(current, base, cycle, number, rotation, inverted)
                     lane.candidate = Candidate(cycle, rotation, inverted,
-                                               int(ID_TABLE[(fields >> 8) & 0xFF]), fields & 0xFF)
+                                               int(ID_TABLE[(fields >> 8) & 0xFF]),
+                                               int(COUNT_TABLE[fields & 0xFF]))
                     break
 
     def _test_candidate(self, number, lane, candidate, cycle, current, base):
@@ -277,12 +303,19 @@ class TrackerBank:
         stored_inverted = bool(self.metric_inverted[number, candidate.rotation, cycle - base])
         hit = self._hit(errors) and stored_inverted == candidate.inverted
         ident = int(ID_TABLE[(fields >> 8) & 0xFF])
-        received_count = fields & 0xFF
-        if not hit or ident < 0:
+        received_count = int(COUNT_TABLE[fields & 0xFF])
+        if not hit:
             lane.candidate = None
             return
-        count_ok = (settings.count_rule == "none"
-                    or received_count == (candidate.count + 1) % COUNT_MODULUS)
+
+        # fields that do not decode keep the candidate and step its count
+        step = settings.count_rule == "step"
+        if ident < 0 or (step and received_count < 0):
+            candidate.count = (candidate.count + 1) % COUNT_MODULUS
+            candidate.cycle = cycle
+            lane.events["undecoded"] += 1
+            return
+        count_ok = not step or received_count == (candidate.count + 1) % COUNT_MODULUS
         passes = count >= settings.lock_hits and ident == candidate.id and count_ok
         if count >= settings.lock_hits and not passes:
             lane.events["id_fail" if ident != candidate.id else "count_fail"] += 1
@@ -488,7 +521,9 @@ class MetricCollector:
             id_now = ID_TABLE[(now >> 8) & 0xFF]
             id_before = ID_TABLE[(before >> 8) & 0xFF]
             same = (id_now >= 0) & (id_now == id_before)
-            step = (now & 0xFF) == ((before & 0xFF) + 1) % COUNT_MODULUS
+            count_now = COUNT_TABLE[now & 0xFF].astype(np.int16)
+            count_before = COUNT_TABLE[before & 0xFF].astype(np.int16)
+            step = (count_before >= 0) & (count_now == (count_before + 1) % COUNT_MODULUS)
             self.pairs += now.size
             self.id_same += int(same.sum())
             self.count_step += int(step.sum())
@@ -517,7 +552,8 @@ def acquisition_trials(seed, subcarriers, settings, ber=3e-2, frames=10, batch=3
             wrong_count = any(lane.reports and lane.reports[0][3] != expected_count(truth, 4 * subcarrier + k, lane.reports[0])
                               for k, lane in enumerate(lanes))
             failures = sum(lane.events["count_fail"] for lane in lanes)
-            results.append((commits[0] if commits else None, wrong_count, failures))
+            undecoded = sum(lane.events["undecoded"] for lane in lanes)
+            results.append((commits[0] if commits else None, wrong_count, failures, undecoded))
         if collect is not None:
             collectors.append(collect)
         done += count
@@ -609,7 +645,7 @@ def locked_run(seed, lanes, frames, settings, ber=3e-2, log=None):
         region = rng.integers(0, 2, size=(lanes, 80), dtype=np.uint8)
         region[:, 16:48] = SYNC_BITS
         region[:, 48:56] = id_bits
-        region[:, 56:64] = ((count[:, None] >> (7 - np.arange(8))) & 1).astype(np.uint8)
+        region[:, 56:64] = ((COUNT_CODES[count][:, None] >> (7 - np.arange(8))) & 1).astype(np.uint8)
         region ^= (rng.random(region.shape) < ber).astype(np.uint8)
 
         # windows ending at the marker offset minus one, at it and plus one
@@ -724,7 +760,7 @@ def near_hit_probability(offset, inverted, ident, count, ber, threshold):
         known[i] = int(SYNC_BITS[i])
     for i in range(8):
         known[32 + i] = (code >> (7 - i)) & 1
-        known[40 + i] = (count >> (7 - i)) & 1
+        known[40 + i] = (int(COUNT_CODES[count]) >> (7 - i)) & 1
     mismatched = agreeing = random = 0
     for i in range(32):
         symbol = offset + i
@@ -767,25 +803,31 @@ def near_products(ber, threshold, hits):
     """Exact probability of hits in consecutive frames at every near offset.
 
     Returns, per (offset, polarity), the worst tributary's product averaged
-    over the multiframe phase and its largest value over the phase, and the
-    mean single-frame hit probability for comparison with the measurement.
+    over the multiframe phase and its largest value over the phase, the mean
+    single-frame hit probability for comparison with the measurement, and the
+    same average and worst products over hits + 1 frames divided by one minus
+    the largest single-frame probability, which bound the locks that follow
+    frames whose fields did not decode.
     """
     result = {}
     for offset in range(-MetricCollector.NEAR, MetricCollector.NEAR + 1):
         if offset == 0:
             continue
         for polarity in (0, 1):
-            average = worst = mean = 0.0
+            average = worst = mean = gap_average = gap_worst = 0.0
             for ident in range(4):
                 q = np.array([near_hit_probability(offset, polarity, ident, count, ber, threshold)
                               for count in range(COUNT_MODULUS)])
                 product = np.ones(COUNT_MODULUS)
                 for step in range(hits):
                     product *= np.roll(q, -step)
+                longer = product * np.roll(q, -hits) / (1.0 - q.max())
                 average = max(average, float(product.mean()))
                 worst = max(worst, float(product.max()))
+                gap_average = max(gap_average, float(longer.mean()))
+                gap_worst = max(gap_worst, float(longer.max()))
                 mean += float(q.mean()) / 4
-            result[(offset, polarity)] = (average, worst, mean)
+            result[(offset, polarity)] = (average, worst, mean, gap_average, gap_worst)
     return result
 
 
@@ -797,6 +839,11 @@ def false_lock_bound(counts, settings, ber=3e-2, frames=8):
     rotation) see known overhead, so their hit probability is computed exactly
     per tributary and multiframe count. Their ID and count fields are random
     payload from offset 16 on, where the measured field factor applies.
+
+    A candidate whose fields did not decode in g - 1 frames can lock g frames
+    after its last decoded fields, and needs hits in g + 2 consecutive frames.
+    The gap terms bound every g of 2 or more by hits + 1 consecutive hits
+    times a geometric sum, with a field factor of 1.
     """
     threshold = settings.sync_errors
     hits = settings.lock_hits
@@ -812,14 +859,19 @@ def false_lock_bound(counts, settings, ber=3e-2, frames=8):
     # wrong rotations at the true position see random symbols and count as far
     far_hypotheses = 4 * settings.frame_length - 1 - 2 * MetricCollector.NEAR
     far_term = far_hypotheses * opportunities * (q_normal ** hits + q_inverted ** hits) * field_factor
+    q_far = max(q_normal, q_inverted)
+    far_gap = (far_hypotheses * opportunities * (q_normal ** (hits + 1) + q_inverted ** (hits + 1))
+               / (1.0 - q_far))
 
     products = near_products(ber, threshold, hits)
     near = np.array(counts["near"])
-    near_term = near_worst = observed = expected = 0.0
-    for (offset, polarity), (average, worst, mean) in products.items():
+    near_term = near_worst = near_gap = near_gap_worst = observed = expected = 0.0
+    for (offset, polarity), (average, worst, mean, gap_average, gap_worst) in products.items():
         factor = field_factor if offset >= 16 else 1.0
         near_term += opportunities * average * factor
         near_worst += opportunities * worst * factor
+        near_gap += opportunities * gap_average
+        near_gap_worst += opportunities * gap_worst
         histogram = near[offset + MetricCollector.NEAR, polarity]
         observed += int(histogram[:threshold + 1].sum())
         expected += mean * counts["lane_frames"]
@@ -834,8 +886,9 @@ def false_lock_bound(counts, settings, ber=3e-2, frames=8):
         "far_term": far_term, "near_term": near_term, "near_term_worst_phase": near_worst,
         "near_hits_observed": observed, "near_hits_expected": expected,
         "opposite_hits": opposite_hits, "opposite_term": opposite_term,
-        "lane": far_term + near_term + opposite_term,
-        "lane_worst_phase": far_term + near_worst + opposite_term,
+        "far_gap_term": far_gap, "near_gap_term": near_gap, "near_gap_term_worst_phase": near_gap_worst,
+        "lane": far_term + near_term + opposite_term + far_gap + near_gap,
+        "lane_worst_phase": far_term + near_worst + opposite_term + far_gap + near_gap_worst,
     }
 
 
@@ -917,11 +970,15 @@ def main(argv=None):
                                                  arguments.ber, frames, arguments.batch,
                                                  collect, _log)
         times = [r[0] for r in results]
-        # qualification of 750 ref_clk cycles and start-up of 1 us, in symbols
-        qualify = round((30e-6 + 1e-6) * SYMBOL_RATE) if arguments.run == "relock" else 0
+        # Qualification and start-up take QUALIFY_TIME + 18 to + 146 ref_clk cycles, and the
+        # bar is taken at the long end.
+        shortest, qualify = (0, 0) if arguments.run == "acquisition" else (
+            round((750 + 18) * REF_PERIOD * SYMBOL_RATE), round((750 + 146) * REF_PERIOD * SYMBOL_RATE))
         budget = 8 * length - qualify
         record["lock"] = _lock_summary(times, budget, length)
         record["qualify_cycles"] = qualify
+        record["lock_shortest_qualify"] = _lock_summary(times, 8 * length - shortest, length)
+        record["undecoded_visits"] = sum(r[3] for r in results)
         record["wrong_count_trials"] = sum(1 for r in results if r[1])
         record["failed_trials_with_count_failures"] = sum(
             1 for r in results if (r[0] is None or r[0] > budget) and r[2] > 0)

@@ -5,10 +5,11 @@ from dataclasses import dataclass, field
 import numpy as np
 from numpy.lib.stride_tricks import sliding_window_view
 
-from .frame import ID_CODES, SYNC_BITS, decode_id, popcount
+from .frame import COUNT_MODULUS, ID_CODES, SYNC_BITS, decode_count, decode_id, popcount
 from .lanes import rotation_hard
 
 ID_TABLE = [decode_id(value) for value in range(256)]
+COUNT_TABLE = [decode_count(value) for value in range(256)]
 WEIGHTS = np.array([128, 64, 32, 16, 8, 4, 2, 1])
 
 SLIP_NONE, SLIP_EARLY, SLIP_LATE = 0, 1, 2
@@ -175,7 +176,7 @@ def _segment(result, bits, start, end, length, thresholds, lane):
             else:
                 kind, marker, miss = "miss", t - 1, True
             expect = marker + length
-            mfc = (mfc + 1) % 256
+            mfc = (mfc + 1) % COUNT_MODULUS
             field_id, _ = fields(rotation, polarity, marker)
             id_bad = popcount(field_id ^ ID_CODES[ident]) > 2
             miss_run = miss_run + 1 if miss else 0
@@ -200,15 +201,18 @@ def _segment(result, bits, start, end, length, thresholds, lane):
             _, rotation, polarity, ident, count = candidate
             field_id, field_count = fields(rotation, polarity, t)
             decoded = ID_TABLE[field_id]
-            if not hit(rotation, polarity, t) or decoded is None:
+            decoded_count = COUNT_TABLE[field_count]
+            if not hit(rotation, polarity, t):
                 candidate = None
+            elif decoded is None or decoded_count is None:
+                candidate = (position, rotation, polarity, ident, (count + 1) % COUNT_MODULUS)
             elif (counts[rotation] >= lock_hits and decoded == ident
-                  and field_count == (count + 1) % 256
+                  and decoded_count == (count + 1) % COUNT_MODULUS
                   and (locked is None or last_miss)):
                 candidate = None
-                lock_to(t, rotation, polarity, decoded, field_count)
+                lock_to(t, rotation, polarity, decoded, decoded_count)
             else:
-                candidate = (position, rotation, polarity, decoded, field_count)
+                candidate = (position, rotation, polarity, decoded, decoded_count)
             continue
 
         # take a new candidate, lowest rotation first
@@ -222,7 +226,8 @@ def _segment(result, bits, start, end, length, thresholds, lane):
                     continue
                 field_id, field_count = fields(rotation, polarity, t)
                 decoded = ID_TABLE[field_id]
-                if decoded is None:
+                decoded_count = COUNT_TABLE[field_count]
+                if decoded is None or decoded_count is None:
                     continue
-                candidate = (position, rotation, polarity, decoded, field_count)
+                candidate = (position, rotation, polarity, decoded, decoded_count)
                 break

@@ -50,4 +50,7 @@ its liveness proof, which `make model` also counts as a failure.
   not covered.
 * In `pipeline.m` a report reaches the arbiter within one core cycle. A report
   delayed by a whole buffer of words was found to alias in a buffer of 8
-  addresses, and the real design rules it out by its 8-bit count.
+  addresses. The real design rules it out by the commit rule on the words
+  written since the buffers left reset and by its 4-bit count, which repeats
+  only after 16 frames (8,192 words at the shortest frame, four times the
+  buffer).
