@@ -32,4 +32,34 @@ module link_subcarrier
   output lane_events_t [3:0]   events
 );
 
+  // common write address
+  always_ff @(posedge clk) begin
+    if (rst) write_address <= '0;
+    else     write_address <= write_address + 11'd1;
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_lane
+    frame_tracker u_tracker (
+      .clk           (clk),
+      .rst           (rst),
+      .word          (word[k]),
+      .config_in     (config_in),
+      .config_update (config_update),
+      .lane_control  (lane_control[k]),
+      .error_event   (error_event[k]),
+      .tick_count    (tick_count),
+      .tick_event    (tick_event),
+      .write_address (write_address),
+      .buffer_word   (write_word[k]),
+      .report        (report[k]),
+      .report_send   (report_send[k]),
+      .report_busy   (report_busy[k]),
+      .check_crc     (check_crc[k]),
+      .check_sequence(check_sequence[k]),
+      .check_send    (check_send[k]),
+      .check_busy    (check_busy[k]),
+      .events        (events[k])
+    );
+  end
+
 endmodule

@@ -1,0 +1,716 @@
+// Frame tracker of one lane
+
+module frame_tracker
+  import tineola_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst,              // link domain reset
+  input  logic [3:0]    word,             // raw IDDRX2F word, Q0 in bit 0
+  input  track_config_t config_in,
+  input  logic          config_update,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  lane_control_t lane_control,     // disable_lane is used on the core side only
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic          error_event,
+  input  logic [7:0]    tick_count,
+  input  logic          tick_event,
+  input  logic [10:0]   write_address,    // address of buffer_word in this cycle
+
+  output logic [8:0]    buffer_word,
+  output report_t       report,
+  output logic          report_send,
+  input  logic          report_busy,
+  output logic [3:0]    check_crc,
+  output logic [7:0]    check_sequence,
+  output logic          check_send,
+  input  logic          check_busy,
+  output lane_events_t  events
+);
+
+  typedef enum logic [1:0] {HIT, EARLY, LATE, MISS} decision_t;
+
+  typedef struct packed {
+    logic [12:0] position;
+    logic        hit;
+    logic [5:0]  errors;
+    logic        agree;
+  } sample_t;
+
+  function automatic logic [7:0] id_code(input int id);
+    case (id)
+      0:       return ID_CODE_XI;
+      1:       return ID_CODE_XQ;
+      2:       return ID_CODE_YI;
+      default: return ID_CODE_YQ;
+    endcase
+  endfunction
+
+  function automatic logic [2:0] ones4(input logic [3:0] x);
+    return {&x, (x[0] & x[1]) ^ (x[2] & x[3]) ^ ((x[0] ^ x[1]) & (x[2] ^ x[3])), ^x};
+  endfunction
+
+  // Decode the extended Hamming count within distance 1, valid in bit 4.
+  function automatic logic [4:0] decode_count(input logic [7:0] field);
+    logic [2:0] syndrome;
+    logic [3:0] count;
+    logic       parity;
+    count    = field[7:4];
+    syndrome = {field[3] ^ field[7] ^ field[6] ^ field[5],
+                field[2] ^ field[7] ^ field[6] ^ field[4],
+                field[1] ^ field[7] ^ field[5] ^ field[4]};
+    parity   = ^field;
+    case (syndrome)
+      3'd7:    count[3] = count[3] ^ parity;
+      3'd6:    count[2] = count[2] ^ parity;
+      3'd5:    count[1] = count[1] ^ parity;
+      3'd3:    count[0] = count[0] ^ parity;
+      default: ;
+    endcase
+    return {parity || syndrome == 3'd0, count};
+  endfunction
+
+  // index of a one-hot match, bit 0 is implied
+  function automatic logic [1:0] encode4(input logic [3:1] match);
+    return {match[3] | match[2], match[3] | match[1]};
+  endfunction
+
+  logic hold;
+  assign hold = rst || lane_control.lane_reset;
+
+  // raw words, newest first
+  logic [11:0][3:0] raw = '0;
+
+  always_ff @(posedge clk) raw <= {raw[10:0], word};
+
+  // hard decisions per rotation, newest in bit 0
+  logic [3:0][47:0] history = '0;
+
+  // The history restarts at zero with every epoch.
+  logic epoch_start;
+
+  for (genvar r = 0; r < 4; r++) begin : g_history
+    always_ff @(posedge clk) history[r] <= {epoch_start ? 47'd0 : history[r][46:0], raw[1][r]};
+  end
+
+  // position counter, restarts and threshold snapshots
+  logic        valid_b, boundary_b, restart_b, started, config_pending;
+  logic [12:0] position_b, frame_length;
+  logic [1:0]  epoch = 2'd1;
+  logic [3:0]  sync_errors_b, loss_frames_b;
+  logic [2:0]  lock_hits_b;
+
+  // Settings wait for the first wrap at least a cycle after their update,
+  // so that the wrap and the length compare come from registers.
+  logic at_last, length_change;
+  logic [12:0] penultimate;
+
+  always_ff @(posedge clk) begin
+    boundary_b <= 1'b0;
+    restart_b  <= 1'b0;
+
+    if (hold) begin
+      valid_b        <= 1'b0;
+      started        <= 1'b0;
+      config_pending <= 1'b0;
+      at_last        <= 1'b0;
+      position_b     <= '0;
+      frame_length   <= config_in.frame_length;
+      sync_errors_b  <= config_in.sync_errors;
+      lock_hits_b    <= config_in.lock_hits;
+      loss_frames_b  <= config_in.loss_frames;
+    end else begin
+      valid_b <= 1'b1;
+
+      if (!started) begin
+        started    <= 1'b1;
+        position_b <= '0;
+        boundary_b <= 1'b1;
+        restart_b  <= 1'b1;
+        epoch      <= epoch + 2'd1;
+      end else if (at_last) begin
+        position_b <= '0;
+        at_last    <= 1'b0;
+        boundary_b <= 1'b1;
+        if (config_pending) begin
+          config_pending <= 1'b0;
+          sync_errors_b  <= config_in.sync_errors;
+          lock_hits_b    <= config_in.lock_hits;
+          loss_frames_b  <= config_in.loss_frames;
+          if (length_change) begin
+            frame_length <= config_in.frame_length;
+            restart_b    <= 1'b1;
+            epoch        <= epoch + 2'd1;
+          end
+        end
+      end else begin
+        position_b <= position_b + 13'd1;
+        at_last    <= position_b == penultimate;
+      end
+
+      if (config_update) config_pending <= 1'b1;
+    end
+  end
+
+  assign epoch_start = !hold && (!started || (at_last && config_pending && length_change));
+
+  always_ff @(posedge clk) begin
+    penultimate   <= frame_length - 13'd2;
+    length_change <= config_in.frame_length != frame_length;
+  end
+
+  // position pipeline
+  logic        valid_c, valid_d, valid_e, valid_f, valid_g;
+  logic        boundary_c, boundary_d, boundary_e, boundary_f;
+  logic        restart_c, restart_d, restart_e, restart_f, restart_g;
+  logic [12:0] position_c, position_d, position_e, position_f, position_g;
+  logic [1:0]  epoch_c, epoch_d, epoch_e, epoch_f;
+
+  always_ff @(posedge clk) begin
+    {valid_c, boundary_c, restart_c, position_c, epoch_c} <= {valid_b, boundary_b, restart_b, position_b, epoch};
+    {valid_d, boundary_d, restart_d, position_d, epoch_d} <= {valid_c, boundary_c, restart_c, position_c, epoch_c};
+    {valid_e, boundary_e, restart_e, position_e, epoch_e} <= {valid_d, boundary_d, restart_d, position_d, epoch_d};
+    {valid_f, boundary_f, restart_f, position_f, epoch_f} <= {valid_e, boundary_e, restart_e, position_e, epoch_e};
+    {valid_g, restart_g, position_g}                      <= {valid_f, restart_f, position_f};
+    if (hold) {valid_c, valid_d, valid_e, valid_f, valid_g} <= '0;
+  end
+
+  // correlate every rotation
+  logic [3:0][7:0][2:0]      sync_ones_c;
+  logic [3:0][3:0][1:0][2:0] id_ones_c;
+  logic [3:0][1:0][4:0]      sync_half_d;
+  logic [3:0][3:0][3:0]      id_distance_d;
+  logic [3:0][5:0]           errors_e, errors_f, errors_g;
+  logic [3:0][3:0]           agree_norm_e, agree_inv_e, agree_norm_f, agree_inv_f;
+  logic [3:0][3:0]           agree_norm_g, agree_inv_g;
+  logic [3:0]                sync_errors_e;
+  logic [5:0]                inverted_limit_e;
+  logic [3:0]                hit_norm_f, hit_inv_f, hit_norm_g, hit_inv_g;
+
+  for (genvar r = 0; r < 4; r++) begin : g_correlate
+    logic [31:0] sync_diff;
+
+    assign sync_diff = history[r][47:16] ^ SYNC_WORD;
+
+    always_ff @(posedge clk) begin
+      for (int n = 0; n < 8; n++) sync_ones_c[r][n] <= ones4(sync_diff[4*n +: 4]);
+      for (int h = 0; h < 2; h++)
+        sync_half_d[r][h] <= 5'(sync_ones_c[r][4*h]) + 5'(sync_ones_c[r][4*h+1])
+                           + 5'(sync_ones_c[r][4*h+2]) + 5'(sync_ones_c[r][4*h+3]);
+      errors_e[r]   <= 6'(sync_half_d[r][0]) + 6'(sync_half_d[r][1]);
+      hit_norm_f[r] <= errors_e[r] <= 6'(sync_errors_e);
+      hit_inv_f[r]  <= errors_e[r] >= inverted_limit_e;
+    end
+
+    for (genvar k = 0; k < 4; k++) begin : g_code
+      logic [7:0] id_diff;
+
+      assign id_diff = history[r][15:8] ^ id_code(k);
+
+      always_ff @(posedge clk) begin
+        id_ones_c[r][k][0]  <= ones4(id_diff[3:0]);
+        id_ones_c[r][k][1]  <= ones4(id_diff[7:4]);
+        id_distance_d[r][k] <= 4'(id_ones_c[r][k][0]) + 4'(id_ones_c[r][k][1]);
+        agree_norm_e[r][k]  <= id_distance_d[r][k] <= 4'd2;
+        agree_inv_e[r][k]   <= id_distance_d[r][k] >= 4'd6;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    errors_f     <= errors_e;
+    agree_norm_f <= agree_norm_e;
+    agree_inv_f  <= agree_inv_e;
+    errors_g     <= errors_f;
+    agree_norm_g <= agree_norm_f;
+    agree_inv_g  <= agree_inv_f;
+    hit_norm_g   <= hit_norm_f;
+    hit_inv_g    <= hit_inv_f;
+  end
+
+  // hit thresholds, from the next frame boundary
+  always_ff @(posedge clk) begin
+    if (valid_d && boundary_d) begin
+      sync_errors_e    <= sync_errors_b;
+      inverted_limit_e <= 6'd32 - 6'(sync_errors_b);
+    end
+  end
+
+  // metric read, update and write back
+  logic [17:0] metric_read_f, metric_write_g;
+  logic [2:0]  lock_hits_f, candidate_level_f;
+  logic [3:0]  loss_frames_g;
+  logic [3:0]  enough_g, qualify_g;
+
+  metric_ram u_metric_ram (
+    .clk          (clk),
+    .read_address (position_b),
+    .read_data    (metric_read_f),
+    .write_enable (valid_g),
+    .write_address(position_g),
+    .write_data   (metric_write_g)
+  );
+
+  always_ff @(posedge clk) begin
+    if (valid_e && boundary_e) begin
+      lock_hits_f       <= lock_hits_b == 3'd0 ? 3'd1 : lock_hits_b;
+      candidate_level_f <= lock_hits_b <= 3'd2 ? 3'd1 : lock_hits_b - 3'd1;
+    end
+    if (valid_f && boundary_f) begin
+      loss_frames_g <= loss_frames_b == 4'd0 ? 4'd1 : loss_frames_b;
+    end
+  end
+
+  logic [15:0] stored_f;
+
+  assign stored_f = metric_read_f[17:16] == epoch_f ? metric_read_f[15:0] : '0;
+
+  always_ff @(posedge clk) metric_write_g[17:16] <= epoch_f;
+
+  for (genvar r = 0; r < 4; r++) begin : g_update
+    logic [2:0] count, next_count;
+    logic       polarity, next_polarity, hit, id_ok;
+
+    assign count         = stored_f[4*r +: 3];
+    assign polarity      = stored_f[4*r+3];
+    assign hit           = hit_norm_f[r] || hit_inv_f[r];
+    assign next_polarity = hit ? hit_inv_f[r] : polarity;
+    assign next_count    = !hit                                    ? 3'd0
+                         : hit_inv_f[r] != polarity || count == 3'd0 ? 3'd1
+                         : count == 3'd7                           ? 3'd7 : count + 3'd1;
+    assign id_ok         = hit_inv_f[r] ? |agree_inv_f[r] : |agree_norm_f[r];
+
+    always_ff @(posedge clk) begin
+      metric_write_g[4*r +: 4] <= {next_polarity, next_count};
+      enough_g[r]              <= next_count >= lock_hits_f;
+      qualify_g[r]             <= next_count >= candidate_level_f && id_ok;
+    end
+  end
+
+  // decode the count in both polarities
+  logic [3:0][4:0] count_norm_g, count_inv_g;
+
+  for (genvar r = 0; r < 4; r++) begin : g_count
+    always_ff @(posedge clk) begin
+      count_norm_g[r] <= decode_count(history[r][11:4]);
+      count_inv_g[r]  <= decode_count(~history[r][11:4]);
+    end
+  end
+
+  // lock and candidate state
+  logic        locked, armed, last_miss, miss_limit, id_limit;
+  logic [12:0] lock_position;
+  logic [1:0]  lock_rotation, lock_id;
+  logic        lock_inverted;
+  logic [3:0]  lock_mfc;
+  logic [3:0]  miss_run, id_run;
+  logic        candidate_valid, candidate_created;
+  logic [12:0] candidate_position;
+  logic [1:0]  candidate_rotation, candidate_id;
+  logic        candidate_inverted;
+  logic [3:0]  candidate_mfc_next;
+
+  // Select the locked rotation a cycle early. A lock change in that cycle is
+  // harmless, because these samples are next checked a whole frame later.
+  sample_t       sample_g;
+  sample_t [1:0] window;
+
+  always_ff @(posedge clk) begin
+    logic [3:0] agree;
+    agree = lock_inverted ? agree_inv_f[lock_rotation] : agree_norm_f[lock_rotation];
+    sample_g.position <= position_f;
+    sample_g.hit      <= lock_inverted ? hit_inv_f[lock_rotation] : hit_norm_f[lock_rotation];
+    sample_g.errors   <= lock_inverted ? 6'd32 - errors_f[lock_rotation] : errors_f[lock_rotation];
+    sample_g.agree    <= agree[lock_id];
+  end
+
+  // The loss limits change only with the runs, which change once a frame.
+  always_ff @(posedge clk) begin
+    miss_limit <= 5'(miss_run) + 5'd1 >= 5'(loss_frames_g);
+    id_limit   <= 5'(id_run) + 5'd1 >= 5'(loss_frames_g);
+  end
+
+  // candidate tests for the next stage
+  logic            valid_h, lock_here_h;
+  logic [12:0]     position_h;
+  logic            at_candidate_h, candidate_hit_h, candidate_fields_h, candidate_test_h;
+  logic [1:0]      candidate_decoded_h;
+  logic [3:0]      candidate_mfc_h;
+  logic [5:0]      candidate_errors_h;
+  logic [3:0]      qualify_h, inverted_h, lock_match_h;
+  logic [3:0][1:0] id_h;
+  logic [3:0][3:0] mfc_next_h;
+
+  always_ff @(posedge clk) begin
+    logic [3:0] agree;
+    logic [4:0] count;
+
+    valid_h    <= valid_g && !hold;
+    position_h <= position_g;
+
+    agree = candidate_inverted ? agree_inv_g[candidate_rotation] : agree_norm_g[candidate_rotation];
+    count = candidate_inverted ? count_inv_g[candidate_rotation] : count_norm_g[candidate_rotation];
+    at_candidate_h      <= position_g == candidate_position;
+    candidate_hit_h     <= candidate_inverted ? hit_inv_g[candidate_rotation] : hit_norm_g[candidate_rotation];
+    candidate_fields_h  <= agree != 4'd0 && count[4];
+    candidate_decoded_h <= encode4(agree[3:1]);
+    candidate_test_h    <= enough_g[candidate_rotation] && encode4(agree[3:1]) == candidate_id
+                        && count[3:0] == candidate_mfc_next;
+    candidate_mfc_h     <= count[3:0];
+    candidate_errors_h  <= candidate_inverted ? 6'd32 - errors_g[candidate_rotation] : errors_g[candidate_rotation];
+  end
+
+  for (genvar r = 0; r < 4; r++) begin : g_precompute
+    logic [4:0] count;
+
+    assign count = hit_inv_g[r] ? count_inv_g[r] : count_norm_g[r];
+
+    always_ff @(posedge clk) begin
+      qualify_h[r]    <= qualify_g[r] && count[4];
+      inverted_h[r]   <= hit_inv_g[r];
+      lock_match_h[r] <= 2'(r) == lock_rotation && hit_inv_g[r] == lock_inverted;
+      id_h[r]         <= encode4(hit_inv_g[r] ? agree_inv_g[r][3:1] : agree_norm_g[r][3:1]);
+      mfc_next_h[r]   <= count[3:0] + 4'd1;
+    end
+  end
+
+  // candidate rules, one cycle behind the lock check of the same position
+  logic       at_candidate, on_lock, lock_now, relock_now, candidate_keep, candidate_step, candidate_drop;
+  logic       new_candidate, lock_set;
+  logic [1:0] new_rotation;
+
+  always_comb begin
+    at_candidate = valid_h && candidate_valid && !candidate_created && at_candidate_h;
+    on_lock      = locked && lock_here_h;
+
+    lock_now       = 1'b0;
+    relock_now     = 1'b0;
+    candidate_keep = 1'b0;
+    candidate_step = 1'b0;
+    candidate_drop = 1'b0;
+    if (at_candidate) begin
+      if (!candidate_hit_h)                   candidate_drop = 1'b1;
+      else if (!candidate_fields_h)           candidate_step = 1'b1;
+      else if (candidate_test_h && !locked)   lock_now = 1'b1;
+      else if (candidate_test_h && last_miss) relock_now = 1'b1;
+      else                                    candidate_keep = 1'b1;
+    end
+    lock_set = lock_now || relock_now;
+
+    // lowest qualifying rotation, never the locked hypothesis
+    new_candidate = 1'b0;
+    new_rotation  = 2'd0;
+    for (int r = 3; r >= 0; r--) begin
+      if (qualify_h[r] && !(on_lock && lock_match_h[r])) begin
+        new_candidate = 1'b1;
+        new_rotation  = 2'(r);
+      end
+    end
+    new_candidate = new_candidate && valid_h && !candidate_valid;
+  end
+
+  // lock check at p-1, p, p+1
+  logic       restart_now, check_now;
+  decision_t  decision;
+  /* verilator lint_off UNUSEDSIGNAL */
+  sample_t    marker_sample;            // its hit flag is implied by the decision
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0] marker_slot;          // 0 this position, 1 one back, 2 two back
+  logic       id_bad, loss;
+
+  always_comb begin
+    restart_now = valid_g && restart_g;
+    check_now   = valid_g && locked && armed && !restart_g;
+
+    if (window[0].hit) begin
+      decision = HIT;    marker_sample = window[0]; marker_slot = 2'd1;
+    end else if (window[1].hit && !sample_g.hit) begin
+      decision = EARLY;  marker_sample = window[1]; marker_slot = 2'd2;
+    end else if (!window[1].hit && sample_g.hit) begin
+      decision = LATE;   marker_sample = sample_g;  marker_slot = 2'd0;
+    end else begin
+      decision = MISS;   marker_sample = window[0]; marker_slot = 2'd1;
+    end
+    id_bad = !marker_sample.agree;
+    loss   = (decision == MISS && miss_limit) || (id_bad && id_limit);
+  end
+
+  // decision records, consumed when their word leaves the delay line
+  logic       check_loss, check_id_bad;
+  decision_t  check_kind;
+  logic [5:0] check_errors;
+  logic [3:0] check_mfc;
+  logic       lock_relock;
+  logic [1:0] lock_record_rotation, lock_record_id;
+  logic       lock_record_inverted;
+  logic [5:0] lock_errors;
+  logic [3:0] lock_record_mfc;
+  logic [12:0] payload_last_g, lock_record_payload_last;
+  logic [2:0] check_set;
+  logic       restart_set;
+
+  // The payload length follows the restarts at this stage, so that a lock
+  // taken just before a restart keeps the length of its own frames.
+  always_ff @(posedge clk)
+    if (restart_now) payload_last_g <= frame_length - 13'(OVERHEAD + 1);
+
+  // A lock taken by the stage behind overrides every state update of this
+  // check, so only its marker has to be suppressed.
+  always_comb begin
+    check_set              = '0;
+    check_set[marker_slot] = check_now && !lock_set;
+    restart_set            = restart_now && (locked || lock_set);
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_created <= new_candidate;
+
+    if (valid_g) window <= {window[0], sample_g};
+
+    // lock check
+    if (check_now) begin
+      check_kind    <= decision;
+      check_loss    <= loss;
+      check_id_bad  <= id_bad;
+      check_errors  <= marker_sample.errors;
+      check_mfc     <= lock_mfc + 4'd1;
+      lock_mfc      <= lock_mfc + 4'd1;
+      lock_position <= marker_sample.position;
+      miss_run      <= decision == MISS ? (miss_run == 4'hF ? miss_run : miss_run + 4'd1) : 4'd0;
+      id_run        <= id_bad ? (id_run == 4'hF ? id_run : id_run + 4'd1) : 4'd0;
+      last_miss     <= decision == MISS;
+      if (loss) locked <= 1'b0;
+    end
+    armed <= valid_g && locked && !check_now && position_g == lock_position;
+
+    // Compare with p here rather than a cycle later, correcting for a late
+    // slip decided now and for a lock taken by the stage behind.
+    lock_here_h <= !lock_set && (position_g == lock_position || (check_now && decision == LATE));
+
+    // candidate rules
+    if (candidate_drop) candidate_valid <= 1'b0;
+    if (candidate_keep) begin
+      candidate_id       <= candidate_decoded_h;
+      candidate_mfc_next <= candidate_mfc_h + 4'd1;
+    end
+    if (candidate_step) candidate_mfc_next <= candidate_mfc_next + 4'd1;
+    if (new_candidate) begin
+      candidate_valid    <= 1'b1;
+      candidate_position <= position_h;
+      candidate_rotation <= new_rotation;
+      candidate_inverted <= inverted_h[new_rotation];
+      candidate_id       <= id_h[new_rotation];
+      candidate_mfc_next <= mfc_next_h[new_rotation];
+    end
+    if (lock_set) begin
+      candidate_valid      <= 1'b0;
+      locked               <= 1'b1;
+      armed                <= 1'b0;
+      lock_position        <= position_h;
+      lock_rotation        <= candidate_rotation;
+      lock_inverted        <= candidate_inverted;
+      lock_id              <= candidate_id;
+      lock_mfc             <= candidate_mfc_h;
+      miss_run             <= '0;
+      id_run               <= '0;
+      last_miss            <= 1'b0;
+      lock_relock          <= relock_now;
+      lock_record_rotation <= candidate_rotation;
+      lock_record_inverted <= candidate_inverted;
+      lock_record_id       <= candidate_id;
+      lock_record_mfc      <= candidate_mfc_h;
+      lock_record_payload_last <= payload_last_g;
+      lock_errors          <= candidate_errors_h;
+    end
+
+    // a restart clears lock and candidate
+    if (restart_now || hold) begin
+      locked          <= 1'b0;
+      armed           <= 1'b0;
+      last_miss       <= 1'b0;
+      candidate_valid <= 1'b0;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // no metric address is read while its write is pending
+  always @(posedge clk) begin
+    if (valid_b && ((valid_c && position_c == position_b) || (valid_d && position_d == position_b)
+                 || (valid_e && position_e == position_b) || (valid_f && position_f == position_b)
+                 || (valid_g && position_g == position_b)))
+      $error("metric RAM address %0d read while its write is pending", position_b);
+  end
+`endif
+
+  // delay line flags, aligned with raw[7] to raw[10]
+  logic [10:7] flag_check, flag_restart;
+  logic [10:8] flag_lock;
+
+  always_ff @(posedge clk) begin
+    flag_check   <= {flag_check[9], flag_check[8] | check_set[2], flag_check[7] | check_set[1], check_set[0]};
+    flag_lock    <= {flag_lock[9:8], lock_set};
+    flag_restart <= {flag_restart[9:7], restart_set};
+    if (hold) begin
+      flag_check   <= '0;
+      flag_lock    <= '0;
+      flag_restart <= '0;
+    end
+  end
+
+  // buffer word side
+  logic       out_locked, out_inverted;
+  logic [1:0] out_rotation, out_id;
+  logic [3:0] out_mfc;
+  logic [12:0] payload_index, payload_last;
+  logic        payload_open;
+  logic [3:0] crc;
+  logic       tick_pending, gate_pending;
+
+  logic [7:0] pair;
+  logic [3:0][3:0] symbol;
+  logic       entry_lock, entry_check, entry_restart, entry_loss;
+  logic       word_locked, word_marker, word_miss, word_id_bad, word_payload, word_close, word_gated;
+  logic [1:0] word_rotation;
+  logic       accept, tick_now;
+
+  always_comb begin
+    pair = {raw[10], raw[11]};
+    for (int r = 0; r < 4; r++) symbol[r] = {pair[r], pair[r+1], pair[r+2], pair[r+3]};
+
+    entry_lock    = flag_lock[10];
+    entry_check   = flag_check[10];
+    entry_restart = flag_restart[10];
+    entry_loss    = (entry_check && check_loss) || entry_restart;
+
+    word_locked   = entry_lock || (out_locked && !entry_loss);
+    word_rotation = entry_lock ? lock_record_rotation : out_rotation;
+    word_marker   = entry_lock || (entry_check && !check_loss);
+    word_miss     = !entry_lock && word_marker && check_kind == MISS;
+    word_id_bad   = !entry_lock && word_marker && check_id_bad;
+    word_payload  = word_locked && !word_marker && payload_open;
+
+    tick_now   = tick_pending || (tick_event && out_locked);
+    word_close = word_payload && payload_index[1:0] == 2'd0 && tick_now && !entry_lock;
+
+    accept     = entry_lock || (entry_check && !check_loss && check_kind != MISS);
+    word_gated = lane_control.err_gate && (gate_pending || error_event) && !accept && !hold;
+  end
+
+  // word info for the report a cycle later
+  logic        info_report, info_locked, info_inverted, info_miss, info_id_bad;
+  logic [1:0]  info_id, info_rotation, info_slip;
+  logic [3:0]  info_mfc;
+  logic [5:0]  info_errors;
+
+  always_ff @(posedge clk) begin
+    if (hold) begin
+      out_locked    <= 1'b0;
+      tick_pending  <= 1'b0;
+      gate_pending  <= 1'b0;
+      crc           <= '0;
+      payload_index <= '0;
+      payload_open  <= 1'b0;
+    end else begin
+      if (entry_lock) payload_last <= lock_record_payload_last;
+      out_locked <= word_locked;
+      if (entry_lock) begin
+        out_rotation <= lock_record_rotation;
+        out_inverted <= lock_record_inverted;
+        out_id       <= lock_record_id;
+        out_mfc      <= lock_record_mfc;
+      end else if (entry_check) begin
+        out_mfc <= check_mfc;
+      end
+
+      // payload index and check word
+      if (word_marker) begin
+        payload_index <= '0;
+        payload_open  <= 1'b1;
+      end else if (word_payload) begin
+        payload_index <= payload_index + 13'd1;
+        payload_open  <= payload_index != payload_last;
+      end
+
+      if (!word_locked || entry_lock) begin
+        crc          <= '0;
+        tick_pending <= 1'b0;
+      end else if (word_close) begin
+        crc          <= crc4_symbol(4'd0, symbol[word_rotation]);
+        tick_pending <= 1'b0;
+      end else begin
+        if (word_payload) crc <= crc4_symbol(crc, symbol[word_rotation]);
+        tick_pending <= tick_now;
+      end
+
+      gate_pending <= lane_control.err_gate && (gate_pending || error_event) && !accept;
+    end
+  end
+
+  // The data-valid gate acts in the cycle it is seen, so it bypasses the word register.
+  logic [8:0] word_q;
+
+  assign buffer_word = lane_control.lane_reset && lane_control.dv_gate ? 9'd0 : word_q;
+
+  always_ff @(posedge clk) begin
+    if (rst || word_gated)
+      word_q <= '0;
+    else
+      word_q <= {word_locked, word_close, word_id_bad, word_miss, word_marker,
+                 word_locked ? symbol[word_rotation] : symbol[0]};
+
+    check_send     <= !hold && word_close && !check_busy;
+    check_crc      <= crc;
+    check_sequence <= tick_count;
+
+    // gated miss markers are not written, so they are not reported
+    info_report   <= !hold && ((word_marker && !word_gated) || entry_loss && (out_locked || entry_lock));
+    info_locked   <= word_locked;
+    info_id       <= entry_lock ? lock_record_id : out_id;
+    info_inverted <= entry_lock ? lock_record_inverted : out_inverted;
+    info_rotation <= word_rotation;
+    info_mfc      <= entry_lock ? lock_record_mfc : entry_check ? check_mfc : out_mfc;
+    info_slip     <= !entry_lock && entry_check && check_kind == EARLY ? 2'd1
+                   : !entry_lock && entry_check && check_kind == LATE  ? 2'd2 : 2'd0;
+    info_miss     <= !entry_lock && entry_check && check_kind == MISS;
+    info_id_bad   <= !entry_lock && entry_check && check_id_bad;
+    info_errors   <= entry_lock ? lock_errors : entry_check ? check_errors : 6'd0;
+
+    events             <= '0;
+    if (!hold) begin
+      events.frame       <= entry_lock || entry_check;
+      events.sync_errors <= entry_lock ? lock_errors : entry_check ? check_errors : 6'd0;
+      events.miss        <= entry_check && check_kind == MISS;
+      events.slip_early  <= entry_check && check_kind == EARLY;
+      events.slip_late   <= entry_check && check_kind == LATE;
+      events.loss        <= (entry_lock && lock_relock) || (entry_check && check_loss)
+                         || (entry_restart && out_locked);
+    end
+  end
+
+  // A marker report is dropped while the previous one is unacknowledged. A
+  // loss report is held until it can be sent, and drops the reports behind it.
+  logic loss_waiting;
+
+  always_ff @(posedge clk) begin
+    report_send <= 1'b0;
+    if (hold) begin
+      loss_waiting <= 1'b0;
+    end else if (loss_waiting) begin
+      report_send  <= !report_busy;
+      loss_waiting <= report_busy;
+    end else if (info_report) begin
+      report_send     <= !report_busy;
+      loss_waiting    <= report_busy && !info_locked;
+      report.locked   <= info_locked;
+      report.address  <= write_address;
+      report.id       <= info_id;
+      report.inverted <= info_inverted;
+      report.rotation <= info_rotation;
+      report.mfc      <= {4'd0, info_mfc};
+      report.slip     <= info_slip;
+      report.miss     <= info_miss;
+      report.id_bad   <= info_id_bad;
+      report.errors   <= info_errors;
+    end
+  end
+
+endmodule

@@ -1,0 +1,35 @@
+#!/bin/sh
+# Out-of-context place and route of link_subcarrier
+# usage: runs/ooc/link/run_ooc.sh [synth] | <speed> <placer> <seed>
+set -eu
+cd "$(dirname "$0")/../../.."
+out=build/link/ooc
+mkdir -p "$out"
+
+if [ "${1:-}" = synth ]; then
+  echo "synthesizing link_subcarrier"
+  yosys -q -l "$out/synth.log" runs/ooc/link/synth.ys
+  grep -E "LUT4|TRELLIS_FF|DP16KD|CCU2C" "$out/utilization.txt" | tail -4
+  exit 0
+fi
+
+speed=$1
+placer=$2
+seed=$3
+name="s${speed}_${placer}_${seed}"
+test -f "$out/link_subcarrier.json" || { echo "no netlist, run with synth first"; exit 1; }
+
+# The static placer has been seen not to converge, so every run is capped.
+echo "placing and routing $name"
+timeout 30m nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --out-of-context \
+  --freq 167 --placer "$placer" --seed "$seed" --timing-allow-fail \
+  --json "$out/link_subcarrier.json" --report "$out/$name.json" \
+  --log "$out/$name.log" >/dev/null 2>&1 || { echo "$name: nextpnr failed"; exit 1; }
+
+fmax=$(grep "Max frequency for clock" "$out/$name.log" | tail -1)
+test -n "$fmax" || { echo "$name: no frequency in the log"; exit 1; }
+echo "$name: ${fmax#*: }"
+case "$fmax" in
+  *PASS*) ;;
+  *) exit 1 ;;
+esac

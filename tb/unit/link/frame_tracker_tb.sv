@@ -1,0 +1,769 @@
+// Frame tracker unit testbench
+
+`timescale 1ns / 1ps
+
+module frame_tracker_tb;
+  import tineola_pkg::*;
+
+  localparam int LATENCY = 13;        // sent symbol n is written on cycle n + LATENCY
+
+  typedef struct {
+    logic [3:0] value;                // as sent, after inversion
+    int         frame;
+    int         position;             // position in its frame, -1 for filler symbols
+  } symbol_t;
+
+  typedef struct {
+    int         cycle;
+    logic [10:0] address;
+    logic [8:0] word;
+    int         sent_index;
+  } written_t;
+
+  typedef struct {
+    int      cycle;
+    report_t data;
+  } report_record_t;
+
+  typedef struct {
+    int         cycle;
+    logic [3:0] crc;
+    logic [7:0] sequence_number;
+  } check_record_t;
+
+  // clock and DUT
+  logic          clk = 1'b0;
+  logic          rst = 1'b1;
+  logic [3:0]    word = '0;
+  track_config_t config_in;
+  logic          config_update = 1'b0;
+  lane_control_t lane_control = '0;
+  logic          error_event = 1'b0;
+  logic [7:0]    tick_count = '0;
+  logic          tick_event = 1'b0;
+  logic [10:0]   write_address = '0;
+  logic [8:0]    buffer_word;
+  report_t       report;
+  logic          report_send;
+  logic          report_busy;
+  logic [3:0]    check_crc;
+  logic [7:0]    check_sequence;
+  logic          check_send;
+  lane_events_t  events;
+
+  always #4 clk = ~clk;
+
+  frame_tracker dut (
+    .clk           (clk),
+    .rst           (rst),
+    .word          (word),
+    .config_in     (config_in),
+    .config_update (config_update),
+    .lane_control  (lane_control),
+    .error_event   (error_event),
+    .tick_count    (tick_count),
+    .tick_event    (tick_event),
+    .write_address (write_address),
+    .buffer_word   (buffer_word),
+    .report        (report),
+    .report_send   (report_send),
+    .report_busy   (report_busy),
+    .check_crc     (check_crc),
+    .check_sequence(check_sequence),
+    .check_send    (check_send),
+    .check_busy    (1'b0),
+    .events        (events)
+  );
+
+  // stimulus and records
+  symbol_t        sent[$];
+  logic           bits[$];
+  written_t       written[$];
+  report_record_t reports[$];
+  check_record_t  checks[$];
+  lane_events_t   event_log[$];
+  int             cycle;
+  int             busy_left;
+  int             busy_cycles;
+  int             failures = 0;
+  int             case_failures;
+  logic [31:0]    seed;
+  string          case_name;
+
+  assign report_busy = busy_left > 0;
+
+  function automatic logic [31:0] random32();
+    seed ^= seed << 13;
+    seed ^= seed >> 17;
+    seed ^= seed << 5;
+    return seed;
+  endfunction
+
+  function automatic void fail(string message);
+    $display("FAIL %s: %s", case_name, message);
+    failures++;
+    case_failures++;
+  endfunction
+
+  // frame builder
+  function automatic logic [7:0] id_code(int id);
+    case (id)
+      0:       return ID_CODE_XI;
+      1:       return ID_CODE_XQ;
+      2:       return ID_CODE_YI;
+      default: return ID_CODE_YQ;
+    endcase
+  endfunction
+
+  // extended Hamming codeword of a 4-bit count
+  function automatic logic [7:0] count_code(int frame);
+    logic [3:0] m;
+    logic [6:0] word7;
+    m = 4'(frame);
+    word7 = {m, m[3] ^ m[2] ^ m[1], m[3] ^ m[2] ^ m[0], m[3] ^ m[1] ^ m[0]};
+    return {word7, ^word7};
+  endfunction
+
+  logic [7:0] count_flip = '0;          // bits flipped in the count field of count_flip_frame
+  int         count_flip_frame = -1;
+
+  function automatic void add_frame(int length, int frame, logic [7:0] id_field, int sync_errors,
+                                    logic inverted);
+    for (int n = 0; n < length; n++) begin
+      symbol_t s;
+      logic    hard;
+      if (n < 32)      hard = SYNC_WORD[31-n] ^ (n < sync_errors);
+      else if (n < 40) hard = id_field[39-n];
+      else if (n < 48) hard = (count_code(frame) ^ (frame == count_flip_frame ? count_flip : 8'd0)) >> (47 - n);
+      else             hard = random32() >= 32'h8000_0000;
+      s.value    = {hard ^ inverted, 3'(random32())};
+      s.frame    = frame;
+      s.position = n;
+      sent.push_back(s);
+    end
+  endfunction
+
+  function automatic void add_noise(int count);
+    for (int n = 0; n < count; n++) begin
+      symbol_t s;
+      s.value    = 4'(random32());
+      s.frame    = -1;
+      s.position = -1;
+      sent.push_back(s);
+    end
+  endfunction
+
+  // Serialize with rotation leading bits, sign first, Q0 earliest.
+  function automatic void serialize(int rotation);
+    bits.delete();
+    for (int i = 0; i < rotation; i++) bits.push_back(1'b0);
+    foreach (sent[n]) for (int b = 3; b >= 0; b--) bits.push_back(sent[n].value[b]);
+    while (bits.size() % 4 != 0) bits.push_back(1'b0);
+  endfunction
+
+  // monitor
+  always @(posedge clk) begin
+    if (report_send) begin
+      report_record_t r;
+      r.cycle = cycle;
+      r.data  = report;
+      reports.push_back(r);
+      if (report_busy) fail($sformatf("report sent while busy at cycle %0d", cycle));
+      busy_left <= busy_cycles;
+    end else if (busy_left > 0) begin
+      busy_left <= busy_left - 1;
+    end
+    if (check_send) begin
+      check_record_t c;
+      c.cycle           = cycle;
+      c.crc             = check_crc;
+      c.sequence_number = check_sequence;
+      checks.push_back(c);
+    end
+    if (!rst) begin
+      written_t w;
+      w.cycle      = cycle;
+      w.address    = write_address;
+      w.word       = buffer_word;
+      w.sent_index = cycle - LATENCY;
+      written.push_back(w);
+      event_log.push_back(events);
+      write_address <= write_address + 11'd1;
+    end else begin
+      write_address <= '0;
+    end
+  end
+
+  // run the serialized stream, cycle 0 carries the first word
+  task automatic run_stream(int extra_cycles);
+    int total;
+    total = bits.size() / 4;
+    for (int t = 0; t < total + extra_cycles; t++) begin
+      @(negedge clk);
+      cycle = t;
+      if (t < total) word = {bits[4*t+3], bits[4*t+2], bits[4*t+1], bits[4*t]};
+      else           word = 4'(random32());
+      if (t == 2) rst = 1'b0;
+    end
+  endtask
+
+  task automatic start_case(string name, int length);
+    case_name     = name;
+    case_failures = 0;
+    rst           = 1'b1;
+    lane_control  = '0;
+    config_in     = '{frame_length: 13'(length), sync_errors: 4'd5, lock_hits: 3'd3, loss_frames: 4'd5};
+    sent.delete();
+    written.delete();
+    reports.delete();
+    checks.delete();
+    event_log.delete();
+    busy_left   = 0;
+    busy_cycles = 3;
+    seed        = 32'h1234_5678 ^ length;
+    repeat (4) @(negedge clk);
+    $display("case %s", name);
+  endtask
+
+  task automatic end_case();
+    $display("  %0d words, %0d markers, %0d reports, %0d check words", written.size(),
+             count_markers(1'b0, 1'b0), reports.size(), checks.size());
+    if (case_failures == 0) $display("pass %s", case_name);
+  endtask
+
+  // queries on the written words
+  function automatic int find_marker_of_frame(int frame);
+    foreach (written[i]) begin
+      int n;
+      n = written[i].sent_index;
+      if (n >= 0 && n < sent.size() && sent[n].frame == frame && sent[n].position == 47
+          && written[i].word[WORD_MARKER]) return i;
+    end
+    return -1;
+  endfunction
+
+  function automatic int first_marker();
+    foreach (written[i]) if (written[i].word[WORD_MARKER]) return i;
+    return -1;
+  endfunction
+
+  function automatic int count_markers(logic need_miss, logic need_id_bad);
+    int count;
+    count = 0;
+    foreach (written[i])
+      if (written[i].word[WORD_MARKER] && (!need_miss || written[i].word[WORD_MISS])
+          && (!need_id_bad || written[i].word[WORD_ID_BAD])) count++;
+    return count;
+  endfunction
+
+  function automatic int report_at(int address_cycle);
+    foreach (reports[i]) if (reports[i].cycle == address_cycle + 1) return i;
+    return -1;
+  endfunction
+
+  // Check every word and report against the sent stream.
+  function automatic void check_common(logic [1:0] rotation, logic inverted, logic [1:0] id);
+    int markers;
+    int frames;
+    markers = 0;
+    foreach (written[i]) begin
+      written_t w;
+      int       n;
+      w = written[i];
+      n = w.sent_index;
+      if (w.word[WORD_LOCK] && n >= 0 && n < sent.size() && w.word[3:0] != sent[n].value)
+        fail($sformatf("cycle %0d symbol %h, sent %h", w.cycle, w.word[3:0], sent[n].value));
+      if (w.word[WORD_MARKER]) begin
+        int r;
+        markers++;
+        if (!w.word[WORD_LOCK]) fail($sformatf("marker without lock bit at cycle %0d", w.cycle));
+        if (!w.word[WORD_MISS] && (n < 0 || n >= sent.size() || sent[n].position != 47))
+          fail($sformatf("marker at cycle %0d not on the last overhead symbol", w.cycle));
+        r = report_at(w.cycle);
+        if (r >= 0) begin
+          report_t p;
+          p = reports[r].data;
+          if (p.address != w.address || !p.locked || p.miss != w.word[WORD_MISS]
+              || p.id_bad != w.word[WORD_ID_BAD] || p.rotation != rotation || p.inverted != inverted
+              || p.id != id)
+            fail($sformatf("report at cycle %0d does not match its marker", reports[r].cycle));
+        end
+      end else if (w.word[WORD_MISS] || w.word[WORD_ID_BAD]) begin
+        fail($sformatf("flag without marker at cycle %0d", w.cycle));
+      end
+    end
+    frames = 0;
+    foreach (event_log[i]) frames += event_log[i].frame;
+    if (frames < markers) fail($sformatf("%0d frame events for %0d markers", frames, markers));
+  endfunction
+
+  // cold lock in every rotation and polarity
+  task automatic case_cold_lock(int rotation, logic inverted);
+    int first;
+    int id;
+    id = (rotation + int'(inverted)) % 4;
+    start_case($sformatf("cold_lock_r%0d_%0s", rotation, inverted ? "inv" : "norm"), 512);
+    add_noise(300);
+    for (int f = 0; f < 8; f++) add_frame(512, f, id_code(id), 0, inverted);
+    serialize(rotation);
+    run_stream(40);
+
+    first = first_marker();
+    if (first < 0) fail("no lock");
+    else if (sent[written[first].sent_index].frame != 2 || sent[written[first].sent_index].position != 47)
+      fail($sformatf("locked at frame %0d position %0d, expected frame 2 position 47",
+                     sent[written[first].sent_index].frame, sent[written[first].sent_index].position));
+    for (int f = 2; f < 8; f++) if (find_marker_of_frame(f) < 0) fail($sformatf("no marker for frame %0d", f));
+    if (reports.size() < 6) fail($sformatf("%0d reports", reports.size()));
+    else if (reports[0].data.mfc != 8'd2) fail($sformatf("lock report mfc %0d", reports[0].data.mfc));
+    check_common(2'(rotation), inverted, 2'(id));
+    end_case();
+  endtask
+
+  // one sync word beyond T in lock gives a flywheel marker
+  task automatic case_miss();
+    int m;
+    start_case("miss_flywheel", 512);
+    add_noise(100);
+    for (int f = 0; f < 8; f++) add_frame(512, f, id_code(1), f == 5 ? 8 : (f == 6 ? 5 : 0), 1'b0);
+    serialize(0);
+    run_stream(40);
+
+    m = find_marker_of_frame(5);
+    if (m < 0) fail("no marker for the corrupted frame");
+    else if (!written[m].word[WORD_MISS]) fail("corrupted frame marker not flagged as a miss");
+    m = find_marker_of_frame(6);
+    if (m < 0 || written[m].word[WORD_MISS]) fail("frame with T errors not a hit");
+    if (count_markers(1'b1, 1'b0) != 1) fail($sformatf("%0d miss markers", count_markers(1'b1, 1'b0)));
+    begin
+      int misses;
+      misses = 0;
+      foreach (event_log[i]) misses += event_log[i].miss;
+      if (misses != 1) fail($sformatf("%0d miss events", misses));
+      foreach (event_log[i])
+        if (event_log[i].frame && event_log[i].miss && event_log[i].sync_errors != 6'd8)
+          fail($sformatf("miss event with %0d errors", event_log[i].sync_errors));
+    end
+    check_common(2'd0, 1'b0, 2'd1);
+    end_case();
+  endtask
+
+  // M misses in a row lose lock, and N good frames lock again
+  task automatic case_loss();
+    int losses;
+    int unlock_reports;
+    start_case("loss_after_m", 512);
+    add_noise(100);
+    for (int f = 0; f < 16; f++) add_frame(512, f, id_code(2), (f >= 4 && f < 9) ? 9 : 0, 1'b0);
+    serialize(0);
+    run_stream(40);
+
+    if (count_markers(1'b1, 1'b0) != 4) fail($sformatf("%0d miss markers, expected 4", count_markers(1'b1, 1'b0)));
+    if (find_marker_of_frame(8) >= 0) fail("marker written at the loss");
+    losses = 0;
+    foreach (event_log[i]) losses += event_log[i].loss;
+    if (losses != 1) fail($sformatf("%0d loss events", losses));
+    unlock_reports = 0;
+    foreach (reports[i]) if (!reports[i].data.locked) unlock_reports++;
+    if (unlock_reports != 1) fail($sformatf("%0d unlock reports", unlock_reports));
+    // metrics are zero after five misses, so lock returns at the third good frame
+    if (find_marker_of_frame(10) >= 0) fail("relocked too early");
+    if (find_marker_of_frame(11) < 0) fail("no relock at frame 11");
+    check_common(2'd0, 1'b0, 2'd2);
+    end_case();
+  endtask
+
+  // a dropped or repeated symbol gives an early or late slip
+  task automatic case_slip(logic late);
+    int m;
+    int slips;
+    int position;
+    start_case(late ? "slip_late" : "slip_early", 512);
+    add_noise(100);
+    for (int f = 0; f < 10; f++) add_frame(512, f, id_code(3), 0, 1'b0);
+    position = 100 + 5 * 512 + 200;
+    if (late) begin
+      symbol_t s;
+      s.value = 4'h3;
+      s.frame = 5;
+      s.position = -1;
+      sent.insert(position, s);
+    end else begin
+      sent.delete(position);
+    end
+    serialize(2);
+    run_stream(40);
+
+    m = find_marker_of_frame(6);
+    if (m < 0) fail("no marker after the slip");
+    else if (report_at(written[m].cycle) < 0) fail("no report for the slip marker");
+    else if (reports[report_at(written[m].cycle)].data.slip != (late ? 2'd2 : 2'd1))
+      fail($sformatf("slip field %0d", reports[report_at(written[m].cycle)].data.slip));
+    slips = 0;
+    foreach (event_log[i]) slips += late ? event_log[i].slip_late : event_log[i].slip_early;
+    if (slips != 1) fail($sformatf("%0d slip events", slips));
+    for (int f = 7; f < 10; f++) if (find_marker_of_frame(f) < 0) fail($sformatf("no marker for frame %0d", f));
+    if (count_markers(1'b1, 1'b0) != 0) fail("miss marker around a slip");
+    check_common(2'd2, 1'b0, 2'd3);
+    end_case();
+  endtask
+
+  // a jump of five symbols relocks in N frames without waiting for M misses
+  task automatic case_relock();
+    int lock_reports;
+    int losses;
+    int m;
+    start_case("relock_from_lock", 512);
+    add_noise(100);
+    for (int f = 0; f < 12; f++) add_frame(512, f, id_code(0), 0, 1'b0);
+    for (int i = 0; i < 5; i++) begin
+      symbol_t s;
+      s.value = 4'(random32());
+      s.frame = 4;
+      s.position = -1;
+      sent.insert(100 + 4 * 512 + 300, s);
+    end
+    serialize(1);
+    run_stream(40);
+
+    if (count_markers(1'b1, 1'b0) != 3) fail($sformatf("%0d miss markers, expected 3", count_markers(1'b1, 1'b0)));
+    m = find_marker_of_frame(7);
+    if (m < 0) fail("no relock at frame 7");
+    if (find_marker_of_frame(6) >= 0) fail("relocked before frame 7");
+    lock_reports = 0;
+    foreach (reports[i]) if (reports[i].data.locked && reports[i].data.mfc == 8'd7 && reports[i].data.slip == 2'd0
+                             && !reports[i].data.miss) lock_reports++;
+    if (lock_reports != 1) fail($sformatf("%0d relock reports", lock_reports));
+    losses = 0;
+    foreach (event_log[i]) losses += event_log[i].loss;
+    if (losses != 1) fail($sformatf("%0d loss events at relock", losses));
+    check_common(2'd1, 1'b0, 2'd0);
+    end_case();
+  endtask
+
+  // a wrong ID is flagged, and M of them lose lock
+  task automatic case_id();
+    int losses;
+    start_case("id_disagreement", 512);
+    add_noise(100);
+    // frame 5 is three bits from its codeword and frame 6 two bits
+    for (int f = 0; f < 14; f++)
+      add_frame(512, f, (f == 4 || (f >= 7 && f < 12)) ? id_code(3)
+                        : f == 5 ? id_code(2) ^ 8'h07 : f == 6 ? id_code(2) ^ 8'h81 : id_code(2), 0, 1'b0);
+    serialize(0);
+    run_stream(40);
+
+    if (find_marker_of_frame(4) < 0 || !written[find_marker_of_frame(4)].word[WORD_ID_BAD])
+      fail("frame 4 marker without id_bad");
+    if (find_marker_of_frame(6) < 0 || written[find_marker_of_frame(6)].word[WORD_ID_BAD])
+      fail("frame 6 marker with id_bad at distance 2");
+    if (count_markers(1'b0, 1'b1) != 6) fail($sformatf("%0d id_bad markers, expected 6", count_markers(1'b0, 1'b1)));
+    if (find_marker_of_frame(11) >= 0) fail("marker written at the ID loss");
+    losses = 0;
+    foreach (event_log[i]) losses += event_log[i].loss;
+    if (losses != 1) fail($sformatf("%0d loss events", losses));
+    check_common(2'd0, 1'b0, 2'd2);
+    end_case();
+  endtask
+
+  // a lane reset starts a new epoch, so old counts are not reused
+  task automatic case_epoch();
+    int first_after;
+    start_case("epoch_restart", 512);
+    add_noise(100);
+    for (int f = 0; f < 16; f++) add_frame(512, f, id_code(1), 0, 1'b0);
+    serialize(3);
+    fork
+      run_stream(40);
+      begin
+        // Release a whole number of frames after the link reset, so that the
+        // positions line up with the counts stored before the lane reset.
+        wait (cycle == 100 + 9 * 512 + 100);
+        lane_control.lane_reset = 1'b1;
+        wait (cycle == 2 + 10 * 512);
+        lane_control.lane_reset = 1'b0;
+      end
+    join
+
+    first_after = -1;
+    for (int f = 10; f < 16; f++) if (first_after < 0 && find_marker_of_frame(f) >= 0) first_after = f;
+    if (first_after != 12) fail($sformatf("first lock after the lane reset at frame %0d, expected 12", first_after));
+    foreach (reports[i]) if (!reports[i].data.locked) fail("report sent for a lane reset");
+    check_common(2'd3, 1'b0, 2'd1);
+    end_case();
+  endtask
+
+  // a new frame length restarts at the next boundary
+  task automatic case_length_change();
+    int unlocks;
+    int first_long;
+    start_case("frame_length_change", 512);
+    add_noise(100);
+    for (int f = 0; f < 6; f++) add_frame(512, f, id_code(0), 0, 1'b0);
+    for (int f = 6; f < 12; f++) add_frame(1024, f, id_code(0), 0, 1'b0);
+    serialize(0);
+    fork
+      run_stream(40);
+      begin
+        wait (cycle == 100 + 5 * 512 + 400);
+        @(negedge clk);
+        config_in.frame_length = 13'd1024;
+        config_update = 1'b1;
+        @(negedge clk) config_update = 1'b0;
+      end
+    join
+
+    unlocks = 0;
+    foreach (reports[i]) if (!reports[i].data.locked) unlocks++;
+    if (unlocks != 1) fail($sformatf("%0d unlock reports at the length change", unlocks));
+    first_long = -1;
+    for (int f = 6; f < 12; f++) if (first_long < 0 && find_marker_of_frame(f) >= 0) first_long = f;
+    if (first_long != 8 && first_long != 9)
+      fail($sformatf("first lock at the new length in frame %0d", first_long));
+    check_common(2'd0, 1'b0, 2'd0);
+    end_case();
+  endtask
+
+  // ticks close intervals on payload beats with the CRC of the symbols between
+  task automatic case_ticks();
+    int tick_words[$];
+    start_case("ticks_crc", 512);
+    add_noise(100);
+    for (int f = 0; f < 10; f++) add_frame(512, f, id_code(2), 0, 1'b1);
+    serialize(1);
+    fork
+      run_stream(40);
+      begin
+        wait (cycle == 100 + 3 * 512 + 30);
+        @(negedge clk) begin tick_count = 8'd7; tick_event = 1'b1; end
+        @(negedge clk) tick_event = 1'b0;
+        wait (cycle == 100 + 5 * 512 + 201);
+        @(negedge clk) begin tick_count = 8'd8; tick_event = 1'b1; end
+        @(negedge clk) tick_event = 1'b0;
+        wait (cycle == 100 + 7 * 512 + 3);
+        @(negedge clk) begin tick_count = 8'd9; tick_event = 1'b1; end
+        @(negedge clk) tick_event = 1'b0;
+      end
+    join
+
+    foreach (written[i]) if (written[i].word[WORD_TICK]) tick_words.push_back(i);
+    if (tick_words.size() != 3 || checks.size() != 3)
+      fail($sformatf("%0d tick words and %0d check words, expected 3", tick_words.size(), checks.size()));
+    else begin
+      for (int k = 0; k < 3; k++) begin
+        int         n;
+        int         payload_index;
+        logic [3:0] expected;
+        n = written[tick_words[k]].sent_index;
+        payload_index = sent[n].position - 48;
+        if (payload_index < 0 || payload_index % 4 != 0)
+          fail($sformatf("tick on payload index %0d", payload_index));
+        if (checks[k].sequence_number != 8'(7 + k)) fail($sformatf("sequence %0d", checks[k].sequence_number));
+        // reference CRC over the payload words since the previous close or the lock
+        expected = 4'd0;
+        for (int i = (k == 0 ? first_marker() : tick_words[k-1]); i < tick_words[k]; i++) begin
+          int m;
+          m = written[i].sent_index;
+          if (sent[m].position >= 48) expected = crc4_symbol(expected, sent[m].value);
+        end
+        if (checks[k].crc != expected) fail($sformatf("check word %h, expected %h", checks[k].crc, expected));
+      end
+      if (written[tick_words[0]].cycle <= 100 + 3 * 512 + 31) fail("first tick closed too early");
+    end
+    check_common(2'd1, 1'b1, 2'd2);
+    end_case();
+  endtask
+
+  // an error gates the lane with filler words until the next accepted sync word
+  task automatic case_error_gate();
+    int gate_start;
+    int filler;
+    int hit_marker;
+    start_case("error_gate", 512);
+    add_noise(100);
+    for (int f = 0; f < 10; f++) add_frame(512, f, id_code(3), f == 5 ? 10 : 0, 1'b0);
+    serialize(0);
+    lane_control.err_gate = 1'b1;
+    gate_start = 100 + 4 * 512 + 300 + LATENCY;
+    fork
+      run_stream(40);
+      begin
+        wait (cycle == gate_start - 1);
+        @(negedge clk) error_event = 1'b1;
+        @(negedge clk) error_event = 1'b0;
+      end
+    join
+
+    hit_marker = find_marker_of_frame(6);
+    if (hit_marker < 0) fail("no marker for the first good frame after the error");
+    else begin
+      filler = 0;
+      foreach (written[i]) begin
+        if (written[i].cycle > gate_start && written[i].cycle < written[hit_marker].cycle) begin
+          if (written[i].word != '0) fail($sformatf("word %h written while gated at cycle %0d",
+                                                    written[i].word, written[i].cycle));
+          filler++;
+        end
+      end
+      if (filler < 500) fail($sformatf("only %0d filler words", filler));
+      if (written[hit_marker + 1].word == '0) fail("gate still closed after the accepted sync word");
+    end
+    if (count_markers(1'b1, 1'b0) != 0) fail("gated miss marker was written");
+    foreach (reports[i]) if (reports[i].data.miss) fail("gated miss marker was reported");
+    check_common(2'd0, 1'b0, 2'd3);
+    end_case();
+  endtask
+
+  // lane reset writes filler with dv_gate and the raw rotation 0 symbol without it
+  task automatic case_lane_reset_words(logic dv_gate);
+    start_case(dv_gate ? "lane_reset_dv_gate" : "lane_reset_raw", 512);
+    add_noise(2000);
+    serialize(2);
+    lane_control.lane_reset = 1'b1;
+    lane_control.dv_gate    = dv_gate;
+    run_stream(0);
+    foreach (written[i]) begin
+      if (written[i].cycle > 20 && written[i].cycle < 1900) begin
+        logic [8:0] expected;
+        int         t;
+        // rotation 0 of cycle t is the whole word of cycle t-1
+        t = written[i].cycle - LATENCY + 1;
+        expected = dv_gate ? 9'd0 : {5'd0, bits[4*(t-1)], bits[4*(t-1)+1], bits[4*(t-1)+2], bits[4*(t-1)+3]};
+        if (written[i].word != expected)
+          fail($sformatf("cycle %0d word %h, expected %h", written[i].cycle, written[i].word, expected));
+      end
+    end
+    if (reports.size() != 0) fail("report from a lane in reset");
+    end_case();
+  endtask
+
+  // A new threshold applies from the next position counter wrap, which falls
+  // on frame position 412 in these cases.
+  task automatic case_threshold_change();
+    int m;
+    start_case("threshold_change", 512);
+    add_noise(100);
+    for (int f = 0; f < 10; f++) add_frame(512, f, id_code(1), 4, 1'b0);
+    serialize(0);
+    fork
+      run_stream(40);
+      begin
+        wait (cycle == 100 + 5 * 512 + 430);
+        config_in.sync_errors = 4'd3;
+        config_update = 1'b1;
+        @(negedge clk) config_update = 1'b0;
+      end
+    join
+
+    m = find_marker_of_frame(6);
+    if (m < 0 || written[m].word[WORD_MISS]) fail("frame 6 used the new threshold before the boundary");
+    m = find_marker_of_frame(7);
+    if (m < 0 || !written[m].word[WORD_MISS]) fail("frame 7 did not use the new threshold");
+    check_common(2'd0, 1'b0, 2'd1);
+    end_case();
+  endtask
+
+  // a report that falls due while the previous one is unacknowledged is dropped
+  task automatic case_report_drop();
+    int markers;
+    start_case("report_drop", 512);
+    busy_cycles = 600;
+    add_noise(100);
+    for (int f = 0; f < 12; f++) add_frame(512, f, id_code(0), 0, 1'b0);
+    serialize(0);
+    run_stream(40);
+
+    markers = count_markers(1'b0, 1'b0);
+    if (markers != 10) fail($sformatf("%0d markers, expected 10", markers));
+    if (reports.size() != 5) fail($sformatf("%0d reports, expected 5", reports.size()));
+    foreach (reports[i]) if (reports[i].data.mfc != 8'(2 + 2 * i)) fail($sformatf("report mfc %0d", reports[i].data.mfc));
+    check_common(2'd0, 1'b0, 2'd0);
+    end_case();
+  endtask
+
+  // A count one bit off still decodes, and an undecodable one keeps the
+  // candidate with its stored count stepped.
+  task automatic case_count_code(logic [7:0] flip, int lock_frame);
+    int first;
+    start_case($sformatf("count_code_%02h", flip), 512);
+    count_flip_frame = 2;
+    count_flip       = flip;
+    add_noise(300);
+    for (int f = 0; f < 8; f++) add_frame(512, f, id_code(1), 0, 1'b0);
+    count_flip_frame = -1;
+    serialize(0);
+    run_stream(40);
+
+    first = first_marker();
+    if (first < 0) fail("no lock");
+    else if (sent[written[first].sent_index].frame != lock_frame)
+      fail($sformatf("locked at frame %0d, expected %0d", sent[written[first].sent_index].frame, lock_frame));
+    check_common(2'd0, 1'b0, 2'd1);
+    end_case();
+  endtask
+
+  // a loss report waits for the handshake instead of being dropped
+  task automatic case_loss_report_held();
+    int unlocks;
+    start_case("loss_report_held", 512);
+    busy_cycles = 600;
+    add_noise(100);
+    for (int f = 0; f < 12; f++) add_frame(512, f, id_code(0), (f >= 5 && f < 10) ? 9 : 0, 1'b0);
+    serialize(0);
+    run_stream(400);
+
+    unlocks = 0;
+    foreach (reports[i]) if (!reports[i].data.locked) unlocks++;
+    if (unlocks != 1) fail($sformatf("%0d unlock reports, expected 1", unlocks));
+    check_common(2'd0, 1'b0, 2'd0);
+    end_case();
+  endtask
+
+  // frames shorter than the metric pipeline revisit pending addresses
+  task automatic case_short_frame();
+    start_case("illegal_short_frame", 4);
+    add_noise(200);
+    serialize(0);
+    run_stream(0);
+    end_case();
+  endtask
+
+  initial begin
+    string only;
+    cycle = 0;
+    if (!$value$plusargs("case=%s", only)) only = "all";
+
+    if (only == "short_frame") begin
+      case_short_frame();
+    end else begin
+      for (int r = 0; r < 4; r++) begin
+        case_cold_lock(r, 1'b0);
+        case_cold_lock(r, 1'b1);
+      end
+      case_miss();
+      case_loss();
+      case_slip(1'b0);
+      case_slip(1'b1);
+      case_relock();
+      case_id();
+      case_epoch();
+      case_length_change();
+      case_ticks();
+      case_error_gate();
+      case_threshold_change();
+      case_report_drop();
+      case_count_code(8'h10, 2);
+      case_count_code(8'h80, 2);
+      case_count_code(8'h01, 2);
+      case_count_code(8'h30, 3);
+      case_loss_report_held();
+      case_lane_reset_words(1'b1);
+      case_lane_reset_words(1'b0);
+    end
+
+    if (failures != 0) $fatal(1, "FAILED with %0d errors", failures);
+    $display("PASSED");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,90 @@
+#!/bin/bash
+# Planted faults that the link unit tests must catch
+set -euo pipefail
+cd "$(dirname "$0")/../../.."
+out=build/link/mutants
+mkdir -p "$out"
+
+# name, file, perl substitution
+mutants=(
+  "epoch_step|rtl/frame_tracker.sv|s/epoch      <= epoch \+ 2'd1;\n      end else if/epoch      <= epoch;\n      end else if/"
+  "candidate_level|rtl/frame_tracker.sv|s/lock_hits_b <= 3'd2 \? 3'd1 : lock_hits_b - 3'd1/lock_hits_b/"
+  "early_slot|rtl/frame_tracker.sv|s/marker_sample = window\[1\]; marker_slot = 2'd2;/marker_sample = window[1]; marker_slot = 2'd1;/"
+  "relock_needs_miss|rtl/frame_tracker.sv|s/else if \(candidate_test_h && last_miss\)/else if (candidate_test_h \&\& !last_miss)/"
+  "crc_restart|rtl/frame_tracker.sv|s/crc4_symbol\(4'd0, symbol\[word_rotation\]\)/crc4_symbol(crc, symbol[word_rotation])/"
+  "gate_accept|rtl/frame_tracker.sv|s/\(gate_pending \|\| error_event\) && !accept;/(gate_pending || error_event);/"
+  "id_distance|rtl/frame_tracker.sv|s/id_distance_d\[r\]\[k\] <= 4'd2;/id_distance_d[r][k] <= 4'd3;/"
+  "loss_threshold|rtl/frame_tracker.sv|s/miss_limit <= 5'\(miss_run\) \+ 5'd1 >=/miss_limit <= 5'(miss_run) >=/"
+  "hit_threshold|rtl/frame_tracker.sv|s/hit_norm_f\[r\] <= errors_e\[r\] <= /hit_norm_f[r] <= errors_e[r] < /"
+  "tick_alignment|rtl/frame_tracker.sv|s/payload_index\[1:0\] == 2'd0/payload_index[0] == 1'b0/"
+  "length_restart|rtl/frame_tracker.sv|s/            restart_b    <= 1'b1;\n//"
+  "inverted_count|rtl/frame_tracker.sv|s/count = candidate_inverted \? count_inv_g/count = candidate_inverted ? count_norm_g/"
+  "payload_end|rtl/frame_tracker.sv|s/payload_open  <= payload_index != payload_last;/payload_open  <= payload_index != payload_last + 13'd1;/"
+  "candidate_step|rtl/frame_tracker.sv|s/if \(candidate_step\) candidate_mfc_next <= candidate_mfc_next \+ 4'd1;//"
+  "loss_held|rtl/frame_tracker.sv|s/loss_waiting    <= report_busy && !info_locked;/loss_waiting    <= 1'b0;/"
+  "count_syndrome|rtl/frame_tracker.sv|s/3'd7:    count\[3\] = count\[3\] \^ parity;/3'd7:    count[2] = count[2] ^ parity;/"
+  "report_address|rtl/frame_tracker.sv|s/report.address  <= write_address;/report.address  <= write_address + 11'd1;/"
+  "pointer_ahead|rtl/skew_buffer.sv|s/write_address \+ 11'd1\)/write_address + 11'd3)/"
+  "active_registered|rtl/skew_buffer.sv|s/assign write_active = !write_reset_read;/always_ff \@(posedge read_clk) write_active <= !write_reset_read;/"
+  "lane_wiring|rtl/link_subcarrier.sv|s/\.word          \(word\[k\]\)/.word          (word[3-k])/"
+  "address_hold|rtl/link_subcarrier.sv|s/else     write_address <= write_address \+ 11'd1;/else     write_address <= write_address + 11'(write_word[0][4]);/"
+)
+
+# Build one mutant and report whether its testbench failed.
+run_mutant() {
+  local spec=$1
+  local name=${spec%%|*}
+  local rest=${spec#*|}
+  local file=${rest%%|*}
+  local substitution=${rest#*|}
+  local dir=$out/$name
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  cp rtl/*.sv "$dir/"
+  perl -0pi -e "$substitution" "$dir/$(basename "$file")"
+  if cmp -s "$file" "$dir/$(basename "$file")"; then
+    echo "$name: substitution did not apply"
+    return 1
+  fi
+  local top sources
+  if [ "$file" = rtl/skew_buffer.sv ]; then
+    top=skew_buffer_tb
+    sources="$dir/tineola_pkg.sv $dir/cdc_sync.sv $dir/reset_sync.sv $dir/skew_buffer.sv tb/unit/link/skew_buffer_tb.sv"
+  elif [ "$file" = rtl/link_subcarrier.sv ]; then
+    top=link_subcarrier_tb
+    sources="$dir/tineola_pkg.sv $dir/metric_ram.sv $dir/frame_tracker.sv $dir/link_subcarrier.sv tb/unit/link/link_subcarrier_tb.sv"
+  else
+    top=frame_tracker_tb
+    sources="$dir/tineola_pkg.sv $dir/metric_ram.sv $dir/frame_tracker.sv tb/unit/link/frame_tracker_tb.sv"
+  fi
+  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module $top -Mdir "$dir/obj" \
+       $sources -o sim >"$dir/build.log" 2>&1; then
+    echo "$name: does not build"
+    return 1
+  fi
+  local status=0
+  "$dir/obj/sim" >"$dir/run.log" 2>&1 || status=$?
+  if [ $status = 0 ] && ! grep -q "^FAIL" "$dir/run.log"; then
+    echo "$name: SURVIVED"
+    return 1
+  fi
+  echo "$name: caught, $(grep -m1 -E "FAIL|Error" "$dir/run.log")"
+}
+export -f run_mutant
+export out
+
+# ONLY selects mutants by name, for a quick rerun
+selected=()
+for spec in "${mutants[@]}"; do
+  case " ${ONLY:-${spec%%|*}} " in
+    *" ${spec%%|*} "*) selected+=("$spec") ;;
+  esac
+done
+
+echo "building ${#selected[@]} mutants, ${JOBS:-2} at a time"
+printf '%s\0' "${selected[@]}" | xargs -0 -P "${JOBS:-2}" -I{} bash -c 'run_mutant "$@"' _ {} | tee $out/summary.txt
+if grep -qE "SURVIVED|did not apply|does not build" $out/summary.txt; then
+  echo "some mutants were not caught"
+  exit 1
+fi
+echo "every mutant was caught"

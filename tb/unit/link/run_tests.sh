@@ -1,0 +1,68 @@
+#!/bin/bash
+# Link side unit tests
+set -euo pipefail
+cd "$(dirname "$0")/../../.."
+out=build/link/unit
+mkdir -p "$out"
+waivers=tb/unit/link/lint.vlt
+tracker_rtl="rtl/tineola_pkg.sv rtl/metric_ram.sv rtl/frame_tracker.sv"
+buffer_rtl="rtl/tineola_pkg.sv rtl/cdc_sync.sv rtl/reset_sync.sv rtl/skew_buffer.sv"
+
+# lint both tops
+for top in link_subcarrier skew_buffer; do
+  echo "lint $top"
+  verilator --lint-only -Wall $waivers rtl/tineola_pkg.sv rtl/cdc_sync.sv rtl/reset_sync.sv \
+    rtl/metric_ram.sv rtl/frame_tracker.sv rtl/skew_buffer.sv rtl/link_subcarrier.sv --top-module $top
+done
+
+# build the testbenches
+echo "build frame_tracker_tb"
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module frame_tracker_tb \
+  -Mdir $out/tracker $waivers $tracker_rtl tb/unit/link/frame_tracker_tb.sv -o sim >$out/tracker_build.log 2>&1
+echo "build link_subcarrier_tb"
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module link_subcarrier_tb \
+  -Mdir $out/link $waivers $tracker_rtl rtl/link_subcarrier.sv tb/unit/link/link_subcarrier_tb.sv -o sim \
+  >$out/link_build.log 2>&1
+echo "build skew_buffer_tb"
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module skew_buffer_tb \
+  -Mdir $out/buffer $waivers $buffer_rtl tb/unit/link/skew_buffer_tb.sv -o sim >$out/buffer_build.log 2>&1
+
+# run and require the pass line
+run_expect_pass() {
+  local name=$1
+  shift
+  echo "run $name"
+  if ! "$@" >$out/$name.log 2>&1; then
+    tail -20 $out/$name.log
+    echo "$name: simulator exited with an error"
+    exit 1
+  fi
+  grep -E "^(pass|case|FAIL)" $out/$name.log || true
+  if grep -q "^FAIL" $out/$name.log || ! grep -q "^PASSED$" $out/$name.log; then
+    echo "$name: failed"
+    exit 1
+  fi
+}
+
+run_expect_pass tracker $out/tracker/sim
+run_expect_pass link $out/link/sim
+run_expect_pass buffer $out/buffer/sim
+
+# An illegal frame length of 4 must trip the metric RAM assertion.
+echo "run tracker with a frame length of 4, expecting the RAM assertion"
+if $out/tracker/sim +case=short_frame >$out/short_frame.log 2>&1; then
+  echo "short frame: simulation passed, the RAM assertion did not fire"
+  exit 1
+fi
+grep -q "read while its write is pending" $out/short_frame.log || { echo "short frame: failed without the RAM assertion"; exit 1; }
+echo "short frame: RAM assertion fired as expected"
+
+# four-state run of the buffer and elaboration of the tracker in Icarus
+echo "icarus skew_buffer_tb"
+iverilog -g2012 -o $out/buffer.vvp $buffer_rtl tb/unit/link/skew_buffer_tb.sv
+run_expect_pass buffer_icarus vvp -n $out/buffer.vvp
+echo "icarus elaboration of link_subcarrier"
+iverilog -g2012 -o $out/link.vvp $tracker_rtl rtl/cdc_sync.sv rtl/reset_sync.sv rtl/link_subcarrier.sv \
+  >$out/link_icarus.log 2>&1 || { cat $out/link_icarus.log; exit 1; }
+
+echo "all link unit tests passed"
