@@ -15,13 +15,13 @@ module alignment_arbiter
   input  logic [10:0]      skew_limit,
   input  logic             idle,
   input  logic             squelch_known,
-  input  logic [7:0]       squelch_mfc,
+  input  logic [3:0]       squelch_mfc,
 
   output report_t [3:0]    latest_report,
   output logic             commit,
   output logic [3:0]       commit_enable,
   output logic [3:0][10:0] commit_address,
-  output logic [7:0]       commit_mfc
+  output logic [3:0]       commit_mfc
 );
 
   logic [3:0]  arrival;

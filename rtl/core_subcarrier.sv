@@ -22,7 +22,7 @@ module core_subcarrier
   input  logic [3:0]           lane_disable,
   input  logic                 arm,             // one cycle, START.arm or auto start
   input  logic                 start_value_enable,
-  input  logic [7:0]           start_value,
+  input  logic [3:0]           start_value,
 
   // lane map to the output side
   output lane_map_t [3:0]      lane_map,
@@ -49,14 +49,14 @@ module core_subcarrier
   logic            commit;
   logic [3:0]      commit_enable;
   logic [3:0][10:0] commit_address;
-  logic [7:0]      commit_mfc;
+  logic [3:0]      commit_mfc;
   logic [3:0]      active_mask;
   map_state_t      map_state;
   logic            running;
   logic            squelch;
   logic            squelch_known;
-  logic [7:0]      squelch_mfc;
-  logic [7:0]      frame_mfc;
+  logic [3:0]      squelch_mfc;
+  logic [3:0]      frame_mfc;
   logic [3:0]      head_valid;
   logic [3:0][8:0] head_word;
   logic [3:0]      pop;
@@ -175,7 +175,7 @@ module core_subcarrier
       overflow_event <= squelch ? overflow_lanes : 4'b0;
       if (squelch) begin
         squelch_known <= 1'b1;
-        squelch_mfc   <= |mismatch_lanes ? frame_mfc + 8'd1 : frame_mfc;
+        squelch_mfc   <= |mismatch_lanes ? frame_mfc + 4'd1 : frame_mfc;
       end
     end
   end

@@ -8,7 +8,7 @@ module deframer
 
   // commit and control
   input  logic            load,
-  input  logic [7:0]      commit_mfc,
+  input  logic [3:0]      commit_mfc,
   input  logic [3:0]      lane_enable,
   input  lane_map_t [3:0] lane_map,
   input  logic            running,
@@ -18,7 +18,7 @@ module deframer
   // start condition
   input  logic            arm,
   input  logic            start_value_enable,
-  input  logic [7:0]      start_value,
+  input  logic [3:0]      start_value,
   output logic            started,
 
   // entries from the barrier
@@ -35,7 +35,7 @@ module deframer
 
   output logic            fifo_write,
   output beat_t           fifo_word,
-  output logic [7:0]      frame_mfc
+  output logic [3:0]      frame_mfc
 );
 
   logic [3:0][3:0] select;
@@ -51,7 +51,7 @@ module deframer
   logic            slipped;
   logic            opening_id_bad;
   logic            armed;
-  logic [7:0]      next_mfc;
+  logic [3:0]      next_mfc;
   logic            start_now;
   logic            start_match_same, start_match_next;
   logic            closing_error;
@@ -75,10 +75,10 @@ module deframer
   // commit or a release, and the next release is always several cycles away.
   always_ff @(posedge clk) begin
     start_match_same <= frame_mfc == start_value;
-    start_match_next <= frame_mfc + 8'd1 == start_value;
+    start_match_next <= frame_mfc + 4'd1 == start_value;
   end
 
-  assign next_mfc  = first_release ? frame_mfc : frame_mfc + 8'd1;
+  assign next_mfc  = first_release ? frame_mfc : frame_mfc + 4'd1;
   assign start_now = armed &&
                      (!start_value_enable || (first_release ? start_match_same : start_match_next));
 

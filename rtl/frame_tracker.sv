@@ -99,7 +99,7 @@ module frame_tracker
   logic [3:0]  sync_errors_b, loss_frames_b;
   logic [2:0]  lock_hits_b;
 
-  // Settings wait for the first wrap at least a cycle after their update,
+  // Thresholds wait for the first wrap at least a cycle after their update,
   // so that the wrap and the length compare come from registers.
   logic at_last, length_change;
   logic [12:0] penultimate;
@@ -127,6 +127,19 @@ module frame_tracker
         boundary_b <= 1'b1;
         restart_b  <= 1'b1;
         epoch      <= epoch + 2'd1;
+      end else if (config_pending && length_change) begin
+        // Restart at once on a new frame length, because a link leaving
+        // reset gets its settings only after release.
+        position_b     <= '0;
+        at_last        <= 1'b0;
+        boundary_b     <= 1'b1;
+        restart_b      <= 1'b1;
+        epoch          <= epoch + 2'd1;
+        config_pending <= 1'b0;
+        frame_length   <= config_in.frame_length;
+        sync_errors_b  <= config_in.sync_errors;
+        lock_hits_b    <= config_in.lock_hits;
+        loss_frames_b  <= config_in.loss_frames;
       end else if (at_last) begin
         position_b <= '0;
         at_last    <= 1'b0;
@@ -136,11 +149,6 @@ module frame_tracker
           sync_errors_b  <= config_in.sync_errors;
           lock_hits_b    <= config_in.lock_hits;
           loss_frames_b  <= config_in.loss_frames;
-          if (length_change) begin
-            frame_length <= config_in.frame_length;
-            restart_b    <= 1'b1;
-            epoch        <= epoch + 2'd1;
-          end
         end
       end else begin
         position_b <= position_b + 13'd1;
@@ -151,7 +159,7 @@ module frame_tracker
     end
   end
 
-  assign epoch_start = !hold && (!started || (at_last && config_pending && length_change));
+  assign epoch_start = !hold && (!started || (config_pending && length_change));
 
   always_ff @(posedge clk) begin
     penultimate   <= frame_length - 13'd2;
@@ -705,7 +713,7 @@ module frame_tracker
       report.id       <= info_id;
       report.inverted <= info_inverted;
       report.rotation <= info_rotation;
-      report.mfc      <= {4'd0, info_mfc};
+      report.mfc      <= info_mfc;
       report.slip     <= info_slip;
       report.miss     <= info_miss;
       report.id_bad   <= info_id_bad;

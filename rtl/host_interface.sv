@@ -25,7 +25,7 @@ module host_interface
   output logic [12:0]                 frame_length,
   output track_config_t               track_config,
   output logic [10:0]                 skew_limit,
-  output logic [7:0]                  start_value,
+  output logic [3:0]                  start_value,
   output logic                        start_value_enable,
   output lane_control_t [15:0]        lane_control,
   output logic                        arm,

@@ -24,7 +24,7 @@ module register_file
   output logic [12:0]                 frame_length,
   output track_config_t               track_config,
   output logic [10:0]                 skew_limit,
-  output logic [7:0]                  start_value,
+  output logic [3:0]                  start_value,
   output logic                        start_value_enable,
   output logic                        arm_write,
   output logic [31:0]                 tick_period,
@@ -134,7 +134,7 @@ module register_file
           end
           15'h0004: skew_limit <= write_data[10:0];
           15'h0005: begin
-            start_value        <= write_data[7:0];
+            start_value        <= write_data[3:0];
             start_value_enable <= write_data[8];
             arm_write          <= write_data[16];
           end
@@ -272,9 +272,12 @@ module register_file
   for (genvar lane = 0; lane < LANES; lane++) begin : g_read_words
     assign lane_control_word[lane] = {28'b0, lane_control[lane].lane_reset, lane_control[lane].err_gate,
                                       lane_control[lane].dv_gate, lane_control[lane].disable_lane};
-    assign lane_status_word[lane]  = {12'b0, sticky[lane], latest_report[lane].mfc, 2'b0,
+    // Show the locked fields only in lock
+    assign lane_status_word[lane]  = latest_report[lane].locked
+                                   ? {12'b0, sticky[lane], 4'b0, latest_report[lane].mfc, 2'b0,
                                       latest_report[lane].rotation, latest_report[lane].inverted,
-                                      latest_report[lane].id, latest_report[lane].locked};
+                                      latest_report[lane].id, 1'b1}
+                                   : {12'b0, sticky[lane], 16'b0};
     assign in_check_read[lane]     = {15'b0, in_check_valid[lane], in_check_hold[lane][11:4],
                                       4'b0, in_check_hold[lane][3:0]};
     assign out_check_read[lane]    = {15'b0, out_check_valid[lane], out_check_hold[lane][11:4],
@@ -308,7 +311,7 @@ module register_file
           4'h2: register_word = {19'b0, frame_length};
           4'h3: register_word = {12'b0, loss_frames, 5'b0, lock_hits, 4'b0, sync_errors};
           4'h4: register_word = {21'b0, skew_limit};
-          4'h5: register_word = {23'b0, start_value_enable, start_value};
+          4'h5: register_word = {23'b0, start_value_enable, 4'b0, start_value};
           4'h6: register_word = tick_period;
           4'h7: register_word = {16'b0, qualify_time};
           4'h8: register_word = {24'b0, snapshot_done, 4'b0};

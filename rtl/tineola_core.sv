@@ -51,7 +51,7 @@ module tineola_core
   logic [12:0]                frame_length;
   track_config_t              track_config;
   logic [10:0]                skew_limit;
-  logic [7:0]                 start_value;
+  logic [3:0]                 start_value;
   logic                       start_value_enable;
   lane_control_t [15:0]       lane_control;
   logic                       arm;

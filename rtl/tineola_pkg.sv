@@ -48,7 +48,7 @@ package tineola_pkg;
     logic [1:0]  id;
     logic        inverted;
     logic [1:0]  rotation;
-    logic [7:0]  mfc;
+    logic [3:0]  mfc;
     logic [1:0]  slip;       // 1 early, 2 late
     logic        miss;
     logic        id_bad;

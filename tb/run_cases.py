@@ -15,7 +15,7 @@ ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 BUILD = ROOT / "build" / "tb"
 
-MAX_LINES = 65536
+MAX_LINES = 131072
 MAX_BEATS = 262144
 MAX_FRAMES = 16384
 MAX_ITEMS = 4096

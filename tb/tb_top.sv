@@ -6,7 +6,7 @@ module tb_top;
   import tineola_pkg::*;
 
   // case file limits
-  localparam int MAX_LINES   = 65536;
+  localparam int MAX_LINES   = 131072;
   localparam int MAX_BITS    = 4 * MAX_LINES + 8;
   localparam int MAX_BEATS   = 262144;
   localparam int MAX_FRAMES  = 16384;

@@ -75,7 +75,9 @@ def test_regenerated_files_are_identical(generated, name):
 @pytest.mark.parametrize("name", NAMES)
 def test_case_size(generated, name):
     case, result = generated[1][name]
-    assert case.lines <= 40000
+    # Pair checks need several intervals at the minimum tick period
+    limit = 100000 if name == "ticks" else 40000
+    assert case.lines <= limit
     for frames in result.frames:
         assert len(full(frames)) >= 2
 

@@ -325,7 +325,7 @@ def ticks():
                    subcarrier((300, 450, 600, 0), 902, 8, 0, inverted=(False, True, False, True)),
                    subcarrier((10, 590, 20, 580), 903, 12, 100)]
     return Case("ticks", "minimum tick period with check word pairs on every lane", length,
-                LEAD + 600 + 33 * length + 600, subcarriers, tick_period=16384,
+                LEAD + 600 + 90 * length + 600, subcarriers, tick_period=16384,
                 check_pairs=0xFFFF)
 
 
