@@ -233,7 +233,7 @@ module register_file
       irq_n <= !(irq_enable && |sticky);
   end
 
-  // Reads take three cycles, or eleven in the snapshot window. The SPI slave
+  // Reads take five cycles, or thirteen in the snapshot window. The SPI slave
   // allows eight SCLK periods, at least 60 core cycles.
   logic        lookup_valid;
   logic        lookup_counter;
@@ -254,11 +254,36 @@ module register_file
   logic [3:0]  counter_lane;
   logic [12:0] snapshot_offset;
 
-  assign in_counters     = address[14:8] == COUNTER_BASE[14:8];
-  assign in_snapshot     = address >= SNAPSHOT_BASE && address < SNAPSHOT_END;
-  assign counter_lane    = address[7:4];
-  assign counter_index   = address[3:0];
-  assign snapshot_offset = 13'(address - SNAPSHOT_BASE);
+  // Copy the address next to the read mux and split the mux over two cycles,
+  // because the SPI slave and the register fields sit far apart.
+  logic [14:0] read_address;
+  logic        read_request;
+  logic [14:0] gather_address;
+  logic        gather_request;
+  logic        gather_upper_zero;
+  logic [2:0]  gather_field;
+  logic [31:0] gather_config_word;
+  logic [31:0] gather_lane_word;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      read_address   <= '0;
+      read_request   <= 1'b0;
+      gather_address <= '0;
+      gather_request <= 1'b0;
+    end else begin
+      read_address   <= address;
+      read_request   <= read_strobe;
+      gather_address <= read_address;
+      gather_request <= read_request;
+    end
+  end
+
+  assign in_counters     = gather_address[14:8] == COUNTER_BASE[14:8];
+  assign in_snapshot     = gather_address >= SNAPSHOT_BASE && gather_address < SNAPSHOT_END;
+  assign counter_lane    = gather_address[7:4];
+  assign counter_index   = gather_address[3:0];
+  assign snapshot_offset = 13'(gather_address - SNAPSHOT_BASE);
 
   // gather per-lane words for the read mux
   logic [31:0] lane_control_word [LANES];
@@ -300,32 +325,40 @@ module register_file
     assign clock_losses_word[sc] = counter_value[LANES_PER_SC * sc][CLOCK_LOSSES];
   end
 
+  // gather the configuration word and the lane word
+  always_ff @(posedge clk) begin
+    gather_upper_zero <= read_address[14:7] == '0;
+    gather_field      <= read_address[6:4];
+    gather_config_word <= '0;
+    case (read_address[3:0])
+      4'h0: gather_config_word <= DEVICE_ID;
+      4'h1: gather_config_word <= {20'b0, link_reset, 3'b0, out_reset, 1'b0, irq_enable, tick_pin, auto_start};
+      4'h2: gather_config_word <= {19'b0, frame_length};
+      4'h3: gather_config_word <= {12'b0, loss_frames, 5'b0, lock_hits, 4'b0, sync_errors};
+      4'h4: gather_config_word <= {21'b0, skew_limit};
+      4'h5: gather_config_word <= {23'b0, start_value_enable, 4'b0, start_value};
+      4'h6: gather_config_word <= tick_period;
+      4'h7: gather_config_word <= {16'b0, qualify_time};
+      4'h8: gather_config_word <= {24'b0, snapshot_done, 4'b0};
+      4'h9: gather_config_word <= {24'b0, tick_count};
+      default: gather_config_word <= '0;
+    endcase
+    gather_lane_word <= '0;
+    case (read_address[6:4])
+      3'h1: gather_lane_word <= lane_control_word[read_address[3:0]];
+      3'h2: if (read_address[3:2] == 2'b00) gather_lane_word <= sc_status_word[read_address[1:0]];
+      3'h3: gather_lane_word <= lane_status_word[read_address[3:0]];
+      3'h4: gather_lane_word <= in_check_read[read_address[3:0]];
+      3'h5: gather_lane_word <= out_check_read[read_address[3:0]];
+      default: gather_lane_word <= '0;
+    endcase
+  end
+
   // map register addresses
   always_comb begin
     register_word = '0;
-    case (address[14:4])
-      11'h000: begin
-        case (address[3:0])
-          4'h0: register_word = DEVICE_ID;
-          4'h1: register_word = {20'b0, link_reset, 3'b0, out_reset, 1'b0, irq_enable, tick_pin, auto_start};
-          4'h2: register_word = {19'b0, frame_length};
-          4'h3: register_word = {12'b0, loss_frames, 5'b0, lock_hits, 4'b0, sync_errors};
-          4'h4: register_word = {21'b0, skew_limit};
-          4'h5: register_word = {23'b0, start_value_enable, 4'b0, start_value};
-          4'h6: register_word = tick_period;
-          4'h7: register_word = {16'b0, qualify_time};
-          4'h8: register_word = {24'b0, snapshot_done, 4'b0};
-          4'h9: register_word = {24'b0, tick_count};
-          default: register_word = '0;
-        endcase
-      end
-      11'h001: register_word = lane_control_word[address[3:0]];
-      11'h002: if (address[3:2] == 2'b00) register_word = sc_status_word[address[1:0]];
-      11'h003: register_word = lane_status_word[address[3:0]];
-      11'h004: register_word = in_check_read[address[3:0]];
-      11'h005: register_word = out_check_read[address[3:0]];
-      default: register_word = '0;
-    endcase
+    if (gather_upper_zero)
+      register_word = gather_field == 3'h0 ? gather_config_word : gather_lane_word;
   end
 
   // look up the register and counter k of every lane
@@ -340,7 +373,7 @@ module register_file
       for (int lane = 0; lane < LANES; lane++) lookup_counters[lane] <= '0;
       for (int sc = 0; sc < SUBCARRIERS; sc++) lookup_shared[sc] <= '0;
     end else begin
-      lookup_valid        <= read_strobe && !in_snapshot;
+      lookup_valid        <= gather_request && !in_snapshot;
       lookup_counter      <= in_counters && counter_index < 4'(COUNTERS);
       lookup_word         <= register_word;
       lookup_lane         <= counter_lane;
@@ -405,7 +438,7 @@ module register_file
 
       if (snapshot_taken) snapshot_value <= {snapshot_nibble, snapshot_value[31:4]};
 
-      if (read_strobe && in_snapshot) begin
+      if (gather_request && in_snapshot) begin
         snapshot_busy <= 1'b1;
         snapshot_step <= '0;
         snapshot_lane <= snapshot_offset[12:9];
