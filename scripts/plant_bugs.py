@@ -18,7 +18,7 @@ LPF = "constraints/tineola.lpf"
 COLUMNS = ["id", "status", "file", "operator", "check", "note", "line"]
 STATUSES = ["active", "equivalent", "retired"]
 DRAW_SEED = 20261221
-CHECKS = {"rtl": "sim-one", "lpf": "audit-constraints"}
+CHECKS = {"rtl": "sim", "lpf": "audit-constraints"}
 MINIMUM_ROWS = 3
 CHECK_TIMEOUT = 1800
 
