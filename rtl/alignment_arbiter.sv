@@ -138,13 +138,26 @@ module alignment_arbiter
     if (stage5_valid) spread_passed <= spread <= {1'b0, skew_limit};
   end
 
-  // Hold a passed check until the write pointer covers every marker,
-  // which takes a few cycles when the report outran the pointer.
+  // note when the pointer has wrapped since the buffers left reset
+  logic pointer_msb;
+  logic pointer_wrapped;
+
+  always_ff @(posedge clk) begin
+    pointer_msb <= write_pointer[10];
+    if (rst || !write_active) pointer_wrapped <= 1'b0;
+    else if (pointer_msb && !write_pointer[10]) pointer_wrapped <= 1'b1;
+  end
+
+  // Hold a passed check until the write pointer covers every marker, which
+  // takes a few cycles when the report outran the pointer. A marker further
+  // back than the words written since reset comes from a stale report.
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
       logic [10:0] distance;
       distance = write_pointer - commit_address[lane];
-      pointer_ok[lane] <= !commit_enable[lane] || (distance != 11'd0 && !distance[10]);
+      pointer_ok[lane] <= !commit_enable[lane] ||
+                          (distance != 11'd0 && !distance[10] &&
+                           (pointer_wrapped || distance <= write_pointer));
     end
   end
 

@@ -180,6 +180,8 @@ module link_host
     .dst_event (snapshot_link_start)
   );
 
+  logic [15:0] snapshot_memory_data;
+
   snapshot u_snapshot (
     .write_clk    (link_clk),
     .write_rst    (link_rst),
@@ -191,8 +193,12 @@ module link_host
     .done_busy    (done_busy),
     .read_clk     (core_clk),
     .read_address (snapshot_address),
-    .read_data    (snapshot_data)
+    .read_data    (snapshot_memory_data)
   );
+
+  // Register the EBR output next to the memory, because the register file
+  // is across the chip.
+  always_ff @(posedge core_clk) snapshot_data <= snapshot_memory_data;
 
   cdc_handshake #(.WIDTH(8)) u_done_cross (
     .src_clk   (link_clk),

@@ -42,17 +42,34 @@ module output_check
     end
   end
 
-  // The CRC is linear, so the beat's own part is formed a cycle ahead and
-  // the running value only needs 16 zero bits shifted through it.
+  // The CRC is linear, so the beat's own part is formed ahead in two halves
+  // and the running value only needs 16 zero bits shifted through it.
+  logic [15:0][1:0][3:0] half_crc;
+  logic [15:0]           taken_half, closing_half;
+
+  always_ff @(posedge out_clk) begin
+    for (int lane = 0; lane < 16; lane++) begin
+      for (int half = 0; half < 2; half++) begin
+        logic [3:0] value;
+        value = '0;
+        for (int time_index = 2 * half; time_index < 2 * half + 2; time_index++)
+          value = crc4_symbol(value, lane_symbols[lane][4*time_index +: 4]);
+        half_crc[lane][half] <= value;
+      end
+      taken_half[lane]   <= !out_rst && taken[lane];
+      closing_half[lane] <= closing[lane];
+    end
+  end
+
   always_ff @(posedge out_clk) begin
     for (int lane = 0; lane < 16; lane++) begin
       logic [3:0] value;
-      value = '0;
-      for (int time_index = 0; time_index < 4; time_index++)
-        value = crc4_symbol(value, lane_symbols[lane][4*time_index +: 4]);
-      beat_crc[lane]        <= value;
-      taken_delayed[lane]   <= !out_rst && taken[lane];
-      closing_delayed[lane] <= closing[lane];
+      value = half_crc[lane][0];
+      for (int time_index = 0; time_index < 2; time_index++)
+        value = crc4_symbol(value, 4'd0);
+      beat_crc[lane]        <= value ^ half_crc[lane][1];
+      taken_delayed[lane]   <= !out_rst && taken_half[lane];
+      closing_delayed[lane] <= closing_half[lane];
     end
   end
 

@@ -233,7 +233,7 @@ module register_file
       irq_n <= !(irq_enable && |sticky);
   end
 
-  // Reads take five cycles, or thirteen in the snapshot window. The SPI slave
+  // Reads take five cycles, or fifteen in the snapshot window. The SPI slave
   // allows eight SCLK periods, at least 60 core cycles.
   logic        lookup_valid;
   logic        lookup_counter;
@@ -412,6 +412,7 @@ module register_file
   logic [3:0] snapshot_lane;
   logic [8:0] snapshot_word;
   logic       snapshot_issued;
+  logic       snapshot_landed;
   logic       snapshot_taken;
   logic [3:0] snapshot_nibble;
   logic [31:0] snapshot_value;
@@ -426,13 +427,15 @@ module register_file
       snapshot_lane   <= '0;
       snapshot_word   <= '0;
       snapshot_issued <= 1'b0;
+      snapshot_landed <= 1'b0;
       snapshot_taken  <= 1'b0;
       snapshot_nibble <= '0;
       snapshot_value  <= '0;
       snapshot_finish <= 1'b0;
     end else begin
       snapshot_issued <= snapshot_busy && !snapshot_step[3];
-      snapshot_taken  <= snapshot_issued;
+      snapshot_landed <= snapshot_issued;
+      snapshot_taken  <= snapshot_landed;
       snapshot_nibble <= snapshot_nibbles[snapshot_lane];
       snapshot_finish <= 1'b0;
 
@@ -445,7 +448,7 @@ module register_file
         snapshot_word <= snapshot_offset[8:0];
       end else if (snapshot_busy) begin
         snapshot_step <= snapshot_step + 1;
-        if (snapshot_step == 4'd10) begin
+        if (snapshot_step == 4'd11) begin
           snapshot_busy   <= 1'b0;
           snapshot_finish <= 1'b1;
         end

@@ -76,5 +76,7 @@ else
   failed=$((failed + 1))
 fi
 
+if build tb_tick_pairing $output_sources; then run tb_tick_pairing tick_pairing; else failed=$((failed + 1)); fi
+
 echo "unit: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

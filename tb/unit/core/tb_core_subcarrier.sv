@@ -23,7 +23,7 @@ module tb_core_subcarrier;
   logic [3:0]       lane_disable = 4'b0;
   logic             arm = 1'b0;
   logic             start_value_enable = 1'b0;
-  logic [7:0]       start_value = 8'd0;
+  logic [3:0]       start_value = 4'd0;
   lane_map_t [3:0]  lane_map;
   logic             map_send;
   logic             map_busy = 1'b0;
@@ -131,7 +131,7 @@ module tb_core_subcarrier;
           entry.address  = write_address;
           entry.id       = lane_id[lane];
           entry.inverted = inverted[lane];
-          entry.mfc      = 8'(position[lane] / FRAME);
+          entry.mfc      = 4'(position[lane] / FRAME);
           entry.miss     = word[WORD_MISS];
           entry.id_bad   = word[WORD_ID_BAD];
           report_due[lane].push_back(cycle + REPORT_WAIT);
@@ -370,7 +370,7 @@ module tb_core_subcarrier;
       "tick":           begin tick_frame[0] = 5; tick_frame[2] = 5; end
       "start_value":    begin
                           start_value_enable = 1'b1;
-                          start_value = 8'd6;
+                          start_value = 4'd6;
                           slip_index[2] = slip_point(8);
                           slip_amount[2] = 2;
                         end
@@ -409,14 +409,10 @@ module tb_core_subcarrier;
         wait_frames(14);
         expect_clean(2, 4, 4'b0000);
         expect_damaged(5);
-        // An early mismatch squelches two cycles before the boundary, ahead
-        // of the last report of frame 6. A late one comes after it, so the
-        // recommit waits for the reports of frame 7.
-        if (test_name == "slip_two_early") expect_clean(6, 12, 4'b0000);
-        else begin
-          expect_no_frame(6);
-          expect_clean(7, 12, 4'b0000);
-        end
+        // A mismatch at a marker belongs to the frame the marker begins, so
+        // the recommit waits for the reports of frame 7 either way.
+        expect_no_frame(6);
+        expect_clean(7, 12, 4'b0000);
         expect_events(2, 4'b0100, 4'b0000);
         if (mismatch_pulses != 1) fail("one mismatch expected");
       end
@@ -467,7 +463,8 @@ module tb_core_subcarrier;
         for (int frame = 2; frame <= 5; frame++) expect_no_frame(frame);
         expect_clean(6, 7, 4'b0000);
         expect_damaged(8);
-        expect_clean(9, 14, 4'b0000);
+        expect_no_frame(9);
+        expect_clean(10, 14, 4'b0000);
         expect_events(2, 4'b0100, 4'b0000);
       end
       "no_arm": begin
