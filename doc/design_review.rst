@@ -28,8 +28,8 @@ Findings on the architecture
      - In lock a flywheel marker is written in every frame and flagged when
        the sync word missed. The ID is fixed at lock. Only a loss of lock, a
        marker more than one symbol off or an overflow is a mismatch.
-     - Statistics run over at least 1e7 locked lane-frames counting squelches
-       and recommits. Case ``sync_corrupt``.
+     - Statistics run over 1e7 locked lane-frames, with no squelch or
+       recommit. Case ``sync_corrupt``.
    * - 2
      - The flow has no HSTL15 and bank 4 bonds 14 LVCMOS-only pins, so the
        bus pin plan could not be built.
@@ -86,7 +86,7 @@ Findings on the architecture
        lane rides in the FIFO word, and both words carry a sequence number
        and cross with a held-data handshake.
      - Case ``ticks`` with 600 symbols of skew and pair checks on every
-       lane.
+       lane. The routed-delay report of the crossings is not built yet.
    * - 9
      - A slip in frame n is only seen at the marker of frame n+1, so
        ``out_err`` marked the clean frame.
@@ -113,8 +113,8 @@ Findings on the architecture
      - medium
      - Qualification is at most 30 us and the relock trials include every
        step from the clock's return.
-     - Statistics run of relock from a returning clock. Case
-       ``clock_loss`` timed in frames.
+     - Statistics run of 8,000 relocks from a returning clock, every one
+       within eight frames. Case ``clock_loss``.
 
 Findings of the second review
 -----------------------------
@@ -137,7 +137,8 @@ Findings of the second review
      - Request and acknowledge crossings keep the acknowledge toggle with a
        power-on value only and treat a request that differs from the
        acknowledge as pending.
-     - Case ``resets``. Message model in Murphi.
+     - Case ``resets`` (reports fall due during the core reset, and every
+       subcarrier recommits after it). Message model in Murphi.
    * - 14
      - The error gate stopped a lane's write pointer, so its markers moved
        against the other lanes by the outage length modulo 2,048, and a
@@ -161,7 +162,8 @@ Findings of the second review
      - medium
      - The metrics go on updating in lock, and a candidate that passes the
        lock test while the locked position misses takes over at once.
-     - Case ``brief_outage``. Statistics run of short outages.
+     - Case ``brief_outage``. Statistics run of 4,000 short outages with
+       changed skew, every one back within eight frames.
    * - 17
      - After one lost tick flag the output side counted flags and labelled
        its intervals one behind the input side for good.
@@ -169,4 +171,5 @@ Findings of the second review
      - The tick count crosses into ``out_clk`` in Gray code and labels each
        arriving flag. The tick period is at least 16,384 core cycles, longer
        than the delay from a tick to its flag.
-     - Case ``ticks``.
+     - Unit bench ``tick_pairing`` of the output path (a lost flag, then
+       pairs from the next interval). Case ``ticks``.

@@ -39,7 +39,7 @@ LOCATE COMP "hit" SITE "B4";
 """
 
 # The checks compare the copy with the original text, so every real change is caught.
-MAKEFILE = """sim-one:
+MAKEFILE = """sim:
 \tcmp -s rtl/tineola_top.sv reference/tineola_top.sv
 
 audit-constraints:
