@@ -167,4 +167,19 @@ module alignment_arbiter
               idle && write_active && !check_start;
   end
 
+`ifndef SYNTHESIS
+  // check that every committed marker is already written
+  always_ff @(posedge clk) begin
+    if (commit) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        logic [10:0] distance;
+        distance = write_pointer - commit_address[lane];
+        if (commit_enable[lane] && (distance == 11'd0 || distance[10]))
+          $error("commit on lane %0d at address %0d, write pointer %0d", lane, commit_address[lane],
+                 write_pointer);
+      end
+    end
+  end
+`endif
+
 endmodule
