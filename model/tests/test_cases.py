@@ -9,7 +9,8 @@ from tineola_model import cases
 from tineola_model.frame import COUNT_MODULUS
 from tineola_model.lanes import tributary_soft
 from tineola_model.lanes import serial_bits
-from tineola_model.receiver import buffer_words, build_streams, lane_data, symbol_ns
+from tineola_model.receiver import (Timing, buffer_words, build_streams, lane_data, restart_window,
+                                    run, symbol_ns)
 
 REPOSITORY = Path(__file__).resolve().parents[2]
 CASE_FOLDER = REPOSITORY / "tests" / "cases"
@@ -265,6 +266,61 @@ def test_dead_lane_squelches_its_subcarrier_only(generated):
     assert not result.cores[2].committed
     for s in (0, 1, 3):
         assert consecutive(full(result.frames[s])) and not any(f.err for f in full(result.frames[s]))
+
+
+def test_skew_growth_refuses_recommit(generated):
+    case, result = generated[1]["skew_growth"]
+    sub = case.subcarriers[1]
+    tracks = result.tracks[4:8]
+    # the spread of the markers grows from 3 at the commit to 5 after the two late slips
+    assert [d.kind for d in tracks[3].decisions if d.kind not in ("hit",)] == ["lock", "late", "late"]
+    for k in range(3):
+        assert [d.kind for d in tracks[k].decisions if d.kind != "hit"] == ["lock"]
+    first = [t.reports[0].address for t in tracks]
+    last = [t.reports[-1].address for t in tracks]
+    assert max(first) - min(first) == 3 and max(last) - min(last) == 5 > case.skew_limit
+    assert last[3] - last[0] == 5
+
+    frames = result.frames[1]
+    damaged = {(sub.first_mfc + (line - sub.lead - sub.lanes[3].skew) // case.frame_length)
+               % COUNT_MODULUS for line, _ in sub.lanes[3].slips}
+    assert consecutive(frames) and {f.mfc for f in full(frames) if f.err} == damaged
+    # the squelch cuts the frame of the disable write and nothing follows it
+    assert frames[-1].cut and not any(f.cut for f in frames[:-1])
+    core = result.cores[1]
+    assert (core.status.commits, core.status.squelches, core.committed) == (1, 1, False)
+    for s in (0, 2, 3):
+        assert result.cores[s].status.commits == 1
+        assert consecutive(full(result.frames[s])) and not any(f.err for f in full(result.frames[s]))
+
+    # a marker may be one cycle from the model's where the bit offsets differ, so such a
+    # subcarrier keeps a margin below the limit
+    for s, other in enumerate(case.subcarriers):
+        spread = max(lane.skew for lane in other.lanes) - min(lane.skew for lane in other.lanes)
+        margin = 0 if len({lane.bit_offset for lane in other.lanes}) == 1 else 1
+        assert spread + margin <= case.skew_limit or s == 1
+    assert len({lane.bit_offset for lane in sub.lanes}) == 1
+
+    reads = {address: value & mask for (_, address), (mask, value) in result.reads.items()}
+    assert not reads[cases.SC_STATUS + 1] & 0x4
+    assert reads[cases.LANE_STATUS + 7] & 1 << 19
+
+
+def test_skew_growth_blocked_by_the_spread_alone():
+    # with a limit of 5 the same stream recommits after the disable and again after the enable
+    case = cases.skew_growth()
+    case.skew_limit = 5
+    result = run(case, build_streams(case), Timing(restart_window(case.qualify)[1], 0.0))
+    assert result.cores[1].status.commits == 3
+
+
+def test_skew_limit_setup_write():
+    assert (cases.SKEW_LIMIT, 4) in cases.skew_growth().setup_writes()
+    assert all(address != cases.SKEW_LIMIT for address, _ in cases.basic().setup_writes())
+    case = cases.skew_growth()
+    case.skew_limit = 2048
+    with pytest.raises(ValueError):
+        case.setup_writes()
 
 
 def test_start_value_must_be_a_4_bit_count():
