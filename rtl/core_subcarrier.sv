@@ -56,7 +56,7 @@ module core_subcarrier
   logic            squelch;
   logic            squelch_known;
   logic [3:0]      squelch_mfc;
-  logic [3:0]      frame_mfc;
+  logic [3:0]      stream_mfc;
   logic [3:0]      head_valid;
   logic [3:0][8:0] head_word;
   logic [3:0]      pop;
@@ -175,27 +175,78 @@ module core_subcarrier
       overflow_event <= squelch ? overflow_lanes : 4'b0;
       if (squelch) begin
         squelch_known <= 1'b1;
-        squelch_mfc   <= |mismatch_lanes ? frame_mfc + 4'd1 : frame_mfc;
+        squelch_mfc   <= |mismatch_lanes ? stream_mfc + 4'd1 : stream_mfc;
       end
     end
   end
 
+  // count frames on the reader side, as the deframer does a cycle later
+  always_ff @(posedge clk) begin
+    if (commit_event)
+      stream_mfc <= commit_mfc;
+    else if (running && !squelch && step && marker_release && !first_release)
+      stream_mfc <= stream_mfc + 4'd1;
+  end
+
+  // Pass the reader stream to the deframer through one register stage,
+  // because the readers sit by the skew buffers and the deframer by the FIFO.
+  logic            load_stage, running_stage, squelch_stage;
+  logic            step_stage, marker_release_stage, first_release_stage;
+  logic            hold_stage, payload_stage, beat_last_stage;
+  logic [3:0][3:0] symbol_stage;
+  logic [3:0]      marker_miss_stage, marker_id_bad_stage, tick_stage;
+  logic [3:0]      enable_stage;
+
+  always_ff @(posedge clk) begin
+    load_stage           <= commit_event;
+    running_stage        <= running;
+    squelch_stage        <= squelch;
+    step_stage           <= step;
+    marker_release_stage <= marker_release;
+    first_release_stage  <= first_release;
+    hold_stage           <= hold;
+    payload_stage        <= payload;
+    beat_last_stage      <= beat_last;
+    symbol_stage         <= symbol;
+    marker_miss_stage    <= marker_miss;
+    marker_id_bad_stage  <= marker_id_bad;
+    tick_stage           <= tick;
+    enable_stage         <= active_mask;
+  end
+
+  // Drop a registered write that meets a FIFO reset, which starts the
+  // subcarrier again at its next frame.
+  logic deframer_write;
+
+  assign fifo_write = deframer_write && fifo_ready;
+
   // crossbar, deframer and FIFO write
   deframer u_deframer (
     .clk, .rst,
-    .load          (commit_event),
+    .load           (load_stage),
     .commit_mfc,
-    .lane_enable   (active_mask),
+    .lane_enable    (enable_stage),
     .lane_map,
-    .running,
-    .squelch,
+    .running        (running_stage),
+    .squelch        (squelch_stage),
     .fifo_ready,
     .arm, .start_value_enable, .start_value,
     .started,
-    .step, .marker_release, .first_release, .hold, .payload, .beat_last,
-    .symbol, .marker_miss, .marker_id_bad, .tick,
-    .fifo_write, .fifo_word,
-    .frame_mfc
+    .step           (step_stage),
+    .marker_release (marker_release_stage),
+    .first_release  (first_release_stage),
+    .hold           (hold_stage),
+    .payload        (payload_stage),
+    .beat_last      (beat_last_stage),
+    .symbol         (symbol_stage),
+    .marker_miss    (marker_miss_stage),
+    .marker_id_bad  (marker_id_bad_stage),
+    .tick           (tick_stage),
+    .fifo_write     (deframer_write),
+    .fifo_word,
+    /* verilator lint_off PINCONNECTEMPTY */
+    .frame_mfc      ()
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
 endmodule

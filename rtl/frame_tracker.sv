@@ -74,8 +74,10 @@ module frame_tracker
     return {match[3] | match[2], match[3] | match[1]};
   endfunction
 
-  logic hold;
-  assign hold = rst || lane_control.lane_reset;
+  // Copy the reset next to the tracker, because it clears most of its
+  // registers and the link reset comes from the core's reset logic.
+  logic hold = 1'b1;
+  always_ff @(posedge clk) hold <= rst || lane_control.lane_reset;
 
   // raw words, newest first
   logic [11:0][3:0] raw = '0;

@@ -259,8 +259,10 @@ module tb_core_subcarrier;
         overflow_seen |= overflow_event;
         overflow_pulses++;
       end
-      release_before <= dut.squelch || (dut.running && dut.step && dut.marker_release);
-      beat_before    <= dut.running && dut.step && dut.payload && dut.beat_last;
+      // the deframer sees the reader stream one register stage later
+      release_before <= dut.squelch_stage ||
+                        (dut.running_stage && dut.step_stage && dut.marker_release_stage);
+      beat_before    <= dut.running_stage && dut.step_stage && dut.payload_stage && dut.beat_last_stage;
 
       if (fifo_write) begin
         if (!fifo_ready) fail("write while the FIFO is not ready");
