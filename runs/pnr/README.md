@@ -1,0 +1,85 @@
+# Full-size place and route
+
+Each run places and routes the whole image with
+`nextpnr-ecp5 --85k --package CABGA554 --speed <grade> --lpf constraints/tineola.lpf --placer static --seed <seed>`,
+through `make pnr-seeds GRADE=<grade> SEEDS="..."` or `flow/pnr.sh`. No run
+uses `--timing-allow-fail`. nextpnr routes fully and writes its report even
+when a clock fails, then exits with status 1. Frequencies are nextpnr's routed
+figures in MHz. Targets are 130.01 (`core_clk`), 125.03 (each `link_clk`,
+125 MBd plus 200 ppm) and 140.02 (`out_clk`). nextpnr reported no hold
+violation in any run, and it reports hold paths only when they fail. Each run
+took 35 to 41 minutes per seed with four seeds side by side on a loaded
+machine.
+
+| Run | Source | Grade, seed | `core_clk` | Slowest `link_clk` | `out_clk` | Result |
+|---|---|---|---|---|---|---|
+| 1 | work tree of 11:37, before the core integration was complete | 8, 1 | 73.29 | 111.09 | 113.75 | 4 clocks fail |
+| 2 | work tree of 13:15, trackers not yet final | 8, 1 | 99.58 | 125.72 | 148.48 | `core_clk` fails |
+| 2 | same | 8, 2 | 101.96 | 129.02 | 139.22 | `core_clk`, `out_clk` fail |
+| 3 | commit `071671c` | 8, 1 | 100.97 | 120.73 | 166.28 | `core_clk`, 1 link fail |
+| 3 | same | 8, 2 | 94.97 | 78.43 | 150.26 | `core_clk`, 2 links fail |
+| 3 | same | 8, 3 | 84.77 | 122.25 | 172.89 | `core_clk`, 2 links fail |
+| 3 | same | 8, 4 | 72.26 | 94.51 | 177.09 | `core_clk`, 1 link fail |
+
+Utilisation of run 3 (grade 8, seed 1): 40,788 LUT4 of 83,640 (48.8%),
+50,412 flip-flops (60.3%), 136 DP16KD of 208, 2 EHXPLLL, 4 CLKDIVF, 4
+ECLKSYNCB, 87 IOLOGIC and 99 I/O. The pictures `run1_g8_s1.png` to
+`run3_g8_s1.png` show the placement of seed 1 of each run, coloured by unit.
+
+## Run 1
+
+The first run placed the image as it stood while the units were still being
+written. Its worst `core_clk` path (13.65 ns, 11.81 ns of it routing) ran from
+the `committed` flag of one subcarrier across the chip into the clock enable
+of the deframer. `out_clk` failed on the reset of the output FIFO pointers,
+and the link clocks on threshold and frame-length registers fanning out into
+clock enables of the trackers.
+
+The core and output units were reworked out of context before the next run
+(`runs/ooc/core/README.md`): the commit check became a six-stage pipeline, the
+readers gained a prefetch, and the output path registers its read enable a
+cycle ahead.
+
+## Run 2
+
+Every link clock and `out_clk` met on seed 1. `core_clk` reached 99.58 MHz.
+Its worst path (10.04 ns, 8.75 ns routing) went from the address register of
+the SPI slave through the register read mux, which yosys had merged with the
+comparators of the configuration crossings:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_core.u_host.u_spi.address_TRELLIS_FF_Q_2.Q
+Info:    routing  2.03  2.43 Net u_core.u_host.host_address[1] (74,43) -> (54,63)
+Info:    routing  3.06  5.67 Net u_core.g_subcarrier[0].u_link_host.config_word_... (54,63) -> (94,83)
+Info:    routing  2.28  9.74 Net u_core.g_subcarrier[0].u_link_host.config_word_... -> register_word
+Info: 1.29 ns logic, 8.75 ns routing
+```
+
+Seed 2 failed `core_clk` on the snapshot EBR output (4.26 ns clock-to-output,
+unregistered) routed to the register file, and missed `out_clk` by 0.04 ns on
+the beat CRC of the output check words.
+
+The fixes were a local copy of the read address and a two-stage read mux in
+the register file, a register on the snapshot data next to its EBRs, and a
+beat CRC formed from two halves over two cycles.
+
+## Run 3
+
+The register file and snapshot paths left the critical list, and `out_clk`
+met on every seed with 10 to 37 MHz to spare. Two path families remained.
+
+* `core_clk`: the reader step and the `running` flag of a subcarrier drove the
+  clock enables of the deframer's beat registers, which sit near the output
+  FIFO at the bottom while the readers sit next to the skew buffers (9.90 ns
+  on seed 1, 13.84 ns on seed 4, mostly routing).
+* `link_clk`: the synchronized link reset cleared most registers of all four
+  trackers of a subcarrier through their synchronous resets (10.58 ns on seed
+  4, 8.28 ns on seed 1). Seed 2 also showed a 12.75 ns path inside one
+  tracker into the enable of its `locked` flag, and seeds 2 and 3 showed the
+  metric RAM's unregistered EBR output (7.5 to 8.2 ns) where the placer put
+  its first register away from the EBR.
+
+The fixes that followed (commit `57865f8`) pass the reader stream to the deframer through one
+register stage, count frames for the squelch record on the reader side, and
+copy each tracker's reset into a register inside the tracker.
+
