@@ -60,12 +60,16 @@ nextpnr reported no hold violation.
    the slowest link clock misses by up to 46.6 MHz on the link reset's
    fan-out into the trackers, a tracker's lock enable and the metric RAM's
    unregistered EBR outputs (run 3, `runs/pnr/README.md`).
-2. **Grade 7 not run at full size.** Only the units were timed on grade 7.
-   The link side reaches 146.7 MHz there against its 167 MHz margin target
-   (it still meets its 125 MHz clock), because yosys cannot infer the EBR
-   output register of the metric RAM and the 5.05 ns EBR clock-to-output
-   delay of grade 7 dominates. Instantiating DP16KD with `OUTREG` reached
-   159.2 MHz in a trial that is not in the design.
+2. **Grade 7.** The full image was placed and routed on grade 7 once (run
+   3, seeds 1 and 2): `core_clk` reached 83.27 MHz, the slowest link clock
+   107.57 MHz and `out_clk` 146.50 MHz on seed 1, with the causes of the
+   grade 8 misses plus, on seed 2, the route from the scheduler's
+   `bus_valid` register to its ODDR (8.60 ns). Out of context the link side
+   reaches 146.7 MHz on grade 7 against its 167 MHz margin target, because
+   yosys cannot infer the EBR output register of the metric RAM and the
+   5.05 ns EBR clock-to-output delay of grade 7 dominates. Instantiating
+   DP16KD with `OUTREG` reached 159.2 MHz in a trial that is not in the
+   design.
 3. **Release checks not built yet.** The routed-delay report of the clock
    crossings, line coverage (90% required), the smoke test on the
    synthesized netlist and full-length frames in Verilator at the stated

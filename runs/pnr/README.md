@@ -20,6 +20,8 @@ machine.
 | 3 | same | 8, 2 | 94.97 | 78.43 | 150.26 | `core_clk`, 2 links fail |
 | 3 | same | 8, 3 | 84.77 | 122.25 | 172.89 | `core_clk`, 2 links fail |
 | 3 | same | 8, 4 | 72.26 | 94.51 | 177.09 | `core_clk`, 1 link fail |
+| 3 | same | 7, 1 | 83.27 | 107.57 | 146.50 | `core_clk`, 3 links fail |
+| 3 | same | 7, 2 | 75.40 | 104.26 | 116.24 | every clock but `ref_clk` fails |
 
 Utilisation of run 3 (grade 8, seed 1): 40,788 LUT4 of 83,640 (48.8%),
 50,412 flip-flops (60.3%), 136 DP16KD of 208, 2 EHXPLLL, 4 CLKDIVF, 4
@@ -78,6 +80,12 @@ met on every seed with 10 to 37 MHz to spare. Two path families remained.
   tracker into the enable of its `locked` flag, and seeds 2 and 3 showed the
   metric RAM's unregistered EBR output (7.5 to 8.2 ns) where the placer put
   its first register away from the EBR.
+
+On grade 7 (seeds 1 and 2, run with `flow/pnr.sh` on the same netlist) the
+same two families limit `core_clk` (12.01 and 13.26 ns from `running` into
+the deframer) and the link clocks. Seed 2 also failed `out_clk` on the route
+from the scheduler's `bus_valid` register to its ODDR in bank 6 (8.60 ns),
+which a register stage placed near the bus banks would shorten.
 
 The fixes that followed (commit `57865f8`) pass the reader stream to the deframer through one
 register stage, count frames for the squelch record on the reader side, and
