@@ -31,7 +31,8 @@ are recorded under `runs/`.
 | Relock within eight frames of a returning clock | 8,000 of 8,000, lower bound 99.963%, worst trial 7.69 frames | `623e9f1`, `runs/statistics/README.md` |
 | No squelch from line errors in lock | 0 squelches, losses and false slips in 1e7 locked lane-frames | `623e9f1`, `runs/statistics/README.md` |
 | RTL matches the model bit for bit on short frames with skew, swaps, inversions, slips, lost clocks, resets and drifting clocks | 14 of 14 testbench cases pass | `57865f8`, `make sim` |
-| Planted bugs caught by CI | 6 of 6 active rows caught (2 more rows equivalent, with reasons) | `071671c`, `make mutants` in a clean clone |
+| Planted bugs caught by CI | 6 of 6 active rows caught (2 more rows equivalent, with reasons) | `071671c` and `57865f8`, `make mutants` in clean clones |
+| CI passes from a clean clone with an empty home folder | 781 s, every step passed | `57865f8` plus documents, `.ci/run` |
 | Commit protocol model-checked | Both Murphi models pass in under five minutes each | `071671c`, `make model`, `runs/statistics/models.md` |
 | Every port on its pin, bank and I/O standard | Constraint audit passes, 25 bad inputs fail it | `071671c`, `make audit` |
 | Whole design synthesizes and packs for LFE5U-85F CABGA554 | 30,196 LUT4 and 5,200 CCU2C (40,596 LUTs), 50,412 FFs, 136 of 208 EBRs | `071671c`, `make synth pack` |
@@ -77,12 +78,14 @@ nextpnr reported no hold violation.
    (`python3 tb/run_cases.py --four-state`) but simulates the yosys
    elaboration, stops 60 us after the link clocks start, before the first
    frame, and is not part of CI.
-4. **Resource estimates.** Counters and snapshot take about 9,900 LUTs
-   against the 4,000 of the unit table, mostly the 32-bit read mux of the
-   176 counters and their adders. SPI registers and control take about 2,150
-   against 1,500. The figures are from the hierarchical synthesis of the
-   core before the last read-path changes. The estimates are neither padded
-   nor cut to.
+4. **Resource estimates.** The whole design takes 40,968 LUTs against the
+   estimate of 49,000 and all 136 estimated EBRs. Counters and snapshot take
+   5,188 LUTs against 4,000, and the SPI, register and clock control logic
+   7,587 against 1,500, mostly the register file's read mux over the 176
+   counters and the held data of 69 crossings. The data path units are well
+   under their estimates (per-unit table in `runs/pnr/README.md`, from
+   `make synth-units` at `57865f8`). The estimates are neither padded nor
+   cut to.
 5. **Relock margin.** The worst of 8,000 relocks from a returning clock took
    7.69 frames of the 8-frame budget, and 4 trials finished in the last
    frame.

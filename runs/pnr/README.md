@@ -28,6 +28,31 @@ Utilisation of run 3 (grade 8, seed 1): 40,788 LUT4 of 83,640 (48.8%),
 ECLKSYNCB, 87 IOLOGIC and 99 I/O. The pictures `run1_g8_s1.png` to
 `run3_g8_s1.png` show the placement of seed 1 of each run, coloured by unit.
 
+## Resources per unit
+
+`make synth-units` at commit `57865f8` keeps the hierarchy. The LUT column
+counts LUT4 plus two per CCU2C carry cell, the usual equivalent. The unit
+estimates are those of the requirements, and the design was neither padded
+nor cut to them. The lane capture and check word logic lives in the frame
+tracker, so the first row compares with the sum of both estimates. The
+register file's read mux, most of which selects the 176 counters, is counted
+with the host logic.
+
+| Unit | Modules | LUTs | FFs | EBRs | Estimate (LUTs, RAMs) |
+|---|---|---|---|---|---|
+| Lane capture, check word and sync search, 16 lanes | `frame_tracker`, `metric_ram` | 21,921 | 24,976 | 96 | 23,200, 96 |
+| Skew buffers and readers, 16 lanes | `skew_buffer`, `lane_reader` | 1,788 | 760 | 16 | 5,600, 16 |
+| Arbiter, barrier and commit, 4 subcarriers | `alignment_arbiter`, `marker_barrier`, `core_subcarrier` | 2,052 | 1,924 | 0 | 7,200, 0 |
+| Crossbar, deframer and output FIFOs, 4 subcarriers | `deframer`, `output_fifo`, `fifo_memory` | 920 | 1,180 | 8 | 6,000, 8 |
+| Scheduler and output check words | `bus_scheduler`, `output_check`, `output_path` | 1,430 | 812 | 0 | 1,500, 0 |
+| Counters and snapshot | `core_counters`, `link_counters`, `snapshot` | 5,188 | 9,820 | 16 | 4,000, 16 |
+| SPI, registers, ticks, clock control and crossings | `register_file`, `spi_slave`, `host_interface`, `tick_generator`, `clock_control`, `link_host`, crossing modules | 7,587 | 12,176 | 0 | 1,500, 0 |
+| Whole design, with 82 LUTs of glue | | 40,968 | 51,692 | 136 | 49,000, 136 |
+
+Most flip-flops beyond the estimate's proportions are the held data of the
+69 request and acknowledge crossings (8,687), the latched counters and the
+twice-registered metric RAM outputs.
+
 ## Run 1
 
 The first run placed the image as it stood while the units were still being
