@@ -653,6 +653,10 @@ Sizes and margins
    * - Metric RAM
      - 6,144 x 18 bits
      - 6 EBRs per lane
+   * - EBR modes
+     - Skew buffer 2048 x 9, metric RAM 1024 x 18, FIFO 512 x 36 twice,
+       snapshot 4096 x 4
+     - One DP16KD each, two per FIFO
    * - EBRs
      - 16 buffers + 96 metric + 8 FIFO + 16 snapshot
      - 136 of 208
