@@ -40,10 +40,19 @@ are recorded under `runs/`.
 
 ### Full-size place and route
 
-The whole image places and routes on grade 8 with the committed pins, and
-`out_clk` meets on every seed, but `core_clk` and some link clocks do not.
-The table gives the last complete run (run 3, commit `071671c`, grade 8,
-seeds 1 to 4, `runs/pnr/README.md`).
+The whole image places and routes on grade 8 with the committed pins. In
+the latest run (run 4, commit `57865f8`, grade 8, seed 1) every link clock
+and `out_clk` meet, and `core_clk` reaches 103.27 MHz against 130.01:
+
+| Clock | Target (MHz) | Achieved (MHz) |
+|---|---|---|
+| `core_clk` | 130.01 | 103.27 |
+| `link_clk[0]` to `link_clk[3]` | 125.03 | 139.47, 141.82, 134.46, 146.52 |
+| `out_clk` | 140.02 | 161.81 |
+| `ref_clk` | 25.00 | 117.55 |
+
+The last run with four seeds is run 3 (commit `071671c`, grade 8), before
+the fixes of run 4 (`runs/pnr/README.md`).
 
 | Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
@@ -55,12 +64,14 @@ nextpnr reported no hold violation.
 
 ### Known issues
 
-1. **Timing closure on grade 8.** No seed meets every clock yet. The best
-   `core_clk` is 100.97 MHz against 130.01, limited by the reader step and
-   `running` flag driving the deframer's clock enables across the chip, and
-   the slowest link clock misses by up to 46.6 MHz on the link reset's
-   fan-out into the trackers, a tracker's lock enable and the metric RAM's
-   unregistered EBR outputs (run 3, `runs/pnr/README.md`).
+1. **Timing closure on grade 8.** No seed meets every clock yet, and the
+   release needs the committed seed and one other. `core_clk` reaches
+   103.27 MHz against 130.01 in run 4, limited by the counter read mux of
+   the register file (9.68 ns, mostly routing). In run 3, before the last
+   fixes, seeds 2 to 4 also missed link clocks, on the link reset's fan-out,
+   a tracker's lock enable and the metric RAM's unregistered EBR outputs.
+   Seeds 2 to 4 of run 4 had not finished routing when this was written
+   (`runs/pnr/README.md`).
 2. **Grade 7.** The full image was placed and routed on grade 7 once (run
    3, seeds 1 and 2): `core_clk` reached 83.27 MHz, the slowest link clock
    107.57 MHz and `out_clk` 146.50 MHz on seed 1, with the causes of the

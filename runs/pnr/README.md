@@ -22,11 +22,12 @@ machine.
 | 3 | same | 8, 4 | 72.26 | 94.51 | 177.09 | `core_clk`, 1 link fail |
 | 3 | same | 7, 1 | 83.27 | 107.57 | 146.50 | `core_clk`, 3 links fail |
 | 3 | same | 7, 2 | 75.40 | 104.26 | 116.24 | every clock but `ref_clk` fails |
+| 4 | commit `57865f8` | 8, 1 | 103.27 | 134.46 | 161.81 | `core_clk` fails |
 
 Utilisation of run 3 (grade 8, seed 1): 40,788 LUT4 of 83,640 (48.8%),
 50,412 flip-flops (60.3%), 136 DP16KD of 208, 2 EHXPLLL, 4 CLKDIVF, 4
 ECLKSYNCB, 87 IOLOGIC and 99 I/O. The pictures `run1_g8_s1.png` to
-`run3_g8_s1.png` show the placement of seed 1 of each run, coloured by unit.
+`run4_g8_s1.png` show the placement of seed 1 of each run, coloured by unit.
 
 ## Resources per unit
 
@@ -115,4 +116,27 @@ which a register stage placed near the bus banks would shorten.
 The fixes that followed (commit `57865f8`) pass the reader stream to the deframer through one
 register stage, count frames for the squelch record on the reader side, and
 copy each tracker's reset into a register inside the tracker.
+
+## Run 4
+
+Both fixes worked. On seed 1 every link clock now meets with 9 to 21 MHz to
+spare and `out_clk` with 22 MHz, and neither the reset fan-out nor the
+deframer's enables appear among the worst paths. `core_clk` reached
+103.27 MHz. Its worst path (9.68 ns, 8.21 ns routing) now runs from the
+register file's read address to the counter read mux, which selects one of
+eleven 32-bit counters in each of the 16 lanes from one index register:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_core.u_host.u_registers.gather_address_TRELLIS_FF_Q_1.Q
+Info:    routing  2.57  2.96 Net u_core.u_host.u_registers.counter_index[1] (80,38) -> (50,56)
+Info:    routing  3.17  6.31 Net u_core.u_host.u_registers.lookup_counter_...
+Info: 1.48 ns logic, 8.21 ns routing
+```
+
+The next fix is to register the counter index per subcarrier next to its
+counters, or to keep the latched counters in block RAM, which would also
+remove most of the mux. Seeds 2 to 4 of this run had not finished routing
+when this record was written, and the tracker paths that remain close to the
+link period (the metric RAM's EBR output at 6.83 ns and a tracker's lock
+enable at 7.44 ns) are the next link-side candidates.
 
