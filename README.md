@@ -41,8 +41,9 @@ are recorded under `runs/`.
 ### Full-size place and route
 
 The whole image places and routes on grade 8 with the committed pins. In
-the latest run (run 4, commit `57865f8`, grade 8, seed 1) every link clock
-and `out_clk` meet, and `core_clk` reaches 103.27 MHz against 130.01:
+the latest run (run 4, commit `57865f8`, grade 8) every link clock and
+`out_clk` meet on seeds 1, 2 and 4, and `core_clk` reaches 103.27, 108.03
+and 108.91 MHz against 130.01. Seed 1, the committed seed:
 
 | Clock | Target (MHz) | Achieved (MHz) |
 |---|---|---|
@@ -66,11 +67,12 @@ nextpnr reported no hold violation.
 
 1. **Timing closure on grade 8.** No seed meets every clock yet, and the
    release needs the committed seed and one other. `core_clk` reaches
-   103.27 MHz against 130.01 in run 4, limited by the counter read mux of
-   the register file (9.68 ns, mostly routing). In run 3, before the last
-   fixes, seeds 2 to 4 also missed link clocks, on the link reset's fan-out,
-   a tracker's lock enable and the metric RAM's unregistered EBR outputs.
-   Seeds 2 to 4 of run 4 had not finished routing when this was written
+   103.27 to 108.91 MHz against 130.01 in run 4, limited by the counter
+   read mux of the register file (9.68 ns on seed 1, mostly routing) and by
+   the core reset driving the deframer's enables (seed 2). In run 3, before
+   the last fixes, link clocks also missed, on the link reset's fan-out, a
+   tracker's lock enable and the metric RAM's unregistered EBR outputs.
+   Seed 3 of run 4 had not finished routing when this was written
    (`runs/pnr/README.md`).
 2. **Grade 7.** The full image was placed and routed on grade 7 once (run
    3, seeds 1 and 2): `core_clk` reached 83.27 MHz, the slowest link clock

@@ -23,6 +23,8 @@ machine.
 | 3 | same | 7, 1 | 83.27 | 107.57 | 146.50 | `core_clk`, 3 links fail |
 | 3 | same | 7, 2 | 75.40 | 104.26 | 116.24 | every clock but `ref_clk` fails |
 | 4 | commit `57865f8` | 8, 1 | 103.27 | 134.46 | 161.81 | `core_clk` fails |
+| 4 | same | 8, 2 | 108.03 | 129.07 | 166.86 | `core_clk` fails |
+| 4 | same | 8, 4 | 108.91 | 137.74 | 150.94 | `core_clk` fails |
 
 Utilisation of run 3 (grade 8, seed 1): 40,788 LUT4 of 83,640 (48.8%),
 50,412 flip-flops (60.3%), 136 DP16KD of 208, 2 EHXPLLL, 4 CLKDIVF, 4
@@ -133,10 +135,14 @@ Info:    routing  3.17  6.31 Net u_core.u_host.u_registers.lookup_counter_...
 Info: 1.48 ns logic, 8.21 ns routing
 ```
 
-The next fix is to register the counter index per subcarrier next to its
-counters, or to keep the latched counters in block RAM, which would also
-remove most of the mux. Seeds 2 to 4 of this run had not finished routing
-when this record was written, and the tracker paths that remain close to the
+Seeds 2 and 4 agree: every link clock and `out_clk` meet, and `core_clk`
+reaches 108.03 and 108.91 MHz. Seed 4 is limited by the same counter mux
+(9.18 ns), seed 2 by the core reset driving the deframer's held-beat
+enables (9.26 ns). The next fixes are to register the counter index per
+subcarrier next to its counters, or to keep the latched counters in block
+RAM, which would also remove most of the mux, and to copy the core reset
+into a register inside each deframer. Seed 3 had not finished routing when
+this record was written. The tracker paths that remain close to the
 link period (the metric RAM's EBR output at 6.83 ns and a tracker's lock
 enable at 7.44 ns) are the next link-side candidates.
 
