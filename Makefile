@@ -64,7 +64,7 @@ sim-one: $(BUILD)/.exists
 # Synthesis
 synth: $(BUILD)/.exists
 	$(PYTHON) scripts/primitives.py $(FILE_LIST) $(BUILD)/synth/primitives.v
-	$(STAGE) synth --input $(RTL) $(FILE_LIST) flow/synth.tcl $(BUILD)/synth/primitives.v scripts/synth_summary.py \
+	$(STAGE) synth --input $(RTL) $(FILE_LIST) flow/synth.tcl flow/fold_controls.ys $(BUILD)/synth/primitives.v scripts/synth_summary.py \
 	  --tool yosys \
 	  --output $(BUILD)/synth/tineola.json \
 	  --command "STAGE_DIR=$(BUILD)/synth yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl && \
@@ -72,7 +72,7 @@ synth: $(BUILD)/.exists
 
 synth-units: $(BUILD)/.exists
 	$(PYTHON) scripts/primitives.py $(FILE_LIST) $(BUILD)/synth-units/primitives.v
-	$(STAGE) synth-units --input $(RTL) $(FILE_LIST) flow/synth_units.tcl $(BUILD)/synth-units/primitives.v \
+	$(STAGE) synth-units --input $(RTL) $(FILE_LIST) flow/synth_units.tcl flow/fold_controls.ys $(BUILD)/synth-units/primitives.v \
 	  scripts/synth_summary.py \
 	  --tool yosys \
 	  --output $(BUILD)/synth-units/stat.txt \

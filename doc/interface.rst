@@ -185,7 +185,7 @@ most 3 core cycles plus the pad delay, 30 ns, which leaves 20 ns of the 50 ns
 half period at 10 MHz for the board and the host's setup.
 
 A read is served from the 16th bit on. Register and counter values are ready
-6 core cycles after the slave has taken that bit, and snapshot words after 16.
+7 core cycles after the slave has taken that bit, and snapshot words after 16.
 The 8 dummy bits last at least 64 core cycles at the highest ``spi_sclk``
 rate, so every read is ready before its first data bit.
 

@@ -37,31 +37,68 @@ module link_host
   localparam int CONFIG_WIDTH   = $bits(track_config_t) + LANES_PER_SC * $bits(lane_control_t);
   localparam int COUNTERS_WIDTH = LANES_PER_SC * 6 * 32;
 
-  // send the configuration on every change and after the link leaves reset
+  // Send the configuration on every change and after the link leaves reset.
+  // The word is copied next to the crossing, compared in chunks of eight
+  // bits a cycle later and sent from the registered comparison, because the
+  // direct comparison of the register fields took seven LUT levels and a
+  // route across the chip to the held word's enable.
+  localparam int CHUNKS = (CONFIG_WIDTH + 7) / 8;
+
   logic [CONFIG_WIDTH-1:0] config_word;
+  logic [CONFIG_WIDTH-1:0] config_stage;
   logic [CONFIG_WIDTH-1:0] config_sent;
+  logic [CHUNKS-1:0]       config_differs;
   logic                    config_resend;
   logic                    config_send;
+  logic                    config_take;
   logic                    config_busy;
   logic                    config_arrive;
   logic [CONFIG_WIDTH-1:0] config_data;
   logic                    link_ready_last;
+  logic                    config_rst;
+  logic [8*CHUNKS-1:0]     stage_chunks;
+  logic [8*CHUNKS-1:0]     sent_chunks;
 
   assign config_word = {track_config, lane_control};
 
+  // Copy the configuration reset here, asserted with it and released a cycle
+  // later, because the shared reset reached the held word's enable of
+  // the far subcarriers too late.
+  always_ff @(posedge core_clk or posedge core_config_rst) begin
+    if (core_config_rst) config_rst <= 1'b1;
+    else                 config_rst <= 1'b0;
+  end
+
   // Send nothing while the reset holds, because the registers behind the
   // crossing are not yet valid in the first cycles after power-up.
-  assign config_send = !core_config_rst && (config_resend || config_word != config_sent);
+  assign config_send = !config_rst && (config_resend || |config_differs);
+  assign config_take = config_send && !config_busy;
 
-  always_ff @(posedge core_clk or posedge core_config_rst) begin
-    if (core_config_rst) begin
+  always_ff @(posedge core_clk) config_stage <= config_word;
+
+  assign stage_chunks = (8 * CHUNKS)'(config_stage);
+  assign sent_chunks  = (8 * CHUNKS)'(config_sent);
+
+  // Clear the differences in the cycle of a send, when config_sent takes the
+  // staged word, so that a stale difference does not send it twice.
+  always_ff @(posedge core_clk or posedge config_rst) begin
+    if (config_rst) begin
+      config_differs <= '0;
+    end else begin
+      for (int chunk = 0; chunk < CHUNKS; chunk++)
+        config_differs[chunk] <= !config_take && (stage_chunks[8 * chunk +: 8] != sent_chunks[8 * chunk +: 8]);
+    end
+  end
+
+  always_ff @(posedge core_clk or posedge config_rst) begin
+    if (config_rst) begin
       config_sent     <= '0;
       config_resend   <= 1'b1;
       link_ready_last <= 1'b0;
     end else begin
       link_ready_last <= link_ready;
-      if (config_send && !config_busy) begin
-        config_sent   <= config_word;
+      if (config_take) begin
+        config_sent   <= config_stage;
         config_resend <= 1'b0;
       end
       if (link_ready && !link_ready_last) config_resend <= 1'b1;
@@ -70,9 +107,9 @@ module link_host
 
   cdc_handshake #(.WIDTH(CONFIG_WIDTH)) u_config_cross (
     .src_clk   (core_clk),
-    .src_rst   (core_config_rst),
+    .src_rst   (config_rst),
     .src_send  (config_send),
-    .src_data  (config_word),
+    .src_data  (config_stage),
     .src_busy  (config_busy),
     .dst_clk   (link_clk),
     .dst_rst   (link_rst),

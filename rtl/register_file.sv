@@ -255,11 +255,13 @@ module register_file
       irq_n <= !(irq_enable && |sticky);
   end
 
-  // Register and counter reads take six cycles and snapshot reads sixteen.
+  // Register and counter reads take seven cycles and snapshot reads sixteen.
   // The SPI slave allows eight SCLK periods, at least 64 core cycles.
   logic        lookup_valid;
   logic        select_valid;
   logic [31:0] select_word;
+  logic        settle_valid;
+  logic [31:0] settle_word;
   logic        finish_valid;
   logic [31:0] finish_word;
   logic [31:0] register_word;
@@ -386,27 +388,37 @@ module register_file
     if (rst) begin
       lookup_valid <= 1'b0;
       select_valid <= 1'b0;
+      settle_valid <= 1'b0;
       finish_valid <= 1'b0;
     end else begin
       lookup_valid <= gather_request && !in_snapshot;
       select_valid <= lookup_valid;
-      finish_valid <= select_valid;
+      settle_valid <= select_valid;
+      finish_valid <= settle_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     select_word <= register_word;
-    finish_word <= select_word;
+    settle_word <= select_word;
+    finish_word <= settle_word;
   end
 
   // The counters of a subcarrier are read through a mux tree of their own,
   // with the index decoded next to every lane and the lane next to every
   // subcarrier. Each select bit then drives one 32-bit AND-OR column, where
   // a single mux over all 176 counters spanned the chip and missed the core
-  // clock.
+  // clock. The lane mux is split into the link counters, latched by the
+  // subcarrier's link host, and the core counters, latched in the host, with
+  // a register after each part, because the two sit apart.
+  localparam int LINK_COUNTERS = 6;
+
   logic [LANES-1:0][COUNTERS-1:0]       pick_counter;
   logic [SUBCARRIERS-1:0][LANES_PER_SC-1:0] pick_lane;
+  logic [LANES-1:0][31:0]               link_part;
+  logic [LANES-1:0][31:0]               core_part;
   logic [LANES-1:0][31:0]               lane_count;
+  logic [SUBCARRIERS-1:0][LANES_PER_SC-1:0] lane_wait;
   logic [SUBCARRIERS-1:0][LANES_PER_SC-1:0] lane_choice;
   logic [SUBCARRIERS-1:0][31:0]         sc_count;
   logic [SUBCARRIERS-1:0][31:0]         sc_landed;
@@ -432,10 +444,16 @@ module register_file
   // select counter k in every lane
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_count
     always_ff @(posedge clk) begin
-      logic [31:0] value;
-      value = '0;
-      for (int k = 0; k < COUNTERS; k++) value = value | (counter_value[lane][k] & {32{pick_counter[lane][k]}});
-      lane_count[lane] <= value;
+      logic [31:0] link_value, core_value;
+      link_value = '0;
+      core_value = '0;
+      for (int k = 0; k < LINK_COUNTERS; k++)
+        link_value = link_value | (counter_value[lane][k] & {32{pick_counter[lane][k]}});
+      for (int k = LINK_COUNTERS; k < COUNTERS; k++)
+        core_value = core_value | (counter_value[lane][k] & {32{pick_counter[lane][k]}});
+      link_part[lane]  <= link_value;
+      core_part[lane]  <= core_value;
+      lane_count[lane] <= link_part[lane] | core_part[lane];
     end
   end
 
@@ -446,7 +464,8 @@ module register_file
       value = '0;
       for (int k = 0; k < LANES_PER_SC; k++)
         value = value | (lane_count[LANES_PER_SC * sc + k] & {32{lane_choice[sc][k]}});
-      lane_choice[sc] <= pick_lane[sc];
+      lane_wait[sc]   <= pick_lane[sc];
+      lane_choice[sc] <= lane_wait[sc];
       sc_count[sc]    <= value;
       sc_landed[sc]   <= sc_count[sc];
     end
