@@ -1,6 +1,6 @@
 #!/bin/sh
 # Out-of-context place and route of one core-side unit
-# usage: ooc.sh core_subcarrier|output_path|host_interface 8|7 [seed]
+# usage: ooc.sh core_subcarrier|output_path|host_interface|link_host 8|7 [seed]
 set -eu
 
 top=$1
@@ -18,6 +18,8 @@ case $top in
     sources="fifo_memory.sv output_fifo.sv bus_scheduler.sv output_check.sv output_path.sv" ;;
   host_interface)
     sources="spi_slave.sv register_file.sv tick_generator.sv core_counters.sv host_interface.sv" ;;
+  link_host)
+    sources="link_counters.sv snapshot.sv link_host.sv" ;;
   *)
     echo "ooc.sh: unknown unit $top" >&2
     exit 2 ;;
@@ -45,6 +47,19 @@ nextpnr-ecp5 --85k --package CABGA554 --speed "$grade" --out-of-context \
   --json "$out/$top.json" --pre-pack "$here/$top.py" \
   --report "$out/report.json" --log "$out/nextpnr.log" --quiet || status=$?
 
-echo "ooc: clock summary for $top, grade $grade"
-grep -E "Max frequency for clock" "$out/nextpnr.log" | tail -n 4
+echo "ooc: routed clocks of $top, grade $grade"
+routed=$(awk '/Routing complete/ { done = 1 } done && /Max frequency for clock/' "$out/nextpnr.log")
+echo "$routed"
+
+# check that every clock of the unit has its own target
+for clock in $(sed -n 's/^ctx.addClock("\([a-z_]*\)".*/\1/p' "$here/$top.py"); do
+  if ! echo "$routed" | grep -q "clock *'$clock'"; then
+    echo "ooc: no routed figure for $clock" >&2
+    status=1
+  fi
+done
+if echo "$routed" | grep -q "at 12.00 MHz"; then
+  echo "ooc: a clock was timed at the default 12 MHz" >&2
+  status=1
+fi
 exit $status
