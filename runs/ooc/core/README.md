@@ -2,28 +2,183 @@
 
 These runs place and route `core_subcarrier` (one subcarrier of arbiter,
 readers, barrier, crossbar and deframer), `output_path` (four output FIFOs,
-bus scheduler, launch registers and output check words) and `host_interface`
-(SPI slave, register file, tick generator and core counters) on their own.
-Each clock is constrained a third above its rate, so that the units keep
-margin once they sit in the full image with longer routes: 173 MHz for
-`core_clk` (130 MHz) and 187 MHz for `out_clk` (140 MHz). Grade 8 must meet these targets. Grade 7 is run with the
-same targets and reported.
+bus scheduler, launch registers and output check words), `host_interface`
+(SPI slave, register file, tick generator and core counters) and `link_host`
+(the configuration, error, tick, counter and snapshot crossings of one
+subcarrier, its link counters and its snapshot memory) on their own. Each
+clock is constrained a third above its rate, so that the units keep margin
+once they sit in the full image with longer routes: 173 MHz for `core_clk`
+(130 MHz), 187 MHz for `out_clk` (140 MHz) and 167 MHz for `link_clk`
+(125 MHz). Grade 8 must meet these targets. Grade 7 is run with the same
+targets and reported.
 
 You run one unit on one grade with
 
     runs/ooc/core/ooc.sh core_subcarrier 8
     runs/ooc/core/ooc.sh output_path 7
     runs/ooc/core/ooc.sh host_interface 8
+    runs/ooc/core/ooc.sh link_host 8
 
 The script declares the ECP5 cells that the unit instantiates with
-`scripts/primitives.py`, synthesizes with `read_slang` and `synth_ecp5`, then
-runs `nextpnr-ecp5 --85k --package CABGA554 --speed <grade> --out-of-context
+`scripts/primitives.py` and reads the RTL with `read_slang`. It runs
+`synth_ecp5` up to the flip-flop mapping, folds the rare flip-flop resets and
+enables into logic with `flow/fold_controls.ys`, and finishes `synth_ecp5`
+from `map_ffs`, as the synthesis of the image does. It then runs
+`nextpnr-ecp5 --85k --package CABGA554 --speed <grade> --out-of-context
 --placer static --seed 1` with the clock file of the unit
-(`core_subcarrier.py`, `output_path.py`, `host_interface.py`). Outputs go to
-`build/core/ooc/<unit>_grade<grade>/`. The script exits non-zero when a clock
-fails.
+(`core_subcarrier.py`, `output_path.py`, `host_interface.py`, `link_host.py`).
+Outputs go to `build/core/ooc/<unit>_grade<grade>/`. The script prints the
+routed figure of every clock and exits non-zero when a clock fails, when a
+clock of the clock file has no routed figure, or when nextpnr timed a clock
+at its default of 12 MHz, which means that the clock had no target.
 
-## Results
+Note that the image is synthesized with `-nowidelut` and these runs are not,
+so the unit netlists contain PFUMX and L6MUX21 cells that the image does not.
+See Wide LUT mapping below.
+
+## Results with the folded controls
+
+The netlists are those of commit `11ea9f9` (the registered configuration
+change detection in `link_host`, the counter read mux split by source in
+`register_file` and the folded flip-flop controls), synthesized and routed
+with the scripts of commit `457e6ca`. The before column repeats the after
+column of the previous round (commit `4b08014`, below). The column without
+folding is the netlist of `11ea9f9` with the script as it was before the
+folding step, run on the same day. All runs use seed 1, and the figures are
+the routed figures of nextpnr in MHz. A clean export of `457e6ca` gave the
+same figures on every run.
+
+| Unit | Clock | Target | Before, `4b08014` | Without folding | After | Result |
+|---|---|---|---|---|---|---|
+| `core_subcarrier` | `core_clk` | 173 | 207.0 | 201.37 | 200.64 | met |
+| `output_path` | `core_clk` | 173 | 284.3 | 297.18 | 272.85 | met |
+| `output_path` | `out_clk` | 187 | 213.0 | 222.67 | 220.51 | met |
+| `host_interface` | `core_clk` | 173 | 188.9 | 174.13 | 169.55 | MISSED by 0.12 ns |
+| `link_host` | `core_clk` | 173 | | 200.12 | 198.33 | met |
+| `link_host` | `link_clk` | 167 | | 263.71 | 276.24 | met |
+
+Grade 7, for information:
+
+| Unit | Clock | Target | Before, `4b08014` | Without folding | After | Result |
+|---|---|---|---|---|---|---|
+| `core_subcarrier` | `core_clk` | 173 | 164.9 | 173.22 | 173.43 | met |
+| `output_path` | `core_clk` | 173 | 257.7 | 238.66 | 217.44 | met |
+| `output_path` | `out_clk` | 187 | 175.9 | 199.60 | 174.09 | missed |
+| `host_interface` | `core_clk` | 173 | 158.5 | 154.32 | 149.63 | missed |
+| `link_host` | `core_clk` | 173 | | 171.14 | 167.48 | missed |
+| `link_host` | `link_clk` | 167 | | 210.79 | 231.21 | met |
+
+`link_host` had no run before this round. Between `4b08014` and `11ea9f9`
+the RTL of every unit changed (the release fixes and the four-state fixes),
+but `11ea9f9` itself changed only `link_host` and `register_file`. For
+`core_subcarrier` and `output_path` the column without folding is therefore
+also the figure of its parent `a3be0e1`. Commit `a3be0e1`, run the same day
+without folding, gave 180.08 MHz for `host_interface` and 200.28 and
+253.81 MHz for `link_host` on grade 8, and 153.23, 169.23 and 208.51 MHz on
+grade 7.
+
+Every unit except `host_interface` meets its grade 8 target. The folding
+moved the routed figures both ways, by up to 25.5 MHz (`output_path` in
+`out_clk` on grade 7). Three seeds of `host_interface` spread over 12.6 MHz,
+so one seed per unit cannot tell the effect of the folding from that of the
+placement. On `host_interface` it cost 4.6 MHz on the path below, which was
+already 0.04 ns from its target without it.
+
+### Tick period clamp in `host_interface`
+
+The grade 8 miss is a path inside `tick_generator`, from a bit of the
+`TICK_PERIOD` register through the clamp to the minimum period and the
+subtraction of one into `limit`. It is two 32-bit carry chains and one LUT in
+a single cycle, with 2.97 ns of logic and 2.93 ns of routing:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_registers.decode_config_word_TRELLIS_FF_Q_10_DI_PFUMX_Z_ALUT_LUT4_Z_B_TRELLIS_FF_Q.Q
+Info:    routing  1.14  1.53 Net u_registers.decode_config_word_TRELLIS_FF_Q_10_DI_PFUMX_Z_ALUT_LUT4_Z_B[1] (55,44) -> (58,41)
+Info:      logic  0.33  2.61 Source $nextpnr_CCU2C_113$CCU2_COMB0.F
+Info:      logic  0.18  3.68 Source start_value_enable_LUT4_A_D_LUT4_Z_B_LUT4_C_Z_CCU2C_A0_S1_CCU2C_S1_10_A0_LUT4_Z.F
+Info:      setup  0.00  5.90 Source u_tick.u_tick_in_sync.stable_TRELLIS_FF_DI_Q_CCU2C_COUT_1_B1_TRELLIS_FF_Q.DI
+Info: 2.97 ns logic, 2.93 ns routing
+ERROR: Max frequency for clock 'clk': 169.55 MHz (FAIL at 173.01 MHz)
+```
+
+The first carry chain is the compare `period < TICK_PERIOD_MIN` (15 carry
+steps), the LUT selects the clamped value and the second chain (25 steps) is
+the subtraction. The sink is `limit[31]`, whose name yosys took from a
+neighbouring net. The same path limits seeds 2 and 3 of the same netlist,
+which were run for information and pass at 175.28 MHz (5.70 ns) and
+182.15 MHz (5.49 ns), and it was the grade 7 limit of the previous round.
+It lies within 0.3 ns of the target on every seed that was run.
+
+The RTL was not changed in this round. The proposed fix is in
+`tick_generator`. `period < TICK_PERIOD_MIN` is the same as
+`period[31:14] == 0`, because the minimum is 16,384, so it can be written as
+an OR of 18 bits in two LUT levels without a carry chain. The clamped period
+can then be registered and the subtraction done in the next cycle. A new
+`TICK_PERIOD` then takes effect one cycle later, which does not matter
+against a period of at least 16,384 cycles, and the path is left with one
+carry chain.
+
+### Grade 7 paths
+
+| Unit | Clock | Path | Delay | Logic, routing |
+|---|---|---|---|---|
+| `core_subcarrier` | `core_clk` | `head_valid` of a reader through the barrier's `advance` into a reader's `pull_index`, four LUTs | 5.77 ns | 1.31, 4.46 ns |
+| `output_path` | `out_clk` | `write_binary` through the fill subtraction into `level_one`, one short carry chain and three LUTs | 5.74 ns | 1.96, 3.78 ns |
+| `host_interface` | `core_clk` | The tick period clamp above | 6.68 ns | 3.59, 3.09 ns |
+| `link_host` | `core_clk` | Snapshot EBR read (`DOB`) into `snapshot_data` | 5.97 ns | 5.05, 0.93 ns |
+
+The `output_path` path is the one that the previous round reported on
+grade 7 (5.69 ns). It met without folding on the same day (199.60 MHz), so
+the order of the paths near the limit moves with the placement. The
+`link_host` path is the bare EBR read, 5.05 ns from clock to output on
+grade 7 against a period of 5.78 ns, and it misses without folding too. On
+grade 8 the same path takes 5.04 ns and limits `core_clk` to 198.33 MHz. The
+EBR output register (`OUTREG`) would take it out of the slice paths, at the
+cost of one more read cycle within the 16-cycle snapshot read.
+
+### Wide LUT mapping
+
+The image synthesis maps with `-nowidelut`, and these scripts keep the
+options that they had before, so the units are mapped with PFUMX and L6MUX21
+cells that the image does not use. For information, a copy of the scripts
+with `-nowidelut` added to both `synth_ecp5` calls was run on grade 8, seed 1:
+
+| Unit | Clock | Target | After | With `-nowidelut` |
+|---|---|---|---|---|
+| `core_subcarrier` | `core_clk` | 173 | 200.64 | 214.64 |
+| `output_path` | `core_clk` | 173 | 272.85 | 270.34 |
+| `output_path` | `out_clk` | 187 | 220.51 | 202.31 |
+| `host_interface` | `core_clk` | 173 | 169.55 | 153.78, missed |
+| `link_host` | `core_clk` | 173 | 198.33 | 202.39 |
+| `link_host` | `link_clk` | 167 | 276.24 | 229.62 |
+
+With `-nowidelut` the `host_interface` path is also in `tick_generator`, from
+`elapsed` through the compare with `limit` into `due` and the enable of
+`elapsed` (6.50 ns, 2.46 ns logic and 4.05 ns routing). The tick generator is
+therefore the weakest part of the unit in the form that the image places.
+
+### Utilization
+
+After synthesis, on grade 8 (the netlist does not depend on the grade). A
+control set is one combination of clock, enable and set or reset net of the
+flip-flops.
+
+| Unit | LUT4 | CCU2C | FF | EBR | Control sets | Sets of fewer than 4 FF |
+|---|---|---|---|---|---|---|
+| `core_subcarrier`, one subcarrier | 747 (729 without folding) | 172 | 860 (868) | 0 | 34 (66) | 0 (31) |
+| `output_path` | 1,714 (1,718) | 96 | 2,050 | 8 | 75 (122) | 4 (49) |
+| `host_interface` | 5,478 (5,474) | 987 | 6,795 | 0 | 129 (132) | 0 (3) |
+| `link_host` | 189 (190) | 390 | 3,458 | 4 | 40 (44) | 3 (7) |
+
+The folding counts the loads of each reset and enable net, not of each
+control set. The small sets left are the asynchronous resets of `link_host`,
+which it keeps, and the FIFO level flags of `output_path`, whose synchronous
+reset (`read_block`) drives 21 flip-flops in all. `host_interface` had
+5,282 LUT4 and 5,722 flip-flops at `a3be0e1`, so commit `11ea9f9` added
+1,073 flip-flops to it, mostly the registers after each part of the split
+counter mux.
+
+## Results of commit `4b08014`
 
 All runs use seed 1. Frequencies are the routed figures of nextpnr. The
 before columns are commit `e0c7d80` and the after columns commit `4b08014`,
@@ -191,10 +346,17 @@ linear.
 * Hold time is not reported by these runs, and the clocks are not on global
   routing in the out-of-context mode. Hold is checked in the full-image runs.
 * The crossings of `output_path` (Gray pointers, reset holds, lane maps, tick
-  count, check words) are reported by nextpnr as cross-domain paths without a
-  bound. Their routed delays are to be bounded by the crossing check of the
-  full image, which is not built yet.
-* Only seed 1 was run.
+  count, check words) and of `link_host` (configuration, error events, tick
+  and snapshot counts, counters, snapshot done) are reported by nextpnr as
+  cross-domain paths without a bound. Their routed delays are bounded only
+  by the crossing check of the full image (`make crossings`).
+* Only seed 1 was run, except `host_interface` on grade 8 with the folded
+  controls, which was also run on seeds 2 and 3.
+* The runs are mapped without `-nowidelut`, unlike the image (see Wide LUT
+  mapping). The run with `-nowidelut` covers grade 8, seed 1 only.
+* Out of context the configuration word, the reset requests and the link
+  events of `link_host` are ports, so the routes from the register file
+  across the chip, which limited the full-size runs, are not timed here.
 * The inputs of `host_interface` from the rest of the image, and the bus
   outputs of `output_path`, are ports out of context, so the routes from the
   link counters into the counter tree and from the launch registers into the

@@ -10,13 +10,58 @@ runs/ooc/link/run_ooc.sh synth
 runs/ooc/link/run_ooc.sh 8 heap 1     # speed grade, placer, seed
 ```
 
-The script fails when nextpnr fails, when the log has no frequency line, or
-when the clock misses 167 MHz. Logs and reports go to `build/link/ooc/`.
-`--out-of-context` leaves the clock on general routing, and
-`--timing-allow-fail` is used only so that a failing run still writes its
-report.
+The synthesis (`synth.ys`) runs `synth_ecp5` up to the flip-flop mapping,
+folds the rare flip-flop resets and enables into logic with
+`flow/fold_controls.ys` and finishes from `map_ffs`, as the synthesis of the
+image does. Unlike the image it maps without `-nowidelut`. The script fails
+when nextpnr fails, when the log has no frequency line, or when the clock
+misses 167 MHz. Logs and reports go to `build/link/ooc/`. `--out-of-context`
+leaves the clock on general routing, and `--timing-allow-fail` is used only
+so that a failing run still writes its report.
 
-## Result
+## Result with the folded controls
+
+The netlist is that of commit `11ea9f9`, synthesized and routed with the
+scripts of commit `457e6ca`. The RTL of `link_subcarrier` is the same as at
+`be472b8`, so the netlists differ only by the folding. The before column
+repeats the figures of `be472b8` (Inferred metric RAM in the release netlist,
+below), and the column without folding is the netlist of `11ea9f9` with the
+former `synth.ys`, run on the same day. It gave exactly the figures of
+`be472b8`. Every run uses the heap placer, as the earlier runs did. A clean
+export of `457e6ca` gave the same figures.
+
+| Grade | Placer | Seed | Before, `be472b8` (MHz) | Without folding (MHz) | After (MHz) | Target |
+|---|---|---|---|---|---|---|
+| 8 | heap | 1 | 172.44 | 172.44 | 174.00 | 167, met |
+| 7 | heap | 1 | 148.28 | 148.28 | 147.91 | 167, missed, for information |
+
+Every run is limited by the bare EBR read of the inferred metric RAM into its
+first fabric register, with no LUT on the path. That register is placed 17
+rows from its EBR on both grades:
+
+```
+Info:   clk-to-q  4.26  4.26 Source g_lane[3].u_tracker.u_metric_ram.g_bank[0].memory.0.0.DOB10
+Info:    routing  1.48  5.75 Net g_lane[3].u_tracker.u_metric_ram.bank_data[10] (51,22) -> (51,5)
+Info: 4.26 ns logic, 1.48 ns routing
+Info: Max frequency for clock 'clk': 174.00 MHz (PASS at 167.00 MHz)
+
+Info:   clk-to-q  5.05  5.05 Source g_lane[3].u_tracker.u_metric_ram.g_bank[0].memory.0.0.DOB7
+Info:    routing  1.72  6.76 Net g_lane[3].u_tracker.u_metric_ram.bank_data[7] (58,22) -> (58,4)
+Warning: Max frequency for clock 'clk': 147.91 MHz (FAIL at 167.00 MHz)
+```
+
+The grade 7 miss is the known one of the inferred metric RAM. The EBR
+clock-to-output delay (5.05 ns) leaves 0.94 ns of the 5.99 ns period for the
+route, and the route to the far register takes 1.72 ns. The fix remains the
+EBR output register, which the full-size static placer did not legalize
+(below).
+
+After synthesis the four lanes use 4,771 LUT4 (4,599 without folding),
+430 CCU2C, 6,099 flip-flops and 24 DP16KD. The flip-flops fall into 94
+control sets (130 without folding), none of them with fewer than four
+flip-flops (32 without folding).
+
+## Result of commit `eb5d3b2`
 
 The latest netlist is that of commit `eb5d3b2` (the RTL of `link_subcarrier`,
 `frame_tracker` and `metric_ram` is unchanged after it). The before column is
@@ -126,8 +171,13 @@ Info: Max frequency for clock 'clk': 172.59 MHz (PASS at 167.00 MHz)
 
 ## Open points
 
-Grade 7 misses 167 MHz out of context on the metric update (count, hit and
-compare in one stage). It closes the 125 MHz link clock with 30% to spare.
+Grade 7 misses 167 MHz out of context on the bare EBR read of the inferred
+metric RAM, and with the RAM's output register it missed on the metric
+update (count, hit and compare in one stage). It closes the 125 MHz link
+clock with 18% to spare on the folded netlist.
+
+The folded netlist was run on seed 1 of each grade with the heap placer
+only. The static placer was not tried on it.
 
 The static placer did not converge on the latest netlist on grade 8. Its
 penalty still grew by one per iteration at iteration 10,625, when the script
@@ -149,4 +199,6 @@ period before the first core register, and the core runs must cover it.
 In the full-size runs the enables of the 768 held bits of the link counter
 crossing (in `link_host` and `cdc_handshake`) reached 7.05 ns on one seed,
 after the reset term was removed from the send flag. That crossing is outside
-this unit and was not changed.
+this unit. `link_host` is now timed on its own with the core-side units
+(`runs/ooc/core/README.md`), where it meets 167 MHz in `link_clk` on both
+grades and the counter crossing is not its worst `link_clk` path.
