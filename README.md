@@ -85,7 +85,6 @@ LUT levels (7.78 ns). Details and the next fixes are in
 | Line coverage of at least 90% | 99.0% | `ed84a16`, `make coverage` in the release run |
 | Bus payload at the stated rates | 7.9391 Gb/s at +200 ppm, no overflow, lost or repeated beat | `ed84a16`, `make full-length` in the release run, `runs/full_length/README.md` |
 | No unknown control output after reset in a four-state run | 12 of 12 frames, no unknown sample after reset | `844269a`, `make four-state`, `runs/four_state/README.md` |
-| Units timed alone a third above their clock on grade 8 | link side 172.44 and 172.09 MHz (target 167), core subcarrier 207.0 MHz (173), host interface 188.9 MHz (173), output path 284.3 MHz in `core_clk` (173) and 213.0 MHz in `out_clk` (187) | `be472b8` (link), `4b08014` (core side), `runs/ooc/link/README.md`, `runs/ooc/core/README.md` |
 
 ### Known issues
 
@@ -108,9 +107,10 @@ LUT levels (7.78 ns). Details and the next fixes are in
    netlist `core_clk` reaches 91.73 to 111.12 MHz, `out_clk` 131.34 to
    155.71 MHz and the slowest link clock 121.45 MHz on the four seeds, with
    the grade 8 causes plus the bare EBR read of the metric RAM (item 3).
-   Out of context the core subcarrier, the output path's `out_clk` side and
-   the host interface also miss their grade 7 margin targets
-   (`runs/ooc/core/README.md`).
+   Out of context at `11ea9f9` the output path's `out_clk` side, the host
+   interface, the `core_clk` side of `link_host` and the link side also miss
+   their grade 7 margin targets (`runs/ooc/core/README.md`,
+   `runs/ooc/link/README.md`).
 3. **Metric RAM output register.** With the metric RAM's 96 DP16KD
    instantiated in `OUTREG` mode the static placer did not legalize the
    block RAMs of the image (run 5), so the design keeps the inferred RAM
@@ -182,6 +182,17 @@ LUT levels (7.78 ns). Details and the next fixes are in
     seed 1 again after the timing failure, because it depended on a passing
     `pnr`, so neither bitstream was written and the grade 7 crossings and
     budgets were not checked. `bit` now packs the routed design that exists.
+18. **Host interface out of context.** With the folded flip-flop controls of
+    `11ea9f9`, `host_interface` reaches 169.55 MHz on grade 8, seed 1,
+    against its 173 MHz margin target (seeds 2 and 3 pass at 175.28 and
+    182.15 MHz). The path is the tick period clamp in `tick_generator`, a
+    32-bit compare and a 32-bit subtraction in one cycle (5.90 ns). Every
+    other unit meets its grade 8 target out of context: link side
+    174.00 MHz (target 167), core subcarrier 200.64 MHz (173), output path
+    272.85 MHz in `core_clk` (173) and 220.51 MHz in `out_clk` (187), and
+    `link_host` 198.33 MHz in `core_clk` (173) and 276.24 MHz in `link_clk`
+    (167). The proposed fix and the figures without folding and with
+    `-nowidelut` are in `runs/ooc/core/README.md`.
 
 ## Building and testing
 
