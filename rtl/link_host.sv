@@ -55,15 +55,16 @@ module link_host
   logic                    config_arrive;
   logic [CONFIG_WIDTH-1:0] config_data;
   logic                    link_ready_last;
-  logic                    config_rst;
+  logic                    config_rst = 1'b1;
   logic [8*CHUNKS-1:0]     stage_chunks;
   logic [8*CHUNKS-1:0]     sent_chunks;
 
   assign config_word = {track_config, lane_control};
 
   // Copy the configuration reset here, asserted with it and released a cycle
-  // later, because the shared reset reached the held word's enable of
-  // the far subcarriers too late.
+  // later, because the shared reset reached the held word's enable of the far
+  // subcarriers too late. The copy powers up asserted, so that the crossing's
+  // toggle never samples it unknown.
   always_ff @(posedge core_clk or posedge core_config_rst) begin
     if (core_config_rst) config_rst <= 1'b1;
     else                 config_rst <= 1'b0;

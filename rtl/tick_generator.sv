@@ -15,7 +15,10 @@ module tick_generator
   logic        tick_in_sync;
   logic        tick_in_last;
   logic [31:0] elapsed;
-  logic [31:0] limit;
+  logic [31:0] clamped;
+  logic [31:0] limit_early;
+  logic        reached;
+  logic        pin_open;
   logic        pin_edge;
   logic        due;
 
@@ -26,19 +29,26 @@ module tick_generator
 
   // Pin edges closer than the minimum period to the last tick are ignored,
   // because two ticks that close could merge check word intervals.
-  assign due = use_pin ? pin_edge && elapsed >= TICK_PERIOD_MIN - 1
-                       : elapsed >= limit;
+  assign due = use_pin ? pin_edge && pin_open : reached;
 
-  // time the period
+  // Compare the elapsed time a cycle ahead, against the period less two,
+  // because the 32-bit compare into the timer's own enable missed the core
+  // clock. A new period applies two cycles after the write.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       tick_in_last <= 1'b1;
-      limit        <= TICK_PERIOD_RESET - 1;
+      clamped      <= TICK_PERIOD_RESET;
+      limit_early  <= TICK_PERIOD_RESET - 2;
+      reached      <= 1'b0;
+      pin_open     <= 1'b0;
       elapsed      <= '0;
       tick_event   <= 1'b0;
     end else begin
       tick_in_last <= tick_in_sync;
-      limit        <= (period < TICK_PERIOD_MIN ? TICK_PERIOD_MIN : period) - 1;
+      clamped      <= period[31:TICK_PERIOD_BITS] == '0 ? TICK_PERIOD_MIN : period;
+      limit_early  <= clamped - 2;
+      reached      <= !due && elapsed >= limit_early;
+      pin_open     <= !due && elapsed >= TICK_PERIOD_MIN - 2;
       tick_event   <= due;
       if (due)
         elapsed <= '0;

@@ -37,7 +37,8 @@ package tineola_pkg;
   localparam logic [3:0]  LOSS_FRAMES_RESET  = 4'd5;
   localparam logic [10:0] SKEW_LIMIT_RESET   = 11'd608;
   localparam logic [31:0] TICK_PERIOD_RESET  = 32'd13_000_000;
-  localparam logic [31:0] TICK_PERIOD_MIN    = 32'd16_384;
+  localparam int          TICK_PERIOD_BITS   = 14;
+  localparam logic [31:0] TICK_PERIOD_MIN    = 32'd1 << TICK_PERIOD_BITS;  // 16,384
   localparam logic [15:0] QUALIFY_RESET      = 16'd750;
   localparam int          OVERFLOW_FILL      = 1536;
 
