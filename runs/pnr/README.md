@@ -30,6 +30,8 @@ machine.
 | 5 | same, with the inferred metric RAM of `e0c7d80` | 8, 1 | 117.22 | 142.15 | 170.36 | `core_clk` fails |
 | 6 (release run) | commit `ed84a16` | 8, 1 to 4 | 113.15, 81.33, 128.47, 127.52 | 136.84, 132.75, 144.53, 140.55 | 158.68, 128.09, 155.59, 155.06 | `core_clk` fails on every seed, `out_clk` on seed 2 (`runs/release/README.md`) |
 | 6 (release run) | same | 7, 1 to 4 | 91.73, 108.13, 111.12, 107.93 | 138.06, 134.07, 135.19, 121.45 | 134.23, 155.71, 131.34, 138.79 | for information |
+| 7 | commit `11ea9f9` (configuration change registered, counter mux split, rare flip-flop controls folded) | 8, 1 to 4 | 149.70, 136.78, 143.02, 142.63 | 139.12, 141.34, 155.40, 136.13 | 169.69, 169.06, 150.31, 162.18 | every clock met on every seed |
+| 7 | same | 7, 1 and 2 | 125.64, 119.23 | 121.43, 122.62 | 153.23, 144.93 | for information, `core_clk` and one link clock miss |
 
 Utilisation of run 3 (grade 8, seed 1): 40,788 LUT4 of 83,640 (48.8%),
 50,412 flip-flops (60.3%), 136 DP16KD of 208, 2 EHXPLLL, 4 CLKDIVF, 4
@@ -302,3 +304,64 @@ them. Every run also failed on `core_clk`, and seeds 1 and 2 on
 `bus_sof`, `bus_eof` and `bus_err` in this netlist, so the rule for a
 register stage before the ODDRX1Fs is unchecked on a full run. Grade 7 was
 not run.
+
+## Run 7
+
+The release run (run 6) showed two causes on `core_clk`. Seeds 1 and 2 were
+limited by single flip-flops stranded at the far edge of the chip from their
+unit, and seeds 3 and 4 by the configuration change detection of
+`link_host`. A timing walk over the SDF of seeds 2 to 4 listed every
+`core_clk` endpoint within 1 ns of its limit, not only the worst one. The
+same groups led on every seed: the configuration crossing's held word and
+request enables (from the register fields and from `core_config_rst`, 5.5 ns
+of route to the far subcarriers), the counter read mux into `lane_count`,
+and the deframer's `armed` flag.
+
+The stranded flip-flops had control sets of their own. yosys turns any clear
+condition into a synchronous reset on the LSR pin, and the netlist of run 6
+had 584 LSR nets that drove a single flip-flop, and 788 flip-flops alone in
+their set of clock, LSR and clock enable. The placer found no slice with a
+matching set near the unit and legalized them far away, for example:
+
+```
+clk-to-q  0.40  0.40 Source u_core.g_subcarrier[2].u_core.u_deframer.armed_TRELLIS_FF_Q.Q
+routing   5.21  5.61 Net u_core.g_subcarrier[2].u_core.u_deframer.armed (10,19) -> (81,66)
+routing   5.16 12.01 Net u_core.g_subcarrier[2].u_core.u_deframer.armed_TRELLIS_FF_Q_LSR (81,66) -> (10,19)
+```
+
+The fixes, all in `11ea9f9`:
+
+| Change | Where | Effect in the netlist |
+|---|---|---|
+| Fold synchronous resets of fewer than 8 loads and clock enables of fewer than 4 into the data logic (`dfflegalize -minsrst 8 -mince 4` between the `map_ffs` steps) | `flow/fold_controls.ys` | no flip-flop alone in its control set, 942 sets instead of 1,800 (788 of one flip-flop), 184 LSR nets instead of 826 |
+| Copy the configuration word next to the crossing, compare it in 8-bit chunks a cycle later, and copy `core_config_rst` into each `link_host` | `rtl/link_host.sv` | 2 LUT levels to the held word's enable instead of 7 |
+| Split the counter read mux into the link counters and the core counters, with a register after each part | `rtl/register_file.sv` | a read takes 7 core cycles instead of 6 |
+
+The image grew from 29,246 to 29,390 LUT4 and from 50,653 to 51,803
+flip-flops against `ed84a16`, most of it the registers of the last two rows.
+Every clock met on all four grade 8 seeds, with no hold violation:
+
+| Seed | `core_clk` | `link_clk[0]` | `link_clk[1]` | `link_clk[2]` | `link_clk[3]` | `out_clk` | `ref_clk` |
+|---|---|---|---|---|---|---|---|
+| 1 | 149.70 | 150.01 | 139.12 | 174.34 | 155.55 | 169.69 | 117.29 |
+| 2 | 136.78 | 161.50 | 141.34 | 146.78 | 151.42 | 169.06 | 112.36 |
+| 3 | 143.02 | 155.40 | 175.04 | 159.16 | 164.12 | 150.31 | 118.30 |
+| 4 | 142.63 | 136.13 | 150.42 | 142.88 | 164.39 | 162.18 | 130.87 |
+
+The worst `core_clk` paths are now ordinary logic across the chip: a lane
+report of the arbiter through five LUTs into the register file's lane word
+(7.31 ns on seed 2), the skew buffer's synchronized write pointer into a
+reader's fetch address (6.99 ns on seed 3), and a lane control bit into an
+arbiter mask enable (6.68 ns on seed 1). `out_clk` is led by the output
+FIFO level flags (5.89 to 6.65 ns). `run7_g8_s1.png` shows seed 1.
+
+Grade 7, seeds 1 and 2, for information: `core_clk` reached 125.64 and
+119.23 MHz, limited by the bare EBR read of the snapshot memory into its
+output register (7.96 ns) and by `core_config_rst` into the LSR of the core
+counters (8.39 ns), and one link clock missed on each seed (121.43 and
+122.62 MHz). The run was made with `flow/pnr.sh` on the netlist of
+`11ea9f9`, four grade 8 and two grade 7 seeds side by side, and took 40 to
+45 minutes per seed. The release candidate that followed changed the tick
+generator and the power-on value of the local configuration reset, so its
+own release run is the record of the netlist that ships
+(`runs/release/README.md`).
