@@ -35,9 +35,9 @@ python3 "$root/scripts/primitives.py" "$out/files.f" "$out/primitives.v"
 
 echo "ooc: synthesizing $top"
 yosys -q -l "$out/synth.log" -p "read_slang $out/primitives.v $list --top $top; \
-  synth_ecp5 -top $top -run begin:map_ffs; \
+  synth_ecp5 -top $top -nowidelut -run begin:map_ffs; \
   script $root/flow/fold_controls.ys; \
-  synth_ecp5 -top $top -run map_ffs: -json $out/$top.json; \
+  synth_ecp5 -top $top -nowidelut -run map_ffs: -json $out/$top.json; \
   tee -o $out/utilization.txt stat"
 
 echo "ooc: placing and routing $top on speed grade $grade, seed $seed"
