@@ -12,31 +12,153 @@ once they sit in the full image with longer routes: 173 MHz for `core_clk`
 (125 MHz). Grade 8 must meet these targets. Grade 7 is run with the same
 targets and reported.
 
+## Results of commit `b1ebdbf`
+
+The netlists are those of commit `b1ebdbf` (the tick period compared a cycle
+ahead in `tick_generator`, and a power-on value for the local configuration
+reset of `link_host`). They were synthesized with `-nowidelut`, as the image
+is, and routed with the scripts of commit `278ab87` from a clean export of
+that commit. The figures are the routed figures of nextpnr in MHz, seed 1.
+The columns of `11ea9f9` repeat the previous round, first with the scripts
+of `457e6ca` and then with `-nowidelut` added to them (Wide LUT mapping,
+below).
+
+| Unit | Clock | Target | `11ea9f9` | `11ea9f9`, `-nowidelut` | `b1ebdbf`, `-nowidelut` | Result |
+|---|---|---|---|---|---|---|
+| `core_subcarrier` | `core_clk` | 173 | 200.64 | 214.64 | 214.64 | met |
+| `output_path` | `core_clk` | 173 | 272.85 | 270.34 | 270.34 | met |
+| `output_path` | `out_clk` | 187 | 220.51 | 202.31 | 202.31 | met |
+| `host_interface` | `core_clk` | 173 | 169.55 | 153.78 | 197.94 | met |
+| `link_host` | `core_clk` | 173 | 198.33 | 202.39 | 202.39 | met |
+| `link_host` | `link_clk` | 167 | 276.24 | 229.62 | 229.62 | met |
+
+Every unit meets its grade 8 target. The RTL of `core_subcarrier` and
+`output_path` did not change after `11ea9f9`, and their netlists are
+identical to those of the earlier `-nowidelut` run. The `link_host` netlist
+differs only in source line numbers, because the flip-flop of the
+configuration reset copy already had `REGSET` at `SET` from its asynchronous
+set, which is the value that the new power-on value asks for. The figures of
+these units therefore repeat. The link side is timed with its own script
+(Link subcarrier out-of-context timing). At this commit it meets 167 MHz on
+grade 8 seeds 1 and 2 and misses it by 0.06 ns on seed 3, on the bare EBR
+read of the metric RAM.
+
+`host_interface` gains 44 MHz on the netlist form of the image. The same
+RTL without `-nowidelut` reaches 198.45 MHz, so the gain comes from the
+tick generator and not from the mapping. The tick generator is no longer
+the worst path on grade 8. Seeds 2 and 3 were run for information and pass
+at 212.00 and 192.60 MHz. On every seed the limit is the lane word of the
+register read, where a `decode_select` flag passes four or five LUTs of the
+AND-OR tree into `gather_lane_word` (4.72 to 5.19 ns).
+
+Grade 7, for information (`11ea9f9` was not run with `-nowidelut` on
+grade 7):
+
+| Unit | Clock | Target | `11ea9f9` | `b1ebdbf`, `-nowidelut` | Result |
+|---|---|---|---|---|---|
+| `core_subcarrier` | `core_clk` | 173 | 173.43 | 182.52 | met |
+| `output_path` | `core_clk` | 173 | 217.44 | 240.33 | met |
+| `output_path` | `out_clk` | 187 | 174.09 | 195.31 | met |
+| `host_interface` | `core_clk` | 173 | 149.63 | 169.35 | missed by 0.12 ns |
+| `link_host` | `core_clk` | 173 | 167.48 | 169.49 | missed by 0.12 ns |
+| `link_host` | `link_clk` | 167 | 231.21 | 217.49 | met |
+
+### Worst paths
+
+The path of the clock with the least margin of each run, seed 1:
+
+| Unit | Grade | Clock | Path | Delay | Logic, routing |
+|---|---|---|---|---|---|
+| `core_subcarrier` | 8 | `core_clk` | The arbiter's `commit_address` through the pointer check (four carry steps and three LUTs) into `pointer_ok` | 4.66 ns | 1.67, 2.98 ns |
+| `output_path` | 8 | `out_clk` | `read_pointer` through the fill subtraction into `level_two` | 4.94 ns | 1.67, 3.27 ns |
+| `host_interface` | 8 | `core_clk` | `decode_select` through five LUTs of the lane word tree into `gather_lane_word` | 5.05 ns | 1.29, 3.76 ns |
+| `link_host` | 8 | `core_clk` | Snapshot EBR read (`DOB`) into `snapshot_data` | 4.94 ns | 4.26, 0.68 ns |
+| `core_subcarrier` | 7 | `core_clk` | `active_mask` through a reader's `head_valid` into the write enable of the prefetch LUT RAM, four LUTs | 5.48 ns | 1.62, 3.86 ns |
+| `output_path` | 7 | `out_clk` | `level_two` through the scheduler's grant into `last`, five LUTs | 5.12 ns | 1.50, 3.62 ns |
+| `host_interface` | 7 | `core_clk` | A `TICK_PERIOD` bit through the clamp into `clamped`, five LUTs | 5.91 ns | 1.50, 4.41 ns |
+| `link_host` | 7 | `core_clk` | Snapshot EBR read (`DOB`) into `snapshot_data` | 5.90 ns | 5.05, 0.85 ns |
+
+In `link_clk` the worst path of `link_host` is the Gray decode of the tick
+count into `dst_event` of `u_tick_cross` on both grades (4.36 ns on grade 8,
+4.60 ns on grade 7).
+
+### Grade 7 misses
+
+The `host_interface` miss is the new clamp of `tick_generator`. The test
+`period[31:14] == 0` over 18 bits and the select between the minimum period
+and `period` were mapped into five LUT levels, with 4.41 ns of routing
+over the six hops:
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_registers.decode_config_word_TRELLIS_FF_Q_9_DI_LUT4_Z_D_TRELLIS_FF_Q.Q
+Info:    routing  1.26  1.72 Net u_registers.decode_config_word_TRELLIS_FF_Q_14_DI_LUT4_Z_A_LUT4_C_Z[18] (45,50) -> (49,48)
+Info:    routing  0.85  5.57 Net u_registers.decode_config_word_TRELLIS_FF_Q_26_DI_LUT4_Z_C_LUT4_D_Z_LUT4_D_Z[1] (50,49) -> (51,48)
+Info:      setup  0.00  5.91 Source u_registers.decode_config_word_TRELLIS_FF_Q_28_DI_LUT4_Z_B_TRELLIS_FF_DI_Q_CCU2C_A0_S1_CCU2C_S1_8_A1_TRELLIS_FF_Q.DI
+Info: 1.50 ns logic, 4.41 ns routing
+ERROR: Max frequency for clock 'clk': 169.35 MHz (FAIL at 173.01 MHz)
+```
+
+yosys named both ends after neighbouring nets, so they were found in the
+netlist. The source is loaded from `write_value[18]` in the register write
+decode, so it is bit 18 of `TICK_PERIOD`. The sink drives only the carry
+chain of `clamped - 2`, and its input cone holds 19 register bits, the 18
+upper bits of the period and the bit itself. The proposed fix is to test
+the upper bits when `TICK_PERIOD` is written, next to `write_value` in the
+register file as `frame_length_ok` is, and to pass that flag with the
+period. `clamped` is then a select between two registered values, and the
+register keeps the value that the host wrote.
+
+The `link_host` miss is the bare EBR read of the snapshot memory, 5.05 ns
+from clock to output on grade 7, as in the previous round. The EBR output
+register would remove it at the cost of one more cycle within the
+16-cycle snapshot read.
+
+### Utilization
+
+After synthesis with `-nowidelut`. The netlist does not depend on the grade.
+A control set is one combination of clock, enable and set or reset net of
+the flip-flops. The figures in parentheses are those of `11ea9f9` without
+`-nowidelut`, whose LUT4 count excludes its PFUMX and L6MUX21 cells.
+
+| Unit | LUT4 | CCU2C | FF | EBR | Control sets | Sets of fewer than 4 FF |
+|---|---|---|---|---|---|---|
+| `core_subcarrier`, one subcarrier | 701 (747) | 172 | 860 | 0 | 34 | 0 |
+| `output_path` | 1,715 (1,714) | 96 | 2,050 | 8 | 75 | 4 |
+| `host_interface` | 5,512 (5,478) | 977 (987) | 6,829 (6,795) | 0 | 129 | 0 |
+| `link_host` | 166 (189) | 390 | 3,458 | 4 | 40 | 3 |
+
+`core_subcarrier` also has 8 `TRELLIS_DPR16X4` for the prefetch FIFOs of
+its readers. The tick generator adds 34 flip-flops to `host_interface`
+(`clamped`, `limit_early`, `reached` and `pin_open` in place of `limit`).
+The wide LUT mapping of `11ea9f9` had 104, 269, 256 and 21 PFUMX cells and
+15, 2, 0 and 12 L6MUX21 cells in these units.
+
+## Running a unit
+
 You run one unit on one grade with
 
     runs/ooc/core/ooc.sh core_subcarrier 8
     runs/ooc/core/ooc.sh output_path 7
     runs/ooc/core/ooc.sh host_interface 8
     runs/ooc/core/ooc.sh link_host 8
+    runs/ooc/core/ooc.sh host_interface 8 2    # seed 2
 
 The script declares the ECP5 cells that the unit instantiates with
 `scripts/primitives.py` and reads the RTL with `read_slang`. It runs
-`synth_ecp5` up to the flip-flop mapping, folds the rare flip-flop resets and
-enables into logic with `flow/fold_controls.ys`, and finishes `synth_ecp5`
-from `map_ffs`, as the synthesis of the image does. It then runs
-`nextpnr-ecp5 --85k --package CABGA554 --speed <grade> --out-of-context
---placer static --seed 1` with the clock file of the unit
-(`core_subcarrier.py`, `output_path.py`, `host_interface.py`, `link_host.py`).
-Outputs go to `build/core/ooc/<unit>_grade<grade>/`. The script prints the
-routed figure of every clock and exits non-zero when a clock fails, when a
-clock of the clock file has no routed figure, or when nextpnr timed a clock
-at its default of 12 MHz, which means that the clock had no target.
+`synth_ecp5 -nowidelut` up to the flip-flop mapping, folds the rare
+flip-flop resets and enables into logic with `flow/fold_controls.ys`, and
+finishes `synth_ecp5 -nowidelut` from `map_ffs`, as the synthesis of the
+image does. It then runs `nextpnr-ecp5 --85k --package CABGA554 --speed
+<grade> --out-of-context --placer static --seed <seed>` with the clock file
+of the unit (`core_subcarrier.py`, `output_path.py`, `host_interface.py`,
+`link_host.py`). The seed is 1 unless given. Outputs go to
+`build/core/ooc/<unit>_grade<grade>/`, whatever the seed, so runs of two
+seeds of one unit and grade must not share a checkout. The script prints
+the routed figure of every clock and exits non-zero when a clock fails,
+when a clock of the clock file has no routed figure, or when nextpnr timed
+a clock at its default of 12 MHz, which means that the clock had no target.
 
-Note that the image is synthesized with `-nowidelut` and these runs are not,
-so the unit netlists contain PFUMX and L6MUX21 cells that the image does not.
-See Wide LUT mapping below.
-
-## Results with the folded controls
+## Results of commit `11ea9f9` with the folded controls
 
 The netlists are those of commit `11ea9f9` (the registered configuration
 change detection in `link_host`, the counter read mux split by source in
@@ -138,9 +260,9 @@ cost of one more read cycle within the 16-cycle snapshot read.
 
 ### Wide LUT mapping
 
-The image synthesis maps with `-nowidelut`, and these scripts keep the
-options that they had before, so the units are mapped with PFUMX and L6MUX21
-cells that the image does not use. For information, a copy of the scripts
+The image synthesis maps with `-nowidelut`, and the scripts of `457e6ca`
+did not, so the units were mapped with PFUMX and L6MUX21 cells that the
+image does not use. For information, a copy of the scripts
 with `-nowidelut` added to both `synth_ecp5` calls was run on grade 8, seed 1:
 
 | Unit | Clock | Target | After | With `-nowidelut` |
@@ -350,10 +472,13 @@ linear.
   and snapshot counts, counters, snapshot done) are reported by nextpnr as
   cross-domain paths without a bound. Their routed delays are bounded only
   by the crossing check of the full image (`make crossings`).
-* Only seed 1 was run, except `host_interface` on grade 8 with the folded
-  controls, which was also run on seeds 2 and 3.
-* The runs are mapped without `-nowidelut`, unlike the image (see Wide LUT
-  mapping). The run with `-nowidelut` covers grade 8, seed 1 only.
+* Only seed 1 was run, except `host_interface` on grade 8, which was also
+  run on seeds 2 and 3 at `11ea9f9` and at `b1ebdbf`. Grade 7 was run on
+  seed 1 only.
+* The runs before commit `b1ebdbf` were mapped without `-nowidelut`, unlike
+  the image, apart from the Wide LUT mapping table of `11ea9f9`.
+* The grade 7 misses of `host_interface` and `link_host` at `b1ebdbf` were
+  not fixed, because grade 7 is for information in this release.
 * Out of context the configuration word, the reset requests and the link
   events of `link_host` are ports, so the routes from the register file
   across the chip, which limited the full-size runs, are not timed here.

@@ -3,23 +3,80 @@
 These runs place and route `link_subcarrier` alone (four frame trackers with
 their metric RAMs and the common write address) on the LFE5U-85F in CABGA554.
 The link clock is 125 MHz, and the target is 167 MHz, a third above it, so that
-the top-level placement has room. You repeat a run with:
+the top-level placement has room.
+
+## Result of commit `b1ebdbf`
+
+The netlist is that of commit `b1ebdbf`, synthesized with `-nowidelut` as the
+image is and routed with the scripts of commit `278ab87` from a clean export
+of that commit. The RTL of `link_subcarrier` is the same as at `be472b8`, so
+the netlist differs from that of `11ea9f9` only by the mapping. The column
+without `-nowidelut` is the same commit with the scripts of `b1ebdbf`. Its
+netlist is identical to that of `11ea9f9`, so seed 1 of both grades repeats
+the figures of that round (below) and only seeds 2 and 3 were run again.
+Every run uses the heap placer, as the earlier runs did.
+
+| Grade | Placer | Seed | Without `-nowidelut` (MHz) | With `-nowidelut` (MHz) | Target |
+|---|---|---|---|---|---|
+| 8 | heap | 1 | 174.00 | 169.29 | 167, met |
+| 8 | heap | 2 | 174.64 | 170.21 | 167, met |
+| 8 | heap | 3 | 174.06 | 165.43 | 167, MISSED by 0.06 ns |
+| 7 | heap | 1 | 147.91 | 149.68 | 167, missed, for information |
+
+Seed 1 meets the grade 8 target with 1.4% to spare, and seed 2 with 1.9%.
+Seed 3 misses it. Every run, with and without `-nowidelut`, is limited by
+the bare EBR read of the inferred metric RAM into its first fabric register
+(`bank_data_q`), with no LUT on the path. The figure depends only on how far
+the placer puts that register from its EBR, and `-nowidelut` changed the
+placement. On seed 3 the register lies 16 columns and 14 rows from its EBR:
+
+```
+Info:   clk-to-q  4.26  4.26 Source g_lane[1].u_tracker.u_metric_ram.g_bank[0].memory.0.0.DOB12
+Info:    routing  1.78  6.05 Net g_lane[1].u_tracker.u_metric_ram.bank_data[12] (33,22) -> (49,8)
+Info: 4.26 ns logic, 1.78 ns routing
+Info: Max frequency for clock 'clk': 165.43 MHz (FAIL at 167.00 MHz)
+
+Info:   clk-to-q  5.05  5.05 Source g_lane[1].u_tracker.u_metric_ram.g_bank[4].memory.0.0.DOB6
+Info:    routing  1.63  6.68 Net g_lane[1].u_tracker.u_metric_ram.bank_data[70] (46,22) -> (46,6)
+Warning: Max frequency for clock 'clk': 149.68 MHz (FAIL at 167.00 MHz)
+```
+
+On seeds 1 and 2 the route takes 1.64 and 1.61 ns, and without
+`-nowidelut` 1.46 to 1.48 ns on the three seeds. The EBR leaves 1.73 ns of
+the 5.99 ns period for the route on grade 8 and 0.94 ns on grade 7.
+
+The RTL was not changed in this round. The proposed fix keeps the register
+next to its EBR, because `bank_data_q` feeds only `bank_data_qq` and has a
+whole cycle for the route onward. Two ways are open. The first is to
+constrain each bank's `bank_data_q` to a small region around its EBR, with
+the region constraints that the floorplan already uses. The second is the EBR
+output register (`OUTREG`), which removes the path on both grades but which
+the full-size static placer did not legalize on an earlier netlist (below).
+
+After synthesis the four lanes use 4,592 LUT4 (4,771 LUT4 and 521 PFUMX
+without `-nowidelut`), 430 CCU2C, 6,099 flip-flops and 24 DP16KD. The
+flip-flops fall into 94 control sets, none of them with fewer than four
+flip-flops, as without `-nowidelut`.
+
+## Running the unit
+
+You repeat a run with:
 
 ```sh
 runs/ooc/link/run_ooc.sh synth
 runs/ooc/link/run_ooc.sh 8 heap 1     # speed grade, placer, seed
 ```
 
-The synthesis (`synth.ys`) runs `synth_ecp5` up to the flip-flop mapping,
-folds the rare flip-flop resets and enables into logic with
+The synthesis (`synth.ys`) runs `synth_ecp5 -nowidelut` up to the flip-flop
+mapping, folds the rare flip-flop resets and enables into logic with
 `flow/fold_controls.ys` and finishes from `map_ffs`, as the synthesis of the
-image does. Unlike the image it maps without `-nowidelut`. The script fails
-when nextpnr fails, when the log has no frequency line, or when the clock
-misses 167 MHz. Logs and reports go to `build/link/ooc/`. `--out-of-context`
-leaves the clock on general routing, and `--timing-allow-fail` is used only
-so that a failing run still writes its report.
+image does. The script fails when nextpnr fails, when the log has no
+frequency line, or when the clock misses 167 MHz. Logs and reports go to
+`build/link/ooc/`. `--out-of-context` leaves the clock on general routing,
+and `--timing-allow-fail` is used only so that a failing run still writes
+its report.
 
-## Result with the folded controls
+## Result of commit `11ea9f9` with the folded controls
 
 The netlist is that of commit `11ea9f9`, synthesized and routed with the
 scripts of commit `457e6ca`. The RTL of `link_subcarrier` is the same as at
@@ -63,9 +120,10 @@ flip-flops (32 without folding).
 
 ## Result of commit `eb5d3b2`
 
-The latest netlist is that of commit `eb5d3b2` (the RTL of `link_subcarrier`,
-`frame_tracker` and `metric_ram` is unchanged after it). The before column is
-commit `e0c7d80`, synthesized and routed the same way on the same day.
+The netlist of this round is that of commit `eb5d3b2` (the RTL of
+`link_subcarrier`, `frame_tracker` and `metric_ram` is unchanged after it).
+The before column is commit `e0c7d80`, synthesized and routed the same way on
+the same day.
 
 | Grade | Placer | Seed | Before (MHz) | After (MHz) | Critical path after |
 |---|---|---|---|---|---|
@@ -174,15 +232,18 @@ Info: Max frequency for clock 'clk': 172.59 MHz (PASS at 167.00 MHz)
 Grade 7 misses 167 MHz out of context on the bare EBR read of the inferred
 metric RAM, and with the RAM's output register it missed on the metric
 update (count, hit and compare in one stage). It closes the 125 MHz link
-clock with 18% to spare on the folded netlist.
+clock with 19% to spare on the netlist of `b1ebdbf`.
 
-The folded netlist was run on seed 1 of each grade with the heap placer
-only. The static placer was not tried on it.
+Grade 8 seed 3 misses 167 MHz by 0.06 ns on the netlist of `b1ebdbf` with
+`-nowidelut`, on the same EBR read, while seeds 1 and 2 meet it. That
+netlist was run on seeds 1 to 3 of grade 8 and seed 1 of grade 7, with the
+heap placer only. The static placer was not tried on it or on the folded
+netlist of `11ea9f9`.
 
-The static placer did not converge on the latest netlist on grade 8. Its
+The static placer did not converge on the netlist of `eb5d3b2` on grade 8. Its
 penalty still grew by one per iteration at iteration 10,625, when the script
 stopped nextpnr after 30 minutes and reported the run as failed. The grade 7
-static run was stopped by hand before it finished. On earlier netlists the
+static run was stopped before it finished. On earlier netlists the
 static placer converged once and failed once in the same way.
 
 The clock-to-output delay of the EBR output register comes from the Trellis
