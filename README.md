@@ -26,47 +26,48 @@ are recorded under `runs/`.
 
 ### Release 1.0
 
-Release 1.0 is not met: `core_clk` misses 130.01 MHz on every grade 8 seed,
-and two release checks failed on the release commit and were fixed after it.
-`make release` ran from a clean clone of commit `ed84a16` with an empty home
-folder (record in `runs/release/README.md`). `DEVICE_ID` reads `0x7D5E0100`,
-release 1.0.
+Release 1.0 is met on grade 8. `make release` ran from a clean clone of commit
+`b1ebdbf` with an empty home folder and passed every check in 3,070 s
+(record in `runs/release/README.md`). Later commits change only this README,
+the run records under `runs/` and an analysis script that no target uses.
+`DEVICE_ID` reads `0x7D5E0100`, release 1.0.
 
-| Check | Result at `ed84a16` |
+| Check | Result at `b1ebdbf` |
 |---|---|
-| CI (lint, audit, model tests, 24 testbench cases, coverage, unit testbenches, planted bugs) | Passed, 1,091 s on a loaded machine |
-| Synthesis and packing | 29,246 LUT4 and 5,140 CCU2C (39,526 LUTs), 50,653 flip-flops, 136 of 208 EBRs |
-| Grade 8 timing, committed seed 1 and one of seeds 2 to 4 | NOT MET, `core_clk` 113.15, 81.33, 128.47 and 127.52 MHz against 130.01 on seeds 1 to 4, every link clock met, `out_clk` missed on seed 2 |
-| Grade 7 timing, for information | Not met, `core_clk` 91.73 to 111.12 MHz, one link clock and `out_clk` missed on some seeds |
-| Clock crossings of the routed design | Passed on grade 8 seed 1, 342 crossings within their bounds, smallest margin 1.921 ns. Grade 7 not checked |
-| External interface budgets | Passed on grade 8 seed 1, 12 margins positive, every bus output from an ODDRX1F and every lane into an IDDRX2F |
-| Line coverage | 99.0%, 1,377 of 1,391 lines, 6 excluded with reasons |
-| Smoke test on the synthesized netlist | FAILED, the netlist's DP16KD model refused the pin-mux parameters that yosys writes. Fixed at `844269a`, where it passes |
-| Four-state run in Icarus | FAILED, toggles with power-on values only stayed unknown in the elaboration. Fixed at `0673555`, where it passes (checked again at `844269a`) |
+| CI (lint, audit, model tests, 24 testbench cases, coverage, unit testbenches, planted bugs) | Passed, 1,004 s inside the release run |
+| Synthesis and packing | 29,394 LUT4 and 5,131 CCU2C (39,656 LUTs), 51,837 flip-flops, 136 of 208 EBRs |
+| Grade 8 timing, committed seed 1 and one of seeds 2 to 4 | Met on seeds 1, 2 and 4. Seed 3 misses `core_clk` by 69 ps (128.85 MHz) |
+| Grade 7 timing, for information | Not met, `core_clk` 110.17 to 130.34 MHz, and a link clock or `out_clk` misses on every seed |
+| Clock crossings of the routed design | Passed on grade 8 and grade 7 seed 1, 342 crossings within their bounds, smallest margins 1.421 and 1.158 ns |
+| External interface budgets | Passed on grade 8 and grade 7 seed 1, 12 margins positive, every bus output from an ODDRX1F and every lane into an IDDRX2F |
+| Line coverage | 99.0%, 1,405 of 1,419 lines, 6 excluded with reasons |
+| Smoke test on the synthesized netlist | Passed, `smoke` bit-exact |
+| Four-state run in Icarus | Passed, 3 frames per subcarrier, no unknown sample after reset |
 | Full-length runs at +200 and -200 ppm | Passed, 7.9391 and 7.9359 Gb/s of payload, 88.6% of the bus, no refused FIFO write, every frame bit-exact |
-| Grade 8 bitstream | Not written by the run, because `make bit` placed and routed again after the timing failure. Seed 3's routed design packs with `ecppack` (1,384,812 bytes) |
+| Grade 8 and grade 7 bitstreams | Packed with `ecppack` (1,376,214 and 1,373,752 bytes), not kept |
 
-Grade 8, commit `ed84a16`, MHz:
+Grade 8, commit `b1ebdbf`, MHz:
 
 | Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| `core_clk` | 130.01 | 113.15 | 81.33 | 128.47 | 127.52 |
-| `link_clk[0]` | 125.03 | 137.23 | 164.02 | 144.53 | 160.77 |
-| `link_clk[1]` | 125.03 | 136.84 | 132.75 | 161.68 | 140.55 |
-| `link_clk[2]` | 125.03 | 144.45 | 157.85 | 172.80 | 151.22 |
-| `link_clk[3]` | 125.03 | 161.68 | 166.94 | 167.50 | 145.22 |
-| `out_clk` | 140.02 | 158.68 | 128.09 | 155.59 | 155.06 |
-| `ref_clk` | 25.00 | 105.51 | 111.37 | 120.18 | 115.06 |
+| `core_clk` | 130.01 | 138.12 | 140.04 | 128.85 | 139.16 |
+| `link_clk[0]` | 125.03 | 151.58 | 141.64 | 149.23 | 158.20 |
+| `link_clk[1]` | 125.03 | 136.26 | 143.29 | 145.24 | 142.88 |
+| `link_clk[2]` | 125.03 | 142.55 | 141.78 | 158.55 | 161.19 |
+| `link_clk[3]` | 125.03 | 162.84 | 141.64 | 169.12 | 156.23 |
+| `out_clk` | 140.02 | 180.38 | 160.77 | 145.05 | 165.73 |
+| `ref_clk` | 25.00 | 108.57 | 113.44 | 115.18 | 122.67 |
 
-nextpnr reported no hold violation on any seed. Seed 3 misses by 92 ps.
-The worst `core_clk` paths are of two kinds. On seeds 1 and 2 a single
-flip-flop whose synchronous reset yosys maps onto its LSR pin is placed at
-the far edge of the chip from the rest of its unit (the deframer's `armed`
-at 8.84 and 12.30 ns, with 10.9 ns of routing on seed 2), and on seed 2 the
-same happens to an output check register in `out_clk`. On seed 3 the
-change detection of the configuration crossing in `link_host` has seven
-LUT levels (7.78 ns). Details and the next fixes are in
-`runs/release/README.md`, and the earlier runs in `runs/pnr/README.md`.
+nextpnr reported no hold violation on any seed. Closure came from three
+changes after the earlier release run of `ed84a16` (`runs/pnr/README.md`, run
+7). Synchronous resets of fewer than 8 loads and clock enables of fewer than
+4 are folded into the data logic, because yosys had put clear conditions on
+LSR pins and the placer stranded those flip-flops, each in a control set of
+its own, at the far edge of the chip. The configuration crossing of
+`link_host` compares a registered copy of the word in 8-bit chunks, and the
+counter read mux has a register after its link and core parts. Seeds 3 and
+4 are limited by the register file's lane status word (7.76 ns on seed 3,
+a lane report across the chip and six LUTs).
 
 ### Met
 
@@ -76,70 +77,73 @@ LUT levels (7.78 ns). Details and the next fixes are in
 | Lock within eight frames in 99.9% of acquisitions at 3e-2 | 8,000 of 8,000 cold starts, one-sided 95% lower bound 99.963% | `623e9f1`, `runs/statistics/README.md` |
 | Relock within eight frames of a returning clock | 8,000 of 8,000, lower bound 99.963%, worst trial 7.69 frames | `623e9f1`, `runs/statistics/README.md` |
 | No squelch from line errors in lock | 0 squelches, losses and false slips in 1e7 locked lane-frames | `623e9f1`, `runs/statistics/README.md` |
-| RTL matches the model bit for bit on short frames with skew, swaps, inversions, slips, lost clocks, each reset alone, drifting clocks and cut SPI transfers | 24 of 24 testbench cases pass | `ed84a16`, `make sim` in the release run |
-| Each reset alone in mid-traffic, with an access in the first core cycle after it | Cases `reset_pin`, `reset_core`, `reset_out`, `reset_link`, `reset_lane` pass | `ed84a16`, `make sim` in the release run |
-| Planted bugs caught by CI | 6 of 6 active rows caught (2 more rows equivalent, with reasons) | `ed84a16`, `make mutants` in the release run |
-| CI passes from a clean clone with an empty home folder | 786 s, every step passed (1,091 s inside the release run of `ed84a16`) | `0d0586c`, `.ci/run` |
+| RTL matches the model bit for bit on short frames with skew, swaps, inversions, slips, lost clocks, each reset alone, drifting clocks and cut SPI transfers | 24 of 24 testbench cases pass | `b1ebdbf`, `make sim` in the release run |
+| Each reset alone in mid-traffic, with an access in the first core cycle after it | Cases `reset_pin`, `reset_core`, `reset_out`, `reset_link`, `reset_lane` pass | `b1ebdbf`, `make sim` in the release run |
+| Planted bugs caught by CI | 6 of 6 active rows caught (2 more rows equivalent, with reasons) | `b1ebdbf`, `make mutants` in the release run |
+| CI passes from a clean clone with an empty home folder | 786 s, every step passed (1,004 s inside the release run of `b1ebdbf`) | `0d0586c`, `.ci/run` |
 | Commit protocol model-checked | Both Murphi models pass in under five minutes each | `071671c`, `make model`, `runs/statistics/models.md` |
-| Every port on its pin, bank and I/O standard | Constraint audit passes, 25 bad inputs fail it | `ed84a16`, `make audit` |
-| Line coverage of at least 90% | 99.0% | `ed84a16`, `make coverage` in the release run |
-| Bus payload at the stated rates | 7.9391 Gb/s at +200 ppm, no overflow, lost or repeated beat | `ed84a16`, `make full-length` in the release run, `runs/full_length/README.md` |
-| No unknown control output after reset in a four-state run | 12 of 12 frames, no unknown sample after reset | `844269a`, `make four-state`, `runs/four_state/README.md` |
+| Every port on its pin, bank and I/O standard | Constraint audit passes, 25 bad inputs fail it | `b1ebdbf`, `make audit` in the release run |
+| Line coverage of at least 90% | 99.0% | `b1ebdbf`, `make coverage` in the release run |
+| Bus payload at the stated rates | 7.9391 Gb/s at +200 ppm, no overflow, lost or repeated beat | `b1ebdbf`, `make full-length` in the release run, `runs/full_length/README.md` |
+| No unknown control output after reset in a four-state run | 3 frames per subcarrier, no unknown sample after reset | `b1ebdbf`, `make four-state` in the release run |
+| Grade 8 timing on the committed seed and one other, hold included | Seeds 1, 2 and 4 meet every clock, `core_clk` at 138.12, 140.04 and 139.16 MHz | `b1ebdbf`, `make release`, `runs/release/README.md` |
+| Clock crossings and external interface budgets on the routed design | 342 crossings within their bounds, 12 budget margins positive, on both grades | `b1ebdbf`, `make crossings` and `make io-budget` in the release run |
+| Units timed alone a third above their clock on grade 8 | link side 169.29 MHz (target 167), core subcarrier 214.64 MHz (173), host interface 197.94 MHz (173), output path 270.34 MHz in `core_clk` (173) and 202.31 MHz in `out_clk` (187), `link_host` 202.39 MHz in `core_clk` (173) and 229.62 MHz in `link_clk` (167), seed 1 | RTL of `b1ebdbf` with the unit scripts of `278ab87`, `runs/ooc/core/README.md`, `runs/ooc/link/README.md` |
 
 ### Known issues
 
-1. **Grade 8 timing closure.** `core_clk` misses 130.01 MHz on all four
-   seeds of the release run (best 128.47 MHz on seed 3, 92 ps short, and
-   113.15 MHz on the committed seed). Three rounds of fixes, each at the
-   cause that the previous run showed, raised the best seed from 108.91 MHz
-   (run 4) through 117.22 MHz (run 5, one seed) to 128.47 MHz: the core
-   reset copied into each deframer, the counters read through a registered
-   tree with decoded select flags, and the tracker's lock and loss paths
-   cut. Two causes limit it now. Single flip-flops with a synchronous reset
-   on their LSR pin are placed at the far edge of the chip from their unit
-   (seeds 1 and 2, and one `out_clk` path on seed 2), and the change
-   detection of the configuration crossing has seven LUT levels (seeds 3
-   and 4). The next fixes are to register
-   that change detection, to keep such resets off the LSR pins (or to place
-   them through the floorplan), and then to run the seeds again. Every link
-   clock meets on every grade 8 seed.
+1. **Grade 8 seed 3.** The release bar is met on the committed seed 1 and
+   on seeds 2 and 4, but seed 3 misses `core_clk` by 69 ps (128.85 MHz).
+   Its worst path, also the worst of seed 4, is the register file's lane
+   status word: a lane report of one subcarrier's arbiter crosses the chip
+   (4.01 ns) and passes six LUTs of the status gather into
+   `gather_lane_word` (7.76 ns). The status words are quasi-static, so
+   registering them where the reports land, before the gather, would remove
+   it without a read cycle. That change was not made in this release.
 2. **Grade 7.** For information only in this release. On the release
-   netlist `core_clk` reaches 91.73 to 111.12 MHz, `out_clk` 131.34 to
-   155.71 MHz and the slowest link clock 121.45 MHz on the four seeds, with
-   the grade 8 causes plus the bare EBR read of the metric RAM (item 3).
-   Out of context at `11ea9f9` the output path's `out_clk` side, the host
-   interface, the `core_clk` side of `link_host` and the link side also miss
-   their grade 7 margin targets (`runs/ooc/core/README.md`,
-   `runs/ooc/link/README.md`).
+   netlist `core_clk` reaches 110.17 to 130.34 MHz, `out_clk` 138.05 to
+   150.44 MHz and the slowest link clock 113.53 MHz on the four seeds. Seed
+   3 comes closest, with `core_clk` met and `out_clk` 138.05 MHz on the
+   output FIFO level flags. The other limits are the lane status word
+   (item 1), the bare EBR read of the snapshot memory into its register
+   (9.08 ns on seed 2), the skew buffer's write pointer into a reader's
+   fetch address (8.05 ns on seed 4) and, on the link clocks, the bare EBR
+   read of the metric RAM (item 3, 8.81 ns on seed 2) and the tick count
+   crossing's event (8.09 ns on seed 4). Out of context on grade 7 the host
+   interface (169.35 MHz, the tick period clamp), the `core_clk` side of
+   `link_host` (169.49 MHz, the snapshot EBR read) and the link side
+   (149.68 MHz) miss their 173 and 167 MHz margin targets
+   (`runs/ooc/core/README.md`, `runs/ooc/link/README.md`).
 3. **Metric RAM output register.** With the metric RAM's 96 DP16KD
    instantiated in `OUTREG` mode the static placer did not legalize the
    block RAMs of the image (run 5), so the design keeps the inferred RAM
-   with two fabric registers per bank. The grade 7 link side then reaches
-   148.28 MHz out of context against its 167 MHz margin target, limited by
-   the 5.05 ns EBR clock-to-output delay.
-4. **Release checks fixed after the release commit.** The netlist smoke
-   test and the four-state run failed in the release run of `ed84a16` and
-   pass at `844269a`, and the release was not run again. The four-state fix
-   changed RTL (handshake sends gated by their source reset, power-on values
-   for the core reset request, `QUALIFY_TIME` and the output check send), so
-   `844269a` has not been placed and routed.
+   with two fabric registers per bank. Out of context the link side meets
+   its 167 MHz margin target on grade 8 seeds 1 and 2 (169.29 and
+   170.21 MHz) but misses it on seed 3 by 0.06 ns (165.43 MHz), and reaches
+   149.68 MHz on grade 7, limited by the EBR clock-to-output delay (4.26 ns
+   on grade 8) and the route to the first register.
+4. **Folded flip-flop controls.** Synthesis folds synchronous resets of
+   fewer than 8 loads and clock enables of fewer than 4 into the data logic
+   (`flow/fold_controls.ys`). The thresholds count the loads of each net, not
+   of each control set, so a few small sets remain (the output FIFO level
+   flags). The transformation is checked on the netlist by the `smoke` case
+   only, because the four-state run and every other case simulate the RTL.
 5. **Floorplan.** The floorplan of `flow/floorplan.py` (`doc/floorplan.rst`)
    is applied only when `FLOORPLAN=flow/floorplan.py` is set, and the
-   release was placed without it. With hard regions for the large units the
-   static placer did not finish legalizing. The kept form, with the output
-   path hard and the other units anchored by their EBRs, was tried on the
-   run 4 netlist only: three link clocks gained 12 to 31 MHz, but
-   `link_clk[2]` missed on seeds 1 and 2 (96.13 and 94.23 MHz) on one
-   tracker's `locked` register, `core_clk` did not improve, and nextpnr put 2
-   or 3 LUTs of the output region outside it on every seed, which the
-   placement check reports as a failure (`runs/pnr/README.md`, floorplan
-   trial).
-6. **Resource estimates.** The whole design takes 39,526 LUTs against the
-   estimate of 49,000 and all 136 estimated EBRs (release synthesis). The
-   register file and the 69 held-data crossings take far more than the
-   1,500 LUTs estimated for the host logic, and the data path units take
-   less than theirs (`make synth-units`). The estimates are neither padded
-   nor cut to.
+   release met grade 8 without it. It was tried on the run 4 netlist only:
+   with hard regions for the large units the static placer did not finish
+   legalizing, and in the kept form, with the output path hard and the other
+   units anchored by their EBRs, three link clocks gained 12 to 31 MHz but
+   `link_clk[2]` missed on seeds 1 and 2 on one tracker's `locked` register,
+   `core_clk` did not improve, and nextpnr put 2 or 3 LUTs of the output
+   region outside it on every seed, which the placement check reports as a
+   failure (`runs/pnr/README.md`, floorplan trial).
+6. **Resource estimates.** The whole design takes 39,656 LUTs (29,394 LUT4
+   and 5,131 CCU2C at two each) against the estimate of 49,000 and all 136
+   estimated EBRs (release synthesis). The register file and the 69
+   held-data crossings take far more than the 1,500 LUTs estimated for the
+   host logic, and the data path units take less than theirs
+   (`make synth-units`). The estimates are neither padded nor cut to.
 7. **Relock margin.** The worst of 8,000 relocks from a returning clock took
    7.69 frames of the 8-frame budget, and 4 trials finished in the last
    frame.
@@ -178,21 +182,10 @@ LUT levels (7.78 ns). Details and the next fixes are in
     check shows as zero violations with no slack figure.
 16. **4,096-symbol mode.** `FRAME_LENGTH` accepts 4,096, but that mode has
     no case, run or closure yet.
-17. **Release script.** In the release run `make bit` placed and routed
-    seed 1 again after the timing failure, because it depended on a passing
-    `pnr`, so neither bitstream was written and the grade 7 crossings and
-    budgets were not checked. `bit` now packs the routed design that exists.
-18. **Host interface out of context.** With the folded flip-flop controls of
-    `11ea9f9`, `host_interface` reaches 169.55 MHz on grade 8, seed 1,
-    against its 173 MHz margin target (seeds 2 and 3 pass at 175.28 and
-    182.15 MHz). The path is the tick period clamp in `tick_generator`, a
-    32-bit compare and a 32-bit subtraction in one cycle (5.90 ns). Every
-    other unit meets its grade 8 target out of context: link side
-    174.00 MHz (target 167), core subcarrier 200.64 MHz (173), output path
-    272.85 MHz in `core_clk` (173) and 220.51 MHz in `out_clk` (187), and
-    `link_host` 198.33 MHz in `core_clk` (173) and 276.24 MHz in `link_clk`
-    (167). The proposed fix and the figures without folding and with
-    `-nowidelut` are in `runs/ooc/core/README.md`.
+17. **Endpoint slack walk.** `scripts/endpoint_slack.py` gives nextpnr's
+    worst `core_clk` slack on run 7 seed 2 (0.381 ns), but it takes no clock
+    skew and no hold into account and has no test of its own. No target
+    runs it.
 
 ## Building and testing
 
@@ -216,7 +209,7 @@ the end.
 | `audit` | Constraint audit of `constraints/tineola.lpf` and its tests |
 | `model-test` | pytest on `model/tests` and `scripts/tests` |
 | `sim` | Top-level testbench on every case in `tests/cases` |
-| `synth` | `synth_ecp5 -nowidelut` of `tineola_top`, netlist in `build/synth/tineola.json`, cell counts in `build/synth/summary.md` |
+| `synth` | `synth_ecp5 -nowidelut` of `tineola_top`, with the synchronous resets of fewer than 8 loads and the clock enables of fewer than 4 folded into logic (`flow/fold_controls.ys`), netlist in `build/synth/tineola.json`, cell counts in `build/synth/summary.md` |
 | `pack` | nextpnr `--pack-only` for the LFE5U-85F in CABGA554 with the LPF, utilisation in `build/pack/summary.md` |
 | `coverage` | Every case again with Verilator line coverage, per-file table in `build/coverage/summary.md`, fails below 90% |
 | `mutants` | Planted bugs of `tests/mutants/table.tsv` |
@@ -249,6 +242,8 @@ Place and route, the bitstream and the Murphi models are not part of CI.
 | `make netlist-smoke` | The `smoke` case on the synthesized netlist, bit-exact |
 | `make four-state` | The yosys elaboration in Icarus from reset through the first frame of `smoke`, no unknown control output |
 | `make full-length` | 6,144-symbol frames on all 16 lanes at +200 and -200 ppm, payload rate and FIFO levels measured |
+| `scripts/endpoint_slack.py --routed ... --sdf ... --clock core_clk --target 130.01` | Every endpoint of one clock within a margin of its limit in a routed design, with the worst paths and the endpoints grouped by start and end |
+| `runs/ooc/core/ooc.sh <unit> <grade>` and `runs/ooc/link/run_ooc.sh` | One unit placed and routed out of context, a third above its clocks (`runs/ooc/core/README.md`, `runs/ooc/link/README.md`) |
 | `make release` | From a clean checkout (`flow/release.sh`): synthesis, then every seed of both grades with bitstreams, crossings and budgets in the background, while `ci`, `synth-units`, `netlist-smoke`, `four-state` and `full-length` run; figures in `build/release/summary.md` |
 
 nextpnr runs without `--timing-allow-fail` and without an option that allows

@@ -1,5 +1,13 @@
 # Line coverage
 
+In the release run of commit `b1ebdbf`, `make coverage` ran the 24 cases of
+`tests/cases`. Of the 1,419 lines that Verilator counts, 6 are excluded with
+the reasons below and 1,405 are covered, 99.0%. The 14 uncovered lines are in
+`clock_control` (a bad window during qualification), `register_file` (a
+write of the tracker thresholds) and `frame_tracker` (candidate steps and a
+loss report held by a busy handshake). The record below is that of
+`60abdd0`.
+
 `make coverage` at commit `60abdd0` ran the 15 cases of `tests/cases` in
 Verilator with `--coverage-line`, three at a time. Every case passed. Of the
 1,330 lines that Verilator counts in the RTL, 6 are excluded with a reason

@@ -38,6 +38,8 @@ behaviour.
 |---|---|---|
 | `bae27f8` with the primitives fix | 0 of 12 | 0 |
 | `0673555` | 12 of 12 | 0 |
+| `11ea9f9` | 0 of 12 | 436 |
+| `b1ebdbf`, in the release run | 12 of 12 | 0 |
 
 At `0673555` Icarus ran the 69 us of the case in 150 s (125 s on the identical logic before two comments were edited). The monitor still
 counts 270 unknown samples before each domain's reset request first falls,
@@ -45,3 +47,11 @@ which it does not fail on. Which of the protected toggles alone would have
 stopped the frames was not tried one at a time. The held data registers of
 the link-side crossings can take unknown data during the link reset, which
 no receiver reads, because the request does not toggle.
+
+At `11ea9f9` the local copy of the configuration reset in `link_host` had no
+power-on value. Before the pin reset first asserted it, core clock edges
+sampled it unknown, and the configuration handshake's request toggle became
+unknown and stayed so, so the link trackers took unknown settings and the
+bus showed unknown valid flags from 37.86 us on. `b1ebdbf` gives the copy a
+power-on value of 1, and the release run passed with 19,480 samples and none
+unknown after reset.

@@ -1,5 +1,10 @@
 # Full-length runs
 
+In the release run of commit `b1ebdbf` both cases passed again, in 98 s:
+7.9391 Gb/s at +200 ppm and 7.9359 Gb/s at -200 ppm, 88.61% and 88.57% of
+the bus, skew buffer fill high-water 617 and 616, FIFO level high-water 3,
+and no refused FIFO write. The record below is that of `60abdd0`.
+
 `make full-length` at commit `60abdd0` ran both cases side by side, two
 processes, on a machine loaded by other jobs. Each case carries 6,144-symbol
 frames on all 16 lanes for 128,180 symbol times, with skew up to 600

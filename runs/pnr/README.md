@@ -32,6 +32,8 @@ machine.
 | 6 (release run) | same | 7, 1 to 4 | 91.73, 108.13, 111.12, 107.93 | 138.06, 134.07, 135.19, 121.45 | 134.23, 155.71, 131.34, 138.79 | for information |
 | 7 | commit `11ea9f9` (configuration change registered, counter mux split, rare flip-flop controls folded) | 8, 1 to 4 | 149.70, 136.78, 143.02, 142.63 | 139.12, 141.34, 155.40, 136.13 | 169.69, 169.06, 150.31, 162.18 | every clock met on every seed |
 | 7 | same | 7, 1 and 2 | 125.64, 119.23 | 121.43, 122.62 | 153.23, 144.93 | for information, `core_clk` and one link clock miss |
+| 8 (release run) | commit `b1ebdbf` (tick compare a cycle ahead, power-on value of the local configuration reset) | 8, 1 to 4 | 138.12, 140.04, 128.85, 139.16 | 136.26, 141.64, 145.24, 142.88 | 180.38, 160.77, 145.05, 165.73 | seeds 1, 2 and 4 meet every clock, seed 3 misses `core_clk` (`runs/release/README.md`) |
+| 8 (release run) | same | 7, 1 to 4 | 117.22, 110.17, 130.34, 124.29 | 129.47, 113.53, 126.23, 123.62 | 147.71, 150.44, 138.05, 147.36 | for information |
 
 Utilisation of run 3 (grade 8, seed 1): 40,788 LUT4 of 83,640 (48.8%),
 50,412 flip-flops (60.3%), 136 DP16KD of 208, 2 EHXPLLL, 4 CLKDIVF, 4

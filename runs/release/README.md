@@ -1,10 +1,80 @@
 # Release 1.0 run
 
+`make release` (`flow/release.sh`) ran from a clean clone of commit `b1ebdbf`
+with an empty home folder, on a machine shared with other jobs. Every release
+check passed and the grade 8 timing bar is met: the committed seed 1 and
+seeds 2 and 4 meet every clock, and seed 3 misses `core_clk` by 69 ps. The
+script ended with "every check passed" after 3,070 s.
+
+| Step | Time (s) | Result |
+|---|---:|---|
+| Synthesis | 554 | Passed, 29,394 LUT4, 5,131 CCU2C, 51,837 flip-flops, 136 DP16KD |
+| `ci` (lint, audit, 24 cases, coverage, unit testbenches, model tests, planted bugs) | 1,004 | Passed, 6 of 6 planted bugs caught, 324 model and script tests |
+| `synth-units` | 632 | Passed |
+| `netlist-smoke` | 579 | Passed, the `smoke` case bit-exact on the synthesized netlist |
+| `four-state` | 202 | Passed, 3 frames per subcarrier, 19,480 samples and none unknown after reset |
+| `full-length` | 98 | Passed, 7.9391 Gb/s at +200 ppm and 7.9359 Gb/s at -200 ppm |
+| `pnr-grades` (8 seeds side by side) | 2,110 | Grade 8 bar met, seed 3 and every grade 7 seed miss |
+| `bit GRADE=8` | 4 | Passed, 1,376,214 bytes |
+| `crossings GRADE=8` | 21 | Passed, 342 crossings within their bounds, smallest margin 1.421 ns (settling of the tick count) |
+| `io-budget GRADE=8` | 6 | Passed, 12 margins positive, every bus output from an ODDRX1F, every lane into an IDDRX2F |
+| `bit GRADE=7` | 5 | Passed, 1,373,752 bytes |
+| `crossings GRADE=7` | 22 | Passed, 342 crossings, smallest margin 1.158 ns (settling of `clock_good`) |
+| `io-budget GRADE=7` | 5 | Passed |
+
+The bitstreams were written under `build/bit` and are not kept. The
+`pnr-grades` step ends with status 1 whenever any of its eight seeds fails,
+which the grade 7 seeds and seed 3 do, and the script then judges the grade 8
+bar on its own.
+
+## Place and route
+
+MHz, targets 130.01 (`core_clk`), 125.03 (each `link_clk`), 140.02
+(`out_clk`) and 25 (`ref_clk`):
+
+| Grade, seed | `core_clk` | `link_clk[0]` | `link_clk[1]` | `link_clk[2]` | `link_clk[3]` | `out_clk` | `ref_clk` | Worst slack (ns) | Result |
+|---|---|---|---|---|---|---|---|---|---|
+| 8, 1 (committed) | 138.12 | 151.58 | 136.26 | 142.55 | 162.84 | 180.38 | 108.57 | 0.452 | met |
+| 8, 2 | 140.04 | 141.64 | 143.29 | 141.78 | 141.64 | 160.77 | 113.44 | 0.551 | met |
+| 8, 3 | 128.85 | 149.23 | 145.24 | 158.55 | 169.12 | 145.05 | 115.18 | -0.069 | `core_clk` misses |
+| 8, 4 | 139.16 | 158.20 | 142.88 | 161.19 | 156.23 | 165.73 | 122.67 | 0.506 | met |
+| 7, 1 | 117.22 | 129.79 | 130.75 | 129.47 | 148.30 | 147.71 | 97.24 | -0.839 | for information |
+| 7, 2 | 110.17 | 113.53 | 122.56 | 123.72 | 126.98 | 150.44 | 94.10 | -1.385 | for information |
+| 7, 3 | 130.34 | 130.29 | 126.23 | 142.39 | 142.07 | 138.05 | 98.02 | -0.102 | for information |
+| 7, 4 | 124.29 | 128.62 | 123.62 | 135.87 | 138.83 | 147.36 | 104.83 | -0.354 | for information |
+
+nextpnr reported no hold violation on any of the eight runs. Seed 1 uses
+39,848 LUT4 (47.6%), 51,837 flip-flops (62.0%) and 136 of 208 DP16KD, and
+`release_g8_s1.png` shows its placement.
+
+The worst `core_clk` path of seeds 3 and 4, and of grade 7 seeds 1 and 3, is
+the register file's lane status word. A lane report of one subcarrier's
+arbiter crosses the chip to the register file and then passes six LUTs of
+the status gather into `gather_lane_word` (seed 3):
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_core.g_subcarrier[3].u_core.u_arbiter.latest_report_TRELLIS_FF_Q_80.Q
+Info:    routing  4.01  4.41 Net u_core.latest_report[402] (20,18) -> (84,44)
+Info:      setup  0.00  7.76 Source u_core.u_host.u_registers.gather_lane_word_TRELLIS_FF_Q_7.DI
+Info: 1.48 ns logic, 6.29 ns routing
+```
+
+The status words are quasi-static, so the next fix is to register them where
+the reports land before the gather, which costs no read cycle. The worst
+path of seed 1 is an arbiter's `active_mask` into the write enable of a
+reader's distributed RAM (7.24 ns), and that of seed 2 the bare EBR read of
+a snapshot memory into its output register (7.14 ns). On grade 7 the same
+snapshot read (9.08 ns, seed 2) and the skew buffer's write pointer into a
+reader's fetch address (8.05 ns, seed 4) follow, and up to three link clocks
+miss per seed.
+
+# Earlier release run of `ed84a16`
+
 `make release` (`flow/release.sh`) ran from a clean clone of commit `ed84a16`
-with an empty home folder, on a machine shared with other jobs. Release 1.0
-is not met: `core_clk` misses on every grade 8 seed, and the netlist smoke
-test and the four-state run failed. Both checks were fixed after the
-release commit (`0673555` and `844269a`), and the release was not run again.
+with an empty home folder. That run did not meet release 1.0: `core_clk`
+missed on every grade 8 seed, and the netlist smoke test and the four-state
+run failed. Both checks were fixed in `0673555` and `844269a`, and run 7 of
+the place and route record and the run above followed.
 
 | Step | Time (s) | Result |
 |---|---:|---|
@@ -19,7 +89,7 @@ release commit (`0673555` and `844269a`), and the release was not run again.
 | `io-budget GRADE=8` | | Passed, 12 margins positive, every bus output from an ODDRX1F, every lane into an IDDRX2F |
 | `bit GRADE=8` | | Not reached in the run, see below |
 
-## Place and route
+### Place and route
 
 Grade 8 is the bar of this release. MHz, targets 130.01 (`core_clk`), 125.03
 (each `link_clk`), 140.02 (`out_clk`) and 25 (`ref_clk`):
@@ -43,7 +113,7 @@ Grade 7, recorded for information:
 nextpnr reported no hold violation on any of the eight runs. Every link clock
 meets on every grade 8 seed, and `out_clk` meets on seeds 1, 3 and 4. Seed 3
 uses 39,718 LUT4, 50,653 flip-flops (60.6%) and 136 of 208 DP16KD, and
-`release_g8_s3.png` shows its placement.
+`run6_g8_s3.png` under the place and route runs shows its placement.
 
 The worst `core_clk` paths of seeds 1 and 2 end on a single flip-flop that
 the placer put at the opposite edge of the chip from its unit. yosys maps the
@@ -61,19 +131,19 @@ The `out_clk` miss of seed 2 is the same pattern on an output check register
 (`half_crc`, 7.81 ns, 5.64 ns of it one route to (9,15)). On seeds 3 and 4 the
 limit is logic depth: the change detection of the configuration crossing in
 `link_host` (`frame_length` through seven LUTs to the enable of the held
-configuration word, 7.78 ns on seed 3). The fixes for the next run are to
-register the configuration change detection, to keep the synchronous resets
-of single flip-flops in the data input rather than on LSR, and to hold the
-units in regions of a floorplan.
+configuration word, 7.78 ns on seed 3). The fixes that followed (run 7)
+registered the configuration change detection and folded the synchronous
+resets and clock enables of few loads into the data logic. The floorplan was
+not needed.
 
-## What went wrong in the run
+### What went wrong in the run
 
 The release script ran `make bit` after the seeds, and `bit` depended on a
 passing `pnr`. With timing failed, `pnr` left no stamp, so `make bit` placed
 and routed seed 1 again instead of packing, and the grade 8 and grade 7
 bitstreams were not written. The run was stopped there, after the seeds,
 `crossings` and `io-budget` of grade 8 had finished. That rerun also removed
-seed 1's routed design and picture, so the picture here is seed 3's. The
+seed 1's routed design and picture, so the picture kept is seed 3's. The
 routed design of seed 3 packed with `ecppack --compress` into a 1,384,812-byte
 bitstream outside the script. The `bit` target was changed after the run to pack
 the existing routed design without placing again. The crossings and budget
