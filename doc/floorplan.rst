@@ -288,3 +288,8 @@ against 103.27, 108.03 and 97.10 without the floorplan, still limited by the
 counter read mux of the register file. The runs, the trials that led to this
 floorplan and the fixes that follow are recorded in the section Floorplan
 trial of the full-size place and route record under ``runs/pnr``.
+
+The release netlist met grade 8 without the floorplan, once synthesis folded
+the rare flip-flop resets and enables into logic so that no flip-flop had a
+control set of its own. The floorplan has not been tried on that netlist, so
+you apply it only with ``FLOORPLAN=flow/floorplan.py``.
