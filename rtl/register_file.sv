@@ -307,12 +307,15 @@ module register_file
   for (genvar lane = 0; lane < LANES; lane++) begin : g_read_words
     assign lane_control_word[lane] = {28'b0, lane_control[lane].lane_reset, lane_control[lane].err_gate,
                                       lane_control[lane].dv_gate, lane_control[lane].disable_lane};
-    // Show the locked fields only in lock
-    assign lane_status_word[lane]  = latest_report[lane].locked
-                                   ? {12'b0, sticky[lane], 4'b0, latest_report[lane].mfc, 2'b0,
-                                      latest_report[lane].rotation, latest_report[lane].inverted,
-                                      latest_report[lane].id, 1'b1}
-                                   : {12'b0, sticky[lane], 16'b0};
+    // Show the locked fields only in lock. The word is registered before the
+    // gather, because the reports come from arbiters across the chip, and
+    // a status read a cycle old is still current for the host.
+    always_ff @(posedge clk)
+      lane_status_word[lane] <= latest_report[lane].locked
+                              ? {12'b0, sticky[lane], 4'b0, latest_report[lane].mfc, 2'b0,
+                                 latest_report[lane].rotation, latest_report[lane].inverted,
+                                 latest_report[lane].id, 1'b1}
+                              : {12'b0, sticky[lane], 16'b0};
     assign in_check_read[lane]     = {15'b0, in_check_valid[lane], in_check_hold[lane][11:4],
                                       4'b0, in_check_hold[lane][3:0]};
     assign out_check_read[lane]    = {15'b0, out_check_valid[lane], out_check_hold[lane][11:4],
@@ -322,7 +325,8 @@ module register_file
   end
 
   for (genvar sc = 0; sc < SUBCARRIERS; sc++) begin : g_sc_words
-    assign sc_status_word[sc]    = {24'b0, lock_state[sc], started[sc], committed[sc], link_ready[sc], clock_good[sc]};
+    always_ff @(posedge clk)
+      sc_status_word[sc] <= {24'b0, lock_state[sc], started[sc], committed[sc], link_ready[sc], clock_good[sc]};
   end
 
   // Decode the address into one select flag per lane and register group,
