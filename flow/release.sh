@@ -14,7 +14,7 @@ if [ -n "$(git status --porcelain --untracked-files=normal)" ]; then
   exit 1
 fi
 mkdir -p "$folder"
-rm -f "$folder"/times.txt "$folder"/summary.md
+rm -f "$folder"/times.txt "$folder"/summary.md "$folder"/chain_failed.txt
 commit=$(git rev-parse HEAD)
 echo "=== release: commit $commit"
 
@@ -50,7 +50,13 @@ echo "=== release: place and route started in the background, log in $folder/pnr
   for grade in 8 7; do
     for target in bit crossings io-budget; do
       step_start=$(date +%s)
-      if $make_command --no-print-directory $target GRADE=$grade; then result=0; else result=1; status=1; fi
+      if $make_command --no-print-directory $target GRADE=$grade; then
+        result=0
+      else
+        result=1
+        status=1
+        echo "$target grade $grade" >> "$folder/chain_failed.txt"
+      fi
       echo "$target grade $grade: $(( $(date +%s) - step_start )) s, status $result" >> "$folder/times.txt"
     done
   done
@@ -90,6 +96,12 @@ grade8=pass
 grep -q "timing_summary: PASS" <(python3 scripts/timing_summary.py --seeds $(for s in 1 2 3 4; do echo "$build/pnr/g8_s$s"; done) \
   --committed "$build/pnr/g8_s$seed" 2>&1) || grade8=fail
 [ "$chain_status" -eq 0 ] || echo "=== release: the place and route chain reported a failure (see $folder/pnr.log)"
+
+# Fail on the routed checks, whose steps ran in the background chain. A seed
+# that misses timing fails pnr-grades, which the timing bar judges instead.
+if [ -s "$folder/chain_failed.txt" ]; then
+  while read -r check; do failed="${failed:+$failed, }$check"; done < "$folder/chain_failed.txt"
+fi
 echo "=== release: grade 8 timing bar: $grade8"
 echo "=== release: step times"
 cat "$folder/times.txt"

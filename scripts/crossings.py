@@ -350,14 +350,25 @@ class Design:
 
     def module_of(self, instance):
         # Take the source file of most registers named inside the instance,
-        # because flattening can also name a parent's register there
+        # because flattening can also name a parent's register there. Count
+        # only registers named after a register of their own, because the
+        # synthesis names chains of cells after any net they meet, and once
+        # named 416 register file flip-flops after a handshake's valid flag.
         if self._module_of is None:
             counts = defaultdict(lambda: defaultdict(int))
+            chained = defaultdict(lambda: defaultdict(int))
             for cell_name, cell in self.netlist.cells.items():
                 source = cell.get("attributes", {}).get("src", "").split("|")[0].split(":")[0]
-                if "." in cell_name and re.search(r"(^|/)rtl/", source) and cell["type"] == "TRELLIS_FF":
-                    counts[cell_name.rsplit(".", 1)[0]][Path(source).stem] += 1
-            self._module_of = {name: max(files, key=files.get) for name, files in counts.items()}
+                if "." not in cell_name or not re.search(r"(^|/)rtl/", source) or cell["type"] != "TRELLIS_FF":
+                    continue
+                instance_name, local = cell_name.rsplit(".", 1)
+                base = re.sub(r"_TRELLIS_FF_Q(_\d+)?$", "", local)
+                own = base != local and not re.search(r"_(LUT4|CCU2C|TRELLIS|DP16KD|DPRAM)", base)
+                (counts if own else chained)[instance_name][Path(source).stem] += 1
+            self._module_of = {}
+            for name in set(counts) | set(chained):
+                files = counts.get(name) or chained[name]
+                self._module_of[name] = max(files, key=files.get)
         return self._module_of.get(instance)
 
     def source_file(self, cell_name):

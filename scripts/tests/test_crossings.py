@@ -405,3 +405,16 @@ def test_output_without_timing_fails(tmp_path):
     result = run(tmp_path)
     assert result.returncode == 1
     assert "output mystery.F (TRELLIS_COMB) has no timing in the SDF" in result.stderr
+
+
+def test_foreign_registers_named_inside_a_handshake_pass(tmp_path):
+    design = build()
+
+    # Name registers of another module after a net of the handshake, as the
+    # synthesis names a chain of cells, and outnumber the handshake's own
+    for index in range(12):
+        name = f"u_report.dst_valid_TRELLIS_FF_CE_Q_LUT4_A_Z_TRELLIS_FF_Q_{index}"
+        design.flop(name, "clk_b", f"word_next{index}", f"word[{index}]", src="rtl/register_file.sv:300.5")
+    design.write(tmp_path)
+    result = run(tmp_path)
+    assert result.returncode == 0
