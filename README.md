@@ -27,47 +27,48 @@ are recorded under `runs/`.
 ### Release 1.0
 
 Release 1.0 is met on grade 8. `make release` ran from a clean clone of commit
-`b1ebdbf` with an empty home folder and passed every check in 3,070 s
-(record in `runs/release/README.md`). Later commits change only this README,
-the run records under `runs/` and an analysis script that no target uses.
-`DEVICE_ID` reads `0x7D5E0100`, release 1.0.
+`620f1ef` with an empty home folder and passed every check in 3,191 s
+(record in `runs/release/README.md`). Later commits change only this README
+and the run records under `runs/`. `DEVICE_ID` reads `0x7D5E0100`,
+release 1.0.
 
-| Check | Result at `b1ebdbf` |
+| Check | Result at `620f1ef` |
 |---|---|
-| CI (lint, audit, model tests, 24 testbench cases, coverage, unit testbenches, planted bugs) | Passed, 1,004 s inside the release run |
-| Synthesis and packing | 29,394 LUT4 and 5,131 CCU2C (39,656 LUTs), 51,837 flip-flops, 136 of 208 EBRs |
-| Grade 8 timing, committed seed 1 and one of seeds 2 to 4 | Met on seeds 1, 2 and 4. Seed 3 misses `core_clk` by 69 ps (128.85 MHz) |
-| Grade 7 timing, for information | Not met, `core_clk` 110.17 to 130.34 MHz, and a link clock or `out_clk` misses on every seed |
-| Clock crossings of the routed design | Passed on grade 8 and grade 7 seed 1, 342 crossings within their bounds, smallest margins 1.421 and 1.158 ns |
+| CI (lint, audit, model tests, 24 testbench cases, coverage, unit testbenches, planted bugs) | Passed, 827 s inside the release run, and 752 s from a clean clone with `.ci/run` |
+| Synthesis and packing | 29,388 LUT4 and 5,130 CCU2C (39,648 LUTs), 52,077 flip-flops, 136 of 208 EBRs |
+| Grade 8 timing, committed seed 1 and one of seeds 2 to 4 | Met on seeds 1, 2 and 4. Seed 3 misses `link_clk[1]` by 116 ps (123.24 MHz) |
+| Grade 7 timing, for information | Not met, `core_clk` 112.37 to 125.03 MHz, and one to three link clocks miss on every seed |
+| Clock crossings of the routed design | Passed on grade 8 and grade 7 seed 1, 342 crossings within their bounds, smallest margins 1.875 and 1.357 ns |
 | External interface budgets | Passed on grade 8 and grade 7 seed 1, 12 margins positive, every bus output from an ODDRX1F and every lane into an IDDRX2F |
-| Line coverage | 99.0%, 1,405 of 1,419 lines, 6 excluded with reasons |
+| Line coverage | 99.0%, 1,410 of 1,424 lines, 6 excluded with reasons |
 | Smoke test on the synthesized netlist | Passed, `smoke` bit-exact |
 | Four-state run in Icarus | Passed, 3 frames per subcarrier, no unknown sample after reset |
 | Full-length runs at +200 and -200 ppm | Passed, 7.9391 and 7.9359 Gb/s of payload, 88.6% of the bus, no refused FIFO write, every frame bit-exact |
-| Grade 8 and grade 7 bitstreams | Packed with `ecppack` (1,376,214 and 1,373,752 bytes), not kept |
+| Grade 8 and grade 7 bitstreams | Packed with `ecppack` (1,377,203 and 1,377,220 bytes), not kept |
 
-Grade 8, commit `b1ebdbf`, MHz:
+Grade 8, commit `620f1ef`, MHz:
 
 | Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| `core_clk` | 130.01 | 138.12 | 140.04 | 128.85 | 139.16 |
-| `link_clk[0]` | 125.03 | 151.58 | 141.64 | 149.23 | 158.20 |
-| `link_clk[1]` | 125.03 | 136.26 | 143.29 | 145.24 | 142.88 |
-| `link_clk[2]` | 125.03 | 142.55 | 141.78 | 158.55 | 161.19 |
-| `link_clk[3]` | 125.03 | 162.84 | 141.64 | 169.12 | 156.23 |
-| `out_clk` | 140.02 | 180.38 | 160.77 | 145.05 | 165.73 |
-| `ref_clk` | 25.00 | 108.57 | 113.44 | 115.18 | 122.67 |
+| `core_clk` | 130.01 | 141.18 | 145.88 | 151.42 | 151.72 |
+| `link_clk[0]` | 125.03 | 142.47 | 144.82 | 140.71 | 156.59 |
+| `link_clk[1]` | 125.03 | 145.77 | 144.47 | 123.24 | 147.25 |
+| `link_clk[2]` | 125.03 | 161.19 | 143.35 | 138.22 | 164.80 |
+| `link_clk[3]` | 125.03 | 162.02 | 135.56 | 156.10 | 159.44 |
+| `out_clk` | 140.02 | 170.88 | 168.29 | 174.34 | 163.93 |
+| `ref_clk` | 25.00 | 123.76 | 111.58 | 116.88 | 111.05 |
 
-nextpnr reported no hold violation on any seed. Closure came from three
-changes after the earlier release run of `ed84a16` (`runs/pnr/README.md`, run
-7). Synchronous resets of fewer than 8 loads and clock enables of fewer than
-4 are folded into the data logic, because yosys had put clear conditions on
-LSR pins and the placer stranded those flip-flops, each in a control set of
-its own, at the far edge of the chip. The configuration crossing of
-`link_host` compares a registered copy of the word in 8-bit chunks, and the
-counter read mux has a register after its link and core parts. Seeds 3 and
-4 are limited by the register file's lane status word (7.76 ns on seed 3,
-a lane report across the chip and six LUTs).
+nextpnr reported no hold violation on any seed. Closure came from four
+changes after the earlier release run of `ed84a16` (`runs/pnr/README.md`,
+runs 7 to 9). Synchronous resets of fewer than 8 loads and clock enables of
+fewer than 4 are folded into the data logic, because yosys had put clear
+conditions on LSR pins and the placer stranded those flip-flops, each in a
+control set of its own, at the far edge of the chip. The configuration
+crossing of `link_host` compares a registered copy of the word in 8-bit
+chunks, the counter read mux has a register after its link and core parts,
+and the lane and subcarrier status words are registered before the read
+gather. Seed 3 misses on a frame tracker path whose cells the placer spread
+over 28 rows (8.11 ns).
 
 ### Met
 
@@ -77,40 +78,38 @@ a lane report across the chip and six LUTs).
 | Lock within eight frames in 99.9% of acquisitions at 3e-2 | 8,000 of 8,000 cold starts, one-sided 95% lower bound 99.963% | `623e9f1`, `runs/statistics/README.md` |
 | Relock within eight frames of a returning clock | 8,000 of 8,000, lower bound 99.963%, worst trial 7.69 frames | `623e9f1`, `runs/statistics/README.md` |
 | No squelch from line errors in lock | 0 squelches, losses and false slips in 1e7 locked lane-frames | `623e9f1`, `runs/statistics/README.md` |
-| RTL matches the model bit for bit on short frames with skew, swaps, inversions, slips, lost clocks, each reset alone, drifting clocks and cut SPI transfers | 24 of 24 testbench cases pass | `b1ebdbf`, `make sim` in the release run |
-| Each reset alone in mid-traffic, with an access in the first core cycle after it | Cases `reset_pin`, `reset_core`, `reset_out`, `reset_link`, `reset_lane` pass | `b1ebdbf`, `make sim` in the release run |
-| Planted bugs caught by CI | 6 of 6 active rows caught (2 more rows equivalent, with reasons) | `b1ebdbf`, `make mutants` in the release run |
-| CI passes from a clean clone with an empty home folder | 786 s, every step passed (1,004 s inside the release run of `b1ebdbf`) | `0d0586c`, `.ci/run` |
+| RTL matches the model bit for bit on short frames with skew, swaps, inversions, slips, lost clocks, each reset alone, drifting clocks and cut SPI transfers | 24 of 24 testbench cases pass | `620f1ef`, `make sim` in the release run |
+| Each reset alone in mid-traffic, with an access in the first core cycle after it | Cases `reset_pin`, `reset_core`, `reset_out`, `reset_link`, `reset_lane` pass | `620f1ef`, `make sim` in the release run |
+| Planted bugs caught by CI | 6 of 6 active rows caught (2 more rows equivalent, with reasons) | `620f1ef`, `make mutants` in the release run |
+| CI passes from a clean clone with an empty home folder | 752 s, every step passed (827 s inside the release run) | `620f1ef`, `.ci/run` |
 | Commit protocol model-checked | Both Murphi models pass in under five minutes each | `071671c`, `make model`, `runs/statistics/models.md` |
-| Every port on its pin, bank and I/O standard | Constraint audit passes, 25 bad inputs fail it | `b1ebdbf`, `make audit` in the release run |
-| Line coverage of at least 90% | 99.0% | `b1ebdbf`, `make coverage` in the release run |
-| Bus payload at the stated rates | 7.9391 Gb/s at +200 ppm, no overflow, lost or repeated beat | `b1ebdbf`, `make full-length` in the release run, `runs/full_length/README.md` |
-| No unknown control output after reset in a four-state run | 3 frames per subcarrier, no unknown sample after reset | `b1ebdbf`, `make four-state` in the release run |
-| Grade 8 timing on the committed seed and one other, hold included | Seeds 1, 2 and 4 meet every clock, `core_clk` at 138.12, 140.04 and 139.16 MHz | `b1ebdbf`, `make release`, `runs/release/README.md` |
-| Clock crossings and external interface budgets on the routed design | 342 crossings within their bounds, 12 budget margins positive, on both grades | `b1ebdbf`, `make crossings` and `make io-budget` in the release run |
-| Units timed alone a third above their clock on grade 8 | link side 169.29 MHz (target 167), core subcarrier 214.64 MHz (173), host interface 197.94 MHz (173), output path 270.34 MHz in `core_clk` (173) and 202.31 MHz in `out_clk` (187), `link_host` 202.39 MHz in `core_clk` (173) and 229.62 MHz in `link_clk` (167), seed 1 | RTL of `b1ebdbf` with the unit scripts of `278ab87`, `runs/ooc/core/README.md`, `runs/ooc/link/README.md` |
+| Every port on its pin, bank and I/O standard | Constraint audit passes, 25 bad inputs fail it | `620f1ef`, `make audit` in the release run |
+| Line coverage of at least 90% | 99.0% | `620f1ef`, `make coverage` in the release run |
+| Bus payload at the stated rates | 7.9391 Gb/s at +200 ppm, no overflow, lost or repeated beat | `620f1ef`, `make full-length` in the release run, `runs/full_length/README.md` |
+| No unknown control output after reset in a four-state run | 3 frames per subcarrier, no unknown sample after reset | `620f1ef`, `make four-state` in the release run |
+| Grade 8 timing on the committed seed and one other, hold included | Seeds 1, 2 and 4 meet every clock, `core_clk` at 141.18, 145.88 and 151.72 MHz | `620f1ef`, `make release`, `runs/release/README.md` |
+| Clock crossings and external interface budgets on the routed design | 342 crossings within their bounds, 12 budget margins positive, on both grades | `620f1ef`, `make crossings` and `make io-budget` in the release run |
+| Units timed alone a third above their clock on grade 8 | host interface 185.43 MHz (target 173) at `620f1ef`. Link side 169.29 MHz (167), core subcarrier 214.64 MHz (173), output path 270.34 MHz in `core_clk` (173) and 202.31 MHz in `out_clk` (187), `link_host` 202.39 MHz in `core_clk` (173) and 229.62 MHz in `link_clk` (167) at `b1ebdbf`, whose RTL of these units `620f1ef` keeps. Seed 1 each | unit scripts of `278ab87`, `runs/ooc/core/README.md`, `runs/ooc/link/README.md` |
 
 ### Known issues
 
 1. **Grade 8 seed 3.** The release bar is met on the committed seed 1 and
-   on seeds 2 and 4, but seed 3 misses `core_clk` by 69 ps (128.85 MHz).
-   Its worst path, also the worst of seed 4, is the register file's lane
-   status word: a lane report of one subcarrier's arbiter crosses the chip
-   (4.01 ns) and passes six LUTs of the status gather into
-   `gather_lane_word` (7.76 ns). The status words are quasi-static, so
-   registering them where the reports land, before the gather, would remove
-   it without a read cycle. That change was not made in this release.
+   on seeds 2 and 4, but seed 3 misses `link_clk[1]` by 116 ps
+   (123.24 MHz). The placer put one frame tracker's `entry_lock` flag 28
+   rows from the word decode that it feeds, and the path passes six LUTs
+   into the check word CRC (8.11 ns, three routes of 1.1 to 2.6 ns). The
+   link side meets its margin target out of context on seeds 1 and 2.
 2. **Grade 7.** For information only in this release. On the release
-   netlist `core_clk` reaches 110.17 to 130.34 MHz, `out_clk` 138.05 to
-   150.44 MHz and the slowest link clock 113.53 MHz on the four seeds. Seed
-   3 comes closest, with `core_clk` met and `out_clk` 138.05 MHz on the
-   output FIFO level flags. The other limits are the lane status word
-   (item 1), the bare EBR read of the snapshot memory into its register
-   (9.08 ns on seed 2), the skew buffer's write pointer into a reader's
-   fetch address (8.05 ns on seed 4) and, on the link clocks, the bare EBR
-   read of the metric RAM (item 3, 8.81 ns on seed 2) and the tick count
-   crossing's event (8.09 ns on seed 4). Out of context on grade 7 the host
-   interface (169.35 MHz, the tick period clamp), the `core_clk` side of
+   netlist `core_clk` reaches 112.37 to 125.03 MHz, `out_clk` 142.59 to
+   152.42 MHz and the slowest link clock 109.94 MHz on the four seeds. The
+   `core_clk` limits are the bare EBR read of the snapshot memory into its
+   register (8.90 ns on seed 3), a barrier step into the synchronous reset
+   of an overflow event register (8.08 ns on seed 1), a reader's
+   distributed RAM write enable (8.00 ns on seed 2) and a deframer's reset
+   copy into another subcarrier's held tick (8.13 ns on seed 4). The link
+   clocks are limited by the bare EBR read of the metric RAM (item 3) and
+   by tracker logic. Out of context on grade 7 the host interface
+   (169.35 MHz at `b1ebdbf`, the tick period clamp), the `core_clk` side of
    `link_host` (169.49 MHz, the snapshot EBR read) and the link side
    (149.68 MHz) miss their 173 and 167 MHz margin targets
    (`runs/ooc/core/README.md`, `runs/ooc/link/README.md`).
@@ -174,7 +173,11 @@ a lane report across the chip and six LUTs).
     nextpnr does not time the IDDRX2F inputs.
 13. **Crossing bounds.** The settling bound of a synchronizer is an assumed
     rule with no MTBF figure, and nextpnr gives the global clocks no delay,
-    so clock skew is missing from the routed crossing delays.
+    so clock skew is missing from the routed crossing delays. The check
+    takes the module of an instance from the source files of the registers
+    named inside it. That vote misjudged an output check handshake in the
+    release run of `4da2392`, and it now counts only registers named after
+    a net of their own, which is still a rule about yosys's naming.
 14. **Planted bugs.** Rows m001 and m002 are marked equivalent by argument
     (a power-on reset request that ends while the core is held in reset for
     PLL lock, and a zero bit cut off by its assignment), not by a proof.

@@ -34,6 +34,8 @@ machine.
 | 7 | same | 7, 1 and 2 | 125.64, 119.23 | 121.43, 122.62 | 153.23, 144.93 | for information, `core_clk` and one link clock miss |
 | 8 (release run) | commit `b1ebdbf` (tick compare a cycle ahead, power-on value of the local configuration reset) | 8, 1 to 4 | 138.12, 140.04, 128.85, 139.16 | 136.26, 141.64, 145.24, 142.88 | 180.38, 160.77, 145.05, 165.73 | seeds 1, 2 and 4 meet every clock, seed 3 misses `core_clk` (`runs/release/README.md`) |
 | 8 (release run) | same | 7, 1 to 4 | 117.22, 110.17, 130.34, 124.29 | 129.47, 113.53, 126.23, 123.62 | 147.71, 150.44, 138.05, 147.36 | for information |
+| 9 (release runs) | commits `4da2392` and `620f1ef` (status words registered before the read gather), one netlist | 8, 1 to 4 | 141.18, 145.88, 151.42, 151.72 | 142.47, 135.56, 123.24, 147.25 | 170.88, 168.29, 174.34, 163.93 | seeds 1, 2 and 4 meet every clock, seed 3 misses `link_clk[1]` (`runs/release/README.md`) |
+| 9 (release runs) | same | 7, 1 to 4 | 123.70, 125.03, 112.37, 122.94 | 124.72, 123.09, 109.94, 139.65 | 143.43, 152.42, 148.37, 142.59 | for information |
 
 Utilisation of run 3 (grade 8, seed 1): 40,788 LUT4 of 83,640 (48.8%),
 50,412 flip-flops (60.3%), 136 DP16KD of 208, 2 EHXPLLL, 4 CLKDIVF, 4
@@ -367,3 +369,22 @@ counters (8.39 ns), and one link clock missed on each seed (121.43 and
 generator and the power-on value of the local configuration reset, so its
 own release run is the record of the netlist that ships
 (`runs/release/README.md`).
+
+## Runs 8 and 9
+
+Run 8 is the release run of `b1ebdbf`. It met the grade 8 bar on seeds 1, 2
+and 4, and seed 3 missed `core_clk` by 69 ps. The worst `core_clk` path of
+seeds 3 and 4 was the register file's lane status word, where a lane report
+crossed the chip and passed six LUTs of the read gather (7.76 ns on seed 3).
+`4da2392` registers the lane and subcarrier status words before the gather,
+which adds no read cycle. `run8_g8_s1.png` shows seed 1 of run 8.
+
+Run 9 is the release run of that RTL, first from `4da2392` and again from
+`620f1ef`, whose changes are in the crossing check and the release script
+only. Both gave the same netlist and the same figures on every seed.
+`core_clk` gained 3 to 23 MHz on the four grade 8 seeds (141.18 to
+151.72 MHz), and its worst paths are now a snapshot EBR read and the reader
+RAM write enables. Seed 3 instead misses `link_clk[1]` by 116 ps on a
+tracker path whose cells lie 28 rows apart. On grade 7, `core_clk` rose by 6.5 and
+14.9 MHz on seeds 1 and 2, fell by 1.4 MHz on seed 4 and fell from 130.34 to
+112.37 MHz on seed 3, where that seed's link clocks also fell.

@@ -1,10 +1,109 @@
 # Release 1.0 run
 
-`make release` (`flow/release.sh`) ran from a clean clone of commit `b1ebdbf`
+`make release` (`flow/release.sh`) ran from a clean clone of commit `620f1ef`
 with an empty home folder, on a machine shared with other jobs. Every release
 check passed and the grade 8 timing bar is met: the committed seed 1 and
-seeds 2 and 4 meet every clock, and seed 3 misses `core_clk` by 69 ps. The
-script ended with "every check passed" after 3,070 s.
+seeds 2 and 4 meet every clock, and seed 3 misses `link_clk[1]` by 116 ps.
+The script ended with "every check passed" after 3,191 s.
+
+| Step | Time (s) | Result |
+|---|---:|---|
+| Synthesis | 554 | Passed, 29,388 LUT4, 5,130 CCU2C, 52,077 flip-flops, 136 DP16KD |
+| `ci` (lint, audit, 24 cases, coverage, unit testbenches, model tests, planted bugs) | 827 | Passed, 6 of 6 planted bugs caught, 325 model and script tests |
+| `synth-units` | 547 | Passed |
+| `netlist-smoke` | 668 | Passed, the `smoke` case bit-exact on the synthesized netlist |
+| `four-state` | 165 | Passed, 3 frames per subcarrier, 19,480 samples and none unknown after reset |
+| `full-length` | 127 | Passed, 7.9391 Gb/s at +200 ppm and 7.9359 Gb/s at -200 ppm |
+| `pnr-grades` (8 seeds side by side) | 2,560 | Grade 8 bar met, seed 3 and every grade 7 seed miss |
+| `bit GRADE=8` | 6 | Passed, 1,377,203 bytes |
+| `crossings GRADE=8` | 31 | Passed, 342 crossings within their bounds, smallest margin 1.875 ns (settling in the lane configuration and error event crossings) |
+| `io-budget GRADE=8` | 7 | Passed, 12 margins positive, every bus output from an ODDRX1F, every lane into an IDDRX2F |
+| `bit GRADE=7` | 4 | Passed, 1,377,220 bytes |
+| `crossings GRADE=7` | 23 | Passed, 342 crossings, smallest margin 1.357 ns (settling of the tick count) |
+| `io-budget GRADE=7` | 6 | Passed |
+
+The bitstreams were written under `build/bit` and are not kept. The
+`pnr-grades` step ends with status 1 whenever any of its eight seeds fails,
+and the script judges the grade 8 bar on its own.
+
+## Place and route
+
+MHz, targets 130.01 (`core_clk`), 125.03 (each `link_clk`), 140.02
+(`out_clk`) and 25 (`ref_clk`):
+
+| Grade, seed | `core_clk` | `link_clk[0]` | `link_clk[1]` | `link_clk[2]` | `link_clk[3]` | `out_clk` | `ref_clk` | Worst slack (ns) | Result |
+|---|---|---|---|---|---|---|---|---|---|
+| 8, 1 (committed) | 141.18 | 142.47 | 145.77 | 161.19 | 162.02 | 170.88 | 123.76 | 0.609 | met |
+| 8, 2 | 145.88 | 144.82 | 144.47 | 143.35 | 135.56 | 168.29 | 111.58 | 0.621 | met |
+| 8, 3 | 151.42 | 140.71 | 123.24 | 138.22 | 156.10 | 174.34 | 116.88 | -0.116 | `link_clk[1]` misses |
+| 8, 4 | 151.72 | 156.59 | 147.25 | 164.80 | 159.44 | 163.93 | 111.05 | 1.042 | met |
+| 7, 1 | 123.70 | 125.58 | 140.43 | 138.99 | 124.72 | 143.43 | 97.77 | -0.392 | for information |
+| 7, 2 | 125.03 | 126.33 | 142.59 | 142.73 | 123.09 | 152.42 | 105.41 | -0.306 | for information |
+| 7, 3 | 112.37 | 127.63 | 109.94 | 111.46 | 139.08 | 148.37 | 95.47 | -1.207 | for information |
+| 7, 4 | 122.94 | 139.65 | 140.86 | 142.11 | 150.92 | 142.59 | 95.47 | -0.442 | for information |
+
+nextpnr reported no hold violation on any of the eight runs. Seed 1 uses
+39,840 LUT4 (47.6%), 52,077 flip-flops (62.3%) and 136 of 208 DP16KD, and
+`release_g8_s1.png` shows its placement.
+
+Seed 3 misses on a frame tracker of subcarrier 1. The placer put its
+`entry_lock` flag 28 rows from the word decode that it feeds, and the path
+passes six LUTs into the check word CRC, with three routes of 1.1 to 2.6 ns:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_core.g_subcarrier[1].u_link.g_lane[0].u_tracker.entry_lock_TRELLIS_FF_Q.Q
+Info:    routing  2.56  2.95 Net u_core.g_subcarrier[1].u_link.g_lane[0].u_tracker.entry_lock (19,20) -> (32,48)
+Info:    routing  1.31  4.44 Net ...u_tracker.info_report_TRELLIS_FF_Q_DI_LUT4_Z_C[1] (32,48) -> (33,33)
+Info:    routing  1.13  6.39 Net ...u_tracker.crc_TRELLIS_FF_Q_2_DI_LUT4_Z_D_LUT4_Z_D_LUT4_D_Z[0] (33,33) -> (34,48)
+8.11 ns to u_core.g_subcarrier[1].u_link.g_lane[0].u_tracker.crc_TRELLIS_FF_Q_1.DI
+```
+
+The link side meets 167 MHz out of context on seeds 1 and 2, so the miss
+is one of placement. The lane status word, which limited `core_clk` on seeds 3 and 4
+of the previous run of `b1ebdbf`, is now a register before the gather, and
+`core_clk` reaches 141.18 to 151.72 MHz. Its worst paths are the bare EBR
+read of a snapshot memory into its output register (7.08 and 6.86 ns on
+seeds 1 and 2) and a reader's head word or lane mask into the write enable
+of its distributed RAM (6.60 and 6.59 ns on seeds 3 and 4). `out_clk` is
+led by the output FIFO level flags (5.74 to 6.10 ns).
+
+On grade 7, for information, `core_clk` reaches 112.37 to 125.03 MHz and
+one to three link clocks miss on every seed. The limits are the snapshot EBR
+read (8.90 ns on seed 3), a barrier step into the synchronous reset of an
+overflow event register (8.08 ns on seed 1), a reader's distributed RAM
+write enable (8.00 ns on seed 2) and a deframer's reset copy into another
+subcarrier's held tick (8.13 ns on seed 4).
+
+## Run of the branch commit `4da2392`
+
+The same RTL was first released from commit `4da2392`, before the fixes of
+`620f1ef`, which change only `scripts/crossings.py`, its tests and
+`flow/release.sh`. Synthesis and every seed gave the figures above. The run
+ended with "every check passed", yet the crossing checks of both grades had
+failed:
+
+```
+error: u_core.u_output.u_check.g_cross[0].u_word.u_ack_sync (core_clk to out_clk, first stage): missing from the crossing table
+error: u_core.u_output.u_check.g_cross[0].u_word.u_req_sync (out_clk to core_clk, first stage): missing from the crossing table
+crossings: FAIL: 2 errors (24 s)
+```
+
+yosys had named 416 of the new status word registers after the `dst_valid`
+net of that handshake, and the check took the module of an instance from
+the source file of most registers named inside it, so it judged the
+handshake to be `register_file`. The check now counts only registers named
+after a net of their own, with a test that failed before the change. The
+release script had run `crossings` in its background chain and only
+printed the chain's status, so it now collects the failures of `bit`,
+`crossings` and `io-budget` from the chain. A run with a stub `make` that
+fails `crossings GRADE=8` ended "NOT MET (failed: crossings grade 8)".
+
+# Release run of `b1ebdbf`
+
+This run, from a clean clone of commit `b1ebdbf` with an empty home folder,
+passed every release check and met the grade 8 bar on seeds 1, 2 and 4.
+Seed 3 missed `core_clk` by 69 ps. The script ended with "every check
+passed" after 3,070 s.
 
 | Step | Time (s) | Result |
 |---|---:|---|
@@ -27,7 +126,7 @@ The bitstreams were written under `build/bit` and are not kept. The
 which the grade 7 seeds and seed 3 do, and the script then judges the grade 8
 bar on its own.
 
-## Place and route
+## Place and route of `b1ebdbf`
 
 MHz, targets 130.01 (`core_clk`), 125.03 (each `link_clk`), 140.02
 (`out_clk`) and 25 (`ref_clk`):
@@ -45,7 +144,7 @@ MHz, targets 130.01 (`core_clk`), 125.03 (each `link_clk`), 140.02
 
 nextpnr reported no hold violation on any of the eight runs. Seed 1 uses
 39,848 LUT4 (47.6%), 51,837 flip-flops (62.0%) and 136 of 208 DP16KD, and
-`release_g8_s1.png` shows its placement.
+`run8_g8_s1.png` under the place and route runs shows its placement.
 
 The worst `core_clk` path of seeds 3 and 4, and of grade 7 seeds 1 and 3, is
 the register file's lane status word. A lane report of one subcarrier's
@@ -59,8 +158,8 @@ Info:      setup  0.00  7.76 Source u_core.u_host.u_registers.gather_lane_word_T
 Info: 1.48 ns logic, 6.29 ns routing
 ```
 
-The status words are quasi-static, so the next fix is to register them where
-the reports land before the gather, which costs no read cycle. The worst
+The status words are quasi-static, so `4da2392` registers them before the
+gather, which costs no read cycle. The worst
 path of seed 1 is an arbiter's `active_mask` into the write enable of a
 reader's distributed RAM (7.24 ns), and that of seed 2 the bare EBR read of
 a snapshot memory into its output register (7.14 ns). On grade 7 the same
@@ -68,7 +167,8 @@ snapshot read (9.08 ns, seed 2) and the skew buffer's write pointer into a
 reader's fetch address (8.05 ns, seed 4) follow, and up to three link clocks
 miss per seed.
 
-# Earlier release run of `ed84a16`
+
+# Release run of `ed84a16`
 
 `make release` (`flow/release.sh`) ran from a clean clone of commit `ed84a16`
 with an empty home folder. That run did not meet release 1.0: `core_clk`
@@ -89,7 +189,7 @@ the place and route record and the run above followed.
 | `io-budget GRADE=8` | | Passed, 12 margins positive, every bus output from an ODDRX1F, every lane into an IDDRX2F |
 | `bit GRADE=8` | | Not reached in the run, see below |
 
-### Place and route
+## Place and route of `ed84a16`
 
 Grade 8 is the bar of this release. MHz, targets 130.01 (`core_clk`), 125.03
 (each `link_clk`), 140.02 (`out_clk`) and 25 (`ref_clk`):
@@ -136,7 +236,7 @@ registered the configuration change detection and folded the synchronous
 resets and clock enables of few loads into the data logic. The floorplan was
 not needed.
 
-### What went wrong in the run
+## What went wrong in that run
 
 The release script ran `make bit` after the seeds, and `bit` depended on a
 passing `pnr`. With timing failed, `pnr` left no stamp, so `make bit` placed

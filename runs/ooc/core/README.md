@@ -12,6 +12,16 @@ once they sit in the full image with longer routes: 173 MHz for `core_clk`
 (125 MHz). Grade 8 must meet these targets. Grade 7 is run with the same
 targets and reported.
 
+## Host interface at commit `620f1ef`
+
+Commit `620f1ef` registers the lane and subcarrier status words of the
+register file before its read gather. `host_interface` was run again with
+`runs/ooc/core/ooc.sh host_interface 8 1` and reached 185.43 MHz against
+173 MHz on grade 8, seed 1. The limit is now the write decode of the
+register file (`read_address` into the enable of `frame_length`, 5.39 ns,
+4.10 ns of it routing). The other units, grade 7 and the other seeds were
+not run on this commit.
+
 ## Results of commit `b1ebdbf`
 
 The netlists are those of commit `b1ebdbf` (the tick period compared a cycle
