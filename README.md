@@ -107,8 +107,9 @@ over 28 rows (8.11 ns).
    of an overflow event register (8.08 ns on seed 1), a reader's
    distributed RAM write enable (8.00 ns on seed 2) and a deframer's reset
    copy into another subcarrier's held tick (8.13 ns on seed 4). The link
-   clocks are limited by the bare EBR read of the metric RAM (item 3) and
-   by tracker logic. Out of context on grade 7 the host interface
+   clocks are limited by the bare EBR read of the metric RAM (item 3, up to
+   9.10 ns), by tracker logic and by the fan-out of a link reset copy
+   (7.96 ns). Out of context on grade 7 the host interface
    (169.35 MHz at `b1ebdbf`, the tick period clamp), the `core_clk` side of
    `link_host` (169.49 MHz, the snapshot EBR read) and the link side
    (149.68 MHz) miss their 173 and 167 MHz margin targets
@@ -137,8 +138,8 @@ over 28 rows (8.11 ns).
    `core_clk` did not improve, and nextpnr put 2 or 3 LUTs of the output
    region outside it on every seed, which the placement check reports as a
    failure (`runs/pnr/README.md`, floorplan trial).
-6. **Resource estimates.** The whole design takes 39,656 LUTs (29,394 LUT4
-   and 5,131 CCU2C at two each) against the estimate of 49,000 and all 136
+6. **Resource estimates.** The whole design takes 39,648 LUTs (29,388 LUT4
+   and 5,130 CCU2C at two each) against the estimate of 49,000 and all 136
    estimated EBRs (release synthesis). The register file and the 69
    held-data crossings take far more than the 1,500 LUTs estimated for the
    host logic, and the data path units take less than theirs
