@@ -16,6 +16,8 @@ module alignment_arbiter
   input  logic [3:0]       lane_enable,
   input  logic [3:0]       lane_reset,
   input  logic             lane_blocked,    // an enabled lane in its lane reset
+  input  logic [1:0]       generation,      // of the frame length in use
+  input  logic             length_change,   // one cycle, clears every report
   input  logic [10:0]      skew_limit,
   input  logic             idle,
   input  logic             squelch_known,
@@ -55,20 +57,22 @@ module alignment_arbiter
   logic [3:0][10:0] distance;
   logic [3:0]  pointer_ok;
 
-  // Take only reports raised since the buffers last left reset. A report
-  // sent just before a link reset can still be in its crossing, and one
-  // held there by a core reset can arrive after the release. The report
+  // Take only reports raised since the buffers last left reset and found at
+  // the frame length in use. A report sent just before a link reset can
+  // still be in its crossing, and one held there by a core reset can arrive
+  // after the release. The report
   // is registered with its result, as if its crossing took a cycle more,
   // so that a check starts from flip-flops.
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++)
-      fresh[lane] <= !rst && report_valid[lane] && report_epoch[lane] == write_epoch && !lane_reset[lane];
+      fresh[lane] <= !rst && report_valid[lane] && report_epoch[lane] == write_epoch && !lane_reset[lane]
+                     && report[lane].generation == generation;
     report_held <= report;
   end
 
   // keep the latest report of every lane
   always_ff @(posedge clk) begin
-    if (rst || !write_active) begin
+    if (rst || !write_active || length_change) begin
       latest_report <= '0;
     end else begin
       for (int lane = 0; lane < 4; lane++)
@@ -91,8 +95,8 @@ module alignment_arbiter
   // Run the check over several cycles because a commit is rare. A new
   // arrival restarts it, so the last report of a frame always decides.
   always_ff @(posedge clk) begin
-    if (rst || !ready || check_start) begin
-      stage1_valid <= check_start && !rst;
+    if (rst || !ready || check_start || length_change) begin
+      stage1_valid <= check_start && !rst && !length_change;
       stage2_valid <= 1'b0;
       stage3_valid <= 1'b0;
       stage4_valid <= 1'b0;
@@ -188,7 +192,7 @@ module alignment_arbiter
 
   // register the commit, it fans out to every reader
   always_ff @(posedge clk) begin
-    commit <= !rst && !commit && waiting && spread_passed && &pointer_ok && ready && !check_start;
+    commit <= !rst && !commit && waiting && spread_passed && &pointer_ok && ready && !check_start && !length_change;
   end
 
 `ifndef SYNTHESIS

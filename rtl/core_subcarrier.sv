@@ -20,6 +20,7 @@ module core_subcarrier
 
   // settings from the register file
   input  logic [12:0]          frame_length,
+  input  logic [1:0]           generation,      // steps at every change of frame_length
   input  logic [10:0]          skew_limit,
   input  logic [3:0]           lane_disable,
   input  logic [3:0]           lane_reset,
@@ -73,6 +74,11 @@ module core_subcarrier
   logic [3:0]      lane_disable_local;
   logic [3:0]      lane_reset_local;
   logic            lane_blocked;
+  logic [1:0]      generation_local;
+  logic [1:0]      generation_last;
+  logic            length_change;
+  logic            length_change_last;
+  logic            length_squelch;
 
   logic            step, marker_release, first_release, hold, payload, beat_last;
   logic [3:0][3:0] symbol;
@@ -97,6 +103,17 @@ module core_subcarrier
     lane_blocked       <= |(lane_reset & ~lane_disable);
   end
 
+  // Squelch at once on a change of frame length, and once more a cycle
+  // later, because a commit raised in the cycle of the change lands after it.
+  always_ff @(posedge clk) begin
+    generation_local   <= generation;
+    generation_last    <= generation_local;
+    length_change      <= generation_local != generation_last;
+    length_change_last <= length_change;
+  end
+
+  assign length_squelch = length_change || length_change_last;
+
   // Check for a commit only while the output side is out of reset, because
   // the lane map could not be sent and the buffers would fill meanwhile.
   alignment_arbiter u_arbiter (
@@ -106,6 +123,8 @@ module core_subcarrier
     .lane_enable   (~lane_disable_local),
     .lane_reset    (lane_reset_local),
     .lane_blocked,
+    .generation    (generation_last),
+    .length_change,
     .skew_limit,
     .idle          (!committed && fifo_ready),
     .squelch_known, .squelch_mfc,
@@ -203,7 +222,7 @@ module core_subcarrier
   end
 
   assign mismatch_lanes = (running && step) ? barrier_mismatch : 4'b0;
-  assign squelch        = committed && ((running && mismatch_step) || other_cause);
+  assign squelch        = committed && ((running && mismatch_step) || other_cause || length_squelch);
 
   always_ff @(posedge clk) begin
     if (reset_local) begin
@@ -211,9 +230,11 @@ module core_subcarrier
       mismatch_event <= '0;
       overflow_event <= '0;
     end else begin
-      mismatch_event <= squelch ? mismatch_lanes : 4'b0;
-      overflow_event <= squelch ? overflow_lanes : 4'b0;
-      if (squelch) begin
+      mismatch_event <= squelch && !length_squelch ? mismatch_lanes : 4'b0;
+      overflow_event <= squelch && !length_squelch ? overflow_lanes : 4'b0;
+      if (length_squelch) begin
+        squelch_known <= 1'b0;
+      end else if (squelch) begin
         squelch_known <= 1'b1;
         squelch_mfc   <= (running && mismatch_step) ? stream_mfc + 4'd1 : stream_mfc;
       end

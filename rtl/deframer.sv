@@ -49,7 +49,7 @@ module deframer
   logic            sending;
   logic            sof_pending;
   logic            slipped;
-  logic            opening_id_bad;
+  logic            opening_bad;
   logic            armed;
   logic [3:0]      next_mfc;
   logic            start_now;
@@ -106,7 +106,7 @@ module deframer
     end
   end
 
-  assign closing_error = slipped || |marker_miss || |marker_id_bad || opening_id_bad;
+  assign closing_error = slipped || |marker_miss || |marker_id_bad || opening_bad;
 
   // frames, beats and the held beat
   always_ff @(posedge clk) begin
@@ -128,7 +128,7 @@ module deframer
         held_valid     <= 1'b0;
         frame_mfc      <= next_mfc;
         sending        <= (started || start_now) && fifo_ready;
-        opening_id_bad <= |marker_id_bad;
+        opening_bad    <= |marker_id_bad || |marker_miss;
         slipped        <= 1'b0;
         sof_pending    <= 1'b1;
         assembly_tick  <= '0;

@@ -81,10 +81,17 @@ module frame_tracker
     return {match[3] | match[2], match[3] | match[1]};
   endfunction
 
+  // Hold the tracker after a link reset until the first configuration set
+  // arrives, because the held copy may be older than a frame length written
+  // while the link domain was in reset. A lane reset is released by a set,
+  // so it needs no mark of its own.
+  logic config_seen = 1'b0;
+  always_ff @(posedge clk) config_seen <= !rst && (config_seen || config_update);
+
   // Copy the reset next to the tracker, because it clears most of its
   // registers and the link reset comes from the core's reset logic.
   logic hold = 1'b1;
-  always_ff @(posedge clk) hold <= rst || lane_control.lane_reset;
+  always_ff @(posedge clk) hold <= rst || lane_control.lane_reset || !config_seen;
 
   // An epoch runs from one restart of the tracker to the next.
   logic epoch_start;
@@ -126,6 +133,7 @@ module frame_tracker
   // position counter, restarts and threshold snapshots
   logic        valid_b, boundary_b, restart_b, fresh_b, started, config_pending;
   logic [12:0] position_b, frame_length;
+  logic [1:0]  generation_b;
   logic [3:0]  sync_errors_b, loss_frames_b;
   logic [2:0]  lock_hits_b, candidate_level_b;
 
@@ -153,7 +161,7 @@ module frame_tracker
 
   always_ff @(posedge clk) begin
     almost_last    <= !position_clear && position_step == penultimate;
-    position_clear <= rst || lane_control.lane_reset || hold
+    position_clear <= rst || lane_control.lane_reset || !config_seen || hold
                    || (started && !length_restart && ((config_pending && length_change) || (!at_last && almost_last)));
   end
 
@@ -173,6 +181,7 @@ module frame_tracker
       config_pending    <= 1'b0;
       at_last           <= 1'b0;
       frame_length      <= config_in.frame_length;
+      generation_b      <= config_in.generation;
       sync_errors_b     <= config_in.sync_errors;
       lock_hits_b       <= lock_level(config_in.lock_hits);
       candidate_level_b <= candidate_level(config_in.lock_hits);
@@ -192,6 +201,7 @@ module frame_tracker
         restart_b         <= 1'b1;
         config_pending    <= 1'b0;
         frame_length      <= config_in.frame_length;
+        generation_b      <= config_in.generation;
         sync_errors_b     <= config_in.sync_errors;
         lock_hits_b       <= lock_level(config_in.lock_hits);
         candidate_level_b <= candidate_level(config_in.lock_hits);
@@ -232,7 +242,7 @@ module frame_tracker
 
   always_ff @(posedge clk) begin
     penultimate   <= frame_length - 13'd2;
-    length_change <= config_in.frame_length != frame_length;
+    length_change <= config_in.frame_length != frame_length || config_in.generation != generation_b;
   end
 
   // Every position is read once in a pass, before it is written, so a word
@@ -244,6 +254,12 @@ module frame_tracker
   logic        restart_c, restart_d, restart_e, restart_f, restart_g;
   logic        fresh_c, fresh_d, fresh_e;
   logic [12:0] position_c, position_d, position_e, position_f, position_g;
+  logic [1:0]  generation_c, generation_d, generation_e, generation_f, generation_g;
+
+  // carry the generation with the restarts
+  always_ff @(posedge clk)
+    {generation_c, generation_d, generation_e, generation_f, generation_g}
+      <= {generation_b, generation_c, generation_d, generation_e, generation_f};
 
   always_ff @(posedge clk) begin
     {valid_c, boundary_c, restart_c, position_c, fresh_c} <= {valid_b, boundary_b, restart_b, position_b, fresh_b};
@@ -397,12 +413,27 @@ module frame_tracker
   logic [3:0][3:0] count_check_e, count_field_e;
   logic [3:0][4:0] count_norm_f, count_inv_f;
 
+  // In lock, a hit whose count decodes to other than the successor of the
+  // locked count is no hit, so that a line of the other frame length loses
+  // lock. The successor is registered from lock_mfc, which changes a frame
+  // before the samples that it is compared with.
+  logic [3:0]      successor, successor_f;
+  logic [3:0]      next_norm_f, next_inv_f;
+
+  function automatic logic is_successor(input logic [4:0] count, input logic [3:0] expected);
+    return !count[4] || count[3:0] == expected;
+  endfunction
+
   for (genvar r = 0; r < 4; r++) begin : g_count
     always_ff @(posedge clk) begin
       count_check_e[r] <= count_syndrome(history_clear ? 8'h00 : history[r][9:2]);
       count_field_e[r] <= history_clear ? 4'h0 : history[r][9:6];
       count_norm_f[r]  <= history_clear ? decode_count(8'h00) : correct_count(count_check_e[r], count_field_e[r]);
       count_inv_f[r]   <= history_clear ? decode_count(8'hFF) : correct_count(count_check_e[r], ~count_field_e[r]);
+      next_norm_f[r]   <= is_successor(history_clear ? decode_count(8'h00)
+                                                     : correct_count(count_check_e[r], count_field_e[r]), successor);
+      next_inv_f[r]    <= is_successor(history_clear ? decode_count(8'hFF)
+                                                     : correct_count(count_check_e[r], ~count_field_e[r]), successor);
       count_norm_g[r]  <= count_norm_f[r];
       count_inv_g[r]   <= count_inv_f[r];
     end
@@ -412,6 +443,9 @@ module frame_tracker
       if (!hold && (count_norm_f[r] != decode_count(history[r][11:4])
                     || count_inv_f[r] != decode_count(~history[r][11:4])))
         $error("count of rotation %0d decoded ahead disagrees", r);
+      if (!hold && (next_norm_f[r] != is_successor(count_norm_f[r], successor_f)
+                    || next_inv_f[r] != is_successor(count_inv_f[r], successor_f)))
+        $error("successor test of rotation %0d made ahead disagrees", r);
     end
 `endif
   end
@@ -423,6 +457,11 @@ module frame_tracker
   logic        lock_inverted;
   logic [3:0]  lock_mfc;
   logic [3:0]  miss_run, id_run;
+
+  always_ff @(posedge clk) begin
+    successor   <= lock_mfc + 4'd1;
+    successor_f <= successor;
+  end
   logic        candidate_valid, candidate_created;
   logic [12:0] candidate_position;
   logic [1:0]  candidate_rotation, candidate_id;
@@ -438,7 +477,8 @@ module frame_tracker
     logic [3:0] agree;
     agree = lock_inverted ? agree_inv_f[lock_rotation] : agree_norm_f[lock_rotation];
     sample_g.position <= position_f;
-    sample_g.hit      <= lock_inverted ? hit_inv_f[lock_rotation] : hit_norm_f[lock_rotation];
+    sample_g.hit      <= lock_inverted ? hit_inv_f[lock_rotation] && next_inv_f[lock_rotation]
+                                       : hit_norm_f[lock_rotation] && next_norm_f[lock_rotation];
     sample_g.errors   <= lock_inverted ? errors_inv_f[lock_rotation] : errors_f[lock_rotation];
     sample_g.agree    <= agree[lock_id];
   end
@@ -756,9 +796,13 @@ module frame_tracker
   end
 
 `ifndef SYNTHESIS
-  // no metric address is read while its write is pending
+  // No metric address is read while its write is pending. A read in the
+  // first pass of an epoch counts as zero, and the pending write of the
+  // older epoch lands before the new epoch writes the address, so such a
+  // read is left out. Two restarts a few cycles apart, as when a second
+  // configuration set follows the first, give one.
   always @(posedge clk) begin
-    if (!hold && ((valid_b && position_b == position_next) || (valid_c && position_c == position_next)
+    if (!hold && !(!started || length_restart || (fresh_b && !at_last)) && ((valid_b && position_b == position_next) || (valid_c && position_c == position_next)
                  || (valid_d && position_d == position_next) || (valid_e && position_e == position_next)
                  || (valid_f && position_f == position_next) || (valid_g && position_g == position_next)))
       $error("metric RAM address %0d read while its write is pending", position_next);
@@ -785,6 +829,11 @@ module frame_tracker
   // delay line flags, aligned with raw[7] to raw[10]
   logic [10:7] flag_check, flag_restart;
   logic [10:8] flag_lock;
+  logic [10:7][1:0] flag_generation;
+
+  // Delay the generation as the markers are, so that a report found before
+  // a restart leaves with the generation of its own epoch.
+  always_ff @(posedge clk) flag_generation <= {flag_generation[9:7], generation_g};
 
   always_ff @(posedge clk) begin
     flag_check   <= {flag_check[9], flag_check[8] | check_set[2], flag_check[7] | check_set[1], check_set[0]};
@@ -875,7 +924,7 @@ module frame_tracker
 
   // word info for the report a cycle later
   logic        info_report, info_locked, info_inverted, info_miss, info_id_bad;
-  logic [1:0]  info_id, info_rotation, info_slip;
+  logic [1:0]  info_id, info_rotation, info_slip, info_generation;
   logic [3:0]  info_mfc;
   logic [5:0]  info_errors;
 
@@ -950,6 +999,7 @@ module frame_tracker
     info_miss     <= !entry_lock && entry_check && check_kind == MISS;
     info_id_bad   <= !entry_lock && entry_check && check_id_bad;
     info_errors   <= entry_errors;
+    info_generation <= flag_generation[10];
 
     events             <= '0;
     if (!hold) begin
@@ -987,6 +1037,7 @@ module frame_tracker
       report.miss     <= info_miss;
       report.id_bad   <= info_id_bad;
       report.errors   <= info_errors;
+      report.generation <= info_generation;
     end
   end
 

@@ -134,7 +134,7 @@ module link_host
   // hold the link copy
   always_ff @(posedge link_clk or posedge link_config_rst) begin
     if (link_config_rst) begin
-      link_config        <= '{FRAME_LENGTH_RESET, SYNC_ERRORS_RESET, LOCK_HITS_RESET, LOSS_FRAMES_RESET};
+      link_config        <= '{FRAME_LENGTH_RESET, SYNC_ERRORS_RESET, LOCK_HITS_RESET, LOSS_FRAMES_RESET, 2'd0};
       link_lane_control  <= '0;
       link_config_update <= 1'b0;
     end else begin

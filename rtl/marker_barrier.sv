@@ -82,11 +82,10 @@ module marker_barrier
   assign boundary_passed = remaining[13];
   assign payload_zone    = !remaining[13] && remaining[12:0] >= 13'(OVERHEAD);
 
-  // Keep this copy in every subcarrier. Its input is the same in all four,
-  // and a merged copy would feed every barrier from one place.
-  (* keep *)
+  // Take the frame length at the commit, so that a new length written
+  // while the subcarrier runs cannot change the frames of the old one.
   always_ff @(posedge clk) begin
-    restart_count <= 14'(frame_length) - 14'sd1;
+    if (load) restart_count <= 14'(frame_length) - 14'sd1;
   end
 
   always_ff @(posedge clk) begin

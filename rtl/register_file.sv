@@ -74,6 +74,7 @@ module register_file
   // configuration registers
   logic                    irq_enable;
   logic [3:0][12:0]        frame_length;
+  logic [3:0][1:0]         frame_generation;
   logic [3:0][3:0]         sync_errors;
   logic [3:0][2:0]         lock_hits;
   logic [3:0][3:0]         loss_frames;
@@ -106,6 +107,7 @@ module register_file
   logic                    write_control;
   logic [3:0]              write_frame_length;
   logic [3:0]              frame_length_ok;
+  logic [3:0]              frame_length_differs;
   logic [3:0]              write_thresholds;
   logic [3:0]              write_skew_limit;
   logic [3:0]              write_start;
@@ -185,12 +187,14 @@ module register_file
       if (rst) begin
         write_frame_length[sc] <= 1'b0;
         frame_length_ok[sc]    <= 1'b0;
+        frame_length_differs[sc] <= 1'b0;
         write_thresholds[sc]   <= 1'b0;
         write_skew_limit[sc]   <= 1'b0;
         write_start[sc]        <= 1'b0;
       end else begin
         write_frame_length[sc] <= write_strobe && address_frame_length;
         frame_length_ok[sc]    <= frame_length_valid(write_data);
+        frame_length_differs[sc] <= write_data[12:0] != frame_length[sc];
         write_thresholds[sc]   <= write_strobe && address_thresholds;
         write_skew_limit[sc]   <= write_strobe && address_skew_limit;
         write_start[sc]        <= write_strobe && address_start;
@@ -241,6 +245,7 @@ module register_file
     always_ff @(posedge clk or posedge registers_rst) begin
       if (registers_rst) begin
         frame_length[sc]       <= FRAME_LENGTH_RESET;
+        frame_generation[sc]   <= '0;
         sync_errors[sc]        <= SYNC_ERRORS_RESET;
         lock_hits[sc]          <= LOCK_HITS_RESET;
         loss_frames[sc]        <= LOSS_FRAMES_RESET;
@@ -248,7 +253,12 @@ module register_file
         start_value[sc]        <= '0;
         start_value_enable[sc] <= 1'b0;
       end else begin
-        if (write_frame_length[sc] && frame_length_ok[sc]) frame_length[sc] <= write_value[12:0];
+        // Step the generation on a change of length, so that the arbiter
+        // can tell reports found at the old length from those of the new.
+        if (write_frame_length[sc] && frame_length_ok[sc]) begin
+          frame_length[sc] <= write_value[12:0];
+          if (frame_length_differs[sc]) frame_generation[sc] <= frame_generation[sc] + 2'd1;
+        end
         if (write_thresholds[sc]) begin
           sync_errors[sc] <= write_value[3:0];
           lock_hits[sc]   <= write_value[10:8];
@@ -290,6 +300,7 @@ module register_file
     assign track_config[sc].sync_errors  = sync_errors[sc];
     assign track_config[sc].lock_hits    = lock_hits[sc] == '0 ? 3'd1 : lock_hits[sc];
     assign track_config[sc].loss_frames  = loss_frames[sc] == '0 ? 4'd1 : loss_frames[sc];
+    assign track_config[sc].generation   = frame_generation[sc];
   end
 
   // Set sticky lane errors, a new error wins over a clear. The clear is

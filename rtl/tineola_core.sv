@@ -368,6 +368,7 @@ module tineola_core
       .report_epoch       (report_epoch),
       .report_valid       (report_valid[4*s +: 4]),
       .frame_length       (track_config[s].frame_length),
+      .generation         (track_config[s].generation),
       .skew_limit         (skew_limit[s]),
       .lane_disable       (lane_disable),
       .lane_reset         (lane_reset),

@@ -30,7 +30,7 @@ package tineola_pkg;
   localparam int WORD_LOCK   = 8;
 
   // register defaults
-  localparam logic [31:0] DEVICE_ID          = 32'h7D5E_0200;  // design, release 2.0
+  localparam logic [31:0] DEVICE_ID          = 32'h7D5E_0300;  // design, release 3.0
   localparam logic [12:0] FRAME_LENGTH_RESET = 13'd6144;
   localparam logic [3:0]  SYNC_ERRORS_RESET  = 4'd5;
   localparam logic [2:0]  LOCK_HITS_RESET    = 3'd3;
@@ -54,6 +54,7 @@ package tineola_pkg;
     logic        miss;
     logic        id_bad;
     logic [5:0]  errors;
+    logic [1:0]  generation;
   } report_t;
 
   // tracker settings, link domain copy
@@ -62,6 +63,7 @@ package tineola_pkg;
     logic [3:0]  sync_errors;
     logic [2:0]  lock_hits;
     logic [3:0]  loss_frames;
+    logic [1:0]  generation;  // steps at every change of frame_length
   } track_config_t;
 
   typedef struct packed {
