@@ -234,6 +234,20 @@ def parse_expected(path):
     return frames
 
 
+SHORT_LIMIT = 4096
+
+
+def case_size(folder):
+    """Frame length and symbols of a case, from its case.txt."""
+    values = {}
+    for line, fields in content_lines(folder / "case.txt"):
+        if fields[0] in ("frame_length", "symbols") and len(fields) == 2:
+            values[fields[0]] = number(fields[1], f"{folder.name}/case.txt:{line}")
+    if set(values) != {"frame_length", "symbols"}:
+        raise CaseError(f"{folder.name}/case.txt: frame_length or symbols missing")
+    return values["frame_length"], values["symbols"]
+
+
 def prepare_case(folder, target):
     """Convert one case folder into the plain files that tb_top reads."""
     settings, records = parse_case(folder)
@@ -413,6 +427,8 @@ def main():
     parser.add_argument("--file-list", type=Path, default=FILE_LIST,
                         help="RTL file list, for example a copy with a planted bug")
     parser.add_argument("--build", type=Path, default=BUILD, help="build and log folder")
+    parser.add_argument("--short", action="store_true",
+                        help="leave out the cases of whole 4,096 and 6,144-symbol frames")
     parser.add_argument("--plusarg", action="append", default=[],
                         help="extra plusarg for the simulator, for example snapshot_samples=512")
     args = parser.parse_args()
@@ -437,6 +453,19 @@ def main():
         print("missing case folders:", ", ".join(missing))
         print(f"0 passed, {len(selected)} failed")
         return 1
+
+    # Start the longest cases first, so that they do not finish last alone
+    try:
+        sizes = {name: case_size(folder) for name, folder in selected}
+    except CaseError as error:
+        print(error)
+        print(f"0 passed, {len(selected)} failed")
+        return 1
+    if args.short:
+        left_out = [name for name, _ in selected if sizes[name][0] >= SHORT_LIMIT]
+        selected = [(name, folder) for name, folder in selected if sizes[name][0] < SHORT_LIMIT]
+        print(f"short cases only, {len(left_out)} left out: {', '.join(left_out)}", flush=True)
+    selected.sort(key=lambda item: -sizes[item[0]][1])
 
     extra = [f"+{item}" for item in args.plusarg]
     try:

@@ -670,6 +670,8 @@ module tb_top;
       held_control &= ~bit_mask;
       write_control(control_value);
       last_release = $time - WRITE_BUSY + WRITE_LANDING;
+      if (what >= RESET_LINK && mode_write >= 0 && last_release > mode_reference[what - RESET_LINK])
+        mode_reference[what - RESET_LINK] = last_release;
       if (what == RESET_OUT) fifo_reset_time = last_release + FIFO_SETTLE;
       for (int i = 0; i < hold_count; i++)
         if (what != RESET_OUT && hold_sc[i] == what - RESET_LINK && hold_end[i] < 0)
@@ -804,6 +806,7 @@ module tb_top;
   int   pair_lane = 0;
   int   pairs_compared [16];
   int   pairs_skipped [16];
+  int   pairs_since_commit [16];
   logic commit_seen [4];
   int   skip_through [16];
 
@@ -820,7 +823,10 @@ module tb_top;
     for (int s = 0; s < 4; s++)
       if (commit_seen[s]) begin
         commit_seen[s] = 1'b0;
-        for (int k = 0; k < 4; k++) skip_through[4 * s + k] = (count[7:0] + 1) % 256;
+        for (int k = 0; k < 4; k++) begin
+          skip_through[4 * s + k]       = (count[7:0] + 1) % 256;
+          pairs_since_commit[4 * s + k] = 0;
+        end
         $display("[%0.3f us] subcarrier %0d output started, TICK_COUNT %0d, pairs up to sequence %0d skipped",
                  to_us($time), s, count[7:0], (count[7:0] + 1) % 256);
       end
@@ -859,6 +865,7 @@ module tb_top;
                        pair_lane, in_word[15:8], in_word, out_word));
       end else begin
         pairs_compared[pair_lane]++;
+        pairs_since_commit[pair_lane]++;
         $display("[%0.3f us] lane %0d check words equal, sequence %0d crc 0x%h",
                  to_us($time), pair_lane, in_word[15:8], in_word[3:0]);
       end
@@ -1010,11 +1017,24 @@ module tb_top;
   // A cut frame may be missing, so try the listed frames in order up to the
   // first full one. Failing that, a later listed frame that fits shows which
   // frames went missing. A frame that a FIFO reset ended has no out_eof.
+  // A squelch that leaves no beat of its frame lists no cut frame, and the
+  // recommit shows only as a jump of the multiframe count between two full
+  // frames. The jump is seen when the frame closes, a frame late, which
+  // skips at most one pair more.
+  function automatic logic count_jumps(input int s, input int f);
+    logic [63:0] entry, previous;
+    if (f == 0) return 1'b0;
+    entry    = frame_table[frame_base[s] + f];
+    previous = frame_table[frame_base[s] + f - 1];
+    return !previous[57] && entry[51:48] != previous[51:48] + 4'd1;
+  endfunction
+
   task automatic close_frame(input int s, input logic err, input logic ended);
     int f;
     f = next_frame[s];
     while (f < frame_count[s]) begin
       if (frame_fits(s, f, err, ended)) begin
+        if (count_jumps(s, f)) commit_seen[s] = 1'b1;
         next_frame[s] = f + 1;
         frames_checked[s]++;
         if (frame_table[frame_base[s] + f][57]) after_cut[s] = 1'b1;
@@ -1037,6 +1057,7 @@ module tb_top;
         else
           fail($sformatf("subcarrier %0d %s to frame %0d never seen, the bus went on with %s", s,
                          frame_name(s, next_frame[s]), later - 1, frame_name(s, later)));
+        if (count_jumps(s, later)) commit_seen[s] = 1'b1;
         next_frame[s] = later + 1;
         frames_checked[s]++;
         if (frame_table[frame_base[s] + later][57]) after_cut[s] = 1'b1;
@@ -1049,6 +1070,37 @@ module tb_top;
       next_frame[s] = next_frame[s] + 1;
     else
       next_frame[s] = f < frame_count[s] ? f + 1 : frame_count[s];
+  endtask
+
+  // Time the first whole frame of a new length from the FRAME_LENGTH write,
+  // or from the return of a subcarrier that was in link reset or had no clock.
+  longint mode_write = -1;
+  int     mode_length = 0;
+  longint mode_reference [4];
+  logic   mode_timed [4];
+
+  function automatic longint mode_start(input int s);
+    longint reference, restart;
+    reference = mode_reference[s];
+    for (int i = 0; i < stop_count; i++)
+      if (stop_sc[i] == s) begin
+        restart = time_zero + edge_offset(s, 4 * longint'(stop_index[i] + stop_length[i]));
+        if (restart > reference && restart < frame_start[s]) reference = restart;
+      end
+    return reference;
+  endfunction
+
+  task automatic time_mode(input int s, input logic err);
+    real frames;
+    if (mode_length == 0 || mode_timed[s] || err || observed_length[s] != (mode_length - 48) / 4) return;
+    if (frame_start[s] < mode_start(s)) return;
+    mode_timed[s] = 1'b1;
+    frames = real'(frame_start[s] - mode_start(s)) / (real'(mode_length) * 8000.0);
+    $display("[%0.3f us] subcarrier %0d first frame of %0d symbols %0.2f frames after the write or return",
+             to_us($time), s, mode_length, frames);
+    if (frames >= 8.0)
+      fail($sformatf("subcarrier %0d took %0.2f frames to its first frame of %0d symbols", s, frames,
+                     mode_length));
   endtask
 
   task automatic take_beat(input int s, input logic sof, input logic eof, input logic err,
@@ -1080,6 +1132,7 @@ module tb_top;
     observed[s * OBSERVED_MAX + observed_length[s]] = data;
     observed_length[s]++;
     if (eof) begin
+      time_mode(s, err);
       close_frame(s, err, 1'b1);
       in_frame[s] = 1'b0;
     end
@@ -1099,6 +1152,7 @@ module tb_top;
       pairs_compared[lane] = 0;
       pairs_skipped[lane] = 0;
       skip_through[lane] = -1;
+      pairs_since_commit[lane] = 0;
     end
   end
 
@@ -1164,10 +1218,15 @@ module tb_top;
       $display("subcarrier %0d: %0d of %0d frames checked, %0d beats", s, frames_checked[s],
                frame_count[s], beats_seen[s]);
     end
+    for (int s = 0; s < 4; s++)
+      if (mode_length != 0 && !mode_timed[s])
+        fail($sformatf("subcarrier %0d sent no whole frame of %0d symbols after the write", s, mode_length));
     for (int lane = 0; lane < 16; lane++)
       if (pair_mask[lane]) begin
         if (pairs_compared[lane] == 0)
           fail($sformatf("lane %0d: no check word pair with equal sequence numbers was read", lane));
+        else if (pairs_since_commit[lane] == 0)
+          fail($sformatf("lane %0d: no check word pair was compared after the last commit", lane));
         else
           $display("lane %0d: %0d check word pairs compared, %0d skipped", lane,
                    pairs_compared[lane], pairs_skipped[lane]);
@@ -1246,6 +1305,14 @@ module tb_top;
                       action_b[next] | (lane_held[action_a[next] - REG_LANE_CONTROL] ? 8 : 0));
           end else begin
             spi_write(int'(action_a[next]), action_b[next]);
+          end
+          if (action_a[next] == REG_FRAME_LENGTH) begin
+            mode_write  = $time;
+            mode_length = int'(action_b[next]);
+            for (int s = 0; s < 4; s++) begin
+              mode_reference[s] = $time;
+              mode_timed[s]     = 1'b0;
+            end
           end
         end
         ACT_READ: begin

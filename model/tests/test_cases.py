@@ -1,5 +1,7 @@
 # Generated RTL case tests
 
+import concurrent.futures
+import os
 from pathlib import Path
 
 import numpy as np
@@ -19,14 +21,22 @@ CASE_FOLDER = REPOSITORY / "tests" / "cases"
 NAMES = [make.__name__ for make in cases.CASES]
 
 
+def generate(name, out):
+    case = getattr(cases, name)()
+    return case, cases.write_case(case, out)
+
+
 @pytest.fixture(scope="module")
 def generated(tmp_path_factory):
+    # Write the cases side by side, because the full-length ones take a minute each.
     out = tmp_path_factory.mktemp("cases")
-    results = {}
-    for make in cases.CASES:
-        case = make()
-        print(f"generating {case.name}", flush=True)
-        results[case.name] = (case, cases.write_case(case, out))
+    workers = min(8, os.cpu_count() or 1)
+    with concurrent.futures.ProcessPoolExecutor(workers) as pool:
+        jobs = {name: pool.submit(generate, name, out) for name in NAMES}
+        results = {}
+        for name, job in jobs.items():
+            print(f"generating {name}", flush=True)
+            results[name] = job.result()
     return out, results
 
 
@@ -79,7 +89,8 @@ def test_regenerated_files_are_identical(generated, name):
 def test_case_size(generated, name):
     case, result = generated[1][name]
     # Pair checks need several intervals at the minimum tick period
-    limit = 100000 if name == "ticks" else 40000
+    # and the 4,096-symbol mode cases run whole frames of 4,096 and 6,144 symbols.
+    limit = 100000 if name == "ticks" else 120000 if name in MODE_NAMES else 40000
     assert case.lines <= limit
     for frames in result.frames:
         assert len(full(frames)) >= 2
@@ -139,7 +150,8 @@ def test_slips_flag_only_damaged_frames(generated):
 
 def test_sync_corrupt_keeps_lock(generated):
     case, result = generated[1]["sync_corrupt"]
-    expected = {1: {15, 2, 3}, 3: {5, 8, 9}, 0: set(), 2: set()}
+    # a miss flags the frames that end and begin on its marker, an ID error too
+    expected = {1: {15, 0, 2, 3}, 3: {5, 6, 8, 9}, 0: set(), 2: set()}
     for s in range(4):
         frames = full(result.frames[s])
         assert consecutive(frames)
@@ -534,20 +546,14 @@ def test_write_of_a_reset_bit_is_refused(address, value):
         expected(case)
 
 
-# 4,096-symbol mode cases, generated but not yet in tests/cases
+# 4,096-symbol mode cases
 
 MODE_NAMES = [make.__name__ for make in cases.MODE_CASES]
 
 
 @pytest.fixture(scope="module")
-def mode_generated(tmp_path_factory):
-    out = tmp_path_factory.mktemp("mode_cases")
-    results = {}
-    for make in cases.MODE_CASES:
-        case = make()
-        print(f"generating {case.name}", flush=True)
-        results[case.name] = (case, cases.write_case(case, out))
-    return out, results
+def mode_generated(generated):
+    return generated
 
 
 def mode_frame_lines(case, sc, frames):
@@ -569,10 +575,10 @@ def write_line(case):
     return ns, [ns / symbol_ns(sc.ppm) for sc in case.subcarriers]
 
 
-def test_mode_cases_are_not_in_the_case_folder():
-    assert not set(MODE_NAMES) & set(NAMES)
+def test_mode_cases_are_in_the_case_folder():
+    assert set(MODE_NAMES) <= set(NAMES)
     for name in MODE_NAMES:
-        assert not (CASE_FOLDER / name).exists(), f"{name} is in tests/cases before the RTL has the mode"
+        assert (CASE_FOLDER / name / "case.txt").is_file(), f"{name} is not in tests/cases"
 
 
 @pytest.mark.parametrize("name", ["mode_down", "mode_up"])
@@ -635,7 +641,7 @@ def test_other_length_line_loses_lock_and_flags_every_frame(mode_generated, name
 
 def test_other_length_line_without_the_rule_keeps_lock():
     case = cases.other_length_down()
-    case.thresholds = Thresholds()
+    case.thresholds = Thresholds(successor=False)
     result = run(case, build_streams(case), Timing())
     # hits every second frame hold the lock, so the subcarrier sends misframed payload for good
     assert all(t.reports[-1].locked for t in result.tracks)

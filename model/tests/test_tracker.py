@@ -220,7 +220,7 @@ def test_successor_rule_takes_a_wrong_count_as_a_miss():
     symbols = clean_stream(frames=8, ident=1, first_mfc=4)
     replace_count(symbols, 4, 12)
     print("rule off")
-    plain = run_tracker(symbols)
+    plain = run_tracker(symbols, successor=False)
     assert kinds(plain)[2] == ("hit", marker_cycle(4))
     print("rule on")
     result = run_tracker(symbols, successor=True)

@@ -467,7 +467,7 @@ def skew_growth():
 
 SKEW_LIMIT_RESET = 608
 QUALIFY = 64
-DEVICE_ID_VALUE = 0x7D5E0200
+DEVICE_ID_VALUE = 0x7D5E0300
 AUTO_START, TICK_PIN, IRQ_ENABLE = 1, 2, 4
 STICKY = 0xF0000
 # a tick_in edge closer than 16,384 core cycles to the last tick or to the pin reset is ignored
@@ -777,8 +777,7 @@ def skew_limit():
 CASES += [lane_reset, out_reset_held, map_wait, skew_limit]
 
 
-# 4,096-symbol mode cases, which need the successor rule, the squelch at a
-# FRAME_LENGTH change and the report generation in the RTL
+# 4,096-symbol mode cases
 
 LONG, SHORT = 6144, 4096
 
@@ -806,7 +805,7 @@ def mode_change(name, old, new, seed):
     write = ns_at(sc0, mode_line(sc0, 0, 4, 2300, old))
     lines = mode_line(sc0, 0, 4, 2300, old) + 9 * new + 900
     case = Case(name, f"mode change from {old} to {new} symbols in traffic, timed from the write",
-                old, lines, subcarriers, thresholds=Thresholds(successor=True), drain_us=30,
+                old, lines, subcarriers, drain_us=30,
                 actions=[(write, "write", (FRAME_LENGTH, new))])
     case.status_reads = closing_reads(lines, [SC_STATUS + s for s in range(4)])
     return case
@@ -832,7 +831,7 @@ def mode_in_reset():
     up = ns_at(sc1, mode_line(sc1, 0, 5, 2000, LONG))
     lines = restore + 9 * SHORT
     case = Case("mode_in_reset", "frame length written while subcarrier 2 has no clock and subcarrier 1 "
-                "is in link reset", LONG, lines, subcarriers, thresholds=Thresholds(successor=True),
+                "is in link reset", LONG, lines, subcarriers,
                 control=AUTO_START | IRQ_ENABLE, drain_us=30, clock_stops={2: [(stop, restore - stop)]},
                 actions=[(down, "reset", ("link1",)), (write, "write", (FRAME_LENGTH, SHORT)),
                          (up, "release", ("link1",))])
@@ -845,7 +844,7 @@ def other_length(name, register, line, seed):
     sc0 = subcarriers[0]
     lines = mode_line(sc0, 0, 4, 0, register) + 10 * register
     case = Case(name, f"register at {register} symbols while the line changes to {line}", register,
-                lines, subcarriers, thresholds=Thresholds(successor=True))
+                lines, subcarriers)
     case.status_reads = closing_reads(lines, [SC_STATUS + s for s in range(4)] + [LANE_STATUS + 5])
     return case
 
@@ -875,7 +874,7 @@ def gate_pause():
     lines = LEAD + 200 + 12 * length + 400
     reads = closing_reads(lines, [LANE_STATUS + lane for lane in (1, 6)] + [SC_STATUS + 0, SC_STATUS + 1])
     return Case("gate_pause", "gated pauses of part of a frame at 4,096 symbols, then recommits", length,
-                lines, subcarriers, lane_control=control, thresholds=Thresholds(successor=True),
+                lines, subcarriers, lane_control=control,
                 status_reads=reads)
 
 
@@ -891,24 +890,23 @@ def tick_squelch():
     sc1 = subcarriers[1]
     sc1.lanes[1].dead.append((line_of(sc1, 1, 4, 1000, length), line_of(sc1, 1, 11, 1000, length), 0))
     return Case("tick_squelch", "check word pairs across a squelch that holds a tick, at 4,096 symbols",
-                length, LEAD + 600 + 22 * length + 600, subcarriers, tick_period=16384,
-                thresholds=Thresholds(successor=True), check_pairs=0xFFFF)
+                length, LEAD + 600 + 28 * length + 600, subcarriers, tick_period=16384,
+                check_pairs=0xFFFF)
 
 
 MODE_CASES = [mode_down, mode_up, mode_in_reset, other_length_down, other_length_up, gate_pause,
               tick_squelch]
 
+CASES += MODE_CASES
+
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the RTL test cases.")
-    parser.add_argument("--out", help="folder that receives one folder per case, tests/cases by default "
-                        "and build/mode_cases with --mode")
-    parser.add_argument("--mode", action="store_true",
-                        help="write the 4,096-symbol mode cases, which the RTL does not pass yet")
+    parser.add_argument("--out", default="tests/cases", help="folder that receives one folder per case")
     parser.add_argument("names", nargs="*", help="cases to write, all when none is given")
     args = parser.parse_args(argv)
-    chosen = MODE_CASES if args.mode else CASES
-    out = args.out or ("build/mode_cases" if args.mode else "tests/cases")
+    chosen = CASES
+    out = args.out
     known = [make.__name__ for make in chosen]
     unknown = sorted(set(args.names) - set(known))
     if unknown:

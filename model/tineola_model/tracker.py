@@ -21,7 +21,7 @@ class Thresholds:
     lock_hits: int = 3
     loss_frames: int = 5
     # in lock, a window whose count decodes to other than the successor is no hit
-    successor: bool = False
+    successor: bool = True
 
 
 @dataclass

@@ -42,6 +42,7 @@ module tb_core_subcarrier;
     .read_address, .read_word, .write_pointer, .write_active, .write_epoch,
     .report, .report_epoch, .report_valid,
     .frame_length (13'(FRAME)),
+    .generation   (2'd0),
     .skew_limit   (SKEW_LIMIT_RESET),
     .lane_disable, .lane_reset, .arm, .start_value_enable, .start_value,
     .lane_map, .map_send, .map_busy,
@@ -465,10 +466,12 @@ module tb_core_subcarrier;
         expect_events(2, 4'b1000, 4'b0000);
       end
       "miss_flag": begin
+        // the miss marker ends frame 5 and begins frame 6, so both are flagged
         wait_frames(11);
         expect_clean(2, 4, 4'b0000);
         expect_damaged(5);
-        expect_clean(6, 9, 4'b0000);
+        expect_damaged(6);
+        expect_clean(7, 9, 4'b0000);
         expect_events(1, 4'b0000, 4'b0000);
       end
       "id_bad": begin
