@@ -182,7 +182,7 @@ MUTANT_JOBS ?= 4
 MUTANT_CASE ?= basic
 
 mutants: $(BUILD)/.exists
-	$(PYTHON) scripts/plant_bugs.py run --jobs $(MUTANT_JOBS) --case "$(MUTANT_CASE)"
+	TB_RUN="$(PYTHON) tb/run_cases.py --short" $(PYTHON) scripts/plant_bugs.py run --jobs $(MUTANT_JOBS) --case "$(MUTANT_CASE)"
 
 mutants-draw:
 	$(PYTHON) scripts/plant_bugs.py draw

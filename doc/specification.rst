@@ -1070,54 +1070,45 @@ loss of lock or squelch was seen in 1e7 locked lane-frames in either mode
 so at 3e-2 about 2.4% of frames leave with ``out_err`` instead of about 1.2%,
 although their payload is not damaged.
 
-Status in the RTL
-~~~~~~~~~~~~~~~~~
+Implementation
+~~~~~~~~~~~~~~
 
-``FRAME_LENGTH`` accepts 4,096 today, and the metric RAM, buffers and
-deframer already work at any legal length. The mode needs these changes
-before its cases can run.
+The rules of the mode are placed in the RTL as follows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 30 70
 
    * - Rule
-     - RTL today
-     - Change
+     - Implementation
    * - Successor rule
-     - The lock check reads only the sync hit of the locked rotation.
-     - ``frame_tracker`` decodes the count of the locked rotation and
-       polarity at the sample stage and clears the sample's hit when the
-       count decodes to other than ``lock_mfc`` + 1. The decision table and
-       the loss worked out ahead stay as they are.
-   * - ``out_err`` on the beginning marker
-     - ``deframer`` keeps the ID flags of the marker that begins the frame
-       (``opening_id_bad``) but not its miss flags.
-     - Keep the miss flags of the opening marker release the same way.
+     - ``frame_tracker`` tests the count of every rotation and polarity a
+       stage ahead of the lock check against ``lock_mfc`` + 1, and the
+       sample of the locked hypothesis keeps its hit only when its count is
+       the successor or does not decode. The decision table and the loss
+       worked out ahead are unchanged.
+   * - ``out_err`` on the opening marker
+     - ``deframer`` keeps the miss and ID flags of the marker that begins
+       the frame and sets ``out_err`` at the frame's end.
    * - Squelch at a ``FRAME_LENGTH`` change
-     - Nothing squelches at the write. The restarted trackers write no
-       marker, so the readers take words written in rotation 0 up to the
-       next boundary, find no marker there and charge a mismatch to every
-       enabled lane, which gates the lanes whose ``err_gate`` is set.
-       ``marker_barrier`` takes the length from the register at every
-       marker.
-     - The register file pulses a length change to every subcarrier, which
-       squelches at once with no lane charged, clears its reports and
-       recorded count, and takes the frame length at commit.
+     - ``core_subcarrier`` sees the generation step in its own copy of the
+       register and squelches with no lane charged. The arbiter clears its
+       reports, the recorded count and any check in progress, and
+       ``marker_barrier`` takes the frame length at every commit.
    * - Report generation
-     - Reports carry no generation. Once the write squelches at once, a
-       locked report of the old length still in its crossing could commit.
-     - A 2-bit generation joins the configuration word and the tracker
-       report, and the arbiter compares it with the register's.
+     - A 2-bit generation is part of the configuration set and of every
+       report. A tracker takes it with the frame length at each restart and
+       restarts when either changes, and the generation travels with the
+       markers, so a report found before the restart leaves with the old
+       generation. The arbiter takes only reports of the register's
+       generation.
    * - Configuration before search
-     - A link domain leaving reset searches with its held copy and restarts
-       when a different length arrives a few cycles later. Thresholds that
-       changed in reset apply only from the first frame boundary.
-     - The tracker holds its restart until the first configuration set after
-       its link or lane reset has arrived.
+     - A tracker stays in its hold after a link reset until the first
+       configuration set arrives. A lane reset is released by a set, so it
+       needs no separate mark.
 
-``QUALIFY_TIME`` and the clock monitor need no change, and the mode adds no
-block RAM.
+``QUALIFY_TIME`` and the clock monitor need no change for the mode, and it
+adds no block RAM.
 
 Assumed figures
 ---------------

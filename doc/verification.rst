@@ -46,6 +46,9 @@ non-zero when any case fails.
    * - ``--file-list F``
      - RTL file list in place of ``flow/rtl_files.f``, for a copy of the
        design with a planted bug
+   * - ``--short``
+     - Leave out the cases of whole 4,096 and 6,144-symbol frames, as the
+       planted-bug checks of ``make mutants`` do
    * - ``--build D``
      - Build and log folder in place of ``build/tb``
    * - ``--plusarg P``
@@ -200,8 +203,17 @@ Checks
    * - Check word pairs
      - When ``IN_CHECK`` and ``OUT_CHECK`` of a lane are both valid with the
        same sequence number, their CRCs must be equal. The first interval
-       after a commit is skipped, as the specification asks. At least one
-       pair must have been compared for every lane in the mask
+       after a commit is skipped, as the specification asks. A commit is
+       seen at the first frame after a cut frame, or at a jump of the
+       multiframe count between two whole frames when the squelch left no
+       beat. At least one pair must have been compared for every lane in the
+       mask, and one after the lane's last commit
+   * - Mode change
+     - After a ``FRAME_LENGTH`` action, every subcarrier must send a whole
+       frame of the new length with ``out_err`` clear. Its ``out_sof`` must
+       come less than 8 frames of the new length (at 125 MBd) after the
+       write, or after the subcarrier's return from a link reset or a
+       stopped clock when that is later
    * - Snapshot
      - For every subcarrier in the mask ``SNAPSHOT.done`` must be set, and the
        words read back must equal the bits the testbench sent, from one start

@@ -341,7 +341,8 @@ to run fewer seeds at once.
 `tests/mutants/table.tsv` lists faults that CI plants in copies of the
 repository under `build/mutants/`. Each row names a file, the text of one line,
 an operator and the check that must catch it. RTL faults are judged by the
-whole testbench (`make sim`), and constraint faults by the constraint audit. The run fails when a check passes on its faulty copy, when a check
+testbench (`make sim` on every case but those of whole 4,096 and 6,144-symbol
+frames, to keep CI short), and constraint faults by the constraint audit. The run fails when a check passes on its faulty copy, when a check
 fails on the unmodified design, when a line cannot be found, or when a faulty
 RTL copy does not build.
 
