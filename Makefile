@@ -236,7 +236,7 @@ endpoint-slack: $(BUILD)/.exists
 .PHONY: coverage netlist-smoke four-state full-length unit
 
 COVERAGE_JOBS ?= 4
-FULL_LENGTH_JOBS ?= 2
+FULL_LENGTH_JOBS ?= 4
 
 coverage: $(BUILD)/.exists
 	$(PYTHON) tb/coverage.py --jobs $(COVERAGE_JOBS)

@@ -15,11 +15,11 @@ import run_cases
 ROOT = run_cases.ROOT
 MONITOR = ROOT / "tb" / "full_length_monitor.sv"
 GENERATOR = ROOT / "tb" / "release_cases.py"
-CASES = {"full_length_plus200": 200, "full_length_minus200": -200}
+CASES = {"full_length_plus200": (200, 6144), "full_length_minus200": (-200, 6144),
+         "full_length_4096_plus200": (200, 4096), "full_length_4096_minus200": (-200, 4096)}
 
 SYMBOL_RATE = 125.0e6
-FRAME = 6144
-PAYLOAD = FRAME - 48
+OVERHEAD = 48
 BUS_CAPACITY = 64 * 140.0e6
 OVERFLOW_FILL = 1536
 FIFO_DEPTH = 512
@@ -62,11 +62,16 @@ def generate(name, out):
     return name, True, f"{result.stdout.strip()}\n  written in {time.monotonic() - started:.0f} s"
 
 
-def judge(name, ppm, log_path):
+def offered_rate(ppm, frame_length):
+    """Payload that all 16 links offer, in Gb/s."""
+    return 16 * 4 * SYMBOL_RATE * (1 + ppm * 1e-6) * (frame_length - OVERHEAD) / frame_length / 1e9
+
+
+def judge(name, ppm, frame_length, log_path):
     """Figures of one run and the reasons it fails, from the monitor lines of its log."""
     text = log_path.read_text(errors="replace") if log_path.is_file() else ""
     problems = []
-    figures = {"name": name, "ppm": ppm}
+    figures = {"name": name, "ppm": ppm, "frame_length": frame_length}
 
     subcarriers = re.findall(r"full-length: subcarrier (\d), (\d+) frames, (\d+) beats from ([0-9.]+) to "
                              r"([0-9.]+) us, payload ([0-9.]+) Gb/s", text)
@@ -82,7 +87,7 @@ def judge(name, ppm, log_path):
         return figures, problems
 
     frames = min(int(row[1]) for row in subcarriers)
-    offered = 16 * 4 * SYMBOL_RATE * (1 + ppm * 1e-6) * PAYLOAD / FRAME / 1e9
+    offered = offered_rate(ppm, frame_length)
     measured = float(total.group(1))
     figures.update(frames=frames, offered=offered, measured=measured,
                    error=measured / offered - 1, clock=float(clock.group(1)),
@@ -93,6 +98,13 @@ def judge(name, ppm, log_path):
                    refused=sum(int(row[1]) for row in levels))
     if frames < LEAST_FRAMES:
         problems.append(f"only {frames} whole frames on a subcarrier, at least {LEAST_FRAMES} needed")
+
+    # Check the beats between the measured frame starts against whole frames of the mode
+    beats_per_frame = (frame_length - OVERHEAD) // 4
+    for index, count, beats, *_ in subcarriers:
+        if int(beats) != int(count) * beats_per_frame:
+            problems.append(f"subcarrier {index} sent {beats} beats in {count} frames, "
+                            f"{int(beats) - int(count) * beats_per_frame:+d} against {beats_per_frame} a frame")
     if abs(figures["error"]) > RATE_TOLERANCE:
         problems.append(f"payload rate {measured:.6f} Gb/s differs from the offered {offered:.6f} Gb/s "
                         f"by {figures['error'] * 1e6:.0f} ppm")
@@ -108,21 +120,23 @@ def judge(name, ppm, log_path):
 
 def markdown(rows, wall):
     lines = ["# Full-length runs", "",
-             "6,144-symbol frames on all 16 lanes, every link at the same clock offset, `core_clk` and "
-             "`out_clk` from their PLL models. Payload rates are measured over whole frames.", "",
-             "| Run | Links (ppm) | Whole frames | Offered (Gb/s) | Measured (Gb/s) | Difference (ppm) "
-             "| Bus occupancy | `out_clk_p` (MHz) | Skew buffer fill high-water | FIFO level high-water "
-             "| FIFO writes refused | Result | Wall time (s) |",
-             "|---|---:|---:|---:|---:|---:|---:|---:|---:|---:|---:|---|---:|"]
+             "6,144-symbol and 4,096-symbol frames on all 16 lanes, every link at the same clock offset, "
+             "`core_clk` and `out_clk` from their PLL models. Payload rates are measured over whole frames.", "",
+             "| Run | Frame length (symbols) | Links (ppm) | Whole frames | Offered (Gb/s) | Measured (Gb/s) "
+             "| Difference (ppm) | Bus occupancy | `out_clk_p` (MHz) | Skew buffer fill high-water "
+             "| FIFO level high-water | FIFO writes refused | Result | Wall time (s) |",
+             "|---|---:|---:|---:|---:|---:|---:|---:|---:|---:|---:|---:|---|---:|"]
     for figures, passed, seconds in rows:
         if "measured" in figures:
-            lines.append(f"| `{figures['name']}` | {figures['ppm']:+d} | {figures['frames']} "
+            lines.append(f"| `{figures['name']}` | {figures['frame_length']} | {figures['ppm']:+d} "
+                         f"| {figures['frames']} "
                          f"| {figures['offered']:.4f} | {figures['measured']:.4f} | {figures['error'] * 1e6:.0f} "
                          f"| {figures['occupancy'] * 100:.2f}% | {figures['clock']:.3f} | {figures['fill']} "
                          f"| {figures['level']} | {figures['refused']} | {'pass' if passed else 'FAIL'} "
                          f"| {seconds:.0f} |")
         else:
-            lines.append(f"| `{figures['name']}` | {figures['ppm']:+d} | | | | | | | | | "
+            lines.append(f"| `{figures['name']}` | {figures['frame_length']} | {figures['ppm']:+d} "
+                         f"| | | | | | | | | "
                          f"| FAIL | {seconds:.0f} |")
     lines += ["", f"Total wall time {wall:.0f} s."]
     return "\n".join(lines) + "\n"
@@ -130,14 +144,14 @@ def markdown(rows, wall):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--jobs", type=int, default=2, help="runs side by side")
+    parser.add_argument("--jobs", type=int, default=4, help="runs side by side")
     parser.add_argument("--timeout", type=int, default=3600, help="wall seconds per run")
     parser.add_argument("--build", type=Path, default=ROOT / "build" / "full_length")
     args = parser.parse_args()
     started = time.monotonic()
     folder = args.build.resolve()
     run_cases.BUILD = folder
-    jobs = max(1, min(args.jobs, 4))
+    jobs = max(1, min(args.jobs, len(CASES)))
 
     # Write the stimulus with the model and build the testbench meanwhile
     stimulus = folder / "stimulus"
@@ -166,7 +180,7 @@ def main():
         for future in concurrent.futures.as_completed(futures):
             name, passed, summary = future.result()
             seconds = time.monotonic() - futures[future][1]
-            figures, problems = judge(name, CASES[name], folder / "logs" / f"{name}.log")
+            figures, problems = judge(name, *CASES[name], folder / "logs" / f"{name}.log")
             if passed and problems:
                 passed, summary = False, "; ".join(problems)
             failed += not passed

@@ -21,16 +21,29 @@ full-length: out_clk_p 140.0000 MHz over 180000 edges, 120000 valid beats
     f"full-length: output FIFO level high-water 20 words, 0 writes refused, tb_top.f{k}\n" for k in range(4))
 
 
-def judge(tmp_path, text, ppm=200):
+# Figures of a 4,096-symbol run at -200 ppm, 1,012 beats a frame
+GOOD_LOG_4096 = (GOOD_LOG.replace("16 frames, 24384 beats", "24 frames, 24288 beats")
+                 .replace("1.984777", "1.976167").replace("7.939088", "7.904669"))
+
+
+def judge(tmp_path, text, ppm=200, frame_length=6144):
     log = tmp_path / "run.log"
     log.write_text(text)
-    return full_length.judge("run", ppm, log)
+    return full_length.judge("run", ppm, frame_length, log)
 
 
 def test_full_length_judge_accepts_the_offered_rate(tmp_path):
     figures, problems = judge(tmp_path, GOOD_LOG)
     assert problems == []
     assert abs(figures["offered"] - 7.939088) < 1e-5 and figures["frames"] == 16
+
+
+def test_full_length_judge_takes_the_rate_of_each_mode(tmp_path):
+    assert abs(full_length.offered_rate(200, 4096) - 7.908) < 5e-4
+    assert abs(full_length.offered_rate(200, 6144) - 7.939) < 5e-4
+    figures, problems = judge(tmp_path, GOOD_LOG_4096, -200, 4096)
+    assert problems == []
+    assert abs(figures["offered"] - 7.904669) < 1e-5 and figures["frames"] == 24
 
 
 def test_full_length_judge_refuses_bad_runs(tmp_path):
@@ -41,6 +54,18 @@ def test_full_length_judge_refuses_bad_runs(tmp_path):
     assert judge(tmp_path, GOOD_LOG.replace("16 frames, 24384", "4 frames, 6096"))[1]
     assert judge(tmp_path, GOOD_LOG.replace("full-length: bus payload", "bus"))[1]
     assert judge(tmp_path, "\n".join(GOOD_LOG.splitlines()[:-1]))[1]
+
+
+def test_full_length_judge_refuses_a_run_of_the_other_mode(tmp_path):
+    assert judge(tmp_path, GOOD_LOG, 200, 4096)[1]
+    assert judge(tmp_path, GOOD_LOG_4096, -200, 6144)[1]
+
+
+def test_full_length_judge_refuses_a_lost_or_repeated_beat(tmp_path):
+    lost = GOOD_LOG_4096.replace("subcarrier 2, 24 frames, 24288", "subcarrier 2, 24 frames, 24287")
+    repeated = GOOD_LOG.replace("subcarrier 1, 16 frames, 24384", "subcarrier 1, 16 frames, 24385")
+    assert any("-1 against 1012" in problem for problem in judge(tmp_path, lost, -200, 4096)[1])
+    assert any("+1 against 1524" in problem for problem in judge(tmp_path, repeated)[1])
 
 
 def test_smoke_case_is_as_generated(tmp_path):
