@@ -87,12 +87,16 @@ module reader_fill_monitor (
   input logic        overflow
 );
 
-  int high_water = 0;
-  int overflows = 0;
+  int   high_water = 0;
+  int   overflows = 0;
+  logic loaded = 1'b0;
 
+  // Skip the cycle after a load, because the registered fill of that cycle
+  // still counts from the address before the load.
   always @(posedge clk) begin
-    if (enable && !load && int'(fill) > high_water) high_water = int'(fill);
+    if (enable && !load && !loaded && int'(fill) > high_water) high_water = int'(fill);
     if (overflow) overflows++;
+    loaded = load;
   end
 
   final
