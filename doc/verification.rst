@@ -403,7 +403,7 @@ the other four take longer than CI allows.
      - The ``smoke`` case in Icarus with unknown values
      - ``build/four_state/logs/smoke.log``
    * - ``full-length``
-     - 6,144-symbol frames at +200 and -200 ppm in Verilator
+     - 6,144-symbol and 4,096-symbol frames at +200 and -200 ppm in Verilator
      - ``build/full_length/summary.md``
    * - ``fold-equivalence``
      - Every synthesized module proved equal before and after the fold of its
@@ -554,15 +554,47 @@ its 3 frames and no unknown sample (``runs/four_state/README.md``).
 Full-length runs
 ~~~~~~~~~~~~~~~~
 
-``tb/full_length.py`` writes two cases with the model into
-``build/full_length/stimulus``, one with every link at +200 ppm and one at
--200 ppm. Each has 6,144-symbol frames on all 16 lanes, skew up to 600
-symbols, every bit offset, a tributary swap, inversions, the product
-``QUALIFY_TIME`` of 750 and the minimum tick period, and 128,180 symbol times
-(1.03 ms) of stimulus. The lead-in of 4,700 symbols keeps the first sync word
-later than the last possible tracker start, so the expected frames do not
-depend on the start time. ``core_clk`` and ``out_clk`` come from the PLL
-models at 130 and 140 MHz.
+``tb/full_length.py`` writes four cases with the model into
+``build/full_length/stimulus``, one for each product mode at each clock
+offset, with every link of the case at that offset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Frame length
+     - Links
+     - Frames
+     - ``QUALIFY_TIME``
+   * - ``full_length_plus200``
+     - 6,144
+     - +200 ppm
+     - 20
+     - 750
+   * - ``full_length_minus200``
+     - 6,144
+     - -200 ppm
+     - 20
+     - 750
+   * - ``full_length_4096_plus200``
+     - 4,096
+     - +200 ppm
+     - 30
+     - 400
+   * - ``full_length_4096_minus200``
+     - 4,096
+     - -200 ppm
+     - 30
+     - 400
+
+Every case has frames on all 16 lanes, skew up to 600 symbols, every bit
+offset, a tributary swap, inversions, the mode's ``QUALIFY_TIME`` and the
+minimum tick period, and 128,180 symbol times (1.03 ms) of stimulus. The
+testbench writes ``FRAME_LENGTH`` from the case's frame length. The lead-in
+of 4,700 symbols keeps the first sync word later than the last possible
+tracker start in both modes, so the expected frames do not depend on the
+start time. ``core_clk`` and ``out_clk`` come from the PLL models at 130 and
+140 MHz.
 
 The testbench is built with ``tb/full_length_monitor.sv``, which binds three
 monitors into the design without changing it.
@@ -580,7 +612,8 @@ monitors into the design without changing it.
        latency, so it is left out
    * - ``reader_fill_monitor`` in every ``lane_reader``
      - Largest skew buffer fill behind the reader, and the cycles with its
-       overflow flag set
+       overflow flag set. The cycle after a load is left out, because the
+       reader's registered fill still counts from the old address in it
    * - ``fifo_level_monitor`` in every ``output_fifo``
      - Largest write-side level, and the writes refused because the FIFO was
        full
@@ -589,12 +622,19 @@ A run passes when the case passes bit-exact, which also shows that no beat
 is lost or repeated, when its end reads find every overflow and mismatch
 counter at zero, one commit per subcarrier and no sticky overflow or
 mismatch, and when the monitors show at least 10 whole frames per
-subcarrier, a total payload rate within 100 ppm of the offered rate
-(16 x 4 bits x the link symbol rate x 6,096 / 6,144), no refused FIFO write,
-no overflow cycle and a fill below the overflow limit of 1,536 words. The
-table of both runs is written to ``build/full_length/summary.md``, and the
+subcarrier, exactly (L - 48) / 4 beats per measured frame, a total payload
+rate within 100 ppm of the offered rate, no refused FIFO write, no overflow
+cycle and a fill below the overflow limit of 1,536 words. L is the case's
+frame length, and the offered rate is 16 x 4 bits x the link symbol rate x
+(L - 48) / L, 7.939 Gb/s at 6,144 symbols and 7.908 Gb/s at 4,096 symbols
+with the links at +200 ppm. The table of all four runs, with a column for
+the frame length, is written to ``build/full_length/summary.md``, and the
 figures of the latest run are in ``runs/full_length/README.md``. A failing
 run that stops with ``$fatal`` prints no monitor figures.
+
+``FULL_LENGTH_JOBS`` sets the runs side by side and defaults to 4, one
+process per case. The model writes the cases with the same number of
+processes while Verilator builds the testbench.
 
 Equivalence of the folded controls
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -676,8 +716,8 @@ Run times
 ~~~~~~~~~
 
 The figures below come from one run of each target at commit ``60abdd0``
-(``e4de4eb`` for ``netlist-smoke``) on the shared machine, with four
-processes at most.
+(``e4de4eb`` for ``netlist-smoke`` and ``7dbe562`` for ``full-length``) on
+the shared machine, with four processes at most.
 
 .. list-table::
    :header-rows: 1
@@ -696,6 +736,7 @@ processes at most.
      - 3 min 25 s. The elaboration takes about a minute, and Icarus runs the
        69 us of the ``smoke`` case in 149 s
    * - ``full-length``
-     - 60 s with the testbench built, about 2 minutes more for its build.
-       The model writes each case in about 30 s, and each run takes about
-       20 s for 1.42 ms of simulated time
+     - 1 min 37 s from an empty build folder, with the four cases side by
+       side. The model writes each case in about 62 s, the Verilator build
+       ends within that time, and each run takes 24 to 27 s for 1.42 ms of
+       simulated time
