@@ -182,7 +182,7 @@ MUTANT_JOBS ?= 4
 MUTANT_CASE ?= basic
 
 mutants: $(BUILD)/.exists
-	TB_RUN="$(PYTHON) tb/run_cases.py --short" $(PYTHON) scripts/plant_bugs.py run --jobs $(MUTANT_JOBS) --case "$(MUTANT_CASE)"
+	TB_RUN="$(PYTHON) tb/run_cases.py --short --fail-fast" $(PYTHON) scripts/plant_bugs.py run --jobs $(MUTANT_JOBS) --case "$(MUTANT_CASE)"
 
 mutants-draw:
 	$(PYTHON) scripts/plant_bugs.py draw
@@ -235,7 +235,7 @@ endpoint-slack: $(BUILD)/.exists
 # Release checks on the testbench side
 .PHONY: coverage netlist-smoke four-state full-length unit
 
-COVERAGE_JOBS ?= 4
+COVERAGE_JOBS ?= 6
 FULL_LENGTH_JOBS ?= 4
 
 coverage: $(BUILD)/.exists

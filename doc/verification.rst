@@ -46,6 +46,9 @@ non-zero when any case fails.
    * - ``--file-list F``
      - RTL file list in place of ``flow/rtl_files.f``, for a copy of the
        design with a planted bug
+   * - ``--fail-fast``
+     - Stop the cases still running and start no more after the first
+       failure, as the planted-bug checks of ``make mutants`` do
    * - ``--short``
      - Leave out the cases of whole 4,096 and 6,144-symbol frames, as the
        planted-bug checks of ``make mutants`` do

@@ -68,6 +68,14 @@ def main():
         print("no cases to run" if not selected else f"missing case folders: {', '.join(missing)}")
         return 1
 
+    # Start the longest cases first, as the testbench driver does
+    try:
+        sizes = {name: run_cases.case_size(path) for name, path in selected}
+    except run_cases.CaseError as error:
+        print(error)
+        return 1
+    selected.sort(key=lambda item: (-sizes[item[0]][2], -sizes[item[0]][1]))
+
     try:
         simulator = build(folder / "verilator", max(1, min(args.jobs, 4)))
     except SystemExit as error:

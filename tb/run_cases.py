@@ -8,6 +8,7 @@ import os
 import re
 import subprocess
 import sys
+import threading
 import time
 from pathlib import Path
 
@@ -32,6 +33,10 @@ ARITY = {"write": 2, "read": 3, "reset": 1, "access": 3, "snapshot": 0, "tick_pi
 
 class CaseError(Exception):
     pass
+
+
+# set after the first failure with --fail-fast, to stop the cases still running
+STOP = threading.Event()
 
 
 def number(text, where):
@@ -238,14 +243,16 @@ SHORT_LIMIT = 4096
 
 
 def case_size(folder):
-    """Frame length and symbols of a case, from its case.txt."""
+    """Frame length, symbols and snapshot read-back of a case, from its case.txt."""
     values = {}
+    reads_snapshot = False
     for line, fields in content_lines(folder / "case.txt"):
         if fields[0] in ("frame_length", "symbols") and len(fields) == 2:
             values[fields[0]] = number(fields[1], f"{folder.name}/case.txt:{line}")
+        reads_snapshot |= fields[0] == "check_snapshot"
     if set(values) != {"frame_length", "symbols"}:
         raise CaseError(f"{folder.name}/case.txt: frame_length or symbols missing")
-    return values["frame_length"], values["symbols"]
+    return values["frame_length"], values["symbols"], int(reads_snapshot)
 
 
 def prepare_case(folder, target):
@@ -389,13 +396,22 @@ def run_case(name, folder, simulator, extra, timeout, tag=""):
 
     command = simulator + [f"+case={target}"] + extra
     started = time.monotonic()
-    try:
-        with open(log_path, "w") as log:
-            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT,
-                                    timeout=timeout, cwd=target)
-        code = result.returncode
-    except subprocess.TimeoutExpired:
-        return name, False, f"time-out after {timeout} s, log {log_path}"
+    with open(log_path, "w") as log:
+        process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, cwd=target)
+        while True:
+            try:
+                code = process.wait(timeout=1)
+                break
+            except subprocess.TimeoutExpired:
+                pass
+            if STOP.is_set():
+                process.kill()
+                process.wait()
+                return name, None, "stopped after an earlier failure"
+            if time.monotonic() - started > timeout:
+                process.kill()
+                process.wait()
+                return name, False, f"time-out after {timeout} s, log {log_path}"
     wall = time.monotonic() - started
 
     text = log_path.read_text(errors="replace")
@@ -427,6 +443,8 @@ def main():
     parser.add_argument("--file-list", type=Path, default=FILE_LIST,
                         help="RTL file list, for example a copy with a planted bug")
     parser.add_argument("--build", type=Path, default=BUILD, help="build and log folder")
+    parser.add_argument("--fail-fast", action="store_true",
+                        help="start no more cases after the first failure")
     parser.add_argument("--short", action="store_true",
                         help="leave out the cases of whole 4,096 and 6,144-symbol frames")
     parser.add_argument("--plusarg", action="append", default=[],
@@ -454,7 +472,8 @@ def main():
         print(f"0 passed, {len(selected)} failed")
         return 1
 
-    # Start the longest cases first, so that they do not finish last alone
+    # Start the longest cases first, so that they do not finish last alone. A
+    # case that reads the snapshot memories back over SPI runs longest.
     try:
         sizes = {name: case_size(folder) for name, folder in selected}
     except CaseError as error:
@@ -465,7 +484,7 @@ def main():
         left_out = [name for name, _ in selected if sizes[name][0] >= SHORT_LIMIT]
         selected = [(name, folder) for name, folder in selected if sizes[name][0] < SHORT_LIMIT]
         print(f"short cases only, {len(left_out)} left out: {', '.join(left_out)}", flush=True)
-    selected.sort(key=lambda item: -sizes[item[0]][1])
+    selected.sort(key=lambda item: (-sizes[item[0]][2], -sizes[item[0]][1]))
 
     extra = [f"+{item}" for item in args.plusarg]
     try:
@@ -483,15 +502,28 @@ def main():
     jobs = max(1, min(6, args.jobs))
     print(f"running {len(selected)} cases, {jobs} at a time", flush=True)
     failed = 0
+    passed_count = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
         tag = ".fourstate" if args.four_state else ""
         futures = [pool.submit(run_case, name, folder, simulator, extra, args.timeout, tag)
                    for name, folder in selected]
         for future in concurrent.futures.as_completed(futures):
+            if future.cancelled():
+                continue
             name, passed, summary = future.result()
+            if passed is None:
+                continue
             failed += not passed
+            passed_count += passed
             print(f"{'PASS' if passed else 'FAIL'} {name}: {summary}", flush=True)
-    print(f"{len(selected) - failed} passed, {failed} failed")
+            if failed and args.fail_fast:
+                STOP.set()
+                for other in futures:
+                    other.cancel()
+    not_run = len(selected) - failed - passed_count
+    if not_run:
+        print(f"{not_run} cases not run after the first failure")
+    print(f"{passed_count} passed, {failed + not_run} failed")
     return 1 if failed else 0
 
 

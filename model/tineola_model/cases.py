@@ -894,8 +894,30 @@ def tick_squelch():
                 check_pairs=0xFFFF)
 
 
+def mode_traffic():
+    # Skew up to 608, swaps and inversions at 4,096 symbols, a drop and a
+    # repeat on two subcarriers and a lost clock on a third. QUALIFY_TIME
+    # keeps the short test value, because the mode's 400 cycles would leave
+    # the first commit frame open by two thirds of a frame.
+    length = SHORT
+    subcarriers = [subcarrier((0, 608, 300, 5), 3700, 6, -200, offsets=(1, 0, 2, 3)),
+                   subcarrier((600, 0, 450, 200), 3701, 2, 120, 1e-3, tributaries=(0, 3, 2, 1)),
+                   subcarrier((0, 40, 80, 20), 3702, 9, 200, offsets=(3, 2, 1, 0),
+                              inverted=(False, True, False, False)),
+                   subcarrier((100, 500, 0, 350), 3703, 14, -70, inverted=(True, False, False, True))]
+    sc0, sc1, sc2 = subcarriers[:3]
+    sc0.lanes[1].slips.append((line_of(sc0, 1, 4, 900, length), "drop"))
+    sc1.lanes[2].slips.append((line_of(sc1, 2, 5, 2100, length), "repeat"))
+    stop = line_of(sc2, 0, 4, 3000, length)
+    restore = line_of(sc2, 0, 6, 500, length)
+    lines = LEAD + 608 + 16 * length + 400
+    reads = closing_reads(lines, [SC_STATUS + s for s in range(4)] + [LANE_STATUS + lane for lane in (1, 6, 8)])
+    return Case("mode_traffic", "skew, swaps, inversions, slips and a lost clock at 4,096 symbols", length,
+                lines, subcarriers, clock_stops={2: [(stop, restore - stop)]}, status_reads=reads)
+
+
 MODE_CASES = [mode_down, mode_up, mode_in_reset, other_length_down, other_length_up, gate_pause,
-              tick_squelch]
+              tick_squelch, mode_traffic]
 
 CASES += MODE_CASES
 
