@@ -203,7 +203,13 @@ module frame_tracker_tb;
       cycle = t;
       if (t < total) word = {bits[4*t+3], bits[4*t+2], bits[4*t+1], bits[4*t]};
       else           word = 4'(random32());
-      if (t == 2) rst = 1'b0;
+      // the configuration set arrives as the reset ends, as it does from the core
+      if (t == 2) begin
+        rst           = 1'b0;
+        config_update = 1'b1;
+      end else if (t == 3) begin
+        config_update = 1'b0;
+      end
     end
   endtask
 
@@ -212,7 +218,7 @@ module frame_tracker_tb;
     case_failures = 0;
     rst           = 1'b1;
     lane_control  = '0;
-    config_in     = '{frame_length: 13'(length), sync_errors: 4'd5, lock_hits: 3'd3, loss_frames: 4'd5};
+    config_in     = '{frame_length: 13'(length), sync_errors: 4'd5, lock_hits: 3'd3, loss_frames: 4'd5, generation: 2'd0};
     sent.delete();
     written.delete();
     reports.delete();

@@ -10,8 +10,9 @@ module link_subcarrier_tb;
 
   logic                clk = 1'b0;
   logic                rst = 1'b1;
+  logic                config_update = 1'b0;
   logic [3:0][3:0]     word = '0;
-  track_config_t       config_in = '{frame_length: 13'(LENGTH), sync_errors: 4'd5, lock_hits: 3'd3, loss_frames: 4'd5};
+  track_config_t       config_in = '{frame_length: 13'(LENGTH), sync_errors: 4'd5, lock_hits: 3'd3, loss_frames: 4'd5, generation: 2'd0};
   lane_control_t [3:0] lane_control = '0;
   logic [7:0]          tick_count = '0;
   logic                tick_event = 1'b0;
@@ -33,7 +34,7 @@ module link_subcarrier_tb;
     .lane_rst      ({4{rst}}),
     .word          (word),
     .config_in     (config_in),
-    .config_update (1'b0),
+    .config_update (config_update),
     .lane_control  (lane_control),
     .error_event   (4'd0),
     .tick_count    (tick_count),
@@ -168,6 +169,8 @@ module link_subcarrier_tb;
       cycle = t;
       for (int k = 0; k < 4; k++)
         word[k] = {bits[k][4*t+3], bits[k][4*t+2], bits[k][4*t+1], bits[k][4*t]};
+      // the configuration set arrives as the reset ends, as it does from the core
+      config_update = t == 2;
       if (t == 2) rst = 1'b0;
       if (t == 100 + 6 * LENGTH) begin
         lane_control[2].lane_reset = 1'b1;

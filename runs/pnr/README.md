@@ -560,3 +560,46 @@ wide crossing from registered enables, one per 32-bit word, and gives every
 lane its own link reset copy. The floorplan with every region anchored
 becomes the default of `make pnr`. Grade 8 seeds 3 and 4 were not run on
 this netlist. The picture `run11_g7_s1.png` shows grade 7 seed 1.
+
+## Run 12
+
+Run 12 places and routes commit `8f6171e`, the first netlist with the
+4,096-symbol mode in the RTL (successor rule, report generation, squelch at
+a `FRAME_LENGTH` change, configuration hold after a link reset), with
+`make pnr-grades` on grades 7 and 8, seeds 1 to 4, eight runs side by side
+with `make ci` on the same machine (28 minutes in all). The netlist has
+32,916 LUT4, 5,363 CCU2C and 56,725 flip-flops, 857 LUT4 and 728
+flip-flops more than release 2.0. The split of the growth by unit was not
+measured.
+
+| Clock, MHz | g7 s1 | g7 s2 | g7 s3 | g7 s4 | g8 s1 | g8 s2 | g8 s3 | g8 s4 |
+|---|---|---|---|---|---|---|---|---|
+| `core_clk` (130.01) | 156.18 | 145.48 | 144.72 | 152.18 | 166.14 | 168.78 | 170.65 | 170.71 |
+| `link_clk[0]` (125.03) | 158.13 | 146.84 | 147.43 | 150.06 | 176.83 | 169.84 | 169.35 | 180.70 |
+| `link_clk[1]` | 147.34 | 148.04 | 148.54 | 148.02 | 171.73 | 168.78 | 171.14 | 171.26 |
+| `link_clk[2]` | 136.30 | 150.51 | 141.84 | 161.29 | 165.23 | 162.13 | 182.32 | 187.72 |
+| `link_clk[3]` | 146.46 | 144.82 | 148.90 | 143.84 | 155.26 | 170.24 | 167.08 | 166.78 |
+| `out_clk` (140.02) | 173.22 | 173.55 | 183.22 | 166.00 | 199.92 | 183.92 | 212.04 | 206.23 |
+| Worst setup slack (ns) | 0.661 | 0.818 | 0.782 | 1.046 | 1.557 | 1.705 | 1.832 | 1.834 |
+| Hold violations | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+
+Every clock is met on all eight runs. Grade 7 seed 2, which missed
+`core_clk` by 136 ps at release 2.0 on a `host_rst` copy into the counter
+crossing, now reaches 145.48 MHz, because the changed netlist gives the
+placer another start. The reset copy per counter bank and the kept FIFO
+write resets that release 2.0 named as the next fix were therefore not
+made, since no run of this netlist fails and the change would need its own
+closure runs.
+
+The slowest clock is `link_clk[2]` of grade 7 seed 1 at 136.30 MHz, 9% above
+its target. Its path runs inside one tracker from the candidate compare to
+the enable of `lock_mfc` through three LUTs, and does not pass the new
+successor test:
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_core.g_subcarrier[2].u_link.g_lane[3].u_tracker.at_candidate_h_TRELLIS_FF_Q.Q
+Info:    routing  1.55  2.01 Net u_core.g_subcarrier[2].u_link.g_lane[3].u_tracker.at_candidate_h (120,51) -> (120,72)
+Info:    routing  1.48  5.37 Net u_core.g_subcarrier[2].u_link.g_lane[3].u_tracker.at_lock_g_TRELLIS_FF_Q_DI_LUT4_Z_D[2] (118,74) -> (119,56)
+```
+
+The picture `run12_g7_s1.png` shows grade 7 seed 1.
