@@ -307,8 +307,8 @@ Configuration registers are reset by the reset pin only.
      -
      - 15:8 ``major``
      - RO
-     - 0x02
-     - Release number, 2 for release 2.0
+     - 0x03
+     - Release number, 3 for release 3.0
    * -
      -
      - 7:0 ``minor``

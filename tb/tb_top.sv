@@ -655,6 +655,13 @@ module tb_top;
     end
   endtask
 
+  // Time the first whole frame of a new length from the FRAME_LENGTH write,
+  // or from the return of a subcarrier that was in link reset or had no clock.
+  longint mode_write = -1;
+  int     mode_length = 0;
+  longint mode_reference [4];
+  logic   mode_timed [4];
+
   task automatic do_release(input int what);
     int bit_mask;
     int lane;
@@ -1072,13 +1079,7 @@ module tb_top;
       next_frame[s] = f < frame_count[s] ? f + 1 : frame_count[s];
   endtask
 
-  // Time the first whole frame of a new length from the FRAME_LENGTH write,
-  // or from the return of a subcarrier that was in link reset or had no clock.
-  longint mode_write = -1;
-  int     mode_length = 0;
-  longint mode_reference [4];
-  logic   mode_timed [4];
-
+  // time a mode change
   function automatic longint mode_start(input int s);
     longint reference, restart;
     reference = mode_reference[s];

@@ -150,17 +150,14 @@ over 28 rows (8.11 ns).
 
 ### Known issues
 
-1. **Grade 7 seed 2.** The release bar is met on grade 7 seeds 1, 3 and 4,
-   but seed 2 misses `core_clk` by 136 ps (127.75 MHz). Its worst path runs
-   from the `host_rst` copy of subcarrier 3's `link_host` into the staged
-   load of the counter crossing (7.83 ns), with the register placed at
-   (111, 92) and its loads near (77, 17). `make endpoint-slack` on the same
-   netlist (commit `4d3844b`, whose synthesis result equals that of
-   `b174f85`) listed 28 `core_clk` endpoints within 1 ns on that seed, 23 of
-   them on this reset, and one output FIFO write reset that yosys merged
-   across FIFOs (the copy of `g_fifo[0]` feeds the EBR of `g_fifo[2]`). The
-   fix is a reset copy per counter bank placed with the crossing, and a
-   `keep` on each FIFO's write reset. Neither is in this release.
+1. **Grade 7 seed 2 at release 2.0.** Release 2.0 missed `core_clk` by
+   136 ps on grade 7 seed 2, on a `host_rst` copy of subcarrier 3's
+   `link_host` into the staged load of the counter crossing. The netlist
+   with the 4,096-symbol mode meets every clock on all four grade 7 seeds
+   (`runs/pnr/README.md`, run 12, and the release 3.0 run), so the reset
+   copy per counter bank and the kept FIFO write resets named as the fix
+   were not made. The long `host_rst` route is still in the design, and a
+   later netlist can meet it again.
 2. **Grade 7 margins.** Grade 7 closes with little room on some seeds:
    `link_clk[2]` at 130.28 MHz on seed 4 (4% above 125.03) and `core_clk`
    at 141.48 MHz. The link clocks are limited by frame tracker logic into
@@ -232,14 +229,15 @@ over 28 rows (8.11 ns).
     PLL lock, and a zero bit cut off by its assignment), not by a proof.
 15. **Hold.** nextpnr lists hold paths only when they fail, so a met hold
     check shows as zero violations with no slack figure.
-16. **4,096-symbol mode.** The mode is specified (specification, Frame
-    length modes) and meets its statistical bars in the model with
-    `QUALIFY_TIME` = 400 (`runs/statistics/README.md`). The RTL does not yet
-    have the successor rule, the `out_err` of a frame begun on a missed
-    marker, the squelch and report generation of a `FRAME_LENGTH` change or
-    the configuration hold at release (specification, Status in the RTL),
-    so the seven mode cases that the model writes (`--mode`) are not in
-    `tests/cases`, and the mode has no closure run.
+16. **4,096-symbol mode cases.** The RTL cases of the mode run at a bit
+    error ratio of 0 or 1e-3, so the successor rule and the loss of lock on
+    a line of the other length are checked at 3e-2 only in the model's
+    statistics. `mode_traffic` runs with the test `QUALIFY_TIME` of 64
+    cycles, because with the mode's 400 cycles the start-up window spans two
+    thirds of a frame and the model cannot tell the first commit frame. The
+    full-length runs of the mode have no line errors. The testbench times a
+    mode change in frames of the nominal 125 MBd, so a link at -200 ppm is
+    timed 0.02% short.
 17. **Endpoint slack walk.** `scripts/endpoint_slack.py` sums the SDF delays
     of each path and takes no clock skew and no hold into account. It is
     tested on a small SDF (`tests/cases/endpoint_slack.sdf`) and run by
@@ -252,6 +250,17 @@ over 28 rows (8.11 ns).
     only under `SYNTHESIS`. The testbench cases in Verilator take the
     behavioural branch, so the instance wiring is simulated only by the
     netlist smoke test and the four-state run.
+20. **Planted-bug checks.** `make mutants` judges RTL faults with the
+    testbench cases of short frames only, and stops a check at its first
+    failing case, to keep CI within its time. A fault that only a case of
+    whole 4,096 or 6,144-symbol frames shows would escape it.
+21. **Unit testbench of the tracker.** The link unit testbench does not
+    test the successor rule, the generation of the reports or the hold for
+    the first configuration set. Only the top-level cases cover them.
+22. **CI time.** `make ci` took 647 s on this machine with 15 cores at
+    commit `78a7912` (sim 182 s, coverage 196 s, planted bugs 262 s). The
+    `host_pins` case, which reads the snapshot memories back over SPI,
+    takes about 220 s of it alone.
 
 ## Building and testing
 
@@ -317,7 +326,7 @@ Place and route, the bitstream and the Murphi models are not part of CI.
 | `make io-budget GRADE=8` | Margins of the external interface budgets, and the I/O cells of the routed design |
 | `make netlist-smoke` | The `smoke` case on the synthesized netlist, bit-exact |
 | `make four-state` | The yosys elaboration in Icarus from reset through the first frame of `smoke`, no unknown control output |
-| `make full-length` | 6,144-symbol frames on all 16 lanes at +200 and -200 ppm, payload rate and FIFO levels measured |
+| `make full-length` | 6,144 and 4,096-symbol frames on all 16 lanes at +200 and -200 ppm, payload rate and FIFO levels measured |
 | `make endpoint-slack GRADE=7 SEED=1 CLOCK=core_clk` | Every endpoint of one clock within `SLACK_MARGIN` (1.0 ns) of the clock table's period in that seed's routed design, with the worst paths and the endpoints grouped by start and end, listed in `endpoint_slack_core_clk.txt` of the seed's folder. Clock skew and hold are not taken into account |
 | `runs/ooc/core/ooc.sh <unit> <grade>` and `runs/ooc/link/run_ooc.sh` | One unit placed and routed out of context, a third above its clocks (`runs/ooc/core/README.md`, `runs/ooc/link/README.md`) |
 | `make release` | From a clean checkout (`flow/release.sh`): the package check, synthesis, then every seed of both grades with bitstreams, crossings and budgets in the background, while `ci`, `synth-units`, `fold-equivalence`, `netlist-smoke`, `four-state` and `full-length` run; figures in `build/release/summary.md` |
