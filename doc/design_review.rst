@@ -306,7 +306,7 @@ already settled by the specification. The cases named here run in
        and a tracker holds after a link reset until the first set arrives.
      - Case ``mode_in_reset`` (a clock lost and a link reset held across the
        write). The testbench times the first frame of the new length from
-       each return, 2.54 and 2.80 frames. Model test of its relock in the
+       each return, 2.54 and 2.80 frames in the release 3.0 run. Model test of its relock in the
        new length within 8 frames.
    * - 25
      - The receiver is locked at 6,144 and the line changes to 4,096 before
@@ -353,5 +353,5 @@ already settled by the specification. The cases named here run in
        after the write.
      - Cases ``mode_down`` and ``mode_up``, timed by the testbench from the
        write to the first frame of the new length (2.60 and 2.74 frames at
-       most), which fails at 8 frames. Acquisition statistics at both
+       most in the release 3.0 run), which fails at 8 frames. Acquisition statistics at both
        lengths.

@@ -24,6 +24,59 @@ reaches the registers over SPI.
 Figures below name the commit and the run that made them. Runs outside CI
 are recorded under `runs/`.
 
+### Release 3.0
+
+Release 3.0 adds the 4,096-symbol frame as a second product mode beside
+6,144 symbols, selected with `FRAME_LENGTH` (specification, Frame length
+modes), and closes the same netlist for both modes on grades 7 and 8 with
+the release 1.0 pins, banks, I/O standards and clock rates. `make release`
+ran from a clean clone of commit `c79504a` with an empty home folder and
+ended with "every check passed" after 2,715 s (record in
+`runs/release/README.md`, section Release 3.0 run). Later commits change
+only this README and the run records under `runs/`. `DEVICE_ID` reads
+`0x7D5E0300`, release 3.0.
+
+| Check | Result at `c79504a` |
+|---|---|
+| CI (lint, audit, model and script tests, 32 testbench cases, coverage, unit testbenches, isolation check, planted bugs) | Passed, 1,155 s inside the release run |
+| Synthesis and packing | 32,916 LUT4 and 5,363 CCU2C (43,642 LUTs), 56,725 flip-flops, 136 of 208 EBRs |
+| Equivalence of the folded flip-flop controls | Passed, 158 changed modules of 384 proved equal, 79,486 of 79,486 points |
+| Grade 7 timing, committed seed 1 and one other | Met on all four seeds, worst slack 0.661 ns (seed 1) |
+| Grade 8 timing, committed seed 1 and one other | Met on all four seeds, worst slack 1.557 ns (seed 1) |
+| Clock crossings of the routed design, seed 1 | Passed on both grades, smallest margins 1.891 ns (grade 8) and 1.396 ns (grade 7) |
+| External interface budgets, seed 1 | Passed on both grades, the grade 7 LVDS receive figures marked as assumed |
+| Line coverage | 99.2%, 1,668 of 1,681 lines, 6 excluded with reasons |
+| Smoke test on the synthesized netlist | Passed, `smoke` bit-exact |
+| Four-state run in Icarus | Passed, no unknown sample after reset |
+| Full-length runs, 6,144 symbols, +200 and -200 ppm | Passed, 7.9391 and 7.9359 Gb/s of payload, every frame bit-exact |
+| Full-length runs, 4,096 symbols, +200 and -200 ppm | Passed, 7.9078 and 7.9047 Gb/s of payload, every frame bit-exact |
+| Grade 8 and grade 7 bitstreams | Packed with `ecppack`, not kept |
+
+MHz of commit `c79504a` in its release run, hold met (no violation) on
+every seed:
+
+| Clock | Target | g7 s1 | g7 s2 | g7 s3 | g7 s4 | g8 s1 | g8 s2 | g8 s3 | g8 s4 |
+|---|---|---|---|---|---|---|---|---|---|
+| `core_clk` | 130.01 | 156.18 | 145.48 | 144.72 | 152.18 | 166.14 | 168.78 | 170.65 | 170.71 |
+| `link_clk[0]` | 125.03 | 158.13 | 146.84 | 147.43 | 150.06 | 176.83 | 169.84 | 169.35 | 180.70 |
+| `link_clk[1]` | 125.03 | 147.34 | 148.04 | 148.54 | 148.02 | 171.73 | 168.78 | 171.14 | 171.26 |
+| `link_clk[2]` | 125.03 | 136.30 | 150.51 | 141.84 | 161.29 | 165.23 | 162.13 | 182.32 | 187.72 |
+| `link_clk[3]` | 125.03 | 146.46 | 144.82 | 148.90 | 143.84 | 155.26 | 170.24 | 167.08 | 166.78 |
+| `out_clk` | 140.02 | 173.22 | 173.55 | 183.22 | 166.00 | 199.92 | 183.92 | 212.04 | 206.23 |
+| `ref_clk` | 25.00 | 108.18 | 117.43 | 116.17 | 117.04 | 125.14 | 125.66 | 124.66 | 123.53 |
+
+The mode's rules in the RTL are the successor rule of the lock check, the
+`out_err` of a frame that begins on a missed marker, the squelch and report
+generation of a `FRAME_LENGTH` change, and the hold of a tracker until the
+first configuration set after a link reset (specification, Implementation
+under Frame length modes). Eight cases of whole 6,144 and 4,096-symbol
+frames run in `make sim` (`doc/vectors.rst`, Cases of the 4,096-symbol
+mode), and the testbench times a mode change from the write to the first
+frame of the new length (logs of `make sim` in the release run): 2.60 frames down to 4,096 and 2.74 frames up to
+6,144, and 2.54 and 2.80 frames from the return of a subcarrier held in link
+reset or without its clock across the write. The statistics of both modes
+at 3e-2 with the successor rule are in `runs/statistics/README.md`.
+
 ### Release 2.0
 
 Release 2.0 closes the release 1.0 pins, banks, I/O standards and clock
@@ -132,20 +185,22 @@ over 28 rows (8.11 ns).
 | Lock within eight frames in 99.9% of acquisitions at 3e-2 | 8,000 of 8,000 cold starts, one-sided 95% lower bound 99.963% | `623e9f1`, `runs/statistics/README.md` |
 | Relock within eight frames of a returning clock | 8,000 of 8,000, lower bound 99.963%, worst trial 7.69 frames | `623e9f1`, `runs/statistics/README.md` |
 | No squelch from line errors in lock | 0 squelches, losses and false slips in 1e7 locked lane-frames | `623e9f1`, `runs/statistics/README.md` |
-| RTL matches the model bit for bit on short frames with skew, swaps, inversions, slips, lost clocks, each reset alone, drifting clocks and cut SPI transfers | 24 of 24 testbench cases pass | `620f1ef`, `make sim` in the release run |
+| RTL matches the model bit for bit on short frames with skew, swaps, inversions, slips, lost clocks, each reset alone, drifting clocks and cut SPI transfers | 32 of 32 testbench cases pass | `c79504a`, `make sim` in the release run |
+| RTL matches the model bit for bit in the 4,096-symbol mode: skew up to the limit, swaps, inversions, slips, a lost clock, mode changes each way, a line in the other length each way, a gated pause and a tick inside a squelch | 8 mode cases of the 32 pass, mode changes timed at 2.54 to 2.80 frames against 8 | `c79504a`, `make sim` in the release run |
+| 4,096-symbol mode at 3e-2: false lock, lock and relock within eight frames, no squelch in lock | 3.8e-9, 8,000 of 8,000 (worst 7.03 frames), 8,000 of 8,000 relocks (worst 7.60 frames with `QUALIFY_TIME` 400), 0 squelches in 1e7 lane-frames | `b811691`, `runs/statistics/README.md` |
 | Each reset alone in mid-traffic, with an access in the first core cycle after it | Cases `reset_pin`, `reset_core`, `reset_out`, `reset_link`, `reset_lane` pass | `620f1ef`, `make sim` in the release run |
-| Planted bugs caught by CI | 6 of 6 active rows caught (2 more rows equivalent, with reasons) | `620f1ef`, `make mutants` in the release run |
+| Planted bugs caught by CI | 6 of 6 active rows caught (2 more rows equivalent, with reasons) | `c79504a`, `make mutants` in the release run |
 | CI passes from a clean clone with an empty home folder | 752 s, every step passed (827 s inside the release run) | `620f1ef`, `.ci/run` |
 | Commit protocol model-checked | Both Murphi models pass in under five minutes each | `071671c`, `make model`, `runs/statistics/models.md` |
 | Every port on its pin, bank and I/O standard | Constraint audit passes, 25 bad inputs fail it | `620f1ef`, `make audit` in the release run |
-| Line coverage of at least 90% | 99.2% | `b174f85`, `make coverage` in the release run |
-| Bus payload at the stated rates | 7.9391 Gb/s at +200 ppm, no overflow, lost or repeated beat | `620f1ef`, `make full-length` in the release run, `runs/full_length/README.md` |
-| No unknown control output after reset in a four-state run | 3 frames per subcarrier, no unknown sample after reset | `620f1ef`, `make four-state` in the release run |
-| Grade 7 timing on the committed seed and one other, hold included, same pins and rates | Seeds 1, 3 and 4 meet every clock, `core_clk` at 154.39, 143.16 and 141.48 MHz, seed 2 misses by 136 ps | `b174f85`, `make release`, `runs/release/README.md` |
-| Grade 8 timing on the same netlist, committed seed and one other | All four seeds meet every clock, `core_clk` at 144.15 to 173.76 MHz | `b174f85`, `make release`, `runs/release/README.md` |
-| Fold of the flip-flop controls proved on the synthesized units | 78,562 of 78,562 equivalence points, a planted difference fails it | `b174f85`, `make fold-equivalence` in the release run |
+| Line coverage of at least 90% | 99.2% | `c79504a`, `make coverage` in the release run |
+| Bus payload at the stated rates | 7.9391 Gb/s at +200 ppm in the 6,144-symbol mode and 7.9078 Gb/s in the 4,096-symbol mode, no overflow, lost or repeated beat | `c79504a`, `make full-length` in the release run, `runs/release/README.md` |
+| No unknown control output after reset in a four-state run | 3 frames per subcarrier, no unknown sample after reset | `c79504a`, `make four-state` in the release run |
+| Grade 7 timing on the committed seed and one other, hold included, same pins and rates, one netlist for both modes | All four seeds meet every clock, `core_clk` at 144.72 to 156.18 MHz, slowest `link_clk` 136.30 MHz | `c79504a`, `make release`, `runs/release/README.md` |
+| Grade 8 timing on the same netlist, committed seed and one other | All four seeds meet every clock, `core_clk` at 166.14 to 170.71 MHz | `c79504a`, `make release`, `runs/release/README.md` |
+| Fold of the flip-flop controls proved on the synthesized units | 79,486 of 79,486 equivalence points, a planted difference fails it | `c79504a`, `make fold-equivalence` in the release run |
 | Release 1.0: grade 8 timing on the committed seed and one other, hold included | Seeds 1, 2 and 4 meet every clock, `core_clk` at 141.18, 145.88 and 151.72 MHz | `620f1ef`, `make release`, `runs/release/README.md` |
-| Clock crossings and external interface budgets on the routed design | 342 crossings within their bounds, 12 budget margins positive, on both grades | `620f1ef`, `make crossings` and `make io-budget` in the release run |
+| Clock crossings and external interface budgets on the routed design | Every crossing within its bound and every budget margin positive, on both grades | `c79504a`, `make crossings` and `make io-budget` in the release run |
 | Units timed alone a third above their clock on grade 8 | host interface 185.43 MHz (target 173) at `620f1ef`. Link side 169.29 MHz (167), core subcarrier 214.64 MHz (173), output path 270.34 MHz in `core_clk` (173) and 202.31 MHz in `out_clk` (187), `link_host` 202.39 MHz in `core_clk` (173) and 229.62 MHz in `link_clk` (167) at `b1ebdbf`, whose RTL of these units `620f1ef` keeps. Seed 1 each | unit scripts of `278ab87`, `runs/ooc/core/README.md`, `runs/ooc/link/README.md` |
 
 ### Known issues
@@ -208,7 +263,7 @@ over 28 rows (8.11 ns).
     subcarrier 1 and a lane reset only on lane 9, and `dv_gate` changes
     during a lane reset are not modelled. Line coverage counts statements in
     processes only, with no toggle or condition coverage, and 13 lines are
-    not reached (release 2.0 coverage report).
+    not reached (release 3.0 coverage report).
 11. **Output check words.** The output CRC of a lane is not restarted at a
     recommit, so the first output interval after a commit also covers the
     beats before the squelch. The host skips that pair, as the

@@ -1,5 +1,21 @@
 # Full-length runs
 
+In the release 3.0 run of commit `c79504a` the runs cover both modes, four
+cases in 94 s (figures in `runs/release/README.md`). The two 4,096-symbol
+cases carry 30 frames each, the same 122,880 symbol times as the 20 frames at
+6,144, with `QUALIFY_TIME` 400: 7.9078 Gb/s at +200 ppm and 7.9047 Gb/s at
+-200 ppm, 88.26% and 88.22% of the bus, 26 whole frames measured per
+subcarrier, and no refused FIFO write. The judge now takes the offered rate
+from the case's frame length L, 16 x 4 x 125 MBd x (1 + ppm) x (L - 48) / L,
+and checks that every frame carries (L - 48) / 4 beats. A planted 6,144
+rate on the 4,096 cases failed both runs by about -3,940 ppm, and a copy of
+a log with one beat removed failed the judge.
+
+The skew buffer fill monitor now leaves out the cycle after a reader's load,
+in which the registered fill is stale. Before, it showed high-waters of
+1,353 to 1,355 words at 6,144 symbols and about 1,056 at 4,096, against 616
+to 619 words once fixed, below the 700 words of the specification.
+
 In the release run of commit `b1ebdbf` both cases passed again, in 98 s:
 7.9391 Gb/s at +200 ppm and 7.9359 Gb/s at -200 ppm, 88.61% and 88.57% of
 the bus, skew buffer fill high-water 617 and 616, FIFO level high-water 3,

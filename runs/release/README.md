@@ -1,3 +1,90 @@
+# Release 3.0 run
+
+`make release` (`flow/release.sh`) ran from a clean clone of commit
+`c79504a` with an empty home folder. Every release check passed on both
+grades and the script ended with "every check passed" after 2,715 s. The
+netlist carries the 4,096-symbol mode, and the same netlist serves both
+modes.
+
+| Step | Time (s) | Result |
+|---|---:|---|
+| Synthesis | 337 | Passed, 32,916 LUT4, 5,363 CCU2C, 56,725 flip-flops, 136 DP16KD |
+| `ci` (lint, audit, 32 cases, coverage, unit testbenches, model and script tests, isolation, planted bugs) | 1,155 | Passed, 391 model and script tests, 6 of 6 planted bugs caught |
+| `fold-equivalence` (in the background) | 1,272 | Passed, 158 of 384 modules changed by the fold and proved equal, 79,486 of 79,486 points |
+| `synth-units` | 372 | Passed |
+| `netlist-smoke` | 575 | Passed, `smoke` bit-exact on the synthesized netlist |
+| `four-state` | 176 | Passed, no unknown sample after reset |
+| `full-length` | 94 | Passed in both modes, see below |
+| `pnr-grades` (8 seeds side by side) | 1,666 | Both bars met, every seed of both grades meets every clock |
+| `bit`, `crossings`, `io-budget`, grade 8 | 36 | Passed, every crossing within its bound, smallest margin 1.891 ns (settling of `clock_good`) |
+| `bit`, `crossings`, `io-budget`, grade 7 | 36 | Passed, smallest crossing margin 1.396 ns (settling of `clock_good`), LVDS receive figures marked as assumed |
+
+Line coverage over the 32 cases was 99.2% (1,668 of 1,681 lines, 6
+excluded). The step times are those of steps that ran side by side with the
+eight place-and-route runs. The bitstreams were written under `build/bit`
+and are not kept.
+
+## Full-length runs
+
+| Run | Frame length | Links (ppm) | Whole frames | Offered (Gb/s) | Measured (Gb/s) | Bus occupancy | Skew buffer fill high-water | FIFO level high-water | Refused writes |
+|---|---:|---:|---:|---:|---:|---:|---:|---:|---:|
+| `full_length_4096_plus200` | 4,096 | +200 | 26 | 7.9078 | 7.9078 | 88.26% | 618 | 3 | 0 |
+| `full_length_4096_minus200` | 4,096 | -200 | 26 | 7.9047 | 7.9047 | 88.22% | 619 | 3 | 0 |
+| `full_length_plus200` | 6,144 | +200 | 16 | 7.9391 | 7.9391 | 88.61% | 619 | 3 | 0 |
+| `full_length_minus200` | 6,144 | -200 | 16 | 7.9359 | 7.9359 | 88.57% | 618 | 3 | 0 |
+
+Every frame was bit-exact and every frame carried (L - 48) / 4 beats, so no
+beat was lost or repeated. The skew buffer fill is below the 700 words of
+the specification in all four runs. Before this release the fill monitor
+counted the cycle after a reader's load, when the registered fill is
+stale, and showed false high-waters of 1,353 to 1,355 words.
+
+## Place and route
+
+MHz, targets 130.01 (`core_clk`), 125.03 (each `link_clk`), 140.02
+(`out_clk`) and 25 (`ref_clk`). nextpnr reported no hold violation on any
+seed. The figures equal those of run 12 in `runs/pnr/README.md`, whose
+netlist has the same RTL.
+
+| Grade, seed | `core_clk` | `link_clk[0]` | `link_clk[1]` | `link_clk[2]` | `link_clk[3]` | `out_clk` | `ref_clk` | Worst slack (ns) | Result |
+|---|---|---|---|---|---|---|---|---|---|
+| 7, 1 (committed) | 156.18 | 158.13 | 147.34 | 136.30 | 146.46 | 173.22 | 108.18 | 0.661 | met |
+| 7, 2 | 145.48 | 146.84 | 148.04 | 150.51 | 144.82 | 173.55 | 117.43 | 0.818 | met |
+| 7, 3 | 144.72 | 147.43 | 148.54 | 141.84 | 148.90 | 183.22 | 116.17 | 0.782 | met |
+| 7, 4 | 152.18 | 150.06 | 148.02 | 161.29 | 143.84 | 166.00 | 117.04 | 1.046 | met |
+| 8, 1 (committed) | 166.14 | 176.83 | 171.73 | 165.23 | 155.26 | 199.92 | 125.14 | 1.557 | met |
+| 8, 2 | 168.78 | 169.84 | 168.78 | 162.13 | 170.24 | 183.92 | 125.66 | 1.705 | met |
+| 8, 3 | 170.65 | 169.35 | 171.14 | 182.32 | 167.08 | 212.04 | 124.66 | 1.832 | met |
+| 8, 4 | 170.71 | 180.70 | 171.26 | 187.72 | 166.78 | 206.23 | 123.53 | 1.834 | met |
+
+Placement of the committed seed: `release3_g8_s1.png` for grade 8, and
+`runs/pnr/run12_g7_s1.png` for grade 7, which is the same placement.
+
+## Statistics of both modes
+
+The acquisition, relock, outage and locked-run statistics at 3e-2 with the
+successor rule are those of `runs/statistics/README.md` (statistics code of
+`b811691`, with `--successor`). The statistics code has since gained only
+the run of a line in the other length. The locked run of the 4,096-symbol
+mode (seed 404) was run again on commit `c79504a` and gave the same counts,
+and the other runs were not repeated.
+
+| Bar at 3e-2 | 6,144-symbol mode | 4,096-symbol mode |
+|---|---|---|
+| False lock per acquisition, 16 lanes | 4.3e-9 | 3.8e-9 |
+| Cold start within 8 frames | 8,000 of 8,000, worst 6.99 frames | 8,000 of 8,000, worst 7.03 frames |
+| Relock from a returning clock within 8 frames | 8,000 of 8,000, worst 7.69 frames (`QUALIFY_TIME` 750) | 8,000 of 8,000, worst 7.60 frames (`QUALIFY_TIME` 400) |
+| Squelches in 1e7 locked lane-frames | 0 | 0 |
+
+## The run before it
+
+The release run of commit `ccf0827` passed every step except `four-state`,
+which stopped in elaboration: Icarus refused the testbench's mode-change
+timers, which `do_release` used before their declaration, while Verilator
+had accepted them. Commit `c79504a` moves the declarations up and changes
+nothing else, and `make four-state` passed on it before this run. The
+place-and-route figures of that run were the same as those above.
+
 # Release 2.0 run
 
 `make release` (`flow/release.sh`) ran from a clean clone of commit
