@@ -385,9 +385,12 @@ The Verilator build takes 90 to 150 s, depending on the load of the machine.
 A case then runs at 30 to 80 us of simulated time per second on one core, and
 most cases take 5 to 13 s. ``ticks`` takes about 30 s. ``host_pins`` reads all
 8,192 ``SNAPSHOT_DATA`` words after its streams end, 30 ms of simulated time
-at about 180 us per second, and takes about 160 s, so it sets the length of
-the whole run. At commit ``dbb4ddf`` the Verilator build took about 2 min with
-two threads, and the 23 cases then took 2 min 47 s with four processes.
+at about 180 us per second, and takes 160 to 280 s, so it sets the length of
+the whole run and starts first. The eight cases of whole 6,144 and
+4,096-symbol frames take 20 to 30 s each. At commit ``dbb4ddf`` the
+Verilator build took about 2 min with two threads, and the 23 cases then
+took 2 min 47 s with four processes. At commit ``78a7912`` the 32 cases took
+182 s with six processes inside ``make ci`` on a machine with 15 cores.
 
 The four-state run is much slower. The yosys elaboration takes about 3
 minutes, and Icarus simulates the elaborated design at about 0.25 us per
