@@ -190,7 +190,7 @@ over 28 rows (8.11 ns).
 | 4,096-symbol mode at 3e-2: false lock, lock and relock within eight frames, no squelch in lock | 3.8e-9, 8,000 of 8,000 (worst 7.03 frames), 8,000 of 8,000 relocks (worst 7.60 frames with `QUALIFY_TIME` 400), 0 squelches in 1e7 lane-frames | `b811691`, `runs/statistics/README.md` |
 | Each reset alone in mid-traffic, with an access in the first core cycle after it | Cases `reset_pin`, `reset_core`, `reset_out`, `reset_link`, `reset_lane` pass | `620f1ef`, `make sim` in the release run |
 | Planted bugs caught by CI | 6 of 6 active rows caught (2 more rows equivalent, with reasons) | `c79504a`, `make mutants` in the release run |
-| CI passes from a clean clone with an empty home folder | 1,082 s, every step passed (1,155 s inside the release run of `c79504a`) | `2c2cbf3`, `.ci/run` |
+| CI passes from a clean clone with an empty home folder | 1,082 s, every step passed (1,155 s inside the release run of `c79504a`) | `9517f12`, `.ci/run` |
 | Commit protocol model-checked | Both Murphi models pass in under five minutes each | `071671c`, `make model`, `runs/statistics/models.md` |
 | Every port on its pin, bank and I/O standard | Constraint audit passes, 25 bad inputs fail it | `620f1ef`, `make audit` in the release run |
 | Line coverage of at least 90% | 99.2% | `c79504a`, `make coverage` in the release run |
@@ -313,7 +313,7 @@ over 28 rows (8.11 ns).
     test the successor rule, the generation of the reports or the hold for
     the first configuration set. Only the top-level cases cover them.
 22. **CI time.** `.ci/run` took 1,082 s from a clean clone of commit
-    `2c2cbf3` on a machine with 15 cores (sim 319 s, coverage 345 s,
+    `9517f12` on a machine with 15 cores (sim 319 s, coverage 345 s,
     planted bugs 392 s, one after another), close to the twenty minutes
     that CI aims at. With the build folder kept from an earlier run,
     `make ci` took 647 s at `78a7912`. The `host_pins` case, which reads
