@@ -33,8 +33,9 @@ the release 1.0 pins, banks, I/O standards and clock rates. `make release`
 ran from a clean clone of commit `c79504a` with an empty home folder and
 ended with "every check passed" after 2,715 s (record in
 `runs/release/README.md`, section Release 3.0 run). Later commits change
-only this README and the run records under `runs/`. `DEVICE_ID` reads
-`0x7D5E0300`, release 3.0.
+only this README, the run records under `runs/` and the figures that
+`doc/design_review.rst`, `doc/vectors.rst` and `doc/verification.rst` quote
+from the run. `DEVICE_ID` reads `0x7D5E0300`, release 3.0.
 
 | Check | Result at `c79504a` |
 |---|---|
