@@ -308,13 +308,13 @@ Configuration registers are reset by the reset pin only.
      - 15:8 ``major``
      - RO
      - 0x03
-     - Release number, 3 for release 3.0
+     - Release number, 3 for release 3.1
    * -
      -
      - 7:0 ``minor``
      - RO
-     - 0x00
-     - Minor release number
+     - 0x01
+     - Minor release number, 1 for release 3.1
    * - 0x0001
      - ``CONTROL``
      - 0 ``auto_start``

@@ -68,11 +68,15 @@ module cdc_handshake #(
       if (load_pending) acknowledge <= request_dst;
     end
 
-    // Keep the enable copies apart, one per word.
+    // Keep the enable copies apart, one per word. They take no reset,
+    // because a reset route to every word's copy limited core_clk. In reset
+    // a copy may load the held word early, which is stable while the request
+    // is open and is loaded again after the release, so dst_data with
+    // dst_valid is unchanged.
     for (genvar word = 0; word < WORDS; word++) begin : g_load
       (* keep *)
       always_ff @(posedge dst_clk)
-        load_word[word] <= !dst_rst && request_dst != acknowledge && !load_pending;
+        load_word[word] <= request_dst != acknowledge && !load_pending;
     end
 
     always_ff @(posedge dst_clk)
