@@ -21,6 +21,9 @@ if [ "$install" = yes ] && [ "$(id -u)" -eq 0 ] && command -v apt-get > /dev/nul
   export DEBIAN_FRONTEND=noninteractive
   apt-get update -qq
   apt-get install -y -qq make git g++ diffutils > /dev/null
+  if [ "$purpose" = release ]; then
+    apt-get install -y -qq rumur > /dev/null
+  fi
   if ! $python -c "import pytest" 2> /dev/null; then
     $python -m pip install --quiet pytest || apt-get install -y -qq python3-pytest > /dev/null
   fi
@@ -34,7 +37,7 @@ fi
 # Check the programs, the FPGA tools of the machine image among them
 programs=(make git g++ diffutils:cmp yosys yosys-config nextpnr-ecp5 verilator verilator_coverage iverilog vvp)
 if [ "$purpose" = release ]; then
-  programs+=(ecppack)
+  programs+=(ecppack rumur)
 fi
 missing=()
 for entry in "${programs[@]}"; do
@@ -61,7 +64,8 @@ fi
 
 if [ "${#missing[@]}" -gt 0 ]; then
   echo "packages: MISSING for $purpose: ${missing[*]}" >&2
-  echo "packages: install the Debian packages (make, git, g++, diffutils, python3-pytest, python3-numpy) as root" \
+  echo "packages: install the Debian packages (make, git, g++, diffutils, python3-pytest, python3-numpy, and rumur" \
+    "for a release) as root" \
     "with flow/packages.sh; yosys, nextpnr-ecp5, ecppack, Verilator and Icarus Verilog come with the machine image" >&2
   exit 1
 fi

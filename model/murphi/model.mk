@@ -5,10 +5,21 @@ MURPHI_BUILD ?= $(or $(BUILD),build)/murphi
 MURPHI_THREADS ?= 2
 MURPHI_SECONDS ?= 300
 
-.PHONY: model model-faults $(MURPHI_BUILD)/commit.log $(MURPHI_BUILD)/commit_two_faults.log $(MURPHI_BUILD)/pipeline.log \
+.PHONY: model model-faults rumur $(MURPHI_BUILD)/commit.log $(MURPHI_BUILD)/commit_two_faults.log $(MURPHI_BUILD)/pipeline.log \
 	$(MURPHI_BUILD)/out_reset_guard.log $(MURPHI_BUILD)/out_reset_squelch.log
 
 model: $(MURPHI_BUILD)/commit.log $(MURPHI_BUILD)/commit_two_faults.log $(MURPHI_BUILD)/pipeline.log model-faults
+
+# Install Debian's rumur when this user can, otherwise only check for it
+rumur:
+	@if ! command -v rumur > /dev/null; then \
+	  if [ "$$(id -u)" -eq 0 ] && command -v apt-get > /dev/null; then \
+	    echo "model: installing Debian's rumur"; \
+	    apt-get update -qq && DEBIAN_FRONTEND=noninteractive apt-get install -y -qq rumur > /dev/null; \
+	  fi; \
+	fi
+	@command -v rumur > /dev/null || { echo "model: rumur is missing, install Debian's rumur package as root" >&2; exit 1; }
+	@echo "model: $$(rumur --version 2>&1 | head -n 1)"
 
 model-faults: $(MURPHI_BUILD)/out_reset_guard.log $(MURPHI_BUILD)/out_reset_squelch.log
 
@@ -25,7 +36,7 @@ define run_murphi
 	mv $(MURPHI_BUILD)/$(1).out $@
 endef
 
-$(MURPHI_BUILD):
+$(MURPHI_BUILD): | rumur
 	mkdir -p $@
 
 $(MURPHI_BUILD)/commit.log: $(MURPHI_DIR)/commit.m | $(MURPHI_BUILD)
