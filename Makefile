@@ -239,7 +239,7 @@ COVERAGE_JOBS ?= 6
 FULL_LENGTH_JOBS ?= 4
 
 coverage: $(BUILD)/.exists
-	$(PYTHON) tb/coverage.py --jobs $(COVERAGE_JOBS)
+	$(PYTHON) tb/coverage.py --jobs $(COVERAGE_JOBS) 2>&1 | $(PYTHON) scripts/expect_passes.py
 
 netlist-smoke: synth
 	$(PYTHON) tb/netlist_smoke.py 2>&1 | $(PYTHON) scripts/expect_passes.py

@@ -5,68 +5,79 @@ set -u -o pipefail
 make_command=${MAKE:-make}
 folder=build/ci
 mkdir -p "$folder"
-rm -f "$folder"/times.txt
+rm -f "$folder"/times.txt "$folder"/*.log
 start=$(date +%s)
 
-# Start synthesis and packing, the longest chain, in the background
-echo "=== ci: synth, isolation and pack started in the background, log in $folder/synth-pack.log"
-(
-  chain_start=$(date +%s)
-  $make_command --no-print-directory synth isolation pack > "$folder/synth-pack.log" 2>&1
-  status=$?
-  echo "synth, isolation and pack: $(( $(date +%s) - chain_start )) s, status $status" >> "$folder/times.txt"
-  exit $status
-) &
-chain=$!
-
-# Run the unit testbenches and the model tests in the background too
-echo "=== ci: unit testbenches and model tests started in the background, log in $folder/unit.log"
-(
-  status=0
-  for step in unit model-test; do
-    unit_start=$(date +%s)
-    $make_command --no-print-directory $step >> "$folder/unit.log" 2>&1
+# Run one chain of make targets into its own log, with the time of each
+run_chain() {
+  local name=$1
+  shift
+  local status=0 result target_start
+  for target in "$@"; do
+    target_start=$(date +%s)
+    $make_command --no-print-directory "$target" >> "$folder/$name.log" 2>&1
     result=$?
     [ "$result" -eq 0 ] || status=1
-    echo "$step: $(( $(date +%s) - unit_start )) s, status $result" >> "$folder/times.txt"
+    echo "$target: $(( $(date +%s) - target_start )) s, status $result" >> "$folder/times.txt"
   done
-  exit $status
-) &
-unit=$!
+  return $status
+}
 
-# Run the other steps in order, each one whatever the others gave
+# Start the long chains side by side. The coverage run judges every case of
+# tests/cases bit for bit as make sim does, so CI runs the cases once.
+declare -A chains=(
+  [synth-pack]="synth isolation pack"
+  [unit]="unit model-test"
+  [coverage]="coverage"
+  [mutants]="mutants"
+)
+declare -A pids=()
+for name in synth-pack unit coverage mutants; do
+  # shellcheck disable=SC2086
+  run_chain "$name" ${chains[$name]} &
+  pids[$name]=$!
+  echo "=== ci: ${chains[$name]} started in the background, log in $folder/$name.log"
+done
+
+# Run the short checks meanwhile
 failed=""
-for step in lint audit sim coverage mutants; do
+for step in lint audit; do
   step_start=$(date +%s)
   echo "=== ci: $step"
   if $make_command --no-print-directory "$step"; then
     echo "=== ci: $step passed in $(( $(date +%s) - step_start )) s"
-    echo "$step: $(( $(date +%s) - step_start )) s" >> "$folder/times.txt"
+    echo "$step: $(( $(date +%s) - step_start )) s, status 0" >> "$folder/times.txt"
   else
     echo "=== ci: $step FAILED after $(( $(date +%s) - step_start )) s"
-    echo "$step: $(( $(date +%s) - step_start )) s, FAILED" >> "$folder/times.txt"
+    echo "$step: $(( $(date +%s) - step_start )) s, status 1" >> "$folder/times.txt"
     failed="${failed:+$failed, }$step"
   fi
 done
 
-# Collect the background chain
-echo "=== ci: waiting for synth and pack"
-wait "$chain"
-chain_status=$?
-cat "$folder/synth-pack.log"
-if [ "$chain_status" -ne 0 ]; then
-  echo "=== ci: synth, isolation or pack FAILED"
-  failed="${failed:+$failed, }synth, isolation or pack"
-fi
-
-# Collect the unit testbenches
-wait "$unit"
-unit_status=$?
-tail -n 5 "$folder/unit.log"
-if [ "$unit_status" -ne 0 ]; then
-  echo "=== ci: unit testbenches or model tests FAILED, log in $folder/unit.log"
-  failed="${failed:+$failed, }unit or model-test"
-fi
+# Collect the chains in the order they finish
+left=${#pids[@]}
+while [ "$left" -gt 0 ]; do
+  finished=""
+  wait -n -p finished "${pids[@]}"
+  status=$?
+  if [ -z "$finished" ]; then
+    echo "=== ci: FAILED, wait returned $status without a finished chain"
+    failed="${failed:+$failed, }lost chains ${!pids[*]}"
+    break
+  fi
+  for name in "${!pids[@]}"; do
+    [ "${pids[$name]}" = "$finished" ] || continue
+    unset "pids[$name]"
+    echo "=== ci: ${chains[$name]} finished after $(( $(date +%s) - start )) s, status $status"
+    if [ "$status" -ne 0 ]; then
+      cat "$folder/$name.log"
+      failed="${failed:+$failed, }${chains[$name]}"
+    else
+      tail -n 25 "$folder/$name.log"
+    fi
+  done
+  left=${#pids[@]}
+done
 
 echo "=== ci: step times"
 cat "$folder/times.txt"

@@ -122,6 +122,7 @@ def main():
                              "--file-list", str(run_cases.FILE_LIST), "--exclusions", str(EXCLUSIONS),
                              "--minimum", str(args.minimum), "--cases", str(len(selected)),
                              "--markdown", str(folder / "summary.md")]).returncode
+    print(f"coverage: {len(selected) - len(failed)} passed, {len(failed)} failed", flush=True)
     if failed:
         print(f"coverage: FAIL, cases failed: {', '.join(sorted(failed))}")
         return 1
