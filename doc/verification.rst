@@ -397,6 +397,96 @@ minutes, and Icarus simulates the elaborated design at about 0.25 us per
 second, so the start-up of ``basic`` up to 60 us after the link clocks start
 (93 us of simulated time) takes about 6 minutes. It is not part of CI.
 
+Subcarrier isolation
+--------------------
+
+``make isolation`` runs ``tb/unit/core/isolation.py`` on
+``build/synth/tineola.json``, and ``make ci`` runs it after synthesis. A cell
+under ``g_subcarrier[s]`` of the hierarchy belongs to subcarrier s, and every
+other cell is shared. The check places every cell except the LUTs and carry
+cells (flip-flops, RAMs and the clock and I/O primitives), then follows the
+input cone of each register back through the LUTs and carry cells to
+flip-flops, RAMs and ports. A shared register or a port ends a cone. The check
+fails when a register of one subcarrier is fed from a register of another,
+when a shared register is fed from one subcarrier and feeds another, and when
+one register stands for registers of several subcarriers.
+
+Each flip-flop or RAM is placed by the first of these rules that applies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Rule
+     - Cells placed
+     - At ``c1719b9``
+   * - Own name
+     - An output net declared in the module of the cell's own process, from
+       the cell's ``src`` and the nets' ``hdlname``. Input port names are left
+       out, because they only alias the register that drives them
+     - 53,386
+   * - Memory name
+     - Block and LUT RAMs, by their instance name
+     - 48
+   * - Deepest name
+     - Flip-flops whose ``src`` has lost its RTL line, by the deepest name on
+       their output that is not an input port
+     - 500
+   * - Source module
+     - Flip-flops of a module whose instances all lie in one place. In this
+       image every such module is shared
+     - 976
+   * - Connections
+     - Flip-flops whose fan-in and fan-out reach the flip-flops and RAMs of
+       exactly one subcarrier
+     - 548
+   * - Shared connections
+     - Flip-flops whose fan-in and fan-out reach only shared cells, or, for a
+       module that also has shared instances, several subcarriers with no
+       path from one to another
+     - 1,532
+
+The fan-in and fan-out stop at the nearest flip-flops, RAMs and ports. The
+connection rules run in rounds until nothing changes, so that a chain of
+unnamed flip-flops is placed from both ends, and a cell is made shared only
+when no more cells can be placed in a subcarrier. A flip-flop whose
+connections reach two subcarriers is in conflict and fails the check, unless
+its module also has shared instances and nothing of one subcarrier feeds it
+while it feeds another. A flip-flop that no rule places is listed with its
+reason and fails the check. At ``c1719b9`` no flip-flop is in conflict or
+unplaced, and every one of the 38,279 LUT and carry cells lies in the input
+cone of some register. The check takes about 10 s and 0.4 GB.
+
+These limits apply:
+
+* A cell placed by its connections takes the subcarrier of its neighbours,
+  so a cross feed through it shows only when it reaches registers of both
+  subcarriers.
+* No path through two or more shared registers is followed. The output
+  scheduler, which the specification lets the subcarriers share, passes the
+  fill of one output FIFO into the reads of the others that way.
+* Only ``g_subcarrier`` counts. The output FIFOs (``g_fifo`` of the output
+  path), the clock monitors (``g_monitor``) and the lane capture cells of
+  the top level (``g_link``) count as shared. Counted as their subcarriers',
+  the output FIFOs fail, because synthesis merges the ``read_reset`` and
+  ``write_reset`` registers of the four FIFOs into one of each, although
+  the specification gives every subcarrier its own output FIFO.
+
+``scripts/tests/test_isolation.py`` runs the check on a small netlist with
+four subcarrier units and a shared unit, and ``make model-test`` runs it in
+CI. It must pass on the clean netlist and fail on a feed through an unnamed
+flip-flop, on a feed between named registers, on a feed through a shared
+flip-flop and on a flip-flop that cannot be placed.
+``tb/unit/core/test_isolation_netlist.py`` plants one feed in the netlist of
+``make synth``, which you must run first. It wires the link configuration
+reset of subcarrier 1 into the data input of a flip-flop of subcarrier 2
+that only its connections place, and expects the check to fail on it. CI
+does not run it.
+
+.. code-block:: sh
+
+   python3 -m pytest -q tb/unit/core/test_isolation_netlist.py
+
 Release checks
 --------------
 

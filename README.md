@@ -298,10 +298,17 @@ over 28 rows (8.11 ns).
     of each path and takes no clock skew and no hold into account. It is
     tested on a small SDF (`tests/cases/endpoint_slack.sdf`) and run by
     `make endpoint-slack`, outside the release.
-18. **Subcarrier isolation check.** `make isolation` checks that no
-    register of one subcarrier is fed by another subcarrier's reset or
-    settings copy. It attributes cells by their names, so the cells that
-    synthesis leaves unnamed (3,542 at `4d3844b`) are not checked.
+18. **Subcarrier isolation check.** `make isolation` places every
+    flip-flop and RAM of the netlist, and at `c1719b9` none is left
+    unplaced. The 3,556 flip-flops that synthesis leaves without a usable
+    name are placed by their source module or by their connections, and
+    placement by connections can tell a cross feed only when the cell
+    reaches registers of both subcarriers. Only the units under
+    `g_subcarrier` count as a subcarrier's, so the output FIFOs, clock
+    monitors and lane capture cells count as shared, and no path through
+    two shared registers is followed. Counted as their subcarriers', the
+    output FIFOs fail, because synthesis merges the read reset and the
+    write reset registers of the four FIFOs into one of each.
 19. **Snapshot memory form.** The snapshot memory uses the DP16KD instance
     only under `SYNTHESIS`. The testbench cases in Verilator take the
     behavioural branch, so the instance wiring is simulated only by the
