@@ -111,6 +111,7 @@ fold-equivalence-planted: $(BUILD)/.exists
 # No register of one subcarrier merged with or fed by another's, in the synthesized netlist
 isolation: synth
 	$(PYTHON) tb/unit/core/isolation.py $(BUILD)/synth/tineola.json
+	ISOLATION_NETLIST=$(BUILD)/synth/tineola.json $(PYTHON) -m pytest -q tb/unit/core/test_isolation_netlist.py
 
 # Packing for the device
 pack: synth
