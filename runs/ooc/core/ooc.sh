@@ -8,7 +8,7 @@ grade=$2
 seed=${3:-1}
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-out=$root/build/core/ooc/${top}_grade${grade}
+out=$root/build/core/ooc/${top}_grade${grade}_seed${seed}
 mkdir -p "$out"
 
 case $top in

@@ -219,17 +219,23 @@ over 28 rows (8.11 ns).
    at 141.48 MHz. The link clocks are limited by frame tracker logic into
    the check word CRC (`word_rotation` through six LUTs, 0.987 ns of slack
    on `link_clk[3]` of seed 1).
-3. **Units out of context.** The unit figures were taken before the last
-   margin commits (the counter crossing's staged load, the CRC terms a
-   cycle ahead, the per-lane reset copies and the kept snapshot registers),
-   which were not timed alone. Grade 7, seeds 1 and 2, MHz against targets
-   of 173 (`core_clk`), 167 (`link_clk`) and 187 (`out_clk`): core
-   subcarrier 199.16 and 202.72 (`39225d8`), host interface 178.06 and
-   203.17, `link_host` 226.86 and 244.56 in `core_clk` and 223.96 and
-   215.33 in `link_clk` (`6a1cd45`), output path 263.23 and 247.04 in
-   `core_clk` and 247.77 and 230.68 in `out_clk` (`24ccf63`). The link
-   subcarrier reached 167.56 and 172.32 MHz on grade 7 but 162.00 MHz on
-   seed 3, below its target (`0ff1db5`, heap placer).
+3. **Units out of context.** Every unit was placed and routed alone again
+   at `585d393` on grade 7, seeds 1 to 4, because the RTL of each had
+   changed after its last figures. Every unit meets its targets of 173 MHz
+   (`core_clk`), 167 MHz (`link_clk`) and 187 MHz (`out_clk`) on every
+   seed. The lowest figures over the four seeds, in MHz, are 203.58 for the
+   core subcarrier, 179.37 for the host interface, 242.90 in `core_clk` and
+   204.62 in `link_clk` for `link_host`, 245.70 in `core_clk` and 234.03 in
+   `out_clk` for the output path, and 170.30 for the link subcarrier, whose
+   seed 3 now reaches 175.44 (162.00 at `0ff1db5`). Two units keep little
+   margin. The link subcarrier has 2.0% on seed 1, on the lock flag fed by
+   the loss decision (five LUTs, 4.37 ns of routing), and the host interface
+   has 3.7% on seed 1, on the tick pin edge through `due` into the enable
+   of the tick timer. The logic of both paths is unchanged since the
+   previous figures, so another placement can still miss. Grade 8 was not
+   run at this commit, and hold is not reported out of context (run
+   records Out-of-context timing of the core side and Link subcarrier
+   out-of-context timing, sections Grade 7 at commit `585d393`).
 4. **Metric RAM placement.** The 96 metric RAM DP16KD in their output
    register form are placed by the static placer only when the floorplan
    fixes every EBR on a site. Without the fixed sites the placer did not

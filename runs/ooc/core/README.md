@@ -12,6 +12,120 @@ once they sit in the full image with longer routes: 173 MHz for `core_clk`
 (125 MHz). Grade 8 must meet these targets, and from release 2.0 grade 7
 must meet them too.
 
+## Grade 7 at commit `585d393`
+
+The RTL of every core-side unit changed after its last grade 7 figures, so
+each unit was placed and routed again at `585d393` with
+`runs/ooc/core/ooc.sh <unit> 7 <seed>` on seeds 1 to 4, three nextpnr
+processes at a time. The changes, found with `git log` on the sources that
+the script reads for each unit, are:
+
+| Unit | Last figures | Changed since |
+|---|---|---|
+| `core_subcarrier` | `39225d8` | Frame length generation and length-change squelch in `core_subcarrier` and `alignment_arbiter`, opening miss flag of `deframer`, `restart_count` of `marker_barrier` loaded at the commit (all `74076ed`), `generation` field of the report in `tineola_pkg` |
+| `output_path` | `24ccf63` | `cdc_count` event from the Gray words (`700e778`) and its Gray register kept (`dd33cf6`), `LOAD_STAGE` option of `cdc_handshake` (`c179d99`, `585d393`), which the output path leaves off |
+| `host_interface` | `6a1cd45` | Frame length generation in `register_file` (`74076ed`), `DEVICE_ID` and configuration fields in `tineola_pkg` |
+| `link_host` | `6a1cd45` | Counter crossing loaded from per-word enable registers (`c179d99`), their reset taken off (`585d393`), snapshot address and Gray registers kept (`dd33cf6`), tick event left to each lane's reset copy (`c4750c5`), `generation` in the link configuration (`74076ed`) |
+
+Every run meets its targets. The before column is the figure of the commit
+named above, and the netlist of each unit is the same for all four seeds.
+Figures are nextpnr's routed figures in MHz.
+
+| Unit | Seed | Clock | Target | Before | `585d393` | Margin |
+|---|---|---|---|---|---|---|
+| `core_subcarrier` | 1 | `core_clk` | 173 | 199.16 | 215.33 | 24% |
+| `core_subcarrier` | 2 | `core_clk` | 173 | 202.72 | 205.09 | 19% |
+| `core_subcarrier` | 3 | `core_clk` | 173 | not run | 204.83 | 18% |
+| `core_subcarrier` | 4 | `core_clk` | 173 | not run | 203.58 | 18% |
+| `output_path` | 1 | `core_clk` | 173 | 263.23 | 248.20 | 43% |
+| `output_path` | 1 | `out_clk` | 187 | 247.77 | 242.84 | 30% |
+| `output_path` | 2 | `core_clk` | 173 | 247.04 | 260.15 | 50% |
+| `output_path` | 2 | `out_clk` | 187 | 230.68 | 240.73 | 29% |
+| `output_path` | 3 | `core_clk` | 173 | not run | 245.70 | 42% |
+| `output_path` | 3 | `out_clk` | 187 | not run | 234.03 | 25% |
+| `output_path` | 4 | `core_clk` | 173 | not run | 261.78 | 51% |
+| `output_path` | 4 | `out_clk` | 187 | not run | 237.02 | 27% |
+| `host_interface` | 1 | `core_clk` | 173 | 178.06 | 179.37 | 3.7% |
+| `host_interface` | 2 | `core_clk` | 173 | 203.17 | 195.96 | 13% |
+| `host_interface` | 3 | `core_clk` | 173 | not run | 181.09 | 4.7% |
+| `host_interface` | 4 | `core_clk` | 173 | not run | 189.47 | 9.5% |
+| `link_host` | 1 | `core_clk` | 173 | 226.86 | 255.75 | 48% |
+| `link_host` | 1 | `link_clk` | 167 | 223.96 | 204.62 | 23% |
+| `link_host` | 2 | `core_clk` | 173 | 244.56 | 247.04 | 43% |
+| `link_host` | 2 | `link_clk` | 167 | 215.33 | 231.43 | 39% |
+| `link_host` | 3 | `core_clk` | 173 | not run | 242.90 | 40% |
+| `link_host` | 3 | `link_clk` | 167 | not run | 207.00 | 24% |
+| `link_host` | 4 | `core_clk` | 173 | not run | 243.43 | 41% |
+| `link_host` | 4 | `link_clk` | 167 | not run | 228.62 | 37% |
+
+The `link_host` seed 1 figures before are those of `700e778`, whose sources
+of this unit are those of `6a1cd45`.
+
+### Host interface margin
+
+`host_interface` is the only core-side unit with less than 15% to spare,
+3.7% on seed 1 and 4.7% on seed 3. Its RTL on these paths (`tick_generator`
+and `spi_slave`) did not change after `6a1cd45`, and the previous round
+ended on the SPI slave at 178.06 MHz, so placement alone moves the unit
+between 179 and 196 MHz. On seed 1 the limit is the tick pin, from
+`pin_open` through `pin_edge && pin_open`, the `use_pin` select of `due`
+and the test `due || elapsed != '1` into the enable of the 32 `elapsed`
+flip-flops, three LUTs with 4.49 ns of routing. yosys named the cells after
+neighbouring nets, so the ends were identified from the LUT functions and
+the drivers in the netlist:
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_tick.u_tick_in_sync.stable_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.Q
+Info:    routing  1.44  2.67 Net u_tick.clamped_TRELLIS_FF_DI_Q_..._LUT4_D_Z_TRELLIS_FF_DI_Q[2] (52,38) -> (39,43)
+Info:      logic  0.21  2.88 Source u_tick.due_LUT4_Z.F
+Info:    routing  1.81  4.69 Net u_tick.clamped_TRELLIS_FF_DI_Q_CCU2C_B0_A1_LUT4_C_Z_LUT4_Z_10_D[0] (39,43) -> (51,31)
+Info:      setup  0.00  5.57 Source u_tick.clamped_TRELLIS_FF_DI_Q_CCU2C_B0_A1_LUT4_D_Z_LUT4_Z_D_TRELLIS_FF_Q_2.CE
+Info: 1.08 ns logic, 4.49 ns routing
+Info: Max frequency for clock 'clk': 179.37 MHz (PASS at 173.01 MHz)
+```
+
+On seeds 2 and 3 the limit is the SPI slave, five LUTs each: on seed 2 the
+bit count through the select of the reply bit into the MISO register
+(5.10 ns), and on seed 3 the bit count and `selected` through `rise` and the
+compare with the 16th bit into `reading` (5.52 ns). On seed 4 it is the
+compare of `snapshot_starts` with a subcarrier's `snapshot_done_count`
+through `snapshot_done_event` into `snapshot_done` of the register file
+(5.28 ns). No RTL was changed in this round.
+
+### Worst paths of the other units
+
+| Unit | Seed | Clock | Path | Delay | Logic, routing |
+|---|---|---|---|---|---|
+| `core_subcarrier` | 1 | `core_clk` | The arbiter's `difference` through the pair compare into `low_pair` | 4.64 ns | 1.91, 2.73 ns |
+| `core_subcarrier` | 4 | `core_clk` | The deframer's `select` through the crossbar into `assembly` | 4.91 ns | 1.29, 3.62 ns |
+| `output_path` | 3 | `out_clk` | A FIFO's `read` through `available` and `grant_valid` into the enable of the scheduler's `last` | 4.27 ns | 1.08, 3.19 ns |
+| `link_host` | 1 | `link_clk` | The synchronized tick Gray word through the compare with `gray_last` into `dst_event` | 4.89 ns | 1.08, 3.80 ns |
+
+The staged load of the counter crossing, whose reset `585d393` took off,
+is the worst `core_clk` path of `link_host` on no seed. The source side of
+that crossing, the synchronized acknowledge into the enable of the held
+counter words, is the worst `link_clk` path of seed 2 (4.32 ns, one LUT).
+
+### Utilization
+
+After synthesis at `585d393`, against the commits of the before column:
+
+| Unit | LUT4 | CCU2C | FF | EBR |
+|---|---|---|---|---|
+| `core_subcarrier` | 848 (840) | 196 (196) | 1,244 (1,222) | 0 |
+| `output_path` | 1,707 (1,708) | 136 (136) | 2,460 (2,460) | 8 |
+| `host_interface` | 3,574 (3,514) | 956 (956) | 6,986 (6,974) | 0 |
+| `link_host` | 691 (693) | 390 (390) | 3,655 (3,619) | 4 |
+
+### Not checked in this round
+
+* Grade 8 was not run at `585d393`.
+* Hold is not reported out of context, and the crossings are reported by
+  nextpnr without a bound, as in every round.
+* The configuration, reset and counter ports of `link_host` and
+  `host_interface`, and the bus outputs of `output_path`, are ports here, so
+  their routes across the image are timed only in the full-size runs.
+
 ## Output path for grade 7 at commit `24ccf63`
 
 Grade 7 must now meet the same targets as grade 8, and the output path met
@@ -660,8 +774,8 @@ image does. It then runs `nextpnr-ecp5 --85k --package CABGA554 --speed
 <grade> --out-of-context --placer static --seed <seed>` with the clock file
 of the unit (`core_subcarrier.py`, `output_path.py`, `host_interface.py`,
 `link_host.py`). The seed is 1 unless given. Outputs go to
-`build/core/ooc/<unit>_grade<grade>/`, whatever the seed, so runs of two
-seeds of one unit and grade must not share a checkout. The script prints
+`build/core/ooc/<unit>_grade<grade>_seed<seed>/`, so several seeds of one
+unit can run side by side in one checkout. The script prints
 the routed figure of every clock and exits non-zero when a clock fails,
 when a clock of the clock file has no routed figure, or when nextpnr timed
 a clock at its default of 12 MHz, which means that the clock had no target.

@@ -5,6 +5,62 @@ their metric RAMs and the common write address) on the LFE5U-85F in CABGA554.
 The link clock is 125 MHz, and the target is 167 MHz, a third above it, so that
 the top-level placement has room.
 
+## Grade 7 at commit `585d393`
+
+The tracker changed after `0ff1db5`, so the unit was synthesized again at
+`585d393` with `runs/ooc/link/run_ooc.sh synth` and routed on grade 7 with
+the heap placer, as in every earlier round, on seeds 1 to 4. The changes
+are the check word's payload and clear terms prepared a cycle ahead
+(`038b72a`), a link reset copy per lane (`c4750c5`, a `lane_rst` port of
+`link_subcarrier`), and the rules of the 4,096-symbol mode (`74076ed`): the
+successor test of the multiframe count in lock, the hold until the first
+configuration set and the generation carried with the restarts into the
+reports. After synthesis the four lanes use 5,331 LUT4, 454 CCU2C, 6,603
+flip-flops and 24 DP16KD (5,111 LUT4 and 6,447 flip-flops at `0ff1db5`).
+
+| Seed | Clock | Target | `0ff1db5` (MHz) | `585d393` (MHz) | Result |
+|---|---|---|---|---|---|
+| 1 | `link_clk` | 167 | 167.56 | 170.30 | met, 2.0% |
+| 2 | `link_clk` | 167 | 172.32 | 178.06 | met, 6.6% |
+| 3 | `link_clk` | 167 | 162.00 | 175.44 | met, 5.1% |
+| 4 | `link_clk` | 167 | not run | 171.38 | met, 2.6% |
+
+Every seed meets 167 MHz, seed 3 included, which missed at `0ff1db5`. The
+runs do not show which change moved seed 3, because the netlist and so the
+placement of every seed changed together. The margin stays thin. On seed 1
+the limit is the lock flag, from the newest sample's ID agreement
+(`sample_g.agree`) through the loss worked out ahead into `locked`, five
+LUTs with 4.37 ns of routing. The loss takes nine inputs (the hit and
+agreement of `sample_g`, `late_if_hit`, `miss_if_hit`, `bad_if_hit`,
+`miss_if_none`, `bad_if_none`, `miss_limit` and `id_limit`) and needs three
+LUT levels, and the lock flag two more for `check_now`, `lock_set`, the
+restart and `hold`:
+
+```
+Info:   clk-to-q  0.46  0.46 Source g_lane[0].u_tracker.sample_g_TRELLIS_FF_Q_9.Q
+Info:    routing  1.31  1.77 Net g_lane[0].u_tracker.sample_g[0] (47,19) -> (44,8)
+Info:      logic  0.21  3.92 Source g_lane[0].u_tracker.loss_LUT4_Z.F
+Info:    routing  1.05  4.97 Net g_lane[0].u_tracker.loss (41,8) -> (42,11)
+Info:      setup  0.00  5.87 Source g_lane[0].u_tracker.locked_TRELLIS_FF_Q.DI
+Info: 1.50 ns logic, 4.37 ns routing
+Info: Max frequency for clock 'clk': 170.30 MHz (PASS at 167.00 MHz)
+```
+
+The other seeds end on five-LUT paths of the same kind:
+
+| Seed | Path | Delay | Logic, routing |
+|---|---|---|---|
+| 2 | `agree_norm_g` through the candidate ID decode into `candidate_fields_h` | 5.62 ns | 1.50, 4.12 ns |
+| 3 | `started` through the restart and wrap choice and the compare of `position_b` with `penultimate` into `at_last` | 5.70 ns | 1.50, 4.20 ns |
+| 4 | `candidate_created` through the candidate decision and `new_candidate` into the enable of `candidate_mfc_next` | 5.84 ns | 1.50, 4.34 ns |
+
+The logic of these four paths is the same as at `0ff1db5`, because the
+changes since then lie in front of their source registers or beside them,
+so placement alone sets the figure within 170 to 178 MHz. No RTL was
+changed in this round. The static placer was
+not tried, hold is not reported out of context, and grade 8 was not run at
+this commit.
+
 ## Result of commit `0ff1db5`
 
 Grade 7 out of context was limited by the bare EBR read of the inferred
