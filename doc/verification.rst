@@ -421,7 +421,8 @@ the other four take longer than CI allows.
      - The ``smoke`` case in Icarus with unknown values
      - ``build/four_state/logs/smoke.log``
    * - ``full-length``
-     - 6,144-symbol and 4,096-symbol frames at +200 and -200 ppm in Verilator
+     - 6,144-symbol and 4,096-symbol frames at +200 and -200 ppm in Verilator,
+       without line errors and at a bit error ratio of 3e-2
      - ``build/full_length/summary.md``
    * - ``fold-equivalence``
      - Every synthesized module proved equal before and after the fold of its
@@ -572,9 +573,10 @@ its 3 frames and no unknown sample (``runs/four_state/README.md``).
 Full-length runs
 ~~~~~~~~~~~~~~~~
 
-``tb/full_length.py`` writes four cases with the model into
+``tb/full_length.py`` writes eight cases with the model into
 ``build/full_length/stimulus``, one for each product mode at each clock
-offset, with every link of the case at that offset.
+offset, first without line errors and then at a bit error ratio of 3e-2 on
+every lane, with every link of the case at that offset.
 
 .. list-table::
    :header-rows: 1
@@ -582,39 +584,70 @@ offset, with every link of the case at that offset.
    * - Case
      - Frame length
      - Links
+     - Bit error ratio
      - Frames
      - ``QUALIFY_TIME``
    * - ``full_length_plus200``
      - 6,144
      - +200 ppm
+     - 0
      - 20
      - 750
    * - ``full_length_minus200``
      - 6,144
      - -200 ppm
+     - 0
      - 20
      - 750
    * - ``full_length_4096_plus200``
      - 4,096
      - +200 ppm
+     - 0
      - 30
      - 400
    * - ``full_length_4096_minus200``
      - 4,096
      - -200 ppm
+     - 0
+     - 30
+     - 400
+   * - ``full_length_ber_plus200``
+     - 6,144
+     - +200 ppm
+     - 3e-2
+     - 20
+     - 750
+   * - ``full_length_ber_minus200``
+     - 6,144
+     - -200 ppm
+     - 3e-2
+     - 20
+     - 750
+   * - ``full_length_4096_ber_plus200``
+     - 4,096
+     - +200 ppm
+     - 3e-2
+     - 30
+     - 400
+   * - ``full_length_4096_ber_minus200``
+     - 4,096
+     - -200 ppm
+     - 3e-2
      - 30
      - 400
 
 Every case has frames on all 16 lanes, skew up to 600 symbols, every bit
-offset, a tributary swap, inversions, the mode's ``QUALIFY_TIME`` and the
-minimum tick period, and 128,180 symbol times (1.03 ms) of stimulus. The
-testbench writes ``FRAME_LENGTH`` from the case's frame length. The lead-in
-of 4,700 symbols keeps the first sync word later than the last possible
-tracker start in both modes, so the expected frames do not depend on the
-start time. ``core_clk`` and ``out_clk`` come from the PLL models at 130 and
-140 MHz.
+offset, a tributary swap, inversions, the mode's ``QUALIFY_TIME``, the
+reset values of ``THRESHOLDS`` and the minimum tick period, and 128,180
+symbol times (1.03 ms) of stimulus. The testbench writes ``FRAME_LENGTH``
+from the case's frame length. The lead-in of 4,700 symbols keeps the first
+sync word later than the last possible tracker start in both modes, so the
+expected frames do not depend on the start time. ``core_clk`` and ``out_clk``
+come from the PLL models at 130 and 140 MHz. The cases with line errors
+take their soft values from the model's channel at 3e-2, with seeds of their
+own, so their sync words, ID and count fields and payload all carry errors.
 
-The testbench is built with ``tb/full_length_monitor.sv``, which binds three
+The testbench is built with ``tb/full_length_monitor.sv``, which binds four
 monitors into the design without changing it.
 
 .. list-table::
@@ -635,24 +668,60 @@ monitors into the design without changing it.
    * - ``fifo_level_monitor`` in every ``output_fifo``
      - Largest write-side level, and the writes refused because the FIFO was
        full
+   * - ``commit_monitor`` in every ``core_subcarrier``
+     - Commits, and squelches before the first link clock stops. The link
+       clocks stop at the end of the stimulus, which squelches every
+       subcarrier, so the squelches after that are counted apart
 
 A run passes when the case passes bit-exact, which also shows that no beat
 is lost or repeated, when its end reads find every overflow and mismatch
 counter at zero, one commit per subcarrier and no sticky overflow or
-mismatch, and when the monitors show at least 10 whole frames per
-subcarrier, exactly (L - 48) / 4 beats per measured frame, a total payload
-rate within 100 ppm of the offered rate, no refused FIFO write, no overflow
-cycle and a fill below the overflow limit of 1,536 words. L is the case's
-frame length, and the offered rate is 16 x 4 bits x the link symbol rate x
-(L - 48) / L, 7.939 Gb/s at 6,144 symbols and 7.908 Gb/s at 4,096 symbols
-with the links at +200 ppm. The table of all four runs, with a column for
-the frame length, is written to ``build/full_length/summary.md``, and the
-figures of the latest run are in ``runs/full_length/README.md``. A failing
-run that stops with ``$fatal`` prints no monitor figures.
+mismatch, and when the monitors show exactly one commit and no squelch per
+subcarrier, at least 10 whole frames per subcarrier, exactly (L - 48) / 4
+beats per measured frame, a total payload rate within 100 ppm of the offered
+rate, no refused FIFO write, no overflow cycle and a fill below the overflow
+limit of 1,536 words. L is the case's frame length, and the offered rate is
+16 x 4 bits x the link symbol rate x (L - 48) / L, 7.939 Gb/s at 6,144
+symbols and 7.908 Gb/s at 4,096 symbols with the links at +200 ppm. The
+line errors do not change the offered rate, because the payload passes as
+received.
 
-``FULL_LENGTH_JOBS`` sets the runs side by side and defaults to 4, one
-process per case. The model writes the cases with the same number of
-processes while Verilator builds the testbench.
+The cases at 3e-2 check more. At that ratio the specification expects
+errors in about 3% of the sync word symbols, a miss in about 1.6e-3 of the
+locked frames and no loss of lock or squelch (Lock checks, and Frame length
+modes), and the model's locked-run statistics saw no false slip either. The
+end reads of the error-free cases hold at 3e-2 as they are, because a miss
+or a disagreeing ID flags its marker but is no mismatch.
+
+* Every lane reads locked with no sticky bit set in a ``LANE_STATUS`` read
+  in the last 160 us of the stimulus. The stop of the link clocks clears
+  every report and sets ``lock_lost``, so after the drain only the
+  ``overflow``, ``mismatch`` and ``slip`` bits must be clear.
+* After the drain the early slip, late slip, loss, overflow and mismatch
+  counters of every lane read zero and the commit counter of every
+  subcarrier reads 1.
+* The frame, sync word error and miss counters are read unmasked. Their
+  ratio, sync word errors over 32 times the frames in lock summed over the
+  16 lanes, must lie within five binomial standard deviations of 3e-2, so a
+  case whose line errors did not reach the design, or a counter that does
+  not count them, fails. The misses are listed, not judged, because the
+  bit-exact frames already carry the ``out_err`` of every frame that begins
+  or ends on a miss.
+
+The counters are latched on the tick, so these reads cover the run up to
+the last tick before the link clocks stop (at most 126 us before), while
+the commit monitor and the sticky bits cover the whole stimulus. The table
+of all eight runs, with columns for the frame length, the bit error ratio,
+the commits and the squelches, and a second table of the sync word errors,
+is written to ``build/full_length/summary.md``. The figures of the latest
+run are in ``runs/full_length/README.md``. A failing run that stops with
+``$fatal`` prints no monitor figures.
+
+``FULL_LENGTH_JOBS`` sets the cores in use and defaults to 4, one process
+per case. The model writes the cases with the same number of processes,
+and while Verilator builds the testbench the build takes half of them. You
+can name cases on the command line of ``tb/full_length.py`` to run only
+those.
 
 Equivalence of the folded controls
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -129,6 +129,47 @@ module fifo_level_monitor (
 
 endmodule
 
+// Commits and squelches of one subcarrier
+module commit_monitor (
+  input logic clk,
+  input logic commit,
+  input logic squelch
+);
+
+  int   commits = 0;
+  int   squelches = 0;
+  int   late_squelches = 0;
+  logic squelch_last = 1'b0;
+
+  // Count a squelch only before the first link clock stops, because the
+  // stop at the end of the stimulus squelches every subcarrier.
+  function automatic logic clocks_running();
+    longint earliest;
+    earliest = tb_top.stream_end[0];
+    for (int s = 1; s < 4; s++)
+      if (tb_top.stream_end[s] < earliest) earliest = tb_top.stream_end[s];
+    return tb_top.links_started && $time < earliest;
+  endfunction
+
+  always @(posedge clk) begin
+    if (commit === 1'b1) commits++;
+    if (squelch === 1'b1 && !squelch_last) begin
+      if (clocks_running()) begin
+        squelches++;
+        $display("full-length: squelch at %0.3f us, %m", real'($time) / 1.0e6);
+      end else begin
+        late_squelches++;
+      end
+    end
+    squelch_last = squelch === 1'b1;
+  end
+
+  final
+    $display("full-length: %0d commits and %0d squelches while the link clocks ran, %0d squelches after, %m",
+             commits, squelches, late_squelches);
+
+endmodule
+
 bind tb_top bus_rate_monitor u_bus_rate (
   .clock (out_clk_p),
   .valid (out_valid),
@@ -151,4 +192,10 @@ bind output_fifo fifo_level_monitor u_level (
   .ready   (1'b1),
   .full    (full),
   .level   (level)
+);
+
+bind core_subcarrier commit_monitor u_commits (
+  .clk     (clk),
+  .commit  (commit),
+  .squelch (squelch)
 );
