@@ -29,7 +29,9 @@ Findings on the architecture
        the sync word missed. The ID is fixed at lock. Only a loss of lock, a
        marker more than one symbol off or an overflow is a mismatch.
      - Statistics run over 1e7 locked lane-frames, with no squelch or
-       recommit. Case ``sync_corrupt``.
+       recommit. Case ``sync_corrupt``. The four full-length runs at 3e-2
+       in ``make full-length``, with one commit and no squelch per
+       subcarrier.
    * - 2
      - The flow has no HSTL15 and bank 4 bonds 14 LVCMOS-only pins, so the
        bus pin plan could not be built.

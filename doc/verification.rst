@@ -803,7 +803,7 @@ Run times
 ~~~~~~~~~
 
 The figures below come from one run of each target at commit ``60abdd0``
-(``e4de4eb`` for ``netlist-smoke`` and ``7dbe562`` for ``full-length``) on
+(``e4de4eb`` for ``netlist-smoke`` and ``103d920`` for ``full-length``) on
 the shared machine, with four processes at most.
 
 .. list-table::
@@ -823,7 +823,8 @@ the shared machine, with four processes at most.
      - 3 min 25 s. The elaboration takes about a minute, and Icarus runs the
        69 us of the ``smoke`` case in 149 s
    * - ``full-length``
-     - 1 min 37 s from an empty build folder, with the four cases side by
-       side. The model writes each case in about 62 s, the Verilator build
-       ends within that time, and each run takes 24 to 27 s for 1.42 ms of
-       simulated time
+     - 4 min 56 s from an empty build folder for the eight cases, with a
+       load average of 22 from other jobs. The Verilator build takes 97 s on
+       two threads while the model writes two cases at a time, the model
+       writes each case in 55 to 61 s, and each run takes 50 to 65 s for
+       1.42 ms of simulated time without line errors and 1.97 ms with them

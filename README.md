@@ -285,15 +285,17 @@ over 28 rows (8.11 ns).
     PLL lock, and a zero bit cut off by its assignment), not by a proof.
 15. **Hold.** nextpnr lists hold paths only when they fail, so a met hold
     check shows as zero violations with no slack figure.
-16. **4,096-symbol mode cases.** The RTL cases of the mode run at a bit
-    error ratio of 0 or 1e-3, so the successor rule and the loss of lock on
-    a line of the other length are checked at 3e-2 only in the model's
-    statistics. `mode_traffic` runs with the test `QUALIFY_TIME` of 64
-    cycles, because with the mode's 400 cycles the start-up window spans two
-    thirds of a frame and the model cannot tell the first commit frame. The
-    full-length runs of the mode have no line errors. The testbench times a
-    mode change in frames of the nominal 125 MBd, so a link at -200 ppm is
-    timed 0.02% short.
+16. **4,096-symbol mode cases.** The short RTL cases of the mode run at a
+    bit error ratio of 0 or 1e-3. At 3e-2 the RTL runs only in the four
+    full-length runs with line errors (`runs/full_length/README.md`), in
+    lock on the right length, with one seed per mode and clock offset (290
+    to 430 locked lane-frames each) and no slip, lost clock or reset. The
+    loss of lock on a line of the other length is therefore checked at 3e-2
+    only in the model's statistics. `mode_traffic` runs with the test
+    `QUALIFY_TIME` of 64 cycles, because with the mode's 400 cycles the
+    start-up window spans two thirds of a frame and the model cannot tell
+    the first commit frame. The testbench times a mode change in frames of
+    the nominal 125 MBd, so a link at -200 ppm is timed 0.02% short.
 17. **Endpoint slack walk.** `scripts/endpoint_slack.py` sums the SDF delays
     of each path and takes no clock skew and no hold into account. It is
     tested on a small SDF (`tests/cases/endpoint_slack.sdf`) and run by
@@ -385,7 +387,7 @@ Place and route, the bitstream and the Murphi models are not part of CI.
 | `make io-budget GRADE=8` | Margins of the external interface budgets, and the I/O cells of the routed design |
 | `make netlist-smoke` | The `smoke` case on the synthesized netlist, bit-exact |
 | `make four-state` | The yosys elaboration in Icarus from reset through the first frame of `smoke`, no unknown control output |
-| `make full-length` | 6,144 and 4,096-symbol frames on all 16 lanes at +200 and -200 ppm, payload rate and FIFO levels measured |
+| `make full-length` | 6,144 and 4,096-symbol frames on all 16 lanes at +200 and -200 ppm, without line errors and at a bit error ratio of 3e-2, eight runs. Payload rate, FIFO levels, skew buffer fill, commits and squelches are measured, and the sync word error ratio of the runs at 3e-2 is taken from the lane counters. At `103d920`, `tb/full_length.py --jobs 4`, which the target runs, passed all eight in 296 s (`runs/full_length/README.md`) |
 | `make endpoint-slack GRADE=7 SEED=1 CLOCK=core_clk` | Every endpoint of one clock within `SLACK_MARGIN` (1.0 ns) of the clock table's period in that seed's routed design, with the worst paths and the endpoints grouped by start and end, listed in `endpoint_slack_core_clk.txt` of the seed's folder. Clock skew and hold are not taken into account |
 | `runs/ooc/core/ooc.sh <unit> <grade>` and `runs/ooc/link/run_ooc.sh` | One unit placed and routed out of context, a third above its clocks (`runs/ooc/core/README.md`, `runs/ooc/link/README.md`) |
 | `make release` | From a clean checkout (`flow/release.sh`): the package check, synthesis, then every seed of both grades with bitstreams, crossings and budgets in the background, while `ci`, `synth-units`, `fold-equivalence`, `netlist-smoke`, `four-state` and `full-length` run; figures in `build/release/summary.md` |
