@@ -222,6 +222,14 @@ crossings: $(BUILD)/.exists
 io-budget: $(BUILD)/.exists
 	$(PYTHON) scripts/io_budget.py --grade $(GRADE) --routed $(PNR_DIR)/routed.json --report $(PNR_DIR)/io_budget.md
 
+# No link_host reset copy reaching the counter crossing's load enables
+.PHONY: reset-reach
+
+reset-reach: $(BUILD)/.exists
+	$(PYTHON) scripts/net_sinks.py $(PNR_DIR)/routed.json 'u_link_host\.host_rst_TRELLIS_FF_Q$$' \
+	  --forbid 'u_counters_cross\.g_load|load_word' > $(PNR_DIR)/reset_reach.txt || { cat $(PNR_DIR)/reset_reach.txt; exit 1; }
+	tail -n 1 $(PNR_DIR)/reset_reach.txt
+
 # Endpoints of one clock near its limit, listed into the seed's folder
 CLOCK ?= core_clk
 SLACK_MARGIN ?= 1.0

@@ -54,7 +54,7 @@ echo "=== release: place and route started in the background, log in $folder/pnr
   $make_command --no-print-directory pnr-grades || status=1
   echo "pnr-grades: $(( $(date +%s) - step_start )) s, status $status" >> "$folder/times.txt"
   for grade in 8 7; do
-    for target in bit crossings io-budget; do
+    for target in bit crossings io-budget reset-reach; do
       step_start=$(date +%s)
       if $make_command --no-print-directory $target GRADE=$grade; then
         result=0
