@@ -11,7 +11,7 @@ from tineola_model import cases
 from tineola_model.frame import COUNT_MODULUS
 from tineola_model.lanes import tributary_soft
 from tineola_model.lanes import serial_bits
-from tineola_model.core import ModelError
+from tineola_model.core import Frame, ModelError
 from tineola_model.tracker import Thresholds
 from tineola_model.receiver import (Timing, buffer_words, build_streams, expected, lane_data,
                                     restart_window, run, symbol_ns)
@@ -30,7 +30,7 @@ def generate(name, out):
 def generated(tmp_path_factory):
     # Write the cases side by side, because the full-length ones take a minute each.
     out = tmp_path_factory.mktemp("cases")
-    workers = min(8, os.cpu_count() or 1)
+    workers = min(8, len(os.sched_getaffinity(0)))
     with concurrent.futures.ProcessPoolExecutor(workers) as pool:
         jobs = {name: pool.submit(generate, name, out) for name in NAMES}
         results = {}
@@ -90,7 +90,9 @@ def test_case_size(generated, name):
     case, result = generated[1][name]
     # Pair checks need several intervals at the minimum tick period
     # and the 4,096-symbol mode cases run whole frames of 4,096 and 6,144 symbols.
-    limit = 100000 if name == "ticks" else 120000 if name in MODE_NAMES else 40000
+    # Cases at 3e-2 fill the testbench's stream of 131,072 lines at most.
+    limit = 100000 if name == "ticks" else 120000 if name in MODE_NAMES else 131072 \
+        if name in BER_NAMES else 40000
     assert case.lines <= limit
     for frames in result.frames:
         assert len(full(frames)) >= 2
@@ -675,3 +677,107 @@ def test_tick_squelch_outlasts_the_tick_period(mode_generated):
     assert len(gap) == 1
     # the squelch holds no output for longer than the shortest tick period
     assert (gap[0] - case.frame_length) * 8.0 > 16384 / 130e6 * 1e9
+
+
+# cases at 3e-2 with the shipped settings
+
+BER_NAMES = [make.__name__ for make in cases.BER_CASES]
+
+
+def one_corner(case):
+    """Outcome at the latest tracker start, enough to judge a case's own check."""
+    return run(case, build_streams(case), Timing(restart_window(case.qualify)[1], 0.0))
+
+
+def test_ber_cases_use_the_shipped_settings():
+    assert set(BER_NAMES) <= set(NAMES)
+    for make in cases.BER_CASES:
+        case = make()
+        assert (CASE_FOLDER / case.name / "case.txt").is_file(), f"{case.name} is not in tests/cases"
+        assert case.qualify == cases.PRODUCT_QUALIFY[case.frame_length]
+        assert case.thresholds == Thresholds() and case.thresholds.successor
+        assert case.skew_limit == 608 and case.check is not None
+        assert all(sc.ber == 3e-2 and sc.lead == cases.BER_LEAD for sc in case.subcarriers)
+        assert {sc.ppm for sc in case.subcarriers} >= {-200, 200} or case.name.startswith("ber_m")
+
+
+def test_ber_mode_change_writes_qualify_time_first():
+    for make, new in ((cases.ber_mode_down, cases.SHORT), (cases.ber_mode_up, cases.LONG)):
+        writes = sorted((ns, args) for ns, kind, args in make().actions if kind == "write")
+        assert [args for _, args in writes] == [(cases.QUALIFY_TIME, cases.PRODUCT_QUALIFY[new]),
+                                                 (cases.FRAME_LENGTH, new)]
+        assert writes[1][0] - writes[0][0] > 4950
+
+
+def late_sync(case, sc, lane, first, frames):
+    """Corrupt the sync words of a lane for some frames, so that it cannot relock before them."""
+    case.subcarriers[sc].lanes[lane].corrupt += [(frame, tuple(range(0, 24, 2))) for frame in
+                                                 range(first, first + frames)]
+    case.lines += frames * case.frame_length
+
+
+@pytest.mark.parametrize("role, lane, first", [("dead", 1, 11), ("clock", 2, 6)])
+def test_ber_relock_check_fails_on_a_late_relock(role, lane, first):
+    # Lane 1 of the dead lane's subcarrier, or lane 2 of the stopped one, misses
+    # the sync words of the six frames after its return, so it relocks more than
+    # 8 frames after it.
+    case = cases.ber_traffic_short()
+    sc = {"clock": 0, "dead": 1}[role]
+    late_sync(case, sc, lane, first, 6)
+    with pytest.raises(ModelError, match=f"subcarrier {sc} sends its first whole frame .* more than 8"):
+        case.check(case, one_corner(case))
+
+
+def test_ber_cold_start_check_fails_on_a_short_lead():
+    case = cases.ber_traffic_short()
+    case.qualify = 750
+    for sc in case.subcarriers:
+        sc.lead = 4000
+    with pytest.raises(ModelError, match="latest tracker start reaches the first sync word"):
+        case.check(case, one_corner(case))
+
+
+def test_ber_slip_check_fails_on_a_double_slip():
+    # two drops in one frame are a mismatch, so the subcarrier squelches and recommits
+    case = cases.ber_traffic_short()
+    sub = case.subcarriers[2]
+    sub.lanes[1].slips.append((cases.line_of(sub, 1, 5, 2000, case.frame_length), "drop"))
+    with pytest.raises(ModelError, match="subcarrier 2 recommits or skips a frame at a slip"):
+        case.check(case, one_corner(case))
+
+
+def test_ber_mode_check_fails_on_a_late_first_frame():
+    case = cases.ber_mode_down()
+    late_sync(case, 3, 0, 7, 6)
+    with pytest.raises(ModelError, match="subcarrier 3 sends its first whole frame .* more than 8"):
+        case.check(case, one_corner(case))
+
+
+def test_ber_other_length_check_fails_without_the_successor_rule():
+    # hits every second frame keep every lane locked to the end
+    case = cases.ber_other_down()
+    case.thresholds = Thresholds(successor=False)
+    with pytest.raises(ModelError, match=r"lanes \[0, 1, 2, 3\] still hold lock"):
+        case.check(case, one_corner(case))
+
+
+@pytest.mark.parametrize("fault, message", [("clear", "with out_err clear"),
+                                            ("late", "after a lane loses lock")])
+def test_ber_other_length_check_fails_on_a_bad_frame(fault, message):
+    # a misframed frame with out_err clear, or a frame sent after the loss of lock
+    case = cases.ber_other_up()
+    result = one_corner(case)
+    frames = result.frames[2]
+    if fault == "clear":
+        frames[-1].err = False
+    else:
+        frames.append(Frame((frames[-1].mfc + 1) % COUNT_MODULUS, err=True))
+    with pytest.raises(ModelError, match=f"subcarrier 2 sends frames .* {message}"):
+        case.check(case, result)
+
+
+def test_ber_qualify_write_before_a_restart_is_refused():
+    case = cases.ber_mode_down()
+    case.clock_stops = {1: [(case.lines - 20000, 3000)]}
+    with pytest.raises(ModelError, match="QUALIFY_TIME write before a restart"):
+        cases.check_quiet_qualify(case)
