@@ -716,7 +716,7 @@ def late_sync(case, sc, lane, first, frames):
     case.lines += frames * case.frame_length
 
 
-@pytest.mark.parametrize("role, lane, first", [("dead", 1, 11), ("clock", 2, 6)])
+@pytest.mark.parametrize("role, lane, first", [("dead", 1, 11), ("clock", 2, 7)])
 def test_ber_relock_check_fails_on_a_late_relock(role, lane, first):
     # Lane 1 of the dead lane's subcarrier, or lane 2 of the stopped one, misses
     # the sync words of the six frames after its return, so it relocks more than

@@ -1080,7 +1080,7 @@ def ber_traffic(name, length, seed, roles):
     slipped.lanes[1].slips.append((line_of(slipped, 1, 5, 900, length), "drop"))
     slipped.lanes[2].slips.append((line_of(slipped, 2, 7, 2100, length), "repeat"))
     stop = line_of(stopped, 0, 4, 3000, length)
-    restore = quiet_restore(stopped, 5, length)
+    restore = quiet_restore(stopped, 6, length)
     # Lane 1 misses five sync words and loses lock, and comes back after the
     # sync words of frame 10 with its alignment kept.
     gone = line_of(dead, 1, 4, 1000, length)
@@ -1091,7 +1091,7 @@ def ber_traffic(name, length, seed, roles):
     case = Case(name, f"cold start, slips, a lost clock and a dead lane at 3e-2 and {length:,} symbols",
                 length, lines, subcarriers, qualify=PRODUCT_QUALIFY[length], drain_us=30,
                 clock_stops={roles["clock"]: [(stop, restore - stop)]}, status_reads=reads)
-    next_sync = stopped.lead + min(lane.skew for lane in stopped.lanes) + frame_start(stopped, length, 6)
+    next_sync = stopped.lead + min(lane.skew for lane in stopped.lanes) + frame_start(stopped, length, 7)
     if restore + latest_start(case, stopped) + OVERHEAD > next_sync:
         raise ValueError(f"{name}: the latest tracker start after the clock returns reaches a sync word")
 
