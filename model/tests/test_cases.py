@@ -771,7 +771,7 @@ def test_ber_other_length_check_fails_on_a_bad_frame(fault, message):
     if fault == "clear":
         frames[-1].err = False
     else:
-        frames.append(Frame((frames[-1].mfc + 1) % COUNT_MODULUS, err=True))
+        frames.append(Frame((frames[-1].mfc + 2) % COUNT_MODULUS, err=True))
     with pytest.raises(ModelError, match=f"subcarrier 2 sends frames .* {message}"):
         case.check(case, result)
 

@@ -3,6 +3,7 @@
 import argparse
 import sys
 from dataclasses import dataclass, field
+from functools import partial
 from pathlib import Path
 
 import numpy as np
@@ -1094,21 +1095,21 @@ def ber_traffic(name, length, seed, roles):
     next_sync = stopped.lead + min(lane.skew for lane in stopped.lanes) + frame_start(stopped, length, 7)
     if restore + latest_start(case, stopped) + OVERHEAD > next_sync:
         raise ValueError(f"{name}: the latest tracker start after the clock returns reaches a sync word")
-
-    def check(case, result):
-        for sc, sub in enumerate(case.subcarriers):
-            first_sync = sub.lead + min(lane.skew for lane in sub.lanes)
-            if latest_start(case, sub) + OVERHEAD > first_sync:
-                raise ModelError(f"{case.name}: the latest tracker start reaches the first sync word")
-            check_relock(case, result, sc, first_sync, "the first sync word")
-        check_relock(case, result, roles["clock"], restore, "the clock's return")
-        check_relock(case, result, roles["dead"], back, "lane 1's return")
-        check_slip(case, result, roles["slips"])
-        if result.cores[roles["dead"]].status.commits != 2:
-            raise ModelError(f"{case.name}: the dead lane does not squelch its subcarrier once")
-
-    case.check = check
+    case.check = partial(check_traffic, roles=roles, restore=restore, back=back)
     return case
+
+
+def check_traffic(case, result, roles, restore, back):
+    for sc, sub in enumerate(case.subcarriers):
+        first_sync = sub.lead + min(lane.skew for lane in sub.lanes)
+        if latest_start(case, sub) + OVERHEAD > first_sync:
+            raise ModelError(f"{case.name}: the latest tracker start reaches the first sync word")
+        check_relock(case, result, sc, first_sync, "the first sync word")
+    check_relock(case, result, roles["clock"], restore, "the clock's return")
+    check_relock(case, result, roles["dead"], back, "lane 1's return")
+    check_slip(case, result, roles["slips"])
+    if result.cores[roles["dead"]].status.commits != 2:
+        raise ModelError(f"{case.name}: the dead lane does not squelch its subcarrier once")
 
 
 def ber_traffic_long():
@@ -1143,18 +1144,18 @@ def ber_mode(name, old, new, seed):
                 subcarriers, qualify=PRODUCT_QUALIFY[old], drain_us=30, actions=actions)
     case.status_reads = closing_reads(lines, [SC_STATUS + s for s in range(4)])
     check_quiet_qualify(case)
-
-    def check(case, result):
-        for sc, sub in enumerate(case.subcarriers):
-            written = write / symbol_ns(sub.ppm)
-            frames = result.frames[sc]
-            starts = frame_lines(case, sc, frames)
-            if not any(not frame.cut for frame, line in zip(frames, starts) if line < written):
-                raise ModelError(f"{case.name}: subcarrier {sc} sends no whole frame before the write")
-            check_relock(case, result, sc, written, "the write", new, clean=True)
-
-    case.check = check
+    case.check = partial(check_mode, write=write, new=new)
     return case
+
+
+def check_mode(case, result, write, new):
+    for sc, sub in enumerate(case.subcarriers):
+        written = write / symbol_ns(sub.ppm)
+        frames = result.frames[sc]
+        starts = frame_lines(case, sc, frames)
+        if not any(not frame.cut for frame, line in zip(frames, starts) if line < written):
+            raise ModelError(f"{case.name}: subcarrier {sc} sends no whole frame before the write")
+        check_relock(case, result, sc, written, "the write", new, clean=True)
 
 
 def ber_mode_down():
@@ -1172,7 +1173,7 @@ def ber_other(name, register, line, seed):
     case = Case(name, f"register at {register} symbols while the line changes to {line}, at 3e-2", register,
                 lines, subcarriers, qualify=PRODUCT_QUALIFY[register], drain_us=30)
     case.status_reads = closing_reads(lines, [SC_STATUS + s for s in range(4)])
-    case.check = lambda case, result: check_other_length(case, result)
+    case.check = check_other_length
     return case
 
 
