@@ -308,6 +308,49 @@ the testbench each case uses.
    * - ``snapshot``
      - Two snapshots, one while subcarrier 3 is stopped, and the snapshot
        check
+   * - ``ber_traffic_long``, ``ber_traffic_short``
+     - A clock stop, timed status reads, the shipped ``QUALIFY_TIME`` in the
+       setup
+   * - ``ber_mode_down``, ``ber_mode_up``
+     - Timed ``QUALIFY_TIME`` and ``FRAME_LENGTH`` writes, the mode change
+       timer, timed status reads
+   * - ``ber_other_down``, ``ber_other_up``
+     - Timed status reads
+
+Cases at 3e-2
+~~~~~~~~~~~~~
+
+The six ``ber_`` cases run every lane at a bit error ratio of 3e-2 with the
+shipped ``QUALIFY_TIME``, thresholds and ``SKEW_LIMIT`` (see :doc:`vectors`).
+With a ``QUALIFY_TIME`` of 750 or 400 a tracker starts up to 0.73 frame after
+its clock starts or returns, and that time is not known to the model. There
+are two ways to compare from the first committed frame all the same. The
+testbench could accept any of the frames that might come first and compare
+from there, or the case can be built so that only one frame can come first.
+The cases take the second way, as the full-length runs do. The first sync
+word of every lane comes after the latest tracker start, and a clock returns
+just after the sync words of a frame on every lane, so the latest start
+falls before the next one. The model's eight timing corners, with the tracker
+start at both ends of its window, must give the same frames, so a case in
+which the start could change the first committed frame is never written. The
+testbench keeps its one rule for every case, each frame is compared bit for
+bit from the first commit, and no frame is skipped or accepted in two forms.
+A testbench rule that accepts several first frames would also accept an RTL
+that commits one frame late.
+
+The generator checks the relock, mode change and other-length properties on
+the model's outcome (:doc:`vectors`, Cases at a bit error ratio of 3e-2), and
+the model tests show each check failing on a bad input. The testbench then
+compares every frame, its ``out_err`` and its count bit for bit with the
+model's, so a passing case shows that the RTL relocks within 8 frames of a
+returning clock or lane and sends no misframed frame with ``out_err`` clear
+before it loses lock, in these cases.
+
+``make sim`` and ``make coverage`` run every case of ``tests/cases/``, so
+both run the six cases, in CI and in ``make release``. ``make mutants``
+leaves them out with the other cases of whole 4,096 and 6,144-symbol frames
+(``--short``). The netlist smoke test, the four-state run and the full-length
+runs do not use them.
 
 Primitive models
 ----------------
@@ -387,7 +430,40 @@ most cases take 5 to 13 s. ``ticks`` takes about 30 s. ``host_pins`` reads all
 8,192 ``SNAPSHOT_DATA`` words after its streams end, 30 ms of simulated time
 at about 180 us per second, and takes 160 to 280 s, so it sets the length of
 the whole run and starts first. The eight cases of whole 6,144 and
-4,096-symbol frames take 20 to 30 s each. At commit ``dbb4ddf`` the
+4,096-symbol frames take 20 to 30 s each.
+
+The six cases at 3e-2 simulate 0.67 to 1.08 ms each and took the times
+below at commit ``a866d29``, three at a time on the shared machine
+(``ber_traffic_long`` and ``ber_traffic_short`` again two at a time at
+``8dfde4f``, with the longer clock outage).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Simulated time
+     - Wall time
+   * - ``ber_traffic_long``
+     - 945 us
+     - 44 s (34 s two at a time)
+   * - ``ber_traffic_short``
+     - 666 us
+     - 27 s (23 s two at a time)
+   * - ``ber_mode_down``
+     - 716 us
+     - 29 s
+   * - ``ber_mode_up``
+     - 765 us
+     - 33 s
+   * - ``ber_other_down``
+     - 1,084 us
+     - 47 s
+   * - ``ber_other_up``
+     - 756 us
+     - 32 s
+
+The model writes each of them in 30 to 62 s on one core, because it runs the
+receiver at eight timing corners. At commit ``dbb4ddf`` the
 Verilator build took about 2 min with two threads, and the 23 cases then
 took 2 min 47 s with four processes. At commit ``78a7912`` the 32 cases took
 182 s with six processes inside ``make ci`` on a machine with 15 cores.

@@ -35,7 +35,10 @@ ended with "every check passed" after 2,715 s (record in
 `runs/release/README.md`, section Release 3.0 run). Later commits change
 only this README, the run records under `runs/` and the figures that
 `doc/design_review.rst`, `doc/vectors.rst` and `doc/verification.rst` quote
-from the run. `DEVICE_ID` reads `0x7D5E0300`, release 3.0.
+from the run, and add the six testbench cases at 3e-2 (`tests/cases/ber_*`),
+their generator in the model, its tests and their description. No later
+commit changes `rtl/`, `flow/` or the constraints. `DEVICE_ID` reads
+`0x7D5E0300`, release 3.0.
 
 | Check | Result at `c79504a` |
 |---|---|
@@ -188,6 +191,7 @@ over 28 rows (8.11 ns).
 | No squelch from line errors in lock | 0 squelches, losses and false slips in 1e7 locked lane-frames | `623e9f1`, `runs/statistics/README.md` |
 | RTL matches the model bit for bit on short frames with skew, swaps, inversions, slips, lost clocks, each reset alone, drifting clocks and cut SPI transfers | 32 of 32 testbench cases pass | `c79504a`, `make sim` in the release run |
 | RTL matches the model bit for bit in the 4,096-symbol mode: skew up to the limit, swaps, inversions, slips, a lost clock, mode changes each way, a line in the other length each way, a gated pause and a tick inside a squelch | 8 mode cases of the 32 pass, mode changes timed at 2.54 to 2.80 frames against 8 | `c79504a`, `make sim` in the release run |
+| RTL matches the model bit for bit at 3e-2 on every lane with the shipped `QUALIFY_TIME`, thresholds and `SKEW_LIMIT`, in both modes: cold start, slips, a lost clock and a dead lane relocking within 8 frames of their return, mode changes each way, a line in the other length each way | 6 of 6 `ber_` cases pass, relock 2.98 to 3.98 frames after a return, mode changes timed at 2.60 and 2.74 frames against 8 | `a866d29` and `8dfde4f`, `tb/run_cases.py` on the six cases |
 | 4,096-symbol mode at 3e-2: false lock, lock and relock within eight frames, no squelch in lock | 3.8e-9, 8,000 of 8,000 (worst 7.03 frames), 8,000 of 8,000 relocks (worst 7.60 frames with `QUALIFY_TIME` 400), 0 squelches in 1e7 lane-frames | `b811691`, `runs/statistics/README.md` |
 | Each reset alone in mid-traffic, with an access in the first core cycle after it | Cases `reset_pin`, `reset_core`, `reset_out`, `reset_link`, `reset_lane` pass | `620f1ef`, `make sim` in the release run |
 | Planted bugs caught by CI | 6 of 6 active rows caught (2 more rows equivalent, with reasons) | `c79504a`, `make mutants` in the release run |
@@ -285,15 +289,23 @@ over 28 rows (8.11 ns).
     PLL lock, and a zero bit cut off by its assignment), not by a proof.
 15. **Hold.** nextpnr lists hold paths only when they fail, so a met hold
     check shows as zero violations with no slack figure.
-16. **4,096-symbol mode cases.** The RTL cases of the mode run at a bit
-    error ratio of 0 or 1e-3, so the successor rule and the loss of lock on
-    a line of the other length are checked at 3e-2 only in the model's
-    statistics. `mode_traffic` runs with the test `QUALIFY_TIME` of 64
-    cycles, because with the mode's 400 cycles the start-up window spans two
-    thirds of a frame and the model cannot tell the first commit frame. The
-    full-length runs of the mode have no line errors. The testbench times a
-    mode change in frames of the nominal 125 MBd, so a link at -200 ppm is
-    timed 0.02% short.
+16. **Cases at 3e-2.** Six RTL cases run every lane at a bit error ratio of
+    3e-2 with the shipped `QUALIFY_TIME` (750 and 400), thresholds and
+    `SKEW_LIMIT` in both modes: a cold start, slips, a lost clock and a dead
+    lane that relock within 8 frames of their return, a mode change each way
+    and a line in the other length each way (`doc/vectors.rst`, Cases at a
+    bit error ratio of 3e-2). Each is one seed, not a statistic. They place
+    the first sync word after the latest tracker start and every clock
+    return just after a frame's sync words, so a clock that returns with a
+    sync word inside the tracker's start window is not run at the shipped
+    `QUALIFY_TIME`, and the model still cannot tell the first commit frame
+    of such a case. `mode_traffic` keeps the test `QUALIFY_TIME` of 64 for
+    that reason. The line's count runs on at the switch in `ber_other_down`
+    and `ber_other_up`, so a jump of the count is covered only by the
+    model's statistics. Link and lane resets, the error gate, the disable
+    mask, ticks and snapshots are not run at 3e-2. The full-length runs have
+    no line errors. The testbench times a mode change in frames of the
+    nominal 125 MBd, so a link at -200 ppm is timed 0.02% short.
 17. **Endpoint slack walk.** `scripts/endpoint_slack.py` sums the SDF delays
     of each path and takes no clock skew and no hold into account. It is
     tested on a small SDF (`tests/cases/endpoint_slack.sdf`) and run by
@@ -319,7 +331,11 @@ over 28 rows (8.11 ns).
     that CI aims at. With the build folder kept from an earlier run,
     `make ci` took 647 s at `78a7912`. The `host_pins` case, which reads
     the snapshot memories back over SPI, takes 160 to 280 s in each of the
-    three steps and sets their length.
+    three steps and sets their length. The six cases at 3e-2 add 212 s of
+    simulation, one core per case, to each of `sim` and `coverage`, and the
+    model tests write them again in 30 to 62 s each. With them the model
+    tests took 274 s in four processes. No CI run has been made with the
+    six cases.
 
 ## Building and testing
 
