@@ -698,7 +698,7 @@ def test_ber_cases_use_the_shipped_settings():
         assert case.thresholds == Thresholds() and case.thresholds.successor
         assert case.skew_limit == 608 and case.check is not None
         assert all(sc.ber == 3e-2 and sc.lead == cases.BER_LEAD for sc in case.subcarriers)
-        assert {sc.ppm for sc in case.subcarriers} >= {-200, 200} or case.name.startswith("ber_m")
+        assert {sc.ppm for sc in case.subcarriers} >= {-200, 200}
 
 
 def test_ber_mode_change_writes_qualify_time_first():

@@ -268,7 +268,11 @@ over 28 rows (8.11 ns).
     subcarrier 1 and a lane reset only on lane 9, and `dv_gate` changes
     during a lane reset are not modelled. Line coverage counts statements in
     processes only, with no toggle or condition coverage, and 13 lines are
-    not reached (release 3.0 coverage report).
+    not reached (release 3.0 coverage report). With the six cases at 3e-2,
+    `make coverage` at `a214a75` ran 38 cases and left 8 lines unreached,
+    1,673 of 1,681 covered (99.5%): the qualification's bad window in
+    `clock_control`, the threshold write in `register_file` and the loss
+    report held by a busy handshake in `frame_tracker`.
 11. **Output check words.** The output CRC of a lane is not restarted at a
     recommit, so the first output interval after a commit also covers the
     beats before the squelch. The host skips that pair, as the
