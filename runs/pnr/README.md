@@ -603,3 +603,49 @@ Info:    routing  1.48  5.37 Net u_core.g_subcarrier[2].u_link.g_lane[3].u_track
 ```
 
 The picture `run12_g7_s1.png` shows grade 7 seed 1.
+
+## Run 13
+
+Run 13 places and routes commit `585d393`, which takes the reset off the
+per-word load enables of the counter crossing (`cdc_handshake` with
+`LOAD_STAGE`). The route from a `link_host` copy of `host_rst` through one
+LUT into those enables set grade 7 `core_clk` on seed 4 of run 11 and
+missed on seed 2 of release 2.0. An enable copy may now load the held word
+while the core is in reset. The source keeps that word until it sees the
+acknowledge, and the load is repeated after the release, so the destination
+word and `dst_valid` are unchanged. `make pnr-grades GRADES="7 8"
+SEEDS="1 2"` ran four seeds side by side while other testbench and
+out-of-context jobs loaded the machine (25 minutes). The netlist has 32,906
+LUT4, 5,363 CCU2C and 56,729 flip-flops.
+
+| Clock, MHz | g7 s1 | g7 s2 | g8 s1 | g8 s2 |
+|---|---|---|---|---|
+| `core_clk` (130.01) | 141.24 | 149.23 | 170.91 | 169.32 |
+| `link_clk[0]` (125.03) | 147.89 | 138.87 | 158.10 | 167.31 |
+| `link_clk[1]` | 139.59 | 141.20 | 169.64 | 162.36 |
+| `link_clk[2]` | 137.61 | 149.90 | 177.65 | 170.65 |
+| `link_clk[3]` | 146.91 | 150.78 | 168.21 | 169.95 |
+| `out_clk` (140.02) | 178.44 | 160.10 | 209.95 | 205.59 |
+| Worst setup slack (ns) | 0.612 | 0.797 | 1.673 | 1.786 |
+| Hold violations | 0 | 0 | 0 | 0 |
+
+`make reset-reach` (`scripts/net_sinks.py`) follows each `link_host`
+`host_rst` register through up to four logic cells to the registers it
+reaches. In all four routed designs the copies reach 20 register pins each
+(the error and snapshot-done crossings and `load_pending`), and none of the
+counter crossing's load enables. The netlist of `c1719b9` fails the same
+check with 92 pins, 23 load enables per subcarrier one LUT behind the reset.
+
+The grade 7 `core_clk` of seed 1 is now set inside the arbiter, from
+`fresh` through the blocked-lane terms into `stage2_valid` (four LUTs, 0.612
+ns of slack). `make endpoint-slack GRADE=7 SEED=1` lists only two `core_clk`
+endpoints within 1 ns of the period, both on that path:
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_core.g_subcarrier[3].u_core.u_arbiter.fresh_TRELLIS_FF_Q_2.Q
+Info:    routing  1.57  2.03 Net u_core.g_subcarrier[3].u_core.u_arbiter.fresh[2] (109,54) -> (102,59)
+Info:    routing  1.37  4.35 Net u_core.g_subcarrier[3].u_core.lane_blocked_LUT4_C_Z[3] (102,59) -> (98,67)
+```
+
+Seeds 3 and 4 of both grades were not run here; the release run places all
+eight. The picture `run13_g7_s1.png` shows grade 7 seed 1.
