@@ -210,14 +210,15 @@ over 28 rows (8.11 ns).
 
 ### Known issues
 
-1. **Grade 7 seed 2 at release 2.0.** Release 2.0 missed `core_clk` by
-   136 ps on grade 7 seed 2, on a `host_rst` copy of subcarrier 3's
-   `link_host` into the staged load of the counter crossing. The netlist
-   with the 4,096-symbol mode meets every clock on all four grade 7 seeds
-   (`runs/pnr/README.md`, run 12, and the release 3.0 run), so the reset
-   copy per counter bank and the kept FIFO write resets named as the fix
-   were not made. The long `host_rst` route is still in the design, and a
-   later netlist can meet it again.
+1. **Reset route into the counter crossing.** Release 2.0 missed
+   `core_clk` by 136 ps on grade 7 seed 2, on a `host_rst` copy of
+   subcarrier 3's `link_host` routed through one LUT into the per-word load
+   enables of the counter crossing. Commit `585d393` takes the reset off
+   those enables (an enable may load the held word during a core reset,
+   which leaves the crossing's output unchanged), and `make reset-reach`
+   shows in every routed design that no `host_rst` copy reaches them (run 13
+   of `runs/pnr/README.md`). The copies still drive the error and
+   snapshot-done crossings and `load_pending`, one register pin each.
 2. **Grade 7 margins.** Grade 7 closes with little room on some seeds:
    `link_clk[2]` at 130.28 MHz on seed 4 (4% above 125.03) and `core_clk`
    at 141.48 MHz. The link clocks are limited by frame tracker logic into
@@ -250,20 +251,22 @@ over 28 rows (8.11 ns).
    the 136 EBRs are fixed, because hard regions stalled the static placer.
    A run of the release 2.0 netlist without the floorplan was not made, so
    its gain is shown only by the earlier runs 10 and 11.
-6. **Resource estimates.** The whole design takes 42,783 LUTs (32,059 LUT4
-   and 5,362 CCU2C at two each) and 55,997 flip-flops against the estimate
-   of 49,000 LUTs, and all 136 estimated EBRs. The register file and the
+6. **Resource estimates.** At `585d393` the whole design takes 43,632
+   LUTs (32,906 LUT4 and 5,363 CCU2C at two each) and 56,729 flip-flops
+   against the estimate of 49,000 LUTs, and all 136 estimated EBRs. The
+   register file and the
    held-data crossings take far more than the 1,500 LUTs estimated for the
    host logic. The estimates are neither padded nor cut to.
 7. **Relock margin.** The worst of 8,000 relocks from a returning clock took
    7.69 frames of the 8-frame budget, and 4 trials finished in the last
    frame.
-8. **Murphi models.** `make model` is in neither CI nor the release run,
-   and `rumur` is not installed by `flow/packages.sh` (Debian's `rumur`
-   package must be installed by hand). With two faults the message model's
-   deadlock check does not finish in five minutes, so that run checks
-   safety only. Lane reset, the disable mask and tributary IDs are not in
-   the message model, and the pipeline model has no resets.
+8. **Murphi models.** `make model` installs Debian's `rumur` when it runs
+   as root and fails when the tool is missing, and `make release` runs it
+   (3 min 29 s at `3ff056a`, including the installation). It is not in CI.
+   With two faults the message model's deadlock check does not finish in
+   five minutes, so that run checks safety only. Lane reset, the disable
+   mask and tributary IDs are not in the message model, and the pipeline
+   model has no resets.
 9. **Reset cases reached only in unit testbenches.** The top level can
    neither aim an out reset at the few cycles in which a commit waits for
    its lane map nor hold the core in reset across a link reset, so only the
