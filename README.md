@@ -360,6 +360,21 @@ over 28 rows (8.11 ns).
     tests took 274 s in four processes. No CI run has been made with the
     six cases.
 
+23. **Loss of lock on a line of the other length.** At 3e-2 a lane locked
+    at one length loses lock 5.01 frames after the line changes to the
+    other length when the line's count runs on, and mostly at 4.01 frames
+    when the count starts again at another value. In 8,000 lanes per run,
+    83.6% to 98.1% lost lock within 6 frames and the worst took 17 frames
+    (6,144-symbol register, 4,096-symbol line, count jumping), with no lane
+    locked again (`runs/statistics/README.md`, Line in the other length).
+    A 6,144-symbol tracker still finds the line's sync word at every second
+    position it expects, and a 4,096-symbol tracker at every third. The
+    successor rule charges such a sync word as a miss, except when its
+    count field does not decode (2.2% of fields at 3e-2) or, with a jump,
+    carries the successor by chance, and either restarts the miss run. In `ber_other_down` lane 8
+    lost lock at 9.01 frames for the first reason, and its subcarrier had
+    squelched at the first lane's loss at 5.01 frames, with every frame in
+    between sent with `out_err`.
 ## Building and testing
 
 The flow runs on the tools of the machine image: Yosys 0.69 with `read_slang`,
