@@ -309,6 +309,103 @@ the testbench each case uses.
      - Two snapshots, one while subcarrier 3 is stopped, and the snapshot
        check
 
+Unit testbenches
+----------------
+
+``make unit`` runs the unit testbenches of the link side, the core side and
+the host interface, and fails when any of them fails. On the link side,
+``tb/unit/link/run_tests.sh`` lints ``link_subcarrier`` and ``skew_buffer``,
+runs the frame tracker, link subcarrier and skew buffer testbenches in
+Verilator, and requires a ``pass`` line for every case and a final
+``PASSED``. It also runs the metric RAM bound with frames of 6 and 7 symbols
+(see the specification, Metric RAM).
+
+The frame tracker testbench drives one tracker with frames of 512 or 768
+symbols and no line errors, with sync, ID and count errors placed where a
+case needs them. Each symbol written in lock is compared with the one sent,
+and every report with its marker. These cases check the rules of the 4,096-symbol mode
+(specification, Lock checks and Frame length modes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Case
+     - Stimulus and expected result
+   * - ``successor_count``
+     - In lock, two frames carry counts that decode to other than the
+       successor, one of them after correcting a bit. Both are misses with
+       their markers flagged and their reports carrying the expected count.
+       A successor one bit off and a count that does not decode are hits,
+       and lock is kept
+   * - ``successor_loss``
+     - Five frames in a row carry wrong counts on clean sync words. The
+       first four are flagged misses, the fifth is the loss with its unlock
+       report, and the lane locks again two frames after the loss
+   * - ``successor_slip``
+     - A late slip whose sync word carries a wrong count is a miss, and the
+       next frame, with the successor, is taken as the late slip
+   * - ``other_length_512_on_768``, ``other_length_768_on_512``
+     - The line changes to the other length while the lane is locked. The
+       first frame of the new length is a hit, the next four expected
+       positions are flagged misses, and lock is lost at the fifth, with the
+       unlock report ``5 L + 1`` cycles after the marker of that hit. The
+       lane does not lock again at its own length
+   * - ``generation_change``
+     - Every report carries the generation of the configuration set under
+       which its marker was found, also a report sent after a new set has
+       arrived. A set that changes only the generation restarts the
+       tracker at once, with its unlock report within 24 cycles, and the
+       lane locks again three frames later under the new generation
+   * - ``config_hold``
+     - The set arrives 1,834 cycles after the reset ends, and again 884
+       cycles after the end of a 40-cycle link reset in lock. Until each set
+       the tracker writes no flag, counts no event and sends no report, and
+       it locks at the third whole sync word after the set
+
+The link subcarrier testbench holds its link domain in reset for 40 cycles
+while all four lanes are locked and sends the configuration set about four
+frames after the release. No lane writes a flag or sends a report before the
+set, and every lane locks at its third sync word after it.
+
+``tb/unit/link/mutants.sh`` plants faults in copies of the link RTL and
+requires the testbench of each to fail. For the faults of the mode rules it
+also names the cases that must fail, so a fault caught only by an older case
+or by an assertion is reported as not caught. The script is run by hand and
+is part of neither ``make unit`` nor ``make mutants``. ``JOBS`` sets the
+number of faults built at once (default 2), and ``ONLY`` selects faults by
+name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Fault
+     - Change in ``frame_tracker``
+     - Cases that must fail
+   * - ``successor_removed``
+     - The locked sample keeps its hit whatever its count
+     - ``successor_count``, ``successor_loss``, ``successor_slip``, both
+       ``other_length`` cases
+   * - ``successor_undecoded``
+     - A count that does not decode is taken as a wrong count
+     - ``successor_count``
+   * - ``generation_at_send``
+     - The report takes the generation in use when it is sent
+     - ``generation_change``
+   * - ``generation_no_restart``
+     - A change of the generation alone does not restart the tracker
+     - ``generation_change``
+   * - ``hold_kept_at_reset``
+     - A link reset does not clear the mark of a configuration set
+     - ``config_hold``
+   * - ``hold_without_set``
+     - The tracker starts at the end of the reset without a set
+     - ``config_hold``
+   * - ``hold_subcarrier``
+     - As ``hold_kept_at_reset``, judged by the link subcarrier testbench
+     - The link subcarrier testbench
+
 Primitive models
 ----------------
 

@@ -87,6 +87,7 @@ module frame_tracker_tb;
   int             busy_cycles;
   int             failures = 0;
   int             case_failures;
+  int             config_cycle;
   logic [31:0]    seed;
   string          case_name;
 
@@ -127,14 +128,18 @@ module frame_tracker_tb;
   logic [7:0] count_flip = '0;          // bits flipped in the count field of count_flip_frame
   int         count_flip_frame = -1;
 
+  // A count of -1 sends the frame's own count, and count_error flips bits of its codeword.
   function automatic void add_frame(int length, int frame, logic [7:0] id_field, int sync_errors,
-                                    logic inverted);
+                                    logic inverted, int count = -1, logic [7:0] count_error = 8'd0);
+    logic [7:0] count_field;
+    count_field = count_code(count < 0 ? frame : count) ^ count_error
+                ^ (frame == count_flip_frame ? count_flip : 8'd0);
     for (int n = 0; n < length; n++) begin
       symbol_t s;
       logic    hard;
       if (n < 32)      hard = SYNC_WORD[31-n] ^ (n < sync_errors);
       else if (n < 40) hard = id_field[39-n];
-      else if (n < 48) hard = (count_code(frame) ^ (frame == count_flip_frame ? count_flip : 8'd0)) >> (47 - n);
+      else if (n < 48) hard = count_field[47-n];
       else             hard = random32() >= 32'h8000_0000;
       s.value    = {hard ^ inverted, 3'(random32())};
       s.frame    = frame;
@@ -203,13 +208,11 @@ module frame_tracker_tb;
       cycle = t;
       if (t < total) word = {bits[4*t+3], bits[4*t+2], bits[4*t+1], bits[4*t]};
       else           word = 4'(random32());
-      // the configuration set arrives as the reset ends, as it does from the core
-      if (t == 2) begin
-        rst           = 1'b0;
-        config_update = 1'b1;
-      end else if (t == 3) begin
-        config_update = 1'b0;
-      end
+      // The configuration set arrives as the reset ends, as it does from the
+      // core, unless a case moves it later.
+      if (t == 2) rst = 1'b0;
+      if (t == config_cycle) config_update = 1'b1;
+      else if (t == config_cycle + 1) config_update = 1'b0;
     end
   endtask
 
@@ -224,8 +227,9 @@ module frame_tracker_tb;
     reports.delete();
     checks.delete();
     event_log.delete();
-    busy_left   = 0;
-    busy_cycles = 3;
+    busy_left    = 0;
+    busy_cycles  = 3;
+    config_cycle = 2;
     seed        = 32'h1234_5678 ^ length;
     repeat (4) @(negedge clk);
     $display("case %s", name);
@@ -764,6 +768,303 @@ module frame_tracker_tb;
     end_case();
   endtask
 
+  // queries on the reports
+  function automatic int count_unlock_reports();
+    int count;
+    count = 0;
+    foreach (reports[i]) if (!reports[i].data.locked) count++;
+    return count;
+  endfunction
+
+  function automatic int count_events_loss();
+    int count;
+    count = 0;
+    foreach (event_log[i]) count += event_log[i].loss;
+    return count;
+  endfunction
+
+  function automatic int first_marker_after(int after_cycle);
+    foreach (written[i]) if (written[i].cycle > after_cycle && written[i].word[WORD_MARKER]) return i;
+    return -1;
+  endfunction
+
+  function automatic int frame_of(int index);
+    if (index < 0 || written[index].sent_index < 0 || written[index].sent_index >= sent.size()) return -1;
+    return sent[written[index].sent_index].frame;
+  endfunction
+
+  // A clean count other than the successor is a miss in lock, and one that
+  // does not decode keeps the hit. Frames 5 and 10 carry wrong counts, 10
+  // with one bit error, frame 9 its own count with one bit error and frame 7
+  // a count two bits from every codeword.
+  task automatic case_successor_count();
+    int misses;
+    start_case("successor_count", 512);
+    add_noise(100);
+    for (int f = 0; f < 12; f++)
+      add_frame(512, f, id_code(1), 0, 1'b0, f == 5 ? 9 : (f == 10 ? 2 : -1),
+                f == 7 ? 8'h30 : (f == 9 || f == 10 ? 8'h04 : 8'h00));
+    serialize(1);
+    run_stream(40);
+
+    for (int f = 2; f < 12; f++) begin
+      int m;
+      int r;
+      logic expect_miss;
+      expect_miss = f == 5 || f == 10;
+      m = find_marker_of_frame(f);
+      if (m < 0) begin
+        fail($sformatf("no marker for frame %0d", f));
+        continue;
+      end
+      if (written[m].word[WORD_MISS] != expect_miss)
+        fail($sformatf("frame %0d marker miss flag %0d, expected %0d", f, written[m].word[WORD_MISS], expect_miss));
+      r = report_at(written[m].cycle);
+      if (r < 0) fail($sformatf("no report for frame %0d", f));
+      else if (!reports[r].data.locked || reports[r].data.mfc != 4'(f) || reports[r].data.miss != expect_miss
+               || reports[r].data.slip != 2'd0)
+        fail($sformatf("frame %0d report locked %0d mfc %0d miss %0d slip %0d", f, reports[r].data.locked,
+                       reports[r].data.mfc, reports[r].data.miss, reports[r].data.slip));
+    end
+    misses = 0;
+    foreach (event_log[i]) misses += event_log[i].miss + event_log[i].slip_early + event_log[i].slip_late;
+    if (misses != 2) fail($sformatf("%0d miss and slip events, expected 2 misses", misses));
+    if (count_events_loss() != 0) fail("lock lost on two separate wrong counts");
+    if (count_unlock_reports() != 0) fail("unlock report on two separate wrong counts");
+    check_common(2'd1, 1'b0, 2'd1);
+    end_case();
+  endtask
+
+  // M wrong counts in a row lose lock although every sync word matches, and
+  // the lane locks again from its metrics once the counts are right.
+  task automatic case_successor_loss();
+    int m;
+    start_case("successor_loss", 512);
+    add_noise(100);
+    for (int f = 0; f < 14; f++) add_frame(512, f, id_code(2), 0, 1'b1, (f >= 4 && f < 9) ? f + 8 : -1);
+    serialize(3);
+    run_stream(40);
+
+    for (int f = 4; f < 8; f++) begin
+      m = find_marker_of_frame(f);
+      if (m < 0 || !written[m].word[WORD_MISS]) fail($sformatf("frame %0d with a wrong count not a miss", f));
+    end
+    if (count_markers(1'b1, 1'b0) != 4) fail($sformatf("%0d miss markers, expected 4", count_markers(1'b1, 1'b0)));
+    if (find_marker_of_frame(8) >= 0) fail("marker written at the loss");
+    if (count_events_loss() != 1) fail($sformatf("%0d loss events", count_events_loss()));
+    if (count_unlock_reports() != 1) fail($sformatf("%0d unlock reports", count_unlock_reports()));
+    // the metrics stay full, so the candidate of frame 9 locks at frame 10
+    if (find_marker_of_frame(9) >= 0) fail("marker at frame 9, before the lock test");
+    if (find_marker_of_frame(10) < 0) fail("no relock at frame 10");
+    check_common(2'd3, 1'b1, 2'd2);
+    end_case();
+  endtask
+
+  // The rule holds for the neighbours too. A late slip whose sync word
+  // carries a wrong count is a miss, and the expected position stays, so the
+  // next frame with the successor is the late slip.
+  task automatic case_successor_slip();
+    int m;
+    int slips;
+    int misses;
+    start_case("successor_slip", 512);
+    add_noise(100);
+    for (int f = 0; f < 10; f++) add_frame(512, f, id_code(0), 0, 1'b0, f == 6 ? 12 : -1);
+    begin
+      symbol_t s;
+      s.value    = 4'h5;
+      s.frame    = 5;
+      s.position = -1;
+      sent.insert(100 + 5 * 512 + 200, s);
+    end
+    serialize(0);
+    run_stream(40);
+
+    slips  = 0;
+    misses = 0;
+    foreach (event_log[i]) begin
+      slips  += event_log[i].slip_early + event_log[i].slip_late;
+      misses += event_log[i].miss;
+    end
+    if (misses != 1 || slips != 1) fail($sformatf("%0d misses and %0d slips, expected one each", misses, slips));
+    if (count_markers(1'b1, 1'b0) != 1) fail($sformatf("%0d miss markers, expected 1", count_markers(1'b1, 1'b0)));
+    m = find_marker_of_frame(7);
+    if (m < 0) fail("no marker for frame 7");
+    else if (report_at(written[m].cycle) < 0) fail("no report for frame 7");
+    else if (reports[report_at(written[m].cycle)].data.slip != 2'd2)
+      fail($sformatf("frame 7 slip field %0d, expected a late slip", reports[report_at(written[m].cycle)].data.slip));
+    for (int f = 8; f < 10; f++) if (find_marker_of_frame(f) < 0) fail($sformatf("no marker for frame %0d", f));
+    if (count_events_loss() != 0) fail("lock lost");
+    check_common(2'd0, 1'b0, 2'd0);
+    end_case();
+  endtask
+
+  // A lane locked at one length on a line that changes to the other loses
+  // lock at the M-th expected position after the first frame of the new
+  // length, because no later sync word carries the successor, and it does
+  // not lock again at the wrong length.
+  task automatic case_other_length(int length, int line_length, logic inverted);
+    int first_new;
+    int line_frames;
+    int m;
+    int unlock_cycle;
+    start_case($sformatf("other_length_%0d_on_%0d", length, line_length), length);
+    first_new   = 5;
+    line_frames = 16 * length / line_length + 1;
+    add_noise(100);
+    for (int f = 0; f < first_new; f++) add_frame(length, f, id_code(3), 0, inverted);
+    for (int f = first_new; f < first_new + line_frames; f++) add_frame(line_length, f, id_code(3), 0, inverted);
+    serialize(2);
+    run_stream(40);
+
+    m = find_marker_of_frame(first_new);
+    if (m < 0 || written[m].word[WORD_MISS]) fail("first frame of the new length not a hit");
+    else begin
+      int late_markers;
+      int late_misses;
+      unlock_cycle = -1;
+      foreach (reports[i]) if (!reports[i].data.locked && unlock_cycle < 0) unlock_cycle = reports[i].cycle;
+      if (count_unlock_reports() != 1) fail($sformatf("%0d unlock reports, expected 1", count_unlock_reports()));
+      else if (unlock_cycle != written[m].cycle + 5 * length + 1)
+        fail($sformatf("unlock report %0d cycles after the last hit, expected %0d", unlock_cycle - written[m].cycle,
+                       5 * length + 1));
+      late_markers = 0;
+      late_misses  = 0;
+      foreach (written[i])
+        if (written[i].cycle > written[m].cycle && written[i].word[WORD_MARKER]) begin
+          late_markers++;
+          late_misses += written[i].word[WORD_MISS];
+        end
+      if (late_markers != 4 || late_misses != 4)
+        fail($sformatf("%0d markers after the switch, %0d of them misses, expected 4 misses", late_markers,
+                       late_misses));
+    end
+    if (count_events_loss() != 1) fail($sformatf("%0d loss events", count_events_loss()));
+    check_common(2'd2, inverted, 2'd3);
+    end_case();
+  endtask
+
+  // Reports carry the generation of the configuration their marker was
+  // found under, and a new generation alone restarts the tracker at once.
+  // The set arrives six cycles before the marker of frame 5 is written, after
+  // its decision, so that marker is reported after the restart began.
+  task automatic case_generation_change();
+    int update_cycle;
+    int m;
+    int unlock_cycle;
+    start_case("generation_change", 512);
+    config_in.generation = 2'd3;
+    add_noise(100);
+    for (int f = 0; f < 12; f++) add_frame(512, f, id_code(0), 0, 1'b0);
+    serialize(2);
+    update_cycle = 100 + 5 * 512 + 47 + LATENCY - 6;
+    fork
+      run_stream(40);
+      begin
+        wait (cycle == update_cycle);
+        config_in.generation = 2'd0;
+        config_update        = 1'b1;
+        @(negedge clk) config_update = 1'b0;
+      end
+    join
+
+    // the marker found before the restart
+    m = find_marker_of_frame(5);
+    if (m < 0) fail("no marker for frame 5");
+    else if (report_at(written[m].cycle) < 0) fail("no report for frame 5");
+    else if (reports[report_at(written[m].cycle)].data.generation != 2'd3)
+      fail($sformatf("frame 5 report sent after the update with generation %0d, expected 3",
+                     reports[report_at(written[m].cycle)].data.generation));
+
+    // reports either side of the restart
+    unlock_cycle = -1;
+    foreach (reports[i]) begin
+      report_t p;
+      p = reports[i].data;
+      if (!p.locked) begin
+        if (unlock_cycle < 0) unlock_cycle = reports[i].cycle;
+      end else if (reports[i].cycle <= written[m].cycle + 1 && p.generation != 2'd3) begin
+        fail($sformatf("report at cycle %0d before the restart with generation %0d", reports[i].cycle, p.generation));
+      end else if (reports[i].cycle > written[m].cycle + 1 && p.generation != 2'd0) begin
+        fail($sformatf("report at cycle %0d after the restart with generation %0d", reports[i].cycle, p.generation));
+      end
+    end
+    // The generation of the unlock report is printed only, because no rule fixes it.
+    foreach (reports[i])
+      if (!reports[i].data.locked)
+        $display("  unlock report %0d cycles after the update, generation %0d", reports[i].cycle - update_cycle,
+                 reports[i].data.generation);
+    if (count_unlock_reports() != 1) fail($sformatf("%0d unlock reports, expected 1", count_unlock_reports()));
+    else if (unlock_cycle > update_cycle + 24)
+      fail($sformatf("unlock report %0d cycles after the update, the restart waited", unlock_cycle - update_cycle));
+
+    // a restart in frame 5 counts hits from frame 6 and locks at frame 8
+    m = first_marker_after(update_cycle + 24);
+    if (frame_of(m) != 8) fail($sformatf("first lock after the restart in frame %0d, expected 8", frame_of(m)));
+    for (int f = 8; f < 12; f++) if (find_marker_of_frame(f) < 0) fail($sformatf("no marker for frame %0d", f));
+    check_common(2'd2, 1'b0, 2'd0);
+    end_case();
+  endtask
+
+  // Require plain words, no events and no report between two cycles.
+  function automatic void check_held(string name, int first_cycle, int last_cycle);
+    int active;
+    int first_active;
+    int held_reports;
+    active       = 0;
+    first_active = -1;
+    foreach (written[i])
+      if (written[i].cycle >= first_cycle && written[i].cycle <= last_cycle
+          && (written[i].word[8:4] != '0 || event_log[i] != '0)) begin
+        if (first_active < 0) first_active = written[i].cycle;
+        active++;
+      end
+    held_reports = 0;
+    foreach (reports[i]) if (reports[i].cycle >= first_cycle && reports[i].cycle <= last_cycle) held_reports++;
+    if (active != 0 || held_reports != 0)
+      fail($sformatf("tracker active while held %0s, %0d words with flags or events from cycle %0d, %0d reports",
+                     name, active, first_active, held_reports));
+  endfunction
+
+  // The tracker waits for the first configuration set after a link reset,
+  // both at the start and after a reset in lock, and then searches as from
+  // a cold start.
+  task automatic case_config_hold();
+    int reset_cycle;
+    int set_cycle;
+    int m;
+    start_case("config_hold", 512);
+    config_cycle = 100 + 3 * 512 + 200;
+    reset_cycle  = 100 + 9 * 512 + 300;
+    set_cycle    = 100 + 11 * 512 + 200;
+    add_noise(100);
+    for (int f = 0; f < 18; f++) add_frame(512, f, id_code(2), 0, 1'b0);
+    serialize(1);
+    fork
+      run_stream(40);
+      begin
+        wait (cycle == reset_cycle) rst = 1'b1;
+        wait (cycle == reset_cycle + 40) rst = 1'b0;
+        wait (cycle == set_cycle) config_update = 1'b1;
+        @(negedge clk) config_update = 1'b0;
+      end
+    join
+
+    // nothing from a held tracker
+    check_held("after the start", 0, config_cycle);
+    check_held("after the link reset", reset_cycle, set_cycle);
+
+    // search from each set, the first whole sync word is a frame later
+    m = first_marker_after(config_cycle);
+    if (frame_of(m) != 6) fail($sformatf("first lock after the start at frame %0d, expected 6", frame_of(m)));
+    m = first_marker_after(set_cycle);
+    if (frame_of(m) != 14) fail($sformatf("first lock after the link reset at frame %0d, expected 14", frame_of(m)));
+    for (int f = 6; f < 18; f++)
+      if ((f < 10 || f >= 14) && find_marker_of_frame(f) < 0) fail($sformatf("no marker for frame %0d", f));
+    check_common(2'd1, 1'b0, 2'd2);
+    end_case();
+  endtask
+
   initial begin
     string only;
     cycle = 0;
@@ -798,6 +1099,13 @@ module frame_tracker_tb;
       case_loss_report_held();
       case_lane_reset_words(1'b1);
       case_lane_reset_words(1'b0);
+      case_successor_count();
+      case_successor_loss();
+      case_successor_slip();
+      case_other_length(512, 768, 1'b0);
+      case_other_length(768, 512, 1'b1);
+      case_generation_change();
+      case_config_hold();
     end
 
     if (failures != 0) $fatal(1, "FAILED with %0d errors", failures);

@@ -6,7 +6,11 @@ module link_subcarrier_tb;
   import tineola_pkg::*;
 
   localparam int LENGTH = 512;
-  localparam int FRAMES = 14;
+  localparam int FRAMES = 24;
+
+  // link reset in lock, and the configuration set that ends the hold after it
+  localparam int RESET_CYCLE = 100 + 14 * LENGTH + 300;
+  localparam int SET_CYCLE   = 100 + 18 * LENGTH + 400;
 
   logic                clk = 1'b0;
   logic                rst = 1'b1;
@@ -62,6 +66,9 @@ module link_subcarrier_tb;
   int          lane_frames[4];
   int          lane_checks[4];
   int          markers_after_reset;
+  int          held_flags;
+  int          held_reports;
+  int          first_marker[4];
   int          failures = 0;
   int          cycle = 0;
   logic [31:0] seed = 32'h0BAD_CAFE;
@@ -120,6 +127,7 @@ module link_subcarrier_tb;
 
   // monitor the write side and the reports
   always @(posedge clk) begin
+    if (rst) address_started <= 1'b0;
     if (!rst) begin
       if (address_started && write_address != expected_address)
         fail($sformatf("write address %0d, expected %0d", write_address, expected_address));
@@ -132,6 +140,8 @@ module link_subcarrier_tb;
         if (k == 2 && lane_control[2].lane_reset && cycle > 20 && write_word[k] != '0)
           fail($sformatf("lane 2 wrote %h during its lane reset", write_word[k]));
         if (k == 2 && write_word[k][WORD_MARKER] && cycle > 100 + 8 * LENGTH) markers_after_reset++;
+        if (cycle >= RESET_CYCLE && cycle <= SET_CYCLE && write_word[k][8:4] != '0) held_flags++;
+        if (cycle > SET_CYCLE && first_marker[k] < 0 && write_word[k][WORD_MARKER]) first_marker[k] = cycle;
       end
     end
     for (int k = 0; k < 4; k++) begin
@@ -139,6 +149,7 @@ module link_subcarrier_tb;
         report_t r;
         r = report[k];
         lane_reports[k]++;
+        if (cycle >= RESET_CYCLE && cycle <= SET_CYCLE) held_reports++;
         if (r.locked && !shadow[k][r.address][WORD_MARKER])
           fail($sformatf("lane %0d report address %0d holds no marker", k, r.address));
         if (r.locked && (r.rotation != 2'(rotation[k]) || r.inverted != inverted[k] || r.id != 2'(id[k])))
@@ -160,18 +171,23 @@ module link_subcarrier_tb;
       lane_checks[k]  = 0;
     end
     markers_after_reset = 0;
+    held_flags          = 0;
+    held_reports        = 0;
+    for (int k = 0; k < 4; k++) first_marker[k] = -1;
     total = 1000000;
     for (int k = 0; k < 4; k++) if (bits[k].size() / 4 < total) total = bits[k].size() / 4;
 
-    $display("case four lanes with skew, rotations, inversions and a lane reset");
+    $display("case four lanes with skew, rotations, inversions, a lane reset and a link reset");
     for (int t = 0; t < total; t++) begin
       @(negedge clk);
       cycle = t;
       for (int k = 0; k < 4; k++)
         word[k] = {bits[k][4*t+3], bits[k][4*t+2], bits[k][4*t+1], bits[k][4*t]};
-      // the configuration set arrives as the reset ends, as it does from the core
-      config_update = t == 2;
-      if (t == 2) rst = 1'b0;
+      // The configuration set arrives as the reset ends, as it does from the
+      // core, and late after the link reset in lock.
+      config_update = t == 2 || t == SET_CYCLE;
+      if (t == 2 || t == RESET_CYCLE + 40) rst = 1'b0;
+      if (t == RESET_CYCLE) rst = 1'b1;
       if (t == 100 + 6 * LENGTH) begin
         lane_control[2].lane_reset = 1'b1;
         lane_control[2].dv_gate    = 1'b1;
@@ -192,6 +208,17 @@ module link_subcarrier_tb;
       if (lane_checks[k] != 1) fail($sformatf("lane %0d sent %0d check words", k, lane_checks[k]));
     end
     if (markers_after_reset < 3) fail($sformatf("lane 2 wrote %0d markers after its reset", markers_after_reset));
+
+    // Hold until the set after the link reset, then lock at the third sync
+    // word after it.
+    $display("  link reset at cycle %0d, set at cycle %0d: %0d flagged words and %0d reports in between",
+             RESET_CYCLE, SET_CYCLE, held_flags, held_reports);
+    if (held_flags != 0 || held_reports != 0) fail("a tracker ran before the set after the link reset");
+    for (int k = 0; k < 4; k++) begin
+      $display("  lane %0d: first marker %0d cycles after the set", k, first_marker[k] - SET_CYCLE);
+      if (first_marker[k] <= SET_CYCLE + 2 * LENGTH || first_marker[k] > SET_CYCLE + 3 * LENGTH)
+        fail($sformatf("lane %0d first marker after the set at cycle %0d", k, first_marker[k]));
+    end
     if (failures != 0) $fatal(1, "FAILED with %0d errors", failures);
     $display("PASSED");
     $finish;

@@ -30,7 +30,27 @@ mutants=(
   "active_registered|rtl/skew_buffer.sv|s/assign write_active = !write_reset_read;/always_ff \@(posedge read_clk) write_active <= !write_reset_read;/"
   "lane_wiring|rtl/link_subcarrier.sv|s/\.word          \(word\[k\]\)/.word          (word[3-k])/"
   "address_hold|rtl/link_subcarrier.sv|s/else     write_address <= write_address \+ 11'd1;/else     write_address <= write_address + 11'(write_word[0][4]);/"
+  "successor_removed|rtl/frame_tracker.sv|s/ && next_(inv|norm)_f\[lock_rotation\]//g"
+  "successor_undecoded|rtl/frame_tracker.sv|s/return !count\[4\] \|\| count\[3:0\] == expected;/return count[4] \&\& count[3:0] == expected;/"
+  "generation_at_send|rtl/frame_tracker.sv|s/info_generation <= flag_generation\[10\];/info_generation <= generation_b;/"
+  "generation_no_restart|rtl/frame_tracker.sv|s/ \|\| config_in.generation != generation_b;/;/"
+  "hold_kept_at_reset|rtl/frame_tracker.sv|s/config_seen <= !rst && \(config_seen \|\| config_update\);/config_seen <= config_seen || config_update;/"
+  "hold_without_set|rtl/frame_tracker.sv|s/config_seen <= !rst && \(config_seen \|\| config_update\);/config_seen <= !rst;/"
+  "hold_subcarrier|rtl/frame_tracker.sv|s/config_seen <= !rst && \(config_seen \|\| config_update\);/config_seen <= config_seen || config_update;/"
 )
+
+# tracker mutants judged by the subcarrier testbench
+subcarrier_mutants="hold_subcarrier"
+
+# Cases that must fail for a mutant, beyond the run failing at all.
+required_cases="
+successor_removed successor_count successor_loss successor_slip other_length_512_on_768 other_length_768_on_512
+successor_undecoded successor_count
+generation_at_send generation_change
+generation_no_restart generation_change
+hold_kept_at_reset config_hold
+hold_without_set config_hold
+"
 
 # Build one mutant and report whether its testbench failed.
 run_mutant() {
@@ -52,7 +72,7 @@ run_mutant() {
   if [ "$file" = rtl/skew_buffer.sv ]; then
     top=skew_buffer_tb
     sources="$dir/tineola_pkg.sv $dir/cdc_sync.sv $dir/reset_sync.sv $dir/skew_buffer.sv tb/unit/link/skew_buffer_tb.sv"
-  elif [ "$file" = rtl/link_subcarrier.sv ]; then
+  elif [ "$file" = rtl/link_subcarrier.sv ] || [[ " $subcarrier_mutants " == *" $name "* ]]; then
     top=link_subcarrier_tb
     sources="tb/ecp5/DP16KD.v $dir/tineola_pkg.sv $dir/metric_ram.sv $dir/frame_tracker.sv $dir/link_subcarrier.sv tb/unit/link/link_subcarrier_tb.sv"
   else
@@ -70,10 +90,19 @@ run_mutant() {
     echo "$name: SURVIVED"
     return 1
   fi
-  echo "$name: caught, $(grep -m1 -E "FAIL|Error" "$dir/run.log")"
+  local required missed=""
+  required=$(awk -v name="$name" '$1 == name { $1 = ""; print }' <<<"$required_cases")
+  for case_name in $required; do
+    grep -q "^FAIL $case_name:" "$dir/run.log" || missed="$missed $case_name"
+  done
+  if [ -n "$missed" ]; then
+    echo "$name: NOT CAUGHT by$missed, $(grep -m1 -E "FAIL|Error" "$dir/run.log")"
+    return 1
+  fi
+  echo "$name: caught, $(grep -m1 -E "FAIL|Error" "$dir/run.log")${required:+, failing$required}"
 }
 export -f run_mutant
-export out
+export out required_cases subcarrier_mutants
 
 # ONLY selects mutants by name, for a quick rerun
 selected=()
@@ -85,7 +114,7 @@ done
 
 echo "building ${#selected[@]} mutants, ${JOBS:-2} at a time"
 printf '%s\0' "${selected[@]}" | xargs -0 -P "${JOBS:-2}" -I{} bash -c 'run_mutant "$@"' _ {} | tee $out/summary.txt
-if grep -qE "SURVIVED|did not apply|does not build" $out/summary.txt; then
+if grep -qE "SURVIVED|NOT CAUGHT|did not apply|does not build" $out/summary.txt; then
   echo "some mutants were not caught"
   exit 1
 fi

@@ -310,9 +310,14 @@ over 28 rows (8.11 ns).
     testbench cases of short frames only, and stops a check at its first
     failing case, to keep CI within its time. A fault that only a case of
     whole 4,096 or 6,144-symbol frames shows would escape it.
-21. **Unit testbench of the tracker.** The link unit testbench does not
-    test the successor rule, the generation of the reports or the hold for
-    the first configuration set. Only the top-level cases cover them.
+21. **Unit testbench of the tracker.** The link unit testbenches check the
+    successor rule, the report generation and the hold for the first
+    configuration set in directed cases of 512 and 768-symbol frames with no
+    line errors (`doc/verification.rst`, Unit testbenches). The generation
+    of the unlock report that a restart sends is not checked, because the
+    specification does not fix it. The planted faults of these testbenches
+    (`tb/unit/link/mutants.sh`) are run by hand, outside `make unit`,
+    `make mutants` and CI.
 22. **CI time.** `.ci/run` took 1,082 s from a clean clone of commit
     `9517f12` on a machine with 15 cores (sim 319 s, coverage 345 s,
     planted bugs 392 s, one after another), close to the twenty minutes
