@@ -9,7 +9,7 @@ mkdir -p "$out"
 mutants=(
   "loss_ahead|rtl/frame_tracker.sv|s/if \(sample_g.hit && late_if_hit\)/if (late_if_hit)/"
   "rotation_ahead|rtl/frame_tracker.sv|s/\(flag_lock\[9\] \|\| entry_lock\)/flag_lock[9]/"
-  "first_pass|rtl/frame_tracker.sv|s/assign stored_f = metric_read_f & \{16\{!fresh_f\}\};/assign stored_f = metric_read_f;/"
+  "first_pass|rtl/frame_tracker.sv|s/assign stored_e = metric_read_e & \{16\{!fresh_e\}\};/assign stored_e = metric_read_e;/"
   "candidate_level|rtl/frame_tracker.sv|s/candidate_level_b <= candidate_level\(config_in.lock_hits\);/candidate_level_b <= config_in.lock_hits;/g"
   "early_slot|rtl/frame_tracker.sv|s/marker_sample = window\[1\]; marker_slot = 2'd2;/marker_sample = window[1]; marker_slot = 2'd1;/"
   "relock_needs_miss|rtl/frame_tracker.sv|s/else if \(candidate_test_h && last_miss\)/else if (candidate_test_h \&\& !last_miss)/"
