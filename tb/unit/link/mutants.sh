@@ -24,7 +24,7 @@ mutants=(
   "payload_end|rtl/frame_tracker.sv|s/payload_open  <= payload_index != payload_last;/payload_open  <= payload_index != payload_last + 13'd1;/"
   "candidate_step|rtl/frame_tracker.sv|s/if \(candidate_step\) candidate_mfc_next <= candidate_mfc_next \+ 4'd1;//"
   "loss_held|rtl/frame_tracker.sv|s/loss_waiting    <= report_busy && !info_locked;/loss_waiting    <= 1'b0;/"
-  "count_syndrome|rtl/frame_tracker.sv|s/3'd7:    count\[3\] = count\[3\] \^ parity;/3'd7:    count[2] = count[2] ^ parity;/"
+  "count_syndrome|rtl/frame_tracker.sv|s/3'd7:    corrected\[3\] = count\[3\] \^ check\[3\];/3'd7:    corrected[2] = count[2] ^ check[3];/"
   "report_address|rtl/frame_tracker.sv|s/report.address  <= write_address;/report.address  <= write_address + 11'd1;/"
   "pointer_ahead|rtl/skew_buffer.sv|s/write_address \+ 11'd1\)/write_address + 11'd3)/"
   "active_registered|rtl/skew_buffer.sv|s/assign write_active = !write_reset_read;/always_ff \@(posedge read_clk) write_active <= !write_reset_read;/"
