@@ -267,5 +267,17 @@ unit: $(BUILD)/.exists
 	tb/unit/host/run.sh || status=1; \
 	exit $$status
 
+# The same benches one at a time, for CI to run side by side
+.PHONY: unit-link unit-core unit-host
+
+unit-link: $(BUILD)/.exists
+	tb/unit/link/run_tests.sh
+
+unit-core: $(BUILD)/.exists
+	sh tb/unit/core/run.sh
+
+unit-host: $(BUILD)/.exists
+	tb/unit/host/run.sh
+
 clean:
 	rm -rf $(BUILD)/lint $(BUILD)/synth $(BUILD)/synth-units $(BUILD)/pack $(BUILD)/floorplan $(BUILD)/pnr $(BUILD)/bit $(BUILD)/mutants

@@ -27,12 +27,15 @@ run_chain() {
 # tests/cases bit for bit as make sim does, so CI runs the cases once.
 declare -A chains=(
   [synth-pack]="synth isolation pack"
-  [unit]="unit model-test"
+  [unit-link]="unit-link"
+  [unit-core]="unit-core"
+  [unit-host]="unit-host"
+  [model-test]="model-test"
   [coverage]="coverage"
   [mutants]="mutants"
 )
 declare -A pids=()
-for name in synth-pack unit coverage mutants; do
+for name in synth-pack coverage mutants unit-link unit-core unit-host model-test; do
   # shellcheck disable=SC2086
   run_chain "$name" ${chains[$name]} &
   pids[$name]=$!
