@@ -347,7 +347,8 @@ returning clock or lane and sends no misframed frame with ``out_err`` clear
 before it loses lock, in these cases.
 
 ``make sim`` and ``make coverage`` run every case of ``tests/cases/``, so
-both run the six cases, in CI and in ``make release``. ``make mutants``
+both run the six cases. CI and ``make release`` run them in ``make coverage``,
+which judges every case bit for bit as ``make sim`` does. ``make mutants``
 leaves them out with the other cases of whole 4,096 and 6,144-symbol frames
 (``--short``). The netlist smoke test, the four-state run and the full-length
 runs do not use them.
@@ -653,12 +654,8 @@ flip-flop and on a flip-flop that cannot be placed.
 ``tb/unit/core/test_isolation_netlist.py`` plants one feed in the netlist of
 ``make synth``, which you must run first. It wires the link configuration
 reset of subcarrier 1 into the data input of a flip-flop of subcarrier 2
-that only its connections place, and expects the check to fail on it. CI
-does not run it.
-
-.. code-block:: sh
-
-   python3 -m pytest -q tb/unit/core/test_isolation_netlist.py
+that only its connections place, and expects the check to fail on it.
+``make isolation`` runs it after the check, so CI runs it too.
 
 Release checks
 --------------

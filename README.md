@@ -398,23 +398,26 @@ so a Debian Verilator earlier on `PATH` than the image's would be taken.
 
     make ci
 
-`make ci` runs synthesis and packing, and the unit testbenches followed by
-the model tests, in the background and the other steps (lint, audit,
-testbench, coverage and planted bugs) in order, and it fails when any of them
-fails. It prints the time of every step at
-the end.
+`make ci` runs lint and the constraint audit, and meanwhile, side by side,
+synthesis with the isolation check and packing, the coverage run, the planted
+bugs, the three unit testbenches and the model tests. The coverage run
+compares every case of `tests/cases` bit for bit, as `make sim` does, so CI
+runs each case once, with coverage, and `make sim` stays for runs without it.
+`make ci` fails when any step fails, and prints the log of a failed step and
+the time of every step at the end (logs in `build/ci`).
 
 | Target | What it does |
 |---|---|
 | `lint` | Verilator `--lint-only -Wall` on the RTL of `flow/rtl_files.f`, with `PROCASSINIT` waived because the power-on values are intended |
 | `audit` | Constraint audit of `constraints/tineola.lpf` and its tests |
 | `model-test` | pytest on `model/tests` and `scripts/tests` |
-| `sim` | Top-level testbench on every case in `tests/cases` |
+| `sim` | Top-level testbench on every case in `tests/cases`, outside CI |
 | `synth` | `synth_ecp5 -nowidelut` of `tineola_top`, with the synchronous resets of fewer than 8 loads and the clock enables of fewer than 4 folded into logic (`flow/fold_controls.ys`), netlist in `build/synth/tineola.json`, cell counts in `build/synth/summary.md` |
 | `pack` | nextpnr `--pack-only` for the LFE5U-85F in CABGA554 with the LPF, utilisation in `build/pack/summary.md` |
-| `coverage` | Every case again with Verilator line coverage, per-file table in `build/coverage/summary.md`, fails below 90% |
+| `coverage` | Every case with Verilator line coverage, each judged bit for bit as in `sim`, per-file table in `build/coverage/summary.md`, fails on a failed case or below 90% |
 | `mutants` | Planted bugs of `tests/mutants/table.tsv` |
-| `unit` | Unit testbenches of the link side, the core side and the host interface (run in the background) |
+| `unit` | Unit testbenches of the link side, the core side and the host interface, which CI runs side by side as `unit-link`, `unit-core` and `unit-host` |
+| `isolation` | No register of one subcarrier fed from another's logic in the synthesized netlist, and the same check failing on a planted cross feed |
 
 Every file of `rtl/` must be listed in `flow/rtl_files.f`, package first, or
 `lint` fails. The ECP5 primitives that the RTL instantiates are declared for
