@@ -20,7 +20,7 @@ $(BUILD)/.exists:
 	@touch $@
 
 .PHONY: all ci release lint audit audit-constraints audit-tests model-test sim sim-one synth synth-units \
-	fold-equivalence fold-equivalence-planted isolation pack floorplan pnr pnr-run pnr-seeds pnr-grades bit model mutants mutants-draw clean
+	fold-equivalence fold-equivalence-planted isolation pack floorplan pnr pnr-run pnr-seeds pnr-grades bit model mutants mutants-release mutants-draw clean
 
 all: ci
 
@@ -177,12 +177,18 @@ model:
 	@exit 1
 endif
 
-# Planted bugs, RTL faults judged on one short testbench case
-MUTANT_JOBS ?= 4
-MUTANT_CASE ?= basic
+# Planted bugs, the rows of CI and those of the release. Each row's check runs
+# its testbench cases on two cores, three rows at a time.
+MUTANT_JOBS ?= 3
+MUTANT_CASE_JOBS ?= 2
+MUTANT_RUN = $(PYTHON) scripts/plant_bugs.py run --jobs $(MUTANT_JOBS) --case-jobs $(MUTANT_CASE_JOBS) \
+  --python $(PYTHON)
 
 mutants: $(BUILD)/.exists
-	TB_RUN="$(PYTHON) tb/run_cases.py --short --fail-fast" $(PYTHON) scripts/plant_bugs.py run --jobs $(MUTANT_JOBS) --case "$(MUTANT_CASE)"
+	$(MUTANT_RUN) --run ci
+
+mutants-release: $(BUILD)/.exists
+	$(MUTANT_RUN) --run release
 
 mutants-draw:
 	$(PYTHON) scripts/plant_bugs.py draw

@@ -7,6 +7,7 @@ import difflib
 import os
 import random
 import re
+import shlex
 import shutil
 import subprocess
 import sys
@@ -15,12 +16,19 @@ import time
 TABLE = "tests/mutants/table.tsv"
 FILE_LIST = "flow/rtl_files.f"
 LPF = "constraints/tineola.lpf"
-COLUMNS = ["id", "status", "file", "operator", "check", "note", "line"]
-STATUSES = ["active", "equivalent", "retired"]
+CASES = "tests/cases"
+TB_DRIVER = "tb/run_cases.py"
+COLUMNS = ["id", "status", "file", "operator", "check", "cases", "run", "note", "line", "fault"]
+STATUSES = ["active", "missed", "equivalent", "retired"]
+RUNS = ["ci", "release"]
 DRAW_SEED = 20261221
 CHECKS = {"rtl": "sim", "lpf": "audit-constraints"}
+TB_CHECKS = {"sim"}
 MINIMUM_ROWS = 3
 CHECK_TIMEOUT = 1800
+
+# Frame length from which a case counts as long, as for the driver's --short
+SHORT_LIMIT = 4096
 
 
 class FaultError(Exception):
@@ -211,6 +219,13 @@ def lpf_delete(line, lines):
     return "# " + line
 
 
+def replace_line(line, fault):
+    if fault is None or fault == "-" or fault.strip() == line.strip():
+        return None
+    indent = line[:len(line) - len(line.lstrip())]
+    return indent + fault.strip()
+
+
 OPERATORS = {
     "invert-if": ("rtl", lambda line, lines: invert_if(line)),
     "swap-equality": ("rtl", lambda line, lines: swap_equality(line)),
@@ -225,6 +240,9 @@ OPERATORS = {
     "lpf-vccio": ("lpf", lpf_vccio),
     "lpf-delete": ("lpf", lpf_delete),
 }
+
+# The targeted operator takes its new text from the row, so a draw never picks it
+REPLACE = "replace"
 
 
 def kind_of(path):
@@ -241,7 +259,9 @@ def is_candidate(path, line):
     return not re.match(r"(//|`|parameter\b|input\b|output\b|inout\b|module\b|import\b)", stripped)
 
 
-def apply_operator(name, line, lines):
+def apply_operator(name, line, lines, fault=None):
+    if name == REPLACE:
+        return replace_line(line, fault)
     if name not in OPERATORS:
         raise FaultError(f"unknown operator {name}")
     result = OPERATORS[name][1](line, lines)
@@ -251,6 +271,26 @@ def apply_operator(name, line, lines):
 
 
 # Table
+
+def check_row(row, where):
+    if row["status"] not in STATUSES:
+        raise FaultError(f"{where}: status must be one of {', '.join(STATUSES)}")
+    if row["operator"] not in OPERATORS and row["operator"] != REPLACE:
+        raise FaultError(f"{where}: unknown operator {row['operator']}")
+    if row["run"] not in RUNS:
+        raise FaultError(f"{where}: run must be one of {', '.join(RUNS)}")
+    if row["cases"] != "-" and not all(re.fullmatch(r"[\w.-]+", name) for name in row["cases"].split()):
+        raise FaultError(f"{where}: cases must be '-' or case names separated by spaces")
+    if row["operator"] == REPLACE:
+        if row["fault"] == "-" or not row["fault"].strip():
+            raise FaultError(f"{where}: a replace row needs the new text of its line in the fault column")
+        if row["fault"].strip() == row["line"].strip():
+            raise FaultError(f"{where}: the fault text equals the line, so the copy would not differ")
+    elif row["fault"] != "-":
+        raise FaultError(f"{where}: only a replace row has a fault text")
+    if row["status"] != "active" and row["note"] == "-":
+        raise FaultError(f"{where}: a row marked {row['status']} needs its reason in the note")
+
 
 def read_table(path):
     if not os.path.isfile(path):
@@ -267,11 +307,11 @@ def read_table(path):
             if len(fields) != len(COLUMNS):
                 raise FaultError(f"{path}:{number}: expected {len(COLUMNS)} fields, found {len(fields)}")
             row = dict(zip(COLUMNS, fields))
-            if row["status"] not in STATUSES:
-                raise FaultError(f"{path}:{number}: status must be one of {', '.join(STATUSES)}")
-            if row["operator"] not in OPERATORS:
-                raise FaultError(f"{path}:{number}: unknown operator {row['operator']}")
+            check_row(row, f"{path}:{number}")
             row["line"] = row["line"].replace("\\t", "\t")
+            row["fault"] = row["fault"].replace("\\t", "\t")
+            if any(other["id"] == row["id"] for other in rows):
+                raise FaultError(f"{path}:{number}: row {row['id']} is listed twice")
             rows.append(row)
     return rows
 
@@ -283,7 +323,7 @@ def append_rows(path, rows):
         if new_file:
             handle.write("\t".join(COLUMNS) + "\n")
         for row in rows:
-            values = dict(row, line=row["line"].replace("\t", "\\t"))
+            values = dict(row, line=row["line"].replace("\t", "\\t"), fault=row["fault"].replace("\t", "\\t"))
             handle.write("\t".join(values[column] for column in COLUMNS) + "\n")
 
 
@@ -291,8 +331,16 @@ def locate(row, lines):
     """Index of the row's line, following a renamed, moved or rewritten line."""
     wanted = row["line"].strip()
     exact = [index for index, line in enumerate(lines) if line.strip() == wanted]
+    if len(exact) > 1:
+        raise FaultError(f"line found {len(exact)} times in {row['file']}: {wanted!r}. Name a line that "
+                         "occurs once")
     if exact:
-        return exact[0], "exact" if len(exact) == 1 else f"first of {len(exact)} equal lines"
+        return exact[0], "exact"
+
+    # The new text of a replace row fits its own line only, so it is never moved to another
+    if row["operator"] == REPLACE:
+        raise FaultError(f"line not found in {row['file']}: {wanted!r}. Put the line's new text and its fault "
+                         "in the row, or retire the row if its logic was deleted")
     best, best_ratio = None, 0.0
     for index, line in enumerate(lines):
         if not is_candidate(row["file"], line) or apply_operator(row["operator"], line, lines) is None:
@@ -325,7 +373,8 @@ def draw(args):
     targets = {"rtl": args.rtl, "lpf": args.lpf}
     new_rows = []
     for kind in ("rtl", "lpf"):
-        active = sum(1 for row in rows + new_rows if row["status"] == "active" and kind_of(row["file"]) == kind)
+        active = sum(1 for row in rows + new_rows if row["status"] == "active" and row["operator"] != REPLACE
+                     and kind_of(row["file"]) == kind)
         candidates = []
         for path in source_files(args.files):
             if kind_of(path) != kind:
@@ -341,7 +390,8 @@ def draw(args):
                              if operator_kind == kind and apply_operator(name, line, lines) is not None]
                 if operators:
                     candidates.append((path, line, operators))
-        print(f"plant_bugs: {len(candidates)} {kind} lines can take a fault, {active} active rows", flush=True)
+        print(f"plant_bugs: {len(candidates)} {kind} lines can take a fault, {active} active drawn rows",
+              flush=True)
         while active < targets[kind]:
             if not candidates:
                 raise FaultError(f"no {kind} line left to draw from")
@@ -349,7 +399,8 @@ def draw(args):
             path, line, operators = candidates.pop(generator.randrange(len(candidates)))
             operator = generator.choice(operators)
             row = {"id": f"m{len(rows) + len(new_rows) + 1:03d}", "status": "active", "file": path,
-                   "operator": operator, "check": CHECKS[kind], "note": "-", "line": line.strip()}
+                   "operator": operator, "check": CHECKS[kind], "cases": "-", "run": "ci", "note": "-",
+                   "line": line.strip(), "fault": "-"}
             new_rows.append(row)
             taken.add((path, line.strip()))
             active += 1
@@ -361,100 +412,162 @@ def draw(args):
 
 # Run
 
-def repository_files():
-    result = subprocess.run(["git", "ls-files", "-z", "--cached", "--others", "--exclude-standard"],
-                            capture_output=True, text=True)
-    if result.returncode != 0:
-        raise FaultError(f"git ls-files failed: {result.stderr.strip()}")
-    return [name for name in result.stdout.split("\0") if name and not name.startswith("build/")]
-
-
-def copy_repository(files, destination):
-    if os.path.exists(destination):
-        shutil.rmtree(destination)
-    for name in files:
-        if not os.path.isfile(name):
-            continue
-        target = os.path.join(destination, name)
-        os.makedirs(os.path.dirname(target), exist_ok=True)
-        shutil.copy2(name, target)
-
-
-def run_logged(command, folder, log_name):
-    log_path = os.path.join(os.path.dirname(folder), log_name)
+def run_logged(command, log_path, environment=None):
     with open(log_path, "w") as log:
         try:
-            status = subprocess.run(command, cwd=folder, stdout=log, stderr=subprocess.STDOUT,
-                                    timeout=CHECK_TIMEOUT).returncode
+            status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=CHECK_TIMEOUT,
+                                    env=environment).returncode
         except subprocess.TimeoutExpired:
-            return None, log_path
-    return status, log_path
+            return None
+    return status
 
 
-def check_command(check, case):
-    command = ["make", "--no-print-directory"] + check.split()
-    if check.split()[0] == "sim-one" and case:
-        command.append(f"CASE={case}")
-    return command
+def case_names():
+    if not os.path.isdir(CASES):
+        raise FaultError(f"case folder missing: {CASES}")
+    return sorted(name for name in os.listdir(CASES)
+                  if os.path.isfile(os.path.join(CASES, name, "case.txt")) and name != "audit")
 
 
-def builds(folder):
-    primitives = os.path.join("build", "primitives.v")
-    command = ["bash", "-c", f"python3 scripts/primitives.py {FILE_LIST} {primitives} && "
-               f"verilator --lint-only -Wno-fatal --top-module tineola_top -v {primitives} -f {FILE_LIST}"]
-    status, _ = run_logged(command, folder, os.path.basename(folder) + "-build.log")
-    return status == 0
+def short_cases():
+    names = []
+    for name in case_names():
+        with open(os.path.join(CASES, name, "case.txt")) as handle:
+            found = re.search(r"^frame_length\s+(\d+)", handle.read(), re.M)
+        if not found:
+            raise FaultError(f"{CASES}/{name}/case.txt has no frame_length line")
+        if int(found.group(1)) < SHORT_LIMIT:
+            names.append(name)
+    return names
 
 
-def find_line(row, folder):
-    """File and index of the row's line in a copy, also when the line moved to another file."""
-    path = os.path.join(folder, row["file"])
+def row_cases(row):
+    return [] if row["cases"] == "-" else row["cases"].split()
+
+
+def tb_command(args, cases, file_list, build, fail_fast=True):
+    """Driver command of a testbench check. A drawn row runs the short cases and a targeted row its own."""
+    command = [args.python, TB_DRIVER, "--jobs", str(args.case_jobs), "--file-list", file_list, "--build", build]
+    command += ["--fail-fast"] if fail_fast else []
+    command += cases if cases else ["--short"]
+    return shlex.join(command)
+
+
+def check_command(check, file_list, lpf):
+    return ["make", "--no-print-directory"] + check.split() + [f"FILE_LIST={file_list}", f"LPF={lpf}"]
+
+
+def check_environment(args, tb_run):
+    environment = dict(os.environ, TB_RUN=tb_run)
+    environment.pop("MFLAGS", None)
+
+    # Compile the model at -Og, which halves the testbench build against the
+    # -Os of make sim and simulates almost as fast. Make hands the setting
+    # down to the Makefile that Verilator writes.
+    environment["MAKEFLAGS"] = f"OPT_FAST={args.opt_fast}"
+    if args.ccache:
+        environment.update(OBJCACHE="ccache", CCACHE_DIR=os.path.abspath(os.path.join("build", "ccache")),
+                           CCACHE_MAXSIZE="2G")
+    return environment
+
+
+def builds(file_list, folder):
+    primitives = os.path.join(folder, "primitives.v")
+    command = ["bash", "-c", f"python3 scripts/primitives.py {file_list} {primitives} && "
+               f"verilator --lint-only -Wno-fatal --top-module tineola_top -v {primitives} -f {file_list}"]
+    return run_logged(command, os.path.join(folder, "build.log")) == 0
+
+
+def find_line(row):
+    """File and index of the row's line, also when the line moved to another file."""
     error = None
-    if os.path.isfile(path):
-        with open(path) as handle:
+    if os.path.isfile(row["file"]):
+        with open(row["file"]) as handle:
             lines = handle.read().split("\n")
         try:
             index, how = locate(row, lines)
-            return path, lines, index, how
+            return row["file"], lines, index, how
         except FaultError as problem:
             error = problem
+        if "times in" in str(error):
+            raise error
     for name in [name for name in source_files(None) if kind_of(name) == kind_of(row["file"])]:
-        other = os.path.join(folder, name)
-        if name == row["file"] or not os.path.isfile(other):
+        if name == row["file"] or not os.path.isfile(name):
             continue
-        with open(other) as handle:
+        with open(name) as handle:
             lines = handle.read().split("\n")
         exact = [index for index, line in enumerate(lines) if line.strip() == row["line"].strip()]
-        if exact:
-            return other, lines, exact[0], f"moved to {name}"
+        if len(exact) == 1:
+            return name, lines, exact[0], f"moved to {name}"
     raise error or FaultError(f"{row['file']} is missing and the line is in no other file: {row['line']!r}")
 
 
-def plant(row, files, root, case):
-    folder = os.path.join(root, row["id"])
-    copy_repository(files, folder)
-    path, lines, index, how = find_line(row, folder)
-    faulty = apply_operator(row["operator"], lines[index], lines)
+def write_file_list(path, replaced=None, copy=None):
+    with open(FILE_LIST) as handle:
+        entries = handle.read().split("\n")
+    if replaced:
+        entries = [copy if entry.split("#")[0].strip() == replaced else entry for entry in entries]
+    with open(path, "w") as handle:
+        handle.write("\n".join(entries))
+
+
+def plant(row, root, args):
+    """Plant the row's fault in a copy of its file and run its check on the design with that copy."""
+    start = time.monotonic()
+    folder = os.path.abspath(os.path.join(root, row["id"]))
+    if os.path.exists(folder):
+        shutil.rmtree(folder)
+    os.makedirs(folder)
+    path, lines, index, how = find_line(row)
+    faulty = apply_operator(row["operator"], lines[index], lines, row["fault"])
     if faulty is None:
         raise FaultError(f"{row['id']}: operator {row['operator']} does not apply to {lines[index].strip()!r}")
     original = lines[index]
     lines[index] = faulty
-    with open(path, "w") as handle:
+    copy = os.path.join(folder, path)
+    os.makedirs(os.path.dirname(copy), exist_ok=True)
+    with open(copy, "w") as handle:
         handle.write("\n".join(lines))
-    report = [f"{row['id']}: {os.path.relpath(path, folder)}:{index + 1} ({how})", f"  - {original.strip()}",
-              f"  + {faulty.strip()}"]
 
-    if kind_of(row["file"]) == "rtl" and not builds(folder):
-        return row["id"], "not built", report + ["  the faulty design does not build, so the row must be retired"]
-    status, log_path = run_logged(check_command(row["check"], case), folder, row["id"] + ".log")
+    file_list = os.path.join(folder, "rtl_files.f")
+    if kind_of(path) == "rtl":
+        write_file_list(file_list, path, copy)
+        lpf = LPF
+    else:
+        write_file_list(file_list)
+        lpf = copy
+    cases = row_cases(row)
+    report = [f"{row['id']}: {path}:{index + 1} ({how}), cases {' '.join(cases) or 'short, fail-fast'}",
+              f"  - {original.strip()}", f"  + {faulty.strip()}"]
+
+    def result(verdict, lines, caught_by="-"):
+        return row["id"], verdict, report + lines, caught_by, time.monotonic() - start
+
+    if kind_of(path) == "rtl" and not builds(file_list, folder):
+        return result("not built", ["  the faulty design does not build, so the row must be retired"])
+    tb_run = tb_command(args, cases, file_list, os.path.join(folder, "tb"))
+    log_path = os.path.join(root, row["id"] + ".log")
+    status = run_logged(check_command(row["check"], file_list, lpf), log_path, check_environment(args, tb_run))
     if status is None:
-        return row["id"], "undecided", report + [f"  check timed out after {CHECK_TIMEOUT} s, see {log_path}"]
+        return result("undecided", [f"  check timed out after {CHECK_TIMEOUT} s, see {log_path}"])
     if status == 0:
-        return row["id"], "ESCAPED", report + [f"  check '{row['check']}' passed on the faulty copy, see {log_path}"]
+        return result("ESCAPED", [f"  check '{row['check']}' passed on the faulty copy, see {log_path}"])
     with open(log_path, errors="replace") as handle:
-        reasons = [line.strip() for line in handle if re.search(r"error|fail|mismatch", line, re.I)]
-    reason = reasons[0] if reasons else "no error line in the log"
-    return row["id"], "caught", report + [f"  check '{row['check']}' failed with status {status}: {reason}"]
+        text = handle.read()
+    failing = re.findall(r"^FAIL (\S+): (.*)$", text, re.M)
+    reasons = [line.strip() for line in text.splitlines() if re.search(r"error|fail|mismatch", line, re.I)]
+    if failing:
+        caught_by = " ".join(name for name, _ in failing)
+        reason = f"{failing[0][0]}: {failing[0][1]}"
+    elif row["check"] in TB_CHECKS:
+        # A testbench check that failed without a failing case did not judge the fault
+        reason = reasons[0] if reasons else "no error line in the log"
+        return result("not judged", [f"  check '{row['check']}' failed with status {status} but no case failed: "
+                                     f"{reason}, see {log_path}"])
+    else:
+        caught_by = row["check"]
+        reason = reasons[0] if reasons else "no error line in the log"
+    return result("caught", [f"  check '{row['check']}' failed with status {status}: {reason}"], caught_by)
 
 
 def table_committed(path):
@@ -463,78 +576,146 @@ def table_committed(path):
     return tracked and clean
 
 
+def baseline(check, cases, root, args, tag):
+    """Run a check on the unmodified design, with the testbench cases given."""
+    start = time.monotonic()
+    name = re.sub(r"\W+", "-", check)
+    folder = os.path.abspath(os.path.join(root, f"baseline-{name}{tag}"))
+    os.makedirs(folder, exist_ok=True)
+    missing = sorted(set(cases) - set(case_names()))
+    if missing:
+        raise FaultError(f"rows of check '{check}' name missing cases: {', '.join(missing)}")
+
+    # Build the unmodified testbench once, as the rows build theirs, and share it
+    file_list = os.path.join(folder, "rtl_files.f")
+    write_file_list(file_list)
+    tb_run = tb_command(args, sorted(cases), file_list, os.path.join(root, f"baseline-{name}", "tb"),
+                        fail_fast=False)
+    log_path = folder + ".log"
+    shown = f", cases {' '.join(sorted(cases))}" if cases else ""
+    print(f"plant_bugs: baseline '{check}' on the unmodified design{shown}", flush=True)
+    status = run_logged(check_command(check, file_list, LPF), log_path, check_environment(args, tb_run))
+    return status, log_path, time.monotonic() - start
+
+
+def select(rows, args):
+    chosen = [row for row in rows if row["status"] in ("active", "missed")]
+    if args.only:
+        unknown = set(args.only) - {row["id"] for row in chosen}
+        if unknown:
+            raise FaultError(f"no active or missed row named {', '.join(sorted(unknown))}")
+        return [row for row in chosen if row["id"] in args.only]
+    return [row for row in chosen if args.run in ("all", row["run"])]
+
+
 def run(args):
     rows = read_table(args.table)
-    active = [row for row in rows if row["status"] == "active"]
-    if args.only:
-        active = [row for row in active if row["id"] in args.only]
-    print(f"plant_bugs: {len(rows)} rows, {len(active)} active", flush=True)
+    chosen = select(rows, args)
+    active = [row for row in chosen if row["status"] == "active"]
+    print(f"plant_bugs: {len(rows)} rows, {len(chosen)} to run ({len(active)} active, "
+          f"{len(chosen) - len(active)} listed misses), run '{args.run}'", flush=True)
     if not args.uncommitted and not table_committed(args.table):
         raise FaultError(f"{args.table} must be committed unchanged before a run")
-    if not args.only:
+    if not args.only and args.run in ("ci", "all"):
         if len(active) < MINIMUM_ROWS:
             raise FaultError(f"only {len(active)} active rows, at least {MINIMUM_ROWS} are needed")
         if not any(kind_of(row["file"]) == "lpf" for row in active):
             raise FaultError("no active row plants a bug in the constraints")
+    if not chosen:
+        raise FaultError(f"no row to run for '{args.run}'")
+    if args.ccache:
+        print("plant_bugs: Verilator builds through ccache, cache in build/ccache", flush=True)
 
-    files = repository_files()
     root = os.path.join("build", "mutants")
     os.makedirs(root, exist_ok=True)
 
-    # Every check must pass on an unmodified copy, or it cannot judge a fault
-    def baseline(check):
-        folder = os.path.join(root, "baseline-" + re.sub(r"\W+", "-", check))
-        copy_repository(files, folder)
-        print(f"plant_bugs: baseline '{check}' on the unmodified design", flush=True)
-        return run_logged(check_command(check, args.case), folder, os.path.basename(folder) + ".log")
-
-    # Plant each fault in its own copy, beside the baselines
+    # Every check must pass on the unmodified design, or it cannot judge a fault.
+    # A testbench check runs the cases that its rows name beside the rows, and
+    # afterwards every other case that caught a fault.
     start = time.monotonic()
     results = []
+    named = {check: sorted({case for row in chosen if row["check"] == check for case in row_cases(row)})
+             for check in sorted({row["check"] for row in chosen})}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        baselines = {check: pool.submit(baseline, check) for check in sorted({row["check"] for row in active})}
-        futures = {pool.submit(plant, row, files, root, args.case): row for row in active}
+        baselines = [(check, pool.submit(baseline, check, cases, root, args, ""))
+                     for check, cases in named.items() if cases or check not in TB_CHECKS]
+        futures = {pool.submit(plant, row, root, args): row for row in chosen}
         for future in concurrent.futures.as_completed(futures):
             row = futures[future]
             try:
-                identifier, verdict, lines = future.result()
+                identifier, verdict, lines, caught_by, seconds = future.result()
             except FaultError as error:
-                identifier, verdict, lines = row["id"], "line lost", [f"{row['id']}: {error}"]
-            results.append((identifier, verdict))
+                identifier, verdict, lines, caught_by, seconds = row["id"], "line lost", [f"{row['id']}: {error}"], \
+                    "-", 0.0
+            if row["status"] == "missed" and verdict in ("ESCAPED", "caught"):
+                verdict = "escaped, listed miss" if verdict == "ESCAPED" else "caught, listed miss"
+            results.append((row, verdict, caught_by, seconds))
             print("\n".join(lines), flush=True)
-            print(f"plant_bugs: {identifier} {verdict}", flush=True)
-        broken = []
-        for check, future in baselines.items():
-            status, log_path = future.result()
-            if status != 0:
-                broken.append(f"check '{check}' does not pass on the unmodified design (status {status}), "
-                              f"see {log_path}")
+            print(f"plant_bugs: {identifier} {verdict} in {seconds:.0f} s", flush=True)
+        outcomes = [(check, future.result()) for check, future in baselines]
 
-    caught = sum(1 for _, verdict in results if verdict == "caught")
-    print(f"plant_bugs: {caught} of {len(results)} planted bugs caught in {time.monotonic() - start:.0f} s",
+    for check in sorted(set(named) & TB_CHECKS):
+        catching = {case for row, verdict, caught_by, _ in results if row["check"] == check
+                    and verdict.startswith("caught") for case in caught_by.split()}
+        if catching - set(named[check]):
+            outcomes.append((check, baseline(check, sorted(catching - set(named[check])), root, args, "-caught")))
+
+    broken = []
+    for check, (status, log_path, seconds) in outcomes:
+        print(f"plant_bugs: baseline '{check}' {'passed' if status == 0 else 'FAILED'} in {seconds:.0f} s",
+              flush=True)
+        if status != 0:
+            broken.append(f"check '{check}' does not pass on the unmodified design (status {status}), "
+                          f"see {log_path}")
+
+    print("plant_bugs: row, status, verdict, caught by, seconds", flush=True)
+    for row, verdict, caught_by, seconds in sorted(results, key=lambda item: item[0]["id"]):
+        print(f"  {row['id']}  {row['status']:<7} {verdict:<21} {caught_by:<24} {seconds:5.0f}", flush=True)
+    judged = [item for item in results if item[0]["status"] == "active"]
+    caught = sum(1 for _, verdict, _, _ in judged if verdict == "caught")
+    misses = [item for item in results if item[0]["status"] == "missed"]
+    print(f"plant_bugs: {caught} of {len(judged)} planted bugs caught in {time.monotonic() - start:.0f} s",
           flush=True)
+    if misses:
+        print(f"plant_bugs: {len(misses)} listed misses run, not judged", flush=True)
+    for row, verdict, _, _ in misses:
+        if verdict == "caught, listed miss":
+            print(f"plant_bugs: {row['id']} is listed as a miss but was caught, its row can be made active",
+                  flush=True)
+    missed_broken = [row["id"] for row, verdict, _, _ in misses if "listed miss" not in verdict]
     if broken:
         raise FaultError("; ".join(broken))
-    return 0 if caught == len(results) and results else 1
+    if missed_broken:
+        raise FaultError(f"listed misses {', '.join(missed_broken)} could not be planted or judged")
+    return 0 if caught == len(judged) else 1
 
 
 def main():
     parser = argparse.ArgumentParser(description="Draw and run planted bugs.")
     commands = parser.add_subparsers(dest="command", required=True)
-    draw_parser = commands.add_parser("draw", help="append rows until enough are active")
-    draw_parser.add_argument("--rtl", type=int, default=4, help="active RTL rows wanted")
-    draw_parser.add_argument("--lpf", type=int, default=2, help="active constraint rows wanted")
+    draw_parser = commands.add_parser("draw", help="append rows until enough drawn rows are active")
+    draw_parser.add_argument("--rtl", type=int, default=4, help="active drawn RTL rows wanted")
+    draw_parser.add_argument("--lpf", type=int, default=2, help="active drawn constraint rows wanted")
     draw_parser.add_argument("--seed", default=str(DRAW_SEED))
     draw_parser.add_argument("--files", nargs="+", help="draw RTL lines from these files only")
-    run_parser = commands.add_parser("run", help="plant every active row and run its check")
-    run_parser.add_argument("--jobs", type=int, default=4)
-    run_parser.add_argument("--case", default="", help="testbench case for sim-one checks")
-    run_parser.add_argument("--only", nargs="+", help="run these rows only")
+    run_parser = commands.add_parser("run", help="plant every active and missed row and run its check")
+    run_parser.add_argument("--run", choices=["ci", "release", "all"], default="ci",
+                            help="rows of the run column to plant")
+    run_parser.add_argument("--jobs", type=int, default=3, help="rows and baselines checked side by side")
+    run_parser.add_argument("--case-jobs", type=int, default=2, help="testbench cases side by side in each row")
+    run_parser.add_argument("--python", default=sys.executable, help="Python for the testbench driver")
+    run_parser.add_argument("--no-ccache", dest="ccache", action="store_false",
+                            help="build the testbench without ccache")
+    run_parser.add_argument("--opt-fast", default="-Og", help="compiler optimization of the testbench model")
+    run_parser.add_argument("--only", nargs="+", help="run these rows only, whatever their run column says")
     run_parser.add_argument("--uncommitted", action="store_true",
-                            help="allow a table that differs from the commit, for trying a draw")
+                            help="allow a table that differs from the commit, for trying a row")
     for sub in (draw_parser, run_parser):
         sub.add_argument("--table", default=TABLE)
     args = parser.parse_args()
+    if args.command == "run" and args.ccache and not shutil.which("ccache"):
+        print("plant_bugs: ccache is not installed, the testbench builds run without it", flush=True)
+        args.ccache = False
     try:
         return draw(args) if args.command == "draw" else run(args)
     except FaultError as error:

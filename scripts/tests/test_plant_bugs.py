@@ -38,18 +38,43 @@ FREQUENCY PORT "clk" 25 MHz;
 LOCATE COMP "hit" SITE "B4";
 """
 
-# The checks compare the copy with the original text, so every real change is caught.
-MAKEFILE = """sim:
-\tcmp -s rtl/tineola_top.sv reference/tineola_top.sv
+# The checks compare the planted copy, named by FILE_LIST or LPF, with the
+# original text, so every real change is caught. The testbench driver stands in
+# for tb/run_cases.py and does the same with its file list.
+MAKEFILE = """FILE_LIST ?= flow/rtl_files.f
+LPF ?= constraints/tineola.lpf
+
+sim:
+\t$(TB_RUN)
 
 audit-constraints:
-\tcmp -s constraints/tineola.lpf reference/tineola.lpf
+\tcmp -s $(LPF) reference/tineola.lpf
 
 never-fails:
 \ttrue
 
 always-fails:
 \tfalse
+"""
+
+DRIVER = """import argparse, os, sys
+parser = argparse.ArgumentParser()
+parser.add_argument("cases", nargs="*")
+parser.add_argument("--jobs")
+parser.add_argument("--file-list")
+parser.add_argument("--build")
+parser.add_argument("--fail-fast", action="store_true")
+parser.add_argument("--short", action="store_true")
+args = parser.parse_args()
+cases = args.cases or ["short_case"]
+with open("build/driver_calls.txt", "a") as log:
+    log.write(" ".join(cases) + "\\n")
+for entry in open(args.file_list).read().split():
+    if open(entry).read() != open(os.path.join("reference", os.path.basename(entry))).read():
+        print(f"FAIL {cases[0]}: {entry} differs")
+        print(f"0 passed, {len(cases)} failed")
+        sys.exit(1)
+print(f"{len(cases)} passed, 0 failed")
 """
 
 
@@ -62,7 +87,9 @@ def git(folder, *arguments):
 def repository(tmp_path):
     files = {"rtl/tineola_top.sv": TOP, "reference/tineola_top.sv": TOP, "constraints/tineola.lpf": LPF,
              "reference/tineola.lpf": LPF, "flow/rtl_files.f": "rtl/tineola_top.sv\n", "Makefile": MAKEFILE,
-             ".gitignore": "/build\n",
+             ".gitignore": "/build\n", "tb/run_cases.py": DRIVER,
+             "tests/cases/short_case/case.txt": "# case\nframe_length 512\n",
+             "tests/cases/long_case/case.txt": "# case\nframe_length 6144\n",
              "scripts/primitives.py": open(os.path.join(SCRIPTS, "primitives.py")).read()}
     for name, text in files.items():
         path = tmp_path / name
@@ -117,6 +144,9 @@ def test_operators_change_their_line():
         'FREQUENCY NET "x" 126 MHz;'
     assert plant_bugs.apply_operator("lpf-io-type", 'IOBUF PORT "a" IO_TYPE=LVDS;', []) == \
         'IOBUF PORT "a" IO_TYPE=LVCMOS25;'
+    assert plant_bugs.apply_operator("replace", "    hit <= 1'b1;", [], "hit <= ready;") == "    hit <= ready;"
+    assert plant_bugs.apply_operator("replace", "    hit <= 1'b1;", [], "hit <= 1'b1;") is None
+    assert plant_bugs.apply_operator("replace", "    hit <= 1'b1;", [], "-") is None
 
 
 def test_draw_is_repeatable_and_only_appends(repository, tmp_path_factory):
@@ -133,9 +163,12 @@ def test_draw_is_repeatable_and_only_appends(repository, tmp_path_factory):
 
     # An equivalent row stays and another is drawn
     set_column(repository, "m001", "status", "equivalent")
+    set_column(repository, "m001", "note", "shown equal")
     assert script(repository, "draw", "--rtl", "2", "--lpf", "1").returncode == 0
     second = table_rows(repository)
-    assert second[:3] == [first[0][:1] + ["equivalent"] + first[0][2:]] + first[1:]
+    note = plant_bugs.COLUMNS.index("note")
+    assert second[:3] == [first[0][:1] + ["equivalent"] + first[0][2:note] + ["shown equal"] + first[0][note + 1:]] \
+        + first[1:]
     assert len(second) == 4
 
 
@@ -192,7 +225,8 @@ def test_deleted_line_fails_the_run(repository):
     script(repository, "draw", "--rtl", "3", "--lpf", "1")
     commit_table(repository)
     rows = {row[0]: row for row in table_rows(repository)}
-    rtl_lines = [row[-1] for row in rows.values() if row[2].endswith(".sv")]
+    line_index = plant_bugs.COLUMNS.index("line")
+    rtl_lines = [row[line_index] for row in rows.values() if row[2].endswith(".sv")]
     source = repository / "rtl/tineola_top.sv"
     text = "\n".join(line for line in source.read_text().splitlines() if line.strip() != rtl_lines[0]) + "\n"
     source.write_text(text)
@@ -224,3 +258,113 @@ def test_fault_follows_a_line_into_another_file(repository):
     result = script(repository, "run", "--jobs", "2")
     assert "moved to rtl/helper.sv" in result.stdout
     assert "3 of 3 planted bugs caught" in result.stdout
+
+
+def add_row(folder, row_id, status, line, fault, cases="-", run="ci", note="-", check="sim",
+            file="rtl/tineola_top.sv"):
+    row = {"id": row_id, "status": status, "file": file, "operator": "replace", "check": check,
+           "cases": cases, "run": run, "note": note, "line": line, "fault": fault}
+    with open(folder / "tests/mutants/table.tsv", "a") as handle:
+        handle.write("\t".join(row[column] for column in plant_bugs.COLUMNS) + "\n")
+
+
+def driver_calls(folder):
+    return (folder / "build/driver_calls.txt").read_text().splitlines()
+
+
+def test_replace_row_runs_its_own_cases(repository):
+    script(repository, "draw", "--rtl", "2", "--lpf", "1")
+    add_row(repository, "m004", "active", "pair <= {count, other};", "pair <= {other, count};",
+            cases="long_case short_case")
+    commit_table(repository)
+    result = script(repository, "run", "--jobs", "2")
+    assert result.returncode == 0, result.stdout
+    assert "4 of 4 planted bugs caught" in result.stdout
+    assert "+ pair <= {other, count};" in result.stdout
+    calls = driver_calls(repository)
+
+    # The drawn rows run the short cases, the targeted row its own,
+    # and the baseline the targeted row's cases beside the rows
+    assert calls.count("short_case") == 2
+    assert calls.count("long_case short_case") == 2
+    assert any(line.startswith("  m004") and "long_case" in line for line in result.stdout.splitlines())
+
+
+def test_replace_row_that_escapes_fails_the_run(repository):
+    script(repository, "draw", "--rtl", "2", "--lpf", "1")
+    add_row(repository, "m004", "active", "pair <= {count, other};", "pair <= {other, count};",
+            cases="short_case", check="never-fails")
+    commit_table(repository)
+    result = script(repository, "run", "--jobs", "2")
+    assert result.returncode == 1
+    assert "m004 ESCAPED" in result.stdout
+
+
+def test_listed_miss_runs_without_failing(repository):
+    script(repository, "draw", "--rtl", "2", "--lpf", "1")
+    add_row(repository, "m004", "missed", "pair <= {count, other};", "pair <= {other, count};",
+            cases="short_case", check="never-fails", note="no case can see it")
+    commit_table(repository)
+    result = script(repository, "run", "--jobs", "2")
+    assert result.returncode == 0, result.stdout
+    assert "m004 escaped, listed miss" in result.stdout
+    assert "3 of 3 planted bugs caught" in result.stdout
+
+
+def test_listed_miss_needs_its_reason(repository):
+    script(repository, "draw", "--rtl", "2", "--lpf", "1")
+    add_row(repository, "m004", "missed", "pair <= {count, other};", "pair <= {other, count};",
+            cases="short_case")
+    commit_table(repository)
+    result = script(repository, "run")
+    assert result.returncode == 1
+    assert "needs its reason" in result.stderr
+
+
+def test_release_rows_run_apart(repository):
+    script(repository, "draw", "--rtl", "2", "--lpf", "1")
+    add_row(repository, "m004", "active", "pair <= {count, other};", "pair <= {other, count};",
+            cases="long_case", run="release")
+    commit_table(repository)
+    result = script(repository, "run", "--jobs", "2")
+    assert result.returncode == 0
+    assert "m004" not in result.stdout
+    result = script(repository, "run", "--run", "release")
+    assert result.returncode == 0, result.stdout
+    assert "1 of 1 planted bugs caught" in result.stdout
+    assert "m003" not in result.stdout
+
+
+def test_replace_line_must_be_found_once(repository):
+    script(repository, "draw", "--rtl", "2", "--lpf", "1")
+    for folder in ("rtl", "reference"):
+        source = repository / folder / "tineola_top.sv"
+        source.write_text(source.read_text() + "// twice\n// twice\n")
+    git(repository, "add", ".")
+    add_row(repository, "m004", "active", "// twice", "// once", cases="short_case")
+    add_row(repository, "m005", "active", "pair <= {count, another};", "pair <= 8'd0;", cases="short_case")
+    commit_table(repository)
+    result = script(repository, "run", "--jobs", "2")
+    assert result.returncode == 1
+    assert "line found 2 times" in result.stdout
+    assert "m005: line not found" in result.stdout
+
+
+def test_replace_row_needs_a_different_text(repository):
+    script(repository, "draw", "--rtl", "2", "--lpf", "1")
+    add_row(repository, "m004", "active", "pair <= {count, other};", "pair <= {count, other};",
+            cases="short_case")
+    commit_table(repository)
+    result = script(repository, "run")
+    assert result.returncode == 1
+    assert "the copy would not differ" in result.stderr
+
+
+def test_missing_case_fails_the_baseline(repository):
+    script(repository, "draw", "--rtl", "2", "--lpf", "1")
+    add_row(repository, "m004", "active", "pair <= {count, other};", "pair <= {other, count};",
+            cases="no_such_case")
+    commit_table(repository)
+    result = script(repository, "run", "--jobs", "2")
+    assert result.returncode == 1
+    assert "missing cases: no_such_case" in result.stderr
