@@ -445,6 +445,23 @@ def row_cases(row):
     return [] if row["cases"] == "-" else row["cases"].split()
 
 
+def case_symbols(name):
+    try:
+        with open(os.path.join(CASES, name, "case.txt")) as handle:
+            found = re.search(r"^symbols\s+(\d+)", handle.read(), re.M)
+    except OSError:
+        return 0
+    return int(found.group(1)) if found else 0
+
+
+def row_weight(row, args):
+    """Rough simulation length of a row, so that the longest rows start first."""
+    if kind_of(row["file"]) != "rtl":
+        return 0
+    sizes = [case_symbols(name) for name in row_cases(row) or short_cases()]
+    return max(max(sizes, default=0), sum(sizes) / args.case_jobs)
+
+
 def tb_command(args, cases, file_list, build, fail_fast=True):
     """Driver command of a testbench check. A drawn row runs the short cases and a targeted row its own."""
     command = [args.python, TB_DRIVER, "--jobs", str(args.case_jobs), "--file-list", file_list, "--build", build]
@@ -639,7 +656,8 @@ def run(args):
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         baselines = [(check, pool.submit(baseline, check, cases, root, args, ""))
                      for check, cases in named.items() if cases or check not in TB_CHECKS]
-        futures = {pool.submit(plant, row, root, args): row for row in chosen}
+        ordered = sorted(chosen, key=lambda row: -row_weight(row, args))
+        futures = {pool.submit(plant, row, root, args): row for row in ordered}
         for future in concurrent.futures.as_completed(futures):
             row = futures[future]
             try:
