@@ -44,14 +44,14 @@ non-zero when any case fails.
      - Microseconds after the link clocks start at which a four-state run
        stops (default 60)
    * - ``--file-list F``
-     - RTL file list in place of ``flow/rtl_files.f``, for a copy of the
-       design with a planted bug
+     - RTL file list in place of ``flow/rtl_files.f``, for a design with a
+       planted bug
    * - ``--fail-fast``
      - Stop the cases still running and start no more after the first
-       failure, as the planted-bug checks of ``make mutants`` do
+       failure, as every planted-bug check does
    * - ``--short``
-     - Leave out the cases of whole 4,096 and 6,144-symbol frames, as the
-       planted-bug checks of ``make mutants`` do
+     - Leave out the cases of whole 4,096 and 6,144-symbol frames, as a
+       planted-bug row that names no case does
    * - ``--build D``
      - Build and log folder in place of ``build/tb``
    * - ``--plusarg P``
@@ -308,6 +308,184 @@ the testbench each case uses.
    * - ``snapshot``
      - Two snapshots, one while subcarrier 3 is stopped, and the snapshot
        check
+
+Planted bugs
+------------
+
+``make mutants`` and ``make mutants-release`` plant the faults of
+``tests/mutants/table.tsv`` in copies of the design and run each row's
+check on it (README, Planted bugs). The targeted rows replace one line
+each, to break one rule of the design, and name the cases that must catch
+the fault. They were found by running each fault against the cases that
+exercise its rule, and a row names the shortest case that failed, or one
+case in each direction where the rule has two. The drawn rows name the case
+that failed first when they ran on every case of short frames.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 27 17 37 7 5
+
+   * - Row
+     - Fault
+     - Cases
+     - First error on the faulty design
+     - Run
+     - Time (s)
+   * - m003
+     - ``clock_control``, core reset toggle with its condition inverted
+     - ``snapshot``
+     - ``DEVICE_ID`` never read back, last value ``0xffffffff``
+     - CI
+     - 64
+   * - m004
+     - ``register_file``, sticky status loop starting at lane 1, so lane 0
+       keeps no sticky bit
+     - ``swap_midframe``
+     - Timed read of ``LANE_STATUS`` 0 returns ``0x125`` against
+       ``0x60005``
+     - CI
+     - 78
+   * - m007
+     - ``frame_tracker``, case label of XQ in ``id_code`` raised from 1 to
+       2, so the ID of XQ is never expected
+     - ``snapshot``
+     - Timed read of ``SC_STATUS`` 3 returns ``0xb3`` against ``0xff``
+     - CI
+     - 66
+   * - m008
+     - ``deframer``, a beat written at a squelch whenever the frame is
+       being sent, whether a beat is held or not
+     - ``error_gate``
+     - Subcarrier 1 beat without ``out_sof`` outside a frame
+     - CI
+     - 65
+   * - m009
+     - ``frame_tracker``, successor rule of the lock check off
+     - ``other_length_down``, ``other_length_up``
+     - Subcarrier 1 sends a frame that is not listed, 1,012 beats with
+       ``out_err``, because its lanes keep lock on the hits of every
+       second 4,096-symbol frame
+     - release
+     - 101
+   * - m010
+     - ``deframer``, frame that opens on a missed marker sent with
+       ``out_err`` clear
+     - ``sync_corrupt``
+     - Subcarrier 3 frame 3 ends with ``out_err`` 0 against 1
+     - CI
+     - 76
+   * - m011
+     - ``core_subcarrier``, no squelch at a ``FRAME_LENGTH`` change
+     - ``mode_down``
+     - Subcarrier 1 frame 2, which the write cuts, goes on after the write
+       with other payload (beat 422 differs)
+     - release
+     - 106
+   * - m012
+     - ``frame_tracker``, reports sent with generation 0
+     - ``basic``
+     - Timed read of ``LANE_STATUS`` 5 returns 0 against 7, because the
+       arbiter refuses every report after the setup's ``FRAME_LENGTH``
+       write
+     - CI
+     - 76
+   * - m013
+     - ``alignment_arbiter``, generation filter of the reports off
+     - ``mode_down``, ``mode_up``, ``mode_in_reset``
+     - None, listed miss
+     - release
+     - 119
+   * - m014
+     - ``frame_tracker``, no hold for the first configuration set after a
+       link reset
+     - ``mode_in_reset``, ``reset_link``
+     - None, listed miss
+     - release
+     - 99
+   * - m015
+     - ``marker_barrier``, markers pass without waiting for each other, so
+       a slip is not taken up at the marker
+     - ``slips``
+     - Subcarrier 0 frame 3 never seen, the bus goes on with frame 4
+     - CI
+     - 76
+   * - m016
+     - ``alignment_arbiter``, skew limit check one symbol short
+     - ``skew_limit``
+     - Timed read of ``SC_STATUS`` 0 returns ``0xf3`` against ``0xff``,
+       because subcarrier 0 does not commit at a spread of 608
+     - CI
+     - 70
+   * - m017
+     - ``tineola_core``, link reset of every subcarrier on the request of
+       one
+     - ``clock_loss``
+     - Subcarrier 1 frame 0 cut after 100 of 756 beats, with ``out_err``,
+       when subcarrier 2 loses its clock
+     - CI
+     - 69
+   * - m018
+     - ``output_check``, output check word labelled with a count of its own
+       tick flags
+     - ``ticks``
+     - No check word pair of lane 0 with equal sequence numbers
+     - CI
+     - 95
+
+The times come from one run of ``make mutants`` and then one of ``make
+mutants-release`` at ``55afef7``, started with an empty ``ccache`` and
+three rows at a time. Each includes the row's Verilator build (about 55 s).
+Rows m005 and m006 change the I/O type of two bus pins, and the constraint
+audit catches both in under a second.
+
+In those trial runs, before the table was committed, other cases gave the
+following results. Every case named below passed on m010 and m015, and
+failed on the other rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Row
+     - Other cases run
+   * - m010
+     - ``slips``, ``error_gate``, ``brief_outage``, ``other_length_down``,
+       ``other_length_up``
+   * - m011
+     - ``mode_up``, ``mode_in_reset``
+   * - m015
+     - ``basic``
+   * - m016
+     - ``skew_growth``
+   * - m017
+     - ``reset_link``, ``snapshot``
+   * - m018
+     - ``tick_squelch``
+
+Two rows are listed misses, which every case passes. Row m014 also passed
+``lane_reset`` and ``reset_pin`` in the trial runs.
+
+* m013. Only a report raised between the generation step in the core and
+  the restart of its tracker, a window of a few hundred nanoseconds, still
+  carries the old generation when it arrives after the arbiter has cleared
+  its reports. The model must give the same frames with every host action
+  moved 1.2 us either way, so no case can aim the ``FRAME_LENGTH`` write at
+  that window.
+* m014. A frame length written during a link reset restarts the tracker
+  when the configuration set arrives, a few link cycles after the release,
+  so without the hold the tracker starts within the 0 to 0.4 us that every
+  case allows. Only a ``THRESHOLDS`` write during the reset would show, for
+  one frame, and the model takes ``THRESHOLDS`` from the setup only.
+
+No row runs a case at a bit error ratio of 3e-2. The successor rule (m009)
+is caught at the ratios of the mode cases, 0 and 1e-3, where a line of the
+other length keeps hitting every second or third frame.
+
+The check fails when an active row escapes. With the cases of m016 set to
+``basic`` in an uncommitted table, ``plant_bugs.py run --only m016
+--uncommitted`` planted the shortened skew check, every case passed, and
+the run ended with ``m016 ESCAPED`` and ``0 of 1 planted bugs caught``
+and exit status 1.
 
 Primitive models
 ----------------

@@ -306,10 +306,18 @@ over 28 rows (8.11 ns).
     only under `SYNTHESIS`. The testbench cases in Verilator take the
     behavioural branch, so the instance wiring is simulated only by the
     netlist smoke test and the four-state run.
-20. **Planted-bug checks.** `make mutants` judges RTL faults with the
-    testbench cases of short frames only, and stops a check at its first
-    failing case, to keep CI within its time. A fault that only a case of
-    whole 4,096 or 6,144-symbol frames shows would escape it.
+20. **Planted-bug checks.** Each RTL row is judged by the cases that it
+    names only. The drawn rows name the case that caught each of them first
+    in a run of the short cases, so a change that moves the catch to
+    another case makes the row escape until its cases are updated. The rows
+    of the successor rule (m009) and of the squelch at a length change
+    (m011) run only in `make mutants-release`, because their cases take
+    whole 4,096 and 6,144-symbol frames. Two targeted rows are listed
+    misses that every case passes, the arbiter's generation filter (m013)
+    and the hold for the first configuration set (m014), with the reasons
+    in `doc/verification.rst` (Planted bugs). No row is judged by a case at
+    a bit error ratio of 3e-2. The rows build the testbench at `-Og`, while
+    `make sim` builds it at `-Os`.
 21. **Unit testbench of the tracker.** The link unit testbench does not
     test the successor rule, the generation of the reports or the hold for
     the first configuration set. Only the top-level cases cover them.
@@ -319,7 +327,9 @@ over 28 rows (8.11 ns).
     that CI aims at. With the build folder kept from an earlier run,
     `make ci` took 647 s at `78a7912`. The `host_pins` case, which reads
     the snapshot memories back over SPI, takes 160 to 280 s in each of the
-    three steps and sets their length.
+    three steps and sets their length. Since `55afef7` the planted bugs no
+    longer run `host_pins`, and `make mutants` took 306 s from an empty
+    build folder on its own.
 
 ## Building and testing
 
@@ -354,7 +364,7 @@ the end.
 | `synth` | `synth_ecp5 -nowidelut` of `tineola_top`, with the synchronous resets of fewer than 8 loads and the clock enables of fewer than 4 folded into logic (`flow/fold_controls.ys`), netlist in `build/synth/tineola.json`, cell counts in `build/synth/summary.md` |
 | `pack` | nextpnr `--pack-only` for the LFE5U-85F in CABGA554 with the LPF, utilisation in `build/pack/summary.md` |
 | `coverage` | Every case again with Verilator line coverage, per-file table in `build/coverage/summary.md`, fails below 90% |
-| `mutants` | Planted bugs of `tests/mutants/table.tsv` |
+| `mutants` | Planted bugs of the CI rows of `tests/mutants/table.tsv` |
 | `unit` | Unit testbenches of the link side, the core side and the host interface (run in the background) |
 
 Every file of `rtl/` must be listed in `flow/rtl_files.f`, package first, or
@@ -381,6 +391,7 @@ Place and route, the bitstream and the Murphi models are not part of CI.
 | `make fold-equivalence` | Every module of the hierarchical synthesis proved equal before and after the fold of its flip-flop controls (`doc/verification.rst`), table in `build/fold-equivalence/summary.md` |
 | `make fold-equivalence-planted` | The same proof on a fold that inverts one clock enable, which passes only when the proof fails |
 | `make model` | The Murphi models of `model/murphi`, and two planted faults of the out reset rule in copies of `commit.m`, each of which must give its counterexample (`make model-faults` runs only those) |
+| `make mutants-release` | The planted bugs of the release rows of `tests/mutants/table.tsv`, whose cases take whole 4,096 and 6,144-symbol frames (see Planted bugs) |
 | `make crossings GRADE=8` | Every clock crossing of the committed seed's routed design against the crossing table, with its routed delay bounded |
 | `make io-budget GRADE=8` | Margins of the external interface budgets, and the I/O cells of the routed design |
 | `make netlist-smoke` | The `smoke` case on the synthesized netlist, bit-exact |
@@ -406,13 +417,53 @@ to run fewer seeds at once.
 
 ### Planted bugs
 
-`tests/mutants/table.tsv` lists faults that CI plants in copies of the
-repository under `build/mutants/`. Each row names a file, the text of one line,
-an operator and the check that must catch it. RTL faults are judged by the
-testbench (`make sim` on every case but those of whole 4,096 and 6,144-symbol
-frames, to keep CI short), and constraint faults by the constraint audit. The run fails when a check passes on its faulty copy, when a check
-fails on the unmodified design, when a line cannot be found, or when a faulty
-RTL copy does not build.
+`tests/mutants/table.tsv` lists faults that are planted in copies of the
+design under `build/mutants/`. A row plants its fault in a copy of its own
+file only, and its check runs with a file list (`FILE_LIST`) or constraint
+file (`LPF`) that names the copy. Every row therefore builds the testbench
+from the same source paths, which lets `ccache` reuse what a row leaves
+unchanged.
+
+| Column | Content |
+|---|---|
+| `id` | Row name |
+| `status` | `active` (must be caught), `missed` (listed miss, run but not judged), `equivalent` (shown equal, not run), `retired` (does not build, or its logic was deleted) |
+| `file`, `line` | File and exact text of the line that takes the fault |
+| `operator` | A drawn operator, or `replace` for a targeted row |
+| `check` | Make target that must fail on the faulty copy (`sim` or `audit-constraints`) |
+| `cases` | Testbench cases of a `sim` check, or `-` for every case of short frames |
+| `run` | `ci` for `make mutants`, `release` for `make mutants-release` |
+| `note` | What a targeted fault breaks, and the reason of every `missed` or `equivalent` row |
+| `fault` | New text of the line for `replace`, `-` for a drawn operator |
+
+A `sim` check runs `tb/run_cases.py --fail-fast` on the row's cases, two at
+a time, or on the short cases (`--short`) when the row names none. The
+rows, the cases that catch them and where each runs are listed in
+`doc/verification.rst` (Planted bugs). A run fails when the check of an
+active row passes on its faulty copy, when a check fails on the unmodified
+design, when a line is not found or found more than once, when a faulty
+design does not build, and when a testbench check fails without a failing
+case. The unmodified design runs every case that a row names, beside the
+rows, and then every other case that caught a row. A listed miss is
+planted and run, and the run only reports its verdict, so a listed miss
+that becomes caught is seen.
+
+| Target | Rows | Time at `55afef7`, empty `ccache` |
+|---|---|---|
+| `make mutants` (CI) | 10 RTL and 2 constraint rows | 306 s |
+| `make mutants-release` | 2 active rows and 2 listed misses | 207 s |
+
+Three rows run at a time, each on two cores (`MUTANT_JOBS` and
+`MUTANT_CASE_JOBS`), so a run takes six cores. Every RTL row needs its own
+Verilator build, which sets the time. The rows compile the testbench model
+at `-Og` instead of the `-Os` of `make sim`, because that halves the build
+(about 55 s against 105 s) and the cases still run at about 80% of the
+rate. When `ccache` is on `PATH`, every build goes through it, with the
+cache in `build/ccache`. A fault builds the same C++ as in the previous
+run, so a repeated run on a kept build folder took 167 s for the CI rows.
+Without `ccache` the CI rows took 347 s from an empty build folder, 41 s
+more than with an empty cache, which still shares the Verilator runtime
+between the rows. `--no-ccache` turns it off.
 
 | Operator | Fault |
 |---|---|
@@ -423,6 +474,7 @@ RTL copy does not build.
 | `constant-plus-one` | First constant outside a bit select raised by one |
 | `swap-concatenation` | First two parts of a concatenation exchanged |
 | `flip-bit-constant` | `1'b0` and `1'b1` exchanged |
+| `replace` | Line replaced by the row's `fault` text, with its indentation kept |
 | `lpf-site-swap` | Pin site replaced by the next site of the file |
 | `lpf-frequency` | Clock frequency lowered by 10% |
 | `lpf-io-type` | I/O standard replaced by a wrong one |
@@ -431,10 +483,14 @@ RTL copy does not build.
 
 The table is committed before any run, and `make mutants` refuses a table
 that differs from the commit. `make mutants-draw` appends rows, drawn with a
-fixed seed, until at least four RTL rows and two constraint rows are active,
-and it never changes a row. When a line is renamed, moved or rewritten, the
-run follows it to the most similar line. If it cannot, you put the line's new
-text in the row, so the same fault follows it. A row is retired (status
+fixed seed, until at least four drawn RTL rows and two constraint rows are
+active, and it never changes a row. A drawn row starts with cases `-` and
+run `ci`, and once a run has shown the case that catches it, the row names
+that case to keep CI short. When a drawn row's line is renamed, moved or
+rewritten, the run follows it to the most similar line. If it cannot, you
+put the line's new text in the row, so the same fault follows it. A
+`replace` row is never followed, because its new text fits its own line
+only, so you edit its `line` and `fault` together. A row is retired (status
 `retired`, with the reason in its note) only when its fault does not build or
 its logic is deleted. A fault shown to be equivalent keeps its row with status
 `equivalent`, and the next draw adds another.
