@@ -347,9 +347,9 @@ returning clock or lane and sends no misframed frame with ``out_err`` clear
 before it loses lock, in these cases.
 
 ``make sim`` and ``make coverage`` run every case of ``tests/cases/``, so
-both run the six cases, in CI and in ``make release``. ``make mutants``
-leaves them out with the other cases of whole 4,096 and 6,144-symbol frames
-(``--short``). The netlist smoke test, the four-state run and the full-length
+both run the six cases, in CI and in ``make release``. ``make
+mutants-release`` judges the successor rule with ``ber_other_down`` and
+``ber_other_up`` (see Planted bugs). The netlist smoke test, the four-state run and the full-length
 runs do not use them.
 
 Planted bugs
@@ -404,12 +404,12 @@ that failed first when they ran on every case of short frames.
      - 65
    * - m009
      - ``frame_tracker``, successor rule of the lock check off
-     - ``other_length_down``, ``other_length_up``
+     - ``ber_other_down``, ``ber_other_up``
      - Subcarrier 1 sends a frame that is not listed, 1,012 beats with
-       ``out_err``, because its lanes keep lock on the hits of every
-       second 4,096-symbol frame
+       ``out_err``, because the 6,144-symbol line puts a sync word at
+       every third expected position and its lanes keep lock
      - release
-     - 101
+     - 81
    * - m010
      - ``deframer``, frame that opens on a missed marker sent with
        ``out_err`` clear
@@ -423,7 +423,7 @@ that failed first when they ran on every case of short frames.
      - Subcarrier 1 frame 2, which the write cuts, goes on after the write
        with other payload (beat 422 differs)
      - release
-     - 106
+     - 74
    * - m012
      - ``frame_tracker``, reports sent with generation 0
      - ``basic``
@@ -434,17 +434,19 @@ that failed first when they ran on every case of short frames.
      - 76
    * - m013
      - ``alignment_arbiter``, generation filter of the reports off
-     - ``mode_down``, ``mode_up``, ``mode_in_reset``
+     - ``mode_down``, ``mode_up``, ``mode_in_reset``, ``ber_mode_down``,
+       ``ber_mode_up``
      - None, listed miss
      - release
-     - 119
+     - 135
    * - m014
      - ``frame_tracker``, no hold for the first configuration set after a
        link reset
-     - ``mode_in_reset``, ``reset_link``
+     - ``mode_in_reset``, ``reset_link``, ``ber_traffic_long``,
+       ``ber_traffic_short``
      - None, listed miss
      - release
-     - 99
+     - 124
    * - m015
      - ``marker_barrier``, markers pass without waiting for each other, so
        a slip is not taken up at the marker
@@ -475,9 +477,10 @@ that failed first when they ran on every case of short frames.
      - CI
      - 95
 
-The times come from one run of ``make mutants`` and then one of ``make
-mutants-release`` at ``55afef7``, started with an empty ``ccache`` and
-three rows at a time. Each includes the row's Verilator build (about 55 s).
+The times come from one run of ``make mutants`` at ``55afef7`` and one of
+``make mutants-release`` at ``66131e9``, each started with an empty ``ccache``
+and three rows at a time. Each includes the row's Verilator build (about
+55 s).
 Rows m005 and m006 change the I/O type of two bus pins, and the constraint
 audit catches both in under a second.
 
@@ -491,6 +494,8 @@ failed on the other rows.
 
    * - Row
      - Other cases run
+   * - m009
+     - ``other_length_down``, ``other_length_up``
    * - m010
      - ``slips``, ``error_gate``, ``brief_outage``, ``other_length_down``,
        ``other_length_up``
@@ -520,9 +525,9 @@ Two rows are listed misses, which every case passes. Row m014 also passed
   case allows. Only a ``THRESHOLDS`` write during the reset would show, for
   one frame, and the model takes ``THRESHOLDS`` from the setup only.
 
-No row runs a case at a bit error ratio of 3e-2. The successor rule (m009)
-is caught at the ratios of the mode cases, 0 and 1e-3, where a line of the
-other length keeps hitting every second or third frame.
+Row m009 is the only row judged at a bit error ratio of 3e-2. The other
+cases of the mode, at 0 and 1e-3, catch it as well, because a line of the
+other length keeps hitting every second or third frame at any ratio.
 
 The check fails when an active row escapes. With the cases of m016 set to
 ``basic`` in an uncommitted table, ``plant_bugs.py run --only m016

@@ -35,6 +35,10 @@ class FaultError(Exception):
     pass
 
 
+class AmbiguousLine(FaultError):
+    pass
+
+
 # Operators on RTL lines
 
 def code_part(line):
@@ -332,8 +336,8 @@ def locate(row, lines):
     wanted = row["line"].strip()
     exact = [index for index, line in enumerate(lines) if line.strip() == wanted]
     if len(exact) > 1:
-        raise FaultError(f"line found {len(exact)} times in {row['file']}: {wanted!r}. Name a line that "
-                         "occurs once")
+        raise AmbiguousLine(f"line found {len(exact)} times in {row['file']}: {wanted!r}. Name a line that "
+                            "occurs once")
     if exact:
         return exact[0], "exact"
 
@@ -504,10 +508,10 @@ def find_line(row):
         try:
             index, how = locate(row, lines)
             return row["file"], lines, index, how
+        except AmbiguousLine:
+            raise
         except FaultError as problem:
             error = problem
-        if "times in" in str(error):
-            raise error
     for name in [name for name in source_files(None) if kind_of(name) == kind_of(row["file"])]:
         if name == row["file"] or not os.path.isfile(name):
             continue
@@ -557,8 +561,10 @@ def plant(row, root, args):
     report = [f"{row['id']}: {path}:{index + 1} ({how}), cases {' '.join(cases) or 'short, fail-fast'}",
               f"  - {original.strip()}", f"  + {faulty.strip()}"]
 
-    def result(verdict, lines, caught_by="-"):
-        return row["id"], verdict, report + lines, caught_by, time.monotonic() - start
+    def result(verdict, details, caught_by="-"):
+        return row["id"], verdict, report + details, caught_by, time.monotonic() - start
+
+    print(f"plant_bugs: {row['id']} planted in {copy}, checking", flush=True)
 
     if kind_of(path) == "rtl" and not builds(file_list, folder):
         return result("not built", ["  the faulty design does not build, so the row must be retired"])

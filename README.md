@@ -331,9 +331,9 @@ over 28 rows (8.11 ns).
     whole 4,096 and 6,144-symbol frames. Two targeted rows are listed
     misses that every case passes, the arbiter's generation filter (m013)
     and the hold for the first configuration set (m014), with the reasons
-    in `doc/verification.rst` (Planted bugs). No row is judged by a case at
-    a bit error ratio of 3e-2. The rows build the testbench at `-Og`, while
-    `make sim` builds it at `-Os`.
+    in `doc/verification.rst` (Planted bugs). Only m009 is judged by cases
+    at 3e-2 (`ber_other_down` and `ber_other_up`). The rows build the
+    testbench at `-Og`, while `make sim` builds it at `-Os`.
 21. **Unit testbench of the tracker.** The link unit testbench does not
     test the successor rule, the generation of the reports or the hold for
     the first configuration set. Only the top-level cases cover them.
@@ -467,10 +467,10 @@ rows, and then every other case that caught a row. A listed miss is
 planted and run, and the run only reports its verdict, so a listed miss
 that becomes caught is seen.
 
-| Target | Rows | Time at `55afef7`, empty `ccache` |
+| Target | Rows | Time from an empty `ccache` |
 |---|---|---|
-| `make mutants` (CI) | 10 RTL and 2 constraint rows | 306 s |
-| `make mutants-release` | 2 active rows and 2 listed misses | 207 s |
+| `make mutants` (CI) | 10 RTL and 2 constraint rows | 306 s at `55afef7` |
+| `make mutants-release` | 2 active rows and 2 listed misses | 210 s at `66131e9` |
 
 Three rows run at a time, each on two cores (`MUTANT_JOBS` and
 `MUTANT_CASE_JOBS`), so a run takes six cores. Every RTL row needs its own
