@@ -439,9 +439,9 @@ to run fewer seeds at once.
 `tests/mutants/table.tsv` lists faults that are planted in copies of the
 design under `build/mutants/`. A row plants its fault in a copy of its own
 file only, and its check runs with a file list (`FILE_LIST`) or constraint
-file (`LPF`) that names the copy. Every row therefore builds the testbench
-from the same source paths, which lets `ccache` reuse what a row leaves
-unchanged.
+file (`LPF`) that names the copy. A row therefore builds the same
+testbench from the same source paths in every run, which `ccache` can
+reuse.
 
 | Column | Content |
 |---|---|
@@ -479,10 +479,11 @@ at `-Og` instead of the `-Os` of `make sim`, because that halves the build
 (about 55 s against 105 s) and the cases still run at about 80% of the
 rate. When `ccache` is on `PATH`, every build goes through it, with the
 cache in `build/ccache`. A fault builds the same C++ as in the previous
-run, so a repeated run on a kept build folder took 167 s for the CI rows.
-Without `ccache` the CI rows took 347 s from an empty build folder, 41 s
-more than with an empty cache, which still shares the Verilator runtime
-between the rows. `--no-ccache` turns it off.
+run, so a repeated run on a kept build folder took 144 s for the CI rows at
+`71897cc`. Without `ccache` the CI rows took 347 s from an empty build folder
+at `55afef7`, 41 s more than with an empty cache, which still shares the
+Verilator runtime between the rows. `plant_bugs.py run --no-ccache` builds
+without it.
 
 | Operator | Fault |
 |---|---|
