@@ -384,8 +384,8 @@ that failed first when they ran on every case of short frames.
      - ``register_file``, sticky status loop starting at lane 1, so lane 0
        keeps no sticky bit
      - ``swap_midframe``
-     - Timed read of ``LANE_STATUS`` 0 returns ``0x125`` against
-       ``0x60005``
+     - Timed read of ``LANE_STATUS`` 0 returns ``0x125``, with bits 19:16
+       at 0 against 6
      - CI
      - 78
    * - m007
