@@ -86,7 +86,7 @@ echo "=== release: fold equivalence started in the background, log in $folder/fo
 fold_chain=$!
 
 # Run CI and the testbench checks meanwhile
-for target in ci synth-units netlist-smoke four-state full-length model; do
+for target in ci synth-units netlist-smoke four-state full-length mutants-release model; do
   step "$target" $make_command --no-print-directory "$target"
 done
 

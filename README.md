@@ -393,13 +393,14 @@ over 28 rows (8.11 ns).
 
 The flow runs on the tools of the machine image: Yosys 0.69 with `read_slang`,
 nextpnr-ecp5 0.11.1 with ecppack, Verilator 5.046 and Icarus Verilog 13. It
-also needs GNU make, git, diffutils, a C++ compiler for Verilator, and Python 3
-with pytest and NumPy. `flow/packages.sh` installs the Debian and Python
+also needs GNU make, git, diffutils, a C++ compiler for Verilator, ccache for
+the planted-bug builds, Python 3 with pytest and NumPy, and for `make model`
+Debian's `rumur`. `flow/packages.sh` installs the Debian and Python
 packages when it runs as root, then checks every program and module and names
 whatever is missing. `.ci/run` and `make release` both begin with it, so on a
 new machine you need the image's FPGA tools on `PATH` and either root rights or
-the packages `make`, `git`, `g++`, `diffutils`, `python3-pytest` and
-`python3-numpy` already installed. Otherwise `make release` stops before its
+the packages `make`, `git`, `g++`, `diffutils`, `ccache`, `python3-pytest`
+and `python3-numpy` (and `rumur` for a release) already installed. Otherwise `make release` stops before its
 first step with the list of what is missing. `PACKAGES=check make release`
 checks without installing. Note that the check does not compare tool versions,
 so a Debian Verilator earlier on `PATH` than the image's would be taken.
