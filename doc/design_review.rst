@@ -308,8 +308,12 @@ already settled by the specification. The cases named here run in
        and a tracker holds after a link reset until the first set arrives.
      - Case ``mode_in_reset`` (a clock lost and a link reset held across the
        write). The testbench times the first frame of the new length from
-       each return, 2.54 and 2.80 frames in the release 3.0 run. Model test of its relock in the
-       new length within 8 frames.
+       each return, 2.54 and 2.80 frames in the release 3.0 run. Model test
+       of its relock in the new length within 8 frames. Cases
+       ``ber_traffic_long`` and ``ber_traffic_short`` at 3e-2 with the
+       shipped ``QUALIFY_TIME``, whose generator requires relock within 8
+       frames of a returning clock. Link unit bench case ``config_hold``,
+       with two planted faults of the hold caught.
    * - 25
      - The receiver is locked at 6,144 and the line changes to 4,096 before
        the host writes. Hits fall at every second expected position, the
@@ -321,7 +325,12 @@ already settled by the specification. The cases named here run in
        the successor is no hit. ``out_err`` is also set by a miss marker
        that begins the frame, so no misframed frame leaves unflagged even
        when the far end's count jumps.
-     - Cases ``other_length_down`` and ``other_length_up``. Model tests of both trackers on lines that change
+     - Cases ``other_length_down`` and ``other_length_up``, and
+       ``ber_other_down`` and ``ber_other_up`` at 3e-2 with the shipped
+       settings, whose generator requires ``out_err`` on every frame until
+       lock is lost. Planted row m009 (rule off) caught by the cases at 3e-2.
+       Link unit bench cases ``successor_count``, ``successor_loss`` and
+       ``other_length_*``. Model tests of both trackers on lines that change
        length, with the rule seen to fail when off. Statistics runs of
        8,000 locked lanes per direction at 3e-2 on lines that change length,
        and locked runs of 1e7 lane-frames with the rule in both modes.
@@ -355,5 +364,7 @@ already settled by the specification. The cases named here run in
        after the write.
      - Cases ``mode_down`` and ``mode_up``, timed by the testbench from the
        write to the first frame of the new length (2.60 and 2.74 frames at
-       most in the release 3.0 run), which fails at 8 frames. Acquisition statistics at both
-       lengths.
+       most in the release 3.0 run), which fails at 8 frames, and
+       ``ber_mode_down`` and ``ber_mode_up`` at 3e-2 with the shipped
+       settings. Planted row m011 (no squelch at the change) caught by
+       ``mode_down``. Acquisition statistics at both lengths.
