@@ -361,19 +361,15 @@ over 28 rows (8.11 ns).
     specification does not fix it. The planted faults of these testbenches
     (`tb/unit/link/mutants.sh`) are run by hand, outside `make unit`,
     `make mutants` and CI.
-22. **CI time.** `.ci/run` took 1,082 s from a clean clone of commit
-    `9517f12` on a machine with 15 cores (sim 319 s, coverage 345 s,
-    planted bugs 392 s, one after another), close to the twenty minutes
-    that CI aims at. With the build folder kept from an earlier run,
-    `make ci` took 647 s at `78a7912`. The `host_pins` case, which reads
-    the snapshot memories back over SPI, takes 160 to 280 s in each of the
-    three steps and sets their length. The six cases at 3e-2 add 212 s of
-    simulation, one core per case, to each of `sim` and `coverage`, and the
-    model tests write them again in 30 to 62 s each. With them the model
-    tests took 274 s in four processes. No CI run has been made with the
-    six cases. Since `55afef7` the planted bugs no longer run `host_pins`,
-    and `make mutants` took 306 s from an empty build folder on its own.
-
+22. **CI time.** `.ci/run` took 492 s from a clean clone of `00f3496` on
+    a machine with 15 cores, against 1,082 s at `9517f12`, with the six
+    cases at 3e-2 added (`runs/ci/README.md`). The steps run side by side
+    and used about 8.5 cores on average, so a machine with fewer cores
+    takes longer, and synthesis, 446 s on one core, is the longest chain.
+    `make sim` is no longer part of CI, because the coverage run judges
+    every case bit for bit. The planted-bug rows build at `-Og` and the
+    coverage build keeps its own options, so the build that `make sim`
+    uses is not the one that CI runs.
 23. **Loss of lock on a line of the other length.** At 3e-2 a lane locked
     at one length loses lock 5.01 frames after the line changes to the
     other length when the line's count runs on, and mostly at 4.01 frames
