@@ -1,18 +1,40 @@
 #!/bin/sh
 # Build and run the core-side unit testbenches
 # usage: run.sh [rtl folder]   (default: the project's rtl/)
+# RTL_OVERRIDE names a folder whose files replace those of the RTL folder,
+# and UNIT_OUT the folder of the builds and logs.
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 rtl=${1:-$root/rtl}
-out=$root/build/core/unit
+out=${UNIT_OUT:-$root/build/core/unit}
 mkdir -p "$out"
+
+# check the replacement files, each must have its namesake in the RTL folder
+override=${RTL_OVERRIDE:-}
+if [ -n "$override" ]; then
+  if [ ! -d "$override" ]; then
+    echo "unit: RTL_OVERRIDE $override is not a folder"
+    exit 1
+  fi
+  for file in "$override"/*; do
+    if [ ! -f "$rtl/$(basename "$file")" ]; then
+      echo "unit: $file replaces no file of $rtl"
+      exit 1
+    fi
+    echo "unit: $(basename "$file") taken from $override"
+  done
+fi
+
+source_path() {
+  if [ -n "$override" ] && [ -f "$override/$1" ]; then echo "$override/$1"; else echo "$rtl/$1"; fi
+}
 
 core_sources="tineola_pkg.sv cdc_sync.sv cdc_handshake.sv cdc_count.sv alignment_arbiter.sv lane_reader.sv marker_barrier.sv deframer.sv core_subcarrier.sv"
 output_sources="tineola_pkg.sv cdc_sync.sv cdc_handshake.sv cdc_count.sv reset_sync.sv fifo_memory.sv output_fifo.sv bus_scheduler.sv output_check.sv output_path.sv"
 
-core_tests="commit same_id wide_skew slip_early slip_late slip_two_early slip_two_late all_late missing miss_flag id_bad tick start_value no_arm arm_running disable disable_in_check cut fifo_ready map_reset lane_reset stale_report"
+core_tests="commit same_id wide_skew slip_early slip_late slip_two_early slip_two_late all_late missing miss_flag id_bad tick start_value no_arm arm_running disable disable_in_check cut fifo_ready map_reset lane_reset stale_report stale_generation"
 output_tests="fairness full_rate reset_out reset_core check_words"
 
 failed=0
@@ -23,7 +45,7 @@ lint() {
   name=$1
   shift
   files=""
-  for file in "$@"; do files="$files $rtl/$file"; done
+  for file in "$@"; do files="$files $(source_path "$file")"; done
   echo "unit: linting $name"
   if verilator --lint-only -Wall --top-module "$name" "$here/lint.vlt" $files > "$out/$name.lint.log" 2>&1; then
     passed=$((passed + 1))
@@ -40,7 +62,7 @@ build() {
   name=$1
   shift
   files=""
-  for file in "$@"; do files="$files $rtl/$file"; done
+  for file in "$@"; do files="$files $(source_path "$file")"; done
   echo "unit: building $name"
   if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --Mdir "$out/$name" -o "$name" \
       --top-module "$name" "$here/lint.vlt" $files "$here/$name.sv" > "$out/$name.build.log" 2>&1; then

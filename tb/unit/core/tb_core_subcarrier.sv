@@ -8,6 +8,7 @@ module tb_core_subcarrier;
   localparam int BEATS       = (FRAME - OVERHEAD) / 4;
   localparam int REPORT_WAIT = 6;
   localparam int MAP_WAIT    = 6;
+  localparam int RESTART_WAIT = 40;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -36,13 +37,14 @@ module tb_core_subcarrier;
   logic             committed, started, commit_event;
   logic [3:0]       mismatch_event, overflow_event, lock_state;
   report_t [3:0]    latest_report;
+  logic [1:0]       generation = 2'd0;
 
   core_subcarrier dut (
     .clk, .rst,
     .read_address, .read_word, .write_pointer, .write_active, .write_epoch,
     .report, .report_epoch, .report_valid,
     .frame_length (13'(FRAME)),
-    .generation   (2'd0),
+    .generation,
     .skew_limit   (SKEW_LIMIT_RESET),
     .lane_disable, .lane_reset, .arm, .start_value_enable, .start_value,
     .lane_map, .map_send, .map_busy,
@@ -70,6 +72,7 @@ module tb_core_subcarrier;
   bit          inject_stale = 1'b0;
   report_t     stale_report [4];
   logic [1:0]  stale_epoch;
+  logic [1:0]  tracker_generation = 2'd0;   // stamped on every report a lane raises
 
   // payload of tributary slot at frame position, never an erasure
   function automatic logic [3:0] payload(int frame, int symbol_index, int slot);
@@ -114,6 +117,13 @@ module tb_core_subcarrier;
             marker, value};
   endfunction
 
+  function automatic report_t unlock_report();
+    report_t entry;
+    entry = '0;
+    entry.generation = tracker_generation;
+    return entry;
+  endfunction
+
   // skew buffers and the link side
   logic [8:0]  buffer [4][2048];
   logic [10:0] write_address = '0;
@@ -143,6 +153,7 @@ module tb_core_subcarrier;
           entry.mfc      = 4'(position[lane] / FRAME);
           entry.miss     = word[WORD_MISS];
           entry.id_bad   = word[WORD_ID_BAD];
+          entry.generation = tracker_generation;
           report_due[lane].push_back(cycle + REPORT_WAIT);
           report_queue[lane].push_back(entry);
           epoch_queue[lane].push_back(write_epoch);
@@ -151,7 +162,7 @@ module tb_core_subcarrier;
             !lane_locked(lane, int'(position[lane] / FRAME)) &&
             lane_locked(lane, int'(position[lane] / FRAME) - 1)) begin
           report_due[lane].push_back(cycle + REPORT_WAIT);
-          report_queue[lane].push_back('0);
+          report_queue[lane].push_back(unlock_report());
           epoch_queue[lane].push_back(write_epoch);
         end
         if (position[lane] == slip_index[lane]) begin
@@ -278,7 +289,13 @@ module tb_core_subcarrier;
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      if (commit_event) commits++;
+      if (commit_event) begin
+        commits++;
+        for (int lane = 0; lane < 4; lane++)
+          if (!lane_disable[lane] && latest_report[lane].generation != generation)
+            fail($sformatf("commit on a report of lane %0d with generation %0d, generation %0d in use", lane,
+                           latest_report[lane].generation, generation));
+      end
       if (mismatch_event != 0) begin
         mismatch_seen |= mismatch_event;
         mismatch_pulses++;
@@ -407,6 +424,7 @@ module tb_core_subcarrier;
       "disable":        lane_disable = 4'b0100;
       "same_id":        lane_id[3] = 2'd2;
       "wide_skew":      skew[1] = 640;
+      "stale_generation": skew = '{0, 12, 4, 8};
       default:          ;
     endcase
 
@@ -651,6 +669,56 @@ module tb_core_subcarrier;
         if (commits != 1 || committed) fail("commit on reports from before the link reset");
         wait_frames(8);
         if (commits != 2) fail("no recommit after the link reset");
+        expect_events(2, 4'b0000, 4'b0000);
+      end
+      "stale_generation": begin
+        // Step the generation just before the markers of frame 6 and restart
+        // the trackers RESTART_WAIT cycles later, so that every lane raises
+        // its report of frame 6 with the old generation after the step.
+        longint step_cycle;
+        int     stale;
+        wait_frames(4);
+        expect_events(1, 4'b0000, 4'b0000);
+        while (position[0] < 6 * FRAME + OVERHEAD - 4) @(posedge clk);
+        generation <= 2'd1;
+        step_cycle = cycle;
+        stale      = 0;
+        fork
+          begin
+            repeat (RESTART_WAIT) @(posedge clk);
+            // restart every tracker, each sends its unlock report and relocks at frame 10
+            tracker_generation = 2'd1;
+            silent_unlock      = 1'b1;
+            for (int lane = 0; lane < 4; lane++) begin
+              unlock_from[lane] = 7;
+              relock_from[lane] = 10;
+              report_due[lane].push_back(cycle + REPORT_WAIT);
+              report_queue[lane].push_back(unlock_report());
+              epoch_queue[lane].push_back(write_epoch);
+            end
+          end
+          // count the reports of the old generation that arrive after the step
+          while (cycle < step_cycle + RESTART_WAIT + 2 * REPORT_WAIT) begin
+            @(posedge clk);
+            for (int lane = 0; lane < 4; lane++)
+              if (report_valid[lane] && report[lane].locked && report[lane].generation == 2'd0 &&
+                  report[lane].mfc == 4'd6) stale++;
+          end
+        join
+        if (stale != 4) fail($sformatf("%0d reports of frame 6 with the old generation after the step, expected 4",
+                                       stale));
+        if (commits != 1) fail("commit on reports of the old generation");
+        if (committed) fail("still committed after the generation step");
+        wait_written(9, 900);
+        if (commits != 1) fail("commit before the lanes relocked");
+        wait_frames(6);
+        expect_clean(2, 4, 4'b0000);
+        expect_damaged(5);
+        for (int frame = 6; frame <= 9; frame++) expect_no_frame(frame);
+        expect_clean(10, 13, 4'b0000);
+        foreach (log_entries[entry])
+          if (log_entries[entry].beats != BEATS && (!log_entries[entry].err || !log_entries[entry].eof))
+            fail("frame cut at the generation step without an error");
         expect_events(2, 4'b0000, 4'b0000);
       end
       "disable_in_check": begin
