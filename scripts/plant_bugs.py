@@ -24,6 +24,14 @@ RUNS = ["ci", "release"]
 DRAW_SEED = 20261221
 CHECKS = {"rtl": "sim", "lpf": "audit-constraints"}
 TB_CHECKS = {"sim"}
+
+# Unit testbench checks take the faulty file through RTL_OVERRIDE and write
+# into UNIT_OUT. Each has the patterns of a passed and of a failed case, read
+# from its make log and from the logs of its benches.
+UNIT_CHECKS = {
+    "unit-core": (r"^unit: \S+ (\S+) passed$", r"^unit: \S+ (\S+) FAILED"),
+    "unit-link": (r"^pass (\w+)$", r"^FAIL (\w+):"),
+}
 MINIMUM_ROWS = 3
 CHECK_TIMEOUT = 1800
 
@@ -294,6 +302,8 @@ def check_row(row, where):
         raise FaultError(f"{where}: only a replace row has a fault text")
     if row["status"] != "active" and row["note"] == "-":
         raise FaultError(f"{where}: a row marked {row['status']} needs its reason in the note")
+    if row["check"] in UNIT_CHECKS and not (row["file"].startswith("rtl/") and kind_of(row["file"]) == "rtl"):
+        raise FaultError(f"{where}: a {row['check']} check takes its faulty file from rtl/ only")
 
 
 def read_table(path):
@@ -462,6 +472,10 @@ def row_weight(row, args):
     """Rough simulation length of a row, so that the longest rows start first."""
     if kind_of(row["file"]) != "rtl":
         return 0
+
+    # A unit check runs every bench of its script, a few minutes, so start it first
+    if row["check"] in UNIT_CHECKS:
+        return float("inf")
     sizes = [case_symbols(name) for name in row_cases(row) or short_cases()]
     return max(max(sizes, default=0), sum(sizes) / args.case_jobs)
 
@@ -476,6 +490,47 @@ def tb_command(args, cases, file_list, build, fail_fast=True):
 
 def check_command(check, file_list, lpf):
     return ["make", "--no-print-directory"] + check.split() + [f"FILE_LIST={file_list}", f"LPF={lpf}"]
+
+
+def unit_environment(environment, unit_out, override=None):
+    environment = dict(environment, UNIT_OUT=unit_out)
+    environment.pop("RTL_OVERRIDE", None)
+    if override:
+        environment["RTL_OVERRIDE"] = override
+    return environment
+
+
+def unit_cases(check, log_path, unit_out):
+    """Cases that passed and cases that failed in a unit check's make log and bench logs."""
+    passed_pattern, failed_pattern = UNIT_CHECKS[check]
+    logs = [log_path]
+    if os.path.isdir(unit_out):
+        logs += sorted(os.path.join(unit_out, name) for name in os.listdir(unit_out) if name.endswith(".log"))
+    passed, failed = set(), set()
+    for path in logs:
+        with open(path, errors="replace") as handle:
+            text = handle.read()
+        passed.update(re.findall(passed_pattern, text, re.M))
+        failed.update(re.findall(failed_pattern, text, re.M))
+    return passed - failed, failed
+
+
+def judge_unit(row, status, log_path, unit_out):
+    """Verdict and report lines of a unit check on a faulty copy."""
+    named = row_cases(row)
+    passed, failed = unit_cases(row["check"], log_path, unit_out)
+    if status == 0:
+        return "ESCAPED", [f"  check '{row['check']}' passed on the faulty copy, see {log_path}"], "-"
+    if not failed:
+        return "not judged", [f"  check '{row['check']}' failed with status {status} but no unit case failed, "
+                              f"see {log_path}"], "-"
+    kept = [name for name in named if name not in failed]
+    if kept:
+        return "ESCAPED", [f"  check '{row['check']}' failed in {' '.join(sorted(failed))}, but not in "
+                           f"{' '.join(kept)} of the row, see {log_path}"], "-"
+    caught_by = " ".join(named) if named else " ".join(sorted(failed))
+    return "caught", [f"  check '{row['check']}' failed with status {status} in {' '.join(sorted(failed))}"], \
+        caught_by
 
 
 def check_environment(args, tb_run):
@@ -558,7 +613,8 @@ def plant(row, root, args):
         write_file_list(file_list)
         lpf = copy
     cases = row_cases(row)
-    report = [f"{row['id']}: {path}:{index + 1} ({how}), cases {' '.join(cases) or 'short, fail-fast'}",
+    every_case = "every unit case" if row["check"] in UNIT_CHECKS else "short, fail-fast"
+    report = [f"{row['id']}: {path}:{index + 1} ({how}), cases {' '.join(cases) or every_case}",
               f"  - {original.strip()}", f"  + {faulty.strip()}"]
 
     def result(verdict, details, caught_by="-"):
@@ -570,9 +626,16 @@ def plant(row, root, args):
         return result("not built", ["  the faulty design does not build, so the row must be retired"])
     tb_run = tb_command(args, cases, file_list, os.path.join(folder, "tb"))
     log_path = os.path.join(root, row["id"] + ".log")
-    status = run_logged(check_command(row["check"], file_list, lpf), log_path, check_environment(args, tb_run))
+    environment = check_environment(args, tb_run)
+    unit_out = os.path.join(folder, "unit")
+    if row["check"] in UNIT_CHECKS:
+        environment = unit_environment(environment, unit_out, os.path.dirname(copy))
+    status = run_logged(check_command(row["check"], file_list, lpf), log_path, environment)
     if status is None:
         return result("undecided", [f"  check timed out after {CHECK_TIMEOUT} s, see {log_path}"])
+    if row["check"] in UNIT_CHECKS:
+        verdict, details, caught_by = judge_unit(row, status, log_path, unit_out)
+        return result(verdict, details, caught_by)
     if status == 0:
         return result("ESCAPED", [f"  check '{row['check']}' passed on the faulty copy, see {log_path}"])
     with open(log_path, errors="replace") as handle:
@@ -605,7 +668,7 @@ def baseline(check, cases, root, args, tag):
     name = re.sub(r"\W+", "-", check)
     folder = os.path.abspath(os.path.join(root, f"baseline-{name}{tag}"))
     os.makedirs(folder, exist_ok=True)
-    missing = sorted(set(cases) - set(case_names()))
+    missing = [] if check in UNIT_CHECKS else sorted(set(cases) - set(case_names()))
     if missing:
         raise FaultError(f"rows of check '{check}' name missing cases: {', '.join(missing)}")
 
@@ -617,7 +680,19 @@ def baseline(check, cases, root, args, tag):
     log_path = folder + ".log"
     shown = f", cases {' '.join(sorted(cases))}" if cases else ""
     print(f"plant_bugs: baseline '{check}' on the unmodified design{shown}", flush=True)
-    status = run_logged(check_command(check, file_list, LPF), log_path, check_environment(args, tb_run))
+    environment = check_environment(args, tb_run)
+    unit_out = os.path.join(folder, "unit")
+    if check in UNIT_CHECKS:
+        environment = unit_environment(environment, unit_out)
+    status = run_logged(check_command(check, file_list, LPF), log_path, environment)
+
+    # A unit case that a row names must have run and passed here, or the row cannot be judged by it
+    if check in UNIT_CHECKS and status == 0:
+        passed, _ = unit_cases(check, log_path, unit_out)
+        missing = sorted(set(cases) - passed)
+        if missing:
+            raise FaultError(f"rows of check '{check}' name cases that did not pass on the unmodified design: "
+                             f"{', '.join(missing)}, see {log_path}")
     return status, log_path, time.monotonic() - start
 
 

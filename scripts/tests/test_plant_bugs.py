@@ -368,3 +368,111 @@ def test_missing_case_fails_the_baseline(repository):
     result = script(repository, "run", "--jobs", "2")
     assert result.returncode == 1
     assert "missing cases: no_such_case" in result.stderr
+
+
+# A unit bench stand-in. Case alpha fails when a file of RTL_OVERRIDE differs
+# from the reference outside its comments, and case beta always passes. The
+# core form prints its verdicts, the link form writes them into a bench log.
+BENCH = """import os, re, sys
+form = sys.argv[1]
+override = os.environ.get("RTL_OVERRIDE", "")
+out = os.environ.get("UNIT_OUT", "build/unit")
+os.makedirs(out, exist_ok=True)
+with open("build/unit_calls.txt", "a") as log:
+    log.write(f"{form} {override or '-'} {' '.join(sorted(os.listdir(override))) if override else '-'} {out}\\n")
+code = lambda path: re.sub(r"//.*", "", open(path).read())
+differs = bool(override) and any(code(os.path.join(override, name)) != code(os.path.join("reference", name))
+                                 for name in os.listdir(override))
+results = {"alpha": not differs, "beta": True}
+with open(os.path.join(out, "bench.log"), "w") as log:
+    for name, ok in results.items():
+        if form == "core":
+            print(f"unit: tb_stand_in {name} {'passed' if ok else 'FAILED'}")
+        else:
+            log.write(f"pass {name}\\n" if ok else f"FAIL {name}: a file differs\\n")
+sys.exit(0 if all(results.values()) else 1)
+"""
+
+UNIT_MAKEFILE = MAKEFILE + """
+unit-core:
+\tpython3 tb/unit/bench.py core
+
+unit-link:
+\tpython3 tb/unit/bench.py link
+"""
+
+
+@pytest.fixture
+def unit_repository(repository):
+    (repository / "tb/unit").mkdir(parents=True)
+    (repository / "tb/unit/bench.py").write_text(BENCH)
+    (repository / "Makefile").write_text(UNIT_MAKEFILE)
+    git(repository, "add", ".")
+    git(repository, "commit", "-q", "-m", "unit bench")
+    script(repository, "draw", "--rtl", "2", "--lpf", "1")
+    return repository
+
+
+def unit_calls(folder):
+    return [line.split() for line in (folder / "build/unit_calls.txt").read_text().splitlines()]
+
+
+def test_unit_rows_are_judged_by_their_cases(unit_repository):
+    add_row(unit_repository, "m004", "active", "pair <= {count, other};", "pair <= {other, count};",
+            cases="alpha", check="unit-core")
+    add_row(unit_repository, "m005", "active", "else hit <= 1'b0;", "else hit <= 1'b1;", cases="-",
+            check="unit-link")
+    commit_table(unit_repository)
+    result = script(unit_repository, "run", "--jobs", "2")
+    assert result.returncode == 0, result.stdout
+    assert "5 of 5 planted bugs caught" in result.stdout
+    assert "m005: rtl/tineola_top.sv:13 (exact), cases every unit case" in result.stdout
+
+    # Each row's bench takes only the faulty copy, and each baseline none
+    calls = unit_calls(unit_repository)
+    for form, row_id in (("core", "m004"), ("link", "m005")):
+        override = str(unit_repository / "build/mutants" / row_id / "rtl")
+        assert [form, override, "tineola_top.sv", str(unit_repository / "build/mutants" / row_id / "unit")] in calls
+        assert [form, "-", "-", str(unit_repository / f"build/mutants/baseline-unit-{form}/unit")] in calls
+    assert len(calls) == 4
+
+
+def test_unit_row_escapes_when_its_case_passes(unit_repository):
+    add_row(unit_repository, "m004", "active", "pair <= {count, other};", "pair <= {other, count};",
+            cases="beta", check="unit-link")
+    commit_table(unit_repository)
+    result = script(unit_repository, "run", "--jobs", "2")
+    assert result.returncode == 1
+    assert "m004 ESCAPED" in result.stdout
+    assert "failed in alpha, but not in beta of the row" in result.stdout
+
+
+def test_unit_check_that_passes_is_an_escape(unit_repository):
+    add_row(unit_repository, "m004", "active", "// Small top for planted-bug tests", "// Another title",
+            cases="-", check="unit-core")
+    add_row(unit_repository, "m005", "missed", "pair <= {count, other};", "pair <= {count, other};// same",
+            cases="-", check="unit-core", note="a comment only")
+    commit_table(unit_repository)
+    result = script(unit_repository, "run", "--jobs", "2")
+    assert result.returncode == 1
+    assert "m004 ESCAPED" in result.stdout
+    assert "check 'unit-core' passed on the faulty copy" in result.stdout
+    assert "m005 escaped, listed miss" in result.stdout
+
+
+def test_unit_case_must_pass_unmodified(unit_repository):
+    add_row(unit_repository, "m004", "active", "pair <= {count, other};", "pair <= {other, count};",
+            cases="alpha gamma", check="unit-core")
+    commit_table(unit_repository)
+    result = script(unit_repository, "run", "--jobs", "2")
+    assert result.returncode == 1
+    assert "name cases that did not pass on the unmodified design: gamma" in result.stderr
+
+
+def test_unit_check_takes_rtl_files_only(unit_repository):
+    add_row(unit_repository, "m004", "active", 'LOCATE COMP "hit" SITE "B4";', 'LOCATE COMP "hit" SITE "C4";',
+            cases="-", check="unit-link", file="constraints/tineola.lpf")
+    commit_table(unit_repository)
+    result = script(unit_repository, "run")
+    assert result.returncode == 1
+    assert "takes its faulty file from rtl/ only" in result.stderr
