@@ -29,7 +29,7 @@ sources() {
 
 tracker_rtl=$(sources tb/ecp5/DP16KD.v rtl/tineola_pkg.sv rtl/metric_ram.sv rtl/frame_tracker.sv)
 buffer_rtl=$(sources rtl/tineola_pkg.sv rtl/cdc_sync.sv rtl/reset_sync.sv rtl/skew_buffer.sv)
-link_rtl=$(sources rtl/tineola_pkg.sv rtl/cdc_sync.sv rtl/reset_sync.sv rtl/metric_ram.sv rtl/frame_tracker.sv
+link_rtl=$(sources rtl/tineola_pkg.sv rtl/cdc_sync.sv rtl/reset_sync.sv rtl/metric_ram.sv rtl/frame_tracker.sv \
   rtl/skew_buffer.sv rtl/link_subcarrier.sv)
 
 # declare the EBR primitive for lint
