@@ -450,17 +450,59 @@ name.
      - As ``hold_kept_at_reset``, judged by the link subcarrier testbench
      - The link subcarrier testbench
 
+On the core side, ``tb/unit/core/run.sh`` lints ``core_subcarrier`` and
+``output_path`` with every warning fatal, and runs the core subcarrier,
+output path and tick pairing testbenches in Verilator, each case as a run of
+its own that must print its ``PASS`` line. The core subcarrier testbench
+drives one ``core_subcarrier`` with four lanes of 1,024-symbol frames,
+written into behavioural skew buffers on 24 of every 25 cycles, and sends
+each lane's report 6 cycles after its marker is written, as a tracker would.
+Every beat written into the output FIFO is compared with the payload that
+was sent. At every commit of every case, the latest report of each enabled
+lane must carry the generation in use. The case below checks the generation
+rule of a ``FRAME_LENGTH`` change (specification, Changing the mode in
+operation).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Case
+     - Stimulus and expected result
+   * - ``stale_generation``
+     - The lanes, skewed by 0 to 12 symbols, lock and commit. The
+       generation input steps 4 symbols before lane 0 writes the marker of
+       frame 6, and the trackers restart 40 cycles (400 ns) later, so every
+       lane raises its report of frame 6 with the old generation and it
+       arrives after the step. Each lane then sends its unlock report and
+       locks again at frame 10 with the new generation. No commit may
+       follow the old reports, the frame in progress (5) ends with
+       ``out_err``, frames 6 to 9 are not sent, and exactly one commit
+       follows the reports of frame 10, after which frames 10 to 13 are
+       clean and no lane is charged. The case fails unless exactly four
+       reports of frame 6 with the old generation arrived after the step.
+       The frame length input stays at 1,024, because the core takes the
+       change from the generation alone
+
+Both scripts take replacement files for ``rtl/`` from the folder that
+``RTL_OVERRIDE`` names, and write their builds and logs into the folder that
+``UNIT_OUT`` names (by default ``build/link/unit`` and ``build/core/unit``).
+A file in that folder without a namesake in ``rtl/`` stops the run. The
+planted-bug rows of the unit checks use both (see Planted bugs).
+
 Planted bugs
 ------------
 
 ``make mutants`` and ``make mutants-release`` plant the faults of
-``tests/mutants/table.tsv`` in copies of the design and run each row's
-check on it (README, Planted bugs). The targeted rows replace one line
-each, to break one rule of the design, and name the cases that must catch
-the fault. They were found by running each fault against the cases that
-exercise its rule, and a row names the shortest case that failed, or one
-case in each direction where the rule has two. The drawn rows name the case
-that failed first when they ran on every case of short frames.
+``tests/mutants/table.tsv`` in copies of the design and run each row's check
+on it (README, Planted bugs). The targeted rows replace one line each, to
+break one rule of the design, and name the cases that must catch the fault.
+Most rows are judged by cases of the top-level testbench, and two (m013 and
+m014) by cases of the unit testbenches. They were found by running each
+fault against the cases that exercise its rule, and a row names the shortest
+case that failed, or one case in each direction where the rule has two. The
+drawn rows name the case that failed first when they ran on every case of
+short frames.
 
 .. list-table::
    :header-rows: 1
@@ -532,19 +574,19 @@ that failed first when they ran on every case of short frames.
      - 76
    * - m013
      - ``alignment_arbiter``, generation filter of the reports off
-     - ``mode_down``, ``mode_up``, ``mode_in_reset``, ``ber_mode_down``,
-       ``ber_mode_up``
-     - None, listed miss
-     - release
-     - 135
+     - Core unit case ``stale_generation``
+     - Commit on the reports of frame 6 with generation 0 while generation
+       1 is in use
+     - CI
+     - 98
    * - m014
      - ``frame_tracker``, no hold for the first configuration set after a
        link reset
-     - ``mode_in_reset``, ``reset_link``, ``ber_traffic_long``,
-       ``ber_traffic_short``
-     - None, listed miss
-     - release
-     - 124
+     - Link unit case ``config_hold``
+     - Tracker active while held after the start, 653 words with flags or
+       events from cycle 1,184 and 2 reports
+     - CI
+     - 100
    * - m015
      - ``marker_barrier``, markers pass without waiting for each other, so
        a slip is not taken up at the marker
@@ -576,11 +618,15 @@ that failed first when they ran on every case of short frames.
      - 95
 
 The times come from one run of ``make mutants`` at ``55afef7`` and one of
-``make mutants-release`` at ``66131e9``, each started with an empty ``ccache``
-and three rows at a time. Each includes the row's Verilator build (about
-55 s).
-Rows m005 and m006 change the I/O type of two bus pins, and the constraint
-audit catches both in under a second.
+``make mutants-release`` at ``66131e9``, each started with an empty
+``ccache`` and three rows at a time. Each includes the row's Verilator build
+(about 55 s). The times of m013 and m014 come from the first runs of
+``plant_bugs.py run --only m013 m014`` that built each row's unit
+testbenches (at ``85d627e`` and ``7e01123``), with no earlier build of those
+testbenches in ``ccache``. In ``make mutants`` at ``687c3fc``, with those
+builds in ``ccache``, they took 25 and 29 s. Rows m005 and m006 change the
+I/O type of two bus pins, and the constraint audit catches both in under a
+second.
 
 In those trial runs, before the table was committed, other cases gave the
 following results. Every case named below passed on m010 and m015, and
@@ -608,8 +654,13 @@ failed on the other rows.
    * - m018
      - ``tick_squelch``
 
-Two rows are listed misses, which every case passes. Row m014 also passed
-``lane_reset`` and ``reset_pin`` in the trial runs.
+Rows m013 and m014 are judged by the unit testbenches, because no
+top-level case can show either fault. As listed misses they were run on
+``mode_down``, ``mode_up``, ``mode_in_reset``, ``ber_mode_down`` and
+``ber_mode_up`` (m013) and on ``mode_in_reset``, ``reset_link``,
+``ber_traffic_long`` and ``ber_traffic_short`` (m014), and every case
+passed. Row m014 also passed ``lane_reset`` and ``reset_pin`` in the trial
+runs.
 
 * m013. Only a report raised between the generation step in the core and
   the restart of its tracker, a window of a few hundred nanoseconds, still
@@ -623,15 +674,35 @@ Two rows are listed misses, which every case passes. Row m014 also passed
   case allows. Only a ``THRESHOLDS`` write during the reset would show, for
   one frame, and the model takes ``THRESHOLDS`` from the setup only.
 
+The core case ``stale_generation`` places the reports of all four lanes in
+the window of m013, and the link case ``config_hold`` holds the
+configuration set back for 1,834 cycles after the start and for 884 cycles
+after a link reset, while a tracker without the hold searches and locks at
+once. The exact fault of m014 (``config_seen`` tied to 1) never holds the
+tracker. ``tb/unit/link/mutants.sh`` plants two other faults of the same
+line (``hold_kept_at_reset`` and ``hold_without_set``), for which
+``config_hold`` is also the case that must fail.
+
+A unit check runs the whole script of its side with the faulty file in
+``RTL_OVERRIDE``, and the row's unit cases must fail in it. A unit check that
+passes on the faulty copy, or fails only in other cases, is an escape, and
+one that fails without a failing case has not judged the row. The unit cases
+that a row names must pass on the unmodified design, which runs the same
+script beside the rows.
+
 Row m009 is the only row judged at a bit error ratio of 3e-2. The other
 cases of the mode, at 0 and 1e-3, catch it as well, because a line of the
 other length keeps hitting every second or third frame at any ratio.
 
 The check fails when an active row escapes. With the cases of m016 set to
 ``basic`` in an uncommitted table, ``plant_bugs.py run --only m016
---uncommitted`` planted the shortened skew check, every case passed, and
-the run ended with ``m016 ESCAPED`` and ``0 of 1 planted bugs caught``
-and exit status 1.
+--uncommitted`` planted the shortened skew check, every case passed, and the
+run ended with ``m016 ESCAPED`` and ``0 of 1 planted bugs caught`` and exit
+status 1. The same holds for a unit check. With the cases of m013 set to
+``commit`` in a copy of the table, ``plant_bugs.py run --only m013
+--uncommitted --table`` on that copy at ``687c3fc`` reported ``check
+'unit-core' failed in stale_generation, but not in commit of the row`` and
+``m013 ESCAPED``, and exited with status 1.
 
 Primitive models
 ----------------

@@ -347,12 +347,17 @@ over 28 rows (8.11 ns).
     another case makes the row escape until its cases are updated. The rows
     of the successor rule (m009) and of the squelch at a length change
     (m011) run only in `make mutants-release`, because their cases take
-    whole 4,096 and 6,144-symbol frames. Two targeted rows are listed
-    misses that every case passes, the arbiter's generation filter (m013)
-    and the hold for the first configuration set (m014), with the reasons
-    in `doc/verification.rst` (Planted bugs). Only m009 is judged by cases
-    at 3e-2 (`ber_other_down` and `ber_other_up`). The rows build the
-    testbench at `-Og`, while `make sim` builds it at `-Os`.
+    whole 4,096 and 6,144-symbol frames. No top-level case can show the
+    arbiter's generation filter (m013) or the hold for the first
+    configuration set (m014), for the reasons in `doc/verification.rst`
+    (Planted bugs), so these two rows are judged by unit testbench cases,
+    `stale_generation` of the core and `config_hold` of the link. Those
+    cases drive one unit with directed stimulus and no line errors, so the
+    rows show that each rule is kept in its unit, not that the image keeps
+    it at a real `FRAME_LENGTH` write or link reset. Only m009 is judged by
+    cases at 3e-2 (`ber_other_down` and `ber_other_up`). The rows build the
+    testbench models at `-Og`, while `make sim` and `make unit` build them
+    at `-Os`.
 21. **Unit testbench of the tracker.** The link unit testbenches check the
     successor rule, the report generation and the hold for the first
     configuration set in directed cases of 512 and 768-symbol frames with no
@@ -481,9 +486,11 @@ to run fewer seeds at once.
 `tests/mutants/table.tsv` lists faults that are planted in copies of the
 design under `build/mutants/`. A row plants its fault in a copy of its own
 file only, and its check runs with a file list (`FILE_LIST`) or constraint
-file (`LPF`) that names the copy. A row therefore builds the same
-testbench from the same source paths in every run, which `ccache` can
-reuse.
+file (`LPF`) that names the copy. A unit check takes the copy from the
+folder that `RTL_OVERRIDE` names instead, in place of its namesake in
+`rtl/`, and writes into its own folder (`UNIT_OUT`). A row therefore builds
+the same testbench from the same source paths in every run, which `ccache`
+can reuse.
 
 | Column | Content |
 |---|---|
@@ -491,28 +498,43 @@ reuse.
 | `status` | `active` (must be caught), `missed` (listed miss, run but not judged), `equivalent` (shown equal, not run), `retired` (does not build, or its logic was deleted) |
 | `file`, `line` | File and exact text of the line that takes the fault |
 | `operator` | A drawn operator, or `replace` for a targeted row |
-| `check` | Make target that must fail on the faulty copy (`sim` or `audit-constraints`) |
-| `cases` | Testbench cases of a `sim` check, or `-` for every case of short frames |
+| `check` | Make target that must fail on the faulty copy (`sim`, `audit-constraints`, `unit-core` or `unit-link`) |
+| `cases` | Testbench cases of a `sim` check, or `-` for every case of short frames. Unit cases that must fail in a unit check, or `-` for any case of the unit script |
 | `run` | `ci` for `make mutants`, `release` for `make mutants-release` |
 | `note` | What a targeted fault breaks, and the reason of every `missed` or `equivalent` row |
 | `fault` | New text of the line for `replace`, `-` for a drawn operator |
 
 A `sim` check runs `tb/run_cases.py --fail-fast` on the row's cases, two at
-a time, or on the short cases (`--short`) when the row names none. The
-rows, the cases that catch them and where each runs are listed in
-`doc/verification.rst` (Planted bugs). A run fails when the check of an
-active row passes on its faulty copy, when a check fails on the unmodified
-design, when a line is not found or found more than once, when a faulty
-design does not build, and when a testbench check fails without a failing
-case. The unmodified design runs every case that a row names, beside the
-rows, and then every other case that caught a row. A listed miss is
-planted and run, and the run only reports its verdict, so a listed miss
-that becomes caught is seen.
+a time, or on the short cases (`--short`) when the row names none. A unit
+check runs the whole unit script of its side (`tb/unit/core/run.sh` or
+`tb/unit/link/run_tests.sh`) on the faulty copy, and every unit case that
+the row names must fail. A unit check that passes, or fails only in other
+cases, is an escape. The rows, the cases that catch them and where each
+runs are listed in `doc/verification.rst` (Planted bugs). A run fails when
+the check of an active row passes on its faulty copy, when a check fails on
+the unmodified design, when a line is not found or found more than once,
+when a faulty design does not build, when a testbench or unit check fails
+without a failing case, and when a unit case that a row names does not pass
+on the unmodified design. The unmodified design runs every case that a row
+names, beside the rows, and then every other case that caught a row. A
+listed miss is planted and run, and the run only reports its verdict, so a
+listed miss that becomes caught is seen.
 
-| Target | Rows | Time from an empty `ccache` |
+| Target | Rows | Time |
 |---|---|---|
-| `make mutants` (CI) | 10 RTL and 2 constraint rows | 306 s at `55afef7` |
-| `make mutants-release` | 2 active rows and 2 listed misses | 210 s at `66131e9` |
+| `make mutants` (CI) | 10 RTL rows on the top-level testbench, 2 on unit testbenches, 2 constraint rows | 312 s at `687c3fc` |
+| `make mutants-release` | 2 RTL rows | 97 s at `687c3fc` |
+
+At `687c3fc` the top-level testbench had not been built before in that
+build folder, while the unit testbenches of rows m013 and m014 were already
+in `ccache` and their unmodified builds were kept from an earlier run, so
+the unit rows took 25 and 29 s and their baselines 3 and 6 s. Built without
+those, each unit row took about 100 s on its own, and so does each unit
+script on the unmodified design, which runs beside the rows. No run of
+`make mutants` with the unit testbenches built from nothing has been made.
+Before the unit rows, `make mutants` took 306 s at `55afef7`, and `make
+mutants-release` 210 s at `66131e9` with m013 and m014 as listed misses,
+both from an empty `ccache`.
 
 Three rows run at a time, each on two cores (`MUTANT_JOBS` and
 `MUTANT_CASE_JOBS`), so a run takes six cores. Every RTL row needs its own
