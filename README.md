@@ -366,11 +366,12 @@ over 28 rows (8.11 ns).
     specification does not fix it. The planted faults of these testbenches
     (`tb/unit/link/mutants.sh`) are run by hand, outside `make unit`,
     `make mutants` and CI.
-22. **CI time.** `.ci/run` took 492 s from a clean clone of `00f3496` on
+22. **CI time.** `.ci/run` took 508 s from a clean clone of `d65aa94` on
     a machine with 15 cores, against 1,082 s at `9517f12`, with the six
-    cases at 3e-2 added (`runs/ci/README.md`). The steps run side by side
-    and used about 8.5 cores on average, so a machine with fewer cores
-    takes longer, and synthesis, 446 s on one core, is the longest chain.
+    cases at 3e-2 and eight planted rows added (`runs/ci/README.md`). The
+    steps run side by side and used about 9 cores on average, so a machine
+    with fewer cores takes longer. The planted bugs (500 s) and synthesis
+    (426 s on one core) are the longest chains.
     `make sim` is no longer part of CI, because the coverage run judges
     every case bit for bit. The planted-bug rows build at `-Og` and the
     coverage build keeps its own options, so the build that `make sim`

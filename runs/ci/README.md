@@ -22,21 +22,25 @@ through `ccache`, and the baseline runs only those cases. No case was
 dropped, shortened or thinned, and the six cases at 3e-2 were added
 between the two runs.
 
-| Step | Before, `9517f12` (s) | After, `00f3496` (s) |
-|---|---:|---:|
-| Packages | 9 | 8 |
-| `lint` | 10 | 13 |
-| `audit` | 7 | 20 |
-| `sim` (32 cases) | 319 | not run, judged in `coverage` |
-| `coverage` | 345 (32 cases) | 443 (38 cases) |
-| `mutants` | 392 | 403 |
-| `unit` | 462 | 244 (`unit-core`), 266 (`unit-host`), 321 (`unit-link`), side by side |
-| `model-test` | 157, after `unit` | 324, side by side |
-| `synth`, `isolation`, `pack` | 359 | 484 |
-| Total of `.ci/run` | 1,082 | 492 |
+| Step | Before, `9517f12` (s) | After, `00f3496` (s) | After, `d65aa94` (s) |
+|---|---:|---:|---:|
+| Packages | 9 | 8 | 8 |
+| `lint` | 10 | 13 | 14 |
+| `audit` | 7 | 20 | 19 |
+| `sim` (32 cases) | 319 | not run, judged in `coverage` | not run, judged in `coverage` |
+| `coverage` | 345 (32 cases) | 443 (38 cases) | 402 (38 cases) |
+| `mutants` | 392 (6 rows) | 403 (12 rows) | 500 (14 rows) |
+| `unit` | 462 | 244, 266 and 321 side by side | 223, 237 and 292 side by side |
+| `model-test` | 157, after `unit` | 324, side by side | 295, side by side |
+| `synth`, `isolation`, `pack` | 359 | 484 | 473 |
+| Total of `.ci/run` | 1,082 | 492 | 508 |
 
-In the run of `00f3496` the steps loaded the machine with about 8.5 cores on
-average (69 minutes of user time in 8 minutes), and another job used up to 6
-cores during it. Synthesis, 446 s on one core, is now the longest chain, so
-a machine with fewer cores is limited first by the processor time of the
-parallel steps. The slowest case is still `host_pins`, inside `coverage`.
+The unit columns give `unit-core`, `unit-host` and `unit-link`. At
+`d65aa94` two more planted rows, m013 and m014, are judged by the core and
+link unit testbenches, whose builds the planted-bug chain adds. In the run of
+`00f3496` another job used up to 6 cores, and the run of `d65aa94` had the
+machine to itself. The steps used about 9 cores on average (75 minutes of
+user time in 8.5 minutes), so a machine with fewer cores is limited first by
+the processor time of the parallel steps. The planted bugs (500 s) and
+synthesis (426 s on one core) are the longest chains, and the slowest case
+is still `host_pins`, inside `coverage`.
