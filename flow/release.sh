@@ -108,7 +108,8 @@ cat "$folder/pnr.log"
       "$build"/full_length/summary.md "$build"/pnr/g8_seeds.md "$build"/pnr/g7_seeds.md \
       "$build"/pnr/g8_s*/summary.md "$build"/pnr/g7_s*/summary.md \
       "$build"/pnr/g8_s"$seed"/crossings.md "$build"/pnr/g8_s"$seed"/io_budget.md \
-      "$build"/pnr/g7_s"$seed"/crossings.md "$build"/pnr/g7_s"$seed"/io_budget.md; do
+      "$build"/pnr/g7_s"$seed"/crossings.md "$build"/pnr/g7_s"$seed"/io_budget.md \
+      "$build"/pnr/g8_s"$seed"/reset_reach.txt "$build"/pnr/g7_s"$seed"/reset_reach.txt; do
     if [ -f "$file" ]; then cat "$file"; echo; else echo "MISSING: $file"; echo; failed="${failed:+$failed, }missing $file"; fi
   done
   echo "## Step times"
