@@ -458,12 +458,13 @@ Place and route, the bitstream and the Murphi models are not part of CI.
 | `make mutants-release` | The planted bugs of the release rows of `tests/mutants/table.tsv`, whose cases take whole 4,096 and 6,144-symbol frames (see Planted bugs) |
 | `make crossings GRADE=8` | Every clock crossing of the committed seed's routed design against the crossing table, with its routed delay bounded |
 | `make io-budget GRADE=8` | Margins of the external interface budgets, and the I/O cells of the routed design |
+| `make reset-reach GRADE=7` | Every register pin that a `link_host` copy of `host_rst` reaches through up to four logic cells in the committed seed's routed design, listed in `reset_reach.txt`, failing when one is a load enable of the counter crossing |
 | `make netlist-smoke` | The `smoke` case on the synthesized netlist, bit-exact |
 | `make four-state` | The yosys elaboration in Icarus from reset through the first frame of `smoke`, no unknown control output |
 | `make full-length` | 6,144 and 4,096-symbol frames on all 16 lanes at +200 and -200 ppm, without line errors and at a bit error ratio of 3e-2, eight runs. Payload rate, FIFO levels, skew buffer fill, commits and squelches are measured, and the sync word error ratio of the runs at 3e-2 is taken from the lane counters. At `103d920`, `tb/full_length.py --jobs 4`, which the target runs, passed all eight in 296 s (`runs/full_length/README.md`) |
 | `make endpoint-slack GRADE=7 SEED=1 CLOCK=core_clk` | Every endpoint of one clock within `SLACK_MARGIN` (1.0 ns) of the clock table's period in that seed's routed design, with the worst paths and the endpoints grouped by start and end, listed in `endpoint_slack_core_clk.txt` of the seed's folder. Clock skew and hold are not taken into account |
-| `runs/ooc/core/ooc.sh <unit> <grade>` and `runs/ooc/link/run_ooc.sh` | One unit placed and routed out of context, a third above its clocks (`runs/ooc/core/README.md`, `runs/ooc/link/README.md`) |
-| `make release` | From a clean checkout (`flow/release.sh`): the package check, synthesis, then every seed of both grades with bitstreams, crossings and budgets in the background, while `ci`, `synth-units`, `fold-equivalence`, `netlist-smoke`, `four-state` and `full-length` run; figures in `build/release/summary.md` |
+| `runs/ooc/core/ooc.sh <unit> <grade> [seed]` and `runs/ooc/link/run_ooc.sh` | One unit placed and routed out of context, a third above its clocks (`runs/ooc/core/README.md`, `runs/ooc/link/README.md`) |
+| `make release` | From a clean checkout (`flow/release.sh`): the package check, synthesis, then every seed of both grades with bitstreams, crossings, budgets and the reset reach in the background, and the fold equivalence, while `ci`, `synth-units`, `netlist-smoke`, `four-state`, `full-length`, `mutants-release` and `model` run; figures in `build/release/summary.md` |
 
 nextpnr runs without `--timing-allow-fail` and without an option that allows
 unconstrained pins. When a clock or hold check fails, nextpnr still writes the
