@@ -24,6 +24,61 @@ reaches the registers over SPI.
 Figures below name the commit and the run that made them. Runs outside CI
 are recorded under `runs/`.
 
+### Release 3.1
+
+Release 3.1 runs the RTL at the operating point with the settings that
+ship, plants a fault in every rule of the commit and of the 4,096-symbol
+mode, and keeps the closure of release 3.0 with the same pins, banks, I/O
+standards and clock rates. `make release` ran from a clean clone of commit
+`c548788` with an empty home folder and ended with "every check passed"
+after 3,005 s (record in `runs/release/README.md`, section Release 3.1
+run). Later commits change only this README and the run records under
+`runs/`. `DEVICE_ID` reads `0x7D5E0301`, release 3.1.
+
+| Check | Result at `c548788` |
+|---|---|
+| CI (lint, audit, model and script tests, 38 testbench cases judged bit for bit in the coverage run, unit testbenches, isolation check, planted bugs) | Passed, 794 s inside the release run, 508 s from a clean clone of `d65aa94` |
+| Cases at 3e-2 with the shipped `QUALIFY_TIME`, thresholds and `SKEW_LIMIT`, both modes | 6 of 6 bit-exact: cold start, slips, a lost clock and a dead lane that relock within 8 frames, mode changes each way (2.60 and 2.74 frames), a line in the other length each way with `out_err` until lock is lost |
+| Full-length runs at 3e-2, +200 and -200 ppm, both modes | Passed, 7.9391 and 7.9358 Gb/s at 6,144 symbols, 7.9078 and 7.9047 Gb/s at 4,096, one commit per subcarrier, no squelch, no refused FIFO write |
+| Full-length runs without line errors | Passed, the same rates as release 3.0 |
+| Planted bugs | 14 of 14 CI rows and 2 of 2 release rows caught, among them the successor rule, the `out_err` of a frame opened on a miss, the squelch at a length change, the report generation and its filter, the configuration hold, the slip barrier, the skew limit, the isolation of one subcarrier's link reset and squelch from the others, and the check word label |
+| Synthesis and packing | 32,906 LUT4 and 5,363 CCU2C (43,632 LUTs), 56,729 flip-flops, 136 of 208 EBRs |
+| Equivalence of the folded flip-flop controls | Passed, 79,486 of 79,486 points |
+| Grade 7 timing, committed seed 1 and one other | Met on all four seeds, worst slack 0.612 ns (seed 1) |
+| Grade 8 timing, committed seed 1 and one other | Met on all four seeds, worst slack 1.673 ns (seed 1) |
+| Reset reach of the routed design, seed 1 | Passed on both grades, no `host_rst` copy reaches a load enable of the counter crossing |
+| Clock crossings of the routed design, seed 1 | Passed on both grades, smallest margins 1.658 ns (grade 8) and 1.343 ns (grade 7) |
+| External interface budgets, seed 1 | Passed on both grades, the grade 7 LVDS receive figures marked as assumed |
+| Line coverage | 99.5%, 1,673 of 1,681 lines, 6 excluded with reasons |
+| Smoke test on the synthesized netlist, four-state run | Passed |
+| Murphi models | Passed, with both planted faults giving their counterexamples, 146 s |
+| Grade 8 and grade 7 bitstreams | Packed with `ecppack`, not kept |
+
+MHz of commit `c548788` in its release run, hold met (no violation) on
+every seed:
+
+| Clock | Target | g7 s1 | g7 s2 | g7 s3 | g7 s4 | g8 s1 | g8 s2 | g8 s3 | g8 s4 |
+|---|---|---|---|---|---|---|---|---|---|
+| `core_clk` | 130.01 | 141.24 | 149.23 | 150.04 | 151.52 | 170.91 | 169.32 | 166.31 | 169.52 |
+| `link_clk[0]` | 125.03 | 147.89 | 138.87 | 155.69 | 155.96 | 158.10 | 167.31 | 175.50 | 172.09 |
+| `link_clk[1]` | 125.03 | 139.59 | 141.20 | 151.06 | 143.25 | 169.64 | 162.36 | 167.67 | 172.98 |
+| `link_clk[2]` | 125.03 | 137.61 | 149.90 | 136.39 | 147.75 | 177.65 | 170.65 | 169.89 | 174.13 |
+| `link_clk[3]` | 125.03 | 146.91 | 150.78 | 141.48 | 141.48 | 168.21 | 169.95 | 161.32 | 165.70 |
+| `out_clk` | 140.02 | 178.44 | 160.10 | 162.73 | 167.36 | 209.95 | 205.59 | 201.25 | 210.26 |
+| `ref_clk` | 25.00 | 108.41 | 109.64 | 105.88 | 106.28 | 135.87 | 136.99 | 111.01 | 129.57 |
+
+The one RTL change takes the reset off the per-word load enables of the
+counter crossing, whose reset route had missed grade 7 `core_clk` on seed 2
+of release 2.0 (known issue 1). Grade 7 `core_clk` is now set inside the
+arbiter on seed 1. The cases at 3e-2 place the first sync word after the
+latest tracker start, so the model's eight timing corners fix the first
+committed frame and the comparison stays bit-exact from it
+(`doc/verification.rst`). Every unit timed alone on grade 7 at `585d393`
+meets its target on four seeds (known issue 3). Open: the listed known
+issues, among them thin margins of two units out of context, cases at 3e-2
+that are single seeds with no clock return inside the tracker's start
+window, and two planted rows judged only in unit testbenches.
+
 ### Release 3.0
 
 Release 3.0 adds the 4,096-symbol frame as a second product mode beside
@@ -32,13 +87,8 @@ modes), and closes the same netlist for both modes on grades 7 and 8 with
 the release 1.0 pins, banks, I/O standards and clock rates. `make release`
 ran from a clean clone of commit `c79504a` with an empty home folder and
 ended with "every check passed" after 2,715 s (record in
-`runs/release/README.md`, section Release 3.0 run). Later commits change
-only this README, the run records under `runs/` and the figures that
-`doc/design_review.rst`, `doc/vectors.rst` and `doc/verification.rst` quote
-from the run, and add the six testbench cases at 3e-2 (`tests/cases/ber_*`),
-their generator in the model, its tests and their description. No later
-commit changes `rtl/`, `flow/` or the constraints. `DEVICE_ID` reads
-`0x7D5E0300`, release 3.0.
+`runs/release/README.md`, section Release 3.0 run). `DEVICE_ID` read
+`0x7D5E0300`.
 
 | Check | Result at `c79504a` |
 |---|---|
@@ -189,24 +239,27 @@ over 28 rows (8.11 ns).
 | Lock within eight frames in 99.9% of acquisitions at 3e-2 | 8,000 of 8,000 cold starts, one-sided 95% lower bound 99.963% | `623e9f1`, `runs/statistics/README.md` |
 | Relock within eight frames of a returning clock | 8,000 of 8,000, lower bound 99.963%, worst trial 7.69 frames | `623e9f1`, `runs/statistics/README.md` |
 | No squelch from line errors in lock | 0 squelches, losses and false slips in 1e7 locked lane-frames | `623e9f1`, `runs/statistics/README.md` |
-| RTL matches the model bit for bit on short frames with skew, swaps, inversions, slips, lost clocks, each reset alone, drifting clocks and cut SPI transfers | 32 of 32 testbench cases pass | `c79504a`, `make sim` in the release run |
-| RTL matches the model bit for bit in the 4,096-symbol mode: skew up to the limit, swaps, inversions, slips, a lost clock, mode changes each way, a line in the other length each way, a gated pause and a tick inside a squelch | 8 mode cases of the 32 pass, mode changes timed at 2.54 to 2.80 frames against 8 | `c79504a`, `make sim` in the release run |
-| RTL matches the model bit for bit at 3e-2 on every lane with the shipped `QUALIFY_TIME`, thresholds and `SKEW_LIMIT`, in both modes: cold start, slips, a lost clock and a dead lane relocking within 8 frames of their return, mode changes each way, a line in the other length each way | 6 of 6 `ber_` cases pass, relock 2.98 to 3.98 frames after a return, mode changes timed at 2.60 and 2.74 frames against 8 | `a866d29` and `8dfde4f`, `tb/run_cases.py` on the six cases |
+| RTL matches the model bit for bit on short frames with skew, swaps, inversions, slips, lost clocks, each reset alone, drifting clocks and cut SPI transfers | 38 of 38 testbench cases pass | `c548788`, `make coverage` in the release run |
+| RTL matches the model bit for bit in the 4,096-symbol mode: skew up to the limit, swaps, inversions, slips, a lost clock, mode changes each way, a line in the other length each way, a gated pause and a tick inside a squelch | 8 mode cases pass, mode changes timed at 2.54 to 2.80 frames against 8 | `c548788`, `make coverage` in the release run |
+| RTL matches the model bit for bit at 3e-2 on every lane with the shipped `QUALIFY_TIME`, thresholds and `SKEW_LIMIT`, in both modes: cold start, slips, a lost clock and a dead lane relocking within 8 frames of their return, mode changes each way, a line in the other length each way | 6 of 6 `ber_` cases pass, relock 2.98 to 3.98 frames after a return, mode changes timed at 2.60 and 2.74 frames against 8 | `c548788`, `make coverage` in the release run |
 | 4,096-symbol mode at 3e-2: false lock, lock and relock within eight frames, no squelch in lock | 3.8e-9, 8,000 of 8,000 (worst 7.03 frames), 8,000 of 8,000 relocks (worst 7.60 frames with `QUALIFY_TIME` 400), 0 squelches in 1e7 lane-frames | `b811691`, `runs/statistics/README.md` |
 | Each reset alone in mid-traffic, with an access in the first core cycle after it | Cases `reset_pin`, `reset_core`, `reset_out`, `reset_link`, `reset_lane` pass | `620f1ef`, `make sim` in the release run |
-| Planted bugs caught by CI | 6 of 6 active rows caught (2 more rows equivalent, with reasons) | `c79504a`, `make mutants` in the release run |
-| CI passes from a clean clone with an empty home folder | 1,082 s, every step passed (1,155 s inside the release run of `c79504a`) | `9517f12`, `.ci/run` |
-| Commit protocol model-checked | Both Murphi models pass in under five minutes each | `071671c`, `make model`, `runs/statistics/models.md` |
+| Planted bugs caught | 14 of 14 CI rows (`make mutants`) and 2 of 2 release rows (`make mutants-release`), 2 more rows equivalent with reasons | `c548788`, release run |
+| CI passes from a clean clone with an empty home folder, within 15 minutes | 508 s, every step passed (794 s inside the release run of `c548788`) | `d65aa94`, `.ci/run`, `runs/ci/README.md` |
+| Commit protocol model-checked | Both Murphi models pass, and both planted faults of the out reset rule give their counterexamples, 146 s | `c548788`, `make model` in the release run |
 | Every port on its pin, bank and I/O standard | Constraint audit passes, 25 bad inputs fail it | `620f1ef`, `make audit` in the release run |
-| Line coverage of at least 90% | 99.2% | `c79504a`, `make coverage` in the release run |
-| Bus payload at the stated rates | 7.9391 Gb/s at +200 ppm in the 6,144-symbol mode and 7.9078 Gb/s in the 4,096-symbol mode, no overflow, lost or repeated beat | `c79504a`, `make full-length` in the release run, `runs/release/README.md` |
-| No unknown control output after reset in a four-state run | 3 frames per subcarrier, no unknown sample after reset | `c79504a`, `make four-state` in the release run |
-| Grade 7 timing on the committed seed and one other, hold included, same pins and rates, one netlist for both modes | All four seeds meet every clock, `core_clk` at 144.72 to 156.18 MHz, slowest `link_clk` 136.30 MHz | `c79504a`, `make release`, `runs/release/README.md` |
-| Grade 8 timing on the same netlist, committed seed and one other | All four seeds meet every clock, `core_clk` at 166.14 to 170.71 MHz | `c79504a`, `make release`, `runs/release/README.md` |
-| Fold of the flip-flop controls proved on the synthesized units | 79,486 of 79,486 equivalence points, a planted difference fails it | `c79504a`, `make fold-equivalence` in the release run |
+| Line coverage of at least 90% | 99.5% | `c548788`, `make coverage` in the release run |
+| Bus payload at the stated rates | 7.9391 Gb/s at +200 ppm in the 6,144-symbol mode and 7.9078 Gb/s in the 4,096-symbol mode, the same at 3e-2 on every lane, no overflow, squelch, lost or repeated beat | `c548788`, `make full-length` in the release run, `runs/release/README.md` |
+| No unknown control output after reset in a four-state run | 3 frames per subcarrier, no unknown sample after reset | `c548788`, `make four-state` in the release run |
+| Grade 7 timing on the committed seed and one other, hold included, same pins and rates, one netlist for both modes | All four seeds meet every clock, `core_clk` at 141.24 to 151.52 MHz, slowest `link_clk` 136.39 MHz | `c548788`, `make release`, `runs/release/README.md` |
+| Grade 8 timing on the same netlist, committed seed and one other | All four seeds meet every clock, `core_clk` at 166.31 to 170.91 MHz | `c548788`, `make release`, `runs/release/README.md` |
+| Fold of the flip-flop controls proved on the synthesized units | 79,486 of 79,486 equivalence points, a planted difference fails it | `c548788`, `make fold-equivalence` in the release run |
 | Release 1.0: grade 8 timing on the committed seed and one other, hold included | Seeds 1, 2 and 4 meet every clock, `core_clk` at 141.18, 145.88 and 151.72 MHz | `620f1ef`, `make release`, `runs/release/README.md` |
-| Clock crossings and external interface budgets on the routed design | Every crossing within its bound and every budget margin positive, on both grades | `c79504a`, `make crossings` and `make io-budget` in the release run |
-| Units timed alone a third above their clock on grade 8 | host interface 185.43 MHz (target 173) at `620f1ef`. Link side 169.29 MHz (167), core subcarrier 214.64 MHz (173), output path 270.34 MHz in `core_clk` (173) and 202.31 MHz in `out_clk` (187), `link_host` 202.39 MHz in `core_clk` (173) and 229.62 MHz in `link_clk` (167) at `b1ebdbf`, whose RTL of these units `620f1ef` keeps. Seed 1 each | unit scripts of `278ab87`, `runs/ooc/core/README.md`, `runs/ooc/link/README.md` |
+| Clock crossings and external interface budgets on the routed design | Every crossing within its bound and every budget margin positive, on both grades | `c548788`, `make crossings` and `make io-budget` in the release run |
+| Units timed alone a third above their clock on grade 7 | Lowest of seeds 1 to 4: core subcarrier 203.58 MHz (target 173), host interface 179.37 MHz (173), `link_host` 242.90 MHz in `core_clk` (173) and 204.62 MHz in `link_clk` (167), output path 245.70 MHz in `core_clk` (173) and 234.03 MHz in `out_clk` (187), link subcarrier 170.30 MHz (167) | `585d393`, `runs/ooc/core/README.md`, `runs/ooc/link/README.md` |
+| Tracker rules of the 4,096-symbol mode in the link unit testbench | Successor rule, report generation and the hold for the first configuration set, each seen failing on planted faults | `da7841e`, `make unit` in the release run |
+| Reset route of the counter crossing gone from the routed design | No `host_rst` copy reaches a load enable within four logic levels on either grade, and the netlist of `c1719b9` fails the check with 92 pins | `c548788`, `make reset-reach` in the release run, run 13 of `runs/pnr/README.md` |
+| Every cell of the netlist checked for subcarrier isolation | 0 unattributed cells, a planted cross feed fails the check | `c548788`, `make isolation` in the release run |
 
 ### Known issues
 
@@ -219,11 +272,12 @@ over 28 rows (8.11 ns).
    shows in every routed design that no `host_rst` copy reaches them (run 13
    of `runs/pnr/README.md`). The copies still drive the error and
    snapshot-done crossings and `load_pending`, one register pin each.
-2. **Grade 7 margins.** Grade 7 closes with little room on some seeds:
-   `link_clk[2]` at 130.28 MHz on seed 4 (4% above 125.03) and `core_clk`
-   at 141.48 MHz. The link clocks are limited by frame tracker logic into
-   the check word CRC (`word_rotation` through six LUTs, 0.987 ns of slack
-   on `link_clk[3]` of seed 1).
+2. **Grade 7 margins.** Grade 7 closes with little room on some seeds in
+   the release 3.1 run: `link_clk[2]` at 136.39 MHz on seed 3 (9% above
+   125.03) and `core_clk` at 141.24 MHz on seed 1 (0.612 ns of slack), on
+   the arbiter path from `fresh` into `stage2_valid` (four LUTs). The link
+   clocks are limited by frame tracker logic, from the candidate compare
+   into the enable of `lock_mfc` and into the check word CRC.
 3. **Units out of context.** Every unit was placed and routed alone again
    at `585d393` on grade 7, seeds 1 to 4, because the RTL of each had
    changed after its last figures. Every unit meets its targets of 173 MHz

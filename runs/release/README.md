@@ -1,3 +1,80 @@
+# Release 3.1 run
+
+`make release` (`flow/release.sh`) ran from a clean clone of commit
+`c548788` with an empty home folder, and ended with "every check passed"
+after 3,005 s. Release 3.1 keeps the RTL of release 3.0 except the counter
+crossing's load enables, which no longer take the reset (`585d393`), and
+`DEVICE_ID`, which reads `0x7D5E0301`. It adds six testbench cases at 3e-2
+with the shipped settings, four full-length runs at 3e-2, targeted planted
+faults, unit testbench cases of the tracker and arbiter rules, the reset
+reach check of the routed design and the Murphi models to the release.
+
+| Step | Time (s) | Result |
+|---|---:|---|
+| Synthesis | 378 | Passed, 32,906 LUT4, 5,363 CCU2C, 56,729 flip-flops, 136 DP16KD |
+| `ci` (lint, audit, 38 cases judged in the coverage run, unit testbenches, model and script tests, isolation, planted bugs) | 794 | Passed, 38 of 38 cases, 14 of 14 planted bugs caught |
+| `fold-equivalence` (in the background) | 1,530 | Passed, 158 of 384 modules changed by the fold and proved equal, 79,486 of 79,486 points |
+| `synth-units` | 464 | Passed |
+| `netlist-smoke` | 681 | Passed, `smoke` bit-exact on the synthesized netlist |
+| `four-state` | 163 | Passed, no unknown sample after reset |
+| `full-length` | 277 | Passed, eight runs, see below |
+| `mutants-release` | 90 | Passed, 2 of 2 planted bugs caught (m009 with the cases at 3e-2, m011) |
+| `model` | 146 | Passed, both Murphi models and both planted faults of the out reset rule |
+| `pnr-grades` (8 seeds side by side) | 1,997 | Both bars met, every seed of both grades meets every clock |
+| `bit`, `crossings`, `io-budget`, `reset-reach`, grade 8 | 38 | Passed, smallest crossing margin 1.658 ns, no `host_rst` copy reaching a load enable |
+| `bit`, `crossings`, `io-budget`, `reset-reach`, grade 7 | 40 | Passed, smallest crossing margin 1.343 ns, LVDS receive figures marked as assumed, no `host_rst` copy reaching a load enable |
+
+Line coverage over the 38 cases was 99.5% (1,673 of 1,681 lines, 6
+excluded). The six cases at 3e-2 took 50 to 85 s each in the coverage run,
+and `host_pins` 425 s, with the place-and-route runs on the same machine.
+The mode changes at 3e-2 gave their first frame of the new length 2.60
+frames (down to 4,096) and 2.73 to 2.74 frames (up to 6,144) after the
+write. The Murphi runs explored 1,038,247 states (message model), 7,210,613
+(two faults, safety only) and 924,879 (pipeline). The bitstreams were
+written under `build/bit` and are not kept.
+
+## Full-length runs of release 3.1
+
+| Run | Frame length | Links (ppm) | Bit error ratio | Whole frames | Offered (Gb/s) | Measured (Gb/s) | Skew buffer fill high-water | FIFO level high-water | Refused writes | Commits | Squelches |
+|---|---:|---:|---:|---:|---:|---:|---:|---:|---:|---:|---:|
+| `full_length_plus200` | 6,144 | +200 | 0 | 16 | 7.9391 | 7.9391 | 619 | 3 | 0 | 4 | 0 |
+| `full_length_minus200` | 6,144 | -200 | 0 | 16 | 7.9359 | 7.9359 | 618 | 3 | 0 | 4 | 0 |
+| `full_length_ber_plus200` | 6,144 | +200 | 3e-2 | 16 | 7.9391 | 7.9391 | 619 | 3 | 0 | 4 | 0 |
+| `full_length_ber_minus200` | 6,144 | -200 | 3e-2 | 15 | 7.9359 | 7.9358 | 618 | 3 | 0 | 4 | 0 |
+| `full_length_4096_plus200` | 4,096 | +200 | 0 | 26 | 7.9078 | 7.9078 | 618 | 3 | 0 | 4 | 0 |
+| `full_length_4096_minus200` | 4,096 | -200 | 0 | 26 | 7.9047 | 7.9047 | 619 | 3 | 0 | 4 | 0 |
+| `full_length_4096_ber_plus200` | 4,096 | +200 | 3e-2 | 25 | 7.9078 | 7.9078 | 618 | 3 | 0 | 4 | 0 |
+| `full_length_4096_ber_minus200` | 4,096 | -200 | 3e-2 | 26 | 7.9047 | 7.9047 | 619 | 3 | 0 | 4 | 0 |
+
+Commits and squelches are summed over the four subcarriers, one commit each
+and no squelch before the link clocks stop. Every frame was bit-exact and
+carried (L - 48) / 4 beats, so no beat was lost or repeated.
+
+## Place and route of release 3.1
+
+MHz, targets 130.01 (`core_clk`), 125.03 (each `link_clk`), 140.02
+(`out_clk`) and 25 (`ref_clk`). nextpnr reported no hold violation on any
+seed. Seeds 1 and 2 of both grades equal those of run 13 in
+`runs/pnr/README.md`, whose netlist has the same RTL.
+
+| Grade, seed | `core_clk` | `link_clk[0]` | `link_clk[1]` | `link_clk[2]` | `link_clk[3]` | `out_clk` | `ref_clk` | Worst slack (ns) | Result |
+|---|---|---|---|---|---|---|---|---|---|
+| 7, 1 (committed) | 141.24 | 147.89 | 139.59 | 137.61 | 146.91 | 178.44 | 108.41 | 0.612 | met |
+| 7, 2 | 149.23 | 138.87 | 141.20 | 149.90 | 150.78 | 160.10 | 109.64 | 0.797 | met |
+| 7, 3 | 150.04 | 155.69 | 151.06 | 136.39 | 141.48 | 162.73 | 105.88 | 0.666 | met |
+| 7, 4 | 151.52 | 155.96 | 143.25 | 147.75 | 141.48 | 167.36 | 106.28 | 0.930 | met |
+| 8, 1 (committed) | 170.91 | 158.10 | 169.64 | 177.65 | 168.21 | 209.95 | 135.87 | 1.673 | met |
+| 8, 2 | 169.32 | 167.31 | 162.36 | 170.65 | 169.95 | 205.59 | 136.99 | 1.786 | met |
+| 8, 3 | 166.31 | 175.50 | 167.67 | 169.89 | 161.32 | 201.25 | 111.01 | 1.679 | met |
+| 8, 4 | 169.52 | 172.09 | 172.98 | 174.13 | 165.70 | 210.26 | 129.57 | 1.793 | met |
+
+Grade 7 `core_clk` ranges from 141.24 to 151.52 MHz, against 144.72 to
+156.18 MHz in release 3.0. The lowest, seed 1, is set inside the arbiter
+(`fresh` into `stage2_valid`, four LUTs, run 13), no longer by a reset
+route, and the slowest link clock is `link_clk[2]` of grade 7 seed 3 at
+136.39 MHz. Placement of the committed seed: `release31_g7_s1.png` for
+grade 7 and `release31_g8_s1.png` for grade 8.
+
 # Release 3.0 run
 
 `make release` (`flow/release.sh`) ran from a clean clone of commit
