@@ -330,10 +330,10 @@ over 28 rows (8.11 ns).
     SCLK runs only at 10 and 16.1 MHz, a link reset is run only on
     subcarrier 1 and a lane reset only on lane 9, and `dv_gate` changes
     during a lane reset are not modelled. Line coverage counts statements in
-    processes only, with no toggle or condition coverage, and 13 lines are
-    not reached (release 3.0 coverage report). With the six cases at 3e-2,
-    `make coverage` at `a214a75` ran 38 cases and left 8 lines unreached,
-    1,673 of 1,681 covered (99.5%): the qualification's bad window in
+    processes only, with no toggle or condition coverage. In the release
+    3.1 run the 38 cases covered 1,673 of 1,681 lines (99.5%), with 6 lines
+    excluded with reasons. The 8 lines that no case reaches are the
+    qualification's bad window in
     `clock_control`, the threshold write in `register_file` and the loss
     report held by a busy handshake in `frame_tracker`.
 11. **Output check words.** The output CRC of a lane is not restarted at a
