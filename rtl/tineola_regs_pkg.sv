@@ -4,7 +4,7 @@ package tineola_regs_pkg;
 
   // DEVICE_ID
   localparam logic [14:0] REG_DEVICE_ID = 15'h0000;
-  localparam logic [31:0] DEVICE_ID_RESET_VALUE = 32'h7D5E0400;
+  localparam logic [31:0] DEVICE_ID_RESET_VALUE = 32'h7D5E0401;
   localparam int DEVICE_ID_DESIGN_LSB = 16;
   localparam int DEVICE_ID_DESIGN_WIDTH = 16;
   localparam logic [31:0] DEVICE_ID_DESIGN_MASK = 32'hFFFF0000;
@@ -16,7 +16,7 @@ package tineola_regs_pkg;
   localparam int DEVICE_ID_MINOR_LSB = 0;
   localparam int DEVICE_ID_MINOR_WIDTH = 8;
   localparam logic [31:0] DEVICE_ID_MINOR_MASK = 32'h000000FF;
-  localparam logic [7:0] DEVICE_ID_MINOR_RESET = 8'h00;
+  localparam logic [7:0] DEVICE_ID_MINOR_RESET = 8'h01;
 
   // CONTROL
   localparam logic [14:0] REG_CONTROL = 15'h0001;
@@ -136,6 +136,14 @@ package tineola_regs_pkg;
   localparam int TICK_COUNT_VALUE_WIDTH = 8;
   localparam logic [31:0] TICK_COUNT_VALUE_MASK = 32'h000000FF;
   localparam logic [7:0] TICK_COUNT_VALUE_RESET = 8'h00;
+
+  // CORE_STATUS
+  localparam logic [14:0] REG_CORE_STATUS = 15'h000A;
+  localparam logic [31:0] CORE_STATUS_RESET_VALUE = 32'h00000001;
+  localparam int CORE_STATUS_RESET_SEEN_LSB = 0;
+  localparam int CORE_STATUS_RESET_SEEN_WIDTH = 1;
+  localparam logic [31:0] CORE_STATUS_RESET_SEEN_MASK = 32'h00000001;
+  localparam logic [0:0] CORE_STATUS_RESET_SEEN_RESET = 1'h1;
 
   // LANE_CONTROL
   localparam logic [14:0] REG_LANE_CONTROL = 15'h0010;
