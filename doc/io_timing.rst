@@ -138,12 +138,26 @@ at hand, so these are assumed.
      - 0.150 ns
      - assumed front-end figure
 
-The range covers more than one bit, so training always finds a run of open
-taps bounded by closed taps at both ends, wherever the front end puts its
-transitions. The procedure places the transition zones of both ECLK edges,
-and one trim serves both, so each edge sits half the duty-cycle offset away
-from the middle of its own eye. The placement error is half a step plus the
-spread of a step.
+The range covers more than one bit but reaches only 11 taps below the load
+value, so a lane whose eye centre lies from just below the load value to
+about 25 taps above it, which includes a front end that centres its clock,
+shows one transition zone in range and no open run bounded at both ends.
+Such a lane is placed half a bit from the middle of that zone (the one-zone
+rule of the specification, Eye training). A lane with a bounded run is
+centred in it, with the zones of both ECLK edges placed, and one trim serves
+both edges, so each edge sits half the duty-cycle offset away from the
+middle of its own eye. Its placement error is half a step plus the spread of
+a step.
+
+A one-zone lane carries two further errors. Half a bit is counted in
+nominal taps, so the spread of the step accumulates over 40 taps, 0.200 ns.
+The driver uses a measured bit spacing when any lane shows two zones of one
+edge, which removes most of that error, but the budget does not count on
+it. The one zone may show only the edge that carries the sign, and the
+driver then takes the other edge's place from the duty-cycle offset measured
+on another lane of the subcarrier. Where no lane of the subcarrier shows
+both crossings, the other edge may sit the whole offset off centre, and the
+budget charges the whole offset in place of its half.
 
 .. list-table::
    :header-rows: 1
@@ -160,6 +174,16 @@ spread of a step.
    * - Hold
      - 1.000 - 0.050 duty - 0.150 jitter - 0.0175 placement - 0.320 device
      - 0.4625 ns
+   * - One-zone lane, setup or hold, offset measured
+     - 1.000 - 0.050 duty - 0.150 jitter - 0.2125 placement - 0.320 device
+     - 0.2675 ns
+   * - One-zone lane, setup or hold, offset not measured
+     - 1.000 - 0.100 duty - 0.150 jitter - 0.2125 placement - 0.320 device
+     - 0.2175 ns
+
+The one-zone placement error is 0.0125 ns for half a step and 40 x 0.005 ns
+for the spread over half a bit. ``make io-budget`` evaluates these rows from
+``constraints/io_budget.csv``.
 
 Output bus
 ----------

@@ -214,6 +214,58 @@ the range) or 11 down, so the tracker starts at most 470 ``link_clk`` cycles
 (3.76 us) after that set arrives. The walk is part of the start-up in the
 relock budget.
 
+Eye training
+~~~~~~~~~~~~
+
+The host finds each lane's eye with the training of the host driver
+(:doc:`programming_guide`), which steps the trim across the range and reads at
+every tap whether the lane can take and hold lock. The sign bits that carry
+the sync word, ID and count are taken by one ECLK edge, so a reading sees
+only that edge. Each crossing of a bit transition moves the sign to the
+other edge and changes the parity of the lane's rotation, so the readings
+give every crossing in range, as a run of closed taps or as a change of
+parity between two open taps.
+
+A reading describes only the tap at which it is taken. It starts when
+``busy`` is clear and ``offset`` equals the target, restarts the lane's
+acquisition with a lane reset, and takes lock within the loss threshold plus
+8 frames and its hold over the loss threshold plus one frame. It is void, and
+is taken again, when ``offset`` differs from the target at its end, when
+``CORE_STATUS.reset_seen`` shows a core reset inside it, or when a lost clock,
+a link reset or a new frame length fell inside it.
+
+Every lane is placed by one of three rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Applies to
+     - Target
+   * - Bounded run
+     - A lane with an open run bounded at both ends by crossings read or
+       placed inside the range
+     - The centre of the widest such run, with the zones of both edges
+       placed as the release 4.0 procedure places them
+   * - One zone
+     - A lane with a crossing in range but no bounded run, and an open run of
+       at least half a bit on the side where it is placed
+     - Half a bit from the middle of the zone, on the side that the range
+       holds
+   * - Not trained
+     - A lane with no crossing or no open run of half a bit, such as a dead
+       lane that reads closed at every tap
+     - 0, the load value
+
+The bit is 80 taps at the nominal step, or the measured spacing of two zones
+of one edge where any lane of the device shows them in range, and that
+measured figure is then used for every lane. The duty-cycle offset of a
+subcarrier's forwarded clock and its sign are measured on a lane of the
+subcarrier that shows both crossings, and the subcarrier's one-zone lanes are
+placed with it. A subcarrier on which no lane shows both is charged the whole
+assumed offset in the I/O budget (:doc:`io_timing`), which gives the margin
+of each rule apart.
+
 Frame tracking
 --------------
 
