@@ -74,9 +74,10 @@ sim: $(BUILD)/.exists
 	$(TB_RUN) 2>&1 | $(PYTHON) scripts/expect_passes.py
 
 # The eye training cases take about an hour each, so CI leaves them out and
-# the release runs them here
+# the release runs them here, all side by side
+TRAINING_JOBS ?= 7
 sim-training: $(BUILD)/.exists
-	$(PYTHON) tb/run_cases.py --training only --jobs 3 --build $(BUILD)/training 2>&1 | $(PYTHON) scripts/expect_passes.py
+	$(PYTHON) tb/run_cases.py --training only --jobs $(TRAINING_JOBS) --timeout 10800 --build $(BUILD)/training 2>&1 | $(PYTHON) scripts/expect_passes.py
 
 sim-one: $(BUILD)/.exists
 	@if [ -z "$(strip $(TB_ONE))" ]; then echo "sim-one: TB_ONE is not set, no testbench driver to run" >&2; exit 1; fi
