@@ -74,7 +74,7 @@ Stimulus
 --------
 
 After a 1 us pulse on ``rst_n`` the testbench reads ``DEVICE_ID`` every 2 us
-until it returns ``0x7D5E0400``, and fails after 2 ms. It then does the
+until it returns ``0x7D5E0401``, and fails after 2 ms. It then does the
 ``setup`` writes (and a ``FRAME_LENGTH`` write when no setup line writes it)
 and starts the link clocks 1 us later, or later still when a timed write must
 land within the first 4.75 us. This instant is time 0 of the case, and every
