@@ -21,7 +21,7 @@ $(BUILD)/.exists:
 
 .PHONY: all ci release sim-training lint audit audit-constraints audit-tests model-test sim sim-one synth synth-units \
 	fold-equivalence fold-equivalence-planted isolation pack floorplan pnr pnr-run pnr-seeds pnr-grades bit model mutants mutants-release mutants-draw clean \
-	regmap regmap-check
+	regmap regmap-check driver-check
 
 all: ci
 
@@ -59,6 +59,23 @@ regmap-check: $(BUILD)/.exists
 	g++ -std=c++11 $(REGMAP_WARNINGS) -Isw -x c++ -o $(REGMAP_DIR)/regs_test_cpp sw/tests/regs_test.c
 	$(REGMAP_DIR)/regs_test_c
 	$(REGMAP_DIR)/regs_test_cpp
+
+# Host driver as C99 and as C++, the shared library that the host tests
+# load, and a scan of the object for state outside the caller's context
+DRIVER_DIR := $(BUILD)/driver
+DRIVER_WARNINGS := -Wall -Wextra -Werror -Isw
+DRIVER_HEADERS := stddef.h stdint.h string.h tineola_driver.h tineola_regs.h
+
+driver-check: $(BUILD)/.exists
+	mkdir -p $(DRIVER_DIR)
+	gcc -std=c99 -pedantic $(DRIVER_WARNINGS) -O2 -fPIC -c -o $(DRIVER_DIR)/tineola_driver.o sw/tineola_driver.c
+	g++ -std=c++11 -pedantic $(DRIVER_WARNINGS) -O2 -fPIC -x c++ -c -o $(DRIVER_DIR)/tineola_driver_cpp.o sw/tineola_driver.c
+	gcc -shared -o $(DRIVER_DIR)/libtineola_driver.so $(DRIVER_DIR)/tineola_driver.o
+	gcc -std=c99 -pedantic $(DRIVER_WARNINGS) -o $(DRIVER_DIR)/driver_build_c sw/tests/driver_build.c $(DRIVER_DIR)/tineola_driver.o
+	g++ -std=c++11 -pedantic $(DRIVER_WARNINGS) -o $(DRIVER_DIR)/driver_build_cpp -x c++ sw/tests/driver_build.c -x none $(DRIVER_DIR)/tineola_driver_cpp.o
+	$(DRIVER_DIR)/driver_build_c
+	$(DRIVER_DIR)/driver_build_cpp
+	$(PYTHON) scripts/check_driver.py sw/tineola_driver.c $(DRIVER_DIR)/tineola_driver.o $(DRIVER_HEADERS)
 
 # Model and flow script tests
 model-test: $(BUILD)/.exists

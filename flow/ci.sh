@@ -44,7 +44,7 @@ done
 
 # Run the short checks meanwhile
 failed=""
-for step in lint audit regmap-check; do
+for step in lint audit regmap-check driver-check; do
   step_start=$(date +%s)
   echo "=== ci: $step"
   if $make_command --no-print-directory "$step"; then

@@ -3,6 +3,7 @@
 #ifndef TINEOLA_DRIVER_H
 #define TINEOLA_DRIVER_H
 
+#include <stddef.h>
 #include <stdint.h>
 
 #include "tineola_regs.h"
@@ -130,17 +131,44 @@ typedef struct tineola_counters {
   uint32_t value[TINEOLA_LANES][TINEOLA_COUNTER_INDEX_COUNT];
 } tineola_counters;
 
-/* Owned by the caller, no other driver state */
+#define TINEOLA_REFINE_DEPTH 16u
+
+/* Scan state of one lane during a training or a partial scan */
+typedef struct tineola_lane_scan {
+  int16_t low;
+  int16_t top;
+  int16_t planned;
+  int16_t written;
+  int16_t coarse;
+  int16_t refine_low[TINEOLA_REFINE_DEPTH];
+  int16_t refine_high[TINEOLA_REFINE_DEPTH];
+  uint8_t depth;
+  uint8_t refining;
+  uint8_t done;
+  uint8_t rewrite;
+  uint16_t readings;
+  uint16_t voided;
+} tineola_lane_scan;
+
+/* Owned by the caller, no other driver state. tap_state is indexed by
+   tap + 128. */
 typedef struct tineola_context {
   tineola_hooks hooks;
   uint32_t control;
+  uint32_t start;
   uint16_t frame_length;
   uint8_t loss_frames;
   uint16_t lane_control[TINEOLA_LANES];
   uint8_t commit_tick[TINEOLA_SUBCARRIERS];
   uint8_t committed;
+  uint8_t skip_pending;
+  uint16_t auto_disabled;
+  tineola_lane_scan scan[TINEOLA_LANES];
   uint8_t tap_state[TINEOLA_LANES][TINEOLA_TAPS];
 } tineola_context;
+
+/* Size of the context, for callers that allocate it without this header */
+size_t tineola_context_size(void);
 
 int tineola_init(tineola_context *context, const tineola_hooks *hooks);
 uint32_t tineola_frame_us(const tineola_context *context, uint32_t frames);
