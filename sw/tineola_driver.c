@@ -9,7 +9,8 @@
 
 #define NOMINAL_BIT_TAPS 80
 #define COARSE_TAPS 4
-/* Widest transition zone, an assumed front-end figure (300 ps) */
+/* Widest transition zone, an assumed front-end figure (300 ps). Half of
+   it stands for a zone whose width no lane of the subcarrier shows. */
 #define WIDEST_ZONE_TAPS 12
 #define SETTLE_FRAMES 8u
 #define READING_FRAMES 1u
@@ -683,18 +684,23 @@ static int place_bounded(const tineola_lane_scan *scan, const crossing *list, in
 }
 
 /* One-zone rule: half a bit from the middle of a whole crossing, on the side
-   with the wider open run, which must be at least half a bit wide */
+   with the wider open run, which must be at least half a bit wide. A
+   crossing of no width shows only where the sign edge enters its zone, so
+   the zone is given the subcarrier's measured width and the other edge's
+   zone is placed from the duty offset. */
 static int place_one_zone(const tineola_lane_scan *scan, const crossing *list, int count, int bit, int duty,
-                          tineola_lane_training *lane)
+                          int zone, tineola_lane_training *lane)
 {
   int best_width = -1;
   int i;
 
   for (i = 0; i < count; i++) {
     const crossing *item = &list[i];
-    int mid2;
+    int zone_low = 2 * item->first - 1;
+    int zone_high = 2 * item->next - 1;
     int offset = 0;
     int sign_rising;
+    int mid2;
     int above_low;
     int above_high;
     int below_low;
@@ -703,23 +709,20 @@ static int place_one_zone(const tineola_lane_scan *scan, const crossing *list, i
     int run_low;
     int run_high;
     int target;
-    int zone_low;
-    int zone_high;
     int side;
     int margin2;
     int distance;
 
     if (!is_whole(item))
       continue;
-    mid2 = middle2(item);
 
-    /* a crossing of no width shows only the sign edge's zone; move to the
-       middle of both edges' zones by the subcarrier's duty offset */
+    /* middle of both edges' zones, in half taps */
     if (!is_closed(item)) {
+      zone_high += 2 * zone;
       sign_rising = item->before == TINEOLA_TAP_OPEN_EVEN;
       offset = sign_rising ? duty : -duty;
-      mid2 += offset;
     }
+    mid2 = (zone_low + zone_high) / 2 + offset;
 
     /* open runs on either side */
     above_low = item->next;
@@ -736,19 +739,15 @@ static int place_one_zone(const tineola_lane_scan *scan, const crossing *list, i
     if (run_high - run_low <= best_width)
       continue;
 
-    /* margin to the zones as placed, in half taps */
+    /* margin to the zones as placed, here and one bit over */
     side = above ? 2 * bit : -2 * bit;
-    zone_low = 2 * item->first - 1;
-    zone_high = 2 * item->next - 1;
     margin2 = interval_distance(2 * target, zone_low, zone_high);
     distance = interval_distance(2 * target, zone_low + side, zone_high + side);
     margin2 = distance < margin2 ? distance : margin2;
-    if (offset) {
-      distance = interval_distance(2 * target, zone_low + 2 * offset, zone_low + 2 * offset);
-      margin2 = distance < margin2 ? distance : margin2;
-      distance = interval_distance(2 * target, zone_low + 2 * offset + side, zone_low + 2 * offset + side);
-      margin2 = distance < margin2 ? distance : margin2;
-    }
+    distance = interval_distance(2 * target, zone_low + 2 * offset, zone_high + 2 * offset);
+    margin2 = distance < margin2 ? distance : margin2;
+    distance = interval_distance(2 * target, zone_low + 2 * offset + side, zone_high + 2 * offset + side);
+    margin2 = distance < margin2 ? distance : margin2;
 
     best_width = run_high - run_low;
     lane->target = (int8_t)target;
@@ -783,10 +782,17 @@ static void measure_bit(const crossing *list, int count, int *spacing2, int *bit
 }
 
 /* Duty offset in taps, falling edge's zone above the rising edge's
-   positive, from two adjacent whole crossings with the two edge orders */
-static int measure_duty(const crossing *list, int count, int bit, int *duty)
+   positive, and the width of one edge's zone, from two adjacent crossings
+   with the two edge orders. The sums are per subcarrier. */
+typedef struct edge_sums {
+  int duty;
+  int duties;
+  int zone;
+  int zones;
+} edge_sums;
+
+static void measure_duty(const crossing *list, int count, int bit, edge_sums *sums)
 {
-  int found = 0;
   int i;
 
   for (i = 0; i + 1 < count; i++) {
@@ -796,26 +802,33 @@ static int measure_duty(const crossing *list, int count, int bit, int *duty)
     int size;
     int lower_rising;
 
-    if (!is_whole(low) || !is_whole(high))
+    if (low->first == NO_TAP || low->next == NO_TAP)
       continue;
     if (is_closed(low) && is_closed(high)) {
       /* closed across both zones when the sign edge crosses first, across their overlap otherwise */
+      if (!is_whole(high))
+        continue;
       first_sign = low->next - low->first >= high->next - high->first ? low : high;
       size = ((low->next - low->first) - (high->next - high->first)) / 2;
       size = size < 0 ? -size : size;
+      sums->zone += ((low->next - low->first) + (high->next - high->first)) / 2;
+      sums->zones++;
     } else if (is_closed(low) != is_closed(high)) {
-      /* entries of the lower zone and of the next bit's upper zone */
+      /* entries of the lower zone and of the upper zone one bit over */
       first_sign = is_closed(low) ? low : high;
       size = is_closed(low) ? high->first - low->first - bit : bit - (high->first - low->first);
       size = size < 0 ? 0 : size;
+      if (is_whole(first_sign)) {
+        sums->zone += first_sign->next - first_sign->first - size;
+        sums->zones++;
+      }
     } else {
       continue;
     }
     lower_rising = first_sign->before == TINEOLA_TAP_OPEN_EVEN;
-    *duty += lower_rising ? size : -size;
-    found++;
+    sums->duty += lower_rising ? size : -size;
+    sums->duties++;
   }
-  return found;
 }
 
 /* Write the targets and let the subcarriers commit again */
@@ -893,8 +906,8 @@ int tineola_train(tineola_context *context, uint16_t lane_mask, tineola_training
   crossing list[MAX_CROSSINGS];
   int8_t target[TINEOLA_LANES];
   int count[TINEOLA_LANES];
-  int duty_sum[TINEOLA_SUBCARRIERS];
-  int duty_count[TINEOLA_SUBCARRIERS];
+  edge_sums sums[TINEOLA_SUBCARRIERS];
+  int zone[TINEOLA_SUBCARRIERS];
   uint16_t ranged;
   uint64_t start;
   int spacing2 = 0;
@@ -910,8 +923,7 @@ int tineola_train(tineola_context *context, uint16_t lane_mask, tineola_training
     return TINEOLA_BAD_ARGUMENT;
   memset(training, 0, sizeof(*training));
   memset(target, 0, sizeof(target));
-  memset(duty_sum, 0, sizeof(duty_sum));
-  memset(duty_count, 0, sizeof(duty_count));
+  memset(sums, 0, sizeof(sums));
   start = now_us(context);
   start_scan(context, lane_mask);
 
@@ -949,13 +961,14 @@ int tineola_train(tineola_context *context, uint16_t lane_mask, tineola_training
     if (!count[lane])
       continue;
     find_crossings(context, lane, list);
-    duty_count[lane / 4u] += measure_duty(list, count[lane], bit, &duty_sum[lane / 4u]);
+    measure_duty(list, count[lane], bit, &sums[lane / 4u]);
   }
   for (s = 0; s < TINEOLA_SUBCARRIERS; s++) {
-    if (!duty_count[s])
+    zone[s] = sums[s].zones ? sums[s].zone / sums[s].zones : WIDEST_ZONE_TAPS / 2;
+    if (!sums[s].duties)
       continue;
     training->duty_measured |= (uint8_t)(1u << s);
-    training->duty_taps[s] = (int16_t)(duty_sum[s] / duty_count[s]);
+    training->duty_taps[s] = (int16_t)(sums[s].duty / sums[s].duties);
   }
 
   /* place every lane */
@@ -971,7 +984,7 @@ int tineola_train(tineola_context *context, uint16_t lane_mask, tineola_training
       find_crossings(context, lane, list);
       duty = training->duty_taps[lane / 4u];
       if (!place_bounded(&context->scan[lane], list, count[lane], bit, trained))
-        place_one_zone(&context->scan[lane], list, count[lane], bit, duty, trained);
+        place_one_zone(&context->scan[lane], list, count[lane], bit, duty, zone[lane / 4u], trained);
     }
     if (trained->rule == TINEOLA_RULE_NOT_TRAINED) {
       trained->target = 0;
