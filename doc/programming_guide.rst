@@ -458,8 +458,9 @@ crossing the middle is the middle of its closed taps. For a crossing of no
 width the upper zone begins at the change and is ``W`` wide, and the lower
 zone lies ``D`` taps away on the edge that the parity before the change
 names, so the middle lies ``|D|``/2 below the upper zone's middle. The
-target is on the side with the wider open run next to the crossing, that run
-must be at least half a bit wide, and the target must lie inside the range.
+target lies on a side whose open run next to the crossing is at least half a
+bit wide and inside the range. Where both sides qualify, it takes the one
+nearer the load value, which keeps a centred front end near target 0.
 Only crossings with both ends inside the range are used.
 
 Not trained. A lane with no crossing, with only crossings cut by the range,

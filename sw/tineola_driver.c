@@ -683,8 +683,22 @@ static int place_bounded(const tineola_lane_scan *scan, const crossing *list, in
   return 1;
 }
 
+static int magnitude(int value)
+{
+  return value < 0 ? -value : value;
+}
+
+/* Whether an open run holds half a bit and a target inside the range */
+static int side_holds(const tineola_lane_scan *scan, int low, int high, int target2, int bit)
+{
+  int target = floor_half(target2);
+
+  return 2 * (high - low + 1) >= bit && target >= scan->low && target <= scan->top;
+}
+
 /* One-zone rule: half a bit from the middle of a whole crossing, on the side
-   with the wider open run, which must be at least half a bit wide. A
+   whose open run is at least half a bit wide, nearer the load value when
+   both are. A
    crossing of no width shows only where the sign edge enters its zone, so
    the zone is given the subcarrier's measured width and the other edge's
    zone is placed from the duty offset. */
@@ -730,7 +744,10 @@ static int place_one_zone(const tineola_lane_scan *scan, const crossing *list, i
     below_low = i > 0 ? list[i - 1].next : scan->low;
     below_high = item->first - 1;
 
-    above = above_high - above_low >= below_high - below_low;
+    /* the side nearer the load value where both hold half a bit */
+    above = side_holds(scan, above_low, above_high, mid2 + bit, bit)
+            && (!side_holds(scan, below_low, below_high, mid2 - bit, bit)
+                || magnitude(floor_half(mid2 + bit)) <= magnitude(floor_half(mid2 - bit)));
     run_low = above ? above_low : below_low;
     run_high = above ? above_high : below_high;
     target = floor_half(above ? mid2 + bit : mid2 - bit);
