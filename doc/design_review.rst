@@ -450,3 +450,73 @@ needed. Four faults were shown, and the plan was changed for each.
      - Case ``walk_core_reset`` (core reset alone in the middle of a walk,
        a status read in the first cycle after it ends). Planted row of the
        status not reloaded after a core reset, caught by it.
+
+Review of the host driver and eye training of every lane
+--------------------------------------------------------
+
+The host driver of release 4.1 and the training rules for lanes without a
+bounded run were reviewed in the same way, with the release's assumed delay
+figures (25 ps tap, 5 ps spread, 80 taps a bit, 0.1 ns duty-cycle offset) and
+its measured training times. Four faults were shown, and the plan was
+changed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 33
+     - A 16-lane training case is 18 ms of simulated time and about an hour
+       of wall time, and one subcarrier alone is several times the headroom
+       of CI, so the planted sign-edge fault was caught nowhere in CI.
+     - high
+     - CI runs the driver's training on the host against an emulated device
+       whose readings come from the eye model, over many eyes, and the
+       planted training faults are caught there. One short RTL case runs the
+       driver in CI, and the 16-lane cases run in the release.
+     - ``make driver-test`` in CI (host tests over 96 bounded and 320 random
+       eyes, both edge orders, both signs of the offset, dead lanes, voided
+       readings, 6,144 and 4,096 symbols). Planted rows m025 to m028 caught
+       there. ``driver_bringup`` in CI. CI time from a clean clone in the
+       release record.
+   * - 34
+     - A one-zone lane whose sign edge crosses second shows only the sign
+       edge's crossing. Placed half a bit from it, the other edge sits the
+       whole duty-cycle offset off its centre, the sign-edge fault itself.
+     - high
+     - The driver measures the offset and its sign per subcarrier on a lane
+       that shows both crossings and places the subcarrier's one-zone lanes
+       from it. Without such a lane the I/O budget charges the whole offset.
+     - Case ``train_centred`` and ``train_ber`` (unequal edge offsets,
+       one-zone lanes of both edge orders, each target inside its window).
+       Host tests ``test_one_zone_centred`` and
+       ``test_one_zone_without_duty_reference``. Planted row m025 (duty
+       offset ignored). I/O budget rows of one-zone lanes.
+   * - 35
+     - At 6,144 symbols a step into a zone found the lane still locked, and
+       its loss of lock came up to ``M`` + 2 frames after the move, after
+       the read. A third of such steps read a closed tap as open. A target
+       written during a core reset was refused and the old tap was read.
+     - medium
+     - Each reading starts when ``busy`` is clear and the offset equals the
+       target and restarts acquisition with a lane reset. It is voided when
+       the offset differs at its end or when ``CORE_STATUS.reset_seen``
+       shows a core reset inside it.
+     - Host tests ``test_frame_length_late_loss`` and ``test_scan_late_loss``
+       at 6,144 and 4,096 symbols, ``test_voided_core_reset`` and
+       ``test_voided_target_refused_in_core_reset``. Planted row m028
+       (reading without the lane reset). Case ``train_core_reset`` and
+       ``train_4096``.
+   * - 36
+     - A dead lane reads closed at every tap, so it has a zone and no bounded
+       run, and the one-zone rule set it to 12 or 92 taps with a margin.
+     - low
+     - A lane is placed only from an open run at least half a bit wide.
+       Otherwise it keeps target 0 and is reported as not trained.
+     - Host test ``test_dead_lane``. Case ``train_centred`` (dead lane 10
+       reported not trained at target 0, its subcarrier's other lanes
+       trained).
