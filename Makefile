@@ -21,7 +21,7 @@ $(BUILD)/.exists:
 
 .PHONY: all ci release sim-training lint audit audit-constraints audit-tests model-test sim sim-one synth synth-units \
 	fold-equivalence fold-equivalence-planted isolation pack floorplan pnr pnr-run pnr-seeds pnr-grades bit model mutants mutants-release mutants-draw clean \
-	regmap regmap-check
+	regmap regmap-check driver-test driver-host-test
 
 all: ci
 
@@ -59,6 +59,22 @@ regmap-check: $(BUILD)/.exists
 	g++ -std=c++11 $(REGMAP_WARNINGS) -Isw -x c++ -o $(REGMAP_DIR)/regs_test_cpp sw/tests/regs_test.c
 	$(REGMAP_DIR)/regs_test_c
 	$(REGMAP_DIR)/regs_test_cpp
+
+# Host tests of the driver against the emulated device. A missing library,
+# compiler or Python package fails the run, and the time-out keeps it inside
+# its share of CI.
+DRIVER_LIBRARY ?= $(BUILD)/driver/libtineola_driver.so
+DRIVER_TEST_TIMEOUT ?= 170
+DRIVER_TEST_FLAGS ?=
+
+driver-test: driver-check
+	$(MAKE) --no-print-directory driver-host-test
+
+driver-host-test: $(BUILD)/.exists
+	@test -f $(DRIVER_LIBRARY) || { echo "driver-test: FAIL: $(DRIVER_LIBRARY) is missing" >&2; exit 1; }
+	PYTHONPATH=model:sw/tests/host PYTHONDONTWRITEBYTECODE=1 timeout $(DRIVER_TEST_TIMEOUT) \
+	  $(PYTHON) -m pytest -p no:cacheprovider -v -rfE --durations=8 sw/tests/host \
+	    --library $(DRIVER_LIBRARY) --probe-dir $(BUILD)/driver-test $(DRIVER_TEST_FLAGS)
 
 # Model and flow script tests
 model-test: $(BUILD)/.exists

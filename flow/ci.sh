@@ -31,11 +31,12 @@ declare -A chains=(
   [unit-core]="unit-core"
   [unit-host]="unit-host unit-delay"
   [model-test]="model-test"
+  [driver-test]="driver-test"
   [coverage]="coverage"
   [mutants]="mutants"
 )
 declare -A pids=()
-for name in synth-pack coverage mutants unit-link unit-core unit-host model-test; do
+for name in synth-pack coverage mutants unit-link unit-core unit-host model-test driver-test; do
   # shellcheck disable=SC2086
   run_chain "$name" ${chains[$name]} &
   pids[$name]=$!

@@ -25,6 +25,14 @@ DRAW_SEED = 20261221
 CHECKS = {"rtl": "sim", "lpf": "audit-constraints"}
 TB_CHECKS = {"sim"}
 
+# Driver rows plant their fault in a copy of the driver source and run the
+# host tests in a copy of the files that build and test it. A failed test
+# is written by pytest as "FAILED path::name[parameters] - reason".
+DRIVER_CHECK = "driver-test"
+DRIVER_TREE = ["Makefile", "flow", "model", "regmap", "scripts", "sw"]
+DRIVER_FAILED = r"^FAILED \S+::(test_\w+)"
+DRIVER_PASSED = r"^\S+::(test_\w+)(?:\[[^\]]*\])? PASSED"
+
 # Unit testbench checks take the faulty file through RTL_OVERRIDE and write
 # into UNIT_OUT. Each has the patterns of a passed and of a failed case, read
 # from its make log and from the logs of its benches.
@@ -262,6 +270,8 @@ REPLACE = "replace"
 def kind_of(path):
     if path.endswith(".lpf"):
         return "lpf"
+    if path.startswith("sw/"):
+        return "driver"
     return "tb" if path.startswith("tb/") else "rtl"
 
 
@@ -308,6 +318,10 @@ def check_row(row, where):
         raise FaultError(f"{where}: a row marked {row['status']} needs its reason in the note")
     if row["check"] in UNIT_CHECKS and not (row["file"].startswith("rtl/") and kind_of(row["file"]) == "rtl"):
         raise FaultError(f"{where}: a {row['check']} check takes its faulty file from rtl/ only")
+    if (kind_of(row["file"]) == "driver") != (row["check"] == DRIVER_CHECK):
+        raise FaultError(f"{where}: a fault in sw/ is checked by {DRIVER_CHECK}, and {DRIVER_CHECK} checks only sw/")
+    if row["check"] == DRIVER_CHECK and row["cases"] == "-":
+        raise FaultError(f"{where}: a {DRIVER_CHECK} row names the host tests that must catch it")
 
 
 def read_table(path):
@@ -496,7 +510,7 @@ def row_weight(row, args):
         return 0
 
     # A unit check runs every bench of its script, a few minutes, so start it first
-    if row["check"] in UNIT_CHECKS:
+    if row["check"] in UNIT_CHECKS or row["check"] == DRIVER_CHECK:
         return float("inf")
     sizes = [case_symbols(name) for name in row_cases(row) or short_cases()]
     return max(max(sizes, default=0), sum(sizes) / args.case_jobs)
@@ -610,6 +624,65 @@ def write_file_list(path, replaced=None, copy=None):
         handle.write("\n".join(entries))
 
 
+def driver_tree(folder, faulty=None):
+    """Copy of the files that build and test the driver, with a faulty source in place of its own."""
+    tree = os.path.join(folder, "tree")
+    if os.path.exists(tree):
+        shutil.rmtree(tree)
+    for name in DRIVER_TREE:
+        if os.path.isdir(name):
+            shutil.copytree(name, os.path.join(tree, name),
+                            ignore=shutil.ignore_patterns("__pycache__", "*.pyc", ".pytest_cache"))
+        elif os.path.isfile(name):
+            os.makedirs(tree, exist_ok=True)
+            shutil.copy2(name, os.path.join(tree, name))
+        else:
+            raise FaultError(f"{name} is missing, the driver cannot be built in a copy")
+    if faulty:
+        path, text = faulty
+        with open(os.path.join(tree, path), "w") as handle:
+            handle.write(text)
+    return tree
+
+
+def driver_command(tree, target):
+    return ["make", "--no-print-directory", "-C", tree, target]
+
+
+def driver_tests(log_path):
+    """Host tests that passed and that failed in a driver-test log, by function name."""
+    with open(log_path, errors="replace") as handle:
+        text = handle.read()
+    failed = set(re.findall(DRIVER_FAILED, text, re.M))
+    passed = set(re.findall(DRIVER_PASSED, text, re.M)) - failed
+    return passed, failed
+
+
+def plant_driver(row, folder, path, lines, result):
+    """Build the faulty driver in a copy of the tree and run the host tests, which the row's tests must fail."""
+    tree = driver_tree(folder, (path, "\n".join(lines)))
+    build_log = os.path.join(folder, "build.log")
+    if run_logged(driver_command(tree, "driver-check"), build_log) != 0:
+        return result("not built", [f"  the faulty driver does not pass driver-check, see {build_log}: the row "
+                                    "must be retired"])
+    log_path = folder + ".log"
+    status = run_logged(driver_command(tree, DRIVER_CHECK), log_path)
+    if status is None:
+        return result("undecided", [f"  {DRIVER_CHECK} timed out, see {log_path}"])
+    if status == 0:
+        return result("ESCAPED", [f"  {DRIVER_CHECK} passed on the faulty copy, see {log_path}"])
+    _, failed = driver_tests(log_path)
+    if not failed:
+        return result("not judged", [f"  {DRIVER_CHECK} failed with status {status} but no host test failed, "
+                                     f"see {log_path}"])
+    kept = [name for name in row_cases(row) if name not in failed]
+    if kept:
+        return result("ESCAPED", [f"  {DRIVER_CHECK} failed in {' '.join(sorted(failed))}, but not in "
+                                  f"{' '.join(kept)} of the row, see {log_path}"])
+    return result("caught", [f"  {DRIVER_CHECK} failed with status {status} in {' '.join(sorted(failed))}"],
+                  " ".join(row_cases(row)))
+
+
 def plant(row, root, args):
     """Plant the row's fault in a copy of its file and run its check on the design with that copy."""
     start = time.monotonic()
@@ -650,6 +723,8 @@ def plant(row, root, args):
         return row["id"], verdict, report + details, caught_by, time.monotonic() - start
 
     print(f"plant_bugs: {row['id']} planted in {copy}, checking", flush=True)
+    if kind_of(path) == "driver":
+        return plant_driver(row, folder, path, lines, result)
 
     if kind_of(path) == "rtl" and not builds(file_list, folder):
         return result("not built", ["  the faulty design does not build, so the row must be retired"])
@@ -698,6 +773,8 @@ def baseline(check, cases, root, args, tag):
     name = re.sub(r"\W+", "-", check)
     folder = os.path.abspath(os.path.join(root, f"baseline-{name}{tag}"))
     os.makedirs(folder, exist_ok=True)
+    if check == DRIVER_CHECK:
+        return driver_baseline(cases, folder, start)
     missing = [] if check in UNIT_CHECKS else sorted(set(cases) - set(case_names()))
     if missing:
         raise FaultError(f"rows of check '{check}' name missing cases: {', '.join(missing)}")
@@ -724,6 +801,21 @@ def baseline(check, cases, root, args, tag):
             raise FaultError(f"rows of check '{check}' name cases that did not pass on the unmodified design: "
                              f"{', '.join(missing)}, see {log_path}")
     return status, log_path, time.monotonic() - start
+
+
+def driver_baseline(tests, folder, start):
+    """Host tests on the unmodified driver, every test that a row names among those that pass."""
+    print(f"plant_bugs: baseline '{DRIVER_CHECK}' on the unmodified driver", flush=True)
+    tree = driver_tree(folder)
+    log_path = folder + ".log"
+    status = run_logged(driver_command(tree, DRIVER_CHECK), log_path)
+    if status == 0:
+        passed, _ = driver_tests(log_path)
+        missing = sorted(set(tests) - passed)
+        if missing:
+            raise FaultError(f"rows of check '{DRIVER_CHECK}' name host tests that did not pass on the unmodified "
+                             f"driver: {', '.join(missing)}, see {log_path}")
+    return (1 if status is None else status), log_path, time.monotonic() - start
 
 
 def select(rows, args):

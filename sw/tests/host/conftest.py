@@ -60,3 +60,12 @@ def bring_up(connect):
         assert status == 0, f"tineola_power_up returned {status}"
         return device, driver
     return make
+
+
+def pytest_sessionfinish(session, exitstatus):
+    # a skipped test is a check that did not run, so the session fails
+    reporter = session.config.pluginmanager.get_plugin("terminalreporter")
+    skipped = len(reporter.stats.get("skipped", [])) if reporter else 0
+    if skipped and session.exitstatus == 0:
+        print(f"\ndriver-test: {skipped} tests skipped, which fails the run", flush=True)
+        session.exitstatus = 1

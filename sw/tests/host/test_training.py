@@ -1,0 +1,351 @@
+# Delay training by the driver against emulated eyes
+
+import random
+
+import pytest
+
+from emulator import LANES
+from geometry import (RULE_BOUNDED, RULE_NOT_TRAINED, RULE_ONE_ZONE, TAP_CLOSED, LaneEye, best_offset, centred,
+                      crossings, expected_rules, offsets, tap_state, window)
+
+RULE_NAMES = {RULE_NOT_TRAINED: "not trained", RULE_BOUNDED: "bounded", RULE_ONE_ZONE: "one zone"}
+ONE_ZONE_CENTRES = [-11, -8, -4, 0, 4, 8, 12, 16, 20, 24, 27, 30]
+
+
+def describe(eye, bit_offset):
+    if eye.dead:
+        return "dead"
+    return (f"skew {eye.skew_ps:.0f} duty {eye.duty_ps:.0f} jitter {eye.jitter_ps:.0f} tap {eye.tap_ps:.2f} ps, "
+            f"bit offset {bit_offset}")
+
+
+def edge_order(eye, bit_offset):
+    """'sign first' for a zone read as a closed run, 'other first' for a change of parity."""
+    states = [tap_state(eye, offset, bit_offset) for offset in offsets()]
+    return ["sign first" if zone.last >= zone.first else "other first" for zone in crossings(states)]
+
+
+def judge(device, training, lanes=range(LANES), rules=None):
+    """Every lane's target in its window and its rule one that its readings allow."""
+    failures = []
+    for lane in lanes:
+        result = training.lane[lane]
+        emulated = device.lanes[lane]
+        eye, bit_offset = emulated.eye, emulated.bit_offset
+        allowed = rules[lane] if rules and lane in rules else expected_rules(eye, bit_offset)
+        taps = window(eye)
+        print(f"training lane {lane}: target {result.target} rule {result.rule} margin {result.margin} "
+              f"readings {result.readings} voided {result.voided}", flush=True)
+        where = f"lane {lane} ({describe(eye, bit_offset)})"
+        if result.rule not in allowed:
+            failures.append(f"{where}: rule {RULE_NAMES.get(result.rule, result.rule)}, expected "
+                            f"{' or '.join(RULE_NAMES[rule] for rule in allowed)}")
+        if result.rule == RULE_NOT_TRAINED:
+            if result.target != 0:
+                failures.append(f"{where}: not trained with target {result.target}, not 0")
+        elif result.target not in taps:
+            failures.append(f"{where}: target {result.target} outside the window "
+                            f"{format_taps(taps)} (best clearance at {best_offset(eye)})")
+        if emulated.final[0] != result.target and result.rule != RULE_NOT_TRAINED:
+            failures.append(f"{where}: DELAY_TRIM applies {emulated.final[0]}, reported target {result.target}")
+    return failures
+
+
+def format_taps(taps):
+    if not taps:
+        return "(none)"
+    ordered = sorted(taps)
+    runs, start = [], ordered[0]
+    for previous, tap in zip(ordered, ordered[1:] + [None]):
+        if tap != previous + 1:
+            runs.append(f"{start}..{previous}")
+            start = tap
+    return " ".join(runs)
+
+
+def train(bring_up, eyes, bit_offsets, mask=0xFFFF, frame_length=6144, setup=None, **options):
+    device, driver = bring_up(eyes, bit_offsets, frame_length=frame_length, **options)
+    if setup:
+        setup(device)
+    start = device.now
+    status, training = driver.train(mask)
+    print(f"training: status {status}, {training.steps} steps, {(device.now - start) / 1e6:.1f} ms simulated, "
+          f"{device.accesses} accesses, bit {training.bit_taps} taps (measured {training.bit_measured}), "
+          f"duty mask {training.duty_measured:#x} taps {list(training.duty_taps)}", flush=True)
+    return device, status, training
+
+
+def reference_lane(duty_ps, jitter_ps, random_source, tap_ps=25.0):
+    """A lane with both edges' zones inside the range, from which the driver measures the duty offset."""
+    return centred(random_source.uniform(50, 55), duty_ps, jitter_ps, tap_ps)
+
+
+# bounded rule
+
+@pytest.mark.parametrize("seed", [11, 12, 13])
+def test_bounded_eyes(bring_up, seed):
+    source = random.Random(seed)
+    eyes, bit_offsets = [], []
+    for subcarrier in range(4):
+        duty = source.choice([-1, 1]) * source.uniform(0, 500)
+        for k in range(4):
+            jitter = source.uniform(100, 300)
+            eyes.append(centred(source.uniform(45, 60), duty, jitter))
+            bit_offsets.append(source.randrange(4))
+    device, status, training = train(bring_up, eyes, bit_offsets)
+    assert status == 0
+    rules = {lane: [RULE_BOUNDED] for lane in range(LANES)}
+    assert all(expected_rules(eye, offset) == [RULE_BOUNDED] for eye, offset in zip(eyes, bit_offsets))
+    assert not judge(device, training, rules=rules)
+
+
+# one-zone rule for a centred front end
+
+@pytest.mark.parametrize("duty_ps", [-500, -150, 150, 500])
+def test_one_zone_centred(bring_up, duty_ps):
+    # Jitter zones of 300 ps, so that 150 ps is a duty offset smaller than the zone and 500 ps a larger one
+    source = random.Random(duty_ps)
+    jitter = 300
+    eyes, bit_offsets, orders = [], [], set()
+    centres = list(ONE_ZONE_CENTRES)
+    for subcarrier in range(4):
+        eyes.append(reference_lane(duty_ps, jitter, source))
+        bit_offsets.append(subcarrier % 4)
+        for k in range(3):
+            eyes.append(centred(centres.pop(source.randrange(len(centres))), duty_ps, jitter))
+            bit_offsets.append((subcarrier + k) % 2)
+    for lane in range(LANES):
+        if lane % 4:
+            orders.update(edge_order(eyes[lane], bit_offsets[lane]))
+    assert orders == {"sign first", "other first"}
+
+    device, status, training = train(bring_up, eyes, bit_offsets)
+    assert status == 0
+    failures = judge(device, training)
+    one_zone = [lane for lane in range(LANES) if lane % 4 and expected_rules(eyes[lane], bit_offsets[lane])[0]
+                == RULE_ONE_ZONE]
+    assert len(one_zone) >= 8
+    for lane in one_zone:
+        if training.lane[lane].rule != RULE_ONE_ZONE:
+            failures.append(f"lane {lane}: rule {training.lane[lane].rule}, one zone expected")
+
+    # duty offset measured on every subcarrier, signed by the falling edge's zone
+    for subcarrier in range(4):
+        if not training.duty_measured >> subcarrier & 1:
+            failures.append(f"subcarrier {subcarrier}: duty offset not measured")
+        elif abs(training.duty_taps[subcarrier] - duty_ps / 25) > 1:
+            failures.append(f"subcarrier {subcarrier}: duty offset {training.duty_taps[subcarrier]} taps, "
+                            f"expected {duty_ps / 25:+.0f}")
+    assert not failures, "\n".join(failures)
+
+
+def test_one_zone_without_duty_reference(bring_up):
+    # no lane of a subcarrier shows both crossings, so the assumed offset of 100 ps stays unmeasured
+    source = random.Random(5)
+    eyes, bit_offsets = [], []
+    for subcarrier in range(4):
+        duty = (-100, -60, 60, 100)[subcarrier]
+        for k in range(4):
+            eyes.append(centred(source.choice(ONE_ZONE_CENTRES[2:]), duty, 250))
+            bit_offsets.append(k % 2)
+    device, status, training = train(bring_up, eyes, bit_offsets)
+    assert status == 0
+    failures = judge(device, training)
+    if training.duty_measured:
+        failures.append(f"duty offset reported measured ({training.duty_measured:#x}) with no lane showing both "
+                        "crossings")
+    assert not failures, "\n".join(failures)
+
+
+# dead lanes
+
+def test_dead_lane(bring_up):
+    source = random.Random(25)
+    eyes, bit_offsets = [], []
+    for subcarrier in range(4):
+        duty = source.uniform(-300, 300)
+        eyes.append(reference_lane(duty, 200, source))
+        for k in range(3):
+            eyes.append(centred(source.choice(ONE_ZONE_CENTRES + [45, 50, 55]), duty, 200))
+        bit_offsets += [0, 1, 2, 3]
+    dead = [2, 7, 13]
+    for lane in dead:
+        eyes[lane] = LaneEye(duty_ps=eyes[lane].duty_ps, dead=True)
+    device, status, training = train(bring_up, eyes, bit_offsets)
+    failures = judge(device, training)
+    for lane in dead:
+        result = training.lane[lane]
+        if result.rule != RULE_NOT_TRAINED or result.target != 0:
+            failures.append(f"dead lane {lane}: rule {result.rule} target {result.target}")
+    for lane in set(range(LANES)) - set(dead):
+        if training.lane[lane].rule == RULE_NOT_TRAINED:
+            failures.append(f"lane {lane} beside a dead lane not trained")
+    assert not failures, "\n".join(failures)
+
+
+# voided readings
+
+def mixed_eyes(seed, duty_limit=300, jitter=(120, 300)):
+    """Eyes of either rule on every subcarrier, with a duty reference lane first."""
+    source = random.Random(seed)
+    eyes, bit_offsets = [], []
+    for subcarrier in range(4):
+        duty = source.uniform(-duty_limit, duty_limit)
+        eyes.append(reference_lane(duty, source.uniform(*jitter), source))
+        for k in range(3):
+            eyes.append(centred(source.uniform(-11, 70), duty, source.uniform(*jitter)))
+        bit_offsets += [source.randrange(4) for _ in range(4)]
+    return eyes, bit_offsets
+
+
+def disturb(device, lane, times, action):
+    # Each event lands two frames after one of the lane's restarts, inside a reading
+    for number in times:
+        device.after_restart(lane, number, 2 * device.frame_ns(), action)
+
+
+def test_voided_core_reset(bring_up):
+    eyes, bit_offsets = mixed_eyes(31)
+    device, status, training = train(
+        bring_up, eyes, bit_offsets, setup=lambda device: disturb(device, 5, (6, 14, 22), device.core_reset))
+    assert status == 0
+    failures = judge(device, training)
+    if training.lane[5].voided < 3:
+        failures.append(f"lane 5: {training.lane[5].voided} voided readings after 3 core resets in its readings")
+    assert not failures, "\n".join(failures)
+
+
+def test_voided_target_refused_in_core_reset(bring_up):
+    # A core reset as a target write lands refuses the write, so the lane ends its reading at the old tap
+    eyes, bit_offsets = mixed_eyes(32)
+
+    def setup(device):
+        for count in (5, 12, 19):
+            device.before_write(0x0060 + 9, count, device.core_reset)
+    device, status, training = train(bring_up, eyes, bit_offsets, setup=setup)
+    assert status == 0
+    failures = judge(device, training)
+    if training.lane[9].voided < 3:
+        failures.append(f"lane 9: {training.lane[9].voided} voided readings after 3 refused targets")
+    assert not failures, "\n".join(failures)
+
+
+def test_voided_clock_loss(bring_up):
+    eyes, bit_offsets = mixed_eyes(33)
+    device, status, training = train(
+        bring_up, eyes, bit_offsets,
+        setup=lambda device: disturb(device, 5, (6, 14, 22), lambda: device.lose_clock(1, 150_000)))
+    assert status == 0
+    failures = judge(device, training)
+    for lane in (5,):
+        if training.lane[lane].voided < 3:
+            failures.append(f"lane {lane}: {training.lane[lane].voided} voided readings after 3 clock losses")
+    assert not failures, "\n".join(failures)
+
+
+def test_voided_frame_length_write(bring_up):
+    eyes, bit_offsets = mixed_eyes(34)
+    lengths = iter((4096, 6144, 4096))
+    device, status, training = train(
+        bring_up, eyes, bit_offsets,
+        setup=lambda device: disturb(device, 5, (6, 14, 22), lambda: device.write_frame_length(next(lengths))))
+    assert status == 0
+    assert device.frame_writes == 3
+    failures = judge(device, training)
+    if training.lane[5].voided < 3:
+        failures.append(f"lane 5: {training.lane[5].voided} voided readings after 3 FRAME_LENGTH writes in its "
+                        "readings")
+    assert not failures, "\n".join(failures)
+
+
+# frame lengths, with a loss of lock as late as M + 2 frames after a move
+
+@pytest.mark.parametrize("frame_length", [6144, 4096, 1024])
+def test_frame_length_late_loss(bring_up, frame_length):
+    eyes, bit_offsets = mixed_eyes(40 + frame_length % 7, duty_limit=500)
+    device, status, training = train(bring_up, eyes, bit_offsets, frame_length=frame_length, loss="late")
+    assert status == 0
+    assert not judge(device, training)
+
+
+@pytest.mark.parametrize("frame_length", [6144, 4096])
+def test_scan_late_loss(bring_up, frame_length):
+    # Every tap of the scan must read as the eye model says, which a lock carried over from the tap before breaks
+    eyes, bit_offsets = mixed_eyes(50 + frame_length % 7, duty_limit=500)
+    device, driver = bring_up(eyes, bit_offsets, frame_length=frame_length, loss="late")
+    targets = [(-5 + 3 * lane) for lane in range(LANES)]
+    assert driver.set_targets(0xFFFF, targets) == 0
+    low, high = 20, 70
+    status, scan = driver.scan(0xFFFF, low, high)
+    assert status == 0
+    failures = []
+    for lane in range(LANES):
+        emulated = device.lanes[lane]
+        read = [scan.state[lane][tap - low] for tap in range(low, high + 1)]
+        expected = [tap_state(emulated.eye, tap, emulated.bit_offset) for tap in range(low, high + 1)]
+        print(f"scan lane {lane}: {''.join('?eo.'[state] for state in read)}", flush=True)
+        wrong = [low + index for index, (got, want) in enumerate(zip(read, expected)) if got != want]
+        if wrong:
+            failures.append(f"lane {lane}: taps {wrong[:6]} read {[read[tap - low] for tap in wrong[:6]]}, "
+                            f"the eye gives {[expected[tap - low] for tap in wrong[:6]]}")
+        if emulated.final[0] != targets[lane]:
+            failures.append(f"lane {lane}: left at {emulated.final[0]}, target before the scan {targets[lane]}")
+    assert any(state == TAP_CLOSED for lane in range(LANES)
+               for state in (tap_state(device.lanes[lane].eye, tap, device.lanes[lane].bit_offset)
+                             for tap in range(low, high + 1)))
+    assert not failures, "\n".join(failures)
+
+
+# measured bit spacing
+
+@pytest.mark.parametrize("bit_taps", [84, 76])
+def test_measured_bit_spacing(bring_up, bit_taps):
+    # Zones centred on whole taps and no duty offset, so that a one-zone lane's best tap is exact and
+    # placing it with the nominal 80 taps misses it by 2
+    tap_ps = 2000 / bit_taps
+    jitter = 7 * tap_ps
+    source = random.Random(bit_taps)
+    eyes, bit_offsets = [], []
+    for subcarrier in range(4):
+        eyes.append(centred(50 + source.randrange(-3, 4), 0, jitter, tap_ps))
+        for k in range(3):
+            eyes.append(centred(source.randrange(-11, 21), 0, jitter, tap_ps))
+        bit_offsets += [0, 1, 2, 3]
+    device, status, training = train(bring_up, eyes, bit_offsets)
+    assert status == 0
+    failures = judge(device, training)
+    if not training.bit_measured or abs(training.bit_taps - bit_taps) > 1:
+        failures.append(f"bit {training.bit_taps} taps (measured {training.bit_measured}), expected {bit_taps}")
+    for lane in range(LANES):
+        result = training.lane[lane]
+        if result.rule != RULE_ONE_ZONE:
+            continue
+        eye = device.lanes[lane].eye
+        centre = round(-eye.skew_ps / tap_ps)
+        best = [centre + shift * bit_taps for shift in (-1, 0, 1) if -11 <= centre + shift * bit_taps <= 116]
+        if min(abs(result.target - tap) for tap in best) > 1:
+            failures.append(f"lane {lane}: one-zone target {result.target}, best taps {best}")
+    assert sum(training.lane[lane].rule == RULE_ONE_ZONE for lane in range(LANES)) >= 6
+    assert not failures, "\n".join(failures)
+
+
+# seeded random eyes at a short test length
+
+@pytest.mark.parametrize("seed", [61, 62, 63, 64])
+def test_random_eyes(bring_up, seed):
+    source = random.Random(seed)
+    eyes, bit_offsets = [], []
+    for subcarrier in range(4):
+        duty = source.uniform(-500, 500)
+        jitter_high = 350
+        for k in range(4):
+            if k == 0 and abs(duty) > 100:
+                eye = reference_lane(duty, source.uniform(80, jitter_high), source)
+            elif source.random() < 0.08:
+                eye = LaneEye(duty_ps=duty, dead=True)
+            else:
+                eye = centred(source.uniform(-40, 140), duty, source.uniform(80, jitter_high))
+            eyes.append(eye)
+            bit_offsets.append(source.randrange(4))
+    device, status, training = train(bring_up, eyes, bit_offsets, frame_length=1024, loss="random", seed=seed)
+    assert not judge(device, training)
