@@ -2,7 +2,7 @@
 
 from dataclasses import dataclass
 
-from tineola_model.eye import BIT_PS, FALLING, OFFSET_HIGH, OFFSET_LOW, RISING, TAP_PS, Eye
+from tineola_model.eye import BIT_PS, FALLING, OFFSET_HIGH, OFFSET_LOW, RISING, TAP_PS, Eye  # noqa: F401
 
 WINDOW_LOSS_PS = 200
 HALF_BIT_TAPS = 40

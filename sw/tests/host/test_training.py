@@ -1,12 +1,15 @@
 # Delay training by the driver against emulated eyes
 
+import math
 import random
 
 import pytest
+from tineola_model import registers as regs
 
 from emulator import LANES
-from geometry import (RULE_BOUNDED, RULE_NOT_TRAINED, RULE_ONE_ZONE, TAP_CLOSED, LaneEye, best_offset, centred,
-                      crossings, expected_rules, offsets, tap_state, window)
+from geometry import (FALLING, OFFSET_HIGH, OFFSET_LOW, RISING, RULE_BOUNDED, RULE_NOT_TRAINED, RULE_ONE_ZONE,
+                      TAP_CLOSED, LaneEye, best_offset, centred, crossings, expected_rules, offsets, rotation,
+                      tap_state, window)
 
 RULE_NAMES = {RULE_NOT_TRAINED: "not trained", RULE_BOUNDED: "bounded", RULE_ONE_ZONE: "one zone"}
 ONE_ZONE_CENTRES = [-11, -8, -4, 0, 4, 8, 12, 16, 20, 24, 27, 30]
@@ -19,10 +22,26 @@ def describe(eye, bit_offset):
             f"bit offset {bit_offset}")
 
 
+def next_transition(eye, edge, above):
+    """First offset above a tap, fractional, at which an edge samples the middle of a bit transition."""
+    base = (eye.sample(edge, 0) + 1000) / eye.tap_ps
+    step = 2000 / eye.tap_ps
+    return base - step * math.floor((base - above) / step)
+
+
 def edge_order(eye, bit_offset):
-    """'sign first' for a zone read as a closed run, 'other first' for a change of parity."""
+    """For every crossing with an open tap below it, whether the edge carrying the sign there crosses first."""
     states = [tap_state(eye, offset, bit_offset) for offset in offsets()]
-    return ["sign first" if zone.last >= zone.first else "other first" for zone in crossings(states)]
+    orders = []
+    for zone in crossings(states):
+        below = zone.first - 1
+        if below < OFFSET_LOW or zone.last >= OFFSET_HIGH:
+            continue
+        sign = rotation(eye, below, bit_offset) % 2
+        transitions = {edge: next_transition(eye, edge, zone.first - 1000 / eye.tap_ps) for edge in (RISING, FALLING)}
+        first = min(transitions, key=transitions.get)
+        orders.append("sign first" if first == sign else "other first")
+    return orders
 
 
 def judge(device, training, lanes=range(LANES), rules=None):
@@ -49,6 +68,11 @@ def judge(device, training, lanes=range(LANES), rules=None):
         if emulated.final[0] != result.target and result.rule != RULE_NOT_TRAINED:
             failures.append(f"{where}: DELAY_TRIM applies {emulated.final[0]}, reported target {result.target}")
     return failures
+
+
+def report(failures):
+    if failures:
+        pytest.fail("\n".join(failures), pytrace=False)
 
 
 def format_taps(taps):
@@ -96,7 +120,7 @@ def test_bounded_eyes(bring_up, seed):
     assert status == 0
     rules = {lane: [RULE_BOUNDED] for lane in range(LANES)}
     assert all(expected_rules(eye, offset) == [RULE_BOUNDED] for eye, offset in zip(eyes, bit_offsets))
-    assert not judge(device, training, rules=rules)
+    report(judge(device, training, rules=rules))
 
 
 # one-zone rule for a centred front end
@@ -136,7 +160,7 @@ def test_one_zone_centred(bring_up, duty_ps):
         elif abs(training.duty_taps[subcarrier] - duty_ps / 25) > 1:
             failures.append(f"subcarrier {subcarrier}: duty offset {training.duty_taps[subcarrier]} taps, "
                             f"expected {duty_ps / 25:+.0f}")
-    assert not failures, "\n".join(failures)
+    report(failures)
 
 
 def test_one_zone_without_duty_reference(bring_up):
@@ -154,7 +178,7 @@ def test_one_zone_without_duty_reference(bring_up):
     if training.duty_measured:
         failures.append(f"duty offset reported measured ({training.duty_measured:#x}) with no lane showing both "
                         "crossings")
-    assert not failures, "\n".join(failures)
+    report(failures)
 
 
 # dead lanes
@@ -180,7 +204,7 @@ def test_dead_lane(bring_up):
     for lane in set(range(LANES)) - set(dead):
         if training.lane[lane].rule == RULE_NOT_TRAINED:
             failures.append(f"lane {lane} beside a dead lane not trained")
-    assert not failures, "\n".join(failures)
+    report(failures)
 
 
 # voided readings
@@ -212,7 +236,7 @@ def test_voided_core_reset(bring_up):
     failures = judge(device, training)
     if training.lane[5].voided < 3:
         failures.append(f"lane 5: {training.lane[5].voided} voided readings after 3 core resets in its readings")
-    assert not failures, "\n".join(failures)
+    report(failures)
 
 
 def test_voided_target_refused_in_core_reset(bring_up):
@@ -221,13 +245,13 @@ def test_voided_target_refused_in_core_reset(bring_up):
 
     def setup(device):
         for count in (5, 12, 19):
-            device.before_write(0x0060 + 9, count, device.core_reset)
+            device.before_write(regs.REG_DELAY_TRIM + 9, count, device.core_reset)
     device, status, training = train(bring_up, eyes, bit_offsets, setup=setup)
     assert status == 0
     failures = judge(device, training)
     if training.lane[9].voided < 3:
         failures.append(f"lane 9: {training.lane[9].voided} voided readings after 3 refused targets")
-    assert not failures, "\n".join(failures)
+    report(failures)
 
 
 def test_voided_clock_loss(bring_up):
@@ -240,7 +264,7 @@ def test_voided_clock_loss(bring_up):
     for lane in (5,):
         if training.lane[lane].voided < 3:
             failures.append(f"lane {lane}: {training.lane[lane].voided} voided readings after 3 clock losses")
-    assert not failures, "\n".join(failures)
+    report(failures)
 
 
 def test_voided_frame_length_write(bring_up):
@@ -255,17 +279,17 @@ def test_voided_frame_length_write(bring_up):
     if training.lane[5].voided < 3:
         failures.append(f"lane 5: {training.lane[5].voided} voided readings after 3 FRAME_LENGTH writes in its "
                         "readings")
-    assert not failures, "\n".join(failures)
+    report(failures)
 
 
 # frame lengths, with a loss of lock as late as M + 2 frames after a move
 
-@pytest.mark.parametrize("frame_length", [6144, 4096, 1024])
+@pytest.mark.parametrize("frame_length", [6144, 4096, 512])
 def test_frame_length_late_loss(bring_up, frame_length):
     eyes, bit_offsets = mixed_eyes(40 + frame_length % 7, duty_limit=500)
     device, status, training = train(bring_up, eyes, bit_offsets, frame_length=frame_length, loss="late")
     assert status == 0
-    assert not judge(device, training)
+    report(judge(device, training))
 
 
 @pytest.mark.parametrize("frame_length", [6144, 4096])
@@ -293,7 +317,7 @@ def test_scan_late_loss(bring_up, frame_length):
     assert any(state == TAP_CLOSED for lane in range(LANES)
                for state in (tap_state(device.lanes[lane].eye, tap, device.lanes[lane].bit_offset)
                              for tap in range(low, high + 1)))
-    assert not failures, "\n".join(failures)
+    report(failures)
 
 
 # measured bit spacing
@@ -326,7 +350,7 @@ def test_measured_bit_spacing(bring_up, bit_taps):
         if min(abs(result.target - tap) for tap in best) > 1:
             failures.append(f"lane {lane}: one-zone target {result.target}, best taps {best}")
     assert sum(training.lane[lane].rule == RULE_ONE_ZONE for lane in range(LANES)) >= 6
-    assert not failures, "\n".join(failures)
+    report(failures)
 
 
 # seeded random eyes at a short test length
@@ -348,4 +372,4 @@ def test_random_eyes(bring_up, seed):
             eyes.append(eye)
             bit_offsets.append(source.randrange(4))
     device, status, training = train(bring_up, eyes, bit_offsets, frame_length=1024, loss="random", seed=seed)
-    assert not judge(device, training)
+    report(judge(device, training))
