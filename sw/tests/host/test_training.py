@@ -4,6 +4,7 @@ import math
 import random
 
 import pytest
+
 from tineola_model import registers as regs
 
 from emulator import LANES
