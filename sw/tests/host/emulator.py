@@ -86,6 +86,7 @@ class Device:
         self.held = [False] * SUBCARRIERS
         self.ready_since = [None] * SUBCARRIERS
         self.actions = []                                  # (ns, order, callable)
+        self.scheduled = 0
         self.triggers = []                                 # [lane, restart count, delay, callable]
         self.write_triggers = []                           # [address, write count, callable]
         self.writes = {}
@@ -109,8 +110,9 @@ class Device:
 
     # scheduled events
     def at(self, ns, action):
-        self.actions.append((ns, len(self.actions), action))
-        self.actions.sort()
+        self.scheduled += 1
+        self.actions.append((ns, self.scheduled, action))
+        self.actions.sort(key=lambda item: item[:2])
 
     def after_restart(self, lane, count, delay_ns, action):
         """Run an action delay_ns after the lane's acquisition restarts for the count-th time."""

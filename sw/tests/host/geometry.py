@@ -130,10 +130,15 @@ def open_runs(states):
 
 
 def expected_rules(eye, bit_offset):
-    """Rules that the readings of a lane allow, the first of them the one expected."""
+    """Rules that the readings of a lane allow, the first of them the one expected.
+
+    A run counts as bounded also where a zone of the edge without the sign,
+    placed one bit from a crossing that was read, bounds it inside the range.
+    """
     states = [tap_state(eye, offset, bit_offset) for offset in offsets()]
     zones = crossings(states)
     runs = open_runs(states)
+    bit = round(eye.bit_taps())
     if not zones or not any(last - first + 1 >= HALF_BIT_TAPS for first, last, _, _ in runs):
         return [RULE_NOT_TRAINED]
     if any(below and above and below.complete and above.complete for _, _, below, above in runs):
@@ -141,7 +146,10 @@ def expected_rules(eye, bit_offset):
     if any(below and above for _, _, below, above in runs):
         return [RULE_ONE_ZONE, RULE_BOUNDED]
     if any(zone.complete for zone in zones):
-        return [RULE_ONE_ZONE]
+        placed = any(zone.complete and (zone.first + bit - 1 <= OFFSET_HIGH
+                                        or (zone.last >= zone.first and zone.last + 1 - bit > OFFSET_LOW))
+                     for zone in zones)
+        return [RULE_ONE_ZONE, RULE_BOUNDED] if placed else [RULE_ONE_ZONE]
     return [RULE_ONE_ZONE, RULE_NOT_TRAINED]
 
 

@@ -63,6 +63,9 @@ def judge(device, training, lanes=range(LANES), rules=None):
         if result.rule == RULE_NOT_TRAINED:
             if result.target != 0:
                 failures.append(f"{where}: not trained with target {result.target}, not 0")
+        elif not result.low_end <= result.target <= result.high_end:
+            failures.append(f"{where}: target {result.target} outside its reported run {result.low_end}.."
+                            f"{result.high_end}")
         elif result.target not in taps:
             failures.append(f"{where}: target {result.target} outside the window "
                             f"{format_taps(taps)} (best clearance at {best_offset(eye)})")
@@ -126,13 +129,23 @@ def test_bounded_eyes(bring_up, seed):
 
 # one-zone rule for a centred front end
 
+def one_zone_band(duty_ps, jitter_ps):
+    """Centres at which a lane of either bit offset parity has one zone and no run bounded by a placed zone."""
+    return [centre for centre in range(-11, 31)
+            if all(expected_rules(centred(centre, duty_ps, jitter_ps), parity) == [RULE_ONE_ZONE]
+                   for parity in (0, 1))]
+
+
 @pytest.mark.parametrize("duty_ps", [-500, -150, 150, 500])
 def test_one_zone_centred(bring_up, duty_ps):
-    # Jitter zones of 300 ps, so that 150 ps is a duty offset smaller than the zone and 500 ps a larger one
+    # A duty offset of 150 ps against zones of 300 ps is smaller than the zone, and one of 500 ps against
+    # zones of 150 ps larger. The ends of the centred band are always among the centres, and most lanes
+    # sit where only the one-zone rule applies.
     source = random.Random(duty_ps)
-    jitter = 300
+    jitter = 300 if abs(duty_ps) < 300 else 150
+    band = one_zone_band(duty_ps, jitter)
+    centres = [-11, 30] + [source.uniform(band[0], band[-1]) for _ in range(10)]
     eyes, bit_offsets, orders = [], [], set()
-    centres = list(ONE_ZONE_CENTRES)
     for subcarrier in range(4):
         eyes.append(reference_lane(duty_ps, jitter, source))
         bit_offsets.append(subcarrier % 4)
@@ -147,9 +160,8 @@ def test_one_zone_centred(bring_up, duty_ps):
     device, status, training = train(bring_up, eyes, bit_offsets)
     assert status == 0
     failures = judge(device, training)
-    one_zone = [lane for lane in range(LANES) if lane % 4 and expected_rules(eyes[lane], bit_offsets[lane])[0]
-                == RULE_ONE_ZONE]
-    assert len(one_zone) >= 8
+    one_zone = [lane for lane in range(LANES) if expected_rules(eyes[lane], bit_offsets[lane]) == [RULE_ONE_ZONE]]
+    assert len(one_zone) >= 6
     for lane in one_zone:
         if training.lane[lane].rule != RULE_ONE_ZONE:
             failures.append(f"lane {lane}: rule {training.lane[lane].rule}, one zone expected")
@@ -298,7 +310,7 @@ def test_scan_late_loss(bring_up, frame_length):
     # Every tap of the scan must read as the eye model says, which a lock carried over from the tap before breaks
     eyes, bit_offsets = mixed_eyes(50 + frame_length % 7, duty_limit=500)
     device, driver = bring_up(eyes, bit_offsets, frame_length=frame_length, loss="late")
-    targets = [(-5 + 3 * lane) for lane in range(LANES)]
+    targets = [best_offset(device.lanes[lane].eye) for lane in range(LANES)]
     assert driver.set_targets(0xFFFF, targets) == 0
     low, high = 20, 70
     status, scan = driver.scan(0xFFFF, low, high)
