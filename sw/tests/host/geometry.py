@@ -5,7 +5,8 @@ from dataclasses import dataclass
 from tineola_model.eye import BIT_PS, FALLING, OFFSET_HIGH, OFFSET_LOW, RISING, TAP_PS, Eye  # noqa: F401
 
 WINDOW_LOSS_PS = 200
-HALF_BIT_TAPS = 40
+NOMINAL_BIT_TAPS = 80
+HALF_BIT_TAPS = NOMINAL_BIT_TAPS // 2
 
 RULE_NOT_TRAINED, RULE_BOUNDED, RULE_ONE_ZONE = 0, 1, 2
 TAP_OPEN_EVEN, TAP_OPEN_ODD, TAP_CLOSED = 1, 2, 3
@@ -134,11 +135,13 @@ def expected_rules(eye, bit_offset):
 
     A run counts as bounded also where a zone of the edge without the sign,
     placed one bit from a crossing that was read, bounds it inside the range.
+    The bit is the eye's own or the nominal one, because the driver measures
+    it only where some lane shows two like crossings.
     """
     states = [tap_state(eye, offset, bit_offset) for offset in offsets()]
     zones = crossings(states)
     runs = open_runs(states)
-    bit = round(eye.bit_taps())
+    bits = {round(eye.bit_taps()), NOMINAL_BIT_TAPS}
     if not zones or not any(last - first + 1 >= HALF_BIT_TAPS for first, last, _, _ in runs):
         return [RULE_NOT_TRAINED]
     if any(below and above and below.complete and above.complete for _, _, below, above in runs):
@@ -148,7 +151,7 @@ def expected_rules(eye, bit_offset):
     if any(zone.complete for zone in zones):
         placed = any(zone.complete and (zone.first + bit - 1 <= OFFSET_HIGH
                                         or (zone.last >= zone.first and zone.last + 1 - bit > OFFSET_LOW))
-                     for zone in zones)
+                     for zone in zones for bit in bits)
         return [RULE_ONE_ZONE, RULE_BOUNDED] if placed else [RULE_ONE_ZONE]
     return [RULE_ONE_ZONE, RULE_NOT_TRAINED]
 

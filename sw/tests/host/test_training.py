@@ -110,7 +110,7 @@ def reference_lane(duty_ps, jitter_ps, random_source, tap_ps=25.0):
 
 # bounded rule
 
-@pytest.mark.parametrize("seed", [11, 12, 13])
+@pytest.mark.parametrize("seed", range(11, 17))
 def test_bounded_eyes(bring_up, seed):
     source = random.Random(seed)
     eyes, bit_offsets = [], []
@@ -368,20 +368,21 @@ def test_measured_bit_spacing(bring_up, bit_taps):
 
 # seeded random eyes at a short test length
 
-@pytest.mark.parametrize("seed", [61, 62, 63, 64])
+@pytest.mark.parametrize("seed", range(61, 81))
 def test_random_eyes(bring_up, seed):
+    # the second half of the seeds gives the device a tap other than 25 ps
     source = random.Random(seed)
+    tap_ps = 25.0 if seed < 71 else source.uniform(23.0, 27.5)
     eyes, bit_offsets = [], []
     for subcarrier in range(4):
         duty = source.uniform(-500, 500)
-        jitter_high = 350
         for k in range(4):
             if k == 0 and abs(duty) > 100:
-                eye = reference_lane(duty, source.uniform(80, jitter_high), source)
+                eye = reference_lane(duty, source.uniform(80, 350), source, tap_ps)
             elif source.random() < 0.08:
-                eye = LaneEye(duty_ps=duty, dead=True)
+                eye = LaneEye(duty_ps=duty, tap_ps=tap_ps, dead=True)
             else:
-                eye = centred(source.uniform(-40, 140), duty, source.uniform(80, jitter_high))
+                eye = centred(source.uniform(-40, 140), duty, source.uniform(80, 350), tap_ps)
             eyes.append(eye)
             bit_offsets.append(source.randrange(4))
     device, status, training = train(bring_up, eyes, bit_offsets, frame_length=1024, loss="random", seed=seed)
