@@ -476,3 +476,32 @@ def test_unit_check_takes_rtl_files_only(unit_repository):
     result = script(unit_repository, "run")
     assert result.returncode == 1
     assert "takes its faulty file from rtl/ only" in result.stderr
+
+
+def driver_row(**fields):
+    row = {"id": "m001", "status": "active", "file": "sw/tineola_driver.c", "operator": "replace",
+           "check": "driver-test", "cases": "test_scan_late_loss", "run": "ci", "note": "-",
+           "line": "int x = 1;", "fault": "int x = 2;"}
+    row.update(fields)
+    return row
+
+
+def test_driver_rows_pair_sw_with_driver_test():
+    plant_bugs.check_row(driver_row(), "row")
+    with pytest.raises(plant_bugs.FaultError, match="checked by driver-test"):
+        plant_bugs.check_row(driver_row(check="sim"), "row")
+    with pytest.raises(plant_bugs.FaultError, match="checked by driver-test"):
+        plant_bugs.check_row(driver_row(file="rtl/tineola_top.sv"), "row")
+    with pytest.raises(plant_bugs.FaultError, match="names the host tests"):
+        plant_bugs.check_row(driver_row(cases="-"), "row")
+
+
+def test_driver_log_gives_passed_and_failed_tests(tmp_path):
+    log = tmp_path / "driver.log"
+    log.write_text("sw/tests/host/test_training.py::test_scan_late_loss[6144] PASSED [ 10%]\n"
+                   "sw/tests/host/test_training.py::test_scan_late_loss[4096] FAILED [ 20%]\n"
+                   "sw/tests/host/test_training.py::test_dead_lane PASSED [ 30%]\n"
+                   "FAILED sw/tests/host/test_training.py::test_scan_late_loss[4096] - Failed: lane 3\n")
+    passed, failed = plant_bugs.driver_tests(str(log))
+    assert failed == {"test_scan_late_loss"}
+    assert passed == {"test_dead_lane"}
