@@ -115,7 +115,7 @@ class Device:
         self.actions.sort(key=lambda item: item[:2])
 
     def after_restart(self, lane, count, delay_ns, action):
-        """Run an action delay_ns after the lane's acquisition restarts for the count-th time."""
+        """Run an action delay_ns after the host restarts the lane's acquisition for the count-th time."""
         self.triggers.append([lane, count, delay_ns, action])
 
     def before_write(self, address, count, action):
@@ -183,12 +183,14 @@ class Device:
             phase = int(self.random.random() * self.frame_ns())
             lane.lock_at = start + phase + (self.lock_hits() - 1) * self.frame_ns() + LOCK_LATENCY_NS
 
-    def _restart(self, lane):
+    def _restart(self, lane, by_host=False):
         index = self.lanes.index(lane)
         if lane.control & regs.LANE_CONTROL_LANE_RESET_MASK or not self.link_ready(index // 4):
             return
         self._stop(lane)
         self._search(lane, self.now)
+        if not by_host:
+            return
         lane.restarts += 1
         for trigger in self.triggers:
             if trigger[0] == index and trigger[1] == lane.restarts:
@@ -371,7 +373,7 @@ class Device:
         if value & regs.LANE_CONTROL_LANE_RESET_MASK and not before & regs.LANE_CONTROL_LANE_RESET_MASK:
             self._stop(lane)
         elif before & regs.LANE_CONTROL_LANE_RESET_MASK and not value & regs.LANE_CONTROL_LANE_RESET_MASK:
-            self._restart(lane)
+            self._restart(lane, by_host=True)
 
     def wait_us(self, microseconds):
         if self.now > self.limit_ns:

@@ -91,8 +91,8 @@ def format_taps(taps):
     return " ".join(runs)
 
 
-def train(bring_up, eyes, bit_offsets, mask=0xFFFF, frame_length=6144, setup=None, **options):
-    device, driver = bring_up(eyes, bit_offsets, frame_length=frame_length, **options)
+def train(bring_up, eyes, bit_offsets, mask=0xFFFF, frame_length=6144, setup=None, loss_frames=5, **options):
+    device, driver = bring_up(eyes, bit_offsets, frame_length=frame_length, loss_frames=loss_frames, **options)
     if setup:
         setup(device)
     start = device.now
@@ -295,12 +295,53 @@ def test_voided_frame_length_write(bring_up):
     report(failures)
 
 
+def test_persistent_clock_loss_stops_its_lanes(bring_up):
+    # A clock lost in every reading of subcarrier 1 voids its lanes past the limit of 32, and the
+    # other subcarriers train as usual
+    eyes, bit_offsets = mixed_eyes(35)
+    device, status, training = train(
+        bring_up, eyes, bit_offsets,
+        setup=lambda device: disturb(device, 5, range(1, 80), lambda: device.lose_clock(1, 100_000)))
+    assert status != 0
+    failures = judge(device, training, range(4))
+    failures += judge(device, training, range(8, LANES))
+    for lane in range(4, 8):
+        result = training.lane[lane]
+        print(f"training lane {lane}: target {result.target} rule {result.rule} voided {result.voided}", flush=True)
+        if result.voided <= 32 or result.rule != RULE_NOT_TRAINED or result.target != 0:
+            failures.append(f"lane {lane}: {result.voided} voided readings, rule {result.rule}, target "
+                            f"{result.target}, expected not trained at 0 after more than 32")
+    report(failures)
+
+
+def test_partial_mask_leaves_other_lanes(bring_up):
+    eyes, bit_offsets = mixed_eyes(36)
+    device, driver = bring_up(eyes, bit_offsets)
+    targets = [best_offset(eye) for eye in eyes]
+    assert driver.set_targets(0xFFFF, targets) == 0
+    before = dict(device.writes)
+    mask = 0x0F0F
+    status, training = driver.train(mask)
+    assert status == 0
+    failures = judge(device, training, [lane for lane in range(LANES) if mask >> lane & 1])
+    for lane in range(LANES):
+        if mask >> lane & 1:
+            continue
+        address = regs.REG_DELAY_TRIM + lane
+        if device.writes.get(address, 0) != before.get(address, 0):
+            failures.append(f"lane {lane} outside the mask: DELAY_TRIM written during the training")
+        if device.lanes[lane].final[0] != targets[lane]:
+            failures.append(f"lane {lane} outside the mask: moved to {device.lanes[lane].final[0]}")
+    report(failures)
+
+
 # frame lengths, with a loss of lock as late as M + 2 frames after a move
 
-@pytest.mark.parametrize("frame_length", [6144, 4096, 512])
-def test_frame_length_late_loss(bring_up, frame_length):
-    eyes, bit_offsets = mixed_eyes(40 + frame_length % 7, duty_limit=500)
-    device, status, training = train(bring_up, eyes, bit_offsets, frame_length=frame_length, loss="late")
+@pytest.mark.parametrize("frame_length,loss_frames", [(6144, 5), (4096, 5), (512, 5), (6144, 2), (4096, 9)])
+def test_frame_length_late_loss(bring_up, frame_length, loss_frames):
+    eyes, bit_offsets = mixed_eyes(40 + frame_length % 7 + loss_frames, duty_limit=500)
+    device, status, training = train(bring_up, eyes, bit_offsets, frame_length=frame_length, loss="late",
+                                     loss_frames=loss_frames)
     assert status == 0
     report(judge(device, training))
 
