@@ -118,9 +118,12 @@ class Device:
         """Run an action delay_ns after the host restarts the lane's acquisition for the count-th time."""
         self.triggers.append([lane, count, delay_ns, action])
 
-    def before_write(self, address, count, action):
-        """Run an action as the count-th write to an address lands, before the write takes effect."""
-        self.write_triggers.append([address, count, action])
+    def before_write(self, address, count, action, value_mask=0, value=0):
+        """Run an action as the count-th write to an address lands, before the write takes effect.
+
+        Only writes whose value has the given bits under value_mask are counted.
+        """
+        self.write_triggers.append([address, count, action, value_mask, value])
 
     def core_reset(self):
         self.reset_seen = True
@@ -325,8 +328,10 @@ class Device:
         self.log.append((self.now, f"write 0x{address:04X} 0x{value:08X}"))
         self.writes[address] = self.writes.get(address, 0) + 1
         for trigger in self.write_triggers:
-            if trigger[0] == address and trigger[1] == self.writes[address]:
-                trigger[2]()
+            if trigger[0] == address and value & trigger[3] == trigger[4]:
+                trigger[1] -= 1
+                if trigger[1] == 0:
+                    trigger[2]()
         if self.now < self.core_until:
             return
         if address == regs.REG_CONTROL:

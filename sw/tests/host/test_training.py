@@ -267,6 +267,37 @@ def test_voided_target_refused_in_core_reset(bring_up):
     report(failures)
 
 
+def test_core_reset_on_a_lane_reset_release(bring_up):
+    # A release of lane_reset refused by a core reset leaves the tracker held for that reading only
+    eyes, bit_offsets = mixed_eyes(37)
+
+    def setup(device):
+        for count in (4, 9, 15):
+            device.before_write(regs.REG_LANE_CONTROL + 6, count, device.core_reset,
+                                regs.LANE_CONTROL_LANE_RESET_MASK, 0)
+    device, status, training = train(bring_up, eyes, bit_offsets, setup=setup)
+    assert status == 0
+    failures = judge(device, training)
+    if training.lane[6].voided < 3:
+        failures.append(f"lane 6: {training.lane[6].voided} voided readings after 3 refused releases")
+    report(failures)
+
+
+def test_core_reset_on_the_last_release(bring_up):
+    # The same refusal on the release after placement must not end in a success with the lane still held
+    eyes, bit_offsets = mixed_eyes(38)
+    device, status, training = train(bring_up, eyes, bit_offsets)
+    releases = device.lanes[6].restarts
+    device, status, training = train(
+        bring_up, eyes, bit_offsets,
+        setup=lambda device: device.before_write(regs.REG_LANE_CONTROL + 6, releases, device.core_reset,
+                                                 regs.LANE_CONTROL_LANE_RESET_MASK, 0))
+    held = [lane for lane in range(LANES) if device.lanes[lane].control & regs.LANE_CONTROL_LANE_RESET_MASK]
+    print(f"training: status {status}, lanes left in lane reset {held}", flush=True)
+    if status == 0 and held:
+        pytest.fail(f"training reported success with lanes {held} left in lane reset", pytrace=False)
+
+
 def test_voided_clock_loss(bring_up):
     eyes, bit_offsets = mixed_eyes(33)
     device, status, training = train(
