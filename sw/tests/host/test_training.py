@@ -366,6 +366,23 @@ def test_partial_mask_leaves_other_lanes(bring_up):
     report(failures)
 
 
+@pytest.mark.xfail(strict=True, reason="a FRAME_LENGTH write and its restore inside one reading leave the epoch "
+                   "unchanged, and the lanes that lose lock to the restart read closed at open taps, which the "
+                   "reading counts as closed and not as void")
+def test_frame_length_written_and_restored_in_a_reading(bring_up):
+    eyes, bit_offsets = mixed_eyes(93)
+
+    def setup(device):
+        for count in (5, 10, 15, 20, 25):
+            device.after_restart(5, count, 2 * device.frame_ns(), lambda: device.write_frame_length(4096))
+            device.after_restart(5, count, 3 * device.frame_ns(), lambda: device.write_frame_length(6144))
+    device, status, training = train(bring_up, eyes, bit_offsets, setup=setup)
+    failures = judge(device, training)
+    if training.lane[5].voided < 5:
+        failures.append(f"lane 5: {training.lane[5].voided} voided readings after 5 writes and restores")
+    report(failures)
+
+
 # frame lengths, with a loss of lock as late as M + 2 frames after a move
 
 @pytest.mark.parametrize("frame_length,loss_frames", [(6144, 5), (4096, 5), (512, 5), (6144, 2), (4096, 9)])
