@@ -1,7 +1,7 @@
 // Clock monitors, gearing start-up and resets
 
 module clock_control
-  import tineola_pkg::*;
+  import tineola_pkg::*, tineola_regs_pkg::*;
 (
   input  logic            ref_clk,
   input  logic            rst_n,
@@ -62,7 +62,7 @@ module clock_control
 
   // Send QUALIFY_TIME as a whole word so that a host write during a
   // qualification never compares against a mix of old and new bits.
-  logic [15:0] qualify_sent = QUALIFY_RESET;
+  logic [15:0] qualify_sent = QUALIFY_TIME_VALUE_RESET;
   logic        qualify_busy;
   logic        qualify_valid;
   logic [15:0] qualify_data;
@@ -85,7 +85,7 @@ module clock_control
   );
 
   always_ff @(posedge ref_clk or posedge pin_reset) begin
-    if (pin_reset)          qualify_limit <= QUALIFY_RESET;
+    if (pin_reset)          qualify_limit <= QUALIFY_TIME_VALUE_RESET;
     else if (qualify_valid) qualify_limit <= qualify_data;
   end
 

@@ -1,7 +1,7 @@
 // Host crossings, counters and snapshot of one subcarrier
 
 module link_host
-  import tineola_pkg::*;
+  import tineola_pkg::*, tineola_regs_pkg::*;
 (
   // core domain
   input  logic                   core_clk,
@@ -10,6 +10,7 @@ module link_host
   input  track_config_t          track_config,
   input  lane_control_t [3:0]    lane_control,
   input  logic [3:0][7:0]        delay_target,
+  input  logic [3:0]             delay_write,     // the register file takes a target
   output logic [3:0][9:0]        delay_status,    // {offset, busy, cflag}
   input  logic                   link_ready,
   input  logic [3:0]             error_event,
@@ -43,6 +44,7 @@ module link_host
   localparam int CONFIG_WIDTH   = $bits(track_config_t) + LANES_PER_SC * $bits(lane_control_t) + LANES_PER_SC * 8;
   localparam int COUNTERS_WIDTH = LANES_PER_SC * 6 * 32;
   localparam int LINK_COUNTERS  = 6;
+  localparam int TAG_BITS       = 3;
 
   // Copy the core reset here, asserted with it and released a cycle later,
   // so that the shared reset register drives one flip-flop per unit.
@@ -70,12 +72,14 @@ module link_host
   logic                    config_take;
   logic                    config_busy;
   logic                    config_arrive;
-  logic [CONFIG_WIDTH:0]   config_data;
+  logic [CONFIG_WIDTH+TAG_BITS:0] config_data;
   logic                    config_fresh;
   logic                    link_ready_last;
   logic                    config_rst = 1'b1;
   logic [8*CHUNKS-1:0]     stage_chunks;
   logic [8*CHUNKS-1:0]     sent_chunks;
+  logic                    trim_owed;
+  logic [TAG_BITS-1:0]     config_tag = '0;
 
   assign config_word = {track_config, lane_control, delay_target};
 
@@ -91,7 +95,7 @@ module link_host
 
   // Send nothing while the reset holds, because the registers behind the
   // crossing are not yet valid in the first cycles after power-up.
-  assign config_send = !config_rst && (config_resend || |config_differs);
+  assign config_send = !config_rst && (config_resend || |config_differs || trim_owed);
   assign config_take = config_send && !config_busy;
 
   always_ff @(posedge core_clk) config_stage <= config_word;
@@ -130,11 +134,19 @@ module link_host
   // so the delay trims walk only from a marked set.
   assign config_fresh = config_resend && link_ready;
 
-  cdc_handshake #(.WIDTH(CONFIG_WIDTH + 1)) u_config_cross (
+  // Number every set, so that the link side can return the number of the
+  // set that its trim status reflects. The count keeps its power-on value
+  // through every reset, as the crossing's toggles do, so that a number
+  // returned from before a reset is never taken for a new one.
+  always_ff @(posedge core_clk) begin
+    if (config_take) config_tag <= config_tag + 1'b1;
+  end
+
+  cdc_handshake #(.WIDTH(CONFIG_WIDTH + TAG_BITS + 1)) u_config_cross (
     .src_clk   (core_clk),
     .src_rst   (config_rst),
     .src_send  (config_send),
-    .src_data  ({config_stage, config_fresh}),
+    .src_data  ({config_stage, config_tag + 1'b1, config_fresh}),
     .src_busy  (config_busy),
     .dst_clk   (link_clk),
     .dst_rst   (link_rst),
@@ -142,31 +154,42 @@ module link_host
     .dst_data  (config_data)
   );
 
+  // Return the number of a set with the trim status three cycles after its
+  // arrival, when the status of every lane first reflects it.
+  logic [TAG_BITS-1:0]      link_tag = '0;
+  logic [2:0][TAG_BITS-1:0] link_tag_delay = '0;
+
+  always_ff @(posedge link_clk) begin
+    if (config_arrive) link_tag <= config_data[TAG_BITS:1];
+    link_tag_delay <= {link_tag_delay[1:0], link_tag};
+  end
+
   // hold the link copy
   always_ff @(posedge link_clk or posedge link_config_rst) begin
     if (link_config_rst) begin
-      link_config        <= '{FRAME_LENGTH_RESET, SYNC_ERRORS_RESET, LOCK_HITS_RESET, LOSS_FRAMES_RESET, 2'd0};
+      link_config        <= '{FRAME_LENGTH_VALUE_RESET, THRESHOLDS_SYNC_ERRORS_RESET, THRESHOLDS_LOCK_HITS_RESET,
+                               THRESHOLDS_LOSS_FRAMES_RESET, 2'd0};
       link_lane_control  <= '0;
       link_delay_target  <= '0;
       link_config_fresh  <= 1'b0;
       link_config_update <= 1'b0;
     end else begin
       link_config_update <= config_arrive;
-      if (config_arrive) {link_config, link_lane_control, link_delay_target, link_config_fresh} <= config_data;
+      if (config_arrive)
+        {link_config, link_lane_control, link_delay_target, link_config_fresh}
+          <= {config_data[CONFIG_WIDTH+TAG_BITS:TAG_BITS+1], config_data[0]};
     end
   end
 
-  // Offer the trim status continuously and load every arrival. A core reset
-  // shows every lane busy until the next arrival, so that a walk that ended
-  // during the reset is never reported stale, and a link domain in reset
-  // shows it busy too, because its crossing sends nothing then.
+  // Offer the trim status continuously and load every arrival. A link domain
+  // in reset shows every lane busy, because its crossing sends nothing then.
   localparam int STATUS_WIDTH = LANES_PER_SC * 10;
   localparam logic [9:0] STATUS_RESET = {8'd0, 1'b1, 1'b0};
 
-  logic                    status_rst = 1'b1;
-  logic                    status_arrive;
-  logic [STATUS_WIDTH-1:0] status_data;
-  logic                    status_valid;
+  logic                                 status_rst = 1'b1;
+  logic                                 status_arrive;
+  logic [STATUS_WIDTH+TAG_BITS-1:0]     status_data;
+  logic                                 status_valid;
 
   (* keep *)
   always_ff @(posedge core_clk or posedge core_rst) begin
@@ -175,11 +198,11 @@ module link_host
   end
 
   /* verilator lint_off PINCONNECTEMPTY */
-  cdc_handshake #(.WIDTH(STATUS_WIDTH)) u_status_cross (
+  cdc_handshake #(.WIDTH(STATUS_WIDTH + TAG_BITS)) u_status_cross (
     .src_clk   (link_clk),
     .src_rst   (link_rst),
     .src_send  (1'b1),
-    .src_data  (link_delay_status),
+    .src_data  ({link_delay_status, link_tag_delay[2]}),
     .src_busy  (),
     .dst_clk   (core_clk),
     .dst_rst   (status_rst),
@@ -194,7 +217,43 @@ module link_host
     else if (status_arrive) status_valid <= 1'b1;
   end
 
-  assign delay_status = status_valid ? status_data : {LANES_PER_SC{STATUS_RESET}};
+  // Hold a lane busy from the write of its target until the status returns
+  // the number of a set sent after the write. The write reaches a sent set
+  // three cycles later, through the target register, the staged word and
+  // the comparison, so a take before then does not count. A core reset holds
+  // every lane busy and owes a set, because a status loaded before the reset
+  // may predate a walk.
+  logic [2:0]          write_delay;
+  logic [3:0]          trim_wait;
+  logic [TAG_BITS-1:0] tag_wanted;
+  logic                owed_now;
+  logic                tag_returned;
+
+  assign owed_now     = trim_owed || write_delay[2];
+  assign tag_returned = status_valid && status_data[TAG_BITS-1:0] == tag_wanted && !owed_now && write_delay[1:0] == '0;
+
+  always_ff @(posedge core_clk or posedge host_rst) begin
+    if (host_rst) begin
+      write_delay <= '0;
+      trim_wait   <= '1;
+      trim_owed   <= 1'b1;
+      tag_wanted  <= '0;
+    end else begin
+      write_delay <= {write_delay[1:0], |delay_write};
+
+      if (config_take && owed_now) tag_wanted <= config_tag + 1'b1;
+      trim_owed <= owed_now && !config_take;
+
+      trim_wait <= (tag_returned ? 4'b0000 : trim_wait) | delay_write;
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES_PER_SC; lane++) begin
+      delay_status[lane] = status_valid ? status_data[TAG_BITS + 10 * lane +: 10] : STATUS_RESET;
+      if (trim_wait[lane]) delay_status[lane][1] = 1'b1;
+    end
+  end
 
   // Gather error events while the crossing is busy. Events for a link domain
   // in reset are dropped, because its trackers restart anyway.

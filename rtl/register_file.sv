@@ -32,6 +32,7 @@ module register_file
   output logic                        snapshot_start,
   output lane_control_t [15:0]        lane_control,
   output logic [15:0][7:0]            delay_target,
+  output logic [15:0]                 delay_write,
 
   // status
   input  logic [3:0]                  clock_good,
@@ -72,6 +73,19 @@ module register_file
   localparam logic [14:0] COUNTER_BASE  = REG_COUNTER;
   localparam logic [14:0] SNAPSHOT_BASE = REG_SNAPSHOT_DATA;
   localparam logic [14:0] SNAPSHOT_END  = 15'(REG_SNAPSHOT_DATA + SNAPSHOT_DATA_LANE_COUNT * SNAPSHOT_DATA_LANE_STRIDE);
+  localparam int          TICK_PERIOD_BITS = $clog2(TICK_PERIOD_VALUE_MIN);
+
+  // check the layouts that the counter and snapshot decodes take apart
+  if (COUNTER_BASE[7:0] != '0 || COUNTER_LANE_STRIDE != 16 || COUNTER_INDEX_STRIDE != 1) begin : g_counter_layout
+    $error("COUNTER at 0x%04h does not fit the counter decode", COUNTER_BASE);
+  end
+  if (SNAPSHOT_BASE[11:0] != '0 || SNAPSHOT_DATA_LANE_STRIDE != 512 || SNAPSHOT_DATA_WORD_STRIDE != 1)
+  begin : g_snapshot_layout
+    $error("SNAPSHOT_DATA at 0x%04h does not fit the snapshot decode", SNAPSHOT_BASE);
+  end
+  if (1 << TICK_PERIOD_BITS != TICK_PERIOD_VALUE_MIN) begin : g_period_minimum
+    $error("the TICK_PERIOD minimum %0d is not a power of two", TICK_PERIOD_VALUE_MIN);
+  end
 
   // configuration registers
   logic                    irq_enable;
@@ -90,6 +104,7 @@ module register_file
   logic [15:0][11:0]       out_check_hold;
   lane_control_t           lane_control_write;
   logic [15:0]             status_clear;
+  logic                    reset_seen;
 
   // Copy the configuration reset for the registers, asserted with it and
   // released a cycle later, so that each unit has a reset register of its own
@@ -117,6 +132,7 @@ module register_file
   logic                    write_tick_period;
   logic                    write_qualify_time;
   logic                    write_snapshot;
+  logic                    write_core_status;
   logic [15:0]             write_lane_control;
   logic [15:0]             write_delay_trim;
   logic [31:0]             write_value;
@@ -132,6 +148,7 @@ module register_file
   logic                    address_tick_period;
   logic                    address_qualify_time;
   logic                    address_snapshot;
+  logic                    address_core_status;
   logic [15:0]             address_lane_control;
   logic [15:0]             address_status;
   logic [15:0]             address_delay_trim;
@@ -145,6 +162,7 @@ module register_file
     address_tick_period  <= address == REG_TICK_PERIOD;
     address_qualify_time <= address == REG_QUALIFY_TIME;
     address_snapshot     <= address == REG_SNAPSHOT;
+    address_core_status  <= address == REG_CORE_STATUS;
     for (int lane = 0; lane < LANES; lane++) begin
       address_lane_control[lane] <= address == REG_LANE_CONTROL + 15'(lane * LANE_CONTROL_LANE_STRIDE);
       address_status[lane]       <= address == REG_LANE_STATUS + 15'(lane * LANE_STATUS_LANE_STRIDE);
@@ -168,6 +186,7 @@ module register_file
       write_tick_period  <= 1'b0;
       write_qualify_time <= 1'b0;
       write_snapshot     <= 1'b0;
+      write_core_status  <= 1'b0;
       write_lane_control <= '0;
       write_delay_trim   <= '0;
       write_value        <= '0;
@@ -178,6 +197,7 @@ module register_file
       write_tick_period  <= write_strobe && address_tick_period;
       write_qualify_time <= write_strobe && address_qualify_time;
       write_snapshot     <= write_strobe && address_snapshot && write_data[SNAPSHOT_START_LSB];
+      write_core_status  <= write_strobe && address_core_status && write_data[CORE_STATUS_RESET_SEEN_LSB];
       for (int lane = 0; lane < LANES; lane++) begin
         write_lane_control[lane] <= write_strobe && address_lane_control[lane];
         write_delay_trim[lane]   <= write_strobe && address_delay_trim[lane];
@@ -312,6 +332,14 @@ module register_file
       core_reset_pulse <= 1'b1;
   end
 
+  assign delay_write = write_delay_trim;
+
+  // Set reset_seen with every core reset, clear it on a write of one
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)                    reset_seen <= CORE_STATUS_RESET_SEEN_RESET;
+    else if (write_core_status) reset_seen <= 1'b0;
+  end
+
   // take a zero threshold as one
   for (genvar sc = 0; sc < SUBCARRIERS; sc++) begin : g_track_config
     assign track_config[sc].frame_length = frame_length[sc];
@@ -339,7 +367,9 @@ module register_file
     logic [3:0] events;
     logic [3:0] clear;
 
-    assign clear = status_clear[lane] ? write_value[LANE_STATUS_OVERFLOW_LSB +: 4] : 4'b0000;
+    assign clear = status_clear[lane] ? {write_value[LANE_STATUS_SLIP_LSB], write_value[LANE_STATUS_LOCK_LOST_LSB],
+                                         write_value[LANE_STATUS_MISMATCH_LSB], write_value[LANE_STATUS_OVERFLOW_LSB]}
+                                      : 4'b0000;
 
     // Keep a flag of any sticky bit of the lane beside them, because the
     // interrupt's OR over all 64 bits took four LUT levels.
@@ -461,45 +491,117 @@ module register_file
   logic [31:0] sc_status_word [SUBCARRIERS];
   logic [3:0]  snapshot_nibbles [LANES];
 
+  // place a check word, {sequence, crc}
+  function automatic logic [31:0] in_check_place(input logic valid, input logic [11:0] word);
+    logic [31:0] value;
+    value = '0;
+    value[IN_CHECK_CRC_LSB +: IN_CHECK_CRC_WIDTH]           = word[3:0];
+    value[IN_CHECK_SEQUENCE_LSB +: IN_CHECK_SEQUENCE_WIDTH] = word[11:4];
+    value[IN_CHECK_VALID_LSB]                               = valid;
+    return value;
+  endfunction
+
+  function automatic logic [31:0] out_check_place(input logic valid, input logic [11:0] word);
+    logic [31:0] value;
+    value = '0;
+    value[OUT_CHECK_CRC_LSB +: OUT_CHECK_CRC_WIDTH]           = word[3:0];
+    value[OUT_CHECK_SEQUENCE_LSB +: OUT_CHECK_SEQUENCE_WIDTH] = word[11:4];
+    value[OUT_CHECK_VALID_LSB]                                = valid;
+    return value;
+  endfunction
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_read_words
-    assign lane_control_word[lane] = {28'b0, lane_control[lane].lane_reset, lane_control[lane].err_gate,
-                                      lane_control[lane].dv_gate, lane_control[lane].disable_lane};
+    always_comb begin
+      lane_control_word[lane] = '0;
+      lane_control_word[lane][LANE_CONTROL_DISABLE_LSB]    = lane_control[lane].disable_lane;
+      lane_control_word[lane][LANE_CONTROL_DV_GATE_LSB]    = lane_control[lane].dv_gate;
+      lane_control_word[lane][LANE_CONTROL_ERR_GATE_LSB]   = lane_control[lane].err_gate;
+      lane_control_word[lane][LANE_CONTROL_LANE_RESET_LSB] = lane_control[lane].lane_reset;
+    end
+
     // Show the locked fields only in lock. The word is registered before the
     // gather, because the reports come from arbiters across the chip, and
     // a status read a cycle old is still current for the host.
-    always_ff @(posedge clk)
-      lane_status_word[lane] <= latest_report[lane].locked
-                              ? {12'b0, sticky[lane], 4'b0, latest_report[lane].mfc, 2'b0,
-                                 latest_report[lane].rotation, latest_report[lane].inverted,
-                                 latest_report[lane].id, 1'b1}
-                              : {12'b0, sticky[lane], 16'b0};
+    always_ff @(posedge clk) begin
+      logic [31:0] value;
+      value = '0;
+      if (latest_report[lane].locked) begin
+        value[LANE_STATUS_LOCKED_LSB]                             = 1'b1;
+        value[LANE_STATUS_ID_LSB +: LANE_STATUS_ID_WIDTH]             = latest_report[lane].id;
+        value[LANE_STATUS_INVERTED_LSB]                           = latest_report[lane].inverted;
+        value[LANE_STATUS_ROTATION_LSB +: LANE_STATUS_ROTATION_WIDTH] = latest_report[lane].rotation;
+        value[LANE_STATUS_MFC_LSB +: LANE_STATUS_MFC_WIDTH]           = latest_report[lane].mfc;
+      end
+      value[LANE_STATUS_OVERFLOW_LSB]  = sticky[lane][0];
+      value[LANE_STATUS_MISMATCH_LSB]  = sticky[lane][1];
+      value[LANE_STATUS_LOCK_LOST_LSB] = sticky[lane][2];
+      value[LANE_STATUS_SLIP_LSB]      = sticky[lane][3];
+      lane_status_word[lane] <= value;
+    end
+
     // Register the trim status like the lane status, because it comes from
-    // the link hosts across the chip.
-    always_ff @(posedge clk) delay_trim_status[lane] <= delay_status[lane];
+    // the link hosts across the chip. The link host holds busy from the
+    // cycle after a target write, and the write's own flag covers the cycle
+    // in which the new target is shown beside the registered status.
+    logic write_seen;
+
+    always_ff @(posedge clk) begin
+      delay_trim_status[lane] <= delay_status[lane];
+      write_seen              <= write_delay_trim[lane];
+    end
+
     always_comb begin
       delay_trim_word[lane] = '0;
       delay_trim_word[lane][DELAY_TRIM_TARGET_LSB +: DELAY_TRIM_TARGET_WIDTH] = delay_target[lane];
       delay_trim_word[lane][DELAY_TRIM_OFFSET_LSB +: DELAY_TRIM_OFFSET_WIDTH] = delay_trim_status[lane][9:2];
-      delay_trim_word[lane][DELAY_TRIM_BUSY_LSB]                               = delay_trim_status[lane][1];
+      delay_trim_word[lane][DELAY_TRIM_BUSY_LSB]                               = delay_trim_status[lane][1]
+                                                                                 || write_seen;
       delay_trim_word[lane][DELAY_TRIM_CFLAG_LSB]                              = delay_trim_status[lane][0];
     end
-    assign in_check_read[lane]     = {15'b0, in_check_valid[lane], in_check_hold[lane][11:4],
-                                      4'b0, in_check_hold[lane][3:0]};
-    assign out_check_read[lane]    = {15'b0, out_check_valid[lane], out_check_hold[lane][11:4],
-                                      4'b0, out_check_hold[lane][3:0]};
+
+    assign in_check_read[lane]     = in_check_place(in_check_valid[lane], in_check_hold[lane]);
+    assign out_check_read[lane]    = out_check_place(out_check_valid[lane], out_check_hold[lane]);
     assign snapshot_nibbles[lane]  = snapshot_filled[lane / LANES_PER_SC]
                                      ? snapshot_data[lane / LANES_PER_SC][4 * (lane % LANES_PER_SC) +: 4] : 4'h0;
   end
 
   for (genvar sc = 0; sc < SUBCARRIERS; sc++) begin : g_sc_words
-    always_ff @(posedge clk)
-      sc_status_word[sc] <= {24'b0, lock_state[sc], started[sc], committed[sc], link_ready[sc], clock_good[sc]};
+    always_ff @(posedge clk) begin
+      logic [31:0] value;
+      value = '0;
+      value[SC_STATUS_CLOCK_GOOD_LSB]                          = clock_good[sc];
+      value[SC_STATUS_LINK_READY_LSB]                          = link_ready[sc];
+      value[SC_STATUS_COMMITTED_LSB]                           = committed[sc];
+      value[SC_STATUS_STARTED_LSB]                             = started[sc];
+      value[SC_STATUS_LOCKED_LSB +: SC_STATUS_LOCKED_WIDTH]   = lock_state[sc];
+      sc_status_word[sc] <= value;
+    end
   end
 
   // Decode the address into one select flag per lane and register group,
   // so that each flag gates one word in an AND-OR tree. The 16-way muxes
-  // steered by the address bits missed the core clock out of context.
-  localparam int GROUPS = 6;  // lane control, subcarrier status, lane status, input and output check, delay trim
+  // steered by the address bits missed the core clock out of context. Every
+  // group base has its own 16 words in the lowest 128 addresses, and the
+  // configuration registers share the lowest 16.
+  localparam int GROUPS = 6;
+  localparam int SC_GROUP = 1;
+  localparam logic [GROUPS-1:0][14:0] GROUP_BASE = {REG_DELAY_TRIM, REG_OUT_CHECK, REG_IN_CHECK, REG_LANE_STATUS,
+                                                    REG_SC_STATUS, REG_LANE_CONTROL};
+  localparam int GROUP_STRIDE [GROUPS] = '{LANE_CONTROL_LANE_STRIDE, SC_STATUS_SUBCARRIER_STRIDE,
+                                           LANE_STATUS_LANE_STRIDE, IN_CHECK_LANE_STRIDE, OUT_CHECK_LANE_STRIDE,
+                                           DELAY_TRIM_LANE_STRIDE};
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group_check
+    if (GROUP_BASE[group][14:7] != '0 || GROUP_BASE[group][6:4] == '0 || GROUP_BASE[group][3:0] != '0
+        || GROUP_STRIDE[group] != 1) begin : g_misplaced
+      $error("register group %0d at 0x%04h does not fit the read decode", group, GROUP_BASE[group]);
+    end
+    for (genvar other = 0; other < group; other++) begin : g_apart
+      if (GROUP_BASE[group][6:4] == GROUP_BASE[other][6:4]) begin : g_shared
+        $error("register groups %0d and %0d share a read decode block", other, group);
+      end
+    end
+  end
 
   logic [LANES-1:0][GROUPS-1:0] decode_select;
   logic                         decode_upper_zero;
@@ -511,33 +613,60 @@ module register_file
     decode_config     <= read_address[6:4] == 3'h0;
     for (int lane = 0; lane < LANES; lane++)
       for (int group = 0; group < GROUPS; group++)
-        decode_select[lane][group] <= read_address[3:0] == 4'(lane) && read_address[6:4] == 3'(group + 1)
-                                      && (group != 1 || lane < SUBCARRIERS);
+        decode_select[lane][group] <= read_address[3:0] == 4'(lane) && read_address[6:4] == GROUP_BASE[group][6:4]
+                                      && (group != SC_GROUP || lane < SUBCARRIERS);
   end
 
   // Pick the configuration word through flags decoded with the read
   // address, because the case over its bits took four LUT levels with the
   // address spread across the register file.
-  localparam int CONFIG_WORDS = 10;
+  localparam int CONFIG_WORDS = 11;
+  localparam logic [CONFIG_WORDS-1:0][14:0] CONFIG_ADDRESS = {
+    REG_CORE_STATUS, REG_TICK_COUNT, REG_SNAPSHOT, REG_QUALIFY_TIME, REG_TICK_PERIOD, REG_START, REG_SKEW_LIMIT,
+    REG_THRESHOLDS, REG_FRAME_LENGTH, REG_CONTROL, REG_DEVICE_ID};
+
+  for (genvar index = 0; index < CONFIG_WORDS; index++) begin : g_config_check
+    if (CONFIG_ADDRESS[index][14:4] != '0) begin : g_misplaced
+      $error("configuration register at 0x%04h is outside the lowest 16 addresses", CONFIG_ADDRESS[index]);
+    end
+  end
 
   logic [CONFIG_WORDS-1:0]       config_pick;
   logic [CONFIG_WORDS-1:0][31:0] config_value;
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < CONFIG_WORDS; index++)
-      config_pick[index] <= address[3:0] == 4'(index);
+      config_pick[index] <= address[3:0] == CONFIG_ADDRESS[index][3:0];
   end
 
-  assign config_value[0] = DEVICE_ID_RESET_VALUE;
-  assign config_value[1] = {20'b0, link_reset, 3'b0, out_reset, 1'b0, irq_enable, tick_pin, auto_start};
-  assign config_value[2] = {19'b0, frame_length[0]};
-  assign config_value[3] = {12'b0, loss_frames[0], 5'b0, lock_hits[0], 4'b0, sync_errors[0]};
-  assign config_value[4] = {21'b0, skew_limit[0]};
-  assign config_value[5] = {23'b0, start_value_enable[0], 4'b0, start_value[0]};
-  assign config_value[6] = tick_period;
-  assign config_value[7] = {16'b0, qualify_time};
-  assign config_value[8] = {24'b0, snapshot_done, 4'b0};
-  assign config_value[9] = {24'b0, tick_count};
+  // place the configuration fields
+  always_comb begin
+    config_value = '0;
+    config_value[0] = DEVICE_ID_RESET_VALUE;
+
+    config_value[1][CONTROL_AUTO_START_LSB]                             = auto_start;
+    config_value[1][CONTROL_TICK_PIN_LSB]                               = tick_pin;
+    config_value[1][CONTROL_IRQ_ENABLE_LSB]                             = irq_enable;
+    config_value[1][CONTROL_OUT_RESET_LSB]                              = out_reset;
+    config_value[1][CONTROL_LINK_RESET_LSB +: CONTROL_LINK_RESET_WIDTH] = link_reset;
+
+    config_value[2][FRAME_LENGTH_VALUE_LSB +: FRAME_LENGTH_VALUE_WIDTH] = frame_length[0];
+
+    config_value[3][THRESHOLDS_SYNC_ERRORS_LSB +: THRESHOLDS_SYNC_ERRORS_WIDTH] = sync_errors[0];
+    config_value[3][THRESHOLDS_LOCK_HITS_LSB +: THRESHOLDS_LOCK_HITS_WIDTH]     = lock_hits[0];
+    config_value[3][THRESHOLDS_LOSS_FRAMES_LSB +: THRESHOLDS_LOSS_FRAMES_WIDTH] = loss_frames[0];
+
+    config_value[4][SKEW_LIMIT_VALUE_LSB +: SKEW_LIMIT_VALUE_WIDTH] = skew_limit[0];
+
+    config_value[5][START_VALUE_LSB +: START_VALUE_WIDTH] = start_value[0];
+    config_value[5][START_VALUE_ENABLE_LSB]               = start_value_enable[0];
+
+    config_value[6][TICK_PERIOD_VALUE_LSB +: TICK_PERIOD_VALUE_WIDTH]   = tick_period;
+    config_value[7][QUALIFY_TIME_VALUE_LSB +: QUALIFY_TIME_VALUE_WIDTH] = qualify_time;
+    config_value[8][SNAPSHOT_DONE_LSB +: SNAPSHOT_DONE_WIDTH]           = snapshot_done;
+    config_value[9][TICK_COUNT_VALUE_LSB +: TICK_COUNT_VALUE_WIDTH]     = tick_count;
+    config_value[10][CORE_STATUS_RESET_SEEN_LSB]                        = reset_seen;
+  end
 
   always_ff @(posedge clk) begin
     logic [31:0] value;
@@ -561,7 +690,7 @@ module register_file
                       | (out_check_read[lane]    & {32{decode_select[lane][4]}})
                       | (delay_trim_word[lane]   & {32{decode_select[lane][5]}});
         if (lane < SUBCARRIERS)
-          value = value | (sc_status_word[lane % SUBCARRIERS] & {32{decode_select[lane][1]}});
+          value = value | (sc_status_word[lane % SUBCARRIERS] & {32{decode_select[lane][SC_GROUP]}});
       end
       gather_lane_part[part] <= value;
     end

@@ -1,7 +1,7 @@
 // Tick generator
 
 module tick_generator
-  import tineola_pkg::*;
+  import tineola_regs_pkg::*;
 (
   input  logic        clk,
   input  logic        rst,
@@ -12,6 +12,8 @@ module tick_generator
   output logic        tick_event,
   output logic [7:0]  tick_count
 );
+
+  localparam logic [31:0] PERIOD_MIN = TICK_PERIOD_VALUE_MIN;
 
   logic        tick_in_sync;
   logic        tick_in_last;
@@ -38,18 +40,18 @@ module tick_generator
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       tick_in_last <= 1'b1;
-      clamped      <= TICK_PERIOD_RESET;
-      limit_early  <= TICK_PERIOD_RESET - 2;
+      clamped      <= TICK_PERIOD_VALUE_RESET;
+      limit_early  <= TICK_PERIOD_VALUE_RESET - 32'd2;
       reached      <= 1'b0;
       pin_open     <= 1'b0;
       elapsed      <= '0;
       tick_event   <= 1'b0;
     end else begin
       tick_in_last <= tick_in_sync;
-      clamped      <= short ? TICK_PERIOD_MIN : period;
+      clamped      <= short ? PERIOD_MIN : period;
       limit_early  <= clamped - 2;
       reached      <= !due && elapsed >= limit_early;
-      pin_open     <= !due && elapsed >= TICK_PERIOD_MIN - 2;
+      pin_open     <= !due && elapsed >= PERIOD_MIN - 32'd2;
       tick_event   <= due;
       if (due)
         elapsed <= '0;

@@ -70,6 +70,7 @@ module tineola_core
   logic [3:0]                 start_value_enable;
   lane_control_t [15:0]       lane_control;
   logic [15:0][7:0]           delay_target;
+  logic [15:0]                delay_write;
   logic [15:0][9:0]           delay_status;
   logic [3:0]                 arm;
   logic [7:0]                 tick_count;
@@ -119,6 +120,7 @@ module tineola_core
     .start_value_enable   (start_value_enable),
     .lane_control         (lane_control),
     .delay_target         (delay_target),
+    .delay_write          (delay_write),
     .delay_status         (delay_status),
     .arm                  (arm),
     .tick_count           (tick_count),
@@ -247,6 +249,7 @@ module tineola_core
       .track_config         (track_config[s]),
       .lane_control         (lane_control[4*s +: 4]),
       .delay_target         (delay_target[4*s +: 4]),
+      .delay_write          (delay_write[4*s +: 4]),
       .delay_status         (delay_status[4*s +: 4]),
       .link_ready           (link_ready[s]),
       .error_event          (mismatch_event[s] | overflow_event[s]),

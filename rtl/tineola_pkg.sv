@@ -29,16 +29,7 @@ package tineola_pkg;
   localparam int WORD_TICK   = 7;
   localparam int WORD_LOCK   = 8;
 
-  // register defaults
-  localparam logic [12:0] FRAME_LENGTH_RESET = 13'd6144;
-  localparam logic [3:0]  SYNC_ERRORS_RESET  = 4'd5;
-  localparam logic [2:0]  LOCK_HITS_RESET    = 3'd3;
-  localparam logic [3:0]  LOSS_FRAMES_RESET  = 4'd5;
-  localparam logic [10:0] SKEW_LIMIT_RESET   = 11'd608;
-  localparam logic [31:0] TICK_PERIOD_RESET  = 32'd13_000_000;
-  localparam int          TICK_PERIOD_BITS   = 14;
-  localparam logic [31:0] TICK_PERIOD_MIN    = 32'd1 << TICK_PERIOD_BITS;  // 16,384
-  localparam logic [15:0] QUALIFY_RESET      = 16'd750;
+  // skew buffer fill above which a lane reader charges an overflow
   localparam int          OVERFLOW_FILL      = 1536;
 
   // tracker report, one per marker and one at loss of lock

@@ -8,7 +8,33 @@ module host_tb;
 
   localparam real CORE_HALF = 3.846;
   localparam real SCLK_HALF = 50.0;
-  localparam int  TICK_MIN  = 16384;
+  localparam int  TICK_MIN  = TICK_PERIOD_VALUE_MIN;
+
+  // register words built from the generated fields
+  localparam logic [31:0] AUTO_START  = CONTROL_AUTO_START_MASK;
+  localparam logic [31:0] CONTROL_RW  = CONTROL_AUTO_START_MASK | CONTROL_TICK_PIN_MASK | CONTROL_IRQ_ENABLE_MASK
+                                        | CONTROL_OUT_RESET_MASK | CONTROL_LINK_RESET_MASK;
+  localparam logic [31:0] STICKY_ALL  = LANE_STATUS_OVERFLOW_MASK | LANE_STATUS_MISMATCH_MASK
+                                        | LANE_STATUS_LOCK_LOST_MASK | LANE_STATUS_SLIP_MASK;
+  localparam logic [31:0] LINK_READY  = SC_STATUS_LINK_READY_MASK;
+
+  function automatic logic [31:0] place(input logic [31:0] value, input int lsb, input logic [31:0] mask);
+    return (value << lsb) & mask;
+  endfunction
+
+  // LANE_CONTROL from the bits {lane_reset, err_gate, dv_gate, disable}
+  function automatic logic [31:0] lane_control_word(input logic [3:0] bits);
+    return place(32'(bits[0]), LANE_CONTROL_DISABLE_LSB, LANE_CONTROL_DISABLE_MASK)
+         | place(32'(bits[1]), LANE_CONTROL_DV_GATE_LSB, LANE_CONTROL_DV_GATE_MASK)
+         | place(32'(bits[2]), LANE_CONTROL_ERR_GATE_LSB, LANE_CONTROL_ERR_GATE_MASK)
+         | place(32'(bits[3]), LANE_CONTROL_LANE_RESET_LSB, LANE_CONTROL_LANE_RESET_MASK);
+  endfunction
+
+  function automatic logic [31:0] trim_word(input logic [7:0] target, input logic [7:0] offset, input logic busy);
+    return place(32'(target), DELAY_TRIM_TARGET_LSB, DELAY_TRIM_TARGET_MASK)
+         | place(32'(offset), DELAY_TRIM_OFFSET_LSB, DELAY_TRIM_OFFSET_MASK)
+         | place(32'(busy), DELAY_TRIM_BUSY_LSB, DELAY_TRIM_BUSY_MASK);
+  endfunction
 
   // clocks
   logic       core_clk = 1'b0;
@@ -94,6 +120,7 @@ module host_tb;
   logic [3:0][15:0]            snapshot_data;
   logic [3:0][3:0]             error_event = '0;
   logic [15:0][7:0]            delay_target;
+  logic [15:0]                 delay_write;
   logic [15:0][9:0]            delay_status;
 
   // link domain stimulus and results
@@ -125,6 +152,7 @@ module host_tb;
     .start_value_enable   (start_value_enable),
     .lane_control         (lane_control),
     .delay_target         (delay_target),
+    .delay_write          (delay_write),
     .delay_status         (delay_status),
     .arm                  (arm),
     .tick_count           (tick_count),
@@ -158,6 +186,9 @@ module host_tb;
 
   for (genvar s = 0; s < 4; s++) begin : g_link
     logic [3:0][3:0] link_word = '0;
+    logic [3:0][7:0] link_delay_target;
+    logic [3:0][9:0] link_delay_status;
+    logic            link_config_fresh;
 
     // new random raw words every link cycle
     always @(negedge link_clk[s]) link_word <= 16'($urandom());
@@ -169,6 +200,7 @@ module host_tb;
       .track_config         (track_config[s]),
       .lane_control         (lane_control[4*s +: 4]),
       .delay_target         (delay_target[4*s +: 4]),
+      .delay_write          (delay_write[4*s +: 4]),
       .delay_status         (delay_status[4*s +: 4]),
       .link_ready           (link_ready[s]),
       .error_event          (error_event[s]),
@@ -188,14 +220,33 @@ module host_tb;
       .link_events          (link_events[s]),
       .link_config          (link_config[s]),
       .link_lane_control    (link_lane_control[s]),
-      .link_delay_target    (),
-      .link_config_fresh    (),
-      .link_delay_status    ('0),
+      .link_delay_target    (link_delay_target),
+      .link_config_fresh    (link_config_fresh),
+      .link_delay_status    (link_delay_status),
       .link_config_update   (link_config_update[s]),
       .link_error_event     (link_error_event[s]),
       .link_tick_count      (link_tick_count[s]),
       .link_tick_arrive     (link_tick_arrive[s])
     );
+
+    // walk every lane's trim as the link side does, with CFLAG never set
+    /* verilator lint_off PINCONNECTEMPTY */
+    for (genvar k = 0; k < 4; k++) begin : g_trim
+      delay_trim u_trim (
+        .clk           (link_clk[s]),
+        .rst           (link_rst[s]),
+        .target        (link_delay_target[k]),
+        .config_update (link_config_update[s]),
+        .config_fresh  (link_config_fresh),
+        .loadn         (),
+        .move          (),
+        .direction     (),
+        .cflag         (1'b0),
+        .ready         (),
+        .status        (link_delay_status[k])
+      );
+    end
+    /* verilator lint_on PINCONNECTEMPTY */
   end
 
   // result bookkeeping
@@ -259,6 +310,29 @@ module host_tb;
     if (u_host.u_registers.write_strobe && u_host.u_registers.overflow_event[3]
         && u_host.u_registers.address == REG_LANE_STATUS + 15'(3 * LANE_STATUS_LANE_STRIDE))
       race_seen = 1'b1;
+  end
+
+  // A DELAY_TRIM word that a read would take must never show busy clear with
+  // an offset other than the target, from the cycle after the target write.
+  longint trim_checks = 0;
+  longint trim_stale = 0;
+  logic   trim_stale_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!u_host.u_registers.registers_rst)
+      for (int lane = 0; lane < 16; lane++) begin
+        logic [31:0] word;
+        word = u_host.u_registers.delay_trim_word[lane];
+        trim_checks++;
+        if (!word[DELAY_TRIM_BUSY_LSB]
+            && word[DELAY_TRIM_OFFSET_LSB +: DELAY_TRIM_OFFSET_WIDTH] != word[DELAY_TRIM_TARGET_LSB +: DELAY_TRIM_TARGET_WIDTH]) begin
+          trim_stale++;
+          if (!trim_stale_seen)
+            $display("FAIL %s: DELAY_TRIM %0d reads 0x%08h, busy clear away from its target, at %0t",
+                     case_name, lane, word, $time);
+          trim_stale_seen = 1'b1;
+        end
+      end
   end
 
   for (genvar s = 0; s < 4; s++) begin : g_monitor
@@ -364,7 +438,7 @@ module host_tb;
       expect_read(REG_OUT_CHECK + 15'(lane * OUT_CHECK_LANE_STRIDE), 32'h0, "OUT_CHECK");
     end
     for (int s = 0; s < 4; s++)
-      expect_read(REG_SC_STATUS + 15'(s * SC_STATUS_SUBCARRIER_STRIDE), 32'h2, "SC_STATUS with the link ready");
+      expect_read(REG_SC_STATUS + 15'(s * SC_STATUS_SUBCARRIER_STRIDE), LINK_READY, "SC_STATUS with the link ready");
     for (int lane = 0; lane < 16; lane++)
       for (int k = 0; k < 11; k++)
         expect_read(REG_COUNTER + 15'(lane * COUNTER_LANE_STRIDE + k * COUNTER_INDEX_STRIDE), 32'h0, "COUNTER");
@@ -373,21 +447,26 @@ module host_tb;
                 "SNAPSHOT_DATA");
 
     // unmapped addresses
-    expect_read(15'h000A, 32'h0, "unmapped");
-    expect_read(15'h0024, 32'h0, "unmapped");
-    expect_read(15'h0060, 32'h0, "unmapped");
-    expect_read(15'h010B, 32'h0, "unmapped counter index");
-    expect_read(15'h01FF, 32'h0, "unmapped counter index");
+    expect_read(REG_CORE_STATUS, CORE_STATUS_RESET_VALUE, "CORE_STATUS");
+    expect_read(REG_CORE_STATUS + 15'd1, 32'h0, "unmapped");
+    expect_read(REG_SC_STATUS + 15'(SC_STATUS_SUBCARRIER_COUNT * SC_STATUS_SUBCARRIER_STRIDE), 32'h0, "unmapped");
+    for (int lane = 0; lane < 16; lane++)
+      expect_read(REG_DELAY_TRIM + 15'(lane * DELAY_TRIM_LANE_STRIDE), trim_word(0, 0, 0),
+                  "DELAY_TRIM after the walk of the reset");
+    expect_read(REG_COUNTER + 15'(COUNTER_INDEX_COUNT * COUNTER_INDEX_STRIDE), 32'h0, "unmapped counter index");
+    expect_read(REG_COUNTER + 15'(15 * COUNTER_LANE_STRIDE + 15), 32'h0, "unmapped counter index");
     expect_read(15'h0200, 32'h0, "unmapped");
     expect_read(15'h3000, 32'h0, "unmapped");
     expect_read(15'h7FFF, 32'h0, "unmapped");
 
     // outputs at their reset values
-    if (qualify_time != 16'd750) fail("qualify_time output");
+    if (qualify_time != QUALIFY_TIME_VALUE_RESET) fail("qualify_time output");
     if (link_reset_control != '0 || out_reset_control) fail("reset controls not 0");
     if (!irq_n) fail("irq_n low after reset");
-    if (link_config[0].frame_length != 13'd6144 || link_config[0].sync_errors != 4'd5
-        || link_config[0].lock_hits != 3'd3 || link_config[0].loss_frames != 4'd5)
+    if (link_config[0].frame_length != FRAME_LENGTH_VALUE_RESET
+        || link_config[0].sync_errors != THRESHOLDS_SYNC_ERRORS_RESET
+        || link_config[0].lock_hits != THRESHOLDS_LOCK_HITS_RESET
+        || link_config[0].loss_frames != THRESHOLDS_LOSS_FRAMES_RESET)
       fail("link copy of the default settings");
     end_case();
   endtask
@@ -399,21 +478,23 @@ module host_tb;
 
     // RW fields read back with their masks
     spi_write(REG_THRESHOLDS, 32'hFFFF_FFFF);
-    expect_read(REG_THRESHOLDS, 32'h000F_070F, "THRESHOLDS mask");
+    expect_read(REG_THRESHOLDS, THRESHOLDS_SYNC_ERRORS_MASK | THRESHOLDS_LOCK_HITS_MASK | THRESHOLDS_LOSS_FRAMES_MASK,
+                "THRESHOLDS mask");
     spi_write(REG_SKEW_LIMIT, 32'hFFFF_FFFF);
-    expect_read(REG_SKEW_LIMIT, 32'h0000_07FF, "SKEW_LIMIT mask");
+    expect_read(REG_SKEW_LIMIT, SKEW_LIMIT_VALUE_MASK, "SKEW_LIMIT mask");
     if (skew_limit[0] != 11'h7FF) fail("skew_limit output does not follow the register");
-    spi_write(REG_START, 32'hFFFE_FFFF);
-    expect_read(REG_START, 32'h0000_010F, "START mask");
+    spi_write(REG_START, ~START_ARM_MASK);
+    expect_read(REG_START, START_VALUE_MASK | START_VALUE_ENABLE_MASK, "START mask");
     if (start_value[0] != 4'hF || !start_value_enable[0]) fail("start outputs do not follow the register");
     spi_write(REG_TICK_PERIOD, 32'hFFFF_FFFF);
-    expect_read(REG_TICK_PERIOD, 32'hFFFF_FFFF, "TICK_PERIOD mask");
+    expect_read(REG_TICK_PERIOD, TICK_PERIOD_VALUE_MASK, "TICK_PERIOD mask");
     spi_write(REG_QUALIFY_TIME, 32'hFFFF_FFFF);
-    expect_read(REG_QUALIFY_TIME, 32'h0000_FFFF, "QUALIFY_TIME mask");
+    expect_read(REG_QUALIFY_TIME, QUALIFY_TIME_VALUE_MASK, "QUALIFY_TIME mask");
     if (qualify_time != 16'hFFFF) fail("qualify_time output does not follow the register");
     for (int lane = 0; lane < 16; lane++) begin
-      spi_write(REG_LANE_CONTROL + 15'(lane * LANE_CONTROL_LANE_STRIDE), 32'hFFFF_FFF0 | 32'(lane % 16));
-      expect_read(REG_LANE_CONTROL + 15'(lane * LANE_CONTROL_LANE_STRIDE), 32'(lane % 16), "LANE_CONTROL");
+      spi_write(REG_LANE_CONTROL + 15'(lane * LANE_CONTROL_LANE_STRIDE),
+                ~lane_control_word(4'hF) | lane_control_word(4'(lane)));
+      expect_read(REG_LANE_CONTROL + 15'(lane * LANE_CONTROL_LANE_STRIDE), lane_control_word(4'(lane)), "LANE_CONTROL");
     end
 
     // lane control fields reach the core and the link copies
@@ -425,14 +506,14 @@ module host_tb;
     if (link_lane_control[3][3] != lane_control[15]) fail("link copy of LANE_CONTROL");
 
     // CONTROL without core_reset
-    spi_write(REG_CONTROL, 32'hFFFE_FFFF);
-    expect_read(REG_CONTROL, 32'h0000_0F17, "CONTROL mask");
+    spi_write(REG_CONTROL, ~CONTROL_CORE_RESET_MASK);
+    expect_read(REG_CONTROL, CONTROL_RW, "CONTROL mask");
     if (link_reset_control != 4'hF || !out_reset_control) fail("CONTROL reset outputs");
     core_cycles(20);
     expect_read(REG_SC_STATUS, 32'h0, "SC_STATUS with the link in reset");
-    spi_write(REG_CONTROL, 32'h0000_0001);
+    spi_write(REG_CONTROL, AUTO_START);
     core_cycles(20);
-    expect_read(REG_SC_STATUS + 15'(1 * SC_STATUS_SUBCARRIER_STRIDE), 32'h2, "SC_STATUS after the link reset");
+    expect_read(REG_SC_STATUS + 15'(1 * SC_STATUS_SUBCARRIER_STRIDE), LINK_READY, "SC_STATUS after the link reset");
 
     // RO registers ignore writes
     spi_write(REG_DEVICE_ID, 32'h0);
@@ -440,7 +521,7 @@ module host_tb;
     spi_write(REG_TICK_COUNT, 32'hFFFF_FFFF);
     expect_read(REG_TICK_COUNT, 32'h0, "TICK_COUNT after a write");
     spi_write(REG_SC_STATUS + 15'(2 * SC_STATUS_SUBCARRIER_STRIDE), 32'hFFFF_FFFF);
-    expect_read(REG_SC_STATUS + 15'(2 * SC_STATUS_SUBCARRIER_STRIDE), 32'h2, "SC_STATUS after a write");
+    expect_read(REG_SC_STATUS + 15'(2 * SC_STATUS_SUBCARRIER_STRIDE), LINK_READY, "SC_STATUS after a write");
     spi_write(REG_IN_CHECK + 15'(3 * IN_CHECK_LANE_STRIDE), 32'hFFFF_FFFF);
     expect_read(REG_IN_CHECK + 15'(3 * IN_CHECK_LANE_STRIDE), 32'h0, "IN_CHECK after a write");
     spi_write(REG_OUT_CHECK + 15'(7 * OUT_CHECK_LANE_STRIDE), 32'hFFFF_FFFF);
@@ -450,12 +531,13 @@ module host_tb;
     spi_write(REG_SNAPSHOT_DATA + 15'(1 * SNAPSHOT_DATA_LANE_STRIDE + 52 * SNAPSHOT_DATA_WORD_STRIDE), 32'hFFFF_FFFF);
     expect_read(REG_SNAPSHOT_DATA + 15'(1 * SNAPSHOT_DATA_LANE_STRIDE + 52 * SNAPSHOT_DATA_WORD_STRIDE), 32'h0,
                 "SNAPSHOT_DATA after a write");
-    spi_write(15'h0024, 32'hFFFF_FFFF);
-    expect_read(15'h0024, 32'h0, "unmapped after a write");
+    spi_write(REG_SC_STATUS + 15'(SC_STATUS_SUBCARRIER_COUNT * SC_STATUS_SUBCARRIER_STRIDE), 32'hFFFF_FFFF);
+    expect_read(REG_SC_STATUS + 15'(SC_STATUS_SUBCARRIER_COUNT * SC_STATUS_SUBCARRIER_STRIDE), 32'h0,
+                "unmapped after a write");
 
     // W1 arm
     arms = arm_pulses;
-    spi_write(REG_START, 32'h0001_0000);
+    spi_write(REG_START, START_ARM_MASK);
     core_cycles(4);
     if (arm_pulses != arms + 1) fail($sformatf("START.arm gave %0d arm pulses", arm_pulses - arms));
     expect_read(REG_START, 32'h0, "START.arm reads 0");
@@ -471,23 +553,23 @@ module host_tb;
     // W1 core reset keeps the configuration and arms on release
     spi_write(REG_SKEW_LIMIT, 32'd321);
     arms = arm_pulses;
-    spi_write(REG_CONTROL, 32'h0001_0001);
+    spi_write(REG_CONTROL, CONTROL_CORE_RESET_MASK | AUTO_START);
     wait (core_rst);
     wait_core_released();
     if (arm_pulses != arms + 1) fail("no arm pulse when the core left reset with auto_start");
-    expect_read(REG_CONTROL, 32'h0000_0001, "CONTROL.core_reset reads 0");
+    expect_read(REG_CONTROL, AUTO_START, "CONTROL.core_reset reads 0");
     expect_read(REG_SKEW_LIMIT, 32'd321, "SKEW_LIMIT kept through a core reset");
 
     // no arm at release without auto_start
-    spi_write(REG_CONTROL, 32'h0001_0000);
+    spi_write(REG_CONTROL, CONTROL_CORE_RESET_MASK);
     wait (core_rst);
     arms = arm_pulses;
     wait_core_released();
     if (arm_pulses != arms) fail("arm pulse at release with auto_start clear");
-    spi_write(REG_CONTROL, 32'h0000_0001);
+    spi_write(REG_CONTROL, AUTO_START);
 
     // restore defaults
-    spi_write(REG_THRESHOLDS, 32'h0005_0305);
+    spi_write(REG_THRESHOLDS, THRESHOLDS_RESET_VALUE);
     spi_write(REG_SKEW_LIMIT, 32'd608);
     spi_write(REG_START, 32'h0);
     spi_write(REG_TICK_PERIOD, 32'd13_000_000);
@@ -606,32 +688,32 @@ module host_tb;
     @(negedge core_clk);
     lock_state[0][3] = 1'b0;
     core_cycles(4);
-    expect_read(REG_LANE_STATUS + 15'(3 * LANE_STATUS_LANE_STRIDE), 32'h000F_0000, "all four sticky bits");
+    expect_read(REG_LANE_STATUS + 15'(3 * LANE_STATUS_LANE_STRIDE), STICKY_ALL, "all four sticky bits");
     expect_read(REG_LANE_STATUS + 15'(2 * LANE_STATUS_LANE_STRIDE), 32'h0, "neighbour lane untouched");
     if (!irq_n) fail("irq_n low with irq_enable clear");
-    spi_write(REG_CONTROL, 32'h0000_0005);
+    spi_write(REG_CONTROL, AUTO_START | CONTROL_IRQ_ENABLE_MASK);
     core_cycles(4);
     if (irq_n) fail("irq_n high with an enabled sticky error");
 
     // clearing with zeros changes nothing, one bit clears one bit
     spi_write(REG_LANE_STATUS + 15'(3 * LANE_STATUS_LANE_STRIDE), 32'h0);
-    expect_read(REG_LANE_STATUS + 15'(3 * LANE_STATUS_LANE_STRIDE), 32'h000F_0000, "W1C with zeros");
-    spi_write(REG_LANE_STATUS + 15'(3 * LANE_STATUS_LANE_STRIDE), 32'h0002_0000);
-    expect_read(REG_LANE_STATUS + 15'(3 * LANE_STATUS_LANE_STRIDE), 32'h000D_0000, "W1C of mismatch");
+    expect_read(REG_LANE_STATUS + 15'(3 * LANE_STATUS_LANE_STRIDE), STICKY_ALL, "W1C with zeros");
+    spi_write(REG_LANE_STATUS + 15'(3 * LANE_STATUS_LANE_STRIDE), LANE_STATUS_MISMATCH_MASK);
+    expect_read(REG_LANE_STATUS + 15'(3 * LANE_STATUS_LANE_STRIDE), STICKY_ALL & ~LANE_STATUS_MISMATCH_MASK, "W1C of mismatch");
 
     // a new overflow on the clearing cycle wins
     race_seen = 1'b0;
     race_armed = 1'b1;
-    spi_write(REG_LANE_STATUS + 15'(3 * LANE_STATUS_LANE_STRIDE), 32'h000F_0000);
+    spi_write(REG_LANE_STATUS + 15'(3 * LANE_STATUS_LANE_STRIDE), STICKY_ALL);
     race_armed = 1'b0;
     if (!race_seen) fail("the new error did not meet the clearing write");
-    expect_read(REG_LANE_STATUS + 15'(3 * LANE_STATUS_LANE_STRIDE), 32'h0001_0000, "new error wins over the clear");
+    expect_read(REG_LANE_STATUS + 15'(3 * LANE_STATUS_LANE_STRIDE), LANE_STATUS_OVERFLOW_MASK, "new error wins over the clear");
     if (irq_n) fail("irq_n high with the overflow still set");
-    spi_write(REG_LANE_STATUS + 15'(3 * LANE_STATUS_LANE_STRIDE), 32'h0001_0000);
+    spi_write(REG_LANE_STATUS + 15'(3 * LANE_STATUS_LANE_STRIDE), LANE_STATUS_OVERFLOW_MASK);
     expect_read(REG_LANE_STATUS + 15'(3 * LANE_STATUS_LANE_STRIDE), 32'h0, "cleared");
     core_cycles(4);
     if (!irq_n) fail("irq_n low with nothing set");
-    spi_write(REG_CONTROL, 32'h0000_0001);
+    spi_write(REG_CONTROL, AUTO_START);
     end_case();
   endtask
 
@@ -661,11 +743,19 @@ module host_tb;
     in_check_word[6] = '0;
     out_check_word[6] = '0;
     core_cycles(4);
-    expect_read(REG_SC_STATUS + 15'(2 * SC_STATUS_SUBCARRIER_STRIDE), 32'h0000_00AF, "SC_STATUS");
-    expect_read(15'h0029, 32'h0, "SC_STATUS beyond the subcarriers");
-    expect_read(REG_LANE_STATUS + 15'(9 * LANE_STATUS_LANE_STRIDE), 32'h0000_052F, "LANE_STATUS fields");
-    expect_read(REG_IN_CHECK + 15'(6 * IN_CHECK_LANE_STRIDE), 32'h0001_3C09, "IN_CHECK");
-    expect_read(REG_OUT_CHECK + 15'(6 * OUT_CHECK_LANE_STRIDE), 32'h0001_3B05, "OUT_CHECK");
+    expect_read(REG_SC_STATUS + 15'(2 * SC_STATUS_SUBCARRIER_STRIDE), SC_STATUS_CLOCK_GOOD_MASK | LINK_READY | SC_STATUS_COMMITTED_MASK
+                | SC_STATUS_STARTED_MASK | place(32'b1010, SC_STATUS_LOCKED_LSB, SC_STATUS_LOCKED_MASK), "SC_STATUS");
+    expect_read(REG_SC_STATUS + 15'(9 * SC_STATUS_SUBCARRIER_STRIDE), 32'h0, "SC_STATUS beyond the subcarriers");
+    expect_read(REG_LANE_STATUS + 15'(9 * LANE_STATUS_LANE_STRIDE), LANE_STATUS_LOCKED_MASK
+                | place(3, LANE_STATUS_ID_LSB, LANE_STATUS_ID_MASK) | LANE_STATUS_INVERTED_MASK
+                | place(2, LANE_STATUS_ROTATION_LSB, LANE_STATUS_ROTATION_MASK)
+                | place(5, LANE_STATUS_MFC_LSB, LANE_STATUS_MFC_MASK), "LANE_STATUS fields");
+    expect_read(REG_IN_CHECK + 15'(6 * IN_CHECK_LANE_STRIDE), IN_CHECK_VALID_MASK
+                | place(32'h3C, IN_CHECK_SEQUENCE_LSB, IN_CHECK_SEQUENCE_MASK) | place(9, IN_CHECK_CRC_LSB, IN_CHECK_CRC_MASK),
+                "IN_CHECK");
+    expect_read(REG_OUT_CHECK + 15'(6 * OUT_CHECK_LANE_STRIDE), OUT_CHECK_VALID_MASK
+                | place(32'h3B, OUT_CHECK_SEQUENCE_LSB, OUT_CHECK_SEQUENCE_MASK)
+                | place(5, OUT_CHECK_CRC_LSB, OUT_CHECK_CRC_MASK), "OUT_CHECK");
     expect_read(REG_IN_CHECK + 15'(7 * IN_CHECK_LANE_STRIDE), 32'h0, "IN_CHECK of another lane");
     @(negedge core_clk);
     clock_good = '0;
@@ -674,9 +764,9 @@ module host_tb;
     lock_state[2] = '0;
     latest_report[9] = '0;
     core_cycles(4);
-    expect_read(REG_LANE_STATUS + 15'(9 * LANE_STATUS_LANE_STRIDE), 32'h0004_0000, "lock lost on lane 9");
-    spi_write(REG_LANE_STATUS + 15'(9 * LANE_STATUS_LANE_STRIDE), 32'h000F_0000);
-    spi_write(REG_LANE_STATUS + 15'(11 * LANE_STATUS_LANE_STRIDE), 32'h000F_0000);
+    expect_read(REG_LANE_STATUS + 15'(9 * LANE_STATUS_LANE_STRIDE), LANE_STATUS_LOCK_LOST_MASK, "lock lost on lane 9");
+    spi_write(REG_LANE_STATUS + 15'(9 * LANE_STATUS_LANE_STRIDE), STICKY_ALL);
+    spi_write(REG_LANE_STATUS + 15'(11 * LANE_STATUS_LANE_STRIDE), STICKY_ALL);
     expect_read(REG_LANE_STATUS + 15'(11 * LANE_STATUS_LANE_STRIDE), 32'h0, "lane 11 cleared");
     end_case();
   endtask
@@ -804,7 +894,7 @@ module host_tb;
 
     // ticks from the pin, one too early and one in time
     wait_tick();
-    spi_write(REG_CONTROL, 32'h0000_0003);
+    spi_write(REG_CONTROL, AUTO_START | CONTROL_TICK_PIN_MASK);
     ticks = tick_cycles.size();
     tick_in = 1'b1;
     #1000;
@@ -818,7 +908,7 @@ module host_tb;
     tick_in = 1'b0;
     core_cycles(10);
     if (tick_cycles.size() != ticks + 1) fail("tick_in edge after the minimum period not taken");
-    spi_write(REG_CONTROL, 32'h0000_0001);
+    spi_write(REG_CONTROL, AUTO_START);
     spi_write(REG_TICK_PERIOD, 32'd13_000_000);
     lane_enabled = '0;
     end_case();
@@ -851,7 +941,7 @@ module host_tb;
     longint      first_start;
     start_case("snapshot");
 
-    spi_write(REG_SNAPSHOT, 32'h1);
+    spi_write(REG_SNAPSHOT, SNAPSHOT_START_MASK);
     wait_done(4'hF);
     for (int lane = 0; lane < 16; lane += 5) begin
       check_snapshot_word(lane, 0, "first capture");
@@ -862,10 +952,10 @@ module host_tb;
     if (capture_start[0] < 0) fail("no capture start seen");
 
     // a start during a capture restarts it and clears done
-    spi_write(REG_SNAPSHOT, 32'h1);
+    spi_write(REG_SNAPSHOT, SNAPSHOT_START_MASK);
     #10000;
     first_start = capture_start[3];
-    spi_write(REG_SNAPSHOT, 32'h1);
+    spi_write(REG_SNAPSHOT, SNAPSHOT_START_MASK);
     expect_read(REG_SNAPSHOT, 32'h0, "done cleared by a new start");
     #1000;
     if (capture_start[3] == first_start) fail("second start did not restart the capture");
@@ -877,11 +967,11 @@ module host_tb;
     link_hold[2] = 1'b1;
     #100;
     first_start = capture_start[2];
-    spi_write(REG_SNAPSHOT, 32'h1);
+    spi_write(REG_SNAPSHOT, SNAPSHOT_START_MASK);
     wait_done(4'hB);
     link_hold[2] = 1'b0;
     #50000;
-    expect_read(REG_SNAPSHOT, 32'h0000_00B0, "done of the subcarrier in reset");
+    expect_read(REG_SNAPSHOT, place(32'hB, SNAPSHOT_DONE_LSB, SNAPSHOT_DONE_MASK), "done of the subcarrier in reset");
     if (capture_start[2] != first_start) fail("subcarrier in reset captured");
     check_snapshot_word(9, 40, "subcarrier in reset keeps its last capture");
     check_snapshot_word(5, 17, "capture beside a reset subcarrier");
@@ -908,7 +998,7 @@ module host_tb;
     updates = config_updates[3];
     link_hold[3] = 1'b1;
     #100;
-    spi_write(REG_LANE_CONTROL + 15'(15 * LANE_CONTROL_LANE_STRIDE), 32'h4);
+    spi_write(REG_LANE_CONTROL + 15'(15 * LANE_CONTROL_LANE_STRIDE), LANE_CONTROL_ERR_GATE_MASK);
     if (link_lane_control[3][3].err_gate) fail("link copy changed while in reset");
     link_hold[3] = 1'b0;
     core_cycles(60);
@@ -937,7 +1027,7 @@ module host_tb;
     start_case("resets");
 
     // a capture cut by a link reset sets no done bit
-    spi_write(REG_SNAPSHOT, 32'h1);
+    spi_write(REG_SNAPSHOT, SNAPSHOT_START_MASK);
     #5000;
     start_before = capture_start[1];
     link_hold[1] = 1'b1;
@@ -945,19 +1035,19 @@ module host_tb;
     link_hold[1] = 1'b0;
     wait_done(4'hD);
     #50000;
-    expect_read(REG_SNAPSHOT, 32'h0000_00D0, "done after a link reset in the capture");
+    expect_read(REG_SNAPSHOT, place(32'hD, SNAPSHOT_DONE_LSB, SNAPSHOT_DONE_MASK), "done after a link reset in the capture");
     if (capture_start[1] != start_before) fail("capture restarted after the link reset");
 
     // the pin reset in the middle of a write clears configuration, status and counters
     spi_write(REG_SKEW_LIMIT, 32'd99);
-    spi_write(REG_CONTROL, 32'h0000_0005);
+    spi_write(REG_CONTROL, AUTO_START | CONTROL_IRQ_ENABLE_MASK);
     pulse_overflow(7);
     spi_read(REG_TICK_COUNT, data);
     ticks = data[7:0];
     spi_transfer(48, {17'b0, REG_SKEW_LIMIT, 32'd77}, received, -1, 30);
     wait_core_released();
     expect_read(REG_SKEW_LIMIT, 32'd608, "SKEW_LIMIT after the pin reset");
-    expect_read(REG_CONTROL, 32'h1, "CONTROL after the pin reset");
+    expect_read(REG_CONTROL, AUTO_START, "CONTROL after the pin reset");
     expect_read(REG_LANE_STATUS + 15'(7 * LANE_STATUS_LANE_STRIDE), 32'h0, "LANE_STATUS after the pin reset");
     expect_read(REG_COUNTER + 15'(5 * COUNTER_LANE_STRIDE + COUNTER_FRAMES), 32'h0, "link counter after the pin reset");
     expect_read(REG_COUNTER + 15'(5 * COUNTER_LANE_STRIDE + COUNTER_COMMITS), 32'h0, "core counter after the pin reset");
@@ -978,6 +1068,78 @@ module host_tb;
     end_case();
   endtask
 
+  // CORE_STATUS.reset_seen through a clear and a core reset
+  task automatic case_core_status();
+    start_case("core_status");
+    expect_read(REG_CORE_STATUS, CORE_STATUS_RESET_SEEN_MASK, "reset_seen after the pin reset");
+    spi_write(REG_CORE_STATUS, ~CORE_STATUS_RESET_SEEN_MASK);
+    expect_read(REG_CORE_STATUS, CORE_STATUS_RESET_SEEN_MASK, "reset_seen after a write of zero");
+    spi_write(REG_CORE_STATUS, CORE_STATUS_RESET_SEEN_MASK);
+    expect_read(REG_CORE_STATUS, 32'h0, "reset_seen after a write of one");
+    spi_write(REG_CONTROL, CONTROL_CORE_RESET_MASK | AUTO_START);
+    wait (core_rst);
+    wait_core_released();
+    expect_read(REG_CORE_STATUS, CORE_STATUS_RESET_SEEN_MASK, "reset_seen after a core reset");
+    spi_write(REG_CORE_STATUS, CORE_STATUS_RESET_SEEN_MASK);
+    expect_read(REG_CORE_STATUS, 32'h0, "reset_seen cleared again");
+    spi_write(REG_CONTROL, AUTO_START);
+    expect_read(REG_CORE_STATUS, 32'h0, "reset_seen kept clear by other writes");
+    end_case();
+  endtask
+
+  // wait until a lane's trim reads its target and not busy
+  task automatic wait_trim(input int lane, input logic [7:0] target, input string what);
+    logic [31:0] data;
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      spi_read(REG_DELAY_TRIM + 15'(lane * DELAY_TRIM_LANE_STRIDE), data);
+      if (data == trim_word(target, target, 0)) return;
+    end
+    fail($sformatf("%s: DELAY_TRIM %0d reads 0x%08h, not at target %0d", what, lane, data, target));
+  endtask
+
+  // DELAY_TRIM busy from the write of a target, through core and link resets
+  task automatic case_delay_trim();
+    logic [31:0] data;
+    start_case("delay_trim");
+
+    // a read right after a long walk's write finds it busy
+    spi_write(REG_DELAY_TRIM + 15'(5 * DELAY_TRIM_LANE_STRIDE), 32'd100);
+    spi_read(REG_DELAY_TRIM + 15'(5 * DELAY_TRIM_LANE_STRIDE), data);
+    if (!data[DELAY_TRIM_BUSY_LSB] || data[DELAY_TRIM_TARGET_LSB +: DELAY_TRIM_TARGET_WIDTH] != 8'd100)
+      fail($sformatf("DELAY_TRIM 5 reads 0x%08h right after its write", data));
+    wait_trim(5, 8'd100, "walk up");
+
+    // short walks, a rewrite of the same target and a walk down
+    spi_write(REG_DELAY_TRIM + 15'(6 * DELAY_TRIM_LANE_STRIDE), 32'd3);
+    spi_write(REG_DELAY_TRIM + 15'(5 * DELAY_TRIM_LANE_STRIDE), 32'd100);
+    spi_write(REG_DELAY_TRIM + 15'(6 * DELAY_TRIM_LANE_STRIDE), 32'hF5);
+    wait_trim(6, 8'hF5, "walk down");
+    wait_trim(5, 8'd100, "same target again");
+
+    // a core reset in the middle of a walk
+    spi_write(REG_DELAY_TRIM + 15'(9 * DELAY_TRIM_LANE_STRIDE), 32'd120);
+    core_hold = 1'b1;
+    #300;
+    core_hold = 1'b0;
+    wait_core_released();
+    wait_trim(9, 8'd120, "walk through a core reset");
+
+    // a link reset in the middle of a walk, which walks again from the load value
+    spi_write(REG_DELAY_TRIM + 15'(13 * DELAY_TRIM_LANE_STRIDE), 32'd90);
+    #500;
+    link_hold[3] = 1'b1;
+    #200;
+    link_hold[3] = 1'b0;
+    wait_trim(13, 8'd90, "walk through a link reset");
+
+    // back to the load value
+    for (int lane = 0; lane < 16; lane++) begin
+      spi_write(REG_DELAY_TRIM + 15'(lane * DELAY_TRIM_LANE_STRIDE), 32'h0);
+      wait_trim(lane, 8'h0, "return to the load value");
+    end
+    end_case();
+  endtask
+
   initial begin
     for (int s = 0; s < 4; s++)
       for (int k = 0; k < 4; k++) error_arrivals[s][k] = 0;
@@ -987,6 +1149,8 @@ module host_tb;
     #2000;
 
     case_reset_values();
+    case_core_status();
+    case_delay_trim();
     case_access();
     case_frame_length();
     case_spi();
@@ -996,6 +1160,12 @@ module host_tb;
     case_counters();
     case_snapshot();
     case_resets();
+
+    // no trim word showed busy clear away from its target
+    start_case("trim_status");
+    if (trim_checks == 0) fail("no trim word was checked");
+    if (trim_stale != 0) fail($sformatf("%0d of %0d trim words were stale", trim_stale, trim_checks));
+    end_case();
 
     // every subcarrier copy of a setting and of the arm pulse agrees
     start_case("setting_copies");
