@@ -51,9 +51,11 @@ REGMAP_WARNINGS := -Wall -Wextra -Werror -pedantic
 regmap:
 	$(PYTHON) scripts/regmap.py
 
-# Compare the committed outputs, then build and run the header check as C99 and C++
+# Compare the committed outputs, look for register literals outside them, then
+# build and run the header check as C99 and C++
 regmap-check: $(BUILD)/.exists
 	$(PYTHON) scripts/regmap.py --check
+	$(PYTHON) scripts/regmap_literals.py
 	mkdir -p $(REGMAP_DIR)
 	gcc -std=c99 $(REGMAP_WARNINGS) -Isw -o $(REGMAP_DIR)/regs_test_c sw/tests/regs_test.c
 	g++ -std=c++11 $(REGMAP_WARNINGS) -Isw -x c++ -o $(REGMAP_DIR)/regs_test_cpp sw/tests/regs_test.c

@@ -173,9 +173,17 @@ module register_file
   // Check a frame length of 512 to 6,144 in steps of four bit by bit, into
   // a flag of its own, because the 32-bit compares were mapped to carry
   // chains in front of the write flags.
-  function automatic logic frame_length_valid(input logic [31:0] value);
-    return value[31:13] == '0 && value[12:9] != '0 && !(value[12] && value[11] && value[10:2] != '0)
-           && value[1:0] == 2'b00;
+  // The bit pattern below encodes exactly these limits.
+  if (FRAME_LENGTH_VALUE_MIN != 512 || FRAME_LENGTH_VALUE_MAX != 6144 || FRAME_LENGTH_VALUE_STEP != 4
+      || FRAME_LENGTH_VALUE_WIDTH != 13) begin : g_frame_length_limits
+    $error("the FRAME_LENGTH check is written for 512 to 6144 in steps of 4 in 13 bits");
+  end
+
+  function automatic logic frame_length_valid(input logic [31:0] word);
+    logic [12:0] value;
+    value = word[FRAME_LENGTH_VALUE_LSB +: FRAME_LENGTH_VALUE_WIDTH];
+    return (word & ~FRAME_LENGTH_VALUE_MASK) == '0 && value[12:9] != '0
+           && !(value[12] && value[11] && value[10:2] != '0) && value[1:0] == 2'b00;
   endfunction
 
   (* keep *)
@@ -203,7 +211,7 @@ module register_file
         write_delay_trim[lane]   <= write_strobe && address_delay_trim[lane];
       end
       write_value        <= write_data;
-      write_period_short <= write_data[31:TICK_PERIOD_BITS] == '0;
+      write_period_short <= write_data[TICK_PERIOD_VALUE_LSB +: TICK_PERIOD_VALUE_WIDTH] >> TICK_PERIOD_BITS == '0;
     end
   end
 

@@ -88,7 +88,7 @@ def full_length(ppm, length=6144, ber=0.0):
 
 def end_reads(case):
     """Counter and sticky status reads after the drain."""
-    reads = [(LANE_STATUS + lane, 0x30000, 0) for lane in range(16)]
+    reads = [(LANE_STATUS + lane, OVERFLOW | MISMATCH, 0) for lane in range(16)]
     for lane in range(16):
         reads += [(COUNTER + LANE_STRIDE * lane + OVERFLOWS, 0xFFFFFFFF, 0),
                   (COUNTER + LANE_STRIDE * lane + MISMATCHES, 0xFFFFFFFF, 0)]

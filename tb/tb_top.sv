@@ -57,6 +57,7 @@ module tb_top;
   localparam int RESET_OUT  = 2;
   localparam int RESET_LINK = 3;
   localparam int RESET_LANE = 7;
+  localparam int RESET_WRITE = 99;
 
   // register bits that the host actions drive
   localparam int LANE_CONTROL_HOST_BITS = LANE_CONTROL_DISABLE_MASK | LANE_CONTROL_DV_GATE_MASK
@@ -794,6 +795,7 @@ module tb_top;
       RESET_PIN:  return "pin";
       RESET_CORE: return "core";
       RESET_OUT:  return "out";
+      RESET_WRITE: return "write";
       default:
         if (what >= RESET_LANE) return $sformatf("lane%0d", what - RESET_LANE);
         else return $sformatf("link%0d", what - RESET_LINK);
@@ -2298,7 +2300,9 @@ module tb_top;
             spi_write(int'(action_a[next]),
                       action_b[next] | (lane_held[action_a[next] - REG_LANE_CONTROL] ? LANE_CONTROL_LANE_RESET_MASK : 0));
           end else begin
+            short_gap = next_is_access;
             spi_write(int'(action_a[next]), action_b[next]);
+            if (next_is_access) last_reset = RESET_WRITE;
           end
           if (action_a[next] == REG_FRAME_LENGTH) begin
             mode_write  = $time;

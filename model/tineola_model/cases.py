@@ -43,6 +43,15 @@ LANE_RESET = registers.LANE_CONTROL_LANE_RESET_MASK
 # CONTROL bits that the reset and release actions drive
 RESET_BITS = registers.CONTROL_OUT_RESET_MASK | registers.CONTROL_LINK_RESET_MASK | registers.CONTROL_CORE_RESET_MASK
 
+THRESHOLDS_RESET = (registers.THRESHOLDS_SYNC_ERRORS_RESET, registers.THRESHOLDS_LOCK_HITS_RESET,
+                    registers.THRESHOLDS_LOSS_FRAMES_RESET)
+
+
+def place(value, name):
+    """A field value at its position in the register word."""
+    return value << getattr(registers, f"{name}_LSB") & getattr(registers, f"{name}_MASK")
+
+
 # random symbols ahead of the first frame on every lane
 LEAD = 1300
 # reset value of SKEW_LIMIT, which the setup leaves alone
@@ -69,7 +78,7 @@ class Case:
     status_reads: list = field(default_factory=list)  # (ns, address), values from the model
     drain_us: int = 20
     control: int = None                                # CONTROL written by the setup
-    accesses: list = field(default_factory=list)      # (reset ns, address[, mask, value])
+    accesses: list = field(default_factory=list)      # (reset or write ns, address[, mask[, value]])
     irq_checks: list = field(default_factory=list)    # ns, levels from the model
     end_reads: list = field(default_factory=list)     # (address[, mask, value])
     spi_half_ns: int = 50
@@ -144,8 +153,9 @@ class Case:
     def setup_writes(self):
         writes = [(QUALIFY_TIME, self.qualify), (FRAME_LENGTH, self.frame_length)]
         limits = self.thresholds
-        if (limits.sync_errors, limits.lock_hits, limits.loss_frames) != (5, 3, 5):
-            value = limits.sync_errors | limits.lock_hits << 8 | limits.loss_frames << 16
+        if (limits.sync_errors, limits.lock_hits, limits.loss_frames) != THRESHOLDS_RESET:
+            value = (place(limits.sync_errors, "THRESHOLDS_SYNC_ERRORS") | place(limits.lock_hits, "THRESHOLDS_LOCK_HITS")
+                     | place(limits.loss_frames, "THRESHOLDS_LOSS_FRAMES"))
             writes.append((THRESHOLDS, value))
         if self.skew_limit != DEFAULT_SKEW_LIMIT:
             if not 0 <= self.skew_limit < 2048:
@@ -154,13 +164,13 @@ class Case:
         if self.start_value is not None:
             if not 0 <= self.start_value < COUNT_MODULUS:
                 raise ValueError(f"{self.name}: START.value {self.start_value} is not a 4-bit count")
-            writes.append((START, self.start_value | 1 << 8))
+            writes.append((START, place(self.start_value, "START_VALUE") | registers.START_VALUE_ENABLE_MASK))
         if self.tick_period is not None:
             writes.append((TICK_PERIOD, self.tick_period))
         for lane, value in sorted(self.lane_control.items()):
             writes.append((LANE_CONTROL + lane, value))
         for lane, value in sorted(self.delay_targets.items()):
-            writes.append((DELAY_TRIM + lane, value & 0xFF))
+            writes.append((DELAY_TRIM + lane, value & registers.DELAY_TRIM_TARGET_MASK >> registers.DELAY_TRIM_TARGET_LSB))
         if self.control is not None:
             writes.append((CONTROL, self.control))
         return writes
@@ -1563,7 +1573,7 @@ def walk_core_reset():
 def check_walk_core_reset(case, result):
     check_spi(case)
     values = [value for _, (_, value) in sorted(result.accesses.items())]
-    expect = [100 | 100 << 8, 5 | 5 << 8]
+    expect = [trim_word(100, 100), trim_word(5, 5)]
     if values != expect:
         raise ModelError(f"{case.name}: accesses read {[hex(v) for v in values]}, not {[hex(v) for v in expect]}")
     trim = result.trims[12]
@@ -1572,6 +1582,40 @@ def check_walk_core_reset(case, result):
             cycle = int(ns / symbol_ns(case.subcarriers[3].ppm)) + 1
             if not trim.status_at(cycle).busy:
                 raise ModelError(f"{case.name}: the core reset at {ns} ns is not in the middle of a walk")
+
+
+def trim_write_read():
+    # Every DELAY_TRIM write of lane 12 is followed by a read of the register
+    # four core cycles after spi_cs_n rises, which samples it about 1.2 us
+    # after the write lands. The first write starts a walk of 100 moves, which
+    # is still running, the second writes the target again and the third
+    # moves by two taps. Lane 12 is disabled, because its walk crosses a bit
+    # transition.
+    length = WALK_LENGTH
+    subcarriers = walk_subcarriers(6300)
+    at = frame_middle(subcarriers[0], length)
+    first, second, third = at(4.6), at(6.6), at(8.6)
+    actions = [(first, "write", (DELAY_TRIM + 12, 100)),
+               (second, "write", (DELAY_TRIM + 12, 100)),
+               (third, "write", (DELAY_TRIM + 12, 98))]
+    walking = registers.DELAY_TRIM_TARGET_MASK | registers.DELAY_TRIM_BUSY_MASK | registers.DELAY_TRIM_CFLAG_MASK
+    lines = LEAD + 200 + 11 * length + 400
+    case = Case("trim_write_read", "DELAY_TRIM read right after each write of its target", length, lines,
+                subcarriers, control=AUTO_START, lane_control={12: DISABLE}, actions=actions,
+                status_reads=[(at(10), SC_STATUS + 3)], spi_half_ns=31,
+                accesses=[(first, DELAY_TRIM + 12, walking), (second, DELAY_TRIM + 12),
+                          (third, DELAY_TRIM + 12)],
+                end_reads=[(DELAY_TRIM + 12,)])
+    case.check = check_trim_write_read
+    return case
+
+
+def check_trim_write_read(case, result):
+    check_spi(case)
+    values = [value for _, (_, value) in sorted(result.accesses.items())]
+    expect = [trim_word(100, busy=True), trim_word(100, 100), trim_word(98, 98)]
+    if values != expect:
+        raise ModelError(f"{case.name}: accesses read {[hex(v) for v in values]}, not {[hex(v) for v in expect]}")
 
 
 def trim_traffic():
@@ -1628,7 +1672,7 @@ def check_trim_traffic(case, result, frame):
         raise ModelError(f"{case.name}: no frame of subcarrier 1 carries out_err after the move")
 
 
-WALK_CASES = [walk_range, walk_reset, walk_core_reset, trim_traffic]
+WALK_CASES = [walk_range, walk_reset, walk_core_reset, trim_traffic, trim_write_read]
 
 CASES += WALK_CASES
 

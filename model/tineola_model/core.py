@@ -2,6 +2,7 @@
 
 from dataclasses import dataclass, field
 
+from . import registers
 from .frame import COUNT_MODULUS, OVERHEAD
 
 # link cycles from a marker write to its read
@@ -10,7 +11,10 @@ READ_LATENCY = 12
 GATE_LATENCY = 10
 
 # sticky LANE_STATUS bits
-OVERFLOW, MISMATCH, LOCK_LOST, SLIP = 1 << 16, 1 << 17, 1 << 18, 1 << 19
+OVERFLOW = registers.LANE_STATUS_OVERFLOW_MASK
+MISMATCH = registers.LANE_STATUS_MISMATCH_MASK
+LOCK_LOST = registers.LANE_STATUS_LOCK_LOST_MASK
+SLIP = registers.LANE_STATUS_SLIP_MASK
 
 
 class ModelError(Exception):

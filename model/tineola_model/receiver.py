@@ -7,7 +7,7 @@ import numpy as np
 from . import registers
 from .core import Core, LaneData, ModelError
 from .lanes import captured_bits, lane_eye, lane_streams, rotation_symbols
-from .trim import (DELAY_TRIM, STATUS_CYCLES, TRIM_EARLY_NS, TRIM_LATE_NS, TRIM_MASK, Status, lane_trim,
+from .trim import (DELAY_TRIM, STATUS_CYCLES, TAG_CYCLES, TRIM_EARLY_NS, TRIM_LATE_NS, TRIM_MASK, Status, lane_trim,
                    signed8, trim_value)
 from .tracker import track
 
@@ -39,6 +39,17 @@ ACCESS_WINDOW = (800.0, 2400.0)
 # irq_n must hold this long either side of a check
 IRQ_MARGIN_NS = 1000.0
 ATTACHED = ("access", "read_in_reset", "write_in_reset")
+# status fields that the model gives, rotation and mfc of LANE_STATUS being left to the testbench
+SC_STATUS_MASK = (registers.SC_STATUS_CLOCK_GOOD_MASK | registers.SC_STATUS_LINK_READY_MASK
+                  | registers.SC_STATUS_COMMITTED_MASK | registers.SC_STATUS_STARTED_MASK
+                  | registers.SC_STATUS_LOCKED_MASK)
+LANE_STATUS_MASK = (registers.LANE_STATUS_LOCKED_MASK | registers.LANE_STATUS_ID_MASK
+                    | registers.LANE_STATUS_INVERTED_MASK | STICKY_BITS)
+
+
+def field(value, name):
+    """A field value at its position in the register word."""
+    return int(value) << getattr(registers, f"{name}_LSB") & getattr(registers, f"{name}_MASK")
 
 
 @dataclass
@@ -268,13 +279,16 @@ def trim_status(case, trims, cycles, lane, ns, extra):
 
     The core copy trails the link side by the status crossing, shows the
     reset status while the core is in reset and until the next arrival
-    after it, and while the link domain is in reset.
+    after it, and while the link domain is in reset. From a target write or
+    a core reset it shows busy until the status of a later set arrives.
     """
     cycle = cycles[lane // 4]
     time = cycle(ns + extra)
     status = trims[lane].status_at(time - STATUS_CYCLES)
     if ns >= case.end_ns:
         status = Status()
+    if trims[lane].waiting(time):
+        status = Status(status.offset, True, status.cflag)
     for start, end, what in case.reset_spans:
         if what == "core" and cycle(start) <= time < cycle(end) + STATUS_CYCLES:
             status = Status()
@@ -323,7 +337,8 @@ def lane_shifts(case, index, number, trim, segments, ready):
     eye = lane_eye(sc, sc.lanes[number])
     lane = 4 * index + number
     enabled = not case.lane_control.get(lane, 0) & 1 and not any(
-        kind == "write" and args[0] == 0x0010 + lane and args[1] & 1 for _, kind, args in case.actions)
+        kind == "write" and args[0] == registers.REG_LANE_CONTROL + lane and args[1] & registers.LANE_CONTROL_DISABLE_MASK
+        for _, kind, args in case.actions)
     result = []
     for start, end in segments:
         begin = ready.get(start, start)
@@ -355,7 +370,7 @@ def run(case, streams, timing, cache=None):
         cache = {}
     end_ns = case.end_ns
     probes = [(ns, address, (0.0, READ_NS)) for ns, address in case.status_reads]
-    probes += [(item[0], item[1], ACCESS_WINDOW) for item in case.accesses if len(item) == 2]
+    probes += [(item[0], item[1], ACCESS_WINDOW) for item in case.accesses if len(item) < 4]
     probes += [(end_ns, item[0], (0.0, 0.0)) for item in case.end_reads if len(item) == 1]
     frames, cores, tracks, all_segments, cycles, trims = [], [], [], [], [], []
     for index, sc in enumerate(case.subcarriers):
@@ -382,6 +397,11 @@ def run(case, streams, timing, cache=None):
             resets = lane_resets(case, 4 * index + number, cycle, release)
             writes, initial = trim_writes(case, 4 * index + number)
             trim = lane_trim(segments, [(landing(ns), target) for ns, target in writes], initial)
+            # The core copy holds busy from a write, and from a core reset, until the
+            # status returns the number of a set sent after it.
+            trim.waits = [(cycle(ns), landing(ns) + TAG_CYCLES + STATUS_CYCLES) for ns, _ in writes]
+            trim.waits += [(cycle(start), landing(end) + TAG_CYCLES + STATUS_CYCLES)
+                           for start, end, what in case.reset_spans if what == "core"]
             trims.append(trim)
             shifts = lane_shifts(case, index, number, trim, segments, trim.ready)
             bits = [captured_bits(streams[index][number], lane.bit_offset, b, steps)
@@ -410,7 +430,8 @@ def run(case, streams, timing, cache=None):
              for ns, address in case.status_reads}
     accesses = {}
     for item in case.accesses:
-        value = item[2:] if len(item) == 4 else status_value(state, item[0], item[1], ACCESS_WINDOW)
+        mask = item[2] if len(item) == 3 else None
+        value = item[2:] if len(item) == 4 else status_value(state, item[0], item[1], ACCESS_WINDOW, mask)
         accesses[(item[0], item[1])] = tuple(value)
     end_reads = {}
     for item in case.end_reads:
@@ -478,8 +499,11 @@ def irq_level(state, ns):
     return levels[0]
 
 
-def status_value(state, ns, address, window):
-    """Mask and value of a status read, which must hold over the sampling window."""
+def status_value(state, ns, address, window, only=None):
+    """Mask and value of a status read, which must hold over the sampling window.
+
+    only narrows the mask to the fields that the read compares.
+    """
     case, cores, segments, cycles, clears, trims = state
     index = status_subcarrier(address)
     values = []
@@ -494,20 +518,25 @@ def status_value(state, ns, address, window):
             stopped = time > case.lines or any(line <= time < line + count + 1
                                                for line, count in case.clock_stops.get(index, []))
             locked = sum(bool(report and report.locked) << k for k, report in enumerate(latest))
-            value = (not stopped) | ready << 1 | committed << 2 | started << 3 | locked << 4
-            values.append((0xFF, value))
+            value = (field(not stopped, "SC_STATUS_CLOCK_GOOD") | field(ready, "SC_STATUS_LINK_READY")
+                     | field(committed, "SC_STATUS_COMMITTED") | field(started, "SC_STATUS_STARTED")
+                     | field(locked, "SC_STATUS_LOCKED"))
+            values.append((SC_STATUS_MASK, value))
             continue
 
         # lane status, with lock_lost left out where a clock stops
         lane = address - LANE_STATUS
         report = latest[lane % 4]
-        mask = 0xF000F
+        mask = LANE_STATUS_MASK
         if case.clock_stops.get(index):
-            mask &= ~(1 << 18)
+            mask &= ~registers.LANE_STATUS_LOCK_LOST_MASK
         value = sticky_value(cores[index], lane % 4, time, clears[index])
         if report is not None and report.locked:
-            value |= 1 | report.ident << 1 | report.inverted << 3
+            value |= (registers.LANE_STATUS_LOCKED_MASK | field(report.ident, "LANE_STATUS_ID")
+                      | field(report.inverted, "LANE_STATUS_INVERTED"))
         values.append((mask, value & mask))
+    if only is not None:
+        values = [(mask & only, value & only) for mask, value in values]
     if values[0] != values[1]:
         raise ModelError(f"{case.name}: status 0x{address:04X} changes during the read at {ns} ns")
     return values[0]

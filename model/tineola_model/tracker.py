@@ -5,6 +5,7 @@ from dataclasses import dataclass, field
 import numpy as np
 from numpy.lib.stride_tricks import sliding_window_view
 
+from . import registers
 from .frame import COUNT_MODULUS, ID_CODES, SYNC_BITS, decode_count, decode_id, popcount
 from .lanes import rotation_hard
 
@@ -17,9 +18,9 @@ SLIP_NONE, SLIP_EARLY, SLIP_LATE = 0, 1, 2
 
 @dataclass
 class Thresholds:
-    sync_errors: int = 5
-    lock_hits: int = 3
-    loss_frames: int = 5
+    sync_errors: int = registers.THRESHOLDS_SYNC_ERRORS_RESET
+    lock_hits: int = registers.THRESHOLDS_LOCK_HITS_RESET
+    loss_frames: int = registers.THRESHOLDS_LOSS_FRAMES_RESET
     # in lock, a window whose count decodes to other than the successor is no hit
     successor: bool = True
 

@@ -20,6 +20,8 @@ IDLE_CYCLES = 2
 HOLD_CYCLES = 2
 # status register and crossing to the core copy
 STATUS_CYCLES = 10
+# configuration update to the first status that reflects it, which carries the set's number
+TAG_CYCLES = 3
 # landing of a DELAY_TRIM write to the configuration update in the link domain
 TRIM_EARLY_NS = 40.0
 TRIM_LATE_NS = 200.0
@@ -49,6 +51,7 @@ class Trim:
     taps: list = field(default_factory=list)        # (cycle, offset) of every applied move
     changes: list = field(default_factory=list)     # (cycle, Status) as the link side offers it
     ready: dict = field(default_factory=dict)       # segment start -> cycle at which the tracker may start
+    waits: list = field(default_factory=list)       # [first, last) cycles in which the core copy holds busy
 
     def offset_at(self, cycle):
         value = 0
@@ -57,6 +60,9 @@ class Trim:
                 break
             value = offset
         return value
+
+    def waiting(self, cycle):
+        return any(first <= cycle < last for first, last in self.waits)
 
     def status_at(self, cycle):
         value = Status()
@@ -138,7 +144,10 @@ def lane_trim(segments, writes, initial=0):
         begin, first = start, True
         updates = [(start, target)] + later
         while True:
+            before = (offset, cflag)
             taps, done, offset, cflag = walk(begin, offset, cflag, updates, end)
+            if taps and begin + TAG_CYCLES < taps[0][0]:
+                trim.changes.append((begin + TAG_CYCLES, Status(before[0], True, before[1])))
             trim.taps.extend(taps)
             for at, value in taps:
                 trim.changes.append((at, Status(value, True, False)))

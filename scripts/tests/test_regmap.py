@@ -107,3 +107,27 @@ def test_python_constants(workspace):
     assert registers.DELAY_TRIM_BUSY_RESET == 1
     assert registers.COUNTER_PAYLOAD_SYMBOLS == registers.COUNTER_INDEX_COUNT - 1
 
+
+
+LITERALS = ROOT / "scripts" / "regmap_literals.py"
+
+
+def test_literal_check_passes_on_the_repository():
+    result = subprocess.run([sys.executable, str(LITERALS)], capture_output=True, text=True, timeout=60)
+    assert result.returncode == 0, result.stdout + result.stderr
+
+
+def test_literal_check_fails_on_literals(tmp_path):
+    model = tmp_path / "receiver.py"
+    model.write_text("status = 0x0030 + lane\nmask = 0x00FF\n")
+    rtl = tmp_path / "register_file.sv"
+    rtl.write_text("  assign hit = address == 15'h0060;\n  assign arm = write_value[16];  // 15'h0010\n")
+    result = subprocess.run([sys.executable, str(LITERALS), str(model), str(rtl)], capture_output=True, text=True,
+                            timeout=60)
+    print(result.stdout)
+    assert result.returncode == 1
+    assert f"{model}:1: address 0x0030" in result.stdout
+    assert "0x00FF" not in result.stdout
+    assert f"{rtl}:1: address 0x0060" in result.stdout
+    assert f"{rtl}:2: field bits written as write_value[16]" in result.stdout
+    assert "0x0010" not in result.stdout

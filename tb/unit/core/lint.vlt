@@ -2,6 +2,7 @@
 
 // shared package constants used by other units
 lint_off -rule UNUSEDPARAM -file "*/tineola_pkg.sv"
+lint_off -rule UNUSEDPARAM -file "*/tineola_regs_pkg.sv"
 
 // power-on values of the crossing registers are intended
 lint_off -rule PROCASSINIT -file "*/cdc_*.sv"

@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 
 module tb_core_subcarrier;
-  import tineola_pkg::*;
+  import tineola_pkg::*, tineola_regs_pkg::*;
 
   localparam int FRAME       = 1024;
   localparam int BEATS       = (FRAME - OVERHEAD) / 4;
@@ -45,7 +45,7 @@ module tb_core_subcarrier;
     .report, .report_epoch, .report_valid,
     .frame_length (13'(FRAME)),
     .generation,
-    .skew_limit   (SKEW_LIMIT_RESET),
+    .skew_limit   (SKEW_LIMIT_VALUE_RESET),
     .lane_disable, .lane_reset, .arm, .start_value_enable, .start_value,
     .lane_map, .map_send, .map_busy,
     .fifo_write, .fifo_word, .fifo_ready,
