@@ -399,7 +399,7 @@ that the routed delays of the row must meet.
      - ``u_report_cross``, ``u_check_cross``, ``u_counters_cross``,
        ``u_done_cross``
      - first stage, settling, held data
-   * - Lane configuration (with the delay targets) and error events
+   * - Lane configuration (with the delay targets and the set number) and error events
      - ``core_clk`` to ``link_clk[s]``
      - ``cdc_handshake`` with held data
      - ``u_config_cross``, ``u_error_cross``
@@ -407,7 +407,9 @@ that the routed delays of the row must meet.
    * - Delay status
      - ``link_clk[s]`` to ``core_clk``
      - ``cdc_handshake`` with held data, offered in every cycle out of
-       reset, so that the core copy is loaded again after a core reset
+       reset, so that the core copy is loaded again after a core reset. The
+       word carries the number of the configuration set that the status
+       reflects, taken from the set three cycles after its arrival
      - ``u_status_cross``
      - first stage, settling, held data
    * - Delay control

@@ -126,6 +126,13 @@ it one tap at a time. ``DELAY_TRIM.offset`` gives the taps applied,
 ``busy`` is set while a walk is pending or running, and ``cflag`` is set when
 a walk stopped at the end of the range.
 
+``busy`` is set in the core's copy of the status from the cycle after the
+write of the target, so a read that follows the write finds it set. It stays
+set until the link side returns its status for a configuration set sent
+after the write, and from then on the copy shows the link side's status.
+While ``busy`` is clear, ``offset`` is therefore the last target written, or
+the end of the range with ``cflag`` set.
+
 Sequencer
 ~~~~~~~~~
 
@@ -181,17 +188,25 @@ Resets and moves in traffic
      - None. The delay and its walk go on.
    * - Core reset
      - None in the link domain. The core copy of the status reads
-       ``busy`` until the link side's next offer arrives, a few cycles
-       after the release.
+       ``busy`` and offset 0 until the link side's next offer arrives, and
+       ``busy`` until the link side returns the status of a configuration
+       set sent after the release, a few tens of cycles later.
    * - New target in traffic
      - The walk starts at once. The tracker is not held.
 
-The link side offers the status of its four lanes through a request and
-acknowledge crossing in every cycle out of reset, and the core copy loads each
-arrival. While the subcarrier's link domain is in reset ``busy`` reads 1. A
-core reset in the middle of a walk therefore cannot leave a stale status, and
-an access in the first cycle after the reset ends reads ``busy`` or the
-current status.
+Every configuration set that the core sends carries a 3-bit number. The
+link side keeps the number of the last set it took and offers it with the
+status of its four lanes three ``link_clk`` cycles after the set arrives,
+when the status of every lane first reflects that set. The offer goes through
+a request and acknowledge crossing in every cycle out of reset, and the core
+copy loads each arrival. A target write, or a core reset, holds ``busy`` in
+the copy and makes the core send a set even when nothing in it changed. The
+hold ends when an arrival carries the number of that set. The number keeps
+its power-on count through every reset, so a number offered before a reset
+is never taken for a later set. While the subcarrier's link domain is in
+reset ``busy`` reads 1. A core reset in the middle of a walk therefore cannot
+leave a stale status, and an access in the first cycle after the reset ends
+reads ``busy`` or the current status.
 
 Inside the data eye a move changes nothing. A move whose sample point crosses
 a bit transition shifts the lane's bit stream by one bit, and the lane is
@@ -834,7 +849,8 @@ Each reset alone
        progress ends without ``out_eof``. Configuration registers, counters,
        sticky bits, check words and ``irq_n`` keep their values, and the
        trackers stay locked. Reports and check words that fall due during
-       the reset are served after release.
+       the reset are served after release. ``CORE_STATUS.reset_seen`` is
+       set.
      - Every subcarrier commits on the first frame whose reports all arrive
        after release, and sends it, within 2 frames.
    * - ``out_clk`` (``CONTROL.out_reset``)
@@ -858,6 +874,11 @@ Each reset alone
      - You must write the configuration again. The trackers restart at once
        when ``FRAME_LENGTH`` changes, and output resumes within 8 frames of
        that write.
+
+``CORE_STATUS.reset_seen`` is set by every core reset, including the one
+that the pin reset makes, and cleared only when you write 1 to it. A host
+that clears it before a measurement and reads it clear afterwards knows that
+no core reset fell in between, even one that restored every status it reads.
 
 The budget of 8 frames is the relock budget of the sizes below, counted in
 frames of the length in use. A link or lane reset records the count of its

@@ -268,9 +268,9 @@ def check_resets(actions):
                 raise CaseError(f"{where}: a transfer in reset must follow a pin or core reset at the "
                                 "same time")
         elif kind == ACTIONS["access"]:
-            if previous is None or previous[1] not in (ACTIONS["reset"], ACTIONS["release"]) \
+            if previous is None or previous[1] not in (ACTIONS["reset"], ACTIONS["release"], ACTIONS["write"]) \
                     or previous[0] != at_ns:
-                raise CaseError(f"{where}: access must follow a reset or release at the same time")
+                raise CaseError(f"{where}: access must follow a reset, release or write at the same time")
         previous = (at_ns, kind, values)
 
 

@@ -7,7 +7,7 @@ import numpy as np
 from . import registers
 from .core import Core, LaneData, ModelError
 from .lanes import captured_bits, lane_eye, lane_streams, rotation_symbols
-from .trim import (DELAY_TRIM, STATUS_CYCLES, TAG_CYCLES, TRIM_EARLY_NS, TRIM_LATE_NS, TRIM_MASK, Status, lane_trim,
+from .trim import (DELAY_TRIM, RESEND_CYCLES, STATUS_CYCLES, TAG_CYCLES, TRIM_EARLY_NS, TRIM_LATE_NS, TRIM_MASK, Status, lane_trim,
                    signed8, trim_value)
 from .tracker import track
 
@@ -400,7 +400,7 @@ def run(case, streams, timing, cache=None):
             # The core copy holds busy from a write, and from a core reset, until the
             # status returns the number of a set sent after it.
             trim.waits = [(cycle(ns), landing(ns) + TAG_CYCLES + STATUS_CYCLES) for ns, _ in writes]
-            trim.waits += [(cycle(start), landing(end) + TAG_CYCLES + STATUS_CYCLES)
+            trim.waits += [(cycle(start), cycle(end) + RESEND_CYCLES + TAG_CYCLES + STATUS_CYCLES)
                            for start, end, what in case.reset_spans if what == "core"]
             trims.append(trim)
             shifts = lane_shifts(case, index, number, trim, segments, trim.ready)

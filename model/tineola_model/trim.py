@@ -22,6 +22,8 @@ HOLD_CYCLES = 2
 STATUS_CYCLES = 10
 # configuration update to the first status that reflects it, which carries the set's number
 TAG_CYCLES = 3
+# core reset release to the configuration update of the set that the core sends at once
+RESEND_CYCLES = 5
 # landing of a DELAY_TRIM write to the configuration update in the link domain
 TRIM_EARLY_NS = 40.0
 TRIM_LATE_NS = 200.0

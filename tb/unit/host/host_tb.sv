@@ -325,7 +325,8 @@ module host_tb;
         word = u_host.u_registers.delay_trim_word[lane];
         trim_checks++;
         if (!word[DELAY_TRIM_BUSY_LSB]
-            && word[DELAY_TRIM_OFFSET_LSB +: DELAY_TRIM_OFFSET_WIDTH] != word[DELAY_TRIM_TARGET_LSB +: DELAY_TRIM_TARGET_WIDTH]) begin
+            && word[DELAY_TRIM_OFFSET_LSB +: DELAY_TRIM_OFFSET_WIDTH]
+               != word[DELAY_TRIM_TARGET_LSB +: DELAY_TRIM_TARGET_WIDTH]) begin
           trim_stale++;
           if (!trim_stale_seen)
             $display("FAIL %s: DELAY_TRIM %0d reads 0x%08h, busy clear away from its target, at %0t",
@@ -743,15 +744,17 @@ module host_tb;
     in_check_word[6] = '0;
     out_check_word[6] = '0;
     core_cycles(4);
-    expect_read(REG_SC_STATUS + 15'(2 * SC_STATUS_SUBCARRIER_STRIDE), SC_STATUS_CLOCK_GOOD_MASK | LINK_READY | SC_STATUS_COMMITTED_MASK
-                | SC_STATUS_STARTED_MASK | place(32'b1010, SC_STATUS_LOCKED_LSB, SC_STATUS_LOCKED_MASK), "SC_STATUS");
+    expect_read(REG_SC_STATUS + 15'(2 * SC_STATUS_SUBCARRIER_STRIDE),
+                SC_STATUS_CLOCK_GOOD_MASK | LINK_READY | SC_STATUS_COMMITTED_MASK | SC_STATUS_STARTED_MASK
+                | place(32'b1010, SC_STATUS_LOCKED_LSB, SC_STATUS_LOCKED_MASK), "SC_STATUS");
     expect_read(REG_SC_STATUS + 15'(9 * SC_STATUS_SUBCARRIER_STRIDE), 32'h0, "SC_STATUS beyond the subcarriers");
     expect_read(REG_LANE_STATUS + 15'(9 * LANE_STATUS_LANE_STRIDE), LANE_STATUS_LOCKED_MASK
                 | place(3, LANE_STATUS_ID_LSB, LANE_STATUS_ID_MASK) | LANE_STATUS_INVERTED_MASK
                 | place(2, LANE_STATUS_ROTATION_LSB, LANE_STATUS_ROTATION_MASK)
                 | place(5, LANE_STATUS_MFC_LSB, LANE_STATUS_MFC_MASK), "LANE_STATUS fields");
     expect_read(REG_IN_CHECK + 15'(6 * IN_CHECK_LANE_STRIDE), IN_CHECK_VALID_MASK
-                | place(32'h3C, IN_CHECK_SEQUENCE_LSB, IN_CHECK_SEQUENCE_MASK) | place(9, IN_CHECK_CRC_LSB, IN_CHECK_CRC_MASK),
+                | place(32'h3C, IN_CHECK_SEQUENCE_LSB, IN_CHECK_SEQUENCE_MASK)
+                | place(9, IN_CHECK_CRC_LSB, IN_CHECK_CRC_MASK),
                 "IN_CHECK");
     expect_read(REG_OUT_CHECK + 15'(6 * OUT_CHECK_LANE_STRIDE), OUT_CHECK_VALID_MASK
                 | place(32'h3B, OUT_CHECK_SEQUENCE_LSB, OUT_CHECK_SEQUENCE_MASK)
