@@ -184,7 +184,7 @@ module link_host
   // Offer the trim status continuously and load every arrival. A link domain
   // in reset shows every lane busy, because its crossing sends nothing then.
   localparam int STATUS_WIDTH = LANES_PER_SC * 10;
-  localparam logic [9:0] STATUS_RESET = {8'd0, 1'b1, 1'b0};
+  localparam logic [9:0] STATUS_RESET = {DELAY_TRIM_OFFSET_RESET, DELAY_TRIM_BUSY_RESET, DELAY_TRIM_CFLAG_RESET};
 
   logic                                 status_rst = 1'b1;
   logic                                 status_arrive;

@@ -103,7 +103,7 @@ def test_python_constants(workspace):
     spec.loader.exec_module(registers)
     assert registers.REG_DELAY_TRIM == 0x0060
     assert registers.DELAY_TRIM_LANE_COUNT == 16
-    assert registers.DEVICE_ID_RESET_VALUE == 0x7D5E0400
+    assert registers.DEVICE_ID_RESET_VALUE == 0x7D5E0401
     assert registers.DELAY_TRIM_BUSY_RESET == 1
     assert registers.COUNTER_PAYLOAD_SYMBOLS == registers.COUNTER_INDEX_COUNT - 1
 
