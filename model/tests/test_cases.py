@@ -90,9 +90,9 @@ def test_case_size(generated, name):
     case, result = generated[1][name]
     # Pair checks need several intervals at the minimum tick period
     # and the 4,096-symbol mode cases run whole frames of 4,096 and 6,144 symbols.
-    # Cases at 3e-2 fill the testbench's stream of 131,072 lines at most.
+    # Cases at 3e-2 and the scan at 4,096 symbols fill the testbench's stream of 131,072 lines at most.
     limit = 100000 if name == "ticks" else 120000 if name in MODE_NAMES else 131072 \
-        if name in BER_NAMES else 40000
+        if name in BER_NAMES or name == "train_4096" else 40000
     assert case.lines <= limit
     for frames in result.frames:
         assert len(full(frames)) >= 2
@@ -812,7 +812,9 @@ def test_training_lists_one_period_of_the_sent_frames(generated, name):
                 for k in range(4):
                     index = number * case.frame_length + 48 + 4 * beat_index + k
                     for lane, item in enumerate(sub.lanes):
-                        expect = lane_symbol(streams[s], case, s, lane, index)
+                        # a disabled lane's slot carries erasures
+                        disabled = case.lane_control.get(4 * s + lane, 0) & cases.DISABLE
+                        expect = 0 if disabled else lane_symbol(streams[s], case, s, lane, index)
                         assert (beat >> (16 * k + 4 * item.tributary)) & 15 == expect
         # magnitudes vary, so a wrong edge shows in bits 2 to 0
         values = {(beat >> shift) & 7 for beat in frames[0].beats for shift in range(0, 64, 4)}
@@ -828,7 +830,9 @@ def test_repeated_lines_continue_every_lane(generated, name):
     longer.lines += period
     first, second = build_streams(case), build_streams(longer)
     for s in range(4):
-        assert np.array_equal(second[s][:, repeat + period:], first[s][:, repeat:])
+        # a dead lane repeats its random symbols in the testbench, not in a longer model stream
+        live = [lane for lane, item in enumerate(case.subcarriers[s].lanes) if not item.dead]
+        assert np.array_equal(second[s][live, repeat + period:], first[s][live, repeat:])
         # every lane is inside its frames from the repeated line on
         sub = case.subcarriers[s]
         assert all(repeat >= sub.lead + lane.skew for lane in sub.lanes)
@@ -861,7 +865,11 @@ def test_train_interrupt_check_fails_on_a_lane_with_whole_runs():
 def test_every_trained_lane_has_a_window(generated):
     for name in TRAIN_NAMES:
         case, _ = generated[1][name]
-        assert sorted(case.trained_windows) == list(range(16))
+        if case.scan is not None:
+            assert case.train is None and not case.trained_windows
+            continue
+        untrained = [lane for lane, rule in case.trained_rules.items() if rule == 0]
+        assert sorted(case.trained_windows) == sorted(set(range(16)) - set(untrained))
         assert case.train[0] == 0xFFFF
         for lane, (low, high) in case.trained_windows.items():
             assert -11 < low <= high < 116

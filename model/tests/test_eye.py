@@ -2,8 +2,9 @@
 
 import pytest
 
-from tineola_model.eye import (FALLING, OFFSET_HIGH, OFFSET_LOW, RISING, Eye, clamp, clear_runs,
-                               sign_centre, trained_window, walk_taps)
+from tineola_model.eye import (BOUNDED, FALLING, NOT_TRAINED, OFFSET_HIGH, OFFSET_LOW, ONE_ZONE, RISING, Eye,
+                               clamp, clear_runs, gaps, lane_window, one_zone_side, placed, reading, scan_zone,
+                               sign_centre, sign_crosses_first, sign_edge_target, trained_window, walk_taps)
 
 
 def test_centred_lane_is_sampled_mid_eye():
@@ -84,3 +85,67 @@ def test_walk_stops_at_the_ends():
     assert walk_taps(0, 3) == [1, 2, 3]
     assert walk_taps(5, -128)[-1] == -11 and len(walk_taps(5, -128)) == 16
     assert walk_taps(7, 7) == []
+
+
+def test_lane_window_keeps_the_bounded_window():
+    eye = Eye(skew_ps=-900, jitter_ps=150)
+    assert lane_window(eye) == (BOUNDED, trained_window(eye))
+
+
+def test_one_zone_window_is_centred_on_the_eye_near_the_load_value():
+    # a centred front end: one zone at 37 to 43, both runs cut by an end of the range
+    eye = Eye(jitter_ps=150)
+    assert clear_runs(eye) == [(-11, 36), (44, 116)]
+    assert lane_window(eye) == (ONE_ZONE, (-8, 8))
+    assert all(eye.clear(offset, 700) for offset in range(-8, 9))
+
+
+def test_one_zone_window_takes_the_side_whose_run_is_half_a_bit():
+    # the run above the zone at 62 to 78 is 38 taps, short of half a bit
+    eye = Eye(skew_ps=-750, jitter_ps=400)
+    assert one_zone_side(eye)[0] == (-1, 61)
+    assert lane_window(eye) == (ONE_ZONE, (22, 38))
+    # with the narrower zone both sides qualify, and the one nearer the load value is taken
+    assert one_zone_side(Eye(skew_ps=-750, jitter_ps=150))[1] == 30
+
+
+def test_one_zone_window_centres_both_edges():
+    # the falling edge's zone lies 20 taps above the rising edge's
+    eye = Eye(skew_ps=-350, duty_ps=500, jitter_ps=150)
+    rule, (low, high) = lane_window(eye)
+    assert rule == ONE_ZONE and (low + high) / 2 == 24
+    assert not low <= 14 <= high and not low <= 34 <= high
+
+
+def test_a_dead_lane_has_no_window():
+    # a zone of 1,800 ps leaves a bounded run of 7 taps, short of half a bit
+    eye = Eye(jitter_ps=1800)
+    assert placed(clear_runs(eye)) == [(77, 83)]
+    assert lane_window(eye) == (NOT_TRAINED, None)
+
+
+def test_edge_order_follows_the_bit_offset_and_the_duty_sign():
+    eye = Eye(skew_ps=-350, duty_ps=500, jitter_ps=150)
+    zone = gaps(clear_runs(eye))[0]
+    # the rising edge crosses first, and carries the sign below the zone at an even bit offset
+    assert sign_crosses_first(eye, 0, zone) and not sign_crosses_first(eye, 1, zone)
+    assert all(not reading(eye, offset, 0) for offset in range(zone[0] + 3, zone[1] - 2))
+    assert all(reading(eye, offset, 1) for offset in range(zone[0], zone[1] + 1))
+    flipped = Eye(skew_ps=-350, duty_ps=-500, jitter_ps=150)
+    assert sign_crosses_first(flipped, 1, gaps(clear_runs(flipped))[0])
+
+
+def test_sign_edge_target_centres_the_sign_edge():
+    eye = Eye(skew_ps=-350, duty_ps=500, jitter_ps=150)
+    run = one_zone_side(eye)[0]
+    assert sign_edge_target(eye, 0, run) == 14 and sign_edge_target(eye, 1, run) == 34
+
+
+def test_scan_zone_spreads_both_ends_by_a_tap():
+    eye = Eye(skew_ps=-100, jitter_ps=150)
+    assert [offset for offset in range(36, 52) if not reading(eye, offset, 0)] == list(range(41, 48))
+    assert scan_zone(eye, 0, 38, 50) == (40, 42, 47, 49)
+    with pytest.raises(ValueError, match="too near"):
+        scan_zone(eye, 0, 40, 50)
+    with pytest.raises(ValueError, match="no closed tap"):
+        scan_zone(eye, 0, 0, 30)

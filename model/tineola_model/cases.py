@@ -80,6 +80,10 @@ class Case:
     train: tuple = None                                # (lane mask, ns)
     trained_windows: dict = field(default_factory=dict)  # lane -> (low, high) taps
     check_after_training: int = None                   # frames judged per subcarrier in that mode
+    trained_rules: dict = field(default_factory=dict)  # lane -> placement rule the driver must report
+    voided_min: dict = field(default_factory=dict)     # lane -> fewest voided readings
+    scan: tuple = None                                 # (lane mask, low tap, high tap, ns)
+    scan_zones: dict = field(default_factory=dict)     # lane -> (enter low, enter high, leave low, leave high)
     jitter_seed: int = None
     host_spread_ns: float = 1200.0                     # host actions moved this much either way at the corners
 
@@ -237,6 +241,15 @@ def write_case(case, out, result=None, streams=None):
         lines.append(f"train 0x{case.train[0]:04X} {int(round(case.train[1]))}")
     for lane, (low, high) in sorted(case.trained_windows.items()):
         lines.append(f"trained_window {lane} {low} {high}")
+    for lane, rule in sorted(case.trained_rules.items()):
+        lines.append(f"trained_rule {lane} {rule}")
+    for lane, count in sorted(case.voided_min.items()):
+        lines.append(f"voided_min {lane} {count}")
+    if case.scan is not None:
+        mask, low, high, ns = case.scan
+        lines.append(f"scan 0x{mask:04X} {low} {high} {int(round(ns))}")
+    for lane, bounds in sorted(case.scan_zones.items()):
+        lines.append(f"scan_zone {lane} {' '.join(str(b) for b in bounds)}")
     if case.check_after_training is not None:
         lines.append(f"check_after_training {case.check_after_training}")
     (folder / "case.txt").write_text("\n".join(lines) + "\n")
@@ -1256,6 +1269,10 @@ def transmitted(case):
             first = frame * length + OVERHEAD
             symbols = np.array([soft[ident][first:first + length - OVERHEAD] for ident in range(4)],
                                dtype=np.uint64)
+            # erase the slots of disabled lanes
+            for number, lane in enumerate(sc.lanes):
+                if case.lane_control.get(4 * index + number, 0) & DISABLE:
+                    symbols[lane.tributary] = 0
             times = symbols[0] | symbols[1] << 4 | symbols[2] << 8 | symbols[3] << 12
             beats = times.reshape(-1, 4)
             values = beats[:, 0] | beats[:, 1] << 16 | beats[:, 2] << 32 | beats[:, 3] << 48
@@ -1390,7 +1407,9 @@ def check_train_interrupt(case, result):
     report_windows(case)
 
 
-TRAIN_CASES = [train_offsets, train_duty, train_interrupt]
+from .training_cases import train_4096, train_ber, train_centred, train_core_reset  # noqa: E402
+
+TRAIN_CASES = [train_offsets, train_duty, train_interrupt, train_centred, train_ber, train_core_reset, train_4096]
 
 CASES += TRAIN_CASES
 

@@ -132,3 +132,128 @@ def walk_taps(start, target):
     end = clamp(target)
     step = 1 if end > start else -1
     return list(range(start + step, end + step, step)) if end != start else []
+
+
+# placement rules of the host driver
+NOT_TRAINED, BOUNDED, ONE_ZONE = 0, 1, 2
+HALF_BIT_TAPS = BIT_PS // (2 * TAP_PS)
+
+
+def gaps(found):
+    """(first, last) closed offsets between consecutive clear runs, the zones that lie whole in range."""
+    return [(before[1] + 1, after[0] - 1) for before, after in zip(found, found[1:])]
+
+
+def best_window(eye, run, loss_ps=WINDOW_LOSS_PS):
+    """Offsets of a run whose worse edge is within loss_ps of the run's best clearance."""
+    first, last = run
+    best = max(eye.margin(offset) for offset in range(first, last + 1))
+    chosen = [offset for offset in range(first, last + 1) if eye.margin(offset) >= best - loss_ps]
+    return min(chosen), max(chosen)
+
+
+def one_zone_side(eye):
+    """(run, target) that the one-zone rule takes, or None.
+
+    The target is half a bit from the middle of the lane's one whole zone.
+    A side qualifies when the target lies in range and the clear run on that
+    side is at least half a bit wide. Where both sides qualify, the side
+    nearer the load value is taken.
+    """
+    found = clear_runs(eye)
+    whole = gaps(found)
+    if len(whole) != 1:
+        return None
+    (low, high), below, above = whole[0], found[0], found[1]
+    middle = (low + high) / 2
+    sides = []
+    for run, target in ((below, middle - HALF_BIT_TAPS), (above, middle + HALF_BIT_TAPS)):
+        if OFFSET_LOW <= target <= OFFSET_HIGH and run[1] - run[0] + 1 >= HALF_BIT_TAPS:
+            sides.append((run, target))
+    if not sides:
+        return None
+    return min(sides, key=lambda side: abs(side[1]))
+
+
+def lane_window(eye, loss_ps=WINDOW_LOSS_PS):
+    """(rule, window) of a lane: the bounded run's window, else the one-zone window, else (NOT_TRAINED, None).
+
+    Either rule needs a clear run of at least half a bit.
+
+    A one-zone window takes its best clearance over the clear run on the
+    rule's side, also where an end of the range cuts that run. The rule
+    puts the target half a bit from the middle of the zone, which is the
+    middle of the two edges' transitions, so with the bit and the duty
+    offset known it lands where the worse edge's clearance peaks. That peak
+    lies in the run whenever the target is in range, so the bar is the
+    same as for a bounded run.
+    """
+    found = placed(clear_runs(eye))
+    if len(found) == 1:
+        if found[0][1] - found[0][0] + 1 < HALF_BIT_TAPS:
+            return NOT_TRAINED, None
+        return BOUNDED, trained_window(eye, loss_ps)
+    side = one_zone_side(eye)
+    if side is None:
+        return NOT_TRAINED, None
+    return ONE_ZONE, best_window(eye, side[0], loss_ps)
+
+
+def reading(eye, offset, bit_offset):
+    """Edges whose samples carry the sign bits clear of a zone, empty where the lane reads closed.
+
+    Where both edges carry the sign the tracker locks the lowest rotation
+    that qualifies, so either parity can be read.
+    """
+    return frozenset(edge for edge in eye.sign_edge(offset, bit_offset) if eye.clearance(edge, offset) > 0)
+
+
+def sign_edge_target(eye, bit_offset, run):
+    """Target that centres the sign edge alone in a clear run, ignoring the other edge."""
+    first, last = run
+    edge = eye.sign_edge((first + last) // 2, bit_offset)
+    if len(edge) != 1:
+        raise ValueError(f"{eye}: both edges carry the sign in the middle of {run}")
+    return max(range(first, last + 1), key=lambda offset: (eye.clearance(edge[0], offset), -offset))
+
+
+def sign_crosses_first(eye, bit_offset, zone):
+    """Whether the edge that carries the sign below a zone takes its transition there no later than the other.
+
+    Then the lane reads closed from the sign edge's zone entry to the other
+    edge's zone exit. Otherwise the other edge carries a copy of the sign
+    across the zone, and the lane may read open throughout.
+    """
+    first, last = zone
+    below = first - 1
+    moved = {}
+    for edge in (RISING, FALLING):
+        moved[edge] = next(offset for offset in range(first, last + 2)
+                           if eye.shift(edge, offset) != eye.shift(edge, below))
+    sign = eye.sign_edge(below, bit_offset)
+    if len(sign) != 1:
+        raise ValueError(f"{eye}: both edges carry the sign below {zone}")
+    return moved[sign[0]] <= moved[1 - sign[0]]
+
+
+def scan_zone(eye, bit_offset, low, high, spread=1):
+    """(enter_low, enter_high, leave_low, leave_high) of the one closed run in a scan from low to high.
+
+    The closed run's first tap and the first open tap after it are each
+    given spread taps either way, for the zone's edges and for an
+    acquisition at the edge of a zone.
+    """
+    states = [reading(eye, offset, bit_offset) for offset in range(low, high + 1)]
+    closed = [low + index for index, edges in enumerate(states) if not edges]
+    if not closed:
+        raise ValueError(f"{eye}: no closed tap from {low} to {high}")
+    enter, last = closed[0], closed[-1]
+    if last - enter + 1 != len(closed):
+        raise ValueError(f"{eye}: more than one closed run from {low} to {high}")
+    leave = last + 1
+    if enter - spread <= low or leave + spread > high:
+        raise ValueError(f"{eye}: the closed run {enter} to {last} is too near the ends of {low} to {high}")
+    before, after = states[enter - 1 - low], states[leave - low]
+    if len(before) != 1 or len(after) != 1 or before == after:
+        raise ValueError(f"{eye}: the parity does not change across {enter} to {last}")
+    return enter - spread, enter + spread, leave - spread, leave + spread

@@ -109,7 +109,9 @@ def lane_streams(subcarrier, index, frame_length, lines):
                 offset[end:] += shift
         source = line - subcarrier.lead - lane.skew + offset
         if subcarrier.cycle_frames is not None:
-            if lane.slips or lane.dead or lane.swaps or subcarrier.switch is not None:
+            # a lane dead from the first line on repeats its random symbols
+            outage = any(span[:2] != (0, None) for span in lane.dead)
+            if lane.slips or outage or lane.swaps or subcarrier.switch is not None:
                 raise ValueError("a cyclic stream has no slips, outages, swaps or length change")
             period = subcarrier.cycle_frames * frame_length
             source = np.where(source >= 0, source % period, source)
