@@ -39,7 +39,10 @@ def test_every_target_window_comes_from_the_rule(make):
 def test_centred_lanes_reach_both_ends_of_the_band():
     case = training_cases.train_centred()
     centres = sorted(-lane.skew_ps / 25 for sc in case.subcarriers for lane in sc.lanes if not lane.dead)
-    assert centres[0] == -11 and centres[-1] == 30
+    assert centres[0] == -11 and 30 in centres
+    # the lanes above the band measure the duty offsets of subcarriers 1 and 3
+    assert [lane for lane, centre in enumerate(-item.skew_ps / 25 for sc in case.subcarriers for item in sc.lanes)
+            if centre > 30] == [4, 12]
     assert case.trained_rules[10] == NOT_TRAINED and case.lane_control[10] & cases.DISABLE
 
 
