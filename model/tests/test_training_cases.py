@@ -55,6 +55,14 @@ def test_disabled_lane_slot_is_erased():
     assert any((beat >> 4 * (tributary ^ 1)) & 15 for beat in frames[0].beats)
 
 
+def test_dead_lane_check_fails_on_a_live_lane():
+    case = training_cases.train_centred()
+    training_cases.check_dead_lanes(case)
+    case.subcarriers[2].lanes[2].dead.clear()
+    with pytest.raises(ModelError, match="dead lane 10 holds sync words"):
+        training_cases.check_dead_lanes(case)
+
+
 def test_centred_check_fails_without_the_other_edge_order():
     case = training_cases.train_centred()
     for sc in case.subcarriers:

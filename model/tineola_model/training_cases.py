@@ -134,11 +134,11 @@ def check_sign_edge_caught(case):
 
 
 def check_dead_lanes(case):
-    """A dead lane must read closed at every tap and hold no sync word a frame apart."""
+    """A lane disabled for being dead must hold no sync words a frame apart, so it reads closed at every tap."""
     length = case.frame_length
     for index, sc in enumerate(case.subcarriers):
         for number, lane in enumerate(sc.lanes):
-            if 4 * index + number not in case.lane_control or not lane.dead:
+            if not case.lane_control.get(4 * index + number, 0) & DISABLE:
                 continue
             streams = base.build_streams(case)[index]
             bits = serial_bits(streams[number][:case.lines], lane.bit_offset)
