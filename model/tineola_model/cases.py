@@ -1260,8 +1260,11 @@ CASES += BER_CASES
 TRAIN_LENGTH = 512
 TRAIN_CYCLE = COUNT_MODULUS
 # The training steps every lane over its 128 taps and waits for lock, or for
-# the loss threshold and eight frames, at each step, about 17.5 ms in all.
-TRAIN_RUN_US = 22000
+# the loss threshold and eight frames, at each step. Most of its time is SPI
+# traffic, so the training cases run the bus at its highest rate, and the
+# repeated stream stops early once the checker has its frames.
+TRAIN_RUN_US = 60000
+TRAIN_SPI_HALF_NS = 31
 TRAIN_START_NS = 120000.0
 TRAIN_FRAMES = 32
 
@@ -1309,7 +1312,8 @@ def training_case(name, title, subcarriers, seed, actions=(), clock_stops=None):
     lines = repeat + TRAIN_CYCLE * length
     case = Case(name, title, length, lines, subcarriers, tick_period=16384, actions=list(actions),
                 clock_stops=clock_stops or {}, repeat=(repeat, TRAIN_RUN_US), jitter_seed=seed,
-                train=(0xFFFF, TRAIN_START_NS), check_after_training=TRAIN_FRAMES)
+                train=(0xFFFF, TRAIN_START_NS), check_after_training=TRAIN_FRAMES,
+                spi_half_ns=TRAIN_SPI_HALF_NS)
     for index, sc in enumerate(subcarriers):
         for number, lane in enumerate(sc.lanes):
             case.trained_windows[4 * index + number] = trained_window(lane_eye(sc, lane))

@@ -41,7 +41,8 @@ def cyclic_case(name, title, subcarriers, seed, length, run_us, **settings):
     repeat = base.LEAD + max(lane.skew for sc in subcarriers for lane in sc.lanes)
     lines = repeat + base.TRAIN_CYCLE * length
     return base.Case(name, title, length, lines, subcarriers, tick_period=16384, repeat=(repeat, run_us),
-                     jitter_seed=seed, check_after_training=base.TRAIN_FRAMES, **settings)
+                     jitter_seed=seed, check_after_training=base.TRAIN_FRAMES,
+                     spi_half_ns=base.TRAIN_SPI_HALF_NS, **settings)
 
 
 def driver_training_case(name, title, subcarriers, seed, dead=(), actions=()):
