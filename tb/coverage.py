@@ -29,11 +29,12 @@ def build(folder, jobs):
                "--timescale", "1ps/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--Mdir", str(folder), "-o", "tb_top", "-j", str(jobs), "-I" + str(ROOT / "rtl"),
                str(config)]
-    command += [str(path) for path in run_cases.sources()]
+    options, driver = run_cases.driver_options()
+    command += options + [str(path) for path in run_cases.sources() + driver]
 
     # Skip the build when the command and every source are as last built
     digest = hashlib.sha256("\0".join(command).encode())
-    for path in run_cases.sources():
+    for path in run_cases.sources() + driver + sorted((ROOT / "sw").glob("*.h")):
         digest.update(path.read_bytes())
     stamp = folder / "sources.sha256"
     if binary.is_file() and stamp.is_file() and stamp.read_text() == digest.hexdigest():

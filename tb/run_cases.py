@@ -31,6 +31,14 @@ ARITY = {"write": 2, "read": 3, "reset": 1, "access": 3, "snapshot": 0, "tick_pi
          "read_in_reset": 1, "write_in_reset": 2, "cut_write": 3, "cut_read": 2, "irq_n": 1}
 
 
+# driver procedures of the driver record: number, argument count
+PROCEDURES = {"arm": (5, 0), "wait_committed": (6, 3), "service_interrupt": (7, 6),
+              "set_lane_control": (8, 4), "set_disable_mask": (9, 1), "change_mode": (10, 3),
+              "compare_check_words": (11, 3), "read_counters": (12, 1), "snapshot_capture": (13, 2),
+              "snapshot_read": (14, 1), "recover": (15, 6), "set_targets": (4, 3)}
+RECORD_FIELDS = 9
+
+
 class CaseError(Exception):
     pass
 
@@ -82,6 +90,7 @@ def parse_case(folder):
     stops = []
     training = {}
     windows = {}
+    procedures = []
     for line, fields in content_lines(folder / "case.txt"):
         where = f"case.txt:{line}"
         key, args = fields[0], fields[1:]
@@ -145,7 +154,76 @@ def parse_case(folder):
             check_range(mask, 1, 0xFFFF, where, "lane mask")
             check_range(at_ns, 0, 10**9, where, "time")
             training["train"] = (mask, at_ns)
-            records.append((20, mask, at_ns))
+            procedures.append((at_ns, (20, mask, at_ns)))
+        elif key == "scan":
+            expect(4)
+            if "scan" in training:
+                raise CaseError(f"{where}: a second scan line")
+            mask = hex_mask(args[0], where)
+            low, high, at_ns = (number(v, where) for v in args[1:])
+            check_range(mask, 1, 0xFFFF, where, "lane mask")
+            check_range(low, -128, 127, where, "scan low end")
+            check_range(high, low, 127, where, "scan high end")
+            check_range(at_ns, 0, 10**9, where, "time")
+            training["scan"] = (mask, at_ns)
+            procedures.append((at_ns, (26, mask, low, high, at_ns)))
+        elif key == "trained_rule":
+            expect(2)
+            lane, rule = (number(v, where) for v in args)
+            check_range(lane, 0, 15, where, "lane")
+            check_range(rule, 0, 2, where, "rule")
+            training.setdefault("rules", []).append((lane, where))
+            records.append((24, lane, rule))
+        elif key == "voided_min":
+            expect(2)
+            lane, count = (number(v, where) for v in args)
+            check_range(lane, 0, 15, where, "lane")
+            check_range(count, 0, 10000, where, "voided readings")
+            training.setdefault("rules", []).append((lane, where))
+            records.append((25, lane, count))
+        elif key == "scan_zone":
+            expect(5)
+            lane, *limits = (number(v, where) for v in args)
+            check_range(lane, 0, 15, where, "lane")
+            for value in limits:
+                check_range(value, -128, 127, where, "zone tap")
+            training.setdefault("zones", []).append((lane, where))
+            records.append((27, lane, *limits))
+        elif key == "driver":
+            if len(args) < 2:
+                raise CaseError(f"{where}: driver needs a procedure and a time")
+            name, at_ns = args[0], number(args[1], where)
+            values = args[2:]
+            if name == "power_up":
+                if at_ns != 0 or len(values) != 1:
+                    raise CaseError(f"{where}: power_up runs at 0 in place of the setup and takes a time-out")
+                if "power_up" in training:
+                    raise CaseError(f"{where}: a second power_up")
+                training["power_up"] = True
+                records.append((31, number(values[0], where)))
+                continue
+            if name not in PROCEDURES:
+                raise CaseError(f"{where}: unknown driver procedure '{name}'")
+            code, count = PROCEDURES[name]
+            if len(values) != count:
+                raise CaseError(f"{where}: driver {name} takes {count} values, got {len(values)}")
+            check_range(at_ns, 0, 10**9, where, "time")
+            procedures.append((at_ns, (28, code, at_ns, *(number(v, where) for v in values))))
+        elif key == "counter":
+            expect(4)
+            if not procedures or procedures[-1][1][:2] != (28, PROCEDURES["read_counters"][0]):
+                raise CaseError(f"{where}: counter must follow a driver read_counters line")
+            lane, index, low, high = (number(v, where) for v in args)
+            check_range(lane, 0, 15, where, "lane")
+            check_range(index, 0, 10, where, "counter index")
+            check_range(high, low, 2**32 - 1, where, "counter high end")
+            procedures[-1] = (procedures[-1][0], procedures[-1][1], *procedures[-1][2:], (29, lane, index, low, high))
+        elif key == "disturb":
+            expect(2)
+            mask, at_ns = hex_mask(args[0], where), number(args[1], where)
+            check_range(mask, 1, 0xF, where, "subcarrier mask")
+            check_range(at_ns, 0, 10**9, where, "time")
+            records.append((30, mask, at_ns))
         elif key == "trained_window":
             expect(3)
             lane, low, high = (number(v, where) for v in args)
@@ -156,7 +234,7 @@ def parse_case(folder):
                 raise CaseError(f"{where}: a second window for lane {lane}")
             windows[lane] = where
             records.append((21, lane, low, high))
-        elif key == "check_after_training":
+        elif key in ("check_after_training", "check_after_procedures"):
             expect(1)
             frames = number(args[0], where)
             check_range(frames, 1, 100000, where, "frames")
@@ -231,8 +309,23 @@ def parse_case(folder):
     for lane, where in windows.items():
         if not mask >> lane & 1:
             raise CaseError(f"{where}: lane {lane} is not in the train mask")
-    if "check" in training and "train" not in training:
-        raise CaseError("case.txt: check_after_training needs a train line")
+    for lane, where in training.get("rules", []):
+        if not mask >> lane & 1:
+            raise CaseError(f"{where}: lane {lane} is not in the train mask")
+    scan = training.get("scan", (0, 0))[0]
+    for lane, where in training.get("zones", []):
+        if not scan >> lane & 1:
+            raise CaseError(f"{where}: lane {lane} is not in the scan mask")
+    if "train" in training and "scan" in training:
+        raise CaseError("case.txt: a case has a train line or a scan line, not both")
+    if "check" in training and not procedures:
+        raise CaseError("case.txt: judging after the procedures needs a train, scan or driver line")
+
+    # procedures run in time order, each with its counter lines
+    procedures.sort(key=lambda item: item[0])
+    for _, record, *counters in procedures:
+        records.append(record)
+        records.extend(counters)
 
     # the stable sort keeps an access behind the reset it follows
     actions.sort(key=lambda action: action[0])
@@ -353,13 +446,24 @@ def prepare_case(folder, target):
     (target / "beats.mem").write_text("\n".join(beat_rows) + "\n")
     with open(target / "tb.txt", "w") as handle:
         for record in records:
-            fields = list(record) + [0] * (6 - len(record))
+            fields = list(record) + [0] * (RECORD_FIELDS - len(record))
             handle.write(" ".join(str(field) for field in fields) + "\n")
     return settings
 
 
 FILE_LIST = ROOT / "flow" / "rtl_files.f"
 TESTBENCH = ROOT / "tb" / "tb_top.sv"
+DRIVER = ROOT / "sw" / "tineola_driver.c"
+BRIDGE = ROOT / "tb" / "driver_bridge.cpp"
+
+
+def driver_options():
+    """Verilator options and sources that build the host driver and its bridge into the testbench."""
+    for path in (DRIVER, BRIDGE):
+        if not path.is_file():
+            raise SystemExit(f"missing {path}, the testbench runs the host driver")
+    include = f"-I{ROOT / 'sw'} -I{DRIVER.parent}"
+    return ["-DTB_DRIVER", "-CFLAGS", include], [DRIVER, BRIDGE]
 
 
 def sources(listing=None):
@@ -398,12 +502,13 @@ def build_verilator(jobs):
                "--timescale", "1ps/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--Mdir", str(folder), "-o", "tb_top", "-j", str(jobs),
                "-I" + str(ROOT / "rtl")]
-    command += [str(path) for path in sources()]
+    options, driver = driver_options()
+    command += options + [str(path) for path in sources() + driver]
     folder.mkdir(parents=True, exist_ok=True)
 
     # Skip the build when the command and every source are as last built
     digest = hashlib.sha256("\0".join(command).encode())
-    for path in sources():
+    for path in sources() + driver + sorted((ROOT / "sw").glob("*.h")):
         digest.update(path.read_bytes())
     stamp = folder / "sources.sha256"
     if binary.is_file() and stamp.is_file() and stamp.read_text() == digest.hexdigest():
@@ -526,7 +631,7 @@ def case_folders(training):
 
 
 def main():
-    global BUILD, FILE_LIST, TESTBENCH
+    global BUILD, FILE_LIST, TESTBENCH, DRIVER
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("cases", nargs="*",
                         help="case names under tests/cases, or case folders (default: every case)")
@@ -541,6 +646,8 @@ def main():
                         help="top-level testbench source, a planted copy in place of tb/tb_top.sv")
     parser.add_argument("--file-list", type=Path, default=FILE_LIST,
                         help="RTL file list, for example a copy with a planted bug")
+    parser.add_argument("--driver", type=Path, default=DRIVER,
+                        help="host driver source, a planted copy in place of sw/tineola_driver.c")
     parser.add_argument("--build", type=Path, default=BUILD, help="build and log folder")
     parser.add_argument("--fail-fast", action="store_true",
                         help="start no more cases after the first failure")
@@ -554,6 +661,7 @@ def main():
     BUILD = args.build.resolve()
     FILE_LIST = args.file_list.resolve()
     TESTBENCH = args.testbench.resolve()
+    DRIVER = args.driver.resolve()
     if not TESTBENCH.is_file():
         raise SystemExit(f"missing testbench {TESTBENCH}")
 

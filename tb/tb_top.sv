@@ -37,6 +37,14 @@ module tb_top;
   localparam int REC_WINDOW       = 21;
   localparam int REC_CHECK_AFTER  = 22;
   localparam int REC_REPEAT       = 23;
+  localparam int REC_RULE         = 24;
+  localparam int REC_VOIDED_MIN   = 25;
+  localparam int REC_SCAN         = 26;
+  localparam int REC_SCAN_ZONE    = 27;
+  localparam int REC_DRIVER       = 28;
+  localparam int REC_COUNTER      = 29;
+  localparam int REC_DISTURB      = 30;
+  localparam int REC_POWER_UP     = 31;
   localparam int REC_END          = 99;
 
   localparam int ACT_WRITE    = 1;
@@ -193,7 +201,6 @@ module tb_top;
   longint      repeat_until;
   longint      total_lines [4];
   int          train_mask;
-  longint      train_time;
   int          window_low [16];
   int          window_high [16];
   logic        window_given [16];
@@ -202,6 +209,50 @@ module tb_top;
   longint      training_end = -1;
   logic        judging [4];
   longint      judge_from [4];
+
+  localparam int PROC_POWER_UP        = 1;
+  localparam int PROC_TRAIN           = 2;
+  localparam int PROC_SCAN            = 3;
+  localparam int PROC_SET_TARGETS     = 4;
+  localparam int PROC_ARM             = 5;
+  localparam int PROC_WAIT_COMMITTED  = 6;
+  localparam int PROC_SERVICE         = 7;
+  localparam int PROC_LANE_CONTROL    = 8;
+  localparam int PROC_DISABLE_MASK    = 9;
+  localparam int PROC_CHANGE_MODE     = 10;
+  localparam int PROC_CHECK_WORDS     = 11;
+  localparam int PROC_COUNTERS        = 12;
+  localparam int PROC_SNAPSHOT_CAPTURE = 13;
+  localparam int PROC_SNAPSHOT_READ   = 14;
+  localparam int PROC_RECOVER         = 15;
+
+  // driver procedures of the case, in time order
+  localparam int MAX_PROCEDURES = 256;
+  int     procedure_count = 0;
+  int     procedure_kind [MAX_PROCEDURES];
+  longint procedure_time [MAX_PROCEDURES];
+  int     procedure_arg [MAX_PROCEDURES][6];
+  int     counter_count = 0;
+  int     counter_procedure [MAX_ITEMS];
+  int     counter_lane [MAX_ITEMS];
+  int     counter_index [MAX_ITEMS];
+  longint counter_low [MAX_ITEMS];
+  longint counter_high [MAX_ITEMS];
+  int     disturb_count = 0;
+  int     disturb_mask [MAX_ITEMS];
+  longint disturb_time [MAX_ITEMS];
+  int     rule_expected [16];
+  int     voided_expected [16];
+  int     zone_given [16];
+  int     zone_limit [16][4];
+  int     scan_mask = 0;
+  int     scan_low;
+  int     scan_high;
+  logic   procedures_done = 1'b0;
+  longint last_procedure_end = -1;
+  logic   power_up_given = 1'b0;
+  int     power_up_timeout;
+  int     config_masks [3] = '{0, 0, 0};
 
   // run state
   longint      time_zero = 0;
@@ -268,7 +319,7 @@ module tb_top;
     int     file;
     int     fields;
     int     record;
-    longint value [5];
+    longint value [8];
     logic   ended;
     string  path;
 
@@ -306,7 +357,6 @@ module tb_top;
     repeat_line = -1;
     repeat_until = 0;
     train_mask = 0;
-    train_time = 0;
     check_after = 0;
 
     path = {case_dir, "/tb.txt"};
@@ -319,9 +369,9 @@ module tb_top;
     // read fixed-width records up to the end record
     ended = 1'b0;
     while (!ended) begin
-      fields = $fscanf(file, "%d %d %d %d %d %d", record, value[0], value[1], value[2],
-                       value[3], value[4]);
-      if (fields != 6) begin
+      fields = $fscanf(file, "%d %d %d %d %d %d %d %d %d", record, value[0], value[1], value[2],
+                       value[3], value[4], value[5], value[6], value[7]);
+      if (fields != 9) begin
         $display("ERROR %s ends without its end record", path);
         $fatal(1, "truncated case file");
       end
@@ -380,7 +430,49 @@ module tb_top;
         REC_JITTER_SEED: jitter_seed = value[0];
         REC_TRAIN: begin
           train_mask = int'(value[0]);
-          train_time = value[1] * 64'd1000;
+          procedure_kind[procedure_count] = PROC_TRAIN;
+          procedure_time[procedure_count] = value[1] * 64'd1000;
+          for (int i = 0; i < 6; i++) procedure_arg[procedure_count][i] = 0;
+          procedure_arg[procedure_count][0] = int'(value[0]);
+          procedure_count++;
+        end
+        REC_SCAN: begin
+          scan_mask = int'(value[0]);
+          scan_low = int'(value[1]);
+          scan_high = int'(value[2]);
+          procedure_kind[procedure_count] = PROC_SCAN;
+          procedure_time[procedure_count] = value[3] * 64'd1000;
+          for (int i = 0; i < 6; i++) procedure_arg[procedure_count][i] = i < 3 ? int'(value[i]) : 0;
+          procedure_count++;
+        end
+        REC_DRIVER: begin
+          procedure_kind[procedure_count] = int'(value[0]);
+          procedure_time[procedure_count] = value[1] * 64'd1000;
+          for (int i = 0; i < 6; i++) procedure_arg[procedure_count][i] = int'(value[2 + i]);
+          procedure_count++;
+        end
+        REC_POWER_UP: begin
+          power_up_given = 1'b1;
+          power_up_timeout = int'(value[0]);
+        end
+        REC_COUNTER: begin
+          counter_procedure[counter_count] = procedure_count - 1;
+          counter_lane[counter_count] = int'(value[0]);
+          counter_index[counter_count] = int'(value[1]);
+          counter_low[counter_count] = value[2];
+          counter_high[counter_count] = value[3];
+          counter_count++;
+        end
+        REC_DISTURB: begin
+          disturb_mask[disturb_count] = int'(value[0]);
+          disturb_time[disturb_count] = value[1] * 64'd1000;
+          disturb_count++;
+        end
+        REC_RULE: rule_expected[value[0]] = int'(value[1]);
+        REC_VOIDED_MIN: voided_expected[value[0]] = int'(value[1]);
+        REC_SCAN_ZONE: begin
+          zone_given[value[0]] = 1;
+          for (int i = 0; i < 4; i++) zone_limit[value[0]][i] = int'(value[1 + i]);
         end
         REC_WINDOW: begin
           window_low[value[0]] = int'(value[1]);
@@ -776,10 +868,10 @@ module tb_top;
     return kind == ACT_ACCESS || kind == ACT_READ_IN_RESET || kind == ACT_WRITE_IN_RESET;
   endfunction
 
-  // In a training case an action may wait for one training transfer
+  // In a case with driver procedures an action may wait for one driver transfer
   task automatic wait_until(input longint t, input string label);
-    if (train_mask != 0 && t < $time && $time - t <= READ_BUSY + 64'd200_000) begin
-      $display("[%0.3f us] %s starts %0.3f us late, after a training transfer", to_us($time), label,
+    if (procedure_count != 0 && t < $time && $time - t <= READ_BUSY + 64'd200_000) begin
+      $display("[%0.3f us] %s starts %0.3f us late, after a driver transfer", to_us($time), label,
                real'($time - t) / 1.0e6);
     end else if (t < $time) begin
       fail($sformatf("%s should start at %0.3f us but the SPI bus is busy until %0.3f us",
@@ -1484,7 +1576,7 @@ module tb_top;
   task automatic final_checks();
     delay_end_checks();
     if (check_after > 0) after_training_checks();
-    else if (train_mask != 0 && !training_done) fail("the training did not finish before the end of the run");
+    else if (procedure_count != 0 && !procedures_done) fail("the driver procedures did not finish before the end of the run");
     for (int s = 0; s < 4 && check_after == 0; s++) begin
       if (in_frame[s] && fifo_reset_time > frame_start[s])
         close_frame(s, 1'b0, 1'b0);
@@ -1513,556 +1605,6 @@ module tb_top;
   endtask
 
   // ------------------------------------------------------------------
-  // input delay training
-  //
-  // The procedure of the programming guide, run over SPI on the masked lanes
-  // side by side, each lane with its own state. A tap is open when the lane
-  // is locked through a reading of TRAIN_READING_EXTRA frames beyond the loss
-  // threshold with no lock_lost, and closed when it does not lock within the
-  // loss threshold plus 8 frames of the move.
-  localparam int TRAIN_COARSE        = 4;
-  localparam int TRAIN_BIT_TAPS      = 80;
-  // Widest transition zone, an assumed front-end figure (300 ps)
-  localparam int TRAIN_ZONE_TAPS     = 12;
-  localparam int TRAIN_READING_EXTRA = 1;
-  localparam int TRAIN_SETTLE_EXTRA  = 8;
-  localparam int TRAIN_MAX_VOIDS     = 32;
-  localparam int TAP_OPEN_EVEN       = 0;
-  localparam int TAP_OPEN_ODD        = 1;
-  localparam int TAP_CLOSED          = 2;
-  localparam int TAP_UNKNOWN         = 3;
-  localparam int MAX_RUNS            = 16;
-  localparam int NO_TAP              = -1000;
-
-  longint reserved_at = 64'h7FFF_FFFF_FFFF_FFFF;
-  longint training_start;
-  int     train_frame_length;
-  int     train_loss_frames;
-
-  // per lane state
-  int     tap_state [16][256];
-  int     low_tap [16];
-  int     top_tap [16];
-  logic   top_known [16];
-  int     applied_tap [16];
-  int     planned_tap [16];
-  int     coarse_tap [16];
-  int     refine_low [16][32];
-  int     refine_high [16][32];
-  int     refine_depth [16];
-  logic   planned_refine [16];
-  logic   lane_done [16];
-  int     lane_voids [16];
-  int     lane_steps [16];
-  int     trained_target [16];
-  logic   trained_ok [16];
-  logic   step_void [16];
-  logic   step_locked [16];
-  string  void_reason [16];
-
-  // runs of closed taps found by the analysis
-  int     run_count [16];
-  int     run_first [16][MAX_RUNS];
-  int     run_next [16][MAX_RUNS];
-  int     run_parity_before [16][MAX_RUNS];
-  int     run_parity_after [16][MAX_RUNS];
-
-  function automatic string tap_name(input int state);
-    case (state)
-      TAP_OPEN_EVEN: return "open, rotation even";
-      TAP_OPEN_ODD:  return "open, rotation odd";
-      TAP_CLOSED:    return "closed";
-      default:       return "unknown";
-    endcase
-  endfunction
-
-  function automatic longint frames_ps(input int frames);
-    return longint'(frames) * longint'(train_frame_length) * 64'd8000;
-  endfunction
-
-  // Take the bus for one training transfer, leaving it free for a timed
-  // action that starts before the transfer would end.
-  task automatic train_acquire();
-    forever begin
-      if (!spi_owned && $time + READ_BUSY + 64'd200_000 <= reserved_at) break;
-      @(spi_owned or reserved_at);
-    end
-    spi_owned = 1'b1;
-  endtask
-
-  task automatic train_read(input int address, output logic [31:0] value);
-    train_acquire();
-    spi_read(address, value, 1'b1, 1'b1);
-    spi_owned = 1'b0;
-  endtask
-
-  task automatic train_write(input int address, input longint value);
-    train_acquire();
-    spi_write(address, value, 1'b1, 1'b1);
-    spi_owned = 1'b0;
-  endtask
-
-  // Poll SC_STATUS of the subcarriers of the active lanes once. A lost clock
-  // or a link domain out of service voids the step of its lanes.
-  task automatic poll_subcarriers(input int active, output logic [15:0] locked);
-    logic [31:0] status;
-    locked = 16'd0;
-    for (int s = 0; s < 4; s++) begin
-      if (((active >> (4 * s)) & 'hF) == 0) continue;
-      train_read(REG_SC_STATUS + s, status);
-      for (int k = 0; k < 4; k++) begin
-        locked[4 * s + k] = status[SC_STATUS_LOCKED_LSB + k];
-        if (active[4 * s + k] && !step_void[4 * s + k] && (!status[SC_STATUS_CLOCK_GOOD_LSB] || !status[SC_STATUS_LINK_READY_LSB])) begin
-          step_void[4 * s + k] = 1'b1;
-          void_reason[4 * s + k] = $sformatf("SC_STATUS 0x%02h, clock lost or link not ready", status[7:0]);
-        end
-      end
-    end
-  endtask
-
-  // Move the lanes that need it, wait for lock, then take one reading
-  int     step_result [16];
-
-  task automatic train_step(input int active);
-    logic [31:0] value;
-    logic [15:0] locked;
-    logic [15:0] reading;
-    longint      deadline;
-    longint      reading_end;
-
-    for (int lane = 0; lane < 16; lane++) begin
-      step_result[lane] = TAP_UNKNOWN;
-      step_void[lane] = 1'b0;
-      step_locked[lane] = 1'b0;
-      void_reason[lane] = "";
-    end
-
-    // write the targets
-    for (int lane = 0; lane < 16; lane++)
-      if (active[lane] && planned_tap[lane] != applied_tap[lane]) begin
-        train_write(REG_DELAY_TRIM + lane, planned_tap[lane] & DELAY_TRIM_TARGET_MASK);
-        applied_tap[lane] = planned_tap[lane];
-      end
-
-    // wait for lock, or for the loss threshold plus 8 frames
-    deadline = $time + frames_ps(train_loss_frames + TRAIN_SETTLE_EXTRA);
-    forever begin
-      poll_subcarriers(active, locked);
-      reading = 16'd0;
-      for (int lane = 0; lane < 16; lane++)
-        if (active[lane] && !step_void[lane] && !locked[lane]) reading[lane] = 1'b1;
-      if (reading == 0 || $time >= deadline) break;
-    end
-    for (int lane = 0; lane < 16; lane++) step_locked[lane] = active[lane] && locked[lane];
-
-    // clear lock_lost of the locked lanes, then read over the interval
-    for (int lane = 0; lane < 16; lane++)
-      if (step_locked[lane] && !step_void[lane]) train_write(REG_LANE_STATUS + lane, LANE_STATUS_LOCK_LOST_MASK);
-    reading_end = $time + frames_ps(train_loss_frames + TRAIN_READING_EXTRA);
-    while ($time < reading_end) begin
-      poll_subcarriers(active, locked);
-      for (int lane = 0; lane < 16; lane++)
-        if (step_locked[lane] && !step_void[lane] && !locked[lane]) begin
-          step_void[lane] = 1'b1;
-          void_reason[lane] = "lock lost during the reading";
-        end
-    end
-
-    // judge each tap from LANE_STATUS
-    for (int lane = 0; lane < 16; lane++) begin
-      if (!active[lane] || step_void[lane]) continue;
-      if (!step_locked[lane]) begin
-        step_result[lane] = TAP_CLOSED;
-        continue;
-      end
-      train_read(REG_LANE_STATUS + lane, value);
-      if (!value[LANE_STATUS_LOCKED_LSB] || value[LANE_STATUS_LOCK_LOST_LSB]) begin
-        step_void[lane] = 1'b1;
-        void_reason[lane] = $sformatf("LANE_STATUS 0x%08h, lock lost during the reading", value);
-      end else begin
-        step_result[lane] = value[LANE_STATUS_ROTATION_LSB] ? TAP_OPEN_ODD : TAP_OPEN_EVEN;
-      end
-    end
-
-    // read back the applied offset, with the end of the range
-    for (int lane = 0; lane < 16; lane++) begin
-      if (!active[lane]) continue;
-      train_read(REG_DELAY_TRIM + lane, value);
-      if (value[DELAY_TRIM_BUSY_LSB]) begin
-        if (!step_void[lane]) void_reason[lane] = "DELAY_TRIM busy after the reading";
-        step_void[lane] = 1'b1;
-        continue;
-      end
-      applied_tap[lane] = int'($signed(value[DELAY_TRIM_OFFSET_LSB +: DELAY_TRIM_OFFSET_WIDTH]));
-      if (value[DELAY_TRIM_CFLAG_LSB] && applied_tap[lane] > low_tap[lane]) begin
-        top_tap[lane] = applied_tap[lane];
-        top_known[lane] = 1'b1;
-      end else if (applied_tap[lane] != planned_tap[lane]) begin
-        fail($sformatf("training lane %0d: DELAY_TRIM reads offset %0d after a target of %0d, cflag %0d",
-                       lane, applied_tap[lane], planned_tap[lane], value[DELAY_TRIM_CFLAG_LSB]));
-        lane_done[lane] = 1'b1;
-      end
-    end
-
-    // a new epoch voids every lane
-    train_read(REG_FRAME_LENGTH, value);
-    if (int'(value[FRAME_LENGTH_VALUE_LSB +: FRAME_LENGTH_VALUE_WIDTH]) != train_frame_length) begin
-      $display("[%0.3f us] training: FRAME_LENGTH reads %0d, was %0d, step voided", to_us($time),
-               value[FRAME_LENGTH_VALUE_LSB +: FRAME_LENGTH_VALUE_WIDTH], train_frame_length);
-      train_frame_length = int'(value[FRAME_LENGTH_VALUE_LSB +: FRAME_LENGTH_VALUE_WIDTH]);
-      for (int lane = 0; lane < 16; lane++)
-        if (active[lane]) begin
-          step_void[lane] = 1'b1;
-          void_reason[lane] = "new epoch";
-        end
-    end
-  endtask
-
-  // Choose the next tap of a lane: the refinement of a boundary first, then
-  // the next coarse tap, until the top of the range has been read.
-  task automatic plan_next(input int lane);
-    int low;
-    int high;
-    if (refine_depth[lane] > 0) begin
-      low = refine_low[lane][refine_depth[lane] - 1];
-      high = refine_high[lane][refine_depth[lane] - 1];
-      planned_tap[lane] = low + (high - low) / 2;
-      planned_refine[lane] = 1'b1;
-    end else if (!top_known[lane] && coarse_tap[lane] >= 127) begin
-      fail($sformatf("training lane %0d: no cflag at a target of 127", lane));
-      lane_done[lane] = 1'b1;
-    end else if (!top_known[lane]) begin
-      coarse_tap[lane] = coarse_tap[lane] + TRAIN_COARSE > 127 ? 127 : coarse_tap[lane] + TRAIN_COARSE;
-      planned_tap[lane] = coarse_tap[lane];
-      planned_refine[lane] = 1'b0;
-    end else begin
-      lane_done[lane] = 1'b1;
-    end
-  endtask
-
-  function automatic int state_at(input int lane, input int tap);
-    return tap_state[lane][tap + 128];
-  endfunction
-
-  task automatic push_refine(input int lane, input int low, input int high);
-    if (high - low < 2 || state_at(lane, low) == state_at(lane, high)) return;
-    refine_low[lane][refine_depth[lane]] = low;
-    refine_high[lane][refine_depth[lane]] = high;
-    refine_depth[lane]++;
-  endtask
-
-  // Record a reading and queue the refinement of any boundary it shows
-  task automatic record_tap(input int lane, input int state);
-    int tap;
-    int low;
-    int high;
-    int previous;
-    tap = applied_tap[lane];
-    tap_state[lane][tap + 128] = state;
-    if (planned_refine[lane]) begin
-      refine_depth[lane]--;
-      low = refine_low[lane][refine_depth[lane]];
-      high = refine_high[lane][refine_depth[lane]];
-      push_refine(lane, tap, high);
-      push_refine(lane, low, tap);
-    end else begin
-      // the coarse tap may have stopped at the top of the range
-      coarse_tap[lane] = tap;
-      previous = NO_TAP;
-      for (int t = tap - 1; t >= low_tap[lane] && previous == NO_TAP; t--)
-        if (state_at(lane, t) != TAP_UNKNOWN) previous = t;
-      if (previous != NO_TAP) push_refine(lane, previous, tap);
-    end
-  endtask
-
-  // Fill the taps between two readings of the same state, then list the
-  // closed runs. A change of rotation parity between two adjacent open taps
-  // counts as a closed run of no width.
-  task automatic find_runs(input int lane);
-    int last;
-    int parity;
-    int state;
-    logic in_run;
-    last = NO_TAP;
-    for (int t = low_tap[lane]; t <= top_tap[lane]; t++) begin
-      if (state_at(lane, t) == TAP_UNKNOWN) continue;
-      if (last != NO_TAP && state_at(lane, last) == state_at(lane, t))
-        for (int u = last + 1; u < t; u++) tap_state[lane][u + 128] = state_at(lane, t);
-      last = t;
-    end
-
-    run_count[lane] = 0;
-    parity = -1;
-    in_run = 1'b0;
-    for (int t = low_tap[lane]; t <= top_tap[lane]; t++) begin
-      state = state_at(lane, t);
-      if (state == TAP_UNKNOWN) continue;
-      if (state == TAP_CLOSED) begin
-        if (!in_run && run_count[lane] < MAX_RUNS) begin
-          in_run = 1'b1;
-          run_first[lane][run_count[lane]] = t == low_tap[lane] ? NO_TAP : t;
-          run_next[lane][run_count[lane]] = NO_TAP;
-          run_parity_before[lane][run_count[lane]] = parity;
-          run_parity_after[lane][run_count[lane]] = -1;
-          run_count[lane]++;
-        end
-      end else begin
-        if (in_run) begin
-          run_next[lane][run_count[lane] - 1] = t;
-          run_parity_after[lane][run_count[lane] - 1] = state;
-          in_run = 1'b0;
-        end else if (parity >= 0 && state != parity && run_count[lane] < MAX_RUNS) begin
-          run_first[lane][run_count[lane]] = t;
-          run_next[lane][run_count[lane]] = t;
-          run_parity_before[lane][run_count[lane]] = parity;
-          run_parity_after[lane][run_count[lane]] = state;
-          run_count[lane]++;
-        end
-        parity = state;
-      end
-    end
-  endtask
-
-  function automatic logic run_closed(input int lane, input int i);
-    return run_first[lane][i] == NO_TAP || run_first[lane][i] != run_next[lane][i];
-  endfunction
-
-  // Place the lane where both ECLK edges are clear of their zones. Every run
-  // begins where the edge that carries the sign enters its zone, and the
-  // sign moves to the other edge across it. When the sign edge crosses first
-  // the lane is closed until the other edge leaves its zone, so a run with
-  // closed taps ends clear of both edges. When the other edge crosses first
-  // it already carries a copy of the sign bits, the lane takes the new
-  // rotation at once and the old sign edge is still in its zone, so that
-  // zone's end is placed one bit from the end of a neighbouring closed run.
-  // A centre is taken only between bounds placed from readings inside the
-  // range, never at the end of the range.
-  task automatic place_lane(input int lane);
-    int low;
-    int high;
-    int other_zone;
-    int best_low;
-    int best_high;
-    int count;
-    best_low = NO_TAP;
-    best_high = NO_TAP;
-    count = run_count[lane];
-
-    for (int i = -1; i < count; i++) begin
-      // bound the open taps after run i by the sign edge alone
-      low = NO_TAP;
-      if (i >= 0) low = run_next[lane][i];
-      high = top_tap[lane] + 1;
-      if (i + 1 < count && run_first[lane][i + 1] != NO_TAP) high = run_first[lane][i + 1] - 1;
-
-      // place the zones of the edge without the sign
-      if (i < 0) begin
-        if (count > 0 && run_closed(lane, 0) && run_next[lane][0] != NO_TAP &&
-            run_next[lane][0] - TRAIN_BIT_TAPS > low_tap[lane])
-          low = run_next[lane][0] - TRAIN_BIT_TAPS;
-      end else if (low != NO_TAP && !run_closed(lane, i)) begin
-        if (i > 0 && run_closed(lane, i - 1) && run_next[lane][i - 1] != NO_TAP)
-          low = run_next[lane][i - 1] + TRAIN_BIT_TAPS;
-        else if (i + 1 < count && run_closed(lane, i + 1) && run_next[lane][i + 1] != NO_TAP)
-          low = run_next[lane][i + 1] - TRAIN_BIT_TAPS;
-        else
-          low = run_first[lane][i] + TRAIN_ZONE_TAPS;
-      end
-      other_zone = NO_TAP;
-      if (i >= 0 && run_first[lane][i] != NO_TAP) other_zone = run_first[lane][i] + TRAIN_BIT_TAPS;
-      else if (i + 2 < count && run_first[lane][i + 2] != NO_TAP)
-        other_zone = run_first[lane][i + 2] - TRAIN_BIT_TAPS;
-      if (other_zone == NO_TAP && !(i + 1 < count && run_closed(lane, i + 1))) begin
-        $display("training lane %0d: open run after run %0d skipped, the zone of the other edge is not placed",
-                 lane, i);
-        continue;
-      end
-      if (other_zone != NO_TAP && other_zone - 1 < high) high = other_zone - 1;
-
-      if (low == NO_TAP) continue;
-      if (high > top_tap[lane]) begin
-        $display("training lane %0d: taps from %0d skipped, bounded only by the end of the range",
-                 lane, low);
-        continue;
-      end
-      $display("training lane %0d: taps %0d to %0d clear of both edges", lane, low, high);
-      if (high >= low && (best_low == NO_TAP || high - low > best_high - best_low)) begin
-        best_low = low;
-        best_high = high;
-      end
-    end
-
-    if (best_low == NO_TAP) begin
-      trained_ok[lane] = 1'b0;
-      trained_target[lane] = 0;
-      fail($sformatf("training lane %0d: no taps clear of both edges between bounds placed inside the range",
-                     lane));
-    end else begin
-      trained_ok[lane] = 1'b1;
-      trained_target[lane] = best_low + (best_high - best_low) / 2;
-    end
-  endtask
-
-  task automatic report_lane(input int lane);
-    int    parity;
-    string text;
-    $display("training lane %0d: range %0d to %0d, %0d steps, %0d voided", lane, low_tap[lane],
-             top_tap[lane], lane_steps[lane], lane_voids[lane]);
-    text = "";
-    for (int t = low_tap[lane]; t <= top_tap[lane]; t++)
-      case (state_at(lane, t))
-        TAP_OPEN_EVEN: text = {text, "0"};
-        TAP_OPEN_ODD:  text = {text, "1"};
-        TAP_CLOSED:    text = {text, "x"};
-        default:       text = {text, "?"};
-      endcase
-    $display("training lane %0d: taps from %0d, 0 and 1 open with that rotation parity, x closed: %s",
-             lane, low_tap[lane], text);
-    for (int i = 0; i < run_count[lane]; i++) begin
-      parity = run_parity_before[lane][i];
-      if (run_first[lane][i] == NO_TAP)
-        $display("training lane %0d: closed from the low end, relock at tap %0d with parity %0d",
-                 lane, run_next[lane][i], run_parity_after[lane][i]);
-      else if (run_next[lane][i] == NO_TAP)
-        $display("training lane %0d: lock lost at tap %0d with parity %0d, closed to the top; zone of the parity %0d edge begins there",
-                 lane, run_first[lane][i], parity, parity);
-      else
-        $display("training lane %0d: lock lost at tap %0d with parity %0d, relock at tap %0d with parity %0d; zone of the parity %0d edge begins at %0d",
-                 lane, run_first[lane][i], parity, run_next[lane][i], run_parity_after[lane][i], parity,
-                 run_first[lane][i]);
-    end
-  endtask
-
-  task automatic run_training(input int mask);
-    logic [31:0] value;
-    int          active;
-    longint      deadline;
-
-    training_start = $time;
-    $display("[%0.3f us] training of lanes 0x%04h starts", to_us($time), mask);
-    train_read(REG_FRAME_LENGTH, value);
-    train_frame_length = int'(value[FRAME_LENGTH_VALUE_LSB +: FRAME_LENGTH_VALUE_WIDTH]);
-    train_read(REG_THRESHOLDS, value);
-    train_loss_frames = value[THRESHOLDS_LOSS_FRAMES_LSB +: THRESHOLDS_LOSS_FRAMES_WIDTH] == 0 ? 1 : int'(value[THRESHOLDS_LOSS_FRAMES_LSB +: THRESHOLDS_LOSS_FRAMES_WIDTH]);
-    $display("[%0.3f us] training: frame length %0d, loss threshold %0d, coarse step %0d taps",
-             to_us($time), train_frame_length, train_loss_frames, TRAIN_COARSE);
-
-    for (int lane = 0; lane < 16; lane++) begin
-      for (int t = 0; t < 256; t++) tap_state[lane][t] = TAP_UNKNOWN;
-      top_known[lane] = 1'b0;
-      refine_depth[lane] = 0;
-      planned_refine[lane] = 1'b0;
-      lane_done[lane] = !mask[lane];
-      lane_voids[lane] = 0;
-      lane_steps[lane] = 0;
-      run_count[lane] = 0;
-      trained_ok[lane] = 1'b0;
-      trained_target[lane] = 0;
-    end
-
-    // find the low end of the range
-    for (int lane = 0; lane < 16; lane++)
-      if (mask[lane]) train_write(REG_DELAY_TRIM + lane, 32'h80 & DELAY_TRIM_TARGET_MASK);
-    for (int lane = 0; lane < 16; lane++) begin
-      if (!mask[lane]) continue;
-      deadline = $time + READY_TIMEOUT;
-      do train_read(REG_DELAY_TRIM + lane, value);
-      while (value[DELAY_TRIM_BUSY_LSB] && $time < deadline);
-      low_tap[lane] = int'($signed(value[DELAY_TRIM_OFFSET_LSB +: DELAY_TRIM_OFFSET_WIDTH]));
-      if (value[DELAY_TRIM_BUSY_LSB] || !value[DELAY_TRIM_CFLAG_LSB]) begin
-        fail($sformatf("training lane %0d: the walk to -128 ends with DELAY_TRIM 0x%08h, no cflag", lane, value));
-        lane_done[lane] = 1'b1;
-      end
-      applied_tap[lane] = low_tap[lane];
-      planned_tap[lane] = low_tap[lane];
-      coarse_tap[lane] = low_tap[lane];
-      $display("[%0.3f us] training lane %0d: low end at offset %0d", to_us($time), lane, low_tap[lane]);
-    end
-
-    // scan upward, every lane at its own tap
-    forever begin
-      active = 0;
-      for (int lane = 0; lane < 16; lane++) if (!lane_done[lane]) active |= 1 << lane;
-      if (active == 0) break;
-      train_step(active);
-      for (int lane = 0; lane < 16; lane++) begin
-        if (!active[lane] || lane_done[lane]) continue;
-        lane_steps[lane]++;
-        if (step_void[lane]) begin
-          lane_voids[lane]++;
-          $display("[%0.3f us] training lane %0d: tap %0d voided, %s", to_us($time), lane,
-                   applied_tap[lane], void_reason[lane]);
-          if (lane_voids[lane] > TRAIN_MAX_VOIDS) begin
-            fail($sformatf("training lane %0d: %0d steps voided", lane, lane_voids[lane]));
-            lane_done[lane] = 1'b1;
-          end
-          continue;
-        end
-        record_tap(lane, step_result[lane]);
-        $display("[%0.3f us] training lane %0d: tap %0d %s", to_us($time), lane, applied_tap[lane],
-                 tap_name(step_result[lane]));
-        plan_next(lane);
-      end
-    end
-
-    // place every lane and set its target
-    for (int lane = 0; lane < 16; lane++)
-      if (mask[lane] && top_known[lane]) begin
-        find_runs(lane);
-        report_lane(lane);
-        place_lane(lane);
-      end else if (mask[lane]) begin
-        fail($sformatf("training lane %0d: the scan did not reach the top of the range", lane));
-      end
-
-    // set the lanes of each subcarrier and watch the subcarrier drop its commit
-    for (int s = 0; s < 4; s++) begin
-      if (((mask >> (4 * s)) & 'hF) == 0) continue;
-      for (int lane = 4 * s; lane < 4 * s + 4; lane++)
-        if (mask[lane]) train_write(REG_DELAY_TRIM + lane, trained_target[lane] & 'hFF);
-      if (check_after > 0) watch_commit(s);
-    end
-    for (int lane = 0; lane < 16; lane++) begin
-      if (!mask[lane]) continue;
-      deadline = $time + READY_TIMEOUT;
-      do train_read(REG_DELAY_TRIM + lane, value);
-      while (value[DELAY_TRIM_BUSY_LSB] && $time < deadline);
-      if (value[DELAY_TRIM_BUSY_LSB] || int'($signed(value[DELAY_TRIM_OFFSET_LSB +: DELAY_TRIM_OFFSET_WIDTH])) != trained_target[lane])
-        fail($sformatf("training lane %0d: DELAY_TRIM 0x%08h after the target %0d was set", lane, value,
-                       trained_target[lane]));
-    end
-
-    // report and check the windows
-    training_end = $time;
-    training_done = 1'b1;
-    for (int s = 0; s < 4; s++) begin
-      if (judge_from[s] < training_end) judge_from[s] = training_end;
-      judging[s] = check_after > 0;
-    end
-    for (int lane = 0; lane < 16; lane++) begin
-      if (!mask[lane]) continue;
-      $display("training lane %0d: target %0d, %0.1f us of training", lane, trained_target[lane],
-               real'(training_end - training_start) / 1.0e6);
-      if (window_given[lane] && (trained_target[lane] < window_low[lane] || trained_target[lane] > window_high[lane]))
-        fail($sformatf("training lane %0d: target %0d outside the window %0d to %0d", lane,
-                       trained_target[lane], window_low[lane], window_high[lane]));
-      else if (window_given[lane])
-        $display("training lane %0d: target %0d inside the window %0d to %0d", lane, trained_target[lane],
-                 window_low[lane], window_high[lane]);
-    end
-    $display("[%0.3f us] training done in %0.1f us of simulated time", to_us($time),
-             real'(training_end - training_start) / 1.0e6);
-  endtask
-
-  initial begin
-    wait (links_started);
-    if (train_mask != 0) begin
-      if (time_zero + train_time > $time) #(time_zero + train_time - $time);
-      run_training(train_mask);
-    end
-  end
-
-  // ------------------------------------------------------------------
   // checker mode after the training
   int     judged [4];
   int     judged_frame [4];
@@ -2080,34 +1622,677 @@ module tb_top;
       after_in_frame[s] = 1'b0;
     end
 
-  // The final targets move every trained lane across zones, so its
-  // subcarrier loses lock and commits again. Judge it from the first out_sof
-  // after a read of SC_STATUS, made after its targets were written, that
-  // shows it uncommitted. A subcarrier that stays committed for the loss
-  // threshold plus 8 frames is judged from the end of the training.
-  task automatic watch_commit(input int s);
-    logic [31:0] status;
-    longint      deadline;
-    deadline = $time + frames_ps(train_loss_frames + TRAIN_SETTLE_EXTRA);
-    judge_from[s] = -1;
-    do begin
-      train_read(REG_SC_STATUS + s, status);
-      if (!status[2]) judge_from[s] = $time;
-    end while (judge_from[s] < 0 && $time < deadline);
-    if (judge_from[s] >= 0)
-      $display("[%0.3f us] subcarrier %0d uncommitted after its targets were set, judged from its next out_sof",
-               to_us($time), s);
-    else
-      $display("[%0.3f us] subcarrier %0d stayed committed after its targets were set, judged from the end of the training",
-               to_us($time), s);
+
+  // ------------------------------------------------------------------
+  // host driver
+  //
+  // The driver runs as a coroutine of the bridge (tb/driver_bridge.cpp).
+  // Each of its register accesses is one SPI transfer here and each wait a
+  // delay of simulated time, so only one side runs at a time.
+  localparam int REQUEST_DONE  = 0;
+  localparam int REQUEST_READ  = 1;
+  localparam int REQUEST_WRITE = 2;
+  localparam int REQUEST_WAIT  = 3;
+
+  localparam int RESULT_CODE          = 0;
+  localparam int RESULT_TARGET        = 1;
+  localparam int RESULT_RULE          = 2;
+  localparam int RESULT_MARGIN        = 3;
+  localparam int RESULT_READINGS      = 4;
+  localparam int RESULT_VOIDED        = 5;
+  localparam int RESULT_LOW_END       = 6;
+  localparam int RESULT_HIGH_END      = 7;
+  localparam int RESULT_BIT_TAPS      = 8;
+  localparam int RESULT_BIT_MEASURED  = 9;
+  localparam int RESULT_DUTY_MEASURED = 10;
+  localparam int RESULT_DUTY_TAPS     = 11;
+  localparam int RESULT_STEPS         = 12;
+  localparam int RESULT_ELAPSED_US    = 13;
+  localparam int RESULT_SCAN_LOW      = 14;
+  localparam int RESULT_SCAN_HIGH     = 15;
+  localparam int RESULT_SCAN_STATE    = 16;
+  localparam int RESULT_EVENTS        = 17;
+  localparam int RESULT_RECOVERY      = 18;
+  localparam int RESULT_CHECK_COMPARED   = 19;
+  localparam int RESULT_CHECK_MISMATCHED = 20;
+  localparam int RESULT_CHECK_PAIRS      = 21;
+  localparam int RESULT_CHECK_FAILURES   = 22;
+  localparam int RESULT_COUNTER       = 23;
+  localparam int RESULT_COUNTER_TICK  = 24;
+  localparam int RESULT_DONE_MASK     = 25;
+
+  localparam int CONFIG_FRAME_LENGTH  = 0;
+  localparam int CONFIG_QUALIFY_TIME  = 1;
+  localparam int CONFIG_THRESHOLDS    = 2;
+  localparam int CONFIG_SKEW_LIMIT    = 3;
+  localparam int CONFIG_TICK_PERIOD   = 4;
+  localparam int CONFIG_TICK_PIN      = 5;
+  localparam int CONFIG_START_VALUE_ENABLE = 6;
+  localparam int CONFIG_START_VALUE   = 7;
+  localparam int CONFIG_IRQ_ENABLE    = 8;
+  localparam int CONFIG_DISABLE_MASK  = 9;
+  localparam int CONFIG_DV_GATE_MASK  = 10;
+  localparam int CONFIG_ERR_GATE_MASK = 11;
+  localparam int CONFIG_TARGET        = 12;
+  localparam int CONFIG_CLEAR         = 13;
+
+  // driver results
+  localparam int TINEOLA_OK       = 0;
+  localparam int TINEOLA_TIMEOUT  = -1;
+  localparam int TINEOLA_FAILED   = -4;
+  localparam int RULE_NOT_TRAINED = 0;
+  localparam int TAP_UNKNOWN      = 0;
+  localparam int TAP_OPEN_EVEN    = 1;
+  localparam int TAP_OPEN_ODD     = 2;
+  localparam int TAP_CLOSED       = 3;
+
+`ifdef TB_DRIVER
+  localparam logic DRIVER_BUILT = 1'b1;
+  import "DPI-C" function int tb_driver_begin(input int which, input int a0, input int a1, input int a2,
+                                              input int a3, input int a4, input int a5);
+  import "DPI-C" function int tb_driver_resume(input longint value);
+  import "DPI-C" function int tb_driver_address();
+  import "DPI-C" function longint tb_driver_value();
+  import "DPI-C" function void tb_driver_configure(input int field, input int index, input int value);
+  import "DPI-C" function int tb_driver_result(input int field, input int index, input int detail);
+`else
+  localparam logic DRIVER_BUILT = 1'b0;
+  function automatic int tb_driver_result(input int field, input int index, input int detail);
+    return -1;
+  endfunction
+`endif
+
+  longint reserved_at = 64'h7FFF_FFFF_FFFF_FFFF;
+  logic   driver_busy = 1'b0;
+  longint driver_started;
+  int     driver_procedure = 0;
+  int     driver_transfers = 0;
+
+  // Take the bus for one driver transfer, leaving it free for a timed
+  // action that starts before the transfer would end.
+  task automatic driver_acquire();
+    forever begin
+      if (!spi_owned && $time + READ_BUSY + 64'd200_000 <= reserved_at) break;
+      @(spi_owned or reserved_at);
+    end
+    spi_owned = 1'b1;
   endtask
+
+  function automatic string procedure_name(input int which);
+    case (which)
+      PROC_POWER_UP:         return "power_up";
+      PROC_TRAIN:            return "train";
+      PROC_SCAN:             return "scan";
+      PROC_SET_TARGETS:      return "set_targets";
+      PROC_ARM:              return "arm";
+      PROC_WAIT_COMMITTED:   return "wait_committed";
+      PROC_SERVICE:          return "service_interrupt";
+      PROC_LANE_CONTROL:     return "set_lane_control";
+      PROC_DISABLE_MASK:     return "set_disable_mask";
+      PROC_CHANGE_MODE:      return "change_mode";
+      PROC_CHECK_WORDS:      return "compare_check_words";
+      PROC_COUNTERS:         return "read_counters";
+      PROC_SNAPSHOT_CAPTURE: return "snapshot_capture";
+      PROC_SNAPSHOT_READ:    return "snapshot_read";
+      PROC_RECOVER:          return "recover";
+      default:               return $sformatf("procedure %0d", which);
+    endcase
+  endfunction
+
+  // snooped reads and writes
+  logic [31:0] snapshot_words [16][512];
+  logic [511:0] snapshot_word_read [16];
+  longint      retarget_time [4];
+  longint      uncommitted_read [4];
+
+  task automatic snoop_write(input int address, input logic [31:0] value);
+    int lane;
+    if (address == REG_CONTROL) begin
+      control_value = int'(value) & ~CONTROL_CORE_RESET_MASK;
+    end else if (address >= REG_LANE_CONTROL && address < REG_LANE_CONTROL + LANE_CONTROL_LANE_COUNT) begin
+      lane = address - REG_LANE_CONTROL;
+      lane_control_value[lane] = int'(value) & LANE_CONTROL_HOST_BITS;
+    end else if (address >= REG_DELAY_TRIM && address < REG_DELAY_TRIM + DELAY_TRIM_LANE_COUNT) begin
+      lane = address - REG_DELAY_TRIM;
+      retarget_time[lane / 4] = $time;
+      uncommitted_read[lane / 4] = -1;
+    end else if (address == REG_SNAPSHOT && value[SNAPSHOT_START_LSB]) begin
+      last_snapshot = $time - WRITE_BUSY + WRITE_LANDING;
+      for (int l = 0; l < 16; l++) snapshot_word_read[l] = '0;
+    end
+  endtask
+
+  // The training ends by polling SC_STATUS of each subcarrier whose targets
+  // changed until it reads uncommitted, then committed. The first such read
+  // after the last target write is where the checker's judging starts.
+  task automatic snoop_read(input int address, input logic [31:0] value);
+    int s;
+    int lane;
+    int word;
+    if (address >= REG_SC_STATUS && address < REG_SC_STATUS + SC_STATUS_SUBCARRIER_COUNT) begin
+      s = address - REG_SC_STATUS;
+      if (!value[SC_STATUS_COMMITTED_LSB] && retarget_time[s] >= 0 && uncommitted_read[s] < 0)
+        uncommitted_read[s] = $time;
+    end else if (address >= REG_SNAPSHOT_DATA && address < REG_SNAPSHOT_DATA + 16 * SNAPSHOT_DATA_LANE_STRIDE) begin
+      lane = (address - REG_SNAPSHOT_DATA) / SNAPSHOT_DATA_LANE_STRIDE;
+      word = (address - REG_SNAPSHOT_DATA) % SNAPSHOT_DATA_LANE_STRIDE;
+      snapshot_words[lane][word] = value;
+      snapshot_word_read[lane][word] = 1'b1;
+    end
+  endtask
+
+  task automatic driver_read(input int address, output logic [31:0] value);
+    driver_acquire();
+    spi_read(address, value, 1'b1, 1'b1);
+    spi_owned = 1'b0;
+    driver_transfers++;
+    snoop_read(address, value);
+  endtask
+
+  task automatic driver_write(input int address, input logic [31:0] value);
+    driver_acquire();
+    spi_write(address, value, 1'b1, 1'b1);
+    spi_owned = 1'b0;
+    driver_transfers++;
+    snoop_write(address, value);
+  endtask
+
+  // Run one driver procedure to its end and return its result code
+  task automatic run_driver(input int which, input int a0, input int a1, input int a2, input int a3,
+                            input int a4, input int a5, output int code);
+    int          kind;
+    logic [31:0] value;
+    longint      wait_ps;
+    code = TINEOLA_FAILED;
+    if (!DRIVER_BUILT) begin
+      fail($sformatf("driver %s: this build has no driver, the case needs a Verilator build with TB_DRIVER",
+                     procedure_name(which)));
+      return;
+    end
+`ifdef TB_DRIVER
+    driver_busy = 1'b1;
+    driver_started = $time;
+    driver_procedure = which;
+    driver_transfers = 0;
+    kind = tb_driver_begin(which, a0, a1, a2, a3, a4, a5);
+    while (kind != REQUEST_DONE) begin
+      case (kind)
+        REQUEST_READ: begin
+          driver_read(tb_driver_address(), value);
+          kind = tb_driver_resume(longint'(value));
+        end
+        REQUEST_WRITE: begin
+          driver_write(tb_driver_address(), tb_driver_value());
+          kind = tb_driver_resume(0);
+        end
+        REQUEST_WAIT: begin
+          wait_ps = tb_driver_value() * 64'd1_000_000;
+          if (wait_ps > 0) #(wait_ps);
+          kind = tb_driver_resume($time / 64'd1_000_000);
+        end
+        default: begin
+          fail($sformatf("driver %s: the bridge returned request %0d", procedure_name(which), kind));
+          driver_busy = 1'b0;
+          return;
+        end
+      endcase
+    end
+    code = tb_driver_result(RESULT_CODE, 0, 0);
+    driver_busy = 1'b0;
+    $display("[%0.3f us] driver %s returned %0d after %0.1f us and %0d transfers", to_us($time),
+             procedure_name(which), code, real'($time - driver_started) / 1.0e6, driver_transfers);
+`endif
+  endtask
+
+  // ------------------------------------------------------------------
+  // power-up through the driver, in place of the setup writes
+
+  task automatic driver_power_up();
+    int code;
+    int lane;
+    int address;
+    int value;
+`ifdef TB_DRIVER
+    tb_driver_configure(CONFIG_CLEAR, 0, 0);
+    tb_driver_configure(CONFIG_FRAME_LENGTH, 0, frame_length);
+    for (int i = 0; i < setup_count; i++) begin
+      address = setup_address[i];
+      value = int'(setup_value[i]);
+      if (address == REG_FRAME_LENGTH) tb_driver_configure(CONFIG_FRAME_LENGTH, 0, value);
+      else if (address == REG_QUALIFY_TIME) tb_driver_configure(CONFIG_QUALIFY_TIME, 0, value);
+      else if (address == REG_THRESHOLDS) tb_driver_configure(CONFIG_THRESHOLDS, 0, value);
+      else if (address == REG_SKEW_LIMIT) tb_driver_configure(CONFIG_SKEW_LIMIT, 0, value);
+      else if (address == REG_TICK_PERIOD) tb_driver_configure(CONFIG_TICK_PERIOD, 0, value);
+      else if (address == REG_START) begin
+        tb_driver_configure(CONFIG_START_VALUE, 0, value & START_VALUE_MASK);
+        tb_driver_configure(CONFIG_START_VALUE_ENABLE, 0, (value & START_VALUE_ENABLE_MASK) != 0);
+      end else if (address == REG_CONTROL) begin
+        if ((value & CONTROL_AUTO_START_MASK) == 0 || (value & ~(CONTROL_AUTO_START_MASK | CONTROL_TICK_PIN_MASK
+                                                                 | CONTROL_IRQ_ENABLE_MASK)) != 0)
+          fail($sformatf("power_up: setup CONTROL 0x%08h is not a driver configuration", value));
+        tb_driver_configure(CONFIG_TICK_PIN, 0, (value & CONTROL_TICK_PIN_MASK) != 0);
+        tb_driver_configure(CONFIG_IRQ_ENABLE, 0, (value & CONTROL_IRQ_ENABLE_MASK) != 0);
+      end else if (address >= REG_LANE_CONTROL && address < REG_LANE_CONTROL + LANE_CONTROL_LANE_COUNT) begin
+        lane = address - REG_LANE_CONTROL;
+        if ((value & ~LANE_CONTROL_HOST_BITS) != 0)
+          fail($sformatf("power_up: setup LANE_CONTROL of lane %0d 0x%08h is not a driver configuration",
+                         lane, value));
+        if (value & LANE_CONTROL_DISABLE_MASK) config_masks[0] |= 1 << lane;
+        if (value & LANE_CONTROL_DV_GATE_MASK) config_masks[1] |= 1 << lane;
+        if (value & LANE_CONTROL_ERR_GATE_MASK) config_masks[2] |= 1 << lane;
+      end else if (address >= REG_DELAY_TRIM && address < REG_DELAY_TRIM + DELAY_TRIM_LANE_COUNT) begin
+        tb_driver_configure(CONFIG_TARGET, address - REG_DELAY_TRIM, int'($signed(value[7:0])));
+      end else begin
+        fail($sformatf("power_up: the driver's configuration holds no setup write of 0x%04h", address));
+      end
+    end
+    tb_driver_configure(CONFIG_DISABLE_MASK, 0, config_masks[0]);
+    tb_driver_configure(CONFIG_DV_GATE_MASK, 0, config_masks[1]);
+    tb_driver_configure(CONFIG_ERR_GATE_MASK, 0, config_masks[2]);
+`endif
+    run_driver(PROC_POWER_UP, power_up_timeout, 0, 0, 0, 0, 0, code);
+    if (code != TINEOLA_OK) fail($sformatf("driver power_up returned %0d", code));
+  endtask
+
+
+  initial
+    for (int lane = 0; lane < 16; lane++) begin
+      rule_expected[lane] = -1;
+      voided_expected[lane] = -1;
+      zone_given[lane] = 0;
+    end
+
+  // Subcarriers whose bus a procedure can disturb
+  function automatic int disturbed(input int k);
+    case (procedure_kind[k])
+      PROC_TRAIN, PROC_SCAN, PROC_ARM, PROC_CHANGE_MODE, PROC_RECOVER: return 'hF;
+      PROC_SET_TARGETS: begin
+        int mask;
+        mask = 0;
+        for (int s = 0; s < 4; s++) if ((procedure_arg[k][0] >> (4 * s)) & 'hF) mask |= 1 << s;
+        return mask;
+      end
+      PROC_LANE_CONTROL: return 1 << (procedure_arg[k][0] / 4);
+      PROC_DISABLE_MASK: return 'hF;
+      default: return 0;
+    endcase
+  endfunction
+
+  // checker mode after a disruption
+  longint suspended_at [4];
+  logic   suspended [4];
+  int     windows [4];
+
+  task automatic suspend(input int mask, input string reason);
+    for (int s = 0; s < 4; s++)
+      if (mask[s] && !suspended[s]) begin
+        suspended[s] = 1'b1;
+        suspended_at[s] = $time;
+        judging[s] = 1'b0;
+        if (check_after > 0)
+          $display("[%0.3f us] subcarrier %0d not judged from here, %s", to_us($time), s, reason);
+      end
+  endtask
+
+  // Judge a subcarrier again from the end of the first procedure that
+  // starts at or after its suspension, looking for any listed frame first.
+  task automatic resume(input longint started, input longint from [4]);
+    for (int s = 0; s < 4; s++)
+      if (suspended[s] && suspended_at[s] <= started) begin
+        suspended[s] = 1'b0;
+        judge_from[s] = from[s];
+        judged_frame[s] = -1;
+        judging[s] = check_after > 0;
+        windows[s]++;
+        if (check_after > 0)
+          $display("[%0.3f us] subcarrier %0d judged from its first out_sof after %0.3f us", to_us($time), s,
+                   to_us(from[s]));
+      end
+  endtask
+
+  initial begin
+    for (int s = 0; s < 4; s++) begin
+      suspended[s] = 1'b1;
+      suspended_at[s] = 0;
+      windows[s] = 0;
+      retarget_time[s] = -1;
+      uncommitted_read[s] = -1;
+    end
+  end
+
+  // listed disturbances of the streams
+  initial begin
+    wait (links_started);
+    for (int i = 0; i < disturb_count; i++) begin
+      if (time_zero + disturb_time[i] > $time) #(time_zero + disturb_time[i] - $time);
+      suspend(disturb_mask[i], "its stream is disturbed");
+    end
+  end
+
+  // Expected result of one procedure, from the arguments of its record
+  task automatic check_procedure(input int k, input int code);
+    int    args [6];
+    int    value;
+    int    expected_code;
+    string name;
+    for (int i = 0; i < 6; i++) args[i] = procedure_arg[k][i];
+    name = procedure_name(procedure_kind[k]);
+    expected_code = TINEOLA_OK;
+    if (procedure_kind[k] == PROC_WAIT_COMMITTED || procedure_kind[k] == PROC_CHANGE_MODE) expected_code = args[2];
+    if (procedure_kind[k] != PROC_TRAIN && code != expected_code)
+      fail($sformatf("driver %s returned %0d, expected %0d", name, code, expected_code));
+
+    case (procedure_kind[k])
+      PROC_SERVICE: begin
+        for (int field = 0; field < 5; field++) begin
+          value = tb_driver_result(RESULT_EVENTS, 0, field);
+          if (field == 4) value |= tb_driver_result(RESULT_EVENTS, 0, 5) << 4;
+          if (value != args[field])
+            fail($sformatf("driver service_interrupt: %s 0x%04h, expected 0x%04h",
+                           field == 0 ? "lock_lost" : field == 1 ? "slip" : field == 2 ? "mismatch"
+                           : field == 3 ? "overflow" : "clock_lost | link_down << 4", value, args[field]));
+        end
+        $display("[%0.3f us] driver service_interrupt: lock_lost 0x%04h slip 0x%04h mismatch 0x%04h overflow 0x%04h clock_lost 0x%01h link_down 0x%01h",
+                 to_us($time), tb_driver_result(RESULT_EVENTS, 0, 0), tb_driver_result(RESULT_EVENTS, 0, 1),
+                 tb_driver_result(RESULT_EVENTS, 0, 2), tb_driver_result(RESULT_EVENTS, 0, 3),
+                 tb_driver_result(RESULT_EVENTS, 0, 4), tb_driver_result(RESULT_EVENTS, 0, 5));
+        if (args[5] >= 0 && irq_n !== args[5][0])
+          fail($sformatf("driver service_interrupt: irq_n %b after the service, expected %0d", irq_n, args[5]));
+      end
+      PROC_RECOVER: begin
+        $display("[%0.3f us] driver recover: relocked %0d clock_missing 0x%01h disabled 0x%04h enabled 0x%04h slipped 0x%04h",
+                 to_us($time), tb_driver_result(RESULT_RECOVERY, 0, 0), tb_driver_result(RESULT_RECOVERY, 0, 1),
+                 tb_driver_result(RESULT_RECOVERY, 0, 2), tb_driver_result(RESULT_RECOVERY, 0, 3),
+                 tb_driver_result(RESULT_RECOVERY, 0, 4));
+        for (int field = 0; field < 5; field++) begin
+          value = tb_driver_result(RESULT_RECOVERY, 0, field);
+          if (value != args[field + 1])
+            fail($sformatf("driver recover: %s 0x%04h, expected 0x%04h",
+                           field == 0 ? "relocked" : field == 1 ? "clock_missing" : field == 2 ? "disabled"
+                           : field == 3 ? "enabled" : "slipped", value, args[field + 1]));
+        end
+      end
+      PROC_CHECK_WORDS: begin
+        if (tb_driver_result(RESULT_CHECK_COMPARED, 0, 0) != args[0])
+          fail($sformatf("driver compare_check_words: lanes 0x%04h compared, expected 0x%04h",
+                         tb_driver_result(RESULT_CHECK_COMPARED, 0, 0), args[0]));
+        if (tb_driver_result(RESULT_CHECK_MISMATCHED, 0, 0) != 0)
+          fail($sformatf("driver compare_check_words: lanes 0x%04h mismatched",
+                         tb_driver_result(RESULT_CHECK_MISMATCHED, 0, 0)));
+        for (int lane = 0; lane < 16; lane++)
+          if (args[0][lane]) begin
+            $display("[%0.3f us] driver compare_check_words: lane %0d, %0d pairs, %0d failures", to_us($time),
+                     lane, tb_driver_result(RESULT_CHECK_PAIRS, lane, 0), tb_driver_result(RESULT_CHECK_FAILURES, lane, 0));
+            if (tb_driver_result(RESULT_CHECK_PAIRS, lane, 0) < args[1] || tb_driver_result(RESULT_CHECK_FAILURES, lane, 0) != 0)
+              fail($sformatf("driver compare_check_words: lane %0d has %0d pairs and %0d failures, expected at least %0d and none",
+                             lane, tb_driver_result(RESULT_CHECK_PAIRS, lane, 0),
+                             tb_driver_result(RESULT_CHECK_FAILURES, lane, 0), args[1]));
+          end
+      end
+      PROC_COUNTERS: begin
+        for (int i = 0; i < counter_count; i++) begin
+          if (counter_procedure[i] != k) continue;
+          value = tb_driver_result(RESULT_COUNTER, counter_lane[i], counter_index[i]);
+          $display("[%0.3f us] driver read_counters: lane %0d counter %0d = %0d (TICK_COUNT %0d), expected %0d to %0d",
+                   to_us($time), counter_lane[i], counter_index[i], longint'($unsigned(value)),
+                   tb_driver_result(RESULT_COUNTER_TICK, 0, 0), counter_low[i], counter_high[i]);
+          if (longint'($unsigned(value)) < counter_low[i] || longint'($unsigned(value)) > counter_high[i])
+            fail($sformatf("driver read_counters: lane %0d counter %0d is %0d, expected %0d to %0d",
+                           counter_lane[i], counter_index[i], longint'($unsigned(value)), counter_low[i],
+                           counter_high[i]));
+        end
+      end
+      PROC_SNAPSHOT_CAPTURE: begin
+        value = tb_driver_result(RESULT_DONE_MASK, 0, 0);
+        $display("[%0.3f us] driver snapshot_capture: done 0x%01h", to_us($time), value);
+        if (value != args[1])
+          fail($sformatf("driver snapshot_capture: done 0x%01h, expected 0x%01h", value, args[1]));
+      end
+      default: ;
+    endcase
+  endtask
+
+  // Read a subcarrier's snapshot through the driver, one lane at a time,
+  // and look for one start bit that fits every lane read, as check_snapshot
+  // does with its own reads.
+  task automatic driver_snapshot(input int k);
+    int   code;
+    int   mask;
+    logic found;
+    logic match;
+    mask = procedure_arg[k][0];
+    for (int lane = 0; lane < 16; lane++)
+      if (mask[lane]) begin
+        snapshot_word_read[lane] = '0;
+        run_driver(PROC_SNAPSHOT_READ, lane, 0, 0, 0, 0, 0, code);
+        if (code != TINEOLA_OK) fail($sformatf("driver snapshot_read of lane %0d returned %0d", lane, code));
+        if (snapshot_word_read[lane] !== '1)
+          fail($sformatf("driver snapshot_read of lane %0d did not read every word of the lane", lane));
+      end
+    for (int s = 0; s < 4; s++) begin
+      if (((mask >> (4 * s)) & 'hF) == 0) continue;
+      found = 1'b0;
+      for (int start = 0; start + 4 * SNAPSHOT_LEN <= sent_count[s] && !found; start++) begin
+        match = 1'b1;
+        for (int k2 = 0; k2 < 4 && match; k2++)
+          if (mask[4 * s + k2])
+            for (int i = 0; i < 512 && match; i++)
+              for (int b = 0; b < 32 && match; b++)
+                if (sent_bits[s * MAX_BITS + start + 32 * i + b][k2] !== snapshot_words[4 * s + k2][i][b])
+                  match = 1'b0;
+        found = match;
+        if (match)
+          $display("snapshot: lanes 0x%01h of subcarrier %0d read by the driver match the received bits from bit %0d",
+                   (mask >> (4 * s)) & 'hF, s, start);
+      end
+      if (!found)
+        fail($sformatf("snapshot of subcarrier %0d read by the driver is not one run of received words on the same cycle", s));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // training and partial scan through the driver
+  task automatic report_training(input int mask, input int code);
+    int target;
+    int rule;
+    $display("[%0.3f us] training: bit %0d taps (%s), duty measured on subcarriers 0x%01h, %0d steps, %0d us",
+             to_us($time), tb_driver_result(RESULT_BIT_TAPS, 0, 0),
+             tb_driver_result(RESULT_BIT_MEASURED, 0, 0) ? "measured" : "nominal",
+             tb_driver_result(RESULT_DUTY_MEASURED, 0, 0), tb_driver_result(RESULT_STEPS, 0, 0),
+             tb_driver_result(RESULT_ELAPSED_US, 0, 0));
+    for (int s = 0; s < 4; s++)
+      if (tb_driver_result(RESULT_DUTY_MEASURED, 0, 0) >> s & 1)
+        $display("training: subcarrier %0d duty-cycle offset %0d taps", s, tb_driver_result(RESULT_DUTY_TAPS, s, 0));
+    for (int lane = 0; lane < 16; lane++) begin
+      if (!mask[lane]) continue;
+      target = tb_driver_result(RESULT_TARGET, lane, 0);
+      rule = tb_driver_result(RESULT_RULE, lane, 0);
+      $display("training lane %0d: target %0d rule %0d margin %0d readings %0d voided %0d", lane, target, rule,
+               tb_driver_result(RESULT_MARGIN, lane, 0), tb_driver_result(RESULT_READINGS, lane, 0),
+               tb_driver_result(RESULT_VOIDED, lane, 0));
+      $display("training lane %0d: run %0d to %0d", lane, tb_driver_result(RESULT_LOW_END, lane, 0),
+               tb_driver_result(RESULT_HIGH_END, lane, 0));
+      if (window_given[lane] && (target < window_low[lane] || target > window_high[lane]))
+        fail($sformatf("training lane %0d: target %0d outside the window %0d to %0d", lane, target,
+                       window_low[lane], window_high[lane]));
+      else if (window_given[lane])
+        $display("training lane %0d: target %0d inside the window %0d to %0d", lane, target, window_low[lane],
+                 window_high[lane]);
+      if (rule_expected[lane] >= 0 && rule != rule_expected[lane])
+        fail($sformatf("training lane %0d: rule %0d, expected %0d", lane, rule, rule_expected[lane]));
+      if (rule == RULE_NOT_TRAINED && target != 0)
+        fail($sformatf("training lane %0d: reported not trained with target %0d", lane, target));
+      if (voided_expected[lane] >= 0 && tb_driver_result(RESULT_VOIDED, lane, 0) < voided_expected[lane])
+        fail($sformatf("training lane %0d: %0d readings voided, expected at least %0d", lane,
+                       tb_driver_result(RESULT_VOIDED, lane, 0), voided_expected[lane]));
+      if (rule == RULE_NOT_TRAINED && rule_expected[lane] != RULE_NOT_TRAINED)
+        fail($sformatf("training lane %0d: not trained", lane));
+    end
+    if (code != TINEOLA_OK)
+      fail($sformatf("driver train returned %0d", code));
+  endtask
+
+  function automatic string tap_letter(input int state);
+    case (state)
+      TAP_OPEN_EVEN: return "0";
+      TAP_OPEN_ODD:  return "1";
+      TAP_CLOSED:    return "x";
+      default:       return "?";
+    endcase
+  endfunction
+
+  // A zone is the first closed tap, or the first tap of the other parity,
+  // up to the next open tap. Every other tap must read open.
+  task automatic check_scan(input int mask);
+    int    low;
+    int    high;
+    int    state;
+    int    parity;
+    int    enter;
+    int    leave;
+    int    after;
+    string text;
+    low = tb_driver_result(RESULT_SCAN_LOW, 0, 0);
+    high = tb_driver_result(RESULT_SCAN_HIGH, 0, 0);
+    if (low != scan_low || high != scan_high)
+      fail($sformatf("scan: the driver reports taps %0d to %0d, the case asked for %0d to %0d", low, high,
+                     scan_low, scan_high));
+    for (int lane = 0; lane < 16; lane++) begin
+      if (!mask[lane]) continue;
+      text = "";
+      for (int t = scan_low; t <= scan_high; t++)
+        text = {text, tap_letter(tb_driver_result(RESULT_SCAN_STATE, lane, t - scan_low))};
+      $display("scan lane %0d: taps from %0d, 0 and 1 open with that rotation parity, x closed: %s", lane,
+               scan_low, text);
+      if (!zone_given[lane]) continue;
+      parity = -1;
+      enter = -1000;
+      leave = -1000;
+      after = -1;
+      for (int t = scan_low; t <= scan_high; t++) begin
+        state = tb_driver_result(RESULT_SCAN_STATE, lane, t - scan_low);
+        if (state == TAP_UNKNOWN) begin
+          fail($sformatf("scan lane %0d: tap %0d was not read", lane, t));
+          break;
+        end
+        if (enter == -1000) begin
+          if (state == TAP_CLOSED || (parity >= 0 && state != parity)) enter = t;
+          else parity = state;
+          if (state != TAP_CLOSED && parity >= 0 && state != parity) begin
+            leave = t;
+            after = state;
+          end
+        end else if (leave == -1000) begin
+          if (state != TAP_CLOSED) begin
+            leave = t;
+            after = state;
+          end
+        end else if (state != after) begin
+          fail($sformatf("scan lane %0d: tap %0d reads %s after the zone, not %s", lane, t, tap_letter(state),
+                         tap_letter(after)));
+          break;
+        end
+      end
+      if (parity < 0)
+        fail($sformatf("scan lane %0d: no open tap before the zone", lane));
+      else if (enter == -1000 || leave == -1000)
+        fail($sformatf("scan lane %0d: no zone with an open tap after it", lane));
+      else begin
+        $display("scan lane %0d: zone entered at tap %0d, left at tap %0d, parity %s to %s", lane, enter, leave,
+                 tap_letter(parity), tap_letter(after));
+        if (enter < zone_limit[lane][0] || enter > zone_limit[lane][1])
+          fail($sformatf("scan lane %0d: zone entered at tap %0d, outside %0d to %0d", lane, enter,
+                         zone_limit[lane][0], zone_limit[lane][1]));
+        if (leave < zone_limit[lane][2] || leave > zone_limit[lane][3])
+          fail($sformatf("scan lane %0d: zone left at tap %0d, outside %0d to %0d", lane, leave,
+                         zone_limit[lane][2], zone_limit[lane][3]));
+        if (after == parity)
+          fail($sformatf("scan lane %0d: the open parity is %s on both sides of the zone", lane, tap_letter(after)));
+      end
+    end
+  endtask
+
+  // Run the procedures of the case in order, each at its time or as soon as
+  // the one before has ended.
+  initial begin
+    int     code;
+    longint started;
+    longint from [4];
+    wait (links_started);
+    for (int k = 0; k < procedure_count; k++) begin
+      if (time_zero + procedure_time[k] > $time) #(time_zero + procedure_time[k] - $time);
+      else if (time_zero + procedure_time[k] < $time)
+        $display("[%0.3f us] driver %s starts %0.3f us late, after the procedure before it", to_us($time),
+                 procedure_name(procedure_kind[k]), to_us($time) - real'(procedure_time[k]) / 1.0e6);
+      started = $time;
+      $display("[%0.3f us] driver %s starts", to_us($time), procedure_name(procedure_kind[k]));
+      suspend(disturbed(k), $sformatf("driver %s", procedure_name(procedure_kind[k])));
+      for (int s = 0; s < 4; s++) begin
+        retarget_time[s] = -1;
+        uncommitted_read[s] = -1;
+      end
+      case (procedure_kind[k])
+        PROC_SNAPSHOT_READ: begin
+          driver_snapshot(k);
+          code = TINEOLA_OK;
+        end
+        PROC_TRAIN, PROC_SCAN:
+          run_driver(procedure_kind[k], procedure_arg[k][0], procedure_arg[k][1], procedure_arg[k][2], 0, 0, 0,
+                     code);
+        PROC_COUNTERS: run_driver(PROC_COUNTERS, procedure_arg[k][0], 0, 0, 0, 0, 0, code);
+        PROC_RECOVER: run_driver(PROC_RECOVER, procedure_arg[k][0], 0, 0, 0, 0, 0, code);
+        default:
+          run_driver(procedure_kind[k], procedure_arg[k][0], procedure_arg[k][1], procedure_arg[k][2],
+                     procedure_arg[k][3], procedure_arg[k][4], procedure_arg[k][5], code);
+      endcase
+      if (procedure_kind[k] == PROC_TRAIN) report_training(procedure_arg[k][0], code);
+      else if (procedure_kind[k] == PROC_SCAN) begin
+        if (code != TINEOLA_OK) fail($sformatf("driver scan returned %0d", code));
+        check_scan(procedure_arg[k][0]);
+      end else check_procedure(k, code);
+
+      // judge from the first uncommitted read after the last target write
+      for (int s = 0; s < 4; s++) begin
+        from[s] = $time;
+        if (uncommitted_read[s] >= 0) begin
+          from[s] = uncommitted_read[s];
+          if (check_after > 0)
+            $display("[%0.3f us] subcarrier %0d read uncommitted at %0.3f us after its targets were set",
+                     to_us($time), s, to_us(uncommitted_read[s]));
+        end
+      end
+      resume(started, from);
+      last_procedure_end = $time;
+    end
+    training_end = $time;
+    procedures_done = 1'b1;
+    training_done = 1'b1;
+  end
+
+  // A lane that the host has disabled carries erasures (symbol 0) in the slot
+  // of its own number, which the cases that disable lanes in this mode
+  // keep equal to its tributary.
+  function automatic logic [63:0] erased_mask(input int s);
+    logic [63:0] mask;
+    mask = '1;
+    for (int k = 0; k < 4; k++)
+      if (lane_control_value[4 * s + k] & LANE_CONTROL_DISABLE_MASK)
+        for (int t = 0; t < 4; t++) mask[16 * t + 4 * k +: 4] = 4'd0;
+    return mask;
+  endfunction
+
+  function automatic logic beat_equal(input int s, input logic [63:0] seen, input logic [63:0] listed);
+    logic [63:0] mask;
+    mask = erased_mask(s);
+    return (seen & ~mask) === 64'd0 && (seen & mask) === (listed & mask);
+  endfunction
 
   function automatic logic listed_frame_equal(input int s, input int f);
     logic [63:0] entry;
     entry = frame_table[frame_base[s] + f];
     if (entry[57] || entry[56] || int'(entry[47:32]) != after_length[s]) return 1'b0;
     for (int i = 0; i < after_length[s]; i++)
-      if (observed[s * OBSERVED_MAX + i] !== beat_table[entry[31:0] + i]) return 1'b0;
+      if (!beat_equal(s, observed[s * OBSERVED_MAX + i], beat_table[entry[31:0] + i])) return 1'b0;
     return 1'b1;
   endfunction
 
@@ -2140,7 +2325,7 @@ module tb_top;
       f = expected;
       if (!listed_frame_equal(s, f)) begin
         for (int i = 0; i < after_length[s]; i++)
-          if (observed[s * OBSERVED_MAX + i] !== beat_table[frame_table[frame_base[s] + f][31:0] + i]) begin
+          if (!beat_equal(s, observed[s * OBSERVED_MAX + i], beat_table[frame_table[frame_base[s] + f][31:0] + i])) begin
             fail($sformatf("subcarrier %0d frame after the training differs from listed frame %0d at beat %0d: expected %016h got %016h",
                            s, f, i, beat_table[frame_table[frame_base[s] + f][31:0] + i],
                            observed[s * OBSERVED_MAX + i]));
@@ -2177,12 +2362,13 @@ module tb_top;
   endtask
 
   task automatic after_training_checks();
-    if (!training_done) begin
-      fail("the training did not finish before the end of the run");
+    if (!procedures_done) begin
+      fail("the driver procedures did not finish before the end of the run");
       return;
     end
     for (int s = 0; s < 4; s++) begin
-      $display("subcarrier %0d: %0d frames judged after the training, %0d beats", s, judged[s], beats_seen[s]);
+      $display("subcarrier %0d: %0d frames judged after the driver procedures, %0d windows, %0d beats", s, judged[s],
+               windows[s], beats_seen[s]);
       if (judged[s] < check_after)
         fail($sformatf("subcarrier %0d: %0d frames judged after the training, %0d required", s, judged[s],
                        check_after));
@@ -2238,7 +2424,8 @@ module tb_top;
     #(PIN_RESET_WIDTH);
     rst_n = 1'b1;
     wait_ready();
-    run_setup();
+    if (power_up_given) driver_power_up();
+    else run_setup();
     // Start the link clocks late enough for a write that lands near time 0
     time_zero = $time + 64'd1_000_000;
     for (int i = 0; i < action_count; i++)
@@ -2348,6 +2535,13 @@ module tb_top;
         default: ;
       endcase
       next++;
+    end
+
+    // let the driver's last procedures finish
+    reserved_at = 64'h7FFF_FFFF_FFFF_FFFF;
+    if (procedure_count != 0 && !procedures_done && !four_state) begin
+      $display("[%0.3f us] waiting for the driver procedures", to_us($time));
+      wait (procedures_done);
     end
 
     // end reads and snapshot

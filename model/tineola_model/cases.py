@@ -82,6 +82,7 @@ class Case:
     check_after_training: int = None                   # frames judged per subcarrier in that mode
     jitter_seed: int = None
     host_spread_ns: float = 1200.0                     # host actions moved this much either way at the corners
+    records: list = field(default_factory=list)        # further case.txt lines, such as driver procedures
 
     @property
     def write_ns(self):
@@ -239,6 +240,7 @@ def write_case(case, out, result=None, streams=None):
         lines.append(f"trained_window {lane} {low} {high}")
     if case.check_after_training is not None:
         lines.append(f"check_after_training {case.check_after_training}")
+    lines.extend(case.records)
     (folder / "case.txt").write_text("\n".join(lines) + "\n")
 
     for index, symbols in enumerate(streams):
@@ -1631,6 +1633,10 @@ def check_trim_traffic(case, result, frame):
 WALK_CASES = [walk_range, walk_reset, walk_core_reset, trim_traffic]
 
 CASES += WALK_CASES
+
+from .driver_cases import DRIVER_CASES  # noqa: E402
+
+CASES += DRIVER_CASES
 
 
 def main(argv=None):

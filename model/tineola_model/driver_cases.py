@@ -1,0 +1,96 @@
+# RTL cases of the host driver procedures
+
+from . import registers
+from .core import ModelError
+from .receiver import build_streams, expected, symbol_ns
+
+DRIVER_LENGTH = 512
+# 16 MHz SCLK, as in the walk cases, to keep the SPI traffic of the driver short
+DRIVER_SPI_HALF_NS = 31
+TICK_PERIOD = registers.TICK_PERIOD_VALUE_MIN
+TICK_NS = TICK_PERIOD * 1000.0 / 130
+STICKY_FIELDS = (registers.LANE_STATUS_LOCK_LOST_MASK, registers.LANE_STATUS_SLIP_MASK,
+                 registers.LANE_STATUS_MISMATCH_MASK, registers.LANE_STATUS_OVERFLOW_MASK)
+
+
+def driver_line(name, ns, *args):
+    return f"driver {name} {int(round(ns))} " + " ".join(str(a) for a in args)
+
+
+def sticky_masks(result, ns):
+    """Lane masks of the sticky bits the model reads at a time, as service_interrupt collects them."""
+    masks = [0] * len(STICKY_FIELDS)
+    for lane in range(16):
+        value = result.reads[(ns, LANE_STATUS + lane)][1]
+        for field, bit in enumerate(STICKY_FIELDS):
+            if value & bit:
+                masks[field] |= 1 << lane
+    return masks
+
+
+def predict_sticky(case, times):
+    """Sticky masks at each time, from status reads that the written case leaves out."""
+    probes = [(ns, LANE_STATUS + lane) for ns in times for lane in range(16)]
+    case.status_reads = case.status_reads + probes
+    result = expected(case, build_streams(case))
+    masks = [sticky_masks(result, ns) for ns in times]
+    for probe in probes:
+        result.reads.pop(probe)
+    case.status_reads = case.status_reads[:-len(probes)]
+    return result, masks
+
+
+def driver_bringup():
+    # The driver configures the device in place of the setup writes, waits
+    # for the commit, serves the interrupt of a lane reset, compares check
+    # words over one tick interval, reads the counters of subcarrier 0 and
+    # captures a snapshot, which it reads back after the streams end.
+    length = DRIVER_LENGTH
+    subcarriers = [subcarrier((0, 40, 90, 10), 8000, 3, -120),
+                   subcarrier((25, 0, 90, 5), 8001, 7, 90, offsets=(1, 0, 3, 2)),
+                   subcarrier((0, 0, 30, 90), 8002, 11, 150, inverted=(False, True, False, False)),
+                   subcarrier((90, 20, 0, 35), 8003, 14, -200, offsets=(0, 2, 1, 3))]
+    at = frame_middle(subcarriers[1], length)
+    reset_ns = at(9)
+    service_ns = at(21)
+    lines = LEAD + 200 + 120 * length
+    case = Case("driver_bringup", "power-up, commit, interrupt, check words, counters and snapshot by the driver",
+                length, lines, subcarriers, tick_period=TICK_PERIOD, control=AUTO_START | IRQ_ENABLE,
+                spi_half_ns=DRIVER_SPI_HALF_NS, actions=[(reset_ns, "reset", ("lane5",))])
+    result, (before, after) = predict_sticky(case, [service_ns, at(51)])
+    if before != after:
+        raise ModelError(f"{case.name}: the sticky bits change during the interrupt service")
+    if not before[0] >> 5 & 1:
+        raise ModelError(f"{case.name}: the lane reset sets no lock_lost on lane 5")
+    commits = result.cores[0].status.commits
+    frames_ns = length * 8.0
+
+    case.records = [
+        "driver power_up 0 1000",
+        driver_line("wait_committed", at(3), "0xF", 400, 0),
+        driver_line("service_interrupt", service_ns, *(f"0x{mask:04X}" for mask in before), "0x0", 1),
+        driver_line("wait_committed", service_ns + 1000, "0xF", 400, 0),
+        driver_line("compare_check_words", service_ns + 2000, "0xFFFF", 1, 1000),
+        driver_line("read_counters", service_ns + 3000, "0x000F"),
+    ]
+    # subcarrier 0 runs untouched with no line errors
+    last_ns = lines * symbol_ns(subcarriers[0].ppm)
+    most_frames = int(last_ns / frames_ns) + 1
+    for lane in range(4):
+        case.records += [f"counter {lane} {registers.COUNTER_FRAMES} 1 {most_frames}",
+                         f"counter {lane} {registers.COUNTER_COMMITS} {commits} {commits}",
+                         f"counter {lane} {registers.COUNTER_PAYLOAD_SYMBOLS} 1 {most_frames * (length - 48)}"]
+        for index in (registers.COUNTER_SYNC_ERRORS, registers.COUNTER_MISSES, registers.COUNTER_EARLY_SLIPS,
+                      registers.COUNTER_LATE_SLIPS, registers.COUNTER_LOSSES, registers.COUNTER_OVERFLOWS,
+                      registers.COUNTER_MISMATCHES, registers.COUNTER_CLOCK_LOSSES):
+            case.records.append(f"counter {lane} {index} 0 0")
+    case.records += [driver_line("snapshot_capture", service_ns + 4000, 200, "0xF"),
+                     driver_line("snapshot_read", service_ns + 5000, "0x0001")]
+    return case
+
+
+DRIVER_CASES = [driver_bringup]
+
+
+# The case writer imports this module at its end, so its names come last
+from .cases import AUTO_START, IRQ_ENABLE, LANE_STATUS, LEAD, Case, frame_middle, subcarrier  # noqa: E402
