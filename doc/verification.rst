@@ -166,7 +166,7 @@ half the speed of the other driver. A repeated stream goes on from its
 and ``clock_stop`` see one long stream.
 
 Two timed actions that overlap on the SPI bus fail the case, except in a case
-with ``train``, where an action may wait for the training transfer on the
+with ``train`` or ``driver`` lines, where an action may wait for the driver's transfer on the
 bus and lands up to one read late. When
 ``check_pairs`` is set, the testbench fills the gaps between timed actions
 with reads of ``IN_CHECK`` and then ``OUT_CHECK`` of one lane, taking the lane
@@ -258,9 +258,10 @@ Checks
        is low unless ``LOADN`` fell at the same instant, as a reset drops
        both
    * - Trained target
-     - The target that the training sets for a lane must lie in its
-       ``trained_window``, and must read back as the offset with ``busy``
-       clear
+     - The target that the training reports for a lane must lie in its
+       ``trained_window``, with the rule of ``trained_rule`` and at least the
+       voided readings of ``voided_min``. A lane reported not trained must
+       have target 0
    * - After the training
      - In the checker mode of ``check_after_training`` (see :doc:`vectors`)
        every frame from the first ``out_sof`` after the subcarrier is seen
@@ -308,99 +309,32 @@ The testbench does not check the following.
 Eye training
 ------------
 
-A ``train`` line runs the delay training of the programming guide against
-the RTL, from the given time, on the lanes of its mask. The testbench code
-(``run_training`` in ``tb/tb_top.sv``) is the reference for the guide. It
-reaches the design through the SPI tasks of the timed actions only, and takes
-the bus one transfer at a time, never starting one that would still run when
-the next timed action starts. The lanes are scanned side by side, each with
-its own state, so a step lasts as long as its slowest lane.
+A ``train`` line runs the host driver's ``tineola_train`` against the RTL,
+from the given time, on the lanes of its mask, and a ``scan`` line runs
+``tineola_scan_taps``. The testbench holds no training code of its own. The
+driver runs through the bridge described in :doc:`vectors` (Driver
+procedures), which turns each register access into an SPI transfer of the
+testbench and each wait into simulated time. The driver takes the bus one
+transfer at a time, never starting one that would still run when the next
+timed action starts. The procedure, its readings and both placement rules
+are given in the programming guide, and the planted training faults are
+planted in the driver.
 
-A step of sixteen lanes costs about 420 us of simulated time, mostly SPI
-transfers at 10 MHz, and a training case runs about 18 ms. With sixteen
-lane processes and their delay queues the testbench runs such a case at
-about 5 us of simulated time a second, so each of the three training cases
-takes about an hour of wall time. ``make sim``, ``make coverage`` and CI
-therefore leave them out and say so in their logs, and ``make sim-training``
-runs them, which ``make release`` does beside place and route.
+The log shows every procedure with its time, result code and number of
+transfers, a progress line of the running procedure, and per trained lane
+``training lane L: target T rule R margin M readings N voided V`` with the
+run that placed it. The checks on the result are the ``trained_window``,
+``trained_rule`` and ``voided_min`` lines.
 
-The procedure reads ``FRAME_LENGTH`` and ``THRESHOLDS.loss_frames`` (``M``)
-first and times its waits in frames of 8 ns symbols. It then runs these
-steps.
-
-#. Write a target of -128 to every lane and read ``DELAY_TRIM`` until
-   ``busy`` clears. The offset read is the low end of the range, and
-   ``cflag`` must be set.
-#. Take a reading at the low end, then step the target up by 4 taps at a
-   time. For each step, wait until ``SC_STATUS.locked`` shows the lane
-   locked, or for ``M + 8`` frames. A lane that is not locked by then is
-   closed at that tap.
-#. For a locked lane, clear ``LANE_STATUS.lock_lost`` and read for
-   ``M + 1`` frames by the host's timer, polling ``SC_STATUS``. Then read
-   ``LANE_STATUS``. The tap is open when the lane is still locked with
-   ``lock_lost`` clear, and the rotation parity (bit 4) is recorded with it.
-   The reading is one frame longer than the loss threshold, so a lane that
-   still showed its old lock after a move into a zone loses it during the
-   reading.
-#. Read ``DELAY_TRIM`` and ``FRAME_LENGTH``. The step is voided and
-   repeated at the same tap when any poll saw ``clock_good`` or
-   ``link_ready`` clear, when the lane lost lock during the reading, when
-   ``busy`` is set, or when ``FRAME_LENGTH`` reads a new value.
-#. When two readings differ (open against closed, or a different rotation
-   parity), halve the interval between them until the boundary is found to
-   one tap, then go on with the coarse scan.
-#. The scan ends at the top of the range, where a move leaves the offset
-   below the target with ``cflag`` set.
-#. List the runs of closed taps. A change of rotation parity between two
-   adjacent open taps counts as a run of no width. The first tap of each run
-   is a loss of lock, where the edge that carried the sign (the one of the
-   parity before the run) enters its zone, and the sign is on the other edge
-   after it.
-#. Find the first clear tap after each run. When the sign edge crosses
-   first, the lane stays closed until the other edge leaves its zone, so the
-   relock is clear. When the other edge crosses first it carries a copy of
-   the sign bits, so the lane takes the new rotation at once, with no closed
-   tap, while the old sign edge is still in its zone. The end of that zone
-   is placed one bit time (80 taps) after the relock of the closed run
-   before, or one bit before the relock of the closed run after. Without
-   such a run it is taken 12 taps (300 ps, the widest zone, an assumed
-   front-end figure) after the change of rotation, because the width of a
-   zone cannot be read from lock alone. The open taps below the first run
-   are bounded one bit before the relock of that run, when that run has
-   closed taps and the bound lies inside the range.
-#. Find the last clear tap of each open run. The sign edge enters its next
-   zone at the first tap of the next run. The other edge enters its next
-   zone one bit after the first tap of the run before, or one bit before
-   the first tap of the run after the next. When neither is in the range,
-   the next run must have closed taps, because then the other edge's zone
-   lies inside it. Open taps whose upper bound would be the end of the
-   range, or whose bounds cannot be placed, are never used.
-#. Set each lane to the centre of its widest clear run, rounded down, one
-   subcarrier at a time. In a case with ``check_after_training`` the
-   testbench reads ``SC_STATUS`` of the subcarrier after its writes until
-   ``committed`` clears, for at most ``M + 8`` frames, which marks where the
-   judgement may start. Then read ``DELAY_TRIM`` of every lane until
-   ``busy`` clears with its target.
-
-A lane therefore needs both bounds of a clear run placed from readings
-inside its range. A lane with no clear run fails the case and keeps its load
-value. The steps that place the zones of the edge without the sign are one
-block of ``place_lane``. Without it the procedure takes the centre of the
-widest run in which the sign bits lock, which is the planted fault
-"training on the sign edge only". The log shows every tap read, a map of
-the range (``0`` and ``1`` for open taps of each parity, ``x`` for closed
-ones), each loss of lock and relock with its parity, the runs found, the
-target and the simulated time of the training.
-
-The training waits for lock only through ``SC_STATUS``, so a step with
-every lane locked costs four writes and reads per lane plus one read per
-subcarrier and ``M + 1`` frames. A move into a zone costs a voided reading
-and then ``M + 8`` frames. At 10 MHz SCLK a step of 16 lanes takes about
-420 us, most of it on the bus. In ``train_offsets``, ``train_duty`` and
-``train_interrupt`` (16 lanes, frames of 512 symbols) the training took 41 to
-43 steps and 17.4 to 17.6 ms of simulated time, and each case ran 56 to 57
-minutes in Verilator at 5.4 us a second on a loaded machine. One lane alone in a
-development case took 44 steps and 3.04 ms.
+A step of sixteen lanes costs several hundred microseconds of simulated
+time, mostly SPI transfers, and a training case runs for milliseconds. With
+sixteen lane processes and their delay queues the testbench runs such a case
+at about 5 us of simulated time a second, so each training case takes about
+an hour of wall time. ``make sim``, ``make coverage`` and CI therefore leave
+out every case with a ``train`` or ``scan`` line and say so in their logs,
+and ``make sim-training`` runs them, which ``make release`` does beside place
+and route. CI runs the driver through the RTL in ``driver_bringup``, and its
+training on the host against the eye model.
 
 Cases
 -----

@@ -610,9 +610,9 @@ def run_case(name, folder, simulator, extra, timeout, tag=""):
 
 
 def is_training(folder):
-    """A case that runs the eye training, which takes about an hour of wall time."""
+    """A case that runs the eye training or a tap scan, which take about an hour of wall time."""
     text = (folder / "case.txt").read_text() if (folder / "case.txt").is_file() else ""
-    return re.search(r"^train\s", text, re.M) is not None
+    return re.search(r"^(train|scan)\s", text, re.M) is not None
 
 
 def case_folders(training):

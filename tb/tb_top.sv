@@ -250,6 +250,9 @@ module tb_top;
   int     scan_high;
   logic   procedures_done = 1'b0;
   longint last_procedure_end = -1;
+  logic   driver_busy = 1'b0;
+  int     driver_procedure = 0;
+  int     driver_transfers = 0;
   logic   power_up_given = 1'b0;
   int     power_up_timeout;
   int     config_masks [3] = '{0, 0, 0};
@@ -1545,6 +1548,9 @@ module tb_top;
                to_us($time), frames_checked[0], frame_count[0], frames_checked[1],
                frame_count[1], frames_checked[2], frame_count[2], frames_checked[3], frame_count[3],
                beats_seen[0], beats_seen[1], beats_seen[2], beats_seen[3], error_count);
+      if (driver_busy)
+        $display("[%0.3f us] driver %s running, %0d transfers so far", to_us($time),
+                 procedure_name(driver_procedure), driver_transfers);
     end
   end
 
@@ -1703,10 +1709,7 @@ module tb_top;
 `endif
 
   longint reserved_at = 64'h7FFF_FFFF_FFFF_FFFF;
-  logic   driver_busy = 1'b0;
   longint driver_started;
-  int     driver_procedure = 0;
-  int     driver_transfers = 0;
 
   // Take the bus for one driver transfer, leaving it free for a timed
   // action that starts before the transfer would end.
@@ -1752,6 +1755,10 @@ module tb_top;
     end else if (address >= REG_LANE_CONTROL && address < REG_LANE_CONTROL + LANE_CONTROL_LANE_COUNT) begin
       lane = address - REG_LANE_CONTROL;
       lane_control_value[lane] = int'(value) & LANE_CONTROL_HOST_BITS;
+      if (value & LANE_CONTROL_LANE_RESET_MASK) begin
+        retarget_time[lane / 4] = $time;
+        uncommitted_read[lane / 4] = -1;
+      end
     end else if (address >= REG_DELAY_TRIM && address < REG_DELAY_TRIM + DELAY_TRIM_LANE_COUNT) begin
       lane = address - REG_DELAY_TRIM;
       retarget_time[lane / 4] = $time;
@@ -1764,7 +1771,8 @@ module tb_top;
 
   // The training ends by polling SC_STATUS of each subcarrier whose targets
   // changed until it reads uncommitted, then committed. The first such read
-  // after the last target write is where the checker's judging starts.
+  // after the last target write or lane reset is where the checker's
+  // judging starts.
   task automatic snoop_read(input int address, input logic [31:0] value);
     int s;
     int lane;
@@ -1936,17 +1944,19 @@ module tb_top;
 
   // Judge a subcarrier again from the end of the first procedure that
   // starts at or after its suspension, looking for any listed frame first.
-  task automatic resume(input longint started, input longint from [4]);
+  longint resume_from [4];
+
+  task automatic resume(input longint started);
     for (int s = 0; s < 4; s++)
       if (suspended[s] && suspended_at[s] <= started) begin
         suspended[s] = 1'b0;
-        judge_from[s] = from[s];
+        judge_from[s] = resume_from[s];
         judged_frame[s] = -1;
         judging[s] = check_after > 0;
         windows[s]++;
         if (check_after > 0)
           $display("[%0.3f us] subcarrier %0d judged from its first out_sof after %0.3f us", to_us($time), s,
-                   to_us(from[s]));
+                   to_us(resume_from[s]));
       end
   endtask
 
@@ -2093,8 +2103,10 @@ module tb_top;
   // ------------------------------------------------------------------
   // training and partial scan through the driver
   task automatic report_training(input int mask, input int code);
-    int target;
-    int rule;
+    int   target;
+    int   rule;
+    logic untrained_expected;
+    untrained_expected = 1'b0;
     $display("[%0.3f us] training: bit %0d taps (%s), duty measured on subcarriers 0x%01h, %0d steps, %0d us",
              to_us($time), tb_driver_result(RESULT_BIT_TAPS, 0, 0),
              tb_driver_result(RESULT_BIT_MEASURED, 0, 0) ? "measured" : "nominal",
@@ -2127,8 +2139,12 @@ module tb_top;
                        tb_driver_result(RESULT_VOIDED, lane, 0), voided_expected[lane]));
       if (rule == RULE_NOT_TRAINED && rule_expected[lane] != RULE_NOT_TRAINED)
         fail($sformatf("training lane %0d: not trained", lane));
+      else if (rule == RULE_NOT_TRAINED)
+        untrained_expected = 1'b1;
     end
-    if (code != TINEOLA_OK)
+    // The training returns TINEOLA_FAILED when a lane is not trained, which a
+    // case may expect of a dead lane.
+    if (code != TINEOLA_OK && !(code == TINEOLA_FAILED && untrained_expected))
       fail($sformatf("driver train returned %0d", code));
   endtask
 
@@ -2217,7 +2233,6 @@ module tb_top;
   initial begin
     int     code;
     longint started;
-    longint from [4];
     wait (links_started);
     for (int k = 0; k < procedure_count; k++) begin
       if (time_zero + procedure_time[k] > $time) #(time_zero + procedure_time[k] - $time);
@@ -2253,15 +2268,15 @@ module tb_top;
 
       // judge from the first uncommitted read after the last target write
       for (int s = 0; s < 4; s++) begin
-        from[s] = $time;
+        resume_from[s] = $time;
         if (uncommitted_read[s] >= 0) begin
-          from[s] = uncommitted_read[s];
+          resume_from[s] = uncommitted_read[s];
           if (check_after > 0)
             $display("[%0.3f us] subcarrier %0d read uncommitted at %0.3f us after its targets were set",
                      to_us($time), s, to_us(uncommitted_read[s]));
         end
       end
-      resume(started, from);
+      resume(started);
       last_procedure_end = $time;
     end
     training_end = $time;

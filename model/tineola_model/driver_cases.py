@@ -42,9 +42,11 @@ def predict_sticky(case, times):
 
 def driver_bringup():
     # The driver configures the device in place of the setup writes, waits
-    # for the commit, serves the interrupt of a lane reset, compares check
-    # words over one tick interval, reads the counters of subcarrier 0 and
-    # captures a snapshot, which it reads back after the streams end.
+    # for the commit, serves the interrupt of a lane reset, captures a
+    # snapshot, compares check words over one tick interval and reads the
+    # counters of lanes 0 and 1. The 22 counter reads must fit in one tick
+    # period (126 us), or the consistent read never ends. The snapshot is
+    # read back after the streams end, which is faster to simulate.
     length = DRIVER_LENGTH
     subcarriers = [subcarrier((0, 40, 90, 10), 8000, 3, -120),
                    subcarrier((25, 0, 90, 5), 8001, 7, 90, offsets=(1, 0, 3, 2)),
@@ -70,13 +72,14 @@ def driver_bringup():
         driver_line("wait_committed", at(3), "0xF", 400, 0),
         driver_line("service_interrupt", service_ns, *(f"0x{mask:04X}" for mask in before), "0x0", 1),
         driver_line("wait_committed", service_ns + 1000, "0xF", 400, 0),
-        driver_line("compare_check_words", service_ns + 2000, "0xFFFF", 1, 1000),
-        driver_line("read_counters", service_ns + 3000, "0x000F"),
+        driver_line("snapshot_capture", service_ns + 2000, 200, "0xF"),
+        driver_line("compare_check_words", service_ns + 3000, "0xFFFF", 1, 1000),
+        driver_line("read_counters", service_ns + 4000, "0x0003"),
     ]
     # subcarrier 0 runs untouched with no line errors
     last_ns = lines * symbol_ns(subcarriers[0].ppm)
     most_frames = int(last_ns / frames_ns) + 1
-    for lane in range(4):
+    for lane in range(2):
         case.records += [f"counter {lane} {registers.COUNTER_FRAMES} 1 {most_frames}",
                          f"counter {lane} {registers.COUNTER_COMMITS} {commits} {commits}",
                          f"counter {lane} {registers.COUNTER_PAYLOAD_SYMBOLS} 1 {most_frames * (length - 48)}"]
@@ -84,8 +87,7 @@ def driver_bringup():
                       registers.COUNTER_LATE_SLIPS, registers.COUNTER_LOSSES, registers.COUNTER_OVERFLOWS,
                       registers.COUNTER_MISMATCHES, registers.COUNTER_CLOCK_LOSSES):
             case.records.append(f"counter {lane} {index} 0 0")
-    case.records += [driver_line("snapshot_capture", service_ns + 4000, 200, "0xF"),
-                     driver_line("snapshot_read", service_ns + 5000, "0x0001")]
+    case.records.append(driver_line("snapshot_read", service_ns + 5000, "0x0001"))
     return case
 
 
