@@ -14,7 +14,7 @@ STICKY_FIELDS = (registers.LANE_STATUS_LOCK_LOST_MASK, registers.LANE_STATUS_SLI
 
 
 def driver_line(name, ns, *args):
-    return f"driver {name} {int(round(ns))} " + " ".join(str(a) for a in args)
+    return " ".join(["driver", name, str(int(round(ns)))] + [str(a) for a in args])
 
 
 def sticky_masks(result, ns):
@@ -91,7 +91,52 @@ def driver_bringup():
     return case
 
 
-DRIVER_CASES = [driver_bringup]
+RECOVERY_CYCLE = 16
+RECOVERY_RUN_US = 1000
+
+
+def driver_recovery():
+    # Cyclic streams judged after every procedure that can disturb the bus.
+    # Lane 7 is disabled and enabled again, subcarrier 2 loses its clock for
+    # 96 us with the interrupt served while it is away, and the frame length
+    # goes to 1,024, where nothing commits on a line of 512, and back. Every
+    # lane carries the tributary of its own number, so a disabled lane's
+    # erasures fall in the slot of its number.
+    length = DRIVER_LENGTH
+    subcarriers = [subcarrier((0, 40, 90, 10), 8100, 2, -90),
+                   subcarrier((25, 0, 90, 5), 8101, 6, 60),
+                   subcarrier((0, 0, 30, 90), 8102, 9, 150),
+                   subcarrier((90, 20, 0, 35), 8103, 13, -150)]
+    for sc in subcarriers:
+        sc.cycle_frames = RECOVERY_CYCLE
+        sc.random_magnitudes = True
+    repeat = LEAD + max(lane.skew for sc in subcarriers for lane in sc.lanes)
+    lines = repeat + RECOVERY_CYCLE * length
+    stop_ns = 260.0e3
+    stop = int(stop_ns / symbol_ns(subcarriers[2].ppm))
+    case = Case("driver_recovery", "lane control, disable mask, lost clock and mode change by the driver",
+                length, lines, subcarriers, tick_period=TICK_PERIOD, control=AUTO_START | IRQ_ENABLE,
+                spi_half_ns=DRIVER_SPI_HALF_NS, repeat=(repeat, RECOVERY_RUN_US),
+                clock_stops={2: [(stop, 12000)]}, check_after_training=4)
+    case.records = [
+        "driver power_up 0 1000",
+        driver_line("wait_committed", 30e3, "0xF", 400, 0),
+        driver_line("arm", 60e3),
+        driver_line("set_targets", 70e3, "0x0001", 0, 200),
+        driver_line("set_lane_control", 100e3, 7, 1, 0, 0),
+        driver_line("wait_committed", 110e3, "0x2", 400, 0),
+        driver_line("set_disable_mask", 180e3, "0x0000"),
+        driver_line("wait_committed", 190e3, "0x2", 400, 0),
+        f"disturb 0x4 {int(stop_ns)}",
+        driver_line("service_interrupt", stop_ns + 10e3, "0x0F00", "0x0000", "0x0000", "0x0000", "0x44", -1),
+        driver_line("recover", stop_ns + 120e3, 400, 1, 0, 0, 0, 0),
+        driver_line("change_mode", 500e3, 1024, 100, -1),
+        driver_line("change_mode", 620e3, length, 400, 0),
+    ]
+    return case
+
+
+DRIVER_CASES = [driver_bringup, driver_recovery]
 
 
 # The case writer imports this module at its end, so its names come last
