@@ -1998,7 +1998,7 @@ module tb_top;
           value = tb_driver_result(RESULT_EVENTS, 0, field);
           if (field == 4) value |= tb_driver_result(RESULT_EVENTS, 0, 5) << 4;
           if (value != args[field])
-            fail($sformatf("driver service_interrupt: %s 0x%04h, expected 0x%04h",
+            fail($sformatf("driver service_interrupt: %0s 0x%04h, expected 0x%04h",
                            field == 0 ? "lock_lost" : field == 1 ? "slip" : field == 2 ? "mismatch"
                            : field == 3 ? "overflow" : "clock_lost | link_down << 4", value, args[field]));
         end
@@ -2017,7 +2017,7 @@ module tb_top;
         for (int field = 0; field < 5; field++) begin
           value = tb_driver_result(RESULT_RECOVERY, 0, field);
           if (value != args[field + 1])
-            fail($sformatf("driver recover: %s 0x%04h, expected 0x%04h",
+            fail($sformatf("driver recover: %0s 0x%04h, expected 0x%04h",
                            field == 0 ? "relocked" : field == 1 ? "clock_missing" : field == 2 ? "disabled"
                            : field == 3 ? "enabled" : "slipped", value, args[field + 1]));
         end

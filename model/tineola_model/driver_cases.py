@@ -129,7 +129,7 @@ def driver_recovery():
         driver_line("wait_committed", 190e3, "0x2", 400, 0),
         f"disturb 0x4 {int(stop_ns)}",
         driver_line("service_interrupt", stop_ns + 10e3, "0x0F00", "0x0000", "0x0000", "0x0000", "0x44", -1),
-        driver_line("recover", stop_ns + 120e3, 400, 1, 0, 0, 0, 0),
+        driver_line("recover", stop_ns + 120e3, 400, "0x4", 0, 0, 0, 0),
         driver_line("change_mode", 500e3, 1024, 100, -1),
         driver_line("change_mode", 620e3, length, 400, 0),
     ]
