@@ -1634,7 +1634,7 @@ WALK_CASES = [walk_range, walk_reset, walk_core_reset, trim_traffic]
 
 CASES += WALK_CASES
 
-from .driver_cases import DRIVER_CASES  # noqa: E402
+from .driver_cases import DRIVER_CASES, driver_bringup, driver_recovery  # noqa: E402,F401
 
 CASES += DRIVER_CASES
 
