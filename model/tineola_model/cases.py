@@ -95,6 +95,7 @@ class Case:
     scan_zones: dict = field(default_factory=dict)     # lane -> (enter low, enter high, leave low, leave high)
     jitter_seed: int = None
     host_spread_ns: float = 1200.0                     # host actions moved this much either way at the corners
+    records: list = field(default_factory=list)        # further case.txt lines, such as driver procedures
 
     @property
     def write_ns(self):
@@ -262,6 +263,7 @@ def write_case(case, out, result=None, streams=None):
         lines.append(f"scan_zone {lane} {' '.join(str(b) for b in bounds)}")
     if case.check_after_training is not None:
         lines.append(f"check_after_training {case.check_after_training}")
+    lines.extend(case.records)
     (folder / "case.txt").write_text("\n".join(lines) + "\n")
 
     for index, symbols in enumerate(streams):
@@ -1698,6 +1700,10 @@ def check_trim_traffic(case, result, frame):
 WALK_CASES = [walk_range, walk_reset, walk_core_reset, trim_traffic, trim_write_read]
 
 CASES += WALK_CASES
+
+from .driver_cases import DRIVER_CASES, driver_bringup, driver_recovery  # noqa: E402,F401
+
+CASES += DRIVER_CASES
 
 
 def main(argv=None):
