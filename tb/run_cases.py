@@ -710,7 +710,7 @@ def main():
         return 1
 
     # Keep to six simulations at once on the shared machine
-    jobs = max(1, min(6, args.jobs))
+    jobs = max(1, min(os.cpu_count() or 1, args.jobs))
     print(f"running {len(selected)} cases, {jobs} at a time", flush=True)
     failed = 0
     passed_count = 0
