@@ -16,15 +16,21 @@ module reset_sync #(
     else        chain <= {chain[STAGES-3:0], 1'b0};
   end
 
-  // Build the last stage once per copy and keep the copies apart, so that
-  // every copy follows the same edges and each unit gets its own driver.
+  // Build the last stage once per copy, so that every unit gets its own
+  // driver. The copies take their asynchronous reset from the chain, not
+  // from rst_in, so the request reaches only the chain and the copy routes
+  // are ordinary paths of clk that the placer times.
+  logic held;
+
+  assign held = chain[STAGES-2];
+
   for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
     logic last = 1'b1;
 
     (* keep *)
-    always_ff @(posedge clk or posedge rst_in) begin
-      if (rst_in) last <= 1'b1;
-      else        last <= chain[STAGES-2];
+    always_ff @(posedge clk or posedge held) begin
+      if (held) last <= 1'b1;
+      else       last <= 1'b0;
     end
 
     assign rst_out[copy] = last;
