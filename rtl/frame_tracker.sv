@@ -167,7 +167,7 @@ module frame_tracker
   assign position_next = position_clear ? 13'd0 : position_step;
 
   // The wrap compare is made a cycle early on the incremented position, so
-  // that only gates of registers lie in front of the clear.
+  // that only gates of registers lie in front of the clear and of at_last.
   logic almost_last;
 
   always_ff @(posedge clk) begin
@@ -228,7 +228,7 @@ module frame_tracker
           loss_frames_b     <= loss_level(config_in.loss_frames);
         end
       end else begin
-        at_last    <= position_b == penultimate;
+        at_last    <= almost_last;
       end
 
       if (config_update) config_pending <= 1'b1;
@@ -473,7 +473,7 @@ module frame_tracker
     successor   <= lock_mfc + 4'd1;
     successor_f <= successor;
   end
-  logic        candidate_valid, candidate_created;
+  logic        candidate_valid;
   logic [12:0] candidate_position;
   logic [1:0]  candidate_rotation, candidate_id;
   logic        candidate_inverted;
@@ -514,9 +514,9 @@ module frame_tracker
   end
 
   // candidate tests for the next stage
-  logic            valid_h, lock_here_h;
+  logic            lock_here_h;
   logic [12:0]     position_h;
-  logic            at_candidate_h, candidate_hit_h, candidate_fields_h, candidate_test_h;
+  logic            at_candidate_h, candidate_hit_h, candidate_full_h, candidate_match_h;
   logic [1:0]      candidate_decoded_h;
   logic [3:0]      candidate_mfc_h;
   logic [5:0]      candidate_errors_h;
@@ -528,17 +528,24 @@ module frame_tracker
     logic [3:0] agree;
     logic [4:0] count;
 
-    valid_h    <= valid_g && !hold;
+    logic hit, fields, test;
+
     position_h <= position_g;
 
-    agree = candidate_inverted ? agree_inv_g[candidate_rotation] : agree_norm_g[candidate_rotation];
-    count = candidate_inverted ? count_inv_g[candidate_rotation] : count_norm_g[candidate_rotation];
-    at_candidate_h      <= position_g == candidate_position;
-    candidate_hit_h     <= candidate_inverted ? hit_inv_g[candidate_rotation] : hit_norm_g[candidate_rotation];
-    candidate_fields_h  <= agree != 4'd0 && count[4];
+    // Gather the rule terms here, so that the candidate rules of the next
+    // stage see one flag per outcome. A full field implies a hit, and a
+    // match implies a full field.
+    agree  = candidate_inverted ? agree_inv_g[candidate_rotation] : agree_norm_g[candidate_rotation];
+    count  = candidate_inverted ? count_inv_g[candidate_rotation] : count_norm_g[candidate_rotation];
+    hit    = candidate_inverted ? hit_inv_g[candidate_rotation] : hit_norm_g[candidate_rotation];
+    fields = agree != 4'd0 && count[4];
+    test   = enough_g[candidate_rotation]
+          && (candidate_inverted ? match_inv_g[candidate_rotation] : match_norm_g[candidate_rotation]);
+    at_candidate_h      <= valid_g && !hold && position_g == candidate_position;
+    candidate_hit_h     <= hit;
+    candidate_full_h    <= hit && fields;
+    candidate_match_h   <= hit && fields && test;
     candidate_decoded_h <= encode4(agree[3:1]);
-    candidate_test_h    <= enough_g[candidate_rotation]
-                        && (candidate_inverted ? match_inv_g[candidate_rotation] : match_norm_g[candidate_rotation]);
     candidate_mfc_h     <= count[3:0];
     candidate_errors_h  <= candidate_inverted ? errors_inv_g[candidate_rotation] : errors_g[candidate_rotation];
   end
@@ -588,39 +595,75 @@ module frame_tracker
   logic [1:0] rotation_all_h, rotation_free_h;
 
   always_ff @(posedge clk) begin
-    any_all_h       <= |qualify_g_full;
-    any_free_h      <= |(qualify_g_full & ~lock_match_g);
+    any_all_h       <= valid_g && !hold && |qualify_g_full;
+    any_free_h      <= valid_g && !hold && |(qualify_g_full & ~lock_match_g);
     rotation_all_h  <= lowest(qualify_g_full[2:0]);
     rotation_free_h <= lowest(qualify_g_full[2:0] & ~lock_match_g[2:0]);
   end
 
   // candidate rules, one cycle behind the lock check of the same position
-  logic       at_candidate, on_lock, lock_now, relock_now, candidate_keep, candidate_step, candidate_drop;
+  logic       candidate_open;
+  logic       at_candidate, on_lock, relock_now, candidate_drop;
   logic       new_candidate, lock_set;
   logic [1:0] new_rotation;
 
   always_comb begin
-    at_candidate = valid_h && candidate_valid && !candidate_created && at_candidate_h;
-    on_lock      = locked && lock_here_h;
-
-    lock_now       = 1'b0;
-    relock_now     = 1'b0;
-    candidate_keep = 1'b0;
-    candidate_step = 1'b0;
-    candidate_drop = 1'b0;
-    if (at_candidate) begin
-      if (!candidate_hit_h)                   candidate_drop = 1'b1;
-      else if (!candidate_fields_h)           candidate_step = 1'b1;
-      else if (candidate_test_h && !locked)   lock_now = 1'b1;
-      else if (candidate_test_h && last_miss) relock_now = 1'b1;
-      else                                    candidate_keep = 1'b1;
-    end
-    lock_set = lock_now || relock_now;
+    at_candidate   = candidate_open && at_candidate_h;
+    on_lock        = locked && lock_here_h;
+    candidate_drop = at_candidate && !candidate_hit_h;
+    lock_set       = at_candidate && candidate_match_h && (!locked || last_miss);
+    relock_now     = at_candidate && candidate_match_h && locked && last_miss;
 
     // lowest qualifying rotation, never the locked hypothesis
-    new_candidate = (on_lock ? any_free_h : any_all_h) && valid_h && !candidate_valid;
+    new_candidate = !candidate_valid && (on_lock ? any_free_h : any_all_h);
     new_rotation  = on_lock ? rotation_free_h : rotation_all_h;
   end
+
+`ifndef SYNTHESIS
+  // the gathered rule terms agree with the rules they replace
+  logic       candidate_created;
+  logic       reference_valid_h, reference_at_h, reference_fields_h, reference_test_h;
+  logic       reference_any_all_h, reference_any_free_h;
+  logic       reference_at, reference_step, reference_keep, reference_lock, reference_relock, reference_new;
+
+  always_ff @(posedge clk) begin
+    logic [3:0] agree;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [4:0] count;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    agree = candidate_inverted ? agree_inv_g[candidate_rotation] : agree_norm_g[candidate_rotation];
+    count = candidate_inverted ? count_inv_g[candidate_rotation] : count_norm_g[candidate_rotation];
+    reference_valid_h  <= valid_g && !hold;
+    reference_at_h     <= position_g == candidate_position;
+    reference_fields_h <= agree != 4'd0 && count[4];
+    reference_test_h   <= enough_g[candidate_rotation]
+                       && (candidate_inverted ? match_inv_g[candidate_rotation] : match_norm_g[candidate_rotation]);
+    reference_any_all_h  <= |qualify_g_full;
+    reference_any_free_h <= |(qualify_g_full & ~lock_match_g);
+    candidate_created    <= new_candidate;
+  end
+
+  always_comb begin
+    reference_at     = reference_valid_h && candidate_valid && !candidate_created && reference_at_h;
+    reference_step   = reference_at && candidate_hit_h && !reference_fields_h;
+    reference_lock   = reference_at && candidate_hit_h && reference_fields_h && reference_test_h && !locked;
+    reference_relock = reference_at && candidate_hit_h && reference_fields_h && reference_test_h && locked && last_miss;
+    reference_keep   = reference_at && candidate_hit_h && reference_fields_h && !reference_lock && !reference_relock;
+    reference_new    = (on_lock ? reference_any_free_h : reference_any_all_h) && reference_valid_h && !candidate_valid;
+  end
+
+  always @(posedge clk) begin
+    if (!hold && candidate_open != (candidate_valid && !candidate_created))
+      $error("open candidate flag is %0d against valid %0d, created %0d", candidate_open, candidate_valid,
+             candidate_created);
+    if (!hold && (at_candidate != reference_at || lock_set != (reference_lock || reference_relock)
+                  || relock_now != reference_relock || new_candidate != reference_new
+                  || (reference_keep && !(at_candidate && candidate_full_h))
+                  || (reference_step && !(at_candidate && candidate_hit_h && !candidate_full_h))))
+      $error("gathered candidate rules disagree at position %0d", position_h);
+  end
+`endif
 
   // lock check at p-1, p, p+1
   logic       restart_now, check_now;
@@ -740,7 +783,7 @@ module frame_tracker
   end
 
   always_ff @(posedge clk) begin
-    candidate_created <= new_candidate;
+    candidate_open <= candidate_valid && !candidate_drop && !lock_set && !(restart_now || hold);
 
     if (valid_g) window <= {window[0], sample_g};
 
@@ -765,11 +808,11 @@ module frame_tracker
 
     // candidate rules
     if (candidate_drop) candidate_valid <= 1'b0;
-    if (candidate_keep) begin
-      candidate_id       <= candidate_decoded_h;
-      candidate_mfc_next <= candidate_mfc_h + 4'd1;
-    end
-    if (candidate_step) candidate_mfc_next <= candidate_mfc_next + 4'd1;
+    // Load the count and ID at every visit, a drop and a lock included,
+    // because neither is read again before the next candidate loads both.
+    // This keeps the candidate outcome off their enables.
+    if (at_candidate) candidate_mfc_next <= candidate_full_h ? candidate_mfc_h + 4'd1 : candidate_mfc_next + 4'd1;
+    if (at_candidate && candidate_full_h) candidate_id <= candidate_decoded_h;
     if (new_candidate) begin
       candidate_valid    <= 1'b1;
       candidate_position <= position_h;
