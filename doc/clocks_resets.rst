@@ -219,6 +219,19 @@ register that the pin reset sets asynchronously, so it carries no glitch and
 needs no running clock to assert. The core synchronizes each request into its
 domain.
 
+A ``reset_sync`` can build its last stage several times (``COPIES``), so that
+each unit gets its own driver. The link reset of a subcarrier has nine
+copies: one for its shared logic, one per lane for the tracker and one per
+lane for the delay trim. The request reaches only the first two stages.
+Every copy takes its asynchronous reset from the second stage, so it is
+asserted one clock-to-output and one route after the chain, with no running
+clock, and it is released on the third edge like the chain. The route from
+the second stage to each copy is a path of the domain's own clock, which
+nextpnr times, so the copies can sit next to their units without lengthening
+the request's route. With the copies on the request, that route reached
+eleven pins spread over the subcarrier and came within 0.170 ns of its limit
+on grade 7.
+
 A synchronizer's output does not drive logic across the device. Units far
 from it, such as each deframer and each side of each output FIFO, take a
 registered copy of their domain's reset, so they enter and leave reset one
@@ -535,6 +548,9 @@ the frequencies of the clock table.
        ``reset_sync``, recovery included, at most ``T_d``
      - The domain is reset within one cycle of its request, as the request
        latency table assumes. Release is taken by the synchronizer stages.
+       The copies of a ``reset_sync`` follow its second stage within one
+       more cycle, on a path that nextpnr times, which is still far inside
+       the ``ref_clk`` cycles of the request latency table.
    * - start-up step
      - Delay of ``STOP`` or ``RST`` at most 4 ``T_s``, which is 160 ns for
        the ``ref_clk`` registers that drive them

@@ -5,6 +5,70 @@ their metric RAMs and the common write address) on the LFE5U-85F in CABGA554.
 The link clock is 125 MHz, and the target is 167 MHz, a third above it, so that
 the top-level placement has room.
 
+## Grade 7 with the candidate rules gathered
+
+The seed 4 miss of release 4.0 was reproduced at `910c548` (164.20 MHz,
+the same netlist of 5,482 LUT4 and 6,751 flip-flops). Its path runs from
+`candidate_valid` through five LUTs into the enable of `candidate_mfc_next`
+of lane 2, with 4.59 ns of its 6.09 ns in routing:
+
+```
+Info:   clk-to-q  0.46  0.46 Source g_lane[2].u_tracker.candidate_valid_TRELLIS_FF_Q.Q
+Info:      logic  0.21  5.51 Source g_lane[2].u_tracker.candidate_mfc_next_TRELLIS_FF_Q_CE_LUT4_Z.F
+Info:      setup  0.00  6.09 Source g_lane[2].u_tracker.candidate_mfc_next_TRELLIS_FF_Q_1.CE
+Info: 1.50 ns logic, 4.59 ns routing
+ERROR: Max frequency for clock 'clk': 164.20 MHz (FAIL at 167.00 MHz)
+```
+
+The cause is the width of the candidate rules. The enable of the candidate
+count and ID was the OR of the keep, step and new-candidate outcomes, which
+took twelve register inputs (`valid_h`, `candidate_valid`,
+`candidate_created`, `at_candidate_h`, the hit, field and test flags,
+`locked`, `last_miss`, `lock_here_h` and both qualify flags), and the lock
+flag and `lock_mfc` took most of the same terms. It is the path that set the
+slowest link clock of run 14 in the full image (`at_candidate_h` into the
+enable of `lock_mfc`).
+
+Commit `f29d926` gathers the terms a stage ahead without changing what the
+tracker does. `at_candidate_h` and both qualify flags include the valid
+flag, the hit, full-field and match flags are registered as one flag per
+outcome, and `candidate_open` replaces `candidate_valid && !candidate_created`.
+The candidate count and ID are loaded at every visit of the candidate
+position, a drop and a lock included, because neither is read again before
+the next candidate loads both, so their enable no longer depends on the
+outcome. A testbench assertion compares every gathered rule with the rules
+that it replaces. The same commit takes `at_last` from the wrap compare made
+a cycle ahead (`almost_last`), which the first round below showed as the
+next path. The link unit benches pass, and 41 of the 42 cases that CI runs pass
+bit-exact. The other, `host_pins`, reads `DEVICE_ID` 0x7D5E0401 against an
+expected 0x7D5E0400 and fails the same way at `910c548`. No stage that the model
+sees moved, so the model is unchanged.
+
+`runs/ooc/link/run_ooc.sh synth` and `run_ooc.sh 7 heap <seed>`, seeds 1
+to 4 side by side. The first round gathered the candidate rules only, from
+the work tree, and is not committed. `f29d926` synthesizes to 5,437 LUT4,
+490 CCU2C, 6,747 flip-flops and 24 DP16KD.
+
+| Seed | `910c548` (MHz) | Candidate rules only (MHz) | `f29d926` (MHz) | Path of `f29d926` | Result |
+|---|---|---|---|---|---|
+| 1 | 168.92 | 172.59 | 169.32 | `candidate_match_h` through `lock_set` into `at_lock_g` of lane 1 (5.91 ns) | met, 1.4% |
+| 2 | 168.92 | 169.64 | 165.70 | `payload_open` through `word_close` into `crc` of lane 0 (6.03 ns, 4.53 ns routing) | MISSED by 0.8% |
+| 3 | 178.92 | 173.52 | 156.37 | `lock_here_h` through `new_candidate` into the data of `candidate_id` of lane 3 (6.39 ns, 4.89 ns routing) | MISSED by 6.4% |
+| 4 | 164.20 | 156.05 | 169.89 | `lock_record_rotation` into `sample_g` of lane 0 (5.89 ns) | met, 1.7% |
+
+The `910c548` column of seeds 1 to 3 is that of `a1992f3`, whose tracker
+RTL is the same; only seed 4 was run again. The candidate path is gone
+from every seed, and no seed of `f29d926` ends on the `started` path into
+`at_last`, which set seed 4 at 156.05 MHz in the first round. The unit still
+misses its third of margin on two of four seeds. Every path left is five or
+six LUTs with 4.4 to 4.9 ns of routing, each in another part of the
+tracker, and the heap placer spreads their cells over up to 17 columns
+(`lock_here_h` at (40,4), its first load at (57,8) on seed 3). The new
+candidate's data (`id_h`, `mfc_next_h` and `inverted_h` chosen by
+`new_rotation`, which `on_lock` chooses) and the check word update are the
+next two to shorten. Grade 8 was not run, and hold is not reported out of
+context.
+
 ## Grade 7 with the input delay
 
 Release 4.0 adds one trim sequencer per lane (`delay_trim`) to the link
