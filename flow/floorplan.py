@@ -64,15 +64,6 @@ for subcarrier in range(4):
 # to its pin, whatever its name.
 BUS_STRIP = {"left": "bus_left", "right": "bus_right"}
 
-# The flip-flops that drive the LOADN, MOVE and DIRECTION pins of a lane's
-# delay element are held in a small region of logic tiles next to its I/O
-# cell, because nextpnr does not time those routes. The region spans the
-# logic columns nearest the pin and the tile rows on either side of it.
-DELAY_CONTROLS = ("LOADN", "MOVE", "DIRECTION")
-DELAY_LANES = 16
-DELAY_COLUMNS = {0: (2, 3), 126: (123, 124)}
-DELAY_ROWS = 1
-
 # Largest share of a hard region's sites that its cells may take. Cells of
 # other types sit on fixed sites (I/O, clocks, PLLs) and are never constrained.
 FILL_LIMIT = {"TRELLIS_COMB": 0.55, "TRELLIS_FF": 0.55, "TRELLIS_RAMW": 0.55, "DP16KD": 1.00,
@@ -263,7 +254,7 @@ def main(context, fixed_strength, seed_strength):
         if cell_type[name] != "TRELLIS_FF" or "Q" not in connections:
             continue
         users = entries(connections["Q"].users)
-        if not users or any(user.cell.type != "IOLOGIC" or str(user.port) in DELAY_CONTROLS for user in users):
+        if not users or any(user.cell.type != "IOLOGIC" for user in users):
             continue
         sides = set()
         for user in users:
@@ -278,41 +269,6 @@ def main(context, fixed_strength, seed_strength):
             strip_cells[strip] += 1
     for strip in BUS_STRIP.values():
         print(f"floorplan: {strip_cells[strip]} registers feed bus I/O registers only and go to {strip}", flush=True)
-
-    # Hold each delay control flip-flop, with the rest of its macro, next to
-    # the I/O cell whose pin it drives
-    delay_regions = {}
-    delay_cells = {}
-    delay_lanes = set()
-    for name, connections in ports.items():
-        if cell_type[name] != "TRELLIS_FF" or "Q" not in connections:
-            continue
-        pins = [user for user in entries(connections["Q"].users)
-                if user.cell.type == "IOLOGIC" and str(user.port) in DELAY_CONTROLS]
-        if not pins:
-            continue
-        if len(pins) != 1:
-            raise FloorplanError(f"{name} drives {len(pins)} delay control pins, not one")
-        bel = text_map(pins[0].cell.attrs).get("BEL", "")
-        match = re.match(r"X(\d+)/Y(\d+)/", bel)
-        if not match or int(match.group(1)) not in DELAY_COLUMNS:
-            raise FloorplanError(f"delay element {pins[0].cell.name} has no site on a side column ({bel!r})")
-        delay_lanes.add(pins[0].cell.name)
-        x, y = int(match.group(1)), int(match.group(2))
-        region = f"delay_x{x}_y{y}"
-        x0, x1 = DELAY_COLUMNS[x]
-        delay_regions[region] = (x0, y - DELAY_ROWS, x1, y + DELAY_ROWS)
-        for member in members[clusters.find(name)]:
-            delay_cells[member] = region
-    if len(delay_lanes) != DELAY_LANES:
-        raise FloorplanError(f"flip-flops drive the delay controls of {len(delay_lanes)} lanes, "
-                             f"not of {DELAY_LANES}")
-    for region, (x0, y0, x1, y1) in delay_regions.items():
-        for other, (u0, v0, u1, v1) in delay_regions.items():
-            if other != region and x0 <= u1 and u0 <= x1 and y0 <= v1 and v0 <= y1:
-                raise FloorplanError(f"delay regions {region} and {other} overlap")
-    print(f"floorplan: {len(delay_cells)} cells of the delay controls held in {len(delay_regions)} regions "
-          f"next to their I/O cells", flush=True)
 
     # Count sites per region
     sites = {region: collections.Counter() for region in REGIONS}
@@ -410,27 +366,6 @@ def main(context, fixed_strength, seed_strength):
         else:
             context.cells[name].setAttr("FLOORPLAN_SOFT_REGION", region)
 
-    # Apply the delay regions, each with room to spare
-    delay_sites = collections.Counter()
-    for bel in context.getBels():
-        if context.getBelType(bel) != "TRELLIS_FF":
-            continue
-        location = context.getBelLocation(bel)
-        for region, (x0, y0, x1, y1) in delay_regions.items():
-            if x0 <= location.x <= x1 and y0 <= location.y <= y1:
-                delay_sites[region] += 1
-    delay_demand = collections.Counter(region for name, region in delay_cells.items()
-                                       if cell_type[name] == "TRELLIS_FF")
-    for region, (x0, y0, x1, y1) in sorted(delay_regions.items()):
-        if delay_demand[region] > FILL_LIMIT["TRELLIS_FF"] * delay_sites[region]:
-            raise FloorplanError(f"delay region {region} needs {delay_demand[region]} flip-flops "
-                                 f"of {delay_sites[region]}")
-        context.createRectangularRegion(region, x0, y0, x1, y1)
-    for name, region in delay_cells.items():
-        context.constrainCellToRegion(name, region)
-        context.cells[name].setAttr("FLOORPLAN_REGION", region)
-        context.cells[name].setAttr("FLOORPLAN_RECTANGLE", " ".join(str(value) for value in delay_regions[region]))
-
     # Fix every EBR on a site of its region, spread evenly in name order
     anchored = 0
     for region in REGIONS:
@@ -498,29 +433,24 @@ def restore(context, strength, search_limit=4000):
 
     stray = []
     for name, cell in context.cells:
-        attributes = text_map(cell.attrs)
-        region = attributes.get("FLOORPLAN_REGION")
+        region = text_map(cell.attrs).get("FLOORPLAN_REGION")
         if not region:
             continue
-        if region in REGIONS:
-            rectangles = REGIONS[region]
-        elif "FLOORPLAN_RECTANGLE" in attributes:
-            rectangles = [tuple(int(value) for value in attributes["FLOORPLAN_RECTANGLE"].split())]
-        else:
+        if region not in REGIONS:
             raise FloorplanError(f"cell {name} names region {region}, which is not defined")
         if not cell.bel:
             raise FloorplanError(f"cell {name} of region {region} has no site after placement")
         location = context.getBelLocation(cell.bel)
-        if not inside(rectangles, location.x, location.y):
-            stray.append((name, region, rectangles, location))
+        if not inside(REGIONS[region], location.x, location.y):
+            stray.append((name, region, location))
 
-    for name, region, rectangles, location in stray:
+    for name, region, location in stray:
         cell = context.cells[name]
         if sizes[clusters.find(name)] > 1:
             raise FloorplanError(f"cell {name} lies outside region {region} inside a macro, which cannot be moved alone")
         old_bel = cell.bel
         candidates = sorted((abs(x - location.x) + abs(y - location.y), x, y, bel)
-                            for x, y, bel in free_sites[cell.type] if inside(rectangles, x, y))
+                            for x, y, bel in free_sites[cell.type] if inside(REGIONS[region], x, y))
         moved = False
         for _, x, y, bel in candidates[:search_limit]:
             if not context.checkBelAvail(bel):

@@ -112,10 +112,6 @@ def main():
                 soft_inside[soft] += 1
         region = attributes.get("FLOORPLAN_REGION")
         if region is not None and args.floorplan:
-            # A region that the script makes per cell, such as a delay
-            # control region next to its pin, carries its own rectangle
-            if region not in regions and "FLOORPLAN_RECTANGLE" in attributes:
-                regions[region] = [tuple(int(value) for value in attributes["FLOORPLAN_RECTANGLE"].split())]
             if region not in regions:
                 print(f"placement_png: ERROR: {name} belongs to region {region}, which the floorplan lacks",
                       file=sys.stderr)

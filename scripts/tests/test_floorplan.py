@@ -135,11 +135,6 @@ def small_design():
     stage = context.add("u_c.stage_TRELLIS_FF_Q", "TRELLIS_FF")
     context.connect(stage, "Q", [(pin, "TXDATA0"), (pin, "TXDATA1")])
     context.add("glue_LUT4_Z", "TRELLIS_COMB")
-    # A delay control flip-flop and its input pin
-    lane = context.add("link_data_p[0]$tr_io$IOL", "IOLOGIC")
-    lane.attrs.items["BEL"] = "X0/Y10/IOLOGICA"
-    move = context.add("u_d.move_TRELLIS_FF_Q", "TRELLIS_FF")
-    context.connect(move, "Q", [(lane, "MOVE")])
     for index in range(3):
         context.add(f"u_b.memory_{index}", "DP16KD")
     return context
@@ -157,8 +152,6 @@ def floorplan():
     module.PLACEMENT = [("u_a.", "left"), ("u_b.", "right")]
     module.HOLD = {"left": "hard", "right": "hard", "bus_left": "hard", "bus_right": "hard"}
     module.DEVICE_MIDDLE_X = 9
-    module.DELAY_LANES = 1
-    module.DELAY_COLUMNS = {0: (1, 2)}
     return module
 
 
@@ -182,10 +175,6 @@ def test_regions_applied(floorplan, tmp_path, monkeypatch):
     assert context.constrained["$nextpnr_CCU2C_1$CCU2_COMB0"] == "right"
     assert context.constrained["u_c.stage_TRELLIS_FF_Q"] == "bus_right"
     assert "glue_LUT4_Z" not in context.constrained
-    # The delay control flip-flop is held next to its pin
-    assert context.constrained["u_d.move_TRELLIS_FF_Q"] == "delay_x0_y10"
-    assert context.regions["delay_x0_y10"] == [(1, 9, 2, 11)]
-    assert context.cells["u_d.move_TRELLIS_FF_Q"].attrs["FLOORPLAN_RECTANGLE"] == "1 9 2 11"
     assert "bus_left" not in context.regions
     assert context.cells["u_a.count_3"].attrs["FLOORPLAN_REGION"] == "left"
     # The pair of unequal names goes to one region
@@ -221,8 +210,6 @@ def test_anchored_region_fixes_only_its_memories(floorplan):
     (lambda module: module.PLACEMENT.append(("u_a.", "right")), "prefixes listed twice"),
     (lambda module: module.PLACEMENT.append(("u_z.", "nowhere")), "which is not defined"),
     (lambda module: module.REGIONS.update(left=[(0, 0, 0, 0)]), "regions over their fill limit: left needs 21"),
-    (lambda module: setattr(module, "DELAY_LANES", 2), "delay controls of 1 lanes, not of 2"),
-    (lambda module: setattr(module, "DELAY_COLUMNS", {19: (17, 18)}), "has no site on a side column"),
 ])
 def test_bad_tables_fail(floorplan, change, message):
     change(floorplan)
