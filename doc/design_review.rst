@@ -428,8 +428,12 @@ needed. Four faults were shown, and the plan was changed for each.
        reported offset until the next load. CFLAG and the status return
        were in no crossing list.
      - medium
-     - The control pins come from flip-flops next to the I/O cell.
-       DIRECTION settles two cycles before MOVE rises. CFLAG passes two
+     - The control pins come straight from flip-flops, with no logic
+       between. The flip-flops are not held next to the I/O cell, because
+       the static placer did not finish legalizing small hard regions for
+       them (:doc:`floorplan`, Placer notes), so the placer puts them and
+       the routes are bounded instead. DIRECTION settles two cycles before
+       MOVE rises. CFLAG passes two
        flip-flops and is read a fixed wait after each move. The routes are
        bounded against one ``link_clk`` period by the crossing check, and
        both crossings are in the crossing table.

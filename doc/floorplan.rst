@@ -9,9 +9,8 @@ The floorplan is the script ``flow/floorplan.py``, which nextpnr-ecp5 runs
 after packing and before placement (``--pre-place``) on every run of
 ``make pnr``. It matches cells to regions by the prefix of their names,
 checks the fill of every region and fixes every EBR on a site of its region.
-The unit regions are anchored, so the 136 EBRs are their only constrained
-cells and the placer draws the rest of each unit towards its EBRs. Small hard
-regions hold the delay control flip-flops of every lane next to its pin. The fixed sites are
+Every region is anchored, so the 136 EBRs are the only constrained cells and
+the placer draws the rest of each unit towards its EBRs. The fixed sites are
 what lets the static placer place the image at all: with the metric RAMs and
 snapshot memories instantiated with the EBR output register, it never brings
 the block RAM overlap below its legalization threshold on its own (see
@@ -107,11 +106,6 @@ by their connections.
      - 2 to 5 and 121 to 124, 50 to 93
      - anchored
      - Registers that feed bus I/O registers only, by the side of their pin
-   * - ``delay_x<X>_y<Y>``, one per I/O tile of the data lanes
-     - 2 to 3 or 123 to 124, the pin's row and the rows on either side
-     - hard
-     - The ``LOADN``, ``MOVE`` and ``DIRECTION`` flip-flops of the lanes of
-       that tile, with the LUTs packed with them
 
 The host lies between the two core sides and above the output path, so the
 data path passes it on both sides. The core side of the link counter
@@ -120,7 +114,7 @@ takes the counters of all 16 lanes from it. The clock control, the resets,
 the report and check word crossings and the other small crossings have no
 region, and the placer puts them between the units that they join.
 
-Only the delay control regions are hard. With the static placer, hard regions for the large units
+No region is hard. With the static placer, hard regions for the large units
 stall placement, and a hard output region lowered ``out_clk`` on grade 7
 without closing ``core_clk`` (see Placer notes and Results). The script keeps the hard form for
 trials.
@@ -207,7 +201,7 @@ their regions, and the longest matching prefix wins. Yosys names each cell
 after the net that it drives, so the names carry the instance path, for
 example ``u_core.g_subcarrier[2].u_link.g_lane[1].u_tracker.locked_TRELLIS_FF_Q``.
 A cell that computes a signal shared by two units carries the name of one of
-them, so a few cells land in the other unit's region. Four rules follow the
+them, so a few cells land in the other unit's region. Three rules follow the
 table.
 
 1. Cells that nextpnr places as one macro (a carry chain, a LUT with the
@@ -223,17 +217,7 @@ table.
    check words, and ``bus_left`` stays empty. In the netlist of commit
    ``24ccf63`` the 70 launch registers of the output path qualify, 35 on
    each side.
-3. A flip-flop that drives the ``LOADN``, ``MOVE`` or ``DIRECTION`` pin of
-   a lane's delay element is held, with its macro, in a region of the two
-   logic columns next to the pin's I/O tile, over the pin's row and the rows
-   on either side. nextpnr has no timing arcs for these pins, so it would
-   not pull the flip-flops towards them on its own, and the crossing check
-   bounds the routes (:doc:`clocks_resets`, Crossing limits). The regions
-   are made from the sites of the packed I/O cells, 10 for the 16 lanes,
-   and the run stops when their flip-flops drive other than 16 lanes, when
-   two regions overlap or when a region is over its fill limit. These
-   flip-flops never go to a bus strip.
-4. Every EBR is fixed on a site of its region, spread evenly over the sites
+3. Every EBR is fixed on a site of its region, spread evenly over the sites
    in name order. About 15% of a hard region's cells, taken from its
    flip-flops that form no macro, are bound weakly as seeds, one per slice,
    along a path that runs row by row through the region. Refinement still
@@ -298,6 +282,18 @@ where its cells connect to the host and core sides. On the run 4 netlist
 two or three LUTs ended one to ten rows above the region on each of seeds 1
 to 3, and on the netlist of commit ``24ccf63`` 32 cells ended at Y 80 and
 81.
+
+The flip-flops that drive ``LOADN``, ``MOVE`` and ``DIRECTION`` of the delay
+elements are not constrained. nextpnr has no timing arcs for these pins, so
+the placer puts the flip-flops by their other connections, 5 to 30 columns
+from their pins on grade 7 seed 1 of commit ``910c548``, and the crossing
+check bounds the routes instead (:doc:`clocks_resets`, Crossing limits). A
+trial held the 48 flip-flops and the 18 LUTs packed with them in ten small
+hard regions, the two logic columns next to each I/O tile over three rows.
+The strict legaliser of the static placer then ran for 26 minutes on each of
+grade 7 seeds 1 and 2 and grade 8 seeds 1 and 2 without finishing, where it
+otherwise finishes within the 28 minutes of the whole run, so the regions
+were taken out again.
 
 The script therefore runs twice. Before placement it applies the regions,
 and before routing (``--pre-route``) it moves every constrained cell that
