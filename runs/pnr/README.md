@@ -40,6 +40,9 @@ machine.
 | 10 | same, with the floorplan of `25f9968` | 7, 1 | 112.28 | 121.89 | 159.67 | `out_clk` met, `core_clk` and `link_clk[3]` fail, every constrained cell inside its region |
 | 11 | commit `0c9aa30` (grade 7 restructuring of the four units, metric and snapshot RAMs with the EBR output register), every EBR fixed on its floorplan site | 7, 1 to 4 | 144.01, 133.71, 133.17, 122.58 | 129.52, 127.15, 125.03, 127.73 | 176.03, 169.84, 164.85, 161.21 | seeds 1 and 2 meet every clock, seed 3 misses `link_clk[3]` by less than 1 ps, seed 4 misses `core_clk` |
 | 11 | same | 8, 1 and 2 | 154.15, 156.54 | 129.65, 146.37 | 194.10, 197.39 | every clock met |
+| 15 | commit `910c548`, before the fixes below | 7, 1 and 8, 1 | 128.85, 174.79 | 147.65, 165.84 | 163.56, 206.10 | grade 7 `core_clk` fails |
+| 15 | commit `f29d926` (reset copies from the chain, candidate rules gathered) | 7, 1 and 2 | 134.64, 132.33 | 142.07, 153.89 | 166.03, 170.21 | every clock met |
+| 15 | same | 8, 1 and 2 | 161.81, 158.28 | 166.61, 170.50 | 196.81, 182.08 | every clock met |
 
 Utilisation of run 3 (grade 8, seed 1): 40,788 LUT4 of 83,640 (48.8%),
 50,412 flip-flops (60.3%), 136 DP16KD of 208, 2 EHXPLLL, 4 CLKDIVF, 4
@@ -698,3 +701,110 @@ The control flip-flops are not constrained next to their I/O cells. The
 placer puts them within 3 to 3.4 ns of route, which the crossing check
 bounds against one `link_clk` period. The picture `run14_g7_s1.png` shows
 grade 7 seed 1 of `241ab56`.
+
+## Run 15: reset copies, candidate rules and delay control placement
+
+Run 15 places the RTL of commit `f29d926` with the floorplan of `910c548`
+(`b6cf763` and later change only documents and records), against `910c548`
+placed the same way. Each netlist was synthesized once and placed with
+`make pnr-run` side by side with the other runs and simulations. The new
+netlist has 33,756 LUT4, 5,506 CCU2C and 58,687 flip-flops.
+
+| Clock, MHz | `910c548` g7 s1 | g8 s1 | `f29d926` g7 s1 | g7 s2 | g8 s1 | g8 s2 |
+|---|---|---|---|---|---|---|
+| `core_clk` (130.01) | 128.85 | 174.79 | 134.64 | 132.33 | 161.81 | 158.28 |
+| `link_clk[0]` (125.03) | 147.65 | 165.84 | 152.95 | 154.44 | 166.61 | 170.50 |
+| `link_clk[1]` | 155.06 | 187.76 | 142.07 | 153.89 | 167.95 | 186.12 |
+| `link_clk[2]` | 152.74 | 176.06 | 144.59 | 156.40 | 175.38 | 174.40 |
+| `link_clk[3]` | 150.88 | 178.92 | 162.44 | 159.34 | 171.70 | 180.02 |
+| `out_clk` (140.02) | 163.56 | 206.10 | 166.03 | 170.21 | 196.81 | 182.08 |
+| `ref_clk` (25) | 105.43 | 130.82 | 109.00 | 100.34 | 119.85 | 127.36 |
+| Worst setup slack (ns) | -0.069 | 1.971 | 0.265 | 0.135 | 1.512 | 1.374 |
+| Hold violations | 0 | 0 | 0 | 0 | 0 | 0 |
+
+Every clock meets its target on all four routed designs of `f29d926`, hold
+included. `910c548` misses `core_clk` on grade 7 seed 1 by 69 ps in the
+arbiter (`fresh` into `waiting`), a path that this run does not change, and
+`f29d926` keeps only 0.265 and 0.135 ns on the same arbiter paths of grade 7
+(`fresh` into `stage5_valid`, 7.43 ns on seed 1).
+
+`make crossings` passes on seed 1 of both grades, 386 crossings each.
+
+| Crossing row, seed 1 | `43decc1` g7 (release 4.0) | `910c548` g7 | g8 | `f29d926` g7 | g8 | Bound |
+|---|---|---|---|---|---|---|
+| Link reset request into `u_link_reset` | 7.828 ns | 5.469 ns | 5.583 ns | 3.771 ns | 3.202 ns | 7.998 ns |
+| Delay control, flip-flop to `LOADN`, `MOVE`, `DIRECTION` | 3.815 ns | 3.587 ns | 3.054 ns | 3.548 ns | 3.263 ns | 7.998 ns |
+| Delay flag, `CFLAG` to its first flip-flop | 1.585 ns | 1.792 ns | 1.330 ns | 1.643 ns | 1.340 ns | 7.998 ns |
+| Smallest margin of any crossing | 0.170 ns (link reset) | 1.419 ns | 1.822 ns | 1.510 ns | 1.887 ns | |
+
+The smallest margin of `f29d926` is the settling of `clock_good` on grade 7
+(2.336 ns against 3.846 ns) and of the delay flag on grade 8 (2.112 ns
+against 3.999 ns). The link reset request now has 4.227 ns of margin on
+grade 7 and 4.796 ns on grade 8.
+
+### Cause and fix of the reset margin
+
+Each link reset synchronizer built nine copies of its last stage, and every
+copy took the request as its asynchronous reset. The request (the
+`ref_clk` register of `clock_control` ORed with the pin reset in one LUT)
+therefore reached eleven reset pins, and the placer put the lane copies in
+the trackers that they drive, where yosys names them after a tracker net.
+nextpnr does not time this route. On `910c548` grade 7 seed 1 the worst pin
+was such a copy:
+
+```
+reset assertion  5.469  7.998  u_core.g_subcarrier[2].u_link.g_lane[2].u_tracker.word_close_LUT4_Z_C_TRELLIS_FF_Q.LSR
+reset assertion  5.448  7.998  u_core.g_subcarrier[2].u_link_reset.g_copy[0].last_TRELLIS_FF_Q.LSR
+reset assertion  5.239  7.998  u_core.g_subcarrier[2].u_link_reset.chain_TRELLIS_FF_Q.LSR
+```
+
+Commit `87fef7f` resets the copies from the second stage of the chain, so
+the request reaches the two chain flip-flops only, and the route from the
+chain to every copy is a `link_clk` path that nextpnr times. The copies are
+still asserted without a clock and released on the third edge. On
+`f29d926` the worst link reset pins are the chain itself:
+
+```
+reset assertion  3.771  7.998  u_core.g_subcarrier[2].u_link_reset.held_TRELLIS_FF_Q.LSR
+reset assertion  3.771  7.998  u_core.g_subcarrier[2].u_link_reset.chain_TRELLIS_FF_Q.LSR
+```
+
+### Cause and fix of the tracker path
+
+On `910c548` grade 7 seed 1, `link_clk[0]` and `[1]` ended on the candidate
+rules, as in run 14:
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_core.g_subcarrier[0].u_link.g_lane[0].u_tracker.at_candidate_h_TRELLIS_FF_Q.Q
+Info:      setup  0.00  6.77 Source u_core.g_subcarrier[0].u_link.g_lane[0].u_tracker.lock_mfc_TRELLIS_FF_Q_3.CE
+Info: 1.29 ns logic, 5.48 ns routing
+```
+
+Commit `f29d926` gathers the rule terms a stage ahead (Link subcarrier
+out-of-context timing, section Grade 7 with the candidate rules gathered),
+and no routed design of run 15 ends on that path. The gather moved logic
+in front of `candidate_match_h`, which now sets the slowest link clock of
+grade 7 seed 1 (142.07 MHz):
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_core.g_subcarrier[1].u_link.g_lane[2].u_tracker.candidate_rotation_TRELLIS_FF_Q.Q
+Info:      setup  0.00  7.04 Source u_core.g_subcarrier[1].u_link.g_lane[2].u_tracker.candidate_match_h_TRELLIS_FF_Q.DI
+```
+
+### Delay control flip-flops
+
+A floorplan step (`738e1de`) held the 48 delay control flip-flops, with the
+18 LUTs packed with them, in ten hard regions of the two logic columns next
+to each data I/O tile. On the netlist of `f29d926` the static placer's strict
+legaliser then ran for 26 minutes on each of grade 7 seeds 1 and 2 and
+grade 8 seeds 1 and 2 without finishing (last log line `Strict legalising
+69236 cells...`), while without the regions the same netlist left
+legalisation within 8 minutes. Three runs were stopped at 33 minutes, and
+the fourth (grade 7 seed 1) was left running as a trial. `b6cf763` takes
+the regions out again, so the control flip-flops are placed freely, 5 to
+30 columns from their pins on `910c548` grade 7 seed 1, and the crossing
+check bounds their routes (3.548 and 3.263 ns against 7.998 ns above).
+
+Not checked in this run: seeds 3 and 4, `make io-budget`, `make
+reset-reach` and the bitstreams. The pictures `run15_g7_s1.png` and
+`run15_g8_s1.png` show seed 1 of `f29d926` on each grade.
