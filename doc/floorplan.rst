@@ -290,10 +290,10 @@ from their pins on grade 7 seed 1 of commit ``910c548``, and the crossing
 check bounds the routes instead (:doc:`clocks_resets`, Crossing limits). A
 trial held the 48 flip-flops and the 18 LUTs packed with them in ten small
 hard regions, the two logic columns next to each I/O tile over three rows.
-The strict legaliser of the static placer then ran for 26 minutes on each of
-grade 7 seeds 1 and 2 and grade 8 seeds 1 and 2 without finishing, where it
-otherwise finishes within the 28 minutes of the whole run, so the regions
-were taken out again.
+The strict legaliser of the static placer then did not finish on grade 7
+seeds 1 and 2 and grade 8 seeds 1 and 2, stopped after 26 to 56 minutes,
+where it otherwise finishes within 8 minutes of the start, so the regions
+were taken out again (run 15 of the place and route record).
 
 The script therefore runs twice. Before placement it applies the regions,
 and before routing (``--pre-route``) it moves every constrained cell that

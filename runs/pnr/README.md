@@ -800,7 +800,8 @@ legaliser then ran for 26 minutes on each of grade 7 seeds 1 and 2 and
 grade 8 seeds 1 and 2 without finishing (last log line `Strict legalising
 69236 cells...`), while without the regions the same netlist left
 legalisation within 8 minutes. Three runs were stopped at 33 minutes, and
-the fourth (grade 7 seed 1) was left running as a trial. `b6cf763` takes
+the fourth (grade 7 seed 1) at 63 minutes, still in strict legalisation
+after 56 minutes. `b6cf763` takes
 the regions out again, so the control flip-flops are placed freely, 5 to
 30 columns from their pins on `910c548` grade 7 seed 1, and the crossing
 check bounds their routes (3.548 and 3.263 ns against 7.998 ns above).
