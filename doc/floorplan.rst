@@ -283,6 +283,18 @@ two or three LUTs ended one to ten rows above the region on each of seeds 1
 to 3, and on the netlist of commit ``24ccf63`` 32 cells ended at Y 80 and
 81.
 
+The flip-flops that drive ``LOADN``, ``MOVE`` and ``DIRECTION`` of the delay
+elements are not constrained. nextpnr has no timing arcs for these pins, so
+the placer puts the flip-flops by their other connections, 5 to 30 columns
+from their pins on grade 7 seed 1 of commit ``910c548``, and the crossing
+check bounds the routes instead (:doc:`clocks_resets`, Crossing limits). A
+trial held the 48 flip-flops and the 18 LUTs packed with them in ten small
+hard regions, the two logic columns next to each I/O tile over three rows.
+The strict legaliser of the static placer then did not finish on grade 7
+seeds 1 and 2 and grade 8 seeds 1 and 2, stopped after 26 to 56 minutes,
+where it otherwise finishes within 8 minutes of the start, so the regions
+were taken out again (run 15 of the place and route record).
+
 The script therefore runs twice. Before placement it applies the regions,
 and before routing (``--pre-route``) it moves every constrained cell that
 lies outside its region to the nearest free site of the region where
