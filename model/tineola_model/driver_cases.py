@@ -74,7 +74,7 @@ def driver_bringup():
         driver_line("wait_committed", service_ns + 1000, "0xF", 400, 0),
         driver_line("snapshot_capture", service_ns + 2000, 200, "0xF"),
         driver_line("compare_check_words", service_ns + 3000, "0xFFFF", 1, 1000),
-        driver_line("read_counters", service_ns + 4000, "0x0003"),
+        driver_line("read_counters", service_ns + 4000, "0x3"),
     ]
     # subcarrier 0 runs untouched with no line errors
     last_ns = lines * symbol_ns(subcarriers[0].ppm)
@@ -87,7 +87,7 @@ def driver_bringup():
                       registers.COUNTER_LATE_SLIPS, registers.COUNTER_LOSSES, registers.COUNTER_OVERFLOWS,
                       registers.COUNTER_MISMATCHES, registers.COUNTER_CLOCK_LOSSES):
             case.records.append(f"counter {lane} {index} 0 0")
-    case.records.append(driver_line("snapshot_read", service_ns + 5000, "0x0001"))
+    case.records.append(driver_line("snapshot_read", service_ns + 5000, "0x1"))
     return case
 
 
@@ -122,13 +122,13 @@ def driver_recovery():
         "driver power_up 0 1000",
         driver_line("wait_committed", 30e3, "0xF", 400, 0),
         driver_line("arm", 60e3),
-        driver_line("set_targets", 70e3, "0x0001", 0, 200),
+        driver_line("set_targets", 70e3, "0x1", 0, 200),
         driver_line("set_lane_control", 100e3, 7, 1, 0, 0),
         driver_line("wait_committed", 110e3, "0x2", 400, 0),
-        driver_line("set_disable_mask", 180e3, "0x0000"),
+        driver_line("set_disable_mask", 180e3, "0x0"),
         driver_line("wait_committed", 190e3, "0x2", 400, 0),
         f"disturb 0x4 {int(stop_ns)}",
-        driver_line("service_interrupt", stop_ns + 10e3, "0x0F00", "0x0000", "0x0000", "0x0000", "0x44", -1),
+        driver_line("service_interrupt", stop_ns + 10e3, "0x0F00", "0x0", "0x0", "0x0", "0x44", -1),
         driver_line("recover", stop_ns + 120e3, 400, "0x4", 0, 0, 0, 0),
         driver_line("change_mode", 500e3, 1024, 100, -1),
         driver_line("change_mode", 620e3, length, 400, 0),
