@@ -111,8 +111,15 @@ parity without a loss of lock (lane 8 at tap 46), after which the procedure
 raises the low end by the assumed widest zone of 12 taps. Commit `0589c13`
 lists m023 as missed and adds m024, which plants the fault in that rule: a
 parity change is no longer taken as a zone, so the procedure no longer knows
-which edge carries the sign. Its run was started from a clean clone of
-`0589c13` and had not finished when this record was written.
+which edge carries the sign.
+
+`python3 scripts/plant_bugs.py run --run release --only m024` then ran from
+a clean clone of `0589c13` with an empty home folder. The baseline
+`train_duty` passed in 2,937 s, and m024 was caught by `train_duty` in
+2,988 s ("1 of 1 planted bugs caught"), so the sign-edge fault is caught in
+the testbench procedure of release 4.0. Release 4.1 moves the procedure
+into the host driver, and m024 follows its line there, where the host tests
+of `make driver-test` catch it in CI.
 
 # Release 3.1 run
 
