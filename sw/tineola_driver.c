@@ -912,6 +912,13 @@ static void start_scan(tineola_context *context, uint16_t lane_mask)
     context->scan[lane].done = (uint8_t)!((lane_mask >> lane) & 1u);
   load_timing(context);
 
+  /* take the lane controls from the device, since another party may have
+     written them, so the lane resets keep a disabled lane disabled */
+  for (lane = 0; lane < TINEOLA_LANES; lane++)
+    if ((lane_mask >> lane) & 1u)
+      context->lane_control[lane] = (uint16_t)(reg_read(context, tineola_reg_lane_control(lane))
+                                               & ~TINEOLA_LANE_CONTROL_LANE_RESET_MASK);
+
   /* keep the interrupt off while lanes lose lock on purpose */
   reg_write(context, TINEOLA_REG_CONTROL, context->control & ~TINEOLA_CONTROL_IRQ_ENABLE_MASK);
 }
