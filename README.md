@@ -547,28 +547,39 @@ over 28 rows (8.11 ns).
     lost lock at 9.01 frames for the first reason, and its subcarrier had
     squelched at the first lane's loss at 5.01 frames, with every frame in
     between sent with `out_err`.
-24. **Eye training cases outside CI.** The three training cases
-    (`train_offsets`, `train_duty`, `train_interrupt`) scan 16 lanes over
-    about 42 steps, about 18 ms of simulated time, mostly SPI transfers at
-    10 MHz. With a process per lane and per delay queue the testbench runs
-    them at about 5 us a second, so each takes about an hour. `make sim`,
-    `make coverage` and CI leave them out and say so in their logs, and
-    `make sim-training` runs them in the release. CI therefore does not run
-    every case, and the planted row of training on the sign edge only (m023)
-    runs in `make mutants-release` only.
-25. **Training limits.** The procedure takes a centre only from a run bounded
-    by zones at both ends, read or placed. The range reaches only 11 taps
-    below the load value, so a lane whose eye centre lies from the low end to
-    about 25 taps above the load value has no such run, and a front end that
-    centres its clock as it should cannot be trained. You then leave its
-    target at 0 (`doc/programming_guide.rst`), and no case trains such a lane.
-    The placement takes one bit as 80 taps (the assumed 25 ps step) and, where
-    no closed run places the end of a zone, an assumed widest zone of 12 taps.
-    The coarse scan of 4 taps can pass over an open run narrower than 4 taps.
-    A reading is the lane's lock and `lock_lost` over `M` + 1 frames, not the
-    counters over a tick interval that the plan describes, and a new epoch is
-    seen only as a changed `FRAME_LENGTH`, so a write that restores the old
-    value within one step is missed unless the host notes its own writes.
+24. **Eye training cases outside CI.** The seven training cases run 16
+    lanes through the host driver for about 17 to 19 ms of simulated time,
+    mostly SPI transfers, at about 4.3 us a second, so each takes 65 to 75
+    minutes (a run of `74c1c8c` outside the release took
+    4,086 to 4,323 s per case side by side). `make sim`, `make coverage` and
+    CI leave them out and say so, and `make sim-training` runs them in the
+    release. CI runs the driver's training on the host instead (`make
+    driver-test`, 59 tests over about 400 emulated eyes in about 15 s), which
+    catches the planted training rows m024 to m028, and one short RTL case
+    through the driver, `driver_bringup`.
+25. **Training limits.** The former untrainable band is gone: a lane with one
+    zone in range is placed half a bit from its middle, and every lane of
+    `train_centred` (eye centres from -11 to +30 taps) trained inside its
+    window. What is left is listed here. The bounded rule of release 4.0
+    treats every closed crossing as one in which the sign edge crosses
+    first, so with a duty-cycle offset just under a wide zone (450/420 ps
+    and 600/500 ps of zone and offset) its target lands 8 to 10 taps from
+    the best tap and its reported margin is too large by the offset. Three
+    host tests show it and are marked as expected failures. A
+    `FRAME_LENGTH` written and restored inside one reading is not seen, a
+    fourth expected failure. The upper zone of a crossing of no width is
+    given the subcarrier's mean measured zone width (6 taps where none was
+    measured), so a lane whose jitter differs from that mean is placed off
+    by half the difference. Where no lane of a subcarrier shows both kinds
+    of crossing, the duty offset is taken as 0 and the I/O budget charges
+    the whole assumed offset (0.2175 ns of margin left). The bit is measured
+    only from two like crossings on one lane, so with a duty offset larger
+    than the zone on every lane the nominal 80 taps are used. The driver
+    takes an even rotation for the rising edge, from the IDDRX2F model's
+    word order, and assumes that the rotation the lane held before a
+    crossing of no width locks first, from a reading of the tracker's
+    lowest-rotation rule rather than a simulation. The coarse scan of 4
+    taps can pass over an open run narrower than 4 taps.
 26. **Delay element figures.** The tap step, its spread, the pulse rules of
     `LOADN`, `MOVE` and `DIRECTION` and the behaviour of `CFLAG` are assumed,
     because no figure was found in the technical note or data sheet text at
@@ -577,15 +588,20 @@ over 28 rows (8.11 ns).
     arcs of the input cell (100 ps setup, 500 ps to `CFLAG`), so the crossing
     check bounds their routes against one `link_clk` period instead. The
     control flip-flops are not constrained next to their I/O cells.
-27. **Status timing of the trim.** A status request left open through a core
-    reset is answered with its old word first, so for about 10 core cycles
-    after the release the status can lag the link side. `busy` does not rise
-    between a `DELAY_TRIM` write and the arrival of its configuration set in
-    the link domain (tens of cycles), nor for the 2 cycles before a walk
-    starts. A marked set left open through a second link reset within a few
-    cycles of the release walks to the old targets, and the next set corrects
-    them in traffic. An SPI read takes microseconds, so a host sees none of
-    these, and no case aims at them.
+27. **Status timing of the trim.** `busy` is now set in the core's copy at a
+    `DELAY_TRIM` write and held until the link side returns the number of
+    the configuration set that carries it, and a core reset holds every lane
+    busy until a new set returns. `trim_write_read` reads the register in the
+    first core cycle after the write, but an SPI read samples about 1.2 us
+    after it, so the case passes on the RTL of release 4.0 too; only the
+    per-cycle check of the host unit bench (a trim word with `busy` clear and
+    an offset other than its target) tells them apart, and it was seen
+    failing with the hold removed (147 stale words). The model's hold after
+    a core reset (18 cycles) is an estimate close to the access window. One
+    lane's write keeps every waiting lane of its subcarrier busy until the
+    newest set returns, and every target write sends a set. A marked set
+    left open through a second link reset within a few cycles of the release
+    still walks to the old targets until the next set.
 28. **Cases of the trim walks.** `trim_traffic` needs its move inside symbols
     8 to 40 of the lane's overhead, so its host actions move by only 40 ns at
     the model's timing corners instead of 1.2 us, and it depends on the
@@ -599,13 +615,32 @@ over 28 rows (8.11 ns).
     send exact sign bits and random magnitudes, so that a wrong sample of the
     magnitude edge shows on the bus, and no case trains at a bit error ratio
     above 0.
-29. **Register map.** The read words of `register_file` are still assembled
-    from bit positions written in the file, the register reset defaults that
-    `link_host`, `clock_control` and `tick_generator` use stay in
-    `tineola_pkg`, the model builds `SC_STATUS` and `LANE_STATUS` values from
-    bit positions of its own, and the host unit bench keeps some read-back
-    masks as literals. `make regmap-check` does not compare these with
-    `regmap/registers.toml`.
+29. **Register map.** Every address, field position and reset default of the
+    RTL, the model and the host unit bench now comes from the generated
+    files, and a scratch move of two fields passed the unit bench and four
+    cases with no other edit (`runs/regmap/README.md`). The literal check of
+    `make regmap-check` catches only literals equal to a register address
+    and numeric bit selects of host words in `register_file`, not shifts in
+    Python or the test folders. The read decode still assumes that each
+    array sits in its own block of 16 words and the configuration registers
+    below 0x0010, and stops elaboration with an error otherwise.
+    `delay_trim.sv` keeps its own reset status word.
+30. **Driver procedures against the RTL.** `driver_bringup` and
+    `driver_recovery` run power-up and configuration, the wait for commit,
+    the interrupt service, arming, targets, lane control, the disable mask,
+    recovery from a lost clock, a mode change, check words, counters and the
+    snapshot through the driver. The dead-lane and slip paths of
+    `tineola_recover` are run by no case, because the cyclic streams of the
+    judging after a procedure carry no dead span or slip, so the requirement
+    that every procedure runs against the RTL is not met for those two.
+    `tineola_read_counters` does not finish when reading the lanes takes
+    longer than one tick (more than about 3 lanes at the shortest tick
+    period and 16 MHz SCLK), so `driver_bringup` reads two lanes.
+    `tineola_change_mode` returned after 224 us with a 100 us time-out. The
+    expected sticky bits and recovery results of `driver_recovery` come from
+    reasoning, not from the model, and the snapshot read-out is checked on
+    one lane. `tineola_train` returns `TINEOLA_FAILED` when a masked lane is
+    not trained, which the testbench accepts only where the case expects it.
 
 ## Building and testing
 
