@@ -25,6 +25,46 @@ reaches the registers over SPI.
 Figures below name the commit and the run that made them. Runs outside CI
 are recorded under `runs/`.
 
+### Release 4.1
+
+Release 4.1 moves every host procedure of the programming guide into one C
+driver, `sw/tineola_driver.c` with `sw/tineola_driver.h`, which the line
+card links with three hooks of its own (register read, register write, and
+a microsecond clock with a wait). It uses the generated header, no
+allocation, no floating point and no state outside the caller's context.
+The top-level testbench runs this driver, not a copy: a DPI-C bridge
+(`tb/driver_bridge.cpp`) runs each procedure as a coroutine, and every hook
+call becomes an SPI transfer or a wait in simulated time. The training
+places every lane: a lane with a bounded run is centred in it, a lane with
+one zone in range is placed half a bit from the zone's middle with the
+measured bit and per-subcarrier duty-cycle offset, and a lane with neither,
+a dead lane among them, keeps target 0 and is reported not trained. Each
+reading restarts the lane's acquisition with a lane reset and is voided by
+a core reset, which `CORE_STATUS.reset_seen` (0x000A) shows. `busy` of
+`DELAY_TRIM` is set at the write. Every register field and reset default of
+the RTL, the model and the benches comes from `regmap/registers.toml`. The
+link reset request now reaches two flip-flops per subcarrier, and the
+tracker's candidate rules are gathered a stage ahead. Pins, banks, I/O
+standards and clock rates are those of release 4.0. `DEVICE_ID` reads
+`0x7D5E0401`.
+
+`make release` ran from a clean clone of `5672dd7` with an empty home folder
+(`runs/release/README.md`, Release 4.1 run). RELEASE_SUMMARY
+
+| Check | Result |
+|---|---|
+| Host tests of the driver (`make driver-test`, CI) | 59 passed and 4 expected failures (known issue 25) at `3dc3ba9`, about 400 emulated eyes, both rules, both edge orders, offsets of either sign, dead lanes, voided readings, 6,144, 4,096 and 512 symbols, in about 15 s |
+| Planted training rows in the driver (CI) | m024 to m028 caught by the host tests they name (sign edge only, duty offset ignored, wrong side of the zone, nominal bit, no lane reset), each in about 20 s at `ccc9500` and in the release's CI step |
+| Driver cases through the RTL | `driver_bringup` (CI) and `driver_recovery` pass at `5672dd7` (102 s and 114 s), known issue 30 lists what they leave out |
+| Training cases through the driver | TRAINING_RESULT |
+| Write-then-read of `DELAY_TRIM` | `trim_write_read` passes, known issue 27 |
+| Register map from its source | Scratch move of two fields passed the host unit bench and four cases with no other edit (`runs/regmap/README.md`) |
+| Link reset request crossing, seed 1 | CROSSING_RESULT |
+| Link subcarrier out of context, grade 7 | 169.32, 165.70, 156.37 and 169.89 MHz on seeds 1 to 4 at `f29d926` against 167 MHz (164.20 on seed 4 before), known issue 3 |
+| Delay control routes, seed 1 | CONTROL_RESULT |
+| Timing | PNR_RESULT |
+| Bitstreams | BIT_RESULT |
+
 ### Release 4.0
 
 Release 4.0 puts a DELAYF in front of every IDDRX2F, loaded with
@@ -666,8 +706,10 @@ meanwhile, side by side, synthesis with the isolation check and packing, the
 coverage run, the planted bugs, the four unit testbenches and the model tests.
 The coverage run compares every case of `tests/cases` bit for bit, as `make
 sim` does, so CI runs each case once, with coverage, and `make sim` stays for
-runs without it. Both leave out the three eye training cases, which take about
-an hour each and run in `make sim-training` (see Known issues).
+runs without it. Both leave out the seven eye training cases, which take more
+than an hour each and run in `make sim-training` (see Known issues). CI also
+builds the host driver (`make driver-check`) and runs its host tests
+(`make driver-test`).
 `make ci` fails when any step fails, and prints the log of a failed step and
 the time of every step at the end (logs in `build/ci`).
 
@@ -677,9 +719,11 @@ the time of every step at the end (logs in `build/ci`).
 | `audit` | Constraint audit of `constraints/tineola.lpf` and its tests |
 | `model-test` | pytest on `model/tests` and `scripts/tests` |
 | `sim` | Top-level testbench on every case in `tests/cases` except the eye training cases, outside CI |
-| `sim-training` | The three eye training cases, side by side, about an hour, outside CI |
+| `sim-training` | The seven eye training cases through the host driver, side by side, more than an hour, outside CI |
+| `driver-check` | Builds the host driver as C99 and as C++11 with every warning an error, links the shared library of the host tests and fails on state, floating point, allocation or a foreign header in the driver |
+| `driver-test` | Host tests of the driver's training against an emulated device made from the eye model, under a time-out of 170 s |
 | `regmap` | Writes the register package, the model's constants, the C header `sw/tineola_regs.h` and the interface document's register table from `regmap/registers.toml` |
-| `regmap-check` | Fails when a generated register file differs from the generator's output, and compiles the C header as C99 and C++11 with every warning an error |
+| `regmap-check` | Fails when a generated register file differs from the generator's output or a register address is written as a literal outside them, and compiles the C header as C99 and C++11 with every warning an error |
 | `synth` | `synth_ecp5 -nowidelut` of `tineola_top`, with the synchronous resets of fewer than 8 loads and the clock enables of fewer than 4 folded into logic (`flow/fold_controls.ys`), netlist in `build/synth/tineola.json`, cell counts in `build/synth/summary.md` |
 | `pack` | nextpnr `--pack-only` for the LFE5U-85F in CABGA554 with the LPF, utilisation in `build/pack/summary.md` |
 | `coverage` | Every case with Verilator line coverage, each judged bit for bit as in `sim`, per-file table in `build/coverage/summary.md`, fails on a failed case or below 90% |
