@@ -76,3 +76,27 @@ chain, and the slowest case is still `host_pins`.
 `.ci/run` ran again from a clean clone of `2d564bb`, the commit that lists
 m023 as missed and adds the release row m024, and passed every step in
 739 s, with the planted row m024 of the release running beside it.
+
+## Release 4.1 candidate, `4485dfd`
+
+`.ci/run` ran from a clean clone of `4485dfd` with an empty home folder in
+1,006 s, while six training cases of another run used six of the 15 cores,
+and failed in `regmap-check` and `model-test`. The register literal check,
+new in this release, took the lane masks `0x0003`, `0x0001` and `0x0000` of
+the two driver cases for register addresses. Commit `5672dd7` writes them
+without leading zeros. Every other step passed.
+
+| Step | Time (s) | Result |
+|---|---:|---|
+| `lint`, `audit` | 17, 10 | passed |
+| `driver-check`, `driver-test` | 6, 28 | passed |
+| `regmap-check` | 2 | failed, literal check |
+| `unit-core`, `unit-link`, `unit-host`, `unit-delay` | 270, 339, 379, 49 | passed |
+| `model-test` | 500 | failed, the same literal check in its test |
+| `synth`, `isolation`, `pack` | 589, 37, 33 | passed |
+| `coverage` (45 cases, 99.7% of lines, 1,882 of 1,887) | 709 | passed |
+| `mutants` | 1,006 | passed |
+
+The planted-bug chain is the longest, and at 1,006 s under that load CI
+is over its fifteen-minute aim. No clean-clone CI run without other load was
+made of the landed commit before it landed.
