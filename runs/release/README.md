@@ -1,3 +1,72 @@
+# Release 4.1 run
+
+`make release` ran from a clean clone of commit `5672dd7` with an empty home
+folder from 14:22 and did not finish. Its own load and then a full disk
+stopped it, so release 4.1 has no complete release record.
+
+| Step | Time (s) | Result |
+|---|---:|---|
+| Synthesis | 456 | Passed, 33,835 LUT4, 5,507 CCU2C, 58,847 flip-flops, 136 DP16KD, 16 DELAYF |
+| `fold-equivalence` (background) | 3,188 | Passed, 83,122 of 83,122 points, 178 of 428 modules changed by the fold and proved equal |
+| `synth-units` | 648 | Passed |
+| `ci` | 2,795 | Failed. Lint, audit, register map check, driver build and host tests, the four unit testbenches, model tests, isolation and packing passed. `host_pins` timed out at 1,200 s in the coverage run at 26.6 of 29.6 ms (it took 508 s in CI at `4485dfd`), and six planted-bug builds were stopped by the kernel for lack of memory (m003, m007, m008, m016, m020, m021 not judged). The other 17 rows were caught, m024 to m028 among them |
+| `mutants-release` (background) | 832 | Failed. m009 (`ber_other_up`) and m011 (`mode_down`) were caught, but the baseline build was stopped for lack of memory, so the verdicts have no passing baseline. m023 had lost its line, which moved into the driver with the procedure |
+| `sim-training` (background) | - | Stopped at about 5.5 ms of simulated time when the disk filled |
+| `pnr-grades` (8 seeds) | - | Grade 7 seed 3 finished and met every clock with no hold violation. The other seven runs failed to write their results when the disk filled |
+| `netlist-smoke`, `four-state`, `full-length`, `model`, bitstreams | - | Not reached |
+
+Cause. The release ran the seven training cases, eight place-and-route runs,
+the fold proof and CI side by side on 15 cores and 47 GB. Under that load
+the testbench builds of the planted rows, each compiled at `-Og` with
+`cc1plus` taking 15 to 35 GB, ran out of memory, and `host_pins` ran at a
+third of its usual speed. The disk then filled with the build folders of
+earlier runs kept under `/var/cache`, and every process that wrote at that
+moment failed. Fix for the next release: run the training cases after the
+place-and-route runs rather than beside them, build the planted rows with
+fewer jobs, and start from a machine with the old build folders removed.
+
+Grade 7 seed 3 of `5672dd7` (`release41_g7_s3.png`):
+
+| Clock | Target (MHz) | Achieved (MHz) | Setup slack (ns) |
+|---|---:|---:|---:|
+| `core_clk` | 130.01 | 143.37 | 0.717 |
+| `link_clk[0]` | 125.03 | 155.13 | 1.552 |
+| `link_clk[1]` | 125.03 | 147.75 | 1.230 |
+| `link_clk[2]` | 125.03 | 151.65 | 1.404 |
+| `link_clk[3]` | 125.03 | 140.75 | 0.893 |
+| `out_clk` | 140.02 | 169.29 | 1.235 |
+| `ref_clk` | 25.00 | 114.73 | 31.284 |
+
+Hold violations reported by nextpnr: 0.
+
+PNR_RERUN
+
+## Training cases through the driver, run outside the release
+
+The seven training cases ran at `74c1c8c` (the same RTL, testbench and
+driver as `5672dd7`, with the case files of the 16 MHz SCLK) outside the
+release, six side by side and `train_4096` alone.
+
+| Case | Wall time (s) | Simulated (ms) | Result |
+|---|---:|---:|---|
+| `train_offsets` | 4,320 | 18.1 | Passed, every target inside its window, 32 frames per subcarrier bit-exact |
+| `train_duty` | 4,142 | 17.7 | Passed |
+| `train_interrupt` | 4,323 | 18.2 | Passed |
+| `train_4096` | 1,897 | 8.2 | Passed, every scanned zone inside its bounds |
+| `train_ber` | 4,086 | 17.2 | Failed on the rule check only: lanes 5 and 13 reported the bounded rule where the case expects one zone. Every target lay inside its window, and 65 frames per subcarrier were judged after the training with no other error |
+| `train_core_reset` | 4,302 | 18.5 | Failed on the rule check only: lanes 7 and 9 bounded against one zone expected. Every lane voided 2 or 3 readings for the core resets and repeated them, every target inside its window, 65 frames per subcarrier judged with no other error |
+| `train_centred` | - | 18.7 when stopped | Failed. Lanes 3, 5, 11 and 15 reported the bounded rule against one zone expected, with their targets inside their windows, and dead lane 10 was reported not trained at target 0. Subcarrier 2 never committed after the training, because the driver's lane resets wrote lane 10's control from its own context, which did not hold the disable bit of the case's setup |
+
+Causes. The model expects the one-zone rule wherever the lane's eye has no
+run bounded by read zones, while the driver, as the release 4.0 procedure,
+also bounds a run by a zone placed one bit from a read crossing inside the
+range, so it reports those lanes as bounded with a target inside the same
+window. The expected rule of the model must take placed zones into account,
+and the cases must then still cover both rules. The dead-lane fault is in
+the driver and is fixed at `3dc3ba9`, which reads the lane controls from the
+device when a training starts. Neither fix was run through the RTL before
+this record was written.
+
 # Release 4.0 run
 
 `make release` (`flow/release.sh`) ran from a clean clone of commit
