@@ -49,19 +49,24 @@ standards and clock rates are those of release 4.0. `DEVICE_ID` reads
 `0x7D5E0401`.
 
 `make release` ran from a clean clone of `5672dd7` with an empty home folder
-(`runs/release/README.md`, Release 4.1 run). RELEASE_SUMMARY
+(`runs/release/README.md`, Release 4.1 run). The run did not finish. Under the load of its own side-by-side
+steps six planted-bug builds and the baseline of the release rows ran out of
+memory and `host_pins` timed out, and the disk then filled, which stopped the
+training cases and seven of the eight place-and-route runs (known issue 31).
+The rows below give what it finished and the runs made after it, each with
+its commit.
 
 | Check | Result |
 |---|---|
 | Host tests of the driver (`make driver-test`, CI) | 59 passed and 4 expected failures (known issue 25) at `3dc3ba9`, about 400 emulated eyes, both rules, both edge orders, offsets of either sign, dead lanes, voided readings, 6,144, 4,096 and 512 symbols, in about 15 s |
 | Planted training rows in the driver (CI) | m024 to m028 caught by the host tests they name (sign edge only, duty offset ignored, wrong side of the zone, nominal bit, no lane reset), each in about 20 s at `ccc9500` and in the release's CI step |
 | Driver cases through the RTL | `driver_bringup` (CI) and `driver_recovery` pass at `5672dd7` (102 s and 114 s), known issue 30 lists what they leave out |
-| Training cases through the driver | TRAINING_RESULT |
+| Training cases through the driver | Run at `74c1c8c` outside the release: `train_offsets`, `train_duty`, `train_interrupt` and `train_4096` pass. `train_ber` and `train_core_reset` fail only on the expected rule (2 lanes each reported bounded by a placed zone where the model expects one zone), with every target inside its window and the bus judged after training with no other error. `train_centred` fails on the same rule check on 4 lanes and because the driver dropped the dead lane's disable bit, fixed at `3dc3ba9` and not run again (known issue 31) |
 | Write-then-read of `DELAY_TRIM` | `trim_write_read` passes, known issue 27 |
 | Register map from its source | Scratch move of two fields passed the host unit bench and four cases with no other edit (`runs/regmap/README.md`) |
-| Link reset request crossing, seed 1 | CROSSING_RESULT |
+| Link reset request crossing, seed 1 | Smallest crossing margin 1.408 ns on grade 7 seed 3 of `5672dd7` (`CFLAG` settling), reset requests 2.962 ns against 7.143 ns. At `f29d926` seed 1 the link reset request route fell from 7.828 ns (release 4.0) to 3.771 ns on grade 7 and from 5.583 ns to 3.202 ns on grade 8, smallest margins 1.510 and 1.887 ns against 0.170 and 0.842 ns (run 15 of `runs/pnr/README.md`) |
 | Link subcarrier out of context, grade 7 | 169.32, 165.70, 156.37 and 169.89 MHz on seeds 1 to 4 at `f29d926` against 167 MHz (164.20 on seed 4 before), known issue 3 |
-| Delay control routes, seed 1 | CONTROL_RESULT |
+| Delay control routes, seed 1 | 3.803 ns on grade 7 seed 3 of `5672dd7`, 3.548 ns (grade 7) and 3.263 ns (grade 8) on seed 1 of `f29d926`, against 7.998 ns. The flip-flops are not held next to the I/O cells (known issue 26) |
 | Timing | PNR_RESULT |
 | Bitstreams | BIT_RESULT |
 
@@ -384,15 +389,18 @@ over 28 rows (8.11 ns).
    shows in every routed design that no `host_rst` copy reaches them (run 13
    of `runs/pnr/README.md`). The copies still drive the error and
    snapshot-done crossings and `load_pending`, one register pin each.
-2. **Grade 7 margins.** Grade 7 closes with little room on some seeds in
-   the release 4.0 run: `link_clk[2]` at 137.89 MHz and `link_clk[0]` at
-   136.84 MHz (9% above 125.03) and `core_clk` at 143.29 MHz on seed 1. The
-   link clocks are limited by frame tracker logic, from the candidate
-   compare into the enable of `lock_mfc` (run 14 of `runs/pnr/README.md`,
-   126.45 MHz on seed 3 of `241ab56`). The smallest crossing margin fell to
-   0.170 ns on grade 7 seed 1, on the `ref_clk` reset request into the link
-   reset synchronizers (7.828 ns against 7.998 ns), which now have nine
-   copies per subcarrier.
+2. **Grade 7 margins.** In the release 4.0 run grade 7 closed with
+   `link_clk[0]` at 136.84 MHz and `core_clk` at 143.29 MHz on seed 1. The
+   tracker's candidate rules are now gathered a stage ahead (`f29d926`), and
+   the slowest grade 7 `link_clk` of seed 1 rose to 142.07 MHz; the new
+   slowest link path runs from `candidate_rotation` into
+   `candidate_match_h` (7.04 ns). `core_clk` on grade 7 kept only 0.265 and
+   0.135 ns of slack on seeds 1 and 2 of `f29d926`, in the arbiter, and
+   `910c548` missed it on seed 1 by 69 ps in a run outside the release, so
+   that path can miss on another placement (run 15 of
+   `runs/pnr/README.md`). The link reset request no longer limits the
+   crossings: it reaches two flip-flops per subcarrier, and the smallest
+   crossing margin rose from 0.170 ns to 1.510 ns on grade 7 seed 1.
 3. **Units out of context.** Every unit was placed and routed alone again
    at `585d393` on grade 7, seeds 1 to 4, because the RTL of each had
    changed after its last figures. Every unit meets its targets of 173 MHz
@@ -419,8 +427,14 @@ over 28 rows (8.11 ns).
    reaches 168.92, 168.92 and 178.92 MHz on seeds 1 to 3 and misses its
    target of 167 MHz on seed 4 at 164.20 MHz, on a tracker path of lane 2
    (Link subcarrier out-of-context timing, section Grade 7 with the input
-   delay). That unit's third of margin is therefore not met on every seed,
-   though the full image meets every `link_clk` on both grades.
+   delay). After the candidate rules were gathered a stage ahead
+   (`f29d926`), the unit reaches 169.32, 165.70, 156.37 and 169.89 MHz on
+   seeds 1 to 4: the path of seed 4 is gone, but seeds 2 and 3 now miss
+   167 MHz on a check word CRC path and on `lock_here_h` through
+   `new_candidate` into `candidate_id`, five or six LUTs each (Link
+   subcarrier out-of-context timing). That unit's third of margin is
+   therefore not met on every seed, though the full image meets every
+   `link_clk` on both grades.
 4. **Metric RAM placement.** The 96 metric RAM DP16KD in their output
    register form are placed by the static placer only when the floorplan
    fixes every EBR on a site. Without the fixed sites the placer did not
@@ -548,14 +562,15 @@ over 28 rows (8.11 ns).
     at `-Os`. Row m022 plants a status that is offered only while a lane
     walks, which breaks every status read after a walk and not only the
     reload after a core reset that `walk_core_reset` aims at. Training on the
-    sign edge only is a testbench fault, judged by `train_duty` in `make
-    mutants-release` only. Its first row, m023, escaped in the run of
-    `a1992f3`, because the bound that it removes never acts on the lanes of
-    `train_duty`, and it is listed as missed (`runs/release/README.md`,
-    Planted rows of release 4.0). Row m024 plants the fault in the rule that
-    `train_duty` needs, and its run, started from a clean clone of `0589c13`,
-    had not finished when this README was written, so the sign-edge fault is
-    not yet shown caught.
+    sign edge only was a testbench fault in release 4.0. Its first row, m023,
+    escaped in the run of `a1992f3`, because the bound that it removes never
+    acts on the lanes of `train_duty`, and it stays listed as missed, now on
+    its line in the driver, where a run by hand shows the host tests
+    catching it. Row m024 was caught by `train_duty` at `0589c13` in 2,988 s
+    (`runs/release/README.md`, Planted rows of release 4.0), and it follows
+    its line into the driver, where the host tests catch it in CI. The
+    driver rows are judged by the host tests of an emulated device, not by
+    the RTL.
 21. **Unit testbench of the tracker.** The link unit testbenches check the
     successor rule, the report generation and the hold for the first
     configuration set in directed cases of 512 and 768-symbol frames with no
@@ -564,14 +579,13 @@ over 28 rows (8.11 ns).
     specification does not fix it. The planted faults of these testbenches
     (`tb/unit/link/mutants.sh`) are run by hand, outside `make unit`,
     `make mutants` and CI.
-22. **CI time.** `.ci/run` took 812 s from a clean clone of `a1992f3` on
-    a machine with 15 cores that two long simulations of the release also
-    used, against 508 s at `d65aa94` (`runs/ci/README.md`). The planted bugs
-    (804 s, 18 rows) and the coverage run (610 s, 42 cases) are the longest
-    chains. `make sim` is not part of CI, because the coverage run judges
-    every case that CI runs bit for bit. The planted-bug rows build at `-Og`
-    and the coverage build keeps its own options, so the build that `make
-    sim` uses is not the one that CI runs.
+22. **CI time.** `.ci/run` took 1,006 s from a clean clone of `4485dfd`
+    while six training cases used six of the 15 cores, over the fifteen
+    minutes aimed at (`runs/ci/README.md`). The planted bugs are the longest
+    chain, and their testbench builds at `-Og` take 15 to 35 GB of memory
+    each, which ran out of memory when the release ran them beside eight
+    place-and-route runs. `make sim` is not part of CI, because the coverage
+    run judges every case that CI runs bit for bit.
 23. **Loss of lock on a line of the other length.** At 3e-2 a lane locked
     at one length loses lock 5.01 frames after the line changes to the
     other length when the line's count runs on, and mostly at 4.01 frames
@@ -627,7 +641,10 @@ over 28 rows (8.11 ns).
     read from the packed design. nextpnr gives the delay pins only the generic
     arcs of the input cell (100 ps setup, 500 ps to `CFLAG`), so the crossing
     check bounds their routes against one `link_clk` period instead. The
-    control flip-flops are not constrained next to their I/O cells.
+    control flip-flops are not constrained next to their I/O cells: held in
+    ten small hard regions beside the I/O tiles, the static placer's
+    legaliser ran 26 to 56 minutes on four runs without finishing, so the
+    regions were taken out again (run 15 of `runs/pnr/README.md`).
 27. **Status timing of the trim.** `busy` is now set in the core's copy at a
     `DELAY_TRIM` write and held until the link side returns the number of
     the configuration set that carries it, and a core reset holds every lane
@@ -681,6 +698,21 @@ over 28 rows (8.11 ns).
     reasoning, not from the model, and the snapshot read-out is checked on
     one lane. `tineola_train` returns `TINEOLA_FAILED` when a masked lane is
     not trained, which the testbench accepts only where the case expects it.
+31. **Release 4.1 run and training cases.** The release run of `5672dd7`
+    did not finish (`runs/release/README.md`, Release 4.1 run), so the
+    netlist smoke test, the four-state run, the full-length runs, the
+    Murphi models, coverage with `host_pins` and six CI planted rows were
+    not run at this release, and only the place-and-route runs listed in
+    the Release 4.1 section exist. The training cases ran outside the
+    release at `74c1c8c`. `train_ber`, `train_core_reset` and
+    `train_centred` fail: the model's expected rule counts only read zones
+    as bounds, while the driver also bounds a run by a zone placed one bit
+    from a read crossing, as release 4.0 did, and `train_centred` also lost
+    the dead lane's disable bit in the driver's lane resets. The driver
+    fault is fixed at `3dc3ba9` and the host tests pass there, but no
+    training case has run through the RTL since. The landed commit is not
+    the commit of the release run: it adds that driver fix, the move of
+    row m023 into the driver, and documents and records.
 
 ## Building and testing
 
