@@ -485,8 +485,8 @@ changed for each.
      - ``make driver-test`` in CI (host tests over 96 bounded and 320 random
        eyes, both edge orders, both signs of the offset, dead lanes, voided
        readings, 6,144 and 4,096 symbols). Planted rows m025 to m028 caught
-       there. ``driver_bringup`` in CI. CI time from a clean clone in the
-       release record.
+       there. ``driver_bringup`` in CI. CI took 1,006 s from a clean clone
+       of ``4485dfd`` beside other runs, over the aim of 15 minutes.
    * - 34
      - A one-zone lane whose sign edge crosses second shows only the sign
        edge's crossing. Placed half a bit from it, the other edge sits the
@@ -496,7 +496,9 @@ changed for each.
        that shows both crossings and places the subcarrier's one-zone lanes
        from it. Without such a lane the I/O budget charges the whole offset.
      - Case ``train_centred`` and ``train_ber`` (unequal edge offsets,
-       one-zone lanes of both edge orders, each target inside its window).
+       one-zone lanes of both edge orders): every target inside its window
+       at ``74c1c8c``, but both cases fail their check of the expected rule
+       (the driver bounds some runs by a placed zone).
        Host tests ``test_one_zone_centred`` and
        ``test_one_zone_without_duty_reference``. Planted row m025 (duty
        offset ignored). I/O budget rows of one-zone lanes.
@@ -513,14 +515,17 @@ changed for each.
      - Host tests ``test_frame_length_late_loss`` and ``test_scan_late_loss``
        at 6,144 and 4,096 symbols, ``test_voided_core_reset`` and
        ``test_voided_target_refused_in_core_reset``. Planted row m028
-       (reading without the lane reset). Case ``train_core_reset`` and
-       ``train_4096``.
+       (reading without the lane reset). Case ``train_4096`` passes, and
+       ``train_core_reset`` repeats 2 or 3 voided readings on every lane with
+       every target inside its window but fails its rule check.
    * - 36
      - A dead lane reads closed at every tap, so it has a zone and no bounded
        run, and the one-zone rule set it to 12 or 92 taps with a margin.
      - low
      - A lane is placed only from an open run at least half a bit wide.
        Otherwise it keeps target 0 and is reported as not trained.
-     - Host test ``test_dead_lane``. Case ``train_centred`` (dead lane 10
-       reported not trained at target 0, its subcarrier's other lanes
-       trained).
+     - Host test ``test_dead_lane``. Case ``train_centred``: dead lane 10
+       reported not trained at target 0 and its subcarrier's other lanes
+       trained, but the subcarrier did not commit again, because the
+       driver's lane resets dropped the lane's disable bit (fixed in the
+       driver, the case not run again).
