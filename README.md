@@ -49,7 +49,7 @@ standards and clock rates are those of release 4.0. `DEVICE_ID` reads
 `0x7D5E0401`.
 
 `make release` ran from a clean clone of `5672dd7` with an empty home folder
-(`runs/release/README.md`, Release 4.1 run). The run did not finish. Under the load of its own side-by-side
+(`runs/release/README.md`, Release 4.1 run), and the run did not finish. Under the load of its own side-by-side
 steps six planted-bug builds and the baseline of the release rows ran out of
 memory and `host_pins` timed out, and the disk then filled, which stopped the
 training cases and seven of the eight place-and-route runs (known issue 31).
@@ -59,14 +59,14 @@ its commit.
 | Check | Result |
 |---|---|
 | Host tests of the driver (`make driver-test`, CI) | 59 passed and 4 expected failures (known issue 25) at `3dc3ba9`, about 400 emulated eyes, both rules, both edge orders, offsets of either sign, dead lanes, voided readings, 6,144, 4,096 and 512 symbols, in about 15 s |
-| Planted training rows in the driver (CI) | m024 to m028 caught by the host tests they name (sign edge only, duty offset ignored, wrong side of the zone, nominal bit, no lane reset), each in about 20 s at `ccc9500` and in the release's CI step |
+| Planted training rows in the driver (CI) | m024 to m028 caught by the host tests they name (sign edge only, duty offset ignored, wrong side of the zone, nominal bit, no lane reset), in the CI step of the release run of `5672dd7` (52 to 207 s each) |
 | Driver cases through the RTL | `driver_bringup` (CI) and `driver_recovery` pass at `5672dd7` (102 s and 114 s), known issue 30 lists what they leave out |
 | Training cases through the driver | Run at `74c1c8c` outside the release: `train_offsets`, `train_duty`, `train_interrupt` and `train_4096` pass. `train_ber` and `train_core_reset` fail only on the expected rule (2 lanes each reported bounded by a placed zone where the model expects one zone), with every target inside its window and the bus judged after training with no other error. `train_centred` fails on the same rule check on 4 lanes and because the driver dropped the dead lane's disable bit, fixed at `3dc3ba9` and not run again (known issue 31) |
 | Write-then-read of `DELAY_TRIM` | `trim_write_read` passes, known issue 27 |
 | Register map from its source | Scratch move of two fields passed the host unit bench and four cases with no other edit (`runs/regmap/README.md`) |
-| Link reset request crossing, seed 1 | Smallest crossing margin 1.408 ns on grade 7 seed 3 of `5672dd7` (`CFLAG` settling), reset requests 2.962 ns against 7.143 ns. At `f29d926` seed 1 the link reset request route fell from 7.828 ns (release 4.0) to 3.771 ns on grade 7 and from 5.583 ns to 3.202 ns on grade 8, smallest margins 1.510 and 1.887 ns against 0.170 and 0.842 ns (run 15 of `runs/pnr/README.md`) |
+| Clock crossings | Smallest crossing margin 1.408 ns on grade 7 seed 3 of `5672dd7` (`CFLAG` settling), reset requests 2.962 ns against 7.143 ns. At `f29d926` seed 1 the link reset request route fell from 7.828 ns (release 4.0) to 3.771 ns on grade 7 and from 5.583 ns to 3.202 ns on grade 8, smallest margins 1.510 and 1.887 ns against 0.170 and 0.842 ns (run 15 of `runs/pnr/README.md`) |
 | Link subcarrier out of context, grade 7 | 169.32, 165.70, 156.37 and 169.89 MHz on seeds 1 to 4 at `f29d926` against 167 MHz (164.20 on seed 4 before), known issue 3 |
-| Delay control routes, seed 1 | 3.803 ns on grade 7 seed 3 of `5672dd7`, 3.548 ns (grade 7) and 3.263 ns (grade 8) on seed 1 of `f29d926`, against 7.998 ns. The flip-flops are not held next to the I/O cells (known issue 26) |
+| Delay control routes | 3.803 ns on grade 7 seed 3 of `5672dd7`, 3.548 ns (grade 7) and 3.263 ns (grade 8) on seed 1 of `f29d926`, against 7.998 ns. The flip-flops are not held next to the I/O cells (known issue 26) |
 | Timing | PNR_RESULT |
 | Bitstreams | BIT_RESULT |
 
