@@ -58,6 +58,7 @@ its commit.
 
 | Check | Result |
 |---|---|
+| CI from a clean clone | Passed in 827 s at `225db16`, 45 cases bit-exact with 99.7% line coverage, 23 of 23 planted rows caught (`runs/ci/README.md`) |
 | Host tests of the driver (`make driver-test`, CI) | 59 passed and 4 expected failures (known issue 25) at `3dc3ba9`, about 400 emulated eyes, both rules, both edge orders, offsets of either sign, dead lanes, voided readings, 6,144, 4,096 and 512 symbols, in about 15 s |
 | Planted training rows in the driver (CI) | m024 to m028 caught by the host tests they name (sign edge only, duty offset ignored, wrong side of the zone, nominal bit, no lane reset), in the CI step of the release run of `5672dd7` (52 to 207 s each) |
 | Driver cases through the RTL | `driver_bringup` (CI) and `driver_recovery` pass at `5672dd7` (102 s and 114 s), known issue 30 lists what they leave out |
@@ -579,13 +580,14 @@ over 28 rows (8.11 ns).
     specification does not fix it. The planted faults of these testbenches
     (`tb/unit/link/mutants.sh`) are run by hand, outside `make unit`,
     `make mutants` and CI.
-22. **CI time.** `.ci/run` took 1,006 s from a clean clone of `4485dfd`
-    while six training cases used six of the 15 cores, over the fifteen
-    minutes aimed at (`runs/ci/README.md`). The planted bugs are the longest
-    chain, and their testbench builds at `-Og` take 15 to 35 GB of memory
-    each, which ran out of memory when the release ran them beside eight
-    place-and-route runs. `make sim` is not part of CI, because the coverage
-    run judges every case that CI runs bit for bit.
+22. **CI time.** `.ci/run` passed in 827 s from a clean clone of `225db16`
+    beside three place-and-route runs, and took 1,006 s at `4485dfd` while
+    six training cases used six of the 15 cores (`runs/ci/README.md`). The
+    planted bugs are the longest chain, and their testbench builds at `-Og`
+    take 15 to 35 GB of memory each, which ran out of memory when the
+    release ran them beside eight place-and-route runs. `make sim` is not
+    part of CI, because the coverage run judges every case that CI runs bit
+    for bit.
 23. **Loss of lock on a line of the other length.** At 3e-2 a lane locked
     at one length loses lock 5.01 frames after the line changes to the
     other length when the line's count runs on, and mostly at 4.01 frames

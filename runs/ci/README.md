@@ -100,3 +100,22 @@ without leading zeros. Every other step passed.
 The planted-bug chain is the longest, and at 1,006 s under that load CI
 is over its fifteen-minute aim. No clean-clone CI run without other load was
 made of the landed commit before it landed.
+
+## Landed candidate, `225db16`
+
+`.ci/run` ran from a clean clone of `225db16` with an empty home folder,
+beside three place-and-route runs, and passed in 827 s ("every step
+passed"), inside the fifteen minutes aimed at. The coverage run judged 45
+cases bit for bit and covered 1,882 of 1,887 lines (99.7%, 6 excluded), and
+the planted bugs ended with "23 of 23 planted bugs caught". Row m023, listed
+as missed, was caught by the host tests in this run, as in the run by hand.
+
+| Step | Time (s) |
+|---|---:|
+| `lint`, `audit`, `regmap-check` | 16, 11, 2 |
+| `driver-check`, `driver-test` | 6, 25 |
+| `unit-core`, `unit-link`, `unit-host`, `unit-delay` | 250, 332, 336, 37 |
+| `model-test` | 433 |
+| `synth`, `isolation`, `pack` | 532, 18, 19 |
+| `coverage` | 581 |
+| `mutants` | 818 |
