@@ -68,8 +68,8 @@ its commit.
 | Clock crossings | Smallest crossing margin 1.408 ns on grade 7 seed 3 of `5672dd7` (`CFLAG` settling), reset requests 2.962 ns against 7.143 ns. At `f29d926` seed 1 the link reset request route fell from 7.828 ns (release 4.0) to 3.771 ns on grade 7 and from 5.583 ns to 3.202 ns on grade 8, smallest margins 1.510 and 1.887 ns against 0.170 and 0.842 ns (run 15 of `runs/pnr/README.md`) |
 | Link subcarrier out of context, grade 7 | 169.32, 165.70, 156.37 and 169.89 MHz on seeds 1 to 4 at `f29d926` against 167 MHz (164.20 on seed 4 before), known issue 3 |
 | Delay control routes | 3.803 ns on grade 7 seed 3 of `5672dd7`, 3.548 ns (grade 7) and 3.263 ns (grade 8) on seed 1 of `f29d926`, against 7.998 ns. The flip-flops are not held next to the I/O cells (known issue 26) |
-| Timing | PNR_RESULT |
-| Bitstreams | BIT_RESULT |
+| Timing of `5672dd7`, every clock met with no hold violation | Grade 7 seed 3 in the release run and seed 1 run after it: slowest `core_clk` 142.07 MHz (0.653 ns), slowest `link_clk` 140.23 MHz, `out_clk` 152.65 MHz on seed 1. Grade 8 seeds 1 and 3 run after it: slowest `core_clk` 155.28 MHz, slowest `link_clk` 161.73 MHz. Seeds 2 and 4 of both grades and seed 3 of grade 8 in the release were lost to the full disk |
+| Bitstreams and routed checks | Grade 7 seed 3 SHA-256 `f35a9462ae46ed7e14f93457b72f3980ddbd6bb8fac267835f28b5ed2cfb25ab`, grade 8 seed 3 `f6dd2d3ecb29950e2243affe4e6fc4c050ac5b86050c99590d698218778e2da2`, not kept, Yosys 0.69, nextpnr 0.11.1, Verilator 5.046. Crossings (386), I/O budget (19 margins, one-zone margins 0.2675 and 0.2175 ns) and reset reach passed on both. Seed 1 bitstreams were not packed |
 
 ### Release 4.0
 

@@ -39,7 +39,25 @@ Grade 7 seed 3 of `5672dd7` (`release41_g7_s3.png`):
 
 Hold violations reported by nextpnr: 0.
 
-PNR_RERUN
+After the stop, grade 7 seed 1 and grade 8 seeds 1 and 3 were placed and
+routed again from the release clone's netlist, three side by side. All met
+every clock with no hold violation (MHz):
+
+| Clock | Target | g7 s1 | g7 s3 | g8 s1 | g8 s3 |
+|---|---:|---:|---:|---:|---:|
+| `core_clk` | 130.01 | 142.07 | 143.37 | 161.21 | 155.28 |
+| `link_clk[0]` | 125.03 | 155.47 | 155.13 | 178.19 | 163.80 |
+| `link_clk[1]` | 125.03 | 153.21 | 147.75 | 161.73 | 167.45 |
+| `link_clk[2]` | 125.03 | 146.43 | 151.65 | 171.70 | 176.52 |
+| `link_clk[3]` | 125.03 | 140.23 | 140.75 | 173.37 | 172.00 |
+| `out_clk` | 140.02 | 152.65 | 169.29 | 192.60 | 201.94 |
+
+On seed 3 of both grades `make crossings`, `io-budget`, `reset-reach` and
+`bit` passed: smallest crossing margins 1.408 ns (grade 7) and 1.604 ns
+(grade 8), both on `CFLAG` settling. Bitstream SHA-256: grade 7 seed 3
+`f35a9462ae46ed7e14f93457b72f3980ddbd6bb8fac267835f28b5ed2cfb25ab`, grade 8
+seed 3 `f6dd2d3ecb29950e2243affe4e6fc4c050ac5b86050c99590d698218778e2da2`
+(`release41_g8_s3.png`). Seeds 2 and 4 were not run again.
 
 ## Training cases through the driver, run outside the release
 
