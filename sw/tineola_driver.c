@@ -622,53 +622,60 @@ static int middle2(const crossing *item)
   return item->first + item->next - 1;
 }
 
-/* Bounded rule: the widest open run with both edges' zones placed at both
-   ends inside the range */
+/* Bounded rule: the widest open run between two crossings that were read,
+   with the zones of the edge without the sign placed at both ends. A run
+   with no crossing read at one end is left to the one-zone rule, because an
+   end placed one bit from the only crossing carries the spread of the step
+   over that bit. */
 static int place_bounded(const tineola_lane_scan *scan, const crossing *list, int count, int bit,
                          tineola_lane_training *lane)
 {
   int best_low = NO_TAP;
   int best_high = NO_TAP;
+  int best_placed = 0;
   int low;
   int high;
   int other_zone;
+  int placed;
   int i;
 
-  for (i = -1; i < count; i++) {
+  for (i = 0; i + 1 < count; i++) {
     /* bound the run after crossing i by the sign edge */
-    low = i >= 0 ? list[i].next : NO_TAP;
-    high = scan->top + 1;
-    if (i + 1 < count && list[i + 1].first != NO_TAP)
-      high = list[i + 1].first - 1;
+    low = list[i].next;
+    high = list[i + 1].first - 1;
+    placed = 0;
+    if (low == NO_TAP)
+      continue;
 
     /* place the zones of the edge without the sign */
-    if (i < 0) {
-      if (count > 0 && is_closed(&list[0]) && list[0].next != NO_TAP && list[0].next - bit > scan->low)
-        low = list[0].next - bit;
-    } else if (low != NO_TAP && !is_closed(&list[i])) {
+    if (!is_closed(&list[i])) {
       if (i > 0 && is_closed(&list[i - 1]) && list[i - 1].next != NO_TAP)
         low = list[i - 1].next + bit;
-      else if (i + 1 < count && is_closed(&list[i + 1]) && list[i + 1].next != NO_TAP)
+      else if (is_closed(&list[i + 1]) && list[i + 1].next != NO_TAP)
         low = list[i + 1].next - bit;
       else
         low = list[i].first + WIDEST_ZONE_TAPS;
+      placed = 1;
     }
     other_zone = NO_TAP;
-    if (i >= 0 && list[i].first != NO_TAP)
+    if (list[i].first != NO_TAP)
       other_zone = list[i].first + bit;
     else if (i + 2 < count && list[i + 2].first != NO_TAP)
       other_zone = list[i + 2].first - bit;
-    if (other_zone == NO_TAP && !(i + 1 < count && is_closed(&list[i + 1])))
+    if (other_zone == NO_TAP && !is_closed(&list[i + 1]))
       continue;
-    if (other_zone != NO_TAP && other_zone - 1 < high)
+    if (other_zone != NO_TAP && other_zone - 1 < high) {
       high = other_zone - 1;
+      placed = 1;
+    }
 
     /* a centre only between bounds inside the range */
-    if (low == NO_TAP || high > scan->top || high < low)
+    if (high > scan->top || high < low)
       continue;
     if (best_low == NO_TAP || high - low > best_high - best_low) {
       best_low = low;
       best_high = high;
+      best_placed = placed;
     }
   }
   if (best_low == NO_TAP)
@@ -680,6 +687,7 @@ static int place_bounded(const tineola_lane_scan *scan, const crossing *list, in
   lane->margin = (int16_t)(lane->target - best_low < best_high - lane->target ? lane->target - best_low
                                                                               : best_high - lane->target);
   lane->rule = TINEOLA_RULE_BOUNDED;
+  lane->placed_end = (uint8_t)best_placed;
   return 1;
 }
 

@@ -68,7 +68,9 @@ enum tineola_tap {
 };
 
 /* Margin is in taps from the target to the nearest zone of either clock
-   edge as the rule places the zones, before the budget's charges. */
+   edge as the rule places the zones, before the budget's charges.
+   placed_end is 1 for a bounded lane whose run ends at a zone of the edge
+   without the sign that was placed rather than read. */
 typedef struct tineola_lane_training {
   int8_t target;
   uint8_t rule;
@@ -77,6 +79,7 @@ typedef struct tineola_lane_training {
   int16_t high_end;
   uint16_t readings;
   uint16_t voided;
+  uint8_t placed_end;
 } tineola_lane_training;
 
 /* bit_taps is the bit in taps that placed the one-zone lanes, measured or

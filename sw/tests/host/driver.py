@@ -31,7 +31,7 @@ class Config(ctypes.Structure):
 class LaneTraining(ctypes.Structure):
     _fields_ = [("target", ctypes.c_int8), ("rule", ctypes.c_uint8), ("margin", ctypes.c_int16),
                 ("low_end", ctypes.c_int16), ("high_end", ctypes.c_int16),
-                ("readings", ctypes.c_uint16), ("voided", ctypes.c_uint16)]
+                ("readings", ctypes.c_uint16), ("voided", ctypes.c_uint16), ("placed_end", ctypes.c_uint8)]
 
 
 class Training(ctypes.Structure):

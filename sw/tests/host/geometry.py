@@ -133,15 +133,13 @@ def open_runs(states):
 def expected_rules(eye, bit_offset):
     """Rules that the readings of a lane allow, the first of them the one expected.
 
-    A run counts as bounded also where a zone of the edge without the sign,
-    placed one bit from a crossing that was read, bounds it inside the range.
-    The bit is the eye's own or the nominal one, because the driver measures
-    it only where some lane shows two like crossings.
+    A run is bounded only between two crossings that were read. A run that
+    a zone placed one bit from the only crossing would bound is left to the
+    one-zone rule.
     """
     states = [tap_state(eye, offset, bit_offset) for offset in offsets()]
     zones = crossings(states)
     runs = open_runs(states)
-    bits = {round(eye.bit_taps()), NOMINAL_BIT_TAPS}
     if not zones or not any(last - first + 1 >= HALF_BIT_TAPS for first, last, _, _ in runs):
         return [RULE_NOT_TRAINED]
     if any(below and above and below.complete and above.complete for _, _, below, above in runs):
@@ -149,10 +147,7 @@ def expected_rules(eye, bit_offset):
     if any(below and above for _, _, below, above in runs):
         return [RULE_ONE_ZONE, RULE_BOUNDED]
     if any(zone.complete for zone in zones):
-        placed = any(zone.complete and (zone.first + bit - 1 <= OFFSET_HIGH
-                                        or (zone.last >= zone.first and zone.last + 1 - bit > OFFSET_LOW))
-                     for zone in zones for bit in bits)
-        return [RULE_ONE_ZONE, RULE_BOUNDED] if placed else [RULE_ONE_ZONE]
+        return [RULE_ONE_ZONE]
     return [RULE_ONE_ZONE, RULE_NOT_TRAINED]
 
 

@@ -29,6 +29,7 @@ int main(void)
   SHOW(tineola_lane_training, high_end);
   SHOW(tineola_lane_training, readings);
   SHOW(tineola_lane_training, voided);
+  SHOW(tineola_lane_training, placed_end);
   SHOW(tineola_training, bit_taps);
   SHOW(tineola_training, bit_measured);
   SHOW(tineola_training, duty_measured);
