@@ -149,6 +149,14 @@ both edges, so each edge sits half the duty-cycle offset away from the
 middle of its own eye. Its placement error is half a step plus the spread of
 a step.
 
+A bounded lane whose run ends at a crossing of no width has the zone of
+its other edge placed rather than read. Placed one bit from a neighbouring
+closed crossing, that end carries the spread of the step over the bit, 0.400
+ns, and the centre half of it, so the lane is charged the one-zone placement
+error below. Placed at the widest assumed zone, the end is off by the
+amount by which the jitter falls short of its assumed figure, which the
+jitter term already charges.
+
 A one-zone lane carries two further errors. Half a bit is counted in
 nominal taps, so the spread of the step accumulates over 40 taps, 0.200 ns.
 The driver uses a measured bit spacing when any lane shows two zones of one
@@ -174,6 +182,9 @@ budget charges the whole offset in place of its half.
    * - Hold
      - 1.000 - 0.050 duty - 0.150 jitter - 0.0175 placement - 0.320 device
      - 0.4625 ns
+   * - Bounded lane with a placed end, setup or hold
+     - 1.000 - 0.050 duty - 0.150 jitter - 0.2125 placement - 0.320 device
+     - 0.2675 ns
    * - One-zone lane, setup or hold, offset measured
      - 1.000 - 0.050 duty - 0.150 jitter - 0.2125 placement - 0.320 device
      - 0.2675 ns

@@ -258,8 +258,8 @@ Every lane is placed by one of three rules.
      - Applies to
      - Target
    * - Bounded run
-     - A lane with an open run bounded at both ends by crossings read or
-       placed inside the range
+     - A lane with an open run between two crossings that were read inside
+       the range
      - The centre of the widest such run, with the zones of both edges
        placed as the release 4.0 procedure places them
    * - One zone
@@ -271,6 +271,16 @@ Every lane is placed by one of three rules.
      - A lane with no crossing or no open run of half a bit, such as a dead
        lane that reads closed at every tap
      - 0, the load value
+
+A run with a crossing read at one end only is not bounded, even where a zone
+placed one bit from that crossing lies inside the range. Such an end carries
+the spread of the step over the bit, as a one-zone placement does, so the
+lane is placed by the one-zone rule and budgeted as one. Inside a bounded
+run, the zone of the edge that does not carry the sign is read at a closed
+crossing. At a crossing of no width it is placed, one bit from a
+neighbouring closed crossing or at the widest assumed zone, and the driver
+reports such a lane as bounded with a placed end. The I/O budget gives a
+margin for each of the cases (:doc:`io_timing`).
 
 The bit is 80 taps at the nominal step, or the measured spacing of two zones
 of one edge where any lane of the device shows them in range, and that
