@@ -606,6 +606,11 @@ static int find_crossings(tineola_context *context, unsigned lane, crossing list
   return count;
 }
 
+static int magnitude(int value)
+{
+  return value < 0 ? -value : value;
+}
+
 static int is_closed(const crossing *item)
 {
   return item->first == NO_TAP || item->first != item->next;
@@ -622,14 +627,37 @@ static int middle2(const crossing *item)
   return item->first + item->next - 1;
 }
 
+/* Taps by which the zones of a closed crossing reach past its closed taps.
+   When the edge without the sign crosses first, the lane reads closed only
+   where both edges are in their zones, so each zone reaches one duty offset
+   beyond the closed taps on its own side. The rotation parity names the edge
+   that carries the sign, and the sign of the duty offset was measured with
+   the same parity, so the order needs no assumption about which parity is
+   the rising edge. */
+static int zone_overhang(const crossing *item, int duty)
+{
+  int sign_even;
+
+  if (!duty || !is_closed(item))
+    return 0;
+  if (item->before != TINEOLA_TAP_UNKNOWN)
+    sign_even = item->before == TINEOLA_TAP_OPEN_EVEN;
+  else if (item->after != TINEOLA_TAP_UNKNOWN)
+    sign_even = item->after == TINEOLA_TAP_OPEN_ODD;
+  else
+    return 0;
+  return sign_even == (duty > 0) ? 0 : magnitude(duty);
+}
+
 /* Bounded rule: the widest open run between two crossings that were read,
    with the zones of the edge without the sign placed at both ends. A run
    with no crossing read at one end is left to the one-zone rule, because an
    end placed one bit from the only crossing carries the spread of the step
    over that bit. */
-static int place_bounded(const tineola_lane_scan *scan, const crossing *list, int count, int bit,
+static int place_bounded(const tineola_lane_scan *scan, const crossing *list, int count, int bit, int duty,
                          tineola_lane_training *lane)
 {
+  int overhang;
   int best_low = NO_TAP;
   int best_high = NO_TAP;
   int best_placed = 0;
@@ -646,6 +674,18 @@ static int place_bounded(const tineola_lane_scan *scan, const crossing *list, in
     placed = 0;
     if (low == NO_TAP)
       continue;
+
+    /* extend closed crossings of the other edge order by the duty offset */
+    overhang = zone_overhang(&list[i], duty);
+    if (overhang) {
+      low += overhang;
+      placed = 1;
+    }
+    overhang = zone_overhang(&list[i + 1], duty);
+    if (overhang) {
+      high -= overhang;
+      placed = 1;
+    }
 
     /* place the zones of the edge without the sign */
     if (!is_closed(&list[i])) {
@@ -691,11 +731,6 @@ static int place_bounded(const tineola_lane_scan *scan, const crossing *list, in
   return 1;
 }
 
-static int magnitude(int value)
-{
-  return value < 0 ? -value : value;
-}
-
 /* Whether an open run holds half a bit and a target inside the range */
 static int side_holds(const tineola_lane_scan *scan, int low, int high, int target2, int bit)
 {
@@ -739,6 +774,8 @@ static int place_one_zone(const tineola_lane_scan *scan, const crossing *list, i
       continue;
 
     /* middle of both edges' zones, in half taps */
+    zone_low -= 2 * zone_overhang(item, duty);
+    zone_high += 2 * zone_overhang(item, duty);
     if (!is_closed(item)) {
       zone_high += 2 * zone;
       sign_rising = item->before == TINEOLA_TAP_OPEN_EVEN;
@@ -1015,7 +1052,7 @@ int tineola_train(tineola_context *context, uint16_t lane_mask, tineola_training
     if (count[lane]) {
       find_crossings(context, lane, list);
       duty = training->duty_taps[lane / 4u];
-      if (!place_bounded(&context->scan[lane], list, count[lane], bit, trained))
+      if (!place_bounded(&context->scan[lane], list, count[lane], bit, duty, trained))
         place_one_zone(&context->scan[lane], list, count[lane], bit, duty, zone[lane / 4u], trained);
     }
     if (trained->rule == TINEOLA_RULE_NOT_TRAINED) {

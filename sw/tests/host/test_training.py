@@ -127,10 +127,6 @@ def test_bounded_eyes(bring_up, seed):
     report(judge(device, training, rules=rules))
 
 
-@pytest.mark.xfail(strict=True, reason="a closed crossing where the edge without the sign crosses first (a duty "
-                   "offset a little smaller than the zone) is taken as one where the sign edge crosses first, so "
-                   "the run above it starts while the old sign edge is still in its zone, the centre lands half "
-                   "the duty offset low and the reported margin is too large by the whole offset")
 @pytest.mark.parametrize("jitter_ps,duty_ps", [(450, 420), (450, -420), (600, 500)])
 def test_bounded_duty_just_inside_the_zone(bring_up, jitter_ps, duty_ps):
     eyes = [centred(44 + 4 * k, duty_ps, jitter_ps) for _ in range(4) for k in range(4)]
