@@ -893,10 +893,10 @@ static void measure_duty(const crossing *list, int count, int bit, edge_sums *su
   }
 }
 
-/* Write the targets and let the subcarriers commit again */
-static int settle_lanes(tineola_context *context, uint16_t lane_mask, const int8_t target[TINEOLA_LANES])
+/* Write the targets and let the given subcarriers commit again */
+static int settle_lanes(tineola_context *context, uint16_t lane_mask, const int8_t target[TINEOLA_LANES],
+                        uint8_t subcarriers)
 {
-  uint8_t subcarriers = lanes_to_subcarriers(lane_mask);
   uint8_t waiting = subcarriers;
   uint64_t deadline;
   uint32_t status;
@@ -984,7 +984,8 @@ int tineola_train(tineola_context *context, uint16_t lane_mask, tineola_training
   int bit;
   int duty;
   int result;
-  int placed;
+  uint8_t commit;
+  uint16_t whole;
   unsigned lane;
   unsigned s;
 
@@ -1041,7 +1042,6 @@ int tineola_train(tineola_context *context, uint16_t lane_mask, tineola_training
   }
 
   /* place every lane */
-  placed = 1;
   for (lane = 0; lane < TINEOLA_LANES; lane++) {
     tineola_lane_training *trained = &training->lane[lane];
 
@@ -1057,17 +1057,30 @@ int tineola_train(tineola_context *context, uint16_t lane_mask, tineola_training
     }
     if (trained->rule == TINEOLA_RULE_NOT_TRAINED) {
       trained->target = 0;
-      placed = 0;
+      training->untrained |= (uint16_t)(1u << lane);
     }
     target[lane] = trained->target;
   }
 
-  result = settle_lanes(context, lane_mask, target);
+  /* a subcarrier commits again only when its untrained lanes are disabled */
+  commit = lanes_to_subcarriers(lane_mask);
+  for (lane = 0; lane < TINEOLA_LANES; lane++)
+    if (((training->untrained >> lane) & 1u) && !(context->lane_control[lane] & TINEOLA_LANE_CONTROL_DISABLE_MASK))
+      commit &= (uint8_t)~(1u << (lane / 4u));
+  result = settle_lanes(context, lane_mask, target, commit);
   reg_write(context, TINEOLA_REG_CONTROL, context->control);
   training->elapsed_us = (uint32_t)(now_us(context) - start);
-  if (!placed)
+
+  /* a whole failure, else the lanes left untrained */
+  whole = (uint16_t)(lane_mask & ~ranged);
+  for (lane = 0; lane < TINEOLA_LANES; lane++)
+    if (((lane_mask >> lane) & 1u) && context->scan[lane].voided > MAX_VOIDED)
+      whole |= (uint16_t)(1u << lane);
+  if (whole || lanes_to_subcarriers((uint16_t)(lane_mask & ~training->untrained)) != lanes_to_subcarriers(lane_mask))
     return TINEOLA_FAILED;
-  return result;
+  if (result != TINEOLA_OK)
+    return result;
+  return training->untrained ? TINEOLA_PARTIAL : TINEOLA_OK;
 }
 
 /* Partial tap scan */
@@ -1101,7 +1114,7 @@ int tineola_scan_taps(tineola_context *context, uint16_t lane_mask, int8_t low, 
     if (((lane_mask >> lane) & 1u) && context->scan[lane].voided > MAX_VOIDED)
       result = TINEOLA_FAILED;
 
-  if (settle_lanes(context, lane_mask, before) != TINEOLA_OK && result == TINEOLA_OK)
+  if (settle_lanes(context, lane_mask, before, lanes_to_subcarriers(lane_mask)) != TINEOLA_OK && result == TINEOLA_OK)
     result = TINEOLA_TIMEOUT;
   reg_write(context, TINEOLA_REG_CONTROL, context->control);
   return result;

@@ -28,6 +28,7 @@ typedef struct tineola_hooks {
 
 enum tineola_result {
   TINEOLA_OK = 0,
+  TINEOLA_PARTIAL = 1,
   TINEOLA_TIMEOUT = -1,
   TINEOLA_NO_DEVICE = -2,
   TINEOLA_BAD_ARGUMENT = -3,
@@ -82,7 +83,8 @@ typedef struct tineola_lane_training {
   uint8_t placed_end;
 } tineola_lane_training;
 
-/* bit_taps is the bit in taps that placed the one-zone lanes, measured or
+/* untrained lists the lanes of the mask left at target 0. bit_taps is the
+   bit in taps that placed the one-zone lanes, measured or
    nominal. duty_taps is the per-subcarrier duty-cycle offset in taps, signed
    as the falling edge's zone lies above (+) or below (-) the rising edge's. */
 typedef struct tineola_training {
@@ -93,6 +95,7 @@ typedef struct tineola_training {
   int16_t duty_taps[TINEOLA_SUBCARRIERS];
   uint32_t steps;
   uint32_t elapsed_us;
+  uint16_t untrained;
 } tineola_training;
 
 /* Readings of a partial scan, indexed by tap - low */

@@ -11,7 +11,7 @@ READ = ctypes.CFUNCTYPE(ctypes.c_uint32, ctypes.c_void_p, ctypes.c_uint16)
 WRITE = ctypes.CFUNCTYPE(None, ctypes.c_void_p, ctypes.c_uint16, ctypes.c_uint32)
 WAIT = ctypes.CFUNCTYPE(ctypes.c_uint64, ctypes.c_void_p, ctypes.c_uint32)
 
-OK, TIMEOUT, NO_DEVICE, BAD_ARGUMENT, FAILED = 0, -1, -2, -3, -4
+OK, PARTIAL, TIMEOUT, NO_DEVICE, BAD_ARGUMENT, FAILED = 0, 1, -1, -2, -3, -4
 
 
 class Hooks(ctypes.Structure):
@@ -38,7 +38,7 @@ class Training(ctypes.Structure):
     _fields_ = [("lane", LaneTraining * LANES), ("bit_taps", ctypes.c_uint16),
                 ("bit_measured", ctypes.c_uint8), ("duty_measured", ctypes.c_uint8),
                 ("duty_taps", ctypes.c_int16 * SUBCARRIERS), ("steps", ctypes.c_uint32),
-                ("elapsed_us", ctypes.c_uint32)]
+                ("elapsed_us", ctypes.c_uint32), ("untrained", ctypes.c_uint16)]
 
 
 class Scan(ctypes.Structure):

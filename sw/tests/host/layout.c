@@ -36,6 +36,7 @@ int main(void)
   SHOW(tineola_training, duty_taps);
   SHOW(tineola_training, steps);
   SHOW(tineola_training, elapsed_us);
+  SHOW(tineola_training, untrained);
   SHOW(tineola_scan, low);
   SHOW(tineola_scan, high);
   SHOW(tineola_scan, state);
