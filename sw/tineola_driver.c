@@ -21,6 +21,7 @@
 #define STEP_VOID 0xFFu
 #define STEP_OUTSIDE 0xFEu
 #define MAX_CROSSINGS 16
+#define COUNTER_ATTEMPTS 4u
 #define STICKY_MASK                                                                                \
   (TINEOLA_LANE_STATUS_OVERFLOW_MASK | TINEOLA_LANE_STATUS_MISMATCH_MASK |                         \
    TINEOLA_LANE_STATUS_LOCK_LOST_MASK | TINEOLA_LANE_STATUS_SLIP_MASK)
@@ -54,6 +55,25 @@ static uint64_t now_us(tineola_context *context)
 static uint64_t pause_us(tineola_context *context, uint32_t microseconds)
 {
   return context->hooks.wait_us(context->hooks.user, microseconds);
+}
+
+/* Whether a deadline has passed. A timed procedure asks before each access,
+   so it ends no later than one access past its limit. */
+static int expired(tineola_context *context, uint64_t deadline)
+{
+  return now_us(context) >= deadline;
+}
+
+/* Wait, cut to the time left, and say whether time is left after it */
+static int pause_within(tineola_context *context, uint64_t deadline, uint32_t microseconds)
+{
+  uint64_t now = now_us(context);
+
+  if (now >= deadline)
+    return 0;
+  if (microseconds > deadline - now)
+    microseconds = (uint32_t)(deadline - now);
+  return pause_us(context, microseconds) < deadline;
 }
 
 static int8_t trim_offset(uint32_t value)
@@ -178,10 +198,12 @@ int tineola_power_up(tineola_context *context, const tineola_config *config, uin
   /* wait for the core */
   deadline = now_us(context) + timeout_us;
   for (;;) {
+    if (expired(context, deadline))
+      return TINEOLA_NO_DEVICE;
     value = reg_read(context, TINEOLA_REG_DEVICE_ID);
     if (TINEOLA_FIELD_GET(value, DEVICE_ID_DESIGN) == TINEOLA_DEVICE_ID_DESIGN_RESET)
       break;
-    if (pause_us(context, 10u) >= deadline)
+    if (!pause_within(context, deadline, 10u))
       return TINEOLA_NO_DEVICE;
   }
 
@@ -230,9 +252,8 @@ int tineola_power_up(tineola_context *context, const tineola_config *config, uin
 /* Targets */
 
 static int wait_targets(tineola_context *context, uint16_t lane_mask, const int8_t target[TINEOLA_LANES],
-                        uint32_t timeout_us)
+                        uint64_t deadline)
 {
-  uint64_t deadline = now_us(context) + timeout_us;
   uint16_t pending = lane_mask;
   uint32_t value;
   unsigned lane;
@@ -241,6 +262,8 @@ static int wait_targets(tineola_context *context, uint16_t lane_mask, const int8
     for (lane = 0; lane < TINEOLA_LANES; lane++) {
       if (!((pending >> lane) & 1u))
         continue;
+      if (expired(context, deadline))
+        return TINEOLA_TIMEOUT;
       value = reg_read(context, tineola_reg_delay_trim(lane));
       if (value & TINEOLA_DELAY_TRIM_BUSY_MASK)
         continue;
@@ -251,7 +274,7 @@ static int wait_targets(tineola_context *context, uint16_t lane_mask, const int8
     }
     if (!pending)
       return TINEOLA_OK;
-    if (pause_us(context, poll_us(context)) >= deadline)
+    if (!pause_within(context, deadline, poll_us(context)))
       return TINEOLA_TIMEOUT;
   }
 }
@@ -259,14 +282,20 @@ static int wait_targets(tineola_context *context, uint16_t lane_mask, const int8
 int tineola_set_targets(tineola_context *context, uint16_t lane_mask, const int8_t target[TINEOLA_LANES],
                         uint32_t timeout_us)
 {
+  uint64_t deadline;
   unsigned lane;
 
   if (!context || !target)
     return TINEOLA_BAD_ARGUMENT;
-  for (lane = 0; lane < TINEOLA_LANES; lane++)
-    if ((lane_mask >> lane) & 1u)
-      reg_write(context, tineola_reg_delay_trim(lane), TINEOLA_FIELD_SET(DELAY_TRIM_TARGET, (uint8_t)target[lane]));
-  return wait_targets(context, lane_mask, target, timeout_us);
+  deadline = now_us(context) + timeout_us;
+  for (lane = 0; lane < TINEOLA_LANES; lane++) {
+    if (!((lane_mask >> lane) & 1u))
+      continue;
+    if (expired(context, deadline))
+      return TINEOLA_TIMEOUT;
+    reg_write(context, tineola_reg_delay_trim(lane), TINEOLA_FIELD_SET(DELAY_TRIM_TARGET, (uint8_t)target[lane]));
+  }
+  return wait_targets(context, lane_mask, target, deadline);
 }
 
 /* One reading of every active lane */
@@ -899,12 +928,21 @@ static int settle_lanes(tineola_context *context, uint16_t lane_mask, const int8
 {
   uint8_t waiting = subcarriers;
   uint64_t deadline;
+  uint64_t start;
+  uint64_t now;
   uint32_t status;
   unsigned lane;
   unsigned s;
   int result;
 
-  result = tineola_set_targets(context, lane_mask, target, tineola_frame_us(context, 2u) + 50u);
+  /* Allow two frames for the walks and, for a round of reads of the lanes,
+     as long as their writes took. */
+  start = now_us(context);
+  for (lane = 0; lane < TINEOLA_LANES; lane++)
+    if ((lane_mask >> lane) & 1u)
+      reg_write(context, tineola_reg_delay_trim(lane), TINEOLA_FIELD_SET(DELAY_TRIM_TARGET, (uint8_t)target[lane]));
+  now = now_us(context);
+  result = wait_targets(context, lane_mask, target, 2u * now - start + tineola_frame_us(context, 2u) + 50u);
 
   /* restart acquisition at the new targets */
   for (lane = 0; lane < TINEOLA_LANES; lane++)
@@ -1134,21 +1172,18 @@ int tineola_arm(tineola_context *context)
   return TINEOLA_OK;
 }
 
-int tineola_wait_committed(tineola_context *context, uint8_t subcarrier_mask, uint32_t timeout_us)
+static int wait_commit(tineola_context *context, uint8_t subcarrier_mask, uint64_t deadline)
 {
-  uint64_t deadline;
-  uint8_t waiting;
+  uint8_t waiting = subcarrier_mask;
   uint32_t status;
   unsigned s;
 
-  if (!context || (subcarrier_mask & ~0xFu))
-    return TINEOLA_BAD_ARGUMENT;
-  waiting = subcarrier_mask;
-  deadline = now_us(context) + timeout_us;
   for (;;) {
     for (s = 0; s < TINEOLA_SUBCARRIERS; s++) {
       if (!((waiting >> s) & 1u))
         continue;
+      if (expired(context, deadline))
+        return TINEOLA_TIMEOUT;
       status = reg_read(context, tineola_reg_sc_status(s));
       track_commit(context, s, status);
       if (status & TINEOLA_SC_STATUS_COMMITTED_MASK)
@@ -1156,9 +1191,16 @@ int tineola_wait_committed(tineola_context *context, uint8_t subcarrier_mask, ui
     }
     if (!waiting)
       return TINEOLA_OK;
-    if (pause_us(context, poll_us(context)) >= deadline)
+    if (!pause_within(context, deadline, poll_us(context)))
       return TINEOLA_TIMEOUT;
   }
+}
+
+int tineola_wait_committed(tineola_context *context, uint8_t subcarrier_mask, uint32_t timeout_us)
+{
+  if (!context || (subcarrier_mask & ~0xFu))
+    return TINEOLA_BAD_ARGUMENT;
+  return wait_commit(context, subcarrier_mask, now_us(context) + timeout_us);
 }
 
 int tineola_service_interrupt(tineola_context *context, tineola_events *events)
@@ -1236,26 +1278,39 @@ int tineola_set_disable_mask(tineola_context *context, uint16_t disable_mask)
 
 int tineola_change_mode(tineola_context *context, uint16_t frame_length, uint32_t timeout_us)
 {
-  int result;
+  uint64_t deadline;
+  unsigned lane;
 
   if (!context || frame_length < TINEOLA_FRAME_LENGTH_VALUE_MIN || frame_length > TINEOLA_FRAME_LENGTH_VALUE_MAX ||
       frame_length % TINEOLA_FRAME_LENGTH_VALUE_STEP)
     return TINEOLA_BAD_ARGUMENT;
+  deadline = now_us(context) + timeout_us;
 
   /* qualification time of the product modes first */
+  if (expired(context, deadline))
+    return TINEOLA_TIMEOUT;
   if (frame_length == 4096u)
     reg_write(context, TINEOLA_REG_QUALIFY_TIME, 400u);
   else if (frame_length == 6144u)
     reg_write(context, TINEOLA_REG_QUALIFY_TIME, 750u);
+  if (expired(context, deadline))
+    return TINEOLA_TIMEOUT;
   reg_write(context, TINEOLA_REG_FRAME_LENGTH, frame_length);
   context->frame_length = frame_length;
   context->committed = 0;
 
-  /* the restart takes 400 ns, so no later read sees the old commit */
-  pause_us(context, 1u);
-  result = tineola_wait_committed(context, 0xFu, timeout_us);
-  clear_sticky(context, 0xFFFFu, TINEOLA_LANE_STATUS_LOCK_LOST_MASK);
-  return result;
+  /* The restart takes 400 ns and its reports cross in under 1 us, so after
+     2 us no read sees the old commit and every loss of lock it caused is
+     latched. Clear those with blind writes, because a read of every lane
+     first would double the accesses that the limit must hold. */
+  if (!pause_within(context, deadline, 2u))
+    return TINEOLA_TIMEOUT;
+  for (lane = 0; lane < TINEOLA_LANES; lane++) {
+    if (expired(context, deadline))
+      return TINEOLA_TIMEOUT;
+    reg_write(context, tineola_reg_lane_status(lane), TINEOLA_LANE_STATUS_LOCK_LOST_MASK);
+  }
+  return wait_commit(context, 0xFu, deadline);
 }
 
 /* Tick and check word comparison */
@@ -1283,9 +1338,13 @@ int tineola_compare_check_words(tineola_context *context, uint16_t lane_mask, ui
   deadline = now_us(context) + timeout_us;
 
   for (;;) {
-    for (s = 0; s < TINEOLA_SUBCARRIERS; s++)
-      if ((subcarriers >> s) & 1u)
-        track_commit(context, s, reg_read(context, tineola_reg_sc_status(s)));
+    for (s = 0; s < TINEOLA_SUBCARRIERS; s++) {
+      if (!((subcarriers >> s) & 1u))
+        continue;
+      if (expired(context, deadline))
+        goto out_of_time;
+      track_commit(context, s, reg_read(context, tineola_reg_sc_status(s)));
+    }
 
     missing = 0;
     for (lane = 0; lane < TINEOLA_LANES; lane++) {
@@ -1297,7 +1356,11 @@ int tineola_compare_check_words(tineola_context *context, uint16_t lane_mask, ui
         continue;
 
       /* a pair is two valid words of one sequence */
+      if (expired(context, deadline))
+        goto out_of_time;
       in_word = reg_read(context, tineola_reg_in_check(lane));
+      if (expired(context, deadline))
+        goto out_of_time;
       out_word = reg_read(context, tineola_reg_out_check(lane));
       if (!(in_word & out_word & TINEOLA_IN_CHECK_VALID_MASK))
         continue;
@@ -1320,10 +1383,15 @@ int tineola_compare_check_words(tineola_context *context, uint16_t lane_mask, ui
         check->mismatched |= (uint16_t)(1u << lane);
       }
     }
-    if (!missing || pause_us(context, poll_us(context)) >= deadline)
+    if (!missing || !pause_within(context, deadline, poll_us(context)))
       break;
   }
 
+out_of_time:
+  missing = 0;
+  for (lane = 0; lane < TINEOLA_LANES; lane++)
+    if (((lane_mask >> lane) & 1u) && check->pairs[lane] < intervals)
+      missing |= (uint16_t)(1u << lane);
   if (check->mismatched)
     return TINEOLA_FAILED;
   return missing ? TINEOLA_TIMEOUT : TINEOLA_OK;
@@ -1331,13 +1399,43 @@ int tineola_compare_check_words(tineola_context *context, uint16_t lane_mask, ui
 
 /* Counters */
 
+/* Whether a check word kept its label over a lane's reads. A word may take
+   the label of the tick in force during them, because it is latched up to
+   3,000 core cycles after the tick that the counters were latched on. */
+static int label_held(uint32_t start, uint32_t end, uint8_t tick)
+{
+  uint32_t label = TINEOLA_IN_CHECK_SEQUENCE_MASK | TINEOLA_IN_CHECK_VALID_MASK;
+
+  if ((start & label) == (end & label))
+    return 1;
+  return (end & TINEOLA_IN_CHECK_VALID_MASK) && TINEOLA_FIELD_GET(end, IN_CHECK_SEQUENCE) == tick;
+}
+
+/* Wait for TICK_COUNT to leave a value. Polled with a short pause, because
+   the lane's reads that follow must fit in what is left of the interval. */
+static int wait_tick(tineola_context *context, uint8_t tick, uint64_t deadline)
+{
+  for (;;) {
+    if (expired(context, deadline))
+      return TINEOLA_TIMEOUT;
+    if ((uint8_t)TINEOLA_FIELD_GET(reg_read(context, TINEOLA_REG_TICK_COUNT), TICK_COUNT_VALUE) != tick)
+      return TINEOLA_OK;
+    if (!pause_within(context, deadline, 1u))
+      return TINEOLA_TIMEOUT;
+  }
+}
+
 int tineola_read_counters(tineola_context *context, uint16_t lane_mask, tineola_counters *counters)
 {
+  uint32_t value[TINEOLA_COUNTER_INDEX_COUNT];
   uint32_t cycles;
   uint32_t period_us;
-  uint64_t deadline;
+  uint32_t in_start;
+  uint32_t out_start;
+  uint32_t in_end;
+  uint32_t out_end;
   uint8_t tick;
-  uint8_t again = 0;
+  uint8_t tick_end;
   unsigned attempt;
   unsigned lane;
   unsigned index;
@@ -1346,37 +1444,44 @@ int tineola_read_counters(tineola_context *context, uint16_t lane_mask, tineola_
     return TINEOLA_BAD_ARGUMENT;
   memset(counters, 0, sizeof(*counters));
 
-  /* a tick comes at least every TICK_PERIOD core cycles of 130 MHz */
+  /* a tick comes at most every TICK_PERIOD core cycles of 130 MHz */
   cycles = TINEOLA_FIELD_GET(reg_read(context, TINEOLA_REG_TICK_PERIOD), TICK_PERIOD_VALUE);
   if (cycles < TINEOLA_TICK_PERIOD_VALUE_MIN)
     cycles = TINEOLA_TICK_PERIOD_VALUE_MIN;
   period_us = cycles / 130u + 1u;
 
-  /* wait for the tick to step */
-  tick = (uint8_t)TINEOLA_FIELD_GET(reg_read(context, TINEOLA_REG_TICK_COUNT), TICK_COUNT_VALUE);
-  deadline = now_us(context) + 2u * (uint64_t)period_us;
-  for (;;) {
-    if (pause_us(context, period_us / 16u + 1u) >= deadline)
-      return TINEOLA_TIMEOUT;
-    again = (uint8_t)TINEOLA_FIELD_GET(reg_read(context, TINEOLA_REG_TICK_COUNT), TICK_COUNT_VALUE);
-    if (again != tick)
-      break;
-  }
+  for (lane = 0; lane < TINEOLA_LANES; lane++) {
+    if (!((lane_mask >> lane) & 1u))
+      continue;
 
-  /* read a set that no tick splits */
-  for (attempt = 0; attempt < 4u; attempt++) {
-    tick = again;
-    for (lane = 0; lane < TINEOLA_LANES; lane++)
-      if ((lane_mask >> lane) & 1u)
-        for (index = 0; index < TINEOLA_COUNTER_INDEX_COUNT; index++)
-          counters->value[lane][index] = reg_read(context, tineola_reg_counter(lane, index));
-    again = (uint8_t)TINEOLA_FIELD_GET(reg_read(context, TINEOLA_REG_TICK_COUNT), TICK_COUNT_VALUE);
-    if (again == tick) {
-      counters->tick = tick;
-      return TINEOLA_OK;
+    for (attempt = 0;; attempt++) {
+      /* bracket the lane's reads by the tick and both words' labels */
+      tick = (uint8_t)TINEOLA_FIELD_GET(reg_read(context, TINEOLA_REG_TICK_COUNT), TICK_COUNT_VALUE);
+      in_start = reg_read(context, tineola_reg_in_check(lane));
+      out_start = reg_read(context, tineola_reg_out_check(lane));
+      for (index = 0; index < TINEOLA_COUNTER_INDEX_COUNT; index++)
+        value[index] = reg_read(context, tineola_reg_counter(lane, index));
+      in_end = reg_read(context, tineola_reg_in_check(lane));
+      out_end = reg_read(context, tineola_reg_out_check(lane));
+      tick_end = (uint8_t)TINEOLA_FIELD_GET(reg_read(context, TINEOLA_REG_TICK_COUNT), TICK_COUNT_VALUE);
+      if (tick == tick_end && label_held(in_start, in_end, tick) && label_held(out_start, out_end, tick))
+        break;
+      if (attempt + 1u >= COUNTER_ATTEMPTS)
+        return TINEOLA_TIMEOUT;
+      counters->repeated++;
+
+      /* Start again just after the next tick, so that the whole set fits
+         in one interval however far into the last one the change fell. */
+      if (wait_tick(context, tick_end, now_us(context) + 2u * (uint64_t)period_us) != TINEOLA_OK)
+        return TINEOLA_TIMEOUT;
     }
+
+    counters->tick[lane] = tick;
+    memcpy(counters->value[lane], value, sizeof(value));
+    counters->in_check[lane] = in_end;
+    counters->out_check[lane] = out_end;
   }
-  return TINEOLA_TIMEOUT;
+  return TINEOLA_OK;
 }
 
 /* Snapshot */
@@ -1390,17 +1495,25 @@ int tineola_snapshot_capture(tineola_context *context, uint32_t timeout_us, uint
 
   if (!context || !done_mask)
     return TINEOLA_BAD_ARGUMENT;
+  *done_mask = 0;
+  deadline = now_us(context) + timeout_us;
 
   /* a subcarrier without its link domain captures nothing */
-  for (s = 0; s < TINEOLA_SUBCARRIERS; s++)
+  for (s = 0; s < TINEOLA_SUBCARRIERS; s++) {
+    if (expired(context, deadline))
+      return TINEOLA_TIMEOUT;
     if ((reg_read(context, tineola_reg_sc_status(s)) & SC_UP_MASK) == SC_UP_MASK)
       expected |= (uint8_t)(1u << s);
+  }
 
+  if (expired(context, deadline))
+    return TINEOLA_TIMEOUT;
   reg_write(context, TINEOLA_REG_SNAPSHOT, TINEOLA_SNAPSHOT_START_MASK);
-  deadline = now_us(context) + timeout_us;
   for (;;) {
+    if (expired(context, deadline))
+      break;
     done = (uint8_t)TINEOLA_FIELD_GET(reg_read(context, TINEOLA_REG_SNAPSHOT), SNAPSHOT_DONE);
-    if ((done & expected) == expected || pause_us(context, poll_us(context)) >= deadline)
+    if ((done & expected) == expected || !pause_within(context, deadline, poll_us(context)))
       break;
   }
   *done_mask = done;
@@ -1464,10 +1577,12 @@ int tineola_recover(tineola_context *context, const tineola_events *events, uint
     lane_deadline[s] = now + tineola_frame_us(context, RELOCK_FRAMES);
   unlocked = lanes;
   for (;;) {
-    now = now_us(context);
     for (s = 0; s < TINEOLA_SUBCARRIERS; s++) {
       if (!((subcarriers >> s) & 1u))
         continue;
+      now = now_us(context);
+      if (now >= deadline)
+        goto out_of_time;
       status[s] = reg_read(context, tineola_reg_sc_status(s));
       if ((status[s] & SC_UP_MASK) != SC_UP_MASK) {
         clock_wait |= (uint8_t)(1u << s);
@@ -1481,14 +1596,15 @@ int tineola_recover(tineola_context *context, const tineola_events *events, uint
     }
 
     waiting = clock_wait;
+    now = now_us(context);
     for (s = 0; s < TINEOLA_SUBCARRIERS; s++)
       if (((unlocked >> (4u * s)) & 0xFu) && now < lane_deadline[s])
         waiting |= (uint8_t)(1u << s);
-    if (!waiting || now >= deadline)
+    if (!waiting)
       break;
-    pause_us(context, poll_us(context));
+    if (!pause_within(context, deadline, poll_us(context)))
+      goto out_of_time;
   }
-  recovery->clock_missing = clock_wait;
 
   /* disable the dead lanes, enable the ones that came back */
   for (lane = 0; lane < TINEOLA_LANES; lane++) {
@@ -1508,6 +1624,8 @@ int tineola_recover(tineola_context *context, const tineola_events *events, uint
     } else {
       continue;
     }
+    if (expired(context, deadline))
+      goto out_of_time;
     reg_write(context, tineola_reg_lane_control(lane), context->lane_control[lane]);
   }
 
@@ -1517,6 +1635,8 @@ int tineola_recover(tineola_context *context, const tineola_events *events, uint
     for (s = 0; s < TINEOLA_SUBCARRIERS; s++) {
       if (!((waiting >> s) & 1u))
         continue;
+      if (expired(context, deadline))
+        return TINEOLA_TIMEOUT;
       status[s] = reg_read(context, tineola_reg_sc_status(s));
       track_commit(context, s, status[s]);
       if (status[s] & TINEOLA_SC_STATUS_COMMITTED_MASK) {
@@ -1524,8 +1644,12 @@ int tineola_recover(tineola_context *context, const tineola_events *events, uint
         recovery->relocked |= (uint8_t)(1u << s);
       }
     }
-    if (!waiting || pause_us(context, poll_us(context)) >= deadline)
+    if (!waiting || !pause_within(context, deadline, poll_us(context)))
       break;
   }
-  return waiting || clock_wait ? TINEOLA_TIMEOUT : TINEOLA_OK;
+  return waiting ? TINEOLA_TIMEOUT : TINEOLA_OK;
+
+out_of_time:
+  recovery->clock_missing = clock_wait;
+  return TINEOLA_TIMEOUT;
 }

@@ -132,9 +132,15 @@ typedef struct tineola_check {
   uint32_t failures[TINEOLA_LANES];
 } tineola_check;
 
+/* Counters and raw check words of each lane of a mask, each lane from one
+   tick interval, tick giving its label. repeated counts lane reads made
+   again after a label changed during them. */
 typedef struct tineola_counters {
-  uint8_t tick;
+  uint8_t tick[TINEOLA_LANES];
+  uint16_t repeated;
   uint32_t value[TINEOLA_LANES][TINEOLA_COUNTER_INDEX_COUNT];
+  uint32_t in_check[TINEOLA_LANES];
+  uint32_t out_check[TINEOLA_LANES];
 } tineola_counters;
 
 #define TINEOLA_REFINE_DEPTH 16u

@@ -318,7 +318,7 @@ int tb_driver_result(int field, int index, int detail) {
     case RESULT_COUNTER:
       if (detail < 0 || detail >= (int)TINEOLA_COUNTER_INDEX_COUNT) return -1;
       return (int)counters.value[lane][detail];
-    case RESULT_COUNTER_TICK: return counters.tick;
+    case RESULT_COUNTER_TICK: return counters.tick[lane];
     case RESULT_DONE_MASK: return done_mask;
     case RESULT_RAW:
       if (index < 0 || index >= (int)TINEOLA_SNAPSHOT_RAW_WORDS) return -1;
