@@ -50,7 +50,15 @@ device through three functions that you supply.
 time and returns your microsecond clock after the wait, and ``wait_us(0)``
 only reads the clock. Every wait of the driver is bounded by this clock,
 and every poll calls ``wait_us``, so a clock that does not advance is the
-only way to hang it. ``tineola_frame_us`` gives the time of a number of
+only way to hang it.
+
+A ``timeout_us`` counts from the call. The driver reads the clock before
+every register access of a timed procedure and makes the access only while
+time is left, and it cuts every wait to the time left. A procedure that
+times out therefore returns no later than its limit plus one SPI transfer.
+Note that a limit shorter than the writes that a procedure starts with can
+leave some of them unmade, and the procedure then returns
+``TINEOLA_TIMEOUT``. ``tineola_frame_us`` gives the time of a number of
 frames, rounded up to whole microseconds, from the frame length that the
 driver last read or wrote. If you allocate the context from a language that
 cannot see the header, ``tineola_context_size`` returns its size.
@@ -65,6 +73,8 @@ Every function returns one of these values.
      - Meaning
    * - ``TINEOLA_OK``
      - The procedure completed
+   * - ``TINEOLA_PARTIAL``
+     - The training completed but left some lanes of the mask not trained
    * - ``TINEOLA_TIMEOUT``
      - A wait ran past its bound. The results hold what was found
    * - ``TINEOLA_NO_DEVICE``
@@ -72,8 +82,9 @@ Every function returns one of these values.
    * - ``TINEOLA_BAD_ARGUMENT``
      - A pointer, mask, lane or frame length is not valid. Nothing was written
    * - ``TINEOLA_FAILED``
-     - The procedure ran but its result is bad, for example a lane that
-       could not be trained or a check word that differs
+     - The procedure ran but its result is bad, for example a training in
+       which a whole subcarrier stayed untrained, or a check word that
+       differs
 
 The driver is not reentrant on one context. If your interrupt handler calls
 ``tineola_service_interrupt``, keep it from running during another call on
@@ -157,6 +168,10 @@ the targets, which are written as given.
    configuration asks for it. Each link domain qualifies its clock, takes
    the whole configuration, walks every lane's delay to its target and then
    starts its trackers. The driver also clears ``CORE_STATUS.reset_seen``.
+
+The ``timeout_us`` of ``tineola_power_up`` bounds the wait for
+``DEVICE_ID`` only, and the configuration writes that follow are always
+made in full, so the device is never left half configured.
 
 Then call ``tineola_wait_committed`` for every subcarrier, with a timeout of
 at least the relock budget. Before the first training a lane may not commit
@@ -294,15 +309,42 @@ end.
    bounded rule, or else the one-zone rule, or leave it at target 0 as not
    trained.
 6. Write the targets, wait for ``busy`` clear and ``offset`` equal to each
-   target, and restart the acquisition of the placed lanes. Then poll
-   ``SC_STATUS`` of each subcarrier with a placed lane until it reads
-   uncommitted, for at most ``M`` + 8 frames, and then until it is committed
-   again, for at most ``M`` + 8 frames. Clear the sticky bits of the placed
-   lanes.
+   target, and restart the acquisition of the masked lanes. Then poll
+   ``SC_STATUS`` of each masked subcarrier until it reads uncommitted, for
+   at most ``M`` + 8 frames, and then until it is committed again, for at
+   most ``M`` + 8 frames. A subcarrier with an enabled lane that was not
+   trained cannot commit, so it is not waited for. Clear the sticky bits of
+   the masked lanes.
 
-It returns ``TINEOLA_FAILED`` when a masked lane is not trained, and
-``TINEOLA_TIMEOUT`` when a subcarrier did not commit again. Keep the targets
-in the line card's own storage for the next power-up.
+.. list-table:: Results of ``tineola_train``
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Result
+     - When
+     - What you do
+   * - ``TINEOLA_OK``
+     - Every masked lane was trained and every masked subcarrier committed
+       again
+     - Keep the targets in the line card's own storage for the next
+       power-up
+   * - ``TINEOLA_PARTIAL``
+     - The training finished, but the lanes in ``untrained`` were not
+       trained and stay at target 0. Every masked subcarrier kept at least
+       one trained lane
+     - Check each untrained lane. A dead lane is disabled with
+       ``tineola_set_lane_control`` so that its subcarrier commits with
+       erasures in its slot. Keep the other targets
+   * - ``TINEOLA_FAILED``
+     - No masked lane was trained, a masked subcarrier has no trained lane,
+       or the scan could not complete (a lane had more than 32 void readings
+       or showed no end of its range). ``untrained`` still lists the lanes
+     - Check the forwarded clocks and the links, then train again. Report
+       the board if the result repeats
+   * - ``TINEOLA_TIMEOUT``
+     - A walk did not reach its target, or a subcarrier whose lanes were
+       all trained (or disabled) did not commit again
+     - Check the subcarrier's status and train again
 
 Reading one tap
 ~~~~~~~~~~~~~~~
@@ -432,29 +474,40 @@ half the widest assumed zone.
 Placement
 ~~~~~~~~~
 
-Bounded rule. Every open run between two crossings is bounded on each side
-by a zone that was read, and the zone of the other edge is placed one bit
-from a zone that was read. This is the rule of release 4.0.
+Bounded rule. Only an open run between two crossings that were read is
+bounded. Where the zone of the edge without the sign cannot be seen, it is
+placed from what was read.
 
-* After a closed crossing the run begins at its next tap, where both edges
-  are clear.
+* After a closed crossing with the sign edge first, the run begins at its
+  next tap, where both edges are clear.
+* After a closed crossing with the other edge first, the upper edge stays in
+  its zone for ``|D|`` taps past the next tap, so the run begins there. The
+  kind of a closed crossing follows from the parity before it (or after it,
+  for a crossing cut at the low end) and the sign of the subcarrier's
+  ``D``, both taken from the same rotation parities, so the order of the
+  gearing's bits does not enter. Before a closed crossing with the other
+  edge first, the run ends ``|D|`` taps below its first tap in the same way.
 * After a crossing of no width the upper edge is still in its zone. Its zone
   ends one bit after the next tap of a neighbouring closed crossing, or, with
   none, 12 taps after the change (the widest assumed zone).
-* Below the first crossing the run begins one bit below that crossing's
-  next tap, when it lies inside the range.
 * The run ends at the tap before the next crossing's first tap, lowered to
   the tap before the lower zone one bit above the first tap of the crossing
   below (or one bit below the crossing after next).
 * A run whose end of the other edge cannot be placed, or that is bounded
-  only by the top of the range, is dropped.
+  only by an end of the range, is left to the one-zone rule.
+
+Where the subcarrier's ``D`` was not measured, it is taken as 0, so a
+closed crossing with the other edge first is then read as one with the sign
+edge first and its run is placed up to ``|D|``/2 off centre.
 
 The target is the centre of the widest run left, the low end plus half the
 width, rounded down.
 
 One-zone rule. A lane with a crossing in range but no bounded run is placed
 half a bit from the middle of that crossing's two zones. For a closed
-crossing the middle is the middle of its closed taps. For a crossing of no
+crossing the middle is the middle of its closed taps, and with the other edge
+first both zones reach ``|D|`` past its closed taps, which the margin
+counts. For a crossing of no
 width the upper zone begins at the change and is ``W`` wide, and the lower
 zone lies ``D`` taps away on the edge that the parity before the change
 names, so the middle lies ``|D|``/2 below the upper zone's middle. The
@@ -487,6 +540,10 @@ every tap and is not trained.
        open run on the chosen side for the one-zone rule
    * - ``readings``, ``voided``
      - Readings taken at the lane, void ones included, and void readings
+   * - ``placed_end``
+     - 1 for a bounded lane whose run ends at a zone of the edge without the
+       sign that was placed (from ``D``, from a closed crossing one bit
+       away, or from the widest assumed zone) rather than read
 
 .. list-table:: ``tineola_training``, the device
    :header-rows: 1
@@ -505,6 +562,8 @@ every tap and is not trained.
        edge's zones lie above the rising edge's
    * - ``steps``, ``elapsed_us``
      - Lock steps taken and time of the whole training
+   * - ``untrained``
+     - Masked lanes that were not trained, one bit each, left at target 0
 
 Act on each lane by its rule.
 
@@ -522,9 +581,9 @@ Act on each lane by its rule.
        lanes. Where the subcarrier's duty offset was not measured, the
        budget charges the whole assumed offset to them
    * - Not trained
-     - The lane stays at target 0. Check the lane. If it is dead, disable it
-       (see Recovery) so that its subcarrier commits with erasures in its
-       slot
+     - The lane stays at target 0 and is listed in ``untrained``. Check the
+       lane. If it is dead, disable it (see Recovery) so that its subcarrier
+       commits with erasures in its slot
 
 Taking the centre from the sign edge alone would leave the other edge, which
 takes bits 2 and 0 of every symbol, inside its zone when the forwarded
@@ -759,8 +818,11 @@ Mode change
 
 ``tineola_change_mode`` writes ``QUALIFY_TIME`` for the new mode (400 for
 4,096 symbols, 750 for 6,144, unchanged for a test length) and then
-``FRAME_LENGTH``. ``THRESHOLDS`` stays as it is. It then waits for every
-subcarrier to commit and clears the ``lock_lost`` bits that the change set.
+``FRAME_LENGTH``. ``THRESHOLDS`` stays as it is. After 2 us, by which time
+the restart's losses of lock are latched, it writes ``lock_lost`` of every
+lane to clear them, and then waits for every subcarrier to commit. The
+clear takes 16 SPI writes (about 77 us at 10 MHz) out of ``timeout_us``, and
+a lane that loses lock after it keeps its ``lock_lost``.
 
 A ``FRAME_LENGTH`` write that changes the value restarts every tracker within
 400 ns. Every committed subcarrier squelches at once, its frame in progress
@@ -902,14 +964,41 @@ covers the run up to the latest tick. Counter ``k`` of a lane is at
                              tineola_counters *counters);
 
 A read that meets a latch returns the old or the new value whole, never a
-mix. ``tineola_read_counters`` therefore takes a consistent set: it waits
-until ``TICK_COUNT`` steps (for at most two tick periods of
-``TICK_PERIOD``), reads every counter of the masked lanes, and reads
-``TICK_COUNT`` again. When it has stepped meanwhile, it reads the set again,
-up to four times. ``counters->tick`` is the tick count that the set belongs
-to. With ``CONTROL.tick_pin`` set, your pin must tick at least once every
-``TICK_PERIOD``, or the wait times out. The change of a counter over an
-interval is the difference of two readings modulo 2^32.
+mix. ``tineola_read_counters`` therefore reads each masked lane as one set
+from one tick interval. It reads ``TICK_COUNT``, the lane's ``IN_CHECK``
+and ``OUT_CHECK``, its eleven counters, both check words again and
+``TICK_COUNT`` again, 17 transfers in all. The set holds when the tick count
+is unchanged and each check word kept its ``sequence`` and ``valid`` (or
+took the current tick count as its label, because a word is latched up to
+3,000 core cycles after the tick that latched the counters). Otherwise the
+driver polls ``TICK_COUNT`` until it steps, for at most two periods of
+``TICK_PERIOD``, and reads the lane again at once. A lane is read at most
+four times before the call returns ``TINEOLA_TIMEOUT``.
+
+.. list-table:: ``tineola_counters``
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Field
+     - Meaning
+   * - ``tick``
+     - Tick count of each lane's interval
+   * - ``repeated``
+     - Lane reads made again after a label changed during them
+   * - ``value``
+     - The eleven counters of each lane
+   * - ``in_check``, ``out_check``
+     - Raw ``IN_CHECK`` and ``OUT_CHECK`` of each lane from the end of its
+       set. Compare a pair only when both carry the same ``sequence``
+
+Lanes outside the mask are left zero, and different lanes may come from
+different intervals. The shortest tick period that the specification allows
+is 16,384 core cycles (126 us). A retry starts within one poll of a tick, so
+the call finishes for all 16 lanes whenever one lane's 17 transfers and one
+``TICK_COUNT`` poll fit in a tick period. At 10 MHz SCLK that is about
+88 us of 126. With ``CONTROL.tick_pin`` set, your pin must tick at least
+once every ``TICK_PERIOD``, or a retry times out. The change of a counter
+over an interval is the difference of two readings modulo 2^32.
 
 The sync word error ratio of a lane is counter 1 divided by 32 times
 counter 0 over the same interval. It tracks the line's pre-FEC bit error
@@ -989,7 +1078,10 @@ frame more.
      - Lanes that slipped, reported only
 
 It returns ``TINEOLA_TIMEOUT`` when a clock is missing or a subcarrier did
-not commit again.
+not commit again. When the limit passes before the driver has decided on
+the dead lanes, it writes nothing and reports the missing clocks in
+``clock_missing``. Call it again for a clock that stays away, so that the
+dead lanes of the other subcarriers are handled.
 
 Lost clock
 ~~~~~~~~~~

@@ -26,6 +26,9 @@ typedef struct tineola_hooks {
   uint64_t (*wait_us)(void *user, uint32_t microseconds);
 } tineola_hooks;
 
+/* A timeout_us counts from the call. A procedure that times out returns
+   within one register access of it, because every access and every wait is
+   made only while time is left. */
 enum tineola_result {
   TINEOLA_OK = 0,
   TINEOLA_PARTIAL = 1,
