@@ -339,7 +339,7 @@ static void take_reading(tineola_context *context, uint16_t active, uint8_t resu
       if (!(value & TINEOLA_DELAY_TRIM_BUSY_MASK) && trim_offset(value) == context->scan[lane].planned)
         pending &= (uint16_t)~(1u << lane);
     }
-    if (!pending || pause_us(context, poll_us(context)) < deadline)
+    if (!pending || pause_within(context, deadline, poll_us(context)))
       continue;
 
     /* A walk that stopped at an end of the range with cflag is a tap
@@ -529,7 +529,7 @@ static uint16_t find_end(tineola_context *context, uint16_t lane_mask, int8_t ta
       context->scan[lane].written = trim_offset(value);
       pending &= (uint16_t)~(1u << lane);
     }
-    if (!pending || pause_us(context, poll_us(context)) >= deadline)
+    if (!pending || !pause_within(context, deadline, poll_us(context)))
       break;
   }
   return (uint16_t)(lane_mask & ~pending);
@@ -959,7 +959,7 @@ static int settle_lanes(tineola_context *context, uint16_t lane_mask, const int8
       if (((waiting >> s) & 1u) &&
           !(reg_read(context, tineola_reg_sc_status(s)) & TINEOLA_SC_STATUS_COMMITTED_MASK))
         waiting &= (uint8_t)~(1u << s);
-    if (waiting && pause_us(context, poll_us(context)) >= deadline)
+    if (waiting && !pause_within(context, deadline, poll_us(context)))
       break;
   }
   context->committed &= (uint8_t)~subcarriers;
@@ -975,7 +975,7 @@ static int settle_lanes(tineola_context *context, uint16_t lane_mask, const int8
       if (status & TINEOLA_SC_STATUS_COMMITTED_MASK)
         waiting &= (uint8_t)~(1u << s);
     }
-    if (waiting && pause_us(context, poll_us(context)) >= deadline)
+    if (waiting && !pause_within(context, deadline, poll_us(context)))
       break;
   }
 
@@ -1434,6 +1434,8 @@ int tineola_read_counters(tineola_context *context, uint16_t lane_mask, tineola_
   uint32_t out_start;
   uint32_t in_end;
   uint32_t out_end;
+  uint64_t start;
+  uint64_t duration;
   uint8_t tick;
   uint8_t tick_end;
   unsigned attempt;
@@ -1456,6 +1458,7 @@ int tineola_read_counters(tineola_context *context, uint16_t lane_mask, tineola_
 
     for (attempt = 0;; attempt++) {
       /* bracket the lane's reads by the tick and both words' labels */
+      start = now_us(context);
       tick = (uint8_t)TINEOLA_FIELD_GET(reg_read(context, TINEOLA_REG_TICK_COUNT), TICK_COUNT_VALUE);
       in_start = reg_read(context, tineola_reg_in_check(lane));
       out_start = reg_read(context, tineola_reg_out_check(lane));
@@ -1470,9 +1473,13 @@ int tineola_read_counters(tineola_context *context, uint16_t lane_mask, tineola_
         return TINEOLA_TIMEOUT;
       counters->repeated++;
 
-      /* Start again just after the next tick, so that the whole set fits
-         in one interval however far into the last one the change fell. */
-      if (wait_tick(context, tick_end, now_us(context) + 2u * (uint64_t)period_us) != TINEOLA_OK)
+      /* Start again at once when the set takes under two thirds of a
+         period, because it then holds unless the change fell early in the
+         reads. Otherwise, and after a second change, start just after the
+         next tick, so that the set fits wherever the change fell. */
+      duration = now_us(context) - start;
+      if ((attempt > 0 || 3u * duration >= 2u * (uint64_t)period_us) &&
+          wait_tick(context, tick_end, now_us(context) + 2u * (uint64_t)period_us) != TINEOLA_OK)
         return TINEOLA_TIMEOUT;
     }
 
