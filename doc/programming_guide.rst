@@ -971,9 +971,12 @@ and ``OUT_CHECK``, its eleven counters, both check words again and
 is unchanged and each check word kept its ``sequence`` and ``valid`` (or
 took the current tick count as its label, because a word is latched up to
 3,000 core cycles after the tick that latched the counters). Otherwise the
-driver polls ``TICK_COUNT`` until it steps, for at most two periods of
-``TICK_PERIOD``, and reads the lane again at once. A lane is read at most
-four times before the call returns ``TINEOLA_TIMEOUT``.
+driver reads the lane again. When the set took under two thirds of a tick
+period it starts at once, because the new set then holds unless the change
+fell early in the last one. Otherwise, and after a second change, it first
+polls ``TICK_COUNT`` until it steps, for at most two periods of
+``TICK_PERIOD``. A lane is read at most four times before the call returns
+``TINEOLA_TIMEOUT``.
 
 .. list-table:: ``tineola_counters``
    :header-rows: 1
