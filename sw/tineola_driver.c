@@ -962,7 +962,7 @@ static int settle_lanes(tineola_context *context, uint16_t lane_mask, const int8
     if (waiting && !pause_within(context, deadline, poll_us(context)))
       break;
   }
-  context->committed &= (uint8_t)~subcarriers;
+  context->committed &= (uint8_t)~lanes_to_subcarriers(lane_mask);
 
   waiting = subcarriers;
   deadline = now_us(context) + tineola_frame_us(context, (uint32_t)context->loss_frames + SETTLE_FRAMES);
