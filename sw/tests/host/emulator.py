@@ -16,6 +16,24 @@ SYMBOL_NS = 8
 CORE_RESET_NS = 16 * REF_NS
 DEVICE_ID = 0x7D5E0401
 SPI_IDLE = 0xFFFFFFFF
+CORE_MHZ = 130
+
+# CORE_STATUS.length_writes, taken from the register map once it has the field
+LENGTH_WRITES_LSB = getattr(regs, "CORE_STATUS_LENGTH_WRITES_LSB", 8)
+LENGTH_WRITES_MASK = getattr(regs, "CORE_STATUS_LENGTH_WRITES_MASK", 0xFF00)
+
+# SPI frames in bits, and the core cycles from the 16th bit of a read to its data
+SPI_READ_BITS = 56
+SPI_WRITE_BITS = 48
+SPI_READ_READY_CYCLES = 7
+SPI_GAP_CYCLES = 4
+
+# tick to latched value: link counters through the count and toggle crossings,
+# the input word at the next payload index that is a multiple of 4, and the
+# output word through the skew buffer and output FIFO (below 3,000 core cycles)
+LINK_LATCH_NS = 100
+IN_CHECK_NS = (60, 500)
+OUT_CHECK_NS = (2000, 23000)
 
 # configuration update in the link domain after a DELAY_TRIM write
 TRIM_UPDATE_NS = 120
@@ -62,12 +80,24 @@ class Device:
     (loss="random") or M + 2 frames less 1 us (loss="late") and then loses it.
     """
 
-    def __init__(self, eyes, bit_offsets=None, seed=1, spi_ns=4000, loss="random", limit_s=30.0):
+    def __init__(self, eyes, bit_offsets=None, seed=1, spi_ns=4000, loss="random", limit_s=30.0, sclk_hz=None):
         if len(eyes) != LANES:
             raise ValueError("an eye for each of the 16 lanes is needed")
         self.random = random.Random(seed)
         self.lanes = [Lane(eye, (bit_offsets or [0] * LANES)[index]) for index, eye in enumerate(eyes)]
+
+        # Without an SPI clock every access takes spi_ns and a read samples at its end. With one, a
+        # read samples 7 core cycles after its 16th bit and each transfer is followed by the shortest
+        # spi_cs_n high time.
         self.spi_ns = spi_ns
+        self.sclk_hz = sclk_hz
+        if sclk_hz:
+            gap = SPI_GAP_CYCLES * 1000 / CORE_MHZ
+            self.read_ns = round(SPI_READ_BITS * 1e9 / sclk_hz + gap)
+            self.write_ns = round(SPI_WRITE_BITS * 1e9 / sclk_hz + gap)
+            self.sample_ns = round(16 * 1e9 / sclk_hz + SPI_READ_READY_CYCLES * 1000 / CORE_MHZ)
+        else:
+            self.read_ns = self.write_ns = self.sample_ns = spi_ns
         self.loss = loss
         self.limit_ns = int(limit_s * 1e9)
         self.now = 0
@@ -89,8 +119,21 @@ class Device:
         self.scheduled = 0
         self.triggers = []                                 # [lane, restart count, delay, callable]
         self.write_triggers = []                           # [address, write count, callable]
+        self.read_triggers = []                            # [address, read count, callable]
         self.writes = {}
+        self.reads = {}
         self.frame_writes = 0
+        self.length_writes = 0
+
+        # ticks, latched counters and check words of every lane
+        self.integrity_random = random.Random(seed + 1000)
+        self.tick_number = 0
+        self.tick_at = [0]
+        self.tick_due = None
+        self.totals = [[0] * regs.COUNTER_INDEX_COUNT for _ in range(LANES)]
+        self.intervals = [[] for _ in range(LANES)]
+        self.out_delay_ns = [self.integrity_random.randint(*OUT_CHECK_NS) for _ in range(LANES)]
+        self._schedule_tick()
         for lane in self.lanes:
             self._search(lane, 0)
 
@@ -118,6 +161,10 @@ class Device:
         """Run an action delay_ns after the host restarts the lane's acquisition for the count-th time."""
         self.triggers.append([lane, count, delay_ns, action])
 
+    def before_read(self, address, count, action):
+        """Run an action as the count-th read of an address starts, before its transfer."""
+        self.read_triggers.append([address, count, action])
+
     def before_write(self, address, count, action, value_mask=0, value=0):
         """Run an action as the count-th write to an address lands, before the write takes effect.
 
@@ -144,7 +191,67 @@ class Device:
 
     def write_frame_length(self, value):
         self.log.append((self.now, f"FRAME_LENGTH {value} written beside the driver"))
+        self.length_writes = (self.length_writes + 1) % 256
         self._frame_length(value)
+
+    # ticks and what they latch
+    def tick_period_ns(self):
+        cycles = max(self.registers[regs.REG_TICK_PERIOD], regs.TICK_PERIOD_VALUE_MIN)
+        return round(cycles * 1000 / CORE_MHZ)
+
+    def _schedule_tick(self):
+        due = max(self.now + 1, self.tick_at[-1] + self.tick_period_ns())
+        self.tick_due = due
+        self.at(due, lambda: self._tick(due))
+
+    def _tick(self, due):
+        # a TICK_PERIOD write moves the next tick, and the tick it replaced is dropped
+        if due != self.tick_due:
+            return
+        self.tick_number += 1
+        self.tick_at.append(self.now)
+        frame_steps = max(1, round(self.tick_period_ns() / self.frame_ns()))
+        payload = self.registers[regs.REG_FRAME_LENGTH] - 48
+        for index, lane in enumerate(self.lanes):
+            # Every counter steps on every tick, so that each latched value names its interval
+            totals = self.totals[index]
+            for k in range(regs.COUNTER_INDEX_COUNT):
+                if k == regs.COUNTER_FRAMES:
+                    step = frame_steps
+                elif k == regs.COUNTER_PAYLOAD_SYMBOLS:
+                    step = frame_steps * payload
+                else:
+                    step = self.integrity_random.randint(1, 9)
+                totals[k] = (totals[k] + step) & 0xFFFFFFFF
+            interval = {"number": self.tick_number, "time": self.now, "counters": list(totals),
+                        "link_at": self.now + LINK_LATCH_NS, "in": None, "out": None}
+
+            # only a lane in lock closes its intervals
+            if lane.locked:
+                crc = self.integrity_random.randrange(16)
+                word = regs.IN_CHECK_VALID_MASK | (self.tick_number & 0xFF) << regs.IN_CHECK_SEQUENCE_LSB | crc
+                interval.update({"in": word, "out": word,
+                                 "in_at": self.now + self.integrity_random.randint(*IN_CHECK_NS),
+                                 "out_at": self.now + self.out_delay_ns[index]})
+            self.intervals[index].append(interval)
+        self._schedule_tick()
+
+    def interval(self, lane, number):
+        """Values that the tick with this number latched for a lane, or None."""
+        for interval in reversed(self.intervals[lane]):
+            if interval["number"] == number:
+                return interval
+        return None
+
+    def _latched(self, lane, part):
+        for interval in reversed(self.intervals[lane]):
+            if part == "link" and interval["link_at"] <= self.now:
+                return interval["counters"]
+            if part == "core" and interval["time"] <= self.now:
+                return interval["counters"]
+            if part in ("in", "out") and interval[part] is not None and interval[part + "_at"] <= self.now:
+                return interval[part]
+        return None
 
     # clock and link domain
     def clock_good(self, subcarrier):
@@ -288,17 +395,38 @@ class Device:
 
     # register access
     def read(self, address):
-        self.advance(self.now + self.spi_ns)
+        self.reads[address] = self.reads.get(address, 0) + 1
+        for trigger in self.read_triggers:
+            if trigger[0] == address:
+                trigger[1] -= 1
+                if trigger[1] == 0:
+                    trigger[2]()
+        start = self.now
+        self.advance(start + self.sample_ns)
+        value = self._read_value(address)
+        self.advance(start + self.read_ns)
+        return value
+
+    def _read_value(self, address):
         self.accesses += 1
         if self.now < self.core_until:
             return SPI_IDLE
         if address == regs.REG_DEVICE_ID:
             return DEVICE_ID
         if address == regs.REG_CORE_STATUS:
-            return int(self.reset_seen)
+            return int(self.reset_seen) | self.length_writes << LENGTH_WRITES_LSB
         if address == regs.REG_TICK_COUNT:
-            period = max(self.registers[regs.REG_TICK_PERIOD], 16384)
-            return (self.now * 13 // (100 * period)) & 0xFF
+            return self.tick_number & 0xFF
+        if regs.REG_COUNTER <= address < regs.REG_COUNTER + LANES * regs.COUNTER_LANE_STRIDE:
+            lane, index = divmod(address - regs.REG_COUNTER, regs.COUNTER_LANE_STRIDE)
+            if index >= regs.COUNTER_INDEX_COUNT:
+                return 0
+            values = self._latched(lane, "link" if index < regs.COUNTER_COMMITS else "core")
+            return values[index] if values else 0
+        if regs.REG_IN_CHECK <= address < regs.REG_IN_CHECK + LANES:
+            return self._latched(address - regs.REG_IN_CHECK, "in") or 0
+        if regs.REG_OUT_CHECK <= address < regs.REG_OUT_CHECK + LANES:
+            return self._latched(address - regs.REG_OUT_CHECK, "out") or 0
         if regs.REG_LANE_CONTROL <= address < regs.REG_LANE_CONTROL + LANES:
             return self.lanes[address - regs.REG_LANE_CONTROL].control
         if regs.REG_SC_STATUS <= address < regs.REG_SC_STATUS + SUBCARRIERS:
@@ -323,7 +451,12 @@ class Device:
         return self.registers.get(address, 0)
 
     def write(self, address, value):
-        self.advance(self.now + self.spi_ns)
+        start = self.now
+        self.advance(start + (self.write_ns if not self.sclk_hz else round(SPI_WRITE_BITS * 1e9 / self.sclk_hz)))
+        self._write_value(address, value)
+        self.advance(start + self.write_ns)
+
+    def _write_value(self, address, value):
         self.accesses += 1
         self.log.append((self.now, f"write 0x{address:04X} 0x{value:08X}"))
         self.writes[address] = self.writes.get(address, 0) + 1
@@ -337,7 +470,12 @@ class Device:
         if address == regs.REG_CONTROL:
             self._control(value)
         elif address == regs.REG_FRAME_LENGTH:
+            # every write counts, also one of the same value or one that is ignored
+            self.length_writes = (self.length_writes + 1) % 256
             self._frame_length(value & regs.FRAME_LENGTH_VALUE_MASK)
+        elif address == regs.REG_TICK_PERIOD:
+            self.registers[address] = value
+            self._schedule_tick()
         elif address == regs.REG_CORE_STATUS:
             if value & regs.CORE_STATUS_RESET_SEEN_MASK:
                 self.reset_seen = False
