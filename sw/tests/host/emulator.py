@@ -78,6 +78,11 @@ class Device:
     locks at a closed tap. A locked lane that is moved to a tap of another
     reading, without a restart, keeps its lock for M to M + 2 frames
     (loss="random") or M + 2 frames less 1 us (loss="late") and then loses it.
+
+    Every tick latches each lane's counters and, for a lane in lock, its check
+    words labelled with the new tick count. The output word arrives up to
+    3,000 core cycles after the input word, as through the skew buffer and
+    output FIFO.
     """
 
     def __init__(self, eyes, bit_offsets=None, seed=1, spi_ns=4000, loss="random", limit_s=30.0, sclk_hz=None):

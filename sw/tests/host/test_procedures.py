@@ -227,6 +227,30 @@ def test_voided_past_the_limit_fails(bring_up):
 
 # counters at the shortest tick
 
+def test_ticks_latch_as_the_device(connect):
+    # the emulator's own tick model: period, labels and the late output word
+    device, driver = running(connect, seed=6)
+    assert device.tick_period_ns() == round(SHORTEST_TICK * 1000 / 130)
+    start = device.tick_number
+    while device.tick_number == start:
+        device.wait_us(1)
+    tick = device.tick_number
+    in_word = device.read(regs.REG_IN_CHECK + 3)
+    out_early = device.read(regs.REG_OUT_CHECK + 3)
+    device.wait_us(25)
+    out_late = device.read(regs.REG_OUT_CHECK + 3)
+    counter = device.read(regs.REG_COUNTER + 3 * regs.COUNTER_LANE_STRIDE + regs.COUNTER_FRAMES)
+    print(f"emulator: tick {tick}, IN_CHECK {in_word:#07x}, OUT_CHECK {out_early:#07x} then {out_late:#07x}, "
+          f"output delay {device.out_delay_ns[3]} ns", flush=True)
+    assert (in_word & regs.IN_CHECK_SEQUENCE_MASK) >> regs.IN_CHECK_SEQUENCE_LSB == tick & 0xFF
+    assert (out_late & regs.OUT_CHECK_SEQUENCE_MASK) >> regs.OUT_CHECK_SEQUENCE_LSB == tick & 0xFF
+    assert out_late == in_word
+    assert device.interval(3, tick)["counters"][regs.COUNTER_FRAMES] == counter
+    if device.out_delay_ns[3] > 2 * device.read_ns:
+        assert out_early != out_late
+
+
+
 def read_counters(driver, mask):
     counters = Counters()
     status = bind(driver, "tineola_read_counters", ctypes.c_uint16, ctypes.POINTER(Counters))(
