@@ -157,6 +157,12 @@ error below. Placed at the widest assumed zone, the end is off by the
 amount by which the jitter falls short of its assumed figure, which the
 jitter term already charges.
 
+A closed crossing at which the edge without the sign crosses first is told
+from the rotation parity and the sign of the subcarrier's measured duty
+offset, and the run is moved off it by the offset. Where no lane of the
+subcarrier gave the offset, such a lane may sit half the offset off centre,
+so its subcarrier's bounded lanes are charged the whole offset.
+
 A one-zone lane carries two further errors. Half a bit is counted in
 nominal taps, so the spread of the step accumulates over 40 taps, 0.200 ns.
 The driver uses a measured bit spacing when any lane shows two zones of one
@@ -182,6 +188,9 @@ budget charges the whole offset in place of its half.
    * - Hold
      - 1.000 - 0.050 duty - 0.150 jitter - 0.0175 placement - 0.320 device
      - 0.4625 ns
+   * - Bounded lane, setup or hold, offset not measured
+     - 1.000 - 0.100 duty - 0.150 jitter - 0.0175 placement - 0.320 device
+     - 0.4125 ns
    * - Bounded lane with a placed end, setup or hold
      - 1.000 - 0.050 duty - 0.150 jitter - 0.2125 placement - 0.320 device
      - 0.2675 ns

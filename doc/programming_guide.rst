@@ -575,7 +575,9 @@ Act on each lane by its rule.
      - What you do
    * - Bounded
      - Use the target. Its margin is the one that :doc:`io_timing` gives
-       after training
+       after training, the row with a placed end where ``placed_end`` is 1,
+       and the row of an unmeasured offset where the subcarrier's bit in
+       ``duty_measured`` is clear
    * - One zone
      - Use the target, with the smaller margin of the I/O budget for these
        lanes. Where the subcarrier's duty offset was not measured, the

@@ -1185,6 +1185,11 @@ static int wait_commit(tineola_context *context, uint8_t subcarrier_mask, uint64
       if (expired(context, deadline))
         return TINEOLA_TIMEOUT;
       status = reg_read(context, tineola_reg_sc_status(s));
+
+      /* A new commit needs its tick read, which would pass the limit */
+      if ((status & TINEOLA_SC_STATUS_COMMITTED_MASK) && !((context->committed >> s) & 1u)
+          && expired(context, deadline))
+        return TINEOLA_TIMEOUT;
       track_commit(context, s, status);
       if (status & TINEOLA_SC_STATUS_COMMITTED_MASK)
         waiting &= (uint8_t)~(1u << s);

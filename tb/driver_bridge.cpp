@@ -61,7 +61,9 @@ enum {
   RESULT_COUNTER = 23,
   RESULT_COUNTER_TICK = 24,
   RESULT_DONE_MASK = 25,
-  RESULT_RAW = 26
+  RESULT_RAW = 26,
+  RESULT_UNTRAINED = 27,
+  RESULT_PLACED_END = 28
 };
 
 enum {
@@ -282,12 +284,14 @@ int tb_driver_result(int field, int index, int detail) {
     case RESULT_READINGS: return trained->readings;
     case RESULT_VOIDED: return trained->voided;
     case RESULT_LOW_END: return trained->low_end;
+    case RESULT_PLACED_END: return trained->placed_end;
     case RESULT_HIGH_END: return trained->high_end;
     case RESULT_BIT_TAPS: return training.bit_taps;
     case RESULT_BIT_MEASURED: return training.bit_measured;
     case RESULT_DUTY_MEASURED: return training.duty_measured;
     case RESULT_DUTY_TAPS: return training.duty_taps[(unsigned)index % TINEOLA_SUBCARRIERS];
     case RESULT_STEPS: return (int)training.steps;
+    case RESULT_UNTRAINED: return training.untrained;
     case RESULT_ELAPSED_US: return (int)training.elapsed_us;
     case RESULT_SCAN_LOW: return scan.low;
     case RESULT_SCAN_HIGH: return scan.high;

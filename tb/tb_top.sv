@@ -1668,6 +1668,8 @@ module tb_top;
   localparam int RESULT_COUNTER       = 23;
   localparam int RESULT_COUNTER_TICK  = 24;
   localparam int RESULT_DONE_MASK     = 25;
+  localparam int RESULT_UNTRAINED     = 27;
+  localparam int RESULT_PLACED_END    = 28;
 
   localparam int CONFIG_FRAME_LENGTH  = 0;
   localparam int CONFIG_QUALIFY_TIME  = 1;
@@ -1688,6 +1690,7 @@ module tb_top;
   localparam int TINEOLA_OK       = 0;
   localparam int TINEOLA_TIMEOUT  = -1;
   localparam int TINEOLA_FAILED   = -4;
+  localparam int TINEOLA_PARTIAL  = 1;
   localparam int RULE_NOT_TRAINED = 0;
   localparam int TAP_UNKNOWN      = 0;
   localparam int TAP_OPEN_EVEN    = 1;
@@ -2047,7 +2050,7 @@ module tb_top;
           value = tb_driver_result(RESULT_COUNTER, counter_lane[i], counter_index[i]);
           $display("[%0.3f us] driver read_counters: lane %0d counter %0d = %0d (TICK_COUNT %0d), expected %0d to %0d",
                    to_us($time), counter_lane[i], counter_index[i], longint'($unsigned(value)),
-                   tb_driver_result(RESULT_COUNTER_TICK, 0, 0), counter_low[i], counter_high[i]);
+                   tb_driver_result(RESULT_COUNTER_TICK, counter_lane[i], 0), counter_low[i], counter_high[i]);
           if (longint'($unsigned(value)) < counter_low[i] || longint'($unsigned(value)) > counter_high[i])
             fail($sformatf("driver read_counters: lane %0d counter %0d is %0d, expected %0d to %0d",
                            counter_lane[i], counter_index[i], longint'($unsigned(value)), counter_low[i],
@@ -2121,7 +2124,8 @@ module tb_top;
       if (!mask[lane]) continue;
       target = tb_driver_result(RESULT_TARGET, lane, 0);
       rule = tb_driver_result(RESULT_RULE, lane, 0);
-      $display("training lane %0d: target %0d rule %0d margin %0d readings %0d voided %0d", lane, target, rule,
+      $display("training lane %0d: target %0d rule %0d%s margin %0d readings %0d voided %0d", lane, target, rule,
+               tb_driver_result(RESULT_PLACED_END, lane, 0) ? " (placed end)" : "",
                tb_driver_result(RESULT_MARGIN, lane, 0), tb_driver_result(RESULT_READINGS, lane, 0),
                tb_driver_result(RESULT_VOIDED, lane, 0));
       $display("training lane %0d: run %0d to %0d", lane, tb_driver_result(RESULT_LOW_END, lane, 0),
@@ -2141,13 +2145,17 @@ module tb_top;
                        tb_driver_result(RESULT_VOIDED, lane, 0), voided_expected[lane]));
       if (rule == RULE_NOT_TRAINED && rule_expected[lane] != RULE_NOT_TRAINED)
         fail($sformatf("training lane %0d: not trained", lane));
-      else if (rule == RULE_NOT_TRAINED)
+      if ((rule == RULE_NOT_TRAINED) != ((tb_driver_result(RESULT_UNTRAINED, 0, 0) >> lane) & 1))
+        fail($sformatf("training lane %0d: rule %0d but untrained mask 0x%04h", lane, rule,
+                       tb_driver_result(RESULT_UNTRAINED, 0, 0)));
+      if (rule == RULE_NOT_TRAINED)
         untrained_expected = 1'b1;
     end
-    // The training returns TINEOLA_FAILED when a lane is not trained, which a
-    // case may expect of a dead lane.
-    if (code != TINEOLA_OK && !(code == TINEOLA_FAILED && untrained_expected))
-      fail($sformatf("driver train returned %0d", code));
+
+    // A dead lane that a case expects leaves the training partial
+    if (code != (untrained_expected ? TINEOLA_PARTIAL : TINEOLA_OK))
+      fail($sformatf("driver train returned %0d with untrained lanes 0x%04h", code,
+                     tb_driver_result(RESULT_UNTRAINED, 0, 0)));
   endtask
 
   function automatic string tap_letter(input int state);

@@ -22,14 +22,6 @@ SHORTEST_TICK = regs.TICK_PERIOD_VALUE_MIN
 # SPI clocks: the highest that the core's sampling allows, the design goal, and a slower host
 SPI_CLOCKS = [16.25e6, 10e6, 8e6]
 
-NEEDS_PARTIAL = pytest.mark.xfail(strict=True, reason="tineola_train returns TINEOLA_FAILED when any lane of the "
-                                  "mask is left untrained and has no untrained member")
-NEEDS_COUNTERS = pytest.mark.xfail(strict=True, reason="tineola_read_counters reads every lane between one pair of "
-                                   "TICK_COUNT reads and retries four times, and its structure has no per-lane "
-                                   "tick, repeat count or check words")
-NEEDS_DEADLINE = pytest.mark.xfail(strict=True, reason="deadlines start after the procedure's first writes, a "
-                                   "poll wait is not cut to the time left, and change_mode clears sticky bits "
-                                   "after its time-out")
 NEEDS_LENGTH_WRITES = pytest.mark.xfail(strict=True, reason="a training reading does not compare "
                                         "CORE_STATUS.length_writes at its start and end")
 
@@ -177,7 +169,6 @@ def untrained_failures(training, mask, expected):
     return failures
 
 
-@NEEDS_PARTIAL
 def test_every_lane_trained(bring_up):
     eyes, bit_offsets = training_eyes(101)
     device, status, training = train(bring_up, eyes, bit_offsets)
@@ -186,7 +177,6 @@ def test_every_lane_trained(bring_up):
     assert not failures, "; ".join(failures)
 
 
-@NEEDS_PARTIAL
 @pytest.mark.parametrize("dead,mask", [((2, 7, 13), 0xFFFF), ((5,), 0xFFFF), ((2, 13), 0x0F0F)])
 def test_dead_lanes_partial(bring_up, dead, mask):
     # a dead lane outside the mask is neither trained nor listed
@@ -198,7 +188,6 @@ def test_dead_lanes_partial(bring_up, dead, mask):
     assert not failures, "; ".join(failures)
 
 
-@NEEDS_PARTIAL
 @pytest.mark.parametrize("dead,mask", [(range(4, 8), 0xFFFF), (range(4, 8), 0x00F0), (range(LANES), 0xFFFF),
                                        ((8, 9, 10, 11, 1), 0x0F0F)])
 def test_whole_failure(bring_up, dead, mask):
@@ -211,7 +200,6 @@ def test_whole_failure(bring_up, dead, mask):
     assert not failures, "; ".join(failures)
 
 
-@NEEDS_PARTIAL
 def test_voided_past_the_limit_fails(bring_up):
     # a clock lost in every reading of subcarrier 1 leaves it without a trained lane
     eyes, bit_offsets = training_eyes(120)
@@ -315,7 +303,6 @@ def run_counters(device, driver, mask):
     return passes, failures
 
 
-@NEEDS_COUNTERS
 @pytest.mark.parametrize("sclk_hz", SPI_CLOCKS)
 def test_counters_every_lane_at_the_shortest_tick(connect, counters_layout, sclk_hz):
     device, driver = running(connect, seed=7, sclk_hz=sclk_hz)
@@ -327,7 +314,6 @@ def test_counters_every_lane_at_the_shortest_tick(connect, counters_layout, sclk
     assert not failures, "\n".join(failures)
 
 
-@NEEDS_COUNTERS
 @pytest.mark.parametrize("mask", [0xFFFF, 0x5A5A])
 def test_counters_lane_read_across_a_tick(connect, counters_layout, mask):
     # The host stalls for more than a tick period in the middle of lane 5's first read, so a tick
@@ -368,7 +354,6 @@ def time_out_failures(device, name, limit_us, status, took_ns):
     return failures
 
 
-@NEEDS_DEADLINE
 def test_change_mode_time_out(connect):
     # subcarrier 2 has no live lane, so no length commits
     failures = []
@@ -380,7 +365,6 @@ def test_change_mode_time_out(connect):
     assert not failures, "\n".join(failures)
 
 
-@NEEDS_DEADLINE
 def test_wait_committed_time_out(connect):
     device, driver = running(connect, seed=10, dead=range(8, 12))
     wait_committed = bind(driver, "tineola_wait_committed", ctypes.c_uint8, ctypes.c_uint32)
@@ -391,7 +375,6 @@ def test_wait_committed_time_out(connect):
     assert not failures, "\n".join(failures)
 
 
-@NEEDS_DEADLINE
 def test_set_targets_time_out(connect):
     # the link domain of subcarrier 1 stays in reset, so its walks stay busy
     device, driver = running(connect, seed=11)
@@ -406,7 +389,6 @@ def test_set_targets_time_out(connect):
     assert not failures, "\n".join(failures)
 
 
-@NEEDS_DEADLINE
 def test_compare_check_words_time_out(connect, check_layout):
     # the lanes of subcarrier 2 are dead and never give a pair
     device, driver = running(connect, seed=12, dead=range(8, 12))
