@@ -493,8 +493,9 @@ placed from what was read.
 * The run ends at the tap before the next crossing's first tap, lowered to
   the tap before the lower zone one bit above the first tap of the crossing
   below (or one bit below the crossing after next).
-* A run whose end of the other edge cannot be placed, or that is bounded
-  only by an end of the range, is left to the one-zone rule.
+* A run whose end of the other edge cannot be placed, that is bounded only
+  by an end of the range, or that begins at a crossing cut by the low end of
+  the range, is left to the one-zone rule.
 
 Where the subcarrier's ``D`` was not measured, it is taken as 0, so a
 closed crossing with the other edge first is then read as one with the sign

@@ -259,7 +259,7 @@ Every lane is placed by one of three rules.
      - Target
    * - Bounded run
      - A lane with an open run between two crossings that were read inside
-       the range
+       the range, the lower one whole
      - The centre of the widest such run, with the zones of both edges
        placed as the release 4.0 procedure places them
    * - One zone
@@ -272,7 +272,9 @@ Every lane is placed by one of three rules.
        lane that reads closed at every tap
      - 0, the load value
 
-A run with a crossing read at one end only is not bounded, even where a zone
+A crossing cut by the low end of the range bounds no run, as the one-zone
+rule uses no such crossing either. A run with a crossing read at one end
+only is not bounded, even where a zone
 placed one bit from that crossing lies inside the range. Such an end carries
 the spread of the step over the bit, as a one-zone placement does, so the
 lane is placed by the one-zone rule and budgeted as one. Inside a bounded

@@ -679,10 +679,11 @@ static int zone_overhang(const crossing *item, int duty)
 }
 
 /* Bounded rule: the widest open run between two crossings that were read,
-   with the zones of the edge without the sign placed at both ends. A run
-   with no crossing read at one end is left to the one-zone rule, because an
-   end placed one bit from the only crossing carries the spread of the step
-   over that bit. */
+   the lower one whole, with the zones of the edge without the sign placed at
+   both ends. A run with no crossing read at one end is left to the one-zone
+   rule, because an end placed one bit from the only crossing carries the
+   spread of the step over that bit. A crossing cut at the low end of the
+   range bounds no run, as the one-zone rule uses no such crossing either. */
 static int place_bounded(const tineola_lane_scan *scan, const crossing *list, int count, int bit, int duty,
                          tineola_lane_training *lane)
 {
@@ -701,7 +702,7 @@ static int place_bounded(const tineola_lane_scan *scan, const crossing *list, in
     low = list[i].next;
     high = list[i + 1].first - 1;
     placed = 0;
-    if (low == NO_TAP)
+    if (low == NO_TAP || list[i].first == NO_TAP)
       continue;
 
     /* extend closed crossings of the other edge order by the duty offset */
@@ -726,14 +727,8 @@ static int place_bounded(const tineola_lane_scan *scan, const crossing *list, in
         low = list[i].first + WIDEST_ZONE_TAPS;
       placed = 1;
     }
-    other_zone = NO_TAP;
-    if (list[i].first != NO_TAP)
-      other_zone = list[i].first + bit;
-    else if (i + 2 < count && list[i + 2].first != NO_TAP)
-      other_zone = list[i + 2].first - bit;
-    if (other_zone == NO_TAP && !is_closed(&list[i + 1]))
-      continue;
-    if (other_zone != NO_TAP && other_zone - 1 < high) {
+    other_zone = list[i].first + bit;
+    if (other_zone - 1 < high) {
       high = other_zone - 1;
       placed = 1;
     }

@@ -133,8 +133,9 @@ def open_runs(states):
 def expected_rules(eye, bit_offset):
     """Rules that the readings of a lane allow, the first of them the one expected.
 
-    A run is bounded only between two crossings that were read. A run that
-    a zone placed one bit from the only crossing would bound is left to the
+    A run is bounded only between two crossings that were read, the lower
+    one whole. A run that a zone placed one bit from the only crossing would
+    bound, or that begins at a crossing cut by the low end, is left to the
     one-zone rule.
     """
     states = [tap_state(eye, offset, bit_offset) for offset in offsets()]
@@ -144,7 +145,7 @@ def expected_rules(eye, bit_offset):
         return [RULE_NOT_TRAINED]
     if any(below and above and below.complete and above.complete for _, _, below, above in runs):
         return [RULE_BOUNDED]
-    if any(below and above for _, _, below, above in runs):
+    if any(below and above and below.complete for _, _, below, above in runs):
         return [RULE_ONE_ZONE, RULE_BOUNDED]
     if any(zone.complete for zone in zones):
         return [RULE_ONE_ZONE]
