@@ -97,19 +97,49 @@ def clear_runs(eye):
     return runs(eye.clear(offset) for offset in offsets())
 
 
-def placed(found):
+def locked_parity(eye, offset, bit_offset):
+    """Parity of the rotation that a fresh acquisition locks, None where the lane reads closed.
+
+    Where both edges carry a clean copy of the sign, the edge that has not
+    yet crossed the transition puts its copy one stream bit earlier, and the
+    tracker takes that lower rotation.
+    """
+    carriers = [edge for edge in eye.sign_edge(offset, bit_offset) if eye.clearance(edge, offset) > 0]
+    if not carriers:
+        return None
+    edge = max(carriers, key=lambda edge: eye.shift(edge, offset))
+    return (bit_offset - eye.shift(edge, offset)) % 2
+
+
+def whole_crossing_below(eye, bit_offset, first):
+    """Whether the readings below an offset show a crossing with a reading below it inside the range."""
+    states = [locked_parity(eye, offset, bit_offset) for offset in range(OFFSET_LOW, first)]
+    seen = None
+    for state in states:
+        if seen is not None and state != seen:
+            return True
+        if state is not None:
+            seen = state
+    return False
+
+
+def placed(found, eye=None, bit_offset=None):
     """Runs that begin above a whole zone and end below a zone inside the range.
 
-    The host places a zone from the tap at which lock is lost, so a zone
-    that begins at the low end of the range bounds no run.
+    The first clear run counts only where the readings below it, given the
+    lane's bit offset, show a whole crossing. A zone that begins at the low
+    end of the range bounds no run.
     """
-    return [run for index, run in enumerate(found) if index > 0 and run[1] < OFFSET_HIGH]
+    return [run for index, run in enumerate(found)
+            if run[1] < OFFSET_HIGH
+            and (index > 0 or (bit_offset is not None and run[0] > OFFSET_LOW
+                               and whole_crossing_below(eye, bit_offset, run[0])))]
 
 
-def trained_window(eye, loss_ps=WINDOW_LOSS_PS):
+def trained_window(eye, loss_ps=WINDOW_LOSS_PS, bit_offset=None):
     """Targets that training may set: the run of taps with both edges clear that placed zones bound
     inside the range, narrowed to the taps within loss_ps of its best clearance."""
-    found = placed(clear_runs(eye))
+    found = placed(clear_runs(eye), eye, bit_offset)
     if len(found) != 1:
         raise ValueError(f"{eye}: {len(found)} runs with both edges clear lie between placed zones")
     first, last = found[0]
@@ -175,7 +205,7 @@ def one_zone_side(eye):
     return min(sides, key=lambda side: abs(side[1]))
 
 
-def lane_window(eye, loss_ps=WINDOW_LOSS_PS):
+def lane_window(eye, loss_ps=WINDOW_LOSS_PS, bit_offset=None):
     """(rule, window) of a lane: the bounded run's window, else the one-zone window, else (NOT_TRAINED, None).
 
     Either rule needs a clear run of at least half a bit.
@@ -188,11 +218,11 @@ def lane_window(eye, loss_ps=WINDOW_LOSS_PS):
     lies in the run whenever the target is in range, so the bar is the
     same as for a bounded run.
     """
-    found = placed(clear_runs(eye))
+    found = placed(clear_runs(eye), eye, bit_offset)
     if len(found) == 1:
         if found[0][1] - found[0][0] + 1 < HALF_BIT_TAPS:
             return NOT_TRAINED, None
-        return BOUNDED, trained_window(eye, loss_ps)
+        return BOUNDED, trained_window(eye, loss_ps, bit_offset)
     side = one_zone_side(eye)
     if side is None:
         return NOT_TRAINED, None

@@ -57,7 +57,7 @@ def driver_training_case(name, title, subcarriers, seed, dead=(), actions=()):
                 lane.dead.append((0, None, 0))
                 case.trained_rules[number] = NOT_TRAINED
                 continue
-            rule, window = lane_window(lane_eye(sc, lane))
+            rule, window = lane_window(lane_eye(sc, lane), bit_offset=lane.bit_offset)
             if rule == NOT_TRAINED:
                 raise ModelError(f"{name}: lane {number} cannot be trained")
             case.trained_rules[number] = rule
@@ -67,16 +67,16 @@ def driver_training_case(name, title, subcarriers, seed, dead=(), actions=()):
 
 def check_rules(case):
     """Refuse rules and windows that the lanes' eyes no longer give."""
-    for lane, eye, _ in base.lane_eyes(case):
+    for lane, eye, bit_offset in base.lane_eyes(case):
         if case.trained_rules.get(lane) == NOT_TRAINED:
             continue
-        rule, window = lane_window(eye)
+        rule, window = lane_window(eye, bit_offset=bit_offset)
         if (rule, window) != (case.trained_rules.get(lane), case.trained_windows.get(lane)):
             raise ModelError(f"{case.name}: lane {lane} has the {RULE_NAMES[rule]} rule and window {window} "
                              "from its eye, not the case's")
         # keep the zone above a bounded run whole, so the driver sees both of its edges
         found = clear_runs(eye)
-        if rule == BOUNDED and placed(found)[0] == found[-1]:
+        if rule == BOUNDED and placed(found, eye, bit_offset)[0] == found[-1]:
             raise ModelError(f"{case.name}: the zone above lane {lane}'s run is cut by the end of the range")
 
 
