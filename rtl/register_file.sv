@@ -105,6 +105,7 @@ module register_file
   lane_control_t           lane_control_write;
   logic [15:0]             status_clear;
   logic                    reset_seen;
+  logic [7:0]              length_writes;
 
   // Copy the configuration reset for the registers, asserted with it and
   // released a cycle later, so that each unit has a reset register of its own
@@ -346,6 +347,13 @@ module register_file
   always_ff @(posedge clk or posedge rst) begin
     if (rst)                    reset_seen <= CORE_STATUS_RESET_SEEN_RESET;
     else if (write_core_status) reset_seen <= 1'b0;
+  end
+
+  // Count every FRAME_LENGTH write, refused and unchanged values too, so
+  // that the host sees a write that a later write restored.
+  always_ff @(posedge clk or posedge registers_rst) begin
+    if (registers_rst)              length_writes <= CORE_STATUS_LENGTH_WRITES_RESET;
+    else if (write_frame_length[0]) length_writes <= length_writes + 8'd1;
   end
 
   // take a zero threshold as one
@@ -674,6 +682,7 @@ module register_file
     config_value[8][SNAPSHOT_DONE_LSB +: SNAPSHOT_DONE_WIDTH]           = snapshot_done;
     config_value[9][TICK_COUNT_VALUE_LSB +: TICK_COUNT_VALUE_WIDTH]     = tick_count;
     config_value[10][CORE_STATUS_RESET_SEEN_LSB]                        = reset_seen;
+    config_value[10][CORE_STATUS_LENGTH_WRITES_LSB +: CORE_STATUS_LENGTH_WRITES_WIDTH] = length_writes;
   end
 
   always_ff @(posedge clk) begin

@@ -144,6 +144,10 @@ package tineola_regs_pkg;
   localparam int CORE_STATUS_RESET_SEEN_WIDTH = 1;
   localparam logic [31:0] CORE_STATUS_RESET_SEEN_MASK = 32'h00000001;
   localparam logic [0:0] CORE_STATUS_RESET_SEEN_RESET = 1'h1;
+  localparam int CORE_STATUS_LENGTH_WRITES_LSB = 8;
+  localparam int CORE_STATUS_LENGTH_WRITES_WIDTH = 8;
+  localparam logic [31:0] CORE_STATUS_LENGTH_WRITES_MASK = 32'h0000FF00;
+  localparam logic [7:0] CORE_STATUS_LENGTH_WRITES_RESET = 8'h00;
 
   // LANE_CONTROL
   localparam logic [14:0] REG_LANE_CONTROL = 15'h0010;

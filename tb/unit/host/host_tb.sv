@@ -616,6 +616,53 @@ module host_tb;
     end_case();
   endtask
 
+  // CORE_STATUS.length_writes counts every FRAME_LENGTH write
+  task automatic expect_length_writes(input logic [7:0] expected, input string what);
+    logic [31:0] data;
+    spi_read(REG_CORE_STATUS, data);
+    if (data[CORE_STATUS_LENGTH_WRITES_LSB +: CORE_STATUS_LENGTH_WRITES_WIDTH] !== expected)
+      fail($sformatf("%s: length_writes reads %0d, expected %0d", what,
+                     data[CORE_STATUS_LENGTH_WRITES_LSB +: CORE_STATUS_LENGTH_WRITES_WIDTH], expected));
+  endtask
+
+  task automatic case_length_writes();
+    logic [31:0] data;
+    logic [7:0]  count;
+    start_case("length_writes");
+    spi_read(REG_CORE_STATUS, data);
+    count = data[CORE_STATUS_LENGTH_WRITES_LSB +: CORE_STATUS_LENGTH_WRITES_WIDTH];
+
+    // same value, a refused value, a change and its restore
+    spi_write(REG_FRAME_LENGTH, 32'd6144);
+    expect_length_writes(count + 8'd1, "write of the same value");
+    spi_write(REG_FRAME_LENGTH, 32'd513);
+    expect_length_writes(count + 8'd2, "refused write");
+    spi_write(REG_FRAME_LENGTH, 32'd4096);
+    spi_write(REG_FRAME_LENGTH, 32'd6144);
+    expect_read(REG_FRAME_LENGTH, 32'd6144, "FRAME_LENGTH restored");
+    expect_length_writes(count + 8'd4, "change and restore");
+
+    // other writes, a write of CORE_STATUS and a core reset leave the count
+    spi_write(REG_SKEW_LIMIT, 32'd608);
+    spi_write(REG_CORE_STATUS, 32'hFFFF_FFFF);
+    expect_read(REG_CORE_STATUS, place(32'(count + 8'd4), CORE_STATUS_LENGTH_WRITES_LSB, CORE_STATUS_LENGTH_WRITES_MASK),
+                "CORE_STATUS after a write of ones");
+    core_hold = 1'b1;
+    wait (core_rst);
+    spi_write(REG_FRAME_LENGTH, 32'd6144);
+    core_hold = 1'b0;
+    wait_core_released();
+    expect_length_writes(count + 8'd4, "core reset with a write in it");
+    spi_write(REG_CORE_STATUS, CORE_STATUS_RESET_SEEN_MASK);
+
+    // wrap after 256 writes
+    for (int i = 0; i < 256; i++) spi_write(REG_FRAME_LENGTH, 32'd6144);
+    expect_length_writes(count + 8'd4, "256 writes");
+    spi_write(REG_FRAME_LENGTH, 32'd6144);
+    expect_length_writes(count + 8'd5, "one more write");
+    end_case();
+  endtask
+
   // SPI transfers cut short, longer, and across a core reset
   task automatic case_spi();
     logic [63:0] received;
@@ -1058,6 +1105,7 @@ module host_tb;
     expect_read(REG_SNAPSHOT_DATA + 15'(5 * SNAPSHOT_DATA_LANE_STRIDE + 3 * SNAPSHOT_DATA_WORD_STRIDE), 32'h0,
                 "SNAPSHOT_DATA after the pin reset");
     expect_read(REG_TICK_COUNT, 32'(ticks), "TICK_COUNT keeps its power-on count");
+    expect_read(REG_CORE_STATUS, CORE_STATUS_RESET_VALUE, "CORE_STATUS after the pin reset");
     if (!irq_n) fail("irq_n low after the pin reset");
 
     // a write that starts as the core leaves the pin reset
@@ -1156,6 +1204,7 @@ module host_tb;
     case_delay_trim();
     case_access();
     case_frame_length();
+    case_length_writes();
     case_spi();
     case_sticky();
     case_status();
