@@ -976,6 +976,39 @@ def test_tracker_waits_for_its_lane_walk_after_the_clock_returns():
     assert first[0] == start + 4 and first[1] == trim.ready[start]
 
 
+def length_counts(values):
+    return [value >> 8 & 0xFF for value in values]
+
+
+def test_length_writes_counts_every_write(generated):
+    case, result = generated[1]["length_writes"]
+    accesses = [value for _, (_, value) in sorted(result.accesses.items())]
+    assert length_counts(accesses) == [2, 2, 3, 5]
+    assert [value & 1 for value in accesses] == [1, 0, 0, 0]
+    assert result.end_reads[cases.CORE_STATUS] == (0xFF01, 0x0500)
+    # the restore leaves the value, and every subcarrier recommits once
+    assert all(core.status.commits == 2 for core in result.cores)
+
+
+def test_length_writes_check_fails_when_only_changes_count(generated):
+    case, result = generated[1]["length_writes"]
+    accesses = dict(result.accesses)
+    for key, count in zip(sorted(accesses), (1, 1, 1, 3)):
+        mask, value = accesses[key]
+        accesses[key] = (mask, value & ~0xFF00 | count << 8)
+    bad = cases.Result(result.frames, result.reads, result.cores, result.tracks, result.segments, accesses,
+                       result.end_reads)
+    with pytest.raises(ModelError, match="CORE_STATUS reads"):
+        case.check(case, bad)
+
+
+def test_core_status_in_a_pin_reset_case_is_refused():
+    case = cases.reset_pin()
+    case.end_reads.append((cases.CORE_STATUS,))
+    with pytest.raises(ModelError, match="CORE_STATUS in a case with a pin reset"):
+        run(case, build_streams(case), Timing(restart_window(case.qualify)[1], 0.0))
+
+
 def test_overlapping_spi_transfers_are_refused():
     case = cases.walk_range()
     cases.check_spi(case)

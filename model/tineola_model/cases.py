@@ -35,6 +35,7 @@ DEVICE_ID = registers.REG_DEVICE_ID
 CONTROL = registers.REG_CONTROL
 TICK_COUNT = registers.REG_TICK_COUNT
 DELAY_TRIM = registers.REG_DELAY_TRIM
+CORE_STATUS = registers.REG_CORE_STATUS
 
 DISABLE = registers.LANE_CONTROL_DISABLE_MASK
 DV_GATE = registers.LANE_CONTROL_DV_GATE_MASK
@@ -1643,6 +1644,47 @@ def check_trim_write_read(case, result):
         raise ModelError(f"{case.name}: accesses read {[hex(v) for v in values]}, not {[hex(v) for v in expect]}")
 
 
+def length_writes():
+    # FRAME_LENGTH is written with its own value, then to 512 and back one
+    # SPI write later (3.07 us at 16 MHz SCLK), each write followed by an
+    # access of CORE_STATUS. The restore leaves the value as it was, so only
+    # length_writes shows the two writes, and the trackers restart twice and
+    # relock in 1,024 symbols. A write of one clears reset_seen between them.
+    length = WALK_LENGTH
+    subcarriers = walk_subcarriers(6400)
+    at = frame_middle(subcarriers[0], length)
+    write_ns = 99 * 31
+    same, clear, again, away = at(4.6), at(5.6), at(6.6), at(7.75)
+    back = away + write_ns
+    actions = [(same, "write", (FRAME_LENGTH, length)),
+               (clear, "write", (CORE_STATUS, registers.CORE_STATUS_RESET_SEEN_MASK)),
+               (again, "write", (FRAME_LENGTH, length)),
+               (away, "write", (FRAME_LENGTH, 512)),
+               (back, "write", (FRAME_LENGTH, length))]
+    lines = LEAD + 200 + 18 * length + 400
+    case = Case("length_writes", "CORE_STATUS read after FRAME_LENGTH writes of the same value and a restore",
+                length, lines, subcarriers, control=AUTO_START, actions=actions,
+                status_reads=closing_reads(lines, [SC_STATUS + k for k in range(4)]), spi_half_ns=31,
+                accesses=[(same, CORE_STATUS), (clear, CORE_STATUS), (again, CORE_STATUS), (back, CORE_STATUS)],
+                end_reads=[(CORE_STATUS,)])
+    case.check = partial(check_length_writes, restore=back)
+    return case
+
+
+def check_length_writes(case, result, restore):
+    check_spi(case)
+    values = [value for _, (_, value) in sorted(result.accesses.items())]
+    values.append(result.end_reads[CORE_STATUS][1])
+    seen = registers.CORE_STATUS_RESET_SEEN_MASK
+    expect = [seen | place(2, "CORE_STATUS_LENGTH_WRITES"), place(2, "CORE_STATUS_LENGTH_WRITES"),
+              place(3, "CORE_STATUS_LENGTH_WRITES"), place(5, "CORE_STATUS_LENGTH_WRITES"),
+              place(5, "CORE_STATUS_LENGTH_WRITES")]
+    if values != expect:
+        raise ModelError(f"{case.name}: CORE_STATUS reads {[hex(v) for v in values]}, not {[hex(v) for v in expect]}")
+    for sc, sub in enumerate(case.subcarriers):
+        check_relock(case, result, sc, int(restore / symbol_ns(sub.ppm)), "the restore", clean=True)
+
+
 def trim_traffic():
     # Lane 5 is sampled 110 ps before a transition. A walk to -11 crosses it
     # at its fifth move, 0.21 to 0.37 us after the write lands, and from then
@@ -1700,6 +1742,7 @@ def check_trim_traffic(case, result, frame):
 WALK_CASES = [walk_range, walk_reset, walk_core_reset, trim_traffic, trim_write_read]
 
 CASES += WALK_CASES
+CASES += [length_writes]
 
 from .driver_cases import DRIVER_CASES, driver_bringup, driver_recovery  # noqa: E402,F401
 

@@ -17,6 +17,7 @@ CORE_RESET_NS = 16 * REF_NS
 READ_NS = 6000.0
 CONTROL = registers.REG_CONTROL
 FRAME_LENGTH = registers.REG_FRAME_LENGTH
+CORE_STATUS = registers.REG_CORE_STATUS
 LANE_CONTROL = registers.REG_LANE_CONTROL
 SC_STATUS = registers.REG_SC_STATUS
 LANE_STATUS = registers.REG_LANE_STATUS
@@ -43,6 +44,7 @@ ATTACHED = ("access", "read_in_reset", "write_in_reset")
 SC_STATUS_MASK = (registers.SC_STATUS_CLOCK_GOOD_MASK | registers.SC_STATUS_LINK_READY_MASK
                   | registers.SC_STATUS_COMMITTED_MASK | registers.SC_STATUS_STARTED_MASK
                   | registers.SC_STATUS_LOCKED_MASK)
+CORE_STATUS_MASK = registers.CORE_STATUS_RESET_SEEN_MASK | registers.CORE_STATUS_LENGTH_WRITES_MASK
 LANE_STATUS_MASK = (registers.LANE_STATUS_LOCKED_MASK | registers.LANE_STATUS_ID_MASK
                     | registers.LANE_STATUS_INVERTED_MASK | STICKY_BITS)
 
@@ -295,7 +297,39 @@ def trim_status(case, trims, cycles, lane, ns, extra):
     return trim_value(trim_target(case, lane, ns), status) & TRIM_MASK
 
 
+def core_status(case, ns):
+    """CORE_STATUS at a host time.
+
+    reset_seen is set by the pin reset and every core reset and cleared by
+    a write of one. length_writes counts the FRAME_LENGTH write of the setup
+    and every FRAME_LENGTH write of the case, whatever its value.
+    """
+    if any(kind == "reset" and args[0] == "pin" for _, kind, args in case.actions):
+        raise ModelError(f"{case.name}: CORE_STATUS in a case with a pin reset is not modelled")
+    if case.train is not None or case.records:
+        raise ModelError(f"{case.name}: CORE_STATUS in a case that runs the driver is not modelled")
+    for start, end, what in case.reset_spans:
+        if what == "core" and start <= ns < end + PIN_RELEASE_NS:
+            raise ModelError(f"{case.name}: CORE_STATUS read at {ns} ns in a core reset")
+    reset_seen = 1
+    writes = 1
+    events = [(at, 1, None) for at, _, what in case.reset_spans if what == "core"]
+    events += [(at, 0, args) for at, kind, args in case.actions if kind == "write"]
+    for at, _, args in sorted(events, key=lambda event: event[:2]):
+        if at > ns:
+            break
+        if args is None:
+            reset_seen = 1
+        elif args[0] == FRAME_LENGTH:
+            writes += 1
+        elif args[0] == CORE_STATUS and args[1] & registers.CORE_STATUS_RESET_SEEN_MASK:
+            reset_seen = 0
+    return field(reset_seen, "CORE_STATUS_RESET_SEEN") | field(writes % 256, "CORE_STATUS_LENGTH_WRITES")
+
+
 def status_subcarrier(address):
+    if address == CORE_STATUS:
+        return None
     if DELAY_TRIM <= address < DELAY_TRIM + 16:
         return (address - DELAY_TRIM) // 4
     if SC_STATUS <= address < SC_STATUS + 4:
@@ -508,6 +542,9 @@ def status_value(state, ns, address, window, only=None):
     index = status_subcarrier(address)
     values = []
     for edge, extra in enumerate(window):
+        if address == CORE_STATUS:
+            values.append((CORE_STATUS_MASK, core_status(case, ns + extra)))
+            continue
         if DELAY_TRIM <= address < DELAY_TRIM + 16:
             values.append((TRIM_MASK, trim_status(case, trims, cycles, address - DELAY_TRIM, ns, extra)))
             continue
