@@ -282,6 +282,7 @@ static void take_reading(tineola_context *context, uint16_t active, uint8_t resu
   uint16_t lost = 0;
   uint32_t value;
   uint32_t epoch;
+  uint32_t length_writes;
   unsigned lane;
   unsigned s;
   tineola_lane_scan *scan;
@@ -330,8 +331,10 @@ static void take_reading(tineola_context *context, uint16_t active, uint8_t resu
   if (!active)
     return;
 
-  /* mark the core reset and the epoch */
+  /* Mark the core reset and the epoch. The count of FRAME_LENGTH writes
+     shows a write that a later one restored, which the value cannot. */
   reg_write(context, TINEOLA_REG_CORE_STATUS, TINEOLA_CORE_STATUS_RESET_SEEN_MASK);
+  length_writes = TINEOLA_FIELD_GET(reg_read(context, TINEOLA_REG_CORE_STATUS), CORE_STATUS_LENGTH_WRITES);
   epoch = TINEOLA_FIELD_GET(reg_read(context, TINEOLA_REG_FRAME_LENGTH), FRAME_LENGTH_VALUE);
 
   /* restart acquisition, so no lock is carried over from the last tap */
@@ -402,7 +405,10 @@ static void take_reading(tineola_context *context, uint16_t active, uint8_t resu
       context->scan[lane].rewrite = 1;
     }
   }
-  if (reg_read(context, TINEOLA_REG_CORE_STATUS) & TINEOLA_CORE_STATUS_RESET_SEEN_MASK)
+  value = reg_read(context, TINEOLA_REG_CORE_STATUS);
+  if (value & TINEOLA_CORE_STATUS_RESET_SEEN_MASK)
+    lost = active;
+  if (TINEOLA_FIELD_GET(value, CORE_STATUS_LENGTH_WRITES) != length_writes)
     lost = active;
   value = TINEOLA_FIELD_GET(reg_read(context, TINEOLA_REG_FRAME_LENGTH), FRAME_LENGTH_VALUE);
   if (value != epoch) {
