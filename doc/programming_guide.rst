@@ -314,7 +314,8 @@ sits, and with which rotation. A step reads all active lanes together.
    ``busy`` is clear and ``offset`` equals the target, for at most 2 frames
    and 20 us. A lane that does not get there is void in this step, and its
    target is written again in the next.
-2. Write 1 to ``CORE_STATUS.reset_seen`` and read ``FRAME_LENGTH``.
+2. Write 1 to ``CORE_STATUS.reset_seen``, then read ``CORE_STATUS`` for
+   ``length_writes`` and read ``FRAME_LENGTH``.
 3. Restart the acquisition of each lane: set ``LANE_CONTROL.lane_reset``,
    with the lane's other bits as the driver last wrote them, and clear it.
    Then write 1 to ``LANE_STATUS.lock_lost`` of each lane.
@@ -326,9 +327,11 @@ sits, and with which rotation. A step reads all active lanes together.
    open, with the parity of bit 0 of ``rotation``. A lane that never locked,
    or lost lock, is closed at the tap.
 6. Check the end. ``DELAY_TRIM`` must show ``busy`` clear and ``offset``
-   equal to the target, ``CORE_STATUS.reset_seen`` must be clear and
-   ``FRAME_LENGTH`` unchanged. Otherwise the reading is void, and it is
-   repeated at the same tap.
+   equal to the target, ``CORE_STATUS.reset_seen`` must be clear, and
+   ``CORE_STATUS.length_writes`` and ``FRAME_LENGTH`` must be unchanged.
+   Otherwise the reading is void, and it is repeated at the same tap. A
+   write of ``FRAME_LENGTH`` that a later write restored leaves the value
+   as it was, but not the count.
 
 The lane reset in step 3 matters at the product frame lengths. A lane that
 was locked at the previous tap stays locked after a move into a zone until

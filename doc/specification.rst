@@ -246,8 +246,11 @@ A reading describes only the tap at which it is taken. It starts when
 acquisition with a lane reset, and takes lock within the loss threshold plus
 8 frames and its hold over the loss threshold plus one frame. It is void, and
 is taken again, when ``offset`` differs from the target at its end, when
-``CORE_STATUS.reset_seen`` shows a core reset inside it, or when a lost clock,
-a link reset or a new frame length fell inside it.
+``CORE_STATUS.reset_seen`` shows a core reset inside it, when
+``CORE_STATUS.length_writes`` differs between its start and its end, or when a
+lost clock or a link reset fell inside it. The count shows a write of
+``FRAME_LENGTH`` that a later write restored, which a compare of the value
+misses although both writes restart the trackers.
 
 Every lane is placed by one of three rules.
 
@@ -931,6 +934,12 @@ Each reset alone
 that the pin reset makes, and cleared only when you write 1 to it. A host
 that clears it before a measurement and reads it clear afterwards knows that
 no core reset fell in between, even one that restored every status it reads.
+
+``CORE_STATUS.length_writes`` counts the writes of ``FRAME_LENGTH`` modulo 256,
+every write included, also one of the same value or of a value that is
+ignored. The pin reset clears it and a core reset keeps it. A host that reads
+the same count before and after a measurement knows that no write fell in
+between, unless a multiple of 256 writes did.
 
 The budget of 8 frames is the relock budget of the sizes below, counted in
 frames of the length in use. A link or lane reset records the count of its
