@@ -22,9 +22,6 @@ SHORTEST_TICK = regs.TICK_PERIOD_VALUE_MIN
 # SPI clocks: the highest that the core's sampling allows, the design goal, and a slower host
 SPI_CLOCKS = [16.25e6, 10e6, 8e6]
 
-NEEDS_LENGTH_WRITES = pytest.mark.xfail(strict=True, reason="a training reading does not compare "
-                                        "CORE_STATUS.length_writes at its start and end")
-
 
 class Counters(ctypes.Structure):
     _fields_ = [("tick", ctypes.c_uint8 * LANES), ("repeated", ctypes.c_uint16),
@@ -426,7 +423,6 @@ def test_unchanged_length_writes_void_nothing(bring_up):
     assert not voided, f"readings voided without a FRAME_LENGTH write inside them: {voided}"
 
 
-@NEEDS_LENGTH_WRITES
 def test_same_frame_length_written_in_a_reading(bring_up):
     # A write of the value in force restarts nothing, but it counts, and the reading is voided
     eyes, bit_offsets = training_eyes(131)

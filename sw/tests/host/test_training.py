@@ -375,9 +375,6 @@ def test_partial_mask_leaves_other_lanes(bring_up):
     report(failures)
 
 
-@pytest.mark.xfail(strict=True, reason="a FRAME_LENGTH write and its restore inside one reading leave the epoch "
-                   "unchanged, and the lanes that lose lock to the restart read closed at open taps, which the "
-                   "reading counts as closed and not as void")
 def test_frame_length_written_and_restored_in_a_reading(bring_up):
     eyes, bit_offsets = mixed_eyes(93)
 
