@@ -4,7 +4,8 @@ import pytest
 
 from tineola_model.eye import (BOUNDED, FALLING, NOT_TRAINED, OFFSET_HIGH, OFFSET_LOW, ONE_ZONE, RISING, Eye,
                                clamp, clear_runs, gaps, lane_window, one_zone_side, placed, reading, scan_zone,
-                               sign_centre, sign_crosses_first, sign_edge_target, trained_window, walk_taps)
+                               sign_centre, sign_crosses_first, sign_edge_target, trained_window, walk_taps,
+                               whole_crossing_below)
 
 
 def test_centred_lane_is_sampled_mid_eye():
@@ -149,3 +150,12 @@ def test_scan_zone_spreads_both_ends_by_a_tap():
         scan_zone(eye, 0, 40, 50)
     with pytest.raises(ValueError, match="no closed tap"):
         scan_zone(eye, 0, 0, 30)
+
+
+def test_first_run_bounded_where_the_readings_show_a_crossing_below():
+    # the edge without the sign enters its zone at -7, where the reading changes parity
+    eye = Eye(skew_ps=-375, duty_ps=520, jitter_ps=150)
+    assert lane_window(eye)[0] == ONE_ZONE
+    rule, (low, high) = lane_window(eye, bit_offset=0)
+    assert rule == BOUNDED and low <= 25 <= high
+    assert not whole_crossing_below(eye, 0, -8)

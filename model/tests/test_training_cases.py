@@ -12,9 +12,9 @@ DRIVER_CASES = [training_cases.train_centred, training_cases.train_ber, training
 
 def refresh(case):
     """Rules and windows of the live lanes after a change to their eyes."""
-    for lane, eye, _ in cases.lane_eyes(case):
+    for lane, eye, bit_offset in cases.lane_eyes(case):
         if case.trained_rules[lane] != NOT_TRAINED:
-            case.trained_rules[lane], case.trained_windows[lane] = lane_window(eye)
+            case.trained_rules[lane], case.trained_windows[lane] = lane_window(eye, bit_offset=bit_offset)
 
 
 def test_new_cases_are_in_the_training_list():
