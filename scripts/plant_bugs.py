@@ -41,6 +41,9 @@ UNIT_CHECKS = {
     "unit-link": (r"^pass (\w+)$", r"^FAIL (\w+):"),
 }
 MINIMUM_ROWS = 3
+
+# One testbench build peaks at about 0.65 GB of resident memory
+BUILD_MEMORY_MB = 8192
 CHECK_TIMEOUT = 1800
 # An eye training case alone takes about an hour, more on a loaded machine
 TRAINING_TIMEOUT = 4 * 3600
@@ -578,6 +581,10 @@ def check_environment(args, tb_run):
     # -Os of make sim and simulates almost as fast. Make hands the setting
     # down to the Makefile that Verilator writes.
     environment["MAKEFLAGS"] = f"OPT_FAST={args.opt_fast}"
+
+    # Cap the address space of each testbench build, so that a compiler that
+    # runs away fails its own row instead of the machine
+    environment["TB_BUILD_MEMORY_MB"] = str(args.build_memory)
     if args.ccache:
         environment.update(OBJCACHE="ccache", CCACHE_DIR=os.path.abspath(os.path.join("build", "ccache")),
                            CCACHE_MAXSIZE="2G")
@@ -761,6 +768,19 @@ def plant(row, root, args):
     return result("caught", [f"  check '{row['check']}' failed with status {status}: {reason}"], caught_by)
 
 
+def remove_row_folder(root, name):
+    """Delete a row's copy and build once its verdict is out, keeping the logs of its cases."""
+    folder = os.path.join(root, name)
+    if not os.path.isdir(folder):
+        return
+    logs = os.path.join(folder, "tb", "logs")
+    if os.path.isdir(logs):
+        kept = os.path.join(root, f"{name}-logs")
+        shutil.rmtree(kept, ignore_errors=True)
+        shutil.move(logs, kept)
+    shutil.rmtree(folder)
+
+
 def table_committed(path):
     tracked = subprocess.run(["git", "ls-files", "--error-unmatch", path], capture_output=True).returncode == 0
     clean = subprocess.run(["git", "diff", "--quiet", "HEAD", "--", path]).returncode == 0
@@ -846,7 +866,10 @@ def run(args):
     if args.ccache:
         print("plant_bugs: Verilator builds through ccache, cache in build/ccache", flush=True)
 
-    root = os.path.join("build", "mutants")
+    # Give each run its own folder, because a CI run and a release run can
+    # run at once, and two Verilator builds into one folder corrupt each
+    # other's precompiled header
+    root = os.path.join("build", "mutants", "only" if args.only else args.run)
     os.makedirs(root, exist_ok=True)
 
     # Every check must pass on the unmodified design, or it cannot judge a fault.
@@ -873,6 +896,8 @@ def run(args):
             results.append((row, verdict, caught_by, seconds))
             print("\n".join(lines), flush=True)
             print(f"plant_bugs: {identifier} {verdict} in {seconds:.0f} s", flush=True)
+            if not args.keep:
+                remove_row_folder(root, row["id"])
         outcomes = [(check, future.result()) for check, future in baselines]
 
     for check in sorted(set(named) & TB_CHECKS):
@@ -880,6 +905,11 @@ def run(args):
                     and verdict.startswith("caught") for case in caught_by.split()}
         if catching - set(named[check]):
             outcomes.append((check, baseline(check, sorted(catching - set(named[check])), root, args, "-caught")))
+
+    if not args.keep:
+        for name in sorted(os.listdir(root)):
+            if name.startswith("baseline-") and os.path.isdir(os.path.join(root, name)):
+                remove_row_folder(root, name)
 
     broken = []
     for check, (status, log_path, seconds) in outcomes:
@@ -928,6 +958,10 @@ def main():
     run_parser.add_argument("--no-ccache", dest="ccache", action="store_false",
                             help="build the testbench without ccache")
     run_parser.add_argument("--opt-fast", default="-Og", help="compiler optimization of the testbench model")
+    run_parser.add_argument("--build-memory", type=int, default=BUILD_MEMORY_MB,
+                            help="address space limit of one testbench build in MB")
+    run_parser.add_argument("--keep", action="store_true",
+                            help="keep the copies and builds of the rows after their verdicts")
     run_parser.add_argument("--only", nargs="+", help="run these rows only, whatever their run column says")
     run_parser.add_argument("--uncommitted", action="store_true",
                             help="allow a table that differs from the commit, for trying a row")

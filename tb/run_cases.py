@@ -3,8 +3,10 @@
 
 import argparse
 import concurrent.futures
+import fcntl
 import hashlib
 import os
+import resource
 import re
 import subprocess
 import sys
@@ -483,11 +485,25 @@ def sources(listing=None):
     return files
 
 
+def memory_limit():
+    """Address space limit of a build from TB_BUILD_MEMORY_MB, or none."""
+    text = os.environ.get("TB_BUILD_MEMORY_MB", "")
+    if not text:
+        return None
+    if not text.isdigit() or int(text) < 1:
+        raise SystemExit(f"build: TB_BUILD_MEMORY_MB must be a number of MB, not '{text}'")
+    limit = int(text) << 20
+
+    def apply():
+        resource.setrlimit(resource.RLIMIT_AS, (limit, limit))
+    return apply
+
+
 def tool(command, log_path):
     """Run a build tool with its output in a log, stopping on any failure."""
     try:
         with open(log_path, "w") as log:
-            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
+            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, preexec_fn=memory_limit())
     except FileNotFoundError:
         raise SystemExit(f"build: {command[0]} is not installed") from None
     if result.returncode != 0:
@@ -506,19 +522,25 @@ def build_verilator(jobs):
     command += options + [str(path) for path in sources() + driver]
     folder.mkdir(parents=True, exist_ok=True)
 
-    # Skip the build when the command and every source are as last built
-    digest = hashlib.sha256("\0".join(command).encode())
-    for path in sources() + driver + sorted((ROOT / "sw").glob("*.h")):
-        digest.update(path.read_bytes())
-    stamp = folder / "sources.sha256"
-    if binary.is_file() and stamp.is_file() and stamp.read_text() == digest.hexdigest():
-        print("build: verilator, sources unchanged, using", binary, flush=True)
-        return [str(binary)]
+    # Hold the folder for the whole build. Two builds into one folder rewrite
+    # the precompiled header under each other, and the compiler then grows
+    # without bound, so a second build waits and reuses the first.
+    with open(folder / "build.lock", "w") as lock:
+        fcntl.flock(lock, fcntl.LOCK_EX)
 
-    print("build: verilator, log in", folder / "build.log", flush=True)
-    stamp.unlink(missing_ok=True)
-    tool(command, folder / "build.log")
-    stamp.write_text(digest.hexdigest())
+        # Skip the build when the command and every source are as last built
+        digest = hashlib.sha256("\0".join(command).encode())
+        for path in sources() + driver + sorted((ROOT / "sw").glob("*.h")):
+            digest.update(path.read_bytes())
+        stamp = folder / "sources.sha256"
+        if binary.is_file() and stamp.is_file() and stamp.read_text() == digest.hexdigest():
+            print("build: verilator, sources unchanged, using", binary, flush=True)
+            return [str(binary)]
+
+        print("build: verilator, log in", folder / "build.log", flush=True)
+        stamp.unlink(missing_ok=True)
+        tool(command, folder / "build.log")
+        stamp.write_text(digest.hexdigest())
     return [str(binary)]
 
 

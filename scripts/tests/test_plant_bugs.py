@@ -431,9 +431,9 @@ def test_unit_rows_are_judged_by_their_cases(unit_repository):
     # Each row's bench takes only the faulty copy, and each baseline none
     calls = unit_calls(unit_repository)
     for form, row_id in (("core", "m004"), ("link", "m005")):
-        override = str(unit_repository / "build/mutants" / row_id / "rtl")
-        assert [form, override, "tineola_top.sv", str(unit_repository / "build/mutants" / row_id / "unit")] in calls
-        assert [form, "-", "-", str(unit_repository / f"build/mutants/baseline-unit-{form}/unit")] in calls
+        override = str(unit_repository / "build/mutants/ci" / row_id / "rtl")
+        assert [form, override, "tineola_top.sv", str(unit_repository / "build/mutants/ci" / row_id / "unit")] in calls
+        assert [form, "-", "-", str(unit_repository / f"build/mutants/ci/baseline-unit-{form}/unit")] in calls
     assert len(calls) == 4
 
 
