@@ -20,7 +20,7 @@ $(BUILD)/.exists:
 	@touch $@
 
 .PHONY: all ci release sim-training lint audit audit-constraints audit-tests model-test sim sim-one synth synth-units \
-	fold-equivalence fold-equivalence-planted isolation pack floorplan pnr pnr-run pnr-seeds pnr-grades bit model mutants mutants-release mutants-draw clean \
+	fold-equivalence fold-equivalence-planted isolation pack floorplan pnr pnr-run pnr-seeds pnr-grades pnr-summaries bit model mutants mutants-release mutants-draw clean \
 	regmap regmap-check driver-check driver-test driver-host-test
 
 all: ci
@@ -270,6 +270,10 @@ pnr-run-g%:
 pnr-grades: synth
 	$(MAKE) --no-print-directory -k -j $(PNR_GRADE_JOBS) \
 	  $(foreach g,$(GRADES),$(foreach s,$(SEEDS),pnr-run-g$(g)_s$(s))) || true
+	$(MAKE) --no-print-directory pnr-summaries
+
+# Seed tables of both grades from runs already made
+pnr-summaries: $(BUILD)/.exists
 	status=0; for g in $(GRADES); do \
 	  $(PYTHON) scripts/timing_summary.py --title "Grade $$g, seeds $(SEEDS)" \
 	    --seeds $(foreach s,$(SEEDS),$(BUILD)/pnr/g$$g\_s$(s)) --committed $(BUILD)/pnr/g$$g\_s$(SEED) \

@@ -2,7 +2,6 @@
 # Release run from a clean checkout
 
 set -u -o pipefail
-make_command=${MAKE:-make}
 build=${BUILD:-build}
 seed=${SEED:-1}
 folder=$build/release
@@ -20,105 +19,26 @@ if [ -n "$(git status --porcelain --untracked-files=normal)" ]; then
   exit 1
 fi
 mkdir -p "$folder"
-rm -f "$folder"/times.txt "$folder"/summary.md "$folder"/chain_failed.txt
+rm -rf "$folder"/logs "$folder"/time "$folder"/steps.md "$folder"/summary.md
 commit=$(git rev-parse HEAD)
 echo "=== release: commit $commit"
 
-# Record the time and status of one step
-step() {
-  local name=$1
-  shift
-  local step_start
-  step_start=$(date +%s)
-  echo "=== release: $name"
-  if "$@"; then
-    echo "$name: $(( $(date +%s) - step_start )) s, passed" >> "$folder/times.txt"
-    echo "=== release: $name passed"
-    return 0
-  fi
-  echo "$name: $(( $(date +%s) - step_start )) s, FAILED" >> "$folder/times.txt"
-  echo "=== release: $name FAILED"
-  failed="${failed:+$failed, }$name"
-  return 1
+# Stop at once when the disk cannot hold what the steps write.
+# RELEASE_DISK_GB replaces the planned figure, and RELEASE_PLAN_ONLY=1 stops
+# after showing the plan.
+python3 flow/release_plan.py check-disk --build "$build" --seed "$seed" ${RELEASE_DISK_GB:+--disk-gb "$RELEASE_DISK_GB"} || {
+  echo "release: stopped, not enough free disk" >&2
+  exit 1
 }
+if [ "${RELEASE_PLAN_ONLY:-0}" = 1 ]; then
+  python3 flow/release_plan.py plan --build "$build" --seed "$seed"
+  exit 0
+fi
+
+# Run every step side by side within the cores and memory of the plan, each
+# under /usr/bin/time, and remove the bulky intermediate files at the end
 failed=""
-
-# Synthesize first, so that the two chains below share one netlist
-step synth $make_command --no-print-directory synth || { cat "$folder/times.txt"; exit 1; }
-
-# Place and route both grades in the background, then bitstreams and routed checks
-echo "=== release: place and route started in the background, log in $folder/pnr.log"
-(
-  status=0
-  step_start=$(date +%s)
-  $make_command --no-print-directory pnr-grades || status=1
-  echo "pnr-grades: $(( $(date +%s) - step_start )) s, status $status" >> "$folder/times.txt"
-  for grade in 8 7; do
-    for target in bit crossings io-budget reset-reach; do
-      step_start=$(date +%s)
-      if $make_command --no-print-directory $target GRADE=$grade; then
-        result=0
-      else
-        result=1
-        status=1
-        echo "$target grade $grade" >> "$folder/chain_failed.txt"
-      fi
-      echo "$target grade $grade: $(( $(date +%s) - step_start )) s, status $result" >> "$folder/times.txt"
-    done
-  done
-  exit $status
-) > "$folder/pnr.log" 2>&1 &
-chain=$!
-
-# Prove the fold of the flip-flop controls in the background as well, as it
-# takes about half an hour on one core
-echo "=== release: fold equivalence started in the background, log in $folder/fold.log"
-(
-  step_start=$(date +%s)
-  if $make_command --no-print-directory fold-equivalence; then
-    result=passed
-  else
-    result=FAILED
-    echo "fold-equivalence" >> "$folder/chain_failed.txt"
-  fi
-  echo "fold-equivalence: $(( $(date +%s) - step_start )) s, $result" >> "$folder/times.txt"
-) > "$folder/fold.log" 2>&1 &
-fold_chain=$!
-long_chains=()
-
-# Run the eye training cases and the release's planted rows in the
-# background too, because each training case takes about an hour
-echo "=== release: training cases and release planted rows started in the background, logs in $folder"
-for target in sim-training mutants-release; do
-  (
-    step_start=$(date +%s)
-    if $make_command --no-print-directory "$target"; then
-      result=passed
-    else
-      result=FAILED
-      echo "$target" >> "$folder/chain_failed.txt"
-    fi
-    echo "$target: $(( $(date +%s) - step_start )) s, $result" >> "$folder/times.txt"
-  ) > "$folder/$target.log" 2>&1 &
-  long_chains+=($!)
-done
-
-# Run CI and the testbench checks meanwhile
-for target in ci synth-units netlist-smoke four-state full-length model; do
-  step "$target" $make_command --no-print-directory "$target"
-done
-
-# Collect the background chains
-echo "=== release: waiting for the training cases and the release planted rows"
-for pid in "${long_chains[@]}"; do wait "$pid"; done
-tail -n 20 "$folder/sim-training.log" "$folder/mutants-release.log"
-echo "=== release: waiting for the fold equivalence"
-wait "$fold_chain"
-tail -n 20 "$folder/fold.log"
-echo "=== release: waiting for place and route"
-wait "$chain"
-chain_status=$?
-cat "$folder/pnr.log"
+python3 flow/release_plan.py run --build "$build" --seed "$seed" || failed="steps (see $folder/steps.md)"
 
 # Gather the figures
 {
@@ -135,7 +55,7 @@ cat "$folder/pnr.log"
   done
   echo "## Eye training cases and release planted rows"
   echo
-  for log in "$folder/sim-training.log" "$folder/mutants-release.log"; do
+  for log in "$folder/logs/sim-training.log" "$folder/logs/mutants-release.log"; do
     if [ -f "$log" ]; then
       grep -E "^(PASS|FAIL) |passed, .* failed|plant_bugs: m[0-9]+ |expect_passes" "$log" | sed 's/^/    /'
     else
@@ -165,9 +85,13 @@ cat "$folder/pnr.log"
   echo "| Trellis (ecppack) | $(ecppack --version 2>&1 | head -n 1) |"
   echo "| Verilator | $(verilator --version 2>&1 | head -n 1) |"
   echo
-  echo "## Step times"
+  echo "## Step times and memory"
   echo
-  sed 's/^/    /' "$folder/times.txt"
+  echo "The largest process is the peak resident memory of the largest single"
+  echo "process of a step (/usr/bin/time). The step figure is the sum over the"
+  echo "step's processes, sampled every 2 s."
+  echo
+  cat "$folder/steps.md"
 } > "$folder/summary.md"
 
 # Both grades are bars of this release, on the same netlist
@@ -182,15 +106,8 @@ for grade in 8 7; do
     timing="${timing:+$timing, }grade $grade timing"
   fi
 done
-[ "$chain_status" -eq 0 ] || echo "=== release: the place and route chain reported a failure (see $folder/pnr.log)"
-
-# Fail on the checks of the background chains. A seed that misses timing
-# fails pnr-grades, which the timing bars judge instead.
-if [ -s "$folder/chain_failed.txt" ]; then
-  while read -r check; do failed="${failed:+$failed, }$check"; done < "$folder/chain_failed.txt"
-fi
-echo "=== release: step times"
-cat "$folder/times.txt"
+echo "=== release: steps"
+cat "$folder/steps.md"
 echo "=== release: total $(( $(date +%s) - start )) s, figures in $folder/summary.md"
 failed="${failed:+$failed${timing:+, }}$timing"
 if [ -n "$failed" ]; then
