@@ -156,14 +156,18 @@ def show_plan(steps):
 
 def check_disk(steps, build, required=None):
     written = sum(entry["disk"] for entry in steps)
-    required = written * DISK_MARGIN if required is None else required
+    basis = f"{written:.1f} GB written by its steps with a margin of {DISK_MARGIN}"
+    if required is None:
+        required = written * DISK_MARGIN
+    else:
+        basis = f"as asked in place of the {written * DISK_MARGIN:.1f} GB of the plan"
     folder = Path(build)
     while not folder.exists():
         folder = folder.parent
     free = shutil.disk_usage(folder.resolve()).free / 1e9
     if free < required:
         print(f"release plan: STOP, {free:.1f} GB free on {folder.resolve()}, the release needs {required:.1f} GB "
-              f"({written:.1f} GB written by its steps with a margin of {DISK_MARGIN})", flush=True)
+              f"({basis})", flush=True)
         return False
     print(f"release plan: disk check passed, {free:.1f} GB free, {required:.1f} GB needed", flush=True)
     return True
