@@ -81,7 +81,7 @@ def release_steps(build, seed):
     for grade in GRADES:
         for target in ("bit", "crossings", "io-budget", "reset-reach"):
             steps.append(step(f"{target}-g{grade}", make + [target, f"GRADE={grade}", f"SEED={seed}"],
-                              1, 4.0, 0.05, 1, "time measured (50 s for four), memory estimated",
+                              1, 1.5, 0.05, 1, "measured: 0.34 to 0.88 GB, 6 to 30 s",
                               after=[f"pnr-g{grade}-s{seed}"]))
     steps += [
         step("pnr-summaries", make + ["pnr-summaries", f"SEED={seed}"], 1, 0.5, 0.01, 1, "estimated",
@@ -334,13 +334,17 @@ def clean(build):
         for path in sorted(build.rglob(name)):
             if path.is_dir() and "release" not in path.relative_to(build).parts:
                 shutil.rmtree(path, ignore_errors=True)
-    for pattern in BULKY_FILES:
-        for path in build.rglob(pattern):
-            if path.is_file():
-                path.unlink()
-    for path in (build / "synth" / "tineola.json", build / "synth-units" / "tineola.json"):
-        path.unlink(missing_ok=True)
-    print(f"release plan: build folder cleaned from {before:.2f} GB to {folder_size(build):.2f} GB", flush=True)
+    removed = [path for pattern in BULKY_FILES for path in build.rglob(pattern) if path.is_file()]
+    removed += [path for path in (build / "synth" / "tineola.json", build / "synth-units" / "tineola.json")
+                if path.is_file()]
+
+    # Drop the stage stamp beside each removed file, so that the stage runs
+    # again rather than skipping with its outputs gone
+    for path in removed:
+        path.unlink()
+        (path.parent / "stamp.json").unlink(missing_ok=True)
+    print(f"release plan: build folder cleaned from {before * 1000:.0f} MB to {folder_size(build) * 1000:.0f} MB",
+          flush=True)
     return 0
 
 
