@@ -583,11 +583,13 @@ over 28 rows (8.11 ns).
 22. **CI time.** `.ci/run` passed in 827 s from a clean clone of `225db16`
     beside three place-and-route runs, and took 1,006 s at `4485dfd` while
     six training cases used six of the 15 cores (`runs/ci/README.md`). The
-    planted bugs are the longest chain, and their testbench builds at `-Og`
-    take 15 to 35 GB of memory each, which ran out of memory when the
-    release ran them beside eight place-and-route runs. `make sim` is not
-    part of CI, because the coverage run judges every case that CI runs bit
-    for bit.
+    planted bugs are the longest chain. One of their testbench builds peaks
+    at 0.65 GB. In the release 4.1 run, CI's planted rows and
+    `mutants-release` built their baselines into one folder at once, and the
+    compilers grew to 14 to 34 GB until the kernel stopped them. Each run now
+    has its own folder and a build holds its folder locked (`runs/release/README.md`,
+    Release plan). `make sim` is not part of CI, because the coverage run
+    judges every case that CI runs bit for bit.
 23. **Loss of lock on a line of the other length.** At 3e-2 a lane locked
     at one length loses lock 5.01 frames after the line changes to the
     other length when the line's count runs on, and mostly at 4.01 frames
@@ -798,7 +800,7 @@ Place and route, the bitstream and the Murphi models are not part of CI.
 | `make full-length` | 6,144 and 4,096-symbol frames on all 16 lanes at +200 and -200 ppm, without line errors and at a bit error ratio of 3e-2, eight runs. Payload rate, FIFO levels, skew buffer fill, commits and squelches are measured, and the sync word error ratio of the runs at 3e-2 is taken from the lane counters. At `103d920`, `tb/full_length.py --jobs 4`, which the target runs, passed all eight in 296 s (`runs/full_length/README.md`) |
 | `make endpoint-slack GRADE=7 SEED=1 CLOCK=core_clk` | Every endpoint of one clock within `SLACK_MARGIN` (1.0 ns) of the clock table's period in that seed's routed design, with the worst paths and the endpoints grouped by start and end, listed in `endpoint_slack_core_clk.txt` of the seed's folder. Clock skew and hold are not taken into account |
 | `runs/ooc/core/ooc.sh <unit> <grade> [seed]` and `runs/ooc/link/run_ooc.sh` | One unit placed and routed out of context, a third above its clocks (`runs/ooc/core/README.md`, `runs/ooc/link/README.md`) |
-| `make release` | From a clean checkout (`flow/release.sh`): the package check, synthesis, then every seed of both grades with bitstreams, crossings, budgets and the reset reach in the background, the fold equivalence, the eye training cases and `mutants-release`, while `ci`, `synth-units`, `netlist-smoke`, `four-state`, `full-length` and `model` run; figures, each grade's bitstream SHA-256 and the tool versions in `build/release/summary.md` |
+| `make release` | From a clean checkout (`flow/release.sh`): the package check and a disk check, then synthesis, every seed of both grades with bitstreams, crossings, budgets and the reset reach, the fold equivalence, the eye training cases, `mutants-release`, `ci`, `synth-units`, `netlist-smoke`, `four-state`, `full-length` and `model`, side by side within 15 cores and 32 GB (`flow/release_plan.py`, see `runs/release/README.md`, Release plan); figures, each grade's bitstream SHA-256, the tool versions and each step's time and peak memory in `build/release/summary.md`. `RELEASE_PLAN_ONLY=1` shows the plan and stops |
 
 nextpnr runs without `--timing-allow-fail` and without an option that allows
 unconstrained pins. When a clock or hold check fails, nextpnr still writes the
@@ -817,7 +819,10 @@ to run fewer seeds at once.
 ### Planted bugs
 
 `tests/mutants/table.tsv` lists faults that are planted in copies of the
-design under `build/mutants/`. A row plants its fault in a copy of its own
+design under `build/mutants/ci/` (or `release/`, or `only/` for `--only`),
+and the copy and its build are removed once the row's verdict is printed,
+with the case logs kept in `mNNN-logs` (`--keep` keeps the copies). A row
+plants its fault in a copy of its own
 file only, and its check runs with a file list (`FILE_LIST`) or constraint
 file (`LPF`) that names the copy. A unit check takes the copy from the
 folder that `RTL_OVERRIDE` names instead, in place of its namesake in

@@ -1,3 +1,121 @@
+# Release plan
+
+`make release` runs its steps side by side from the plan in
+`flow/release_plan.py`. Each step states the cores, memory and disk it
+needs, and the plan starts the steps in the order of the table below
+whenever the step's own inputs are done and it fits within 15 cores and
+32 GB. The machine has 48 GB, and other work on it takes about 12 GB, so
+32 GB leaves about 4 GB of headroom. The training cases and the
+place-and-route runs are the long poles, so they start first. CI runs its
+own chains side by side and fills the machine by itself, so it runs alone,
+with five coverage jobs and two planted rows at a time (six and three in a
+plain `make ci`) to keep its chains near 15 cores. `RELEASE_PLAN_ONLY=1 make
+release` prints the plan with its start times and stops.
+
+| Step | Cores | Memory (GB) | Disk (GB) | Start, end (min) | Basis |
+|---|---:|---:|---:|---|---|
+| `sim-training` | 7 | 1.4 | 0.40 | 0, 77 | Measured: build 0.65 GB, 13 MB a case, 68 to 72 min a case side by side |
+| `synth` | 1 | 2.0 | 0.15 | 0, 8 | Measured: 1.49 GB, 413 s, 106 MB |
+| `pnr-run`, grades 8 and 7, seeds 1 to 4 | 1 each | 2.5 each | 0.35 each | 8, 44 (seven runs), 30, 65 (the eighth) | Measured: 2.18 GB, 25 to 45 min, 337 MB |
+| `fold-equivalence` | 1 | 3.0 | 0.50 | 0, 30 | Measured: 2.2 GB, 25 to 53 min. Disk estimated |
+| `synth-units` | 1 | 2.5 | 0.20 | 0, 11 | Time measured (372 to 648 s), memory and disk estimated |
+| `model` | 2 | 2.0 | 0.05 | 0, 3 | Time and disk measured, memory estimated |
+| `four-state` | 1 | 1.5 | 0.10 | 0, 6 | Time and disk measured, memory estimated |
+| `netlist-smoke` | 4 | 8.0 | 1.00 | 45, 57 | Time measured (293 to 707 s), memory and disk estimated |
+| `full-length` | 4 | 3.0 | 0.30 | 3, 9 | Time measured (296 to 309 s), memory and disk estimated |
+| `bit`, `crossings`, `io-budget`, `reset-reach`, each grade | 1 each | 1.5 each | 0.05 each | 43, 45 | Measured: 0.34 to 0.88 GB, 6 to 30 s |
+| `pnr-summaries` | 1 | 0.5 | 0.01 | 65, 66 | Estimated |
+| `mutants-release` | 6 | 4.0 | 1.00 | 57, 69 | Measured: 0.65 GB a build, 190 MB a row, 832 s under load |
+| `ci` | 15 | 12.0 | 4.00 | 77, 97 | Time (827 s alone) and disk measured, memory estimated |
+| Removal of intermediate files | 1 | 0.2 | 0 | 97, 98 | Estimated |
+
+With these figures the plan takes about 98 minutes, uses at most 15 cores
+and plans at most 21.9 GB at once, and its steps write 10.9 GB. The times
+are those of each step alone, from earlier release records, so the start
+times are a guide and not a promise. The number of training jobs follows
+the cases of `tests/cases` that hold a `train` or `scan` line, up to seven,
+so added cases lengthen `sim-training` in whole rounds of about 72 minutes
+and the plan shows it.
+
+Every step runs under `/usr/bin/time -v` with its own log in
+`build/release/logs`. The release record (`build/release/steps.md`, copied
+into `summary.md`) gives each step's result, wall time, the peak resident
+memory of its largest single process (what `/usr/bin/time` measures), and
+the sum over its processes sampled every 2 s. A step that runs past its
+time-out is stopped and counts as failed. A step whose input failed is not
+run and counts as failed, except after a place-and-route run that missed
+timing, which still writes its routed design and is judged by the timing
+bars of the release.
+
+At its start the release compares the free disk of the build folder with
+1.5 times what the steps write and stops at once when it is short. Each
+planted row's copy and build are removed once its verdict is printed, the
+baselines at the end of their run. The last step removes the Verilator and
+unit builds, `ccache`, object files, the netlists and the routed designs,
+SDF and configuration files with their stage stamps, and keeps the logs,
+summaries, reports, bitstreams and placement pictures.
+
+    release plan: STOP, 120.1 GB free on /var/cache/tineola-rel, the release needs 100000.0 GB (as asked in place of the 16.4 GB of the plan)
+    release: stopped, not enough free disk
+
+## Memory of the planted-row builds
+
+In the release 4.1 run the kernel stopped eight `cc1plus` processes between
+15:04 and 15:14 at 14.1 to 33.8 GB each, while each grew by about 0.1 GB a
+second. Alone, a planted-row testbench build peaks at 0.64 GB in its
+largest process, about what the `make sim` build takes, so `-Og`, the
+output groups and the build jobs are not the cause. The release ran `make
+ci`, whose planted rows build their baseline testbench in
+`build/mutants/baseline-sim/tb`, beside `make mutants-release`, which built
+its own baseline in the same folder at the same time. Two builds into one
+folder at once were reproduced here: one compiler of
+`Vtb_top_vm_classes_0.cpp` at `-Og` grew to 4.2 GB in 22 s at 0.2 GB a
+second and was stopped, while the build alone takes 0.61 GB for that file.
+The two builds rewrite the precompiled header that the other's compiler
+reads.
+
+Each run of `scripts/plant_bugs.py` now builds in its own folder
+(`build/mutants/ci`, `release` or `only`), and `tb/run_cases.py` holds the
+Verilator output folder locked while it checks and builds, so a second
+build into that folder waits and then reuses the first. Each planted-row
+build also runs under an 8 GB address-space limit, so a compiler that runs
+away fails its own row, which then counts as not judged, instead of the
+machine. A limit of 300 MB is seen to fail the build.
+
+| Build | Largest process (GB) | Wall time (s) |
+|---|---:|---:|
+| `make sim` testbench at `-Os`, alone | 0.67 | 138 |
+| Planted-row testbench at `-Og` through `ccache`, alone | 0.64 | 84 |
+| Rows m016 and m021 with their baseline, three builds at once on 3 cores | 0.65 (3.7 summed) | 165 |
+| Release 4.1 run, two baselines in one folder beside the other steps | 14.1 to 33.8 when stopped | - |
+| Two builds into one folder at once, before the lock | 4.2 after 22 s, growing, stopped | - |
+| Two builds into one folder at once, with the lock | 0.61, the second waits and reuses the first | 90 |
+| Rows m003 and m021 with their baseline, after the change | 0.65 (2.9 summed) | 120 |
+
+Rows m016 and m020 were caught by `skew_limit` and `walk_range` before the
+change, and m003 and m021 by `snapshot` and `walk_range` both before and
+after it, as in CI. The tests of `scripts/tests/test_plant_bugs.py` pass.
+
+What was not shown. The six CI rows killed in the 4.1 run (m003, m007,
+m008, m016, m020, m021) each built in a folder of its own, so the shared
+baseline folder explains the killed baseline of `mutants-release` but not
+those rows. They shared `build/ccache` with both baselines, and a build
+from a cache filled by the two colliding builds did not run away here. The
+reason the compiler grows without bound was not traced into GCC. In the
+new plan CI and `mutants-release` never run at once, and the 8 GB limit
+keeps any such compiler to its own row.
+
+The scheduler was tested on short steps given as a JSON file
+(`flow/release_plan.py run --steps`): the core and memory limits held back
+the third of three 2-core steps on a 4-core budget, a failed step left the
+step after it not run, a step was stopped at its time-out, a step marked
+for the timing bar let the step after it run, and a step holding 0.3 GB
+was measured at 0.31 GB. The removal of intermediate files was run on a
+small build tree. The whole release, CI with five coverage jobs and two
+planted rows, and the release rows were not run, and the memory of `ci`,
+`netlist-smoke`, `synth-units`, `model`, `four-state` and `full-length`
+is estimated.
+
 # Release 4.1 run
 
 `make release` ran from a clean clone of commit `5672dd7` with an empty home
