@@ -61,7 +61,7 @@ def release_steps(build, seed):
              training_jobs, 1.0 + 0.05 * training_jobs, 0.4, 5 + 72 * training_rounds,
              "measured: build 0.65 GB, 13 MB a case, 68 to 72 min a case side by side",
              timeout=(10800 + 1800) * max(1, training_rounds)),
-        step("synth", make + ["synth"], 1, 2.0, 0.15, 8, "measured: 1.49 GB peak, 413 s, 106 MB"),
+        step("synth", make + ["synth"], 1, 2.0, 0.15, 8, "measured: 1.49 to 1.61 GB, 383 to 413 s, 106 MB"),
     ]
     for grade in GRADES:
         for number in SEEDS:

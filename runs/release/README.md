@@ -15,7 +15,7 @@ release` prints the plan with its start times and stops.
 | Step | Cores | Memory (GB) | Disk (GB) | Start, end (min) | Basis |
 |---|---:|---:|---:|---|---|
 | `sim-training` | 7 | 1.4 | 0.40 | 0, 77 | Measured: build 0.65 GB, 13 MB a case, 68 to 72 min a case side by side |
-| `synth` | 1 | 2.0 | 0.15 | 0, 8 | Measured: 1.49 GB, 413 s, 106 MB |
+| `synth` | 1 | 2.0 | 0.15 | 0, 8 | Measured: 1.49 to 1.61 GB, 383 to 413 s, 106 MB |
 | `pnr-run`, grades 8 and 7, seeds 1 to 4 | 1 each | 2.5 each | 0.35 each | 8, 44 (seven runs), 30, 65 (the eighth) | Measured: 2.18 GB, 25 to 45 min, 337 MB |
 | `fold-equivalence` | 1 | 3.0 | 0.50 | 0, 30 | Measured: 2.2 GB, 25 to 53 min. Disk estimated |
 | `synth-units` | 1 | 2.5 | 0.20 | 0, 11 | Time measured (372 to 648 s), memory and disk estimated |
@@ -36,6 +36,11 @@ times are a guide and not a promise. The number of training jobs follows
 the cases of `tests/cases` that hold a `train` or `scan` line, up to seven,
 so added cases lengthen `sim-training` in whole rounds of about 72 minutes
 and the plan shows it.
+
+The time-outs hold at this load, because no more than 15 cores are busy at
+once. `host_pins` took 508 s of its 1,200 s in a CI run, and CI runs alone
+here. A training case takes 68 to 72 minutes of its 3 hours, and a
+place-and-route run 25 to 45 minutes of the step's 90.
 
 Every step runs under `/usr/bin/time -v` with its own log in
 `build/release/logs`. The release record (`build/release/steps.md`, copied
