@@ -74,7 +74,8 @@ def release_steps(build, seed):
         step("synth-units", make + ["synth-units"], 1, 2.5, 0.2, 11, "measured: 372 to 648 s, memory and disk estimated"),
         step("model", make + ["model"], 2, 2.0, 0.05, 3, "measured: 148 s, 4 MB, memory estimated"),
         step("four-state", make + ["four-state"], 1, 1.5, 0.1, 6, "measured: 355 s, 41 MB, memory estimated"),
-        step("netlist-smoke", make + ["netlist-smoke"], 4, 8.0, 1.0, 12, "measured: 293 to 707 s, memory and disk estimated",
+        step("netlist-smoke", make + ["netlist-smoke"], 4, 6.0, 0.6, 12,
+             "measured: 3.93 GB largest, 5.0 GB in all with 3 jobs, 293 to 707 s, 560 MB",
              after=["synth"]),
         step("full-length", make + ["full-length"], 4, 3.0, 0.3, 6, "measured: 296 to 309 s, memory and disk estimated"),
     ]

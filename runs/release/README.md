@@ -21,7 +21,7 @@ release` prints the plan with its start times and stops.
 | `synth-units` | 1 | 2.5 | 0.20 | 0, 11 | Time measured (372 to 648 s), memory and disk estimated |
 | `model` | 2 | 2.0 | 0.05 | 0, 3 | Time and disk measured, memory estimated |
 | `four-state` | 1 | 1.5 | 0.10 | 0, 6 | Time and disk measured, memory estimated |
-| `netlist-smoke` | 4 | 8.0 | 1.00 | 45, 57 | Time measured (293 to 707 s), memory and disk estimated |
+| `netlist-smoke` | 4 | 6.0 | 0.60 | 45, 57 | Measured: 3.93 GB in `verilator_bin`, 5.0 GB in all with 3 jobs, 293 to 707 s, 560 MB |
 | `full-length` | 4 | 3.0 | 0.30 | 3, 9 | Time measured (296 to 309 s), memory and disk estimated |
 | `bit`, `crossings`, `io-budget`, `reset-reach`, each grade | 1 each | 1.5 each | 0.05 each | 43, 45 | Measured: 0.34 to 0.88 GB, 6 to 30 s |
 | `pnr-summaries` | 1 | 0.5 | 0.01 | 65, 66 | Estimated |
@@ -30,7 +30,7 @@ release` prints the plan with its start times and stops.
 | Removal of intermediate files | 1 | 0.2 | 0 | 97, 98 | Estimated |
 
 With these figures the plan takes about 98 minutes, uses at most 15 cores
-and plans at most 21.9 GB at once, and its steps write 10.9 GB. The times
+and plans at most 21.9 GB at once, and its steps write 10.5 GB. The times
 are those of each step alone, from earlier release records, so the start
 times are a guide and not a promise. The number of training jobs follows
 the cases of `tests/cases` that hold a `train` or `scan` line, up to seven,
@@ -60,7 +60,7 @@ unit builds, `ccache`, object files, the netlists and the routed designs,
 SDF and configuration files with their stage stamps, and keeps the logs,
 summaries, reports, bitstreams and placement pictures.
 
-    release plan: STOP, 120.1 GB free on /var/cache/tineola-rel, the release needs 100000.0 GB (as asked in place of the 16.4 GB of the plan)
+    release plan: STOP, 120.1 GB free on /var/cache/tineola-rel, the release needs 100000.0 GB (as asked in place of the 15.8 GB of the plan)
     release: stopped, not enough free disk
 
 ## Memory of the planted-row builds
@@ -116,10 +116,11 @@ the third of three 2-core steps on a 4-core budget, a failed step left the
 step after it not run, a step was stopped at its time-out, a step marked
 for the timing bar let the step after it run, and a step holding 0.3 GB
 was measured at 0.31 GB. The removal of intermediate files was run on a
-small build tree. The whole release, CI with five coverage jobs and two
-planted rows, and the release rows were not run, and the memory of `ci`,
-`netlist-smoke`, `synth-units`, `model`, `four-state` and `full-length`
-is estimated.
+small build tree. Synthesis (1.61 GB, 383 s) and `netlist-smoke` (3.93 GB,
+629 s on 3 jobs) were run alone for their figures. The whole release, CI
+with five coverage jobs and two planted rows, and the release rows were not
+run, and the memory of `ci`, `synth-units`, `model`, `four-state` and
+`full-length` is estimated.
 
 # Release 4.1 run
 
