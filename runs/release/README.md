@@ -58,9 +58,11 @@ planted row's copy and build are removed once its verdict is printed, the
 baselines at the end of their run. The last step removes the Verilator and
 unit builds, `ccache`, object files, the netlists and the routed designs,
 SDF and configuration files with their stage stamps, and keeps the logs,
-summaries, reports, bitstreams and placement pictures.
+summaries, reports, bitstreams and placement pictures. With a requirement
+it cannot meet (`RELEASE_DISK_GB=100000 PACKAGES=check make release`) the
+release stops before its first step:
 
-    release plan: STOP, 120.1 GB free on /var/cache/tineola-rel, the release needs 100000.0 GB (as asked in place of the 15.8 GB of the plan)
+    release plan: STOP, 119.6 GB free on /var/cache/tineola-rel, the release needs 100000.0 GB (as asked in place of the 15.8 GB of the plan)
     release: stopped, not enough free disk
 
 ## Memory of the planted-row builds
