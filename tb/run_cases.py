@@ -218,6 +218,14 @@ def parse_case(folder):
             check_range(index, 0, 10, where, "counter index")
             check_range(high, low, 2**32 - 1, where, "counter high end")
             procedures[-1] = (procedures[-1][0], procedures[-1][1], *procedures[-1][2:], (29, lane, index, low, high))
+        elif key == "driver_write":
+            expect(4)
+            address, value, earliest, latest = (number(v, where) for v in args)
+            check_range(address, 0, 0xFFFF, where, "address")
+            check_range(value, 0, 2**32 - 1, where, "value")
+            check_range(earliest, 0, 10**9, where, "time")
+            check_range(latest, earliest, 10**9, where, "latest landing")
+            records.append((32, address, value, earliest, latest))
         elif key == "disturb":
             expect(2)
             mask, at_ns = hex_mask(args[0], where), number(args[1], where)

@@ -45,6 +45,7 @@ module tb_top;
   localparam int REC_COUNTER      = 29;
   localparam int REC_DISTURB      = 30;
   localparam int REC_POWER_UP     = 31;
+  localparam int REC_DRIVER_WRITE = 32;
   localparam int REC_END          = 99;
 
   localparam int ACT_WRITE    = 1;
@@ -242,6 +243,14 @@ module tb_top;
   int     disturb_count = 0;
   int     disturb_mask [MAX_ITEMS];
   longint disturb_time [MAX_ITEMS];
+  // lane control writes of the driver that the model expects, with the window of their landing
+  localparam int MAX_DRIVER_WRITES = 64;
+  int     made_count = 0;
+  int     made_address [MAX_DRIVER_WRITES];
+  int     made_value [MAX_DRIVER_WRITES];
+  longint made_earliest [MAX_DRIVER_WRITES];
+  longint made_latest [MAX_DRIVER_WRITES];
+  logic   made_seen [MAX_DRIVER_WRITES];
   int     rule_expected [16];
   int     voided_expected [16];
   int     zone_given [16];
@@ -466,6 +475,18 @@ module tb_top;
           counter_low[counter_count] = value[2];
           counter_high[counter_count] = value[3];
           counter_count++;
+        end
+        REC_DRIVER_WRITE: begin
+          if (made_count >= MAX_DRIVER_WRITES) begin
+            $display("ERROR %s has more than %0d driver writes", path, MAX_DRIVER_WRITES);
+            $fatal(1, "bad case file");
+          end
+          made_address[made_count] = int'(value[0]);
+          made_value[made_count] = int'(value[1]);
+          made_earliest[made_count] = value[2] * 64'd1000;
+          made_latest[made_count] = value[3] * 64'd1000;
+          made_seen[made_count] = 1'b0;
+          made_count++;
         end
         REC_DISTURB: begin
           disturb_mask[disturb_count] = int'(value[0]);
@@ -1583,6 +1604,11 @@ module tb_top;
 
   task automatic final_checks();
     delay_end_checks();
+    for (int i = 0; i < made_count; i++)
+      if (!made_seen[i])
+        fail($sformatf("the driver never wrote 0x%08h to 0x%04h, which the model expects from %0.3f to %0.3f us",
+                       made_value[i], made_address[i], real'(made_earliest[i]) / 1.0e6,
+                       real'(made_latest[i]) / 1.0e6));
     if (check_after > 0) after_training_checks();
     else if (procedure_count != 0 && !procedures_done) fail("the driver procedures did not finish before the end of the run");
     for (int s = 0; s < 4 && check_after == 0; s++) begin
@@ -1799,11 +1825,43 @@ module tb_top;
     snoop_read(address, value);
   endtask
 
+  // Every lane control write of the driver outside power-up that changes
+  // the register changes the bus, so in a case judged against the model's
+  // frames it must be one that the model expects, landing in its window.
+  task automatic check_made_write(input int address, input logic [31:0] value);
+    longint landing;
+    int     lane;
+    int     found;
+    if (address < REG_LANE_CONTROL || address >= REG_LANE_CONTROL + LANE_CONTROL_LANE_COUNT) return;
+    lane = address - REG_LANE_CONTROL;
+    if (check_after > 0 || driver_procedure == PROC_POWER_UP) return;
+    if ((int'(value) & LANE_CONTROL_HOST_BITS) == lane_control_value[lane] && made_count == 0) return;
+    landing = $time - WRITE_BUSY + WRITE_LANDING - time_zero;
+    found = -1;
+    for (int i = 0; i < made_count && found < 0; i++)
+      if (!made_seen[i] && made_address[i] == address && made_value[i] == int'(value)) found = i;
+    if (found < 0) begin
+      if ((int'(value) & LANE_CONTROL_HOST_BITS) != lane_control_value[lane])
+        fail($sformatf("driver %s writes LANE_CONTROL of lane %0d = 0x%08h, which the model does not expect",
+                       procedure_name(driver_procedure), lane, value));
+      return;
+    end
+    made_seen[found] = 1'b1;
+    $display("[%0.3f us] driver %s: LANE_CONTROL of lane %0d = 0x%08h lands at %0.3f us, the model expects %0.3f to %0.3f us",
+             to_us($time), procedure_name(driver_procedure), lane, value, real'(landing) / 1.0e6,
+             real'(made_earliest[found]) / 1.0e6, real'(made_latest[found]) / 1.0e6);
+    if (landing < made_earliest[found] || landing > made_latest[found])
+      fail($sformatf("driver %s: LANE_CONTROL of lane %0d = 0x%08h lands at %0.3f us, outside %0.3f to %0.3f us",
+                     procedure_name(driver_procedure), lane, value, real'(landing) / 1.0e6,
+                     real'(made_earliest[found]) / 1.0e6, real'(made_latest[found]) / 1.0e6));
+  endtask
+
   task automatic driver_write(input int address, input logic [31:0] value);
     driver_acquire();
     spi_write(address, value, 1'b1, 1'b1);
     spi_owned = 1'b0;
     driver_transfers++;
+    check_made_write(address, value);
     snoop_write(address, value);
   endtask
 

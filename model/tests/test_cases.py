@@ -89,10 +89,11 @@ def test_regenerated_files_are_identical(generated, name):
 def test_case_size(generated, name):
     case, result = generated[1][name]
     # Pair checks need several intervals at the minimum tick period, so do the
-    # check words and counters of the driver, and the 4,096-symbol mode cases
+    # check words and counters of the driver, the dead lane's relock budgets and
+    # two interrupt services fill a hundred frames, and the 4,096-symbol mode cases
     # run whole frames of 4,096 and 6,144 symbols.
     # Cases at 3e-2 and the scan at 4,096 symbols fill the testbench's stream of 131,072 lines at most.
-    limit = 100000 if name in ("ticks", "driver_bringup") else 120000 if name in MODE_NAMES else 131072 \
+    limit = 100000 if name in ("ticks", "driver_bringup", "driver_dead_slip") else 120000 if name in MODE_NAMES else 131072 \
         if name in BER_NAMES or name == "train_4096" else 40000
     assert case.lines <= limit
     for frames in result.frames:

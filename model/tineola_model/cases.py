@@ -96,6 +96,10 @@ class Case:
     jitter_seed: int = None
     host_spread_ns: float = 1200.0                     # host actions moved this much either way at the corners
     records: list = field(default_factory=list)        # further case.txt lines, such as driver procedures
+    # (ns, address, value, checked) of writes that the driver makes, which the
+    # model takes as host writes and the case file does not repeat. A checked
+    # write must land within the host spread of its time.
+    driver_writes: list = field(default_factory=list)
 
     @property
     def write_ns(self):
@@ -227,7 +231,8 @@ def write_case(case, out, result=None, streams=None):
         lines.append(f"spi_half_ns {case.spi_half_ns}")
     for address, data in case.setup_writes():
         lines.append(f"setup {hex_word(address)} {hex_word(data)}")
-    actions = list(case.actions)
+    made = {(ns, "write", (address, value)) for ns, address, value, _ in case.driver_writes}
+    actions = [action for action in case.actions if action not in made]
     for (ns, address), (mask, value) in (result.accesses or {}).items():
         actions.append((ns, "access", (address, mask, value)))
     for ns, level in (result.irq or {}).items():
@@ -264,6 +269,11 @@ def write_case(case, out, result=None, streams=None):
     if case.check_after_training is not None:
         lines.append(f"check_after_training {case.check_after_training}")
     lines.extend(case.records)
+    spread = case.host_spread_ns
+    for ns, address, value, checked in sorted(case.driver_writes):
+        if checked:
+            lines.append(f"driver_write {hex_word(address)} {hex_word(value)} {int(round(ns - spread))} "
+                         f"{int(round(ns + spread))}")
     (folder / "case.txt").write_text("\n".join(lines) + "\n")
 
     for index, symbols in enumerate(streams):
@@ -1701,7 +1711,7 @@ WALK_CASES = [walk_range, walk_reset, walk_core_reset, trim_traffic, trim_write_
 
 CASES += WALK_CASES
 
-from .driver_cases import DRIVER_CASES, driver_bringup, driver_recovery  # noqa: E402,F401
+from .driver_cases import DRIVER_CASES, driver_bringup, driver_dead_slip, driver_recovery  # noqa: E402,F401
 
 CASES += DRIVER_CASES
 

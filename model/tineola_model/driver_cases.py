@@ -1,8 +1,11 @@
 # RTL cases of the host driver procedures
 
+import math
+from dataclasses import dataclass
+
 from . import registers
 from .core import ModelError
-from .receiver import build_streams, expected, symbol_ns
+from .receiver import build_streams, expected, sticky_clears, sticky_value, symbol_ns
 
 DRIVER_LENGTH = 512
 # 16 MHz SCLK, as in the walk cases, to keep the SPI traffic of the driver short
@@ -11,6 +14,15 @@ TICK_PERIOD = registers.TICK_PERIOD_VALUE_MIN
 TICK_NS = TICK_PERIOD * 1000.0 / 130
 STICKY_FIELDS = (registers.LANE_STATUS_LOCK_LOST_MASK, registers.LANE_STATUS_SLIP_MASK,
                  registers.LANE_STATUS_MISMATCH_MASK, registers.LANE_STATUS_OVERFLOW_MASK)
+
+
+# SPI transfers of the testbench in SCLK half periods: a read, a write, and
+# the landing of a write from its start
+READ_NS = 115 * DRIVER_SPI_HALF_NS
+WRITE_NS = 99 * DRIVER_SPI_HALF_NS
+LANDING_NS = 95 * DRIVER_SPI_HALF_NS
+RELOCK_FRAMES = 8
+SC_UP = registers.SC_STATUS_CLOCK_GOOD_MASK | registers.SC_STATUS_LINK_READY_MASK
 
 
 def driver_line(name, ns, *args):
@@ -28,6 +40,20 @@ def sticky_masks(result, ns):
     return masks
 
 
+def log_masks(case, result, ns):
+    """Sticky masks at a time from the cores' own log, lock_lost included where a clock stops."""
+    cycles = [lambda at, period=symbol_ns(sc.ppm): int(round(at / period)) + 1 for sc in case.subcarriers]
+    clears = sticky_clears(case, cycles)
+    masks = [0] * len(STICKY_FIELDS)
+    for index, core in enumerate(result.cores):
+        for number in range(4):
+            value = sticky_value(core, number, cycles[index](ns), clears[index])
+            for field, bit in enumerate(STICKY_FIELDS):
+                if value & bit:
+                    masks[field] |= 1 << (4 * index + number)
+    return masks
+
+
 def predict_sticky(case, times):
     """Sticky masks at each time, from status reads that the written case leaves out."""
     probes = [(ns, LANE_STATUS + lane) for ns in times for lane in range(16)]
@@ -38,6 +64,151 @@ def predict_sticky(case, times):
         result.reads.pop(probe)
     case.status_reads = case.status_reads[:-len(probes)]
     return result, masks
+
+
+def frame_us(length, frames):
+    return math.ceil(frames * length * 8 / 1000)
+
+
+def poll_us(length):
+    return max(1, frame_us(length, 1) // 4)
+
+
+def service_writes(start_ns, masks):
+    """Landings of the clearing writes of tineola_service_interrupt, and the end of the service.
+
+    The end allows one TICK_COUNT read for a subcarrier seen newly committed.
+    """
+    at = start_ns
+    writes = []
+    for lane in range(16):
+        at += READ_NS
+        bits = sum(bit for field, bit in enumerate(STICKY_FIELDS) if masks[field] >> lane & 1)
+        if bits:
+            writes.append((at + LANDING_NS, LANE_STATUS + lane, bits, False))
+            at += WRITE_NS
+    return writes, at + 5 * READ_NS
+
+
+@dataclass
+class Recovery:
+    """Reads and writes of one tineola_recover, and its expected outcome."""
+    polls: list             # (ns, subcarrier) of every SC_STATUS read up to the decision
+    writes: list            # (ns, address, value, checked) landings of the lane control writes
+    end_ns: float = 0.0     # time of the SC_STATUS read that finds every subcarrier committed
+    relocked: int = 0
+    clock_missing: int = 0
+    disabled: int = 0
+    enabled: int = 0
+    slipped: int = 0
+
+
+def recover_timeline(start_ns, length, events, auto_disabled, iterations, lane_control):
+    """Times of tineola_recover's status reads and of its lane control writes.
+
+    The driver polls the subcarriers of the events once a quarter frame and
+    decides after the given number of polls: when the relock budget has
+    run out, or at the first poll that finds every lane locked again. Its
+    microsecond clock is whole microseconds of simulated time, so the poll
+    that ends the budget must be clear of it by a microsecond either way.
+    """
+    lock_lost, slip, _, _, clock_lost, link_down = events
+    lanes = lock_lost | auto_disabled
+    subcarriers = [s for s in range(4) if (clock_lost | link_down) >> s & 1 or lanes >> (4 * s) & 0xF]
+    step = len(subcarriers) * READ_NS + 1000 * poll_us(length)
+    budget = 1000 * frame_us(length, RELOCK_FRAMES)
+    if iterations is None:
+        iterations = math.ceil(budget / step)
+        if (iterations - 1) * step > budget - 1000:
+            raise ModelError(f"the poll that ends the relock budget at {start_ns} ns falls within 1 us of it")
+    polls = [(start_ns + k * step + n * READ_NS, s) for k in range(iterations + 1)
+             for n, s in enumerate(subcarriers)]
+    return Recovery(polls, [], slipped=slip), start_ns + iterations * step + len(subcarriers) * READ_NS, lanes
+
+
+def simulate_recover(case, start_ns, events, auto_disabled, control, timeout_us):
+    """tineola_recover run against the model's status, for a recovery that waits on a clock.
+
+    Every poll up to the time-out is probed in one model run and the driver's
+    loop is then followed through them. A poll closer than 1 us to a
+    deadline is refused, because the driver counts whole microseconds.
+    Returns the recovery, the time of its decision and the lanes of the events.
+    """
+    length = case.frame_length
+    lock_lost, slip, _, _, clock_lost, link_down = events
+    lanes = lock_lost | auto_disabled
+    clock_wait = (clock_lost | link_down) & 0xF
+    subcarriers = [s for s in range(4) if clock_wait >> s & 1 or lanes >> (4 * s) & 0xF]
+    step = len(subcarriers) * READ_NS + 1000 * poll_us(length)
+    budget = 1000 * frame_us(length, RELOCK_FRAMES)
+    limit = 1000 * timeout_us
+    count = int(limit // step) + 2
+    polls = [(start_ns + k * step + n * READ_NS, s) for k in range(count) for n, s in enumerate(subcarriers)]
+    result = status_probes(case, [(ns, SC_STATUS + s) for ns, s in polls])
+    recovery = Recovery([], [], slipped=slip)
+    deadline = {s: budget for s in subcarriers}
+    unlocked = lanes
+    for k in range(count):
+        now = k * step
+        for n, s in enumerate(subcarriers):
+            at = start_ns + now + n * READ_NS
+            recovery.polls.append((at, s))
+            value = result.reads[(at, SC_STATUS + s)][1]
+            if value & SC_UP != SC_UP:
+                clock_wait |= 1 << s
+                deadline[s] = now + budget
+                continue
+            clock_wait &= ~(1 << s)
+            unlocked &= ~((value >> registers.SC_STATUS_LOCKED_LSB & 0xF) << (4 * s))
+        waiting = clock_wait
+        for s in subcarriers:
+            if unlocked >> (4 * s) & 0xF:
+                if abs(now - deadline[s]) < 1000:
+                    raise ModelError(f"{case.name}: a poll of the recovery at {start_ns} ns is within 1 us of "
+                                     "the relock budget")
+                if now < deadline[s]:
+                    waiting |= 1 << s
+        if abs(now - limit) < 1000:
+            raise ModelError(f"{case.name}: a poll of the recovery at {start_ns} ns is within 1 us of its time-out")
+        if not waiting or now >= limit:
+            break
+    return recovery, start_ns + now + len(subcarriers) * READ_NS, lanes
+
+
+def judge_recovery(case, result, recovery, lanes, write_at, auto_disabled, control):
+    """Expected outcome of a recovery from the model's status at its polls.
+
+    Returns the lane control writes and the new set of lanes the driver disabled.
+    """
+    unlocked = lanes
+    up = 0xF
+    for ns, s in recovery.polls:
+        value = result.reads[(ns, SC_STATUS + s)][1]
+        if value & SC_UP != SC_UP:
+            up &= ~(1 << s)
+            continue
+        up |= 1 << s
+        locked = value >> registers.SC_STATUS_LOCKED_LSB & 0xF
+        unlocked &= ~(locked << (4 * s))
+    recovery.clock_missing = 0xF & ~up & sum(1 << s for _, s in recovery.polls)
+    at = write_at
+    for lane in range(16):
+        bit = 1 << lane
+        if not lanes & bit or recovery.clock_missing >> (lane // 4) & 1:
+            continue
+        if unlocked & bit and not control[lane] & DISABLE:
+            control[lane] |= DISABLE
+            auto_disabled |= bit
+            recovery.disabled |= bit
+        elif not unlocked & bit and auto_disabled & bit:
+            control[lane] &= ~DISABLE
+            auto_disabled &= ~bit
+            recovery.enabled |= bit
+        else:
+            continue
+        recovery.writes.append((at + LANDING_NS, LANE_CONTROL + lane, control[lane], True))
+        at += WRITE_NS
+    return auto_disabled
 
 
 def driver_bringup():
@@ -136,8 +307,155 @@ def driver_recovery():
     return case
 
 
-DRIVER_CASES = [driver_bringup, driver_recovery]
+def status_probes(case, times):
+    """Model status at the given (ns, address) reads, which the written case leaves out."""
+    probes = [probe for probe in times if probe not in case.status_reads]
+    case.status_reads = case.status_reads + probes
+    result = expected(case, build_streams(case))
+    case.status_reads = case.status_reads[:len(case.status_reads) - len(probes)]
+    return result
+
+
+def add_driver_writes(case, writes):
+    case.driver_writes += writes
+    case.actions += [(ns, "write", (address, value)) for ns, address, value, _ in writes]
+
+
+def service_record(ns, masks, after):
+    """A service_interrupt line with the sticky masks it must collect and irq_n after it."""
+    irq = 0 if any(after) else 1
+    return driver_line("service_interrupt", ns, *(f"0x{mask:04X}" for mask in masks), "0x0", irq)
+
+
+def recover_record(ns, timeout_us, recovery):
+    return driver_line("recover", ns, timeout_us, f"0x{recovery.relocked:X}", f"0x{recovery.clock_missing:X}",
+                       f"0x{recovery.disabled:04X}", f"0x{recovery.enabled:04X}", f"0x{recovery.slipped:04X}")
+
+
+def serve_and_recover(case, service_ns, frame_ns, land_after, auto_disabled, control, timeout_us, last_ns,
+                      iterations=None):
+    """Service one interrupt and recover through the driver, with every expectation from the model.
+
+    The recovery starts so that its lane control writes land in the middle of
+    a frame, away from the reports and frame boundaries whose order they
+    would change, at or after land_after frames of frame_ns. Returns the
+    records, the recovery, the lanes the driver has disabled and the end of
+    the recovery.
+    """
+    length = case.frame_length
+    probe_end = service_ns + 16 * (READ_NS + WRITE_NS) + 5 * READ_NS
+    result, (before, after) = predict_sticky(case, [service_ns, probe_end])
+    if before != after:
+        raise ModelError(f"{case.name}: the sticky bits change during the interrupt service at {service_ns} ns")
+    clears, service_end = service_writes(service_ns, before)
+    add_driver_writes(case, clears)
+    events = tuple(before) + (0, 0)
+
+    # start the recovery where its writes land mid-frame after the service
+    _, decision, lanes = recover_timeline(0.0, length, events, auto_disabled, iterations, control)
+    frame = land_after
+    while frame_ns(frame) - decision - LANDING_NS < service_end + 2000.0:
+        frame += 1
+    start = frame_ns(frame) - decision - LANDING_NS
+    recovery, decision, lanes = recover_timeline(start, length, events, auto_disabled, iterations, control)
+    if decision + 16 * WRITE_NS > last_ns:
+        raise ModelError(f"{case.name}: the recovery at {start} ns ends after the streams")
+
+    # decide from the model's status at the polls, then check the commit after the writes
+    result = status_probes(case, [(ns, SC_STATUS + s) for ns, s in recovery.polls])
+    auto_disabled = judge_recovery(case, result, recovery, lanes, decision, auto_disabled, control)
+    add_driver_writes(case, recovery.writes)
+    landing = recovery.writes[-1][0] if recovery.writes else decision
+    recovery.end_ns = landing + 4 * length * SYMBOL_NS
+    subcarriers = {s for _, s in recovery.polls} - {s for s in range(4) if recovery.clock_missing >> s & 1}
+    result = status_probes(case, [(recovery.end_ns, SC_STATUS + s) for s in sorted(subcarriers)])
+    for s in subcarriers:
+        if result.reads[(recovery.end_ns, SC_STATUS + s)][1] & registers.SC_STATUS_COMMITTED_MASK:
+            recovery.relocked |= 1 << s
+    _, cleared = predict_sticky(case, [service_end + 1000.0])
+    records = [service_record(service_ns, before, cleared[0]), recover_record(start, timeout_us, recovery)]
+    return records, recovery, auto_disabled, recovery.end_ns
+
+
+DEAD_SLIP_FRAMES = 100
+DEAD_SLIP_TIMEOUT_US = 200
+
+
+def driver_dead_slip():
+    # A dead span on lane 6 and a one-symbol drop on lane 13, served and
+    # recovered through the driver in traffic. The driver disables lane 6
+    # once its relock budget has run out, subcarrier 1 commits with erasures
+    # in its slot, and after the lane returns and locks again a second
+    # service and recovery enable it. Every lane control write of the driver
+    # must land within the host spread of the model's time, and every frame
+    # of every subcarrier is judged against the model.
+    length = DRIVER_LENGTH
+    subcarriers = [subcarrier((0, 40, 90, 10), 8200, 4, -110),
+                   subcarrier((30, 0, 90, 60), 8201, 9, 80, offsets=(2, 0, 1, 3)),
+                   subcarrier((90, 0, 25, 50), 8202, 13, 170, inverted=(False, False, True, False)),
+                   subcarrier((10, 90, 0, 45), 8203, 1, -190, offsets=(1, 3, 0, 2))]
+    for sc in subcarriers:
+        sc.random_magnitudes = True
+    dead_sc, dead_number = 1, 2
+    slip_sc, slip_number = 3, 1
+    sc_dead, sc_slip = subcarriers[dead_sc], subcarriers[slip_sc]
+    at = frame_middle(sc_dead, length)
+    sc_slip.lanes[slip_number].slips.append((line_of(sc_slip, slip_number, 12, 200, length), "drop"))
+    lines = LEAD + 200 + DEAD_SLIP_FRAMES * length
+    case = Case("driver_dead_slip", "dead lane disabled and enabled again and a slip, served and recovered by the driver",
+                length, lines, subcarriers, control=AUTO_START | IRQ_ENABLE, spi_half_ns=DRIVER_SPI_HALF_NS,
+                host_spread_ns=1000.0)
+    case.records = ["driver power_up 0 1000", driver_line("wait_committed", at(3), "0xF", 400, 0)]
+    control = [0] * 16
+    last_ns = lines * symbol_ns(max(sc.ppm for sc in subcarriers))
+
+    # dead from frame 10, back only after the driver has disabled it
+    dead = sc_dead.lanes[dead_number]
+    dead.dead.append((line_of(sc_dead, dead_number, 10, 300, length), None, 0))
+    records, first, auto_disabled, end = serve_and_recover(case, at(18), at, 40, 0, control, DEAD_SLIP_TIMEOUT_US,
+                                                           last_ns)
+    back = int(math.ceil((first.writes[-1][0] - at(0)) / (length * symbol_ns(sc_dead.ppm)))) + 6
+    dead.dead[0] = (dead.dead[0][0], line_of(sc_dead, dead_number, back, 300, length), 0)
+    case.records += records
+
+    # a later service finds the lane locked again and enables it
+    second_service = max(at(back + 8), end + 2000.0)
+    records, second, auto_disabled, end = serve_and_recover(case, second_service, at, back + 20, auto_disabled,
+                                                            control, DEAD_SLIP_TIMEOUT_US, last_ns, iterations=0)
+    case.records += records
+    if not (first.disabled == 1 << (4 * dead_sc + dead_number) and second.enabled == first.disabled
+            and not second.disabled and not first.enabled and first.slipped == 1 << (4 * slip_sc + slip_number) and first.relocked and second.relocked):
+        raise ModelError(f"{case.name}: the model does not disable and enable lane {4 * dead_sc + dead_number} "
+                         f"and report the slip of lane {4 * slip_sc + slip_number}")
+    if end > last_ns - 8 * length * SYMBOL_NS:
+        raise ModelError(f"{case.name}: the second recovery ends {end} ns, too close to the end of the streams")
+    case.check = partial(check_dead_slip, untouched=(0, 2), slipped=slip_sc)
+    return case
+
+
+def check_dead_slip(case, result, untouched, slipped):
+    """The untouched subcarriers send every frame clean, the slipped one loses none.
+
+    The frame that the end of the streams cuts is left out.
+    """
+    for s in untouched + (slipped,):
+        frames = result.frames[s]
+        if frames and frames[-1].cut:
+            frames = frames[:-1]
+        counts = [frame.mfc for frame in frames]
+        if any(frame.cut for frame in frames) or any((b - a) % 16 != 1 for a, b in zip(counts, counts[1:])):
+            raise ModelError(f"{case.name}: subcarrier {s} drops or cuts a frame")
+        errors = sum(frame.err for frame in frames)
+        if errors != (1 if s == slipped else 0):
+            raise ModelError(f"{case.name}: subcarrier {s} sends {errors} frames with out_err")
+
+
+DRIVER_CASES = [driver_bringup, driver_recovery, driver_dead_slip]
 
 
 # The case writer imports this module at its end, so its names come last
-from .cases import AUTO_START, IRQ_ENABLE, LANE_STATUS, LEAD, Case, frame_middle, subcarrier  # noqa: E402
+from functools import partial  # noqa: E402
+
+from .cases import (AUTO_START, DISABLE, IRQ_ENABLE, LANE_CONTROL, LANE_STATUS, LEAD, SC_STATUS, Case,  # noqa: E402
+                    frame_middle, line_of, subcarrier)
+from .receiver import SYMBOL_NS  # noqa: E402
