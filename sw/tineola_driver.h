@@ -26,8 +26,12 @@ typedef struct tineola_hooks {
   uint64_t (*wait_us)(void *user, uint32_t microseconds);
 } tineola_hooks;
 
+/* A timeout_us counts from the call. A procedure that times out returns
+   within one register access of it, because every access and every wait is
+   made only while time is left. */
 enum tineola_result {
   TINEOLA_OK = 0,
+  TINEOLA_PARTIAL = 1,
   TINEOLA_TIMEOUT = -1,
   TINEOLA_NO_DEVICE = -2,
   TINEOLA_BAD_ARGUMENT = -3,
@@ -82,7 +86,8 @@ typedef struct tineola_lane_training {
   uint8_t placed_end;
 } tineola_lane_training;
 
-/* bit_taps is the bit in taps that placed the one-zone lanes, measured or
+/* untrained lists the lanes of the mask left at target 0. bit_taps is the
+   bit in taps that placed the one-zone lanes, measured or
    nominal. duty_taps is the per-subcarrier duty-cycle offset in taps, signed
    as the falling edge's zone lies above (+) or below (-) the rising edge's. */
 typedef struct tineola_training {
@@ -93,6 +98,7 @@ typedef struct tineola_training {
   int16_t duty_taps[TINEOLA_SUBCARRIERS];
   uint32_t steps;
   uint32_t elapsed_us;
+  uint16_t untrained;
 } tineola_training;
 
 /* Readings of a partial scan, indexed by tap - low */
@@ -129,9 +135,15 @@ typedef struct tineola_check {
   uint32_t failures[TINEOLA_LANES];
 } tineola_check;
 
+/* Counters and raw check words of each lane of a mask, each lane from one
+   tick interval, tick giving its label. repeated counts lane reads made
+   again after a label changed during them. */
 typedef struct tineola_counters {
-  uint8_t tick;
+  uint8_t tick[TINEOLA_LANES];
+  uint16_t repeated;
   uint32_t value[TINEOLA_LANES][TINEOLA_COUNTER_INDEX_COUNT];
+  uint32_t in_check[TINEOLA_LANES];
+  uint32_t out_check[TINEOLA_LANES];
 } tineola_counters;
 
 #define TINEOLA_REFINE_DEPTH 16u
