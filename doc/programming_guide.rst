@@ -1004,7 +1004,9 @@ The sync word error ratio of a lane is counter 1 divided by 32 times
 counter 0 over the same interval. It tracks the line's pre-FEC bit error
 ratio, because the sync word carries hard decisions.
 
-``driver_bringup`` reads the counters through the driver. The full-length
+``driver_bringup`` reads the counters of two lanes through the driver, and
+``driver_counters`` reads all 16 lanes at the shortest tick period and
+judges each lane's tick label and check words. The full-length
 runs of ``make full-length`` read the frame, sync word error, miss, slip,
 loss, commit, overflow and mismatch counters of every lane after the run and
 check them (:doc:`verification`, Full-length runs).
@@ -1121,8 +1123,9 @@ locks again (``SC_STATUS.locked``) is enabled at the next call, which
 squelches and recommits the subcarrier once more. Lanes that you disabled
 yourself are left alone.
 
-``driver_recovery`` disables a dead lane and enables it again through the
-driver. ``dead_lane`` runs a dead lane with its clock running, ``error_gate``
+``driver_dead_slip`` disables a dead lane once its relock budget has run
+out and enables it again through the driver after it locks again.
+``dead_lane`` runs a dead lane with its clock running, ``error_gate``
 a gated lane dead for 7 frames, and ``disable`` the recommit with erasures.
 
 Slip
@@ -1135,7 +1138,7 @@ steps. The driver reports the lane in ``slipped`` and writes nothing. A slip
 that the alignment cannot take is a mismatch, which squelches and recommits
 the subcarrier and is charged to the lane.
 
-``driver_recovery`` reports a slip through the driver. ``slips`` runs drops
+``driver_dead_slip`` reports a slip through the driver. ``slips`` runs drops
 and repeats in lock with ``out_err`` on the damaged frames only, and
 ``error_gate`` a double slip that gives a mismatch.
 

@@ -333,7 +333,9 @@ at about 5 us of simulated time a second, so each training case takes about
 an hour of wall time. ``make sim``, ``make coverage`` and CI therefore leave
 out every case with a ``train`` or ``scan`` line and say so in their logs,
 and ``make sim-training`` runs them, which ``make release`` does beside place
-and route. CI runs the driver through the RTL in ``driver_bringup``, and its
+and route. A case too long for CI for another reason carries a
+``release_only`` line and is left out and run the same way
+(``driver_counters``). CI runs the driver through the RTL in ``driver_bringup``, and its
 training on the host against the eye model.
 
 Cases

@@ -61,7 +61,10 @@ enum {
   RESULT_COUNTER = 23,
   RESULT_COUNTER_TICK = 24,
   RESULT_DONE_MASK = 25,
-  RESULT_RAW = 26
+  RESULT_RAW = 26,
+  RESULT_COUNTER_IN_CHECK = 27,
+  RESULT_COUNTER_OUT_CHECK = 28,
+  RESULT_COUNTER_REPEATED = 29
 };
 
 enum {
@@ -319,6 +322,9 @@ int tb_driver_result(int field, int index, int detail) {
       if (detail < 0 || detail >= (int)TINEOLA_COUNTER_INDEX_COUNT) return -1;
       return (int)counters.value[lane][detail];
     case RESULT_COUNTER_TICK: return counters.tick[lane];
+    case RESULT_COUNTER_IN_CHECK: return (int)counters.in_check[lane];
+    case RESULT_COUNTER_OUT_CHECK: return (int)counters.out_check[lane];
+    case RESULT_COUNTER_REPEATED: return counters.repeated;
     case RESULT_DONE_MASK: return done_mask;
     case RESULT_RAW:
       if (index < 0 || index >= (int)TINEOLA_SNAPSHOT_RAW_WORDS) return -1;

@@ -218,6 +218,15 @@ def parse_case(folder):
             check_range(index, 0, 10, where, "counter index")
             check_range(high, low, 2**32 - 1, where, "counter high end")
             procedures[-1] = (procedures[-1][0], procedures[-1][1], *procedures[-1][2:], (29, lane, index, low, high))
+        elif key == "release_only":
+            expect(0)
+        elif key == "counter_checks":
+            expect(1)
+            if not procedures or procedures[-1][1][:2] != (28, PROCEDURES["read_counters"][0]):
+                raise CaseError(f"{where}: counter_checks must follow a driver read_counters line")
+            mask = hex_mask(args[0], where)
+            check_range(mask, 1, 0xFFFF, where, "lane mask")
+            procedures[-1] = (procedures[-1][0], procedures[-1][1], *procedures[-1][2:], (33, mask))
         elif key == "driver_write":
             expect(4)
             address, value, earliest, latest = (number(v, where) for v in args)
@@ -618,9 +627,10 @@ def run_case(name, folder, simulator, extra, timeout, tag=""):
 
 
 def is_training(folder):
-    """A case that runs the eye training or a tap scan, which take about an hour of wall time."""
+    """A case that runs the eye training or a tap scan, which take about an hour of wall time, or
+    another case too long for CI, marked release_only."""
     text = (folder / "case.txt").read_text() if (folder / "case.txt").is_file() else ""
-    return re.search(r"^(train|scan)\s", text, re.M) is not None
+    return re.search(r"^(train\s|scan\s|release_only\b)", text, re.M) is not None
 
 
 def case_folders(training):

@@ -46,6 +46,7 @@ module tb_top;
   localparam int REC_DISTURB      = 30;
   localparam int REC_POWER_UP     = 31;
   localparam int REC_DRIVER_WRITE = 32;
+  localparam int REC_COUNTER_CHECKS = 33;
   localparam int REC_END          = 99;
 
   localparam int ACT_WRITE    = 1;
@@ -251,6 +252,8 @@ module tb_top;
   longint made_earliest [MAX_DRIVER_WRITES];
   longint made_latest [MAX_DRIVER_WRITES];
   logic   made_seen [MAX_DRIVER_WRITES];
+  // lanes whose tick label and check words a counter read judges, per procedure
+  int     word_check_mask [MAX_PROCEDURES] = '{default: 0};
   int     rule_expected [16];
   int     voided_expected [16];
   int     zone_given [16];
@@ -476,6 +479,7 @@ module tb_top;
           counter_high[counter_count] = value[3];
           counter_count++;
         end
+        REC_COUNTER_CHECKS: word_check_mask[procedure_count - 1] = int'(value[0]);
         REC_DRIVER_WRITE: begin
           if (made_count >= MAX_DRIVER_WRITES) begin
             $display("ERROR %s has more than %0d driver writes", path, MAX_DRIVER_WRITES);
@@ -1694,6 +1698,9 @@ module tb_top;
   localparam int RESULT_COUNTER       = 23;
   localparam int RESULT_COUNTER_TICK  = 24;
   localparam int RESULT_DONE_MASK     = 25;
+  localparam int RESULT_COUNTER_IN_CHECK  = 27;
+  localparam int RESULT_COUNTER_OUT_CHECK = 28;
+  localparam int RESULT_COUNTER_REPEATED  = 29;
 
   localparam int CONFIG_FRAME_LENGTH  = 0;
   localparam int CONFIG_QUALIFY_TIME  = 1;
@@ -2039,6 +2046,48 @@ module tb_top;
     end
   end
 
+  // Tick label and check words of each lane of a counter read. Each word
+  // carries the label of the tick that closed its interval, the tick of the
+  // lane's reads or the one before it while the output word is on its way,
+  // and two words of one label are equal on a line without errors. The
+  // labels go up from lane to lane by no more ticks than the read can span.
+  task automatic check_counter_words(input int mask);
+    int     tick;
+    int     previous;
+    int     in_word;
+    int     out_word;
+    int     in_label;
+    int     out_label;
+    int     ticks_spanned;
+    previous = -1;
+    ticks_spanned = int'(($time - driver_started) / (longint'(TICK_PERIOD_VALUE_MIN) * 64'd1_000_000 / 64'd130)) + 1;
+    $display("[%0.3f us] driver read_counters: %0d lane reads repeated after a tick, %0d ticks at most",
+             to_us($time), tb_driver_result(RESULT_COUNTER_REPEATED, 0, 0), ticks_spanned);
+    for (int lane = 0; lane < 16; lane++) begin
+      if (!mask[lane]) continue;
+      tick = tb_driver_result(RESULT_COUNTER_TICK, lane, 0);
+      in_word = tb_driver_result(RESULT_COUNTER_IN_CHECK, lane, 0);
+      out_word = tb_driver_result(RESULT_COUNTER_OUT_CHECK, lane, 0);
+      in_label = (in_word & IN_CHECK_SEQUENCE_MASK) >> IN_CHECK_SEQUENCE_LSB;
+      out_label = (out_word & OUT_CHECK_SEQUENCE_MASK) >> OUT_CHECK_SEQUENCE_LSB;
+      $display("[%0.3f us] driver read_counters: lane %0d tick %0d IN_CHECK 0x%08h OUT_CHECK 0x%08h", to_us($time),
+               lane, tick, in_word, out_word);
+      if (!(in_word & IN_CHECK_VALID_MASK) || !(out_word & OUT_CHECK_VALID_MASK))
+        fail($sformatf("driver read_counters: lane %0d check words 0x%08h and 0x%08h, not both valid", lane,
+                       in_word, out_word));
+      else if (((tick - in_label) & 'hFF) > 1 || ((tick - out_label) & 'hFF) > 1)
+        fail($sformatf("driver read_counters: lane %0d check words labelled %0d and %0d with tick %0d", lane,
+                       in_label, out_label, tick));
+      else if (in_label == out_label && (in_word & IN_CHECK_CRC_MASK) != (out_word & OUT_CHECK_CRC_MASK))
+        fail($sformatf("driver read_counters: lane %0d check words 0x%08h and 0x%08h of one interval differ", lane,
+                       in_word, out_word));
+      if (previous >= 0 && ((tick - previous) & 'hFF) > ticks_spanned)
+        fail($sformatf("driver read_counters: lane %0d tick %0d after %0d, more than the %0d ticks of the read",
+                       lane, tick, previous, ticks_spanned));
+      previous = tick;
+    end
+  endtask
+
   // Expected result of one procedure, from the arguments of its record
   task automatic check_procedure(input int k, input int code);
     int    args [6];
@@ -2105,12 +2154,13 @@ module tb_top;
           value = tb_driver_result(RESULT_COUNTER, counter_lane[i], counter_index[i]);
           $display("[%0.3f us] driver read_counters: lane %0d counter %0d = %0d (TICK_COUNT %0d), expected %0d to %0d",
                    to_us($time), counter_lane[i], counter_index[i], longint'($unsigned(value)),
-                   tb_driver_result(RESULT_COUNTER_TICK, 0, 0), counter_low[i], counter_high[i]);
+                   tb_driver_result(RESULT_COUNTER_TICK, counter_lane[i], 0), counter_low[i], counter_high[i]);
           if (longint'($unsigned(value)) < counter_low[i] || longint'($unsigned(value)) > counter_high[i])
             fail($sformatf("driver read_counters: lane %0d counter %0d is %0d, expected %0d to %0d",
                            counter_lane[i], counter_index[i], longint'($unsigned(value)), counter_low[i],
                            counter_high[i]));
         end
+        if (word_check_mask[k] != 0) check_counter_words(word_check_mask[k]);
       end
       PROC_SNAPSHOT_CAPTURE: begin
         value = tb_driver_result(RESULT_DONE_MASK, 0, 0);

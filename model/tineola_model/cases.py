@@ -1711,7 +1711,7 @@ WALK_CASES = [walk_range, walk_reset, walk_core_reset, trim_traffic, trim_write_
 
 CASES += WALK_CASES
 
-from .driver_cases import DRIVER_CASES, driver_bringup, driver_dead_slip, driver_recovery  # noqa: E402,F401
+from .driver_cases import DRIVER_CASES, driver_bringup, driver_counters, driver_dead_slip, driver_recovery  # noqa: E402,F401
 
 CASES += DRIVER_CASES
 

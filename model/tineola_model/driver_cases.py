@@ -2,6 +2,7 @@
 
 import math
 from dataclasses import dataclass
+from types import SimpleNamespace
 
 from . import registers
 from .core import ModelError
@@ -108,25 +109,27 @@ def recover_timeline(start_ns, length, events, auto_disabled, iterations, lane_c
 
     The driver polls the subcarriers of the events once a quarter frame and
     decides after the given number of polls: when the relock budget has
-    run out, or at the first poll that finds every lane locked again. Its
-    microsecond clock is whole microseconds of simulated time, so the poll
-    that ends the budget must be clear of it by a microsecond either way.
+    run out at the end of a poll's reads, or at the first poll that finds
+    every lane locked again. Its microsecond clock is whole microseconds of
+    simulated time, so the poll that ends the budget must be clear of it by
+    a microsecond either way.
     """
     lock_lost, slip, _, _, clock_lost, link_down = events
     lanes = lock_lost | auto_disabled
     subcarriers = [s for s in range(4) if (clock_lost | link_down) >> s & 1 or lanes >> (4 * s) & 0xF]
-    step = len(subcarriers) * READ_NS + 1000 * poll_us(length)
+    reads = len(subcarriers) * READ_NS
+    step = reads + 1000 * poll_us(length)
     budget = 1000 * frame_us(length, RELOCK_FRAMES)
     if iterations is None:
-        iterations = math.ceil(budget / step)
-        if (iterations - 1) * step > budget - 1000:
+        iterations = math.ceil((budget - reads) / step)
+        if (iterations - 1) * step + reads > budget - 1000:
             raise ModelError(f"the poll that ends the relock budget at {start_ns} ns falls within 1 us of it")
     polls = [(start_ns + k * step + n * READ_NS, s) for k in range(iterations + 1)
              for n, s in enumerate(subcarriers)]
     return Recovery(polls, [], slipped=slip), start_ns + iterations * step + len(subcarriers) * READ_NS, lanes
 
 
-def simulate_recover(case, start_ns, events, auto_disabled, control, timeout_us):
+def simulate_recover(case, start_ns, events, auto_disabled, control, timeout_us, frames=True):
     """tineola_recover run against the model's status, for a recovery that waits on a clock.
 
     Every poll up to the time-out is probed in one model run and the driver's
@@ -143,36 +146,59 @@ def simulate_recover(case, start_ns, events, auto_disabled, control, timeout_us)
     budget = 1000 * frame_us(length, RELOCK_FRAMES)
     limit = 1000 * timeout_us
     count = int(limit // step) + 2
-    polls = [(start_ns + k * step + n * READ_NS, s) for k in range(count) for n, s in enumerate(subcarriers)]
-    result = status_probes(case, [(ns, SC_STATUS + s) for ns, s in polls])
     recovery = Recovery([], [], slipped=slip)
     deadline = {s: budget for s in subcarriers}
     unlocked = lanes
+    result = None
+    seen = {}
     for k in range(count):
         now = k * step
-        for n, s in enumerate(subcarriers):
-            at = start_ns + now + n * READ_NS
+        polls = [(start_ns + now + n * READ_NS, s) for n, s in enumerate(subcarriers)]
+        if result is None or (polls[0][0], SC_STATUS + polls[0][1]) not in result.reads:
+            result = poll_probes(case, start_ns, step, subcarriers, k, count, frames)
+        for at, s in polls:
             recovery.polls.append((at, s))
-            value = result.reads[(at, SC_STATUS + s)][1]
+            seen[(at, SC_STATUS + s)] = result.reads[(at, SC_STATUS + s)]
+            value = seen[(at, SC_STATUS + s)][1]
             if value & SC_UP != SC_UP:
                 clock_wait |= 1 << s
-                deadline[s] = now + budget
+                deadline[s] = now + n * READ_NS + budget
                 continue
             clock_wait &= ~(1 << s)
             unlocked &= ~((value >> registers.SC_STATUS_LOCKED_LSB & 0xF) << (4 * s))
+
+        # the budget is judged at the end of the poll's reads
         waiting = clock_wait
         for s in subcarriers:
             if unlocked >> (4 * s) & 0xF:
-                if abs(now - deadline[s]) < 1000:
+                if abs(now + len(subcarriers) * READ_NS - deadline[s]) < 1000:
                     raise ModelError(f"{case.name}: a poll of the recovery at {start_ns} ns is within 1 us of "
                                      "the relock budget")
-                if now < deadline[s]:
+                if now + len(subcarriers) * READ_NS < deadline[s]:
                     waiting |= 1 << s
         if abs(now - limit) < 1000:
             raise ModelError(f"{case.name}: a poll of the recovery at {start_ns} ns is within 1 us of its time-out")
         if not waiting or now >= limit:
             break
-    return recovery, start_ns + now + len(subcarriers) * READ_NS, lanes
+    return recovery, start_ns + now + len(subcarriers) * READ_NS, lanes, SimpleNamespace(reads=seen)
+
+
+def poll_probes(case, start_ns, step, subcarriers, first, count, frames):
+    """Model status at the next few polls of a recovery.
+
+    A poll after the decision may meet a change of status, where the model
+    refuses to give a value, so the polls are probed four at a time, and one
+    at a time where four fail.
+    """
+    for size in (4, 1):
+        times = [(start_ns + k * step + n * READ_NS, SC_STATUS + s)
+                 for k in range(first, min(first + size, count)) for n, s in enumerate(subcarriers)]
+        try:
+            return status_probes(case, times, frames)
+        except ModelError:
+            if size == 1:
+                raise
+    return None
 
 
 def judge_recovery(case, result, recovery, lanes, write_at, auto_disabled, control):
@@ -285,10 +311,14 @@ def driver_recovery():
     lines = repeat + RECOVERY_CYCLE * length
     stop_ns = 260.0e3
     stop = int(stop_ns / symbol_ns(subcarriers[2].ppm))
+    clock_stops = {2: [(stop, 12000)]}
     case = Case("driver_recovery", "lane control, disable mask, lost clock and mode change by the driver",
                 length, lines, subcarriers, tick_period=TICK_PERIOD, control=AUTO_START | IRQ_ENABLE,
                 spi_half_ns=DRIVER_SPI_HALF_NS, repeat=(repeat, RECOVERY_RUN_US),
-                clock_stops={2: [(stop, 12000)]}, check_after_training=4)
+                clock_stops=clock_stops, check_after_training=4)
+    service_ns = stop_ns + 10e3
+    recover_ns = stop_ns + 120e3
+    service, recovery = recovery_expectations(case, service_ns, recover_ns)
     case.records = [
         "driver power_up 0 1000",
         driver_line("wait_committed", 30e3, "0xF", 400, 0),
@@ -299,19 +329,84 @@ def driver_recovery():
         driver_line("set_disable_mask", 180e3, "0x0"),
         driver_line("wait_committed", 190e3, "0x2", 400, 0),
         f"disturb 0x4 {int(stop_ns)}",
-        driver_line("service_interrupt", stop_ns + 10e3, "0x0F00", "0x0", "0x0", "0x0", "0x44", -1),
-        driver_line("recover", stop_ns + 120e3, 400, "0x4", 0, 0, 0, 0),
+        service,
+        recover_record(recover_ns, RECOVERY_TIMEOUT_US, recovery),
         driver_line("change_mode", 500e3, 1024, 100, -1),
         driver_line("change_mode", 620e3, length, 400, 0),
     ]
     return case
 
 
-def status_probes(case, times):
+RECOVERY_TIMEOUT_US = 400
+
+
+def recovery_expectations(case, service_ns, recover_ns):
+    """The service and recovery of driver_recovery against the model of its repeated streams.
+
+    The model runs the repeated stream up to the end of the recovery with the
+    driver's lane control writes and the clearing writes of the service. The
+    status reads leave out lock_lost where a clock stops, so that bit comes
+    from the cores' own log. Writes that leave the bus as it is (the arm, the
+    target write of lane 0) are left out of the model.
+    """
+    until_ns = recover_ns + 100e3
+    lines = int(until_ns / symbol_ns(max(sc.ppm for sc in case.subcarriers))) + 1
+    model = Case(case.name, case.title, case.frame_length, lines, case.subcarriers, tick_period=case.tick_period,
+                 control=case.control, spi_half_ns=case.spi_half_ns, clock_stops=case.clock_stops)
+    writes = [(100e3 + LANDING_NS, LANE_CONTROL + 7, DISABLE, False)]
+    writes += [(180e3 + lane * WRITE_NS + LANDING_NS, LANE_CONTROL + lane, 0, False) for lane in range(16)]
+    add_driver_writes(model, writes)
+
+    # sticky bits over the service, and the subcarrier status it reads at its end
+    # The subcarrier reads follow one clearing write per lane with sticky
+    # bits, so they are probed for up to 4 such lanes, before the clock returns.
+    probe_end = service_ns + 16 * (READ_NS + WRITE_NS) + 5 * READ_NS
+    read_times = [[service_ns + 16 * READ_NS + writes * WRITE_NS + s * READ_NS for s in range(4)]
+                  for writes in range(5)]
+    probes = [(ns, LANE_STATUS + lane) for ns in (service_ns, probe_end) for lane in range(16)]
+    probes += [(ns, SC_STATUS + s) for times in read_times for s, ns in enumerate(times)]
+    result = status_probes(model, probes, frames=False)
+    masks = [sticky_masks(result, ns) for ns in (service_ns, probe_end)]
+    logged = [log_masks(model, result, ns) for ns in (service_ns, probe_end)]
+    if masks[0] != masks[1] or logged[0] != logged[1]:
+        raise ModelError(f"{case.name}: the sticky bits change during the interrupt service")
+    stopped = sum(0xF << (4 * s) for s in case.clock_stops)
+    masks = [masks[0][0] | logged[0][0] & stopped] + masks[0][1:]
+    sticky_lanes = sum(1 << lane for lane in range(16) if any(mask >> lane & 1 for mask in masks))
+    if bin(sticky_lanes).count("1") >= len(read_times):
+        raise ModelError(f"{case.name}: the service clears more lanes than its subcarrier reads were probed for")
+    values = [result.reads[(ns, SC_STATUS + s)][1] for s, ns in enumerate(read_times[bin(sticky_lanes).count("1")])]
+    clock_lost = sum((not value & registers.SC_STATUS_CLOCK_GOOD_MASK) << s for s, value in enumerate(values))
+    link_down = sum((not value & registers.SC_STATUS_LINK_READY_MASK) << s for s, value in enumerate(values))
+    clears, service_end = service_writes(service_ns, masks)
+    add_driver_writes(model, clears)
+    after = log_masks(model, status_probes(model, [], frames=False), service_end + 1000.0)
+    irq = 0 if any(after) else 1
+    service = driver_line("service_interrupt", service_ns, *(f"0x{mask:04X}" for mask in masks),
+                          f"0x{clock_lost | link_down << 4:X}", irq)
+
+    # the recovery waits for the clock, then for lock and the commit
+    control = [0] * 16
+    events = tuple(masks) + (clock_lost, link_down)
+    recovery, decision, lanes, result = simulate_recover(model, recover_ns, events, 0, control,
+                                                         RECOVERY_TIMEOUT_US, frames=False)
+    judge_recovery(model, result, recovery, lanes, decision, 0, control)
+    if recovery.writes:
+        raise ModelError(f"{case.name}: the model has the recovery write lane controls, which the case leaves out")
+    recovery.end_ns = decision + 4 * case.frame_length * SYMBOL_NS
+    waiting = {s for _, s in recovery.polls} - {s for s in range(4) if recovery.clock_missing >> s & 1}
+    result = status_probes(model, [(recovery.end_ns, SC_STATUS + s) for s in sorted(waiting)], frames=False)
+    for s in waiting:
+        if result.reads[(recovery.end_ns, SC_STATUS + s)][1] & registers.SC_STATUS_COMMITTED_MASK:
+            recovery.relocked |= 1 << s
+    return service, recovery
+
+
+def status_probes(case, times, frames=True):
     """Model status at the given (ns, address) reads, which the written case leaves out."""
     probes = [probe for probe in times if probe not in case.status_reads]
     case.status_reads = case.status_reads + probes
-    result = expected(case, build_streams(case))
+    result = expected(case, build_streams(case), frames=frames)
     case.status_reads = case.status_reads[:len(case.status_reads) - len(probes)]
     return result
 
@@ -450,7 +545,87 @@ def check_dead_slip(case, result, untouched, slipped):
             raise ModelError(f"{case.name}: subcarrier {s} sends {errors} frames with out_err")
 
 
-DRIVER_CASES = [driver_bringup, driver_recovery, driver_dead_slip]
+COUNTERS_START_NS = 300e3
+COUNTERS_RUN_US = 3000
+COUNTERS_FRAMES = 40
+EVENT_COUNTERS = {registers.COUNTER_EARLY_SLIPS: "early", registers.COUNTER_LATE_SLIPS: "late",
+                  registers.COUNTER_MISSES: "miss", registers.COUNTER_LOSSES: "loss"}
+
+
+def driver_counters():
+    # tineola_read_counters on all 16 lanes at the shortest tick period. One
+    # lane's counters and check words take 17 reads (61 us at 16 MHz SCLK),
+    # about half a tick interval, so many lanes are read again after the next
+    # tick. Every counter is judged against the model, and the tick label and
+    # check words of every lane against each other. The cyclic streams carry
+    # no error, so the counts of events are those of the acquisition.
+    length = DRIVER_LENGTH
+    subcarriers = [subcarrier((0, 40, 90, 10), 8300, 3, -140),
+                   subcarrier((25, 0, 90, 5), 8301, 7, 110, offsets=(1, 0, 3, 2)),
+                   subcarrier((0, 0, 30, 90), 8302, 11, 60, inverted=(False, True, False, False)),
+                   subcarrier((90, 20, 0, 35), 8303, 14, -190, offsets=(0, 2, 1, 3))]
+    for sc in subcarriers:
+        sc.cycle_frames = RECOVERY_CYCLE
+        sc.random_magnitudes = True
+    repeat = LEAD + max(lane.skew for sc in subcarriers for lane in sc.lanes)
+    lines = repeat + RECOVERY_CYCLE * length
+    case = Case("driver_counters", "counters, tick labels and check words of all 16 lanes by the driver",
+                length, lines, subcarriers, tick_period=TICK_PERIOD, control=AUTO_START | IRQ_ENABLE,
+                spi_half_ns=DRIVER_SPI_HALF_NS, repeat=(repeat, COUNTERS_RUN_US), check_after_training=4)
+    case.records = ["release_only",
+                    "driver power_up 0 1000",
+                    driver_line("wait_committed", 30e3, "0xF", 400, 0),
+                    driver_line("read_counters", COUNTERS_START_NS, "0xFFFF"),
+                    "counter_checks 0xFFFF"]
+    case.records += counter_expectations(case, COUNTERS_START_NS, 1000.0 * COUNTERS_RUN_US)
+    return case
+
+
+def counter_expectations(case, start_ns, end_ns):
+    """Counter lines of every lane from the model of the first frames of the repeated streams.
+
+    Event counts are the model's over those frames, and the streams repeat
+    without error after them. The frame and payload symbol counters are
+    bounded by the frames in lock from one tick period before the read to
+    the end of the run.
+    """
+    lines = case.lines - RECOVERY_CYCLE * case.frame_length + COUNTERS_FRAMES * case.frame_length
+    model = Case(case.name, case.title, case.frame_length, lines, case.subcarriers, tick_period=case.tick_period,
+                 control=case.control, spi_half_ns=case.spi_half_ns)
+    result = status_probes(model, [], frames=False)
+    tick_ns = TICK_NS
+    payload = case.frame_length - 48
+    records = []
+    for index, sc in enumerate(case.subcarriers):
+        period = symbol_ns(sc.ppm)
+        frame_ns = case.frame_length * period
+        core = result.cores[index]
+        for number in range(4):
+            lane = 4 * index + number
+            track = result.tracks[lane]
+            kinds = [decision.kind for decision in track.decisions]
+            if "lock" not in kinds or kinds.count("loss"):
+                raise ModelError(f"{case.name}: lane {lane} does not lock once and hold lock in the model")
+            locked = next(d.time for d in track.decisions if d.kind == "lock") * period
+            modelled = model.lines * period
+            if track.decisions[-1].time * period < modelled - 2 * frame_ns:
+                raise ModelError(f"{case.name}: lane {lane} has no steady lock at the end of the modelled frames")
+            low = max(0, int((start_ns - tick_ns - locked) / frame_ns) - 1)
+            high = int((end_ns - locked) / frame_ns) + 2
+            errors = sum(report.errors for report in track.reports)
+            mismatches = sum(1 for _, item, bit in core.sticky if item == number and bit == MISMATCH)
+            exact = {registers.COUNTER_SYNC_ERRORS: errors, registers.COUNTER_COMMITS: core.status.commits,
+                     registers.COUNTER_OVERFLOWS: 0, registers.COUNTER_MISMATCHES: mismatches,
+                     registers.COUNTER_CLOCK_LOSSES: len(case.clock_stops.get(index, []))}
+            exact.update({counter: kinds.count(kind) for counter, kind in EVENT_COUNTERS.items()})
+            records.append(f"counter {lane} {registers.COUNTER_FRAMES} {low} {high}")
+            records.append(f"counter {lane} {registers.COUNTER_PAYLOAD_SYMBOLS} {max(0, low - 2) * payload} "
+                           f"{high * payload}")
+            records += [f"counter {lane} {counter} {value} {value}" for counter, value in sorted(exact.items())]
+    return records
+
+
+DRIVER_CASES = [driver_bringup, driver_recovery, driver_dead_slip, driver_counters]
 
 
 # The case writer imports this module at its end, so its names come last
@@ -458,4 +633,5 @@ from functools import partial  # noqa: E402
 
 from .cases import (AUTO_START, DISABLE, IRQ_ENABLE, LANE_CONTROL, LANE_STATUS, LEAD, SC_STATUS, Case,  # noqa: E402
                     frame_middle, line_of, subcarrier)
+from .core import MISMATCH  # noqa: E402
 from .receiver import SYMBOL_NS  # noqa: E402

@@ -542,8 +542,12 @@ def status_value(state, ns, address, window, only=None):
     return values[0]
 
 
-def expected(case, streams=None, delta_ns=None):
-    """Expected frames, checked to be the same at every timing corner."""
+def expected(case, streams=None, delta_ns=None, frames=True):
+    """Expected frames, checked to be the same at every timing corner.
+
+    Without frames only the host values are checked, for a case whose bus is
+    judged without the model's frames.
+    """
     if delta_ns is None:
         delta_ns = case.host_spread_ns
     if streams is None:
@@ -560,7 +564,7 @@ def expected(case, streams=None, delta_ns=None):
     results = [run(case, streams, corner, cache) for corner in corners]
     reference = outcome(results[0])
     for corner, result in zip(corners[1:], results[1:]):
-        if not same_outcome(outcome(result), reference):
+        if frames and not same_outcome(outcome(result), reference) or outcome(result)[1:] != reference[1:]:
             raise ModelError(f"{case.name}: expected output depends on the timing or the word boundary "
                              f"({corner})")
     return results[0]

@@ -684,21 +684,29 @@ over 28 rows (8.11 ns).
     array sits in its own block of 16 words and the configuration registers
     below 0x0010, and stops elaboration with an error otherwise.
     `delay_trim.sv` keeps its own reset status word.
-30. **Driver procedures against the RTL.** `driver_bringup` and
-    `driver_recovery` run power-up and configuration, the wait for commit,
-    the interrupt service, arming, targets, lane control, the disable mask,
-    recovery from a lost clock, a mode change, check words, counters and the
-    snapshot through the driver. The dead-lane and slip paths of
-    `tineola_recover` are run by no case, because the cyclic streams of the
-    judging after a procedure carry no dead span or slip, so the requirement
-    that every procedure runs against the RTL is not met for those two.
+30. **Driver procedures against the RTL.** `driver_bringup`,
+    `driver_recovery` and `driver_dead_slip` run power-up and configuration,
+    the wait for commit, the interrupt service, arming, targets, lane
+    control, the disable mask, recovery from a lost clock, a dead lane and a
+    slip, a mode change, check words, counters and the snapshot through the
+    driver. The model places the driver's lane control writes of
+    `driver_dead_slip` at times worked out from the testbench's SPI transfer
+    lengths and the driver's poll loop, so a change of either moves them,
+    and the case then fails on the write window until it is regenerated.
+    `driver_counters` reads all 16 lanes at the shortest tick period. The
+    model does not place the ticks, so its frame and payload symbol
+    counters are judged only between the model's frames in lock one tick
+    period before the read and at the end of the run, and the check words
+    are judged against the tick labels and each other, not against a CRC
+    from the model. It runs for about 2.5 minutes and is marked
+    `release_only`, so CI leaves it out like the training cases.
     `tineola_read_counters` does not finish when reading the lanes takes
     longer than one tick (more than about 3 lanes at the shortest tick
     period and 16 MHz SCLK), so `driver_bringup` reads two lanes.
-    `tineola_change_mode` returned after 224 us with a 100 us time-out. The
-    expected sticky bits and recovery results of `driver_recovery` come from
-    reasoning, not from the model, and the snapshot read-out is checked on
-    one lane. `tineola_train` returns `TINEOLA_FAILED` when a masked lane is
+    `tineola_change_mode` returned after 224 us with a 100 us time-out. In
+    `driver_recovery` the model leaves out the arm and the target write of
+    lane 0, which do not change the bus, and the snapshot read-out is
+    checked on one lane. `tineola_train` returns `TINEOLA_FAILED` when a masked lane is
     not trained, which the testbench accepts only where the case expects it.
 31. **Release 4.1 run and training cases.** The release run of `5672dd7`
     did not finish (`runs/release/README.md`, Release 4.1 run), so the
