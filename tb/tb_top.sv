@@ -2047,10 +2047,12 @@ module tb_top;
   end
 
   // Tick label and check words of each lane of a counter read. Each word
-  // carries the label of the tick that closed its interval, the tick of the
-  // lane's reads or the one before it while the output word is on its way,
-  // and two words of one label are equal on a line without errors. The
-  // labels go up from lane to lane by no more ticks than the read can span.
+  // carries the label of the tick that closed its interval. The input word
+  // arrives within a few symbols of the tick, well before the lane's reads
+  // that follow it, so it carries the lane's tick. The output word may still
+  // be on its way and carry the tick before. Two words of one label are
+  // equal on a line without errors, and the labels go up from lane to lane
+  // by no more ticks than the read can span.
   task automatic check_counter_words(input int mask);
     int     tick;
     int     previous;
@@ -2075,7 +2077,7 @@ module tb_top;
       if (!(in_word & IN_CHECK_VALID_MASK) || !(out_word & OUT_CHECK_VALID_MASK))
         fail($sformatf("driver read_counters: lane %0d check words 0x%08h and 0x%08h, not both valid", lane,
                        in_word, out_word));
-      else if (((tick - in_label) & 'hFF) > 1 || ((tick - out_label) & 'hFF) > 1)
+      else if (in_label != tick || ((tick - out_label) & 'hFF) > 1)
         fail($sformatf("driver read_counters: lane %0d check words labelled %0d and %0d with tick %0d", lane,
                        in_label, out_label, tick));
       else if (in_label == out_label && (in_word & IN_CHECK_CRC_MASK) != (out_word & OUT_CHECK_CRC_MASK))

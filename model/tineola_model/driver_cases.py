@@ -241,9 +241,10 @@ def driver_bringup():
     # The driver configures the device in place of the setup writes, waits
     # for the commit, serves the interrupt of a lane reset, captures a
     # snapshot, compares check words over one tick interval and reads the
-    # counters of lanes 0 and 1. The 22 counter reads must fit in one tick
-    # period (126 us), or the consistent read never ends. The snapshot is
-    # read back after the streams end, which is faster to simulate.
+    # counters of lanes 0 and 1, which ends near 680 us when a lane's reads
+    # meet a tick and are made again, so the streams run to about 740 us. The
+    # snapshot is read back after the streams end, which is faster to
+    # simulate.
     length = DRIVER_LENGTH
     subcarriers = [subcarrier((0, 40, 90, 10), 8000, 3, -120),
                    subcarrier((25, 0, 90, 5), 8001, 7, 90, offsets=(1, 0, 3, 2)),
@@ -252,7 +253,7 @@ def driver_bringup():
     at = frame_middle(subcarriers[1], length)
     reset_ns = at(9)
     service_ns = at(21)
-    lines = LEAD + 200 + 120 * length
+    lines = LEAD + 200 + 180 * length
     case = Case("driver_bringup", "power-up, commit, interrupt, check words, counters and snapshot by the driver",
                 length, lines, subcarriers, tick_period=TICK_PERIOD, control=AUTO_START | IRQ_ENABLE,
                 spi_half_ns=DRIVER_SPI_HALF_NS, actions=[(reset_ns, "reset", ("lane5",))])

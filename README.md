@@ -700,9 +700,9 @@ over 28 rows (8.11 ns).
     are judged against the tick labels and each other, not against a CRC
     from the model. It runs for about 2.5 minutes and is marked
     `release_only`, so CI leaves it out like the training cases.
-    `tineola_read_counters` does not finish when reading the lanes takes
-    longer than one tick (more than about 3 lanes at the shortest tick
-    period and 16 MHz SCLK), so `driver_bringup` reads two lanes.
+    `driver_bringup` reads the counters of two lanes, and its read ends
+    near 680 us because a lane's reads that meet a tick are made again, so
+    its streams run to about 750 us.
     `tineola_change_mode` returned after 224 us with a 100 us time-out. In
     `driver_recovery` the model leaves out the arm and the target write of
     lane 0, which do not change the bus, and the snapshot read-out is
