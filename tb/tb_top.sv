@@ -45,6 +45,8 @@ module tb_top;
   localparam int REC_COUNTER      = 29;
   localparam int REC_DISTURB      = 30;
   localparam int REC_POWER_UP     = 31;
+  localparam int REC_DRIVER_WRITE = 32;
+  localparam int REC_COUNTER_CHECKS = 33;
   localparam int REC_END          = 99;
 
   localparam int ACT_WRITE    = 1;
@@ -242,6 +244,16 @@ module tb_top;
   int     disturb_count = 0;
   int     disturb_mask [MAX_ITEMS];
   longint disturb_time [MAX_ITEMS];
+  // lane control writes of the driver that the model expects, with the window of their landing
+  localparam int MAX_DRIVER_WRITES = 64;
+  int     made_count = 0;
+  int     made_address [MAX_DRIVER_WRITES];
+  int     made_value [MAX_DRIVER_WRITES];
+  longint made_earliest [MAX_DRIVER_WRITES];
+  longint made_latest [MAX_DRIVER_WRITES];
+  logic   made_seen [MAX_DRIVER_WRITES];
+  // lanes whose tick label and check words a counter read judges, per procedure
+  int     word_check_mask [MAX_PROCEDURES] = '{default: 0};
   int     rule_expected [16];
   int     voided_expected [16];
   int     zone_given [16];
@@ -466,6 +478,19 @@ module tb_top;
           counter_low[counter_count] = value[2];
           counter_high[counter_count] = value[3];
           counter_count++;
+        end
+        REC_COUNTER_CHECKS: word_check_mask[procedure_count - 1] = int'(value[0]);
+        REC_DRIVER_WRITE: begin
+          if (made_count >= MAX_DRIVER_WRITES) begin
+            $display("ERROR %s has more than %0d driver writes", path, MAX_DRIVER_WRITES);
+            $fatal(1, "bad case file");
+          end
+          made_address[made_count] = int'(value[0]);
+          made_value[made_count] = int'(value[1]);
+          made_earliest[made_count] = value[2] * 64'd1000;
+          made_latest[made_count] = value[3] * 64'd1000;
+          made_seen[made_count] = 1'b0;
+          made_count++;
         end
         REC_DISTURB: begin
           disturb_mask[disturb_count] = int'(value[0]);
@@ -1583,6 +1608,11 @@ module tb_top;
 
   task automatic final_checks();
     delay_end_checks();
+    for (int i = 0; i < made_count; i++)
+      if (!made_seen[i])
+        fail($sformatf("the driver never wrote 0x%08h to 0x%04h, which the model expects from %0.3f to %0.3f us",
+                       made_value[i], made_address[i], real'(made_earliest[i]) / 1.0e6,
+                       real'(made_latest[i]) / 1.0e6));
     if (check_after > 0) after_training_checks();
     else if (procedure_count != 0 && !procedures_done) fail("the driver procedures did not finish before the end of the run");
     for (int s = 0; s < 4 && check_after == 0; s++) begin
@@ -1668,8 +1698,11 @@ module tb_top;
   localparam int RESULT_COUNTER       = 23;
   localparam int RESULT_COUNTER_TICK  = 24;
   localparam int RESULT_DONE_MASK     = 25;
-  localparam int RESULT_UNTRAINED     = 27;
-  localparam int RESULT_PLACED_END    = 28;
+  localparam int RESULT_COUNTER_IN_CHECK  = 27;
+  localparam int RESULT_COUNTER_OUT_CHECK = 28;
+  localparam int RESULT_COUNTER_REPEATED  = 29;
+  localparam int RESULT_UNTRAINED        = 30;
+  localparam int RESULT_PLACED_END       = 31;
 
   localparam int CONFIG_FRAME_LENGTH  = 0;
   localparam int CONFIG_QUALIFY_TIME  = 1;
@@ -1802,11 +1835,43 @@ module tb_top;
     snoop_read(address, value);
   endtask
 
+  // Every lane control write of the driver outside power-up that changes
+  // the register changes the bus, so in a case judged against the model's
+  // frames it must be one that the model expects, landing in its window.
+  task automatic check_made_write(input int address, input logic [31:0] value);
+    longint landing;
+    int     lane;
+    int     found;
+    if (address < REG_LANE_CONTROL || address >= REG_LANE_CONTROL + LANE_CONTROL_LANE_COUNT) return;
+    lane = address - REG_LANE_CONTROL;
+    if (check_after > 0 || driver_procedure == PROC_POWER_UP) return;
+    if ((int'(value) & LANE_CONTROL_HOST_BITS) == lane_control_value[lane] && made_count == 0) return;
+    landing = $time - WRITE_BUSY + WRITE_LANDING - time_zero;
+    found = -1;
+    for (int i = 0; i < made_count && found < 0; i++)
+      if (!made_seen[i] && made_address[i] == address && made_value[i] == int'(value)) found = i;
+    if (found < 0) begin
+      if ((int'(value) & LANE_CONTROL_HOST_BITS) != lane_control_value[lane])
+        fail($sformatf("driver %s writes LANE_CONTROL of lane %0d = 0x%08h, which the model does not expect",
+                       procedure_name(driver_procedure), lane, value));
+      return;
+    end
+    made_seen[found] = 1'b1;
+    $display("[%0.3f us] driver %s: LANE_CONTROL of lane %0d = 0x%08h lands at %0.3f us, the model expects %0.3f to %0.3f us",
+             to_us($time), procedure_name(driver_procedure), lane, value, real'(landing) / 1.0e6,
+             real'(made_earliest[found]) / 1.0e6, real'(made_latest[found]) / 1.0e6);
+    if (landing < made_earliest[found] || landing > made_latest[found])
+      fail($sformatf("driver %s: LANE_CONTROL of lane %0d = 0x%08h lands at %0.3f us, outside %0.3f to %0.3f us",
+                     procedure_name(driver_procedure), lane, value, real'(landing) / 1.0e6,
+                     real'(made_earliest[found]) / 1.0e6, real'(made_latest[found]) / 1.0e6));
+  endtask
+
   task automatic driver_write(input int address, input logic [31:0] value);
     driver_acquire();
     spi_write(address, value, 1'b1, 1'b1);
     spi_owned = 1'b0;
     driver_transfers++;
+    check_made_write(address, value);
     snoop_write(address, value);
   endtask
 
@@ -1984,6 +2049,50 @@ module tb_top;
     end
   end
 
+  // Tick label and check words of each lane of a counter read. Each word
+  // carries the label of the tick that closed its interval. The input word
+  // arrives within a few symbols of the tick, well before the lane's reads
+  // that follow it, so it carries the lane's tick. The output word may still
+  // be on its way and carry the tick before. Two words of one label are
+  // equal on a line without errors, and the labels go up from lane to lane
+  // by no more ticks than the read can span.
+  task automatic check_counter_words(input int mask);
+    int     tick;
+    int     previous;
+    int     in_word;
+    int     out_word;
+    int     in_label;
+    int     out_label;
+    int     ticks_spanned;
+    previous = -1;
+    ticks_spanned = int'(($time - driver_started) / (longint'(TICK_PERIOD_VALUE_MIN) * 64'd1_000_000 / 64'd130)) + 1;
+    $display("[%0.3f us] driver read_counters: %0d lane reads repeated after a tick, %0d ticks at most",
+             to_us($time), tb_driver_result(RESULT_COUNTER_REPEATED, 0, 0), ticks_spanned);
+    for (int lane = 0; lane < 16; lane++) begin
+      if (!mask[lane]) continue;
+      tick = tb_driver_result(RESULT_COUNTER_TICK, lane, 0);
+      in_word = tb_driver_result(RESULT_COUNTER_IN_CHECK, lane, 0);
+      out_word = tb_driver_result(RESULT_COUNTER_OUT_CHECK, lane, 0);
+      in_label = (in_word & IN_CHECK_SEQUENCE_MASK) >> IN_CHECK_SEQUENCE_LSB;
+      out_label = (out_word & OUT_CHECK_SEQUENCE_MASK) >> OUT_CHECK_SEQUENCE_LSB;
+      $display("[%0.3f us] driver read_counters: lane %0d tick %0d IN_CHECK 0x%08h OUT_CHECK 0x%08h", to_us($time),
+               lane, tick, in_word, out_word);
+      if (!(in_word & IN_CHECK_VALID_MASK) || !(out_word & OUT_CHECK_VALID_MASK))
+        fail($sformatf("driver read_counters: lane %0d check words 0x%08h and 0x%08h, not both valid", lane,
+                       in_word, out_word));
+      else if (in_label != tick || ((tick - out_label) & 'hFF) > 1)
+        fail($sformatf("driver read_counters: lane %0d check words labelled %0d and %0d with tick %0d", lane,
+                       in_label, out_label, tick));
+      else if (in_label == out_label && (in_word & IN_CHECK_CRC_MASK) != (out_word & OUT_CHECK_CRC_MASK))
+        fail($sformatf("driver read_counters: lane %0d check words 0x%08h and 0x%08h of one interval differ", lane,
+                       in_word, out_word));
+      if (previous >= 0 && ((tick - previous) & 'hFF) > ticks_spanned)
+        fail($sformatf("driver read_counters: lane %0d tick %0d after %0d, more than the %0d ticks of the read",
+                       lane, tick, previous, ticks_spanned));
+      previous = tick;
+    end
+  endtask
+
   // Expected result of one procedure, from the arguments of its record
   task automatic check_procedure(input int k, input int code);
     int    args [6];
@@ -2056,6 +2165,7 @@ module tb_top;
                            counter_lane[i], counter_index[i], longint'($unsigned(value)), counter_low[i],
                            counter_high[i]));
         end
+        if (word_check_mask[k] != 0) check_counter_words(word_check_mask[k]);
       end
       PROC_SNAPSHOT_CAPTURE: begin
         value = tb_driver_result(RESULT_DONE_MASK, 0, 0);
