@@ -348,7 +348,7 @@ module frame_tracker
   logic [15:0] metric_read_e, stored_e, stored_f, metric_write_g;
   logic [2:0]  lock_hits_f, candidate_level_f, lock_hits_next, candidate_level_next;
   logic [3:0]  loss_frames_g;
-  logic [3:0]  enough_g, qualify_g;
+  logic [3:0]  enough_g, qualify_g_full;
 
   metric_ram #(.WIDTH(16)) u_metric_ram (
     .clk          (clk),
@@ -400,19 +400,34 @@ module frame_tracker
   assign one_enough  = lock_hits_f <= 3'd1;
   assign one_qualify = candidate_level_f <= 3'd1;
 
+  // count decoded in both polarities, from below
+  logic [3:0][4:0] count_norm_f, count_inv_f;
+
+  // locked polarity and rotation, one-hot
+  logic [1:0][3:0] lock_select;
+
+  // Leave the locked hypothesis out of the qualifying rotations here, a
+  // stage early. A lock taken in that cycle leaves the next two positions
+  // with the old hypothesis, and neither is the locked position, so the
+  // choice without it is never used stale. An assertion checks it.
+  logic [3:0] qualify_free_g;
+
   for (genvar r = 0; r < 4; r++) begin : g_update
-    logic polarity, hit, renew, id_ok;
+    logic polarity, hit, renew, id_ok, count_ok;
 
     assign polarity = stored_f[4*r+3];
     assign hit      = hit_norm_f[r] || hit_inv_f[r];
     assign renew    = hit_inv_f[r] != polarity || zero_f[r];
     assign id_ok    = hit_inv_f[r] ? agree_any_inv_f[r] : agree_any_norm_f[r];
+    assign count_ok = hit_inv_f[r] ? count_inv_f[r][4] : count_norm_f[r][4];
 
     always_ff @(posedge clk) begin
       metric_write_g[4*r +: 4] <= {hit ? hit_inv_f[r] : polarity,
                                    !hit ? 3'd0 : renew ? 3'd1 : stepped_f[r]};
       enough_g[r]              <= hit && (renew ? one_enough : stepped_enough_f[r]);
-      qualify_g[r]             <= hit && (renew ? one_qualify : stepped_qualify_f[r]) && id_ok;
+      qualify_g_full[r]        <= hit && (renew ? one_qualify : stepped_qualify_f[r]) && id_ok && count_ok;
+      qualify_free_g[r]        <= hit && (renew ? one_qualify : stepped_qualify_f[r]) && id_ok && count_ok
+                               && !(hit_inv_f[r] ? lock_select[1][r] : lock_select[0][r]);
     end
   end
 
@@ -422,7 +437,6 @@ module frame_tracker
   // Decode over two stages ahead of the field, from the bits that will
   // shift into it, and take a cleared field when the history restarts.
   logic [3:0][3:0] count_check_e, count_field_e;
-  logic [3:0][4:0] count_norm_f, count_inv_f;
 
   // In lock, a hit whose count decodes to other than the successor of the
   // locked count is no hit, so that a line of the other frame length loses
@@ -461,11 +475,17 @@ module frame_tracker
 `endif
   end
 
+  // one-hot hypothesis with its ID
+  function automatic logic [31:0] agree_select(input logic [7:0] select, input logic [1:0] id);
+    logic [31:0] result;
+    for (int i = 0; i < 8; i++) result[4*i +: 4] = {4{select[i]}} & (4'd1 << id);
+    return result;
+  endfunction
+
   // lock and candidate state
   logic        locked, armed, last_miss, miss_limit, id_limit;
   logic [12:0] lock_position;
-  logic [1:0]  lock_rotation, lock_id;
-  logic        lock_inverted;
+  logic [1:0][3:0][3:0] lock_agree_select;   // locked polarity, rotation and ID, one-hot
   logic [3:0]  lock_mfc;
   logic [3:0]  miss_run, id_run;
 
@@ -477,6 +497,7 @@ module frame_tracker
   logic [12:0] candidate_position;
   logic [1:0]  candidate_rotation, candidate_id;
   logic        candidate_inverted;
+  logic [1:0][3:0] candidate_select;       // candidate polarity and rotation, one-hot
   logic [3:0]  candidate_mfc_next;
 
   // Select the locked rotation a cycle early. A lock change in that cycle is
@@ -484,14 +505,18 @@ module frame_tracker
   sample_t       sample_g;
   sample_t [1:0] window;
 
+  // The hypothesis is held one-hot, so that the samples are picked with
+  // AND-OR gates two or three LUTs deep, because the mux tree of the ID
+  // agreement (32 inputs) was five LUTs deep.
   always_ff @(posedge clk) begin
-    logic [3:0] agree;
-    agree = lock_inverted ? agree_inv_f[lock_rotation] : agree_norm_f[lock_rotation];
+    logic [5:0] errors;
+    errors = '0;
+    for (int r = 0; r < 4; r++)
+      errors |= ({6{lock_select[0][r]}} & errors_f[r]) | ({6{lock_select[1][r]}} & errors_inv_f[r]);
     sample_g.position <= position_f;
-    sample_g.hit      <= lock_inverted ? hit_inv_f[lock_rotation] && next_inv_f[lock_rotation]
-                                       : hit_norm_f[lock_rotation] && next_norm_f[lock_rotation];
-    sample_g.errors   <= lock_inverted ? errors_inv_f[lock_rotation] : errors_f[lock_rotation];
-    sample_g.agree    <= agree[lock_id];
+    sample_g.hit      <= |(lock_select[0] & hit_norm_f & next_norm_f) || |(lock_select[1] & hit_inv_f & next_inv_f);
+    sample_g.errors   <= errors;
+    sample_g.agree    <= |(lock_agree_select[0] & agree_norm_f) || |(lock_agree_select[1] & agree_inv_f);
   end
 
   // The loss limits change only with the runs, which change once a frame.
@@ -520,34 +545,45 @@ module frame_tracker
   logic [1:0]      candidate_decoded_h;
   logic [3:0]      candidate_mfc_h;
   logic [5:0]      candidate_errors_h;
-  logic [3:0]      inverted_h;
-  logic [3:0][1:0] id_h;
-  logic [3:0][3:0] mfc_next_h;
+
+  // full field of every hypothesis, a hit with an ID and a decoded count
+  logic [3:0] full_norm_g, full_inv_g;
+
+  for (genvar r = 0; r < 4; r++) begin : g_full
+    always_ff @(posedge clk) begin
+      full_norm_g[r] <= hit_norm_f[r] && agree_norm_f[r] != 4'd0 && count_norm_f[r][4];
+      full_inv_g[r]  <= hit_inv_f[r] && agree_inv_f[r] != 4'd0 && count_inv_f[r][4];
+    end
+  end
 
   always_ff @(posedge clk) begin
     logic [3:0] agree;
     logic [4:0] count;
-
-    logic hit, fields, test;
+    logic [5:0] errors;
 
     position_h <= position_g;
 
     // Gather the rule terms here, so that the candidate rules of the next
     // stage see one flag per outcome. A full field implies a hit, and a
-    // match implies a full field.
-    agree  = candidate_inverted ? agree_inv_g[candidate_rotation] : agree_norm_g[candidate_rotation];
-    count  = candidate_inverted ? count_inv_g[candidate_rotation] : count_norm_g[candidate_rotation];
-    hit    = candidate_inverted ? hit_inv_g[candidate_rotation] : hit_norm_g[candidate_rotation];
-    fields = agree != 4'd0 && count[4];
-    test   = enough_g[candidate_rotation]
-          && (candidate_inverted ? match_inv_g[candidate_rotation] : match_norm_g[candidate_rotation]);
+    // match implies a full field. The hypothesis is held one-hot, so that
+    // each term is an AND-OR of eight, because the mux trees on the binary
+    // rotation were five and six LUTs deep.
+    agree  = '0;
+    count  = '0;
+    errors = '0;
+    for (int r = 0; r < 4; r++) begin
+      agree  |= ({4{candidate_select[0][r]}} & agree_norm_g[r]) | ({4{candidate_select[1][r]}} & agree_inv_g[r]);
+      count  |= ({5{candidate_select[0][r]}} & count_norm_g[r]) | ({5{candidate_select[1][r]}} & count_inv_g[r]);
+      errors |= ({6{candidate_select[0][r]}} & errors_g[r]) | ({6{candidate_select[1][r]}} & errors_inv_g[r]);
+    end
     at_candidate_h      <= valid_g && !hold && position_g == candidate_position;
-    candidate_hit_h     <= hit;
-    candidate_full_h    <= hit && fields;
-    candidate_match_h   <= hit && fields && test;
+    candidate_hit_h     <= |(candidate_select[0] & hit_norm_g) || |(candidate_select[1] & hit_inv_g);
+    candidate_full_h    <= |(candidate_select[0] & full_norm_g) || |(candidate_select[1] & full_inv_g);
+    candidate_match_h   <= |(candidate_select[0] & full_norm_g & enough_g & match_norm_g)
+                        || |(candidate_select[1] & full_inv_g & enough_g & match_inv_g);
     candidate_decoded_h <= encode4(agree[3:1]);
     candidate_mfc_h     <= count[3:0];
-    candidate_errors_h  <= candidate_inverted ? errors_inv_g[candidate_rotation] : errors_g[candidate_rotation];
+    candidate_errors_h  <= errors;
   end
 
 `ifndef SYNTHESIS
@@ -564,22 +600,46 @@ module frame_tracker
         && (candidate_inverted ? match_inv_g[candidate_rotation] : match_norm_g[candidate_rotation])
            != (encode4(candidate_agree_g[3:1]) == candidate_id && candidate_count_g[3:0] == candidate_mfc_next))
       $error("candidate compared early disagrees at position %0d", position_g);
+    if (candidate_valid && candidate_select != 8'd1 << {candidate_inverted, candidate_rotation})
+      $error("one-hot candidate hypothesis %h disagrees with rotation %0d, inversion %0d", candidate_select,
+             candidate_rotation, candidate_inverted);
+  end
+
+  // the terms gathered one-hot agree with the binary choice
+  logic [1:0] reference_decoded_h;
+  logic [3:0] reference_mfc_h;
+  logic [5:0] reference_errors_h;
+  logic       reference_hit_h, reference_candidate_h;
+
+  always_ff @(posedge clk) begin
+    reference_decoded_h   <= encode4(candidate_agree_g[3:1]);
+    reference_mfc_h       <= candidate_count_g[3:0];
+    reference_errors_h    <= candidate_inverted ? errors_inv_g[candidate_rotation] : errors_g[candidate_rotation];
+    reference_hit_h       <= candidate_inverted ? hit_inv_g[candidate_rotation] : hit_norm_g[candidate_rotation];
+    reference_candidate_h <= candidate_valid;
+  end
+
+  always @(posedge clk) begin
+    if (reference_candidate_h
+        && (candidate_hit_h != reference_hit_h || candidate_decoded_h != reference_decoded_h
+            || candidate_mfc_h != reference_mfc_h || candidate_errors_h != reference_errors_h))
+      $error("candidate terms gathered one-hot disagree at position %0d", position_h);
   end
 `endif
 
-  logic [3:0] qualify_g_full, lock_match_g;
+  // Decode the ID and step the count of every rotation at stage f, so that
+  // stage g only picks a rotation's data for the new candidate.
+  logic [3:0][1:0] id_g;
+  logic [3:0][3:0] mfc_next_g;
 
   for (genvar r = 0; r < 4; r++) begin : g_precompute
-    logic [4:0] count;
+    logic [3:0] count;
 
-    assign count             = hit_inv_g[r] ? count_inv_g[r] : count_norm_g[r];
-    assign qualify_g_full[r] = qualify_g[r] && count[4];
-    assign lock_match_g[r]   = 2'(r) == lock_rotation && hit_inv_g[r] == lock_inverted;
+    assign count = hit_inv_f[r] ? count_inv_f[r][3:0] : count_norm_f[r][3:0];
 
     always_ff @(posedge clk) begin
-      inverted_h[r] <= hit_inv_g[r];
-      id_h[r]       <= encode4(hit_inv_g[r] ? agree_inv_g[r][3:1] : agree_norm_g[r][3:1]);
-      mfc_next_h[r] <= count[3:0] + 4'd1;
+      id_g[r]       <= encode4(hit_inv_f[r] ? agree_inv_f[r][3:1] : agree_norm_f[r][3:1]);
+      mfc_next_g[r] <= count + 4'd1;
     end
   end
 
@@ -588,24 +648,41 @@ module frame_tracker
     return {!bits[0] && !bits[1], !bits[0] && (bits[1] || !bits[2])};
   endfunction
 
-  // Pick the lowest qualifying rotation here, once with the locked
-  // hypothesis left out and once with it, so that the lock flag of the next
-  // stage only chooses between the two.
-  logic       any_all_h, any_free_h;
-  logic [1:0] rotation_all_h, rotation_free_h;
+  // Pick the lowest qualifying rotation and its data here, once with the
+  // locked hypothesis left out and once with it, so that the lock flag of
+  // the next stage only chooses between the two.
+  logic       any_all_h, any_free_h, inverted_all_h, inverted_free_h;
+  logic [1:0] rotation_all_h, rotation_free_h, id_all_h, id_free_h;
+  logic [3:0] mfc_next_all_h, mfc_next_free_h;
+  logic [1:0][3:0] select_all_h, select_free_h;
+  logic [1:0] lowest_all, lowest_free;
+
+  assign lowest_all  = lowest(qualify_g_full[2:0]);
+  assign lowest_free = lowest(qualify_free_g[2:0]);
 
   always_ff @(posedge clk) begin
     any_all_h       <= valid_g && !hold && |qualify_g_full;
-    any_free_h      <= valid_g && !hold && |(qualify_g_full & ~lock_match_g);
-    rotation_all_h  <= lowest(qualify_g_full[2:0]);
-    rotation_free_h <= lowest(qualify_g_full[2:0] & ~lock_match_g[2:0]);
+    any_free_h      <= valid_g && !hold && |qualify_free_g;
+    rotation_all_h  <= lowest_all;
+    rotation_free_h <= lowest_free;
+    inverted_all_h  <= hit_inv_g[lowest_all];
+    inverted_free_h <= hit_inv_g[lowest_free];
+    id_all_h        <= id_g[lowest_all];
+    id_free_h       <= id_g[lowest_free];
+    mfc_next_all_h  <= mfc_next_g[lowest_all];
+    mfc_next_free_h <= mfc_next_g[lowest_free];
+    for (int r = 0; r < 4; r++) begin
+      select_all_h[0][r]  <= lowest_all == 2'(r) && !hit_inv_g[r];
+      select_all_h[1][r]  <= lowest_all == 2'(r) && hit_inv_g[r];
+      select_free_h[0][r] <= lowest_free == 2'(r) && !hit_inv_g[r];
+      select_free_h[1][r] <= lowest_free == 2'(r) && hit_inv_g[r];
+    end
   end
 
   // candidate rules, one cycle behind the lock check of the same position
   logic       candidate_open;
   logic       at_candidate, on_lock, relock_now, candidate_drop;
   logic       new_candidate, lock_set;
-  logic [1:0] new_rotation;
 
   always_comb begin
     at_candidate   = candidate_open && at_candidate_h;
@@ -616,7 +693,6 @@ module frame_tracker
 
     // lowest qualifying rotation, never the locked hypothesis
     new_candidate = !candidate_valid && (on_lock ? any_free_h : any_all_h);
-    new_rotation  = on_lock ? rotation_free_h : rotation_all_h;
   end
 
 `ifndef SYNTHESIS
@@ -625,6 +701,15 @@ module frame_tracker
   logic       reference_valid_h, reference_at_h, reference_fields_h, reference_test_h;
   logic       reference_any_all_h, reference_any_free_h;
   logic       reference_at, reference_step, reference_keep, reference_lock, reference_relock, reference_new;
+  logic [3:0]      reference_inverted_h;
+  logic [3:0][1:0] reference_id_h;
+  logic [3:0][3:0] reference_mfc_next_h;
+  logic [1:0]      reference_rotation, reference_rotation_free_h;
+  logic [3:0]      lock_match_g;
+
+  for (genvar r = 0; r < 4; r++) begin : g_lock_match
+    assign lock_match_g[r] = hit_inv_g[r] ? lock_select[1][r] : lock_select[0][r];
+  end
 
   always_ff @(posedge clk) begin
     logic [3:0] agree;
@@ -641,7 +726,20 @@ module frame_tracker
                        && (candidate_inverted ? match_inv_g[candidate_rotation] : match_norm_g[candidate_rotation]);
     reference_any_all_h  <= |qualify_g_full;
     reference_any_free_h <= |(qualify_g_full & ~lock_match_g);
+    reference_rotation_free_h <= lowest(qualify_g_full[2:0] & ~lock_match_g[2:0]);
     candidate_created    <= new_candidate;
+  end
+
+  for (genvar r = 0; r < 4; r++) begin : g_reference
+    logic [3:0] count;
+
+    assign count = hit_inv_g[r] ? count_inv_g[r][3:0] : count_norm_g[r][3:0];
+
+    always_ff @(posedge clk) begin
+      reference_inverted_h[r] <= hit_inv_g[r];
+      reference_id_h[r]       <= encode4(hit_inv_g[r] ? agree_inv_g[r][3:1] : agree_norm_g[r][3:1]);
+      reference_mfc_next_h[r] <= count + 4'd1;
+    end
   end
 
   always_comb begin
@@ -651,6 +749,7 @@ module frame_tracker
     reference_relock = reference_at && candidate_hit_h && reference_fields_h && reference_test_h && locked && last_miss;
     reference_keep   = reference_at && candidate_hit_h && reference_fields_h && !reference_lock && !reference_relock;
     reference_new    = (on_lock ? reference_any_free_h : reference_any_all_h) && reference_valid_h && !candidate_valid;
+    reference_rotation = on_lock ? rotation_free_h : rotation_all_h;
   end
 
   always @(posedge clk) begin
@@ -662,6 +761,14 @@ module frame_tracker
                   || (reference_keep && !(at_candidate && candidate_full_h))
                   || (reference_step && !(at_candidate && candidate_hit_h && !candidate_full_h))))
       $error("gathered candidate rules disagree at position %0d", position_h);
+    if (!hold && new_candidate && on_lock && rotation_free_h != reference_rotation_free_h)
+      $error("rotation without the locked hypothesis %0d, %0d with the current lock", rotation_free_h,
+             reference_rotation_free_h);
+    if (!hold && new_candidate
+        && ((on_lock ? inverted_free_h : inverted_all_h) != reference_inverted_h[reference_rotation]
+            || (on_lock ? id_free_h : id_all_h) != reference_id_h[reference_rotation]
+            || (on_lock ? mfc_next_free_h : mfc_next_all_h) != reference_mfc_next_h[reference_rotation]))
+      $error("new candidate chosen ahead disagrees at position %0d", position_h);
   end
 `endif
 
@@ -816,18 +923,24 @@ module frame_tracker
     if (new_candidate) begin
       candidate_valid    <= 1'b1;
       candidate_position <= position_h;
-      candidate_rotation <= new_rotation;
-      candidate_inverted <= inverted_h[new_rotation];
-      candidate_id       <= id_h[new_rotation];
-      candidate_mfc_next <= mfc_next_h[new_rotation];
+    end
+
+    // Load the data of a new candidate in every cycle without a candidate,
+    // because none of it is read before one is taken. This keeps
+    // new_candidate off the data of the candidate.
+    if (!candidate_valid) begin
+      candidate_rotation <= on_lock ? rotation_free_h : rotation_all_h;
+      candidate_inverted <= on_lock ? inverted_free_h : inverted_all_h;
+      candidate_select   <= on_lock ? select_free_h : select_all_h;
+      candidate_id       <= on_lock ? id_free_h : id_all_h;
+      candidate_mfc_next <= on_lock ? mfc_next_free_h : mfc_next_all_h;
     end
     if (lock_set) begin
       candidate_valid      <= 1'b0;
       armed                <= 1'b0;
       lock_position        <= position_h;
-      lock_rotation        <= candidate_rotation;
-      lock_inverted        <= candidate_inverted;
-      lock_id              <= candidate_id;
+      lock_select          <= candidate_select;
+      lock_agree_select    <= agree_select(candidate_select, candidate_id);
       lock_mfc             <= candidate_mfc_h;
       miss_run             <= '0;
       id_run               <= '0;
@@ -850,6 +963,13 @@ module frame_tracker
   end
 
 `ifndef SYNTHESIS
+  // the one-hot hypothesis is that of the lock record
+  always @(posedge clk) begin
+    if (locked && (lock_select != 8'd1 << {lock_record_inverted, lock_record_rotation}
+                   || lock_agree_select != 32'd1 << {lock_record_inverted, lock_record_rotation, lock_record_id}))
+      $error("one-hot lock hypothesis %h, %h disagrees with the lock record", lock_select, lock_agree_select);
+  end
+
   // No metric address is read while its write is pending. A read in the
   // first pass of an epoch counts as zero, and the pending write of the
   // older epoch lands before the new epoch writes the address, so such a
@@ -905,7 +1025,7 @@ module frame_tracker
   logic [1:0] out_rotation, out_id;
   logic [3:0] out_mfc;
   logic [12:0] payload_index, payload_last;
-  logic        payload_open;
+  logic        payload_open, payload_quarter;
   logic [3:0] crc;
   logic       tick_pending, gate_pending;
 
@@ -913,23 +1033,55 @@ module frame_tracker
   logic [3:0][3:0] symbol;
   logic       entry_lock, entry_check, entry_restart, entry_loss;
   logic       word_locked, word_marker, word_miss, word_id_bad, word_payload, word_close, word_gated;
-  logic [1:0] word_rotation;
-  logic       accept, tick_now;
-  logic       word_flow, word_drop;
+  logic [1:0] word_rotation, rotation_next;
+  logic       accept, tick_now, close_ready;
+  logic       accept_ahead;
+  logic       word_flow;
+  logic       word_drop = 1'b1;
+  logic [3:0] crc_term;
+  logic [3:0][3:0] symbol_ahead;
 
   // Register the rotation of the next word, because the lock entry reached
   // the symbol mux in front of the check word too late. The lock record is
   // written three cycles before its entry, so it is steady by then.
-  always_ff @(posedge clk)
-    word_rotation <= !hold && (flag_lock[9] || entry_lock) ? lock_record_rotation : out_rotation;
+  assign rotation_next = !hold && (flag_lock[9] || entry_lock) ? lock_record_rotation : out_rotation;
+
+  always_ff @(posedge clk) word_rotation <= rotation_next;
 
   // Prepare the payload and clear terms of the check word from the flags a
   // stage ahead, because the entry flags reached the CRC and the check send
-  // through several LUT levels. Any entry stops the payload flow, and only a
-  // check loss is left to the cycle itself.
+  // through several LUT levels. Any entry stops the payload flow. A check
+  // loss is taken from the flag one place up the delay line, because
+  // check_loss is written with the check and the next check is a frame
+  // later. The clear covers the hold too, from the release flag that the
+  // hold follows.
   always_ff @(posedge clk) begin
     word_flow <= !hold && word_locked && !(flag_lock[9] || flag_check[9] || flag_restart[9]);
-    word_drop <= hold || !word_locked || flag_lock[9] || flag_restart[9];
+    word_drop <= !released || hold || !word_locked || flag_lock[9] || flag_restart[9]
+              || (flag_check[9] && check_loss);
+  end
+
+  // Prepare the accept of the error gate from the flags in the same way,
+  // because the entry flags reached the reset of the buffer word late.
+  always_ff @(posedge clk)
+    accept_ahead <= !hold && (flag_lock[9] || (flag_check[9] && !check_loss && check_kind != MISS));
+
+  // Take the symbol term of the CRC a cycle ahead, and its value for every
+  // rotation a cycle before that, from the words that shift into the pair.
+  // The CRC is linear, so the update only adds the shifted remainder, and a
+  // close takes the term alone.
+  logic [3:0][3:0] rotation_term;
+
+  always_comb begin
+    logic [7:0] pair_ahead;
+    pair_ahead = {raw[8], raw[9]};
+    for (int r = 0; r < 4; r++)
+      symbol_ahead[r] = {pair_ahead[r], pair_ahead[r+1], pair_ahead[r+2], pair_ahead[r+3]};
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 4; r++) rotation_term[r] <= crc4_symbol(4'd0, symbol_ahead[r]);
+    crc_term <= rotation_term[rotation_next];
   end
 
   always_comb begin
@@ -947,10 +1099,11 @@ module frame_tracker
     word_id_bad   = !entry_lock && word_marker && check_id_bad;
     word_payload  = word_flow && payload_open;
 
-    tick_now   = tick_pending || (tick_event && out_locked);
-    word_close = word_payload && payload_index[1:0] == 2'd0 && (tick_pending || tick_event);
+    tick_now    = tick_pending || (tick_event && out_locked);
+    close_ready = payload_quarter && (tick_pending || tick_event);
+    word_close  = word_payload && close_ready;
 
-    accept     = entry_lock || (entry_check && !check_loss && check_kind != MISS);
+    accept     = accept_ahead;
     word_gated = lane_control.err_gate && (gate_pending || error_event) && !accept && !hold;
   end
 
@@ -962,9 +1115,15 @@ module frame_tracker
              entry_lock ? lock_record_rotation : out_rotation);
     if (!hold && word_flow != (word_locked && !word_marker))
       $error("payload flow %0d prepared ahead, %0d in use", word_flow, word_locked && !word_marker);
-    if (!hold && (word_drop || (entry_check && check_loss)) != (!word_locked || entry_lock))
-      $error("check word clear %0d prepared ahead, %0d in use", word_drop || (entry_check && check_loss),
-             !word_locked || entry_lock);
+    if (word_drop != (hold || !word_locked || entry_lock))
+      $error("check word clear %0d prepared ahead, %0d in use", word_drop, hold || !word_locked || entry_lock);
+    if (!hold && accept_ahead != (entry_lock || (entry_check && !check_loss && check_kind != MISS)))
+      $error("gate accept %0d prepared ahead, %0d in use", accept_ahead,
+             entry_lock || (entry_check && !check_loss && check_kind != MISS));
+    if (!hold && payload_quarter != (payload_index[1:0] == 2'd0))
+      $error("payload quarter flag %0d at index %0d", payload_quarter, payload_index);
+    if (!hold && crc_term != crc4_symbol(4'd0, symbol[word_rotation]))
+      $error("CRC term %h prepared ahead, %h in use", crc_term, crc4_symbol(4'd0, symbol[word_rotation]));
     if (!hold && word_close != (word_payload && payload_index[1:0] == 2'd0 && tick_now && !entry_lock))
       $error("check word close %0d, %0d in use", word_close,
              word_payload && payload_index[1:0] == 2'd0 && tick_now && !entry_lock);
@@ -987,9 +1146,9 @@ module frame_tracker
       out_locked    <= 1'b0;
       tick_pending  <= 1'b0;
       gate_pending  <= 1'b0;
-      crc           <= '0;
-      payload_index <= '0;
-      payload_open  <= 1'b0;
+      payload_index   <= '0;
+      payload_open    <= 1'b0;
+      payload_quarter <= 1'b1;
     end else begin
       if (entry_lock) payload_last <= lock_record_payload_last;
       out_locked <= word_locked;
@@ -1002,29 +1161,29 @@ module frame_tracker
         out_mfc <= check_mfc;
       end
 
-      // payload index and check word
+      // Keep the payload index and its multiple of 4 as a flag of its own,
+      // because the index bits reached the CRC through the check word close.
       if (word_marker) begin
-        payload_index <= '0;
-        payload_open  <= 1'b1;
+        payload_index   <= '0;
+        payload_open    <= 1'b1;
+        payload_quarter <= 1'b1;
       end else if (word_payload) begin
-        payload_index <= payload_index + 13'd1;
-        payload_open  <= payload_index != payload_last;
+        payload_index   <= payload_index + 13'd1;
+        payload_open    <= payload_index != payload_last;
+        payload_quarter <= payload_index[1:0] == 2'd3;
       end
 
-      if (word_drop || (entry_check && check_loss)) begin
-        crc          <= '0;
-        tick_pending <= 1'b0;
-      end else if (word_close) begin
-        crc          <= crc4_symbol(4'd0, symbol[word_rotation]);
-        tick_pending <= 1'b0;
-      end else begin
-        if (word_payload) crc <= crc4_symbol(crc, symbol[word_rotation]);
-        tick_pending <= tick_now;
-      end
+      tick_pending <= !word_drop && !word_close && tick_now;
 
       gate_pending <= lane_control.err_gate && (gate_pending || error_event) && !accept;
     end
   end
+
+  // Update the input check word under an enable, and clear it with a mask
+  // rather than a reset, so that the payload flags drive only the enable.
+  always_ff @(posedge clk)
+    if (word_drop || word_payload)
+      crc <= {4{!word_drop}} & (close_ready ? crc_term : crc4_symbol(crc, 4'd0) ^ crc_term);
 
   // The data-valid gate acts in the cycle it is seen, so it bypasses the word register.
   logic [8:0] word_q;
