@@ -66,7 +66,7 @@ its commit.
 | Write-then-read of `DELAY_TRIM` | `trim_write_read` passes, known issue 27 |
 | Register map from its source | Scratch move of two fields passed the host unit bench and four cases with no other edit (`runs/regmap/README.md`) |
 | Clock crossings | Smallest crossing margin 1.408 ns on grade 7 seed 3 of `5672dd7` (`CFLAG` settling), reset requests 2.962 ns against 7.143 ns. At `f29d926` seed 1 the link reset request route fell from 7.828 ns (release 4.0) to 3.771 ns on grade 7 and from 5.583 ns to 3.202 ns on grade 8, smallest margins 1.510 and 1.887 ns against 0.170 and 0.842 ns (run 15 of `runs/pnr/README.md`) |
-| Link subcarrier out of context, grade 7 | 169.32, 165.70, 156.37 and 169.89 MHz on seeds 1 to 4 at `f29d926` against 167 MHz (164.20 on seed 4 before), known issue 3 |
+| Link subcarrier out of context, grade 7 | 187.48, 193.05, 187.62 and 190.66 MHz on seeds 1 to 4 at `afebf8c` against 167 MHz (169.32, 165.70, 156.37 and 169.89 at `f29d926`) |
 | Delay control routes | 3.803 ns on grade 7 seed 3 of `5672dd7`, 3.548 ns (grade 7) and 3.263 ns (grade 8) on seed 1 of `f29d926`, against 7.998 ns. The flip-flops are not held next to the I/O cells (known issue 26) |
 | Timing of `5672dd7`, every clock met with no hold violation | Grade 7 seed 3 in the release run and seed 1 run after it: slowest `core_clk` 142.07 MHz (0.653 ns), slowest `link_clk` 140.23 MHz, `out_clk` 152.65 MHz on seed 1. Grade 8 seeds 1 and 3 run after it: slowest `core_clk` 155.28 MHz, slowest `link_clk` 161.73 MHz. Seeds 2 and 4 of both grades and seed 3 of grade 8 in the release were lost to the full disk |
 | Bitstreams and routed checks | Grade 7 seed 3 SHA-256 `f35a9462ae46ed7e14f93457b72f3980ddbd6bb8fac267835f28b5ed2cfb25ab`, grade 8 seed 3 `f6dd2d3ecb29950e2243affe4e6fc4c050ac5b86050c99590d698218778e2da2`, not kept, Yosys 0.69, nextpnr 0.11.1, Verilator 5.046. Crossings (386), I/O budget (19 margins, one-zone margins 0.2675 and 0.2175 ns) and reset reach passed on both. Seed 1 bitstreams were not packed |
@@ -429,13 +429,14 @@ over 28 rows (8.11 ns).
    target of 167 MHz on seed 4 at 164.20 MHz, on a tracker path of lane 2
    (Link subcarrier out-of-context timing, section Grade 7 with the input
    delay). After the candidate rules were gathered a stage ahead
-   (`f29d926`), the unit reaches 169.32, 165.70, 156.37 and 169.89 MHz on
-   seeds 1 to 4: the path of seed 4 is gone, but seeds 2 and 3 now miss
-   167 MHz on a check word CRC path and on `lock_here_h` through
-   `new_candidate` into `candidate_id`, five or six LUTs each (Link
-   subcarrier out-of-context timing). That unit's third of margin is
-   therefore not met on every seed, though the full image meets every
-   `link_clk` on both grades.
+   (`f29d926`), the unit reached 169.32, 165.70, 156.37 and 169.89 MHz on
+   seeds 1 to 4, and seeds 2 and 3 missed 167 MHz on the check word CRC and
+   on the data of a new candidate. With both paths restructured and the
+   candidate and locked hypotheses held one-hot (`afebf8c`), it reaches
+   187.48, 193.05, 187.62 and 190.66 MHz, so every seed meets its third of
+   margin (Link subcarrier out-of-context timing, section Grade 7 with the
+   check word and candidate paths restructured). Grade 8 and the full image
+   were not run at that commit.
 4. **Metric RAM placement.** The 96 metric RAM DP16KD in their output
    register form are placed by the static placer only when the floorplan
    fixes every EBR on a site. Without the fixed sites the placer did not

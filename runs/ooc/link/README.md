@@ -5,6 +5,98 @@ their metric RAMs and the common write address) on the LFE5U-85F in CABGA554.
 The link clock is 125 MHz, and the target is 167 MHz, a third above it, so that
 the top-level placement has room.
 
+## Grade 7 with the check word and candidate paths restructured
+
+At `f29d926` the unit missed 167 MHz on seed 2 (165.70 MHz) on the check
+word CRC, and on seed 3 (156.37 MHz) on the data of a new candidate. All
+four seeds were run again from `24fd3ff`, whose link RTL is that of
+`f29d926`, and gave the same figures. The CRC path
+ran from `payload_open` through `word_payload`, two LUTs of `word_close` and
+two of the CRC update, because the close, the clear, the rotation mux of
+the symbol and the polynomial sat in one cone behind the payload flags. The
+candidate path ran from `lock_here_h` through the choice of `any_free_h` or
+`any_all_h`, `new_candidate`, and a 4:1 mux on the new rotation into
+`candidate_id`:
+
+```
+Info:   clk-to-q  0.46  0.46 Source g_lane[0].u_tracker.payload_open_TRELLIS_FF_Q.Q
+Info:      logic  0.21  3.88 Source g_lane[0].u_tracker.word_close_LUT4_Z.F
+Info:      setup  0.00  6.03 Source g_lane[0].u_tracker.crc_TRELLIS_FF_Q_2.DI
+ERROR: Max frequency for clock 'clk': 165.70 MHz (FAIL at 167.00 MHz)
+
+Info:   clk-to-q  0.46  0.46 Source g_lane[3].u_tracker.lock_here_h_TRELLIS_FF_Q.Q
+Info:      logic  0.21  2.99 Source g_lane[3].u_tracker.new_candidate_LUT4_Z.F
+Info:      setup  0.00  6.39 Source g_lane[3].u_tracker.candidate_id_TRELLIS_FF_Q_1.DI
+ERROR: Max frequency for clock 'clk': 156.37 MHz (FAIL at 167.00 MHz)
+```
+
+The CRC is linear, so the update is now the shifted remainder plus a
+symbol term. The term is worked out for every rotation two cycles ahead
+and chosen by the next word's rotation one cycle ahead (`crc_term`). The
+multiple of 4 of the payload index is a flag of its own, the clear takes the
+hold and the check loss from the flags one place up the delay line, and the
+payload flow drives the enable of the CRC alone. The candidate's data
+(rotation, polarity, ID, next count) is chosen at stage g for both
+hypotheses, with and without the locked one, and loaded in every cycle
+without a candidate, because none of it is read before a candidate is
+taken. `new_candidate` therefore sets only `candidate_valid` and
+`candidate_position`.
+
+Each change moved the limit to the next path of the same kind, and four
+more were made before every seed met the target:
+
+* The candidate and locked hypotheses are held one-hot (`candidate_select`,
+  `lock_select`, `lock_agree_select`), and the terms that they pick
+  (`candidate_hit_h`, `candidate_full_h`, `candidate_match_h`, `sample_g`)
+  are AND-OR gates. The binary mux trees were five and six LUTs deep, and a
+  decoder of the binary hypothesis, shared by ABC, put the candidate rules
+  at 148.24 MHz.
+* The locked hypothesis is left out of the qualifying rotations at stage f
+  (`qualify_free_g`). A lock taken in that cycle leaves the next two
+  positions with the old hypothesis, and neither is the locked position,
+  so the choice is never used stale.
+* The accept term of the error gate is prepared from the flags a stage
+  ahead, as the CRC clear is, because it reached the reset of the buffer
+  word through three LUTs (162.13 MHz on seed 4).
+* A first attempt registered the locked-position flag with the lock flag's
+  own update. It put the loss decision in front of it (157.28 MHz on seed
+  2) and was dropped.
+
+No stage that the model sees moved, so the latency of the tracker and the
+model are unchanged. Simulation assertions compare every prepared term
+with the expression that it replaces: the CRC term, clear and quarter
+flag, the gate accept, the one-hot hypotheses against the binary ones, the
+data of every new candidate, and the choice without the locked hypothesis
+against one made with the current lock.
+
+The netlist has 5,734 LUT4, 490 CCU2C, 7,119 flip-flops and 24 DP16KD
+(5,437 LUT4 and 6,747 flip-flops at `f29d926`). `runs/ooc/link/run_ooc.sh
+7 heap <seed>` ran seeds 1 to 4 side by side.
+
+| Seed | `f29d926` (MHz) | `afebf8c` (MHz) | Path of `afebf8c` | Result |
+|---|---|---|---|---|
+| 1 | 169.32 | 187.48 | `lock_select` through four LUTs into `sample_g` of lane 2 (5.33 ns) | met, 12.3% |
+| 2 | 165.70 | 193.05 | `id_run` through two carry chains into `id_limit` of lane 1 (5.18 ns) | met, 15.6% |
+| 3 | 156.37 | 187.62 | `errors_e` through a carry chain and three LUTs into `hit_norm_f` of lane 2 (5.33 ns) | met, 12.3% |
+| 4 | 169.89 | 190.66 | `miss_run` through two carry chains into `miss_limit` of lane 2 (5.24 ns) | met, 14.2% |
+
+The rounds in between, each on all four seeds unless noted:
+
+| Round | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Limiting path |
+|---|---|---|---|---|---|
+| CRC term, candidate data chosen ahead, lock flag update in the locked-position flag | | 157.28 | 174.31 | | loss into the locked-position flag |
+| Locked-position flag as before, locked hypothesis one-hot, CRC enable | 155.06 | 167.53 | 148.24 | 150.81 | `candidate_rotation` into `candidate_match_h` |
+| Candidate hypothesis one-hot | 163.96 | 155.84 | 165.34 | 162.60 | `lowest_free` into the reset of `select_free_h` |
+| Locked hypothesis left out at stage f | 167.93 | 162.92 | 176.52 | 162.13 | `new_candidate` into `candidate_id`, gate accept into `word_q` |
+| Candidate data loaded without a candidate, gate accept ahead | 179.92 | 169.15 | 172.44 | 166.33 | rotation choice into `crc_term` |
+| CRC term of every rotation a cycle earlier | | 191.57 | | 169.52 | |
+
+The last round ran on a netlist that differed from `afebf8c` only in how
+two one-hot loads were written, which Icarus could not elaborate. The
+paths left are the loss limits and the sync hit thresholds, each a carry
+chain with two LUTs or four LUTs. Grade 8 was not run, and hold is not
+reported out of context.
+
 ## Grade 7 with the candidate rules gathered
 
 The seed 4 miss of release 4.0 was reproduced at `910c548` (164.20 MHz,
