@@ -91,6 +91,19 @@ The rounds in between, each on all four seeds unless noted:
 | Candidate data loaded without a candidate, gate accept ahead | 179.92 | 169.15 | 172.44 | 166.33 | rotation choice into `crc_term` |
 | CRC term of every rotation a cycle earlier | | 191.57 | | 169.52 | |
 
+At `afebf8c` the link unit benches (`make unit-link`) pass, and the 45
+cases that CI runs (`python3 tb/run_cases.py --jobs 4`, training cases left
+out) pass bit-exact, `host_pins` among them. The new assertions were each
+seen to fire on a planted fault in the tracker bench: the CRC term taken
+at the old rotation, the quarter flag one index early, the gate accept
+without the check entry, the locked ID one-hot at the wrong place, and the
+locked hypothesis left out with the wrong polarity. A new candidate given
+the ID of the lowest rotation with the locked hypothesis in, where it
+should be left out, passed the tracker bench, because no case takes a new
+candidate at the locked position whose two choices differ. The planted
+faults of `tb/unit/link/mutants.sh` follow their lines, and every
+substitution applies, but the script was not run.
+
 The last round ran on a netlist that differed from `afebf8c` only in how
 two one-hot loads were written, which Icarus could not elaborate. The
 paths left are the loss limits and the sync hit thresholds, each a carry
