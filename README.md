@@ -616,29 +616,35 @@ over 28 rows (8.11 ns).
     driver-test`, 59 tests over about 400 emulated eyes in about 15 s), which
     catches the planted training rows m024 to m028, and one short RTL case
     through the driver, `driver_bringup`.
-25. **Training limits.** The former untrainable band is gone: a lane with one
-    zone in range is placed half a bit from its middle, and every lane of
-    `train_centred` (eye centres from -11 to +30 taps) trained inside its
-    window. What is left is listed here. The bounded rule of release 4.0
-    treats every closed crossing as one in which the sign edge crosses
-    first, so with a duty-cycle offset just under a wide zone (450/420 ps
-    and 600/500 ps of zone and offset) its target lands 8 to 10 taps from
-    the best tap and its reported margin is too large by the offset. Three
-    host tests show it and are marked as expected failures. A
-    `FRAME_LENGTH` written and restored inside one reading is not seen, a
-    fourth expected failure. The upper zone of a crossing of no width is
-    given the subcarrier's mean measured zone width (6 taps where none was
-    measured), so a lane whose jitter differs from that mean is placed off
-    by half the difference. Where no lane of a subcarrier shows both kinds
-    of crossing, the duty offset is taken as 0 and the I/O budget charges
-    the whole assumed offset (0.2175 ns of margin left). The bit is measured
-    only from two like crossings on one lane, so with a duty offset larger
-    than the zone on every lane the nominal 80 taps are used. The driver
-    takes an even rotation for the rising edge, from the IDDRX2F model's
-    word order, and assumes that the rotation the lane held before a
-    crossing of no width locks first, from a reading of the tracker's
-    lowest-rotation rule rather than a simulation. The coarse scan of 4
-    taps can pass over an open run narrower than 4 taps.
+25. **Training limits.** A lane with one zone in range is placed half a bit
+    from its middle, and a bounded run lies between two crossings that were
+    read, the lower one whole. A run that a zone placed one bit from the
+    only crossing would bound is left to the one-zone rule, and a bounded
+    lane whose end of the other edge was placed reports `placed_end` and is
+    given the one-zone placement error in the I/O budget (0.2675 ns). A
+    closed crossing at which the edge without the sign crosses first is now
+    told from the rotation parity and the sign of the measured duty offset,
+    so the three host tests of a duty offset just under a wide zone pass. A
+    `FRAME_LENGTH` write voids a reading through the count
+    `CORE_STATUS.length_writes`, so a write and restore inside one reading
+    is seen; exactly 256 writes inside one reading are not. What is left:
+    where the subcarrier's duty offset was not measured it is taken as 0, a
+    bounded lane with a closed crossing of the other edge order then sits up
+    to half the offset off centre and the budget charges the whole offset
+    (0.4125 ns bounded, 0.2175 ns one zone). The upper zone of a crossing of
+    no width is given the subcarrier's mean measured zone width (6 taps
+    where none was measured), so a lane whose jitter differs from that mean
+    is placed off by half the difference. The bit is measured only from two
+    like crossings on one lane, so with a duty offset larger than the zone
+    on every lane the nominal 80 taps are used. The driver takes an even
+    rotation for the rising edge, from the IDDRX2F model's word order, and
+    the model and host emulator assume that the edge that has not yet
+    crossed its transition locks first where both carry the sign, from a
+    reading of the tracker's lowest-rotation rule rather than a simulation.
+    The host test `test_training_case_rules` runs the driver on the eyes of
+    every training case and judges rules and windows against the model in
+    seconds; the RTL runs are the release's. The coarse scan of 4 taps can
+    pass over an open run narrower than 4 taps.
 26. **Delay element figures.** The tap step, its spread, the pulse rules of
     `LOADN`, `MOVE` and `DIRECTION` and the behaviour of `CFLAG` are assumed,
     because no figure was found in the technical note or data sheet text at
@@ -706,11 +712,16 @@ over 28 rows (8.11 ns).
     `driver_bringup` reads the counters of two lanes, and its read ends
     near 680 us because a lane's reads that meet a tick are made again, so
     its streams run to about 750 us.
-    `tineola_change_mode` returned after 224 us with a 100 us time-out. In
-    `driver_recovery` the model leaves out the arm and the target write of
-    lane 0, which do not change the bus, and the snapshot read-out is
-    checked on one lane. `tineola_train` returns `TINEOLA_FAILED` when a masked lane is
-    not trained, which the testbench accepts only where the case expects it.
+    Every time-out of the driver now counts from the call and ends within
+    one register access of its limit (host tests, and `change_mode` in
+    `driver_recovery` returned after 101.0 us with a 100 us limit, where it
+    took 224 us before). In `driver_recovery` the model leaves out the arm
+    and the target write of lane 0, which do not change the bus, the
+    `change_mode` return codes are written in the case rather than taken
+    from the model, and the snapshot read-out is checked on one lane.
+    `tineola_train` returns `TINEOLA_PARTIAL` with the `untrained` mask when
+    a lane such as a dead one is left at target 0, and the testbench
+    requires that code and mask where the case expects a dead lane.
 31. **Release 4.1 run and training cases.** The release run of `5672dd7`
     did not finish (`runs/release/README.md`, Release 4.1 run), so the
     netlist smoke test, the four-state run, the full-length runs, the
