@@ -381,7 +381,8 @@ was locked at the previous tap stays locked after a move into a zone until
 ``M`` + 2 frames after the move, later than the end of the reading. Without
 the reset about a third of such readings would find a closed tap open. A
 core reset is seen by ``reset_seen``, which the core sets at its own reset,
-and a write of ``FRAME_LENGTH`` starts a new epoch on every lane. A lane with
+and every write of ``FRAME_LENGTH``, also one that leaves or puts back the
+same value, steps ``CORE_STATUS.length_writes``. A lane with
 more than 32 void readings is not trained.
 
 Crossings and the two clock edges
