@@ -497,11 +497,16 @@ changed for each.
        from it. Without such a lane the I/O budget charges the whole offset.
      - Case ``train_centred`` and ``train_ber`` (unequal edge offsets,
        one-zone lanes of both edge orders): every target inside its window
-       at ``74c1c8c``, but both cases fail their check of the expected rule
-       (the driver bounds some runs by a placed zone).
-       Host tests ``test_one_zone_centred`` and
-       ``test_one_zone_without_duty_reference``. Planted row m025 (duty
-       offset ignored). I/O budget rows of one-zone lanes.
+       and every rule as the model expects at ``61a19f2``, outside the
+       release run, with ``train_duty`` and ``train_core_reset``. A bounded
+       run now lies between two read crossings, the lower one whole, and a
+       bounded lane with a placed end reports ``placed_end``. Host tests
+       ``test_one_zone_centred``, ``test_one_zone_without_duty_reference``,
+       ``test_bounded_duty_just_inside_the_zone`` (closed crossing of the
+       other edge order) and ``test_training_case_rules`` (the driver on
+       every training case's eyes). Planted row m025 (duty offset ignored).
+       I/O budget rows of bounded, placed-end and one-zone lanes, measured
+       and unmeasured offset, all positive.
    * - 35
      - At 6,144 symbols a step into a zone found the lane still locked, and
        its loss of lock came up to ``M`` + 2 frames after the move, after
@@ -516,16 +521,23 @@ changed for each.
        at 6,144 and 4,096 symbols, ``test_voided_core_reset`` and
        ``test_voided_target_refused_in_core_reset``. Planted row m028
        (reading without the lane reset). Case ``train_4096`` passes, and
-       ``train_core_reset`` repeats 2 or 3 voided readings on every lane with
-       every target inside its window but fails its rule check.
+       ``train_core_reset`` repeats voided readings on every lane and passes
+       at ``61a19f2``. A ``FRAME_LENGTH`` write inside a reading, also one
+       that restores the value, voids it through
+       ``CORE_STATUS.length_writes``: case ``length_writes``, host tests
+       ``test_frame_length_written_and_restored_in_a_reading`` and
+       ``test_same_frame_length_written_in_a_reading``.
    * - 36
      - A dead lane reads closed at every tap, so it has a zone and no bounded
        run, and the one-zone rule set it to 12 or 92 taps with a margin.
      - low
      - A lane is placed only from an open run at least half a bit wide.
        Otherwise it keeps target 0 and is reported as not trained.
-     - Host test ``test_dead_lane``. Case ``train_centred``: dead lane 10
-       reported not trained at target 0 and its subcarrier's other lanes
-       trained, but the subcarrier did not commit again, because the
-       driver's lane resets dropped the lane's disable bit (fixed in the
-       driver, the case not run again).
+     - Host tests ``test_dead_lane`` and ``test_dead_lanes_partial``
+       (``TINEOLA_PARTIAL`` with the ``untrained`` mask). Case
+       ``train_centred``: dead lane 10 reported not trained at target 0,
+       training returned ``TINEOLA_PARTIAL`` and the subcarrier committed
+       with erasures in its slot at ``61a19f2``. Case ``driver_dead_slip``: a
+       lane dead after commit is disabled by ``tineola_recover`` and enabled
+       again when it returns, and a slip on another subcarrier is served,
+       every frame bit-exact against the model.
