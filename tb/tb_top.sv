@@ -253,7 +253,7 @@ module tb_top;
   longint made_latest [MAX_DRIVER_WRITES];
   logic   made_seen [MAX_DRIVER_WRITES];
   // lanes whose tick label and check words a counter read judges, per procedure
-  int     word_check_mask [MAX_PROCEDURES] = '{default: 0};
+  int     word_check_mask [MAX_PROCEDURES];
   int     rule_expected [16];
   int     voided_expected [16];
   int     zone_given [16];
