@@ -124,7 +124,7 @@ with five coverage jobs and two planted rows, and the release rows were not
 run, and the memory of `ci`, `synth-units`, `model`, `four-state` and
 `full-length` is estimated.
 
-# Release 4.1 run
+# Release 4.1, first run
 
 `make release` ran from a clean clone of commit `5672dd7` with an empty home
 folder from 14:22 and did not finish. Its own load and then a full disk
@@ -210,6 +210,31 @@ and the cases must then still cover both rules. The dead-lane fault is in
 the driver and is fixed at `3dc3ba9`, which reads the lane controls from the
 device when a training starts. Neither fix was run through the RTL before
 this record was written.
+
+## Training cases before the second release run
+
+After the rule fixes, the three failing cases and `train_duty` ran through
+the RTL at `61a19f2`, four side by side beside other work.
+
+| Case | Wall time (s) | Simulated (ms) | Result |
+|---|---:|---:|---|
+| `train_centred` | 3,254 | 17.0 | Passed, training returned `TINEOLA_PARTIAL` with dead lane 10 listed, every rule as expected |
+| `train_ber` | 3,346 | 17.4 | Passed |
+| `train_duty` | 3,416 | 17.9 | Passed |
+| `train_core_reset` | 3,435 | 18.4 | Passed |
+
+Cause and fix. At `24fd3ff` the driver stopped bounding a run by a zone
+placed one bit from the only crossing, and `train_core_reset` then agreed
+with the model, but `train_ber` lane 5 and `train_centred` lanes 3 and 5
+still reported the bounded rule. Lane 3 had a run above a crossing cut by
+the low end of the range, which the driver no longer takes. Lane 5 reads a
+change of parity at -7, where the edge without the sign enters its zone
+(eye centre +15, duty offset 520 ps), so the driver has a whole crossing
+below the run, which the model did not count because no clear tap lies
+below it. The model now counts the first clear run as bounded where the
+readings below it, with the lane's bit offset, show a whole crossing. The
+host test `test_training_case_rules` runs the driver on every training
+case's eyes and found both faults in two seconds each.
 
 # Release 4.0 run
 
