@@ -225,9 +225,10 @@ the RTL at `61a19f2`, four side by side beside other work.
 
 Cause and fix. At `24fd3ff` the driver stopped bounding a run by a zone
 placed one bit from the only crossing, and `train_core_reset` then agreed
-with the model, but `train_ber` lane 5 and `train_centred` lanes 3 and 5
-still reported the bounded rule. Lane 3 had a run above a crossing cut by
-the low end of the range, which the driver no longer takes. Lane 5 reads a
+with the model, but `train_ber` lanes 5 and 13 and `train_centred` lanes 3
+and 5 still reported the bounded rule (a run of the three cases at that
+commit). Lanes 13 and 3 had a run above a crossing cut by the low end of
+the range, which the driver no longer takes. Lane 5 reads a
 change of parity at -7, where the edge without the sign enters its zone
 (eye centre +15, duty offset 520 ps), so the driver has a whole crossing
 below the run, which the model did not count because no clear tap lies
