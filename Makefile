@@ -183,7 +183,7 @@ pack: synth
 
 # Place and route of one grade and seed
 GRADE ?= 8
-SEED ?= 1
+SEED ?= 2
 FLOORPLAN ?= flow/floorplan.py
 PNR_DIR = $(BUILD)/pnr/g$(GRADE)_s$(SEED)
 

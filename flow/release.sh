@@ -3,7 +3,7 @@
 
 set -u -o pipefail
 build=${BUILD:-build}
-seed=${SEED:-1}
+seed=${SEED:-2}
 folder=$build/release
 start=$(date +%s)
 

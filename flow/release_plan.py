@@ -364,7 +364,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("action", choices=("plan", "check-disk", "run", "clean"))
     parser.add_argument("--build", default="build")
-    parser.add_argument("--seed", type=int, default=1, help="committed seed")
+    parser.add_argument("--seed", type=int, default=2, help="committed seed")
     parser.add_argument("--steps", type=Path, help="JSON list of steps in place of the release's own")
     parser.add_argument("--disk-gb", type=float, help="free disk to ask for in place of the planned figure")
     args = parser.parse_args()
