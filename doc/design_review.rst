@@ -497,8 +497,8 @@ changed for each.
        from it. Without such a lane the I/O budget charges the whole offset.
      - Case ``train_centred`` and ``train_ber`` (unequal edge offsets,
        one-zone lanes of both edge orders): every target inside its window
-       and every rule as the model expects at ``61a19f2``, outside the
-       release run, with ``train_duty`` and ``train_core_reset``. A bounded
+       and every rule as the model expects at ``61a19f2`` and in the release
+       run of ``32e9e85``, with the other five training cases. A bounded
        run now lies between two read crossings, the lower one whole, and a
        bounded lane with a placed end reports ``placed_end``. Host tests
        ``test_one_zone_centred``, ``test_one_zone_without_duty_reference``,
@@ -522,8 +522,9 @@ changed for each.
        ``test_voided_target_refused_in_core_reset``. Planted row m028
        (reading without the lane reset). Case ``train_4096`` passes, and
        ``train_core_reset`` repeats voided readings on every lane and passes
-       at ``61a19f2``. A ``FRAME_LENGTH`` write inside a reading, also one
-       that restores the value, voids it through
+       at ``61a19f2`` and in the release run of ``32e9e85``. A
+       ``FRAME_LENGTH`` write inside a reading, also one that restores the
+       value, voids it through
        ``CORE_STATUS.length_writes``: case ``length_writes``, host tests
        ``test_frame_length_written_and_restored_in_a_reading`` and
        ``test_same_frame_length_written_in_a_reading``.
@@ -537,7 +538,8 @@ changed for each.
        (``TINEOLA_PARTIAL`` with the ``untrained`` mask). Case
        ``train_centred``: dead lane 10 reported not trained at target 0,
        training returned ``TINEOLA_PARTIAL`` and the subcarrier committed
-       with erasures in its slot at ``61a19f2``. Case ``driver_dead_slip``: a
+       with erasures in its slot at ``61a19f2`` and ``32e9e85``. Case
+       ``driver_dead_slip`` (CI): a
        lane dead after commit is disabled by ``tineola_recover`` and enabled
        again when it returns, and a slip on another subcarrier is served,
        every frame bit-exact against the model.

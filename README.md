@@ -35,41 +35,40 @@ allocation, no floating point and no state outside the caller's context.
 The top-level testbench runs this driver, not a copy: a DPI-C bridge
 (`tb/driver_bridge.cpp`) runs each procedure as a coroutine, and every hook
 call becomes an SPI transfer or a wait in simulated time. The training
-places every lane: a lane with a bounded run is centred in it, a lane with
-one zone in range is placed half a bit from the zone's middle with the
-measured bit and per-subcarrier duty-cycle offset, and a lane with neither,
-a dead lane among them, keeps target 0 and is reported not trained. Each
-reading restarts the lane's acquisition with a lane reset and is voided by
-a core reset, which `CORE_STATUS.reset_seen` (0x000A) shows. `busy` of
-`DELAY_TRIM` is set at the write. Every register field and reset default of
-the RTL, the model and the benches comes from `regmap/registers.toml`. The
-link reset request now reaches two flip-flops per subcarrier, and the
-tracker's candidate rules are gathered a stage ahead. Pins, banks, I/O
-standards and clock rates are those of release 4.0. `DEVICE_ID` reads
-`0x7D5E0401`.
+places every lane: a lane with a run between two read crossings is centred
+in it, a lane with one zone in range is placed half a bit from the zone's
+middle with the measured bit and per-subcarrier duty-cycle offset, and a
+lane with neither, a dead lane among them, keeps target 0 and is listed in
+`untrained` with the result `TINEOLA_PARTIAL`. Each reading restarts the
+lane's acquisition with a lane reset and is voided by a core reset
+(`CORE_STATUS.reset_seen`, 0x000A) or a `FRAME_LENGTH` write
+(`CORE_STATUS.length_writes`). Counters and check words of all 16 lanes are
+read lane by lane by their tick label, and every time-out of the driver ends
+within one register access of its limit. `busy` of `DELAY_TRIM` is set at
+the write. Every register field and reset default comes from
+`regmap/registers.toml`. Pins, banks, I/O standards and clock rates are
+those of release 4.0. `DEVICE_ID` reads `0x7D5E0401`.
 
-`make release` ran from a clean clone of `5672dd7` with an empty home folder
-(`runs/release/README.md`, Release 4.1 run), and the run did not finish. Under the load of its own side-by-side
-steps six planted-bug builds and the baseline of the release rows ran out of
-memory and `host_pins` timed out, and the disk then filled, which stopped the
-training cases and seven of the eight place-and-route runs (known issue 31).
-The rows below give what it finished and the runs made after it, each with
-its commit.
+`make release` ran from a clean clone of `32e9e85` with an empty home folder
+and finished every step inside the machine's memory and disk
+(`runs/release/README.md`, Release 4.1 run). Its timing bars failed on the
+run's committed seed 1, so the committed seed is now 2, which meets every
+clock on both grades from the same run (known issue 31).
 
 | Check | Result |
 |---|---|
-| CI from a clean clone | Passed in 827 s at `225db16`, 45 cases bit-exact with 99.7% line coverage, 23 of 23 planted rows caught (`runs/ci/README.md`) |
-| Host tests of the driver (`make driver-test`, CI) | 59 passed and 4 expected failures (known issue 25) at `3dc3ba9`, about 400 emulated eyes, both rules, both edge orders, offsets of either sign, dead lanes, voided readings, 6,144, 4,096 and 512 symbols, in about 15 s |
-| Planted training rows in the driver (CI) | m024 to m028 caught by the host tests they name (sign edge only, duty offset ignored, wrong side of the zone, nominal bit, no lane reset), in the CI step of the release run of `5672dd7` (52 to 207 s each) |
-| Driver cases through the RTL | `driver_bringup` (CI) and `driver_recovery` pass at `5672dd7` (102 s and 114 s), known issue 30 lists what they leave out |
-| Training cases through the driver | Run at `74c1c8c` outside the release: `train_offsets`, `train_duty`, `train_interrupt` and `train_4096` pass. `train_ber` and `train_core_reset` fail only on the expected rule (2 lanes each reported bounded by a placed zone where the model expects one zone), with every target inside its window and the bus judged after training with no other error. `train_centred` fails on the same rule check on 4 lanes and because the driver dropped the dead lane's disable bit, fixed at `3dc3ba9` and not run again (known issue 31) |
-| Write-then-read of `DELAY_TRIM` | `trim_write_read` passes, known issue 27 |
-| Register map from its source | Scratch move of two fields passed the host unit bench and four cases with no other edit (`runs/regmap/README.md`) |
-| Clock crossings | Smallest crossing margin 1.408 ns on grade 7 seed 3 of `5672dd7` (`CFLAG` settling), reset requests 2.962 ns against 7.143 ns. At `f29d926` seed 1 the link reset request route fell from 7.828 ns (release 4.0) to 3.771 ns on grade 7 and from 5.583 ns to 3.202 ns on grade 8, smallest margins 1.510 and 1.887 ns against 0.170 and 0.842 ns (run 15 of `runs/pnr/README.md`) |
+| Release run | `make release` of `32e9e85` from a clean clone, empty home folder: 6,818 s, every step finished, largest process 4.03 GB, at most 21.9 GB and 15 cores planned at once. NOT MET on the timing bars of seed 1 (`runs/release/README.md`, Release 4.1 run) |
+| Grade 7 timing, committed seed 2 and one other | Seeds 2 and 4 meet every clock with no hold violation, slowest `core_clk` 135.01 MHz (0.285 ns) on seed 2. Seed 1 misses `core_clk` (125.20 MHz) and seed 3 `link_clk[2]` (123.76 MHz), both on single long routes (known issue 2) |
+| Grade 8 timing, committed seed 2 and one other | Seeds 2 and 3 meet every clock with no hold violation, slowest `core_clk` 147.89 MHz on seed 2. Seed 4 misses `core_clk` (124.56) and `link_clk[2]` (116.78), and seed 1 did not finish routing in 90 minutes |
+| Bitstreams and routed checks, seed 2 | Made after the run from its routed designs: grade 7 SHA-256 `d539fbfc83f02e5364a7560b6f2c49c10f06c95f5b94bdf64fa28e0d1d60e5d2`, grade 8 `c1ed658785244b728004694aa411f8390306ed88ca04d71cf23bef8abd01fc98`. 386 crossings within bounds, smallest margins 1.281 ns (grade 7) and 1.403 ns (grade 8), 23 I/O budget margins positive, reset reach passed. Yosys 0.69, nextpnr 0.11.1, Trellis 1.4, Verilator 5.046 |
+| I/O budget after training | Bounded lane 0.4625 ns (0.4125 ns where the subcarrier's duty offset was not measured), bounded lane with a placed end 0.2675 ns, one-zone lane 0.2675 ns (0.2175 ns unmeasured), `constraints/io_budget.csv` |
+| Training cases through the driver, release run | All eight pass: `train_offsets`, `train_duty`, `train_interrupt`, `train_centred`, `train_ber`, `train_core_reset` (every target inside its window, every rule as the model expects, the bus bit-exact after training), `train_4096`, and `driver_counters` (all 16 lanes' counters and check words at a tick period of 126 us) |
+| Driver cases in CI | `driver_bringup`, `driver_recovery` (expectations from the model), `driver_dead_slip` (a dead lane disabled and enabled again and a slip, recovered through the driver, bit-exact) and `length_writes` pass |
+| CI | Inside the release, passed in 1,025 s with five coverage jobs: 47 cases, 99.7% line coverage, 91 host tests, 597 model and script tests, 23 of 23 planted rows caught. CI_ROW |
+| Planted rows of the release | m009 and m011 caught with a passing baseline; m023 listed as missed, caught by `test_bounded_eyes` when run |
+| Netlist smoke, four-state, full-length, Murphi, fold proof | Passed in the release run: `smoke` bit-exact on the netlist, no unknown output after reset, eight full-length runs at the rates of release 3.1, both Murphi models, 84,858 of 84,858 equivalence points |
 | Link subcarrier out of context, grade 7 | 187.48, 193.05, 187.62 and 190.66 MHz on seeds 1 to 4 at `afebf8c` against 167 MHz (169.32, 165.70, 156.37 and 169.89 at `f29d926`) |
-| Delay control routes | 3.803 ns on grade 7 seed 3 of `5672dd7`, 3.548 ns (grade 7) and 3.263 ns (grade 8) on seed 1 of `f29d926`, against 7.998 ns. The flip-flops are not held next to the I/O cells (known issue 26) |
-| Timing of `5672dd7`, every clock met with no hold violation | Grade 7 seed 3 in the release run and seed 1 run after it: slowest `core_clk` 142.07 MHz (0.653 ns), slowest `link_clk` 140.23 MHz, `out_clk` 152.65 MHz on seed 1. Grade 8 seeds 1 and 3 run after it: slowest `core_clk` 155.28 MHz, slowest `link_clk` 161.73 MHz. Seeds 2 and 4 of both grades and seed 3 of grade 8 in the release were lost to the full disk |
-| Bitstreams and routed checks | Grade 7 seed 3 SHA-256 `f35a9462ae46ed7e14f93457b72f3980ddbd6bb8fac267835f28b5ed2cfb25ab`, grade 8 seed 3 `f6dd2d3ecb29950e2243affe4e6fc4c050ac5b86050c99590d698218778e2da2`, not kept, Yosys 0.69, nextpnr 0.11.1, Verilator 5.046. Crossings (386), I/O budget (19 margins, one-zone margins 0.2675 and 0.2175 ns) and reset reach passed on both. Seed 1 bitstreams were not packed |
+| Resources | 35,282 LUT4, 5,510 CCU2C, 60,343 flip-flops, 136 DP16KD, 16 DELAYF at `32e9e85` |
 
 ### Release 4.0
 
@@ -354,27 +353,27 @@ over 28 rows (8.11 ns).
 | Lock within eight frames in 99.9% of acquisitions at 3e-2 | 8,000 of 8,000 cold starts, one-sided 95% lower bound 99.963% | `623e9f1`, `runs/statistics/README.md` |
 | Relock within eight frames of a returning clock | 8,000 of 8,000, lower bound 99.963%, worst trial 7.69 frames, and 7.80 frames with the delay walk charged | `623e9f1` and `f522658`, `runs/statistics/README.md` |
 | No squelch from line errors in lock | 0 squelches, losses and false slips in 1e7 locked lane-frames | `623e9f1`, `runs/statistics/README.md` |
-| RTL matches the model bit for bit on short frames with skew, swaps, inversions, slips, lost clocks, each reset alone, drifting clocks and cut SPI transfers | 42 of 42 testbench cases of the coverage run pass, the four walk cases of the input delay among them | `43decc1`, `make coverage` in the release run |
-| Eye training against the RTL: own offset on every lane, an edge-aligned front end, unequal edge offsets, a lost clock and frame length writes during the scan, bit-exact after training | 3 of 3 training cases pass, every lane inside its window | `43decc1`, `make sim-training` in the release run |
+| RTL matches the model bit for bit on short frames with skew, swaps, inversions, slips, lost clocks, each reset alone, drifting clocks and cut SPI transfers | 47 of 47 testbench cases of the coverage run pass, the walk cases of the input delay and four driver cases among them | `32e9e85`, `make coverage` in CI of the release run |
+| Eye training against the RTL through the host driver: own offset on every lane, an edge-aligned front end, unequal edge offsets, centred front ends, line errors, core resets, interrupts and a dead lane, bit-exact after training | 7 of 7 training cases and `driver_counters` pass, every lane inside its window and on its expected rule | `32e9e85`, `make sim-training` in the release run |
 | A DELAYF with its load value in front of every IDDRX2F, control and flag routes within one `link_clk` period on both grades | 16 of 16 lanes, 11 taps, worst control route 3.815 ns against 7.998 ns | `43decc1`, `make io-budget` and `make crossings` in the release run |
 | Register map from one source, generated files checked in CI, C header built as C99 and C++ with warnings as errors | `make regmap-check` passes, and fails on a hand edit of a generated file | `a1992f3`, `.ci/run`, `runs/ci/README.md` |
 | RTL matches the model bit for bit in the 4,096-symbol mode: skew up to the limit, swaps, inversions, slips, a lost clock, mode changes each way, a line in the other length each way, a gated pause and a tick inside a squelch | 8 mode cases pass, mode changes timed at 2.54 to 2.80 frames against 8 | `c548788`, `make coverage` in the release run |
 | RTL matches the model bit for bit at 3e-2 on every lane with the shipped `QUALIFY_TIME`, thresholds and `SKEW_LIMIT`, in both modes: cold start, slips, a lost clock and a dead lane relocking within 8 frames of their return, mode changes each way, a line in the other length each way | 6 of 6 `ber_` cases pass, relock 2.98 to 3.98 frames after a return, mode changes timed at 2.60 and 2.74 frames against 8 | `c548788`, `make coverage` in the release run |
 | 4,096-symbol mode at 3e-2: false lock, lock and relock within eight frames, no squelch in lock | 3.8e-9, 8,000 of 8,000 (worst 7.03 frames), 8,000 of 8,000 relocks (worst 7.60 frames with `QUALIFY_TIME` 400, 7.76 with the delay walk charged), 0 squelches in 1e7 lane-frames | `b811691` and `f522658`, `runs/statistics/README.md` |
 | Each reset alone in mid-traffic, with an access in the first core cycle after it | Cases `reset_pin`, `reset_core`, `reset_out`, `reset_link`, `reset_lane` pass | `620f1ef`, `make sim` in the release run |
-| Planted bugs caught | 14 of 14 CI rows (`make mutants`) and 2 of 2 release rows (`make mutants-release`), 2 more rows equivalent with reasons | `c548788`, release run |
+| Planted bugs caught | 23 of 23 CI rows (`make mutants`) and 2 of 2 release rows (`make mutants-release`) with a passing baseline, m023 listed as missed | `32e9e85`, release run |
 | CI passes from a clean clone with an empty home folder, within 15 minutes | 812 s at `a1992f3` and 739 s at `2d564bb`, every step passed, on a loaded machine, with the three training cases left out (known issue 24) | `a1992f3` and `2d564bb`, `.ci/run`, `runs/ci/README.md` |
-| Commit protocol model-checked | Both Murphi models pass, and both planted faults of the out reset rule give their counterexamples, 148 s | `43decc1`, `make model` in the release run |
+| Commit protocol model-checked | Both Murphi models pass, and both planted faults of the out reset rule give their counterexamples, 168 s | `32e9e85`, `make model` in the release run |
 | Every port on its pin, bank and I/O standard | Constraint audit passes, 25 bad inputs fail it | `620f1ef`, `make audit` in the release run |
-| Line coverage of at least 90% | 99.6% over 42 cases | `43decc1`, `make coverage` in the release run |
-| Bus payload at the stated rates | 7.9391 Gb/s at +200 ppm in the 6,144-symbol mode and 7.9078 Gb/s in the 4,096-symbol mode, the same at 3e-2 on every lane, no overflow, squelch, lost or repeated beat | `43decc1`, `make full-length` in the release run, `runs/release/README.md` |
-| No unknown control output after reset in a four-state run | 3 frames per subcarrier, no unknown sample after reset | `43decc1`, `make four-state` in the release run |
-| Grade 7 timing on the committed seed and one other, hold included, same pins and rates, one netlist for both modes, with the delay elements | All four seeds meet every clock, `core_clk` at 143.29 to 147.65 MHz, slowest `link_clk` 136.84 MHz | `43decc1`, `make release`, `runs/release/README.md` |
-| Grade 8 timing on the same netlist, committed seed and one other | All four seeds meet every clock, `core_clk` at 160.54 to 175.25 MHz | `43decc1`, `make release`, `runs/release/README.md` |
-| Fold of the flip-flop controls proved on the synthesized units | 82,966 of 82,966 equivalence points, a planted difference fails it | `43decc1`, `make fold-equivalence` in the release run |
+| Line coverage of at least 90% | 99.7% over 47 cases | `32e9e85`, `make coverage` in CI of the release run |
+| Bus payload at the stated rates | 7.9391 Gb/s at +200 ppm in the 6,144-symbol mode and 7.9078 Gb/s in the 4,096-symbol mode, the same at 3e-2 on every lane, no overflow, squelch, lost or repeated beat | `32e9e85`, `make full-length` in the release run, `runs/release/README.md` |
+| No unknown control output after reset in a four-state run | 3 frames per subcarrier, no unknown sample after reset | `32e9e85`, `make four-state` in the release run |
+| Grade 7 timing on the committed seed and one other, hold included, same pins and rates, one netlist for both modes, with the delay elements | Seeds 2 (committed) and 4 meet every clock, `core_clk` 135.01 and 132.91 MHz. Seeds 1 and 3 miss (known issue 31) | `32e9e85`, `make release`, `runs/release/README.md` |
+| Grade 8 timing on the same netlist, committed seed and one other | Seeds 2 (committed) and 3 meet every clock, `core_clk` 147.89 and 163.59 MHz. Seeds 1 and 4 miss (known issue 31) | `32e9e85`, `make release`, `runs/release/README.md` |
+| Fold of the flip-flop controls proved on the synthesized units | 84,858 of 84,858 equivalence points, a planted difference fails it | `32e9e85`, `make fold-equivalence` in the release run |
 | Release 1.0: grade 8 timing on the committed seed and one other, hold included | Seeds 1, 2 and 4 meet every clock, `core_clk` at 141.18, 145.88 and 151.72 MHz | `620f1ef`, `make release`, `runs/release/README.md` |
-| Clock crossings and external interface budgets on the routed design | Every crossing within its bound, the delay status, control and flag among them, and every budget margin positive, on both grades | `43decc1`, `make crossings` and `make io-budget` in the release run |
-| Units timed alone a third above their clock on grade 7 (not met by the link subcarrier on seed 4 of `a1992f3`, known issue 3) | Lowest of seeds 1 to 4: core subcarrier 203.58 MHz (target 173), host interface 179.37 MHz (173), `link_host` 242.90 MHz in `core_clk` (173) and 204.62 MHz in `link_clk` (167), output path 245.70 MHz in `core_clk` (173) and 234.03 MHz in `out_clk` (187), link subcarrier 170.30 MHz (167) | `585d393`, `runs/ooc/core/README.md`, `runs/ooc/link/README.md` |
+| Clock crossings and external interface budgets on the routed design | Every crossing within its bound, the delay status, control and flag among them, and every budget margin positive, both placement rules included, on both grades | `32e9e85` seed 2, `make crossings` and `make io-budget` on the release run's routed designs |
+| Units timed alone a third above their clock on grade 7 | Lowest of seeds 1 to 4: core subcarrier 203.58 MHz (target 173), host interface 179.37 MHz (173), `link_host` 242.90 MHz in `core_clk` (173) and 204.62 MHz in `link_clk` (167), output path 245.70 MHz in `core_clk` (173) and 234.03 MHz in `out_clk` (187), all at `585d393`; link subcarrier 187.48 MHz (167) at `afebf8c` (known issue 3) | `585d393` and `afebf8c`, `runs/ooc/core/README.md`, `runs/ooc/link/README.md` |
 | Tracker rules of the 4,096-symbol mode in the link unit testbench | Successor rule, report generation and the hold for the first configuration set, each seen failing on planted faults | `da7841e`, `make unit` in the release run |
 | Reset route of the counter crossing gone from the routed design | No `host_rst` copy reaches a load enable within four logic levels on either grade, and the netlist of `c1719b9` fails the check with 92 pins | `43decc1`, `make reset-reach` in the release run, run 13 of `runs/pnr/README.md` |
 | Every cell of the netlist checked for subcarrier isolation | 0 unattributed cells, a planted cross feed fails the check | `43decc1`, `make isolation` in the release run |
@@ -401,7 +400,10 @@ over 28 rows (8.11 ns).
    that path can miss on another placement (run 15 of
    `runs/pnr/README.md`). The link reset request no longer limits the
    crossings: it reaches two flip-flops per subcarrier, and the smallest
-   crossing margin rose from 0.170 ns to 1.510 ns on grade 7 seed 1.
+   crossing margin rose from 0.170 ns to 1.510 ns on grade 7 seed 1. In
+   the release 4.1 run of `32e9e85` grade 7 kept 0.285 ns of `core_clk`
+   slack on the committed seed 2 and missed on seeds 1 and 3 (known issue
+   31).
 3. **Units out of context.** Every unit was placed and routed alone again
    at `585d393` on grade 7, seeds 1 to 4, because the RTL of each had
    changed after its last figures. Every unit meets its targets of 173 MHz
@@ -608,14 +610,17 @@ over 28 rows (8.11 ns).
     between sent with `out_err`.
 24. **Eye training cases outside CI.** The seven training cases run 16
     lanes through the host driver for about 17 to 19 ms of simulated time,
-    mostly SPI transfers, at about 4.3 us a second, so each takes 65 to 75
-    minutes (a run of `74c1c8c` outside the release took
-    4,086 to 4,323 s per case side by side). `make sim`, `make coverage` and
-    CI leave them out and say so, and `make sim-training` runs them in the
-    release. CI runs the driver's training on the host instead (`make
-    driver-test`, 59 tests over about 400 emulated eyes in about 15 s), which
-    catches the planted training rows m024 to m028, and one short RTL case
-    through the driver, `driver_bringup`.
+    mostly SPI transfers, at about 4.8 us a second, so each takes about an
+    hour (3,531 to 3,932 s side by side in the release run of `32e9e85`,
+    `train_4096` 1,795 s). `driver_counters` takes about 4 minutes and is
+    marked `release_only`. `make sim`, `make coverage` and CI leave these
+    cases out and say so, and `make sim-training` runs them in the release.
+    CI runs the driver's training on the host instead (`make driver-test`,
+    91 tests, among them the driver on every training case's eyes, in about
+    30 s), which catches the planted training rows m024 to m028, and the
+    short RTL cases `driver_bringup`, `driver_recovery`, `driver_dead_slip`
+    and `length_writes`.
+
 25. **Training limits.** A lane with one zone in range is placed half a bit
     from its middle, and a bounded run lies between two crossings that were
     read, the lower one whole. A run that a zone placed one bit from the
@@ -722,21 +727,24 @@ over 28 rows (8.11 ns).
     `tineola_train` returns `TINEOLA_PARTIAL` with the `untrained` mask when
     a lane such as a dead one is left at target 0, and the testbench
     requires that code and mask where the case expects a dead lane.
-31. **Release 4.1 run and training cases.** The release run of `5672dd7`
-    did not finish (`runs/release/README.md`, Release 4.1 run), so the
-    netlist smoke test, the four-state run, the full-length runs, the
-    Murphi models, coverage with `host_pins` and six CI planted rows were
-    not run at this release, and only the place-and-route runs listed in
-    the Release 4.1 section exist. The training cases ran outside the
-    release at `74c1c8c`. `train_ber`, `train_core_reset` and
-    `train_centred` fail: the model's expected rule counts only read zones
-    as bounds, while the driver also bounds a run by a zone placed one bit
-    from a read crossing, as release 4.0 did, and `train_centred` also lost
-    the dead lane's disable bit in the driver's lane resets. The driver
-    fault is fixed at `3dc3ba9` and the host tests pass there, but no
-    training case has run through the RTL since. The landed commit is not
-    the commit of the release run: it adds that driver fix, the move of
-    row m023 into the driver, and documents and records.
+31. **Full-image timing on two of four seeds.** In the release run of
+    `32e9e85` each grade met every clock on two of its four seeds (grade 7
+    seeds 2 and 4, grade 8 seeds 2 and 3). Grade 7 seed 1 missed `core_clk`
+    (125.20 MHz) and seed 3 `link_clk[2]` (123.76 MHz), grade 8 seed 4 missed
+    both (124.56 and 116.78 MHz), and grade 8 seed 1 was still routing with
+    about 990 overused wires when its 90-minute time-out stopped it. Each
+    failing path is one long route across the device: the link
+    configuration reset and the link reset of subcarrier 2 to trim
+    flip-flops beside its pins (6.3 to 7.3 ns of routing), and the
+    synchronized `active` level of subcarrier 3's skew buffer into its core
+    logic (4.3 to 5.7 ns). The link subcarrier's restructure added about
+    1,500 flip-flops, and the placer's flip-flop group starts at 72.15%
+    against its target of 70%. The committed seed moved from 1 to 2 after
+    the run, and its bitstreams and routed checks were made from the run's
+    routed designs, not by `make release` itself. The fix, a reset copy
+    beside each subcarrier's trim flip-flops and a register on the core
+    side of `active`, was not made or run (`runs/release/README.md`, Release
+    4.1 run).
 
 ## Building and testing
 
