@@ -64,7 +64,7 @@ clock on both grades from the same run (known issue 31).
 | I/O budget after training | Bounded lane 0.4625 ns (0.4125 ns where the subcarrier's duty offset was not measured), bounded lane with a placed end 0.2675 ns, one-zone lane 0.2675 ns (0.2175 ns unmeasured), `constraints/io_budget.csv` |
 | Training cases through the driver, release run | All eight pass: `train_offsets`, `train_duty`, `train_interrupt`, `train_centred`, `train_ber`, `train_core_reset` (every target inside its window, every rule as the model expects, the bus bit-exact after training), `train_4096`, and `driver_counters` (all 16 lanes' counters and check words at a tick period of 126 us) |
 | Driver cases in CI | `driver_bringup`, `driver_recovery` (expectations from the model), `driver_dead_slip` (a dead lane disabled and enabled again and a slip, recovered through the driver, bit-exact) and `length_writes` pass |
-| CI | Inside the release, passed in 1,025 s with five coverage jobs: 47 cases, 99.7% line coverage, 91 host tests, 597 model and script tests, 23 of 23 planted rows caught. CI_ROW |
+| CI | From a clean clone of `9b66c71` with an empty home folder, passed in 729 s. Inside the release, passed in 1,025 s with five coverage jobs: 47 cases, 99.7% line coverage, 91 host tests, 597 model and script tests, 23 of 23 planted rows caught |
 | Planted rows of the release | m009 and m011 caught with a passing baseline; m023 listed as missed, caught by `test_bounded_eyes` when run |
 | Netlist smoke, four-state, full-length, Murphi, fold proof | Passed in the release run: `smoke` bit-exact on the netlist, no unknown output after reset, eight full-length runs at the rates of release 3.1, both Murphi models, 84,858 of 84,858 equivalence points |
 | Link subcarrier out of context, grade 7 | 187.48, 193.05, 187.62 and 190.66 MHz on seeds 1 to 4 at `afebf8c` against 167 MHz (169.32, 165.70, 156.37 and 169.89 at `f29d926`) |
@@ -583,9 +583,11 @@ over 28 rows (8.11 ns).
     specification does not fix it. The planted faults of these testbenches
     (`tb/unit/link/mutants.sh`) are run by hand, outside `make unit`,
     `make mutants` and CI.
-22. **CI time.** `.ci/run` passed in 827 s from a clean clone of `225db16`
-    beside three place-and-route runs, and took 1,006 s at `4485dfd` while
-    six training cases used six of the 15 cores (`runs/ci/README.md`). The
+22. **CI time.** `.ci/run` passed in 729 s from a clean clone of `9b66c71`
+    with an empty home folder on an idle machine, and in 1,025 s inside the
+    release run of `32e9e85` with five coverage jobs and two planted rows at
+    a time. It took 1,006 s at `4485dfd` while six training cases used six
+    of the 15 cores (`runs/ci/README.md`). The
     planted bugs are the longest chain. One of their testbench builds peaks
     at 0.65 GB. In the release 4.1 run, CI's planted rows and
     `mutants-release` built their baselines into one folder at once, and the

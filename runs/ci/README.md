@@ -1,3 +1,14 @@
+# CI run of 9b66c71
+
+`.ci/run` ran on a clean clone of `9b66c71` with an empty home folder on an
+otherwise idle machine and passed in 729 s: lint, audit, register map and
+driver checks, 91 host tests, the four unit testbenches, model and script
+tests, synthesis, isolation and packing, 47 cases bit-exact in the coverage
+run with 99.7% line coverage, and 23 of 23 planted rows caught with m023 run
+as a listed miss. An earlier run at `c048ccf` failed only because row m023
+had lost its driver line, which the bounded rule's rewrite changed; the row
+follows the line from `c98fbc2`.
+
 # CI run time
 
 `.ci/run` must finish in about twenty minutes, and this release aims at
