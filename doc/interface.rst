@@ -179,8 +179,9 @@ Clocks after the 48th bit of a write or the 56th of a read are ignored.
 ``spi_miso`` is driven at all times and is 1 outside the data bits. The SPI
 pins are sampled in ``core_clk`` through two flip-flops, so each ``spi_sclk``
 level, and the time ``spi_cs_n`` is high between transfers, must last at
-least 4 core cycles (30.8 ns), and ``spi_sclk`` can run up to 16.25 MHz. The
-design goal is 10 MHz. The MISO delay from the falling ``spi_sclk`` edge is at
+least 4 core cycles (30.8 ns). With the assumed figures of the I/O budget
+(:doc:`io_timing`) the highest ``spi_sclk`` rate is about 11 MHz, set by the
+MISO setup of a read, and the design goal is 10 MHz. The MISO delay from the falling ``spi_sclk`` edge is at
 most 3 core cycles plus the pad delay, 30 ns, which leaves 20 ns of the 50 ns
 half period at 10 MHz for the board and the host's setup.
 
@@ -218,8 +219,8 @@ logic behind a port is in reset, the port behaves as below.
        later, is served.
    * - Output bus
      - ``out_clk``
-     - ``out_valid`` is 0 from the second ``out_clk`` cycle after the reset
-       request rises until the domain leaves reset. No subcarrier commits
+     - ``out_valid`` is 0 from configuration, and from the second ``out_clk``
+       cycle after the reset request rises, until the domain leaves reset. No subcarrier commits
        meanwhile, and a subcarrier that is reading drops its beats.
    * - Data lanes of subcarrier ``s``
      - Link domain ``s``
@@ -233,7 +234,8 @@ logic behind a port is in reset, the port behaves as below.
    * - ``tick_in``
      - Pin reset
      - After a pin reset an edge is taken only 16,384 core cycles after the
-       release, as after any tick.
+       core domain leaves the pin reset, which at power-up follows the lock of
+       the core PLL, as after any tick.
    * - ``irq_n``
      - Pin reset
      - High.

@@ -127,7 +127,8 @@ it one tap at a time. ``DELAY_TRIM.offset`` gives the taps applied,
 a walk stopped at the end of the range.
 
 ``busy`` is set in the core's copy of the status from the cycle after the
-write of the target, so a read that follows the write finds it set. It stays
+write of the target, so no read after the write shows ``busy`` clear with an
+offset other than the target, or the end of the range with ``cflag`` set. It stays
 set until the link side returns its status for a configuration set sent
 after the write, and from then on the copy shows the link side's status.
 While ``busy`` is clear, ``offset`` is therefore the last target written, or
@@ -783,8 +784,10 @@ edge of ``tick_in`` when ``CONTROL.tick_pin`` is set. Ticks are counted in
 Gray code to every link domain and to ``out_clk``. A tick period below 16,384
 core cycles (126 us) is taken as 16,384, which is longer than the largest
 delay from a tick to its flag on the output side (below 3,000 core cycles).
-For the same reason a ``tick_in`` edge that comes less than 16,384 core cycles
-after the last tick, or after the release of a pin reset, is ignored. The
+For the same reason a ``tick_in`` edge is ignored when it comes less than
+16,384 core cycles after the last tick, or less than 16,384 core cycles after
+the core domain leaves the pin reset, which at power-up follows the lock of
+the core PLL. The
 count has a power-on value of 0 and no reset, because the count crossings rely
 on it.
 
@@ -826,7 +829,7 @@ and are latched on every tick into the registers that the host reads.
      - Frames in lock
      - link
    * - 1
-     - Sync word errors at the expected position
+     - Sync word errors at the marker position
      - link
    * - 2
      - Misses
@@ -850,11 +853,18 @@ and are latched on every tick into the registers that the host reads.
      - Mismatches charged to the lane
      - core
    * - 9
-     - Clock losses of its subcarrier
+     - Clock losses of its subcarrier (every fall of ``SC_STATUS.clock_good``,
+       also one inside a qualification)
      - core
    * - 10
-     - Payload symbols sent in its slot
+     - Payload symbols of its slot written into the output FIFO while the
+       lane is enabled. A disabled lane counts none.
      - core
+
+The decision that ends a lock counts as a frame in lock and, when it is a
+miss, as a miss. Counter 5 also counts a relock in lock and the restart of a
+locked lane at a ``FRAME_LENGTH`` change. A lane reset, a link reset and a
+lost clock are not counted.
 
 Snapshot
 ~~~~~~~~
