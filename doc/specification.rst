@@ -215,7 +215,12 @@ taken in another rotation under the rules of Frame tracking. The tracker
 misses its sync word at the old rotation, and it may either lose lock and
 search again or, as in the case ``trim_traffic``, find the new rotation while
 it is still locked. The frames that the shift damages leave with
-``out_err``, and a loss of lock squelches the subcarrier. Only the lane's own
+``out_err``, and a loss of lock squelches the subcarrier. Every frame in
+which a lane's delay moved ends on a marker with the move flag (see Skew
+buffer write), so it leaves with ``out_err`` whatever the path of the walk,
+also when the walk crosses a transition and back between two sync words
+(case ``walk_return``). A move within the 32 cycles before a marker flags
+the frame after it as well. Only the lane's own
 subcarrier is affected, and it sends clean frames again within 8 frames
 (3.11 frames after the move in ``trim_traffic``). You should therefore trim
 in bring-up or in a maintenance window. The programming
@@ -462,7 +467,10 @@ running for every hypothesis except the locked one. When the last decision at
 the expected position was a miss and a candidate passes the lock test of
 step 2, the tracker leaves lock and locks to the new hypothesis at once. A
 candidate that passes the lock test in a frame whose decision was a hit or a
-slip stays a candidate with its ID and count replaced.
+slip stays a candidate with its ID and count replaced. The marker of the new
+lock carries its ID and polarity, so a relock in lock to another ID or
+polarity squelches the subcarrier at that marker (see Squelch and
+recommit) and the subcarrier recommits with the new lane map.
 A lane that drops out briefly and returns a few symbols away therefore relocks
 in ``N`` frames rather than ``M + N``.
 
@@ -507,7 +515,9 @@ Every lane writes one 9-bit word per cycle at that address.
    * - Bit
      - Field
    * - 3:0
-     - Symbol in the locked rotation, as received
+     - Symbol in the locked rotation, as received. In a marker word, the
+       locked ID in bits 1:0, the locked polarity in bit 2 and the move flag
+       in bit 3
    * - 4
      - Frame marker, on the last overhead symbol
    * - 5
@@ -521,7 +531,17 @@ Every lane writes one 9-bit word per cycle at that address.
 
 The symbol stream is delayed so that the marker lands on the last overhead
 symbol of the frame whose decision it carries. Before lock no marker is
-written, and the symbol is taken in rotation 0.
+written, and the symbol is taken in rotation 0. The last overhead symbol is
+never payload, so a marker word carries the ID and polarity of the lock it
+was written in, and the move flag, in place of the symbol.
+
+The tracker marks every move of the lane's delay two ``link_clk`` cycles
+after ``MOVE`` falls. A marker word carries the move flag when a move was
+marked after the 32nd cycle before the previous marker word and up to the
+cycle in which the marker word is formed. A move's first changed sample
+reaches the buffer words 11 cycles after it is marked, so the frame in
+which a move shifts the lane's bits always ends on a flagged marker. A
+restart of the tracker clears the flag.
 
 A lane writes a filler word (all zero) in place of its data while a gate
 blocks it. The address still advances, so a gate never moves a lane's markers
@@ -700,15 +720,20 @@ Squelch and recommit
 
 A mismatch, an overflow, a change of the enabled lanes, a change of
 ``FRAME_LENGTH``, a reset of the subcarrier's link domain, the lane reset of
-an enabled lane and an output side that enters reset before it has taken the
-lane map squelch the subcarrier. The arbiter stops the readers, ends the frame
+an enabled lane, an output side that enters reset before it has taken the
+lane map, and a released marker whose ID or polarity differs from the lane
+map squelch the subcarrier. The arbiter stops the readers, ends the frame
 in progress (see Deframing) and waits for a new commit. It records the
 multiframe count of the current frame, and the next commit must be on a
 different count. A change of ``FRAME_LENGTH`` clears the recorded count
 instead, because every report taken after it comes from a new search. A mismatch found at a marker
 (a marker more than one cycle early, a hold of a second cycle, or no marker
 one cycle after the boundary) belongs to the frame that the marker would
-begin, so the recorded count is the current one plus one. The readers of other
+begin, so the recorded count is the current one plus one. A marker that
+differs from the lane map squelches one core cycle after its release, before
+a beat of the frame it begins is complete, so that frame leaves nothing,
+and the recorded count is that frame's. The frame that the marker ends
+leaves as usual, with ``out_err``, because a relock in lock follows a miss. The readers of other
 subcarriers and the trackers of every lane are not touched. The lanes charged
 with a mismatch or overflow are those whose markers or fill caused it. A hold
 of a second cycle and a missing marker are charged to the lanes without a
@@ -763,6 +788,7 @@ frame until the marker release of the next frame. That beat then leaves with
   miss.
 * Any enabled lane's marker that begins or ends the frame was written with a
   disagreeing ID.
+* Any enabled lane's marker that ends the frame carries the move flag.
 
 When the subcarrier is squelched in a frame, the held beat leaves at once
 with ``out_eof`` and ``out_err`` and the beat being assembled is dropped. A

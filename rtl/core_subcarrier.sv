@@ -82,7 +82,7 @@ module core_subcarrier
 
   logic            step, marker_release, first_release, hold, payload, beat_last;
   logic [3:0][3:0] symbol;
-  logic [3:0]      marker_miss, marker_id_bad, tick;
+  logic [3:0]      marker_miss, marker_id_bad, marker_moved, tick;
 
   // Copy the core reset into the subcarrier, because the shared reset
   // reached the arbiter and barrier registers too late. The output FIFO
@@ -204,7 +204,7 @@ module core_subcarrier
     .frame_length,
     .head_ready, .head_marker, .head_word, .pass,
     .step, .marker_release, .first_release, .hold, .payload, .beat_last,
-    .symbol, .marker_miss, .marker_id_bad, .tick,
+    .symbol, .marker_miss, .marker_id_bad, .marker_moved, .tick,
     .mismatch      (barrier_mismatch),
     .mismatch_step
   );
@@ -214,11 +214,25 @@ module core_subcarrier
   // widely. An output side that enters reset before it has taken the lane
   // map would leave the commit waiting with the buffers filling, so that
   // squelches too.
+  // A marker whose ID or polarity differs from the lane map comes from a
+  // relock in lock, so the crossbar would send its lane wrong. The marker
+  // words carry both in place of the symbol, and the squelch follows the
+  // release a cycle later, before the deframer has completed a beat of the
+  // frame that the marker begins.
+  logic [3:0] map_differs;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++)
+      map_differs[lane] = active_mask[lane] &&
+                          symbol[lane][WORD_INVERTED:WORD_ID] != {lane_map[lane].inverted, lane_map[lane].slot};
+  end
+
   always_ff @(posedge clk) begin
     overflow_lanes <= overflow & active_mask;
     other_cause    <= |(overflow & active_mask) || !write_active ||
                       (!commit_event && ~lane_disable_local != active_mask) ||
-                      |(lane_reset_local & active_mask) || (!running && !fifo_ready);
+                      |(lane_reset_local & active_mask) || (!running && !fifo_ready) ||
+                      (running && step && marker_release && |map_differs);
   end
 
   assign mismatch_lanes = (running && step) ? barrier_mismatch : 4'b0;
@@ -255,7 +269,7 @@ module core_subcarrier
   logic            step_stage, marker_release_stage, first_release_stage;
   logic            hold_stage, payload_stage, beat_last_stage;
   logic [3:0][3:0] symbol_stage;
-  logic [3:0]      marker_miss_stage, marker_id_bad_stage, tick_stage;
+  logic [3:0]      marker_miss_stage, marker_id_bad_stage, marker_moved_stage, tick_stage;
   logic [3:0]      enable_stage;
 
   always_ff @(posedge clk) begin
@@ -271,6 +285,7 @@ module core_subcarrier
     symbol_stage         <= symbol;
     marker_miss_stage    <= marker_miss;
     marker_id_bad_stage  <= marker_id_bad;
+    marker_moved_stage   <= marker_moved;
     tick_stage           <= tick;
     enable_stage         <= active_mask;
   end
@@ -302,6 +317,7 @@ module core_subcarrier
     .symbol         (symbol_stage),
     .marker_miss    (marker_miss_stage),
     .marker_id_bad  (marker_id_bad_stage),
+    .marker_moved   (marker_moved_stage),
     .tick           (tick_stage),
     .fifo_write     (deframer_write),
     .fifo_word,

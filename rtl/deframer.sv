@@ -31,6 +31,7 @@ module deframer
   input  logic [3:0][3:0] symbol,
   input  logic [3:0]      marker_miss,
   input  logic [3:0]      marker_id_bad,
+  input  logic [3:0]      marker_moved,
   input  logic [3:0]      tick,
 
   output logic            fifo_write,
@@ -106,7 +107,7 @@ module deframer
     end
   end
 
-  assign closing_error = slipped || |marker_miss || |marker_id_bad || opening_bad;
+  assign closing_error = slipped || |marker_miss || |marker_id_bad || |marker_moved || opening_bad;
 
   // frames, beats and the held beat
   always_ff @(posedge clk) begin

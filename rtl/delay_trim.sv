@@ -14,6 +14,7 @@ module delay_trim (
   input  logic       cflag,
 
   output logic       ready,          // the walk after the reset is done
+  output logic       stepped,        // one cycle, in the cycle after MOVE falls
   output logic [9:0] status          // {offset, busy, cflag}
 );
 
@@ -150,6 +151,14 @@ module delay_trim (
       move      <= phase == SETTLE && count == '0 || decide && need && down == direction;
       if (start || decide && need && down != direction) direction <= down;
     end
+  end
+
+  // Mark every move for the tracker from the phase, not from MOVE, so that
+  // the flip-flop that drives the pin keeps one load. The delay changes as
+  // MOVE falls, at the end of the PULSE phase.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) stepped <= 1'b0;
+    else     stepped <= phase == PULSE;
   end
 
   // register the status before it leaves the lane

@@ -6,6 +6,7 @@ module frame_tracker
   input  logic          clk,
   input  logic          rst,              // link domain reset
   input  logic          delay_ready,      // the lane's delay walk after the reset is done
+  input  logic          delay_stepped,    // one cycle after every move of the lane's delay
   input  logic [3:0]    word,             // raw IDDRX2F word, Q0 in bit 0
   input  track_config_t config_in,
   input  logic          config_update,
@@ -869,10 +870,17 @@ module frame_tracker
   // Compare the expected position a stage early. A check moves
   // lock_position by at most one from p while position_f is at p+2, so the
   // compare is stale only after a lock, which puts lock_position two
-  // positions behind position_f and is taken as no match.
-  logic at_lock_g;
+  // positions behind position_f and is taken as no match. The lock is
+  // applied a cycle later from its own register, because lock_set reached
+  // the compare across the tracker.
+  logic at_lock_compare, lock_taken, at_lock_g;
 
-  always_ff @(posedge clk) at_lock_g <= !lock_set && position_f == lock_position;
+  always_ff @(posedge clk) begin
+    at_lock_compare <= position_f == lock_position;
+    lock_taken      <= lock_set;
+  end
+
+  assign at_lock_g = at_lock_compare && !lock_taken;
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin
@@ -1048,6 +1056,35 @@ module frame_tracker
 
   always_ff @(posedge clk) word_rotation <= rotation_next;
 
+  // A marker word carries the lane's move flag, polarity and ID in place of
+  // its symbol, so that the core can check every marker against the lane
+  // map and flag every frame in which the delay moved. Take the polarity and
+  // ID a cycle ahead in the same way as the rotation.
+  logic [2:0] marker_map;
+
+  always_ff @(posedge clk)
+    marker_map <= !hold && (flag_lock[9] || entry_lock) ? {lock_record_inverted, lock_record_id}
+                                                         : {out_inverted, out_id};
+
+  // The move flag of a marker covers the moves from 32 cycles before the
+  // previous marker word to this one. A move reaches the buffer words about
+  // 13 cycles after it is marked here, so the frame in which a move shifts
+  // the lane's bits always ends on a flagged marker.
+  logic       stepped_local;
+  logic [4:0] step_recent;
+  logic       step_pending;
+
+  always_ff @(posedge clk) begin
+    stepped_local <= delay_stepped;
+    if (hold) begin
+      step_recent  <= '0;
+      step_pending <= 1'b0;
+    end else begin
+      step_recent  <= stepped_local ? 5'd31 : step_recent - 5'(step_recent != '0);
+      step_pending <= stepped_local || (word_marker ? step_recent != '0 : step_pending);
+    end
+  end
+
   // Prepare the payload and clear terms of the check word from the flags a
   // stage ahead, because the entry flags reached the CRC and the check send
   // through several LUT levels. Any entry stops the payload flow. A check
@@ -1195,7 +1232,7 @@ module frame_tracker
       word_q <= '0;
     else
       word_q <= {word_locked, word_close, word_id_bad, word_miss, word_marker,
-                 word_locked ? symbol[word_rotation] : symbol[0]};
+                 word_marker ? {step_pending, marker_map} : word_locked ? symbol[word_rotation] : symbol[0]};
 
     check_send     <= !hold && word_close && !check_busy;
     check_crc      <= crc;

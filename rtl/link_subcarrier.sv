@@ -51,6 +51,7 @@ module link_subcarrier
 
   for (genvar k = 0; k < 4; k++) begin : g_lane
     logic delay_ready;
+    logic delay_stepped;
 
     delay_trim u_trim (
       .clk           (clk),
@@ -63,6 +64,7 @@ module link_subcarrier
       .direction     (delay_direction[k]),
       .cflag         (delay_cflag[k]),
       .ready         (delay_ready),
+      .stepped       (delay_stepped),
       .status        (delay_status[k])
     );
 
@@ -70,6 +72,7 @@ module link_subcarrier
       .clk           (clk),
       .rst           (lane_rst[k]),
       .delay_ready   (delay_ready),
+      .delay_stepped (delay_stepped),
       .word          (word[k]),
       .config_in     (config_in),
       .config_update (config_update),

@@ -26,6 +26,7 @@ module marker_barrier
   output logic [3:0][3:0] symbol,
   output logic [3:0]      marker_miss,
   output logic [3:0]      marker_id_bad,
+  output logic [3:0]      marker_moved,    // the lane's delay moved in the frame that the marker ends
   output logic [3:0]      tick,
   output logic [3:0]      mismatch,
   output logic            mismatch_step    // step with a mismatch on any lane
@@ -130,6 +131,7 @@ module marker_barrier
       symbol[lane]        <= head_word[lane][3:0];
       marker_miss[lane]   <= marker[lane] && head_word[lane][WORD_MISS];
       marker_id_bad[lane] <= marker[lane] && head_word[lane][WORD_ID_BAD];
+      marker_moved[lane]  <= marker[lane] && head_word[lane][WORD_MOVED];
       tick[lane]          <= lane_enable[lane] && head_word[lane][WORD_TICK];
     end
   end

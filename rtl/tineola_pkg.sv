@@ -28,6 +28,10 @@ package tineola_pkg;
   localparam int WORD_ID_BAD = 6;
   localparam int WORD_TICK   = 7;
   localparam int WORD_LOCK   = 8;
+  // a marker word carries these in place of its symbol
+  localparam int WORD_ID     = 0;    // 2 bits, the locked ID
+  localparam int WORD_INVERTED = 2;
+  localparam int WORD_MOVED  = 3;
 
   // skew buffer fill above which a lane reader charges an overflow
   localparam int          OVERFLOW_FILL      = 1536;
