@@ -537,11 +537,11 @@ was written in, and the move flag, in place of the symbol.
 
 The tracker marks every move of the lane's delay two ``link_clk`` cycles
 after ``MOVE`` falls. A marker word carries the move flag when a move was
-marked after the 32nd cycle before the previous marker word and up to the
-cycle in which the marker word is formed. A move's first changed sample
-reaches the buffer words 11 cycles after it is marked, so the frame in
-which a move shifts the lane's bits always ends on a flagged marker. A
-restart of the tracker clears the flag.
+marked after the 32nd cycle before the previous marker word was formed and
+before this marker word is formed. A move's first changed sample reaches
+the buffer words about 11 cycles after it is marked, so the frame in which
+a move shifts the lane's bits always ends on a flagged marker. A restart of
+the tracker, at a reset or a new frame length, clears the flag.
 
 A lane writes a filler word (all zero) in place of its data while a gate
 blocks it. The address still advances, so a gate never moves a lane's markers

@@ -59,6 +59,8 @@ for subcarrier in range(4):
         (base + "u_buffer.", f"core_{SIDE[subcarrier]}"),
         (base + "u_core.", f"core_{SIDE[subcarrier]}"),
     ]
+    # reset copies of the lane counters, next to them
+    PLACEMENT += [(base + f"u_link_config_reset.g_copy[{copy}].", f"link{subcarrier}") for copy in range(1, 5)]
 
 # A register that drives bus I/O registers only is placed in the strip next
 # to its pin, whatever its name.

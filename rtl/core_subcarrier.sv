@@ -95,6 +95,15 @@ module core_subcarrier
   (* keep *)
   always_ff @(posedge clk) reset_local <= rst;
 
+  // Register the active level of the buffer's write side next to the
+  // arbiter, because its synchronizer sits by the skew buffer and the level
+  // clears every report. A report comes many frames after the level rises,
+  // so the cycle it adds is never seen.
+  logic write_active_local;
+
+  (* keep *)
+  always_ff @(posedge clk) write_active_local <= write_active;
+
   // Copy the lane controls next to the subcarrier, because they come from
   // the register file across the device.
   always_ff @(posedge clk) begin
@@ -119,7 +128,9 @@ module core_subcarrier
   alignment_arbiter u_arbiter (
     .clk,
     .rst           (reset_local),
-    .report, .report_epoch, .report_valid, .write_active, .write_pointer, .write_epoch,
+    .report, .report_epoch, .report_valid,
+    .write_active  (write_active_local),
+    .write_pointer, .write_epoch,
     .lane_enable   (~lane_disable_local),
     .lane_reset    (lane_reset_local),
     .lane_blocked,
@@ -229,7 +240,7 @@ module core_subcarrier
 
   always_ff @(posedge clk) begin
     overflow_lanes <= overflow & active_mask;
-    other_cause    <= |(overflow & active_mask) || !write_active ||
+    other_cause    <= |(overflow & active_mask) || !write_active_local ||
                       (!commit_event && ~lane_disable_local != active_mask) ||
                       |(lane_reset_local & active_mask) || (!running && !fifo_ready) ||
                       (running && step && marker_release && |map_differs);

@@ -1068,15 +1068,16 @@ module frame_tracker
 
   // The move flag of a marker covers the moves from 32 cycles before the
   // previous marker word to this one. A move reaches the buffer words about
-  // 13 cycles after it is marked here, so the frame in which a move shifts
-  // the lane's bits always ends on a flagged marker.
+  // 11 cycles after it is marked here, so the frame in which a move shifts
+  // the lane's bits always ends on a flagged marker. A new frame length
+  // restarts the search without the hold, so it clears the flag too.
   logic       stepped_local;
   logic [4:0] step_recent;
   logic       step_pending;
 
   always_ff @(posedge clk) begin
     stepped_local <= delay_stepped;
-    if (hold) begin
+    if (hold || length_restart) begin
       step_recent  <= '0;
       step_pending <= 1'b0;
     end else begin

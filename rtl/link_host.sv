@@ -28,6 +28,7 @@ module link_host
   input  logic                   link_clk,
   input  logic                   link_rst,
   input  logic                   link_config_rst,
+  input  logic [3:0]             counter_rst,     // copies of link_config_rst, one per lane's counters
   input  logic [3:0][3:0]        link_word,
   input  lane_events_t [3:0]     link_events,
   output track_config_t          link_config,
@@ -311,7 +312,7 @@ module link_host
 
   link_counters u_counters (
     .clk        (link_clk),
-    .rst        (link_config_rst),
+    .rst        (counter_rst),
     .active     (!link_rst),
     .events     (link_events),
     .tick_event (tick_arrive),

@@ -200,6 +200,7 @@ module tineola_core
     logic [LANES_PER_SC-1:0] lane_rst;
     logic [LANES_PER_SC-1:0] delay_rst;
     logic                    link_config_rst;
+    logic [LANES_PER_SC-1:0] counter_rst;
 
     reset_sync #(.COPIES(2 * LANES_PER_SC + 1)) u_link_reset (
       .clk     (link_clk[s]),
@@ -207,10 +208,12 @@ module tineola_core
       .rst_out ({delay_rst, lane_rst, link_rst})
     );
 
-    reset_sync u_link_config_reset (
+    // Give each lane's counters a copy of their own, because one copy for
+    // the subcarrier reached their 384 resets across the device.
+    reset_sync #(.COPIES(LANES_PER_SC + 1)) u_link_config_reset (
       .clk     (link_clk[s]),
       .rst_in  (pin_reset),
-      .rst_out (link_config_rst)
+      .rst_out ({counter_rst, link_config_rst})
     );
 
     assign link_active[s] = !link_rst;
@@ -265,6 +268,7 @@ module tineola_core
       .link_clk             (link_clk[s]),
       .link_rst             (link_rst),
       .link_config_rst      (link_config_rst),
+      .counter_rst          (counter_rst),
       .link_word            (link_word[4*s +: 4]),
       .link_events          (events),
       .link_config          (link_config),
