@@ -360,7 +360,7 @@ the testbench each case uses.
    * - ``clock_loss``
      - A clock stop of subcarrier 2, timed status reads
    * - ``start_value``, ``error_gate``, ``brief_outage``, ``dead_lane``,
-       ``skew_limit``
+       ``skew_limit``, ``relock_polarity``
      - Timed status reads
    * - ``reset_link``, ``reset_lane``, ``reset_out``
      - One held reset in traffic, status reads inside it, an access after
@@ -394,6 +394,9 @@ the testbench each case uses.
        timer, timed status reads
    * - ``ber_other_down``, ``ber_other_up``
      - Timed status reads
+   * - ``walk_return``
+     - Two ``DELAY_TRIM`` writes in traffic one SPI write apart, a lane
+       with ``lane_skew_ps``, a ``DELAY_TRIM`` read
 
 Cases at 3e-2
 ~~~~~~~~~~~~~
@@ -445,7 +448,8 @@ Verilator, and requires a ``pass`` line for every case and a final
 The frame tracker testbench drives one tracker with frames of 512 or 768
 symbols and no line errors, with sync, ID and count errors placed where a
 case needs them. Each symbol written in lock is compared with the one sent,
-and every report with its marker. These cases check the rules of the 4,096-symbol mode
+each marker word with the locked ID, polarity and move flag that it carries
+in place of its symbol, and every report with its marker. These cases check the rules of the 4,096-symbol mode
 (specification, Lock checks and Frame length modes).
 
 .. list-table::

@@ -1,6 +1,7 @@
 # Generated RTL case tests
 
 import concurrent.futures
+import dataclasses
 import os
 from pathlib import Path
 
@@ -12,9 +13,9 @@ from tineola_model.frame import COUNT_MODULUS
 from tineola_model.lanes import tributary_soft
 from tineola_model.lanes import serial_bits
 from tineola_model.core import Frame, ModelError
-from tineola_model.tracker import Thresholds
-from tineola_model.receiver import (Timing, buffer_words, build_streams, expected, lane_data,
-                                    restart_window, run, symbol_ns)
+from tineola_model.tracker import Marker, Thresholds
+from tineola_model.receiver import (MOVE_GUARD, MOVE_MEMORY, MOVE_REACH, Timing, buffer_words, build_streams,
+                                    expected, lane_data, move_flags, restart_window, run, symbol_ns)
 
 REPOSITORY = Path(__file__).resolve().parents[2]
 CASE_FOLDER = REPOSITORY / "tests" / "cases"
@@ -129,12 +130,49 @@ def test_buffer_words_carry_markers_on_symbol_47(generated):
             assert [m + first for m in markers] == [r.address for r in track.reports[:3]]
             assert all(word >> 8 == (n >= 10) for n, word in enumerate(words))
             for m in markers:
-                # the marker word holds symbol 47, the last bit of the count
+                # the marker word lands on symbol 47, the last bit of the count, and carries the
+                # locked ID and polarity with the move flag clear in place of that symbol
                 line = first + m - 1
                 source = line - sc.lead - lane.skew
                 assert source % case.frame_length == 47
-                assert words[m] & 0xF == streams[s][k][line]
+                assert words[m] & 0xF == lane.tributary | lane.inverted << 2
                 assert words[m] & 0x60 == 0
+            payload = [n for n in range(len(words)) if n not in markers]
+            assert all(words[n] & 0xF == data.symbols[first + n] for n in payload)
+
+
+def test_buffer_words_refuse_an_unplaced_move_flag(generated):
+    case, result = generated[1]["basic"]
+    track = result.tracks[0]
+    cycle = track.reports[1].address
+    data = lane_data(case, serial_bits(build_streams(case)[0][0], 0), track, moves=[cycle + MOVE_REACH])
+    assert data.markers[cycle].moved is None
+    with pytest.raises(ModelError, match="not placed"):
+        buffer_words(data, track, cycle - 5, cycle + 5)
+
+
+@pytest.mark.parametrize("moves, flags", [
+    ([300], [False, True, False]),
+    ([600], [False, True, True]),
+    ([100 - MOVE_MEMORY + MOVE_REACH + MOVE_GUARD + 1], [True, True, False]),
+    ([593], [False, True, None]),
+    ([625], [False, None, True]),
+    ([5, 2100], [False, False, False]),
+])
+def test_move_flags_cover_the_memory_before_the_previous_marker(moves, flags):
+    # markers at 100, 612 and 1,124, the first with no marker before it in its tracker run
+    markers = {cycle: Marker() for cycle in (100, 612, 1124)}
+    flagged = move_flags(markers, [(0, 2000)], moves)
+    assert [flagged[cycle].moved for cycle in (100, 612, 1124)] == flags
+
+
+def test_move_flags_restart_with_the_tracker():
+    # a move after the last marker flags the next, unless the tracker restarts between them
+    markers = {cycle: Marker() for cycle in (100, 612, 1124)}
+    assert [flag.moved for _, flag in sorted(move_flags(markers, [(0, 2000)], [690]).items())] == \
+        [False, False, True]
+    flagged = move_flags(markers, [(0, 700), (1000, 2000)], [690])
+    assert [flagged[cycle].moved for cycle in (100, 612, 1124)] == [False, False, False]
 
 
 def test_slips_flag_only_damaged_frames(generated):
@@ -891,7 +929,12 @@ def test_walk_range_stops_at_both_ends(generated):
     # after the streams end every link domain is in reset
     assert result.end_reads[0x0062] == (0x3FFFF, 1 << 16)
     assert result.end_reads[0x006D] == (0x3FFFF, 0x64 | 1 << 16)
-    untouched(result, range(4))
+    untouched(result, (1, 2, 3))
+    # the frames in which lane 2 walks carry the move flag, and only they
+    frames = result.frames[0]
+    assert consecutive(frames) and not any(f.cut for f in frames[:-1])
+    flagged = [k for k, f in enumerate(frames[:-1]) if f.err]
+    assert len(flagged) == 2 and flagged[1] - flagged[0] == 4
     frames = result.frames[3]
     assert all((beat >> (16 * k + 4)) & 15 == 0 for f in frames for beat in f.beats for k in range(4))
 
@@ -964,6 +1007,73 @@ def test_trim_traffic_check_fails_without_a_crossing():
     case.subcarriers[1].lanes[1].skew_ps = 0
     with pytest.raises(ModelError, match="does not cross"):
         case.check(case, one_corner(case))
+
+
+def test_walk_return_flags_the_frame_of_the_walk_alone(generated):
+    case, result = generated[1]["walk_return"]
+    untouched(result, (0, 2, 3))
+    frames = result.frames[1]
+    assert consecutive(frames) and not any(f.cut for f in frames[:-1])
+    assert [k for k, f in enumerate(frames[:-1]) if f.err] == [3]
+    assert result.cores[1].status.commits == 1
+    # lane 5 hits every sync word, so the move flag of one marker alone flags the frame
+    assert {d.kind for d in result.tracks[5].decisions[1:]} == {"hit"}
+    assert [m.moved for m in result.cores[1].lanes[1].markers.values()].count(True) == 1
+
+
+def unflagged(result, sc):
+    """The outcome with out_err cleared on every frame of a subcarrier."""
+    frames = list(result.frames)
+    frames[sc] = [dataclasses.replace(frame, err=False) for frame in frames[sc]]
+    return dataclasses.replace(result, frames=frames)
+
+
+def test_walk_return_check_fails_on_an_unflagged_frame(generated):
+    case, result = generated[1]["walk_return"]
+    with pytest.raises(ModelError, match="not frame 5 alone"):
+        case.check(case, unflagged(result, 1))
+
+
+def test_walk_return_corners_differ_without_the_holds():
+    # the crossings move with the corners, and so would the damaged symbols
+    case = cases.walk_return()
+    case.subcarriers[1].holds = []
+    with pytest.raises(ModelError, match="depends on the timing"):
+        expected(case)
+
+
+def test_move_flag_check_fails_on_a_flag_far_from_the_moves(generated):
+    case, result = generated[1]["walk_return"]
+    frames = list(result.frames)
+    frames[1] = [dataclasses.replace(frame, err=True) if k == 1 else frame for k, frame in enumerate(frames[1])]
+    with pytest.raises(ModelError, match="far from every move"):
+        cases.check_move_flags(case, dataclasses.replace(result, frames=frames), 1)
+
+
+def test_relock_polarity_squelches_and_recommits_with_the_new_map(generated):
+    case, result = generated[1]["relock_polarity"]
+    untouched(result, (0, 3))
+    # the frames from the first miss to the relock carry out_err, and the relock's own frame
+    # leaves nothing
+    for sc, flagged, resumed in ((1, [0, 1, 2], 4), (2, [7, 8, 9], 14)):
+        frames = result.frames[sc]
+        counts = [f.mfc for f in frames]
+        assert [f.mfc for f in frames[:-1] if f.err] == flagged
+        assert counts[counts.index(flagged[-1]) + 1] == resumed and not any(f.cut for f in frames[:-1])
+        assert result.cores[sc].status.commits == 2 and result.cores[sc].status.mismatch == 0
+    reads = {address: value for (_, address), (_, value) in result.reads.items()}
+    assert reads[cases.LANE_STATUS + 7] == 1
+    assert reads[cases.LANE_STATUS + 10] == 1 | 1 << 3
+    # lane 8 keeps its lock with a disagreeing ID until the loss threshold
+    kinds = [d.kind for d in result.tracks[8].decisions]
+    assert kinds.count("loss") == 1 and kinds.count("lock") == 2
+
+
+@pytest.mark.parametrize("sc", [1, 2])
+def test_relock_polarity_check_fails_on_a_wrong_slot_without_out_err(generated, sc):
+    case, result = generated[1]["relock_polarity"]
+    with pytest.raises(ModelError, match="wrong slot and out_err clear"):
+        case.check(case, unflagged(result, sc))
 
 
 def test_tracker_waits_for_its_lane_walk_after_the_clock_returns():

@@ -2,8 +2,8 @@
 
 import pytest
 
-from tineola_model.core import Core, LaneData, Settings
-from tineola_model.tracker import Report
+from tineola_model.core import MISMATCH, Core, LaneData, ModelError, Settings
+from tineola_model.tracker import Marker, Report
 
 LENGTH = 512
 FIRST = 10
@@ -15,25 +15,30 @@ def symbol(lane, cycle):
 
 
 def synthetic(frames=8, skews=(0, 3, 7, 2), ids=(0, 1, 2, 3), inverted=(False,) * 4,
-              shifts=None, missing=(), flags=None, first=FIRST):
-    """Buffer words and reports of four lanes. shifts maps (lane, frame) to a marker offset."""
+              shifts=None, missing=(), flags=None, first=FIRST, relocks=None, moved=None):
+    """Buffer words and reports of four lanes. shifts maps (lane, frame) to a marker offset,
+    relocks maps it to the (ID, polarity) of a lock from that frame on, and moved to a move flag."""
     shifts = shifts or {}
     flags = flags or {}
+    relocks = relocks or {}
+    moved = moved or {}
     lanes, reports = [], []
     total = LEAD + (frames - 1) * LENGTH + 300
     for lane in range(4):
         markers, accepted = {}, []
         offset = 0
+        ident, polarity = ids[lane], inverted[lane]
         for frame in range(frames):
             offset = shifts.get((lane, frame), offset)
+            ident, polarity = relocks.get((lane, frame), (ident, polarity))
             marker = LEAD + skews[lane] + frame * LENGTH + 47 + offset
             if (lane, frame) in missing:
-                reports.append(Report(marker + 1, lane, False, marker, ids[lane], inverted[lane]))
+                reports.append(Report(marker + 1, lane, False, marker, ident, polarity))
                 continue
             miss, id_bad = flags.get((lane, frame), (False, False))
-            markers[marker] = (miss, id_bad)
+            markers[marker] = Marker(miss, id_bad, ident, polarity, moved.get((lane, frame), False))
             accepted.append((marker + 1, marker))
-            reports.append(Report(marker + 1, lane, True, marker, ids[lane], inverted[lane], 0,
+            reports.append(Report(marker + 1, lane, True, marker, ident, polarity, 0,
                                   (first + frame) % 16, miss=miss, id_bad=id_bad))
         lanes.append(LaneData([symbol(lane, c) for c in range(total)], markers, accepted))
     return lanes, reports, total
@@ -234,3 +239,69 @@ def test_miss_at_the_beginning_marker_sets_out_err():
     print("rule on")
     core, frames = run(lanes, reports, total, begin_miss=True)
     assert [f.mfc for f in frames if f.err and not f.cut] == [12, 13]
+
+
+@pytest.mark.parametrize("relocks", [{(2, 4): (2, True)}, {(1, 4): (3, False), (3, 4): (1, True)}],
+                         ids=["polarity", "id"])
+def test_marker_that_differs_from_the_lane_map_squelches(relocks):
+    # the marker of frame 4 ends count 13 as usual, count 14 leaves nothing, and 15 is recommitted
+    lanes, reports, total = synthetic(frames=8, relocks=relocks)
+    core, frames = run(lanes, reports, total)
+    print(summary(frames))
+    assert summary(frames)[:5] == [(10, 116, 0, False), (11, 116, 0, False), (12, 116, 0, False),
+                                   (13, 116, 0, False), (15, 116, 0, False)]
+    assert core.status.commits == 2 and core.status.mismatch == 0
+    assert not any(bit == MISMATCH for _, _, bit in core.sticky)
+    assert core.status.squelches == 2  # and the cut at the end of the words
+    for lane, (ident, polarity) in relocks.items():
+        assert (core.slot[lane[0]], core.inverted[lane[0]]) == (ident, polarity)
+
+    # the recommit takes the new map
+    frame, lane = frames[4], next(iter(relocks))[0]
+    ident, polarity = relocks[(lane, 4)]
+    cycle = LEAD + (0, 3, 7, 2)[lane] + 5 * LENGTH + 48
+    assert (frame.beats[0] >> (4 * ident)) & 15 == symbol(lane, cycle) ^ (8 if polarity else 0)
+
+
+def test_marker_that_matches_the_lane_map_keeps_the_commit():
+    lanes, reports, total = synthetic(frames=8, relocks={(2, 4): (2, False)})
+    core, frames = run(lanes, reports, total)
+    assert core.status.commits == 1 and [f.mfc for f in frames if not f.cut] == [10, 11, 12, 13, 14, 15, 0]
+
+
+def test_relock_squelch_comes_after_the_start_condition():
+    # armed for count 14, the subcarrier starts at the release that squelches it and resumes at 15
+    lanes, reports, total = synthetic(frames=8, relocks={(0, 4): (0, True)})
+    core, frames = run(lanes, reports, total, start_value_enable=True, start_value=14)
+    print(summary(frames))
+    assert core.started and [f.mfc for f in frames if not f.cut] == [15, 0]
+
+
+def test_relock_squelch_records_the_count_it_begins():
+    # a report of count 14 that reaches the arbiter after the squelch cannot commit
+    lanes, reports, total = synthetic(frames=8, skews=(0, 0, 0, 0), relocks={(2, 4): (2, True)})
+    late = [r for r in reports if r.lane == 3 and r.mfc == 14][0]
+    late.time += 40
+    core, frames = run(lanes, reports, total)
+    assert [f.mfc for f in frames if not f.cut][:5] == [10, 11, 12, 13, 15]
+
+
+def test_move_flag_of_the_closing_marker_sets_out_err():
+    lanes, reports, total = synthetic(frames=8, moved={(1, 3): True})
+    core, frames = run(lanes, reports, total)
+    assert [f.mfc for f in frames if f.err and not f.cut] == [12]
+    assert core.status.commits == 1
+
+
+def test_unplaced_move_flag_that_decides_out_err_is_refused():
+    lanes, reports, total = synthetic(frames=8, moved={(1, 3): None})
+    with pytest.raises(ModelError, match="decides out_err"):
+        run(lanes, reports, total)
+    # the miss on the same marker flags the frame anyway
+    lanes, reports, total = synthetic(frames=8, moved={(1, 3): None}, flags={(0, 3): (True, False)})
+    core, frames = run(lanes, reports, total)
+    assert [f.mfc for f in frames if f.err and not f.cut] == [12]
+    # an opening marker's flag decides nothing
+    lanes, reports, total = synthetic(frames=8, moved={(1, 0): None})
+    core, frames = run(lanes, reports, total)
+    assert not any(f.err for f in frames if not f.cut)

@@ -139,10 +139,10 @@ def test_sync_miss_and_id_disagreement_keep_lock():
     by_marker = {r.address: r for r in result.reports}
     miss = by_marker[marker_cycle(4)]
     assert miss.miss and miss.locked and miss.errors == 6
-    assert result.markers[marker_cycle(4)] == (True, False)
+    assert result.markers[marker_cycle(4)][:2] == (True, False)
     bad = by_marker[marker_cycle(6)]
     assert bad.id_bad and not bad.miss
-    assert result.markers[marker_cycle(6)] == (False, True)
+    assert result.markers[marker_cycle(6)][:2] == (False, True)
     assert all(r.locked for r in result.reports)
 
 
@@ -226,7 +226,7 @@ def test_successor_rule_takes_a_wrong_count_as_a_miss():
     result = run_tracker(symbols, successor=True)
     assert kinds(result)[:4] == [("lock", marker_cycle(2)), ("hit", marker_cycle(3)),
                                  ("miss", marker_cycle(4)), ("hit", marker_cycle(5))]
-    assert result.markers[marker_cycle(4)] == (True, False)
+    assert result.markers[marker_cycle(4)][:2] == (True, False)
     assert [r.mfc for r in result.reports] == [6, 7, 8, 9, 10, 11]
 
 
@@ -261,3 +261,17 @@ def test_successor_rule_loses_lock_on_the_other_length(receiver, line):
         # the decision that ends the lock writes no marker
         assert not any(cycle > switch and flags[0] is False for cycle, flags in result.markers.items()
                        if cycle < losses[0].time)
+
+
+def test_relock_in_lock_marks_the_new_polarity():
+    # the lane turns upright at frame 4, misses twice and relocks in lock at frame 6
+    symbols = clean_stream(frames=10, ident=3) ^ 8
+    symbols[frame_start(4):] ^= 8
+    result = run_tracker(symbols)
+    assert [kind for kind, _ in kinds(result)][:7] == ["lock", "hit", "miss", "miss", "lock", "hit", "hit"]
+    locked = result.markers[marker_cycle(3)]
+    relocked = result.markers[marker_cycle(6)]
+    assert (locked.ident, locked.inverted) == (3, True)
+    assert (relocked.ident, relocked.inverted, relocked.miss) == (3, False, False)
+    assert result.markers[marker_cycle(5)][:4] == (True, True, 3, True)
+    assert len(result.pieces) == 1

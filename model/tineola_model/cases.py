@@ -12,10 +12,11 @@ from .core import ModelError, Settings
 from .frame import COUNT_MODULUS, OVERHEAD
 from . import registers
 from .core import Frame
-from .trim import trim_word
+from .trim import FIRST_MOVE_CYCLES, MOVE_CYCLES, TRIM_EARLY_NS, TRIM_LATE_NS, trim_word
 from .eye import OFFSET_HIGH, OFFSET_LOW, clear_runs, sign_centre, trained_window
 from .lanes import Lane, Subcarrier, frame_start, lane_eye, tributary_soft
-from .receiver import (CORE_RESET_NS, PIN_LOW_NS, Result, build_streams, expected, pin_setup_ns,
+from .receiver import (CORE_RESET_NS, MOVE_GUARD, MOVE_MEMORY, MOVE_REACH, PIN_LOW_NS, Result, build_streams,
+                       expected, pin_setup_ns,
                        pin_write_ns, restart_window, symbol_ns)
 from .tracker import Thresholds
 
@@ -1030,21 +1031,27 @@ def quiet_restore(sc, frame, length):
     return sc.lead + max(lane.skew for lane in sc.lanes) + frame_start(sc, length, frame) + 148
 
 
-def frame_lines(case, sc, frames):
-    """Line of the last lane's first payload symbol of every listed frame.
+def frame_numbers(case, sc, frames):
+    """Transmit frame number of every listed frame, unwrapped from its count.
 
     The first frame is taken within 16 frames of the first transmit frame,
     and no two listed frames are 16 or more frames apart.
     """
     sub = case.subcarriers[sc]
-    last = max(range(4), key=lambda lane: sub.lanes[lane].skew)
-    lines, index, previous = [], None, None
+    numbers, index, previous = [], None, None
     for frame in frames:
         index = (frame.mfc - sub.first_mfc) % COUNT_MODULUS if index is None else \
             index + (frame.mfc - previous) % COUNT_MODULUS
         previous = frame.mfc
-        lines.append(mode_line(sub, last, index, 48, case.frame_length))
-    return lines
+        numbers.append(index)
+    return numbers
+
+
+def frame_lines(case, sc, frames):
+    """Line of the last lane's first payload symbol of every listed frame."""
+    sub = case.subcarriers[sc]
+    last = max(range(4), key=lambda lane: sub.lanes[lane].skew)
+    return [mode_line(sub, last, index, 48, case.frame_length) for index in frame_numbers(case, sc, frames)]
 
 
 def frames_to_output(case, result, sc, line, length, clean=False):
@@ -1489,7 +1496,14 @@ def check_walk_range(case, result):
               trim_word(127, 116, cflag=True), trim_word(120, 116, cflag=True), trim_word(100, 100)]
     if reads != expect:
         raise ModelError(f"{case.name}: DELAY_TRIM reads {[hex(v) for v in reads]}, not {[hex(v) for v in expect]}")
-    check_untouched(case, result, range(4))
+    check_untouched(case, result, (1, 2, 3))
+
+    # lane 2 walks inside its eye, so only the frames of its moves carry out_err
+    counts = [frame.mfc for frame in result.frames[0]]
+    if result.cores[0].status.commits != 1 or any((b - a) % COUNT_MODULUS != 1 for a, b in zip(counts, counts[1:])):
+        raise ModelError(f"{case.name}: subcarrier 0 recommits or skips a frame")
+    moved = check_move_flags(case, result, 0)
+    print(f"  sc0: {moved} frames with moves of lane 2, each with out_err", flush=True)
 
 
 WRITES = ("write", "reset", "release", "snapshot", "cut_write")
@@ -1749,10 +1763,227 @@ def check_trim_traffic(case, result, frame):
         raise ModelError(f"{case.name}: no frame of subcarrier 1 carries out_err after the move")
 
 
-WALK_CASES = [walk_range, walk_reset, walk_core_reset, trim_traffic, trim_write_read]
+def move_cycles(result, sc, lane):
+    """Link cycles at which the moves of a lane take effect, without the loads of its link resets."""
+    loads = {end for _, end in result.segments[sc]}
+    return [at for at, _ in result.trims[4 * sc + lane].taps if at not in loads]
+
+
+def check_move_flags(case, result, sc):
+    """Raise unless every whole frame in which an enabled lane moves leaves with out_err and every
+    whole frame clear of the moves leaves clean. Returns the number of frames with moves.
+
+    A frame runs from the marker word of its own overhead to that of the next
+    frame, one link cycle after the line of symbol 47 on each lane. A move
+    in the memory before its opening marker, or just after its closing
+    marker, may flag it too, so those frames are left unjudged.
+    """
+    sub = case.subcarriers[sc]
+    length = case.frame_length
+    lanes = [k for k in range(4) if result.cores[sc].enabled[k]]
+    moves = {k: move_cycles(result, sc, k) for k in lanes}
+    if not any(moves.values()):
+        raise ModelError(f"{case.name}: no enabled lane of subcarrier {sc} moves")
+    frames = result.frames[sc]
+    moved = 0
+    for frame, number in zip(frames[:-1], frame_numbers(case, sc, frames)):
+        if frame.cut:
+            continue
+        inside = near = False
+        for lane in lanes:
+            opening = line_of(sub, lane, number, OVERHEAD - 1, length) + 1
+            closing = opening + length
+            inside |= any(opening < at <= closing for at in moves[lane])
+            near |= any(opening - MOVE_MEMORY - 2 * MOVE_GUARD < at <= closing + MOVE_REACH + 2 * MOVE_GUARD
+                        for at in moves[lane])
+        if inside and not frame.err:
+            raise ModelError(f"{case.name}: subcarrier {sc} sends frame {number}, in which a lane moved, "
+                             "with out_err clear")
+        if frame.err and not near:
+            raise ModelError(f"{case.name}: subcarrier {sc} flags frame {number}, far from every move")
+        moved += inside
+    return moved
+
+
+# taps from the load value to the last tap below the transition of lane 5 in walk_return
+RETURN_TAPS = 40
+
+
+def walk_return():
+    # Lane 5 is sampled in the middle of its bit, 40.5 taps below a
+    # transition with no jitter zone, so every tap of its walk is clear. Its
+    # target goes to 60 in the payload of frame 5 and back to 0 one SPI write
+    # later. The lane's bits run one bit off for about 500 symbols and are
+    # back at the old alignment long before the next sync word, so the
+    # tracker sees only hits and the move flag alone flags the frame.
+    length = CLOCK_WALK_LENGTH
+    subcarriers = walk_subcarriers(6500)
+    sc1 = subcarriers[1]
+    sc1.lanes[1].skew_ps = -12
+    frame = 5
+    spread = 1200.0
+    # Land the write so that the first move falls at least 35 symbols into
+    # the payload with the host actions early, clear of the opening marker's
+    # window.
+    landing = OVERHEAD + 175
+    first = ns_at(sc1, line_of(sc1, 1, frame, landing, length))
+    back = first + 99 * 50
+
+    # The crossings move with the corners, so the tributary holds a value
+    # that a one-bit shift leaves as it is (all ones) around each, and only
+    # the symbols between the two spans of holds are damaged.
+    period = symbol_ns(sc1.ppm)
+    update = round(TRIM_LATE_NS / period)
+    early = round((spread + TRIM_LATE_NS - TRIM_EARLY_NS) / period) + 24
+    late = round(spread / period) + 24
+    up = landing + update + FIRST_MOVE_CYCLES + MOVE_CYCLES * RETURN_TAPS
+    down = landing + round((back - first) / period) + update + FIRST_MOVE_CYCLES + MOVE_CYCLES * (60 - RETURN_TAPS - 1)
+    start = frame_start(sc1, length, frame)
+    sc1.holds = [(1, start + crossing - early, start + crossing + late, 0xF) for crossing in (up, down)]
+    actions = [(first, "write", (DELAY_TRIM + 5, 60)),
+               (back, "write", (DELAY_TRIM + 5, 0))]
+    at = frame_middle(subcarriers[0], length)
+    reads = [(back + 10000, DELAY_TRIM + 5), (at(frame + 2), SC_STATUS + 1), (at(frame + 2.5), LANE_STATUS + 5)]
+    lines = LEAD + 200 + 9 * length + 400
+    case = Case("walk_return", "a walk of lane 5 across a bit transition and back inside one frame", length,
+                lines, subcarriers, actions=actions, status_reads=reads, host_spread_ns=spread)
+    case.check = partial(check_walk_return, frame=frame)
+    return case
+
+
+def check_walk_return(case, result, frame):
+    check_spi(case)
+    sc1 = case.subcarriers[1]
+    eye = lane_eye(sc1, sc1.lanes[1])
+    shifts = [eye.bit_shift(offset) for offset in range(0, 61)]
+    if None in shifts or len(set(shifts)) != 2:
+        raise ModelError(f"{case.name}: the walk of lane 5 does not cross one transition cleanly")
+    check_untouched(case, result, (0, 2, 3))
+
+    # both crossings inside the payload of the frame, far from its markers
+    length = case.frame_length
+    opening = line_of(sc1, 1, frame, OVERHEAD - 1, length) + 1
+    moves = [(at, offset) for at, offset in result.trims[5].taps if at in move_cycles(result, 1, 1)]
+    crossings = [at for (_, before), (at, offset) in zip([(0, 0)] + moves, moves)
+                 if eye.bit_shift(offset) != eye.bit_shift(before)]
+    if len(crossings) != 2 or not all(opening + OVERHEAD < at < opening + length - MOVE_MEMORY for at in crossings):
+        raise ModelError(f"{case.name}: lane 5 does not cross the transition and back inside frame {frame}")
+    start = frame_start(sc1, length, frame)
+    reach = round(case.host_spread_ns / symbol_ns(sc1.ppm))
+    for at, (_, first, end, _) in zip(crossings, sc1.holds):
+        symbol = at - 1 - line_of(sc1, 1, frame, 0, length) + start
+        if not first + reach < symbol < end - reach:
+            raise ModelError(f"{case.name}: a crossing of lane 5 at symbol {symbol} is within the host spread "
+                             f"of the end of its hold from {first} to {end}")
+    kinds = [decision.kind for decision in result.tracks[5].decisions]
+    if kinds[0] != "lock" or set(kinds[1:]) != {"hit"}:
+        raise ModelError(f"{case.name}: lane 5 does not hit every sync word after its lock")
+
+    # the damaged frame is the flagged one, and the frames either side are clean
+    frames = result.frames[1]
+    numbers = frame_numbers(case, 1, frames)
+    flagged = [number for f, number in zip(frames[:-1], numbers) if f.err or f.cut]
+    damaged = [number for f, number in zip(frames, numbers) if f in wrong_slots(case, result, 1)]
+    if result.cores[1].status.commits != 1 or flagged != [frame] or damaged != [frame]:
+        raise ModelError(f"{case.name}: subcarrier 1 flags frames {flagged} and damages frames {damaged}, "
+                         f"not frame {frame} alone")
+    check_move_flags(case, result, 1)
+    print(f"  sc1: frame {frame} damaged and flagged, crossings {crossings[1] - crossings[0]} cycles apart",
+          flush=True)
+
+
+WALK_CASES = [walk_range, walk_reset, walk_core_reset, trim_traffic, trim_write_read, walk_return]
 
 CASES += WALK_CASES
 CASES += [length_writes]
+
+
+# relocks in lock to another polarity or ID
+
+RELOCK_LENGTH = 512
+
+
+def wrong_slots(case, result, sc):
+    """Whole frames of a subcarrier whose payload differs in some slot from what its tributary sent."""
+    sub = case.subcarriers[sc]
+    length = case.frame_length
+    soft = tributary_soft(sub, sc, length, case.lines)
+    frames = result.frames[sc]
+    wrong = []
+    for frame, number in zip(frames, frame_numbers(case, sc, frames)):
+        if frame.cut:
+            continue
+        start = frame_start(sub, length, number) + OVERHEAD
+        beats = np.array(frame.beats, dtype=np.uint64)
+        for ident in range(4):
+            taken = ((beats[:, None] >> (16 * np.arange(4, dtype=np.uint64) + 4 * ident)) & 15).ravel()
+            if not np.array_equal(taken, soft[ident][start:start + len(taken)]):
+                wrong.append(frame)
+                break
+    return wrong
+
+
+def relock_polarity():
+    # Lane 7 carries XI inverted and is locked so. From frame 10 the front
+    # end sends it upright, so the lane misses two sync words and relocks in
+    # lock to the other polarity at the same position. On subcarrier 2 lanes
+    # 8 and 10, of equal skew, exchange XI and YI at frame 12, and lane 10 is
+    # inverted from then on. Lane 10 relocks in lock to ID 0 inverted, while
+    # lane 8 hits with a disagreeing ID until it loses lock and relocks to
+    # ID 2, and only then are the IDs of subcarrier 2 distinct again.
+    length = RELOCK_LENGTH
+    subcarriers = [subcarrier((0, 120, 60, 200), 7000, 2, -80),
+                   subcarrier((30, 0, 200, 10), 7001, 7, 120, offsets=(1, 3, 0, 2), tributaries=(3, 1, 2, 0),
+                              inverted=(False, False, False, True)),
+                   subcarrier((150, 0, 150, 300), 7002, 12, 60, offsets=(2, 0, 2, 1)),
+                   subcarrier((100, 0, 200, 0), 7003, 5, -150, 1e-3, inverted=(False, True, False, False))]
+    sc1, sc2 = subcarriers[1], subcarriers[2]
+    sc1.lanes[3].inversions.append((line_of(sc1, 3, 10, 0, length), False))
+    at = line_of(sc2, 0, 12, 0, length)
+    sc2.lanes[0].swaps.append((at, 2))
+    sc2.lanes[2].swaps.append((at, 0))
+    sc2.lanes[2].inversions.append((at, True))
+    lines = LEAD + 300 + 30 * length + 400
+    reads = closing_reads(lines, [LANE_STATUS + 7, LANE_STATUS + 8, LANE_STATUS + 10, SC_STATUS + 1, SC_STATUS + 2])
+    case = Case("relock_polarity", "relocks in lock to another polarity, and to another ID and polarity",
+                length, lines, subcarriers, status_reads=reads)
+    case.check = check_relock_polarity
+    return case
+
+
+def check_relock_polarity(case, result):
+    for lane, ident, inverted in ((7, 0, False), (10, 0, True)):
+        decisions = result.tracks[lane].decisions
+        relocks = [d for before, d in zip(decisions, decisions[1:]) if d.kind == "lock" and before.kind == "miss"]
+        if len(relocks) != 1:
+            raise ModelError(f"{case.name}: lane {lane} relocks in lock {len(relocks)} times, not once")
+        marker = result.tracks[lane].markers[relocks[0].marker]
+        if (marker.ident, marker.inverted) != (ident, inverted):
+            raise ModelError(f"{case.name}: the marker of lane {lane}'s relock carries ID {marker.ident} "
+                             f"and polarity {int(marker.inverted)}")
+    for sc in (1, 2):
+        status = result.cores[sc].status
+        if status.commits != 2 or status.mismatch:
+            raise ModelError(f"{case.name}: subcarrier {sc} commits {status.commits} times with lanes "
+                             f"0x{status.mismatch:X} charged, not twice with none")
+    cores = result.cores
+    if cores[1].inverted[3] or (cores[2].slot[2], cores[2].inverted[2]) != (0, True):
+        raise ModelError(f"{case.name}: the last commit does not take the new polarity and ID")
+    check_untouched(case, result, (0, 3))
+
+    # every frame whose slots differ from the transmitter's leaves with out_err
+    for sc in range(4):
+        wrong = wrong_slots(case, result, sc)
+        if any(not frame.err for frame in wrong):
+            raise ModelError(f"{case.name}: subcarrier {sc} sends a frame with a wrong slot and out_err clear")
+        if (sc in (1, 2)) != bool(wrong):
+            raise ModelError(f"{case.name}: subcarrier {sc} sends {len(wrong)} frames with a wrong slot")
+        resumed = [frame for frame in result.frames[sc] if not frame.err and not frame.cut]
+        print(f"  sc{sc}: {len(wrong)} frames with a wrong slot, each with out_err, "
+              f"{len(resumed)} clean frames", flush=True)
+
+
+CASES += [relock_polarity]
 
 from .driver_cases import DRIVER_CASES, driver_bringup, driver_counters, driver_dead_slip, driver_recovery  # noqa: E402,F401
 

@@ -46,7 +46,7 @@ class Frame:
 @dataclass
 class LaneData:
     symbols: list               # symbol per link cycle in the lane's rotation
-    markers: dict               # cycle -> (miss, id_bad)
+    markers: dict               # cycle -> Marker
     accepted: list              # (decision time, marker cycle) of accepted sync words
 
 
@@ -278,14 +278,22 @@ class Core:
 
     def release(self, time, markers, first=False):
         lanes = self.read_lanes
-        id_bad = any(markers[lane][1] for lane in lanes)
-        begin_bad = id_bad or (self.settings.begin_miss and any(markers[lane][0] for lane in lanes))
+        id_bad = any(markers[lane].id_bad for lane in lanes)
+        begin_bad = id_bad or (self.settings.begin_miss and any(markers[lane].miss for lane in lanes))
         if not first:
-            miss = any(markers[lane][0] for lane in lanes)
+            miss = any(markers[lane].miss for lane in lanes)
             slipped = any(self.held[lane] for lane in lanes)
+            moved = [markers[lane].moved for lane in lanes]
             if self.frame is not None:
-                self.frame.err = self.frame.err or miss or slipped or id_bad
+                err = self.frame.err or miss or slipped or id_bad
+                if not err and None in moved and True not in moved:
+                    raise ModelError(f"a move near the edge of a move flag's window decides out_err of "
+                                     f"the frame with count {self.frame.mfc} at cycle {time}")
+                self.frame.err = err or True in moved
                 self.end_frame()
+        # a marker from a relock in lock to another ID or polarity
+        differs = [lane for lane in lanes
+                   if (markers[lane].ident, markers[lane].inverted) != (self.slot[lane], self.inverted[lane])]
         self.frame_count = (self.frame_count + 1) % COUNT_MODULUS
         for lane in lanes:
             self.pointer[lane] += 1
@@ -303,6 +311,12 @@ class Core:
             self.frame = Frame(self.frame_count, err=begin_bad)
         else:
             self.frame = None
+
+        # Squelch a cycle after the release, before the new frame has a beat, so that it
+        # leaves nothing, and record its count. No lane is charged.
+        if differs:
+            self.frame = None
+            self.squelch(time, self.frame_count)
 
     # host and clock events
 

@@ -16,6 +16,8 @@ class Lane:
     bit_offset: int = 0
     # (line, tributary) from that line on
     swaps: list = field(default_factory=list)
+    # (line, inverted) from that line on
+    inversions: list = field(default_factory=list)
     # (line, "drop" | "repeat")
     slips: list = field(default_factory=list)
     # (first line, end line or None, shift applied after the outage)
@@ -43,6 +45,8 @@ class Subcarrier:
     cycle_frames: int = None
     # noiseless soft values with random magnitudes
     random_magnitudes: bool = False
+    # (tributary, first symbol, end symbol, soft value) sent in place of the channel's values
+    holds: list = field(default_factory=list)
 
 
 def lane_eye(subcarrier, lane):
@@ -83,6 +87,9 @@ def tributary_soft(subcarrier, index, frame_length, lines, rng=None):
             if subcarrier.ber:
                 raise ValueError("random magnitudes need a noiseless channel")
             values = values & 8 | rng.integers(0, 8, values.shape, dtype=np.uint8)
+        for held, first, end, value in subcarrier.holds:
+            if held == ident:
+                values[first:end] = value
         soft.append(values)
     return soft
 
@@ -111,8 +118,8 @@ def lane_streams(subcarrier, index, frame_length, lines):
         if subcarrier.cycle_frames is not None:
             # a lane dead from the first line on repeats its random symbols
             outage = any(span[:2] != (0, None) for span in lane.dead)
-            if lane.slips or outage or lane.swaps or subcarrier.switch is not None:
-                raise ValueError("a cyclic stream has no slips, outages, swaps or length change")
+            if lane.slips or outage or lane.swaps or lane.inversions or subcarrier.switch is not None:
+                raise ValueError("a cyclic stream has no slips, outages, swaps, inversions or length change")
             period = subcarrier.cycle_frames * frame_length
             source = np.where(source >= 0, source % period, source)
 
@@ -138,8 +145,11 @@ def lane_streams(subcarrier, index, frame_length, lines):
             stop = lines if end is None else end
             values[start:stop] = random[start:stop]
 
-        if lane.inverted:
-            values ^= 8
+        # invert the sign bit from each change of polarity on
+        inverted = np.full(lines, lane.inverted)
+        for at, flag in sorted(lane.inversions):
+            inverted[at:] = flag
+        values[inverted] ^= 8
         streams[number] = values
     return streams
 

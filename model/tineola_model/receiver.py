@@ -27,6 +27,15 @@ STICKY_BITS = (registers.LANE_STATUS_OVERFLOW_MASK | registers.LANE_STATUS_MISMA
                | registers.LANE_STATUS_LOCK_LOST_MASK | registers.LANE_STATUS_SLIP_MASK)
 ACCEPTED = ("lock", "hit", "early", "late")
 
+# A move is marked in the tracker MOVE_REACH link cycles before its first
+# changed sample reaches the buffer words, and a marker word carries the move
+# flag for the moves marked from MOVE_MEMORY cycles before the previous marker
+# word up to its own. The model's cycles may be a few off the RTL's, so a
+# move within MOVE_GUARD cycles of either edge of that window is not placed.
+MOVE_REACH = 11
+MOVE_MEMORY = 32
+MOVE_GUARD = 4
+
 # rst_n low, from its rise to the core's release, and to spi_cs_n of a transfer in reset
 PIN_LOW_NS = 1000.0
 PIN_RELEASE_NS = 200.0
@@ -162,13 +171,33 @@ def lane_segments(segments, resets):
     return pieces
 
 
-def lane_data(case, bits, result, segments=None, resets=()):
+def move_flags(markers, pieces, moves):
+    """Markers with the move flag set from the buffer cycles at which the lane's moves take effect.
+
+    The flag is None where a move lies within MOVE_GUARD cycles of an edge
+    of the marker's window and no move lies clearly inside it.
+    """
+    flagged = dict(markers)
+    for start, end in pieces:
+        previous = None
+        for cycle in sorted(c for c in markers if start <= c < end):
+            low = start + MOVE_REACH if previous is None else previous - MOVE_MEMORY + MOVE_REACH
+            high = cycle + MOVE_REACH
+            inside = any(low + MOVE_GUARD < at <= high - MOVE_GUARD for at in moves)
+            near = any(abs(at - edge) <= MOVE_GUARD for at in moves for edge in (low, high))
+            flagged[cycle] = markers[cycle]._replace(moved=True if inside else None if near else False)
+            previous = cycle
+    return flagged
+
+
+def lane_data(case, bits, result, segments=None, resets=(), moves=()):
     """Buffer words of one lane, taken in the rotation that the tracker held at each cycle.
 
     With one bit stream per segment, the cycles from the start of a segment
     to the start of the next are taken from that segment's stream. A lane in
     its lane reset writes rotation 0 without markers, or zeros where
-    LANE_CONTROL.dv_gate is set with the reset.
+    LANE_CONTROL.dv_gate is set with the reset. moves lists the buffer
+    cycles at which the lane's delay moves take effect.
     """
     cycles = case.lines + 2
     if isinstance(bits, np.ndarray):
@@ -194,22 +223,30 @@ def lane_data(case, bits, result, segments=None, resets=()):
                 symbols[first:last] = [0] * (last - first) if gated else \
                     rotation_symbols(stream, 0, cycles)[first:last].tolist()
     accepted = [(d.time, d.marker) for d in result.decisions if d.kind in ACCEPTED]
-    return LaneData(symbols, result.markers, accepted)
+    return LaneData(symbols, move_flags(result.markers, result.pieces, moves), accepted)
 
 
 def buffer_words(data, result, first, last):
-    """Nine-bit skew buffer words of one lane over cycles [first, last), with no tick markers."""
+    """Nine-bit skew buffer words of one lane over cycles [first, last), with no tick markers.
+
+    A marker word carries the locked ID, polarity and move flag in place of
+    its symbol.
+    """
     locked = [0] * (last - first)
     for start, end in result.locked_spans(last):
         for cycle in range(max(start, first), min(end, last)):
             locked[cycle - first] = 1
     words = []
     for cycle in range(first, last):
-        word = data.symbols[cycle] | locked[cycle - first] << 8
-        flags = data.markers.get(cycle)
-        if flags is not None:
-            word |= 1 << 4 | flags[0] << 5 | flags[1] << 6
-        words.append(word)
+        marker = data.markers.get(cycle)
+        if marker is None:
+            word = data.symbols[cycle]
+        elif marker.moved is None:
+            raise ModelError(f"the move flag of the marker at cycle {cycle} is not placed")
+        else:
+            word = (1 << 4 | marker.miss << 5 | marker.id_bad << 6 | marker.ident
+                    | marker.inverted << 2 | marker.moved << 3)
+        words.append(word | locked[cycle - first] << 8)
     return words
 
 
@@ -450,7 +487,9 @@ def run(case, streams, timing, cache=None):
             if key not in cache:
                 cache[key] = track(piece_bits, pieces, lengths, case.thresholds, lane=number,
                                    generations=generations)
-            lanes.append(lane_data(case, bits, cache[key], segments, resets))
+            loads = {end for _, end in segments}
+            moves = [at for at, _ in trim.taps if at not in loads]
+            lanes.append(lane_data(case, bits, cache[key], segments, resets, moves))
             tracks.append(cache[key])
 
         # arbiter, readers and deframer

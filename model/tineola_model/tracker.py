@@ -1,6 +1,7 @@
 # Frame tracker of one lane
 
 from dataclasses import dataclass, field
+from typing import NamedTuple
 
 import numpy as np
 from numpy.lib.stride_tricks import sliding_window_view
@@ -42,6 +43,16 @@ class Report:
     generation: int = 0
 
 
+class Marker(NamedTuple):
+    """Flags of a marker word, and the lock and move flag that it carries in place of its symbol."""
+    miss: bool = False
+    id_bad: bool = False
+    ident: int = 0
+    inverted: bool = False
+    # True, False, or None where a move lies too near an edge of the flag's window to place
+    moved: object = False
+
+
 @dataclass
 class Decision:
     time: int
@@ -52,9 +63,10 @@ class Decision:
 @dataclass
 class Track:
     reports: list = field(default_factory=list)
-    markers: dict = field(default_factory=dict)     # cycle -> (miss, id_bad)
+    markers: dict = field(default_factory=dict)     # cycle -> Marker
     rotations: list = field(default_factory=list)   # (first cycle, rotation)
     decisions: list = field(default_factory=list)
+    pieces: list = field(default_factory=list)      # [start, end) of every tracker run
 
     def locked_spans(self, end):
         """Cycles [first, last) whose buffer words carry the lock bit."""
@@ -110,6 +122,7 @@ def track(bits, segments, frame_length, thresholds=None, lane=0, generations=Non
 
 
 def _segment(result, bits, start, end, length, thresholds, lane, generation=0):
+    result.pieces.append((start, end))
     rows = correlate(bits, start, end, thresholds.sync_errors)
     codes = [row[0] for row in rows]
     combined = [codes[0][k] | codes[1][k] << 2 | codes[2][k] << 4 | codes[3][k] << 6
@@ -154,7 +167,7 @@ def _segment(result, bits, start, end, length, thresholds, lane, generation=0):
         miss_run = bad_run = 0
         last_miss = False
         result.rotations.append((t, rotation))
-        result.markers[t] = (False, False)
+        result.markers[t] = Marker(False, False, ident, bool(polarity))
         result.decisions.append(Decision(t, "lock", t))
         result.reports.append(Report(t, lane, True, t, ident, bool(polarity), rotation, mfc,
                                      errors=sync_errors(rotation, polarity, t), generation=generation))
@@ -215,7 +228,7 @@ def _segment(result, bits, start, end, length, thresholds, lane, generation=0):
                 result.reports.append(Report(t, lane, False, marker, ident, bool(polarity), rotation,
                                              mfc, slip, miss, id_bad, errors, generation))
             else:
-                result.markers[marker] = (miss, id_bad)
+                result.markers[marker] = Marker(miss, id_bad, ident, bool(polarity))
                 result.decisions.append(Decision(t, kind, marker))
                 result.reports.append(Report(t, lane, True, marker, ident, bool(polarity), rotation,
                                              mfc, slip, miss, id_bad, errors, generation))

@@ -34,7 +34,7 @@ source_path() {
 core_sources="tineola_pkg.sv tineola_regs_pkg.sv cdc_sync.sv cdc_handshake.sv cdc_count.sv alignment_arbiter.sv lane_reader.sv marker_barrier.sv deframer.sv core_subcarrier.sv"
 output_sources="tineola_pkg.sv cdc_sync.sv cdc_handshake.sv cdc_count.sv reset_sync.sv fifo_memory.sv output_fifo.sv bus_scheduler.sv output_check.sv output_path.sv"
 
-core_tests="commit same_id wide_skew slip_early slip_late slip_two_early slip_two_late all_late missing miss_flag id_bad tick start_value no_arm arm_running disable disable_in_check cut fifo_ready map_reset lane_reset stale_report stale_generation"
+core_tests="commit same_id wide_skew slip_early slip_late slip_two_early slip_two_late all_late missing miss_flag id_bad tick start_value no_arm arm_running disable disable_in_check cut fifo_ready map_reset lane_reset stale_report stale_generation relock_polarity relock_swap first_release_map moved moved_disabled"
 output_tests="fairness full_rate reset_out reset_core check_words"
 
 failed=0

@@ -66,6 +66,11 @@ module tb_core_subcarrier;
   int          tick_position = 48 + 4 * 20;
   int          unlock_from [4] = '{-1, -1, -1, -1};
   int          relock_from [4] = '{-1, -1, -1, -1};
+  int          map_frame   [4] = '{-1, -1, -1, -1};   // first frame sent with new_id and new_inverted
+  logic [1:0]  new_id      [4];
+  logic        new_inverted[4];
+  int          moved_frame [4] = '{-1, -1, -1, -1};   // marker of this frame carries the move flag
+  int          false_report_until [4] = '{-1, -1, -1, -1};  // reports of earlier frames name the other polarity
   bit          hold_map_busy = 1'b0;
   bit          link_stopped = 1'b0;
   bit          silent_unlock = 1'b0;     // a lane reset unlocks without a report
@@ -93,6 +98,15 @@ module tb_core_subcarrier;
     return value;
   endfunction
 
+  // ID and polarity of a lane in a frame, after any relock to another map
+  function automatic logic [1:0] id_at(int lane, int frame);
+    return map_frame[lane] >= 0 && frame >= map_frame[lane] ? new_id[lane] : lane_id[lane];
+  endfunction
+
+  function automatic logic inverted_at(int lane, int frame);
+    return map_frame[lane] >= 0 && frame >= map_frame[lane] ? new_inverted[lane] : inverted[lane];
+  endfunction
+
   function automatic bit lane_locked(int lane, int frame);
     if (unlock_from[lane] >= 0 && frame >= unlock_from[lane] &&
         (relock_from[lane] < 0 || frame < relock_from[lane])) return 1'b0;
@@ -106,10 +120,12 @@ module tb_core_subcarrier;
     frame        = int'(index / FRAME);
     symbol_index = int'(index % FRAME);
     locked       = lane_locked(lane, frame);
-    value        = symbol_index >= OVERHEAD ? payload(frame, symbol_index, lane_id[lane]) :
+    value        = symbol_index >= OVERHEAD ? payload(frame, symbol_index, id_at(lane, frame)) :
                                               4'((symbol_index * 5 + 3) % 16);
-    if (inverted[lane]) value[3] = ~value[3];
+    if (inverted_at(lane, frame)) value[3] = ~value[3];
     marker = locked && symbol_index == OVERHEAD - 1;
+    // a marker word carries the move flag, polarity and ID in place of its symbol
+    if (marker) value = {frame == moved_frame[lane], inverted_at(lane, frame), id_at(lane, frame)};
     return {locked,
             frame == tick_frame[lane] && symbol_index == tick_position,
             marker && frame == id_bad_frame[lane],
@@ -148,8 +164,9 @@ module tb_core_subcarrier;
           entry = '0;
           entry.locked   = 1'b1;
           entry.address  = write_address;
-          entry.id       = lane_id[lane];
-          entry.inverted = inverted[lane];
+          entry.id       = id_at(lane, int'(position[lane] / FRAME));
+          entry.inverted = inverted_at(lane, int'(position[lane] / FRAME)) ^
+                           (position[lane] / FRAME < false_report_until[lane]);
           entry.mfc      = 4'(position[lane] / FRAME);
           entry.miss     = word[WORD_MISS];
           entry.id_bad   = word[WORD_ID_BAD];
@@ -275,6 +292,30 @@ module tb_core_subcarrier;
     open_ticks.delete();
   endfunction
 
+  // Cycles from the last marker release to each squelch, and the count of
+  // every commit. A release is taken from the reader stream as the arbiter
+  // sees it.
+  longint last_release = -1;
+  int     squelch_delay [$];
+  int     commit_counts [$];
+  bit     squelch_before = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      if (dut.running && dut.step && dut.marker_release) last_release <= cycle;
+      squelch_before <= dut.squelch;
+      if (dut.squelch && !squelch_before) squelch_delay.push_back(int'(cycle - last_release));
+      if (commit_event) commit_counts.push_back(int'(dut.commit_mfc));
+    end
+  end
+
+  function automatic string list_of(int values [$]);
+    string text;
+    text = "";
+    foreach (values[index]) text = {text, index == 0 ? "" : " ", $sformatf("%0d", values[index])};
+    return text;
+  endfunction
+
   // cycles from the last report to each commit
   localparam int COMMIT_LATENCY = 9;
   longint last_report = -1;
@@ -375,8 +416,28 @@ module tb_core_subcarrier;
       fail($sformatf("frame %0d should end with an error", frame));
   endtask
 
+  // a damaged frame that still leaves whole, with every beat right
+  task automatic expect_whole_damaged(int frame);
+    int index;
+    index = find_frame(frame);
+    if (index < 0) fail($sformatf("damaged frame %0d missing", frame));
+    else if (log_entries[index].beats != BEATS || !log_entries[index].data_ok || !log_entries[index].err ||
+             !log_entries[index].eof)
+      fail($sformatf("frame %0d should leave whole with an error", frame));
+  endtask
+
   task automatic expect_no_frame(int frame);
     if (find_frame(frame) >= 0) fail($sformatf("frame %0d should not be sent", frame));
+  endtask
+
+  // Require that nothing left between two frames, also a frame whose data
+  // cannot be matched because the crossbar used an old map.
+  task automatic expect_next_frame(int frame, int next);
+    int index;
+    index = frame < 0 ? -1 : find_frame(frame);
+    if (frame >= 0 && index < 0) fail($sformatf("frame %0d missing", frame));
+    else if (index + 1 >= log_entries.size() || log_entries[index + 1].frame != next)
+      fail($sformatf("frame %0d is not followed by frame %0d", frame, next));
   endtask
 
   task automatic expect_frames_in_order();
@@ -425,6 +486,23 @@ module tb_core_subcarrier;
       "same_id":        lane_id[3] = 2'd2;
       "wide_skew":      skew[1] = 640;
       "stale_generation": skew = '{0, 12, 4, 8};
+      "relock_polarity": begin
+                          miss_frame[1]   = 6;
+                          map_frame[1]    = 7;
+                          new_id[1]       = lane_id[1];
+                          new_inverted[1] = ~inverted[1];
+                        end
+      "relock_swap":    begin
+                          map_frame[0]    = 7;
+                          new_id[0]       = lane_id[3];
+                          new_inverted[0] = inverted[0];
+                          map_frame[3]    = 7;
+                          new_id[3]       = lane_id[0];
+                          new_inverted[3] = inverted[3];
+                        end
+      "first_release_map": false_report_until[2] = 4;
+      "moved":          moved_frame[2] = 6;
+      "moved_disabled": begin lane_disable = 4'b0100; moved_frame[2] = 6; end
       default:          ;
     endcase
 
@@ -755,6 +833,57 @@ module tb_core_subcarrier;
         // 640 words of spread is above the limit of 608
         wait_frames(8);
         if (commits != 0 || log_entries.size() != 0) fail("commit with the spread above the limit");
+      end
+      "relock_polarity", "relock_swap": begin
+        // The marker of frame 7 names another polarity or ID than the map.
+        // Frame 6 leaves as it would have, with an error only after the miss
+        // marker of frame 6 (which ends frame 5 too), frame 7 leaves nothing
+        // and the recommit waits for frame 8.
+        wait_frames(14);
+        expect_clean(2, 4, 4'b0000);
+        if (test_name == "relock_polarity") begin
+          expect_whole_damaged(5);
+          expect_whole_damaged(6);
+        end else begin
+          expect_clean(5, 6, 4'b0000);
+        end
+        expect_no_frame(7);
+        expect_next_frame(6, 8);
+        expect_clean(8, 12, 4'b0000);
+        expect_events(2, 4'b0000, 4'b0000);
+        if (mismatch_pulses != 0) fail("mismatch event at a marker that differs from the map");
+        if (list_of(squelch_delay) != "1")
+          fail($sformatf("squelch %s cycles after the release, expected 1", list_of(squelch_delay)));
+        if (list_of(commit_counts) != "2 8")
+          fail($sformatf("commits at counts %s, expected 2 and 8", list_of(commit_counts)));
+      end
+      "first_release_map": begin
+        // the reports of frames 2 and 3 name the other polarity than the markers of lane 2
+        wait_frames(12);
+        expect_no_frame(2);
+        expect_no_frame(3);
+        expect_next_frame(-1, 4);
+        expect_clean(4, 10, 4'b0000);
+        expect_events(3, 4'b0000, 4'b0000);
+        if (mismatch_pulses != 0) fail("mismatch event at a marker that differs from the map");
+        if (list_of(squelch_delay) != "1 1")
+          fail($sformatf("squelch %s cycles after the releases, expected 1 and 1", list_of(squelch_delay)));
+        if (list_of(commit_counts) != "2 3 4")
+          fail($sformatf("commits at counts %s, expected 2, 3 and 4", list_of(commit_counts)));
+      end
+      "moved": begin
+        // the moved marker ends frame 5 and begins frame 6, and only frame 5 is flagged
+        wait_frames(11);
+        expect_clean(2, 4, 4'b0000);
+        expect_whole_damaged(5);
+        expect_clean(6, 9, 4'b0000);
+        expect_events(1, 4'b0000, 4'b0000);
+        if (squelch_delay.size() != 0) fail("squelch at a moved marker");
+      end
+      "moved_disabled": begin
+        wait_frames(11);
+        expect_clean(2, 9, 4'b1000);
+        expect_events(1, 4'b0000, 4'b0000);
       end
       default: fail({"unknown test ", test_name});
     endcase

@@ -21,13 +21,14 @@ module delay_trim_tb;
   logic       direction;
   logic       cflag;
   logic       ready;
+  logic       stepped;
   logic [9:0] status;
   logic       delayed;
 
   delay_trim dut (
     .clk, .rst, .target, .config_update, .config_fresh,
     .loadn, .move, .direction, .cflag,
-    .ready, .status
+    .ready, .stepped, .status
   );
 
   DELAYF #(.DEL_MODE("ECLK_CENTERED")) u_delay (
@@ -73,6 +74,24 @@ module delay_trim_tb;
     if (move && move_last) fail("MOVE high for more than one cycle");
     move_last      = move;
     direction_last = direction;
+  end
+
+  // Require stepped in exactly the cycle after each fall of MOVE and in no
+  // other cycle. A reset drops MOVE without a move, so it must not mark one.
+  int   move_falls = 0;
+  int   stepped_pulses = 0;
+  logic move_seen = 1'b0;
+
+  always @(posedge clk) begin
+    #1;
+    if (stepped === 1'b1) stepped_pulses++;
+    if (move_seen && move !== 1'b1 && !rst) begin
+      move_falls++;
+      if (stepped !== 1'b1) fail("stepped not set in the cycle after MOVE fell");
+    end else if (stepped !== 1'b0) begin
+      fail($sformatf("stepped %b with no fall of MOVE", stepped));
+    end
+    move_seen = move === 1'b1;
   end
 
   function automatic int offset_now();
@@ -129,11 +148,16 @@ module delay_trim_tb;
   task automatic begin_case(string name);
     case_name = name;
     errors = 0;
+    move_falls = 0;
+    stepped_pulses = 0;
     clear_moves();
     $display("case %s", name);
   endtask
 
   task automatic end_case();
+    $display("  %0d falls of MOVE, %0d stepped pulses", move_falls, stepped_pulses);
+    if (stepped_pulses != move_falls)
+      fail($sformatf("%0d stepped pulses for %0d moves", stepped_pulses, move_falls));
     if (errors == 0) begin
       passed++;
       $display("pass %s", case_name);

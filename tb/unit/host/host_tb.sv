@@ -58,6 +58,7 @@ module host_tb;
   logic       core_config_rst;
   logic [3:0] link_rst;
   logic [3:0] link_config_rst;
+  logic [3:0][3:0] counter_rst;
   logic [3:0] link_reset_control;
   logic       core_reset_pulse;
 
@@ -67,7 +68,8 @@ module host_tb;
   for (genvar s = 0; s < 4; s++) begin : g_reset
     reset_sync u_link_reset (.clk(link_clk[s]), .rst_in(pin_reset || link_hold[s] || link_reset_control[s]),
                              .rst_out(link_rst[s]));
-    reset_sync u_link_config_reset (.clk(link_clk[s]), .rst_in(pin_reset), .rst_out(link_config_rst[s]));
+    reset_sync #(.COPIES(5)) u_link_config_reset (.clk(link_clk[s]), .rst_in(pin_reset),
+                                                  .rst_out({counter_rst[s], link_config_rst[s]}));
   end
 
   // stretch CONTROL.core_reset as 16 ref_clk cycles
@@ -216,6 +218,7 @@ module host_tb;
       .link_clk             (link_clk[s]),
       .link_rst             (link_rst[s]),
       .link_config_rst      (link_config_rst[s]),
+      .counter_rst          (counter_rst[s]),
       .link_word            (link_word),
       .link_events          (link_events[s]),
       .link_config          (link_config[s]),
@@ -243,6 +246,7 @@ module host_tb;
         .direction     (),
         .cflag         (1'b0),
         .ready         (),
+        .stepped       (),
         .status        (link_delay_status[k])
       );
     end

@@ -7,6 +7,15 @@ module frame_tracker_tb;
 
   localparam int LATENCY = 13;        // sent symbol n is written on cycle n + LATENCY
 
+  // A delay_stepped pulse sampled on cycle P sets the move flag of the
+  // marker written on cycle W when P lies from MOVE_FIRST cycles after the
+  // previous marker's write cycle to MOVE_LAST cycles after W. The pulse is
+  // marked on cycle P + 1 and the marker word is formed on cycle W - 1, so
+  // the window runs from the 31st cycle before the previous marker word is
+  // formed to the cycle before this one is formed.
+  localparam int MOVE_FIRST = -33;
+  localparam int MOVE_LAST  = -3;
+
   typedef struct {
     logic [3:0] value;                // as sent, after inversion
     int         frame;
@@ -34,6 +43,7 @@ module frame_tracker_tb;
   // clock and DUT
   logic          clk = 1'b0;
   logic          rst = 1'b1;
+  logic          stepped = 1'b0;
   logic [3:0]    word = '0;
   track_config_t config_in;
   logic          config_update = 1'b0;
@@ -57,6 +67,7 @@ module frame_tracker_tb;
     .clk           (clk),
     .rst           (rst),
     .delay_ready   (1'b1),
+    .delay_stepped (stepped),
     .word          (word),
     .config_in     (config_in),
     .config_update (config_update),
@@ -89,6 +100,10 @@ module frame_tracker_tb;
   int             failures = 0;
   int             case_failures;
   int             config_cycle;
+  int             step_cycles[$];       // cycles on which delay_stepped was sampled high
+  int             restart_cycle;        // pulses and markers before it belong to an older epoch
+  int             map_change_cycle;     // markers written before it carry old_map
+  logic [2:0]     old_map;
   logic [31:0]    seed;
   string          case_name;
 
@@ -179,6 +194,7 @@ module frame_tracker_tb;
     end else if (busy_left > 0) begin
       busy_left <= busy_left - 1;
     end
+    if (stepped) step_cycles.push_back(cycle);
     if (check_send) begin
       check_record_t c;
       c.cycle           = cycle;
@@ -231,6 +247,11 @@ module frame_tracker_tb;
     busy_left    = 0;
     busy_cycles  = 3;
     config_cycle = 2;
+    step_cycles.delete();
+    restart_cycle    = -1;
+    map_change_cycle = -1;
+    old_map          = '0;
+    stepped          = 1'b0;
     seed        = 32'h1234_5678 ^ length;
     repeat (4) @(negedge clk);
     $display("case %s", name);
@@ -272,21 +293,48 @@ module frame_tracker_tb;
     return -1;
   endfunction
 
+  // Expected move flag of a marker word, from the pulses in its window. The
+  // first marker of an epoch takes every pulse of the epoch before it.
+  function automatic logic expected_move(int marker_index);
+    int epoch;
+    int previous;
+    int first;
+    int last;
+    epoch    = written[marker_index].cycle >= restart_cycle ? restart_cycle : -1;
+    previous = -1;
+    for (int i = 0; i < marker_index; i++)
+      if (written[i].word[WORD_MARKER] && written[i].cycle >= epoch) previous = i;
+    first = previous < 0 ? epoch : written[previous].cycle + MOVE_FIRST;
+    last  = written[marker_index].cycle + MOVE_LAST;
+    foreach (step_cycles[k])
+      if (step_cycles[k] >= first && step_cycles[k] <= last && step_cycles[k] >= epoch) return 1'b1;
+    return 1'b0;
+  endfunction
+
   // Check every word and report against the sent stream.
   function automatic void check_common(logic [1:0] rotation, logic inverted, logic [1:0] id);
     int markers;
     int frames;
     markers = 0;
     foreach (written[i]) begin
-      written_t w;
-      int       n;
+      written_t   w;
+      int         n;
+      logic [2:0] map;
       w = written[i];
       n = w.sent_index;
-      if (w.word[WORD_LOCK] && n >= 0 && n < sent.size() && w.word[3:0] != sent[n].value)
+      map = w.cycle < map_change_cycle ? old_map : {inverted, id};
+      if (w.word[WORD_LOCK] && !w.word[WORD_MARKER] && n >= 0 && n < sent.size() && w.word[3:0] != sent[n].value)
         fail($sformatf("cycle %0d symbol %h, sent %h", w.cycle, w.word[3:0], sent[n].value));
       if (w.word[WORD_MARKER]) begin
         int r;
         markers++;
+        // a marker carries the polarity and ID of its lock and the move flag
+        if (w.word[WORD_INVERTED:WORD_ID] != map)
+          fail($sformatf("marker at cycle %0d carries polarity %0d ID %0d, expected %0d and %0d", w.cycle,
+                         w.word[WORD_INVERTED], w.word[WORD_INVERTED-1:WORD_ID], map[2], map[1:0]));
+        if (w.word[WORD_MOVED] != expected_move(i))
+          fail($sformatf("marker at cycle %0d move flag %0d, expected %0d", w.cycle, w.word[WORD_MOVED],
+                         expected_move(i)));
         if (!w.word[WORD_LOCK]) fail($sformatf("marker without lock bit at cycle %0d", w.cycle));
         if (!w.word[WORD_MISS] && (n < 0 || n >= sent.size() || sent[n].position != 47))
           fail($sformatf("marker at cycle %0d not on the last overhead symbol", w.cycle));
@@ -295,8 +343,8 @@ module frame_tracker_tb;
           report_t p;
           p = reports[r].data;
           if (p.address != w.address || !p.locked || p.miss != w.word[WORD_MISS]
-              || p.id_bad != w.word[WORD_ID_BAD] || p.rotation != rotation || p.inverted != inverted
-              || p.id != id)
+              || p.id_bad != w.word[WORD_ID_BAD] || p.rotation != rotation || p.inverted != map[2]
+              || p.id != map[1:0])
             fail($sformatf("report at cycle %0d does not match its marker", reports[r].cycle));
         end
       end else if (w.word[WORD_MISS] || w.word[WORD_ID_BAD]) begin
@@ -1066,6 +1114,162 @@ module frame_tracker_tb;
     end_case();
   endtask
 
+  // write cycle of the marker of a frame in the cases below, 100 noise symbols first
+  function automatic int marker_cycle(int frame);
+    return 100 + 512 * frame + 47 + LATENCY;
+  endfunction
+
+  // pulse delay_stepped for one cycle at a cycle of the stream
+  task automatic pulse_stepped(int at_cycle);
+    wait (cycle == at_cycle);
+    stepped = 1'b1;
+    @(negedge clk) stepped = 1'b0;
+  endtask
+
+  // Sweep one delay_stepped pulse across the marker of every second frame,
+  // and find the first pulse that sets the flag of the next marker and the
+  // last one that sets the flag of this marker.
+  task automatic case_move_window();
+    int offsets[$];
+    int frames;
+    int first_next;
+    int last_this;
+    int last_clear;
+    start_case("move_window", 512);
+    for (int d = -40; d <= 4; d++) offsets.push_back(d);
+    offsets.push_back(-300);
+    offsets.push_back(250);
+    offsets.push_back(508);
+    frames = 6 + 2 * offsets.size();
+    add_noise(100);
+    for (int f = 0; f < frames; f++) add_frame(512, f, id_code(2), 0, 1'b0);
+    serialize(1);
+    fork
+      run_stream(40);
+      foreach (offsets[k]) pulse_stepped(marker_cycle(3 + 2 * k) + offsets[k]);
+    join
+
+    first_next = 1000;
+    last_this  = -1000;
+    last_clear = -1000;
+    foreach (offsets[k]) begin
+      int this_marker;
+      int next_marker;
+      this_marker = find_marker_of_frame(3 + 2 * k);
+      next_marker = find_marker_of_frame(4 + 2 * k);
+      if (this_marker < 0 || next_marker < 0 || written[this_marker].cycle != marker_cycle(3 + 2 * k)) begin
+        fail($sformatf("marker of frame %0d missing or not at cycle %0d", 3 + 2 * k, marker_cycle(3 + 2 * k)));
+        continue;
+      end
+      if (written[next_marker].word[WORD_MOVED] && offsets[k] < first_next) first_next = offsets[k];
+      if (!written[next_marker].word[WORD_MOVED] && offsets[k] > last_clear) last_clear = offsets[k];
+      if (written[this_marker].word[WORD_MOVED] && offsets[k] > last_this) last_this = offsets[k];
+    end
+    $display("  move flag set by pulses from %0d cycles after the previous marker to %0d cycles after the marker",
+             first_next, last_this);
+    if (first_next != MOVE_FIRST || last_this != MOVE_LAST || last_clear != MOVE_FIRST - 1)
+      fail($sformatf("move flag window %0d to %0d, expected %0d to %0d", first_next, last_this, MOVE_FIRST,
+                     MOVE_LAST));
+    check_common(2'd1, 1'b0, 2'd2);
+    end_case();
+  endtask
+
+  // A restart clears the move flag and its memory, so the first marker of
+  // the next lock is clear after pulses just before the restart.
+  task automatic case_move_restart(logic length_restart);
+    int m;
+    start_case(length_restart ? "move_restart_length" : "move_restart_lane_reset", 512);
+    add_noise(100);
+    if (length_restart) begin
+      for (int f = 0; f < 6; f++) add_frame(512, f, id_code(1), 0, 1'b0);
+      for (int f = 6; f < 12; f++) add_frame(1024, f, id_code(1), 0, 1'b0);
+      restart_cycle = 100 + 5 * 512 + 400;
+    end else begin
+      for (int f = 0; f < 16; f++) add_frame(512, f, id_code(1), 0, 1'b0);
+      restart_cycle = 2 + 10 * 512;
+    end
+    serialize(3);
+    fork
+      run_stream(40);
+      if (length_restart) begin
+        pulse_stepped(marker_cycle(5) - 10);
+        pulse_stepped(restart_cycle - 20);
+        wait (cycle == restart_cycle);
+        @(negedge clk);
+        config_in.frame_length = 13'd1024;
+        config_update = 1'b1;
+        @(negedge clk) config_update = 1'b0;
+      end else begin
+        pulse_stepped(marker_cycle(9) - 10);
+        pulse_stepped(marker_cycle(9) + 30);
+        wait (cycle == 100 + 9 * 512 + 100);
+        lane_control.lane_reset = 1'b1;
+        pulse_stepped(100 + 9 * 512 + 200);
+        wait (cycle == restart_cycle);
+        lane_control.lane_reset = 1'b0;
+      end
+    join
+
+    m = first_marker_after(restart_cycle);
+    if (m < 0) fail("no lock after the restart");
+    else begin
+      $display("  first marker after the restart in frame %0d, move flag %0d", frame_of(m), written[m].word[WORD_MOVED]);
+      if (written[m].word[WORD_MOVED]) fail("move flag of the last epoch carried over the restart");
+    end
+    check_common(2'd3, 1'b0, 2'd1);
+    end_case();
+  endtask
+
+  // A jump of five symbols in frame 4, or none, with another polarity or ID
+  // from frame 5 on. The lock moves to the new hypothesis, and every marker
+  // carries the polarity and ID of the lock it was written in.
+  task automatic case_relock_map(logic [1:0] new_id, logic new_inverted, int jump);
+    int first_miss;
+    int relock;
+    start_case($sformatf("relock_map_id%0d_%0s_jump%0d", new_id, new_inverted ? "inv" : "norm", jump), 512);
+    add_noise(100);
+    for (int f = 0; f < 14; f++) add_frame(512, f, id_code(f < 5 ? 0 : new_id), 0, f < 5 ? 1'b0 : new_inverted);
+    for (int i = 0; i < jump; i++) begin
+      symbol_t s;
+      s.value = 4'(random32());
+      s.frame = 4;
+      s.position = -1;
+      sent.insert(100 + 4 * 512 + 300, s);
+    end
+    serialize(1);
+    run_stream(40);
+
+    first_miss = -1;
+    relock     = -1;
+    foreach (written[i])
+      if (written[i].word[WORD_MARKER]) begin
+        if (first_miss < 0 && written[i].word[WORD_MISS]) first_miss = i;
+        else if (first_miss >= 0 && relock < 0 && !written[i].word[WORD_MISS]) relock = i;
+      end
+    if (first_miss < 0 || relock < 0) fail("no miss followed by a new lock");
+    else begin
+      $display("  first miss marker in frame %0d, new lock in frame %0d, %0d loss events, %0d unlock reports",
+               frame_of(first_miss), frame_of(relock), count_events_loss(), count_unlock_reports());
+      if (frame_of(relock) < 5) fail("new lock on the old stream");
+      map_change_cycle = written[relock].cycle;
+      old_map          = {1'b0, 2'd0};
+    end
+    if (jump != 0 && count_unlock_reports() != 0) fail("lock lost before the relock in lock");
+    check_common(2'd1, new_inverted, new_id);
+    end_case();
+  endtask
+
+  // the marker map and move flag cases, also run alone with +case=marker_map
+  task automatic run_marker_cases();
+    case_move_window();
+    case_move_restart(1'b0);
+    case_move_restart(1'b1);
+    case_relock_map(2'd0, 1'b1, 5);
+    case_relock_map(2'd3, 1'b1, 5);
+    case_relock_map(2'd2, 1'b0, 5);
+    case_relock_map(2'd0, 1'b1, 0);
+  endtask
+
   initial begin
     string only;
     cycle = 0;
@@ -1075,6 +1279,8 @@ module frame_tracker_tb;
       int length;
       if (!$value$plusargs("length=%d", length)) length = 6;
       case_short_frame(length);
+    end else if (only == "marker_map") begin
+      run_marker_cases();
     end else begin
       for (int r = 0; r < 4; r++) begin
         case_cold_lock(r, 1'b0);
@@ -1107,6 +1313,7 @@ module frame_tracker_tb;
       case_other_length(768, 512, 1'b1);
       case_generation_change();
       case_config_hold();
+      run_marker_cases();
     end
 
     if (failures != 0) $fatal(1, "FAILED with %0d errors", failures);
