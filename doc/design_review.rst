@@ -543,3 +543,47 @@ changed for each.
        lane dead after commit is disabled by ``tineola_recover`` and enabled
        again when it returns, and a slip on another subcarrier is served,
        every frame bit-exact against the model.
+
+Review of the lane map and of delay moves in traffic
+----------------------------------------------------
+
+Two faults of the RTL were shown after the layout of release 4.1, each with
+a frame that left with a wrong payload and ``out_err`` clear. The RTL was
+changed for both and laid out again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 37
+     - XI of a lane locked inverted is sent not inverted from one frame on.
+       After two misses the hypothesis of the other polarity relocks in
+       lock at the same position, and the lane map loaded at commit keeps
+       the old polarity, so every later frame leaves with the sign of XI
+       flipped and ``out_err`` clear. A swap of two lanes of equal skew with
+       an inversion of one of them does the same to the ID.
+     - high
+     - Every marker word carries the ID and polarity of its lock, and the
+       core squelches at a marker release whose ID or polarity differs from
+       the lane map, then recommits with the new map.
+     - Case ``relock_polarity`` (an inversion change on subcarrier 1, a swap
+       with an inversion on another subcarrier), bit-exact against the
+       model, fails on the RTL before the change. Core unit testbench
+       checks of the squelch at a marker that differs from the map.
+   * - 38
+     - A target written in traffic and written back at once walks the lane
+       across a bit transition and back inside one frame. The slot is
+       shifted by one bit between the crossings, and both sync words lie at
+       the old alignment, so the frame leaves with ``out_err`` clear.
+     - high
+     - The sequencer marks every move for the tracker, and the marker that
+       ends a frame in which the lane's delay moved carries a move flag,
+       which sets ``out_err`` of that frame.
+     - Case ``walk_return``, bit-exact against the model, fails on the RTL
+       before the change. Tracker unit testbench checks of the move flag's
+       window, and core unit testbench checks of ``out_err`` from it.
