@@ -59,8 +59,10 @@ for subcarrier in range(4):
         (base + "u_buffer.", f"core_{SIDE[subcarrier]}"),
         (base + "u_core.", f"core_{SIDE[subcarrier]}"),
     ]
-    # reset copies of the lane counters, next to them
+    # reset copies of the lane counters, the write address and the skew buffer's write side
     PLACEMENT += [(base + f"u_link_config_reset.g_copy[{copy}].", f"link{subcarrier}") for copy in range(1, 5)]
+    PLACEMENT += [(base + "u_link_reset.g_copy[9].", f"link{subcarrier}"),
+                  (base + "u_link_reset.g_copy[10].", f"core_{SIDE[subcarrier]}")]
 
 # A register that drives bus I/O registers only is placed in the strip next
 # to its pin, whatever its name.

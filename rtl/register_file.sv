@@ -535,18 +535,29 @@ module register_file
       lane_control_word[lane][LANE_CONTROL_LANE_RESET_LSB] = lane_control[lane].lane_reset;
     end
 
-    // Show the locked fields only in lock. The word is registered before the
-    // gather, because the reports come from arbiters across the chip, and
-    // a status read a cycle old is still current for the host.
+    // Show the locked fields only in lock. The report is registered on
+    // arrival and the word once more before the gather, because the reports
+    // come from arbiters across the chip and the lock flag reached the
+    // word's reset from there. A status read two cycles old is still
+    // current for the host.
+    logic       locked_local, inverted_local;
+    logic [1:0] id_local, rotation_local;
+    logic [3:0] mfc_local;
+
+    always_ff @(posedge clk)
+      {locked_local, id_local, inverted_local, rotation_local, mfc_local}
+        <= {latest_report[lane].locked, latest_report[lane].id, latest_report[lane].inverted,
+            latest_report[lane].rotation, latest_report[lane].mfc};
+
     always_ff @(posedge clk) begin
       logic [31:0] value;
       value = '0;
-      if (latest_report[lane].locked) begin
+      if (locked_local) begin
         value[LANE_STATUS_LOCKED_LSB]                             = 1'b1;
-        value[LANE_STATUS_ID_LSB +: LANE_STATUS_ID_WIDTH]             = latest_report[lane].id;
-        value[LANE_STATUS_INVERTED_LSB]                           = latest_report[lane].inverted;
-        value[LANE_STATUS_ROTATION_LSB +: LANE_STATUS_ROTATION_WIDTH] = latest_report[lane].rotation;
-        value[LANE_STATUS_MFC_LSB +: LANE_STATUS_MFC_WIDTH]           = latest_report[lane].mfc;
+        value[LANE_STATUS_ID_LSB +: LANE_STATUS_ID_WIDTH]             = id_local;
+        value[LANE_STATUS_INVERTED_LSB]                           = inverted_local;
+        value[LANE_STATUS_ROTATION_LSB +: LANE_STATUS_ROTATION_WIDTH] = rotation_local;
+        value[LANE_STATUS_MFC_LSB +: LANE_STATUS_MFC_WIDTH]           = mfc_local;
       end
       value[LANE_STATUS_OVERFLOW_LSB]  = sticky[lane][0];
       value[LANE_STATUS_MISMATCH_LSB]  = sticky[lane][1];

@@ -194,18 +194,21 @@ module tineola_core
   for (genvar s = 0; s < SUBCARRIERS; s++) begin : g_subcarrier
 
     // Synchronize the link reset into one copy for the subcarrier's shared
-    // logic, one per lane and one per lane's delay trim, all released on the
-    // same edge.
+    // logic, one per lane and one per lane's delay trim, and one each for the
+    // write address and the skew buffer's write side, which sit in different
+    // regions, all released on the same edge.
     logic                    link_rst;
     logic [LANES_PER_SC-1:0] lane_rst;
     logic [LANES_PER_SC-1:0] delay_rst;
+    logic                    address_rst;
+    logic                    buffer_rst;
     logic                    link_config_rst;
     logic [LANES_PER_SC-1:0] counter_rst;
 
-    reset_sync #(.COPIES(2 * LANES_PER_SC + 1)) u_link_reset (
+    reset_sync #(.COPIES(2 * LANES_PER_SC + 3)) u_link_reset (
       .clk     (link_clk[s]),
       .rst_in  (link_reset_request[s] || pin_reset),
-      .rst_out ({delay_rst, lane_rst, link_rst})
+      .rst_out ({buffer_rst, address_rst, delay_rst, lane_rst, link_rst})
     );
 
     // Give each lane's counters a copy of their own, because one copy for
@@ -295,7 +298,7 @@ module tineola_core
 
     link_subcarrier u_link (
       .clk            (link_clk[s]),
-      .rst            (link_rst),
+      .rst            (address_rst),
       .lane_rst       (lane_rst),
       .delay_rst      (delay_rst),
       .word           (link_word[4*s +: 4]),
@@ -334,7 +337,7 @@ module tineola_core
 
     skew_buffer u_buffer (
       .write_clk     (link_clk[s]),
-      .write_rst     (link_rst),
+      .write_rst     (buffer_rst),
       .write_address (write_address),
       .write_word    (write_word),
       .link_epoch    (link_epoch),
