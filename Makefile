@@ -183,7 +183,10 @@ pack: synth
 
 # Place and route of one grade and seed
 GRADE ?= 8
-SEED ?= 2
+# Committed seed of each grade
+SEED_8 ?= 2
+SEED_7 ?= 1
+SEED ?= $(SEED_$(GRADE))
 FLOORPLAN ?= flow/floorplan.py
 PNR_DIR = $(BUILD)/pnr/g$(GRADE)_s$(SEED)
 
@@ -258,7 +261,7 @@ ci: $(BUILD)/.exists
 
 # Release from a clean checkout
 release: $(BUILD)/.exists
-	MAKE="$(MAKE)" BUILD="$(BUILD)" SEED="$(SEED)" flow/release.sh
+	MAKE="$(MAKE)" BUILD="$(BUILD)" SEED_8="$(SEED_8)" SEED_7="$(SEED_7)" flow/release.sh
 
 # Both grades, every seed side by side
 GRADES ?= 8 7
@@ -274,11 +277,10 @@ pnr-grades: synth
 
 # Seed tables of both grades from runs already made
 pnr-summaries: $(BUILD)/.exists
-	status=0; for g in $(GRADES); do \
-	  $(PYTHON) scripts/timing_summary.py --title "Grade $$g, seeds $(SEEDS)" \
-	    --seeds $(foreach s,$(SEEDS),$(BUILD)/pnr/g$$g\_s$(s)) --committed $(BUILD)/pnr/g$$g\_s$(SEED) \
-	    --markdown $(BUILD)/pnr/g$$g\_seeds.md || status=1; \
-	done; exit $$status
+	status=0; $(foreach g,$(GRADES), \
+	  $(PYTHON) scripts/timing_summary.py --title "Grade $(g), seeds $(SEEDS)" \
+	    --seeds $(foreach s,$(SEEDS),$(BUILD)/pnr/g$(g)_s$(s)) --committed $(BUILD)/pnr/g$(g)_s$(SEED_$(g)) \
+	    --markdown $(BUILD)/pnr/g$(g)_seeds.md || status=1;) exit $$status
 
 # Release checks of the routed design
 .PHONY: crossings io-budget

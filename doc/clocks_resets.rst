@@ -220,9 +220,12 @@ needs no running clock to assert. The core synchronizes each request into its
 domain.
 
 A ``reset_sync`` can build its last stage several times (``COPIES``), so that
-each unit gets its own driver. The link reset of a subcarrier has nine
-copies: one for its shared logic, one per lane for the tracker and one per
-lane for the delay trim. The request reaches only the first two stages.
+each unit gets its own driver. The link reset of a subcarrier has eleven
+copies: one for its shared logic, one per lane for the tracker, one per lane
+for the delay trim, one for the write address and one for the skew buffer's
+write side. The configuration reset of a subcarrier's link domain has five,
+one for the link host and one per lane's counters. The request reaches only
+the first two stages.
 Every copy takes its asynchronous reset from the second stage, so it is
 asserted one clock-to-output and one route after the chain, with no running
 clock, and it is released on the third edge like the chain. The route from

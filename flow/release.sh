@@ -3,7 +3,10 @@
 
 set -u -o pipefail
 build=${BUILD:-build}
-seed=${SEED:-2}
+# committed seed of each grade
+seed_8=${SEED_8:-2}
+seed_7=${SEED_7:-1}
+seeds=(--seed-8 "$seed_8" --seed-7 "$seed_7")
 folder=$build/release
 start=$(date +%s)
 
@@ -26,19 +29,19 @@ echo "=== release: commit $commit"
 # Stop at once when the disk cannot hold what the steps write.
 # RELEASE_DISK_GB replaces the planned figure, and RELEASE_PLAN_ONLY=1 stops
 # after showing the plan.
-python3 flow/release_plan.py check-disk --build "$build" --seed "$seed" ${RELEASE_DISK_GB:+--disk-gb "$RELEASE_DISK_GB"} || {
+python3 flow/release_plan.py check-disk --build "$build" "${seeds[@]}" ${RELEASE_DISK_GB:+--disk-gb "$RELEASE_DISK_GB"} || {
   echo "release: stopped, not enough free disk" >&2
   exit 1
 }
 if [ "${RELEASE_PLAN_ONLY:-0}" = 1 ]; then
-  python3 flow/release_plan.py plan --build "$build" --seed "$seed"
+  python3 flow/release_plan.py plan --build "$build" "${seeds[@]}"
   exit 0
 fi
 
 # Run every step side by side within the cores and memory of the plan, each
 # under /usr/bin/time, and remove the bulky intermediate files at the end
 failed=""
-python3 flow/release_plan.py run --build "$build" --seed "$seed" || failed="steps (see $folder/steps.md)"
+python3 flow/release_plan.py run --build "$build" "${seeds[@]}" || failed="steps (see $folder/steps.md)"
 
 # Gather the figures
 {
@@ -48,9 +51,9 @@ python3 flow/release_plan.py run --build "$build" --seed "$seed" || failed="step
       "$build"/coverage/summary.md \
       "$build"/full_length/summary.md "$build"/pnr/g8_seeds.md "$build"/pnr/g7_seeds.md \
       "$build"/pnr/g8_s*/summary.md "$build"/pnr/g7_s*/summary.md \
-      "$build"/pnr/g8_s"$seed"/crossings.md "$build"/pnr/g8_s"$seed"/io_budget.md \
-      "$build"/pnr/g7_s"$seed"/crossings.md "$build"/pnr/g7_s"$seed"/io_budget.md \
-      "$build"/pnr/g8_s"$seed"/reset_reach.txt "$build"/pnr/g7_s"$seed"/reset_reach.txt; do
+      "$build"/pnr/g8_s"$seed_8"/crossings.md "$build"/pnr/g8_s"$seed_8"/io_budget.md \
+      "$build"/pnr/g7_s"$seed_7"/crossings.md "$build"/pnr/g7_s"$seed_7"/io_budget.md \
+      "$build"/pnr/g8_s"$seed_8"/reset_reach.txt "$build"/pnr/g7_s"$seed_7"/reset_reach.txt; do
     if [ -f "$file" ]; then cat "$file"; echo; else echo "MISSING: $file"; echo; failed="${failed:+$failed, }missing $file"; fi
   done
   echo "## Eye training cases and release planted rows"
@@ -69,6 +72,8 @@ python3 flow/release_plan.py run --build "$build" --seed "$seed" || failed="step
   echo "| Grade | Seed | Bitstream SHA-256 |"
   echo "|---|---|---|"
   for grade in 8 7; do
+    seed_name=seed_$grade
+    seed=${!seed_name}
     bitstream="$build/bit/g$grade/tineola.bit"
     if [ -f "$bitstream" ]; then
       echo "| $grade | $seed | $(sha256sum "$bitstream" | cut -d' ' -f1) |"
@@ -97,6 +102,8 @@ python3 flow/release_plan.py run --build "$build" --seed "$seed" || failed="step
 # Both grades are bars of this release, on the same netlist
 timing=""
 for grade in 8 7; do
+  seed_name=seed_$grade
+  seed=${!seed_name}
   if grep -q "timing_summary: PASS" <(python3 scripts/timing_summary.py \
       --seeds $(for s in 1 2 3 4; do echo "$build/pnr/g${grade}_s$s"; done) \
       --committed "$build/pnr/g${grade}_s$seed" 2>&1); then

@@ -49,7 +49,7 @@ def step(name, command, cores, memory, disk, minutes, basis, after=(), timeout=N
             "timeout": timeout or int(max(1800, minutes * 60 * 2))}
 
 
-def release_steps(build, seed):
+def release_steps(build, seeds):
     """The steps of a release in the order they are started when cores and memory allow."""
     make = [os.environ.get("MAKE", "make"), "--no-print-directory"]
     training = training_cases()
@@ -81,11 +81,12 @@ def release_steps(build, seed):
     ]
     for grade in GRADES:
         for target in ("bit", "crossings", "io-budget", "reset-reach"):
-            steps.append(step(f"{target}-g{grade}", make + [target, f"GRADE={grade}", f"SEED={seed}"],
+            steps.append(step(f"{target}-g{grade}", make + [target, f"GRADE={grade}", f"SEED={seeds[grade]}"],
                               1, 1.5, 0.05, 1, "measured: 0.34 to 0.88 GB, 6 to 30 s",
-                              after=[f"pnr-g{grade}-s{seed}"]))
+                              after=[f"pnr-g{grade}-s{seeds[grade]}"]))
     steps += [
-        step("pnr-summaries", make + ["pnr-summaries", f"SEED={seed}"], 1, 0.5, 0.01, 1, "estimated",
+        step("pnr-summaries", make + ["pnr-summaries"] + [f"SEED_{grade}={seeds[grade]}" for grade in GRADES],
+             1, 0.5, 0.01, 1, "estimated",
              after=[f"pnr-g{grade}-s{number}" for grade in GRADES for number in SEEDS], timing=True),
         step("mutants-release", make + ["mutants-release"], 6, 4.0, 1.0, 12,
              "measured: 0.65 GB a build, 190 MB a row, 832 s under load", timeout=7200),
@@ -364,13 +365,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("action", choices=("plan", "check-disk", "run", "clean"))
     parser.add_argument("--build", default="build")
-    parser.add_argument("--seed", type=int, default=2, help="committed seed")
+    parser.add_argument("--seed-8", type=int, default=2, help="committed seed of grade 8")
+    parser.add_argument("--seed-7", type=int, default=1, help="committed seed of grade 7")
     parser.add_argument("--steps", type=Path, help="JSON list of steps in place of the release's own")
     parser.add_argument("--disk-gb", type=float, help="free disk to ask for in place of the planned figure")
     args = parser.parse_args()
     if args.action == "clean":
         return clean(args.build)
-    steps = json.loads(args.steps.read_text()) if args.steps else release_steps(args.build, args.seed)
+    steps = json.loads(args.steps.read_text()) if args.steps else release_steps(args.build, {8: args.seed_8, 7: args.seed_7})
     for entry in steps:
         entry.setdefault("after", [])
         entry.setdefault("timing", False)

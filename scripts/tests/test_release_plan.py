@@ -18,7 +18,7 @@ def plan(*arguments, environment=None):
 
 
 def test_release_keeps_every_step():
-    commands = [" ".join(entry["command"]) for entry in release_plan.release_steps("build", 1)]
+    commands = [" ".join(entry["command"]) for entry in release_plan.release_steps("build", {8: 2, 7: 1})]
     for target in ("synth", "sim-training", "fold-equivalence", "ci", "mutants-release", "synth-units",
                    "netlist-smoke", "four-state", "full-length", "model", "pnr-summaries"):
         assert any(f" {target}" in command for command in commands), target
@@ -30,7 +30,7 @@ def test_release_keeps_every_step():
 
 
 def test_plan_fits_the_machine():
-    steps = release_plan.release_steps("build", 1)
+    steps = release_plan.release_steps("build", {8: 2, 7: 1})
     release_plan.check_plan(steps)
     start, end, cores, memory = release_plan.simulate(steps)
     assert cores <= release_plan.CORES and memory <= release_plan.MEMORY_GB

@@ -25,6 +25,48 @@ reaches the registers over SPI.
 Figures below name the commit and the run that made them. Runs outside CI
 are recorded under `runs/`.
 
+### Lane map and move flag
+
+Two RTL faults of release 4.1 let payload leave the bus wrong with
+`out_err` clear, and both are mended. A relock in lock to another polarity
+or ID kept the lane map loaded at commit, so the crossbar went on sending
+the lane's slot wrong. Every marker word now carries the locked ID and
+polarity in place of its symbol, and a subcarrier squelches at a released
+marker that differs from its lane map and recommits with the new map
+(specification, Squelch and recommit). A walk that crossed a bit transition
+and back between two sync words shifted one frame's payload with both
+markers at the old alignment. The tracker now marks every move of the
+lane's delay, and the marker that ends a frame in which the delay moved
+carries a move flag that sets `out_err` (specification, Skew buffer write
+and Input delay). New cases `relock_polarity` and `walk_return` fail on the
+RTL before the mends (`562cfe3`) and pass on it after. The image was
+synthesized, placed and routed again from the changed RTL, with three
+further changes for timing found in those runs: a register of each skew
+buffer's write-active level beside its arbiter, reset copies of their own
+for each lane's counters, the write address and the skew buffer's write
+side, and the latest reports registered on arrival at the register file
+(runs 16 to 18 of `runs/pnr/README.md`). No ECO or patch of a routed design
+was made, so none is kept. No seed met every clock on both grades, so the
+committed seed is now per grade: seed 1 on grade 7 and seed 2 on grade 8
+(`SEED_7` and `SEED_8` in the Makefile). Pins, banks, I/O standards, clock
+rates and `DEVICE_ID` (`0x7D5E0401`) are those of release 4.1. The RTL and
+flow are those of `50eef70`, and later commits change only tests, records
+and documents, besides the per-grade seed of the flow.
+
+| Check | Result |
+|---|---|
+| Grade 7 timing, committed seed 1 and one other | Seeds 1 and 3 meet every clock with no hold violation, slowest `core_clk` 137.72 MHz (0.431 ns) on seed 1 and `out_clk` 145.50 MHz (0.269 ns) on seed 3. Seeds 2 and 4 were still in nextpnr's strict legalisation when stopped after 62 minutes (known issue 31). `50eef70`, run 18 |
+| Grade 8 timing, committed seed 2 and one other | Seeds 2 and 4 meet every clock with no hold violation, `core_clk` 163.16 and 163.61 MHz. Seed 3 misses `out_clk` (131.16 MHz) on the out reset copy, and seed 1 did not leave legalisation in 62 minutes. `50eef70`, run 18 |
+| Routed checks of the committed seeds | 386 crossings within their bounds on each grade, smallest margins 1.634 ns (grade 7) and 1.729 ns (grade 8), delay control routes 3.557 and 3.112 ns against 7.998 ns, 23 I/O budget margins positive (smallest 0.217 ns), reset reach passed. `50eef70`, run 18 |
+| Bitstreams | Grade 7 seed 1 SHA-256 `bbe34f54bc3c8324364bd690655b73f1cfb3c14eb3898ba8de9fc026f544d0a6`, grade 8 seed 2 `80308e09793a15afc7123fc86f1ff1a4c6c962608c987ac06e415a1672778c43`, not kept. Yosys 0.69, nextpnr 0.11.1, Trellis 1.4, Verilator 5.046 |
+| Four-state run and netlist smoke test | Passed at `50eef70`: no unknown control output after reset (47,683 samples), `smoke` bit-exact on the synthesized netlist |
+| Testbench cases | 49 of 49 CI cases pass at `50eef70` (`python3 tb/run_cases.py`), `relock_polarity` and `walk_return` among them. Of the training cases at `50eef70`, TRAINING_RESULT |
+| Unit testbenches | `make unit` passes at `50eef70`: marker ID, polarity and move-flag window in the tracker bench, one `stepped` pulse per move in the delay bench, the squelch at a differing marker and `out_err` from the move flag in the core bench |
+| Planted rows | m029 (no squelch at a marker that differs from the map) and m030 (move flag left out of `out_err`) caught by `relock_polarity` and `walk_return`; 25 of 25 CI rows caught in a CI run of the work tree at `ffecd2e` |
+| Units out of context, grade 7 | Link subcarrier 177.15, 181.79, 186.12 and 191.64 MHz on seeds 1 to 4 (167), core subcarrier 206.70 to 214.18 MHz (173), host interface 176.27 MHz on seed 1 (173), `link_host` 215.15 and 242.78 MHz on seed 1 (173 and 167), all at `50eef70` (`runs/ooc/`) |
+| CI | CI_RESULT |
+| Resources | 35,584 LUT4, 5,558 CCU2C, 60,755 flip-flops, 136 DP16KD, 16 DELAYF at `50eef70` |
+
 ### Release 4.1
 
 Release 4.1 moves every host procedure of the programming guide into one C
@@ -353,7 +395,7 @@ over 28 rows (8.11 ns).
 | Lock within eight frames in 99.9% of acquisitions at 3e-2 | 8,000 of 8,000 cold starts, one-sided 95% lower bound 99.963% | `623e9f1`, `runs/statistics/README.md` |
 | Relock within eight frames of a returning clock | 8,000 of 8,000, lower bound 99.963%, worst trial 7.69 frames, and 7.80 frames with the delay walk charged | `623e9f1` and `f522658`, `runs/statistics/README.md` |
 | No squelch from line errors in lock | 0 squelches, losses and false slips in 1e7 locked lane-frames | `623e9f1`, `runs/statistics/README.md` |
-| RTL matches the model bit for bit on short frames with skew, swaps, inversions, slips, lost clocks, each reset alone, drifting clocks and cut SPI transfers | 47 of 47 testbench cases of the coverage run pass, the walk cases of the input delay and four driver cases among them | `32e9e85`, `make coverage` in CI of the release run |
+| RTL matches the model bit for bit on short frames with skew, swaps, inversions, slips, lost clocks, each reset alone, drifting clocks and cut SPI transfers | 49 of 49 testbench cases pass, the walk cases of the input delay, a relock in lock to another polarity and ID, a walk across a transition and back inside one frame, and four driver cases among them | `50eef70`, `python3 tb/run_cases.py`, and CI of the final commit (see Lane map and move flag) |
 | Eye training against the RTL through the host driver: own offset on every lane, an edge-aligned front end, unequal edge offsets, centred front ends, line errors, core resets, interrupts and a dead lane, bit-exact after training | 7 of 7 training cases and `driver_counters` pass, every lane inside its window and on its expected rule | `32e9e85`, `make sim-training` in the release run |
 | A DELAYF with its load value in front of every IDDRX2F, control and flag routes within one `link_clk` period on both grades | 16 of 16 lanes, 11 taps, worst control route 3.815 ns against 7.998 ns | `43decc1`, `make io-budget` and `make crossings` in the release run |
 | Register map from one source, generated files checked in CI, C header built as C99 and C++ with warnings as errors | `make regmap-check` passes, and fails on a hand edit of a generated file | `a1992f3`, `.ci/run`, `runs/ci/README.md` |
@@ -361,19 +403,19 @@ over 28 rows (8.11 ns).
 | RTL matches the model bit for bit at 3e-2 on every lane with the shipped `QUALIFY_TIME`, thresholds and `SKEW_LIMIT`, in both modes: cold start, slips, a lost clock and a dead lane relocking within 8 frames of their return, mode changes each way, a line in the other length each way | 6 of 6 `ber_` cases pass, relock 2.98 to 3.98 frames after a return, mode changes timed at 2.60 and 2.74 frames against 8 | `c548788`, `make coverage` in the release run |
 | 4,096-symbol mode at 3e-2: false lock, lock and relock within eight frames, no squelch in lock | 3.8e-9, 8,000 of 8,000 (worst 7.03 frames), 8,000 of 8,000 relocks (worst 7.60 frames with `QUALIFY_TIME` 400, 7.76 with the delay walk charged), 0 squelches in 1e7 lane-frames | `b811691` and `f522658`, `runs/statistics/README.md` |
 | Each reset alone in mid-traffic, with an access in the first core cycle after it | Cases `reset_pin`, `reset_core`, `reset_out`, `reset_link`, `reset_lane` pass | `620f1ef`, `make sim` in the release run |
-| Planted bugs caught | 23 of 23 CI rows (`make mutants`) and 2 of 2 release rows (`make mutants-release`) with a passing baseline, m023 listed as missed | `32e9e85`, release run |
+| Planted bugs caught | 25 of 25 CI rows (`make mutants`), m029 and m030 of the lane map and move flag among them; 2 of 2 release rows (`make mutants-release`) at `32e9e85`, m023 listed as missed | CI of the work tree at `ffecd2e`, release run of `32e9e85` |
 | CI passes from a clean clone with an empty home folder, within 15 minutes | 812 s at `a1992f3` and 739 s at `2d564bb`, every step passed, on a loaded machine, with the three training cases left out (known issue 24) | `a1992f3` and `2d564bb`, `.ci/run`, `runs/ci/README.md` |
 | Commit protocol model-checked | Both Murphi models pass, and both planted faults of the out reset rule give their counterexamples, 168 s | `32e9e85`, `make model` in the release run |
 | Every port on its pin, bank and I/O standard | Constraint audit passes, 25 bad inputs fail it | `620f1ef`, `make audit` in the release run |
 | Line coverage of at least 90% | 99.7% over 47 cases | `32e9e85`, `make coverage` in CI of the release run |
 | Bus payload at the stated rates | 7.9391 Gb/s at +200 ppm in the 6,144-symbol mode and 7.9078 Gb/s in the 4,096-symbol mode, the same at 3e-2 on every lane, no overflow, squelch, lost or repeated beat | `32e9e85`, `make full-length` in the release run, `runs/release/README.md` |
-| No unknown control output after reset in a four-state run | 3 frames per subcarrier, no unknown sample after reset | `32e9e85`, `make four-state` in the release run |
-| Grade 7 timing on the committed seed and one other, hold included, same pins and rates, one netlist for both modes, with the delay elements | Seeds 2 (committed) and 4 meet every clock, `core_clk` 135.01 and 132.91 MHz. Seeds 1 and 3 miss (known issue 31) | `32e9e85`, `make release`, `runs/release/README.md` |
-| Grade 8 timing on the same netlist, committed seed and one other | Seeds 2 (committed) and 3 meet every clock, `core_clk` 147.89 and 163.59 MHz. Seeds 1 and 4 miss (known issue 31) | `32e9e85`, `make release`, `runs/release/README.md` |
+| No unknown control output after reset in a four-state run | 3 frames per subcarrier, no unknown sample after reset | `50eef70`, `make four-state` |
+| Grade 7 timing on the committed seed and one other, hold included, same pins and rates, one netlist for both modes, with the delay elements | Seeds 1 (committed) and 3 meet every clock, `core_clk` 137.72 and 145.01 MHz. Seeds 2 and 4 did not leave legalisation (known issue 31) | `50eef70`, `make pnr-grades`, run 18 of `runs/pnr/README.md` |
+| Grade 8 timing on the same netlist, committed seed and one other | Seeds 2 (committed) and 4 meet every clock, `core_clk` 163.16 and 163.61 MHz. Seed 3 misses `out_clk` and seed 1 did not leave legalisation (known issue 31) | `50eef70`, `make pnr-grades`, run 18 of `runs/pnr/README.md` |
 | Fold of the flip-flop controls proved on the synthesized units | 84,858 of 84,858 equivalence points, a planted difference fails it | `32e9e85`, `make fold-equivalence` in the release run |
 | Release 1.0: grade 8 timing on the committed seed and one other, hold included | Seeds 1, 2 and 4 meet every clock, `core_clk` at 141.18, 145.88 and 151.72 MHz | `620f1ef`, `make release`, `runs/release/README.md` |
-| Clock crossings and external interface budgets on the routed design | Every crossing within its bound, the delay status, control and flag among them, and every budget margin positive, both placement rules included, on both grades | `32e9e85` seed 2, `make crossings` and `make io-budget` on the release run's routed designs |
-| Units timed alone a third above their clock on grade 7 | Lowest of seeds 1 to 4: core subcarrier 203.58 MHz (target 173), host interface 179.37 MHz (173), `link_host` 242.90 MHz in `core_clk` (173) and 204.62 MHz in `link_clk` (167), output path 245.70 MHz in `core_clk` (173) and 234.03 MHz in `out_clk` (187), all at `585d393`; link subcarrier 187.48 MHz (167) at `afebf8c` (known issue 3) | `585d393` and `afebf8c`, `runs/ooc/core/README.md`, `runs/ooc/link/README.md` |
+| Clock crossings and external interface budgets on the routed design | Every crossing within its bound (386 on each grade, smallest margin 1.634 ns), the delay status, control and flag among them, and every budget margin positive, both placement rules included, on both grades | `50eef70` grade 7 seed 1 and grade 8 seed 2, `make crossings` and `make io-budget`, run 18 of `runs/pnr/README.md` |
+| Units timed alone a third above their clock on grade 7 | Lowest of seeds 1 to 4: core subcarrier 206.70 MHz (target 173) and link subcarrier 177.15 MHz (167) at `50eef70`; host interface 176.27 MHz (173) and `link_host` 215.15 MHz in `core_clk` (173) and 242.78 MHz in `link_clk` (167) on seed 1 only at `50eef70`; output path 245.70 MHz in `core_clk` (173) and 234.03 MHz in `out_clk` (187) at `585d393` (known issue 3) | `50eef70` and `585d393`, `runs/ooc/core/README.md`, `runs/ooc/link/README.md` |
 | Tracker rules of the 4,096-symbol mode in the link unit testbench | Successor rule, report generation and the hold for the first configuration set, each seen failing on planted faults | `da7841e`, `make unit` in the release run |
 | Reset route of the counter crossing gone from the routed design | No `host_rst` copy reaches a load enable within four logic levels on either grade, and the netlist of `c1719b9` fails the check with 92 pins | `43decc1`, `make reset-reach` in the release run, run 13 of `runs/pnr/README.md` |
 | Every cell of the netlist checked for subcarrier isolation | 0 unattributed cells, a planted cross feed fails the check | `43decc1`, `make isolation` in the release run |
@@ -729,24 +771,42 @@ over 28 rows (8.11 ns).
     `tineola_train` returns `TINEOLA_PARTIAL` with the `untrained` mask when
     a lane such as a dead one is left at target 0, and the testbench
     requires that code and mask where the case expects a dead lane.
-31. **Full-image timing on two of four seeds.** In the release run of
-    `32e9e85` each grade met every clock on two of its four seeds (grade 7
-    seeds 2 and 4, grade 8 seeds 2 and 3). Grade 7 seed 1 missed `core_clk`
-    (125.20 MHz) and seed 3 `link_clk[2]` (123.76 MHz), grade 8 seed 4 missed
-    both (124.56 and 116.78 MHz), and grade 8 seed 1 was still routing with
-    about 990 overused wires when its 90-minute time-out stopped it. Each
-    failing path is one long route across the device: the link
-    configuration reset and the link reset of subcarrier 2 to trim
-    flip-flops beside its pins (6.3 to 7.3 ns of routing), and the
-    synchronized `active` level of subcarrier 3's skew buffer into its core
-    logic (4.3 to 5.7 ns). The link subcarrier's restructure added about
-    1,500 flip-flops, and the placer's flip-flop group starts at 72.15%
-    against its target of 70%. The committed seed moved from 1 to 2 after
-    the run, and its bitstreams and routed checks were made from the run's
-    routed designs, not by `make release` itself. The fix, a reset copy
-    beside each subcarrier's trim flip-flops and a register on the core
-    side of `active`, was not made or run (`runs/release/README.md`, Release
-    4.1 run).
+31. **Full-image timing on two of four seeds.** At `50eef70` each grade
+    met every clock on two of its four seeds (grade 7 seeds 1 and 3, grade
+    8 seeds 2 and 4), and no seed met both grades, so the committed seed is
+    per grade (run 18 of `runs/pnr/README.md`). Grade 8 seed 3 missed
+    `out_clk` (131.16 MHz) on the one out reset copy, routed 7.62 ns into the
+    load enable of a lane map crossing, which also missed grade 7 seed 1 of
+    run 17; the out reset still has one copy. Grade 7 seeds 2 and 4 and
+    grade 8 seed 1 were still in nextpnr's strict legalisation when they
+    were stopped after 62 minutes, as were four runs of run 17 and three of
+    run 16, so a release with a 90-minute limit per run can lose seeds
+    there. Runs 16 and 17 missed on long routes of levels and resets across
+    regions (the skew buffer's write-active level, the counter and link
+    reset copies, the lock flag into the lane status), which `52d3227` and
+    `50eef70` gave local registers or copies of their own. The remaining
+    misses of run 17 (a delay trim's `loadn` into its pin, a check word
+    crossing into `check_send`) were not changed. The flip-flop group
+    started at 72.15% against the placer's 70% target in the release 4.1
+    run, and each fix moved the limit to another long route. `make release` was not run on
+    `50eef70`, so the seed tables come from `make pnr-grades` in a build
+    folder of its own, and the routed checks and bitstreams from `make`
+    targets on those routed designs.
+
+32. **Lane map and move flag tests.** `relock_polarity` turns lane 7
+    upright from frame 10, to keep the case short, and swaps two lanes of equal skew
+    with one inverted, and `walk_return` sends all-ones symbols over the span
+    that each crossing of its walk can take at the model's timing corners,
+    because the testbench compares every symbol, so only the 167 symbols
+    between the spans are damaged. The model places the move flag's window
+    with a guard of 4 cycles and refuses a case that depends on a move
+    inside it, so the window's edges are checked only by the tracker unit
+    testbench, which observes the window from 33 cycles before the previous
+    marker's write to 3 cycles before this one's. No case has a relock in
+    lock that also slips by one symbol at the same release, and the report
+    of a relock frame reaching the arbiter after its squelch is checked in
+    the model's unit tests only. The training cases and `driver_counters`
+    were run at `50eef70` outside a release (see Lane map and move flag).
 
 ## Building and testing
 
@@ -842,7 +902,8 @@ EBR, PLL and I/O resources. nextpnr lists hold paths only when they fail, so a
 met hold check shows as zero violations. A clock constrained at nextpnr's
 default of 12 MHz counts as unconstrained and fails.
 
-The committed seed is `SEED` in the Makefile. `pnr-seeds` passes when the
+The committed seed of each grade is `SEED_8` and `SEED_7` in the Makefile,
+and `SEED` defaults to that of `GRADE`. `pnr-seeds` passes when the
 committed seed and at least one other seed meet every clock. Set `PNR_JOBS`
 to run fewer seeds at once.
 

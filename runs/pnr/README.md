@@ -809,3 +809,133 @@ check bounds their routes (3.548 and 3.263 ns against 7.998 ns above).
 Not checked in this run: seeds 3 and 4, `make io-budget`, `make
 reset-reach` and the bitstreams. The pictures `run15_g7_s1.png` and
 `run15_g8_s1.png` show seed 1 of `f29d926` on each grade.
+
+## Run 16: lane map and move flag
+
+Run 16 places commit `b12dc71`, which carries the lane ID, polarity and
+move flag in every marker word, squelches at a marker that differs from the
+lane map and flags every frame in which a lane's delay moved. The netlist
+has 35,607 LUT4, 5,558 CCU2C and 60,567 flip-flops (35,282, 5,510 and
+60,343 at `32e9e85`). Seeds 2 to 4 of both grades ran side by side with
+`make pnr-grades SEEDS="2 3 4"`.
+
+| Clock, MHz | g7 s2 | g8 s3 |
+|---|---|---|
+| `core_clk` (130.01) | 119.93 | 105.64 |
+| `link_clk[0]` (125.03) | 145.29 | 164.37 |
+| `link_clk[1]` | 112.50 | 178.60 |
+| `link_clk[2]` | 144.72 | 154.20 |
+| `link_clk[3]` | 153.28 | 179.31 |
+| `out_clk` (140.02) | 169.69 | 195.58 |
+| `ref_clk` (25) | 94.17 | 112.01 |
+| Hold violations | 0 | 0 |
+
+Grade 7 seed 4 and grade 8 seeds 2 and 4 were still in the static placer's
+strict legalisation (`Strict legalising 71132 cells...`), and grade 7 seed
+3 was still routing, when they were stopped after 88 minutes, because run
+17 had replaced their netlist. Both finished designs
+miss `core_clk` on the level of the skew buffer's write side, which the
+synchronizer beside the buffer drove through one LUT into the clear of the
+arbiter's latest reports:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_core.g_subcarrier[2].u_buffer.u_active_sync.held_TRELLIS_FF_LSR.Q
+Info:    routing  5.98  6.38 Net u_core.g_subcarrier[2].u_buffer.u_active_sync.held_TRELLIS_FF_LSR_Q[3] (30,18) -> (97,87)
+Info:    routing  2.62  9.18 Net u_core.g_subcarrier[2].u_buffer.u_active_sync.held_TRELLIS_FF_LSR_Q_LUT4_D_2_Z (97,87) -> (80,55)
+Info:      setup  0.29  9.47 Source u_core.g_subcarrier[2].u_core.u_arbiter.latest_report_TRELLIS_FF_Q_13.LSR
+```
+
+Grade 7 seed 2 also misses `link_clk[1]` on the one copy of
+`link_config_rst`, routed 8.07 ns from (97,85) to the latched counters at
+(11,8). Commit `52d3227` registers the level inside each subcarrier's core
+side, gives each lane's counters a copy of `link_config_rst` held beside
+them by the floorplan, and clears the move flag at a new frame length, a
+fault found by the tracker unit testbench. The picture `run16_g7_s2.png` shows grade 7 seed 2.
+
+## Run 17: write-active level and counter reset copies
+
+Run 17 places `52d3227` (35,673 LUT4, 5,558 CCU2C, 60,587 flip-flops) on
+seeds 1 to 4 of both grades, in the same way.
+
+| Clock, MHz | g7 s1 | g7 s3 | g7 s4 | g8 s3 |
+|---|---|---|---|---|
+| `core_clk` (130.01) | 109.36 | 137.99 | 99.01 | 142.49 |
+| `link_clk[0]` (125.03) | 143.12 | 161.52 | 142.03 | 179.28 |
+| `link_clk[1]` | 153.49 | 161.71 | 159.95 | 178.19 |
+| `link_clk[2]` | 147.04 | 110.85 | 169.20 | 141.22 |
+| `link_clk[3]` | 117.27 | 111.96 | 107.17 | 183.45 |
+| `out_clk` (140.02) | 134.10 | 174.13 | 137.29 | 198.89 |
+| `ref_clk` (25) | 103.32 | 105.31 | 113.93 | 117.98 |
+| Hold violations | 0 | 0 | 0 | 0 |
+
+Grade 8 seed 3 meets every clock. Grade 7 seed 2 and grade 8 seeds 1, 2
+and 4 stayed in strict legalisation for 27 to 54 minutes and were stopped.
+No path of run 16 returns. Every grade 7 miss is again one long route of a
+level or a reset, each on another net:
+
+| Seed | Clock | Path | Delay (ns) |
+|---|---|---|---|
+| g7 s1 | `link_clk[3]` | shared link reset copy into `write_address` | 8.53 |
+| g7 s1 | `core_clk` | `length_change` into the clear of `latest_report` | 9.14 |
+| g7 s1 | `out_clk` | out reset copy into the enable of a lane map crossing | 7.46 |
+| g7 s3 | `link_clk[3]` | `loadn` of a delay trim into its pin | 8.93 |
+| g7 s3 | `link_clk[2]` | check word crossing request into `check_send` | 9.02 |
+| g7 s4 | `core_clk` | `latest_report` lock flag into the reset of a lane status word | 10.10 |
+| g7 s4 | `link_clk[3]` | shared link reset copy into `write_address` | 9.33 |
+
+Commit `50eef70` gives the write address and the skew buffer's write side
+link reset copies of their own, each held in its region, and registers the
+reported fields on arrival at the register file, so that neither the
+shared copy nor the lock flag crosses the chip into a reset. The delay
+control, check word and out reset routes are left as they are. The
+picture `run17_g7_s4.png` shows grade 7 seed 4.
+
+## Run 18: write address, buffer and report copies
+
+Run 18 places `50eef70` (35,584 LUT4, 5,558 CCU2C, 60,755 flip-flops) on
+seeds 1 to 4 of both grades with `make pnr-grades`, eight nextpnr
+processes side by side beside the training cases. The routed runs took 20
+to 25 minutes.
+
+| Clock, MHz (slack, ns) | g7 s1 | g7 s3 | g8 s2 | g8 s3 | g8 s4 |
+|---|---|---|---|---|---|
+| `core_clk` (130.01) | 137.72 (0.431) | 145.01 (0.796) | 163.16 (1.563) | 131.87 (0.109) | 163.61 (1.580) |
+| `link_clk[0]` (125.03) | 140.45 (0.878) | 148.06 (1.244) | 187.09 (2.653) | 169.95 (2.114) | 184.67 (2.583) |
+| `link_clk[1]` | 143.51 (1.030) | 151.84 (1.412) | 168.58 (2.066) | 202.68 (3.064) | 155.62 (1.572) |
+| `link_clk[2]` | 137.32 (0.716) | 163.61 (1.886) | 175.72 (2.307) | 182.15 (2.508) | 140.81 (0.896) |
+| `link_clk[3]` | 166.61 (1.996) | 169.55 (2.100) | 172.41 (2.198) | 159.54 (1.730) | 175.81 (2.310) |
+| `out_clk` (140.02) | 164.77 (1.073) | 145.50 (0.269) | 179.60 (1.574) | 131.16 (-0.482) | 194.59 (2.003) |
+| `ref_clk` (25) | 97.40 | 104.46 | 120.24 | 95.65 | 112.52 |
+| Hold violations | 0 | 0 | 0 | 0 | 0 |
+
+Grade 7 seeds 1 and 3 and grade 8 seeds 2 and 4 meet every clock with no
+hold violation. Grade 8 seed 3 misses `out_clk` on the one copy of the out
+reset, routed into the load enable of subcarrier 3's lane map crossing, the
+same net as grade 7 seed 1 of run 17:
+
+```
+| posedge $glbnet$out_clk to posedge $glbnet$out_clk | 7.62 | u_core.u_out_reset.g_copy[0].last_TRELLIS_FF_Q.Q | u_core.u_output.g_map[3].u_map.dst_data_TRELLIS_FF_Q_12.CE |
+```
+
+Grade 7 seeds 2 and 4 and grade 8 seed 1 were still in strict
+legalisation when they were stopped after 62 minutes, as four runs of
+run 17 and three of run 16 were. No seed meets every clock on both grades,
+so the
+committed seed is now per grade (`SEED_7` 1 and `SEED_8` 2 in the
+Makefile), and each grade's other passing seed is the second of its bar.
+The out reset is left with one copy.
+
+The routed checks ran on the committed seed of each grade
+(`make crossings`, `io-budget`, `reset-reach` and `bit` with
+`BUILD=/var/cache/tineola-build/r3`):
+
+| Check | Grade 7 seed 1 | Grade 8 seed 2 |
+|---|---|---|
+| Crossings | 386 within bounds, smallest margin 1.634 ns | 386 within bounds, smallest margin 1.729 ns |
+| Smallest crossing margin at | settling of the tracker report, check word, counter and snapshot crossings | the same |
+| Delay control route | 3.557 ns against 7.998 ns | 3.112 ns against 7.998 ns |
+| I/O budget | 23 margins positive, smallest 0.217 ns (one-zone lane, duty offset not measured) | the same |
+| Reset reach | passed | passed |
+| Bitstream SHA-256 | `bbe34f54bc3c8324364bd690655b73f1cfb3c14eb3898ba8de9fc026f544d0a6` | `80308e09793a15afc7123fc86f1ff1a4c6c962608c987ac06e415a1672778c43` |
+
+The picture `run18_g7_s1.png` shows grade 7 seed 1.

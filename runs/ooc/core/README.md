@@ -12,6 +12,32 @@ once they sit in the full image with longer routes: 173 MHz for `core_clk`
 (125 MHz). Grade 8 must meet these targets, and from release 2.0 grade 7
 must meet them too.
 
+## Grade 7 with the lane map check and the new reset copies
+
+At `50eef70` `core_subcarrier` compares every released marker with the lane
+map and registers the write-active level beside the arbiter,
+`host_interface` registers the reported fields of every lane on arrival at
+the register file, and `link_host` takes one counter reset copy per lane.
+Each was placed and routed with `runs/ooc/core/ooc.sh <unit> 7 <seed>`
+beside the full-size runs.
+
+| Unit | Seed | Clock | Target | MHz | Margin |
+|---|---|---|---|---|---|
+| `core_subcarrier` | 1 | `core_clk` | 173 | 210.04 | 21% |
+| `core_subcarrier` | 2 | `core_clk` | 173 | 209.51 | 21% |
+| `core_subcarrier` | 3 | `core_clk` | 173 | 206.70 | 19% |
+| `core_subcarrier` | 4 | `core_clk` | 173 | 214.18 | 24% |
+| `host_interface` | 1 | `core_clk` | 173 | 176.27 | 1.9% |
+| `link_host` | 1 | `core_clk` | 173 | 215.15 | 24% |
+| `link_host` | 1 | `link_clk` | 167 | 242.78 | 45% |
+
+`core_subcarrier` at `b12dc71`, with the map check and without the local
+level, gave 208.55 and 207.04 MHz on seeds 1 and 2. Every run meets its
+target. `host_interface` keeps 1.9% on seed 1, on the SPI address through
+five LUTs of the read decode into `address_lane_control` (5.67 ns, 4.17 ns
+of it routing), logic that did not change. Seeds 2 to 4 of
+`host_interface` and `link_host` were not run.
+
 ## Grade 7 with the input delay
 
 Release 4.0 changes two core-side units: `host_interface`, whose register

@@ -1,5 +1,41 @@
 # Link subcarrier out-of-context timing
 
+## Grade 7 with the marker's lane map and move flag
+
+The marker word now carries the locked ID, polarity and move flag, and the
+tracker keeps a 32-cycle memory of the lane's delay moves (5,817 LUT4 and
+7,167 flip-flops at `50eef70`, against 5,734 and 7,119 at `afebf8c`). `runs/ooc/link/run_ooc.sh
+7 heap <seed>` ran seeds 1 to 4 side by side at three points.
+
+| Seed | First netlist (MHz) | `b12dc71` (MHz) | `50eef70` (MHz) | Result at `50eef70` |
+|---|---|---|---|---|
+| 1 | 188.11 | 178.09 | 177.15 | met, 6.1% |
+| 2 | 166.47 | 153.09 | 181.79 | met, 8.9% |
+| 3 | 185.70 | 181.26 | 186.12 | met, 11.4% |
+| 4 | 190.33 | 179.24 | 191.64 | met, 14.8% |
+
+The first netlist was the lane map and move flag alone. Its seed 2 missed on
+the stale-lock mask of the early expected-position compare, with lock_set
+routed 2.04 ns across the tracker into the 13-bit compare:
+
+```
+Info:   clk-to-q  0.46  0.46 Source g_lane[2].u_tracker.at_candidate_h_TRELLIS_FF_Q.Q
+Info:      logic  0.21  3.06 Source g_lane[2].u_tracker.lock_set_LUT4_Z.F
+Info:    routing  2.04  5.10 Net g_lane[2].u_tracker.at_lock_g_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_Z_C[3] (31,9) -> (47,19)
+Info:      setup  0.00  6.01 Source g_lane[2].u_tracker.at_lock_g_TRELLIS_FF_Q.DI
+ERROR: Max frequency for clock 'clk': 166.47 MHz (FAIL at 167.00 MHz)
+```
+
+`b12dc71` applies the mask after the compare's register, from a registered
+copy of lock_set, which is the same function a cycle later. Its seed 2
+then missed on a path that neither change touched (`started` through
+`length_restart` and `length_change` into `position_clear`, three LUTs with
+5.45 ns of routing across the unit), and seeds 1, 3 and 4 each ended on
+existing loss, gate and qualify paths of four LUTs with about 4.3 ns of
+routing. `50eef70` adds the clear of the move flag at a new frame length,
+and every seed meets 167 MHz. Grade 8 was not run, and hold is not
+reported out of context.
+
 These runs place and route `link_subcarrier` alone (four frame trackers with
 their metric RAMs and the common write address) on the LFE5U-85F in CABGA554.
 The link clock is 125 MHz, and the target is 167 MHz, a third above it, so that
