@@ -1,3 +1,24 @@
+# CI run of c2961ff
+
+`.ci/run` ran on a clean clone of `c2961ff` with an empty home folder and
+passed in 596 s, beside the last training case and four out-of-context runs
+on the same machine: lint, audit, register map and driver checks, 91 host
+tests, the four unit testbenches (the core bench 36 cases), 624 model and
+script tests, synthesis, isolation and packing, 49 cases bit-exact in the
+coverage run with 99.7% line coverage, and 25 of 25 planted rows caught,
+m029 and m030 of the lane map and move flag among them.
+
+| Step | Finished after (s) |
+|---|---:|
+| driver-test | 24 |
+| unit-core | 120 |
+| unit-link | 178 |
+| unit-host, unit-delay | 197 |
+| model-test | 254 |
+| synth, isolation, pack | 338 |
+| coverage | 388 |
+| mutants | 590 |
+
 # CI run of 9b66c71
 
 `.ci/run` ran on a clean clone of `9b66c71` with an empty home folder on an
