@@ -240,13 +240,14 @@ that end, short of the target you wrote.
 until each reads ``busy`` clear with ``offset`` equal to its target. It
 returns ``TINEOLA_FAILED`` when a walk stopped at an end of the range.
 
-Inside the data eye a move changes nothing. A move whose sample point crosses
-a bit transition shifts the lane's bit stream by one bit. The lane then
-either loses lock and reacquires, which squelches its own subcarrier, or
-takes the new rotation while still locked, and the frames damaged by the
-shift leave with ``out_err``. Either way the subcarrier sends clean frames
-again within the relock budget, and the other subcarriers are not touched.
-You should therefore trim in bring-up or in a maintenance window.
+Inside the data eye a move changes no data, but the frame in which it falls
+leaves with ``out_err``. A move whose sample point crosses a bit transition
+shifts the lane's bit stream by one bit. The lane then either loses lock and
+reacquires, which squelches its own subcarrier, or takes the new rotation
+while still locked, and the frames damaged by the shift leave with
+``out_err``. Either way the subcarrier sends clean frames again within the
+relock budget, and the other subcarriers are not touched. You should therefore
+trim in bring-up or in a maintenance window.
 
 The delay keeps its target through the events of normal operation.
 
@@ -936,7 +937,7 @@ covers the run up to the latest tick. Counter ``k`` of a lane is at
      - Frames in lock
    * - 1
      - ``TINEOLA_COUNTER_SYNC_ERRORS``
-     - Sync word errors at the expected position
+     - Sync word errors at the marker position
    * - 2
      - ``TINEOLA_COUNTER_MISSES``
      - Misses

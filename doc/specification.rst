@@ -209,23 +209,23 @@ reset ``busy`` reads 1. A core reset in the middle of a walk therefore cannot
 leave a stale status, and an access in the first cycle after the reset ends
 reads ``busy`` or the current status.
 
-Inside the data eye a move changes nothing. A move whose sample point crosses
-a bit transition shifts the lane's bit stream by one bit, and the lane is
-taken in another rotation under the rules of Frame tracking. The tracker
-misses its sync word at the old rotation, and it may either lose lock and
-search again or, as in the case ``trim_traffic``, find the new rotation while
-it is still locked. The frames that the shift damages leave with
-``out_err``, and a loss of lock squelches the subcarrier. Every frame in
-which a lane's delay moved ends on a marker with the move flag (see Skew
-buffer write), so it leaves with ``out_err`` whatever the path of the walk,
-also when the walk crosses a transition and back between two sync words
-(case ``walk_return``). A move within the 32 cycles before a marker flags
-the frame after it as well. Only the lane's own
-subcarrier is affected, and it sends clean frames again within 8 frames
-(3.11 frames after the move in ``trim_traffic``). You should therefore trim
-in bring-up or in a maintenance window. The programming
-guide (:doc:`programming_guide`) gives the training procedure that finds each
-lane's eye.
+Inside the data eye a move changes no data, but the frame in which it falls
+leaves with ``out_err``. A move whose sample point crosses a bit transition
+shifts the lane's bit stream by one bit, and the lane is taken in another
+rotation under the rules of Frame tracking. The tracker misses its sync word
+at the old rotation, and it may either lose lock and search again or, as in
+the case ``trim_traffic``, find the new rotation while it is still locked. The
+frames that the shift damages leave with ``out_err``, and a loss of lock
+squelches the subcarrier. Every frame in which a lane's delay moved ends on a
+marker with the move flag (see Skew buffer write), so it leaves with
+``out_err`` whatever the path of the walk, also when the walk crosses a
+transition and back between two sync words (case ``walk_return``). A move
+within the 32 cycles before a marker flags the frame after it as well. Only
+the lane's own subcarrier is affected, and it sends clean frames again within
+8 frames (3.11 frames after the move in ``trim_traffic``). You should
+therefore trim in bring-up or in a maintenance window. The programming guide
+(:doc:`programming_guide`) gives the training procedure that finds each lane's
+eye.
 
 After a link reset the sequencer walks only on a configuration set that the
 core sent after it saw the link domain out of reset, because a set sent

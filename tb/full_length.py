@@ -220,7 +220,7 @@ def markdown(rows, wall):
     # sync word errors of the runs with line errors
     errored = [figures for figures, _, _ in rows if figures["ber"]]
     if errored:
-        lines += ["", "Sync word errors at the expected position, summed over the 16 lanes from their counters "
+        lines += ["", "Sync word errors at the marker position, summed over the 16 lanes from their counters "
                   "as latched at the last tick before the link clocks stopped.", "",
                   "| Run | Bit error ratio | Lane-frames in lock | Sync word errors | Error ratio | Misses |",
                   "|---|---:|---:|---:|---:|---:|"]
