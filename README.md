@@ -62,9 +62,9 @@ and documents, besides the per-grade seed of the flow.
 | Four-state run and netlist smoke test | Passed at `50eef70`: no unknown control output after reset (47,683 samples), `smoke` bit-exact on the synthesized netlist |
 | Testbench cases | 49 of 49 CI cases pass at `50eef70` (`python3 tb/run_cases.py`), `relock_polarity` and `walk_return` among them. The seven training cases, `train_4096` and `driver_counters` pass at `50eef70` (`make sim-training`, 1,235 to 2,761 s each, six at a time) |
 | Unit testbenches | `make unit` passes at `50eef70`: marker ID, polarity and move-flag window in the tracker bench, one `stepped` pulse per move in the delay bench, the squelch at a differing marker and `out_err` from the move flag in the core bench |
-| Planted rows | m029 (no squelch at a marker that differs from the map) and m030 (move flag left out of `out_err`) caught by `relock_polarity` and `walk_return`; 25 of 25 CI rows caught in CI of `c2961ff` |
+| Planted rows | m029 (no squelch at a marker that differs from the map) and m030 (move flag left out of `out_err`) caught by `relock_polarity` and `walk_return`; 25 of 25 CI rows caught in CI of `b4659a1` |
 | Units out of context, grade 7 | Link subcarrier 177.15, 181.79, 186.12 and 191.64 MHz on seeds 1 to 4 (167), core subcarrier 206.70 to 214.18 MHz (173), host interface 176.27 MHz on seed 1 (173), `link_host` 215.15 and 242.78 MHz on seed 1 (173 and 167), all at `50eef70` (`runs/ooc/`) |
-| CI | From a clean clone of `c2961ff` with an empty home folder, passed in 596 s: 49 cases bit-exact in the coverage run, 99.7% line coverage, 91 host tests, 624 model and script tests, 25 of 25 planted rows caught (`runs/ci/README.md`) |
+| CI | From a clean clone of `b4659a1` with an empty home folder, passed in 525 s (RTL and flow as at `c2961ff`): 49 cases bit-exact in the coverage run, 99.7% line coverage, 91 host tests, 624 model and script tests, 25 of 25 planted rows caught (`runs/ci/README.md`) |
 | Resources | 35,584 LUT4, 5,558 CCU2C, 60,755 flip-flops, 136 DP16KD, 16 DELAYF at `50eef70` |
 
 ### Release 4.1
@@ -403,8 +403,8 @@ over 28 rows (8.11 ns).
 | RTL matches the model bit for bit at 3e-2 on every lane with the shipped `QUALIFY_TIME`, thresholds and `SKEW_LIMIT`, in both modes: cold start, slips, a lost clock and a dead lane relocking within 8 frames of their return, mode changes each way, a line in the other length each way | 6 of 6 `ber_` cases pass, relock 2.98 to 3.98 frames after a return, mode changes timed at 2.60 and 2.74 frames against 8 | `c548788`, `make coverage` in the release run |
 | 4,096-symbol mode at 3e-2: false lock, lock and relock within eight frames, no squelch in lock | 3.8e-9, 8,000 of 8,000 (worst 7.03 frames), 8,000 of 8,000 relocks (worst 7.60 frames with `QUALIFY_TIME` 400, 7.76 with the delay walk charged), 0 squelches in 1e7 lane-frames | `b811691` and `f522658`, `runs/statistics/README.md` |
 | Each reset alone in mid-traffic, with an access in the first core cycle after it | Cases `reset_pin`, `reset_core`, `reset_out`, `reset_link`, `reset_lane` pass | `620f1ef`, `make sim` in the release run |
-| Planted bugs caught | 25 of 25 CI rows (`make mutants`), m029 and m030 of the lane map and move flag among them; 2 of 2 release rows (`make mutants-release`) at `32e9e85`, m023 listed as missed | CI of `c2961ff`, release run of `32e9e85` |
-| CI passes from a clean clone with an empty home folder, within 15 minutes | 596 s at `c2961ff`, every step passed, beside other runs, with the training cases left out (known issue 24) | `c2961ff`, `.ci/run`, `runs/ci/README.md` |
+| Planted bugs caught | 25 of 25 CI rows (`make mutants`), m029 and m030 of the lane map and move flag among them; 2 of 2 release rows (`make mutants-release`) at `32e9e85`, m023 listed as missed | CI of `b4659a1`, release run of `32e9e85` |
+| CI passes from a clean clone with an empty home folder, within 15 minutes | 525 s at `b4659a1` on an otherwise idle machine and 596 s at `c2961ff` beside other runs, every step passed, with the training cases left out (known issue 24) | `b4659a1`, `.ci/run`, `runs/ci/README.md` |
 | Commit protocol model-checked | Both Murphi models pass, and both planted faults of the out reset rule give their counterexamples, 168 s | `32e9e85`, `make model` in the release run |
 | Every port on its pin, bank and I/O standard | Constraint audit passes, 25 bad inputs fail it | `620f1ef`, `make audit` in the release run |
 | Line coverage of at least 90% | 99.7% over 47 cases | `32e9e85`, `make coverage` in CI of the release run |
@@ -625,8 +625,9 @@ over 28 rows (8.11 ns).
     specification does not fix it. The planted faults of these testbenches
     (`tb/unit/link/mutants.sh`) are run by hand, outside `make unit`,
     `make mutants` and CI.
-22. **CI time.** `.ci/run` passed in 596 s from a clean clone of `c2961ff`
-    with an empty home folder beside other runs, in 729 s at `9b66c71` on an
+22. **CI time.** `.ci/run` passed in 525 s from a clean clone of `b4659a1`
+    with an empty home folder on an otherwise idle machine, in 596 s at
+    `c2961ff` beside other runs, in 729 s at `9b66c71` on an
     idle machine, and in 1,025 s inside the
     release run of `32e9e85` with five coverage jobs and two planted rows at
     a time. It took 1,006 s at `4485dfd` while six training cases used six

@@ -1,3 +1,25 @@
+# CI run of b4659a1
+
+`.ci/run` ran on a clean clone of `b4659a1` with an empty home folder on an
+otherwise idle machine and passed in 525 s: lint, audit, register map and
+driver checks, 91 host tests, the four unit testbenches, 624 model and script
+tests, synthesis, isolation and packing, 49 cases bit-exact in the coverage
+run with 99.7% line coverage, and 25 of 25 planted rows caught. The commit
+changes only documents, the register source's description of counter 1 and
+a report heading of the full-length run; the generated register files are
+unchanged.
+
+| Step | Finished after (s) |
+|---|---:|
+| driver-test | 20 |
+| unit-core | 98 |
+| unit-link | 165 |
+| unit-host, unit-delay | 193 |
+| model-test | 250 |
+| synth, isolation, pack | 274 |
+| coverage | 346 |
+| mutants | 521 |
+
 # CI run of c2961ff
 
 `.ci/run` ran on a clean clone of `c2961ff` with an empty home folder and
